@@ -7,7 +7,7 @@ mkdir -p "$out"
 for seed in $seeds; do
   ( set +e
     nextpnr-ecp5 --85k --speed 8 --package CABGA381 --json "$json" --lpf constraints/elkton_ct.lpf \
-      --placer static --router router2 --seed "$seed" --ignore-rel-clk \
+      --placer static --router router2 --seed "$seed" --ignore-rel-clk --timing-allow-fail \
       --report "$out/$image.seed$seed.report.json" --detailed-timing-report \
       --write "$out/$image.seed$seed.routed.json" --textcfg "$out/$image.seed$seed.config" \
       --log "$out/$image.seed$seed.log" -q
@@ -19,6 +19,7 @@ wait
 status=0
 for seed in $seeds; do
   echo "seed $seed: nextpnr exit $(cat "$out/$image.seed$seed.rc" 2>/dev/null || echo missing)"
+  python3 flow/global_check.py "$out/$image.seed$seed.log" || status=1
   python3 flow/timing_report.py "$out/$image.seed$seed.report.json" "$out/$image.seed$seed.log" || status=1
 done
 

@@ -20,6 +20,8 @@ module clocks #(
   localparam int SDRAM_EIGHTHS = SDRAM_CLOCK_PHASE * DIV_125 * 8 / 360;
 
   logic sdram_clk_source;
+  logic tx90_source;
+  logic sdram_clock_global;
 
   (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "125", FREQUENCY_PIN_CLKOS = "125",
      FREQUENCY_PIN_CLKOS2 = "93.75", FREQUENCY_PIN_CLKOS3 = "125",
@@ -68,7 +70,7 @@ module clocks #(
     .ENCLKOS2(1'b0),
     .ENCLKOS3(1'b0),
     .CLKOP(clk125),
-    .CLKOS(clk125_tx90),
+    .CLKOS(tx90_source),
     .CLKOS2(ctx_clk),
     .CLKOS3(sdram_clk_source),
     .LOCK(pll_locked),
@@ -77,9 +79,15 @@ module clocks #(
     .CLKINTFB()
   );
 
+  // Buffers for the two clocks that feed only pin registers. Left to nextpnr,
+  // these took global lines 0 and 1, and the context clock and clk125, which
+  // need a line below 8 for their block RAMs, were routed as plain nets.
+  DCCA u_tx90_buffer (.CLKI(tx90_source), .CE(1'b1), .CLKO(clk125_tx90));
+  DCCA u_sdram_clock_buffer (.CLKI(sdram_clk_source), .CE(1'b1), .CLKO(sdram_clock_global));
+
   // sdram clock forwarded through the pin's output ddr register
   ODDRX1F u_sdram_clock (
-    .SCLK(sdram_clk_source),
+    .SCLK(sdram_clock_global),
     .RST(1'b0),
     .D0(1'b1),
     .D1(1'b0),

@@ -47,6 +47,13 @@ module IDDRX1F #(
 endmodule
 
 (* blackbox *)
+module DCCA (
+  input  logic CLKI, CE,
+  output logic CLKO
+);
+endmodule
+
+(* blackbox *)
 module ODDRX1F #(
   parameter GSR = "ENABLED"
 ) (

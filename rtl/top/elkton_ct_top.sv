@@ -292,8 +292,13 @@ module elkton_ct_top import ct_pkg::*; #(
   logic [31:0] host_read_data;
   logic host_in_reset;
 
+  // the host clock feeds flip-flops only, so its buffer may take a global
+  // line above 7 (see the note on the buffers in the clocks unit)
+  logic qspi_clock;
+  DCCA u_qspi_clock_buffer (.CLKI(qspi_sck), .CE(1'b1), .CLKO(qspi_clock));
+
   qspi_front u_qspi (
-    .sck(qspi_sck),
+    .sck(qspi_clock),
     .cs_n(qspi_cs_n),
     .io_in(qspi_io),
     .io_out(qspi_out),

@@ -48,7 +48,7 @@ icarus() {
   result "$name (icarus)" "$build/icarus_$name/run.log"
 }
 
-primitives="$rtl/top/clocks.sv $rtl/sim/EHXPLLL.sv $rtl/sim/IDDRX1F.sv $rtl/sim/ODDRX1F.sv $here/tb_primitives.sv"
+primitives="$rtl/top/clocks.sv $rtl/sim/DCCA.sv $rtl/sim/EHXPLLL.sv $rtl/sim/IDDRX1F.sv $rtl/sim/ODDRX1F.sv $here/tb_primitives.sv"
 supervisor="$root/rtl/lib/sync_bit.sv $rtl/top/supervisor.sv $here/tb_supervisor.sv"
 host="$root/rtl/ct_pkg.sv $root/rtl/lib/sync_bit.sv $rtl/top/transmit_counters.sv $rtl/top/statistics.sv $rtl/top/qspi_front.sv \
   $rtl/top/registers.sv $here/tb_host_port.sv"
