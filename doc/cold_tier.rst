@@ -118,8 +118,9 @@ every 15.75 cycles on average.
 
 Every operation goes through one operation register, which is loaded only
 when it is empty, so the banks together take at most one operation every
-two cycles. Each operation is recorded in its bank's tracking list when it
-is loaded. The bank's done pulses retire the list in order. A bank reports
+two cycles. Each operation is recorded in its bank's tracking list in the
+cycle after it is loaded, and the room checks count an operation still
+waiting for that entry. The bank's done pulses retire the list in order. A bank reports
 a miss in the write stage of the lookup, with that lookup's done pulse. A
 lookup that retires without a miss frees its slot. One that missed moves
 to the bank's miss queue.

@@ -158,6 +158,23 @@ module cold_unit import ct_pkg::*; #(
     return hash;
   endfunction
 
+  // the key confirm compares 16-bit pieces as the key memory is read, and
+  // ands the pieces in the next cycle
+  localparam int KEY_PIECES = (KEY_BITS + 15) / 16;
+
+  function automatic logic [KEY_PIECES-1:0] key_pieces_equal(key_t left, key_t right);
+    logic [16*KEY_PIECES-1:0] left_wide;
+    logic [16*KEY_PIECES-1:0] right_wide;
+    logic [KEY_PIECES-1:0] equal;
+    left_wide = '0;
+    right_wide = '0;
+    left_wide[KEY_BITS-1:0] = left;
+    right_wide[KEY_BITS-1:0] = right;
+    for (int piece = 0; piece < KEY_PIECES; piece++)
+      equal[piece] = left_wide[16*piece +: 16] == right_wide[16*piece +: 16];
+    return equal;
+  endfunction
+
   // ------------------------------------------------------------------
   // state declared ahead of use
 
@@ -190,6 +207,7 @@ module cold_unit import ct_pkg::*; #(
   slot_t queue_tail [MISS_ENTRIES];
   slot_t queue_bank_tail [MISS_ENTRIES];
   logic [SLOT_BITS:0] queue_count [MISS_ENTRIES];
+  logic [MISS_ENTRIES-1:0] queue_empty;
   slot_t slot_next [POOL_SLOTS];
 
   // keys and kept sectors live in distributed RAM, one write port each
@@ -209,9 +227,11 @@ module cold_unit import ct_pkg::*; #(
   entry_index_t handler_free_entry;
   logic [MISS_ENTRIES-1:0] allocate_mask;
   request_t head_request;
+  slot_t head_slot;
   logic response_valid;
   logic sequencer_release;
   logic sequencer_pop;
+  logic sequencer_acting;
   logic act_fault;
   logic act_match;
   logic act_filled;
@@ -270,6 +290,11 @@ module cold_unit import ct_pkg::*; #(
   end
 
   logic [3:0] bank_loadable;
+  logic [3:0] bank_open;
+  logic [3:0] bank_open_next;
+  logic [3:0] evict_busy_now;
+  logic [3:0] push_here;
+  logic push_evicting;
   logic load_sequencer;
   logic load_dispatch;
   logic load_flush;
@@ -288,14 +313,28 @@ module cold_unit import ct_pkg::*; #(
   logic [7:0] done_count [4];
 
   // the register is loaded only when empty, which keeps bank_op_ready out of
-  // the load decisions; one operation every two cycles is ample
+  // the load decisions; one operation every two cycles is ample. The
+  // tracking push follows the load by a cycle, within that spacing
+  logic push_pending;
+  logic [1:0] push_bank;
+  bank_op_kind_t push_kind;
+  slot_t push_slot;
+  logic [11:0] push_tag;
+
+  always_ff @(posedge clk) begin
+    push_pending <= load && !reset;
+    push_bank <= load_bank;
+    push_kind <= load_kind;
+    push_slot <= load_slot;
+    push_tag <= load_sequencer ? request_tag(head_request) : request_tag(lookup_register);
+  end
+
   for (genvar bank = 0; bank < 4; bank++) begin : bank_stream
-    assign bank_loadable[bank] = !out_valid && track_count[bank] < TRACK_COUNT_BITS'(BANK_IN_FLIGHT);
+    assign bank_loadable[bank] = !out_valid && bank_open[bank];
 
     cold_bank_track #(.DEPTH(BANK_IN_FLIGHT), .SLOT_BITS(SLOT_BITS)) u_track (
       .clk, .reset,
-      .push(load && load_bank == 2'(bank)), .push_kind(load_kind), .push_slot(load_slot),
-      .push_tag(load_sequencer ? request_tag(head_request) : request_tag(lookup_register)),
+      .push(push_here[bank]), .push_kind(push_kind), .push_slot(push_slot), .push_tag(push_tag),
       .miss_valid(bank_miss_valid[bank]), .miss_tag(request_tag(bank_miss[bank])),
       .done_valid(bank_done_valid[bank]), .done_kind(bank_done_kind[bank]),
       .count(track_count[bank]), .evict_in_flight(evict_in_flight[bank]),
@@ -308,10 +347,16 @@ module cold_unit import ct_pkg::*; #(
         issued_count[bank] <= '0;
         done_count[bank] <= '0;
       end else begin
-        if (load && load_bank == 2'(bank)) issued_count[bank] <= issued_count[bank] + 1'b1;
+        if (push_here[bank]) issued_count[bank] <= issued_count[bank] + 1'b1;
         if (bank_done_valid[bank]) done_count[bank] <= done_count[bank] + 1'b1;
       end
   end
+
+  // the request word follows its source while the register is empty, so
+  // its enable and select come straight from flip-flops; dispatch does not
+  // send while the sequencer acts
+  always_ff @(posedge clk)
+    if (!out_valid) out_request <= sequencer_acting ? head_request : lookup_register;
 
   always_ff @(posedge clk)
     if (reset) begin
@@ -327,7 +372,6 @@ module cold_unit import ct_pkg::*; #(
         out_valid <= 1'b1;
         out_bank <= load_bank;
         out_kind <= load_kind;
-        out_request <= load_sequencer ? head_request : lookup_register;
         out_fill_way <= entry_way[sequencer_entry];
         out_fill_dirty <= act_allocated;
         out_flush_entry <= flush_entry_next;
@@ -368,6 +412,23 @@ module cold_unit import ct_pkg::*; #(
           evict_register[bank] <= bank_evict[bank];
         end
       end
+
+  // per-bank load flags, registered; a load reaches the tracking list a
+  // cycle later, so a pending push is counted, and a load in the cycle
+  // before a decision leaves out_valid set, which holds that decision
+  assign push_evicting = push_kind == OP_FILL || push_kind == OP_FLUSH || push_kind == OP_AGE;
+
+  always_comb
+    for (int bank = 0; bank < 4; bank++) begin
+      push_here[bank] = push_pending && push_bank == 2'(bank);
+      evict_busy_now[bank] = evict_in_flight[bank] || evict_held[bank] || (push_here[bank] && push_evicting);
+      bank_open_next[bank] = (TRACK_COUNT_BITS + 1)'(track_count[bank]) + (TRACK_COUNT_BITS + 1)'(push_here[bank])
+          < (TRACK_COUNT_BITS + 1)'(BANK_IN_FLIGHT);
+    end
+
+  always_ff @(posedge clk)
+    if (reset) bank_open <= '0;
+    else bank_open <= bank_open_next;
 
   // ------------------------------------------------------------------
   // write-back buffer
@@ -420,7 +481,7 @@ module cold_unit import ct_pkg::*; #(
   always_comb begin
     reserved = RESERVE_BITS'(wb_used) + RESERVE_BITS'(sequencer_reserved) + RESERVE_BITS'(buffer_insert);
     for (int bank = 0; bank < 4; bank++)
-      reserved = reserved + RESERVE_BITS'(evict_in_flight[bank] || evict_held[bank]);
+      reserved = reserved + RESERVE_BITS'(evict_busy_now[bank]);
   end
 
   // the room flags are registered and keep one entry spare for the evicting
@@ -449,7 +510,7 @@ module cold_unit import ct_pkg::*; #(
 
   dispatch_state_t dispatch_state;
   logic [15:0] lookup_hash;
-  key_t dispatch_key;
+  logic [KEY_PIECES-1:0] dispatch_key_equal;
   logic [MISS_ENTRIES-1:0] dispatch_candidates;
   logic [MISS_ENTRIES-1:0] dispatch_changed;
   entry_index_t dispatch_entry;
@@ -462,6 +523,10 @@ module cold_unit import ct_pkg::*; #(
   logic dispatch_send;
   logic handler_inserting;
   logic handler_linking;
+  logic handler_queueing;
+  logic handler_at_tail;
+  slot_t handler_bank_tail;
+  logic dispatch_for_sequencer;
   logic [MISS_ENTRIES-1:0] dispatch_compare;
 
   assign lookup_ready = dispatch_state == DISPATCH_EMPTY && tag_clear_done;
@@ -471,10 +536,9 @@ module cold_unit import ct_pkg::*; #(
     for (int entry = 0; entry < MISS_ENTRIES; entry++)
       dispatch_compare[entry] = entry_valid[entry] && entry_hash[entry] == lookup_hash;
 
-  assign dispatch_park = dispatch_state == DISPATCH_DECIDE && dispatch_hit && free_slot_found && !handler_inserting
-      && !handler_linking;
+  assign dispatch_park = dispatch_state == DISPATCH_DECIDE && dispatch_hit && free_slot_found && !handler_queueing;
   assign dispatch_send = dispatch_state == DISPATCH_DECIDE && !dispatch_hit && free_slot_found
-      && bank_loadable[dispatch_bank] && !load_sequencer;
+      && bank_loadable[dispatch_bank] && !sequencer_acting;
 
   assign store_write = dispatch_park || dispatch_send;
   assign store_write_slot = free_slot;
@@ -509,11 +573,11 @@ module cold_unit import ct_pkg::*; #(
             dispatch_state <= DISPATCH_KEY;
           end
         DISPATCH_KEY: begin
-          dispatch_key <= key_memory[dispatch_entry];
+          dispatch_key_equal <= key_pieces_equal(key_memory[dispatch_entry], lookup_register.mkey);
           dispatch_state <= DISPATCH_CONFIRM;
         end
         DISPATCH_CONFIRM:
-          if (dispatch_key == lookup_register.mkey) begin
+          if (&dispatch_key_equal) begin
             dispatch_found <= 1'b1;
             dispatch_state <= DISPATCH_CHECK;
           end else begin
@@ -525,6 +589,7 @@ module cold_unit import ct_pkg::*; #(
         DISPATCH_CHECK: begin
           dispatch_hit <= dispatch_found && entry_valid[dispatch_entry] && !dispatch_changed[dispatch_entry]
               && !allocate_mask[dispatch_entry] && !(sequencer_release && sequencer_entry == dispatch_entry);
+          dispatch_for_sequencer <= dispatch_entry == sequencer_entry;
           dispatch_empty <= queue_count[dispatch_entry] == '0
               || (queue_count[dispatch_entry] == 1 && sequencer_pop && sequencer_entry == dispatch_entry);
           dispatch_state <= DISPATCH_DECIDE;
@@ -559,7 +624,7 @@ module cold_unit import ct_pkg::*; #(
   slot_t handler_slot;
   request_t handler_request;
   logic [15:0] handler_hash;
-  key_t handler_key;
+  logic [KEY_PIECES-1:0] handler_key_equal;
   logic [MISS_ENTRIES-1:0] handler_candidates;
   logic [MISS_ENTRIES-1:0] handler_compare;
   entry_index_t handler_entry;
@@ -600,10 +665,14 @@ module cold_unit import ct_pkg::*; #(
   assign handler_allocate = handler_state == HANDLER_DECIDE && !handler_inserting && handler_free_found
       && 5'(entries_used) < miss_bound;
   assign handler_refuse = handler_state == HANDLER_DECIDE && !handler_inserting && !handler_allocate
-      && verdict_room && !sequencer_verdict;
+      && verdict_room && !sequencer_acting;
   assign handler_done = handler_inserting || handler_allocate || handler_refuse;
   assign handler_store_read = handler_state == HANDLER_READ;
   assign handler_linking = handler_state == HANDLER_LINK;
+
+  // dispatch does not park from the handler's check to its link, since the
+  // tail compared at the check must hold until the insert
+  assign handler_queueing = handler_state == HANDLER_CHECK || handler_state == HANDLER_DECIDE || handler_linking;
 
   always_comb begin
     miss_queue_pop = '0;
@@ -652,11 +721,11 @@ module cold_unit import ct_pkg::*; #(
             handler_state <= HANDLER_KEY;
           end
         HANDLER_KEY: begin
-          handler_key <= key_memory[handler_entry];
+          handler_key_equal <= key_pieces_equal(key_memory[handler_entry], handler_request.mkey);
           handler_state <= HANDLER_CONFIRM;
         end
         HANDLER_CONFIRM:
-          if (handler_key == handler_request.mkey) begin
+          if (&handler_key_equal) begin
             handler_found <= 1'b1;
             handler_state <= HANDLER_CHECK;
           end else begin
@@ -667,6 +736,8 @@ module cold_unit import ct_pkg::*; #(
         // not released before the decision
         HANDLER_CHECK: begin
           handler_hit <= handler_found && entry_valid[handler_entry];
+          handler_at_tail <= queue_tail[handler_entry] == queue_bank_tail[handler_entry];
+          handler_bank_tail <= queue_bank_tail[handler_entry];
           handler_state <= HANDLER_DECIDE;
         end
         HANDLER_DECIDE:
@@ -719,8 +790,28 @@ module cold_unit import ct_pkg::*; #(
   sector_t sequencer_data;
 
   assign sequencer_bank = sequencer_set[1:0];
-  // the pick is registered; an entry stays ready until the sequencer takes it
-  always_ff @(posedge clk) sequencer_pick <= next_entry(ready_entries, sequencer_entry);
+
+  // flags of the sequencer's bank, registered; the bank is fixed from the
+  // entry's selection on
+  logic sequencer_bank_open;
+  logic sequencer_bank_evicting;
+  always_ff @(posedge clk) begin
+    sequencer_bank_open <= bank_open_next[sequencer_bank];
+    sequencer_bank_evicting <= evict_busy_now[sequencer_bank];
+  end
+  assign sequencer_acting = sequencer_state == SEQUENCER_ACT;
+
+  // the tag lane of an allocation is registered with the allocation
+  logic [3:0] allocate_lane;
+  always_ff @(posedge clk)
+    if (sequencer_allocate) allocate_lane <= 4'b0001 << entry_free_way[sequencer_entry];
+  // the pick is registered from registered ready flags; the idle state
+  // checks the current flag, and an entry stays ready until it is taken
+  logic [MISS_ENTRIES-1:0] ready_seen;
+  always_ff @(posedge clk) begin
+    ready_seen <= ready_entries;
+    sequencer_pick <= next_entry(ready_seen, sequencer_entry);
+  end
   assign sequencer_data = entry_data[sequencer_entry];
 
   always_comb
@@ -732,6 +823,11 @@ module cold_unit import ct_pkg::*; #(
       tag_read_on_set[entry] = same_set[entry] && entry_state[entry] == ENTRY_TAG_WAIT;
     end
 
+  // tag reads of the set are seen a cycle later still, well before the
+  // earliest allocation, and no tag read of the set starts meanwhile
+  logic [MISS_ENTRIES-1:0] tag_read_seen;
+  always_ff @(posedge clk) tag_read_seen <= tag_read_on_set;
+
   // the entry's flags are registered; only the sequencer's own actions
   // change them while it works on the entry, and those update the copy at
   // once, and tag reads of the set do not start meanwhile
@@ -742,11 +838,11 @@ module cold_unit import ct_pkg::*; #(
     act_allocated <= entry_allocated[sequencer_entry] || sequencer_allocate;
     act_stale <= entry_kept_stale[sequencer_entry];
     act_free_way <= entry_free_way_valid[sequencer_entry];
-    act_tag_read <= tag_read_on_set != '0;
+    act_tag_read <= tag_read_seen != '0;
   end
 
   // a park into the entry waits for no pop, and a pop waits for no park
-  assign park_here = dispatch_state == DISPATCH_DECIDE && dispatch_hit && dispatch_entry == sequencer_entry;
+  assign park_here = dispatch_state == DISPATCH_DECIDE && dispatch_hit && dispatch_for_sequencer;
 
   always_comb begin
     sequencer_store_read = 1'b0;
@@ -760,7 +856,7 @@ module cold_unit import ct_pkg::*; #(
     sequencer_allocate = 1'b0;
     case (sequencer_state)
       SEQUENCER_FETCH:
-        if (queue_count[sequencer_entry] == '0) sequencer_release = !dispatch_park;
+        if (queue_empty[sequencer_entry]) sequencer_release = !dispatch_park;
         else sequencer_store_read = !handler_store_read;
       SEQUENCER_ACT:
         if (park_here) begin
@@ -768,13 +864,12 @@ module cold_unit import ct_pkg::*; #(
           sequencer_fault = verdict_room;
         end else if (act_match) begin
           if (!act_filled)
-            sequencer_fill = bank_loadable[sequencer_bank]
-                && !evict_in_flight[sequencer_bank] && !evict_held[sequencer_bank]
+            sequencer_fill = !out_valid && sequencer_bank_open && !sequencer_bank_evicting
                 && (act_allocated || room_one);
           else
-            sequencer_replay = bank_loadable[sequencer_bank];
+            sequencer_replay = !out_valid && sequencer_bank_open;
         end else if (!head_may_allocate) begin
-          sequencer_settle = bank_loadable[sequencer_bank];
+          sequencer_settle = !out_valid && sequencer_bank_open;
         end else if (act_stale) begin
           sequencer_requeue = 1'b1;
         end else if (!act_free_way) begin
@@ -798,7 +893,7 @@ module cold_unit import ct_pkg::*; #(
     case (allocate_step)
       2'd0:
         for (int way = 0; way < 4; way++)
-          sequencer_insert_data[64 * way +: 64] = entry_way[sequencer_entry] == 2'(way)
+          sequencer_insert_data[64 * way +: 64] = allocate_lane[way]
               ? {1'b1, head_request.mkey[COLD_TAG_LOW_LSB +: COLD_TAG_LOW_BITS]} : sequencer_data[64 * way +: 64];
       2'd1: begin
         sequencer_insert_number = context_sector(sequencer_set, entry_way[sequencer_entry], 2'd1);
@@ -833,7 +928,7 @@ module cold_unit import ct_pkg::*; #(
         // so the fence count is taken once no compare result is pending
         SEQUENCER_SYNC:
           if (dispatch_state == DISPATCH_EMPTY || dispatch_state == DISPATCH_COMPARE) begin
-            sequencer_fence <= issued_count[sequencer_bank];
+            sequencer_fence <= issued_count[sequencer_bank] + 8'(push_pending && push_bank == sequencer_bank);
             sequencer_state <= SEQUENCER_FENCE;
           end
         // every operation sent to the bank before now has finished, and
@@ -848,9 +943,14 @@ module cold_unit import ct_pkg::*; #(
           if (sequencer_drain == '0) sequencer_state <= SEQUENCER_FETCH;
           else if (miss_queue_pop[sequencer_bank]) sequencer_drain <= sequencer_drain - 1'b1;
         end
+        // the head stays in place until the sequencer's own pop, since a park
+        // into the queue then goes to its tail
         SEQUENCER_FETCH:
           if (sequencer_release) sequencer_state <= SEQUENCER_IDLE;
-          else if (sequencer_store_read) sequencer_state <= SEQUENCER_LATCH;
+          else if (sequencer_store_read) begin
+            head_slot <= queue_head[sequencer_entry];
+            sequencer_state <= SEQUENCER_LATCH;
+          end
         SEQUENCER_LATCH: begin
           head_request <= store_data;
           head_may_allocate <= may_allocate(store_data, settings.pickup_enable);
@@ -885,16 +985,28 @@ module cold_unit import ct_pkg::*; #(
   logic [ENTRY_BITS:0] flush_next [4];
   logic [1:0] flush_turn;
   logic flush_bank_ready;
+  logic flush_lane_left;
+  logic flush_lane_open;
+  logic flush_lane_busy;
 
-  assign flush_bank_ready = flush_active && !flush_next[flush_turn][ENTRY_BITS] && bank_loadable[flush_turn]
-      && !evict_in_flight[flush_turn] && !evict_held[flush_turn] && room_one;
+  // the flags of the next bank in turn are registered a cycle ahead; the
+  // flush yields to every cycle in which the sequencer or dispatch may load
+  always_ff @(posedge clk) begin
+    flush_lane_left <= flush_start || !flush_next[2'(flush_turn + 1'b1)][ENTRY_BITS];
+    flush_lane_open <= bank_open_next[2'(flush_turn + 1'b1)];
+    flush_lane_busy <= evict_busy_now[2'(flush_turn + 1'b1)];
+  end
+
+  assign flush_bank_ready = flush_active && flush_lane_left && !out_valid && flush_lane_open && !flush_lane_busy
+      && room_one;
   assign load_dispatch = dispatch_send;
-  assign load_flush = flush_bank_ready && !load_sequencer && !load_dispatch && sequencer_state != SEQUENCER_ALLOCATE;
+  assign load_flush = flush_bank_ready && !sequencer_acting && dispatch_state != DISPATCH_DECIDE
+      && sequencer_state != SEQUENCER_ALLOCATE;
   assign load = load_sequencer || load_dispatch || load_flush;
   assign load_bank = load_sequencer ? sequencer_bank : load_dispatch ? dispatch_bank : flush_turn;
   assign load_kind = load_sequencer ? (sequencer_fill ? OP_FILL : sequencer_settle ? OP_SETTLE : OP_LOOKUP)
       : load_dispatch ? OP_LOOKUP : OP_FLUSH;
-  assign load_slot = load_sequencer ? queue_head[sequencer_entry] : free_slot;
+  assign load_slot = load_sequencer ? head_slot : free_slot;
   assign flush_entry_next = flush_next[flush_turn][ENTRY_BITS-1:0];
 
   always_ff @(posedge clk)
@@ -930,7 +1042,7 @@ module cold_unit import ct_pkg::*; #(
   logic set_busy;
   logic sequencer_on_set;
   logic search_hit;
-  logic search_blocked;
+  logic read_hold;
   logic search_stale;
   logic read_ready;
   logic read_blocked;
@@ -952,9 +1064,12 @@ module cold_unit import ct_pkg::*; #(
 
   // only the issuer starts tag reads, and the sequencer needs several cycles
   // from its pick to an allocation, so both holds may lag by a cycle
+  logic sequencer_on_set_next;
+  assign sequencer_on_set_next = sequencer_state != SEQUENCER_IDLE && sequencer_set == read_set;
+
   always_ff @(posedge clk) begin
     set_busy <= read_set_busy != '0;
-    sequencer_on_set <= sequencer_state != SEQUENCER_IDLE && sequencer_set == read_set;
+    sequencer_on_set <= sequencer_on_set_next;
   end
 
   // a write placed in the buffer after the search makes its result stale
@@ -965,7 +1080,7 @@ module cold_unit import ct_pkg::*; #(
       read_tag <= 1'b0;
       read_set <= '0;
       search_hit <= 1'b0;
-      search_blocked <= 1'b0;
+      read_hold <= 1'b0;
       search_stale <= 1'b0;
       wb_answer_slot <= '0;
     end else begin
@@ -985,26 +1100,34 @@ module cold_unit import ct_pkg::*; #(
         READ_SEARCH: begin
           search_hit <= wb_search_hit;
           wb_answer_slot <= wb_search_slot;
-          search_blocked <= read_tag ? wb_search_pending || set_busy || sequencer_on_set
+          read_hold <= read_tag ? wb_search_pending || set_busy || sequencer_on_set || sequencer_on_set_next
               : evict_held != '0 || bank_evict_valid != '0;
           search_stale <= buffer_insert;
           read_stage <= READ_DECIDE;
         end
-        default:
+        default: begin
           if (search_stale || (buffer_insert && !read_blocked && !read_answer && !read_issue)) read_stage <= READ_SEARCH;
           else if (read_blocked || read_answer || read_issue) read_stage <= READ_PICK;
+          if (read_tag && sequencer_on_set_next) read_hold <= 1'b1;
+        end
       endcase
     end
 
   // a tag read waits for a tag write of its set still in the buffer, for a
-  // tag read of the set in flight, and for an allocation on the set
+  // tag read of the set in flight, and for an allocation on the set; the
+  // hold takes the sequencer's set in every cycle of the decision
+  logic read_clear;
+  logic read_want;
+  logic buffer_half;
   assign read_ready = read_stage == READ_DECIDE && !search_stale;
-  assign read_blocked = read_ready && (search_blocked || (read_tag && sequencer_on_set));
-  assign read_answer = read_ready && !read_blocked && !read_tag && search_hit;
+  assign read_clear = read_ready && !read_hold;
+  assign read_blocked = read_ready && read_hold;
+  assign read_answer = read_clear && !read_tag && search_hit;
+  assign read_want = read_clear && !search_hit;
+  assign buffer_half = wb_used >= WRITE_BACK_COUNT_BITS'(WRITE_BACK_SLOTS / 2);
   assign command_loadable = !sdram_command_valid || sdram_command_ready;
-  assign command_write = wb_issue_valid && (wb_used >= WRITE_BACK_COUNT_BITS'(WRITE_BACK_SLOTS / 2)
-      || !(read_ready && !read_blocked && !search_hit));
-  assign read_issue = read_ready && !read_blocked && !search_hit && command_loadable && !command_write;
+  assign command_write = wb_issue_valid && (buffer_half || !read_want);
+  assign read_issue = read_want && command_loadable && !(wb_issue_valid && buffer_half);
   assign wb_issue_ready = command_loadable && command_write;
 
   // read commands carry the last write's data, which the sdram ignores
@@ -1038,10 +1161,13 @@ module cold_unit import ct_pkg::*; #(
   logic [3:0] applied_way_valid;
   logic [3:0] applied_way_match;
   logic applied_high_match;
+  logic applied_write;
+  logic applied_expected;
+  logic applied_tag_wait;
+  logic response_expected;
   logic [1:0] response_match_way;
   logic [1:0] response_free_way;
   logic response_free_found;
-  logic response_expected;
 
   assign sdram_read_ready = !read_answer;
 
@@ -1054,6 +1180,8 @@ module cold_unit import ct_pkg::*; #(
       applied_way_valid <= '0;
       applied_way_match <= '0;
       applied_high_match <= 1'b0;
+      applied_expected <= 1'b0;
+      applied_tag_wait <= 1'b0;
     end else begin
       response_valid <= read_answer || (sdram_read_valid && sdram_read.id[SDRAM_ID_BITS-1]);
       if (read_answer) begin
@@ -1067,6 +1195,8 @@ module cold_unit import ct_pkg::*; #(
       end
       applied_valid <= response_valid;
       applied_entry <= response_entry;
+      applied_expected <= response_expected;
+      applied_tag_wait <= entry_state[response_entry] == ENTRY_TAG_WAIT;
       applied_data <= response_data;
       applied_high_match <= high_tag_match(response_data, response_key);
       for (int way = 0; way < 4; way++) begin
@@ -1087,9 +1217,16 @@ module cold_unit import ct_pkg::*; #(
         response_free_found = 1'b1;
       end
     end
-    response_expected = applied_valid && entry_valid[applied_entry] && !entry_orphan[applied_entry]
-        && (entry_state[applied_entry] == ENTRY_TAG_WAIT || entry_state[applied_entry] == ENTRY_HOT_WAIT);
   end
+
+  // whether the entry takes the response is decided in the capture stage,
+  // since an entry with a response in either stage does not expire and
+  // nothing else moves an entry out of its wait state
+  assign applied_write = applied_expected && (applied_tag_wait || applied_high_match);
+
+  assign response_expected = response_valid && entry_valid[response_entry] && !entry_orphan[response_entry]
+      && !entry_expired[response_entry]
+      && (entry_state[response_entry] == ENTRY_TAG_WAIT || entry_state[response_entry] == ENTRY_HOT_WAIT);
 
   // blocked reads are tried again after any event that can unblock them, and
   // every 16 cycles in any case
@@ -1108,8 +1245,7 @@ module cold_unit import ct_pkg::*; #(
     if (handler_allocate) key_memory[handler_free_entry] <= handler_request.mkey;
 
   always_ff @(posedge clk)
-    if (response_expected && (entry_state[applied_entry] == ENTRY_TAG_WAIT || applied_high_match))
-      entry_data[applied_entry] <= applied_data;
+    if (applied_write) entry_data[applied_entry] <= applied_data;
 
   logic [MISS_ENTRIES-1:0] queue_grow;
   logic [MISS_ENTRIES-1:0] queue_shrink;
@@ -1120,8 +1256,8 @@ module cold_unit import ct_pkg::*; #(
       queue_shrink[entry] = sequencer_pop && sequencer_entry == entry_index_t'(entry);
     end
 
-  // expiry is registered; an entry whose read completes in that cycle still
-  // takes its response
+  // expiry is registered; an entry with a response in the capture or the
+  // apply stage takes that response instead
   always_ff @(posedge clk)
     if (reset) entry_expired <= '0;
     else
@@ -1129,7 +1265,8 @@ module cold_unit import ct_pkg::*; #(
         entry_expired[entry] <= entry_valid[entry] && !entry_expired[entry]
             && (entry_state[entry] == ENTRY_TAG_WAIT || entry_state[entry] == ENTRY_HOT_WAIT)
             && entry_timer[entry] >= settings.sdram_timeout_cycles
-            && !(applied_valid && applied_entry == entry_index_t'(entry));
+            && !(applied_valid && applied_entry == entry_index_t'(entry))
+            && !(response_valid && response_entry == entry_index_t'(entry));
 
   always_ff @(posedge clk)
     if (reset) begin
@@ -1148,6 +1285,7 @@ module cold_unit import ct_pkg::*; #(
         entry_way[entry] <= '0;
         entry_free_way[entry] <= '0;
         queue_count[entry] <= '0;
+        queue_empty[entry] <= 1'b1;
       end
     end else begin
       for (int entry = 0; entry < MISS_ENTRIES; entry++)
@@ -1175,9 +1313,9 @@ module cold_unit import ct_pkg::*; #(
       end
 
       // response
-      if (applied_valid && !response_expected) entry_orphan[applied_entry] <= 1'b0;
-      if (response_expected && !entry_expired[applied_entry]) begin
-        if (entry_state[applied_entry] == ENTRY_TAG_WAIT) begin
+      if (applied_valid && !applied_expected) entry_orphan[applied_entry] <= 1'b0;
+      if (applied_expected) begin
+        if (applied_tag_wait) begin
           entry_way[applied_entry] <= response_match_way;
           entry_free_way[applied_entry] <= response_free_way;
           entry_free_way_valid[applied_entry] <= response_free_found;
@@ -1194,8 +1332,13 @@ module cold_unit import ct_pkg::*; #(
 
       // queue lengths; dispatch does not park while the handler inserts
       for (int entry = 0; entry < MISS_ENTRIES; entry++)
-        if (queue_grow[entry] && !queue_shrink[entry]) queue_count[entry] <= queue_count[entry] + 1'b1;
-        else if (queue_shrink[entry] && !queue_grow[entry]) queue_count[entry] <= queue_count[entry] - 1'b1;
+        if (queue_grow[entry] && !queue_shrink[entry]) begin
+          queue_count[entry] <= queue_count[entry] + 1'b1;
+          queue_empty[entry] <= 1'b0;
+        end else if (queue_shrink[entry] && !queue_grow[entry]) begin
+          queue_count[entry] <= queue_count[entry] - 1'b1;
+          queue_empty[entry] <= queue_count[entry] == 1;
+        end
 
       // dispatch park at the tail
       if (dispatch_park) queue_tail[dispatch_entry] <= free_slot;
@@ -1204,7 +1347,7 @@ module cold_unit import ct_pkg::*; #(
       // requests parked at dispatch, which all arrived later
       if (handler_inserting) begin
         queue_bank_tail[handler_entry] <= handler_slot;
-        if (queue_tail[handler_entry] == queue_bank_tail[handler_entry]) queue_tail[handler_entry] <= handler_slot;
+        if (handler_at_tail) queue_tail[handler_entry] <= handler_slot;
       end
 
       if (handler_allocate) begin
@@ -1221,11 +1364,12 @@ module cold_unit import ct_pkg::*; #(
         queue_tail[handler_free_entry] <= handler_slot;
         queue_bank_tail[handler_free_entry] <= handler_slot;
         queue_count[handler_free_entry] <= 1;
+        queue_empty[handler_free_entry] <= 1'b0;
         entry_fenced[handler_free_entry] <= 1'b0;
       end
 
       // sequencer; a park into a queue that is emptying becomes its head
-      if (sequencer_pop) queue_head[sequencer_entry] <= slot_next[queue_head[sequencer_entry]];
+      if (sequencer_pop) queue_head[sequencer_entry] <= slot_next[head_slot];
       if (dispatch_park && dispatch_empty) queue_head[dispatch_entry] <= free_slot;
       if (sequencer_fill) entry_filled[sequencer_entry] <= 1'b1;
       if (sequencer_state == SEQUENCER_DRAIN && sequencer_drain == '0) entry_fenced[sequencer_entry] <= 1'b1;
@@ -1265,7 +1409,7 @@ module cold_unit import ct_pkg::*; #(
       link_next = free_slot;
     end else if (handler_inserting) begin
       link_slot = handler_slot;
-      link_next = slot_next[queue_bank_tail[handler_entry]];
+      link_next = slot_next[handler_bank_tail];
     end
   end
 
@@ -1274,7 +1418,7 @@ module cold_unit import ct_pkg::*; #(
 
   always_ff @(posedge clk)
     if (reset) link_after <= '0;
-    else if (handler_inserting) link_after <= queue_bank_tail[handler_entry];
+    else if (handler_inserting) link_after <= handler_bank_tail;
 
   // ------------------------------------------------------------------
   // pool slots
@@ -1283,7 +1427,7 @@ module cold_unit import ct_pkg::*; #(
     slot_release = '0;
     for (int bank = 0; bank < 4; bank++)
       if (retire_lookup[bank] && !retire_missed[bank]) slot_release[retire_slot[bank]] = 1'b1;
-    if (sequencer_settle || sequencer_table_full || sequencer_fault) slot_release[queue_head[sequencer_entry]] = 1'b1;
+    if (sequencer_settle || sequencer_table_full || sequencer_fault) slot_release[head_slot] = 1'b1;
     if (handler_refuse) slot_release[handler_slot] = 1'b1;
   end
 
@@ -1372,7 +1516,7 @@ module cold_unit import ct_pkg::*; #(
   logic flush_quiet;
   always_comb begin
     flush_quiet = entry_valid == '0 && wb_used == '0 && !buffer_insert && handler_state == HANDLER_IDLE
-        && sequencer_state == SEQUENCER_IDLE && evict_held == '0 && !out_valid;
+        && sequencer_state == SEQUENCER_IDLE && evict_held == '0 && !out_valid && !push_pending;
     for (int bank = 0; bank < 4; bank++)
       flush_quiet = flush_quiet && flush_next[bank][ENTRY_BITS] && track_count[bank] == '0
           && miss_queue_count[bank] == '0;
@@ -1408,6 +1552,8 @@ module cold_unit import ct_pkg::*; #(
         else $error("miss joined a key whose replay has started");
       assert (!((sequencer_verdict || handler_refuse) && !verdict_room)) else $error("verdict register overrun");
       assert (!(store_write && !slot_free[free_slot])) else $error("request slot %0d taken twice", free_slot);
+      for (int entry = 0; entry < MISS_ENTRIES; entry++)
+        assert (queue_empty[entry] == (queue_count[entry] == '0)) else $error("queue %0d empty flag out of step", entry);
     end
 `endif
 

@@ -46,40 +46,53 @@ module cold_write_back import ct_pkg::*; #(
   logic [SLOT_BITS-1:0] order_tail;
   logic [$clog2(SLOTS+1)-1:0] order_count;
 
-  // lowest free entry: the carry chain isolates it, or trees encode it
+  // lowest free entry, registered: the slot taken by an insert is left out
+  // of the next pick, so inserts may follow each other
   logic [SLOT_BITS-1:0] free_slot;
   logic free_found;
+  logic [SLOTS-1:0] taken;
+  logic [SLOTS-1:0] idle;
   logic [SLOTS-1:0] free_isolated;
+  logic [SLOT_BITS-1:0] free_next;
   always_comb begin
-    free_isolated = ~live & (live + 1'b1);
-    free_slot = '0;
+    taken = insert_valid ? SLOTS'(1) << free_slot : '0;
+    idle = ~(live | taken);
+    free_isolated = idle & (~idle + 1'b1);
+    free_next = '0;
     for (int index = 0; index < SLOTS; index++)
-      if (free_isolated[index]) free_slot = free_slot | SLOT_BITS'(index);
+      if (free_isolated[index]) free_next = free_next | SLOT_BITS'(index);
   end
-  assign free_found = live != '1;
 
-  // one comparator serves the insert and the search, so a search in the
-  // cycle of an insert is void and the caller repeats it; at most one live
-  // entry of a sector is not superseded
-  logic [SECTOR_NUMBER_BITS-1:0] compare_number;
+  always_ff @(posedge clk)
+    if (reset) begin
+      free_slot <= '0;
+      free_found <= 1'b1;
+    end else begin
+      free_slot <= free_next;
+      free_found <= idle != '0;
+    end
+
+  // the insert and the search have their own comparators; a search in the
+  // cycle of an insert misses the new entry, so the caller repeats it. At
+  // most one live entry of a sector is not superseded
   logic [SLOTS-1:0] sector_match;
-  assign compare_number = insert_valid ? insert_sector_number : search_sector_number;
+  logic [SLOTS-1:0] search_match;
   always_comb begin
     search_slot = '0;
     for (int index = 0; index < SLOTS; index++) begin
-      sector_match[index] = live[index] && sector_number[index] == compare_number;
-      if (sector_match[index] && !superseded[index]) search_slot = search_slot | SLOT_BITS'(index);
+      sector_match[index] = live[index] && sector_number[index] == insert_sector_number;
+      search_match[index] = live[index] && sector_number[index] == search_sector_number;
+      if (search_match[index] && !superseded[index]) search_slot = search_slot | SLOT_BITS'(index);
     end
   end
 
-  assign search_pending = sector_match != '0;
-  assign search_hit = (sector_match & ~superseded) != '0;
+  assign search_pending = search_match != '0;
+  assign search_hit = (search_match & ~superseded) != '0;
   assign answer_data = memory[answer_slot];
 
   // issue
   logic [SLOT_BITS-1:0] issue_slot;
   assign issue_slot = order[order_head];
-  assign issue_valid = order_count != '0;
   assign issue_sector_number = sector_number[issue_slot];
   assign issue_id = SDRAM_ID_BITS'(issue_slot);
   assign issue_data = memory[issue_slot];
@@ -94,6 +107,7 @@ module cold_write_back import ct_pkg::*; #(
       order_head <= '0;
       order_tail <= '0;
       order_count <= '0;
+      issue_valid <= 1'b0;
       used <= '0;
     end else begin
       if (insert_valid) begin
@@ -107,6 +121,8 @@ module cold_write_back import ct_pkg::*; #(
       if (issue_valid && issue_ready) order_head <= SLOT_BITS'(order_head + 1'b1);
       order_count <= order_count + ($bits(order_count))'(insert_valid)
           - ($bits(order_count))'(issue_valid && issue_ready);
+      // issue_valid is order_count != 0, kept as a flip-flop
+      issue_valid <= insert_valid || order_count > ($bits(order_count))'(1) || (order_count == 1 && !issue_ready);
       if (done_valid && !done_id[SDRAM_ID_BITS-1]) begin
         live[SLOT_BITS'(done_id)] <= 1'b0;
         superseded[SLOT_BITS'(done_id)] <= 1'b0;
@@ -119,6 +135,7 @@ module cold_write_back import ct_pkg::*; #(
   always_ff @(posedge clk)
     if (!reset) begin
       assert (!(insert_valid && !free_found)) else $error("write-back buffer overrun");
+      assert (issue_valid == (order_count != '0)) else $error("write-back issue flag out of step");
       assert (!(done_valid && !done_id[SDRAM_ID_BITS-1] && !live[SLOT_BITS'(done_id)]))
         else $error("write-done token %0d for a free write-back entry", done_id);
     end

@@ -6,6 +6,8 @@ buffer, synthesized with `yosys read_slang -D SYNTHESIS` and
 with `nextpnr-ecp5 --85k --speed 8 --package CABGA381 --out-of-context
 --placer static --freq 125 --seed N` (nextpnr 0.11.1). The context clock is
 93.75 MHz, so 125 MHz is the one-third margin. The target is not met yet.
+The netlist of the last row below is of the working tree in its final state
+for this record, and its commit is added when it lands.
 
 ## Starting point
 
@@ -49,36 +51,83 @@ the ECP5 flip-flop cannot take together, so each bit cost a LUT.
 
 The unit test passed on seeds 1 to 6 after each change.
 
+## Registered decisions
+
+At 88 to 89 MHz every seed failed on a decision of nine to eleven LUT levels
+that ended on a wide enable: a dispatch park or a sequencer pop into the
+queue counts, heads and tails, a bank load into the tracking counters, or a
+read issue into the entry states. Each decision read a field of the
+sequencer's, the dispatcher's or the response's entry through a 16-way
+multiplexer in the same cycle, so the fixes register those fields or decide
+them a stage early:
+
+- The tracking push follows the load by a cycle. The bank flags (room below
+  eight operations, an evicting operation in flight or held) are registered
+  per bank and for the sequencer's bank, and count the pending push. The
+  write-back room counts it too, which restores the room check's one-cycle
+  lag.
+- The bank request word follows its source while the register is empty,
+  and dispatch does not send while the sequencer acts. The flush yields to
+  every cycle in which the sequencer or dispatch may load, with the flags
+  of the next bank in turn registered a cycle ahead.
+- The sequencer latches its head slot at the fetch and keeps an empty flag
+  beside each queue count. The ready and tag-read vectors it picks from are
+  registered once more. The miss handler refuses only while the sequencer
+  does not act, so the verdict register needs no arbitration on the
+  sequencer's decision.
+- Whether an entry takes a response is decided in the capture stage. An
+  entry with a response in the capture or apply stage does not expire, so
+  nothing can move it out of its wait state between the two stages.
+- The key confirm compares 16-bit pieces while the key memory is read, and
+  ands them in the next cycle. The write-back buffer has separate insert and
+  search comparators, a registered free slot and a registered issue flag,
+  and the read issuer folds its set hold into one register.
+
+The cycle counts of dispatch, the handler and the read issuer are
+unchanged. Two hazards in the first form of these steps are closed here:
+the late push hid an evicting load from the room check for a second cycle,
+and an entry that expired between capture and apply would have taken its
+response over the fault. The earlier failure of `pickup_mid_stream` (an
+extra context in set 4ed0) was seen on an older tree. The same steps,
+rebuilt on the current tree, passed that test, so its cause was not
+demonstrated.
+
 ## Results
 
 | Netlist | LUT4 | TRELLIS_FF | DPR16X4 | DP16KD | CCU2C | Fmax seeds 1, 2, 3 (MHz) |
 |---|---|---|---|---|---|---|
 | before | 14,121 | 8,686 | 320 | 8 | 503 | 47.8, 46.4, 50.9 |
 | shared bank register, hash compare, no data resets | 10,117 | 6,324 | 305 | 8 | 521 | 60.9, 62.4, not run |
-| registered decisions, pipelined reads, registered buffer insert | 9,063 | 6,345 | 309 | 8 | 568 | 88.4, 89.1, not run |
+| registered decisions, pipelined reads, registered buffer insert | 9,063 | 6,345 | 309 | 8 | 568 | 88.4, 89.1, 86.0 |
+| late push, bank flags, early response decision, split key confirm | 8,691 | 6,109 | 313 | 8 | 580 | 94.1, 102.9, 94.8 |
+| folded read hold, registered issue flag | 8,695 | 6,111 | 313 | 8 | 582 | 106.9, 100.5, 106.0 |
+| queue empty flags, separate buffer comparators, registered pick vectors | 9,009 | 6,158 | 313 | 8 | 582 | 105.6, 112.6, 118.3 |
 
-The landed netlist fails by about 3 ns. Its worst paths are mostly routing
-from wide fan-outs, a park decision into the queue-tail enables and a bank
-load into the tracking counters:
+The last netlist fails 125 MHz on every seed, by 1.5 ns on seed 1 and
+0.45 ns on seed 3. Its worst paths are still routing-bound:
 
-    seed 1: free_slot_found_TRELLIS_FF_Q.Q -> queue_tail[11]_TRELLIS_FF_Q_3.CE  11.32 ns
-            Info: 2.19 ns logic, 9.12 ns routing
-    seed 2: dispatch_entry_TRELLIS_FF_Q_2.Q -> issued_count[1]_TRELLIS_FF_Q_6.CE  11.22 ns
-            Info: 2.19 ns logic, 9.02 ns routing
+    seed 1: sequencer_state -> queue_head[8] CE                9.47 ns
+            Info: 2.02 ns logic, 7.45 ns routing
+    seed 2: entry_state[1] -> read_pick (round-robin pick)     8.88 ns
+            Info: 2.38 ns logic, 6.50 ns routing
+    seed 3: miss_bound -> handler_allocate -> entry_state CE   8.45 ns
+            Info: 2.21 ns logic, 6.24 ns routing
 
-Further steps (the tracking push a cycle after the load, the queue
-tail compared a cycle before the insert, a registered buffer slot and
-response write, the bank request word loaded while the register is empty)
-reached 8,799 LUT4 and 98.8 and 106.8 MHz on seeds 1 and 2, but the
-top-level test `pickup_mid_stream` then failed its image compare (an extra
-context in set 4ed0), so they were not kept.
+The starting point of this round failed on paths such as
+
+    seed 1: free_slot_found -> queue_tail[11] CE              11.32 ns
+    seed 3: dispatch_entry -> bank_stream[1].u_track.count    11.63 ns
+
+The unit test passed on seeds 1 to 6 and the top-level suite gave 42
+passed, 0 failed and 4 known misses after the last change. Lint is clean.
 
 ## Open
 
-The unit does not close at 125 MHz and at 9,063 LUT4 is about half again
-the 6,000 estimated for the cold tier. It uses 8 block RAMs, within the 12
-planned. The largest remaining blocks are the
-write-back insert path (four eviction registers and the allocation writes
-into one 256-bit word, about 1,000 LUT4), the per-entry queue state and
-the response, fill and bank request multiplexers. Hold was not checked,
-and seed 3 was run only on the starting netlist.
+The target is missed by 7 to 19 MHz. The remaining paths are the
+sequencer's pop into the queue heads and counts, the read issuer's
+round-robin pick, and the handler's allocation into the entry states, each
+about seven levels over nets that cross the unit. Pipelining the pop by a
+cycle (with the fetch held for it) and picking from a registered vector in
+the read issuer are the next steps. Hold was not checked, the runs use
+`--timing-allow-fail`, and the unit test was not run beyond seeds 1 to 6.
+The cold tier is still about half again its 6,000 LUT estimate.
