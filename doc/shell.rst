@@ -278,10 +278,14 @@ snapshot in full, or zero before the first snapshot after a reset. A
 SNAPSHOT write during a sweep starts a second sweep when the first ends, so
 its snapshot is complete within 104 cycles (1.11 us).
 
-Both snapshot RAMs are read with the host address in the capture cycle, at
-the edge where ``address_q`` takes the same address, and the lane is
-selected behind them, so a counter read needs no more register cycles than
-any other read.
+Both snapshot RAMs are read one cycle before the capture edge and their
+output is registered, because the block RAM's clock-to-output leaves no
+time for the lane select and the register decode in the same cycle. The
+host address is held from the request, so the early read takes the same
+word. It reads the bank that the capture edge will see, and the last fold
+of a sweep, written into that bank in the same cycle, is passed around the
+RAM. A counter read therefore needs no more register cycles than any other
+read.
 
 The frame pulses of the egress are at least 80 ``clk125`` cycles apart.
 The crossing needs them four ``clk125`` cycles apart, so that each toggle
@@ -399,7 +403,7 @@ Reset of one domain
    * - ``clk125``
      - the SDRAM subsystem restarts, and the engine fault that follows restarts the context core; counter 5 keeps its count
    * - context clock
-     - register block back to its reset values, counters 5 to 23 and their snapshot cleared, a transfer in progress answered 0xA2 and a request high at the end of the reset ignored
+     - register block back to its reset values, all 24 counters of every port and their snapshot cleared, a transfer in progress answered 0xA2 and a request high at the end of the reset ignored
    * - engine restart
      - context core and SDRAM subsystem only; settings and counters kept
    * - QSPI (``qspi_cs_n`` high)

@@ -114,27 +114,38 @@ module sdram_controller import ct_pkg::*; #(
   phase_t phase;
   logic [$clog2(POWERUP_CYCLES + POWERUP_MARGIN + 1)-1:0] init_timer;
 
+  // The kind and location of the head command are registered a cycle after
+  // it appears, for the activate decision. The command stays in the queue
+  // until its column command, which takes the data and id from there.
+  logic head_valid;
+  logic head_write;
+  location_t head_place;
+  logic command_taken;
+
   // access source: the training sequence, then the command stream
   logic source_valid;
-  sdram_command_t source;
+  logic source_write;
+  logic [SDRAM_ID_BITS-1:0] source_id;
+  sector_t source_data;
+  location_t place;
   logic training;
-
-  assign training = phase == TRAIN_WRITE || phase == TRAIN_READ;
+  logic training_write;
+  logic running;
 
   always_comb begin
-    source = command;
-    source_valid = phase == RUNNING && command_valid;
+    source_valid = running && head_valid;
+    source_write = head_write;
+    source_id = command.id;
+    source_data = command.data;
+    place = head_place;
     if (training) begin
-      source.write = phase == TRAIN_WRITE;
-      source.sector_number = TRAINING_SECTOR;
-      source.id = '0;
-      source.data = training_data();
       source_valid = 1'b1;
+      source_write = training_write;
+      source_id = '0;
+      source_data = training_data();
+      place = locate(TRAINING_SECTOR);
     end
   end
-
-  location_t place;
-  assign place = locate(source.sector_number);
 
   // return queues
   logic [2:0] read_queue_count;
@@ -194,19 +205,26 @@ module sdram_controller import ct_pkg::*; #(
 
   logic activate;
   assign activate = source_valid && !column_pending && !refresh_due && hold_free && bank_free[place.bank]
-      && (source.write ? write_gap_free && (write_credit || training) : read_gap_free && (read_credit || training));
+      && (source_write ? write_gap_free && (write_credit || training) : read_gap_free && (read_credit || training));
 
   logic column_issue;
   assign column_issue = column_pending && column_wait == '0;
+
+  assign command_taken = running && column_issue;
+  assign command_ready = command_taken;
+
+  always_ff @(posedge clk) begin
+    head_valid <= !reset && command_valid && !command_taken;
+    head_write <= command.write;
+    head_place <= locate(command.sector_number);
+  end
 
   logic refresh_issue;
   assign refresh_issue = refresh_due && phase >= TRAIN_WRITE && !column_pending && banks_idle
       && command_hold == '0 && write_beats == '0;
 
-  assign command_ready = phase == RUNNING && column_issue;
-
   // read capture
-  logic [LATENCY_LIMIT:0] read_track;
+  logic [LATENCY_LIMIT-1:0] read_track;
   logic [SDRAM_ID_BITS-1:0] read_track_id [LATENCY_LIMIT+1];
   logic read_track_training [LATENCY_LIMIT+1];
   logic [3:0] read_latency;
@@ -214,8 +232,14 @@ module sdram_controller import ct_pkg::*; #(
   logic [3:0] capture_beats;
   logic capture_training;
   logic [31:0] dq_sample;
+  logic [LATENCY_LIMIT:0] read_track_next;
+  logic capture_start;
 
   assign dq_sample = capture_edge ? pad_dq_fall : pad_dq_rise;
+  assign read_track_next = {read_track[LATENCY_LIMIT-1:0], column_issue && !column_write};
+
+  // the first beat is picked from the track a cycle early, so the capture enables start from a flip-flop
+  always_ff @(posedge clk) capture_start <= !reset && running && read_track_next[read_latency];
 
   // training search
   logic [3:0] search_count;
@@ -229,6 +253,9 @@ module sdram_controller import ct_pkg::*; #(
   always_ff @(posedge clk) begin
     if (reset) begin
       phase <= INIT_POWERUP;
+      training <= 1'b0;
+      training_write <= 1'b0;
+      running <= 1'b0;
       init_timer <= '0;
       init_done <= 1'b0;
       pad_cke <= 1'b1;
@@ -343,20 +370,24 @@ module sdram_controller import ct_pkg::*; #(
             phase <= INIT_MODE;
           end
         INIT_MODE:
-          if (command_hold == '0) phase <= TRAIN_WRITE;
+          if (command_hold == '0) begin
+            phase <= TRAIN_WRITE;
+            training <= 1'b1;
+            training_write <= 1'b1;
+          end
         default: ;
       endcase
 
       // activate
-      if (activate && phase >= TRAIN_WRITE) begin
+      if (activate) begin
         {pad_ras_n, pad_cas_n, pad_we_n} <= COMMAND_ACTIVATE;
         pad_ba <= place.bank;
         pad_a <= {1'b0, place.row};
-        bank_timer[place.bank] <= 5'(source.write ? WRITE_BANK_BUSY - 1 : READ_BANK_BUSY - 1);
+        bank_timer[place.bank] <= 5'(source_write ? WRITE_BANK_BUSY - 1 : READ_BANK_BUSY - 1);
         bank_free[place.bank] <= 1'b0;
         read_gap_free <= 1'b0;
         write_gap_free <= 1'b0;
-        if (source.write) begin
+        if (source_write) begin
           read_gap <= 4'(WRITE_TO_ANY - 1);
           write_gap <= 4'(WRITE_TO_ANY - 1);
         end else begin
@@ -365,7 +396,7 @@ module sdram_controller import ct_pkg::*; #(
         end
         column_pending <= 1'b1;
         column_wait <= 2'(T_RCD - 1);
-        column_write <= source.write;
+        column_write <= source_write;
         column_bank <= place.bank;
         column_address <= place.column;
       end
@@ -377,16 +408,20 @@ module sdram_controller import ct_pkg::*; #(
         pad_a <= {2'b00, 1'b1, 1'b0, column_address};
         column_pending <= 1'b0;
         if (column_write) begin
-          pad_dq_out <= source.data[31:0];
+          pad_dq_out <= source_data[31:0];
           pad_dq_enable <= 1'b1;
-          write_rest <= source.data[255:32];
+          write_rest <= source_data[255:32];
           write_beats <= 4'(BURST - 1);
-          write_id <= source.id;
+          write_id <= source_id;
           write_training <= training;
         end
-        if (phase == TRAIN_WRITE) phase <= TRAIN_READ;
+        if (phase == TRAIN_WRITE) begin
+          phase <= TRAIN_READ;
+          training_write <= 1'b0;
+        end
         if (phase == TRAIN_READ) begin
           phase <= TRAIN_SEARCH;
+          training <= 1'b0;
           search_count <= '0;
           found_rise <= 1'b0;
           found_fall <= 1'b0;
@@ -415,8 +450,8 @@ module sdram_controller import ct_pkg::*; #(
       end
 
       // read tracking, one stage a cycle from the read command
-      read_track <= {read_track[LATENCY_LIMIT-1:0], column_issue && !column_write};
-      read_track_id[0] <= source.id;
+      read_track <= read_track_next[LATENCY_LIMIT-1:0];
+      read_track_id[0] <= source_id;
       read_track_training[0] <= training;
       for (int stage = 1; stage <= LATENCY_LIMIT; stage++) begin
         read_track_id[stage] <= read_track_id[stage-1];
@@ -424,7 +459,7 @@ module sdram_controller import ct_pkg::*; #(
       end
 
       // beat 0 arrives in the cycle its track stage is set
-      if (phase == RUNNING && read_track[read_latency]) begin
+      if (capture_start) begin
         read_assembly.data <= {dq_sample, read_assembly.data[255:32]};
         read_assembly.id <= read_track_id[read_latency];
         capture_training <= read_track_training[read_latency];
@@ -436,8 +471,8 @@ module sdram_controller import ct_pkg::*; #(
       end
 
       // accesses between activate and their return entry
-      reads_open <= reads_open + 3'(activate && !source.write && !training) - 3'(read_push);
-      writes_open <= writes_open + 3'(activate && source.write && !training) - 3'(done_push);
+      reads_open <= reads_open + 3'(activate && !source_write && !training) - 3'(read_push);
+      writes_open <= writes_open + 3'(activate && source_write && !training) - 3'(done_push);
 
       // training: find the first two beats on either sampling edge
       if (phase == TRAIN_SEARCH) begin
@@ -458,13 +493,17 @@ module sdram_controller import ct_pkg::*; #(
             read_latency <= latency_rise;
             init_done <= 1'b1;
             phase <= RUNNING;
+            running <= 1'b1;
           end else if (found_fall) begin
             capture_edge <= 1'b1;
             read_latency <= latency_fall;
             init_done <= 1'b1;
             phase <= RUNNING;
+            running <= 1'b1;
           end else begin
             phase <= TRAIN_WRITE;
+            training <= 1'b1;
+            training_write <= 1'b1;
           end
         end
       end
@@ -475,6 +514,9 @@ module sdram_controller import ct_pkg::*; #(
   always_ff @(posedge clk)
     if (!reset) begin
       assert (!(activate && column_issue)) else $error("activate and column command in one cycle");
+      assert (training == (phase == TRAIN_WRITE || phase == TRAIN_READ) && training_write == (phase == TRAIN_WRITE)
+          && running == (phase == RUNNING)) else $error("phase flags differ from the phase");
+      assert (!activate || phase >= TRAIN_WRITE) else $error("activate before the mode register is loaded");
       assert (!(read_push && read_queue_count == 3'(QUEUE_DEPTH))) else $error("read queue overrun");
     end
 `endif

@@ -135,6 +135,7 @@ module statistics #(
   logic add_capture;
   logic add_end;
   logic bank;
+  logic bank_next;
   logic snapshot_taken;
 
   always_ff @(posedge clk)
@@ -154,6 +155,8 @@ module statistics #(
       add_end <= read_valid && read_end;
     end
 
+  assign bank_next = add_end ? ~bank : bank;
+
   always_ff @(posedge clk)
     if (reset) begin
       bank <= 1'b0;
@@ -163,7 +166,7 @@ module statistics #(
       snapshot_taken <= 1'b1;
     end
 
-  // host read, one cycle; the sweep never writes the bank being read
+  // host read
   logic [LANES-1:0][63:0] lane_value;
   logic [LANE_BITS-1:0] read_lane;
 
@@ -228,9 +231,25 @@ module statistics #(
     always_ff @(posedge clk)
       if (add_capture) snapshot[{~bank, add_address}] <= sum;
 
+    // Read the ram a cycle before the capture edge, so that its output
+    // reaches a flip-flop before the selects. The host address is held from
+    // the request, so the word is the same. The read takes the bank that
+    // the capture edge will see, and the last fold of a sweep, written into
+    // that bank in the same cycle, is taken around the ram.
+    logic [ADDRESS_BITS-1:0] host_address;
+    logic [63:0] early;
+    logic bypass;
+    logic [63:0] bypass_value;
     logic [63:0] value;
 
-    always_ff @(posedge clk) value <= snapshot[{bank, LOCAL_BITS'(read_port >> LANE_BITS), read_counter}];
+    assign host_address = {LOCAL_BITS'(read_port >> LANE_BITS), read_counter};
+
+    always_ff @(posedge clk) begin
+      early <= snapshot[{bank_next, host_address}];
+      bypass <= add_end && add_address == host_address;
+      bypass_value <= sum;
+      value <= bypass ? bypass_value : early;
+    end
 
     assign lane_value[l] = value;
   end
