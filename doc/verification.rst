@@ -11,7 +11,11 @@ every counter, which is compared with the counts kept by the testbench.
 
 ``tests/run_tests.sh`` builds the testbench (in ``/var/cache/elkton-ct/tb``,
 or ``$BUILD_DIR/tb``), runs the short tests, prints one line per test and
-closes with ``N known misses`` and ``N passed, N failed``. A missing tool or
+closes with ``N known misses`` and ``N passed, N failed``. It also runs the
+shell unit test ``tb_statistics_reset`` through ``tb/unit/shell/run.sh``,
+built in ``unit/shell`` of the same folder. The other unit tests are run
+by their own ``run.sh`` in ``tb/unit/cold``, ``tb/unit/ctx`` and
+``tb/unit/shell`` and are not part of ``make test``. A missing tool or
 file, a build error, a time-out or an unread case file counts as a failure.
 ``tests/run_long.sh`` runs the full-load test, which is not part of CI.
 Setting ``TB_VERBOSE`` in the environment prints every verdict and
@@ -97,6 +101,13 @@ design order from the context core's own outputs. It checks the following.
   model's image.
 * Counters 0 to 21 of every port equal the testbench's own counts. Counter
   22 is read but not compared, and counter 23 must be zero.
+* In a test with ``miss_limit``, every miss served alone takes no longer
+  than the limit, and at least one miss is served alone. The service time
+  of a miss is taken at the cold unit's SDRAM port, from the command of
+  its tag read to the data of its hot sector read. A miss is served alone
+  when no other SDRAM command is in flight at its tag read and none is
+  issued before its hot sector data arrives. Every test prints the number
+  of misses measured and the worst and mean times.
 * Register reads return the documented reset value or the last value
   written within the field width, unlisted addresses read as zero, writes to
   read-only or unlisted addresses are refused (status 0xA4) and every other
@@ -226,6 +237,8 @@ command, and ``#`` starts a comment.
      - holds both sides of the SDRAM controller's command handshake, so
        every read and write waits in the cold-tier unit and its crossing and
        the write-back buffer keeps its entries, while refresh goes on
+   * - ``miss_limit NS``
+     - sets the limit on the service time of a miss served alone
    * - ``needs aging``, ``needs meter``
      - fails the test unless an OP_AGE reached a bank during the test, or
        unless IMAGE reads the meter image
@@ -343,6 +356,21 @@ Tests
        -20 ppm, 1,518-byte frames at line rate
      - inter-frame gap, 20 us crossing
      - pass
+   * - ``tb_statistics_reset`` (``tb/unit/shell``)
+     - register block and statistics with every counter of every port
+       counting, snapshots taken so that either snapshot bank is active, and
+       24 context resets of 2 to 5 cycles at steps spread over the fold
+       round. Two counters are read 4 cycles after each reset and must be
+       zero, and after new traffic a quiet snapshot must equal the counts
+       since the reset, for all 96 counters
+     - context reset with counts in the statistics RAM
+     - pass
+   * - ``miss_service_unloaded``
+     - 48 misses, each served with the SDRAM otherwise idle, on both links
+       and both directions, every one a tag read and a hot sector read with
+       the dirty neighbour written back before the next, limit 344 ns
+     - worst service time of one miss
+     - known miss, 501 to 512 ns
    * - ``reset_rx_idle_port``
      - receive domain of port 0 reset while ports 2 and 3 carry traffic, a
        frame and a host read in the first cycle after the reset, epoch
@@ -432,6 +460,27 @@ into the coherence models. A pass shows that the scoreboard and the final
 image compare found no error in that scenario, not that the timing which
 made the model fail was reached, because the bench controls the pins and
 not the pipeline.
+
+``miss_service_unloaded`` fails on the design. Each SDRAM read takes 213 to
+224 ns from the cold unit's command to its data (20 or 21 context cycles),
+and the cold unit takes 75 ns from the tag data to the hot sector read, so
+a miss served alone takes 501 to 512 ns. Two reads of 14 SDRAM cycles, a
+precharge, a read-to-write turnaround of four cycles and a refresh of tRFC
+already add up to 344 ns, which leaves nothing for the crossings, the read
+capture or the cold unit's own cycles. The limit stays at the
+specification's figure, and the test is listed as a known miss.
+
+The test does not detect planted fault F001, which loads the cold unit's
+command register only when it is empty. A miss served alone always finds
+the register empty, and under load the SDRAM takes one sector per 8 or
+more cycles of 8 ns, fewer than the one command per two context cycles
+that the fault leaves. A line-rate run of 10 repeats gave 230.6 MB/s and
+a worst 1,518-byte crossing of 13.44 us on the design, and 231.7 MB/s and
+13.70 us with the fault. ``tb_statistics_reset`` does not detect F004
+either. With a reset of two cycles or more the early fold writes zero to
+the first RAM word, the value that the first fold writes one cycle later,
+and with a reset of one cycle the stale word it writes is overwritten in
+the first round, during which the RAM is not read.
 
 The aging cases also need the reference model to age its image, since the
 final compare would otherwise see every freed way as an error. The meter

@@ -114,6 +114,9 @@ struct Harness {
   bool fault_expected = false;
   bool needs_aging = false, needs_meter = false;
   int age_operations = 0;
+  double miss_limit = 0;
+  int misses_alone = 0, misses_shared = 0;
+  double miss_alone_worst = 0, miss_alone_total = 0, miss_shared_worst = 0;
   uint32_t image_register = 0;
   bool line_busy[4] = {false, false, false, false};
   std::map<std::pair<int, ct::u128>, int> last_commit;
@@ -621,6 +624,10 @@ bool load_case(const std::string& path) {
       if (words[1] == "aging") h.needs_aging = true;
       else if (words[1] == "meter") h.needs_meter = true;
       else ok = false;
+      if (ok) continue;
+    } else if (verb == "miss_limit" && words.size() == 2) {
+      h.miss_limit = double(parse_number(words[1], ok));
+      ok = ok && h.miss_limit > 0;
       if (ok) continue;
     } else if (verb == "sdram_hold" && words.size() == 2) {
       command.kind = SDRAM_HOLD;
@@ -1166,8 +1173,27 @@ void tb_age_operation(int bank) {
   (void)bank;
 }
 
+void tb_miss_service(int entry, double start, double tag_data, double hot_read, double finish, int alone) {
+  double time = finish - start;
+  if (h.verbose)
+    std::printf("%.0f: miss entry %d served in %.0f ns (tag data %.0f, hot read %.0f, hot data %.0f)%s\n", finish,
+                entry, time, tag_data - start, hot_read - tag_data, finish - hot_read, alone ? ", alone" : "");
+  if (!alone) {
+    h.misses_shared++;
+    h.miss_shared_worst = std::max(h.miss_shared_worst, time);
+    return;
+  }
+  h.misses_alone++;
+  h.miss_alone_total += time;
+  h.miss_alone_worst = std::max(h.miss_alone_worst, time);
+  if (h.miss_limit > 0 && time > h.miss_limit)
+    h.error("miss of entry %d served alone in %.0f ns, tag read at %.0f ns, limit %.0f ns", entry, time, start,
+            h.miss_limit);
+}
+
 int tb_finish(double now) {
   int passed = 0, dropped = 0, frames_sent = 0;
+  if (h.miss_limit > 0 && h.misses_alone == 0) h.error("miss_limit set, and no miss was served alone");
   if (h.needs_aging && h.age_operations == 0) h.error("needs aging, and no OP_AGE reached a bank");
   if (h.needs_meter && !(h.image_register & 0x100))
     h.error("needs the meter image, and IMAGE reads %08x", h.image_register);
@@ -1209,6 +1235,10 @@ int tb_finish(double now) {
   if (egress_seconds > 0)
     std::printf("%s: forwarded %.1f Mb/s in %.1f us on the four egress ports\n", h.test.c_str(),
                 h.bytes_out * 8 / egress_seconds / 1e6, egress_seconds * 1e6);
+  if (h.misses_alone + h.misses_shared > 0)
+    std::printf("%s: misses served alone %d, worst %.0f ns, mean %.0f ns, with other sdram traffic %d, worst %.0f ns\n",
+                h.test.c_str(), h.misses_alone, h.miss_alone_worst,
+                h.misses_alone ? h.miss_alone_total / h.misses_alone : 0.0, h.misses_shared, h.miss_shared_worst);
   std::printf("%s: simulated to %.0f ns, %d errors\n", h.test.c_str(), now, h.errors);
   return h.errors;
 }

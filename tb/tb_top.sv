@@ -31,6 +31,8 @@ module tb_top;
   import "DPI-C" function void tb_traffic_window(output real first, output real last);
   import "DPI-C" function void tb_counter(input int port, input int index, input longint value);
   import "DPI-C" function void tb_age_operation(input int bank);
+  import "DPI-C" function void tb_miss_service(input int entry, input real start, input real tag_data,
+                                               input real hot_read, input real finish, input int alone);
 
   // board
   logic osc_25m = 0;
@@ -175,6 +177,66 @@ module tb_top;
           tb_verdict(p, ctx_cycle, int'(dut.u_ctx.verdict[p].pass), int'(dut.u_ctx.verdict[p].reason),
                      int'(dut.u_ctx.verdict[p].port), int'(dut.u_ctx.verdict[p].sequence_number),
                      int'(dut.u_ctx.verdict[p].epoch));
+    end
+  end
+
+  // miss service at the cold unit's sdram port, from an entry's tag read command
+  // to the data of its hot sector read
+  realtime miss_start [16];
+  realtime miss_tag_data [16];
+  realtime miss_hot_read [16];
+  int miss_stage [16];
+  bit miss_alone [16];
+  int sdram_in_flight = 0;
+
+  always @(posedge dut.u_ctx.clk) begin
+    automatic logic [SDRAM_ID_BITS-1:0] id;
+    automatic int entry;
+
+    if (dut.u_ctx.reset || dut.sdram_reset) begin
+      sdram_in_flight = 0;
+      for (int e = 0; e < 16; e++) miss_stage[e] = 0;
+    end else begin
+      if (dut.u_ctx.u_cold.sdram_read_valid && dut.u_ctx.u_cold.sdram_read_ready) begin
+        id = dut.u_ctx.u_cold.sdram_read.id;
+        sdram_in_flight--;
+        if (id[SDRAM_ID_BITS-1]) begin
+          entry = int'(id[3:0]);
+          if (miss_stage[entry] == 1) begin
+            miss_stage[entry] = 2;
+            miss_tag_data[entry] = $realtime;
+          end else if (miss_stage[entry] == 3) begin
+            tb_miss_service(entry, miss_start[entry], miss_tag_data[entry], miss_hot_read[entry], $realtime,
+                            int'(miss_alone[entry]));
+            miss_stage[entry] = 0;
+          end
+        end
+      end
+      if (dut.u_ctx.u_cold.sdram_write_done_valid) sdram_in_flight--;
+
+      if (dut.u_ctx.u_cold.sdram_command_valid && dut.u_ctx.u_cold.sdram_command_ready) begin
+        id = dut.u_ctx.u_cold.sdram_command.id;
+        entry = id[SDRAM_ID_BITS-1] && !dut.u_ctx.u_cold.sdram_command.write ? int'(id[3:0]) : -1;
+
+        // any other command shares the sdram with a miss in progress
+        for (int e = 0; e < 16; e++)
+          if (e != entry && miss_stage[e] != 0) miss_alone[e] = 1'b0;
+
+        if (entry >= 0) begin
+          if (dut.u_ctx.u_cold.sdram_command.sector_number[19]) begin
+            miss_stage[entry] = 1;
+            miss_start[entry] = $realtime;
+            miss_alone[entry] = sdram_in_flight == 0;
+          end else if (miss_stage[entry] == 2) begin
+            miss_stage[entry] = 3;
+            miss_hot_read[entry] = $realtime;
+            if (sdram_in_flight != 0) miss_alone[entry] = 1'b0;
+          end else begin
+            miss_stage[entry] = 0;
+          end
+        end
+        sdram_in_flight++;
+      end
     end
   end
 

@@ -131,6 +131,11 @@ build_in_background loopback verilator --binary --timing $lint --top-module tb_l
   -Mdir "$build/loopback" -j $small_jobs
 loopback_build=$!
 
+# shell unit test, beside the builds
+build_in_background unit_shell env SHELL_BUILD="$build/unit/shell" SHELL_RTL="$root/rtl" \
+  bash "$root/tb/unit/shell/run.sh" tb_statistics_reset
+unit_shell_run=$!
+
 # sdram model checks, each scenario must trip exactly its own check
 if built $sdram_check_build sdram_check; then
   for scenario in good powerup init mode tmrd trfc trcd trp tras tras_max trc trrd twr refresh \
@@ -165,6 +170,18 @@ else
       result FAIL "$name" "$(grep -m1 '^ERROR\|^FAIL' "$log" || echo "see $log")"
     fi
   done
+fi
+
+# shell unit test
+wait $unit_shell_run
+log=$build/logs/unit_shell_build.log
+if [ "$(cat "$build/unit_shell.status" 2>/dev/null)" = 0 ] && grep -q "^tb_statistics_reset: passed" "$log"; then
+  result PASS tb_statistics_reset
+elif grep -q "^tb_statistics_reset: build failed" "$log"; then
+  result FAIL "build tb_statistics_reset" "see $log"
+else
+  result FAIL tb_statistics_reset "$(grep -m1 '^FAIL' "$build/unit/shell/tb_statistics_reset/run.log" 2>/dev/null \
+    || echo "see $log")"
 fi
 
 # design tests

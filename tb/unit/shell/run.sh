@@ -54,8 +54,10 @@ host="$root/rtl/ct_pkg.sv $root/rtl/lib/sync_bit.sv $rtl/top/transmit_counters.s
   $rtl/top/registers.sv $here/tb_host_port.sv"
 statistics="$root/rtl/ct_pkg.sv $root/rtl/lib/sync_bit.sv $rtl/top/transmit_counters.sv $rtl/top/statistics.sv \
   $rtl/top/registers.sv $here/tb_statistics.sv"
+statistics_reset="$root/rtl/ct_pkg.sv $root/rtl/lib/sync_bit.sv $rtl/top/transmit_counters.sv $rtl/top/statistics.sv \
+  $rtl/top/registers.sv $here/tb_statistics_reset.sv"
 
-tests=${*:-tb_primitives tb_host_port tb_statistics tb_supervisor}
+tests=${*:-tb_primitives tb_host_port tb_statistics tb_statistics_reset tb_supervisor}
 for t in $tests; do
   case $t in
     tb_primitives)
@@ -63,6 +65,7 @@ for t in $tests; do
       icarus tb_primitives $primitives ;;
     tb_host_port) verilate tb_host_port $host ;;
     tb_statistics) verilate tb_statistics $statistics ;;
+    tb_statistics_reset) verilate tb_statistics_reset $statistics_reset ;;
     tb_supervisor) verilate tb_supervisor $supervisor ;;
   esac
 done
