@@ -219,7 +219,10 @@ on its way to the SDRAM is always found. SDRAM ids 0 to 15 are buffer
 entries and ids 16 to 31 are reads of miss-table entries 0 to 15.
 
 Writes are issued ahead of reads while the buffer is half full or more,
-and otherwise when no read is waiting.
+and otherwise when no read is waiting. Reads and writes leave through one
+command register, which is refilled in the cycle that the SDRAM subsystem
+takes its command, so writes waiting in the buffer leave one a cycle while
+the command FIFO has room.
 
 Credits
 -------
