@@ -21,6 +21,10 @@ file, a build error, a time-out or an unread case file counts as a failure.
 Setting ``TB_VERBOSE`` in the environment prints every verdict and
 evaluation with its case file line and latency.
 
+After the design cases, ``command_register_refill`` adds up the refill
+counts of their logs and fails unless a write waited at a command take at
+least once, so the refill check cannot pass without having been exercised.
+
 ``tests/known_misses.txt`` lists the tests that are expected to fail until
 a feature is built, one line each with the test name and the reason. A
 listed test still runs. While it fails it prints ``MISS name (reason)`` and
@@ -108,6 +112,15 @@ design order from the context core's own outputs. It checks the following.
   when no other SDRAM command is in flight at its tag read and none is
   issued before its hot sector data arrives. Every test prints the number
   of misses measured and the worst and mean times.
+* The cold unit's command register is refilled as the Write-back buffer
+  section of the cold-tier chapter states. In every context cycle in which
+  the command FIFO has room (``sdram_command_ready``) and a write waits in
+  the write-back buffer (``wb_issue_valid``) that no read holds back
+  (``wb_used`` at least half of the 16 entries, or ``read_want`` low), the
+  register must hold that write, with its id and sector number, in the next
+  cycle. A context reset in either cycle skips the check. Every test prints
+  how often the condition arose, counted apart for a register that was
+  being taken and one that was empty.
 * Register reads return the documented reset value or the last value
   written within the field width, unlisted addresses read as zero, writes to
   read-only or unlisted addresses are refused (status 0xA4) and every other
@@ -365,6 +378,12 @@ Tests
        since the reset, for all 96 counters
      - context reset with counts in the statistics RAM
      - pass
+   * - ``command_register_refill``
+     - the refill check held in every design case, and the condition arose
+       after a take 195 times and with an empty register 433 times over
+       the 25 design cases
+     - command register refill rule of the cold-tier chapter
+     - pass
    * - ``miss_service_unloaded``
      - 48 misses, each served with the SDRAM otherwise idle, on both links
        and both directions, every one a tag read and a hot sector read with
@@ -476,8 +495,11 @@ the register empty, and under load the SDRAM takes one sector per 8 or
 more cycles of 8 ns, fewer than the one command per two context cycles
 that the fault leaves. A line-rate run of 10 repeats gave 230.6 MB/s and
 a worst 1,518-byte crossing of 13.44 us on the design, and 231.7 MB/s and
-13.70 us with the fault. ``tb_statistics_reset`` does not detect F004
-either. With a reset of two cycles or more the early fold writes zero to
+13.70 us with the fault. The command register refill check detects it in
+each of the 20 design cases that are not known misses, at the first write
+that waits at a take. ``tb_statistics_reset`` does not
+detect F004, and the fault is marked equivalent in the planted-fault
+table. With a reset of two cycles or more the early fold writes zero to
 the first RAM word, the value that the first fold writes one cycle later,
 and with a reset of one cycle the stale word it writes is overwritten in
 the first round, during which the RAM is not read.

@@ -240,6 +240,36 @@ module tb_top;
     end
   end
 
+  // command register refill
+  // checked: if in cycle t the command fifo has room (sdram_command_ready), and a
+  // write waits in the write-back buffer (wb_issue_valid) that no read holds back
+  // (wb_used at least half the buffer, or read_want low), then in cycle t + 1 the
+  // command register holds that write (valid, write, its id and sector number)
+  int refill_after_take = 0;
+  int refill_from_empty = 0;
+  bit refill_due = 0;
+  logic [SDRAM_ID_BITS-1:0] refill_id;
+  logic [SECTOR_NUMBER_BITS-1:0] refill_sector;
+
+  always @(posedge dut.u_ctx.clk) begin
+    if (refill_due && !dut.u_ctx.u_cold.reset
+        && !(dut.u_ctx.u_cold.sdram_command_valid && dut.u_ctx.u_cold.sdram_command.write
+             && dut.u_ctx.u_cold.sdram_command.id == refill_id
+             && dut.u_ctx.u_cold.sdram_command.sector_number == refill_sector))
+      tb_error($sformatf("command register not refilled with write-back entry %0d (sector %0d) at %.1f ns",
+                         refill_id, refill_sector, $realtime));
+    refill_due = 0;
+
+    if (!dut.u_ctx.u_cold.reset && dut.u_ctx.u_cold.sdram_command_ready && dut.u_ctx.u_cold.wb_issue_valid
+        && (dut.u_ctx.u_cold.wb_used >= dut.u_ctx.u_cold.WRITE_BACK_SLOTS / 2 || !dut.u_ctx.u_cold.read_want)) begin
+      refill_due = 1;
+      refill_id = dut.u_ctx.u_cold.wb_issue_id;
+      refill_sector = dut.u_ctx.u_cold.wb_issue_number;
+      if (dut.u_ctx.u_cold.sdram_command_valid) refill_after_take++;
+      else refill_from_empty++;
+    end
+  end
+
   // host port
   task automatic host_write(logic [23:0] address, logic [31:0] data);
     logic [7:0] status;
@@ -426,6 +456,8 @@ module tb_top;
                  test, u_sdram_model.reads, u_sdram_model.writes, u_sdram_model.refreshes,
                  32.0 * (burst_history[to] - burst_history[from]) / (1.0 * (to - from)));
     end
+    $display("%s: command register refills checked, %0d after a take and %0d into an empty register",
+             test, refill_after_take, refill_from_empty);
     errors += u_sdram_model.violations;
     if (errors == 0) $display("PASS %s", test);
     else $display("FAIL %s", test);

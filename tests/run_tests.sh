@@ -233,4 +233,13 @@ if [ "$reported" -ne "$(echo "$cases" | wc -w)" ]; then
   result FAIL "design cases" "$reported results for $(echo "$cases" | wc -w) case files"
 fi
 
+# command register refill, checked in every design case, must have been seen
+refills=$(sed -n 's/.*command register refills checked, \([0-9]*\) after a take.*/\1/p' "$build"/logs/*.log \
+  | awk '{n += $1} END {print n + 0}')
+if [ "$refills" -gt 0 ]; then
+  result PASS command_register_refill "$refills refills after a take"
+else
+  result FAIL command_register_refill "no write waited at a command take in any design case"
+fi
+
 finish complete
