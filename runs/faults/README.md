@@ -25,10 +25,13 @@ reset. Verilator starts the RAM at zero and no test resets the context
 domain with counts in the RAM, so the early fold adds zero. Whether the
 fault is equivalent in hardware has not been shown.
 
-The planted-fault run is therefore not part of CI yet. It runs by hand
-with `make faults`, and CI runs only the script's self-test.
+The planted-fault run was therefore kept out of CI after run 1.
 
-## Run 2, tables of seeds 20261221 and 20261222, commit a04174a with the refill check
+## Run 2, tables of seeds 20261221 and 20261222, tree of commit f9fdc84
+
+The run was made before the commit, on commit a04174a with the refill check,
+the table and the run record uncommitted. Those files equal commit f9fdc84,
+which differs from the run's tree only in `.ci/run`.
 
 F001 is now caught by a testbench check of the command register rule in the
 Write-back buffer section of the cold-tier chapter. In every context cycle
