@@ -177,14 +177,22 @@ Verdict merge
 
 Each bank's verdicts enter a queue of 16. A bank stops issuing while its
 queue holds eight or more, which leaves room for the at most eight
-operations in flight. Each ingress port takes one verdict a cycle from its
-class policy register first and then, in turn, from the four bank queues
-and the cold-tier policy verdicts. A verdict whose epoch is not the port's
-current epoch is discarded and pulses ``stale_epoch_pulse``.
+operations in flight. Each bank queue and the cold-tier policy output
+feed a buffer of two places, so that no ready signal crosses the merge.
+Each port takes one verdict a cycle from its class policy register first
+and then, in turn, from the four bank buffers and the cold-tier policy
+verdicts, and the merge result is registered before the reorder. A verdict
+whose epoch is not the port's current epoch is discarded and pulses
+``stale_epoch_pulse``.
 
 Requests of classes 1 to 5 are answered from ``class_pass`` with reason
-policy_class. Class 0 requests go to the cold tier one a cycle, taken
-round-robin over the ports. A request whose epoch is not the port's
+policy_class. Each port's requests enter a buffer of two places, so
+``request_ready`` comes from its count, and a port is taken at most every
+other cycle. Class 0 requests go to the cold tier through one lookup
+register, refilled after it empties (one lookup every two cycles), taken
+round-robin over the ports. The slot of a request is allocated in the
+reorder from a register one cycle after the grant, and the arrival time is
+stamped there. A request whose epoch is not the port's
 current epoch is taken and dropped without a verdict, because its frame
 was lost with the reset of its receive domain.
 
@@ -220,7 +228,8 @@ is free, waiting, resolved or late.
 The head slot leaves in sequence order. When it is waiting and
 ``now - arrival`` (16-bit cycles) has reached ``deadline_cycles``, the
 deadline verdict (reason policy_deadline, pass from ``deadline_pass``) is
-sent one cycle later. A verdict that arrives in the cycle its slot's
+sent two or three cycles later. Verdicts leave through an output buffer of
+two places, so ``verdict_ready`` of the ingress port stops there. A verdict that arrives in the cycle its slot's
 deadline verdict is sent counts as late. A late slot is not reused until
 its verdict arrives, so the port stops taking requests at that sequence
 number instead of giving one frame two verdicts.
@@ -231,6 +240,8 @@ the oldest slot one slot a cycle.
 
 When a port's epoch changes, the core stops taking that port's requests
 for the cycle of the change and the reorder restarts empty at sequence 0.
+The reorder sends nothing in that cycle and empties its output buffer, so
+no verdict of the old epoch leaves with the new epoch's label.
 
 Timebase
 --------

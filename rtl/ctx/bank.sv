@@ -166,13 +166,12 @@ module bank import ct_pkg::*; #(
 
   // op store
   // ops retire in issue order with at most eight in flight, so a slot written
-  // at issue is read back by a counter of its own, in the result stage for
-  // the fill and in the write stage for the request
+  // at issue is read back by a counter in the result stage; the request is
+  // registered into the write stage, so the bank outputs come from flip-flops
   request_t request_memory [16];
   fill_t fill_memory [16];
   logic [3:0] issue_slot;
   logic [3:0] result_slot;
-  logic [3:0] commit_slot;
 
   always_ff @(posedge clk) begin
     if (incoming.valid) begin
@@ -185,11 +184,9 @@ module bank import ct_pkg::*; #(
     if (reset) begin
       issue_slot <= '0;
       result_slot <= '0;
-      commit_slot <= '0;
     end else begin
       if (incoming.valid) issue_slot <= issue_slot + 1'b1;
       if (stage_6.valid) result_slot <= result_slot + 1'b1;
-      if (commit.valid) commit_slot <= commit_slot + 1'b1;
     end
   end
 
@@ -358,12 +355,15 @@ module bank import ct_pkg::*; #(
   // outputs
   // key bits 11:2 of a lookup, settle or age are its entry index
   request_t request_7;
+  always_ff @(posedge clk) begin
+    request_7 <= request_memory[result_slot];
+    request_7.mkey[11:2] <= stage_6.index;
+  end
+
   always_comb begin
     logic evaluated;
     evaluated = (commit.kind == OP_LOOKUP && commit.hit) || commit.kind == OP_SETTLE;
     verdict_valid = commit.valid && evaluated;
-    request_7 = request_memory[commit_slot];
-    request_7.mkey[11:2] = commit.index;
     verdict.epoch = request_7.epoch;
     verdict.sequence_number = request_7.sequence_number;
     verdict.port = request_7.port;

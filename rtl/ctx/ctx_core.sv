@@ -72,18 +72,71 @@ module ctx_core import ct_pkg::*; #(
   always_ff @(posedge clk) epoch_seen <= port_epoch;
   always_comb for (int p = 0; p < 4; p++) restart[p] = reset || epoch_seen[p] != port_epoch[p];
 
+  // round-robin pick with a one-hot turn: a request wins when no request
+  // between the turn and itself is set, which keeps the pick two LUTs deep
+  function automatic logic [4:0] round_robin(logic [4:0] requests, logic [4:0] turn, int count);
+    logic [4:0] grant;
+    grant = '0;
+    for (int winner = 0; winner < count; winner++) begin
+      for (int start = 0; start < count; start++) begin
+        logic blocked;
+        blocked = 1'b0;
+        for (int offset = 0; offset < count; offset++) begin
+          int between;
+          between = (start + offset) % count;
+          if (between == winner) break;
+          blocked = blocked | requests[between];
+        end
+        if (turn[start] && requests[winner] && !blocked) grant[winner] = 1'b1;
+      end
+    end
+    return grant;
+  endfunction
+
   function automatic logic class_policy(config_t config_value, logic [2:0] frame_class);
     if (frame_class >= 3'd1 && frame_class <= 3'd5) return config_value.class_pass[frame_class];
     return 1'b0;
   endfunction
 
   // request intake
+  // each port's requests pass a buffer of two places, so request_ready comes
+  // from its count and stops at the port boundary; the class policy is read
+  // as the request is accepted, as it was before the buffer
+  logic [3:0] intake_valid;
+  logic [3:0] intake_room;
+  logic [3:0] intake_take;
+  logic [3:0][1:0] intake_count;
+  logic [3:0] intake_policy_pass;
+  request_t intake [4];
+
+  for (genvar p = 0; p < 4; p++) begin : intakes
+    ctx_fifo #(.WIDTH($bits(request_t) + 1), .DEPTH_LOG2(1)) u_intake (
+      .clk,
+      .reset,
+      .write_valid(request_valid[p] && request_ready[p]),
+      .write_ready(intake_room[p]),
+      .write_data({class_policy(settings, request[p].frame_class), request[p]}),
+      .read_valid(intake_valid[p]),
+      .read_ready(intake_take[p]),
+      .read_data({intake_policy_pass[p], intake[p]}),
+      .count(intake_count[p])
+    );
+    assign request_ready[p] = intake_room[p] && !restart[p];
+  end
+
+  // the lookup register is refilled only after it has emptied, so the
+  // cold unit's lookup_ready reaches no further than its own valid bit
+  // a taken request is allocated in its reorder from a register in the next
+  // cycle, and the port waits for that allocation, because allocate_ready
+  // includes an allocation only from the cycle after it
   logic [3:0] allocate_ready;
+  logic [3:0] allocate_valid;
+  logic [3:0][SEQUENCE_BITS-1:0] allocate_sequence;
+  logic [3:0][15:0] allocate_arrival;
   logic lookup_valid;
   logic lookup_ready;
   request_t lookup;
-  logic lookup_free;
-  logic [1:0] lookup_turn;
+  logic [3:0] lookup_turn;
   logic [3:0] stale_request;
   logic [3:0] lookup_candidate;
   logic [3:0] lookup_grant;
@@ -91,27 +144,20 @@ module ctx_core import ct_pkg::*; #(
   logic [3:0] policy_valid;
   logic [3:0] policy_pass;
 
-  assign lookup_free = !lookup_valid || lookup_ready;
-
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      stale_request[p] = request[p].epoch != port_epoch[p];
-      lookup_candidate[p] = request_valid[p] && !stale_request[p] && allocate_ready[p]
-          && request[p].frame_class == CLASS_TCP && lookup_free;
-      policy_accept[p] = request_valid[p] && !stale_request[p] && allocate_ready[p]
-          && request[p].frame_class != CLASS_TCP;
+      stale_request[p] = intake[p].epoch != port_epoch[p];
+      lookup_candidate[p] = intake_valid[p] && !stale_request[p] && allocate_ready[p] && !allocate_valid[p]
+          && !restart[p] && intake[p].frame_class == CLASS_TCP && !lookup_valid;
+      policy_accept[p] = intake_valid[p] && !stale_request[p] && allocate_ready[p] && !allocate_valid[p]
+          && !restart[p] && intake[p].frame_class != CLASS_TCP;
     end
 
-    lookup_grant = '0;
-    for (int offset = 0; offset < 4; offset++) begin
-      logic [1:0] p;
-      p = lookup_turn + 2'(offset);
-      if (lookup_candidate[p] && lookup_grant == '0) lookup_grant[p] = 1'b1;
-    end
+    lookup_grant = 4'(round_robin({1'b0, lookup_candidate}, {1'b0, lookup_turn}, 4));
 
     for (int p = 0; p < 4; p++)
-      request_ready[p] = !restart[p]
-          && ((request_valid[p] && stale_request[p]) || policy_accept[p] || lookup_grant[p]);
+      intake_take[p] = !restart[p]
+          && ((intake_valid[p] && stale_request[p]) || policy_accept[p] || lookup_grant[p]);
   end
 
   always_ff @(posedge clk) begin
@@ -119,16 +165,20 @@ module ctx_core import ct_pkg::*; #(
     for (int p = 0; p < 4; p++) begin
       if (lookup_grant[p]) begin
         lookup_valid <= 1'b1;
-        lookup <= request[p];
+        lookup <= intake[p];
         lookup.arrival <= now_cycles;
-        lookup_turn <= 2'(p + 1);
+        lookup_turn <= 4'(1 << ((p + 1) % 4));
       end
       policy_valid[p] <= policy_accept[p];
-      policy_pass[p] <= class_policy(settings, request[p].frame_class);
+      policy_pass[p] <= intake_policy_pass[p];
+      allocate_valid[p] <= policy_accept[p] || lookup_grant[p];
+      allocate_sequence[p] <= intake[p].sequence_number;
+      allocate_arrival[p] <= now_cycles;
     end
     if (reset) begin
+      allocate_valid <= '0;
       lookup_valid <= 1'b0;
-      lookup_turn <= '0;
+      lookup_turn <= 4'b0001;
       policy_valid <= '0;
     end
   end
@@ -151,13 +201,22 @@ module ctx_core import ct_pkg::*; #(
   logic [3:0] bank_age_present;
   logic [3:0] bank_age_expired;
 
-  logic [3:0] queue_valid;
-  logic [3:0] queue_pop;
-  verdict_t queue_head [4];
+  logic [4:0] source_valid;
+  logic [4:0] source_pop;
+  verdict_t source [5];
+  logic [3:0][1:0] head_count;
 
   for (genvar b = 0; b < 4; b++) begin : banks
     logic [4:0] queue_count;
     logic queue_room;
+    logic queue_valid;
+    logic queue_pop;
+    verdict_t queue_head;
+
+    // each bank takes its own copy of the settings, so the register block's
+    // fan-out is a route between flip-flops and a change arrives a cycle later
+    config_t bank_settings;
+    always_ff @(posedge clk) bank_settings <= settings;
 
     bank #(.BANK(2'(b))) u_bank (
       .clk,
@@ -166,7 +225,7 @@ module ctx_core import ct_pkg::*; #(
       .op_ready(bank_op_ready[b]),
       .op(bank_op[b]),
       .hold(bank_hold[b]),
-      .settings,
+      .settings(bank_settings),
       .now_seconds(now_seconds[15:0]),
       .verdict_valid(bank_verdict_valid[b]),
       .verdict(bank_verdict[b]),
@@ -189,10 +248,25 @@ module ctx_core import ct_pkg::*; #(
       .write_valid(bank_verdict_valid[b]),
       .write_ready(queue_room),
       .write_data(bank_verdict[b]),
-      .read_valid(queue_valid[b]),
-      .read_ready(queue_pop[b]),
-      .read_data(queue_head[b]),
+      .read_valid(queue_valid),
+      .read_ready(queue_pop),
+      .read_data(queue_head),
       .count(queue_count)
+    );
+
+    // the head buffer takes the merge's pop, so no pop reaches the queue
+    // pointers in the cycle of the grant; it sits behind the queue and does
+    // not change the room the hold leaves
+    ctx_fifo #(.WIDTH($bits(verdict_t)), .DEPTH_LOG2(1)) u_head (
+      .clk,
+      .reset,
+      .write_valid(queue_valid),
+      .write_ready(queue_pop),
+      .write_data(queue_head),
+      .read_valid(source_valid[b]),
+      .read_ready(source_pop[b]),
+      .read_data(source[b]),
+      .count(head_count[b])
     );
 
     always_ff @(posedge clk) bank_hold[b] <= queue_count >= 5'd8;
@@ -214,6 +288,9 @@ module ctx_core import ct_pkg::*; #(
   logic cold_verdict_ready;
   verdict_t cold_verdict;
   request_t cold_verdict_request;
+
+  config_t cold_settings;
+  always_ff @(posedge clk) cold_settings <= settings;
 
   cold_unit #(.TAG_CLEAR_SETS(TAG_CLEAR_SETS)) u_cold (
     .clk,
@@ -237,7 +314,7 @@ module ctx_core import ct_pkg::*; #(
     .verdict_ready(cold_verdict_ready),
     .verdict(cold_verdict),
     .verdict_request(cold_verdict_request),
-    .settings,
+    .settings(cold_settings),
     .now_seconds(now_seconds[15:0]),
     .now_seconds32(now_seconds),
     .flush_start,
@@ -258,81 +335,87 @@ module ctx_core import ct_pkg::*; #(
   assign trace_policy_verdict = cold_verdict;
   assign trace_policy_request = cold_verdict_request;
 
+  logic [1:0] cold_count;
+  ctx_fifo #(.WIDTH($bits(verdict_t)), .DEPTH_LOG2(1)) u_cold_verdicts (
+    .clk,
+    .reset,
+    .write_valid(cold_verdict_valid),
+    .write_ready(cold_verdict_ready),
+    .write_data(cold_verdict),
+    .read_valid(source_valid[4]),
+    .read_ready(source_pop[4]),
+    .read_data(source[4]),
+    .count(cold_count)
+  );
+
   // merge into the reorder of each port: class policy first, then the banks
   // and the cold tier in turn
+  // every source is a buffer output and every result is registered, so the
+  // grant runs from flip-flops to flip-flops
   logic [3:0] result_valid;
   logic [3:0][SEQUENCE_BITS-1:0] result_sequence;
   logic [3:0] result_pass;
   reason_t result_reason [4];
-  logic [3:0] result_stale;
-  logic [3:0][2:0] merge_turn;
+  logic [3:0][4:0] merge_turn;
   logic [3:0][4:0] merge_grant;
-  logic [4:0] source_valid;
-  verdict_t source [5];
   request_t policy_request [4];
 
+  // the two-place buffers are read through their valid and ready only
+  logic unused_counts;
+  assign unused_counts = ^{intake_count, head_count, cold_count};
+
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) if (policy_accept[p]) policy_request[p] <= request[p];
+    for (int p = 0; p < 4; p++) if (policy_accept[p]) policy_request[p] <= intake[p];
   end
 
   always_comb begin
-    int candidate;
-    candidate = 0;
-    for (int b = 0; b < 4; b++) begin
-      source_valid[b] = queue_valid[b];
-      source[b] = queue_head[b];
-    end
-    source_valid[4] = cold_verdict_valid;
-    source[4] = cold_verdict;
-
-    queue_pop = '0;
-    cold_verdict_ready = 1'b0;
+    source_pop = '0;
     for (int p = 0; p < 4; p++) begin
-      merge_grant[p] = '0;
-      result_valid[p] = 1'b0;
-      result_sequence[p] = '0;
-      result_pass[p] = 1'b0;
-      result_reason[p] = REASON_ACCEPTED;
-      result_stale[p] = 1'b0;
-      if (policy_valid[p]) begin
-        result_valid[p] = 1'b1;
-        result_sequence[p] = policy_request[p].sequence_number;
-        result_pass[p] = policy_pass[p];
-        result_reason[p] = REASON_POLICY_CLASS;
-      end else begin
-        for (int offset = 0; offset < 5; offset++) begin
-          candidate = (int'(merge_turn[p]) + offset) % 5;
-          if (source_valid[candidate] && source[candidate].port == 2'(p) && merge_grant[p] == '0)
-            merge_grant[p][candidate] = 1'b1;
-        end
-        for (int s = 0; s < 5; s++) begin
-          if (merge_grant[p][s]) begin
-            result_stale[p] = source[s].epoch != port_epoch[p];
-            result_valid[p] = !result_stale[p];
-            result_sequence[p] = source[s].sequence_number;
-            result_pass[p] = source[s].pass;
-            result_reason[p] = source[s].reason;
-            if (s < 4) queue_pop[s] = 1'b1;
-            else cold_verdict_ready = 1'b1;
-          end
-        end
-      end
+      logic [4:0] requests;
+      for (int s = 0; s < 5; s++) requests[s] = source_valid[s] && source[s].port == 2'(p);
+      merge_grant[p] = policy_valid[p] ? 5'b00000 : round_robin(requests, merge_turn[p], 5);
+      source_pop = source_pop | merge_grant[p];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      stale_epoch_pulse[p] <= result_stale[p];
-      for (int s = 0; s < 5; s++)
-        if (merge_grant[p][s]) merge_turn[p] <= (s == 4) ? 3'd0 : 3'(s + 1);
+      logic stale;
+      stale = 1'b0;
+      result_valid[p] <= 1'b0;
+      if (policy_valid[p]) begin
+        result_valid[p] <= 1'b1;
+        result_sequence[p] <= policy_request[p].sequence_number;
+        result_pass[p] <= policy_pass[p];
+        result_reason[p] <= REASON_POLICY_CLASS;
+      end
+      for (int s = 0; s < 5; s++) begin
+        if (merge_grant[p][s]) begin
+          stale = source[s].epoch != port_epoch[p];
+          result_valid[p] <= !stale;
+          result_sequence[p] <= source[s].sequence_number;
+          result_pass[p] <= source[s].pass;
+          result_reason[p] <= source[s].reason;
+          merge_turn[p] <= 5'(1 << ((s + 1) % 5));
+        end
+      end
+      stale_epoch_pulse[p] <= stale;
     end
     if (reset) begin
+      result_valid <= '0;
       stale_epoch_pulse <= '0;
-      merge_turn <= '0;
+      merge_turn <= {4{5'b00001}};
     end
   end
 
   // reorder per port
+  logic [15:0] deadline_cycles;
+  logic deadline_pass;
+  always_ff @(posedge clk) begin
+    deadline_cycles <= settings.deadline_cycles;
+    deadline_pass <= settings.deadline_pass;
+  end
+
   for (genvar p = 0; p < 4; p++) begin : ports
     verdict_reorder #(.PORT(2'(p))) u_reorder (
       .clk,
@@ -340,12 +423,12 @@ module ctx_core import ct_pkg::*; #(
       .restart(restart[p]),
       .epoch(port_epoch[p]),
       .now_cycles,
-      .deadline_cycles(settings.deadline_cycles),
-      .deadline_pass(settings.deadline_pass),
-      .allocate_valid(policy_accept[p] || lookup_grant[p]),
+      .deadline_cycles,
+      .deadline_pass,
+      .allocate_valid(allocate_valid[p]),
       .allocate_ready(allocate_ready[p]),
-      .allocate_sequence(request[p].sequence_number),
-      .allocate_arrival(now_cycles),
+      .allocate_sequence(allocate_sequence[p]),
+      .allocate_arrival(allocate_arrival[p]),
       .result_valid(result_valid[p]),
       .result_sequence(result_sequence[p]),
       .result_pass(result_pass[p]),
