@@ -133,15 +133,21 @@ entry's queue. Otherwise a new entry is
 allocated in the tag-ready state with the request at its head, if fewer
 than ``settings.miss_bound`` entries are in use. Otherwise the request gets
 a policy_miss_full verdict with pass ``settings.miss_full_pass`` and its
-context is not changed.
+context is not changed. The busy flags, the use count and the room are
+registered in turn, so the handler sees a released entry three cycles after
+the miss table does.
 
 The read issuer picks the next entry that needs a read, in turn after the
 last one picked, loads its sector number, searches the write-back buffer
-and decides, one cycle each. A tag-ready entry reads the tag sector of its
-set. When the tag sector returns, the four
+and decides, one cycle each. The pick is registered from the entries' read
+flags, with the issuer's own entry masked, since only the issuer takes an
+entry out of that set. A tag-ready entry reads the
+tag sector of its set. When the tag sector returns, the four
 ways are compared with ``mkey[77:15]``. A matching valid way moves the
 entry to hot-ready, and the entry then reads context sector 0 of that way,
-or takes it from the write-back buffer when the buffer holds it. When the
+or takes it from the write-back buffer when the buffer holds it. An answer
+from the buffer enters the response stages a cycle after the decision, and
+the SDRAM's read ready is low in that cycle. When the
 hot sector arrives its high tag is compared with ``mkey[104:78]`` (and
 ``mkey[116:105]`` with the VLAN ID). A hot sector with another high tag
 belongs to a different key with the same low tag, and the entry keeps its
@@ -149,8 +155,9 @@ tag sector and continues as if no way matched.
 
 The sequencer completes one ready entry at a time, taking the next ready
 entry in turn after the last one, so that an entry high in the table is
-never held back by lower entries that keep turning over. For each entry it
-works in this order:
+never held back by lower entries that keep turning over. Its pick is
+registered in the same way as the read issuer's. For each entry it works in
+this order:
 
 #. it waits until dispatch holds no compare result, then until every
    operation sent to the entry's bank before that moment has retired and
@@ -169,6 +176,14 @@ works in this order:
    when the set has no free way gets a policy_table_full verdict with pass
    ``settings.table_full_pass``;
 #. it releases the entry when the queue is empty.
+
+Each request taken from the queue costs three cycles (act, fetch and
+latch). The pop is written to the queue in the cycle after the act, and the
+fetch in that cycle takes the next head from the park links. The fetch
+reads the head before the empty flag is looked at, so an empty queue
+releases the entry in the latch cycle, and a park by dispatch in the fetch
+cycle repeats the fetch. A requeue of a stale entry and the table writes of
+an allocation take effect a cycle after the decision.
 
 A request may allocate when it is class 0 with SYN alone, or with ACK
 alone and ``settings.pickup_enable`` set. RST and FIN exclude both.
@@ -190,9 +205,10 @@ racing miss of the key (the bank tail), ahead of every request parked at
 dispatch, and the fence ensures that all of them are in the queue before
 the first replay. A racing miss is linked in over two cycles, since the
 park links have one write port, and dispatch does not park while the
-handler inserts and links. Dispatch and
-the sequencer never change one queue in the same cycle: a pop waits while
-dispatch parks on the sequencer's entry.
+handler inserts and links. Dispatch and the sequencer never decide on one
+queue in the same cycle, since a pop waits while dispatch parks on the
+sequencer's entry. A park may meet the write of an earlier pop, and a park
+into a queue that this pop empties becomes its head.
 
 Sets and tag writes
 -------------------

@@ -81,6 +81,15 @@ module cold_unit import ct_pkg::*; #(
     return index;
   endfunction
 
+  // a sector has at most one live buffer entry that is not superseded
+  function automatic logic [$clog2(WRITE_BACK_SLOTS)-1:0] encode_slot(logic [WRITE_BACK_SLOTS-1:0] bits);
+    logic [$clog2(WRITE_BACK_SLOTS)-1:0] index;
+    index = '0;
+    for (int position = 0; position < WRITE_BACK_SLOTS; position++)
+      if (bits[position]) index = index | $clog2(WRITE_BACK_SLOTS)'(position);
+    return index;
+  endfunction
+
   // lowest set bit above the last index taken, wrapping, so that no entry
   // of the miss table waits behind lower ones for ever
   function automatic entry_index_t next_entry(logic [MISS_ENTRIES-1:0] bits, entry_index_t last);
@@ -193,8 +202,6 @@ module cold_unit import ct_pkg::*; #(
   logic [SET_BITS-1:0] entry_set [MISS_ENTRIES];
   logic [MISS_ENTRIES-1:0] entry_valid;
   logic [MISS_ENTRIES-1:0] entry_match;
-  logic [MISS_ENTRIES-1:0] entry_filled;
-  logic [MISS_ENTRIES-1:0] entry_allocated;
   logic [MISS_ENTRIES-1:0] entry_free_way_valid;
   logic [MISS_ENTRIES-1:0] entry_kept_stale;
   logic [MISS_ENTRIES-1:0] entry_orphan;
@@ -227,10 +234,12 @@ module cold_unit import ct_pkg::*; #(
   entry_index_t handler_free_entry;
   logic [MISS_ENTRIES-1:0] allocate_mask;
   request_t head_request;
+  sector_t sequencer_data;
   slot_t head_slot;
   logic response_valid;
   logic sequencer_release;
   logic sequencer_pop;
+  logic pop_pending;
   logic sequencer_acting;
   logic act_fault;
   logic act_match;
@@ -257,14 +266,24 @@ module cold_unit import ct_pkg::*; #(
     .read_slot(store_read_slot), .read_request(store_data)
   );
 
-  // the free slot is registered; dispatch takes at most one slot every four cycles
+  // the free slot is found in two registered steps, within each quarter of
+  // the pool and then among the quarters; dispatch takes at most one slot
+  // every five cycles, so a slot taken is gone from the pick by the next
+  logic [3:0] quarter_found;
+  logic [3:0] quarter_slot [4];
   always_ff @(posedge clk)
     if (reset) begin
+      quarter_found <= '0;
       free_slot <= '0;
       free_slot_found <= 1'b0;
     end else begin
-      free_slot <= slot_t'(lowest_one(64'(slot_free)));
-      free_slot_found <= slot_free != '0;
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        quarter_found[quarter] <= slot_free[16 * quarter +: 16] != '0;
+        quarter_slot[quarter] <= 4'(lowest_one(64'(slot_free[16 * quarter +: 16])));
+      end
+      free_slot_found <= quarter_found != '0;
+      free_slot <= quarter_found[0] ? {2'd0, quarter_slot[0]} : quarter_found[1] ? {2'd1, quarter_slot[1]}
+          : quarter_found[2] ? {2'd2, quarter_slot[2]} : {2'd3, quarter_slot[3]};
     end
 
   // ------------------------------------------------------------------
@@ -326,7 +345,7 @@ module cold_unit import ct_pkg::*; #(
     push_bank <= load_bank;
     push_kind <= load_kind;
     push_slot <= load_slot;
-    push_tag <= load_sequencer ? request_tag(head_request) : request_tag(lookup_register);
+    push_tag <= sequencer_acting ? request_tag(head_request) : request_tag(lookup_register);
   end
 
   for (genvar bank = 0; bank < 4; bank++) begin : bank_stream
@@ -356,7 +375,10 @@ module cold_unit import ct_pkg::*; #(
   // its enable and select come straight from flip-flops; dispatch does not
   // send while the sequencer acts
   always_ff @(posedge clk)
-    if (!out_valid) out_request <= sequencer_acting ? head_request : lookup_register;
+    if (!out_valid) begin
+      out_request <= sequencer_acting ? head_request : lookup_register;
+      fill_sector <= act_allocated ? allocation_sector(head_request.mkey) : sequencer_data;
+    end
 
   always_ff @(posedge clk)
     if (reset) begin
@@ -439,7 +461,8 @@ module cold_unit import ct_pkg::*; #(
   logic [SECTOR_NUMBER_BITS-1:0] wb_search_number;
   logic wb_search_pending;
   logic wb_search_hit;
-  logic [$clog2(WRITE_BACK_SLOTS)-1:0] wb_search_slot;
+  logic [WRITE_BACK_SLOTS-1:0] wb_search_live;
+  logic [WRITE_BACK_SLOTS-1:0] answer_candidates;
   logic [$clog2(WRITE_BACK_SLOTS)-1:0] wb_answer_slot;
   sector_t wb_answer_data;
   logic wb_issue_valid;
@@ -448,6 +471,7 @@ module cold_unit import ct_pkg::*; #(
   logic [SDRAM_ID_BITS-1:0] wb_issue_id;
   sector_t wb_issue_data;
   logic [WRITE_BACK_COUNT_BITS-1:0] wb_used;
+  logic buffer_half;
 
   // inserts are registered on their way into the buffer
   logic buffer_insert;
@@ -464,35 +488,45 @@ module cold_unit import ct_pkg::*; #(
     .clk, .reset,
     .insert_valid(buffer_insert), .insert_sector_number(buffer_insert_number), .insert_data(buffer_insert_data),
     .search_sector_number(wb_search_number), .search_pending(wb_search_pending), .search_hit(wb_search_hit),
-    .search_slot(wb_search_slot),
+    .search_live(wb_search_live),
     .answer_slot(wb_answer_slot), .answer_data(wb_answer_data),
     .issue_valid(wb_issue_valid), .issue_ready(wb_issue_ready), .issue_sector_number(wb_issue_number),
     .issue_id(wb_issue_id), .issue_data(wb_issue_data),
     .done_valid(sdram_write_done_valid), .done_id(sdram_write_done_id),
-    .used(wb_used)
+    .used(wb_used), .half(buffer_half)
   );
 
   // room is reserved before any operation that can evict, since evictions
   // have no back-pressure
   logic [2:0] sequencer_reserved;
+  logic [RESERVE_BITS-1:0] reserved_base;
+  logic [2:0] evict_busy_count;
   logic [RESERVE_BITS-1:0] reserved;
   logic room_one;
   logic room_five;
-  always_comb begin
-    reserved = RESERVE_BITS'(wb_used) + RESERVE_BITS'(sequencer_reserved) + RESERVE_BITS'(buffer_insert);
-    for (int bank = 0; bank < 4; bank++)
-      reserved = reserved + RESERVE_BITS'(evict_busy_now[bank]);
-  end
+  assign reserved_base = RESERVE_BITS'(wb_used) + RESERVE_BITS'(sequencer_reserved) + RESERVE_BITS'(buffer_insert);
+  assign evict_busy_count = 3'(evict_busy_now[0]) + 3'(evict_busy_now[1]) + 3'(evict_busy_now[2])
+      + 3'(evict_busy_now[3]);
+  assign reserved = reserved_base + RESERVE_BITS'(evict_busy_count);
 
   // the room flags are registered and keep one entry spare for the evicting
-  // operation loaded in the cycle they lag by; loads are two cycles apart
+  // operation loaded in the cycle they lag by; loads are two cycles apart.
+  // The base is compared with each threshold while the evictions are counted
+  logic [7:0] base_one;
+  logic [7:0] base_five;
+  always_comb
+    for (int count = 0; count < 8; count++) begin
+      base_one[count] = reserved_base + RESERVE_BITS'(count + 2) <= RESERVE_BITS'(WRITE_BACK_SLOTS);
+      base_five[count] = reserved_base + RESERVE_BITS'(count + 6) <= RESERVE_BITS'(WRITE_BACK_SLOTS);
+    end
+
   always_ff @(posedge clk)
     if (reset) begin
       room_one <= 1'b0;
       room_five <= 1'b0;
     end else begin
-      room_one <= reserved + 2 <= RESERVE_BITS'(WRITE_BACK_SLOTS);
-      room_five <= reserved + 6 <= RESERVE_BITS'(WRITE_BACK_SLOTS);
+      room_one <= base_one[evict_busy_count];
+      room_five <= base_five[evict_busy_count];
     end
 
   // ------------------------------------------------------------------
@@ -517,6 +551,8 @@ module cold_unit import ct_pkg::*; #(
   logic dispatch_found;
   logic dispatch_hit;
   logic dispatch_empty;
+  logic dispatch_empty_now;
+  logic dispatch_last;
   logic park_here;
   logic [1:0] dispatch_bank;
   logic dispatch_park;
@@ -535,6 +571,9 @@ module cold_unit import ct_pkg::*; #(
   always_comb
     for (int entry = 0; entry < MISS_ENTRIES; entry++)
       dispatch_compare[entry] = entry_valid[entry] && entry_hash[entry] == lookup_hash;
+
+  // a pop decided in the check cycle reaches the queue in the decide cycle
+  assign dispatch_empty = dispatch_empty_now || (dispatch_last && pop_pending);
 
   assign dispatch_park = dispatch_state == DISPATCH_DECIDE && dispatch_hit && free_slot_found && !handler_queueing;
   assign dispatch_send = dispatch_state == DISPATCH_DECIDE && !dispatch_hit && free_slot_found
@@ -590,8 +629,9 @@ module cold_unit import ct_pkg::*; #(
           dispatch_hit <= dispatch_found && entry_valid[dispatch_entry] && !dispatch_changed[dispatch_entry]
               && !allocate_mask[dispatch_entry] && !(sequencer_release && sequencer_entry == dispatch_entry);
           dispatch_for_sequencer <= dispatch_entry == sequencer_entry;
-          dispatch_empty <= queue_count[dispatch_entry] == '0
-              || (queue_count[dispatch_entry] == 1 && sequencer_pop && sequencer_entry == dispatch_entry);
+          dispatch_empty_now <= queue_count[dispatch_entry] == '0
+              || (queue_count[dispatch_entry] == 1 && pop_pending && dispatch_entry == sequencer_entry);
+          dispatch_last <= queue_count[dispatch_entry] == 1 && dispatch_entry == sequencer_entry;
           dispatch_state <= DISPATCH_DECIDE;
         end
         default:
@@ -631,6 +671,7 @@ module cold_unit import ct_pkg::*; #(
   logic handler_found;
   logic handler_hit;
   logic handler_free_found;
+  logic handler_room;
   logic [ENTRY_INDEX_BITS:0] entries_used;
   logic [4:0] miss_bound;
   logic handler_refuse;
@@ -643,27 +684,31 @@ module cold_unit import ct_pkg::*; #(
     for (int entry = 0; entry < MISS_ENTRIES; entry++)
       handler_compare[entry] = entry_valid[entry] && entry_hash[entry] == handler_hash;
 
-  // the free entry and the use count are registered, since only the handler allocates
+  // the busy flags, the free entry, the use count and the room are
+  // registered in turn, since only the handler allocates and its decisions
+  // are several cycles apart
   logic [MISS_ENTRIES-1:0] entries_idle;
-  assign entries_idle = ~(entry_valid | entry_orphan);
 
   always_ff @(posedge clk)
     if (reset) begin
+      entries_idle <= '1;
       handler_free_entry <= '0;
       handler_free_found <= 1'b0;
+      handler_room <= 1'b0;
       entries_used <= '0;
       miss_bound <= 5'd1;
     end else begin
+      entries_idle <= ~(entry_valid | entry_orphan);
       handler_free_entry <= lowest_entry(entries_idle);
-      handler_free_found <= (entry_valid | entry_orphan) != '1;
-      entries_used <= (ENTRY_INDEX_BITS + 1)'(count_ones(16'(entry_valid | entry_orphan)));
+      handler_free_found <= entries_idle != '0;
+      entries_used <= (ENTRY_INDEX_BITS + 1)'(count_ones(16'(~entries_idle)));
+      handler_room <= handler_free_found && 5'(entries_used) < miss_bound;
       miss_bound <= settings.miss_bound == '0 ? 5'd1 : settings.miss_bound > 5'(MISS_ENTRIES) ? 5'(MISS_ENTRIES)
           : settings.miss_bound;
     end
 
   assign handler_inserting = handler_state == HANDLER_DECIDE && handler_hit;
-  assign handler_allocate = handler_state == HANDLER_DECIDE && !handler_inserting && handler_free_found
-      && 5'(entries_used) < miss_bound;
+  assign handler_allocate = handler_state == HANDLER_DECIDE && !handler_inserting && handler_room;
   assign handler_refuse = handler_state == HANDLER_DECIDE && !handler_inserting && !handler_allocate
       && verdict_room && !sequencer_acting;
   assign handler_done = handler_inserting || handler_allocate || handler_refuse;
@@ -755,14 +800,14 @@ module cold_unit import ct_pkg::*; #(
 
   typedef enum logic [3:0] {
     SEQUENCER_IDLE,
-    SEQUENCER_SELECT,
     SEQUENCER_SYNC,
     SEQUENCER_FENCE,
     SEQUENCER_DRAIN,
     SEQUENCER_FETCH,
     SEQUENCER_LATCH,
     SEQUENCER_ACT,
-    SEQUENCER_ALLOCATE
+    SEQUENCER_ALLOCATE,
+    SEQUENCER_REQUEUE
   } sequencer_state_t;
 
   sequencer_state_t sequencer_state;
@@ -772,6 +817,8 @@ module cold_unit import ct_pkg::*; #(
   logic [TRACK_COUNT_BITS-1:0] sequencer_drain;
   logic [1:0] allocate_step;
   logic sequencer_store_read;
+  logic fetch_empty;
+  logic fetch_parked;
   logic sequencer_requeue;
   logic sequencer_table_full;
   logic sequencer_fault;
@@ -786,8 +833,9 @@ module cold_unit import ct_pkg::*; #(
   logic [MISS_ENTRIES-1:0] same_set;
   logic [MISS_ENTRIES-1:0] ready_entries;
   entry_index_t sequencer_pick;
+  logic [MISS_ENTRIES-1:0] sequencer_entry_bit;
+  logic sequencer_pick_found;
   logic head_may_allocate;
-  sector_t sequencer_data;
 
   assign sequencer_bank = sequencer_set[1:0];
 
@@ -801,16 +849,22 @@ module cold_unit import ct_pkg::*; #(
   end
   assign sequencer_acting = sequencer_state == SEQUENCER_ACT;
 
+  // the bank's next done count is registered for the fence
+  logic [7:0] fence_done_count;
+  always_ff @(posedge clk)
+    fence_done_count <= done_count[sequencer_bank] + 8'(bank_done_valid[sequencer_bank]);
+
   // the tag lane of an allocation is registered with the allocation
   logic [3:0] allocate_lane;
   always_ff @(posedge clk)
     if (sequencer_allocate) allocate_lane <= 4'b0001 << entry_free_way[sequencer_entry];
-  // the pick is registered from registered ready flags; the idle state
-  // checks the current flag, and an entry stays ready until it is taken
-  logic [MISS_ENTRIES-1:0] ready_seen;
+  // the pick is registered from the ready flags; only the sequencer takes an
+  // entry out of that set, so its own entry is masked until it is idle again
+  logic [MISS_ENTRIES-1:0] ready_candidates;
+  assign ready_candidates = ready_entries & ~(sequencer_state != SEQUENCER_IDLE ? sequencer_entry_bit : '0);
   always_ff @(posedge clk) begin
-    ready_seen <= ready_entries;
-    sequencer_pick <= next_entry(ready_seen, sequencer_entry);
+    sequencer_pick <= next_entry(ready_candidates, sequencer_entry);
+    sequencer_pick_found <= ready_candidates != '0;
   end
   assign sequencer_data = entry_data[sequencer_entry];
 
@@ -833,13 +887,29 @@ module cold_unit import ct_pkg::*; #(
   // once, and tag reads of the set do not start meanwhile
   always_ff @(posedge clk) begin
     act_fault <= entry_state[sequencer_entry] == ENTRY_FAULT;
-    act_match <= entry_match[sequencer_entry] || sequencer_allocate;
-    act_filled <= entry_filled[sequencer_entry] || sequencer_fill;
-    act_allocated <= entry_allocated[sequencer_entry] || sequencer_allocate;
+    act_match <= entry_match[sequencer_entry] || act_allocated || sequencer_allocate;
     act_stale <= entry_kept_stale[sequencer_entry];
     act_free_way <= entry_free_way_valid[sequencer_entry];
     act_tag_read <= tag_read_seen != '0;
   end
+
+  // the fill and allocation flags belong to the entry in hand, since after
+  // either the sequencer leaves the entry only by its release
+  always_ff @(posedge clk)
+    if (reset || sequencer_state == SEQUENCER_IDLE) begin
+      act_filled <= 1'b0;
+      act_allocated <= 1'b0;
+    end else begin
+      if (sequencer_fill) act_filled <= 1'b1;
+      if (sequencer_allocate) act_allocated <= 1'b1;
+    end
+
+  // the table writes of an allocation and of a requeue follow the decision
+  // by a cycle, to keep the decision off the table enables
+  logic allocate_first;
+  logic sequencer_requeued;
+  always_ff @(posedge clk) allocate_first <= sequencer_allocate && !reset;
+  assign sequencer_requeued = sequencer_state == SEQUENCER_REQUEUE;
 
   // a park into the entry waits for no pop, and a pop waits for no park
   assign park_here = dispatch_state == DISPATCH_DECIDE && dispatch_hit && dispatch_for_sequencer;
@@ -855,9 +925,8 @@ module cold_unit import ct_pkg::*; #(
     sequencer_fill = 1'b0;
     sequencer_allocate = 1'b0;
     case (sequencer_state)
-      SEQUENCER_FETCH:
-        if (queue_empty[sequencer_entry]) sequencer_release = !dispatch_park;
-        else sequencer_store_read = !handler_store_read;
+      SEQUENCER_FETCH: sequencer_store_read = !handler_store_read;
+      SEQUENCER_LATCH: sequencer_release = fetch_empty && !fetch_parked && !dispatch_park;
       SEQUENCER_ACT:
         if (park_here) begin
         end else if (act_fault) begin
@@ -882,6 +951,22 @@ module cold_unit import ct_pkg::*; #(
   end
 
   assign sequencer_pop = sequencer_fault || sequencer_replay || sequencer_settle || sequencer_table_full;
+
+  // the pop reaches the queue a cycle after the decision, so its wide enables
+  // start at a flip-flop
+  always_ff @(posedge clk) pop_pending <= sequencer_pop && !reset;
+
+  // the fetch in the cycle of a pop's write takes the next slot from the
+  // links, and the queue empties if the head was its last request; no park
+  // into the queue can meet the pop decision, so the count is still current
+  logic head_last;
+  slot_t fetch_slot;
+  always_ff @(posedge clk) head_last <= queue_count[sequencer_entry] == 1;
+  assign fetch_slot = pop_pending ? slot_next[head_slot] : queue_head[sequencer_entry];
+
+  // a head that leaves without a replay frees its slot with the pop
+  logic head_done;
+  always_ff @(posedge clk) head_done <= (sequencer_settle || sequencer_table_full || sequencer_fault) && !reset;
   assign sequencer_verdict = sequencer_fault || sequencer_table_full;
   assign load_sequencer = sequencer_fill || sequencer_replay || sequencer_settle;
 
@@ -907,6 +992,7 @@ module cold_unit import ct_pkg::*; #(
     if (reset) begin
       sequencer_state <= SEQUENCER_IDLE;
       sequencer_entry <= '0;
+      sequencer_entry_bit <= MISS_ENTRIES'(1);
       sequencer_set <= '0;
       sequencer_fence <= '0;
       sequencer_drain <= '0;
@@ -916,14 +1002,12 @@ module cold_unit import ct_pkg::*; #(
     end else begin
       case (sequencer_state)
         SEQUENCER_IDLE:
-          if (ready_entries[sequencer_pick]) begin
+          if (sequencer_pick_found) begin
             sequencer_entry <= sequencer_pick;
-            sequencer_state <= SEQUENCER_SELECT;
+            sequencer_entry_bit <= MISS_ENTRIES'(1) << sequencer_pick;
+            sequencer_set <= entry_set[sequencer_pick];
+            sequencer_state <= SEQUENCER_SYNC;
           end
-        SEQUENCER_SELECT: begin
-          sequencer_set <= entry_set[sequencer_entry];
-          sequencer_state <= SEQUENCER_SYNC;
-        end
         // a lookup compared before the entry existed may still be placed,
         // so the fence count is taken once no compare result is pending
         SEQUENCER_SYNC:
@@ -934,9 +1018,8 @@ module cold_unit import ct_pkg::*; #(
         // every operation sent to the bank before now has finished, and
         // every miss it produced is parked, before the first replay
         SEQUENCER_FENCE:
-          if ($signed(done_count[sequencer_bank] - sequencer_fence) >= 0) begin
-            sequencer_drain <= miss_queue_count[sequencer_bank]
-                - TRACK_COUNT_BITS'(miss_queue_pop[sequencer_bank]);
+          if ($signed(fence_done_count - sequencer_fence) >= 0) begin
+            sequencer_drain <= miss_queue_count[sequencer_bank] - TRACK_COUNT_BITS'(miss_queue_pop[sequencer_bank]);
             sequencer_state <= SEQUENCER_DRAIN;
           end
         SEQUENCER_DRAIN: begin
@@ -944,27 +1027,33 @@ module cold_unit import ct_pkg::*; #(
           else if (miss_queue_pop[sequencer_bank]) sequencer_drain <= sequencer_drain - 1'b1;
         end
         // the head stays in place until the sequencer's own pop, since a park
-        // into the queue then goes to its tail
+        // into the queue then goes to its tail. The head is read before the
+        // empty flag is looked at, and a park in the fetch cycle repeats it
         SEQUENCER_FETCH:
-          if (sequencer_release) sequencer_state <= SEQUENCER_IDLE;
-          else if (sequencer_store_read) begin
-            head_slot <= queue_head[sequencer_entry];
+          if (sequencer_store_read) begin
+            head_slot <= fetch_slot;
+            fetch_empty <= pop_pending ? head_last : queue_empty[sequencer_entry];
+            fetch_parked <= dispatch_park;
             sequencer_state <= SEQUENCER_LATCH;
           end
-        SEQUENCER_LATCH: begin
-          head_request <= store_data;
-          head_may_allocate <= may_allocate(store_data, settings.pickup_enable);
-          sequencer_state <= SEQUENCER_ACT;
-        end
+        SEQUENCER_LATCH:
+          if (sequencer_release) begin
+            sequencer_state <= SEQUENCER_IDLE;
+          end else if (fetch_empty) begin
+            sequencer_state <= SEQUENCER_FETCH;
+          end else begin
+            head_request <= store_data;
+            head_may_allocate <= may_allocate(store_data, settings.pickup_enable);
+            sequencer_state <= SEQUENCER_ACT;
+          end
         SEQUENCER_ACT:
           if (sequencer_requeue) begin
-            sequencer_state <= SEQUENCER_IDLE;
+            sequencer_state <= SEQUENCER_REQUEUE;
           end else if (sequencer_allocate) begin
             sequencer_reserved <= 3'd5;
             allocate_step <= '0;
             sequencer_state <= SEQUENCER_ALLOCATE;
           end else if (sequencer_fill) begin
-            fill_sector <= act_allocated ? allocation_sector(head_request.mkey) : sequencer_data;
             if (act_allocated) sequencer_reserved <= '0;
           end else if (sequencer_pop) begin
             sequencer_state <= SEQUENCER_FETCH;
@@ -1003,10 +1092,12 @@ module cold_unit import ct_pkg::*; #(
   assign load_flush = flush_bank_ready && !sequencer_acting && dispatch_state != DISPATCH_DECIDE
       && sequencer_state != SEQUENCER_ALLOCATE;
   assign load = load_sequencer || load_dispatch || load_flush;
-  assign load_bank = load_sequencer ? sequencer_bank : load_dispatch ? dispatch_bank : flush_turn;
-  assign load_kind = load_sequencer ? (sequencer_fill ? OP_FILL : sequencer_settle ? OP_SETTLE : OP_LOOKUP)
-      : load_dispatch ? OP_LOOKUP : OP_FLUSH;
-  assign load_slot = load_sequencer ? head_slot : free_slot;
+  // the word loaded follows flip-flops only; dispatch and the flush never load
+  // while the sequencer acts, and the sequencer's kind follows its flags
+  assign load_bank = sequencer_acting ? sequencer_bank : dispatch_state == DISPATCH_DECIDE ? dispatch_bank : flush_turn;
+  assign load_kind = sequencer_acting ? (!act_match ? OP_SETTLE : act_filled ? OP_LOOKUP : OP_FILL)
+      : dispatch_state == DISPATCH_DECIDE ? OP_LOOKUP : OP_FLUSH;
+  assign load_slot = sequencer_acting ? head_slot : free_slot;
   assign flush_entry_next = flush_next[flush_turn][ENTRY_BITS-1:0];
 
   always_ff @(posedge clk)
@@ -1036,6 +1127,7 @@ module cold_unit import ct_pkg::*; #(
   logic [MISS_ENTRIES-1:0] read_wanted;
   entry_index_t read_pick;
   entry_index_t read_entry;
+  logic [MISS_ENTRIES-1:0] read_entry_bit;
   logic read_tag;
   logic [SET_BITS-1:0] read_set;
   logic [MISS_ENTRIES-1:0] read_set_busy;
@@ -1060,7 +1152,15 @@ module cold_unit import ct_pkg::*; #(
           && entry_set[entry] == read_set;
     end
 
-  assign read_pick = next_entry(read_wanted, read_entry);
+  // the pick is registered from the wanted flags; only the issuer takes an
+  // entry out of that set, so its own entry is masked from the load stage on
+  logic [MISS_ENTRIES-1:0] read_candidates;
+  logic read_pick_found;
+  assign read_candidates = read_wanted & ~(read_stage != READ_PICK ? read_entry_bit : '0);
+  always_ff @(posedge clk) begin
+    read_pick <= next_entry(read_candidates, read_entry);
+    read_pick_found <= read_candidates != '0;
+  end
 
   // only the issuer starts tag reads, and the sequencer needs several cycles
   // from its pick to an allocation, so both holds may lag by a cycle
@@ -1077,6 +1177,7 @@ module cold_unit import ct_pkg::*; #(
     if (reset) begin
       read_stage <= READ_PICK;
       read_entry <= '0;
+      read_entry_bit <= MISS_ENTRIES'(1);
       read_tag <= 1'b0;
       read_set <= '0;
       search_hit <= 1'b0;
@@ -1086,8 +1187,9 @@ module cold_unit import ct_pkg::*; #(
     end else begin
       case (read_stage)
         READ_PICK:
-          if (read_wanted != '0) begin
+          if (read_pick_found) begin
             read_entry <= read_pick;
+            read_entry_bit <= MISS_ENTRIES'(1) << read_pick;
             read_stage <= READ_LOAD;
           end
         READ_LOAD: begin
@@ -1099,13 +1201,15 @@ module cold_unit import ct_pkg::*; #(
         end
         READ_SEARCH: begin
           search_hit <= wb_search_hit;
-          wb_answer_slot <= wb_search_slot;
+          answer_candidates <= wb_search_live;
           read_hold <= read_tag ? wb_search_pending || set_busy || sequencer_on_set || sequencer_on_set_next
               : evict_held != '0 || bank_evict_valid != '0;
           search_stale <= buffer_insert;
           read_stage <= READ_DECIDE;
         end
+        // the answered slot is encoded here and read a cycle after the decision
         default: begin
+          wb_answer_slot <= encode_slot(answer_candidates);
           if (search_stale || (buffer_insert && !read_blocked && !read_answer && !read_issue)) read_stage <= READ_SEARCH;
           else if (read_blocked || read_answer || read_issue) read_stage <= READ_PICK;
           if (read_tag && sequencer_on_set_next) read_hold <= 1'b1;
@@ -1118,19 +1222,21 @@ module cold_unit import ct_pkg::*; #(
   // hold takes the sequencer's set in every cycle of the decision
   logic read_clear;
   logic read_want;
-  logic buffer_half;
   assign read_ready = read_stage == READ_DECIDE && !search_stale;
   assign read_clear = read_ready && !read_hold;
   assign read_blocked = read_ready && read_hold;
   assign read_answer = read_clear && !read_tag && search_hit;
   assign read_want = read_clear && !search_hit;
-  assign buffer_half = wb_used >= WRITE_BACK_COUNT_BITS'(WRITE_BACK_SLOTS / 2);
   assign command_loadable = !sdram_command_valid || sdram_command_ready;
   assign command_write = wb_issue_valid && (buffer_half || !read_want);
   assign read_issue = read_want && command_loadable && !(wb_issue_valid && buffer_half);
   assign wb_issue_ready = command_loadable && command_write;
 
-  // read commands carry the last write's data, which the sdram ignores
+  // the data follows the buffer's oldest write whenever the register can
+  // load, so read commands carry it too, and the sdram ignores it there
+  always_ff @(posedge clk)
+    if (command_loadable) sdram_command.data <= wb_issue_data;
+
   always_ff @(posedge clk)
     if (reset) begin
       sdram_command_valid <= 1'b0;
@@ -1141,7 +1247,6 @@ module cold_unit import ct_pkg::*; #(
         sdram_command.write <= 1'b1;
         sdram_command.sector_number <= wb_issue_number;
         sdram_command.id <= wb_issue_id;
-        sdram_command.data <= wb_issue_data;
       end else if (read_issue) begin
         sdram_command_valid <= 1'b1;
         sdram_command.write <= 1'b0;
@@ -1169,7 +1274,21 @@ module cold_unit import ct_pkg::*; #(
   logic [1:0] response_free_way;
   logic response_free_found;
 
-  assign sdram_read_ready = !read_answer;
+  // an answer from the buffer enters the response stages a cycle after the
+  // decision, which keeps the decision off the wide capture select. A slot
+  // freed after its search cannot be written again before then
+  logic answer_pending;
+  entry_index_t answer_entry;
+  always_ff @(posedge clk) begin
+    answer_pending <= read_answer && !reset;
+    answer_entry <= read_entry;
+  end
+
+  assign sdram_read_ready = !answer_pending;
+
+  // one key memory read port serves both sources
+  entry_index_t response_source;
+  assign response_source = answer_pending ? answer_entry : entry_index_t'(sdram_read.id);
 
   always_ff @(posedge clk)
     if (reset) begin
@@ -1183,16 +1302,10 @@ module cold_unit import ct_pkg::*; #(
       applied_expected <= 1'b0;
       applied_tag_wait <= 1'b0;
     end else begin
-      response_valid <= read_answer || (sdram_read_valid && sdram_read.id[SDRAM_ID_BITS-1]);
-      if (read_answer) begin
-        response_entry <= read_entry;
-        response_data <= wb_answer_data;
-        response_key <= key_memory[read_entry];
-      end else begin
-        response_entry <= entry_index_t'(sdram_read.id);
-        response_data <= sdram_read.data;
-        response_key <= key_memory[entry_index_t'(sdram_read.id)];
-      end
+      response_valid <= answer_pending || (sdram_read_valid && sdram_read.id[SDRAM_ID_BITS-1]);
+      response_entry <= response_source;
+      response_data <= answer_pending ? wb_answer_data : sdram_read.data;
+      response_key <= key_memory[response_source];
       applied_valid <= response_valid;
       applied_entry <= response_entry;
       applied_expected <= response_expected;
@@ -1236,7 +1349,7 @@ module cold_unit import ct_pkg::*; #(
     else unblock_timer <= unblock_timer + 1'b1;
 
   assign unblock = applied_valid || sdram_write_done_valid || evict_merge != '0 || sequencer_release
-      || sequencer_requeue || entry_expired != '0 || unblock_timer == '0;
+      || sequencer_requeued || entry_expired != '0 || unblock_timer == '0;
 
   // ------------------------------------------------------------------
   // miss table
@@ -1253,7 +1366,7 @@ module cold_unit import ct_pkg::*; #(
     for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
       queue_grow[entry] = (dispatch_park && dispatch_entry == entry_index_t'(entry))
           || (handler_inserting && handler_entry == entry_index_t'(entry));
-      queue_shrink[entry] = sequencer_pop && sequencer_entry == entry_index_t'(entry);
+      queue_shrink[entry] = pop_pending && sequencer_entry_bit[entry];
     end
 
   // expiry is registered; an entry with a response in the capture or the
@@ -1266,14 +1379,13 @@ module cold_unit import ct_pkg::*; #(
             && (entry_state[entry] == ENTRY_TAG_WAIT || entry_state[entry] == ENTRY_HOT_WAIT)
             && entry_timer[entry] >= settings.sdram_timeout_cycles
             && !(applied_valid && applied_entry == entry_index_t'(entry))
-            && !(response_valid && response_entry == entry_index_t'(entry));
+            && !(response_valid && response_entry == entry_index_t'(entry))
+            && !(answer_pending && answer_entry == entry_index_t'(entry));
 
   always_ff @(posedge clk)
     if (reset) begin
       entry_valid <= '0;
       entry_match <= '0;
-      entry_filled <= '0;
-      entry_allocated <= '0;
       entry_free_way_valid <= '0;
       entry_kept_stale <= '0;
       entry_orphan <= '0;
@@ -1306,11 +1418,12 @@ module cold_unit import ct_pkg::*; #(
         entry_orphan <= '0;
       end
 
-      // read issue; an answer from the buffer arrives as a response next cycle
-      if (read_issue || read_answer) begin
-        entry_state[read_entry] <= read_tag ? ENTRY_TAG_WAIT : ENTRY_HOT_WAIT;
-        entry_timer[read_entry] <= '0;
-      end
+      // read issue; an answer from the buffer arrives as a response two cycles later
+      for (int entry = 0; entry < MISS_ENTRIES; entry++)
+        if ((read_issue || read_answer) && read_entry_bit[entry]) begin
+          entry_state[entry] <= read_tag ? ENTRY_TAG_WAIT : ENTRY_HOT_WAIT;
+          entry_timer[entry] <= '0;
+        end
 
       // response
       if (applied_valid && !applied_expected) entry_orphan[applied_entry] <= 1'b0;
@@ -1356,8 +1469,6 @@ module cold_unit import ct_pkg::*; #(
         entry_hash[handler_free_entry] <= handler_hash;
         entry_set[handler_free_entry] <= handler_request.mkey[SET_BITS-1:0];
         entry_match[handler_free_entry] <= 1'b0;
-        entry_filled[handler_free_entry] <= 1'b0;
-        entry_allocated[handler_free_entry] <= 1'b0;
         entry_kept_stale[handler_free_entry] <= 1'b0;
         entry_read_blocked[handler_free_entry] <= 1'b0;
         queue_head[handler_free_entry] <= handler_slot;
@@ -1369,25 +1480,22 @@ module cold_unit import ct_pkg::*; #(
       end
 
       // sequencer; a park into a queue that is emptying becomes its head
-      if (sequencer_pop) queue_head[sequencer_entry] <= slot_next[head_slot];
+      for (int entry = 0; entry < MISS_ENTRIES; entry++)
+        if (queue_shrink[entry]) queue_head[entry] <= slot_next[head_slot];
       if (dispatch_park && dispatch_empty) queue_head[dispatch_entry] <= free_slot;
-      if (sequencer_fill) entry_filled[sequencer_entry] <= 1'b1;
       if (sequencer_state == SEQUENCER_DRAIN && sequencer_drain == '0) entry_fenced[sequencer_entry] <= 1'b1;
-      if (sequencer_requeue) begin
-        entry_state[sequencer_entry] <= ENTRY_TAG_READY;
-        entry_read_blocked[sequencer_entry] <= 1'b0;
-      end
-      if (sequencer_allocate) begin
-        entry_way[sequencer_entry] <= entry_free_way[sequencer_entry];
-        entry_allocated[sequencer_entry] <= 1'b1;
-        entry_match[sequencer_entry] <= 1'b1;
+      for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
+        if (sequencer_requeued && sequencer_entry_bit[entry]) begin
+          entry_state[entry] <= ENTRY_TAG_READY;
+          entry_read_blocked[entry] <= 1'b0;
+        end
+        if (allocate_first && sequencer_entry_bit[entry]) entry_way[entry] <= entry_free_way[entry];
         // kept results of the set no longer show this way as free
-        for (int entry = 0; entry < MISS_ENTRIES; entry++)
-          if (same_set[entry]) entry_kept_stale[entry] <= 1'b1;
-      end
-      if (sequencer_release) begin
-        entry_valid[sequencer_entry] <= 1'b0;
-        entry_state[sequencer_entry] <= ENTRY_IDLE;
+        if (allocate_first && same_set[entry]) entry_kept_stale[entry] <= 1'b1;
+        if (sequencer_release && sequencer_entry_bit[entry]) begin
+          entry_valid[entry] <= 1'b0;
+          entry_state[entry] <= ENTRY_IDLE;
+        end
       end
     end
 
@@ -1427,7 +1535,7 @@ module cold_unit import ct_pkg::*; #(
     slot_release = '0;
     for (int bank = 0; bank < 4; bank++)
       if (retire_lookup[bank] && !retire_missed[bank]) slot_release[retire_slot[bank]] = 1'b1;
-    if (sequencer_settle || sequencer_table_full || sequencer_fault) slot_release[head_slot] = 1'b1;
+    if (head_done) slot_release[head_slot] = 1'b1;
     if (handler_refuse) slot_release[handler_slot] = 1'b1;
   end
 
@@ -1438,7 +1546,7 @@ module cold_unit import ct_pkg::*; #(
       if (store_write) slot_free[free_slot] <= 1'b0;
     end
 
-  assign store_read_slot = handler_store_read ? handler_slot : queue_head[sequencer_entry];
+  assign store_read_slot = handler_store_read ? handler_slot : fetch_slot;
 
   // ------------------------------------------------------------------
   // write-back inserts: allocation writes, then evictions, then the tag clear
@@ -1497,17 +1605,19 @@ module cold_unit import ct_pkg::*; #(
     end else begin
       if (verdict_ready) verdict_valid <= 1'b0;
       if (sequencer_verdict || handler_refuse) verdict_valid <= 1'b1;
-      if (sequencer_fault) begin
-        verdict <= policy_verdict(head_request, REASON_POLICY_ENGINE_FAULT, settings.engine_fault_pass);
-        verdict_request <= head_request;
-      end else if (sequencer_table_full) begin
-        verdict <= policy_verdict(head_request, REASON_POLICY_TABLE_FULL, settings.table_full_pass);
-        verdict_request <= head_request;
-      end else if (handler_refuse) begin
-        verdict <= policy_verdict(handler_request, REASON_POLICY_MISS_FULL, settings.miss_full_pass);
-        verdict_request <= handler_request;
-      end
+      if (!verdict_valid)
+        if (!sequencer_acting)
+          verdict <= policy_verdict(handler_request, REASON_POLICY_MISS_FULL, settings.miss_full_pass);
+        else if (act_fault)
+          verdict <= policy_verdict(head_request, REASON_POLICY_ENGINE_FAULT, settings.engine_fault_pass);
+        else
+          verdict <= policy_verdict(head_request, REASON_POLICY_TABLE_FULL, settings.table_full_pass);
     end
+
+  // the verdict follows its source while the register is empty; the handler
+  // refuses only while the sequencer does not act
+  always_ff @(posedge clk)
+    if (!verdict_valid) verdict_request <= sequencer_acting ? head_request : handler_request;
   assign verdict_room = !verdict_valid;
 
   // ------------------------------------------------------------------
@@ -1552,6 +1662,9 @@ module cold_unit import ct_pkg::*; #(
         else $error("miss joined a key whose replay has started");
       assert (!((sequencer_verdict || handler_refuse) && !verdict_room)) else $error("verdict register overrun");
       assert (!(store_write && !slot_free[free_slot])) else $error("request slot %0d taken twice", free_slot);
+      assert (!(read_stage == READ_LOAD && !read_wanted[read_entry])) else $error("read issuer picked entry %0d, not waiting", read_entry);
+      assert (!(sequencer_state == SEQUENCER_SYNC && !ready_entries[sequencer_entry]))
+        else $error("sequencer picked entry %0d, not ready", sequencer_entry);
       for (int entry = 0; entry < MISS_ENTRIES; entry++)
         assert (queue_empty[entry] == (queue_count[entry] == '0)) else $error("queue %0d empty flag out of step", entry);
     end

@@ -13,7 +13,7 @@ module cold_write_back import ct_pkg::*; #(
   input  logic [SECTOR_NUMBER_BITS-1:0] search_sector_number,
   output logic search_pending,
   output logic search_hit,
-  output logic [$clog2(SLOTS)-1:0] search_slot,
+  output logic [SLOTS-1:0] search_live,
 
   // data of a slot found by an earlier search
   input  logic [$clog2(SLOTS)-1:0] answer_slot,
@@ -29,7 +29,8 @@ module cold_write_back import ct_pkg::*; #(
   input  logic done_valid,
   input  logic [SDRAM_ID_BITS-1:0] done_id,
 
-  output logic [$clog2(SLOTS+1)-1:0] used
+  output logic [$clog2(SLOTS+1)-1:0] used,
+  output logic half
 );
 
   localparam int SLOT_BITS = $clog2(SLOTS);
@@ -40,36 +41,43 @@ module cold_write_back import ct_pkg::*; #(
   sector_t memory [SLOTS];
 
   // issue order is insertion order, so two writes of one sector reach the
-  // sdram oldest first
+  // sdram oldest first. The order keeps the sector number beside the slot,
+  // which saves a wide read of the comparator flip-flops
   logic [SLOT_BITS-1:0] order [SLOTS];
+  logic [SECTOR_NUMBER_BITS-1:0] order_number [SLOTS];
   logic [SLOT_BITS-1:0] order_head;
   logic [SLOT_BITS-1:0] order_tail;
   logic [$clog2(SLOTS+1)-1:0] order_count;
 
   // lowest free entry, registered: the slot taken by an insert is left out
-  // of the next pick, so inserts may follow each other
+  // of the next pick, so inserts may follow each other. Both picks are
+  // formed ahead and the insert only selects one
   logic [SLOT_BITS-1:0] free_slot;
   logic free_found;
-  logic [SLOTS-1:0] taken;
   logic [SLOTS-1:0] idle;
-  logic [SLOTS-1:0] free_isolated;
-  logic [SLOT_BITS-1:0] free_next;
+  logic [SLOTS-1:0] idle_after;
   always_comb begin
-    taken = insert_valid ? SLOTS'(1) << free_slot : '0;
-    idle = ~(live | taken);
-    free_isolated = idle & (~idle + 1'b1);
-    free_next = '0;
-    for (int index = 0; index < SLOTS; index++)
-      if (free_isolated[index]) free_next = free_next | SLOT_BITS'(index);
+    idle = ~live;
+    idle_after = ~live & ~(SLOTS'(1) << free_slot);
   end
+
+  function automatic logic [SLOT_BITS-1:0] lowest(logic [SLOTS-1:0] bits);
+    logic [SLOTS-1:0] isolated;
+    logic [SLOT_BITS-1:0] index;
+    isolated = bits & (~bits + 1'b1);
+    index = '0;
+    for (int position = 0; position < SLOTS; position++)
+      if (isolated[position]) index = index | SLOT_BITS'(position);
+    return index;
+  endfunction
 
   always_ff @(posedge clk)
     if (reset) begin
       free_slot <= '0;
       free_found <= 1'b1;
     end else begin
-      free_slot <= free_next;
-      free_found <= idle != '0;
+      free_slot <= insert_valid ? lowest(idle_after) : lowest(idle);
+      free_found <= insert_valid ? idle_after != '0 : idle != '0;
     end
 
   // the insert and the search have their own comparators; a search in the
@@ -77,28 +85,32 @@ module cold_write_back import ct_pkg::*; #(
   // most one live entry of a sector is not superseded
   logic [SLOTS-1:0] sector_match;
   logic [SLOTS-1:0] search_match;
-  always_comb begin
-    search_slot = '0;
+  always_comb
     for (int index = 0; index < SLOTS; index++) begin
       sector_match[index] = live[index] && sector_number[index] == insert_sector_number;
       search_match[index] = live[index] && sector_number[index] == search_sector_number;
-      if (search_match[index] && !superseded[index]) search_slot = search_slot | SLOT_BITS'(index);
     end
-  end
 
   assign search_pending = search_match != '0;
-  assign search_hit = (search_match & ~superseded) != '0;
+  assign search_live = search_match & ~superseded;
+  assign search_hit = search_live != '0;
   assign answer_data = memory[answer_slot];
 
   // issue
   logic [SLOT_BITS-1:0] issue_slot;
   assign issue_slot = order[order_head];
-  assign issue_sector_number = sector_number[issue_slot];
+  assign issue_sector_number = order_number[order_head];
   assign issue_id = SDRAM_ID_BITS'(issue_slot);
   assign issue_data = memory[issue_slot];
 
   always_ff @(posedge clk)
     if (insert_valid) memory[free_slot] <= insert_data;
+
+  always_ff @(posedge clk)
+    if (insert_valid) order_number[order_tail] <= insert_sector_number;
+
+  logic [$clog2(SLOTS+1)-1:0] used_next;
+  assign used_next = used + ($bits(used))'(insert_valid) - ($bits(used))'(done_valid && !done_id[SDRAM_ID_BITS-1]);
 
   always_ff @(posedge clk)
     if (reset) begin
@@ -109,6 +121,7 @@ module cold_write_back import ct_pkg::*; #(
       order_count <= '0;
       issue_valid <= 1'b0;
       used <= '0;
+      half <= 1'b0;
     end else begin
       if (insert_valid) begin
         live[free_slot] <= 1'b1;
@@ -127,8 +140,8 @@ module cold_write_back import ct_pkg::*; #(
         live[SLOT_BITS'(done_id)] <= 1'b0;
         superseded[SLOT_BITS'(done_id)] <= 1'b0;
       end
-      used <= used + ($bits(used))'(insert_valid)
-          - ($bits(used))'(done_valid && !done_id[SDRAM_ID_BITS-1]);
+      used <= used_next;
+      half <= used_next >= ($bits(used))'(SLOTS / 2);
     end
 
 `ifndef SYNTHESIS

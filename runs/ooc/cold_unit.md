@@ -131,3 +131,93 @@ cycle (with the fetch held for it) and picking from a registered vector in
 the read issuer are the next steps. Hold was not checked, the runs use
 `--timing-allow-fail`, and the unit test was not run beyond seeds 1 to 6.
 The cold tier is still about half again its 6,000 LUT estimate.
+
+## Registered pops and picks
+
+The same flow and seeds were run on the unit as recorded above (9,009 LUT4,
+105.6, 112.6 and 118.3 MHz). Each of its three worst paths carried a
+decision onto a wide enable, so this round puts those decisions behind a
+register:
+
+- The sequencer's pop is written to the queue a cycle after the act
+  (`pop_pending`), and the fetch in that cycle takes the next head from the
+  park links. The fetch reads the head before it looks at the empty flag,
+  and the entry is released in the latch cycle. A requeue and the table
+  writes of an allocation follow their decision by a cycle, and the fill
+  and allocation flags of the entry in hand moved into the sequencer.
+- The read issuer and the sequencer register their picks from the flags,
+  with their own entry masked while they work on it, and keep a one-hot
+  copy of the entry for the table writes.
+- The handler's room is registered from registered busy flags.
+- The operation word, the fill sector, the policy verdict and the command
+  data follow their sources from flip-flops while their register is empty.
+  The slot of a settled head is freed a cycle after the pop.
+- The room sum counts the evictions beside a shorter base sum, the free
+  request slot is found in two registered steps, and the buffer keeps a
+  registered half-full flag, forms its two free-slot picks ahead of the
+  insert and hands the search result over as a vector.
+- An answer from the buffer enters the response stages a cycle after the
+  decision, so the 256-bit capture select starts at a flip-flop, and one key
+  memory read port serves both response sources.
+
+The buffer's issue order now carries the sector number beside the slot,
+which replaced a 16-way read of the comparator flip-flops by distributed
+RAM and saved about 230 LUT4.
+
+| Netlist | LUT4 | TRELLIS_FF | DPR16X4 | CCU2C | Fmax seeds 1, 2, 3 (MHz) |
+|---|---|---|---|---|---|
+| start of this round | 9,009 | 6,158 | 313 | 582 | 105.6, 112.6, 118.3 |
+| delayed pop, registered picks and room, load word from flip-flops | 9,075 | 6,181 | 313 | 582 | 119.8, 115.6, 117.1 |
+| requeue state, late allocation writes, split room sum, buffer flags | 9,005 | 6,150 | 313 | 602 | 115.6, 124.3, 123.5 |
+| fetch before the empty check, late buffer answer, sector numbers in issue order | 8,772 | 6,173 | 318 | 601 | 120.6, 126.1, 114.1 |
+| registered busy flags and sequencer pick, two-step free slot | 8,776 | 6,199 | 318 | 604 | 122.3, 121.7, 123.0 |
+| picks one cycle from the flags, select in the idle state (working tree) | 8,952 | 6,219 | 318 | 604 | 114.0, 116.5, 113.3 |
+
+Every netlist fails 125 MHz. The worst paths of the last one are still
+routing-bound and end on the entry states:
+
+    seed 1: read_stage -> entry_state[13] CE                   8.78 ns
+            Info: 1.65 ns logic, 7.12 ns routing
+    seed 2: sequencer_state -> entry_state[6] LSR              8.59 ns
+            Info: 2.12 ns logic, 6.47 ns routing
+    seed 3: sequencer_state -> entry_state[7] LSR              8.82 ns
+            Info: 1.94 ns logic, 6.88 ns routing
+
+## Failed: pickup_mid_stream
+
+Every tree of this round before the last that was run against it failed
+the top-level test `pickup_mid_stream` (the trees of rows two, three and
+five and three trees that were not placed). The tree of row four was not
+run against it.
+
+
+    ERROR pickup_mid_stream: line 16: port 1 ... flags A ... design 0/4, model 1/5
+    ERROR pickup_mid_stream: set 4258 way 0 sector 0 beat 0: SDRAM 2270e1e5, model a270e1e5
+
+The case's last policy write turns pickup on again while the second block
+of frames is still arriving. The sequencer decides a settle from
+`settings.pickup_enable` at its latch, and the reference model decides at
+the bank's evaluation, some ten cycles later. A cycle trace of set 4258
+shows port 1's settle taken by the bank at 90.289 us in the tree at the
+start of this round and at 90.332 us in a failing tree, against the setting
+change at 90.417 us. The failing trees took three to four cycles longer
+from the miss to the act, one in the read issuer's pick and two in the
+sequencer's pick and select, so the evaluation fell after the change. The
+last netlist restores the earlier latency (the picks are registered from
+the flags of the cycle before, and the idle state loads the set), and the
+test passes. The difference between the two decision points is not fixed
+here, so the test still depends on where a setting change falls.
+
+## Results and open points
+
+After the last change the unit test passed on seeds 1 to 6, the top-level
+suite gave 44 passed, 0 failed and 5 known misses (`command_register_refill`
+passed with 194 refills after a take), and lint is clean. The best
+routed figures of the round (122.3 to 123.0 MHz) belong to a netlist that
+fails `pickup_mid_stream` and was not kept. The target is missed by 8 to
+12 MHz on the working tree. The next steps are to register the release and
+the read issue into the entry states, which now end every worst path, and to
+bring the latch decision and the model's evaluation of the pickup setting
+to one point. Hold was not checked, the runs use `--timing-allow-fail`,
+and the unit test was not run beyond seeds 1 to 6. The unit is still about
+half again its 6,000 LUT estimate.
