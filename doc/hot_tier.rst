@@ -187,12 +187,15 @@ whose epoch is not the port's current epoch is discarded and pulses
 
 Requests of classes 1 to 5 are answered from ``class_pass`` with reason
 policy_class. Each port's requests enter a buffer of two places, so
-``request_ready`` comes from its count, and a port is taken at most every
-other cycle. Class 0 requests go to the cold tier through one lookup
-register, refilled after it empties (one lookup every two cycles), taken
-round-robin over the ports. The slot of a request is allocated in the
-reorder from a register one cycle after the grant, and the arrival time is
-stamped there. A request whose epoch is not the port's
+``request_ready`` comes from its count. Class 0 requests go to the cold
+tier through one lookup register, taken round-robin over the ports. The
+grant is registered, and the lookup register is loaded from the granted
+buffer in the next cycle, once the register has emptied (one lookup every
+three cycles). The slot of a request is allocated in the reorder from a
+register one cycle after the grant of a class 1 to 5 request or the load
+of a class 0 request, and the arrival time is stamped in that same cycle.
+A port is therefore taken at most every other cycle for classes 1 to 5 and
+every third cycle for class 0. A request whose epoch is not the port's
 current epoch is taken and dropped without a verdict, because its frame
 was lost with the reset of its receive domain.
 
@@ -228,20 +231,35 @@ is free, waiting, resolved or late.
 The head slot leaves in sequence order. When it is waiting and
 ``now - arrival`` (16-bit cycles) has reached ``deadline_cycles``, the
 deadline verdict (reason policy_deadline, pass from ``deadline_pass``) is
-sent two or three cycles later. Verdicts leave through an output buffer of
+sent two cycles later, but no earlier than four cycles after the slot
+became the head. Verdicts leave through an output buffer of
 two places, so ``verdict_ready`` of the ingress port stops there. A verdict that arrives in the cycle its slot's
 deadline verdict is sent counts as late. A late slot is not reused until
 its verdict arrives, so the port stops taking requests at that sequence
 number instead of giving one frame two verdicts.
 
+Each slot keeps two lap bits in distributed RAM, written only when a
+verdict for the slot is checked: the lap in which the slot stopped
+waiting, and the lap in which it was resolved. The lap of a slot is the
+top bit of the 9-bit pointer of its latest allocation. A slot is waiting or
+late while its first bit differs from that lap, and resolved while both
+bits equal it, so an allocation writes nothing. The RAM has no reset.
+After a reset or a restart every word is set to lap 1 over 16 cycles, and
+the reorder takes no request until then.
+
 ``oldest_unresolved_age`` is the age in cycles of the oldest waiting or
 late slot, saturating at 65,535, and zero when there is none. It follows
 the oldest slot one slot a cycle.
 
-When a port's epoch changes, the core stops taking that port's requests
-for the cycle of the change and the reorder restarts empty at sequence 0.
-The reorder sends nothing in that cycle and empties its output buffer, so
-no verdict of the old epoch leaves with the new epoch's label.
+The core registers ``port_epoch`` and works with the epoch of the cycle
+before. When a port's epoch changes, ``request_ready`` and
+``verdict_valid`` of that port are held low for the cycle of the change,
+and the reorder restarts empty at sequence 0 in the next cycle, so no
+verdict of the old epoch leaves with the new epoch's label. A class 0 request
+granted in the cycle of the change is not passed to the cold tier, and the
+allocation or class verdict of a request taken in that cycle is dropped
+with the restart. Old-epoch verdicts that arrive later are discarded by
+the merge.
 
 Timebase
 --------

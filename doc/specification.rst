@@ -194,7 +194,7 @@ Sizes
      - one per frame that the buffer can hold
    * - request FIFO
      - 16 a port
-     - the context core takes a port's request every other cycle, about 30 times that port's frame rate
+     - the context core takes a port's request every third cycle, 21 times that port's frame rate
    * - miss table
      - 16 entries
      - the latency derivation above

@@ -65,12 +65,18 @@ module ctx_core import ct_pkg::*; #(
   assign trace_now = seconds_delay[3];
 
   // epoch changes restart the port's reorder
-  // intake stops in the cycle of the change, so no request of the new epoch
-  // is taken before its reorder restarts
+  // the core works with the epoch of the cycle before and restarts the
+  // reorder from a register, so in the cycle of a change only request_ready
+  // and verdict_valid see the new epoch; they are held low in that cycle, and
+  // an allocation or class verdict taken before the restart is dropped with it
   logic [3:0][EPOCH_BITS-1:0] epoch_seen;
+  logic [3:0] epoch_change;
   logic [3:0] restart;
-  always_ff @(posedge clk) epoch_seen <= port_epoch;
-  always_comb for (int p = 0; p < 4; p++) restart[p] = reset || epoch_seen[p] != port_epoch[p];
+  always_ff @(posedge clk) begin
+    epoch_seen <= port_epoch;
+    for (int p = 0; p < 4; p++) restart[p] <= reset || epoch_change[p];
+  end
+  always_comb for (int p = 0; p < 4; p++) epoch_change[p] = epoch_seen[p] != port_epoch[p];
 
   // round-robin pick with a one-hot turn: a request wins when no request
   // between the turn and itself is set, which keeps the pick two LUTs deep
@@ -106,29 +112,50 @@ module ctx_core import ct_pkg::*; #(
   logic [3:0] intake_room;
   logic [3:0] intake_take;
   logic [3:0][1:0] intake_count;
+  logic [3:0][1:0] intake_tag_count;
+  logic [3:0] intake_tag_room;
+  logic [3:0] intake_tag_valid;
   logic [3:0] intake_policy_pass;
+  logic [3:0] intake_tcp;
+  logic [3:0][EPOCH_BITS-1:0] intake_epoch;
   request_t intake [4];
 
   for (genvar p = 0; p < 4; p++) begin : intakes
-    ctx_fifo #(.WIDTH($bits(request_t) + 1), .DEPTH_LOG2(1)) u_intake (
+    ctx_fifo #(.WIDTH($bits(request_t)), .DEPTH_LOG2(1)) u_intake (
       .clk,
       .reset,
       .write_valid(request_valid[p] && request_ready[p]),
       .write_ready(intake_room[p]),
-      .write_data({class_policy(settings, request[p].frame_class), request[p]}),
+      .write_data(request[p]),
       .read_valid(intake_valid[p]),
       .read_ready(intake_take[p]),
-      .read_data({intake_policy_pass[p], intake[p]}),
+      .read_data(intake[p]),
       .count(intake_count[p])
     );
-    assign request_ready[p] = intake_room[p] && !restart[p];
+
+    // the fields that decide the pick are kept in flip-flops beside it
+    ctx_fifo #(.WIDTH(EPOCH_BITS + 2), .DEPTH_LOG2(1), .OUTPUT_REGISTER(1)) u_intake_tags (
+      .clk,
+      .reset,
+      .write_valid(request_valid[p] && request_ready[p]),
+      .write_ready(intake_tag_room[p]),
+      .write_data({class_policy(settings, request[p].frame_class), request[p].frame_class == CLASS_TCP,
+                   request[p].epoch}),
+      .read_valid(intake_tag_valid[p]),
+      .read_ready(intake_take[p]),
+      .read_data({intake_policy_pass[p], intake_tcp[p], intake_epoch[p]}),
+      .count(intake_tag_count[p])
+    );
+    assign request_ready[p] = intake_room[p] && !reset && !restart[p] && !epoch_change[p];
   end
 
   // the lookup register is refilled only after it has emptied, so the
   // cold unit's lookup_ready reaches no further than its own valid bit
-  // a taken request is allocated in its reorder from a register in the next
-  // cycle, and the port waits for that allocation, because allocate_ready
-  // includes an allocation only from the cycle after it
+  // the pick over the ports is registered and loads the lookup register in
+  // the next cycle, when the granted intake is also popped
+  // a taken request is allocated in its reorder from a register in the cycle
+  // after its load, and the port waits for that allocation, because
+  // allocate_ready includes an allocation only from the cycle after it
   logic [3:0] allocate_ready;
   logic [3:0] allocate_valid;
   logic [3:0][SEQUENCE_BITS-1:0] allocate_sequence;
@@ -136,8 +163,11 @@ module ctx_core import ct_pkg::*; #(
   logic lookup_valid;
   logic lookup_ready;
   request_t lookup;
+  request_t lookup_picked;
   logic [3:0] lookup_turn;
+  logic [3:0] lookup_pick;
   logic [3:0] stale_request;
+  logic [3:0] intake_open;
   logic [3:0] lookup_candidate;
   logic [3:0] lookup_grant;
   logic [3:0] policy_accept;
@@ -146,38 +176,47 @@ module ctx_core import ct_pkg::*; #(
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      stale_request[p] = intake[p].epoch != port_epoch[p];
-      lookup_candidate[p] = intake_valid[p] && !stale_request[p] && allocate_ready[p] && !allocate_valid[p]
-          && !restart[p] && intake[p].frame_class == CLASS_TCP && !lookup_valid;
-      policy_accept[p] = intake_valid[p] && !stale_request[p] && allocate_ready[p] && !allocate_valid[p]
-          && !restart[p] && intake[p].frame_class != CLASS_TCP;
+      stale_request[p] = intake_epoch[p] != epoch_seen[p];
+      intake_open[p] = intake_valid[p] && !stale_request[p] && allocate_ready[p] && !allocate_valid[p]
+          && !lookup_pick[p] && !restart[p];
+      lookup_candidate[p] = intake_open[p] && intake_tcp[p]
+          && !lookup_valid && lookup_pick == '0;
+      policy_accept[p] = intake_open[p] && !intake_tcp[p];
     end
 
     lookup_grant = 4'(round_robin({1'b0, lookup_candidate}, {1'b0, lookup_turn}, 4));
 
-    for (int p = 0; p < 4; p++)
-      intake_take[p] = !restart[p]
-          && ((intake_valid[p] && stale_request[p]) || policy_accept[p] || lookup_grant[p]);
+    lookup_picked = '0;
+    for (int p = 0; p < 4; p++) begin
+      if (lookup_pick[p]) lookup_picked = lookup_picked | intake[p];
+      intake_take[p] = lookup_pick[p] || policy_accept[p] || (intake_valid[p] && stale_request[p]);
+    end
   end
 
   always_ff @(posedge clk) begin
+    lookup_pick <= lookup_grant;
+    for (int p = 0; p < 4; p++)
+      if (lookup_grant[p]) lookup_turn <= 4'(1 << ((p + 1) % 4));
+
     if (lookup_ready) lookup_valid <= 1'b0;
+    if ((lookup_pick & ~restart) != '0) lookup_valid <= 1'b1;
+    if (lookup_pick != '0) begin
+      lookup <= lookup_picked;
+      lookup.arrival <= now_cycles;
+    end
+
     for (int p = 0; p < 4; p++) begin
-      if (lookup_grant[p]) begin
-        lookup_valid <= 1'b1;
-        lookup <= intake[p];
-        lookup.arrival <= now_cycles;
-        lookup_turn <= 4'(1 << ((p + 1) % 4));
-      end
       policy_valid[p] <= policy_accept[p];
       policy_pass[p] <= intake_policy_pass[p];
-      allocate_valid[p] <= policy_accept[p] || lookup_grant[p];
+      allocate_valid[p] <= policy_accept[p] || (lookup_pick[p] && !restart[p]);
       allocate_sequence[p] <= intake[p].sequence_number;
       allocate_arrival[p] <= now_cycles;
     end
+
     if (reset) begin
       allocate_valid <= '0;
       lookup_valid <= 1'b0;
+      lookup_pick <= '0;
       lookup_turn <= 4'b0001;
       policy_valid <= '0;
     end
@@ -257,7 +296,7 @@ module ctx_core import ct_pkg::*; #(
     // the head buffer takes the merge's pop, so no pop reaches the queue
     // pointers in the cycle of the grant; it sits behind the queue and does
     // not change the room the hold leaves
-    ctx_fifo #(.WIDTH($bits(verdict_t)), .DEPTH_LOG2(1)) u_head (
+    ctx_fifo #(.WIDTH($bits(verdict_t)), .DEPTH_LOG2(1), .OUTPUT_REGISTER(1)) u_head (
       .clk,
       .reset,
       .write_valid(queue_valid),
@@ -336,7 +375,7 @@ module ctx_core import ct_pkg::*; #(
   assign trace_policy_request = cold_verdict_request;
 
   logic [1:0] cold_count;
-  ctx_fifo #(.WIDTH($bits(verdict_t)), .DEPTH_LOG2(1)) u_cold_verdicts (
+  ctx_fifo #(.WIDTH($bits(verdict_t)), .DEPTH_LOG2(1), .OUTPUT_REGISTER(1)) u_cold_verdicts (
     .clk,
     .reset,
     .write_valid(cold_verdict_valid),
@@ -360,9 +399,11 @@ module ctx_core import ct_pkg::*; #(
   logic [3:0][4:0] merge_grant;
   request_t policy_request [4];
 
-  // the two-place buffers are read through their valid and ready only
+  // the two-place buffers are read through their valid and ready only, and
+  // the tag buffers move with the intake buffers beside them
   logic unused_counts;
-  assign unused_counts = ^{intake_count, head_count, cold_count};
+  assign unused_counts = ^{intake_count, intake_tag_count, intake_tag_room, intake_tag_valid, head_count,
+                           cold_count};
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) if (policy_accept[p]) policy_request[p] <= intake[p];
@@ -384,14 +425,14 @@ module ctx_core import ct_pkg::*; #(
       stale = 1'b0;
       result_valid[p] <= 1'b0;
       if (policy_valid[p]) begin
-        result_valid[p] <= 1'b1;
+        result_valid[p] <= !restart[p];
         result_sequence[p] <= policy_request[p].sequence_number;
         result_pass[p] <= policy_pass[p];
         result_reason[p] <= REASON_POLICY_CLASS;
       end
       for (int s = 0; s < 5; s++) begin
         if (merge_grant[p][s]) begin
-          stale = source[s].epoch != port_epoch[p];
+          stale = source[s].epoch != epoch_seen[p];
           result_valid[p] <= !stale;
           result_sequence[p] <= source[s].sequence_number;
           result_pass[p] <= source[s].pass;
@@ -416,12 +457,15 @@ module ctx_core import ct_pkg::*; #(
     deadline_pass <= settings.deadline_pass;
   end
 
+  logic [3:0] reorder_valid;
+  assign verdict_valid = reorder_valid & ~epoch_change & {4{!reset}};
+
   for (genvar p = 0; p < 4; p++) begin : ports
     verdict_reorder #(.PORT(2'(p))) u_reorder (
       .clk,
       .reset,
       .restart(restart[p]),
-      .epoch(port_epoch[p]),
+      .epoch(epoch_seen[p]),
       .now_cycles,
       .deadline_cycles,
       .deadline_pass,
@@ -433,8 +477,8 @@ module ctx_core import ct_pkg::*; #(
       .result_sequence(result_sequence[p]),
       .result_pass(result_pass[p]),
       .result_reason(result_reason[p]),
-      .verdict_valid(verdict_valid[p]),
-      .verdict_ready(verdict_ready[p]),
+      .verdict_valid(reorder_valid[p]),
+      .verdict_ready(verdict_ready[p] && !epoch_change[p] && !reset),
       .verdict(verdict[p]),
       .late_pulse(late_verdict_pulse[p]),
       .oldest_age(oldest_unresolved_age[p])

@@ -32,8 +32,7 @@ module verdict_reorder import ct_pkg::*; #(
   // the window), late (pending behind the head)
   // a pending slot behind the head has had its deadline verdict, so lateness
   // follows from the pointers and needs no bit of its own
-  logic [SLOTS-1:0] pending;
-  logic [SLOTS-1:0] resolved;
+  localparam int GROUPS = SLOTS / 16;
 
   logic [4:0] result_store [SLOTS];
   logic [15:0] arrival_head_copy [SLOTS];
@@ -48,6 +47,7 @@ module verdict_reorder import ct_pkg::*; #(
   logic [SEQUENCE_BITS:0] span_count;
   logic [SEQUENCE_BITS:0] occupied_count;
   logic [15:0] age_arrival;
+  logic [15:0] age_arrival_copy;
 
   slot_t head_slot;
   slot_t tail_slot;
@@ -71,6 +71,34 @@ module verdict_reorder import ct_pkg::*; #(
   logic allocate_fire;
   assign allocate_fire = allocate_valid && !restart;
 
+  // slot flags
+  // each slot keeps two lap bits in distributed RAM, written only by the
+  // result check: the lap in which its pending state was cleared, and the lap
+  // in which it was resolved; the lap of a slot is the top pointer bit of its
+  // latest allocation, so a slot is pending while its free lap differs from
+  // it, and resolved while both bits equal it
+  // the RAM has no reset, so after a reset or restart every word is set to
+  // lap 1 over 16 cycles, one word in all groups at a time, and no slot is
+  // taken until the last word is written
+  logic clearing;
+  logic [3:0] clear_word;
+  logic [GROUPS-1:0] flag_write;
+  logic [3:0] flag_word;
+  logic [1:0] flag_data;
+  logic [GROUPS-1:0] flag_at_result;
+  logic [GROUPS-1:0][1:0] flag_at_head;
+  logic [GROUPS-1:0] flag_at_oldest;
+
+  always_ff @(posedge clk) begin
+    if (reset || restart) begin
+      clearing <= 1'b1;
+      clear_word <= '0;
+    end else if (clearing) begin
+      clear_word <= clear_word + 1'b1;
+      if (clear_word == 4'd15) clearing <= 1'b0;
+    end
+  end
+
   // output buffer of two places, so that verdict_ready stops here
   logic [1:0] output_count;
   verdict_t output_place [2];
@@ -82,16 +110,21 @@ module verdict_reorder import ct_pkg::*; #(
   verdict_t emitted;
 
   // head and deadline
-  // the head's arrival is read a cycle ahead, and the compare waits a cycle
-  // after the head moves or its slot is written, so the deadline verdict
-  // follows the deadline by one or two cycles
+  // the head's arrival is read a cycle ahead and copied from the block RAM
+  // output into a register, because the RAM's clock-to-output leaves no time
+  // for the subtract and compare; the compare waits two cycles after the head
+  // moves or its slot is written, and otherwise follows the deadline by one
   logic deadline_passed;
   logic [15:0] head_arrival;
+  logic [15:0] head_arrival_copy;
   logic head_arrival_fresh;
+  logic head_arrival_settled;
+  logic head_arrival_next;
   logic [15:0] head_elapsed;
   logic head_present;
   logic head_deadline;
-  assign head_elapsed = now_cycles - head_arrival;
+  assign head_elapsed = now_cycles - head_arrival_copy;
+  assign head_arrival_next = !emit && !(allocate_fire && tail_slot == head_slot);
   assign head_present = window_count != '0;
   assign head_deadline = head_present && !head_resolved_bit && deadline_passed;
   assign emit = output_room && head_present && (head_resolved_bit || deadline_passed);
@@ -126,23 +159,62 @@ module verdict_reorder import ct_pkg::*; #(
   assign check_late = !check_window || (emit && head_deadline && head_slot == check_sequence);
   assign check_resolves = check_frees && !check_late;
 
+  // lap of a slot taken in the last 256 allocations
+  function automatic logic slot_lap(slot_t slot, pointer_t last);
+    return slot < last[SEQUENCE_BITS-1:0] ? last[SEQUENCE_BITS] : !last[SEQUENCE_BITS];
+  endfunction
+
+  logic result_lap;
+  logic result_free_lap;
+  logic check_lap;
+  assign result_lap = slot_lap(result_sequence, tail);
+  assign result_free_lap = flag_at_result[result_sequence[SEQUENCE_BITS-1:4]];
+  assign check_lap = slot_lap(check_sequence, tail);
+
   always_ff @(posedge clk) begin
     check_sequence <= result_sequence;
     check_pass <= result_pass;
     check_reason <= result_reason;
-    check_pending <= (pending[result_sequence] && !(check_frees && check_sequence == result_sequence))
+    check_pending <= (result_free_lap != result_lap && !(check_frees && check_sequence == result_sequence))
         || (allocate_fire && tail_slot == result_sequence);
     if (reset || restart) check_valid <= 1'b0;
     else check_valid <= result_valid;
   end
 
+  always_comb begin
+    flag_write = '0;
+    flag_word = check_sequence[3:0];
+    flag_data = {check_resolves ? check_lap : !check_lap, check_lap};
+    if (check_frees) flag_write[check_sequence[SEQUENCE_BITS-1:4]] = 1'b1;
+    if (clearing) begin
+      flag_write = '1;
+      flag_word = clear_word;
+      flag_data = 2'b11;
+    end
+  end
+
   // slot and pointer state
+  // the pointers after head and oldest are registers of their own, so the
+  // flag reads for the next slot start from flip-flops
+  pointer_t head_next;
+  pointer_t oldest_next;
   slot_t head_next_slot;
   slot_t oldest_next_slot;
   logic oldest_advance;
-  assign head_next_slot = head_slot + 1'b1;
-  assign oldest_next_slot = oldest_slot + 1'b1;
+  assign head_next_slot = head_next[SEQUENCE_BITS-1:0];
+  assign oldest_next_slot = oldest_next[SEQUENCE_BITS-1:0];
   assign oldest_advance = span_count != '0 && !oldest_pending_bit;
+
+  // full spans and occupancy after this cycle, from the counts and a flag
+  // for one short of full; neither count exceeds 256
+  logic span_almost;
+  logic occupied_almost;
+  logic span_full_next;
+  logic occupied_full_next;
+  assign span_full_next = span_count[SEQUENCE_BITS] ? !(oldest_advance && !allocate_fire)
+      : span_almost && allocate_fire && !oldest_advance;
+  assign occupied_full_next = occupied_count[SEQUENCE_BITS] ? !(output_take && !allocate_fire)
+      : occupied_almost && allocate_fire && !output_take;
 
   always_ff @(posedge clk) begin
     if (allocate_fire) begin
@@ -150,28 +222,40 @@ module verdict_reorder import ct_pkg::*; #(
       arrival_age_copy[tail_slot] <= allocate_arrival;
     end
     head_arrival <= arrival_head_copy[head_slot];
+    head_arrival_copy <= head_arrival;
     age_arrival <= arrival_age_copy[oldest_slot];
+    age_arrival_copy <= age_arrival;
     if (check_resolves) result_store[check_sequence] <= {check_reason, check_pass};
   end
 
-  always_ff @(posedge clk) begin
-    if (check_frees) pending[check_sequence] <= 1'b0;
-    if (check_resolves) resolved[check_sequence] <= 1'b1;
-    if (allocate_fire) begin
-      pending[tail_slot] <= 1'b1;
-      resolved[tail_slot] <= 1'b0;
+  // every read address is a register, and synthesis would otherwise merge all
+  // of them into the memory and build it from flip-flops
+  for (genvar g = 0; g < GROUPS; g++) begin : flag_groups
+    (* ram_style = "distributed" *) logic [1:0] memory [16];
+
+    always_ff @(posedge clk) begin
+      if (flag_write[g]) memory[flag_word] <= flag_data;
     end
-    if (reset || restart) begin
-      pending <= '0;
-      resolved <= '0;
-    end
+
+    assign flag_at_result[g] = memory[result_sequence[3:0]][0];
+    assign flag_at_head[g] = memory[head_next_slot[3:0]];
+    assign flag_at_oldest[g] = memory[oldest_next_slot[3:0]][0];
   end
+
+  logic [1:0] head_next_flags;
+  logic oldest_next_free_lap;
+  assign head_next_flags = flag_at_head[head_next_slot[SEQUENCE_BITS-1:4]];
+  assign oldest_next_free_lap = flag_at_oldest[oldest_next_slot[SEQUENCE_BITS-1:4]];
 
   always_ff @(posedge clk) begin
     if (reset || restart) begin
       head <= '0;
       tail <= '0;
       oldest <= '0;
+      head_next <= pointer_t'(1);
+      oldest_next <= pointer_t'(1);
+      span_almost <= 1'b0;
+      occupied_almost <= 1'b0;
       window_count <= '0;
       span_count <= '0;
       occupied_count <= '0;
@@ -180,7 +264,8 @@ module verdict_reorder import ct_pkg::*; #(
       late_pulse <= 1'b0;
       deadline_passed <= 1'b0;
       head_arrival_fresh <= 1'b0;
-      allocate_ready <= 1'b1;
+      head_arrival_settled <= 1'b0;
+      allocate_ready <= 1'b0;
     end else begin
       logic [SEQUENCE_BITS:0] occupied_next;
       logic [SEQUENCE_BITS:0] span_next;
@@ -192,30 +277,36 @@ module verdict_reorder import ct_pkg::*; #(
       head <= head + pointer_t'(emit);
       tail <= tail + pointer_t'(allocate_fire);
       oldest <= oldest + pointer_t'(oldest_advance);
+      head_next <= head_next + pointer_t'(emit);
+      oldest_next <= oldest_next + pointer_t'(oldest_advance);
       window_count <= window_count + (SEQUENCE_BITS + 1)'(allocate_fire) - (SEQUENCE_BITS + 1)'(emit);
       span_next = span_count + (SEQUENCE_BITS + 1)'(allocate_fire) - (SEQUENCE_BITS + 1)'(oldest_advance);
       occupied_next = occupied_count + (SEQUENCE_BITS + 1)'(allocate_fire) - (SEQUENCE_BITS + 1)'(output_take);
       span_count <= span_next;
       occupied_count <= occupied_next;
+      span_almost <= span_next == (SEQUENCE_BITS + 1)'(SLOTS - 1);
+      occupied_almost <= occupied_next == (SEQUENCE_BITS + 1)'(SLOTS - 1);
 
       // resolved bit of the next head slot, after this cycle's writes
       head_look = emit ? head_next_slot : head_slot;
-      head_bit = emit ? resolved[head_next_slot] : head_resolved_bit;
+      head_bit = emit ? head_next_flags == {2{head_next[SEQUENCE_BITS]}} : head_resolved_bit;
       if (check_resolves && check_sequence == head_look) head_bit = 1'b1;
       if (allocate_fire && tail_slot == head_look) head_bit = 1'b0;
       head_resolved_bit <= head_bit;
 
       // pending bit of the next oldest slot, after this cycle's writes
       oldest_look = oldest_advance ? oldest_next_slot : oldest_slot;
-      oldest_bit = oldest_advance ? pending[oldest_next_slot] : oldest_pending_bit;
+      oldest_bit = oldest_advance ? oldest_next_free_lap != oldest_next[SEQUENCE_BITS] : oldest_pending_bit;
       if (check_frees && check_sequence == oldest_look) oldest_bit = 1'b0;
       if (allocate_fire && tail_slot == oldest_look) oldest_bit = 1'b1;
       oldest_pending_bit <= oldest_bit;
-      allocate_ready <= !occupied_next[SEQUENCE_BITS] && !(span_next[SEQUENCE_BITS] && oldest_bit);
+      allocate_ready <= !occupied_full_next && !(span_full_next && oldest_bit)
+          && !(clearing && clear_word != 4'd15);
 
       late_pulse <= check_frees && check_late;
-      head_arrival_fresh <= !emit && !(allocate_fire && tail_slot == head_slot);
-      deadline_passed <= head_present && !emit && head_arrival_fresh && head_elapsed >= deadline_cycles;
+      head_arrival_fresh <= head_arrival_next;
+      head_arrival_settled <= head_arrival_fresh && head_arrival_next;
+      deadline_passed <= head_present && !emit && head_arrival_settled && head_elapsed >= deadline_cycles;
     end
   end
 
@@ -240,28 +331,49 @@ module verdict_reorder import ct_pkg::*; #(
 
   // oldest unresolved lookup, deadline verdicts included
   // the arrival of a new oldest slot is read in the cycle after the move and
-  // used in the next, which gives the same age as a read in the first cycle;
-  // a slot allocated in the read cycle counts its age from zero instead
+  // copied into a register in the next, then used, which gives the same age
+  // as a read in the first cycle; a slot allocated in the read cycle counts
+  // its age from zero instead
   logic oldest_waiting;
   logic oldest_moved;
   logic oldest_read;
+  logic oldest_copied;
   assign oldest_waiting = span_count != '0 && oldest_pending_bit;
 
   always_ff @(posedge clk) begin
     if (reset || restart) begin
       oldest_moved <= 1'b1;
       oldest_read <= 1'b0;
+      oldest_copied <= 1'b0;
       oldest_age <= '0;
     end else begin
       oldest_moved <= oldest_advance;
       oldest_read <= oldest_moved && !oldest_advance && !(allocate_fire && tail_slot == oldest_slot);
+      oldest_copied <= oldest_read && oldest_waiting && !oldest_advance;
       if (!oldest_waiting || oldest_moved) oldest_age <= '0;
-      else if (oldest_read) oldest_age <= now_cycles - age_arrival;
+      else if (oldest_copied) oldest_age <= now_cycles - age_arrival_copy;
       else if (oldest_age != 16'hffff) oldest_age <= oldest_age + 1'b1;
     end
   end
 
 `ifndef SYNTHESIS
+  // flag vectors as the RAM is meant to give them, for the checks below
+  logic [SLOTS-1:0] pending;
+  logic [SLOTS-1:0] resolved;
+
+  always_ff @(posedge clk) begin
+    if (check_frees) pending[check_sequence] <= 1'b0;
+    if (check_resolves) resolved[check_sequence] <= 1'b1;
+    if (allocate_fire) begin
+      pending[tail_slot] <= 1'b1;
+      resolved[tail_slot] <= 1'b0;
+    end
+    if (reset || restart) begin
+      pending <= '0;
+      resolved <= '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset && !restart) begin
       if (allocate_fire) begin
@@ -274,8 +386,32 @@ module verdict_reorder import ct_pkg::*; #(
         else $error("port %0d: head resolved bit differs from slot %0d", PORT, head_slot);
       assert (oldest_pending_bit == pending[oldest_slot] || span_count == '0)
         else $error("port %0d: oldest pending bit differs from slot %0d", PORT, oldest_slot);
-      assert (allocate_ready == (!pending[tail_slot] && !occupied_count[SEQUENCE_BITS]))
+      assert (allocate_ready == (!clearing && !pending[tail_slot] && !occupied_count[SEQUENCE_BITS]))
         else $error("port %0d: allocation ready differs from slot %0d", PORT, tail_slot);
+      assert (span_full_next == (span_count + (SEQUENCE_BITS + 1)'(allocate_fire)
+              - (SEQUENCE_BITS + 1)'(oldest_advance) == (SEQUENCE_BITS + 1)'(SLOTS)))
+        else $error("port %0d: span flag differs from the count", PORT);
+      assert (occupied_full_next == (occupied_count + (SEQUENCE_BITS + 1)'(allocate_fire)
+              - (SEQUENCE_BITS + 1)'(output_take) == (SEQUENCE_BITS + 1)'(SLOTS)))
+        else $error("port %0d: occupancy flag differs from the count", PORT);
+      assert (!check_valid || check_pending == pending[check_sequence])
+        else $error("port %0d: pending bit of result %0d differs", PORT, check_sequence);
+    end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : flag_checks
+    always_ff @(posedge clk) begin
+      if (!reset && !restart && !clearing) begin
+        for (int w = 0; w < 16; w++) begin
+          logic lap;
+          lap = slot_lap(slot_t'(g * 16 + w), tail);
+          assert ((flag_groups[g].memory[w][0] != lap) == pending[g * 16 + w])
+            else $error("port %0d: pending flag of slot %0d differs", PORT, g * 16 + w);
+          assert ((flag_groups[g].memory[w] == {2{lap}}) == resolved[g * 16 + w]
+                  || {1'b0, slot_t'(slot_t'(g * 16 + w) - head_slot)} >= window_count)
+            else $error("port %0d: resolved flag of slot %0d differs", PORT, g * 16 + w);
+        end
+      end
     end
   end
 `endif

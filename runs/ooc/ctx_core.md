@@ -157,3 +157,115 @@ epoch route from an ingress port at the die edge is not in these figures.
 - The documents still give the previous latencies: one request a cycle
   into the core, one lookup a cycle to the cold tier and the deadline
   verdict one cycle after the deadline. They need the figures above.
+
+# Registered epoch, pick and slot flags
+
+The same flow and the same stand-in for `cold_unit` were used on the
+working tree after the record above. The starting point is its last
+netlist (84.19, 78.38 and 93.83 MHz routed on seeds 1 to 3).
+
+## Cause
+
+Every seed led with the same path: the compare of `port_epoch` with its
+registered copy, the gates of the four intake heads, the pick over the
+ports and the enables of the 257-bit lookup register, spread over the
+die. Behind it were paths inside each reorder: the 256-to-1 reads of the
+slot flags for the head and oldest slots, the 9-bit adds in front of
+`allocate_ready`, and the deadline compare.
+
+## Fix
+
+- `port_epoch` is registered at the core boundary and the restart of each
+  reorder is a flip-flop. The core works with the epoch of the cycle
+  before. In the cycle of a change only `request_ready` and `verdict_valid`
+  see the new epoch, and both are held low. A class 0 request granted in
+  that cycle does not set `lookup_valid`, and the allocation and class
+  verdict of a request taken in it are dropped by the restart.
+- The pick over the ports is registered. The lookup register is loaded
+  from the granted intake in the next cycle, when that intake is popped,
+  so its enables come from four flip-flops. The epoch, the TCP class bit
+  and the class policy of each intake head are kept in flip-flops beside
+  the request buffer.
+- The reorder's slot flags are two lap bits a slot in distributed RAM (16
+  groups of 16 words, three read copies), written only by the result
+  check. The lap of a slot is the top bit of the pointer of its latest
+  allocation, so an allocation writes nothing and each flag has one
+  writer. After a reset or restart the RAM is set to lap 1 in 16 cycles.
+  Each read address is a register, so the memories carry
+  `ram_style = "distributed"`. Without it Yosys merged the three address
+  registers into the memory and built it from flip-flops (17,029 LUT4
+  for the core instead of 12,502).
+- The pointers after the head and the oldest slot are registers, and the
+  full tests for `allocate_ready` use a flag for one short of full instead
+  of the 9-bit sums.
+- The head arrival and the oldest arrival are copied from the block RAM
+  output into flip-flops before the subtract. The block RAM's
+  clock-to-output is 4.26 ns, which left the deadline compare at 10.1 ns
+  on every seed of the second row below.
+- The bank head buffers and the cold-tier verdict buffer keep their head
+  in a flip-flop register (`OUTPUT_REGISTER` of `ctx_fifo`).
+
+Simulation assertions in the reorder keep the previous flag vectors as a
+reference and compare every slot's pending state, the resolved state of
+every slot in the window, the head and oldest bits, the check's pending
+bit and both full flags with them every cycle. They held in the context
+core testbench and in a reorder testbench with deadlines of 30 to 4,000
+cycles, in Verilator with `--assert`. With the clear value planted as
+lap 0 the pending check fails in the first cycles after reset.
+
+## Latency
+
+A class 0 request now reaches the cold tier and is stamped one cycle later
+than before, and a port takes a class 0 request at most every third cycle.
+A deadline verdict needs one more cycle after the head moves, and the
+first request after a restart waits up to 16 cycles for the flag clear.
+The extra cycle is 10.7 ns against the 1.46 us between the verdict path
+and its limit. The clear follows only a receive reset, whose frames are
+lost anyway.
+
+## Results
+
+| Netlist | LUT4 | FF | DPR16X4 | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|
+| before | 18,975 | 21,949 | 1,213 | 65.70, 84.19 | 60.50, 78.38 | 78.52, 93.83 |
+| registered epoch and pick, flags in RAM | 12,277 | 19,957 | 1,405 | 87.48, 99.05 | 91.70, 100.50 | 86.59, 96.41 |
+| and arrival copies, next pointers, head registers | 12,502 | 20,352 | 1,376 | 83.89, 118.60 | 98.47, 114.42 | 98.42, 121.64 |
+
+The first figure of each seed is after placement, the second after
+routing, in MHz. One reorder synthesized alone (its result input
+registered, as in the core) went from 2,039 LUT4, 664 FF and 4 DPR16X4 to
+347 LUT4, 212 FF and 52 DPR16X4. On the second row every seed led with the deadline
+compare:
+
+    clk-to-q  4.26  4.26 Source ports[2].u_reorder.arrival_head_copy.0.0.DOB1
+    setup     0.00 10.10 Source ports[2].u_reorder.deadline_passed_TRELLIS_FF_Q.DI
+    6.32 ns logic, 3.77 ns routing
+
+On the last row the worst slack is -0.43, -0.74 and -0.22 ns, and the
+histograms put fewer than 100 endpoints below zero on each seed. Two
+paths remain. The merge runs from a head register through the port match
+and the five-way pick into the result registers (8.43 ns on seed 1), and
+the lookup pick runs from `lookup_pick` through the candidate gates back
+into the turn register (8.74 ns on seed 2):
+
+    clk-to-q  0.40  0.40 Source banks[3].u_head.places.first_TRELLIS_FF_Q_4.Q
+    routing   0.84  6.01 Net merge_grant[6] (42,28) -> (45,28)
+    setup     0.00  8.43 Source result_reason[1]_TRELLIS_FF_Q_2.DI
+    2.19 ns logic, 6.24 ns routing
+
+    clk-to-q  0.40  0.40 Source lookup_pick_TRELLIS_FF_Q_3.Q
+    routing   1.93  2.33 Net lookup_pick[3] (38,29) -> (54,42)
+    setup     0.29  8.74 Source lookup_turn_TRELLIS_FF_Q_2.LSR
+    1.94 ns logic, 6.80 ns routing
+
+The next steps are to keep the port of each head buffer decoded and
+registered with its valid bit, to register the merge grant ahead of the
+result select, and to hold the lookup candidates with one registered busy
+flag instead of the four pick bits.
+
+## Not checked
+
+- 125 MHz was not met on any seed. The last netlist was not run again
+  after the two paths above were found.
+- Hold, the core's ports and the real cold unit were not checked, for the
+  same reasons as in the record above. The full image was not placed.
