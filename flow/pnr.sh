@@ -4,9 +4,11 @@ image=$1 json=$2 out=$3 seeds=$4 committed_seed=$5
 mkdir -p "$out"
 
 # one nextpnr per seed, side by side; nextpnr places on one core
+# a route that has not converged by the limit fails the seed (exit 124)
+limit=${PNR_TIMEOUT:-4h}
 for seed in $seeds; do
   ( set +e
-    nextpnr-ecp5 --85k --speed 8 --package CABGA381 --json "$json" --lpf constraints/elkton_ct.lpf \
+    timeout "$limit" nextpnr-ecp5 --85k --speed 8 --package CABGA381 --json "$json" --lpf constraints/elkton_ct.lpf \
       --placer static --router router2 --seed "$seed" --ignore-rel-clk --timing-allow-fail \
       --report "$out/$image.seed$seed.report.json" --detailed-timing-report \
       --write "$out/$image.seed$seed.routed.json" --textcfg "$out/$image.seed$seed.config" \
