@@ -117,3 +117,71 @@ nextpnr are printed only after routing, which never finished, so the
 exact path has not been read. The next run must first time ctx_core and
 the register block out of context, and use the router2 congestion
 heatmap (`--router2-heatmap`) to find the region that oscillates.
+
+## Attempt 3: clocks on global lines, then a smaller context core
+
+### The context clock and clk125 were never on a global line
+
+The logs of attempts 1 and 2 list ten promoted clocks but only eight
+clocks routed on global lines. ctx_clk (25,961 sinks) and clk125 were
+left out without a warning:
+
+    Info:     promoting clock net ctx_clk to global network
+    Info:     promoting clock net clk125 to global network
+    ...
+    Info:     routing clock net $glbnet$rgmii0_rxc$TRELLIS_IO_IN using global 7
+    Info: Running router2...
+
+nextpnr 0.11 hands out global lines to the buffers it inserts in the
+reverse order of promotion, lowest number first, and a clock that feeds a
+pin other than a flip-flop, distributed-RAM or I/O-register clock (here
+the block RAM clocks and the PLL input) may only take lines 0 to 7. The
+eight smaller clocks took lines 0 to 7, so the two largest clocks were
+routed as plain nets by the router, which goes a long way to explain the
+overuse of attempts 1 and 2. The TXC, SDRAM-clock and host clocks, which
+feed only pin registers and flip-flops, now have their own DCCA buffers
+in the netlist, which take their lines after the inserted ones (lines 7,
+8 and 9). `flow/global_check.py` fails a run in which a promoted clock
+is not routed on a global line, and `scripts/test_global_check.sh` shows
+it failing on the log of attempt 2.
+
+### Run 3a: commit 1a9b8bd, every clock global, still unrouted
+
+`make pnr SEEDS="1 2 3 4"` on the netlist of commit 1a9b8bd (whose RTL
+differs from the run's working tree only in a comment): all ten clocks
+were routed on global lines 0 to 9, and packing gave 57,058 of 83,640
+TRELLIS_COMB. The post-placement estimates barely moved (ctx_clk 26.1 to
+27.7 MHz, clk125 90.2 to 96.6 MHz, receive clocks 75.5 to 107.3 MHz).
+Router2's overuse fell to 3,909 to 6,660 wires by iterations 11 to 16 and
+then rose on every seed (seed 2: 3,909 at iteration 15, 7,251 at 23), and
+the runs were stopped.
+
+A router2 congestion heatmap of seed 1 put the overused wires in one
+region of about a third of the die where the context domain sits. Counted
+by the nets that use overused wires at iteration 4, the cold-tier unit
+took 21 percent, the four banks 34 percent, the context core's own
+logic 13 percent and the four reorders 12 percent. The context core's
+logic was mostly the reorders' 256-bit slot flag vectors, read at four
+random indexes each, which synthesis had named after the core's nets.
+
+Three changes of settings were tried on the netlist of commit 7931906,
+seed 1 unless noted, and none converged: a placement without timing
+weights (`--no-tmdriv`, 11,355 overused wires at iteration 8, seed 2
+21,769 at iteration 5), the heap placer (`--placer-heap-beta 0.6` and
+`0.7` gave the same placement, 13,032 at iteration 9) and router1 (36,397
+arcs still to route after 83 minutes).
+
+### Run 3b: commit dea9335, the context core rework
+
+The context core's intake, merge and reorder were registered and the
+reorder shrank (`runs/ooc/ctx_core.md`), and the cold-tier unit was
+pipelined (`runs/ooc/cold_unit.md`). The netlist of commit dea9335 has
+32,895 LUT4 (39,823 in attempt 2) and packs into 51,913 TRELLIS_COMB.
+After placement ctx_clk estimated 55.0 and 55.8 MHz on seeds 1 and 2, and
+clk125 85.0 and 106.8 MHz. Router2 came down to 5,388 overused wires at
+iteration 13 on seed 2 and 11,059 at iteration 9 on seed 1, then rose
+again. Router1 on seed 1 still had 33,114 arcs to route after 62 minutes.
+The same RTL synthesized without `-nowidelut` (3,339 PFUMX) placed at
+59.5 MHz on seed 2 but stalled at 7,067 overused wires. A heatmap of seed
+2 at iteration 4 gave the cold-tier unit 26 percent and the banks 45
+percent of the overused wires, the reorders 4 percent.
