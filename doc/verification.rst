@@ -389,7 +389,7 @@ Tests
        and both directions, every one a tag read and a hot sector read with
        the dirty neighbour written back before the next, limit 344 ns
      - worst service time of one miss
-     - known miss, 501 to 512 ns
+     - known miss, 533 ns at commit fa4b543
    * - ``reset_rx_idle_port``
      - receive domain of port 0 reset while ports 2 and 3 carry traffic, a
        frame and a host read in the first cycle after the reset, epoch
@@ -483,7 +483,8 @@ not the pipeline.
 ``miss_service_unloaded`` fails on the design. Each SDRAM read takes 213 to
 224 ns from the cold unit's command to its data (20 or 21 context cycles),
 and the cold unit takes 75 ns from the tag data to the hot sector read, so
-a miss served alone takes 501 to 512 ns. Two reads of 14 SDRAM cycles, a
+a miss served alone took 501 to 512 ns at commit 7931906, and 533 ns at
+commit fa4b543 after the cold unit was pipelined further. Two reads of 14 SDRAM cycles, a
 precharge, a read-to-write turnaround of four cycles and a refresh of tRFC
 already add up to 344 ns, which leaves nothing for the crossings, the read
 capture or the cold unit's own cycles. The limit stays at the

@@ -18,14 +18,16 @@ chapters are listed in `doc/index.rst`). Run records are in `runs/`.
 | `make lint` | Verilator `-Wall` and yosys `read_slang` on the whole design, both images |
 | `make pin-check` | checks the constraint file against the Trellis package data, and that the check fails on three bad files |
 | `make synth`, `make pack` | `synth_ecp5 -nowidelut` of the image and nextpnr `--pack-only` |
-| `make pnr` | place and route on seeds 1 to 4 side by side (router2, static placer), then Fmax, hold and crossing checks, placement picture and bitstream |
-| `make faults` | the planted-fault table run (outside CI for now, see known issues) |
+| `make pnr` | place and route on seeds 1 to 4 side by side (router2, static placer, each seed limited to `PNR_TIMEOUT`, 4 h by default), then the global-clock, Fmax, hold and crossing checks, placement picture and bitstream |
+| `make faults` | the planted-fault table run: plants every row of `tests/planted_faults.tsv` in a copy and fails unless its check catches it |
 | `make model` | the Murphi protocol models with Debian's rumur (outside CI, about 4 minutes) |
 | `make long` | the full-load Verilator run (outside CI) |
 
 `.ci/run` installs what the machine image lacks, then runs the pin check,
-lint, `make test`, synthesis and packing of the firewall image, and the
-planted-fault script's self-test. It took 12 min 15 s on this machine (commit 00bad1a). Set
+the global-clock check's self-test, lint, the planted-fault script's
+self-test, `make test`, synthesis and packing of the firewall image, and
+the whole planted-fault table. It took 11 min 15 s on this machine
+(commit 1ef3987) with other jobs running. Set
 `BUILD=` to move the build folder (by default `build/`, which may be a link
 to a folder elsewhere). Stages are redone when the content of their inputs
 changes, never because of dates.
@@ -41,41 +43,68 @@ was run and what was not.
 |---|---|---|
 | specification, data formats, firewall algorithm, coherence, interface, pin and clock plans, review table | `doc/` | commit of this README |
 | every port has its pin and I/O standard, checked against the Trellis package data | 17 checks pass, the check fails on three bad files | `make pin-check`, CI |
+| every promoted clock on a global line | checked on every place and route; the check fails on the log of attempt 2 | `flow/global_check.py`, CI self-test |
 | Murphi message and pipeline models, two ports, two colliding keys, one hot entry, two ways | six configurations, up to 3.7 M states, 3 min 52 s, no violation; each of 16 bug switches fails | `runs/model/README.md` |
 | lint | Verilator `-Wall` and `read_slang` clean, both images | CI |
-| short top-level tests (Verilator, drifting clocks, SDRAM timing checks, flush and image compare) | 42 passed, 0 failed, 4 known misses; CI took 12 min 15 s | CI run on commit 00bad1a |
+| short top-level tests (Verilator, drifting clocks, SDRAM timing checks, command-register refill check, flush and image compare) and the statistics reset unit test | 44 passed, 0 failed, 5 known misses | CI run on commit 1ef3987 |
+| planted faults, every row of the table in CI | F001, F002, F003, F005, F006 and F007 caught, F004 equivalent | `runs/faults/README.md`, CI run on commit 1ef3987 (11 min 15 s in all) |
 | reference model unit tests | 590 checks pass | `model/ref/build.sh` |
-| full-load run, half the lookups missing with dirty victims | 99.1 percent of line rate offered, every frame verdicted, worst 1,518-byte crossing 13.44 us (limit 20 us), 219.5 MB/s of SDRAM, 68 miss-full and 62 deadline verdicts, image equal | `runs/long/README.md`, commit 4953824 |
-| synthesis and packing of the firewall image | 39,823 LUT4, 3,159 CCU2C, 1,476 DPR16X4, 31,146 FF, 139 DP16KD | `runs/pnr/README.md`, commit 75bc529 |
+| full-load run, half the lookups missing with dirty victims | 99.1 percent of line rate offered, every frame verdicted, worst 1,518-byte crossing 13.92 us (limit 20 us), 217.1 MB/s of SDRAM, 73 miss-full and 61 deadline verdicts, image equal | `runs/long/README.md`, commit fa4b543 |
+| synthesis of the firewall image | 26,348 LUT4, 3,340 CCU2C, 1,933 DPR16X4, 29,268 FF, 139 DP16KD | `runs/pnr/README.md`, commit fa4b543 |
 | bank with its engine out of context at 125 MHz | 158 to 163 MHz, speed grade 8 | `runs/ooc/bank.md` |
 | port datapath out of context at 166 MHz | 189 to 196 MHz on every clock | `runs/ooc/ingress_port.md` |
-| SDRAM controller out of context at 166 MHz | 174 MHz; 386 to 416 MB/s of random sectors in simulation | `runs/ooc/sdram.md` |
+| register block out of context (context clock at 125 MHz) | 131 to 143 MHz | `runs/ooc/shell.md`, commit 2d21f5f |
+| SDRAM subsystem out of context at 166 MHz (clk125) and 125 MHz (context clock) | 173 to 184 MHz and 217 to 249 MHz; 386 to 416 MB/s of random sectors in simulation | `runs/ooc/shell.md`, `runs/ooc/sdram.md` |
+| supervisor, QSPI front end and egress port out of context | two times their margin targets or more | `runs/ooc/shell.md` |
 
 ### Known issues
 
-* No full place and route has routed. Attempt 2 (commit 75bc529, seeds 1
-  to 6, static and heap placers, router2) packs into 56,857 of 83,640
-  slices, estimates 25 to 30 MHz for the context clock (93.75 MHz) and 64
-  to 113 MHz for clk125 and the receive clocks (125 MHz) after placement,
-  and did not converge in routing (`runs/pnr/README.md`). So no clock is
-  met on the full device yet, and hold, the routed crossing bounds and the
-  bitstream are unchecked. The worst context-clock path runs between
-  units and has not been read; ctx_core and the register block have not
-  been timed alone.
-* The cold-tier unit routes at 88 to 89 MHz out of context against 125 MHz
-  (9,063 LUT4 against the 6,000 estimated). Three further steps reached
-  98.8 and 106.8 MHz but broke `pickup_mid_stream` and were not kept
-  (`runs/ooc/cold_unit.md`).
+* No full place and route has routed, so no clock is met on the full
+  device, and hold, the routed crossing bounds and the bitstream are
+  unchecked. The context clock and clk125 had been left off the global
+  lines in attempts 1 and 2, which is fixed and now checked. Attempt 3
+  (commits 1a9b8bd, dea9335 and fa4b543, `runs/pnr/README.md`) packs the
+  image at commit fa4b543 into 46,658 of 83,640 slices and estimates the
+  context clock at 53.6 to 63.6 MHz (93.75 MHz) and clk125 at 83.3 MHz
+  (125 MHz) after placement, but router2 stalls at 4,899 to 12,544
+  overused wires on seeds 1 to 4 and router1 had not finished. The most
+  congested nets are unit-wide selects and enables in the banks and the
+  cold-tier unit, which are to be copied per group of loads.
+* The context core with the cold-tier unit stubbed routes at 114 to 122
+  MHz out of context and the cold-tier unit alone at 113 to 116 MHz, both
+  against the 125 MHz margin target (`runs/ooc/ctx_core.md`,
+  `runs/ooc/cold_unit.md`, commits fa4b543 and 20fb872). The cold-tier
+  unit is 8,952 LUT4 against the 6,000 estimated. Hold was not checked out
+  of context.
 * Aging is not built: the bank's OP_AGE exists, the scan that issues it
   does not. `model_aging_hot_hit` and `model_aging_miss_tag_read` are known
   misses, and the reference model does not age.
 * The meter engine is not built. `model_aging_move` and
   `model_totals_read_reservation` are known misses.
-* The planted-fault table runs by hand (`make faults`), not in CI: the
-  short tests missed F001 (SDRAM command register loading only when empty,
-  which halves the command rate) and F004 (a statistics fold one cycle
-  early after reset). The pin, lint and pack checks caught their four rows
-  (`runs/faults/README.md`).
+* `miss_service_unloaded` is a known miss: a miss served alone takes 533
+  ns from its tag-read command to its hot-sector data at commit fa4b543
+  (501 to 512 ns at commit 7931906), against the specification's worst
+  service time of one miss (344 ns). The specification's sum (two reads of
+  14 cycles, a precharge, a turnaround and a refresh) already makes 344 ns
+  and leaves nothing for the command and data crossings that it names. In
+  the full-load run at commit fa4b543, misses behind other SDRAM traffic
+  took up to 8,352 ns against the 6.19 us that the verdict path table
+  allows for 16 misses ahead, and the run still met the 20 us crossing
+  (13.92 us).
+* F004 is marked equivalent on an argument (the early fold only writes RAM
+  words before they are read) and on `tb_statistics_reset` passing with
+  the fault planted; no formal proof was run. The refill check that
+  catches F001 reads internal names of the cold-tier unit.
+* `pickup_mid_stream` depends on the cycle at which a pickup setting
+  change lands: the design reads the setting when dispatch decides to
+  settle a request, the reference model about ten cycles later when the
+  bank evaluates it. A faster cold-tier netlist (122 to 123 MHz) failed
+  the test for that reason and was not kept. The specification must say
+  which point is the rule.
+* Only `tb_statistics_reset` of the unit tests runs in `make test`. The
+  unit runners `tb/unit/cold/run.sh`, `tb/unit/ctx/run.sh` and
+  `tb/unit/shell/run.sh` are run by hand, and the port unit test has no
+  runner.
 * The SDRAM clock phase rests on two budgets with different assumed pin
   delays, which disagree (review table R20). The controller trains its
   read capture edge at power-up. All external timing figures are assumed

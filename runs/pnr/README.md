@@ -185,3 +185,61 @@ The same RTL synthesized without `-nowidelut` (3,339 PFUMX) placed at
 59.5 MHz on seed 2 but stalled at 7,067 overused wires. A heatmap of seed
 2 at iteration 4 gave the cold-tier unit 26 percent and the banks 45
 percent of the overused wires, the reorders 4 percent.
+
+### Run 3c: commit fa4b543, the reorder flags in distributed RAM
+
+With the reorder's slot flags in distributed RAM and the lookup pick
+registered (`runs/ooc/ctx_core.md`), the netlist of commit fa4b543 has
+26,348 LUT4, 3,340 CCU2C, 1,933 DPR16X4 and 29,268 FF. Seeds 1 to 4 were
+placed with the static placer and routed with router2, and seeds 1 and 2
+with router1, from one scratch script with the flow's nextpnr options.
+A placement-only run of seed 1 (`--no-route`) gave the utilization, the
+estimates and `firewall-fa4b543-seed1-placement.png`.
+
+| Resource | Attempt 2 (75bc529) | Run 3c (fa4b543) | Available |
+|---|---|---|---|
+| LUT4 after synthesis | 39,823 | 26,348 | |
+| TRELLIS_COMB after placement | 56,857 | 46,658 | 83,640 |
+| TRELLIS_FF | 31,146 | 29,268 | 83,640 |
+| DP16KD | 139 | 139 | 208 |
+
+Estimated Fmax after placement, before routing (MHz):
+
+| Clock | Target | Attempt 2, seed 1 | Run 3c, seed 1 | Run 3c, seeds 2 to 4 |
+|---|---|---|---|---|
+| ctx_clk | 93.75 | 29.1 | 63.6 | 53.6 to 62.1 |
+| clk125 | 125 | 77.2 | 83.3 | |
+| rgmii0_rxc to rgmii3_rxc | 125 | 71.8 to 94.9 | 86.7 to 117.7 | |
+| qspi_clock | 50 | 128.0 | 132.2 | |
+| osc_25m | 25 | 97.6 | 117.2 | |
+
+Router2 again came down and then rose on every seed: seed 3 reached
+4,899 overused wires at iteration 14 and 6,718 at iteration 21, seeds 1,
+2 and 4 bottomed at 12,544, 9,591 and 10,464. The router2 runs were
+stopped. Router1 still had about 114,000 arcs to route after 23 minutes
+on seeds 1 and 2 when the runs were stopped for this record, so this
+attempt did not route either, and hold, the routed crossing bounds and the bitstream remain
+unchecked.
+
+In the placement picture (red, orange, yellow and purple the four banks,
+cyan the cold-tier unit, blue the rest of the context core, white to dark
+grey ports 0 to 3, green the SDRAM subsystem, pink the host port,
+registers and supervisor), the banks (14,909 TRELLIS_COMB) and the
+cold-tier unit (11,271) fill the middle of the die between the ports.
+
+### Cause, as far as it was read
+
+The nets that used the most overused wires in the heatmap of commit
+dea9335 are the cold-tier unit's write-back insert selects
+(`wb_insert_data`, which picks one of four 271-bit evictions or an
+allocation write into one 256-bit word), the banks' `evict_valid`
+enables (271 flip-flops each), `engine_commit`, `forward_hit` (326 LUTs
+each), the outputs of the banks' fill memories, the cold-tier unit's
+allocation steps and `engine_reset`. These are selects and enables that
+fan out across a whole unit. The remaining overuse is spread through the
+middle of the die rather than in one spot, and it did not fall with the
+18 percent fewer slices of run 3c, so the next attempt will copy these
+selects and enables per group of about 64 loads, narrow the write-back
+insert multiplexer (the evictions into the buffer one bank at a time),
+and place the banks beside their block RAM rows with region constraints
+before any further change of router settings.
