@@ -11,11 +11,13 @@ every counter, which is compared with the counts kept by the testbench.
 
 ``tests/run_tests.sh`` builds the testbench (in ``/var/cache/elkton-ct/tb``,
 or ``$BUILD_DIR/tb``), runs the short tests, prints one line per test and
-closes with ``N known misses`` and ``N passed, N failed``. It also runs the
-shell unit test ``tb_statistics_reset`` through ``tb/unit/shell/run.sh``,
-built in ``unit/shell`` of the same folder. The other unit tests are run
-by their own ``run.sh`` in ``tb/unit/cold``, ``tb/unit/ctx`` and
-``tb/unit/shell`` and are not part of ``make test``. A missing tool or
+closes with ``N known misses`` and ``N passed, N failed``. Beside the
+builds it also runs the unit runners ``tb/unit/shell/run.sh`` (six tests,
+``tb_primitives`` in both simulators), ``tb/unit/ctx/run.sh`` (three
+tests) and ``tb/unit/cold/run.sh`` (seeds 1 to 6), built in ``unit`` of
+the same folder, and reports one line for each test that a runner must
+pass, so a runner that stops early fails the missing lines. The port
+datapath's unit testbench has no runner yet. A missing tool or
 file, a build error, a time-out or an unread case file counts as a failure.
 ``tests/run_long.sh`` runs the full-load test, which is not part of CI.
 Setting ``TB_VERBOSE`` in the environment prints every verdict and

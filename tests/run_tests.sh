@@ -131,10 +131,15 @@ build_in_background loopback verilator --binary --timing $lint --top-module tb_l
   -Mdir "$build/loopback" -j $small_jobs
 loopback_build=$!
 
-# shell unit test, beside the builds
+# unit tests, beside the builds
 build_in_background unit_shell env SHELL_BUILD="$build/unit/shell" SHELL_RTL="$root/rtl" \
-  bash "$root/tb/unit/shell/run.sh" tb_statistics_reset
+  bash "$root/tb/unit/shell/run.sh"
 unit_shell_run=$!
+build_in_background unit_ctx env CTX_BUILD="$build/unit/ctx" CTX_RTL="$root/rtl" \
+  bash "$root/tb/unit/ctx/run.sh"
+unit_ctx_run=$!
+build_in_background unit_cold env COLD_BUILD="$build/unit/cold" bash "$root/tb/unit/cold/run.sh"
+unit_cold_run=$!
 
 # sdram model checks, each scenario must trip exactly its own check
 if built $sdram_check_build sdram_check; then
@@ -172,17 +177,29 @@ else
   done
 fi
 
-# shell unit test
+# unit tests, one result per expected line of each runner
+unit_result() {
+  local runner=$1 name=$2 pattern=$3
+  local log=$build/logs/${runner}_build.log
+  if grep -q "$pattern" "$log"; then
+    result PASS "$name"
+  else
+    result FAIL "$name" "no passing line in $log"
+  fi
+}
 wait $unit_shell_run
-log=$build/logs/unit_shell_build.log
-if [ "$(cat "$build/unit_shell.status" 2>/dev/null)" = 0 ] && grep -q "^tb_statistics_reset: passed" "$log"; then
-  result PASS tb_statistics_reset
-elif grep -q "^tb_statistics_reset: build failed" "$log"; then
-  result FAIL "build tb_statistics_reset" "see $log"
-else
-  result FAIL tb_statistics_reset "$(grep -m1 '^FAIL' "$build/unit/shell/tb_statistics_reset/run.log" 2>/dev/null \
-    || echo "see $log")"
-fi
+for t in tb_primitives tb_host_port tb_statistics tb_statistics_reset tb_supervisor; do
+  unit_result unit_shell "$t" "^$t: passed"
+done
+unit_result unit_shell "tb_primitives (icarus)" "^tb_primitives (icarus): passed"
+wait $unit_ctx_run
+for t in tb_firewall_engine tb_bank tb_ctx_core; do
+  unit_result unit_ctx "$t" "^$t: passed\$"
+done
+wait $unit_cold_run
+for seed in 1 2 3 4 5 6; do
+  unit_result unit_cold "cold_unit_test seed $seed" "^PASS seed $seed\$"
+done
 
 # design tests
 cases=$(ls "$root"/tests/cases/*.case 2>/dev/null | grep -v '/bench_')

@@ -46,7 +46,7 @@ was run and what was not.
 | every promoted clock on a global line | checked on every place and route; the check fails on the log of attempt 2 | `flow/global_check.py`, CI self-test |
 | Murphi message and pipeline models, two ports, two colliding keys, one hot entry, two ways | six configurations, up to 3.7 M states, 3 min 52 s, no violation; each of 16 bug switches fails | `runs/model/README.md` |
 | lint | Verilator `-Wall` and `read_slang` clean, both images | CI |
-| short top-level tests (Verilator, drifting clocks, SDRAM timing checks, command-register refill check, flush and image compare) and the statistics reset unit test | 44 passed, 0 failed, 5 known misses | CI run on commit 1ef3987 |
+| short top-level tests (Verilator, drifting clocks, SDRAM timing checks, command-register refill check, flush and image compare) and the shell, context-core and cold-tier unit tests | 58 passed, 0 failed, 5 known misses in 4 min 25 s at six jobs | `make test` on the commit of this README; CI run on commit 1ef3987 gave 44 passed before the unit runners joined |
 | planted faults, every row of the table in CI | F001, F002, F003, F005, F006 and F007 caught, F004 equivalent | `runs/faults/README.md`, CI run on commit 1ef3987 (11 min 15 s in all) |
 | reference model unit tests | 590 checks pass | `model/ref/build.sh` |
 | full-load run, half the lookups missing with dirty victims | 99.1 percent of line rate offered, every frame verdicted, worst 1,518-byte crossing 13.92 us (limit 20 us), 217.1 MB/s of SDRAM, 73 miss-full and 61 deadline verdicts, image equal | `runs/long/README.md`, commit fa4b543 |
@@ -101,10 +101,9 @@ was run and what was not.
   bank evaluates it. A faster cold-tier netlist (122 to 123 MHz) failed
   the test for that reason and was not kept. The specification must say
   which point is the rule.
-* Only `tb_statistics_reset` of the unit tests runs in `make test`. The
-  unit runners `tb/unit/cold/run.sh`, `tb/unit/ctx/run.sh` and
-  `tb/unit/shell/run.sh` are run by hand, and the port unit test has no
-  runner.
+* The port datapath's unit testbench (`tb/unit/port`) has no runner and is
+  not part of `make test`, and the SDRAM subsystem test in `tb/unit/cold`
+  is built only by hand.
 * The SDRAM clock phase rests on two budgets with different assumed pin
   delays, which disagree (review table R20). The controller trains its
   read capture edge at power-up. All external timing figures are assumed
