@@ -26,8 +26,10 @@ chapters are listed in `doc/index.rst`). Run records are in `runs/`.
 `.ci/run` installs what the machine image lacks, then runs the pin check,
 the global-clock check's self-test, lint, the planted-fault script's
 self-test, `make test`, synthesis and packing of the firewall image, and
-the whole planted-fault table. It took 11 min 15 s on this machine
-(commit 1ef3987) with other jobs running. Set
+the whole planted-fault table. It took 21 min 36 s on this machine
+(commit 1528cef) with two place-and-route jobs running beside it; the
+unit tests added about 10 minutes, most of it in the two `test` rows of
+the planted-fault table. Set
 `BUILD=` to move the build folder (by default `build/`, which may be a link
 to a folder elsewhere). Stages are redone when the content of their inputs
 changes, never because of dates.
@@ -46,12 +48,12 @@ was run and what was not.
 | every promoted clock on a global line | checked on every place and route; the check fails on the log of attempt 2 | `flow/global_check.py`, CI self-test |
 | Murphi message and pipeline models, two ports, two colliding keys, one hot entry, two ways | six configurations, up to 3.7 M states, 3 min 52 s, no violation; each of 16 bug switches fails | `runs/model/README.md` |
 | lint | Verilator `-Wall` and `read_slang` clean, both images | CI |
-| short top-level tests (Verilator, drifting clocks, SDRAM timing checks, command-register refill check, flush and image compare) and the shell, context-core and cold-tier unit tests | 58 passed, 0 failed, 5 known misses in 4 min 25 s at six jobs | `make test` on the commit of this README; CI run on commit 1ef3987 gave 44 passed before the unit runners joined |
-| planted faults, every row of the table in CI | F001, F002, F003, F005, F006 and F007 caught, F004 equivalent | `runs/faults/README.md`, CI run on commit 1ef3987 (11 min 15 s in all) |
+| short top-level tests (Verilator, drifting clocks, SDRAM timing checks, command-register refill check, flush and image compare) and the shell, context-core and cold-tier unit tests | 58 passed, 0 failed, 5 known misses | CI run on commit 1528cef |
+| planted faults, every row of the table in CI | F001, F002, F003, F005, F006 and F007 caught, F004 equivalent | `runs/faults/README.md`, CI run on commit 1528cef |
 | reference model unit tests | 590 checks pass | `model/ref/build.sh` |
 | full-load run, half the lookups missing with dirty victims | 99.1 percent of line rate offered, every frame verdicted, worst 1,518-byte crossing 13.92 us (limit 20 us), 217.1 MB/s of SDRAM, 73 miss-full and 61 deadline verdicts, image equal | `runs/long/README.md`, commit fa4b543 |
 | synthesis of the firewall image | 26,348 LUT4, 3,340 CCU2C, 1,933 DPR16X4, 29,268 FF, 139 DP16KD | `runs/pnr/README.md`, commit fa4b543 |
-| bank with its engine out of context at 125 MHz | 158 to 163 MHz, speed grade 8 | `runs/ooc/bank.md` |
+| bank with its engine out of context at 125 MHz | 158 to 163 MHz, speed grade 8 | `runs/ooc/bank.md`, a netlist before commit dea9335 registered the op-store output (not timed since) |
 | port datapath out of context at 166 MHz | 189 to 196 MHz on every clock | `runs/ooc/ingress_port.md` |
 | register block out of context (context clock at 125 MHz) | 131 to 143 MHz | `runs/ooc/shell.md`, commit 2d21f5f |
 | SDRAM subsystem out of context at 166 MHz (clk125) and 125 MHz (context clock) | 173 to 184 MHz and 217 to 249 MHz; 386 to 416 MB/s of random sectors in simulation | `runs/ooc/shell.md`, `runs/ooc/sdram.md` |
