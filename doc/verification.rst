@@ -14,10 +14,11 @@ or ``$BUILD_DIR/tb``), runs the short tests, prints one line per test and
 closes with ``N known misses`` and ``N passed, N failed``. Beside the
 builds it also runs the unit runners ``tb/unit/shell/run.sh`` (six tests,
 ``tb_primitives`` in both simulators), ``tb/unit/ctx/run.sh`` (three
-tests) and ``tb/unit/cold/run.sh`` (seeds 1 to 6), built in ``unit`` of
-the same folder, and reports one line for each test that a runner must
-pass, so a runner that stops early fails the missing lines. The port
-datapath's unit testbench has no runner yet. A missing tool or
+tests), ``tb/unit/cold/run.sh`` (seeds 1 to 6), ``tb/unit/port/run.sh``
+(seeds 1 to 4) and ``tb/unit/cold/run_subsystem.sh`` (two SDRAM models at
+two clock phases), built in ``unit`` of the same folder, and reports one
+line for each test that a runner must pass, so a runner that stops early
+fails the missing lines. A missing tool or
 file, a build error, a time-out or an unread case file counts as a failure.
 ``tests/run_long.sh`` runs the full-load test, which is not part of CI.
 Setting ``TB_VERBOSE`` in the environment prints every verdict and
@@ -371,6 +372,39 @@ Tests
        -20 ppm, 1,518-byte frames at line rate
      - inter-frame gap, 20 us crossing
      - pass
+   * - ``tagged_frame_lengths``
+     - 1,522-byte tagged data both ways on both links, partly at line rate,
+       1,523-byte tagged, 1,519-byte untagged and 1,522-byte giants whose
+       first type is 0x88A8, a tagged runt, a tagged ARP frame of 1,522
+       bytes, a tagged acknowledgement padded to 1,522 bytes and a tagged
+       SYN with its window scale option behind the tag
+     - receive outcome table, parser offsets after a tag, 20 us crossing
+     - pass
+   * - ``miss_full_deadline``
+     - 24 new keys on the four ports during a 15 us SDRAM stall at the reset
+       bound of 16, then 8 more at a bound of 2 with the miss-full and
+       deadline policies set to drop. The keys beyond the bound take the
+       miss-full policy, the frames parked on the stalled reads take the
+       deadline verdict, and the replies find the contexts that the late
+       evaluations allocated
+     - miss table bound and verdict deadline
+     - pass
+   * - ``port_pair_tb`` (``tb/unit/port``, seeds 1 to 4)
+     - one ingress and egress port with random request and verdict latency:
+       every frame kind at its length limits, a random mix of 400 frames,
+       a full request FIFO, verdicts held until the buffer refuses minimum
+       frames, 500 runts at the highest receive event rate and a receive
+       reset in mid-traffic, with every request, counter, gap and frame on
+       the wire checked
+     - port data path, packet buffer full, counters 0 to 4
+     - pass
+   * - ``sdram_subsystem_test`` (``tb/unit/cold``)
+     - the SDRAM subsystem with ``sdram_chip`` and with ``sdram_model``, each
+       at clock phases of 157.5 and 210 degrees: every read against a
+       reference image, write-done tokens in write order, reads held back
+       and refresh
+     - SDRAM subsystem
+     - pass
    * - ``tb_statistics_reset`` (``tb/unit/shell``)
      - register block and statistics with every counter of every port
        counting, snapshots taken so that either snapshot bank is active, and
@@ -382,8 +416,8 @@ Tests
      - pass
    * - ``command_register_refill``
      - the refill check held in every design case, and the condition arose
-       after a take 195 times and with an empty register 433 times over
-       the 25 design cases
+       after a take 298 times and with an empty register 472 times over
+       the 27 design cases
      - command register refill rule of the cold-tier chapter
      - pass
    * - ``miss_service_unloaded``
@@ -513,6 +547,26 @@ cases need a testbench build with ``METER`` set, the meter engine in the
 reference model and a way to preset the hot counts of a context near the
 move threshold, which a frame stream cannot reach in a short test.
 
+``miss_full_deadline`` shows that every miss-full and deadline verdict is
+legal and carries its POLICY bit, and the image compare shows that every
+late evaluation reached its context. It does not check how many there are,
+because a case file states no expected totals. On the design the first step
+gives 20 deadline verdicts (the 16 keys that took entries and four
+retransmitted SYNs) and 8 miss-full verdicts, and the second step 2
+deadline and 6 miss-full verdicts, with 3 more miss-full verdicts on
+replies that missed while both entries were in use.
+
+A packet buffer holds 131 us of line time, and frames only collect in it
+behind an unresolved head, so filling it at the ports needs DEADLINE raised
+and a lookup left unresolved for at least 118 us (16,384 bytes less one
+1,522-byte frame), beyond the supervisor's 100 us age limit. The SDRAM read
+timeout or the age fault then leads to an engine restart, which loses the
+buffered frames and restarts the port's sequence numbers. The harness
+follows neither the refusals nor such a restart, and it waits for a
+verdict for every good frame until the 20 ms limit of the bench. The
+refusal rules are covered by ``port_pair_tb``, which holds its verdicts
+until the buffer is full.
+
 Planned tests
 -------------
 
@@ -540,9 +594,9 @@ not yet specified or the bench cannot yet produce the condition.
      - design review findings 7 and 9, the supervision chapter is missing
    * - SDRAM read timeout and engine fault verdicts
      - ``sdram_stall`` is in place, the expected recovery is not specified
-   * - miss table full and verdict deadline under overload
-     - needs a stall or a bound lowered far enough to force it reliably
-   * - packet buffer full and 1,522-byte tagged frames
-     - not written
+   * - packet buffer full at the ports
+     - the harness expects a request for every good frame and zero in
+       counter 4, and the buffer fills only behind a lookup older than the
+       100 us age limit, which ends in an engine restart
    * - VLAN key
      - not built

@@ -140,6 +140,12 @@ build_in_background unit_ctx env CTX_BUILD="$build/unit/ctx" CTX_RTL="$root/rtl"
 unit_ctx_run=$!
 build_in_background unit_cold env COLD_BUILD="$build/unit/cold" bash "$root/tb/unit/cold/run.sh"
 unit_cold_run=$!
+build_in_background unit_port env PORT_BUILD="$build/unit/port" PORT_RTL="$root/rtl" \
+  bash "$root/tb/unit/port/run.sh"
+unit_port_run=$!
+build_in_background unit_sdram env COLD_BUILD="$build/unit/cold" SDRAM_RTL="$root/rtl" \
+  bash "$root/tb/unit/cold/run_subsystem.sh"
+unit_sdram_run=$!
 
 # sdram model checks, each scenario must trip exactly its own check
 if built $sdram_check_build sdram_check; then
@@ -199,6 +205,14 @@ done
 wait $unit_cold_run
 for seed in 1 2 3 4 5 6; do
   unit_result unit_cold "cold_unit_test seed $seed" "^PASS seed $seed\$"
+done
+wait $unit_port_run
+for seed in 1 2 3 4; do
+  unit_result unit_port "port_pair_tb seed $seed" "^port_pair_tb seed $seed: passed\$"
+done
+wait $unit_sdram_run
+for run in "sdram_chip 157.5" "sdram_model 157.5" "sdram_chip 210" "sdram_model 210"; do
+  unit_result unit_sdram "sdram_subsystem_test $run degrees" "^PASS $run degrees\$"
 done
 
 # design tests
