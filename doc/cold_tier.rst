@@ -122,8 +122,8 @@ two cycles. Each operation is recorded in its bank's tracking list in the
 cycle after it is loaded, and the room checks count an operation still
 waiting for that entry. The bank's done pulses retire the list in order. A bank reports
 a miss in the write stage of the lookup, with that lookup's done pulse. A
-lookup that retires without a miss frees its slot. One that missed moves
-to the bank's miss queue.
+lookup that retires without a miss frees its slot in the next cycle. One
+that missed moves to the bank's miss queue.
 
 The miss handler takes one missed slot at a time from the four miss
 queues in turn, reads the request from the store and compares its key with
@@ -134,14 +134,17 @@ allocated in the tag-ready state with the request at its head, if fewer
 than ``settings.miss_bound`` entries are in use. Otherwise the request gets
 a policy_miss_full verdict with pass ``settings.miss_full_pass`` and its
 context is not changed. The busy flags, the use count and the room are
-registered in turn, so the handler sees a released entry three cycles after
-the miss table does.
+registered in turn. The busy flags count a release in the cycle that writes
+it to the table, so the handler sees a released entry two cycles after the
+miss table does.
 
 The read issuer picks the next entry that needs a read, in turn after the
 last one picked, loads its sector number, searches the write-back buffer
 and decides, one cycle each. The pick is registered from the entries' read
 flags, with the issuer's own entry masked, since only the issuer takes an
-entry out of that set. A tag-ready entry reads the
+entry out of that set. The read flags are registered from the entries' next
+states. A read issue reaches the entry's state a cycle after the decision,
+and the mask holds until then. A tag-ready entry reads the
 tag sector of its set. When the tag sector returns, the four
 ways are compared with ``mkey[77:15]``. A matching valid way moves the
 entry to hot-ready, and the entry then reads context sector 0 of that way,
@@ -182,8 +185,8 @@ latch). The pop is written to the queue in the cycle after the act, and the
 fetch in that cycle takes the next head from the park links. The fetch
 reads the head before the empty flag is looked at, so an empty queue
 releases the entry in the latch cycle, and a park by dispatch in the fetch
-cycle repeats the fetch. A requeue of a stale entry and the table writes of
-an allocation take effect a cycle after the decision.
+cycle repeats the fetch. The release, a requeue of a stale entry and the
+table writes of an allocation take effect a cycle after the decision.
 
 A request may allocate when it is class 0 with SYN alone, or with ACK
 alone and ``settings.pickup_enable`` set. RST and FIN exclude both.

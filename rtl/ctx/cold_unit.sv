@@ -91,11 +91,14 @@ module cold_unit import ct_pkg::*; #(
   endfunction
 
   // lowest set bit above the last index taken, wrapping, so that no entry
-  // of the miss table waits behind lower ones for ever
-  function automatic entry_index_t next_entry(logic [MISS_ENTRIES-1:0] bits, entry_index_t last);
-    logic [MISS_ENTRIES-1:0] upper;
-    upper = bits & ({MISS_ENTRIES{1'b1}} << last << 1);
-    return upper != '0 ? lowest_entry(upper) : lowest_entry(bits);
+  // of the miss table waits behind lower ones for ever; the entries above
+  // the last are kept as a registered mask
+  function automatic logic [MISS_ENTRIES-1:0] entries_above(entry_index_t last);
+    return {MISS_ENTRIES{1'b1}} << last << 1;
+  endfunction
+
+  function automatic entry_index_t next_entry(logic [MISS_ENTRIES-1:0] bits, logic [MISS_ENTRIES-1:0] above);
+    return (bits & above) != '0 ? lowest_entry(bits & above) : lowest_entry(bits);
   endfunction
 
   function automatic logic [4:0] count_ones(logic [15:0] bits);
@@ -198,6 +201,8 @@ module cold_unit import ct_pkg::*; #(
   } entry_state_t;
 
   entry_state_t entry_state [MISS_ENTRIES];
+  logic [MISS_ENTRIES-1:0] entry_ready;
+  logic [MISS_ENTRIES-1:0] entry_read_ready;
   logic [15:0] entry_hash [MISS_ENTRIES];
   logic [SET_BITS-1:0] entry_set [MISS_ENTRIES];
   logic [MISS_ENTRIES-1:0] entry_valid;
@@ -238,6 +243,7 @@ module cold_unit import ct_pkg::*; #(
   slot_t head_slot;
   logic response_valid;
   logic sequencer_release;
+  logic [MISS_ENTRIES-1:0] release_bits;
   logic sequencer_pop;
   logic pop_pending;
   logic sequencer_acting;
@@ -624,10 +630,12 @@ module cold_unit import ct_pkg::*; #(
             dispatch_state <= DISPATCH_PICK;
           end
         // an entry allocated after the compare may hold another key under
-        // the same index, and one released now is gone at the decision
+        // the same index, and one released now or a cycle ago is gone at the
+        // decision. An allocation in this cycle takes an entry that is not
+        // valid, so the valid flag covers it
         DISPATCH_CHECK: begin
           dispatch_hit <= dispatch_found && entry_valid[dispatch_entry] && !dispatch_changed[dispatch_entry]
-              && !allocate_mask[dispatch_entry] && !(sequencer_release && sequencer_entry == dispatch_entry);
+              && !(sequencer_release && sequencer_entry == dispatch_entry) && !release_bits[dispatch_entry];
           dispatch_for_sequencer <= dispatch_entry == sequencer_entry;
           dispatch_empty_now <= queue_count[dispatch_entry] == '0
               || (queue_count[dispatch_entry] == 1 && pop_pending && dispatch_entry == sequencer_entry);
@@ -698,7 +706,8 @@ module cold_unit import ct_pkg::*; #(
       entries_used <= '0;
       miss_bound <= 5'd1;
     end else begin
-      entries_idle <= ~(entry_valid | entry_orphan);
+      // a release is counted in the cycle that writes it to the table
+      entries_idle <= ~((entry_valid & ~release_bits) | entry_orphan);
       handler_free_entry <= lowest_entry(entries_idle);
       handler_free_found <= entries_idle != '0;
       entries_used <= (ENTRY_INDEX_BITS + 1)'(count_ones(16'(~entries_idle)));
@@ -831,7 +840,6 @@ module cold_unit import ct_pkg::*; #(
   sector_t sequencer_insert_data;
   logic [MISS_ENTRIES-1:0] tag_read_on_set;
   logic [MISS_ENTRIES-1:0] same_set;
-  logic [MISS_ENTRIES-1:0] ready_entries;
   entry_index_t sequencer_pick;
   logic [MISS_ENTRIES-1:0] sequencer_entry_bit;
   logic sequencer_pick_found;
@@ -859,19 +867,20 @@ module cold_unit import ct_pkg::*; #(
   always_ff @(posedge clk)
     if (sequencer_allocate) allocate_lane <= 4'b0001 << entry_free_way[sequencer_entry];
   // the pick is registered from the ready flags; only the sequencer takes an
-  // entry out of that set, so its own entry is masked until it is idle again
+  // entry out of that set, so its own entry is masked until the end of the
+  // first idle cycle after it, when a release reaches the entry's state
   logic [MISS_ENTRIES-1:0] ready_candidates;
-  assign ready_candidates = ready_entries & ~(sequencer_state != SEQUENCER_IDLE ? sequencer_entry_bit : '0);
+  logic [MISS_ENTRIES-1:0] sequencer_mask;
+  logic [MISS_ENTRIES-1:0] sequencer_above;
+  assign ready_candidates = entry_ready & ~sequencer_mask;
   always_ff @(posedge clk) begin
-    sequencer_pick <= next_entry(ready_candidates, sequencer_entry);
+    sequencer_pick <= next_entry(ready_candidates, sequencer_above);
     sequencer_pick_found <= ready_candidates != '0;
   end
   assign sequencer_data = entry_data[sequencer_entry];
 
   always_comb
     for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
-      ready_entries[entry] = entry_valid[entry]
-          && (entry_state[entry] == ENTRY_READY || entry_state[entry] == ENTRY_FAULT);
       same_set[entry] = entry_valid[entry] && entry_set[entry] == sequencer_set
           && entry_index_t'(entry) != sequencer_entry;
       tag_read_on_set[entry] = same_set[entry] && entry_state[entry] == ENTRY_TAG_WAIT;
@@ -908,7 +917,11 @@ module cold_unit import ct_pkg::*; #(
   // by a cycle, to keep the decision off the table enables
   logic allocate_first;
   logic sequencer_requeued;
-  always_ff @(posedge clk) allocate_first <= sequencer_allocate && !reset;
+  logic [MISS_ENTRIES-1:0] requeue_bits;
+  always_ff @(posedge clk) begin
+    allocate_first <= sequencer_allocate && !reset;
+    requeue_bits <= sequencer_requeue && !reset ? sequencer_entry_bit : '0;
+  end
   assign sequencer_requeued = sequencer_state == SEQUENCER_REQUEUE;
 
   // a park into the entry waits for no pop, and a pop waits for no park
@@ -972,7 +985,6 @@ module cold_unit import ct_pkg::*; #(
 
   // allocation writes: tag, key, and the two variant sectors cleared
   always_comb begin
-    sequencer_insert = sequencer_state == SEQUENCER_ALLOCATE;
     sequencer_insert_data = '0;
     sequencer_insert_number = tag_sector(sequencer_set);
     case (allocate_step)
@@ -993,6 +1005,8 @@ module cold_unit import ct_pkg::*; #(
       sequencer_state <= SEQUENCER_IDLE;
       sequencer_entry <= '0;
       sequencer_entry_bit <= MISS_ENTRIES'(1);
+      sequencer_mask <= '0;
+      sequencer_above <= entries_above('0);
       sequencer_set <= '0;
       sequencer_fence <= '0;
       sequencer_drain <= '0;
@@ -1005,8 +1019,12 @@ module cold_unit import ct_pkg::*; #(
           if (sequencer_pick_found) begin
             sequencer_entry <= sequencer_pick;
             sequencer_entry_bit <= MISS_ENTRIES'(1) << sequencer_pick;
+            sequencer_mask <= MISS_ENTRIES'(1) << sequencer_pick;
+            sequencer_above <= entries_above(sequencer_pick);
             sequencer_set <= entry_set[sequencer_pick];
             sequencer_state <= SEQUENCER_SYNC;
+          end else begin
+            sequencer_mask <= '0;
           end
         // a lookup compared before the entry existed may still be placed,
         // so the fence count is taken once no compare result is pending
@@ -1140,25 +1158,30 @@ module cold_unit import ct_pkg::*; #(
   logic read_blocked;
   logic read_answer;
   logic read_issue;
+  logic [MISS_ENTRIES-1:0] issue_bits;
+  logic issue_tag;
   logic command_loadable;
   logic command_write;
   logic unblock;
 
   always_comb
     for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
-      read_wanted[entry] = entry_valid[entry] && !entry_read_blocked[entry]
-          && (entry_state[entry] == ENTRY_TAG_READY || entry_state[entry] == ENTRY_HOT_READY);
+      read_wanted[entry] = entry_read_ready[entry] && !entry_read_blocked[entry];
       read_set_busy[entry] = entry_valid[entry] && entry_state[entry] == ENTRY_TAG_WAIT
           && entry_set[entry] == read_set;
     end
 
   // the pick is registered from the wanted flags; only the issuer takes an
-  // entry out of that set, so its own entry is masked from the load stage on
+  // entry out of that set, so its own entry is masked from the load stage
+  // to the end of the cycle after the decision, when the issue reaches its
+  // state
   logic [MISS_ENTRIES-1:0] read_candidates;
+  logic [MISS_ENTRIES-1:0] read_mask;
+  logic [MISS_ENTRIES-1:0] read_above;
   logic read_pick_found;
-  assign read_candidates = read_wanted & ~(read_stage != READ_PICK ? read_entry_bit : '0);
+  assign read_candidates = read_wanted & ~read_mask;
   always_ff @(posedge clk) begin
-    read_pick <= next_entry(read_candidates, read_entry);
+    read_pick <= next_entry(read_candidates, read_above);
     read_pick_found <= read_candidates != '0;
   end
 
@@ -1178,6 +1201,8 @@ module cold_unit import ct_pkg::*; #(
       read_stage <= READ_PICK;
       read_entry <= '0;
       read_entry_bit <= MISS_ENTRIES'(1);
+      read_mask <= '0;
+      read_above <= entries_above('0);
       read_tag <= 1'b0;
       read_set <= '0;
       search_hit <= 1'b0;
@@ -1190,7 +1215,11 @@ module cold_unit import ct_pkg::*; #(
           if (read_pick_found) begin
             read_entry <= read_pick;
             read_entry_bit <= MISS_ENTRIES'(1) << read_pick;
+            read_mask <= MISS_ENTRIES'(1) << read_pick;
+            read_above <= entries_above(read_pick);
             read_stage <= READ_LOAD;
+          end else begin
+            read_mask <= '0;
           end
         READ_LOAD: begin
           read_tag <= entry_state[read_entry] == ENTRY_TAG_READY;
@@ -1231,6 +1260,15 @@ module cold_unit import ct_pkg::*; #(
   assign command_write = wb_issue_valid && (buffer_half || !read_want);
   assign read_issue = read_want && command_loadable && !(wb_issue_valid && buffer_half);
   assign wb_issue_ready = command_loadable && command_write;
+
+  // the read issue and the release reach the entry states a cycle after
+  // their decisions, so the wide state enables start at flip-flops. Both
+  // picks mask the entry in that cycle
+  always_ff @(posedge clk) begin
+    issue_bits <= (read_issue || read_answer) && !reset ? read_entry_bit : '0;
+    issue_tag <= read_tag;
+    release_bits <= sequencer_release && !reset ? sequencer_entry_bit : '0;
+  end
 
   // the data follows the buffer's oldest write whenever the register can
   // load, so read commands carry it too, and the sdram ignores it there
@@ -1382,6 +1420,33 @@ module cold_unit import ct_pkg::*; #(
             && !(response_valid && response_entry == entry_index_t'(entry))
             && !(answer_pending && answer_entry == entry_index_t'(entry));
 
+  // entry states, with the pick flags registered from the same next state so
+  // that both picks start at flip-flops. Later writes below take priority
+  entry_state_t entry_state_next [MISS_ENTRIES];
+  always_comb
+    for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
+      entry_state_next[entry] = entry_state[entry];
+      if (entry_expired[entry]) entry_state_next[entry] = ENTRY_FAULT;
+      if (issue_bits[entry]) entry_state_next[entry] = issue_tag ? ENTRY_TAG_WAIT : ENTRY_HOT_WAIT;
+      if (applied_expected && applied_entry == entry_index_t'(entry))
+        entry_state_next[entry] = applied_tag_wait && applied_way_match != '0 ? ENTRY_HOT_READY : ENTRY_READY;
+      if (allocate_mask[entry] || requeue_bits[entry]) entry_state_next[entry] = ENTRY_TAG_READY;
+      if (release_bits[entry]) entry_state_next[entry] = ENTRY_IDLE;
+    end
+
+  always_ff @(posedge clk)
+    for (int entry = 0; entry < MISS_ENTRIES; entry++)
+      if (reset) begin
+        entry_state[entry] <= ENTRY_IDLE;
+        entry_ready[entry] <= 1'b0;
+        entry_read_ready[entry] <= 1'b0;
+      end else begin
+        entry_state[entry] <= entry_state_next[entry];
+        entry_ready[entry] <= entry_state_next[entry] == ENTRY_READY || entry_state_next[entry] == ENTRY_FAULT;
+        entry_read_ready[entry] <= entry_state_next[entry] == ENTRY_TAG_READY
+            || entry_state_next[entry] == ENTRY_HOT_READY;
+      end
+
   always_ff @(posedge clk)
     if (reset) begin
       entry_valid <= '0;
@@ -1393,7 +1458,6 @@ module cold_unit import ct_pkg::*; #(
       entry_fenced <= '0;
       engine_fault <= 1'b0;
       for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
-        entry_state[entry] <= ENTRY_IDLE;
         entry_way[entry] <= '0;
         entry_free_way[entry] <= '0;
         queue_count[entry] <= '0;
@@ -1409,7 +1473,6 @@ module cold_unit import ct_pkg::*; #(
       // a read that outlives its timeout faults the entry; its late response is dropped
       for (int entry = 0; entry < MISS_ENTRIES; entry++)
         if (entry_expired[entry]) begin
-          entry_state[entry] <= ENTRY_FAULT;
           entry_orphan[entry] <= 1'b1;
           engine_fault <= 1'b1;
         end
@@ -1418,12 +1481,9 @@ module cold_unit import ct_pkg::*; #(
         entry_orphan <= '0;
       end
 
-      // read issue; an answer from the buffer arrives as a response two cycles later
+      // read timeout count
       for (int entry = 0; entry < MISS_ENTRIES; entry++)
-        if ((read_issue || read_answer) && read_entry_bit[entry]) begin
-          entry_state[entry] <= read_tag ? ENTRY_TAG_WAIT : ENTRY_HOT_WAIT;
-          entry_timer[entry] <= '0;
-        end
+        if (issue_bits[entry]) entry_timer[entry] <= '0;
 
       // response
       if (applied_valid && !applied_expected) entry_orphan[applied_entry] <= 1'b0;
@@ -1433,13 +1493,11 @@ module cold_unit import ct_pkg::*; #(
           entry_free_way[applied_entry] <= response_free_way;
           entry_free_way_valid[applied_entry] <= response_free_found;
           entry_kept_stale[applied_entry] <= 1'b0;
-          entry_state[applied_entry] <= applied_way_match != '0 ? ENTRY_HOT_READY : ENTRY_READY;
           entry_match[applied_entry] <= 1'b0;
         end else begin
           // a sector whose high tag differs belongs to another key with the
           // same low tag, so the kept tag sector stays and the key has no way
           if (applied_high_match) entry_match[applied_entry] <= 1'b1;
-          entry_state[applied_entry] <= ENTRY_READY;
         end
       end
 
@@ -1465,7 +1523,6 @@ module cold_unit import ct_pkg::*; #(
 
       if (handler_allocate) begin
         entry_valid[handler_free_entry] <= 1'b1;
-        entry_state[handler_free_entry] <= ENTRY_TAG_READY;
         entry_hash[handler_free_entry] <= handler_hash;
         entry_set[handler_free_entry] <= handler_request.mkey[SET_BITS-1:0];
         entry_match[handler_free_entry] <= 1'b0;
@@ -1485,17 +1542,11 @@ module cold_unit import ct_pkg::*; #(
       if (dispatch_park && dispatch_empty) queue_head[dispatch_entry] <= free_slot;
       if (sequencer_state == SEQUENCER_DRAIN && sequencer_drain == '0) entry_fenced[sequencer_entry] <= 1'b1;
       for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
-        if (sequencer_requeued && sequencer_entry_bit[entry]) begin
-          entry_state[entry] <= ENTRY_TAG_READY;
-          entry_read_blocked[entry] <= 1'b0;
-        end
+        if (requeue_bits[entry]) entry_read_blocked[entry] <= 1'b0;
         if (allocate_first && sequencer_entry_bit[entry]) entry_way[entry] <= entry_free_way[entry];
         // kept results of the set no longer show this way as free
         if (allocate_first && same_set[entry]) entry_kept_stale[entry] <= 1'b1;
-        if (sequencer_release && sequencer_entry_bit[entry]) begin
-          entry_valid[entry] <= 1'b0;
-          entry_state[entry] <= ENTRY_IDLE;
-        end
+        if (release_bits[entry]) entry_valid[entry] <= 1'b0;
       end
     end
 
@@ -1531,10 +1582,20 @@ module cold_unit import ct_pkg::*; #(
   // ------------------------------------------------------------------
   // pool slots
 
+  // a lookup that hit frees its slot a cycle after it retires, which keeps
+  // the tracking memories off the wide free mask
+  logic [3:0] retire_free;
+  slot_t retire_free_slot [4];
+  always_ff @(posedge clk)
+    for (int bank = 0; bank < 4; bank++) begin
+      retire_free[bank] <= retire_lookup[bank] && !retire_missed[bank] && !reset;
+      retire_free_slot[bank] <= retire_slot[bank];
+    end
+
   always_comb begin
     slot_release = '0;
     for (int bank = 0; bank < 4; bank++)
-      if (retire_lookup[bank] && !retire_missed[bank]) slot_release[retire_slot[bank]] = 1'b1;
+      if (retire_free[bank]) slot_release[retire_free_slot[bank]] = 1'b1;
     if (head_done) slot_release[head_slot] = 1'b1;
     if (handler_refuse) slot_release[handler_slot] = 1'b1;
   end
@@ -1554,28 +1615,44 @@ module cold_unit import ct_pkg::*; #(
   logic [CLEAR_BITS-1:0] tag_clear_next;
   logic tag_clear_insert;
   logic tag_clear_last;
-  logic [1:0] merge_bank;
   logic merge_found;
 
+  // the insert selects steer 256 data bits, so they are registered from
+  // their next values. The sequencer inserts in its allocation state, and
+  // otherwise the lowest bank that holds an eviction merges
+  logic allocating_next;
+  logic [3:0] evict_held_next;
+  logic [3:0] evict_merge_next;
   always_comb begin
-    merge_bank = '0;
-    merge_found = 1'b0;
-    for (int bank = 3; bank >= 0; bank--)
-      if (evict_held[bank]) begin
-        merge_bank = 2'(bank);
-        merge_found = 1'b1;
-      end
-    evict_merge = '0;
-    if (!sequencer_insert && merge_found) evict_merge[merge_bank] = 1'b1;
+    allocating_next = sequencer_allocate || (sequencer_insert && allocate_step != 2'd3);
+    evict_held_next = bank_evict_valid | (evict_held & ~evict_merge);
+    evict_merge_next = allocating_next ? '0 : evict_held_next & (~evict_held_next + 1'b1);
+  end
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      sequencer_insert <= 1'b0;
+      evict_merge <= '0;
+    end else begin
+      sequencer_insert <= allocating_next;
+      evict_merge <= evict_merge_next;
+    end
+
+  always_comb begin
+    merge_found = evict_held != '0;
     tag_clear_insert = !sequencer_insert && !merge_found && tag_clear_next < CLEAR_BITS'(TAG_CLEAR_SETS)
         && room_one && !tag_clear_last;
 
     wb_insert = sequencer_insert || merge_found || tag_clear_insert;
     wb_insert_number = sequencer_insert_number;
-    if (!sequencer_insert)
-      wb_insert_number = merge_found
-          ? context_sector(evict_register[merge_bank].set_index, evict_register[merge_bank].way, 2'd0)
-          : tag_sector(SET_BITS'(tag_clear_next));
+    if (!sequencer_insert && !merge_found) wb_insert_number = tag_sector(SET_BITS'(tag_clear_next));
+    if (!sequencer_insert && merge_found) begin
+      wb_insert_number = '0;
+      for (int bank = 0; bank < 4; bank++)
+        if (evict_merge[bank])
+          wb_insert_number = wb_insert_number
+              | context_sector(evict_register[bank].set_index, evict_register[bank].way, 2'd0);
+    end
 
     // one-hot and-or select, zero for the tag clear
     wb_insert_data = sequencer_insert ? sequencer_insert_data : '0;
@@ -1656,6 +1733,15 @@ module cold_unit import ct_pkg::*; #(
         assert (!(miss_queue_push[bank] && miss_queue_count[bank] == TRACK_COUNT_BITS'(BANK_IN_FLIGHT)))
           else $error("miss queue of bank %0d overrun", bank);
       end
+      assert (!(handler_allocate && entry_valid[handler_free_entry]))
+        else $error("allocation of valid entry %0d", handler_free_entry);
+      assert (sequencer_insert == (sequencer_state == SEQUENCER_ALLOCATE))
+        else $error("insert select out of step");
+      assert (evict_merge == (sequencer_insert ? '0 : evict_held & (~evict_held + 1'b1)))
+        else $error("eviction merge select out of step");
+      for (int entry = 0; entry < MISS_ENTRIES; entry++)
+        assert (entry_valid[entry] == (entry_state[entry] != ENTRY_IDLE))
+          else $error("entry %0d valid flag out of step", entry);
       assert (!(buffer_insert && reserved > RESERVE_BITS'(WRITE_BACK_SLOTS)))
         else $error("write-back reservation overrun");
       assert (!(handler_inserting && entry_fenced[handler_entry]))
@@ -1663,7 +1749,7 @@ module cold_unit import ct_pkg::*; #(
       assert (!((sequencer_verdict || handler_refuse) && !verdict_room)) else $error("verdict register overrun");
       assert (!(store_write && !slot_free[free_slot])) else $error("request slot %0d taken twice", free_slot);
       assert (!(read_stage == READ_LOAD && !read_wanted[read_entry])) else $error("read issuer picked entry %0d, not waiting", read_entry);
-      assert (!(sequencer_state == SEQUENCER_SYNC && !ready_entries[sequencer_entry]))
+      assert (!(sequencer_state == SEQUENCER_SYNC && !entry_ready[sequencer_entry]))
         else $error("sequencer picked entry %0d, not ready", sequencer_entry);
       for (int entry = 0; entry < MISS_ENTRIES; entry++)
         assert (queue_empty[entry] == (queue_count[entry] == '0)) else $error("queue %0d empty flag out of step", entry);

@@ -221,3 +221,87 @@ bring the latch decision and the model's evaluation of the pickup setting
 to one point. Hold was not checked, the runs use `--timing-allow-fail`,
 and the unit test was not run beyond seeds 1 to 6. The unit is still about
 half again its 6,000 LUT estimate.
+
+## Registered entry-state writes
+
+The same flow and seeds were run on the working tree recorded above
+(8,952 LUT4), which gave 114.0, 116.5 and 113.3 MHz again. Each worst path
+ended on the enables or resets of the entry states, and each came from a
+decision that reached all sixteen entries in its own cycle: the read issue
+(which also clears the entry's timer) and the sequencer's release and
+requeue.
+
+    seed 1: read_stage -> entry_state[13] CE                   8.78 ns
+            Info: 1.65 ns logic, 7.12 ns routing
+    seed 3: sequencer_state -> entry_state[7] LSR              8.82 ns
+            Info: 1.94 ns logic, 6.88 ns routing
+
+The read issue and the release are now registered as one-hot vectors and
+written to the entry states a cycle after the decision. The requeue is
+registered the same way from its act cycle, so its write stays in the
+requeue cycle. Both picks mask their entry until
+that write is done, the dispatch check also refuses an entry whose release
+is pending, and the handler's busy flags count a release in the cycle that
+writes it to the table, so an entry is free for allocation as early as
+before. The SDRAM command, the buffer answer and the settle decision keep
+their cycles.
+
+With the enables moved, the picks and two wide selects came next. They were
+changed as follows:
+
+- The entry states are formed as a next state, and the ready and read flags
+  of the picks are registered from it. The picks use registered masks for
+  their own entry and for the entries after the last one taken.
+- A lookup that hit frees its request slot a cycle after it retires, which
+  keeps the tracking memories off the 64-bit free mask.
+- The insert selects of the write-back buffer (the sequencer's allocation
+  state and the merging bank) are registered from their next values.
+- The dispatch check no longer looks at an allocation in the same cycle,
+  since the handler allocates only an entry that is not valid. An assertion
+  checks this.
+
+Three more assertions check that the registered insert selects agree with
+their sources and that every entry is valid exactly when its state is not
+idle. Each was seen to fire on a changed copy of the unit (the allocation
+state ended a step early, the merge select was formed from the held flags
+of the current cycle, the release no longer cleared the state, and the
+handler took the sequencer's entry as idle).
+
+| Netlist | LUT4 | TRELLIS_FF | DPR16X4 | CCU2C | Fmax seeds 1, 2, 3 (MHz) |
+|---|---|---|---|---|---|
+| start of this round | 8,952 | 6,219 | 318 | 604 | 114.0, 116.5, 113.3 |
+| registered read issue and release | 9,048 | 6,252 | 318 | 608 | 124.2, 121.1, 123.0 |
+| registered read mask, requeue and slot free | 8,949 | 6,314 | 318 | 608 | 119.7, 124.9, 121.0 |
+| pick flags from the next state, turn masks, insert selects | 8,883 | 6,395 | 318 | 608 | 135.2, 134.9, 132.5 |
+| same logic, declarations tidied | 8,871 | 6,395 | 318 | 607 | 125.9, 133.6, 128.4 |
+| no allocation term in the dispatch check (working tree) | 8,863 | 6,395 | 318 | 608 | 128.2, 131.4, 132.3 |
+
+Every netlist keeps 8 DP16KD. The last netlist meets 125 MHz on every seed,
+by 0.20 ns on seed 1. The two rows of one logic differ by up to 9 MHz on a
+seed, which is the spread that placement alone gives. The worst paths are
+now the buffer search and the request store's read address:
+
+    seed 1: wb_search_number -> read_hold DI                   7.80 ns
+            Info: 1.65 ns logic, 6.14 ns routing
+    seed 2: slot_next -> u_store.memory ADB10                  7.61 ns
+            Info: 1.47 ns logic, 6.14 ns routing
+    seed 3: entry_way -> u_store.memory ADB6                   7.56 ns
+
+After the last change the unit test passed on seeds 1 to 6, the top-level
+suite gave 58 passed, 0 failed and 5 known misses (`pickup_mid_stream`
+passed, `command_register_refill` passed with 193 refills after a take),
+and lint is clean.
+
+## Remaining paths
+
+The margin on seed 1 is small. The buffer search compares one registered
+sector number with sixteen entries, and the store address is chosen from
+the park links and the queue heads in the fetch cycle. Either can only be
+shortened by a pre-read with a bypass, since a further cycle would lengthen
+the path from a lookup to its decision. The set-busy flag that the search stage
+samples was formed in the load stage, before the new set was loaded, so it
+describes the set of the entry before. The
+sequencer's own check for a tag read of its set still keeps an allocation
+off a set that is being read, so this round left the hold unchanged. Hold
+was not checked, the runs use `--timing-allow-fail`, and the unit test was
+not run beyond seeds 1 to 6.
