@@ -3,17 +3,17 @@ set -euo pipefail
 image=$1 json=$2 out=$3 seeds=$4 committed_seed=$5
 mkdir -p "$out"
 
-# block RAM anchors, then no constant address pins on distributed RAMs
+# block RAM anchors
 python3 flow/floorplan.py constraints/floorplan.txt "$json" "$out/$image.anchored.json"
-python3 flow/dram_address.py "$out/$image.anchored.json" "$out/$image.placer_input.json"
 
 # one nextpnr per seed, side by side; nextpnr places on one core
+# the analytic placer, since the static placer left router2 stalled on every seed
 # a route that has not converged by the limit fails the seed (exit 124)
 limit=${PNR_TIMEOUT:-4h}
 for seed in $seeds; do
   ( set +e
-    timeout "$limit" nextpnr-ecp5 --85k --speed 8 --package CABGA381 --json "$out/$image.placer_input.json" --lpf constraints/elkton_ct.lpf \
-      --placer static --router router2 --seed "$seed" --ignore-rel-clk --timing-allow-fail \
+    timeout "$limit" nextpnr-ecp5 --85k --speed 8 --package CABGA381 --json "$out/$image.anchored.json" --lpf constraints/elkton_ct.lpf \
+      --placer heap --router router2 --seed "$seed" --ignore-rel-clk --timing-allow-fail \
       --report "$out/$image.seed$seed.report.json" --detailed-timing-report \
       --write "$out/$image.seed$seed.routed.json" --textcfg "$out/$image.seed$seed.config" \
       --log "$out/$image.seed$seed.log" -q
