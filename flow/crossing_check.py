@@ -36,6 +36,9 @@ for net in nets:
         if not target or target == source or "<async>" in target:
             continue
         launch, capture = clock_of(source), clock_of(target)
+        # opposite edges of one clock are timed by nextpnr itself
+        if launch == capture:
+            continue
         bound = next((limit for a, b, limit in bounds if a.search(launch) and b.search(capture)), None)
         delay = max(endpoint["delay"])
         key = (launch, capture)
