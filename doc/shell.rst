@@ -141,6 +141,11 @@ so none of them can glitch from logic.
      - engine restart
      - SDRAM subsystem (with the ``clk125`` reset)
 
+The engine reset (the context reset or the engine restart) and the SDRAM
+reset (the ``clk125`` reset or the SDRAM restart) are each combined in a
+register, because they reach every flip-flop of their units. Both take
+effect one cycle after their sources and start asserted at configuration.
+
 The engine restart leaves the register block running, so the settings
 written by the host survive an engine fault. A reset of the whole context
 domain, for example after a loss of lock, returns them to their reset

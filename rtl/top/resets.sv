@@ -62,7 +62,14 @@ module resets (
     .reset(engine_restart_ctx)
   );
 
-  assign sdram_reset = tx_reset | sdram_restart;
-  assign engine_reset = ctx_reset | engine_restart_ctx;
+  // the combined resets fan out over whole units, so each leaves a register,
+  // which starts asserted so that no unit runs before the first edge
+  initial begin
+    sdram_reset = 1'b1;
+    engine_reset = 1'b1;
+  end
+
+  always_ff @(posedge clk125) sdram_reset <= tx_reset | sdram_restart;
+  always_ff @(posedge ctx_clk) engine_reset <= ctx_reset | engine_restart_ctx;
 
 endmodule
