@@ -153,6 +153,8 @@ module ctx_core import ct_pkg::*; #(
   // cold unit's lookup_ready reaches no further than its own valid bit
   // the pick over the ports is registered and loads the lookup register in
   // the next cycle, when the granted intake is also popped
+  // lookup_busy repeats the pick so that the wide pick bits drive only the
+  // load, and the turn moves in the pick cycle, when no grant can be made
   // a taken request is allocated in its reorder from a register in the cycle
   // after its load, and the port waits for that allocation, because
   // allocate_ready includes an allocation only from the cycle after it
@@ -166,6 +168,7 @@ module ctx_core import ct_pkg::*; #(
   request_t lookup_picked;
   logic [3:0] lookup_turn;
   logic [3:0] lookup_pick;
+  logic lookup_busy;
   logic [3:0] stale_request;
   logic [3:0] intake_open;
   logic [3:0] lookup_candidate;
@@ -178,9 +181,8 @@ module ctx_core import ct_pkg::*; #(
     for (int p = 0; p < 4; p++) begin
       stale_request[p] = intake_epoch[p] != epoch_seen[p];
       intake_open[p] = intake_valid[p] && !stale_request[p] && allocate_ready[p] && !allocate_valid[p]
-          && !lookup_pick[p] && !restart[p];
-      lookup_candidate[p] = intake_open[p] && intake_tcp[p]
-          && !lookup_valid && lookup_pick == '0;
+          && !restart[p];
+      lookup_candidate[p] = intake_open[p] && intake_tcp[p] && !lookup_valid && !lookup_busy;
       policy_accept[p] = intake_open[p] && !intake_tcp[p];
     end
 
@@ -195,8 +197,8 @@ module ctx_core import ct_pkg::*; #(
 
   always_ff @(posedge clk) begin
     lookup_pick <= lookup_grant;
-    for (int p = 0; p < 4; p++)
-      if (lookup_grant[p]) lookup_turn <= 4'(1 << ((p + 1) % 4));
+    lookup_busy <= lookup_grant != '0;
+    if (lookup_pick != '0) lookup_turn <= {lookup_pick[2:0], lookup_pick[3]};
 
     if (lookup_ready) lookup_valid <= 1'b0;
     if ((lookup_pick & ~restart) != '0) lookup_valid <= 1'b1;
@@ -217,6 +219,7 @@ module ctx_core import ct_pkg::*; #(
       allocate_valid <= '0;
       lookup_valid <= 1'b0;
       lookup_pick <= '0;
+      lookup_busy <= 1'b0;
       lookup_turn <= 4'b0001;
       policy_valid <= '0;
     end
@@ -243,6 +246,7 @@ module ctx_core import ct_pkg::*; #(
   logic [4:0] source_valid;
   logic [4:0] source_pop;
   verdict_t source [5];
+  logic [4:0][3:0] source_port;
   logic [3:0][1:0] head_count;
 
   for (genvar b = 0; b < 4; b++) begin : banks
@@ -281,7 +285,7 @@ module ctx_core import ct_pkg::*; #(
     );
 
     // the bank stops issuing with room left for every op already in flight
-    ctx_fifo #(.WIDTH($bits(verdict_t)), .DEPTH_LOG2(4)) u_queue (
+    ctx_fifo #(.WIDTH($bits(verdict_t)), .DEPTH_LOG2(4), .FLAG_REGISTERS(1)) u_queue (
       .clk,
       .reset,
       .write_valid(bank_verdict_valid[b]),
@@ -296,15 +300,18 @@ module ctx_core import ct_pkg::*; #(
     // the head buffer takes the merge's pop, so no pop reaches the queue
     // pointers in the cycle of the grant; it sits behind the queue and does
     // not change the room the hold leaves
-    ctx_fifo #(.WIDTH($bits(verdict_t)), .DEPTH_LOG2(1), .OUTPUT_REGISTER(1)) u_head (
+    // the port of each verdict is stored decoded and reads as zero while the
+    // buffer is empty, so each of the merge's requests is a flip-flop
+    ctx_fifo #(.WIDTH($bits(verdict_t) + 4), .DEPTH_LOG2(1), .OUTPUT_REGISTER(1), .FLAG_REGISTERS(1),
+               .CLEAR_BITS(4)) u_head (
       .clk,
       .reset,
       .write_valid(queue_valid),
       .write_ready(queue_pop),
-      .write_data(queue_head),
+      .write_data({queue_head, 4'(1 << queue_head.port)}),
       .read_valid(source_valid[b]),
       .read_ready(source_pop[b]),
-      .read_data(source[b]),
+      .read_data({source[b], source_port[b]}),
       .count(head_count[b])
     );
 
@@ -375,15 +382,16 @@ module ctx_core import ct_pkg::*; #(
   assign trace_policy_request = cold_verdict_request;
 
   logic [1:0] cold_count;
-  ctx_fifo #(.WIDTH($bits(verdict_t)), .DEPTH_LOG2(1), .OUTPUT_REGISTER(1)) u_cold_verdicts (
+  ctx_fifo #(.WIDTH($bits(verdict_t) + 4), .DEPTH_LOG2(1), .OUTPUT_REGISTER(1), .FLAG_REGISTERS(1),
+             .CLEAR_BITS(4)) u_cold_verdicts (
     .clk,
     .reset,
     .write_valid(cold_verdict_valid),
     .write_ready(cold_verdict_ready),
-    .write_data(cold_verdict),
+    .write_data({cold_verdict, 4'(1 << cold_verdict.port)}),
     .read_valid(source_valid[4]),
     .read_ready(source_pop[4]),
-    .read_data(source[4]),
+    .read_data({source[4], source_port[4]}),
     .count(cold_count)
   );
 
@@ -391,61 +399,87 @@ module ctx_core import ct_pkg::*; #(
   // and the cold tier in turn
   // every source is a buffer output and every result is registered, so the
   // grant runs from flip-flops to flip-flops
+  // the turn is kept as the set of sources ahead of each source, which keeps
+  // a grant two LUTs deep, and the result is an and-or of the sources
   logic [3:0] result_valid;
   logic [3:0][SEQUENCE_BITS-1:0] result_sequence;
   logic [3:0] result_pass;
   reason_t result_reason [4];
-  logic [3:0][4:0] merge_turn;
+  logic [3:0][4:0][4:0] merge_ahead;
   logic [3:0][4:0] merge_grant;
+  verdict_t merge_pick [4];
+  logic [3:0] merge_stale;
   request_t policy_request [4];
 
-  // the two-place buffers are read through their valid and ready only, and
-  // the tag buffers move with the intake buffers beside them
+  // the two-place buffers are read through their valid and ready only, the
+  // tag buffers move with the intake buffers beside them, and the merge sees
+  // a head's valid bit through its port bits
   logic unused_counts;
   assign unused_counts = ^{intake_count, intake_tag_count, intake_tag_room, intake_tag_valid, head_count,
-                           cold_count};
+                           cold_count, source_valid, merge_pick[0].port, merge_pick[1].port, merge_pick[2].port,
+                           merge_pick[3].port, merge_pick[0].epoch, merge_pick[1].epoch, merge_pick[2].epoch,
+                           merge_pick[3].epoch};
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) if (policy_accept[p]) policy_request[p] <= intake[p];
   end
 
+  // sources ahead of each source when the turn follows the given source
+  function automatic logic [4:0][4:0] ahead_after(int granted);
+    logic [4:0][4:0] ahead;
+    for (int winner = 0; winner < 5; winner++)
+      for (int s = 0; s < 5; s++)
+        ahead[winner][s] = (s - granted + 4) % 5 < (winner - granted + 4) % 5;
+    return ahead;
+  endfunction
+
   always_comb begin
     source_pop = '0;
     for (int p = 0; p < 4; p++) begin
       logic [4:0] requests;
-      for (int s = 0; s < 5; s++) requests[s] = source_valid[s] && source[s].port == 2'(p);
-      merge_grant[p] = policy_valid[p] ? 5'b00000 : round_robin(requests, merge_turn[p], 5);
+      for (int s = 0; s < 5; s++) requests[s] = source_port[s][p];
+      for (int s = 0; s < 5; s++)
+        merge_grant[p][s] = !policy_valid[p] && requests[s] && (requests & merge_ahead[p][s]) == '0;
       source_pop = source_pop | merge_grant[p];
+
+      merge_pick[p] = '0;
+      merge_stale[p] = 1'b0;
+      for (int s = 0; s < 5; s++) begin
+        merge_pick[p] = merge_pick[p] | (source[s] & {$bits(verdict_t){merge_grant[p][s]}});
+        merge_stale[p] = merge_stale[p] | (merge_grant[p][s] && source[s].epoch != epoch_seen[p]);
+      end
     end
   end
 
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 5; s++)
+      if (!reset)
+        assert (source_port[s] == (source_valid[s] ? 4'(1 << source[s].port) : 4'b0000))
+          else $error("merge source %0d: port bits differ from its head", s);
+  end
+`endif
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      logic stale;
-      stale = 1'b0;
-      result_valid[p] <= 1'b0;
       if (policy_valid[p]) begin
         result_valid[p] <= !restart[p];
         result_sequence[p] <= policy_request[p].sequence_number;
         result_pass[p] <= policy_pass[p];
         result_reason[p] <= REASON_POLICY_CLASS;
+      end else begin
+        result_valid[p] <= merge_grant[p] != '0 && !merge_stale[p];
+        result_sequence[p] <= merge_pick[p].sequence_number;
+        result_pass[p] <= merge_pick[p].pass;
+        result_reason[p] <= merge_pick[p].reason;
       end
-      for (int s = 0; s < 5; s++) begin
-        if (merge_grant[p][s]) begin
-          stale = source[s].epoch != epoch_seen[p];
-          result_valid[p] <= !stale;
-          result_sequence[p] <= source[s].sequence_number;
-          result_pass[p] <= source[s].pass;
-          result_reason[p] <= source[s].reason;
-          merge_turn[p] <= 5'(1 << ((s + 1) % 5));
-        end
-      end
-      stale_epoch_pulse[p] <= stale;
+      for (int s = 0; s < 5; s++) if (merge_grant[p][s]) merge_ahead[p] <= ahead_after(s);
+      stale_epoch_pulse[p] <= merge_stale[p];
     end
     if (reset) begin
       result_valid <= '0;
       stale_epoch_pulse <= '0;
-      merge_turn <= {4{5'b00001}};
+      merge_ahead <= {4{ahead_after(4)}};
     end
   end
 

@@ -1,7 +1,9 @@
 module ctx_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH_LOG2 = 4,
-  parameter bit OUTPUT_REGISTER = 0
+  parameter bit OUTPUT_REGISTER = 0,
+  parameter bit FLAG_REGISTERS = 0,
+  parameter int CLEAR_BITS = 0
 ) (
   input  logic clk,
   input  logic reset,
@@ -16,31 +18,55 @@ module ctx_fifo #(
 
   logic write_fire;
   logic read_fire;
+  logic [DEPTH_LOG2:0] count_next;
 
-  assign write_ready = count != (DEPTH_LOG2 + 1)'(1 << DEPTH_LOG2);
-  assign read_valid = count != '0;
   assign write_fire = write_valid && write_ready;
   assign read_fire = read_valid && read_ready;
+  assign count_next = count + (DEPTH_LOG2 + 1)'(write_fire) - (DEPTH_LOG2 + 1)'(read_fire);
 
   always_ff @(posedge clk) begin
     if (reset) count <= '0;
-    else count <= count + (DEPTH_LOG2 + 1)'(write_fire) - (DEPTH_LOG2 + 1)'(read_fire);
+    else count <= count_next;
   end
 
+  if (FLAG_REGISTERS) begin : flags
+    // both flags are flip-flops loaded from the next count
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        read_valid <= 1'b0;
+        write_ready <= 1'b1;
+      end else begin
+        read_valid <= count_next != '0;
+        write_ready <= count_next != (DEPTH_LOG2 + 1)'(1 << DEPTH_LOG2);
+      end
+    end
+  end else begin : flag_compares
+    assign read_valid = count != '0;
+    assign write_ready = count != (DEPTH_LOG2 + 1)'(1 << DEPTH_LOG2);
+  end
+
+  // the next free word is written whether or not a write is offered, so
+  // the write handshake drives only the count, and a free word is not read
   if (OUTPUT_REGISTER) begin : places
     // two places only (DEPTH_LOG2 of 1), the head always in the first, so the
     // read data is a flip-flop and the select sits on the write side
+    // the low CLEAR_BITS of the read data are zero while the buffer is empty
+    localparam logic [WIDTH-1:0] CLEAR_MASK = WIDTH'((1 << CLEAR_BITS) - 1);
     logic [WIDTH-1:0] first;
+    logic [WIDTH-1:0] first_next;
     logic [WIDTH-1:0] second;
     assign read_data = first;
 
+    always_comb begin
+      first_next = first;
+      if (count == '0 || (count == (DEPTH_LOG2 + 1)'(1) && read_fire)) first_next = write_data;
+      else if (read_fire) first_next = second;
+      if (reset || count_next == '0) first_next = first_next & ~CLEAR_MASK;
+    end
+
     always_ff @(posedge clk) begin
-      if (count == '0 || (count == (DEPTH_LOG2 + 1)'(1) && read_fire)) begin
-        if (write_fire) first <= write_data;
-      end else if (read_fire) begin
-        first <= second;
-      end
-      if (write_fire && count == (DEPTH_LOG2 + 1)'(1) && !read_fire) second <= write_data;
+      first <= first_next;
+      if (count == (DEPTH_LOG2 + 1)'(1) && !read_fire) second <= write_data;
     end
   end else begin : ring
     logic [WIDTH-1:0] memory [1 << DEPTH_LOG2];
@@ -50,7 +76,7 @@ module ctx_fifo #(
     assign read_data = memory[read_pointer];
 
     always_ff @(posedge clk) begin
-      if (write_fire) memory[write_pointer] <= write_data;
+      if (write_ready) memory[write_pointer] <= write_data;
     end
 
     always_ff @(posedge clk) begin

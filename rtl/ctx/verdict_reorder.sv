@@ -46,6 +46,8 @@ module verdict_reorder import ct_pkg::*; #(
   logic [SEQUENCE_BITS:0] window_count;
   logic [SEQUENCE_BITS:0] span_count;
   logic [SEQUENCE_BITS:0] occupied_count;
+  logic window_filled;
+  logic span_filled;
   logic [15:0] age_arrival;
   logic [15:0] age_arrival_copy;
 
@@ -99,8 +101,10 @@ module verdict_reorder import ct_pkg::*; #(
     end
   end
 
-  // output buffer of two places, so that verdict_ready stops here
+  // output buffer of two places, so that verdict_ready stops here, with its
+  // room and valid flags in flip-flops, because emit feeds every slot update
   logic [1:0] output_count;
+  logic output_filled;
   verdict_t output_place [2];
   logic output_read;
   logic output_write;
@@ -125,7 +129,7 @@ module verdict_reorder import ct_pkg::*; #(
   logic head_deadline;
   assign head_elapsed = now_cycles - head_arrival_copy;
   assign head_arrival_next = !emit && !(allocate_fire && tail_slot == head_slot);
-  assign head_present = window_count != '0;
+  assign head_present = window_filled;
   assign head_deadline = head_present && !head_resolved_bit && deadline_passed;
   assign emit = output_room && head_present && (head_resolved_bit || deadline_passed);
 
@@ -144,19 +148,23 @@ module verdict_reorder import ct_pkg::*; #(
 
   // results, in two steps: the pending bit is read, then the slot is written
   // a verdict that meets its slot's deadline verdict in the same cycle is late
+  // the result's place in the window, against the head, and its lap are found
+  // in the read step for the pointers of the write step, so the write step
+  // starts from flip-flops
   logic check_valid;
   slot_t check_sequence;
   logic check_pass;
   reason_t check_reason;
   logic check_pending;
   logic check_window;
+  logic check_at_head;
+  logic check_after_head;
   logic check_late;
   logic check_resolves;
   logic check_frees;
 
-  assign check_window = {1'b0, slot_t'(check_sequence - head_slot)} < window_count;
   assign check_frees = check_valid && check_pending;
-  assign check_late = !check_window || (emit && head_deadline && head_slot == check_sequence);
+  assign check_late = !check_window || (emit && head_deadline && check_at_head);
   assign check_resolves = check_frees && !check_late;
 
   // lap of a slot taken in the last 256 allocations
@@ -167,16 +175,26 @@ module verdict_reorder import ct_pkg::*; #(
   logic result_lap;
   logic result_free_lap;
   logic check_lap;
+  slot_t result_distance;
+  logic [SEQUENCE_BITS:0] result_offset;
   assign result_lap = slot_lap(result_sequence, tail);
   assign result_free_lap = flag_at_result[result_sequence[SEQUENCE_BITS-1:4]];
-  assign check_lap = slot_lap(check_sequence, tail);
+  assign result_distance = result_sequence - head_slot;
+  assign result_offset = {1'b0, result_distance};
 
+  // a slot emitted in this cycle leaves the window, and the window is never
+  // full while a slot is allocated, so the distance never wraps past it
   always_ff @(posedge clk) begin
     check_sequence <= result_sequence;
     check_pass <= result_pass;
     check_reason <= result_reason;
     check_pending <= (result_free_lap != result_lap && !(check_frees && check_sequence == result_sequence))
         || (allocate_fire && tail_slot == result_sequence);
+    check_window <= (!emit || result_distance != '0)
+        && (result_offset < window_count || (allocate_fire && result_offset == window_count));
+    check_at_head <= result_distance == slot_t'(emit);
+    check_after_head <= result_distance == slot_t'(emit) + 1'b1;
+    check_lap <= allocate_fire && tail_slot == result_sequence ? tail[SEQUENCE_BITS] : result_lap;
     if (reset || restart) check_valid <= 1'b0;
     else check_valid <= result_valid;
   end
@@ -203,7 +221,7 @@ module verdict_reorder import ct_pkg::*; #(
   logic oldest_advance;
   assign head_next_slot = head_next[SEQUENCE_BITS-1:0];
   assign oldest_next_slot = oldest_next[SEQUENCE_BITS-1:0];
-  assign oldest_advance = span_count != '0 && !oldest_pending_bit;
+  assign oldest_advance = span_filled && !oldest_pending_bit;
 
   // full spans and occupancy after this cycle, from the counts and a flag
   // for one short of full; neither count exceeds 256
@@ -259,6 +277,8 @@ module verdict_reorder import ct_pkg::*; #(
       window_count <= '0;
       span_count <= '0;
       occupied_count <= '0;
+      window_filled <= 1'b0;
+      span_filled <= 1'b0;
       head_resolved_bit <= 1'b0;
       oldest_pending_bit <= 1'b0;
       late_pulse <= 1'b0;
@@ -269,6 +289,7 @@ module verdict_reorder import ct_pkg::*; #(
     end else begin
       logic [SEQUENCE_BITS:0] occupied_next;
       logic [SEQUENCE_BITS:0] span_next;
+      logic [SEQUENCE_BITS:0] window_next;
       logic [SEQUENCE_BITS-1:0] head_look;
       logic head_bit;
       logic [SEQUENCE_BITS-1:0] oldest_look;
@@ -279,8 +300,11 @@ module verdict_reorder import ct_pkg::*; #(
       oldest <= oldest + pointer_t'(oldest_advance);
       head_next <= head_next + pointer_t'(emit);
       oldest_next <= oldest_next + pointer_t'(oldest_advance);
-      window_count <= window_count + (SEQUENCE_BITS + 1)'(allocate_fire) - (SEQUENCE_BITS + 1)'(emit);
+      window_next = window_count + (SEQUENCE_BITS + 1)'(allocate_fire) - (SEQUENCE_BITS + 1)'(emit);
+      window_count <= window_next;
+      window_filled <= window_next != '0;
       span_next = span_count + (SEQUENCE_BITS + 1)'(allocate_fire) - (SEQUENCE_BITS + 1)'(oldest_advance);
+      span_filled <= span_next != '0;
       occupied_next = occupied_count + (SEQUENCE_BITS + 1)'(allocate_fire) - (SEQUENCE_BITS + 1)'(output_take);
       span_count <= span_next;
       occupied_count <= occupied_next;
@@ -290,7 +314,7 @@ module verdict_reorder import ct_pkg::*; #(
       // resolved bit of the next head slot, after this cycle's writes
       head_look = emit ? head_next_slot : head_slot;
       head_bit = emit ? head_next_flags == {2{head_next[SEQUENCE_BITS]}} : head_resolved_bit;
-      if (check_resolves && check_sequence == head_look) head_bit = 1'b1;
+      if (check_resolves && (emit ? check_after_head : check_at_head)) head_bit = 1'b1;
       if (allocate_fire && tail_slot == head_look) head_bit = 1'b0;
       head_resolved_bit <= head_bit;
 
@@ -311,8 +335,7 @@ module verdict_reorder import ct_pkg::*; #(
   end
 
   // output buffer
-  assign output_room = output_count != 2'd2;
-  assign verdict_valid = output_count != 2'd0 && !restart;
+  assign verdict_valid = output_filled && !restart;
   assign verdict = output_place[output_read];
   assign output_take = verdict_valid && verdict_ready;
 
@@ -320,10 +343,16 @@ module verdict_reorder import ct_pkg::*; #(
     if (emit) output_place[output_write] <= emitted;
     if (reset || restart) begin
       output_count <= '0;
+      output_room <= 1'b1;
+      output_filled <= 1'b0;
       output_read <= 1'b0;
       output_write <= 1'b0;
     end else begin
-      output_count <= output_count + 2'(emit) - 2'(output_take);
+      logic [1:0] output_next;
+      output_next = output_count + 2'(emit) - 2'(output_take);
+      output_count <= output_next;
+      output_room <= output_next != 2'd2;
+      output_filled <= output_next != 2'd0;
       if (emit) output_write <= !output_write;
       if (output_take) output_read <= !output_read;
     end
@@ -338,7 +367,7 @@ module verdict_reorder import ct_pkg::*; #(
   logic oldest_moved;
   logic oldest_read;
   logic oldest_copied;
-  assign oldest_waiting = span_count != '0 && oldest_pending_bit;
+  assign oldest_waiting = span_filled && oldest_pending_bit;
 
   always_ff @(posedge clk) begin
     if (reset || restart) begin
@@ -396,6 +425,15 @@ module verdict_reorder import ct_pkg::*; #(
         else $error("port %0d: occupancy flag differs from the count", PORT);
       assert (!check_valid || check_pending == pending[check_sequence])
         else $error("port %0d: pending bit of result %0d differs", PORT, check_sequence);
+      assert (!check_valid
+              || (check_window == ({1'b0, slot_t'(check_sequence - head_slot)} < window_count)
+                  && check_at_head == (check_sequence == head_slot)
+                  && check_after_head == (check_sequence == head_next_slot)
+                  && check_lap == slot_lap(check_sequence, tail)))
+        else $error("port %0d: place of result %0d differs from the pointers", PORT, check_sequence);
+      assert (window_filled == (window_count != '0) && span_filled == (span_count != '0)
+              && output_room == (output_count != 2'd2) && output_filled == (output_count != 2'd0))
+        else $error("port %0d: count flags differ from the counts", PORT);
     end
   end
 

@@ -269,3 +269,126 @@ flag instead of the four pick bits.
   after the two paths above were found.
 - Hold, the core's ports and the real cold unit were not checked, for the
   same reasons as in the record above. The full image was not placed.
+
+# Merge requests in flip-flops and the result check a step ahead
+
+The same flow and the same stand-in for `cold_unit` were used on the
+working tree after the record above, starting from its last netlist. Each
+run also wrote an SDF file (`--sdf`), from which a script outside the
+repository ranked every endpoint. Its worst path agreed with nextpnr's
+critical path on the last two rows of the table below to within 0.01 ns.
+
+## Cause
+
+The merge path of the record above passed ten LUTs, six from the head
+buffers to the grant (port compare, valid bit and round-robin pick) and
+four from the grant to the result registers, because the grant is not
+known to be one-hot and the selects were built as a chain. The lookup
+path started at `lookup_pick`, whose four bits also select the 257-bit
+lookup register, so its route back to the candidate gates was long.
+
+With those shortened, each seed found the next path. The intake's write
+handshake enabled every word of its 257-bit buffer, so `request_ready`
+and `write_fire` were spread over the die (9.76 ns on seed 2 of the
+second row below). The reorder's result check subtracted the head pointer
+from the sequence number and compared the difference with the window
+count in the cycle that writes the slot flags and the result store
+(seed 2 of the third row):
+
+    clk-to-q  0.40  0.40 Source ports[3].u_reorder.head_TRELLIS_FF_Q_3.Q
+    routing   3.60 10.31 Net ports[3].u_reorder.check_resolves (20,45) -> (109,46)
+    setup     0.13 10.44 Source ports[3].u_reorder.result_store.0.0.WEA
+    2.31 ns logic, 8.14 ns routing
+    Max frequency for clock 'clk': 95.77 MHz (FAIL at 125.00 MHz)
+
+## Fix
+
+- Each merge source stores the port of its verdict decoded beside it, and
+  the decoded bits read as zero while the buffer is empty (`CLEAR_BITS` of
+  `ctx_fifo`), so every request is one flip-flop.
+- The merge turn of each port is kept as the set of sources ahead of each
+  source. A source is granted when it requests and no source ahead of it
+  does, two LUTs from flip-flops. The result is an and-or of the sources.
+- The bank queues, the head buffers and the cold-tier verdict buffer keep
+  their valid and ready flags in flip-flops loaded from the next count
+  (`FLAG_REGISTERS`).
+- Every buffer writes its next free word whether or not a write is
+  offered, so the write handshake drives only the count. A free word is
+  never read.
+- A one-bit copy of the lookup pick (`lookup_busy`) blocks the next grant,
+  and the lookup turn moves in the pick cycle instead of the grant cycle.
+  No grant can be made in the pick cycle, so the order is unchanged. The
+  pick term was dropped from the intake gate, because the picked head is a
+  TCP request, which the class policy never takes.
+- The reorder keeps flags for a nonzero window, a nonzero span and the
+  output buffer's room and valid in flip-flops, so `emit` is one LUT.
+- The result check finds the result's place in the read step: inside the
+  window, at the head, just after the head, and its lap. Each is computed
+  for the pointers of the write step from this cycle's pointers, emit and
+  allocation, so the write step starts from flip-flops.
+
+Simulation assertions check that the decoded port bits of every merge
+source equal its head's port or zero, that the reorder's flags equal their
+counts, and that the four check flags equal the compares they replace.
+They held in the context core testbench in Verilator with `--assert`. Each
+was seen to fail on a planted fault: port bits not cleared in the head
+buffer of bank 0, the span flag loaded from a count above one, and the
+head flag computed without the emit.
+
+## Latency
+
+No cycle was added. The context core testbench was run with every
+accepted request, every verdict taken and every late or stale pulse
+printed with its cycle. The 26,656 lines were identical for the starting
+tree and the final tree. The comparison was shown to fail with the deadline
+compare planted as `>` instead of `>=`, which the testbench itself passes
+and whose trace first differs at line 24,519. The latency statements of
+the documents are unchanged.
+
+## Results
+
+| Netlist | LUT4 | FF | DPR16X4 | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|
+| before | 12,502 | 20,352 | 1,376 | 83.89, 118.60 | 98.47, 114.42 | 98.42, 121.64 |
+| flat merge, lookup busy copy, buffer flags | 12,453 | 20,391 | 1,376 | 93.24, 115.98 | 77.59, 102.43 | 78.30, 114.48 |
+| and request flip-flops, free-word writes, reorder flags | 12,435 | 20,451 | 1,376 | 101.84, 127.21 | 71.55, 95.77 | 102.68, 121.77 |
+| and result check a step ahead | 12,401 | 20,467 | 1,376 | 87.19, 127.53 | 77.78, 115.58 | 89.97, 131.29 |
+| as left, clear mask as a constant | 12,419 | 20,467 | 1,376 | 73.19, 112.28 | 95.85, 129.95 | 85.22, 115.67 |
+
+The first figure of each seed is after placement, the second after
+routing, in MHz. The last row is the tree as left. It differs from the row
+above only in how the clear mask of `ctx_fifo` is written, which cost 18
+LUT4, and it moves every seed by 4 to 16 MHz, so one seed alone says little.
+Of the six routed netlists on the last two rows, three meet 125 MHz.
+
+Most failing endpoints of those two rows lie inside the banks, and the
+worst path of every failing seed is in a bank or runs from the stand-in
+into one. On seed 1 of the last row 283 endpoints are above 8 ns, all but
+29 of them in bank 3, on the path from the conflict register through the
+bank's `advance` and `op_ready` to the write enables of its request and
+fill memories, with three routes of 2 to 2.9 ns across the die:
+
+    clk-to-q  0.40  0.40 Source banks[3].u_bank.conflict_0_TRELLIS_FF_Q_2.Q
+    routing   1.96  3.40 Net banks[3].u_bank.advance_LUT4_Z_D[2] (32,40) -> (60,55)
+    routing   1.96  5.54 Net bank_op_ready[3] (60,55) -> (30,45)
+    routing   2.92  8.64 Net banks[3].u_bank.incoming[13] (30,45) -> (71,61)
+    setup     0.27  8.91 Source banks[3].u_bank.request_memory.0.49$DPRAM_COMB3.WRE
+    1.20 ns logic, 7.70 ns routing
+    Max frequency for clock 'clk': 112.28 MHz (FAIL at 125.00 MHz)
+
+On seed 3 the 26 endpoints above 8 ns run from the stand-in into the
+conflict register of bank 0 (8.65 ns) or lie inside banks 2 and 3. The
+core's own worst paths on the last row are 8.20, 7.21 and 7.83 ns on seeds
+1 to 3. Two of them exceed 8 ns, both on seed 1: `result_sequence` into the
+reorder's pending check, through the flag RAM read (8.20 ns), and the
+timebase's compare of `second_cycles` with the end of the second into the
+reset of that counter (8.17 ns, 26 endpoints). The compare can be
+registered a cycle ahead of the wrap without a change of behaviour.
+
+## Not checked
+
+- 125 MHz was not met on seeds 1 and 3 of the tree as left. The banks
+  were not changed in this round, and the two core paths above 8 ns on
+  seed 1 were found after the last test run and were left as they are.
+- Hold, the core's ports and the real cold unit were not checked, and the
+  full image was not placed, for the reasons given in the first record.
