@@ -167,14 +167,17 @@ module bank import ct_pkg::*; #(
   // op store
   // ops retire in issue order with at most eight in flight, so a slot written
   // at issue is read back by a counter in the result stage; the request is
-  // registered into the write stage, so the bank outputs come from flip-flops
+  // registered into the write stage, so the bank outputs come from flip-flops.
+  // The next free slot is written whenever an op is offered, accepted or not,
+  // which keeps op_ready off the write enables; with eight in flight it is
+  // never a slot that is still to be read
   request_t request_memory [16];
   fill_t fill_memory [16];
   logic [3:0] issue_slot;
   logic [3:0] result_slot;
 
   always_ff @(posedge clk) begin
-    if (incoming.valid) begin
+    if (op_valid) begin
       request_memory[issue_slot] <= op.request;
       fill_memory[issue_slot] <= {op.request.mkey[77:12], op.fill_sector, op.fill_way, op.fill_dirty};
     end
@@ -388,6 +391,14 @@ module bank import ct_pkg::*; #(
       assert (!conflicts(stage_2, stage_3) && !conflicts(stage_2, stage_4)
               && !conflicts(stage_2, stage_5) && !conflicts(stage_2, stage_6))
         else $error("bank %0d: entry %0d forwarded from an engine stage", BANK, stage_2.index);
+    end
+  end
+
+  // the slot written on every offer must not hold an op still in flight
+  always_ff @(posedge clk) begin
+    if (!reset && op_valid) begin
+      assert (4'(issue_slot - result_slot) < 4'd8)
+        else $error("bank %0d: op store slot %0d written while in flight", BANK, issue_slot);
     end
   end
 `endif
