@@ -7,13 +7,15 @@ mkdir -p "$out"
 python3 flow/floorplan.py constraints/floorplan.txt "$json" "$out/$image.anchored.json"
 
 # one nextpnr per seed, side by side; nextpnr places on one core
-# the analytic placer, since the static placer left router2 stalled on every seed
+# static placer and router1: router2 stalls on the static placement, and the
+# analytic placement that router2 does route is 15 to 33 percent slower on
+# the context clock
 # a route that has not converged by the limit fails the seed (exit 124)
 limit=${PNR_TIMEOUT:-4h}
 for seed in $seeds; do
   ( set +e
     timeout "$limit" nextpnr-ecp5 --85k --speed 8 --package CABGA381 --json "$out/$image.anchored.json" --lpf constraints/elkton_ct.lpf \
-      --placer heap --router router2 --seed "$seed" --ignore-rel-clk --timing-allow-fail \
+      --placer static --router router1 --seed "$seed" --ignore-rel-clk --timing-allow-fail \
       --report "$out/$image.seed$seed.report.json" --detailed-timing-report \
       --write "$out/$image.seed$seed.routed.json" --textcfg "$out/$image.seed$seed.config" \
       --log "$out/$image.seed$seed.log" -q
