@@ -108,7 +108,7 @@ built() {
 }
 
 if [ -f "$root/rtl/top/elkton_ct_top.sv" ]; then
-  build_in_background top verilator --binary --timing $lint -Wno-fatal --top-module tb_top $waivers \
+  build_in_background top verilator --binary --timing --assert $lint -Wno-fatal --top-module tb_top $waivers \
     "$root/rtl/ct_pkg.sv" $rtl \
     "$root/tb/sdram_model.sv" "$root/tb/rgmii_source.sv" "$root/tb/rgmii_sink.sv" "$root/tb/qspi_host.sv" \
     "$root/tb/tb_top.sv" "$root/tb/harness.cpp" \

@@ -6,7 +6,7 @@ root=$(cd "$here/../../.." && pwd)
 build=${COLD_BUILD:-/var/cache/elkton-ct/cold}/cold_unit_test
 mkdir -p "$build"
 
-if ! verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+if ! verilator --binary --timing --assert -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
     --Mdir "$build" --top-module cold_unit_test -o cold_unit_test -CFLAGS -O2 \
     "$root/rtl/ct_pkg.sv" "$root/rtl/ctx/cold_request_store.sv" "$root/rtl/ctx/cold_queue.sv" \
     "$root/rtl/ctx/cold_bank_track.sv" "$root/rtl/ctx/cold_write_back.sv" "$root/rtl/ctx/cold_unit.sv" \

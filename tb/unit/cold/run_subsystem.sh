@@ -16,7 +16,7 @@ for run in ${*:-sdram_chip:157.5 sdram_model:157.5 sdram_chip:210 sdram_model:21
   [ "$model" = sdram_model ] && project_model=1
   mkdir -p "$folder"
 
-  if ! verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+  if ! verilator --binary --timing --assert -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
       --Mdir "$folder" --top-module sdram_subsystem_test -o sdram_subsystem_test -CFLAGS -O2 \
       -GPROJECT_MODEL=$project_model -GPHASE_DEGREES=$phase \
       "$rtl/ct_pkg.sv" "$rtl"/lib/*.sv "$rtl"/sdram/*.sv "$rtl/sim/IDDRX1F.sv" "$rtl/sim/ODDRX1F.sv" \

@@ -11,7 +11,7 @@ run() {
   local name=$1
   shift
   mkdir -p "$build/$name"
-  if ! verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+  if ! verilator --binary --timing --assert -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
       --Mdir "$build/$name" --top-module "$name" -o "$name" -CFLAGS -O2 "$@" \
       > "$build/$name/build.log" 2>&1; then
     echo "$name: build failed, see $build/$name/build.log"

@@ -7,7 +7,7 @@ build=${PORT_BUILD:-/var/cache/elkton-ct/port}/port_pair_tb
 rtl=${PORT_RTL:-$root/rtl}
 mkdir -p "$build"
 
-if ! verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+if ! verilator --binary --timing --assert -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
     --Mdir "$build" --top-module port_pair_tb -o port_pair_tb -CFLAGS -O2 \
     "$rtl/ct_pkg.sv" "$rtl"/lib/*.sv "$rtl"/port/*.sv \
     "$here/IDDRX1F.sv" "$here/ODDRX1F.sv" "$here/port_pair_tb.sv" > "$build/build.log" 2>&1; then
