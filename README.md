@@ -18,18 +18,17 @@ chapters are listed in `doc/index.rst`). Run records are in `runs/`.
 | `make lint` | Verilator `-Wall` and yosys `read_slang` on the whole design, both images |
 | `make pin-check` | checks the constraint file against the Trellis package data, and that the check fails on three bad files |
 | `make synth`, `make pack` | `synth_ecp5 -nowidelut` of the image and nextpnr `--pack-only` |
-| `make pnr` | place and route on seeds 1 to 4 side by side (router2, static placer, each seed limited to `PNR_TIMEOUT`, 4 h by default), then the global-clock, Fmax, hold and crossing checks, placement picture and bitstream |
+| `make pnr` | place and route on seeds 1 to 4 side by side (block RAM anchors from `constraints/floorplan.txt`, static placer, router1, each seed limited to `PNR_TIMEOUT`, 4 h by default), then the global-clock, Fmax, hold and crossing checks, placement picture and bitstream; it fails while any clock or crossing fails |
 | `make faults` | the planted-fault table run: plants every row of `tests/planted_faults.tsv` in a copy and fails unless its check catches it |
 | `make model` | the Murphi protocol models with Debian's rumur (outside CI, about 4 minutes) |
 | `make long` | the full-load Verilator run (outside CI) |
 
 `.ci/run` installs what the machine image lacks, then runs the pin check,
-the global-clock check's self-test, lint, the planted-fault script's
-self-test, `make test`, synthesis and packing of the firewall image, and
-the whole planted-fault table. It took 21 min 36 s on this machine
-(commit 1528cef) with two place-and-route jobs running beside it; the
-unit tests added about 10 minutes, most of it in the two `test` rows of
-the planted-fault table. Set
+the self-tests of the global-clock check, the planted-fault script and the
+block RAM floorplan, lint, `make test` with synthesis and packing of the
+firewall image beside it, the floorplan against the synthesized netlist,
+and the whole planted-fault table. It took 18 min 34 s on this machine
+(commit a34cf27) with four place-and-route jobs running beside it. Set
 `BUILD=` to move the build folder (by default `build/`, which may be a link
 to a folder elsewhere). Stages are redone when the content of their inputs
 changes, never because of dates.
@@ -48,12 +47,14 @@ was run and what was not.
 | every promoted clock on a global line | checked on every place and route; the check fails on the log of attempt 2 | `flow/global_check.py`, CI self-test |
 | Murphi message and pipeline models, two ports, two colliding keys, one hot entry, two ways | six configurations, up to 3.7 M states, 3 min 52 s, no violation; each of 16 bug switches fails | `runs/model/README.md` |
 | lint | Verilator `-Wall` and `read_slang` clean, both images | CI |
-| short top-level tests (Verilator, drifting clocks, SDRAM timing checks, command-register refill check, flush and image compare) and the shell, context-core and cold-tier unit tests | 58 passed, 0 failed, 5 known misses | CI run on commit 1528cef |
-| planted faults, every row of the table in CI | F001, F002, F003, F005, F006 and F007 caught, F004 equivalent | `runs/faults/README.md`, CI run on commit 1528cef |
+| short top-level tests (Verilator with the design's assertions, drifting clocks, SDRAM timing checks, command-register refill check, flush and image compare) and the shell, port, context-core, cold-tier and SDRAM subsystem unit tests | 68 passed, 0 failed, 5 known misses | CI run on commit a34cf27 |
+| planted faults, every row of the table in CI | F001, F002, F003, F005, F006 and F007 caught, F004 equivalent | `runs/faults/README.md`, CI run on commit a34cf27 |
 | reference model unit tests | 590 checks pass | `model/ref/build.sh` |
 | full-load run, half the lookups missing with dirty victims | 99.1 percent of line rate offered, every frame verdicted, worst 1,518-byte crossing 13.92 us (limit 20 us), 217.1 MB/s of SDRAM, 73 miss-full and 61 deadline verdicts, image equal | `runs/long/README.md`, commit fa4b543 |
-| synthesis of the firewall image | 26,348 LUT4, 3,340 CCU2C, 1,933 DPR16X4, 29,268 FF, 139 DP16KD | `runs/pnr/README.md`, commit fa4b543 |
-| bank with its engine out of context at 125 MHz | 158 to 163 MHz, speed grade 8 | `runs/ooc/bank.md`, a netlist before commit dea9335 registered the op-store output (not timed since) |
+| synthesis of the firewall image | 26,221 LUT4, 3,325 CCU2C, 1,933 DPR16X4, 29,561 FF, 139 DP16KD | `make synth`, commit a34cf27 |
+| full place and route of the firewall image, every clock on a global line | all four seeds routed; 46,489 of 83,640 slices; seed 1 meets the context clock at 98.55 MHz and clk125 at 125.13 MHz; hold estimate 0.735 ns or more; bitstream written | `runs/pnr/README.md` attempt 4, commit a34cf27 |
+| bank with its engine out of context at 125 MHz | 158 to 163 MHz, speed grade 8 | `runs/ooc/bank.md`, a netlist before commit dea9335 registered the op-store output (not timed since, nor after commit 8ec9cb7 changed its write enable) |
+| cold-tier unit out of context at 125 MHz | 128.2 to 132.3 MHz on seeds 1 to 3 | `runs/ooc/cold_unit.md`, commit 21b523c |
 | port datapath out of context at 166 MHz | 189 to 196 MHz on every clock | `runs/ooc/ingress_port.md` |
 | register block out of context (context clock at 125 MHz) | 131 to 143 MHz | `runs/ooc/shell.md`, commit 2d21f5f |
 | SDRAM subsystem out of context at 166 MHz (clk125) and 125 MHz (context clock) | 173 to 184 MHz and 217 to 249 MHz; 386 to 416 MB/s of random sectors in simulation | `runs/ooc/shell.md`, `runs/ooc/sdram.md` |
@@ -61,23 +62,32 @@ was run and what was not.
 
 ### Known issues
 
-* No full place and route has routed, so no clock is met on the full
-  device, and hold, the routed crossing bounds and the bitstream are
-  unchecked. The context clock and clk125 had been left off the global
-  lines in attempts 1 and 2, which is fixed and now checked. Attempt 3
-  (commits 1a9b8bd, dea9335 and fa4b543, `runs/pnr/README.md`) packs the
-  image at commit fa4b543 into 46,658 of 83,640 slices and estimates the
-  context clock at 53.6 to 63.6 MHz (93.75 MHz) and clk125 at 83.3 MHz
-  (125 MHz) after placement, but router2 stalls at 4,899 to 12,544
-  overused wires on seeds 1 to 4 and router1 had not finished. The most
-  congested nets are unit-wide selects and enables in the banks and the
-  cold-tier unit, which are to be copied per group of loads.
-* The context core with the cold-tier unit stubbed routes at 114 to 122
-  MHz out of context and the cold-tier unit alone at 113 to 116 MHz, both
-  against the 125 MHz margin target (`runs/ooc/ctx_core.md`,
-  `runs/ooc/cold_unit.md`, commits fa4b543 and 20fb872). The cold-tier
-  unit is 8,952 LUT4 against the 6,000 estimated. Hold was not checked out
-  of context.
+* Not every clock is met on the full device. `make pnr` on commit a34cf27
+  routed all four seeds (`runs/pnr/README.md`, attempt 4). Seed 1 meets
+  the context clock (98.55 MHz), clk125 (125.13 MHz), the receive clocks
+  of ports 0 and 2, the host clock and the oscillator clock, but port 1's
+  receive clock reaches 123.81 MHz and port 3's 106.29 MHz (125 MHz). On
+  seeds 1 to 4 the context clock reaches 88.80 to 98.55 MHz and port 3's
+  receive clock 106.29 to 110.46 MHz. Both failing receive clocks of seed
+  1 start at the port's combined reset, which feeds the packet buffer's
+  commit logic.
+* The crossing check fails on seeds 1, 2 and 4: the or of the two sides'
+  resets in front of a crossing FIFO's reset synchronizers takes 8.02 to
+  8.86 ns against the 8.0 ns bound, from the context clock into the
+  receive clocks of ports 1 and 3. Seed 3 meets every bound.
+* Router2 does not route the static placement (best stall point about
+  3,000 overused wires), so `make pnr` uses router1, at about 35 minutes
+  a seed. The hold figure is an estimate on direct flip-flop to
+  flip-flop nets without clock skew, and the pin timing of the RGMII,
+  SDRAM and QSPI interfaces is not analysed.
+* The context core with the cold-tier unit stubbed routes at 112.3,
+  130.0 and 115.7 MHz out of context on seeds 1 to 3 (commit f956273,
+  `runs/ooc/ctx_core.md`), so only one seed meets the 125 MHz margin
+  target. Most of the remaining failing endpoints are inside the banks
+  (`op_ready` into the op store's write enables, changed since in commit
+  8ec9cb7 and not timed out of context again). The cold-tier unit is
+  8,863 LUT4 against the 6,000 estimated. Hold was not checked out of
+  context.
 * Aging is not built: the bank's OP_AGE exists, the scan that issues it
   does not. `model_aging_hot_hit` and `model_aging_miss_tag_read` are known
   misses, and the reference model does not age.
@@ -86,7 +96,7 @@ was run and what was not.
 * `miss_service_unloaded` is a known miss: a miss served alone takes 533
   ns from its tag-read command to its hot-sector data at commit fa4b543
   (501 to 512 ns at commit 7931906), against the specification's worst
-  service time of one miss (344 ns). The specification's sum (two reads of
+  service time of one miss (344 ns), unchanged at commit a34cf27. The specification's sum (two reads of
   14 cycles, a precharge, a turnaround and a refresh) already makes 344 ns
   and leaves nothing for the command and data crossings that it names. In
   the full-load run at commit fa4b543, misses behind other SDRAM traffic
@@ -103,9 +113,6 @@ was run and what was not.
   bank evaluates it. A faster cold-tier netlist (122 to 123 MHz) failed
   the test for that reason and was not kept. The specification must say
   which point is the rule.
-* The port datapath's unit testbench (`tb/unit/port`) has no runner and is
-  not part of `make test`, and the SDRAM subsystem test in `tb/unit/cold`
-  is built only by hand.
 * The SDRAM clock phase rests on two budgets with different assumed pin
   delays, which disagree (review table R20). The controller trains its
   read capture edge at power-up. All external timing figures are assumed
@@ -116,7 +123,7 @@ was run and what was not.
   context clock, the heartbeat and the bypass probe are planned, not
   written. The supervisor and host port have unit tests only.
 * Not run: coverage, the netlist smoke test, the four-state Icarus run,
-  hold on any routed design, and the meter and VLAN images.
+  and the meter and VLAN images.
 * The full-load run's stimulus lets acknowledgements run ahead of data, so
   about half its segments are dropped as out of window (the model agrees);
   it lasts 2.3 ms, so long-term drift is not covered.
@@ -126,4 +133,13 @@ was run and what was not.
 * The SDRAM and packet-buffer crossings, the receive counters and the
   first-window start-up are described in `doc/`; the routed crossing
   bounds are checked by `flow/crossing_check.py` only on a routed seed.
+* Wrong data in the write-back buffer's answer to a miss is not detected.
+  A planted change that made the buffer answer from the slot of the
+  previous search (75 of 102 answers wrong) passed the cold-tier unit test
+  and the top-level tests `model_refetch_write_back`, `evict_refetch` and
+  `hammer_shared_entries`. A testbench check of the answer data is needed.
+* The top-level harness cannot drive a full packet buffer (it expects a
+  request for every good frame), so that case is covered by the port
+  unit test only, and the cases have no expected totals for policy
+  verdicts.
 

@@ -243,3 +243,122 @@ selects and enables per group of about 64 loads, narrow the write-back
 insert multiplexer (the evictions into the buffer one bank at a time),
 and place the banks beside their block RAM rows with region constraints
 before any further change of router settings.
+
+## Attempt 4: block RAM anchors, routed
+
+### Cause
+
+A placement of the netlist of commit fa4b543 (seed 1, static placer) put
+each bank's 19 block RAMs at sites spread over the whole width of the
+rows at Y 22 and 46, one bank's RAMs from X 4 to X 111, so every bank
+data bit crossed the die. An estimate of the wire demand from the
+placement (each net's half-perimeter spread over its bounding box and
+summed per tile) showed a band along the row at Y 22 with a peak of 316
+against a median of 33.
+
+`constraints/floorplan.txt` now fixes the block RAMs of each bank to 19
+consecutive sites, two banks to each of the rows at Y 22 and Y 70, and
+the cold store to the middle of the row at Y 46, between them.
+`flow/floorplan.py` sets the `BEL` attribute of each of these cells
+before place and route, and fails when a rule matches another number of
+cells than it names (`scripts/test_floorplan.sh`, in CI). The peak of
+the estimate fell to 136.
+
+With router2 the static placement still did not route. Its stall point
+fell, but every seed rose again after about 12 iterations:
+
+| Netlist of commit fa4b543, static placer, router2 | Lowest overused wires | At iteration |
+|---|---|---|
+| no anchors (run 3c, seeds 1 to 4) | 4,899 to 12,544 | 9 to 14 |
+| banks in the middle of rows 46 and 70, cold store at Y 22 (seeds 1 to 3) | 4,248 to 4,451 | 11 to 13 |
+| banks at rows 22 and 70, cold store in row 46 (seeds 1 and 2) | 2,991 and 3,062 | 11 and 13 |
+| the same with `--no-tmdriv` | 2,797 and 2,724 | 15 and 13 |
+| the same with the 3,708 constant address pins of 809 shallow distributed RAMs driven from used address bits | 3,178 and 3,245 | 14 |
+
+A router2 heatmap at iteration 12 put about 80 percent of the overuse in
+a region of 32 by 32 tiles around the cold-tier unit. By the estimate,
+the unit's own nets make 58 percent of that region's demand and the bank
+operation bus that it drives to the four banks 22 percent.
+
+Two other combinations routed. The analytic placer (`--placer heap`)
+spreads the logic evenly to the die edges, and router2 routed its
+placement in 37 to 56 iterations. Router1 routed the static placement,
+in 23 to 35 minutes a seed. `--placer-heap-beta 0.5` and `0.9` gave the
+same placement, and region constraints for the ports and the SDRAM
+subsystem left the analytic placer without a legal site.
+
+| Routed run | ctx_clk (93.75) | clk125 (125) | rgmii0 to 3 (125) | qspi_clock (50) |
+|---|---|---|---|---|
+| fa4b543, analytic, router2, seed 1 | 63.89 | 87.00 | 71.84 to 126.21 | 91.36 |
+| fa4b543 with the address rewrite, static, router1, seed 1 | 80.35 | 124.88 | 103.83 to 127.31 | 108.89 |
+| 21b523c, analytic, router2, seeds 1 to 4 | 59.55 to 75.34 | 83.06 to 105.05 | 61.21 to 132.54 | 78.36 to 105.06 |
+| 21b523c, static, router1, seed 1 | 85.52 | 131.86 | 103.75 to 128.82 | 123.00 |
+| 21b523c, static, router1, seed 2 | 88.66 | 124.95 | 105.47 to 137.27 | 109.05 |
+
+The analytic placement is 15 to 33 percent slower on the context clock,
+because it spreads each unit (port 1's receive path ran from X 5 to X 110
+and back to X 12). `make pnr` therefore places with the static placer and
+routes with router1, and the address rewrite was withdrawn, because it
+did not lower the stall point. The routed runs also showed two
+long reset nets (the engine reset and the SDRAM reset were each a LUT
+after their synchronizers, with thousands of loads) and the bank's
+`op_ready` driving about 150 distributed RAM write enables; commits
+3716635 and 8ec9cb7 register the resets and take `op_ready` off the write
+enables.
+
+### Results: commit a34cf27
+
+`make pnr` on commit a34cf27 (RTL of commit 8ec9cb7) routed all four
+seeds, each in 27 to 33 minutes of router1 after 7 to 8 minutes of
+placement. Seed 1 meets the context clock, clk125, two of the receive
+clocks, the host clock and the oscillator clock:
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| ctx_clk | 93.75 | 98.55 | 88.80 | 94.46 | 90.32 |
+| clk125 | 125 | 125.13 | 134.35 | 121.01 | 139.66 |
+| rgmii0_rxc | 125 | 133.03 | 118.79 | 124.29 | 124.22 |
+| rgmii1_rxc | 125 | 123.81 | 119.72 | 125.39 | 111.32 |
+| rgmii2_rxc | 125 | 133.53 | 142.84 | 134.55 | 131.13 |
+| rgmii3_rxc | 125 | 106.29 | 109.39 | 108.46 | 110.46 |
+| qspi_clock | 50 | 105.33 | 103.97 | 98.76 | 109.34 |
+| osc_25m | 25 | 101.15 | 104.45 | 106.83 | 107.30 |
+| crossing pairs over their bound | | 1 of 31 | 1 of 31 | 0 of 31 | 2 of 31 |
+
+| Resource (seed 1) | Used | Available |
+|---|---|---|
+| TRELLIS_COMB | 46,489 | 83,640 |
+| TRELLIS_FF | 29,561 | 83,640 |
+| TRELLIS_RAMW | 1,933 | 10,455 |
+| DP16KD | 139 | 208 |
+| TRELLIS_IO | 124 | 365 |
+| DCCA | 10 | 56 |
+| EHXPLLL | 1 | 4 |
+
+Every promoted clock is on a global line on every seed, and ecppack wrote
+the bitstream of seed 1 (1.39 MB, compressed). The hold estimate of
+`flow/timing_report.py` (clock-to-output minimum plus the routed net delay
+less the hold requirement, on direct flip-flop to flip-flop nets only,
+without clock skew) is 0.735 ns or more in every clock on every seed.
+`firewall-a34cf27-seed1-placement.png` is seed 1 (colours as in attempt 3).
+
+Both failing receive clocks of seed 1 start at a port's reset, which is
+the or of two synchronizer outputs and is used as logic in the packet
+buffer's commit:
+
+    rgmii3_rxc: rx_reset[3] (47,87) -> port_reset_rx (110,23) -> commit -> released_valid carry chain
+    Info: routing 5.57 ns of the first net alone
+    rgmii1_rxc: u_remote_reset_rx (98,55) -> port_reset_rx (30,53) -> commit -> released_valid carry chain
+
+The crossings over their bound are also resets: the or of the two
+sides' resets in front of each crossing FIFO's reset synchronizers
+(`either_reset`, 8.02 to 8.86 ns against 8.0 ns), from the context clock
+into the receive clocks of ports 1 and 3.
+
+### Not checked
+
+- Hold with clock skew and on paths through logic, which nextpnr does
+  not report.
+- The bitstream on a board, and the I/O timing of the RGMII, SDRAM and
+  QSPI pins, which this flow does not time.
+- The meter image, which is not built.
