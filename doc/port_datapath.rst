@@ -268,7 +268,10 @@ Resets
 Each domain's reset is synchronous in its own clock. The port restarts as a
 whole when any of the three resets is asserted, because each domain holds
 state that the others depend on (buffered frames, their requests, their
-verdicts). Inside ``async_fifo`` both sides are held while either reset is
+verdicts). The port's reset in each domain is that domain's reset or the
+synchronized reset of the others, combined in a register of the domain
+that starts asserted, so it takes effect one cycle after its source.
+Inside ``async_fifo`` both sides are held while either reset is
 asserted, and the pointers on both sides are cleared by the asynchronous
 assertion of the hold, so a FIFO restarts empty even when the other clock
 has stopped. A held side reports itself empty or full.

@@ -64,7 +64,15 @@ module ingress_port
     .reset(remote_reset_rx)
   );
 
-  assign port_reset_rx = rx_reset | remote_reset_rx;
+  // each combined reset leaves a register of its own clock, so that it
+  // starts near the logic it resets; all three start asserted
+  initial begin
+    port_reset_rx = 1'b1;
+    port_down_ctx = 1'b1;
+    port_down_tx = 1'b1;
+  end
+
+  always_ff @(posedge rx_clk) port_reset_rx <= rx_reset | remote_reset_rx;
 
   reset_sync u_port_down_ctx (
     .clk(ctx_clk),
@@ -72,7 +80,7 @@ module ingress_port
     .reset(port_down_ctx_sync)
   );
 
-  assign port_down_ctx = ctx_reset | port_down_ctx_sync;
+  always_ff @(posedge ctx_clk) port_down_ctx <= ctx_reset | port_down_ctx_sync;
 
   reset_sync u_port_down_tx (
     .clk(tx_clk),
@@ -80,7 +88,7 @@ module ingress_port
     .reset(port_down_tx_sync)
   );
 
-  assign port_down_tx = tx_reset | port_down_tx_sync;
+  always_ff @(posedge tx_clk) port_down_tx <= tx_reset | port_down_tx_sync;
 
   // receive path
   logic rx_valid;
