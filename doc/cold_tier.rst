@@ -321,8 +321,14 @@ and then a last key on entry 15 are in use, and 1,500 requests for the
 first 15 keys follow, none of which has a context, so each key misses
 again as soon as its entry is released. The last key must be answered
 within 2,000 cycles.
-The random phase is required to reach racing misses, dispatch parks,
-buffer answers, allocations and settles. ``tb/unit/cold/run.sh`` builds the test
+A scoreboard keeps the newest copy of every sector (from the evictions, the
+preloads and the SDRAM writes) and checks every fill against it, every
+allocation fill against the cleared sector, and every settle, allocation
+and table-full verdict against the newest tag sector. A directed step
+holds the SDRAM writes while two keys on one hot entry evict each other,
+so that misses are answered while two copies of a sector are in the
+buffer. The random phase is required to reach racing misses, dispatch
+parks, buffer answers, allocations and settles. ``tb/unit/cold/run.sh`` builds the test
 with Verilator and runs seeds 1 to 6.
 
 .. list-table:: Results (seeds 1 to 6, 3,000 random requests each)
@@ -341,6 +347,10 @@ with Verilator and runs seeds 1 to 6.
        read, so the fence never waits in this test)
    * - tag reads not held for a tag write in the buffer
      - passes, not detected
+   * - buffer answered from the slot of the previous search
+     - fails (settles with the context in a way, 71 to 103 a seed)
+   * - buffer answered from the lowest matching slot, ignoring a newer copy
+     - fails (fill data, in the held-write step)
    * - lowest ready entry first in the sequencer and the read issuer
      - fails (turnover, last entry answered after 7,185 and 11,388 cycles
        on seeds 1 and 2, against 235 to 284 in turn)

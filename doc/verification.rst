@@ -405,6 +405,20 @@ Tests
        and refresh
      - SDRAM subsystem
      - pass
+   * - ``cold_unit_test`` fill data (``tb/unit/cold``, seeds 1 to 6)
+     - every fill equals the newest copy of its sector seen at the banks'
+       eviction outputs and the SDRAM responder's writes, whether the
+       write-back buffer or the SDRAM answered, and a settle, allocation or
+       table-full verdict comes only for a key with no way whose newest hot
+       sector carries its high tag. Every write of a sector carries its
+       oldest eviction not yet written, and no eviction is left unwritten.
+       A directed step holds the SDRAM writes while two keys of one hot
+       entry evict each other, so refetches meet superseded copies. A seed
+       checks 76 to 105 buffer answers (4 with an older copy) and fails with
+       none. Answering from the slot of the previous search fails every
+       seed with 71 to 127 settles of keys whose context was in the buffer
+     - write-back buffer answers, newest copy
+     - pass
    * - ``tb_statistics_reset`` (``tb/unit/shell``)
      - register block and statistics with every counter of every port
        counting, snapshots taken so that either snapshot bank is active, and

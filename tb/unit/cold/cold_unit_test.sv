@@ -165,11 +165,13 @@ module cold_unit_test import ct_pkg::*; #(
         end
       end
       OP_SETTLE: begin
+        check_no_context(op.request.mkey, "settled");
         commits.push_back('{key_of[op.request.mkey], op.request.port,
                             full_number[op.request.port][op.request.sequence_number], 1});
         note_outcome(op.request);
       end
       OP_FILL: begin
+        check_fill(op);
         if (entry.valid && entry.dirty) begin
           result.evict = 1;
           result.eviction.set_index = {entry.tag_mid[2:0], 10'(index), 2'(bank)};
@@ -248,6 +250,7 @@ module cold_unit_test import ct_pkg::*; #(
   longint cycle = 0;
   bit drop_reads = 0;
   bit hold_reads = 0;
+  bit hold_writes = 0;
   longint victim_done;
   int reads_served = 0;
   int writes_served = 0;
@@ -255,7 +258,7 @@ module cold_unit_test import ct_pkg::*; #(
   always_ff @(posedge clk) cycle <= cycle + 1;
 
   always @(posedge clk)
-    sdram_command_ready <= write_queue.size() + read_queue.size() < 7 && $urandom_range(9) != 0;
+    sdram_command_ready <= (hold_writes ? 0 : write_queue.size()) + read_queue.size() < 7 && $urandom_range(9) != 0;
 
   always @(posedge clk) begin
     automatic bit read_free = !sdram_read_valid || sdram_read_ready;
@@ -263,6 +266,7 @@ module cold_unit_test import ct_pkg::*; #(
     sdram_write_done_valid <= 0;
     if (sdram_command_valid && sdram_command_ready) begin
       if (sdram_command.write) begin
+        note_write(sdram_command.sector_number, sdram_command.data);
         write_queue.push_back(sdram_command);
         write_at.push_back(cycle + 20 + ($urandom_range(3) == 0 ? 150 : $urandom_range(12)));
       end else begin
@@ -270,10 +274,11 @@ module cold_unit_test import ct_pkg::*; #(
         read_at.push_back(cycle + 20 + $urandom_range(12));
       end
     end
-    if (write_queue.size() != 0 && write_at[0] <= cycle) begin
+    if (write_queue.size() != 0 && write_at[0] <= cycle && !hold_writes) begin
       automatic sdram_command_t command = write_queue.pop_front();
       void'(write_at.pop_front());
       image[command.sector_number] = command.data;
+      if (copies_of(command.sector_number) != 0) copies[command.sector_number]--;
       sdram_write_done_valid <= 1;
       sdram_write_done_id <= command.id;
       writes_served++;
@@ -281,6 +286,7 @@ module cold_unit_test import ct_pkg::*; #(
       automatic sdram_command_t command = read_queue.pop_front();
       void'(read_at.pop_front());
       if (!drop_reads) begin
+        sdram_reads_since_fill[command.sector_number] = sdram_reads_of(command.sector_number) + 1;
         sdram_read_valid <= 1;
         sdram_read.id <= command.id;
         sdram_read.data <= image.exists(command.sector_number) ? image[command.sector_number] : '0;
@@ -289,6 +295,101 @@ module cold_unit_test import ct_pkg::*; #(
     end
   end
 
+  // fill data against the newest copy of its sector
+
+  typedef struct {
+    logic [SECTOR_NUMBER_BITS-1:0] number;
+    sector_t data;
+  } copy_t;
+
+  sector_t newest [logic [SECTOR_NUMBER_BITS-1:0]];
+  copy_t unwritten [$];
+  int sdram_reads_since_fill [logic [SECTOR_NUMBER_BITS-1:0]];
+  int copies [logic [SECTOR_NUMBER_BITS-1:0]];
+  int superseded_answers = 0;
+  int buffer_fills = 0;
+  int sdram_fills = 0;
+  int no_context_checked = 0;
+  int wrong_fills = 0;
+  int wrong_outcomes = 0;
+
+  function automatic int copies_of(logic [SECTOR_NUMBER_BITS-1:0] number);
+    return copies.exists(number) ? copies[number] : 0;
+  endfunction
+
+  function automatic int sdram_reads_of(logic [SECTOR_NUMBER_BITS-1:0] number);
+    return sdram_reads_since_fill.exists(number) ? sdram_reads_since_fill[number] : 0;
+  endfunction
+
+  always @(posedge clk)
+    for (int bank = 0; bank < 4; bank++)
+      if (!reset && bank_evict_valid[bank]) begin
+        automatic eviction_t eviction = bank_evict[bank];
+        automatic logic [SECTOR_NUMBER_BITS-1:0] number = context_sector(eviction.set_index, eviction.way, 2'd0);
+        newest[number] = eviction.sector;
+        unwritten.push_back('{number, eviction.sector});
+        copies[number] = copies_of(number) + 1;
+      end
+
+  // a write of a sector with evictions still unwritten must carry the oldest
+  // of them, and only the unit's own writes (tag, key and zero sectors) are
+  // new data
+  function automatic void note_write(logic [SECTOR_NUMBER_BITS-1:0] number, sector_t data);
+    for (int index = 0; index < unwritten.size(); index++)
+      if (unwritten[index].number == number) begin
+        if (unwritten[index].data != data)
+          fail($sformatf("sector %05h written with %h, oldest unwritten eviction %h", number, data,
+                         unwritten[index].data));
+        unwritten.delete(index);
+        return;
+      end
+    newest[number] = data;
+  endfunction
+
+  // a key is settled, allocated or refused only when no way of its newest tag
+  // sector holds it with a hot sector carrying its high tag
+  function automatic void check_no_context(key_t key, string outcome);
+    automatic logic [SET_BITS-1:0] set_index = key[14:0];
+    automatic sector_t tag = newest.exists(tag_sector(set_index)) ? newest[tag_sector(set_index)] : '0;
+    no_context_checked++;
+    for (int way = 0; way < 4; way++) begin
+      automatic logic [SECTOR_NUMBER_BITS-1:0] number = context_sector(set_index, 2'(way), 2'd0);
+      automatic firewall_sector_t sector = firewall_sector_t'(newest.exists(number) ? newest[number] : '0);
+      if (tag[64 * way + 63] && tag[64 * way +: 63] == key[77:15] && sector.tag_high == key[104:78]) begin
+        wrong_outcomes++;
+        fail($sformatf("key %0d %s with its context in way %0d (sector %05h, %s reads since its last fill)",
+                       key_of[key], outcome, way, number, sdram_reads_of(number) != 0 ? "sdram" : "no sdram"));
+      end
+    end
+  endfunction
+
+  // a fill with no sdram read of its sector since the last fill was answered
+  // by the write-back buffer
+  function automatic void check_fill(bank_op_t op);
+    automatic logic [SECTOR_NUMBER_BITS-1:0] number = context_sector(op.request.mkey[14:0], op.fill_way, 2'd0);
+    automatic firewall_sector_t fresh = '0;
+    automatic sector_t expected = newest.exists(number) ? newest[number] : '0;
+    automatic string source = "write-back buffer";
+    if (op.fill_dirty) begin
+      fresh.tag_high = op.request.mkey[104:78];
+      expected = sector_t'(fresh);
+      source = "allocation";
+      check_no_context(op.request.mkey, "allocated");
+    end else if (sdram_reads_of(number) != 0) begin
+      source = "sdram";
+      sdram_fills++;
+    end else begin
+      buffer_fills++;
+      if (copies_of(number) > 1) superseded_answers++;
+    end
+    sdram_reads_since_fill[number] = 0;
+    if (op.fill_sector != expected) begin
+      wrong_fills++;
+      fail($sformatf("key %0d fill of sector %05h from the %s: data %h, expected %h", key_of[op.request.mkey],
+                     number, source, op.fill_sector, expected));
+    end
+  endfunction
+
   // ------------------------------------------------------------------
   // policy verdicts
 
@@ -296,6 +397,7 @@ module cold_unit_test import ct_pkg::*; #(
     verdict_ready <= $urandom_range(3) != 0;
     if (verdict_valid && verdict_ready) begin
       policy_count[verdict.reason]++;
+      if (verdict.reason == REASON_POLICY_TABLE_FULL) check_no_context(verdict_request.mkey, "refused for a full set");
       note_outcome(verdict_request);
       if (verdict.port != verdict_request.port || verdict.sequence_number != verdict_request.sequence_number)
         fail("policy verdict does not match its request");
@@ -344,6 +446,8 @@ module cold_unit_test import ct_pkg::*; #(
     sector.state = 4'd4;
     sector.side0.end_seq = 32'(count);
     image[context_sector(set_index, 2'(way), 2'd0)] = sector_t'(sector);
+    newest[tag_sector(set_index)] = tag;
+    newest[context_sector(set_index, 2'(way), 2'd0)] = sector_t'(sector);
     initial_count[key] = count;
     preloaded[key] = 1;
   endfunction
@@ -516,6 +620,21 @@ module cold_unit_test import ct_pkg::*; #(
              commits.size(), policy_count[REASON_POLICY_MISS_FULL], policy_count[REASON_POLICY_TABLE_FULL],
              policy_count[REASON_POLICY_ENGINE_FAULT]);
 
+    // two keys of one hot entry evict each other while the sdram holds its
+    // writes, so each refetch finds older copies of its sector in the buffer
+    begin
+      automatic int answered = buffer_fills;
+      hold_writes = 1;
+      for (int index = 0; index < 8; index++) begin
+        send(index % 2 == 0 ? 5 : 0, index % 4, 8'h10);
+        repeat (300) @(posedge clk);
+      end
+      hold_writes = 0;
+      wait_idle(20000);
+      $display("refetch with writes held: %0d answers from the write-back buffer, %0d of them with an older copy",
+               buffer_fills - answered, superseded_answers);
+    end
+
     // a full set refuses a syn for a new key
     begin
       automatic int refused = policy_count[REASON_POLICY_TABLE_FULL];
@@ -617,6 +736,12 @@ module cold_unit_test import ct_pkg::*; #(
 
     $display("requests %0d, commits %0d, sdram reads %0d writes %0d", sent[0] + sent[1] + sent[2] + sent[3],
              commits.size(), reads_served, writes_served);
+    $display("fills checked: %0d answered by the write-back buffer, %0d by the sdram, %0d wrong",
+             buffer_fills, sdram_fills, wrong_fills);
+    $display("outcomes without a context checked: %0d, %0d with a context", no_context_checked, wrong_outcomes);
+    if (buffer_fills == 0 || sdram_fills == 0 || superseded_answers == 0)
+      fail("fills answered by the write-back buffer, by the sdram or with an older copy not checked");
+    if (unwritten.size() != 0) fail($sformatf("%0d evictions never written to the sdram", unwritten.size()));
     if (errors == 0) $display("PASS cold_unit_test seed %0d", seed);
     else $display("FAIL cold_unit_test seed %0d: %0d errors", seed, errors);
     $finish;

@@ -133,11 +133,12 @@ was run and what was not.
 * The SDRAM and packet-buffer crossings, the receive counters and the
   first-window start-up are described in `doc/`; the routed crossing
   bounds are checked by `flow/crossing_check.py` only on a routed seed.
-* Wrong data in the write-back buffer's answer to a miss is not detected.
-  A planted change that made the buffer answer from the slot of the
-  previous search (75 of 102 answers wrong) passed the cold-tier unit test
-  and the top-level tests `model_refetch_write_back`, `evict_refetch` and
-  `hammer_shared_entries`. A testbench check of the answer data is needed.
+* A planted change that made the write-back buffer answer a miss from the
+  slot of the previous search (75 of 102 answers wrong) passed the
+  top-level tests `model_refetch_write_back`, `evict_refetch` and
+  `hammer_shared_entries`. The cold-tier unit test now keeps the newest
+  copy of every sector and catches it on seeds 1 to 6, but the top-level
+  tests still do not check the data of a buffer answer.
 * The top-level harness cannot drive a full packet buffer (it expects a
   request for every good frame), so that case is covered by the port
   unit test only, and the cases have no expected totals for policy
