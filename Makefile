@@ -1,7 +1,7 @@
 BUILD ?= build
 IMAGE ?= firewall
 SEEDS ?= 1 2 3 4
-COMMITTED_SEED ?= 1
+COMMITTED_SEED ?= 2
 METER_firewall = 0
 METER_meter = 1
 

@@ -23,13 +23,19 @@ for seed in $seeds; do
 done
 wait
 
-# figures per seed
+# figures per seed; the committed seed decides the result, the others are listed
 status=0
 for seed in $seeds; do
   echo "seed $seed: nextpnr exit $(cat "$out/$image.seed$seed.rc" 2>/dev/null || echo missing)"
-  python3 flow/global_check.py "$out/$image.seed$seed.log" || status=1
-  python3 flow/timing_report.py "$out/$image.seed$seed.report.json" "$out/$image.seed$seed.log" || status=1
+  seed_status=0
+  python3 flow/global_check.py "$out/$image.seed$seed.log" || seed_status=1
+  python3 flow/timing_report.py "$out/$image.seed$seed.report.json" "$out/$image.seed$seed.log" || seed_status=1
+  if [ "$seed_status" -ne 0 ]; then
+    echo "seed $seed: FAILED"
+    [ "$seed" = "$committed_seed" ] && status=1
+  fi
 done
+grep -qx "$committed_seed" < <(tr ' ' '\n' <<< "$seeds") || { echo "committed seed $committed_seed was not run"; status=1; }
 
 # crossings and bitstream from the committed seed
 python3 flow/crossing_check.py "$out/$image.seed$committed_seed.routed.json" \

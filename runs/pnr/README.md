@@ -362,3 +362,38 @@ into the receive clocks of ports 1 and 3.
 - The bitstream on a board, and the I/O timing of the RGMII, SDRAM and
   QSPI pins, which this flow does not time.
 - The meter image, which is not built.
+
+### Results: commit 0e2b6bb, every clock met on seed 2
+
+Commit 0e2b6bb registers each port's combined reset in its own domain,
+which removes the reset paths above. `make pnr` on it routed all four
+seeds (router1 29 to 35 minutes a seed), and seed 2 meets every clock:
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| ctx_clk | 93.75 | 95.34 | 106.45 | 88.75 | 93.12 |
+| clk125 | 125 | 132.68 | 136.48 | 135.67 | 143.53 |
+| rgmii0_rxc | 125 | 148.99 | 132.96 | 128.22 | 134.26 |
+| rgmii1_rxc | 125 | 122.82 | 131.15 | 126.90 | 124.89 |
+| rgmii2_rxc | 125 | 145.52 | 161.06 | 154.06 | 156.32 |
+| rgmii3_rxc | 125 | 132.35 | 137.01 | 128.77 | 127.71 |
+| qspi_clock | 50 | 117.12 | 105.62 | 107.11 | 89.16 |
+| osc_25m | 25 | 129.10 | 121.79 | 132.47 | 130.87 |
+| crossing pairs over their bound | | 0 of 31 | 0 of 31 | 0 of 31 | 0 of 31 |
+
+Seeds 1, 3 and 4 each miss one or two clocks by 0.1 to 5 MHz, so the
+margin is small and depends on the seed: only one seed of four meets
+every clock. The context clock of seed 2 has 12 percent of margin. Seed
+2 is now the committed seed of `make pnr`, whose bitstream and picture
+come from it, and the run fails when the committed seed misses a clock, a
+crossing bound or a global line; the other seeds are listed with their
+failures. Utilization of seed 2 is 46,431 TRELLIS_COMB, 29,573 TRELLIS_FF,
+1,933 TRELLIS_RAMW and 139 DP16KD, every promoted clock is on a global
+line, the hold estimate is 0.735 ns or more in every clock, and ecppack
+wrote the bitstream (1.39 MB). The worst context-clock path of seed 2 is
+9.39 ns (2.33 ns logic, 7.07 ns routing), and of clk125 7.33 ns (1.40 ns
+logic, 5.93 ns routing). `firewall-0e2b6bb-seed2-placement.png` is seed
+2.
+
+The bitstream was not loaded on a board, and the limits listed under
+"Not checked" above still apply.
