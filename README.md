@@ -27,8 +27,9 @@ chapters are listed in `doc/index.rst`). Run records are in `runs/`.
 the self-tests of the global-clock check, the planted-fault script and the
 block RAM floorplan, lint, `make test` with synthesis and packing of the
 firewall image beside it, the floorplan against the synthesized netlist,
-and the whole planted-fault table. It took 16 min 24 s on this machine
-(commit 0e2b6bb) with four place-and-route jobs running beside it. Set
+and the whole planted-fault table. It took 13 min 47 s on this machine
+(commit 2b6ece5), and 16 min 24 s (commit 0e2b6bb) with four
+place-and-route jobs running beside it. Set
 `BUILD=` to move the build folder (by default `build/`, which may be a link
 to a folder elsewhere). Stages are redone when the content of their inputs
 changes, never because of dates.
