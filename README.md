@@ -54,7 +54,7 @@ was run and what was not.
 | full-load run, half the lookups missing with dirty victims | 99.1 percent of line rate offered, every frame verdicted, worst 1,518-byte crossing 13.92 us (limit 20 us), 217.1 MB/s of SDRAM, 73 miss-full and 61 deadline verdicts, image equal | `runs/long/README.md`, commit fa4b543 (not repeated on the later context-core, cold-unit, bank and reset changes) |
 | synthesis of the firewall image | 26,201 LUT4, 3,310 CCU2C, 1,933 DPR16X4, 29,573 FF, 139 DP16KD | `make synth`, commit 0e2b6bb |
 | full place and route of the firewall image, every clock met on the committed seed | seed 2: context clock 106.45 MHz (93.75), clk125 136.48 MHz, receive clocks 131.15 to 161.06 MHz (125), host clock 105.62 MHz (50); 46,431 of 83,640 slices; every clock on a global line; all 31 crossing bounds met; hold estimate 0.735 ns or more; bitstream written | `runs/pnr/README.md` attempt 4, commit 0e2b6bb |
-| bank with its engine out of context at 125 MHz | 158 to 163 MHz, speed grade 8 | `runs/ooc/bank.md`, a netlist before commit dea9335 registered the op-store output (not timed since, nor after commit 8ec9cb7 changed its write enable) |
+| bank with its engine out of context at 125 MHz | 154.20, 165.84 and 184.84 MHz on seeds 1 to 3, speed grade 8 | `runs/ooc/bank.md`, commit 2728b74 |
 | cold-tier unit out of context at 125 MHz | 128.2 to 132.3 MHz on seeds 1 to 3 | `runs/ooc/cold_unit.md`, commit 21b523c |
 | port datapath out of context at 166 MHz | 189 to 196 MHz on every clock | `runs/ooc/ingress_port.md` |
 | register block out of context (context clock at 125 MHz) | 131 to 143 MHz | `runs/ooc/shell.md`, commit 2d21f5f |
@@ -76,9 +76,9 @@ was run and what was not.
 * The context core with the cold-tier unit stubbed routes at 112.3,
   130.0 and 115.7 MHz out of context on seeds 1 to 3 (commit f956273,
   `runs/ooc/ctx_core.md`), so only one seed meets the 125 MHz margin
-  target. Most of the remaining failing endpoints are inside the banks
-  (`op_ready` into the op store's write enables, changed since in commit
-  8ec9cb7 and not timed out of context again). The cold-tier unit is
+  target. Timed again at commit 2728b74 it routes at 124.32, 137.74 and
+  136.54 MHz, so seed 1 misses by 0.68 MHz on a path from a request
+  intake's count through `request_ready` (`runs/ooc/ctx_core.md`). The cold-tier unit is
   8,863 LUT4 against the 6,000 estimated. Hold was not checked out of
   context.
 * Aging is not built: the bank's OP_AGE exists, the scan that issues it
@@ -123,6 +123,14 @@ was run and what was not.
 * With the VLAN ID, the mix's shifts reach only three of the set bits from
   the VLAN field; they must be revisited with that option.
 * The register map has no MDIO master and `host_irq` is held low.
+* A reset of the context domain alone clears every host register and the
+  statistics, because the register block takes the context reset, which
+  the PLL lock and the domain hold both drive. The supervisor's engine
+  restart keeps them. The testbench's reference model does not follow a
+  context-domain reset or an engine restart (it neither empties its hot
+  tier nor reloads its cold image), and no testbench access to the SDRAM
+  model's memory exists for that. Both were found by reading the code at
+  commit 2728b74 and are not yet tested.
 * The SDRAM and packet-buffer crossings, the receive counters and the
   first-window start-up are described in `doc/`; the routed crossing
   bounds are checked by `flow/crossing_check.py` only on a routed seed.

@@ -11,6 +11,20 @@ netlist.
     nextpnr-ecp5 --85k --package CABGA381 --out-of-context --json bank.json \
         --freq 125 --placer static --seed N --threads 1
 
+## Run of commit 2728b74, seeds 1 to 3, speed grade 8
+
+The bank after commit 8ec9cb7 (op store written on op_valid), timed again
+with `--speed 8 --placer static`, router1 by default.
+
+| Seed | After placement | After routing | Target |
+|---|---|---|---|
+| 1 | 117.83 MHz | 154.20 MHz | 125 MHz |
+| 2 | 142.88 MHz | 165.84 MHz | 125 MHz |
+| 3 | 161.47 MHz | 184.84 MHz | 125 MHz |
+
+Every seed meets the margin target after routing. No hold figure was taken,
+and the log has no hold section to read.
+
 ## Cause
 
 The first netlist had a seven-stage bank whose stall compared the index in

@@ -13,6 +13,24 @@ this record.
         --placer static --freq 125 --seed N --threads 1 --timing-allow-fail \
         --report r.json --detailed-timing-report --log log
 
+## Run of commit 2728b74, seeds 1 to 3
+
+The context core with the cold-tier unit replaced by a stub of its ports,
+as in the earlier runs, timed with `--speed 8 --placer static`.
+
+| Seed | After placement | After routing | Target |
+|---|---|---|---|
+| 1 | 93.19 MHz | 124.32 MHz | 125 MHz |
+| 2 | 106.18 MHz | 137.74 MHz | 125 MHz |
+| 3 | 108.85 MHz | 136.54 MHz | 125 MHz |
+
+Seed 1 misses the margin target by 0.68 MHz. Its worst path starts at the
+count of port 1's request intake and runs through `write_ready` and
+`request_ready` into the intake's tag count, 1.12 ns of logic and 6.93 ns
+of routing, because the intake count at (56,79) feeds a LUT placed at
+(40,39) and back. Registering the intake's room flag would cut the path,
+which was not done in this run.
+
 The cold-tier unit alone limits at about 88 MHz, and its own paths would
 lead every report. Each netlist was therefore also built with a stand-in
 for `cold_unit` that registers every input and drives every output from a
