@@ -15,7 +15,7 @@ limit=${PNR_TIMEOUT:-4h}
 for seed in $seeds; do
   ( set +e
     timeout "$limit" nextpnr-ecp5 --85k --speed 8 --package CABGA381 --json "$out/$image.anchored.json" --lpf constraints/elkton_ct.lpf \
-      --placer static --router router1 --seed "$seed" --ignore-rel-clk --timing-allow-fail \
+      --placer static --router router1 --seed "$seed" --ignore-rel-clk \
       --report "$out/$image.seed$seed.report.json" --detailed-timing-report \
       --write "$out/$image.seed$seed.routed.json" --textcfg "$out/$image.seed$seed.config" \
       --log "$out/$image.seed$seed.log" -q
@@ -28,6 +28,7 @@ status=0
 for seed in $seeds; do
   echo "seed $seed: nextpnr exit $(cat "$out/$image.seed$seed.rc" 2>/dev/null || echo missing)"
   seed_status=0
+  [ "$(cat "$out/$image.seed$seed.rc" 2>/dev/null)" = 0 ] || seed_status=1
   python3 flow/global_check.py "$out/$image.seed$seed.log" || seed_status=1
   python3 flow/timing_report.py "$out/$image.seed$seed.report.json" "$out/$image.seed$seed.log" || seed_status=1
   if [ "$seed_status" -ne 0 ]; then

@@ -4,11 +4,6 @@ import json
 import re
 import sys
 
-# speed grade 8 figures from the Trellis timing database (ps): slice flip-flop clock-to-q minimum
-# and the largest hold requirement of a slice data input
-CLOCK_TO_Q_MIN = {"TRELLIS_FF": 328}
-HOLD_MAX = {"TRELLIS_FF": 232}
-
 report_path, log_path = sys.argv[1], sys.argv[2]
 report = json.load(open(report_path))
 log = open(log_path).read()
@@ -29,26 +24,20 @@ for line in log.splitlines():
         print(f"  unconstrained: {line.strip()}")
         failed = True
 
-# hold on direct register-to-register nets within one clock
-nets = report.get("detailed_net_timings")
-if nets is None:
-    sys.exit(f"{report_path}: no detailed_net_timings section (run nextpnr with --detailed-timing-report)")
-worst = {}
-for net in nets:
-    event = net.get("event")
-    if not event or net.get("port") != "Q":
-        continue
-    for endpoint in net["endpoints"]:
-        if endpoint.get("event") != event or endpoint.get("port") not in ("M", "DI"):
-            continue
-        slack = CLOCK_TO_Q_MIN["TRELLIS_FF"] / 1000 + min(endpoint["delay"]) - HOLD_MAX["TRELLIS_FF"] / 1000
-        if event not in worst or slack < worst[event][0]:
-            worst[event] = (slack, net["net"], endpoint["cell"])
-print("  hold, direct flip-flop to flip-flop nets:")
-for event, (slack, net, cell) in sorted(worst.items()):
-    result = "met" if slack >= 0 else "FAILED"
-    failed |= slack < 0
-    print(f"  {event[:48]:48s} worst slack {slack:6.3f} ns  {result}  ({net} -> {cell})")
+# hold from nextpnr's own analysis of the routed design, which takes the clock
+# skew of every sink; it prints its count only when it finds a violation, so
+# the final timing section after routing must be present for a zero to count
+final = log.rsplit("Info: Routing complete.", 1)
+if len(final) != 2 or "Max frequency for clock" not in final[1]:
+    sys.exit(f"{log_path}: no timing section after routing")
+counts = re.findall(r"^Info: (\d+) Hold/min time violations", final[1], re.MULTILINE)
+violations = sum(int(count) for count in counts)
+print(f"  hold (nextpnr, with clock skew): {violations} violations  {'met' if violations == 0 else 'FAILED'}")
+failed |= violations > 0
+for line in final[1].splitlines():
+    hold = re.match(r"^Info:\s+hold\s+(\S+)\s+(\S+)\s+Source\s+(\S+)", line)
+    if hold:
+        print(f"  hold slack {float(hold.group(2)):6.2f} ns at {hold.group(3)}")
 
 # worst setup path per clock
 for path in report.get("critical_paths", []):

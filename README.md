@@ -18,7 +18,7 @@ chapters are listed in `doc/index.rst`). Run records are in `runs/`.
 | `make lint` | Verilator `-Wall` and yosys `read_slang` on the whole design, both images |
 | `make pin-check` | checks the constraint file against the Trellis package data, and that the check fails on three bad files |
 | `make synth`, `make pack` | `synth_ecp5 -nowidelut` of the image and nextpnr `--pack-only` |
-| `make pnr` | place and route on seeds 1 to 4 side by side (block RAM anchors from `constraints/floorplan.txt`, static placer, router1, each seed limited to `PNR_TIMEOUT`, 4 h by default), then the global-clock, Fmax, hold and crossing checks of every seed, and the picture and bitstream of the committed seed (2); it fails when the committed seed misses a clock, a crossing bound or a global line |
+| `make pnr` | place and route on seeds 1 to 4 side by side (block RAM anchors from `constraints/floorplan.txt`, static placer, router1, each seed limited to `PNR_TIMEOUT`, 4 h by default), without `--timing-allow-fail`, then the global-clock, Fmax, hold (nextpnr's own analysis with clock skew) and crossing checks of every seed, and the picture and bitstream of the committed seed (2); it fails when the committed seed misses a clock, a crossing bound or a global line |
 | `make faults` | the planted-fault table run: plants every row of `tests/planted_faults.tsv` in a copy and fails unless its check catches it |
 | `make model` | the Murphi protocol models with Debian's rumur (outside CI, about 4 minutes) |
 | `make long` | the full-load Verilator run (outside CI) |
@@ -70,8 +70,12 @@ was run and what was not.
   and 4), so the margin depends on the placement. Seed 2 is committed.
 * Router2 does not route the static placement (best stall point about
   3,000 overused wires), so `make pnr` uses router1, at about 35 minutes
-  a seed. The hold figure is an estimate on direct flip-flop to
-  flip-flop nets without clock skew, and the pin timing of the RGMII,
+  a seed. The hold figure on record is an estimate on direct flip-flop
+  to flip-flop nets without clock skew. `make pnr` now takes nextpnr's own
+  hold analysis, which runs for this device with the clock skew of every
+  sink (`scripts/test_hold_check.sh` shows it failing on a shift register
+  whose clock is left on general routing), but the full image has not been
+  routed with it yet. The pin timing of the RGMII,
   SDRAM and QSPI interfaces is not analysed.
 * The context core with the cold-tier unit stubbed routes at 112.3,
   130.0 and 115.7 MHz out of context on seeds 1 to 3 (commit f956273,
