@@ -10,7 +10,7 @@ RTL_SOURCES = rtl/ct_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard r
 SIM_SOURCES = $(sort $(wildcard rtl/sim/*.sv))
 LINT_WAIVERS = $(wildcard rtl/*/*.vlt)
 
-.PHONY: all lint test synth pack pnr model long ci pin-check faults clean
+.PHONY: all lint test synth pack pnr ooc model long ci pin-check faults clean
 
 all: lint test synth pack
 
@@ -34,6 +34,13 @@ pack: synth
 pnr: synth
 	scripts/stage.sh pnr_$(IMAGE) $(BUILD)/stamps "$(BUILD)/synth/$(IMAGE).json constraints/elkton_ct.lpf constraints/floorplan.txt flow/pnr.sh flow/*.py" -- \
 		flow/pnr.sh $(IMAGE) $(BUILD)/synth/$(IMAGE).json $(BUILD)/pnr "$(SEEDS)" $(COMMITTED_SEED)
+
+UNIT ?= ctx_core
+OOC_SEEDS ?= 1 2 3
+
+ooc:
+	scripts/stage.sh ooc_$(UNIT) $(BUILD)/stamps "$(RTL_SOURCES) flow/ooc.sh flow/stand_in.py flow/timing_report.py" -- \
+		flow/ooc.sh $(UNIT) $(BUILD)/ooc/$(UNIT) "$(OOC_SEEDS)"
 
 model:
 	model/murphi/run.sh $(BUILD)/model

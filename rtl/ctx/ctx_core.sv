@@ -121,7 +121,7 @@ module ctx_core import ct_pkg::*; #(
   request_t intake [4];
 
   for (genvar p = 0; p < 4; p++) begin : intakes
-    ctx_fifo #(.WIDTH($bits(request_t)), .DEPTH_LOG2(1)) u_intake (
+    ctx_fifo #(.WIDTH($bits(request_t)), .DEPTH_LOG2(1), .FLAG_REGISTERS(1)) u_intake (
       .clk,
       .reset,
       .write_valid(request_valid[p] && request_ready[p]),

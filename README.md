@@ -77,14 +77,7 @@ was run and what was not.
   whose clock is left on general routing), but the full image has not been
   routed with it yet. The pin timing of the RGMII,
   SDRAM and QSPI interfaces is not analysed.
-* The context core with the cold-tier unit stubbed routes at 112.3,
-  130.0 and 115.7 MHz out of context on seeds 1 to 3 (commit f956273,
-  `runs/ooc/ctx_core.md`), so only one seed meets the 125 MHz margin
-  target. Timed again at commit 2728b74 it routes at 124.32, 137.74 and
-  136.54 MHz, so seed 1 misses by 0.68 MHz on a path from a request
-  intake's count through `request_ready` (`runs/ooc/ctx_core.md`). The cold-tier unit is
-  8,863 LUT4 against the 6,000 estimated. Hold was not checked out of
-  context.
+* The cold-tier unit is 8,863 LUT4 against the 6,000 estimated.
 * Aging is not built: the bank's OP_AGE exists, the scan that issues it
   does not. `model_aging_hot_hit` and `model_aging_miss_tag_read` are known
   misses, and the reference model does not age.

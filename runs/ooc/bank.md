@@ -11,6 +11,14 @@ netlist.
     nextpnr-ecp5 --85k --package CABGA381 --out-of-context --json bank.json \
         --freq 125 --placer static --seed N --threads 1
 
+## Run of `make ooc UNIT=bank`, with the hold check
+
+The same netlist as the run below (2,129 LUT4, 3,682 TRELLIS_FF, 19
+DP16KD), run again through `make ooc` without `--timing-allow-fail`, so
+that nextpnr's own hold analysis decides. It gives the same frequencies,
+154.20, 165.84 and 184.84 MHz after routing on seeds 1 to 3, and 0 hold
+violations with clock skew on each seed.
+
 ## Run of commit 2728b74, seeds 1 to 3, speed grade 8
 
 The bank after commit 8ec9cb7 (op store written on op_valid), timed again

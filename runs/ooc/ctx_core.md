@@ -13,6 +13,29 @@ this record.
         --placer static --freq 125 --seed N --threads 1 --timing-allow-fail \
         --report r.json --detailed-timing-report --log log
 
+## Run of `make ooc UNIT=ctx_core`, intake room flag registered
+
+`make ooc` now builds the stand-in for `cold_unit` itself
+(`flow/stand_in.py`: the same ports, every input registered and folded
+into registered outputs), so this run can be repeated from the
+repository. The request intake's room flag is a flip-flop loaded from the
+next count (`FLAG_REGISTERS`), which removes the count compare from the
+path through `request_ready` that failed seed 1 before. Router1, speed 8,
+static placer, without `--timing-allow-fail`; hold is nextpnr's own
+analysis with clock skew. The netlist is the working tree of the commit
+that holds this record (14,045 LUT4, 22,063 TRELLIS_FF, 88 DP16KD).
+
+| Seed | After placement | After routing | Hold | Target |
+|---|---|---|---|---|
+| 1 | 111.32 MHz | 139.10 MHz | 0 violations | 125 MHz |
+| 2 | 93.84 MHz | 127.31 MHz | 0 violations | 125 MHz |
+| 3 | 111.61 MHz | 130.12 MHz | 0 violations | 125 MHz |
+
+Every seed meets the margin target. The worst paths now run inside a
+bank's firewall engine (first to second stage, 6 to 7 logic levels) and,
+on seed 3, from a reorder's deadline flag into its result store. Seed 2
+keeps only 2.3 MHz of margin.
+
 ## Run of commit 2728b74, seeds 1 to 3
 
 The context core with the cold-tier unit replaced by a stub of its ports,
