@@ -54,7 +54,8 @@ was run and what was not.
 | full-load run, half the lookups missing with dirty victims | 99.1 percent of line rate offered, every frame verdicted, worst 1,518-byte crossing 13.92 us (limit 20 us), 217.1 MB/s of SDRAM, 73 miss-full and 61 deadline verdicts, image equal | `runs/long/README.md`, commit fa4b543 (not repeated on the later context-core, cold-unit, bank and reset changes) |
 | synthesis of the firewall image | 26,201 LUT4, 3,310 CCU2C, 1,933 DPR16X4, 29,573 FF, 139 DP16KD | `make synth`, commit 0e2b6bb |
 | full place and route of the firewall image, every clock met on the committed seed | seed 2: context clock 106.45 MHz (93.75), clk125 136.48 MHz, receive clocks 131.15 to 161.06 MHz (125), host clock 105.62 MHz (50); 46,431 of 83,640 slices; every clock on a global line; all 31 crossing bounds met; hold estimate 0.735 ns or more; bitstream written | `runs/pnr/README.md` attempt 4, commit 0e2b6bb |
-| bank with its engine out of context at 125 MHz | 154.20, 165.84 and 184.84 MHz on seeds 1 to 3, speed grade 8 | `runs/ooc/bank.md`, commit 2728b74 |
+| bank with its engine out of context at 125 MHz | 154.20, 165.84 and 184.84 MHz on seeds 1 to 3, speed grade 8; no hold violation | `runs/ooc/bank.md`, `make ooc UNIT=bank` at commit fe185d0 |
+| context core out of context at 125 MHz, cold-tier unit replaced by its stand-in | 139.10, 127.31 and 130.12 MHz on seeds 1 to 3; no hold violation | `runs/ooc/ctx_core.md`, `make ooc UNIT=ctx_core` at commit fe185d0 |
 | cold-tier unit out of context at 125 MHz | 128.2 to 132.3 MHz on seeds 1 to 3 | `runs/ooc/cold_unit.md`, commit 21b523c |
 | port datapath out of context at 166 MHz | 189 to 196 MHz on every clock | `runs/ooc/ingress_port.md` |
 | register block out of context (context clock at 125 MHz) | 131 to 143 MHz | `runs/ooc/shell.md`, commit 2d21f5f |

@@ -22,8 +22,7 @@ repository. The request intake's room flag is a flip-flop loaded from the
 next count (`FLAG_REGISTERS`), which removes the count compare from the
 path through `request_ready` that failed seed 1 before. Router1, speed 8,
 static placer, without `--timing-allow-fail`; hold is nextpnr's own
-analysis with clock skew. The netlist is the working tree of the commit
-that holds this record (14,045 LUT4, 22,063 TRELLIS_FF, 88 DP16KD).
+analysis with clock skew. The netlist is of commit fe185d0 (14,045 LUT4, 22,063 TRELLIS_FF, 88 DP16KD).
 
 | Seed | After placement | After routing | Hold | Target |
 |---|---|---|---|---|
