@@ -217,6 +217,19 @@ done
 
 # design tests
 cases=$(ls "$root"/tests/cases/*.case 2>/dev/null | grep -v '/bench_')
+
+# CASES names a subset of the design cases, for a quick run during work
+if [ -n "${CASES:-}" ]; then
+  selected=""
+  for name in $CASES; do
+    if [ -f "$root/tests/cases/$name.case" ]; then
+      selected="$selected $root/tests/cases/$name.case"
+    else
+      result FAIL "$name" "no tests/cases/$name.case"
+    fi
+  done
+  cases=$selected
+fi
 if [ -z "$cases" ]; then
   result FAIL "design cases" "no case files"
   finish
@@ -273,4 +286,5 @@ else
   result FAIL command_register_refill "no write waited at a command take in any design case"
 fi
 
+if [ -n "${CASES:-}" ]; then finish; fi
 finish complete

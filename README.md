@@ -14,7 +14,7 @@ chapters are listed in `doc/index.rst`). Run records are in `runs/`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: builds the Verilator top-level testbench and runs the short tests, closing with `N passed, N failed` |
+| `make test` | the test command: builds the Verilator top-level testbench and runs the short tests, closing with `N passed, N failed`; `CASES="a b"` runs only those design cases beside the unit tests |
 | `make lint` | Verilator `-Wall` and yosys `read_slang` on the whole design, both images |
 | `make pin-check` | checks the constraint file against the Trellis package data, and that the check fails on three bad files |
 | `make synth`, `make pack` | `synth_ecp5 -nowidelut` of the image and nextpnr `--pack-only` |
