@@ -240,9 +240,9 @@ the pins holds at the registers.
 Setup and hold margins are both 1.0 − 0.1 − 0.5 = 0.4 ns, on each edge. If a
 PHY is left without its internal delay, the data arrives edge aligned
 (TskewT of ±0.5 ns) and the DELAYG must change to ``SCLK_ALIGNED``, so the PHY
-delay setting is part of the PHY initialization that the MDIO master
-performs. nextpnr does not analyse input timing, so this budget is checked
-only by these figures.
+delay setting is part of the PHY initialization that the host performs
+through the MDIO master. nextpnr does not analyse input timing, so this
+budget is checked only by these figures.
 
 RGMII transmit budget
 ---------------------
@@ -459,6 +459,12 @@ synchronized request can be seen.
      - four-phase
      - 1
      - 40.0 ns and 10.6 ns
+   * - MDIO data pins
+     - pins to ``clk_ctx``
+     - 2
+     - level
+     - none
+     - none, the pins have no launch clock
    * - reset requests
      - ``osc`` to every domain
      - 7

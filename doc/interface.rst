@@ -189,6 +189,26 @@ addresses read as 0. A write to a read-only or unlisted address is refused.
      - WO
      - 0
      - write bit 0 = 1 to copy every counter into its snapshot
+   * - 0x000090
+     - MDIO_COMMAND
+     - RW
+     - 0
+     - bits 15:0 write data, 20:16 register address, 25:21 PHY address, bit 26 read (1) or write (0), bit 27 side (0 link A, 1 link B). A write starts a frame, and a write while MDIO_STATUS bit 0 is set is refused
+   * - 0x000094
+     - MDIO_STATUS
+     - RO
+     - 0
+     - bit 0 busy, bit 1 no answer on the last read, bits 31:16 data of the last read
+   * - 0x0000A0
+     - IRQ_STATUS
+     - RW1C
+     - 0
+     - bits 7:0 event flags, table below. Writing 1 to a bit clears it
+   * - 0x0000A4
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - bits 7:0 enable of the matching IRQ_STATUS bit
    * - 0x000100 + 0x100p + 8i
      - COUNTER_p_i
      - RO
@@ -275,6 +295,152 @@ addresses read as 0. A write to a read-only or unlisted address is refused.
 The counters of one SNAPSHOT write are taken one after another, not at one
 instant, within 1 us of the write (2 us if the previous SNAPSHOT write was
 less than 1 us earlier), and reads return them from then on.
+
+MDIO
+----
+
+The register block contains an IEEE 802.3 clause 22 management master for
+the four PHYs. Link A's PHYs (ports 0 and 1) share ``mdc_left`` and
+``mdio_left``, and link B's PHYs (ports 2 and 3) share ``mdc_right`` and
+``mdio_right``. One frame sequencer serves both sides, and MDIO_COMMAND
+bit 27 selects the pair that a frame uses. The other side's MDC stays low
+and its MDIO stays released for the whole frame. When no frame is running
+both MDC pins are low and both MDIO pins are released to their pull-ups.
+
+A write to MDIO_COMMAND starts one frame. MDIO_STATUS bit 0 is set from
+the cycle after the register cycle of that write until the frame ends. A
+write to MDIO_COMMAND while the bit is set is refused with status 0xA4 and
+changes nothing, like a write to a read-only register, so the host must
+poll the busy bit or wait for the MDIO interrupt before the next command.
+MDIO_COMMAND reads back the last accepted command.
+
+.. list-table:: Frame, first bit first
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Read
+     - Write
+   * - preamble
+     - 32
+     - ones, from the tracker
+     - ones, from the tracker
+   * - ST
+     - 2
+     - 01
+     - 01
+   * - OP
+     - 2
+     - 10
+     - 01
+   * - PHYAD
+     - 5
+     - MDIO_COMMAND bits 25:21, most significant bit first
+     - same
+   * - REGAD
+     - 5
+     - MDIO_COMMAND bits 20:16, most significant bit first
+     - same
+   * - TA
+     - 2
+     - released by the tracker, the PHY drives the second bit 0
+     - 10, from the tracker
+   * - data
+     - 16
+     - from the PHY, most significant bit first
+     - MDIO_COMMAND bits 15:0, most significant bit first
+
+MDC is the context clock divided by 40, with 20 cycles high and 20 low.
+The tracker changes MDIO at the falling edge of MDC, and the PHY takes it
+at the rising edge. The tracker takes the PHY's bits at the rising edge
+too. MDIO passes a two-flip-flop synchronizer, and the bit is taken from
+the synchronizer at the clock edge that raises MDC, so the value used is
+the level of the pin two to three context-clock cycles (21 to 32 ns)
+before MDC rises at the flip-flop. A PHY may drive its bit up to 300 ns
+after the rising edge, which leaves 127 ns to the next rising edge.
+
+.. list-table:: MDIO timing at a 93.75 MHz context clock
+   :header-rows: 1
+
+   * - Parameter
+     - Context-clock cycles
+     - Time
+   * - MDC period
+     - 40
+     - 426.7 ns (2.34 MHz)
+   * - MDC high, MDC low
+     - 20
+     - 213.3 ns
+   * - MDIO from the tracker, setup and hold at the MDC rising edge
+     - 20
+     - 213.3 ns
+   * - MDIO sampling point, before the MDC rising edge
+     - 2 to 3
+     - 21 to 32 ns
+   * - frame, MDIO_STATUS busy
+     - 2,561
+     - 27.3 us
+
+The figures are at the FPGA's flip-flops. The MDC and MDIO pads and the
+board add their own delays, which are small against these margins.
+
+A read records its result in MDIO_STATUS when the frame ends. Bit 1 (no
+answer) is set when the second turnaround bit is high, which means that
+no PHY at that address drove the line and the pull-up held it. Bits 31:16
+hold the 16 data bits taken from the line in either case, so a read
+without an answer returns 0xFFFF. A write leaves bits 31:16 and bit 1 as
+they were. A reset of the context domain stops a frame at once, releases
+both MDIO pins and drives both MDC pins low. A PHY that was sending read
+data at that instant keeps its output until MDC runs again, so the host
+should repeat the interrupted command, whose preamble clocks the PHY back
+to idle.
+
+Interrupt
+---------
+
+``host_irq`` is high while any bit of IRQ_STATUS is set together with its
+IRQ_ENABLE bit, and low otherwise. It is a level, driven from a register in
+the context clock one cycle after IRQ_STATUS changes. An event sets its
+IRQ_STATUS bit whether or not it is enabled, and the bit stays set until
+the host writes 1 to it. An event in the same cycle as the clearing write
+sets the bit again. A reset of the context domain clears IRQ_STATUS and
+IRQ_ENABLE, and an engine restart keeps them.
+
+.. list-table:: IRQ_STATUS bits
+   :header-rows: 1
+
+   * - Bit
+     - Event
+     - Detected as
+   * - 0
+     - link A left service (heartbeat stopped, relays bypassing)
+     - STATUS bit 5 falls
+   * - 1
+     - link B left service
+     - STATUS bit 6 falls
+   * - 2
+     - engine fault
+     - STATUS bit 7 rises
+   * - 3
+     - a policy verdict was given on any port
+     - a verdict with reason 6 to 10 is handed to its port
+   * - 4
+     - a receive domain entered reset
+     - the frame path of any port enters reset, for any cause (a receive clock out of range, a receive-domain reset, a reset of ``clk125`` or of the context clock); a port already in reset when the register block leaves reset is no event
+   * - 5
+     - a statistics counter passed 2^63
+     - a fold carries a count from below 2^63 to 2^63 or above
+   * - 6
+     - MDIO command done
+     - MDIO_STATUS bit 0 falls
+   * - 7
+     - flush completed
+     - FLUSH bit 1 rises
+
+The STATUS bits come from the supervisor through two-flip-flop
+synchronizers, so their events are seen in IRQ_STATUS at most four
+context-clock cycles after the supervisor's register changes. The other
+events arise in the context clock and set their bit within two cycles.
 
 What is seen at the ports
 -------------------------

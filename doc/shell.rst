@@ -30,7 +30,11 @@ Synthesis maps the same instances to the cells of the yosys ECP5 library.
    * - ``u_registers``
      - ``registers``
      - ``clk_ctx``
-     - register map, settings, statistics counters and their snapshot
+     - register map, settings, statistics counters and their snapshot, interrupt
+   * - ``u_registers.u_mdio``
+     - ``mdio_master``
+     - ``clk_ctx``
+     - MDIO frame sequencer for both pairs of management pins
    * - ``u_supervisor``
      - ``supervisor``
      - osc
@@ -299,10 +303,46 @@ crossing is reset, because a reset toggle would count a frame that was
 never sent, so counter 5 is cleared with the register block like the
 verdict counters.
 
+IRQ_STATUS is set from edges of levels that the register block already
+holds in ``clk_ctx``. The STATUS bits of the supervisor (in service, fault
+hold) are taken from their existing synchronizers and compared with their
+values of the previous cycle, and the receive-reset event is the rise of
+each ingress port's own ``clk_ctx`` copy of its frame-path reset
+(``port_down``), so the interrupt adds no crossing. The engine fault bit takes the same OR of the context core's
+fault and the supervisor's fault hold that STATUS bit 7 shows. A policy
+verdict is a registered verdict handshake whose reason is 6 to 10, flush
+completion is the rise of FLUSH bit 1, and ``statistics`` raises
+``near_wrap`` for one cycle when a fold writes a count with bit 63 set
+over one with bit 63 clear. ``host_irq`` is a register, so the pin never
+glitches while IRQ_STATUS and IRQ_ENABLE change.
+
 PROBE writes are collected and passed to the supervisor by a four-phase
 handshake, with the two probe bits held while the request is high.
 HOLDOFF and PROBE_WINDOW are read by the supervisor, which takes a new
 value only when two successive samples agree.
+
+MDIO master
+-----------
+
+``mdio_master`` builds the 64-bit frame in a shift register when a command
+starts it. A 6-bit phase counter divides ``clk_ctx`` by 40 (the parameter
+``DIVIDER``), and a 7-bit counter counts the bits. At phase 0 the selected
+MDC register falls and the next frame bit is placed in the MDIO output
+register, with the output enable register of the selected side set for
+every bit of a write and for the first 46 bits of a read. At phase 20 MDC
+rises and, in a read, the synchronized input of the selected side is taken
+for the turnaround zero (bit 47) and the data (bits 48 to 63). Phase 0 of
+bit 64 ends the frame. It drops MDC, releases MDIO, clears busy, pulses
+``done`` and, after a read, writes the no-answer flag and the data into
+MDIO_STATUS. MDC, the MDIO output and both output enables all leave
+flip-flops, and the top level only places each enable on its tristate
+buffer, so no pin can glitch. Each MDIO pin passes its own two-flip-flop
+synchronizer, reset to one like the idle line.
+
+The register block starts the master from the register cycle of an
+accepted MDIO_COMMAND write, with the write data as the command, and marks
+MDIO_COMMAND as read-only while busy is set, which refuses the write
+through the ordinary refusal path.
 
 Supervisor
 ----------
@@ -408,7 +448,7 @@ Reset of one domain
    * - ``clk125``
      - the SDRAM subsystem restarts, and the engine fault that follows restarts the context core; counter 5 keeps its count
    * - context clock
-     - register block back to its reset values, all 24 counters of every port and their snapshot cleared, a transfer in progress answered 0xA2 and a request high at the end of the reset ignored
+     - register block back to its reset values, all 24 counters of every port and their snapshot cleared, a transfer in progress answered 0xA2 and a request high at the end of the reset ignored, an MDIO frame stopped with its pins released
    * - engine restart
      - context core and SDRAM subsystem only; settings and counters kept
    * - QSPI (``qspi_cs_n`` high)
@@ -425,7 +465,12 @@ and the register block with a 50 MHz QSPI master and checks every register
 class, refused writes, CS raised right after the status byte, a transfer
 during a context reset (0xA2), a request that is high when the reset ends
 (never acted on) and that the master and the tracker never drive
-``qspi_io`` together. ``tb_statistics`` drives the register block through
+``qspi_io`` together. It also issues an MDIO read to an absent PHY on link
+B (busy, a refused second command, no answer and 0xFFFF, MDC edges on
+link B only), raises every interrupt event and checks IRQ_STATUS, its
+write-one clear, IRQ_ENABLE and ``host_irq``. The near-wrap event is
+raised by presetting the port 0 frame count to 2^63 - 1 in the live RAM,
+between a fold's write and the next read of that word. ``tb_statistics`` drives the register block through
 the request and acknowledge handshake with random verdicts, late and stale
 pulses and transmitted frames on every port, at densities up to every
 counter of every port in every cycle, and compares every counter that it
@@ -440,4 +485,14 @@ and the latencies of the DDR cells. ``tb_supervisor`` runs the supervisor
 with a 10 us hold-off millisecond through start-up, a stopped and an
 off-frequency receive clock, an age fault, an engine fault, a lost lookup,
 a PROBE command and a loss of lock, and checks that each stopped heartbeat
-has no edge later than 11 us after its fault.
+has no edge later than 11 us after its fault. ``tb_mdio_master`` runs the
+MDIO master against a model of the two PHYs of each side, those of link A
+driving their data 5 ns after MDC rises and those of link B 300 ns after
+it. It writes and reads
+registers on both sides and checks the frame fields, a 32-bit preamble,
+the write turnaround, the release of the line in a read turnaround, the
+MDC shape, MDIO changes at least 100 ns from every MDC rising edge, an
+idle MDC on the other side, the busy time and one done pulse a frame. It
+also reads an absent PHY, a PHY on the wrong side and a PHY that drives
+the turnaround bit high (no answer each time), ignores a start while
+busy, and resets the master in mid-preamble.

@@ -12,7 +12,7 @@ every counter, which is compared with the counts kept by the testbench.
 ``tests/run_tests.sh`` builds the testbench (in ``/var/cache/elkton-ct/tb``,
 or ``$BUILD_DIR/tb``), runs the short tests, prints one line per test and
 closes with ``N known misses`` and ``N passed, N failed``. Beside the
-builds it also runs the unit runners ``tb/unit/shell/run.sh`` (six tests,
+builds it also runs the unit runners ``tb/unit/shell/run.sh`` (seven tests,
 ``tb_primitives`` in both simulators), ``tb/unit/ctx/run.sh`` (three
 tests), ``tb/unit/cold/run.sh`` (seeds 1 to 6), ``tb/unit/port/run.sh``
 (seeds 1 to 4) and ``tb/unit/cold/run_subsystem.sh`` (two SDRAM models at
@@ -70,6 +70,9 @@ Testbench
    * - ``sdram_model``
      - 4 banks of 4,096 rows of 512 columns of 32 bits, CAS latency 3, burst
        8, timing checks below, backdoor read of any sector
+   * - ``mdio_phy``
+     - four, one per PHY, each a clause 22 management slave with 32
+       registers, frame and timing checks below
    * - ``harness.cpp``
      - case file reader, frame builder, scoreboard and register model, linked
        with the reference model library
@@ -127,7 +130,73 @@ design order from the context core's own outputs. It checks the following.
 * Register reads return the documented reset value or the last value
   written within the field width, unlisted addresses read as zero, writes to
   read-only or unlisted addresses are refused (status 0xA4) and every other
-  transfer returns 0xA1.
+  transfer returns 0xA1. MDIO_STATUS and IRQ_STATUS are not compared,
+  because they change by themselves, and a case checks them with the
+  ``expect`` form of ``host_read``.
+
+MDIO PHY models
+---------------
+
+Each management bus carries two PHY models, and the ``mdio`` nets are
+pulled up (``tri1``). They sit at the following addresses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - PHY
+     - Pins
+     - Address
+     - Read data output delay
+   * - 0
+     - ``mdc_left``, ``mdio_left``
+     - 1
+     - 0 ns
+   * - 1
+     - ``mdc_left``, ``mdio_left``
+     - 22
+     - 300 ns
+   * - 2
+     - ``mdc_right``, ``mdio_right``
+     - 1
+     - 300 ns
+   * - 3
+     - ``mdc_right``, ``mdio_right``
+     - 13
+     - 0 ns
+
+The output delays are the two ends of the clause 22 range of MDIO after the
+MDC rising edge, so a station that samples late or early fails on one of
+the PHYs. A PHY drives the turnaround zero and the sixteen data bits of a
+read addressed to it, each after the rising edge that precedes the one at
+which the station samples it, and releases the line after the last data bit
+(100 ns after the edge at the latest). A write addressed to it updates the
+register. A silent PHY neither answers nor records writes. Every model
+checks every frame on its bus, whatever the address, and reports each
+violation as a testbench error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - preamble
+     - at least 32 ones before the start of frame
+   * - start of frame
+     - 01
+   * - operation
+     - 10 (read) or 01 (write)
+   * - turnaround
+     - write 10, read first bit released (high)
+   * - MDC
+     - period at least 400 ns, high and low at least 160 ns each
+   * - station setup and hold
+     - MDIO stable 10 ns before and 10 ns after every MDC rising edge,
+       except the edges at which a PHY drives the line
+   * - second driver
+     - while a PHY drives, the line reads its bit
+
+After a frame error a model ignores the bus until it has seen 32 ones
+again.
 
 SDRAM model
 -----------
@@ -246,6 +315,23 @@ command, and ``#`` starts a comment.
      - FLUSH register write and poll until done
    * - ``host_write ADDR DATA``, ``host_read ADDR``
      - one QSPI transfer, checked by the register model
+   * - ``host_write ADDR DATA refused``
+     - a write that must be refused (status 0xA4), which leaves the
+       register model unchanged
+   * - ``host_read ADDR expect=HEX [mask=HEX]``
+     - a read whose bits under the mask (all unless given) must equal
+       ``expect``
+   * - ``host_poll ADDR [mask=HEX] value=HEX limit_us=N``
+     - reads every 500 ns until the bits under the mask equal ``value``,
+       an error after N us
+   * - ``irq 0``, ``irq 1``
+     - the level ``host_irq`` must have at that moment
+   * - ``phy_preset PHY REG HEX``
+     - sets register REG (0 to 31) of PHY model 0 to 3
+   * - ``phy_check PHY REG HEX``
+     - register REG of a PHY model must hold the value
+   * - ``phy_silent PHY 1``, ``phy_silent PHY 0``
+     - a PHY model stops or resumes answering
    * - ``sdram_stall NS``
      - holds back SDRAM read responses, and makes engine-fault verdicts
        legal in that test
@@ -268,7 +354,8 @@ command, and ``#`` starts a comment.
    * - ``repeat N`` ... ``end``
      - repeats the lines between
 
-Flags are letters out of ``FSRPAUEC``, or ``-`` for none. Without ``seq``
+Register addresses, data and PHY register values are hexadecimal, and PHY
+and register numbers are decimal. Flags are letters out of ``FSRPAUEC``, or ``-`` for none. Without ``seq``
 a frame takes the next sequence number of its side, and an ACK without
 ``ack`` acknowledges everything the other side was sent so far, counted in
 file order. ``win`` is 65,535 unless given. A frame waits ``gap`` idle byte
@@ -277,8 +364,8 @@ its port, whichever ends later, so two frames queued together on two ports
 start ``gap`` byte times apart. ``size`` pads or cuts the frame to that many
 bytes, FCS included. The sequencer queues frames without waiting, so
 ``wait`` is what separates the steps of a handshake. ``sdram_stall``,
-``sdram_hold``, ``reset`` and ``flush`` also hold the sequencer until they
-end, so frames queued ahead of them are sent while they act and frames
+``sdram_hold``, ``reset``, ``flush`` and ``host_poll`` also hold the
+sequencer until they end, so frames queued ahead of them are sent while they act and frames
 queued after them wait.
 
 A gap is counted from the end of the previous frame of the same port, so
@@ -427,6 +514,15 @@ Tests
        zero, and after new traffic a quiet snapshot must equal the counts
        since the reset, for all 96 counters
      - context reset with counts in the statistics RAM
+     - pass
+   * - ``tb_mdio_master`` (``tb/unit/shell``)
+     - MDIO reads and writes on both sides against a PHY model answering 5
+       and 300 ns after MDC rises, an absent PHY, a PHY on the other side
+       and a turnaround bit driven high, a start while busy and a reset in
+       mid-preamble. Each of five planted faults in the master (turnaround
+       sampled a bit early, turnaround driven by the master, data taken a
+       bit late, both MDC pins driven, read and write codes swapped) fails it
+     - MDIO frame format, timing, no answer
      - pass
    * - ``command_register_refill``
      - the refill check held in every design case, and the condition arose

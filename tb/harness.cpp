@@ -70,7 +70,11 @@ enum Kind {
   RXC_START = 9,
   DRIFT = 10,
   QUEUE = 11,
-  SDRAM_HOLD = 12
+  SDRAM_HOLD = 12,
+  PHY_SET = 16,
+  PHY_CHECK = 17,
+  HOST_POLL = 18,
+  IRQ_LEVEL = 19
 };
 
 struct Command {
@@ -80,6 +84,8 @@ struct Command {
   uint32_t address = 0, data = 0;
   int frame = -1;
   int line = 0;
+  bool checked = false, refused = false;
+  uint32_t expect = 0, mask = 0xFFFFFFFF;
 };
 
 const char* domain_names[] = {"rx0", "rx1", "rx2", "rx3", "tx", "ctx", "qspi", "pll", "sdram"};
@@ -133,6 +139,7 @@ struct Harness {
   double first_egress = -1, last_egress = 0;
 
   std::map<uint32_t, uint32_t> registers;
+  const Command* host_expectation = nullptr;
 
   void error(const char* format, ...) {
     errors++;
@@ -494,6 +501,42 @@ int64_t parse_number(const std::string& text, bool& ok) {
   return value;
 }
 
+uint32_t parse_hex(const std::string& text, bool& ok) {
+  char* end;
+  unsigned long value = std::strtoul(text.c_str(), &end, 16);
+  ok = ok && *end == 0 && !text.empty() && value <= 0xFFFFFFFFul;
+  return uint32_t(value);
+}
+
+// host_read ADDR expect=HEX [mask=HEX], host_poll ADDR [mask=HEX] value=HEX limit_us=N
+bool parse_host_check(const std::vector<std::string>& words, Command& command) {
+  bool ok = true, has_value = false, has_limit = false;
+  bool poll = words[0] == "host_poll";
+  command.kind = poll ? HOST_POLL : HOST_READ;
+  command.address = parse_hex(words[1], ok);
+  for (size_t i = 2; i < words.size(); i++) {
+    size_t equal = words[i].find('=');
+    if (equal == std::string::npos) return false;
+    std::string key = words[i].substr(0, equal), text = words[i].substr(equal + 1);
+    if (key == "mask") {
+      command.mask = parse_hex(text, ok);
+    } else if (key == (poll ? "value" : "expect")) {
+      command.expect = parse_hex(text, ok);
+      has_value = true;
+    } else if (poll && key == "limit_us") {
+      command.port = int(parse_number(text, has_limit));
+      has_limit = has_limit && command.port > 0;
+    } else {
+      return false;
+    }
+  }
+  command.checked = !poll;
+  command.data = command.mask;
+  command.value = command.expect;
+  if (command.expect & ~command.mask) return false;
+  return ok && has_value && (has_limit || !poll);
+}
+
 bool load_case(const std::string& path) {
   std::ifstream file(path);
   if (!file) {
@@ -617,9 +660,34 @@ bool load_case(const std::string& path) {
       command.kind = HOST_WRITE;
       command.address = uint32_t(std::strtoul(words[1].c_str(), nullptr, 16));
       command.data = uint32_t(std::strtoul(words[2].c_str(), nullptr, 16));
+    } else if (verb == "host_write" && words.size() == 4 && words[3] == "refused") {
+      command.kind = HOST_WRITE;
+      command.address = uint32_t(std::strtoul(words[1].c_str(), nullptr, 16));
+      command.data = uint32_t(std::strtoul(words[2].c_str(), nullptr, 16));
+      command.refused = true;
     } else if (verb == "host_read" && words.size() == 2) {
       command.kind = HOST_READ;
       command.address = uint32_t(std::strtoul(words[1].c_str(), nullptr, 16));
+    } else if ((verb == "host_read" || verb == "host_poll") && words.size() >= 3) {
+      ok = parse_host_check(words, command);
+    } else if ((verb == "phy_preset" || verb == "phy_check") && words.size() == 4) {
+      command.kind = verb == "phy_preset" ? PHY_SET : PHY_CHECK;
+      command.port = int(parse_number(words[1], ok));
+      bool register_ok;
+      command.address = uint32_t(parse_number(words[2], register_ok));
+      command.data = uint32_t(parse_hex(words[3], ok));
+      ok = ok && register_ok && command.port >= 0 && command.port < 4 && command.address < 32 &&
+           command.data <= 0xFFFF;
+    } else if (verb == "phy_silent" && words.size() == 3) {
+      command.kind = PHY_SET;
+      command.value = 1;
+      bool level_ok;
+      command.port = int(parse_number(words[1], ok));
+      command.data = uint32_t(parse_number(words[2], level_ok));
+      ok = ok && level_ok && command.port >= 0 && command.port < 4 && command.data <= 1;
+    } else if (verb == "irq" && words.size() == 2 && (words[1] == "0" || words[1] == "1")) {
+      command.kind = IRQ_LEVEL;
+      command.value = words[1] == "1";
     } else if (verb == "needs" && words.size() == 2) {
       if (words[1] == "aging") h.needs_aging = true;
       else if (words[1] == "meter") h.needs_meter = true;
@@ -691,6 +759,10 @@ RegisterInfo register_info(uint32_t address) {
   if (address == 0x060) return {true, true, false, 0};
   if (address == 0x064) return {true, false, false, 0};
   if (address == 0x068 || address == 0x078 || address == 0x080) return {true, true, false, 0};
+  if (address == 0x090) return {true, true, true, 0x0FFFFFFF};
+  if (address == 0x094) return {true, false, false, 0};
+  if (address == 0x0A0) return {true, true, false, 0};
+  if (address == 0x0A4) return {true, true, true, 0xFF};
   if (address >= 0x100 && address < 0x500 && (address & 0xFF) < 0xC0 && address % 4 == 0)
     return {true, false, false, 0};
   return {false, false, true, 0};
@@ -708,6 +780,8 @@ void reset_registers() {
   for (int state = 1; state <= 9; state++) h.registers[0x020 + 4 * state] = timeouts[state];
   h.registers[0x070] = 1000;
   h.registers[0x074] = 5000;
+  h.registers[0x090] = 0;
+  h.registers[0x0A4] = 0;
 }
 
 Frame* frame_for(int port, int sequence) {
@@ -790,6 +864,7 @@ int tb_next_command(double now, int* kind, int* port, long long* value, int* add
       h.queue[command.port].push_back(command.frame);
       continue;
     }
+    h.host_expectation = command.checked || command.refused ? &command : nullptr;
     *kind = command.kind;
     *port = command.port;
     *value = command.value;
@@ -1143,6 +1218,20 @@ void tb_host_result(int write, int address, int data, int status) {
   uint32_t where = uint32_t(address) & 0xFFFFFF;
   RegisterInfo info = register_info(where);
   int expected_status = !write || info.writable ? 0xA1 : 0xA4;
+  const Command* expectation = h.host_expectation;
+  h.host_expectation = nullptr;
+  if (expectation && expectation->refused) {
+    info.writable = false;
+    expected_status = 0xA4;
+  }
+  if (expectation && expectation->checked && (uint32_t(data) & expectation->mask) != expectation->expect)
+    h.error("line %d: %06x reads %08x, expected %08x under mask %08x", expectation->line, where, uint32_t(data),
+            expectation->expect, expectation->mask);
+  if (status != expected_status && expectation) {
+    h.error("line %d: host %s %06x status %02x, expected %02x", expectation->line, write ? "write" : "read", where,
+            status, expected_status);
+    return;
+  }
   if (status != expected_status) {
     h.error("host %s %06x status %02x, expected %02x", write ? "write" : "read", where, status,
             expected_status);

@@ -98,6 +98,13 @@ module tb_top;
 
   qspi_host u_host (.sck(qspi_sck), .cs_n(qspi_cs_n), .io(qspi_io));
 
+  // management bus, PHY 0 and 1 on the left pins and PHY 2 and 3 on the right; one PHY
+  // of each bus answers at the earliest and the other at the latest output time
+  mdio_phy #(.NUMBER(0), .ADDRESS(5'd1), .OUTPUT_DELAY(0.0)) u_phy0 (.mdc(mdc_left), .mdio(mdio_left));
+  mdio_phy #(.NUMBER(1), .ADDRESS(5'd22), .OUTPUT_DELAY(300.0)) u_phy1 (.mdc(mdc_left), .mdio(mdio_left));
+  mdio_phy #(.NUMBER(2), .ADDRESS(5'd1), .OUTPUT_DELAY(300.0)) u_phy2 (.mdc(mdc_right), .mdio(mdio_right));
+  mdio_phy #(.NUMBER(3), .ADDRESS(5'd13), .OUTPUT_DELAY(0.0)) u_phy3 (.mdc(mdc_right), .mdio(mdio_right));
+
   // context core observation
   longint ctx_cycle = 0;
 
@@ -329,6 +336,60 @@ module tb_top;
       end
   endtask
 
+  // management bus and interrupt controls
+  task automatic phy_set(int number, int operation, int register_number, int value);
+    logic [15:0] word = 16'(value);
+    logic [4:0] index = 5'(register_number);
+    if (operation == 0)
+      case (number)
+        0: u_phy0.registers[index] = word;
+        1: u_phy1.registers[index] = word;
+        2: u_phy2.registers[index] = word;
+        default: u_phy3.registers[index] = word;
+      endcase
+    else
+      case (number)
+        0: u_phy0.silent = value != 0;
+        1: u_phy1.silent = value != 0;
+        2: u_phy2.silent = value != 0;
+        default: u_phy3.silent = value != 0;
+      endcase
+  endtask
+
+  task automatic phy_check(int line, int number, int register_number, int value);
+    logic [15:0] word;
+    logic [4:0] index = 5'(register_number);
+    case (number)
+      0: word = u_phy0.registers[index];
+      1: word = u_phy1.registers[index];
+      2: word = u_phy2.registers[index];
+      default: word = u_phy3.registers[index];
+    endcase
+    if (word != 16'(value))
+      tb_error($sformatf("line %0d: PHY %0d register %0d holds %h, expected %h", line, number, register_number,
+                         word, 16'(value)));
+  endtask
+
+  task automatic host_poll(int line, logic [23:0] address, logic [31:0] mask, logic [31:0] value, int limit_us);
+    logic [31:0] data;
+    realtime limit = $realtime + limit_us * 1000.0;
+    forever begin
+      host_read(address, data);
+      if ((data & mask) == value) break;
+      if ($realtime >= limit) begin
+        tb_error($sformatf("line %0d: %06h reads %h after %0d us, waiting for %h under mask %h", line, address,
+                           data, limit_us, value, mask));
+        break;
+      end
+      #500;
+    end
+  endtask
+
+  task automatic check_irq(int line, longint level);
+    if (host_irq !== 1'(level))
+      tb_error($sformatf("line %0d: host_irq is %b at %.1f ns, expected %0d", line, host_irq, $realtime, level));
+  endtask
+
   // stimulus controls
   task automatic set_drift(int which, real ppm);
     case (which)
@@ -431,6 +492,10 @@ module tb_top;
         9: set_running(which, 1);
         10: set_drift(which, value / 1000.0);
         12: sdram_hold(value);
+        16: phy_set(which, int'(value), address, data);
+        17: phy_check(line, which, address, data);
+        18: host_poll(line, 24'(address), data, 32'(value), which);
+        19: check_irq(line, value);
         default: tb_error($sformatf("line %0d: command %0d", line, kind));
       endcase
     end
@@ -458,6 +523,9 @@ module tb_top;
     end
     $display("%s: command register refills checked, %0d after a take and %0d into an empty register",
              test, refill_after_take, refill_from_empty);
+    $display("%s: mdio reads answered %0d %0d %0d %0d, writes taken %0d %0d %0d %0d (PHY 0 to 3)", test,
+             u_phy0.answers, u_phy1.answers, u_phy2.answers, u_phy3.answers,
+             u_phy0.writes, u_phy1.writes, u_phy2.writes, u_phy3.writes);
     errors += u_sdram_model.violations;
     if (errors == 0) $display("PASS %s", test);
     else $display("FAIL %s", test);

@@ -111,6 +111,7 @@ if [ -f "$root/rtl/top/elkton_ct_top.sv" ]; then
   build_in_background top verilator --binary --timing --assert $lint -Wno-fatal --top-module tb_top $waivers \
     "$root/rtl/ct_pkg.sv" $rtl \
     "$root/tb/sdram_model.sv" "$root/tb/rgmii_source.sv" "$root/tb/rgmii_sink.sv" "$root/tb/qspi_host.sv" \
+    "$root/tb/mdio_phy.sv" \
     "$root/tb/tb_top.sv" "$root/tb/harness.cpp" \
     -CFLAGS "$cflags" -LDFLAGS "$build/ref/libct_model.a" -MAKEFLAGS "$make_flags" \
     -Mdir "$build/top" -j "$jobs"
@@ -194,7 +195,7 @@ unit_result() {
   fi
 }
 wait $unit_shell_run
-for t in tb_primitives tb_host_port tb_statistics tb_statistics_reset tb_supervisor; do
+for t in tb_primitives tb_host_port tb_statistics tb_statistics_reset tb_supervisor tb_mdio_master; do
   unit_result unit_shell "$t" "^$t: passed"
 done
 unit_result unit_shell "tb_primitives (icarus)" "^tb_primitives (icarus): passed"

@@ -25,7 +25,8 @@ module ingress_port
   output logic frame_last,
   output logic frame_waiting,
   output logic [4:0] counter_increment,
-  output logic counter_clear
+  output logic counter_clear,
+  output logic port_down
 );
 
   localparam int ADDRESS_BITS = 14;
@@ -81,6 +82,7 @@ module ingress_port
   );
 
   always_ff @(posedge ctx_clk) port_down_ctx <= ctx_reset | port_down_ctx_sync;
+  assign port_down = port_down_ctx_sync;
 
   reset_sync u_port_down_tx (
     .clk(tx_clk),

@@ -137,6 +137,7 @@ module elkton_ct_top import ct_pkg::*; #(
   logic [3:0] verdict_ready;
   verdict_t verdict [4];
   logic [3:0][EPOCH_BITS-1:0] port_epoch;
+  logic [3:0] rx_down;
   logic [3:0] frame_valid;
   logic [3:0] frame_ready;
   logic [3:0][7:0] frame_data;
@@ -165,6 +166,7 @@ module elkton_ct_top import ct_pkg::*; #(
       .verdict_ready(verdict_ready[p]),
       .verdict(verdict[p]),
       .epoch(port_epoch[p]),
+      .port_down(rx_down[p]),
       .tx_clk(clk125),
       .tx_reset(tx_reset),
       .frame_valid(frame_valid[p]),
@@ -325,6 +327,9 @@ module elkton_ct_top import ct_pkg::*; #(
   logic [3:0] rx_in_range;
   logic [1:0] link_in_service;
   logic engine_fault_hold;
+  logic [1:0] mdc;
+  logic mdio_out;
+  logic [1:0] mdio_drive;
 
   registers #(
     .METER(METER)
@@ -360,9 +365,20 @@ module elkton_ct_top import ct_pkg::*; #(
     .command_acknowledge(command_acknowledge),
     .pll_locked_status(pll_locked_status),
     .rx_in_range(rx_in_range),
+    .rx_down(rx_down),
     .link_in_service(link_in_service),
-    .engine_fault_hold(engine_fault_hold)
+    .engine_fault_hold(engine_fault_hold),
+    .mdc(mdc),
+    .mdio_out(mdio_out),
+    .mdio_drive(mdio_drive),
+    .mdio_in({mdio_right, mdio_left}),
+    .host_irq(host_irq)
   );
+
+  // management pins, link A on the left and link B on the right
+  assign {mdc_right, mdc_left} = mdc;
+  assign mdio_left = mdio_drive[0] ? mdio_out : 1'bz;
+  assign mdio_right = mdio_drive[1] ? mdio_out : 1'bz;
 
   // supervisor
   logic [3:0] phy_reset_n;
@@ -397,15 +413,5 @@ module elkton_ct_top import ct_pkg::*; #(
   );
 
   assign {phy3_reset_n, phy2_reset_n, phy1_reset_n, phy0_reset_n} = phy_reset_n;
-
-  // no mdio master in this image: clocks low, data released to its pull-up
-  logic mdio_drive;
-
-  assign mdio_drive = 1'b0;
-  assign mdc_left = 1'b0;
-  assign mdc_right = 1'b0;
-  assign mdio_left = mdio_drive ? 1'b0 : 1'bz;
-  assign mdio_right = mdio_drive ? 1'b0 : 1'bz;
-  assign host_irq = 1'b0;
 
 endmodule

@@ -40,8 +40,16 @@ module registers import ct_pkg::*; #(
   input  logic command_acknowledge,
   input  logic pll_locked_status,
   input  logic [3:0] rx_in_range,
+  input  logic [3:0] rx_down,
   input  logic [1:0] link_in_service,
-  input  logic engine_fault_hold
+  input  logic engine_fault_hold,
+
+  // mdio pins and interrupt
+  output logic [1:0] mdc,
+  output logic mdio_out,
+  output logic [1:0] mdio_drive,
+  input  logic [1:0] mdio_in,
+  output logic host_irq
 );
 
   localparam logic [31:0] ID_VALUE = 32'h454C4B54;
@@ -60,6 +68,10 @@ module registers import ct_pkg::*; #(
   localparam logic [23:0] ADDRESS_PROBE_WINDOW = 24'h000074;
   localparam logic [23:0] ADDRESS_PROBE = 24'h000078;
   localparam logic [23:0] ADDRESS_SNAPSHOT = 24'h000080;
+  localparam logic [23:0] ADDRESS_MDIO_COMMAND = 24'h000090;
+  localparam logic [23:0] ADDRESS_MDIO_STATUS = 24'h000094;
+  localparam logic [23:0] ADDRESS_IRQ_STATUS = 24'h0000A0;
+  localparam logic [23:0] ADDRESS_IRQ_ENABLE = 24'h0000A4;
 
   localparam logic [31:0] POLICY_MASK = 32'h00010F3E;
   localparam logic [31:0] POLICY_RESET = 32'h00010B06;
@@ -132,6 +144,12 @@ module registers import ct_pkg::*; #(
   logic writable;
   logic [3:0] timeout_state;
   logic timeout_hit;
+  logic [27:0] mdio_command;
+  logic mdio_busy;
+  logic mdio_no_answer;
+  logic [15:0] mdio_read_data;
+  logic [7:0] irq_status;
+  logic [7:0] irq_enable;
 
   assign counter_index = address_q[7:3];
   assign counter_hit = address_q[23:11] == '0 && address_q[10:8] >= 3'd1 && address_q[10:8] <= 3'd4
@@ -185,6 +203,19 @@ module registers import ct_pkg::*; #(
       end
       ADDRESS_PROBE: writable = 1'b1;
       ADDRESS_SNAPSHOT: writable = 1'b1;
+      ADDRESS_MDIO_COMMAND: begin
+        read_value = {4'd0, mdio_command};
+        writable = !mdio_busy;
+      end
+      ADDRESS_MDIO_STATUS: read_value = {mdio_read_data, 14'd0, mdio_no_answer, mdio_busy};
+      ADDRESS_IRQ_STATUS: begin
+        read_value = {24'd0, irq_status};
+        writable = 1'b1;
+      end
+      ADDRESS_IRQ_ENABLE: begin
+        read_value = {24'd0, irq_enable};
+        writable = 1'b1;
+      end
       default:
         if (timeout_hit) begin
           read_value = {17'd0, timeout[timeout_state]};
@@ -253,6 +284,8 @@ module registers import ct_pkg::*; #(
       flush_start <= 1'b0;
       fault_clear <= 1'b0;
       snapshot_request <= 1'b0;
+      mdio_command <= '0;
+      irq_enable <= '0;
     end else begin
       flush_start <= 1'b0;
       fault_clear <= 1'b0;
@@ -269,6 +302,8 @@ module registers import ct_pkg::*; #(
           ADDRESS_HOLDOFF: holdoff_ms <= data_q[15:0];
           ADDRESS_PROBE_WINDOW: probe_window_ms <= data_q[15:0];
           ADDRESS_SNAPSHOT: snapshot_request <= data_q[0];
+          ADDRESS_MDIO_COMMAND: mdio_command <= data_q[27:0];
+          ADDRESS_IRQ_ENABLE: irq_enable <= data_q[7:0];
           default: if (timeout_hit) timeout[timeout_state] <= data_q[14:0];
         endcase
     end
@@ -324,6 +359,7 @@ module registers import ct_pkg::*; #(
   logic [3:0][9:0] increment;
   logic [3:0][9:0] clear;
   logic [3:0][3:0] reason_index;
+  logic counter_near_wrap;
 
   always_ff @(posedge clk)
     if (reset) begin
@@ -378,7 +414,72 @@ module registers import ct_pkg::*; #(
     .read_port(statistics_port),
     .read_counter(statistics_counter),
     .read_value(statistics_value),
-    .read_taken(statistics_taken)
+    .read_taken(statistics_taken),
+    .near_wrap(counter_near_wrap)
   );
+
+  // mdio master, started by a command write while idle
+  logic mdio_start;
+  logic mdio_done;
+
+  assign mdio_start = do_write && address_q == ADDRESS_MDIO_COMMAND;
+
+  mdio_master u_mdio (
+    .clk(clk),
+    .reset(reset),
+    .start(mdio_start),
+    .side(data_q[27]),
+    .read(data_q[26]),
+    .phy_address(data_q[25:21]),
+    .register_address(data_q[20:16]),
+    .write_data(data_q[15:0]),
+    .busy(mdio_busy),
+    .done(mdio_done),
+    .no_answer(mdio_no_answer),
+    .read_data(mdio_read_data),
+    .mdc(mdc),
+    .mdio_out(mdio_out),
+    .mdio_drive(mdio_drive),
+    .mdio_in(mdio_in)
+  );
+
+  // interrupt events, edges of levels already in this clock
+  logic [3:0] watched;
+  logic [3:0] watched_last;
+  logic [3:0] rx_down_last;
+  logic [3:0] policy_verdict;
+  logic [7:0] irq_event;
+  logic [7:0] irq_clear;
+
+  assign watched = {flush_completed, engine_fault || status_sync[7], status_sync[6:5]};
+
+  always_comb
+    for (int p = 0; p < 4; p++)
+      policy_verdict[p] = event_valid[p] && event_reason[p] >= REASON_POLICY_CLASS
+          && event_reason[p] <= REASON_POLICY_ENGINE_FAULT;
+
+  assign irq_event = {
+    watched[3] && !watched_last[3],
+    mdio_done,
+    counter_near_wrap,
+    |(rx_down & ~rx_down_last),
+    |policy_verdict,
+    watched[2] && !watched_last[2],
+    watched_last[1:0] & ~watched[1:0]
+  };
+  assign irq_clear = do_write && address_q == ADDRESS_IRQ_STATUS ? data_q[7:0] : 8'd0;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      watched_last <= '0;
+      rx_down_last <= '1;
+      irq_status <= '0;
+      host_irq <= 1'b0;
+    end else begin
+      watched_last <= watched;
+      rx_down_last <= rx_down;
+      irq_status <= (irq_status & ~irq_clear) | irq_event;
+      host_irq <= |(irq_status & irq_enable);
+    end
 
 endmodule

@@ -22,7 +22,10 @@ module statistics #(
   input  logic [PORT_BITS-1:0] read_port,
   input  logic [4:0] read_counter,
   output logic [63:0] read_value,
-  output logic read_taken
+  output logic read_taken,
+
+  // a count passed 2^63
+  output logic near_wrap
 );
 
   // Port p is folded by lane p % LANES. A counter is folded once a round,
@@ -168,6 +171,7 @@ module statistics #(
 
   // host read
   logic [LANES-1:0][63:0] lane_value;
+  logic [LANES-1:0] lane_near_wrap;
   logic [LANE_BITS-1:0] read_lane;
 
   always_ff @(posedge clk) read_lane <= LANE_BITS'(read_port);
@@ -177,6 +181,10 @@ module statistics #(
   always_ff @(posedge clk)
     if (reset) read_taken <= 1'b0;
     else read_taken <= snapshot_taken;
+
+  always_ff @(posedge clk)
+    if (reset) near_wrap <= 1'b0;
+    else near_wrap <= |lane_near_wrap;
 
   for (genvar l = 0; l < LANES; l++) begin : lane
     logic [PORT_BITS-1:0] fold_port;
@@ -222,6 +230,7 @@ module statistics #(
 
     // stage 3: write back, and into the idle snapshot bank during a sweep
     assign sum = add_count + 64'(add_delta);
+    assign lane_near_wrap[l] = add_valid && sum[63] && !add_count[63];
 
     always_ff @(posedge clk)
       if (add_valid) live[add_address] <= {add_sample, sum};

@@ -51,13 +51,14 @@ icarus() {
 primitives="$rtl/top/clocks.sv $rtl/sim/DCCA.sv $rtl/sim/EHXPLLL.sv $rtl/sim/IDDRX1F.sv $rtl/sim/ODDRX1F.sv $here/tb_primitives.sv"
 supervisor="$root/rtl/lib/sync_bit.sv $rtl/top/supervisor.sv $here/tb_supervisor.sv"
 host="$root/rtl/ct_pkg.sv $root/rtl/lib/sync_bit.sv $rtl/top/transmit_counters.sv $rtl/top/statistics.sv $rtl/top/qspi_front.sv \
-  $rtl/top/registers.sv $here/tb_host_port.sv"
+  $rtl/top/mdio_master.sv $rtl/top/registers.sv $here/tb_host_port.sv"
 statistics="$root/rtl/ct_pkg.sv $root/rtl/lib/sync_bit.sv $rtl/top/transmit_counters.sv $rtl/top/statistics.sv \
-  $rtl/top/registers.sv $here/tb_statistics.sv"
+  $rtl/top/mdio_master.sv $rtl/top/registers.sv $here/tb_statistics.sv"
+mdio="$root/rtl/lib/sync_bit.sv $rtl/top/mdio_master.sv $here/tb_mdio_master.sv"
 statistics_reset="$root/rtl/ct_pkg.sv $root/rtl/lib/sync_bit.sv $rtl/top/transmit_counters.sv $rtl/top/statistics.sv \
-  $rtl/top/registers.sv $here/tb_statistics_reset.sv"
+  $rtl/top/mdio_master.sv $rtl/top/registers.sv $here/tb_statistics_reset.sv"
 
-tests=${*:-tb_primitives tb_host_port tb_statistics tb_statistics_reset tb_supervisor}
+tests=${*:-tb_primitives tb_host_port tb_statistics tb_statistics_reset tb_supervisor tb_mdio_master}
 for t in $tests; do
   case $t in
     tb_primitives)
@@ -67,6 +68,7 @@ for t in $tests; do
     tb_statistics) verilate tb_statistics $statistics ;;
     tb_statistics_reset) verilate tb_statistics_reset $statistics_reset ;;
     tb_supervisor) verilate tb_supervisor $supervisor ;;
+    tb_mdio_master) verilate tb_mdio_master $mdio ;;
   esac
 done
 echo "$passed passed, $failed failed"

@@ -74,7 +74,11 @@ module tb_host_port;
   logic [1:0] command_probe;
   logic command_acknowledge = 1'b0;
   logic [3:0] rx_in_range = 4'b1011;
+  logic [3:0] rx_down = 4'b0000;
   logic [1:0] link_in_service = 2'b01;
+  logic [1:0] mdc;
+  logic [1:0] mdio_drive;
+  logic host_irq;
 
   initial for (int p = 0; p < 4; p++) verdict[p] = '0;
 
@@ -128,9 +132,21 @@ module tb_host_port;
     .command_acknowledge(command_acknowledge),
     .pll_locked_status(1'b1),
     .rx_in_range(rx_in_range),
+    .rx_down(rx_down),
     .link_in_service(link_in_service),
-    .engine_fault_hold(1'b0)
+    .engine_fault_hold(1'b0),
+    .mdc(mdc),
+    .mdio_out(),
+    .mdio_drive(mdio_drive),
+    .mdio_in(2'b11),
+    .host_irq(host_irq)
   );
+
+  // mdio clock edges of each side
+  int mdc_rises [2] = '{0, 0};
+
+  always @(posedge mdc[0]) mdc_rises[0]++;
+  always @(posedge mdc[1]) mdc_rises[1]++;
 
   // supervisor end of the probe handshake
   logic [1:0] probes_seen = '0;
@@ -244,6 +260,7 @@ module tb_host_port;
   logic [7:0] status;
   logic [31:0] value;
   int actions_before;
+  logic [$bits(u_registers.u_statistics.lane[0].live[0])-1:0] near_wrap_word;
 
   initial begin
     #(100.0);
@@ -345,6 +362,80 @@ module tb_host_port;
     read_register(24'h000400 + 8 * 23, 32'd1, "port 3 stale");
     read_register(24'h000100 + 8 * 5, 32'd5, "port 0 transmitted");
     read_register(24'h000100 + 8 * 24, 32'd0, "counter index 24 is unlisted");
+
+    // interrupt: the flush and the deadline verdict above are pending, and nothing is enabled
+    read_register(24'h0000A0, 32'h00000088, "IRQ_STATUS after flush and policy verdict");
+    check(!host_irq, "host_irq low with no enable");
+    write_register(24'h0000A4, 32'hFFFFFFFF, READY, "IRQ_ENABLE");
+    read_register(24'h0000A4, 32'h000000FF, "IRQ_ENABLE 8 bits");
+    check(host_irq, "host_irq high when enabled");
+    write_register(24'h0000A0, 32'h00000008, READY, "IRQ_STATUS clear bit 3");
+    read_register(24'h0000A0, 32'h00000080, "IRQ_STATUS bit 7 left");
+    check(host_irq, "host_irq high with bit 7 left");
+    write_register(24'h0000A0, 32'h00000080, READY, "IRQ_STATUS clear bit 7");
+    check(!host_irq, "host_irq low after the clears");
+
+    // mdio read of an absent phy on link B: busy, a refused second command, then no answer
+    write_register(24'h000090, 32'h0CA30000, READY, "MDIO_COMMAND read link B phy 5 register 3");
+    read_register(24'h000094, 32'h00000001, "MDIO_STATUS busy");
+    write_register(24'h000090, 32'h00000000, REFUSED, "MDIO_COMMAND while busy");
+    read_register(24'h000090, 32'h0CA30000, "MDIO_COMMAND read back");
+    check(!host_irq, "host_irq low during the frame");
+    #(30000.0);
+    read_register(24'h000094, 32'hFFFF0002, "MDIO_STATUS no answer");
+    read_register(24'h0000A0, 32'h00000040, "IRQ_STATUS mdio done");
+    check(host_irq, "host_irq high after mdio done");
+    check(mdc_rises[0] == 0 && mdc_rises[1] == 64,
+          $sformatf("mdc rising edges %0d on link A and %0d on link B", mdc_rises[0], mdc_rises[1]));
+    check(mdio_drive == 2'b00, "mdio released after the frame");
+
+    // supervisor and fault events
+    link_in_service = 2'b00;
+    rx_in_range = 4'b1001;
+    rx_down = 4'b0010;
+    engine_fault = 1'b1;
+    #(100.0);
+    engine_fault = 1'b0;
+    read_register(24'h0000A0, 32'h00000055, "IRQ_STATUS link A, fault, receive reset, mdio");
+    write_register(24'h0000A4, 32'h00000002, READY, "IRQ_ENABLE link B only");
+    check(!host_irq, "host_irq low with link B enabled only");
+    write_register(24'h0000A0, 32'hFFFFFFFF, READY, "IRQ_STATUS clear all");
+    read_register(24'h0000A0, 32'h00000000, "IRQ_STATUS cleared");
+    write_register(24'h0000A0, 32'h00000001, READY, "IRQ_STATUS clear of a clear bit");
+    read_register(24'h0000A0, 32'h00000000, "IRQ_STATUS still clear");
+    link_in_service = 2'b10;
+    #(100.0);
+    check(!host_irq, "no event when link B enters service");
+    link_in_service = 2'b00;
+    #(100.0);
+    check(host_irq, "host_irq high when link B leaves service");
+    pulse_verdict(2, 1'b1, REASON_ACCEPTED);
+    read_register(24'h0000A0, 32'h00000002, "IRQ_STATUS link B, an engine verdict is no event");
+    pulse_verdict(2, 1'b0, REASON_POLICY_CLASS);
+    read_register(24'h0000A0, 32'h0000000A, "IRQ_STATUS class policy verdict");
+    write_register(24'h0000A0, 32'h0000000A, READY, "IRQ_STATUS clear bits 1 and 3");
+    check(!host_irq, "host_irq low after the clear");
+
+    // port 0 frame count set just below 2^63, between a fold's write and the next read of its word
+    wait (u_registers.u_statistics.add_valid && u_registers.u_statistics.lane[0].add_address == '0);
+    @(posedge ctx_clk);
+    @(negedge ctx_clk);
+    near_wrap_word = u_registers.u_statistics.lane[0].live[0];
+    near_wrap_word[63:0] = 64'h7FFFFFFFFFFFFFFF;
+    u_registers.u_statistics.lane[0].live[0] = near_wrap_word;
+    #(1000.0);
+    read_register(24'h0000A0, 32'h00000000, "IRQ_STATUS below 2^63");
+    @(posedge ctx_clk);
+    rx_increment[0][0] <= 1'b1;
+    @(posedge ctx_clk);
+    rx_increment[0][0] <= 1'b0;
+    #(1000.0);
+    read_register(24'h0000A0, 32'h00000020, "IRQ_STATUS counter passed 2^63");
+    write_register(24'h000080, 32'h1, READY, "SNAPSHOT after the wrap");
+    #(1000.0);
+    read_register(24'h000100 + 4, 32'h80000000, "port 0 frames high word");
+    read_register(24'h000100, 32'h00000000, "port 0 frames low word");
+    write_register(24'h0000A0, 32'h00000020, READY, "IRQ_STATUS clear bit 5");
 
     // transfer during a context-clock reset
     ctx_reset = 1'b1;

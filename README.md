@@ -120,7 +120,11 @@ was run and what was not.
   it lasts 2.3 ms, so long-term drift is not covered.
 * With the VLAN ID, the mix's shifts reach only three of the set bits from
   the VLAN field; they must be revisited with that option.
-* The register map has no MDIO master and `host_irq` is held low.
+* The MDIO master and the interrupt have unit tests only
+  (`tb_mdio_master` against a PHY model, `tb_host_port` for the MDIO and
+  interrupt registers and `host_irq`). No top-level test issues an MDIO
+  command or watches `host_irq`, and the counter near-wrap event is
+  tested only from a count preset just below 2^63 in the statistics RAM.
 * A reset of the context domain alone clears every host register and the
   statistics, because the register block takes the context reset, which
   the PLL lock and the domain hold both drive. The supervisor's engine
