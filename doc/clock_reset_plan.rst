@@ -466,8 +466,8 @@ synchronized request can be seen.
      - none
      - none, the pins have no launch clock
    * - reset requests
-     - ``osc`` to every domain
-     - 7
+     - ``osc`` and PLL lock to every domain, ``clk_ctx`` to ``clk125``
+     - 9
      - asynchronous assertion, two-flip-flop release
      - none
      - one period of the destination
@@ -508,19 +508,67 @@ The release is an ordinary path in that domain. ``clk125_tx90`` and
 ``clk125`` reset. The QSPI front end is also held in reset while
 ``qspi_cs_n`` is high, so every transfer starts from its idle state.
 
+The synchronizers of ``clk125`` and ``clk_ctx`` have further lanes for
+resets that cover only part of their domain. Each lane is a chain of two
+flip-flops with its own request.
+
+.. list-table:: Reset lanes
+   :header-rows: 1
+   :widths: 20 8 36 36
+
+   * - Synchronizer
+     - Lane
+     - Requested by
+     - Output
+   * - ``port[p].u_rx_reset``
+     - 0
+     - PLL not locked, domain hold, receive clock *p* out of range
+     - ``rx_reset[p]``
+   * - ``u_clk125_reset``
+     - 0
+     - PLL not locked, domain hold
+     - ``tx_reset``
+   * - ``u_clk125_reset``
+     - 1
+     - engine restart, or ``engine_reset`` from ``clk_ctx``
+     - SDRAM restart
+   * - ``u_ctx_reset``
+     - 0
+     - PLL not locked, domain hold
+     - context domain reset
+   * - ``u_ctx_reset``
+     - 1
+     - engine restart
+     - engine restart in ``clk_ctx``
+   * - ``u_ctx_reset``
+     - 2
+     - PLL not locked, board reset (``osc_reset``)
+     - ``register_reset``
+
+``engine_reset`` is the context domain reset or the engine restart, and
+``sdram_reset`` is ``tx_reset`` or the SDRAM restart, each combined in a
+register of its own clock. ``engine_reset`` also requests the SDRAM restart,
+so every reset of the engine restarts the SDRAM controller. A read or write
+that the controller had taken before the reset would otherwise answer into
+the restarted cold-tier unit, which would take it for one of its own. The
+register block takes only lane 2, so a board reset and a loss of lock are the
+only resets that clear the settings, the counters and their snapshots.
+
 Sequencing
 ~~~~~~~~~~
 
 #. ``board_reset_n`` or configuration resets the ``osc`` domain, which holds
    every other domain in reset.
+#. The register block, and with it the QSPI front end, leaves reset two
+   ``clk_ctx`` cycles after LOCK rises, so the host can write settings while
+   the engine is still held.
 #. The supervisor waits until LOCK, synchronized to ``osc``, has been high
    for 1,024 ``osc`` cycles (41 us).
-#. ``clk125`` and ``clk_ctx`` are released together. The QSPI front end is
-   released with ``clk_ctx``.
+#. ``clk125`` and ``clk_ctx`` are released together.
 #. Each rxP is released once its clock has measured in range for one full
    monitor window, so a port without a link partner stays in reset.
-#. A loss of lock asserts every reset except ``osc``, stops both heartbeats
-   and returns to step 2.
+#. A loss of lock asserts every reset except ``osc``, the register block's
+   included, stops both heartbeats and returns to step 2.
 
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~
@@ -555,16 +603,52 @@ advanced by each reset of the path, lets the reorder buffer discard them.
        and the supervisor then resets ``clk_ctx`` as well.
    * - ``clk_ctx``
      - PLL not locked, or a reset of the context domain
-     - All four frame paths and all SDRAM FIFOs reset. The QSPI request is
-       not acknowledged, and the status byte reports in reset. The register
-       block acts only on a request that it has seen low since its own reset
-       ended. Every port's epoch advances.
+     - All four frame paths and all SDRAM FIFOs reset, and the SDRAM
+       controller restarts. Every port's epoch advances. The register block
+       is not reset and goes on answering the host (engine restart, below).
+   * - register block
+     - PLL not locked, or board reset
+     - The QSPI request is not acknowledged, and the status byte reports in
+       reset. The register block acts only on a request that it has seen low
+       since its own reset ended.
    * - ``qspi_sck``
-     - ``qspi_cs_n`` high, or ``clk_ctx`` in reset
+     - ``qspi_cs_n`` high, or the register block in reset
      - The request is low, so the register block takes no command.
    * - ``osc``
      - board reset or configuration
      - Every domain is in reset.
+
+Engine restart
+~~~~~~~~~~~~~~
+
+An engine restart resets the context engine and keeps the register block.
+The supervisor requests one for 16 ``osc`` cycles after an engine fault, or
+after an age fault that outlives the hold-off, and a reset of the context
+domain alone has the same effect on the engine. Both restart the context
+core, the context sides of the four ports and the SDRAM subsystem. The SDRAM
+controller initializes the SDRAM again, which keeps its contents because
+refresh stops for far less than the 64 ms refresh period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Kept
+     - Lost
+   * - every host register, counter and counter snapshot
+     - hot entries updated since their last write-back
+   * - every tag sector and context in the SDRAM (the tag clear is skipped)
+     - write-back buffer entries and SDRAM commands not yet written
+   * - the receive MACs and their counts
+     - frames buffered, requested or given a verdict and not yet sent, with
+       no count, and a flush in progress
+
+After the restart every connection finds the context that the SDRAM holds,
+which is its state at its last eviction or flush, or no context if its hot
+sector was never written back. The cold-tier unit clears the tag sectors only after a
+board reset or a loss of lock: ``tags_kept``, a register of ``clk_ctx`` reset
+by ``register_reset`` and set by the unit's ``tag_clear_done``, makes it skip
+the clear after an engine restart.
 
 The reset release paths are checked by the same script as the crossings,
 so that this plan does not depend on how nextpnr treats the asynchronous

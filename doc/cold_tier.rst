@@ -288,8 +288,12 @@ outstanding.
 
 After reset the unit writes every tag sector (``TAG_CLEAR_SETS``, 32,768)
 as all-invalid through the write-back buffer and accepts no lookup until
-the last of these writes is confirmed. A testbench with a zeroed SDRAM
-model may set ``TAG_CLEAR_SETS`` to 0.
+the last of these writes is confirmed, which it reports on
+``tag_clear_done``. With ``tags_kept`` high during its reset the unit skips
+the clear, because after an engine restart the SDRAM's tag sectors are
+still valid. The shell sets ``tags_kept`` at the first ``tag_clear_done``
+and clears it only on a board reset or a loss of lock. A testbench with a
+zeroed SDRAM model may set ``TAG_CLEAR_SETS`` to fewer sets.
 
 Aging
 -----

@@ -93,7 +93,7 @@ request that was already high when the reset ended is never acted on.
    * - 0xA1
      - ready: a write has been applied, or the read data that follows is valid
    * - 0xA2
-     - in reset: the register block is held in reset and did nothing
+     - in reset: the register block is held in reset (board reset or PLL loss) and did nothing
    * - 0xA4
      - refused: unknown command, unmapped or read-only address on a write, or no acknowledge by the status phase
 
@@ -110,6 +110,8 @@ Registers
 
 All registers are 32 bits wide at word-aligned byte addresses. Unlisted
 addresses read as 0. A write to a read-only or unlisted address is refused.
+The reset values apply after a board reset and after a loss of PLL lock. An
+engine restart keeps every register, counter and snapshot.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -158,7 +160,7 @@ addresses read as 0. A write to a read-only or unlisted address is refused.
      - FLUSH
      - RW
      - 0
-     - write bit 0 = 1 to start a flush; read bit 0 busy, bit 1 completed since the last start
+     - write bit 0 = 1 to start a flush, refused while the engine is in reset; read bit 0 busy, bit 1 completed since the last start
    * - 0x000064
      - STATUS
      - RO
@@ -455,3 +457,28 @@ coherence chapter. At the ports this means:
 * two ports updating one context within the forwarding window commit in
   an order that is free, and the verdicts are those of that commit order;
 * a flush completes only after every dirty context has reached the SDRAM.
+
+Engine restart
+--------------
+
+The supervisor restarts the context engine after an engine fault or a lost
+lookup, and a reset of the context domain alone restarts it in the same way.
+The host registers, the counters and their snapshots keep their values. The
+engine loses every context update that was still in the hot tier or in the
+write-back buffer, and every frame that was buffered, requested or given a
+verdict and not yet sent, without counting it. Good frames that arrive while
+a port restarts are counted in counter 4.
+
+After the restart a connection sees the context that the SDRAM holds, which
+is its state at its last eviction or flush, or no context if it was never
+written back. A connection whose allocation wrote its tag sector but whose
+hot sector was never written back keeps its way valid, so its set has one
+free way fewer. Its next segments are judged against that context, so a
+connection whose later updates were lost may have segments dropped as out
+of window, and a connection with no context is dropped (reason 4) unless
+pickup is on. The ports restart their epochs and sequence numbers, so no
+verdict of a request from before the restart is given to a frame after it.
+
+A flush that a restart cuts short never reads as completed, and a FLUSH
+write while the engine is in reset is refused (0xA4). The host must start
+the flush again once the restart has ended.

@@ -79,6 +79,8 @@ Field, reason, state and class constants carry the names of the RTL package
      - the engine with no context and no allocation, as for ``OP_SETTLE``
    * - ``ColdImage::tag_sector(set)``, ``context_sector(set, way, sector)``
      - the 32-byte image of one sector, byte *i* holding bits ``8i+7`` to ``8i``
+   * - ``ColdImage::load_tag_sector(set, data)``, ``load_context_sector(set, way, sector, data)``
+     - replace one sector of the image, for the reload after an engine restart
    * - ``ColdImage::find_way(mkey)``, ``touched_set(set)``, ``touched_sets()``
      - the key's way or -1, and the sets that were ever written
    * - ``pack_hot``, ``unpack_hot``, ``sector_bits``, ``set_sector_bits``
@@ -180,3 +182,16 @@ allocates, and it must be replayed with ``settle``.
 After the final flush, the scoreboard reads the SDRAM model and compares,
 for every set in ``touched_sets``, the tag sector and the four sectors of
 every way, and checks that every other tag sector is zero.
+
+At an engine restart (a ``reset ctx`` or a ``restart`` of the case file, or
+any fall of the context core's reset after the first) the scoreboard keeps
+its register values and counts. Every frame of each port that has no
+verdict yet, or that passed and has not left, is marked lost, and the
+port's next request starts a new epoch at sequence 0. When the engine
+reset ends, the scoreboard reloads every sector of every set in
+``touched_sets`` or written in the SDRAM model from the SDRAM model, with
+``load_tag_sector`` and ``load_context_sector``. The SDRAM controller
+restarts with the engine, so no earlier write lands after that point, and
+the cold-tier unit writes nothing before it. The model has no hot tier to
+empty, because its image holds every commit, and the reload drops exactly
+the commits that had not reached the SDRAM.

@@ -22,7 +22,7 @@ Synthesis maps the same instances to the cells of the yosys ECP5 library.
    * - ``u_resets``
      - ``resets``
      - every domain
-     - one reset synchronizer for each domain, and the engine restart
+     - one reset synchronizer for each domain, with lanes for the engine restart and the register block
    * - ``u_qspi``
      - ``qspi_front``
      - ``qspi_sck``
@@ -110,8 +110,10 @@ Resets
 synchronizer. The supervisor holds every other domain in reset
 (``domain_hold``) until LOCK, synchronized into osc, has been high for
 1,024 oscillator cycles, and again whenever LOCK falls. Every request into
-a reset synchronizer is an oscillator-domain register or the PLL's LOCK,
-so none of them can glitch from logic.
+a reset synchronizer is an oscillator-domain register, the PLL's LOCK or
+``engine_reset``, a register of the context clock, so none of them can
+glitch from logic. The lanes of each synchronizer are listed in the clock
+and reset plan.
 
 .. list-table:: Reset synchronizers
    :header-rows: 1
@@ -128,32 +130,38 @@ so none of them can glitch from logic.
      - rx\ *p*
      - no lock, ``domain_hold``, receive clock *p* out of range
      - receive side of port *p*
-   * - ``u_clk125_reset``
+   * - ``u_clk125_reset``, lane 0
      - ``clk125``
      - no lock, ``domain_hold``
      - transmit MACs, buffer read sides, transmit counters
-   * - ``u_ctx_reset``
+   * - ``u_clk125_reset``, lane 1
+     - ``clk125``
+     - engine restart, ``engine_reset``
+     - SDRAM subsystem (with the ``clk125`` reset)
+   * - ``u_ctx_reset``, lane 0
      - ``clk_ctx``
      - no lock, ``domain_hold``
-     - register block, and everything that the engine reset covers
-   * - ``u_engine_restart``
+     - everything that the engine reset covers
+   * - ``u_ctx_reset``, lane 1
      - ``clk_ctx``
      - engine restart
      - context core and the context sides of the ports and the SDRAM subsystem
-   * - ``u_sdram_restart``
-     - ``clk125``
-     - engine restart
-     - SDRAM subsystem (with the ``clk125`` reset)
+   * - ``u_ctx_reset``, lane 2
+     - ``clk_ctx``
+     - no lock, ``osc_reset``
+     - register block with the statistics, ``tags_kept``
 
 The engine reset (the context reset or the engine restart) and the SDRAM
 reset (the ``clk125`` reset or the SDRAM restart) are each combined in a
 register, because they reach every flip-flop of their units. Both take
 effect one cycle after their sources and start asserted at configuration.
 
-The engine restart leaves the register block running, so the settings
-written by the host survive an engine fault. A reset of the whole context
-domain, for example after a loss of lock, returns them to their reset
-values.
+Neither the engine restart nor a reset of the context domain alone reaches
+the register block, so the settings, the counters and their snapshots
+survive both. Only a board reset or a loss of lock returns them to their
+reset values. The block sees ``engine_reset`` itself: it refuses a FLUSH
+write while the engine is in reset, and it clears the flush watch, so a
+flush that a restart cuts short never reads as completed.
 
 QSPI front end
 --------------
@@ -448,9 +456,11 @@ Reset of one domain
    * - ``clk125``
      - the SDRAM subsystem restarts, and the engine fault that follows restarts the context core; counter 5 keeps its count
    * - context clock
-     - register block back to its reset values, all 24 counters of every port and their snapshot cleared, a transfer in progress answered 0xA2 and a request high at the end of the reset ignored, an MDIO frame stopped with its pins released
+     - context core and SDRAM subsystem, as for an engine restart; settings, counters and snapshots kept
    * - engine restart
-     - context core and SDRAM subsystem only; settings and counters kept
+     - context core and SDRAM subsystem only; settings, counters and snapshots kept
+   * - register block (no lock or board reset)
+     - register block back to its reset values, all 24 counters of every port and their snapshot cleared, a transfer in progress answered 0xA2 and a request high at the end of the reset ignored, an MDIO frame stopped with its pins released
    * - QSPI (``qspi_cs_n`` high)
      - transfer ended, request cleared, ``qspi_io`` released
    * - oscillator

@@ -272,7 +272,7 @@ empty.
    * - clk125
      - the transmit MACs, buffer read sides and the SDRAM controller restart; the context core's outstanding SDRAM reads time out and are reported as an engine fault, which the supervisor answers with a reset of the context domain
    * - context clock
-     - hot tier, miss table and registers restart; the tag sectors are cleared, so every connection is relearned (with pickup on, from its next segment); the ports restart their epochs
+     - the context core, the write-back buffer and the SDRAM controller restart, and the ports restart their epochs; the registers, counters and snapshots are kept, the tag clear is skipped, and every connection continues from the context that the SDRAM holds (the engine restart in the interface chapter)
    * - QSPI front end
      - the transfer in progress ends; the request is cleared when CS rises, and the register block never acts on a request it has not seen low since its own reset
    * - oscillator and PLL

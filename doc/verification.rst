@@ -54,7 +54,7 @@ Testbench
      - Function
    * - ``tb_top``
      - tracker with shortened parameters (one second is 9,375 context cycles,
-       tag clear skipped over a zeroed SDRAM, 200 cycles of SDRAM power-up
+       tag clear of 8 sets over a zeroed SDRAM, 200 cycles of SDRAM power-up
        wait, 250 oscillator cycles of PHY reset), 25 MHz oscillator, test
        sequencer
    * - ``rgmii_source``
@@ -346,7 +346,15 @@ command, and ``#`` starts a comment.
        unless IMAGE reads the meter image
    * - ``reset DOMAIN [ns=]``
      - holds the synchronized reset of ``rx0`` to ``rx3``, ``tx``, ``ctx``
-       or ``sdram``
+       or ``sdram``; ``ctx`` holds the context domain reset and
+       ``engine_reset``, which the register block does not take
+   * - ``restart [ns=]``
+     - holds the supervisor's engine restart request (640 ns unless given),
+       which reaches the context core and the SDRAM subsystem through their
+       reset synchronizers
+   * - ``counters``
+     - takes a snapshot and compares every counter of every port with the
+       scoreboard's count, as at the end of a test
    * - ``rxc_stop PORT``, ``rxc_start PORT``
      - stops or restarts a receive clock
    * - ``drift PORT PPM``, ``drift osc PPM``
@@ -364,7 +372,7 @@ its port, whichever ends later, so two frames queued together on two ports
 start ``gap`` byte times apart. ``size`` pads or cuts the frame to that many
 bytes, FCS included. The sequencer queues frames without waiting, so
 ``wait`` is what separates the steps of a handshake. ``sdram_stall``,
-``sdram_hold``, ``reset``, ``flush`` and ``host_poll`` also hold the
+``sdram_hold``, ``reset``, ``restart``, ``flush`` and ``host_poll`` also hold the
 sequencer until they end, so frames queued ahead of them are sent while they act and frames
 queued after them wait.
 
@@ -542,6 +550,19 @@ Tests
        change and sequence restart
      - reset of one domain alone
      - pass
+   * - ``engine_restart_keeps``
+     - POLICY (pickup off), DEADLINE and TIMEOUT_4 set, connections flushed
+       and then updated in the hot tier, a ``reset ctx`` with the ports
+       quiet, the registers and every counter read back, the same
+       connections again (one accepted, one out of window, two with no
+       context) and a new one, then a supervisor ``restart`` that loses a
+       connection's later updates, and a ``reset ctx`` 1.7 us after eight
+       SYNs, with frames and lookups in flight. The scoreboard reloads its
+       image from the SDRAM model at each restart, no tag clear may run
+       after one, and the final flush compare must hold
+     - engine restart: registers, counters and SDRAM contexts kept, hot
+       updates and frames in flight lost
+     - pass
    * - ``model_forwarding_window``
      - both directions of one connection 0 to 12 byte times apart in both
        orders, with a connection on another entry of the bank halfway
@@ -672,8 +693,9 @@ and a lookup left unresolved for at least 118 us (16,384 bytes less one
 1,522-byte frame), beyond the supervisor's 100 us age limit. The SDRAM read
 timeout or the age fault then leads to an engine restart, which loses the
 buffered frames and restarts the port's sequence numbers. The harness
-follows neither the refusals nor such a restart, and it waits for a
-verdict for every good frame until the 20 ms limit of the bench. The
+follows the restart but not the refusals, so it expects zero in counter 4
+and fails on the first refused frame. A restart while a frame is on the
+wire has the same limit, because that frame is refused. The
 refusal rules are covered by ``port_pair_tb``, which holds its verdicts
 until the buffer is full.
 
@@ -689,8 +711,9 @@ not yet specified or the bench cannot yet produce the condition.
 
    * - Test
      - Reason
-   * - reset of a receive domain in mid-frame on its own port, and of the
-       transmit, context and SDRAM domains in mid-traffic
+   * - reset of a receive domain in mid-frame on its own port, of the
+       transmit and SDRAM domains in mid-traffic, and of the context domain
+       while frames are on the wire
      - what happens to frames and lookups in flight is left to the chapter on
        resets and supervision, which does not exist yet
    * - QSPI access during and right after a context or QSPI reset (status

@@ -56,6 +56,11 @@ struct Frame {
   int policy_reason = 0;
   bool egressed = false;
   double egress_start = 0;
+  bool lost = false;  // in flight at an engine restart
+
+  // a frame in flight when its port restarted may lose its verdict or its egress
+  double planned_start = -1;
+  bool at_risk = false;
 };
 
 enum Kind {
@@ -74,7 +79,19 @@ enum Kind {
   PHY_SET = 16,
   PHY_CHECK = 17,
   HOST_POLL = 18,
-  IRQ_LEVEL = 19
+  IRQ_LEVEL = 19,
+  COUNTERS = 40,
+  ENGINE_RESTART = 41,
+  RELAYS = 20,
+  FAULT = 21,
+  CONTEXT_CLOCK_STOP = 22,
+  HEARTBEAT_STOP = 23,
+  SERVICE = 24,
+  EXPECT_COUNT = 25,
+  BOARD_RESET = 26,
+  LOCK_LOSS = 27,
+  HOST_CUT = 28,
+  BACKGROUND = 29
 };
 
 struct Command {
@@ -120,6 +137,7 @@ struct Harness {
   bool fault_expected = false;
   bool needs_aging = false, needs_meter = false;
   int age_operations = 0;
+  int engine_restarts = 0, frames_lost = 0, sectors_loaded = 0;
   double miss_limit = 0;
   int misses_alone = 0, misses_shared = 0;
   double miss_alone_worst = 0, miss_alone_total = 0, miss_shared_worst = 0;
@@ -140,6 +158,21 @@ struct Harness {
 
   std::map<uint32_t, uint32_t> registers;
   const Command* host_expectation = nullptr;
+
+  // port restarts
+  bool port_down[4] = {false, false, false, false};
+  double port_down_at[4] = {0, 0, 0, 0};
+  double port_up_at[4] = {0, 0, 0, 0};
+  int port_restarts[4] = {0, 0, 0, 0};
+  int current_epoch[4] = {-1, -1, -1, -1};
+  bool resync[4] = {false, false, false, false};
+  bool rx_down[4] = {false, false, false, false};
+  double rx_up_at[4] = {0, 0, 0, 0};
+  uint64_t counter_slack[4][5] = {};
+  int whole_resets = 0;
+  int expected_restarts[4] = {-1, -1, -1, -1};
+  std::vector<int> engine_pass_frames;
+  std::map<uint32_t, uint32_t> maybe_written;
 
   void error(const char* format, ...) {
     errors++;
@@ -537,6 +570,84 @@ bool parse_host_check(const std::vector<std::string>& words, Command& command) {
   return ok && has_value && (has_limit || !poll);
 }
 
+// resets, supervision and the host port cut short
+int link_letter(const std::string& word, bool& ok) {
+  ok = ok && (word == "A" || word == "B");
+  return word == "B" ? 1 : 0;
+}
+
+bool parse_supervision(const std::vector<std::string>& words, Command& command, bool& ok) {
+  static const char* faults[] = {"sdram_stall", "rxc0", "rxc1", "rxc2", "rxc3", "ctx_stop"};
+  static const char* counts[] = {"relay_a", "relay_b", "engine_restart"};
+  const std::string& verb = words[0];
+  if (verb == "restarts" && words.size() == 3) {
+    int port = int(parse_number(words[1], ok));
+    int count = int(parse_number(words[2], ok));
+    ok = ok && port >= 0 && port < 4 && count >= 0;
+    if (ok) h.expected_restarts[port] = count;
+    command.kind = WAIT;
+    command.value = 0;
+  } else if (verb == "expect_engine_pass" && words.size() == 1) {
+    ok = !h.frames.empty();
+    if (ok) h.engine_pass_frames.push_back(int(h.frames.size() - 1));
+    command.kind = WAIT;
+    command.value = 0;
+  } else if ((verb == "service" || verb == "probe") && words.size() == 3) {
+    command.kind = SERVICE;
+    command.port = link_letter(words[1], ok) + (verb == "probe" ? 2 : 0);
+    command.value = parse_number(words[2], ok);
+  } else if (verb == "expect_engine_fault" && words.size() == 1) {
+    h.fault_expected = true;
+    command.kind = WAIT;
+    command.value = 0;
+  } else if (verb == "relays" && (words.size() == 2 || words.size() == 3)) {
+    command.kind = RELAYS;
+    ok = words[1] == "on" || words[1] == "off";
+    command.value = words[1] == "on" ? 1 : 0;
+    if (words.size() == 3) command.value = std::max<int64_t>(2, parse_number(words[2], ok));
+  } else if (verb == "fault" && words.size() == 2) {
+    command.kind = FAULT;
+    command.port = -1;
+    for (int index = 0; index < 6; index++)
+      if (words[1] == faults[index]) command.port = index;
+    ok = command.port >= 0;
+    if (command.port == 0) h.fault_expected = true;
+  } else if (verb == "ctx_stop" && words.size() == 2) {
+    command.kind = CONTEXT_CLOCK_STOP;
+    command.value = parse_number(words[1], ok);
+  } else if (verb == "heartbeat_stop" && words.size() == 3) {
+    command.kind = HEARTBEAT_STOP;
+    command.port = link_letter(words[1], ok);
+    command.value = parse_number(words[2], ok);
+  } else if (verb == "expect_count" && words.size() == 3) {
+    command.kind = EXPECT_COUNT;
+    command.port = -1;
+    for (int index = 0; index < 3; index++)
+      if (words[1] == counts[index]) command.port = index;
+    command.value = parse_number(words[2], ok);
+    ok = ok && command.port >= 0;
+  } else if ((verb == "board_reset" || verb == "pll_loss") && words.size() == 2) {
+    command.kind = verb == "board_reset" ? BOARD_RESET : LOCK_LOSS;
+    command.value = parse_number(words[1], ok);
+  } else if (verb == "host_cut" && (words.size() == 4 || words.size() == 5)) {
+    command.kind = HOST_CUT;
+    ok = words[1] == "write" || words[1] == "read";
+    command.port = words[1] == "write" ? 1 : 0;
+    command.address = uint32_t(std::strtoul(words[2].c_str(), nullptr, 16));
+    command.value = parse_number(words[3], ok);
+    if (words.size() == 5) command.data = uint32_t(std::strtoul(words[4].c_str(), nullptr, 16));
+    ok = ok && command.value >= 0 && command.value <= 30 && (command.port == 1) == (words.size() == 5);
+  } else if (verb == "background" && words.size() == 3 && (words[1] == "sdram_hold" || words[1] == "sdram_stall")) {
+    command.kind = BACKGROUND;
+    command.port = words[1] == "sdram_hold" ? 0 : 1;
+    command.value = parse_number(words[2], ok);
+    if (command.port == 1) h.fault_expected = true;
+  } else {
+    return false;
+  }
+  return true;
+}
+
 bool load_case(const std::string& path) {
   std::ifstream file(path);
   if (!file) {
@@ -697,6 +808,15 @@ bool load_case(const std::string& path) {
       h.miss_limit = double(parse_number(words[1], ok));
       ok = ok && h.miss_limit > 0;
       if (ok) continue;
+    } else if (verb == "counters" && words.size() == 1) {
+      command.kind = COUNTERS;
+    } else if (verb == "restart" && (words.size() == 1 || words.size() == 2)) {
+      command.kind = ENGINE_RESTART;
+      command.value = 640;
+      if (words.size() == 2) {
+        if (words[1].rfind("ns=", 0) == 0) command.value = parse_number(words[1].substr(3), ok);
+        else ok = false;
+      }
     } else if (verb == "sdram_hold" && words.size() == 2) {
       command.kind = SDRAM_HOLD;
       command.value = parse_number(words[1], ok);
@@ -719,6 +839,7 @@ bool load_case(const std::string& path) {
       command.kind = verb == "rxc_stop" ? RXC_STOP : RXC_START;
       command.port = int(parse_number(words[1], ok));
       ok = ok && command.port >= 0 && command.port < 4;
+    } else if (parse_supervision(words, command, ok)) {
     } else if (verb == "drift" && words.size() == 3) {
       command.kind = DRIFT;
       command.port = words[1] == "osc" ? 4 : int(parse_number(words[1], ok));
@@ -784,11 +905,11 @@ void reset_registers() {
   h.registers[0x0A4] = 0;
 }
 
-Frame* frame_for(int port, int sequence) {
+Frame* frame_for(int port, int sequence, int epoch) {
   // the newest requested frame without a commit that carries this sequence number
   for (size_t k = h.requests_seen[port]; k-- > 0;) {
     Frame& frame = h.frames[h.good[port][k]];
-    if (frame.sequence == sequence && !frame.traced && !frame.policy) return &frame;
+    if (frame.sequence == sequence && frame.epoch == epoch && !frame.traced && !frame.policy) return &frame;
     if (h.requests_seen[port] - k > 256) break;
   }
   return nullptr;
@@ -890,6 +1011,7 @@ int tb_ingress_next(int port, double now, int* gap) {
   h.current[port] = index;
   Frame& frame = h.frames[index];
   *gap = frame.gap;
+  frame.planned_start = now + 8.0 * frame.gap;
   // with no idle byte the receive MAC takes the two frames as one
   if (h.line_busy[port] && frame.gap < 1)
     h.error("line %d: frame follows the previous frame of port %d with no idle byte", frame.line, port);
@@ -921,12 +1043,11 @@ void tb_ingress_done(int port, double start, double finish) {
   h.line_busy[port] = true;
   h.last_send = finish;
   h.bytes_in += frame.bytes.size() + 20;
-  switch (frame.bad) {
-    case 0: h.counters[port][0]++; break;
-    case 1: h.counters[port][1]++; break;
-    case 2: h.counters[port][2]++; break;
-    default: h.counters[port][3]++; break;
-  }
+  // a frame that began before the receive domain left reset may or may not be counted
+  int counter = frame.bad == 0 ? 0 : frame.bad == 1 ? 1 : frame.bad == 2 ? 2 : 3;
+  if (h.rx_down[port]) return;
+  if (start < h.rx_up_at[port] + 64.0) h.counter_slack[port][counter]++;
+  else h.counters[port][counter]++;
 }
 
 // egress
@@ -941,6 +1062,12 @@ void tb_egress_end(int port, double start, double finish) {
   size_t& next = h.egress_next[source];
   while (next < order.size()) {
     Frame& frame = h.frames[order[next]];
+    // a frame lost at an engine restart may still leave if it was being sent
+    if ((frame.lost && bytes != frame.bytes) ||
+        (!h.loopback && frame.at_risk && (!frame.has_verdict || !frame.pass || frame.bytes != bytes))) {
+      next++;
+      continue;
+    }
     if (h.loopback || !frame.has_verdict || frame.pass) break;
     next++;
   }
@@ -984,7 +1111,10 @@ void tb_settings(int policy, const int* timeouts, int deadline, int miss_bound) 
   h.miss_bound = miss_bound;
 }
 
+void resync_port(int port, const int* fields);
+
 void tb_request(int port, long long cycle, const int* fields) {
+  if (h.resync[port]) resync_port(port, fields);
   size_t k = h.requests_seen[port]++;
   if (k >= h.good[port].size()) {
     h.error("port %d issued request %zu with only %zu good frames sent", port, k, h.good[port].size());
@@ -1017,6 +1147,8 @@ void tb_verdict(int port, long long cycle, int pass, int reason, int verdict_por
     return;
   }
   Frame& frame = h.frames[h.good[port][k]];
+  if (h.port_restarts[port] > 0 && epoch != h.current_epoch[port])
+    h.error("port %d verdict of epoch %d after its restart to epoch %d", port, epoch, h.current_epoch[port]);
   if (verdict_port != port || sequence != frame.sequence || epoch != frame.epoch)
     h.error("port %d verdict %zu for port %d sequence %d epoch %d", port, k, verdict_port, sequence, epoch);
   frame.has_verdict = true;
@@ -1068,7 +1200,7 @@ void tb_verdict(int port, long long cycle, int pass, int reason, int verdict_por
 
 void tb_trace(int bank, long long cycle, const int* fields, int pass, int reason, int now) {
   ct::Request request = request_from(fields);
-  Frame* frame = frame_for(request.port, request.sequence);
+  Frame* frame = frame_for(request.port, request.sequence, request.epoch);
   if (!frame) {
     h.error("evaluation for port %d sequence %d matches no outstanding request", request.port,
             request.sequence);
@@ -1103,7 +1235,7 @@ void tb_trace(int bank, long long cycle, const int* fields, int pass, int reason
 
 void tb_policy(long long cycle, const int* fields, int pass, int reason, int now) {
   ct::Request request = request_from(fields);
-  Frame* frame = frame_for(request.port, request.sequence);
+  Frame* frame = frame_for(request.port, request.sequence, request.epoch);
   if (!frame) {
     h.error("policy verdict for port %d sequence %d matches no outstanding request", request.port,
             request.sequence);
@@ -1154,9 +1286,12 @@ int tb_drained() {
       if (h.egress_next[port] < h.sent_order[port].size()) return 0;
       continue;
     }
-    if (h.verdicts_seen[port] < h.good[port].size()) return 0;
+    for (size_t k = h.verdicts_seen[port]; k < h.good[port].size(); k++)
+      if (!h.frames[h.good[port][k]].at_risk) return 0;
     for (size_t k = h.egress_next[port]; k < h.good[port].size(); k++)
-      if (h.frames[h.good[port][k]].pass) return 0;
+      if (h.frames[h.good[port][k]].pass && !h.frames[h.good[port][k]].lost &&
+          !h.frames[h.good[port][k]].at_risk)
+        return 0;
   }
   return 1;
 }
@@ -1165,6 +1300,40 @@ int tb_drained() {
 void tb_domain_reset(int domain) {
   if (domain < 4)
     for (int index = 0; index < 5; index++) h.counters[domain][index] = 0;
+}
+
+// An engine restart keeps the registers and statistics. Every frame that is
+// buffered, requested or verdicted but not yet sent is lost without a count,
+// and the ports restart their sequence numbers in a new epoch.
+void tb_engine_restart(long long cycle) {
+  h.engine_restarts++;
+  std::printf("%s: engine restart at context cycle %lld\n", h.test.c_str(), cycle);
+  for (int port = 0; port < 4; port++) {
+    for (size_t k = h.egress_next[port]; k < h.good[port].size(); k++) {
+      Frame& frame = h.frames[h.good[port][k]];
+      if (frame.lost || frame.egressed || (frame.has_verdict && !frame.pass)) continue;
+      frame.lost = true;
+      h.frames_lost++;
+    }
+    h.requests_seen[port] = h.verdicts_seen[port] = h.good[port].size();
+    h.sequence_base[port] = h.good[port].size();
+    h.expected_epoch[port] = -1;
+  }
+  h.last_key_activity.clear();
+}
+
+// the cold image after a restart is the SDRAM's, sector by sector
+void tb_load_sector(int number, const int* words) {
+  ct::Sector data;
+  for (int beat = 0; beat < 8; beat++)
+    for (int byte = 0; byte < 4; byte++) data[4 * beat + byte] = uint8_t(uint32_t(words[beat]) >> (8 * byte));
+  if ((number >> 19) & 1) {
+    h.image.load_tag_sector(uint32_t(number) & 0x7FFF, data);
+  } else {
+    uint32_t set = (uint32_t(number) >> 4) & 0x7FFF;
+    h.image.load_context_sector(set, (number >> 2) & 3, number & 3, data);
+  }
+  h.sectors_loaded++;
 }
 
 void tb_traffic_window(double* first, double* last) {
@@ -1239,9 +1408,23 @@ void tb_host_result(int write, int address, int data, int status) {
   }
   if (write) {
     if (info.writable && info.readable_value) h.registers[where] = uint32_t(data) & info.mask;
+    h.maybe_written.erase(where);
     return;
   }
   if (where == 0x004) h.image_register = uint32_t(data);
+  auto maybe = h.maybe_written.find(where);
+  if (maybe != h.maybe_written.end()) {
+    uint32_t value = uint32_t(data) & info.mask;
+    if (value == maybe->second || value == h.registers[where])
+      std::printf("%s: register %06x reads %08x after a cut write, which %s\n", h.test.c_str(), where, value,
+                  value == maybe->second && value != h.registers[where] ? "took effect" : "left it unchanged");
+    else
+      h.error("register %06x reads %08x after a cut write, expected %08x or %08x", where, value, h.registers[where],
+              maybe->second);
+    h.registers[where] = value;
+    h.maybe_written.erase(maybe);
+    return;
+  }
   if (!info.listed && data != 0) h.error("unlisted address %06x reads %08x", where, uint32_t(data));
   if (info.listed && info.readable_value && h.registers.count(where) &&
       (uint32_t(data) & info.mask) != h.registers[where])
@@ -1252,6 +1435,17 @@ void tb_counter(int port, int index, long long value) {
   uint64_t expected = h.counters[port][index];
   if (index == 4 || index >= 22) expected = 0;
   if (index == 22) return;
+  if (index < 4 && h.counter_slack[port][index] > 0) {
+    if (uint64_t(value) < expected || uint64_t(value) > expected + h.counter_slack[port][index])
+      h.error("counter %d of port %d is %llu, expected %llu to %llu", index, port, (unsigned long long)value,
+              (unsigned long long)expected, (unsigned long long)(expected + h.counter_slack[port][index]));
+    return;
+  }
+  if (h.port_restarts[port] > 0 && (index == 4 || index == 23)) {
+    std::printf("%s: counter %d of port %d is %llu after %d restarts\n", h.test.c_str(), index, port,
+                (unsigned long long)value, h.port_restarts[port]);
+    return;
+  }
   if (uint64_t(value) != expected)
     h.error("counter %d of port %d is %llu, expected %llu", index, port, (unsigned long long)value,
             (unsigned long long)expected);
@@ -1280,8 +1474,103 @@ void tb_miss_service(int entry, double start, double tag_data, double hot_read, 
             h.miss_limit);
 }
 
+// the frame path of a port was reset on either side
+void tb_port_reset(int port, int asserted, double now) {
+  if (asserted && !h.port_down[port]) {
+    h.port_down_at[port] = now;
+    for (size_t k = h.egress_next[port]; k < h.good[port].size(); k++) {
+      Frame& frame = h.frames[h.good[port][k]];
+      if (!frame.egressed) frame.at_risk = true;
+    }
+  }
+  if (!asserted && h.port_down[port]) h.port_up_at[port] = now;
+  h.port_down[port] = asserted != 0;
+}
+
+void tb_rx_reset(int port, int asserted, double now) {
+  if (asserted && !h.rx_down[port])
+    for (int index = 0; index < 5; index++) h.counters[port][index] = 0;
+  if (!asserted && h.rx_down[port]) h.rx_up_at[port] = now;
+  h.rx_down[port] = asserted != 0;
+}
+
+// The new epoch of a port begins. Every frame that began before the frame path
+// left reset may be lost; the first request of the epoch tells which were not.
+void tb_port_restart(int port, int epoch, double now) {
+  h.current_epoch[port] = epoch;
+  h.expected_epoch[port] = epoch;
+  if (h.first_send < 0) return;
+  h.port_restarts[port]++;
+  std::printf("%s: port %d restarted in epoch %d at %.0f ns, frame path reset from %.0f to %.0f ns\n",
+              h.test.c_str(), port, epoch, now, h.port_down_at[port], h.port_up_at[port]);
+  for (size_t k = h.egress_next[port]; k < h.good[port].size(); k++) {
+    Frame& frame = h.frames[h.good[port][k]];
+    double start = frame.start >= 0 ? frame.start : frame.planned_start;
+    if (!frame.egressed && start < h.port_up_at[port] + 8.0) frame.at_risk = true;
+  }
+  h.verdicts_seen[port] = std::max(h.verdicts_seen[port], h.requests_seen[port]);
+  h.resync[port] = true;
+}
+
+void resync_port(int port, const int* fields) {
+  h.resync[port] = false;
+  ct::Request request = request_from(fields);
+  std::string difference;
+  size_t match = h.requests_seen[port];
+  while (match < h.good[port].size() && !same_request(request, h.frames[h.good[port][match]].request, difference))
+    match++;
+  if (match >= h.good[port].size()) {
+    h.error("port %d's first request after its restart matches no frame sent since", port);
+    return;
+  }
+  for (size_t k = h.requests_seen[port]; k < match; k++) {
+    Frame& frame = h.frames[h.good[port][k]];
+    double start = frame.start >= 0 ? frame.start : frame.planned_start;
+    frame.at_risk = true;
+    if (start >= h.port_up_at[port] + 8.0)
+      h.error("line %d: frame began %.0f ns after port %d's frame path left reset and was lost", frame.line,
+              start - h.port_up_at[port], port);
+  }
+  for (size_t k = match; k < h.good[port].size(); k++) h.frames[h.good[port][k]].at_risk = false;
+  h.requests_seen[port] = match;
+  h.verdicts_seen[port] = match;
+  h.sequence_base[port] = match;
+}
+
+// board reset or loss of lock: registers, counters and the cold tier start afresh
+void tb_whole_reset(double now) {
+  h.whole_resets++;
+  std::printf("%s: whole design reset at %.0f ns\n", h.test.c_str(), now);
+  reset_registers();
+  h.maybe_written.clear();
+  for (int port = 0; port < 4; port++)
+    for (int index = 0; index < 24; index++) h.counters[port][index] = 0;
+  h.image = ct::ColdImage(h.settings);
+  h.last_key_activity.clear();
+}
+
+void tb_host_in_reset(int write, int address, int data, int status) {
+  uint32_t where = uint32_t(address) & 0xFFFFFF;
+  std::printf("%s: host %s %06x during a reset of the register block, status %02x\n", h.test.c_str(),
+              write ? "write" : "read", where, status);
+  if (status != 0xA2 && status != 0xA1)
+    h.error("host %s %06x during a reset of the register block, status %02x", write ? "write" : "read", where,
+            status);
+  if (status == 0xA2 && !write && data != 0)
+    h.error("host read %06x answered in reset with data %08x", where, uint32_t(data));
+}
+
+// a write whose request may have risen before chip select did may or may not take effect
+void tb_host_cut(int write, int address, int data, int clocks) {
+  uint32_t where = uint32_t(address) & 0xFFFFFF;
+  RegisterInfo info = register_info(where);
+  if (write && clocks >= 17 && info.writable && info.readable_value)
+    h.maybe_written[where] = uint32_t(data) & info.mask;
+}
+
 int tb_finish(double now) {
   int passed = 0, dropped = 0, frames_sent = 0;
+  int lost[4] = {0, 0, 0, 0};
   if (h.miss_limit > 0 && h.misses_alone == 0) h.error("miss_limit set, and no miss was served alone");
   if (h.needs_aging && h.age_operations == 0) h.error("needs aging, and no OP_AGE reached a bank");
   if (h.needs_meter && !(h.image_register & 0x100))
@@ -1296,6 +1585,10 @@ int tb_finish(double now) {
         continue;
       }
       if (frame.bad) continue;
+      if ((frame.at_risk || frame.lost) && !(frame.has_verdict && frame.pass && frame.egressed)) {
+        lost[port]++;
+        continue;
+      }
       if (!frame.has_verdict) {
         h.error("line %d: frame on port %d has no verdict", frame.line, port);
         continue;
@@ -1305,6 +1598,22 @@ int tb_finish(double now) {
       if (frame.pass && !frame.egressed) h.error("line %d: passed frame never left port %d", frame.line, port ^ 1);
     }
   }
+  for (int port = 0; port < 4; port++)
+    if (h.expected_restarts[port] >= 0 && h.port_restarts[port] != h.expected_restarts[port])
+      h.error("port %d restarted %d times, expected %d", port, h.port_restarts[port], h.expected_restarts[port]);
+  for (int index : h.engine_pass_frames) {
+    const Frame& frame = h.frames[index];
+    if (!frame.has_verdict || !frame.pass || frame.reason > ct::REASON_PICKED_UP)
+      h.error("line %d: test lookup has %s, expected an engine verdict that passes", frame.line,
+              frame.has_verdict ? "another verdict" : "no verdict");
+    else
+      std::printf("%s: test lookup of line %d passed by the engine, reason %d, %lld cycles after its request\n",
+                  h.test.c_str(), frame.line, frame.reason, (long long)(frame.verdict_cycle - frame.request_cycle));
+  }
+  for (int port = 0; port < 4; port++)
+    if (h.port_restarts[port] > 0 || lost[port] > 0)
+      std::printf("%s: port %d restarted %d times, %d frames lost in restarts\n", h.test.c_str(), port,
+                  h.port_restarts[port], lost[port]);
   std::printf("%s: verdict reasons", h.test.c_str());
   for (int reason = 0; reason < 14; reason++) {
     uint64_t count = 0;
@@ -1328,6 +1637,9 @@ int tb_finish(double now) {
     std::printf("%s: misses served alone %d, worst %.0f ns, mean %.0f ns, with other sdram traffic %d, worst %.0f ns\n",
                 h.test.c_str(), h.misses_alone, h.miss_alone_worst,
                 h.misses_alone ? h.miss_alone_total / h.misses_alone : 0.0, h.misses_shared, h.miss_shared_worst);
+  if (h.engine_restarts > 0)
+    std::printf("%s: %d engine restarts, %d frames lost in flight, %d sectors reloaded from the SDRAM\n",
+                h.test.c_str(), h.engine_restarts, h.frames_lost, h.sectors_loaded);
   std::printf("%s: simulated to %.0f ns, %d errors\n", h.test.c_str(), now, h.errors);
   return h.errors;
 }

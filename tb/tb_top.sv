@@ -28,11 +28,20 @@ module tb_top;
   import "DPI-C" function int tb_set_at(input int index);
   import "DPI-C" function void tb_compare_sector(input int number, input int words[8]);
   import "DPI-C" function void tb_domain_reset(input int domain);
+  import "DPI-C" function void tb_engine_restart(input longint cycle);
+  import "DPI-C" function void tb_load_sector(input int number, input int words[8]);
   import "DPI-C" function void tb_traffic_window(output real first, output real last);
   import "DPI-C" function void tb_counter(input int port, input int index, input longint value);
   import "DPI-C" function void tb_age_operation(input int bank);
   import "DPI-C" function void tb_miss_service(input int entry, input real start, input real tag_data,
                                                input real hot_read, input real finish, input int alone);
+  import "DPI-C" function void tb_rx_reset(input int port, input int asserted, input real now);
+  import "DPI-C" function void tb_port_reset(input int port, input int asserted, input real now);
+  import "DPI-C" function void tb_port_restart(input int port, input int epoch, input real now);
+  import "DPI-C" function void tb_whole_reset(input real now);
+  import "DPI-C" function void tb_host_cut(input int write, input int address, input int data, input int clocks);
+  import "DPI-C" function void tb_host_in_reset(input int write, input int address, input int data,
+                                                input int status);
 
   // board
   logic osc_25m = 0;
@@ -60,7 +69,7 @@ module tb_top;
 
   elkton_ct_top #(
     .CYCLES_PER_SECOND(CYCLES_PER_SECOND),
-    .TAG_CLEAR_SETS(0),
+    .TAG_CLEAR_SETS(8),
     .SDRAM_POWERUP_CYCLES(SDRAM_POWERUP_CYCLES),
     .PHY_RESET_CYCLES(250)
   ) dut (
@@ -141,11 +150,53 @@ module tb_top;
     return int'(word);
   endfunction
 
+  function automatic bit port_restarting(int p);
+    case (p)
+      0: return dut.port[0].u_ingress.restarting;
+      1: return dut.port[1].u_ingress.restarting;
+      2: return dut.port[2].u_ingress.restarting;
+      default: return dut.port[3].u_ingress.restarting;
+    endcase
+  endfunction
+
   config_t settings_seen = '0;
+  bit [3:0] restarting_seen = '1;
+
+  // engine restarts after the first release of the engine reset
+  bit engine_started = 0;
+  bit engine_reset_seen = 1;
+  bit engine_restarted = 0;
 
   always @(posedge dut.u_ctx.clk) begin
     int fields[17];
     ctx_cycle++;
+
+    // The model's image is reloaded from the SDRAM when the engine leaves its
+    // reset. The SDRAM controller restarts with the engine, so no write taken
+    // before the restart lands later, and the cold-tier unit writes nothing
+    // before that edge.
+    if (dut.u_ctx.reset && !engine_reset_seen && engine_started) begin
+      tb_engine_restart(ctx_cycle);
+      engine_restarted = 1;
+    end
+    if (!dut.u_ctx.reset && engine_reset_seen) begin
+      if (engine_started) reload_image();
+      engine_started = 1;
+    end
+    engine_reset_seen = dut.u_ctx.reset;
+
+    // an engine restart keeps the tag sectors, which the clear would invalidate;
+    // a board reset or a loss of lock clears them again
+    if (dut.register_reset) engine_restarted = 0;
+    if (engine_restarted && dut.u_ctx.u_cold.tag_clear_insert)
+      tb_error($sformatf("tag clear of set %0d after an engine restart at %.1f ns",
+                         dut.u_ctx.u_cold.tag_clear_next, $realtime));
+    // a port's new epoch begins when its restart ends, before any request of the epoch
+    for (int p = 0; p < 4; p++) begin
+      automatic bit restarting = port_restarting(p);
+      if (restarting_seen[p] && !restarting) tb_port_restart(p, int'(dut.port_epoch[p]), $realtime);
+      restarting_seen[p] = restarting;
+    end
 
     if (dut.u_ctx.settings != settings_seen) begin
       automatic int timeouts[10];
@@ -278,16 +329,42 @@ module tb_top;
   end
 
   // host port
+  // a transfer that meets a reset of the register block may answer in reset
+  bit host_saw_reset = 0;
+
+  always @(posedge dut.register_reset or negedge qspi_cs_n)
+    if (!qspi_cs_n && dut.register_reset) host_saw_reset = 1;
+
   task automatic host_write(logic [23:0] address, logic [31:0] data);
     logic [7:0] status;
+    host_saw_reset = dut.register_reset;
     u_host.write(address, data, status);
-    tb_host_result(1, int'(address), int'(data), int'(status));
+    if (host_saw_reset) tb_host_in_reset(1, int'(address), int'(data), int'(status));
+    else tb_host_result(1, int'(address), int'(data), int'(status));
   endtask
 
   task automatic host_read(logic [23:0] address, output logic [31:0] data);
     logic [7:0] status;
+    host_saw_reset = dut.register_reset;
     u_host.read(address, data, status);
-    tb_host_result(0, int'(address), int'(data), int'(status));
+    if (host_saw_reset) tb_host_in_reset(0, int'(address), int'(data), int'(status));
+    else tb_host_result(0, int'(address), int'(data), int'(status));
+  endtask
+
+  // chip select raised after a given number of clocks
+  task automatic host_cut(bit write, logic [23:0] address, logic [31:0] data, int clocks);
+    logic [7:0] command;
+    logic [3:0] ignored;
+    command = write ? 8'h02 : 8'h0B;
+    u_host.cs_n = 0;
+    #(u_host.OUTPUT_DELAY);
+    for (int clock = 0; clock < clocks; clock++)
+      if (clock < 2) u_host.clock_out(command[4*(1-clock) +: 4]);
+      else if (clock < 8) u_host.clock_out(address[4*(7-clock) +: 4]);
+      else if (write && clock < 16) u_host.clock_out(data[4*(15-clock) +: 4]);
+      else u_host.clock_in(ignored);
+    u_host.finish_transfer();
+    tb_host_cut(int'(write), int'(address), int'(data), clocks);
   endtask
 
   task automatic flush();
@@ -303,8 +380,8 @@ module tb_top;
       tb_error($sformatf("flush not completed, FLUSH reads %h", value));
   endtask
 
-  // sdram image against the model, every set either side touched
-  task automatic compare_image();
+  // sdram image against the model, or into the model, every set either side touched
+  function automatic void walk_image(bit load);
     int sets;
     int number;
     int words[8];
@@ -319,9 +396,18 @@ module tb_top;
                             int'(context_sector(15'(set_index), 2'(part >> 2), 2'(part & 3)));
         sector = u_sdram_model.read_sector(20'(number));
         for (int beat = 0; beat < 8; beat++) words[beat] = sector[32*beat +: 32];
-        tb_compare_sector(number, words);
+        if (load) tb_load_sector(number, words);
+        else tb_compare_sector(number, words);
       end
     end
+  endfunction
+
+  function automatic void reload_image();
+    walk_image(1);
+  endfunction
+
+  task automatic compare_image();
+    walk_image(0);
   endtask
 
   task automatic compare_counters();
@@ -401,13 +487,20 @@ module tb_top;
     endcase
   endtask
 
+  // a receive clock runs while the case has not stopped it and its link's relay is closed
+  bit [3:0] clock_stopped = '0;
+  bit [1:0] relay_open = '0;
+
+  task automatic update_sources();
+    port[0].u_source.running = !clock_stopped[0] && !relay_open[0];
+    port[1].u_source.running = !clock_stopped[1] && !relay_open[0];
+    port[2].u_source.running = !clock_stopped[2] && !relay_open[1];
+    port[3].u_source.running = !clock_stopped[3] && !relay_open[1];
+  endtask
+
   task automatic set_running(int which, bit running);
-    case (which)
-      0: port[0].u_source.running = running;
-      1: port[1].u_source.running = running;
-      2: port[2].u_source.running = running;
-      default: port[3].u_source.running = running;
-    endcase
+    clock_stopped[which & 3] = !running;
+    update_sources();
   endtask
 
   // a domain reset is forced on the synchronized reset that the top distributes
@@ -419,11 +512,18 @@ module tb_top;
       2: begin force dut.rx_reset[2] = 1; #(duration * 1.0); release dut.rx_reset[2]; end
       3: begin force dut.rx_reset[3] = 1; #(duration * 1.0); release dut.rx_reset[3]; end
       4: begin force dut.tx_reset = 1; #(duration * 1.0); release dut.tx_reset; end
-      5: begin force dut.engine_reset = 1; force dut.ctx_reset = 1; #(duration * 1.0);
-                release dut.engine_reset; release dut.ctx_reset; end
+      5: begin force dut.engine_reset = 1; force dut.u_resets.ctx_reset = 1; #(duration * 1.0);
+                release dut.engine_reset; release dut.u_resets.ctx_reset; end
       8: begin force dut.sdram_reset = 1; #(duration * 1.0); release dut.sdram_reset; end
       default: tb_error($sformatf("reset of domain %0d is not possible on this bench yet", domain));
     endcase
+  endtask
+
+  // the supervisor's restart request, into both synchronizers that it drives
+  task automatic restart_engine(longint duration);
+    force dut.engine_restart = 1;
+    #(duration * 1.0);
+    release dut.engine_restart;
   endtask
 
   task automatic sdram_stall(longint duration);
@@ -442,6 +542,182 @@ module tb_top;
     release dut.u_sdram.local_command_ready;
   endtask
 
+  // bypass relays
+  // A relay releases when its heartbeat has held one level for 100 us. It then
+  // joins the link's two PHYs, so the FPGA loses both receive clocks of the link
+  // until the heartbeat toggles again and the PHYs have linked up.
+  localparam realtime HEARTBEAT_HALF_PERIOD = 50000.0;
+  bit relays_modelled = 0;
+  realtime relay_link_up = 20000.0;
+  realtime heartbeat_edge [2] = '{0.0, 0.0};
+  realtime heartbeat_last_edge [2];
+  realtime relay_released_at [2];
+  realtime heartbeat_restart [2] = '{-1.0, -1.0};
+  int relay_releases [2] = '{0, 0};
+
+  always @(heartbeat_a) begin
+    heartbeat_edge[0] = $realtime;
+    if (relay_open[0] && heartbeat_restart[0] < 0) heartbeat_restart[0] = $realtime;
+  end
+
+  always @(heartbeat_b) begin
+    heartbeat_edge[1] = $realtime;
+    if (relay_open[1] && heartbeat_restart[1] < 0) heartbeat_restart[1] = $realtime;
+  end
+
+  initial
+    forever begin
+      #1000;
+      for (int link = 0; link < 2; link++)
+        if (relays_modelled && !relay_open[link] && $realtime - heartbeat_edge[link] > 100000.0) begin
+          relay_open[link] = 1;
+          relay_releases[link]++;
+          relay_released_at[link] = $realtime;
+          heartbeat_last_edge[link] = heartbeat_edge[link];
+          heartbeat_restart[link] = -1.0;
+          $display("%.1f us: relays of link %s released", $realtime / 1000.0, link == 0 ? "A" : "B");
+          update_sources();
+        end else if (relay_open[link] && heartbeat_restart[link] >= 0
+                     && $realtime - heartbeat_restart[link] >= relay_link_up) begin
+          relay_open[link] = 0;
+          $display("%.1f us: relays of link %s closed, heartbeat restarted at %.1f us", $realtime / 1000.0,
+                   link == 0 ? "A" : "B", heartbeat_restart[link] / 1000.0);
+          update_sources();
+        end
+    end
+
+  // supervisor checks, timed from the last fault
+  realtime fault_at = 0.0;
+  string fault_name = "start";
+  int releases_at_fault [2] = '{0, 0};
+  int restarts_at_fault = 0;
+  int engine_restarts = 0;
+
+  always @(posedge dut.engine_restart) engine_restarts++;
+
+  task automatic note_fault(string name);
+    fault_at = $realtime;
+    fault_name = name;
+    releases_at_fault = relay_releases;
+    restarts_at_fault = engine_restarts;
+  endtask
+
+  function automatic string fault_text(int which);
+    case (which)
+      0: return "the SDRAM reads stalled";
+      1: return "receive clock 0 stopped";
+      2: return "receive clock 1 stopped";
+      3: return "receive clock 2 stopped";
+      4: return "receive clock 3 stopped";
+      5: return "the context clock stopped";
+      default: return "the mark";
+    endcase
+  endfunction
+
+  function automatic bit link_in_service(int link);
+    return link == 0 ? dut.link_in_service[0] : dut.link_in_service[1];
+  endfunction
+
+  task automatic check_heartbeat_stop(int link, longint limit_us);
+    string name;
+    realtime give_up, stopped;
+    name = link == 0 ? "A" : "B";
+    give_up = fault_at + limit_us * 1000.0 + 100000.0 + 2000.0;
+    while (relay_releases[link] == releases_at_fault[link] && $realtime < give_up) #1000;
+    if (relay_releases[link] == releases_at_fault[link]) begin
+      $display("supervisor: heartbeat %s still running %.1f us after %s, limit %0d us", name,
+               ($realtime - fault_at) / 1000.0, fault_name, limit_us);
+      tb_error($sformatf("heartbeat %s did not stop within %0d us of %s", name, limit_us, fault_name));
+      return;
+    end
+    // the heartbeat has stopped from the first edge it misses, half a period after its last one
+    stopped = heartbeat_last_edge[link] + HEARTBEAT_HALF_PERIOD - fault_at;
+    $display("supervisor: heartbeat %s stopped %.1f us after %s (last edge at %.1f us), limit %0d us", name,
+             stopped / 1000.0, fault_name, (heartbeat_last_edge[link] - fault_at) / 1000.0, limit_us);
+    if (stopped > limit_us * 1000.0)
+      tb_error($sformatf("heartbeat %s stopped %.1f us after %s, limit %0d us", name, stopped / 1000.0, fault_name,
+                         limit_us));
+  endtask
+
+  // links 0 and 1 back in service, 2 and 3 in their probe with the relays closed again
+  task automatic check_service(int which, longint limit_us);
+    string name, state;
+    realtime give_up;
+    int link;
+    bit probe;
+    link = which & 1;
+    probe = which >= 2;
+    name = link == 0 ? "A" : "B";
+    state = probe ? "probing with its relays closed" : "back in service";
+    give_up = $realtime + limit_us * 1000.0;
+    while (!((probe || link_in_service(link)) && !relay_open[link]
+             && relay_releases[link] > releases_at_fault[link]) && $realtime < give_up) #1000;
+    if (!((probe || link_in_service(link)) && !relay_open[link] && relay_releases[link] > releases_at_fault[link])) begin
+      $display("supervisor: link %s not %s %.1f us after %s", name, state, ($realtime - fault_at) / 1000.0,
+               fault_name);
+      tb_error($sformatf("link %s not %s within %0d us", name, state, limit_us));
+      return;
+    end
+    $display("supervisor: link %s %s %.1f us after %s, %.1f us after its relays released", name, state,
+             ($realtime - fault_at) / 1000.0, fault_name, ($realtime - relay_released_at[link]) / 1000.0);
+  endtask
+
+  // counts since the last fault: 0 and 1 relay releases of link A and B, 2 engine restarts
+  task automatic check_count(int what, longint expected);
+    int seen;
+    string name;
+    case (what)
+      0: begin seen = relay_releases[0] - releases_at_fault[0]; name = "relay releases of link A"; end
+      1: begin seen = relay_releases[1] - releases_at_fault[1]; name = "relay releases of link B"; end
+      default: begin seen = engine_restarts - restarts_at_fault; name = "engine restarts"; end
+    endcase
+    $display("supervisor: %0d %s since %s", seen, name, fault_name);
+    if (seen != expected) tb_error($sformatf("%0d %s since %s, expected %0d", seen, name, fault_name, expected));
+  endtask
+
+  task automatic stop_context_clock(longint duration);
+    note_fault(fault_text(5));
+    force dut.ctx_clk = 1'b0;
+    #(duration * 1.0);
+    release dut.ctx_clk;
+  endtask
+
+  // port restarts and receive resets, for the harness's lost-frame bounds
+  for (genvar p = 0; p < 4; p++) begin : restart_watch
+    always @(dut.port[p].u_ingress.port_reset_rx) tb_port_reset(p, int'(dut.port[p].u_ingress.port_reset_rx), $realtime);
+    always @(dut.rx_reset[p]) tb_rx_reset(p, int'(dut.rx_reset[p]), $realtime);
+  end
+
+  // board reset and loss of lock
+  // The design clears every tag sector after such a reset, which the bench
+  // skips for time, so the SDRAM model's memory is cleared instead. A loss of
+  // lock is forced on LOCK with the clocks running, because a stopped
+  // oscillator stops the SDRAM clock between two commands and the SDRAM model
+  // counts its timing in clock cycles.
+  task automatic wait_for_design(realtime limit);
+    wait (dut.pll_locked || $realtime > limit);
+    while ((dut.engine_reset || dut.tx_reset || dut.sdram_reset || !dut.u_sdram.init_done) && $realtime < limit) #100;
+    if ($realtime >= limit) tb_error("design not out of reset after 200 us");
+
+    // the banks clear their 1,024 entries (about 11 us) before they take an operation
+    #12000;
+  endtask
+
+  task automatic whole_reset(bit board, longint duration);
+    logic [31:0] value;
+    if (board) board_reset_n = 0;
+    else force dut.pll_locked = 1'b0;
+    #1000;
+    u_sdram_model.memory_clear();
+    tb_whole_reset($realtime);
+    host_read(24'h000000, value);
+    if (duration > 1000) #((duration - 1000) * 1.0);
+    board_reset_n = 1;
+    release dut.pll_locked;
+    wait_for_design($realtime + 200000.0);
+    host_read(24'h000000, value);
+  endtask
+
   // burst count each microsecond, for the bandwidth over the traffic
   int burst_history[$];
 
@@ -457,7 +733,6 @@ module tb_top;
     int errors, kind, which, address, data, line;
     longint value;
     logic [31:0] read_data;
-    realtime limit;
 
     if (!$value$plusargs("case=%s", path)) path = "";
     if (!$value$plusargs("test=%s", test)) test = "tb_top";
@@ -468,13 +743,7 @@ module tb_top;
 
     #1000;
     board_reset_n = 1;
-    limit = $realtime + 200000.0;
-    wait (dut.pll_locked || $realtime > limit);
-    while ((dut.engine_reset || dut.tx_reset || dut.sdram_reset || !dut.u_sdram.init_done) && $realtime < limit) #100;
-    if ($realtime >= limit) tb_error("design not out of reset after 200 us");
-
-    // the banks clear their 1,024 entries (about 11 us) before they take an operation
-    #12000;
+    wait_for_design($realtime + 200000.0);
     host_read(24'h000000, read_data);
     host_read(24'h000004, read_data);
 
@@ -496,6 +765,19 @@ module tb_top;
         17: phy_check(line, which, address, data);
         18: host_poll(line, 24'(address), data, 32'(value), which);
         19: check_irq(line, value);
+        40: compare_counters();
+        41: restart_engine(value);
+        20: begin relays_modelled = value != 0; if (value > 1) relay_link_up = value * 1.0; end
+        21: note_fault(fault_text(which));
+        22: stop_context_clock(value);
+        23: check_heartbeat_stop(which, value);
+        24: check_service(which, value);
+        25: check_count(which, value);
+        26: whole_reset(1, value);
+        27: whole_reset(0, value);
+        28: host_cut(which != 0, 24'(address), data, int'(value));
+        29: if (which == 0) fork sdram_hold(value); join_none
+            else fork sdram_stall(value); join_none
         default: tb_error($sformatf("line %0d: command %0d", line, kind));
       endcase
     end

@@ -412,6 +412,16 @@ Sector ColdImage::context_sector(uint32_t set, int way, int sector) const {
   return found == sets_.end() ? Sector{} : found->second.context[way][sector];
 }
 
+// an engine restart reloads the image from the SDRAM, sector by sector
+void ColdImage::load_tag_sector(uint32_t set, const Sector& sector) { sets_[set].tag = sector; }
+
+void ColdImage::load_context_sector(uint32_t set, int way, int sector, const Sector& data) {
+  if (way < 0 || way >= WAYS || sector < 0 || sector > 3)
+    throw std::out_of_range("load_context_sector: way " + std::to_string(way) + " sector " +
+                            std::to_string(sector));
+  sets_[set].context[way][sector] = data;
+}
+
 bool ColdImage::touched_set(uint32_t set) const { return sets_.count(set) != 0; }
 
 std::vector<uint32_t> ColdImage::touched_sets() const {

@@ -191,6 +191,8 @@ class ColdImage {
 
   Sector tag_sector(uint32_t set) const;
   Sector context_sector(uint32_t set, int way, int sector) const;
+  void load_tag_sector(uint32_t set, const Sector&);
+  void load_context_sector(uint32_t set, int way, int sector, const Sector&);
   int find_way(u128 mkey) const;
   bool touched_set(uint32_t set) const;
   std::vector<uint32_t> touched_sets() const;

@@ -1248,6 +1248,36 @@ void test_sector_layout() {
   CHECK_EQ(firewall_engine(plain_ack, &odd, true, 0, off).reason, REASON_NO_CONTEXT);
 }
 
+// an image reloaded sector by sector finds and evaluates the same connection,
+// and an image reloaded with empty sectors has lost it
+void test_reload() {
+  Session session;
+  session.send(0, "S", 1000, 0, 65535);
+  session.send(1, "SA", 5000, 1001, 65535);
+  uint32_t set = set_of(kFlowMixed);
+
+  Session copy;
+  copy.image.load_tag_sector(set, session.image.tag_sector(set));
+  for (int way = 0; way < WAYS; way++)
+    for (int sector = 0; sector < 4; sector++)
+      copy.image.load_context_sector(set, way, sector, session.image.context_sector(set, way, sector));
+  CHECK_EQ(copy.image.find_way(kFlowMixed), session.image.find_way(kFlowMixed));
+  CHECK_EQ(copy.state(), TCP_SYN_RECV);
+  Verdict verdict = copy.send(0, "A", 1001, 5001, 65535);
+  CHECK_EQ(verdict.reason, REASON_ACCEPTED);
+  CHECK_EQ(copy.state(), TCP_ESTABLISHED);
+
+  session.image.load_tag_sector(set, Sector{});
+  CHECK_EQ(session.image.find_way(kFlowMixed), -1);
+  bool thrown = false;
+  try {
+    session.image.load_context_sector(set, WAYS, 0, Sector{});
+  } catch (const std::out_of_range&) {
+    thrown = true;
+  }
+  CHECK(thrown);
+}
+
 void test_describe() {
   Session session;
   Request request = session.request(1, "FA", 5, 6, 7, 8, -1);
@@ -1282,6 +1312,7 @@ int main() {
   test_table_full();
   test_allocation_image();
   test_sector_layout();
+  test_reload();
   test_describe();
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed == 0 ? 0 : 1;

@@ -38,6 +38,8 @@ module cold_unit import ct_pkg::*; #(
   output logic flush_busy,
   output logic engine_fault,
   input  logic fault_clear,
+  input  logic tags_kept,
+  output logic tag_clear_done,
 
   output logic sdram_command_valid,
   input  logic sdram_command_ready,
@@ -231,7 +233,6 @@ module cold_unit import ct_pkg::*; #(
   slot_t free_slot;
   logic free_slot_found;
 
-  logic tag_clear_done;
   request_t lookup_register;
   entry_index_t sequencer_entry;
   logic [MISS_ENTRIES-1:0] entry_expired;
@@ -1660,9 +1661,11 @@ module cold_unit import ct_pkg::*; #(
       if (evict_merge[bank]) wb_insert_data = wb_insert_data | evict_register[bank].sector;
   end
 
+  // after an engine restart the SDRAM still holds valid tag sectors, and the
+  // clear is skipped so that every connection keeps its context
   always_ff @(posedge clk)
     if (reset) begin
-      tag_clear_next <= '0;
+      tag_clear_next <= tags_kept ? CLEAR_BITS'(TAG_CLEAR_SETS) : '0;
       tag_clear_done <= 1'b0;
       tag_clear_last <= 1'b0;
     end else begin

@@ -91,7 +91,7 @@ module elkton_ct_top import ct_pkg::*; #(
   logic [3:0] rx_reset;
   logic tx_reset;
   logic sdram_reset;
-  logic ctx_reset;
+  logic register_reset;
   logic engine_reset;
   logic domain_hold;
   logic [3:0] rx_hold;
@@ -111,7 +111,7 @@ module elkton_ct_top import ct_pkg::*; #(
     .rx_reset(rx_reset),
     .tx_reset(tx_reset),
     .sdram_reset(sdram_reset),
-    .ctx_reset(ctx_reset),
+    .register_reset(register_reset),
     .engine_reset(engine_reset)
   );
 
@@ -203,6 +203,8 @@ module elkton_ct_top import ct_pkg::*; #(
   logic flush_busy;
   logic engine_fault;
   logic fault_clear;
+  logic tags_kept;
+  logic tag_clear_done;
   logic [3:0][15:0] oldest_unresolved_age;
   logic [3:0] late_verdict_pulse;
   logic [3:0] stale_epoch_pulse;
@@ -234,6 +236,8 @@ module elkton_ct_top import ct_pkg::*; #(
     .flush_busy(flush_busy),
     .engine_fault(engine_fault),
     .fault_clear(fault_clear),
+    .tags_kept(tags_kept),
+    .tag_clear_done(tag_clear_done),
     .oldest_unresolved_age(oldest_unresolved_age),
     .late_verdict_pulse(late_verdict_pulse),
     .stale_epoch_pulse(stale_epoch_pulse),
@@ -253,6 +257,13 @@ module elkton_ct_top import ct_pkg::*; #(
     .trace_policy_verdict(),
     .trace_policy_request()
   );
+
+  // The tag sectors are cleared once after a board reset or a pll loss. An
+  // engine restart keeps them, so a connection finds the context that the
+  // SDRAM holds.
+  always_ff @(posedge ctx_clk)
+    if (register_reset) tags_kept <= 1'b0;
+    else if (tag_clear_done) tags_kept <= 1'b1;
 
   // sdram
   sdram_subsystem #(
@@ -335,7 +346,8 @@ module elkton_ct_top import ct_pkg::*; #(
     .METER(METER)
   ) u_registers (
     .clk(ctx_clk),
-    .reset(ctx_reset),
+    .reset(register_reset),
+    .engine_reset(engine_reset),
     .host_request(host_request),
     .host_write(host_write),
     .host_address(host_address),

@@ -3,6 +3,7 @@ module registers import ct_pkg::*; #(
 ) (
   input  logic clk,
   input  logic reset,
+  input  logic engine_reset,
 
   // host front end, qspi clock
   input  logic host_request,
@@ -189,7 +190,7 @@ module registers import ct_pkg::*; #(
       end
       ADDRESS_FLUSH: begin
         read_value = {30'd0, flush_completed, flush_busy};
-        writable = 1'b1;
+        writable = !engine_reset;
       end
       ADDRESS_STATUS: read_value = {23'd0, flush_busy, engine_fault || status_sync[7], status_sync[6:0]};
       ADDRESS_FAULT_CLEAR: writable = 1'b1;
@@ -330,8 +331,10 @@ module registers import ct_pkg::*; #(
     end
 
   // flush completion: busy seen high after the start and fallen since
+  // An engine restart drops the hot tier, so a flush that it cuts short is
+  // never reported as completed.
   always_ff @(posedge clk)
-    if (reset) begin
+    if (reset || engine_reset) begin
       flush_completed <= 1'b0;
       flush_watch <= 1'b0;
       flush_seen_busy <= 1'b0;

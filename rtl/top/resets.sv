@@ -12,11 +12,12 @@ module resets (
   output logic [3:0] rx_reset,
   output logic tx_reset,
   output logic sdram_reset,
-  output logic ctx_reset,
+  output logic register_reset,
   output logic engine_reset
 );
 
   logic hold_all;
+  logic ctx_reset;
   logic sdram_restart;
   logic engine_restart_ctx;
 
@@ -37,29 +38,23 @@ module resets (
     );
   end
 
-  reset_sync u_clk125_reset (
+  // The sdram controller restarts with every reset of the engine, because a
+  // command that it took before the reset would otherwise answer, with a read
+  // or a write-done token, into the restarted cold-tier unit. engine_reset is
+  // a register of the context clock and may take the lane alone.
+  reset_sync #(.WIDTH(2)) u_clk125_reset (
     .clk(clk125),
-    .async_reset(hold_all),
-    .reset(tx_reset)
+    .async_reset({engine_restart | engine_reset, hold_all}),
+    .reset({sdram_restart, tx_reset})
   );
 
-  reset_sync u_ctx_reset (
+  // The register block keeps its settings and statistics over an engine
+  // restart and over a reset of the context domain alone, so its lane takes
+  // only a board reset and a pll loss.
+  reset_sync #(.WIDTH(3)) u_ctx_reset (
     .clk(ctx_clk),
-    .async_reset(hold_all),
-    .reset(ctx_reset)
-  );
-
-  // engine restart: context core, port context sides and the sdram subsystem, registers kept
-  reset_sync u_sdram_restart (
-    .clk(clk125),
-    .async_reset(engine_restart),
-    .reset(sdram_restart)
-  );
-
-  reset_sync u_engine_restart (
-    .clk(ctx_clk),
-    .async_reset(engine_restart),
-    .reset(engine_restart_ctx)
+    .async_reset({osc_reset | ~pll_locked, engine_restart, hold_all}),
+    .reset({register_reset, engine_restart_ctx, ctx_reset})
   );
 
   // the combined resets fan out over whole units, so each leaves a register,

@@ -54,7 +54,7 @@ module cold_unit_test import ct_pkg::*; #(
     .bank_age_valid(4'b0), .bank_age_present(4'b0), .bank_age_expired(4'b0),
     .verdict_valid, .verdict_ready, .verdict, .verdict_request,
     .settings, .now_seconds(now_seconds32[15:0]), .now_seconds32,
-    .flush_start, .flush_busy, .engine_fault, .fault_clear,
+    .flush_start, .flush_busy, .engine_fault, .fault_clear, .tags_kept(1'b0), .tag_clear_done(),
     .sdram_command_valid, .sdram_command_ready, .sdram_command,
     .sdram_read_valid, .sdram_read_ready, .sdram_read,
     .sdram_write_done_valid, .sdram_write_done_id

@@ -17,6 +17,7 @@ module cold_unit import ct_pkg::*; #(
   input  config_t settings, input logic [15:0] now_seconds, input logic [31:0] now_seconds32,
   input  logic flush_start, output logic flush_busy,
   output logic engine_fault, input logic fault_clear,
+  input  logic tags_kept, output logic tag_clear_done,
   output logic sdram_command_valid, input logic sdram_command_ready, output sdram_command_t sdram_command,
   input  logic sdram_read_valid, output logic sdram_read_ready, input sdram_read_t sdram_read,
   input  logic sdram_write_done_valid, input logic [SDRAM_ID_BITS-1:0] sdram_write_done_id
@@ -38,6 +39,7 @@ module cold_unit import ct_pkg::*; #(
   assign lookup_ready = !reset && waiting.size() < 64;
   assign flush_busy = 1'b0;
   assign engine_fault = 1'b0;
+  assign tag_clear_done = !reset;
   assign sdram_command_valid = 1'b0;
   assign sdram_command = '0;
   assign sdram_read_ready = 1'b1;

@@ -30,6 +30,9 @@ module tb_ctx_core;
   verdict_t trace_policy_verdict;
   request_t trace_policy_request;
 
+  logic tags_kept = 1'b0;
+  logic tag_clear_done;
+
   ctx_core #(.CYCLES_PER_SECOND(CYCLES_PER_SECOND), .TAG_CLEAR_SETS(0)) dut (.*);
 
   // what each port has sent, and what the design has decided

@@ -103,6 +103,7 @@ module tb_host_port;
   ) u_registers (
     .clk(ctx_clk),
     .reset(ctx_reset),
+    .engine_reset(ctx_reset),
     .host_request(host_request),
     .host_write(host_write),
     .host_address(host_address),

@@ -62,6 +62,7 @@ module tb_statistics_reset;
   ) u_registers (
     .clk(ctx_clk),
     .reset(ctx_reset),
+    .engine_reset(ctx_reset),
     .host_request(host_request),
     .host_write(host_write),
     .host_address(host_address),

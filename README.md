@@ -109,10 +109,20 @@ was run and what was not.
   read capture edge at power-up. All external timing figures are assumed
   and marked so.
 * The SDRAM output enable register sits in the fabric, not the I/O cell.
-* Top-level tests of a reset of each clock domain alone in mid-traffic
-  (only an idle receive reset is tested), of a stalled SDRAM, a stopped
-  context clock, the heartbeat and the bypass probe are planned, not
-  written. The supervisor and host port have unit tests only.
+* A receive clock that stops resets its port's frame path only when the
+  clock returns, because the combined frame-path reset is a register on
+  the receive clock (`supervisor_rxc_stop`, about 1 ms late). The clock
+  and reset plan says that the path is reset on both sides whenever the
+  receive domain is.
+* A loss of lock is tested by forcing the PLL's LOCK low with the clocks
+  running. Stopping the oscillator halts the SDRAM clock between an
+  activate and the read held in the output register, and the SDRAM model
+  then reports a tRCD violation counted in cycles and ends the run.
+* The bypass relay model holds a released link's frames back instead of
+  passing them around the tracker, and the start-up probe always uses the
+  5 s reset value of PROBE_WINDOW, so the receive-clock and context-clock
+  cases first stop the context clock for 30 us to bring both links into
+  service.
 * Not run: coverage, the netlist smoke test, the four-state Icarus run,
   and the meter and VLAN images.
 * The full-load run's stimulus lets acknowledgements run ahead of data, so
@@ -120,19 +130,30 @@ was run and what was not.
   it lasts 2.3 ms, so long-term drift is not covered.
 * With the VLAN ID, the mix's shifts reach only three of the set bits from
   the VLAN field; they must be revisited with that option.
-* The MDIO master and the interrupt have unit tests only
-  (`tb_mdio_master` against a PHY model, `tb_host_port` for the MDIO and
-  interrupt registers and `host_irq`). No top-level test issues an MDIO
-  command or watches `host_irq`, and the counter near-wrap event is
-  tested only from a count preset just below 2^63 in the statistics RAM.
-* A reset of the context domain alone clears every host register and the
-  statistics, because the register block takes the context reset, which
-  the PLL lock and the domain hold both drive. The supervisor's engine
-  restart keeps them. The testbench's reference model does not follow a
-  context-domain reset or an engine restart (it neither empties its hot
-  tier nor reloads its cold image), and no testbench access to the SDRAM
-  model's memory exists for that. Both were found by reading the code at
-  commit 2728b74 and are not yet tested.
+* The counter near-wrap interrupt event is tested only from a count
+  preset just below 2^63 in the statistics RAM (`tb_host_port`).
+* An engine restart (the supervisor's, or a reset of the context domain
+  alone) keeps the registers, counters, snapshots and the SDRAM's contexts,
+  and the testbench reloads the model's image from the SDRAM model at each
+  one (`engine_restart_keeps`). Only the testbench's forced resets reach
+  this path: the supervisor's engine fault and age restarts are not
+  produced by a fault in any test. The harness does not predict which
+  frames a restarting port refuses (counter 4), so no test restarts the
+  engine while a frame is on the wire.
+* A connection allocated shortly before an engine restart can leave a tag
+  sector whose way is valid while its hot sector was never written. The
+  key then takes another way, and the orphan way, in state NONE, stays
+  valid. The final image of `engine_restart_keeps` holds four such ways
+  (the design and the model agree on them). Aging as specified never frees
+  a way in state NONE, so each such loss costs its set a way until a board
+  reset clears the tags.
+* The SDRAM controller restarts with every engine reset and then waits its
+  full power-up time (12,500 `clk125` cycles, 100 us) before it takes a
+  command, while the cold-tier unit times a read from its issue (2,000
+  context cycles, 21 us, by default). A miss in the first 80 us after a
+  restart can therefore time out, raise the engine fault and start another
+  restart. This was read from the code, not simulated, because the
+  testbench shortens the power-up wait to 200 cycles.
 * The SDRAM and packet-buffer crossings, the receive counters and the
   first-window start-up are described in `doc/`; the routed crossing
   bounds are checked by `flow/crossing_check.py` only on a routed seed.
