@@ -139,10 +139,11 @@ it to the table, so the handler sees a released entry two cycles after the
 miss table does.
 
 The read issuer picks the next entry that needs a read, in turn after the
-last one picked, loads its sector number, searches the write-back buffer
-and decides, one cycle each. The pick is registered from the entries' read
-flags, with the issuer's own entry masked, since only the issuer takes an
-entry out of that set. The read flags are registered from the entries' next
+last one picked, searches the write-back buffer and decides, one cycle
+each. The entry's state and set are read from the pick register as the
+entry is loaded, so the search has its sector number in the next cycle.
+The pick is registered from the entries' read flags, with the issuer's own
+entry masked, since only the issuer takes an entry out of that set. The read flags are registered from the entries' next
 states. A read issue reaches the entry's state a cycle after the decision,
 and the mask holds until then. A tag-ready entry reads the
 tag sector of its set. When the tag sector returns, the four

@@ -193,6 +193,8 @@ initiator becomes the sender's side, both window scales are set to 14
 (the largest, so that no window is underestimated), the sender's side is
 initialized and the other side stays uninitialized. The verdict is
 picked_up. With pickup off the ack is dropped with reason no_context.
+The value of ``pickup_enable`` that counts is the one the request took
+when it entered the context domain (Interface, section Registers).
 
 Window check
 ------------

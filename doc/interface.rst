@@ -140,11 +140,16 @@ engine restart keeps every register, counter and snapshot.
      - DEADLINE
      - RW
      - 562
-     - bits 15:0 verdict deadline in context-clock cycles (6.0 us)
+     - bits 15:0 verdict deadline in context-clock cycles (6.0 us), counted
+       from the cycle in which the request is picked for its lookup. The
+       reorder head's deadline verdict leaves the context core DEADLINE + 1
+       cycles after the slot's allocation (the cycle after the pick), or 4
+       cycles after the port's verdict ahead of it if that is later, plus
+       any cycles in which the port takes no verdict
    * - 0x000018
      - MISS_BOUND
      - RW
-     - 16
+     - 7
      - bits 4:0 miss-table entries that may be in use, 1 to 16
    * - 0x00001C
      - SDRAM_TIMEOUT
@@ -253,6 +258,28 @@ engine restart keeps every register, counter and snapshot.
    * - 16
      - pickup enable (not a pass bit)
      - 1
+
+A request takes the class pass bits and ``pickup_enable`` in the cycle it
+enters the context domain, when the context core takes it from its port's
+request FIFO. It keeps these values through the banks, the miss table and
+its replay after a fill, so the decision to allocate a way on pickup and
+the engine's verdict always use the same value. The other settings are
+read where they are used, and a request already in the context domain
+when one of them changes may see either value.
+
+.. list-table:: Where a request reads its settings
+   :header-rows: 1
+
+   * - Setting
+     - Read
+   * - POLICY bits 5:1 and 16
+     - when the request enters the context domain
+   * - TIMEOUT_s
+     - by the engine when it evaluates the request
+   * - POLICY bits 8, 10 and 11, MISS_BOUND, SDRAM_TIMEOUT
+     - by the cold-tier unit when it admits the miss or gives the verdict
+   * - POLICY bit 9, DEADLINE
+     - by the context core's deadline check while the request waits
 
 .. list-table:: Counters of each port
    :header-rows: 1

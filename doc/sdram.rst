@@ -18,12 +18,12 @@ asynchronous FIFOs. Accesses are served in command order.
      - Contents
    * - ``sdram_subsystem``
      - both
-     - command FIFO (4 x 282 bits), read FIFO (4 x 261 bits), token FIFO
+     - command FIFO (4 x 282 bits), read FIFO (8 x 261 bits), token FIFO
        (16 x 5 bits), controller, I/O cells
    * - ``sdram_controller``
      - ``sdram_clk``
-     - power-up, refresh, access scheduling, read training, read and token
-       queues of four entries each
+     - power-up, refresh, access scheduling, read training, token queue of
+       four entries
    * - ``sdram_io``
      - ``sdram_clk``
      - ``ODDRX1F`` on every output (D0 = D1), ``IDDRX1F`` on every DQ input,
@@ -152,10 +152,22 @@ Command sequence
      - write of the training sector, then a read of it
      - until the pattern is found (at most 15 cycles after the read)
 
-An access waits for its bank, for the data bus and for room in the return
-queue, then issues an activate, and three cycles later a read or write
+An access waits for its bank, for the data bus and for room on its return
+path, then issues an activate, and three cycles later a read or write
 with A10 high. Write data leaves with the write command, one beat a cycle.
 The spacing rules below are loaded as counters at each activate.
+
+The kind and location of the command at the head of the command FIFO are
+registered from the FIFO word at its read pointer in every cycle, so the
+activate decision can act in the first cycle in which the synchronized
+write pointer shows the command. The word is then sampled one cycle after
+it was written at the latest, and a new head needs one cycle after the
+take of the previous command. A read is written into the read FIFO with
+its last beat. Its credit counts the reads between activate and that write
+together with the read FIFO's fill as the write side sees it, and an
+activate needs a total below 7, since the count lags by a cycle. The read
+FIFO therefore never refuses a word, and the context side can hold
+``read_ready`` low for any time.
 
 .. list-table:: Activate spacing (cycles from one activate to the next)
    :header-rows: 1
@@ -204,16 +216,16 @@ cycles. Refresh takes about 22 of every 1,900 cycles (1.2 percent).
      - MB/s
      - Against 350 MB/s
    * - reads
-     - 415.6
+     - 415.9
      - +19 percent
    * - writes
-     - 404.3
-     - +16 percent
+     - 404.1
+     - +15 percent
    * - two reads to one write (a miss with a dirty victim)
-     - 395.4
+     - 395.6
      - +13 percent
    * - one read to one write
-     - 386.3
+     - 386.4
      - +10 percent
 
 The figures are from the subsystem unit test, measured at the context-side

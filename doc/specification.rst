@@ -146,33 +146,122 @@ and any wait behind earlier frames of the same port.
      - Worst case
    * - request crossing, rx to context clock
      - 0.06 us
-   * - miss with B = 16 misses ahead, (B + 2) x 344 ns
-     - 6.19 us
+   * - intake and lookup pick, with the other three ports ahead (19 cycles)
+     - 0.20 us
+   * - miss with B = 7 misses ahead, (B + 2) x 779 ns
+     - 7.01 us
    * - verdict crossing, context clock to clk125, and egress start
      - 0.08 us
    * - total
-     - 6.33 us
+     - 7.35 us
 
-The worst service time of one miss is 344 ns: a tag read and a dependent
-hot sector read, each an activate, CAS latency 3 and a burst of eight
-(14 cycles of 8 ns), one bank conflict with a precharge, one read-to-write
-turnaround, a refresh, and the command and data crossings. With B misses
-ahead and two unloaded misses for the frame itself (a dirty eviction and
-its refetch), the bound B = 16 keeps the lookup below 7.8 us.
+The worst service time of one miss is 779 ns, from the cold unit's tag
+read command to the data of its hot sector read. The table below derives it
+from the cycle counts of the design, with SDRAM cycles of 8 ns and context
+cycles of 10.67 ns. A crossing is counted with its first synchronizer edge
+a full cycle after the write, which is the case when the two clock edges
+coincide.
 
-The verdict deadline (DEADLINE, 562 cycles, 6.0 us from the request's
-arrival in the context clock) holds the limit where this derivation does not
-reach, for example an SDRAM stall or a long replay queue. A frame whose
-verdict is still missing at its deadline gets the deadline policy. The
-deadline applies at the head of the reorder buffer, so it bounds the wait of
-every frame behind it as well.
+.. list-table:: Service time of one miss
+   :header-rows: 1
 
-A frame also waits for the frames ahead of it on the same port. The frame
-just ahead, if it is 1,518 bytes long and reaches its deadline, leaves at
-most 6.1 us after its own end and finishes 12.2 us later, just as the next
-1,518-byte frame completes, so that frame crosses in 18.3 us. No standing
-queue can add to this, because the egress shortens the gap to 8 bytes
-whenever the next frame already has its verdict (see Egress).
+   * - Step
+     - SDRAM cycles
+     - Context cycles
+     - Time (ns)
+   * - command crossing, write pointer through two ``sdram_clk`` flip-flops
+     - 2
+     -
+     - 16.0
+   * - activate decision on the head command, into the pad registers
+     - 1
+     -
+     - 8.0
+   * - activate to read command (tRCD)
+     - 3
+     -
+     - 24.0
+   * - read command register to the first beat in the capture register:
+       output cells 3, CAS latency 3, data window, input cell and capture
+       register 3 (as trained in the top-level bench)
+     - 9
+     -
+     - 72.0
+   * - seven more beats, the last one written into the read FIFO
+     - 7
+     -
+     - 56.0
+   * - read crossing, write pointer through two context flip-flops, and
+       the cold unit's response register
+     -
+     - 3
+     - 32.0
+   * - one read, unloaded
+     - 22
+     - 3
+     - 208.0
+   * - cold unit from the tag data to the hot read command in the command
+       FIFO: way compare, entry state, read pick, pick with the entry's set,
+       write-back buffer search, decision into the command register, FIFO
+       write
+     -
+     - 7
+     - 74.7
+   * - miss alone, two reads and the cold unit
+     - 44
+     - 13
+     - 490.7
+   * - a write to the same bank just activated ahead of each read
+       (15-cycle bank busy time less the cycle it leads by), twice
+     - 28
+     -
+     - 224.0
+   * - one refresh (tRFC), after the banks are idle
+     - 8
+     -
+     - 64.0
+   * - worst service time of one miss
+     - 80
+     - 13
+     - 778.7
+
+The bank busy time of a write (tRCD, seven more beats, tWR and tRP) covers
+the write-to-read bus spacing of 8 cycles, and the refresh waits for the
+same idle banks, so neither adds further. Refresh comes every 1,900
+cycles, so one miss meets at most one. With B misses ahead and two misses
+for the frame itself (a dirty eviction and its refetch), the bound B = 7
+keeps the verdict path at 7.35 us, below 7.79 us. B is the reset value of
+MISS_BOUND.
+
+The verdict deadline (DEADLINE, 562 cycles, 5.99 us) is applied at the
+head of each port's reorder buffer. It counts from the request's arrival
+stamp, which the context core takes in the cycle in which it picks the
+request from the port's intake for a lookup. The slot is allocated in the
+next cycle. While the head slot still waits for its verdict, the deadline
+verdict leaves the context core exactly DEADLINE + 1 cycles after the
+slot's allocation. A slot that becomes the head after its deadline gets its
+deadline verdict 4 cycles after the verdict ahead of it, and each cycle in
+which the port does not take a verdict delays it by one more. A frame whose
+verdict is still missing at its deadline gets the deadline policy, and the
+deadline bounds the wait of every frame behind the head as well.
+
+The deadline does not cover the wait in the intake before the pick. That
+wait is 3 cycles from the request's acceptance when the lookup register is
+free, and 19 cycles for the last of four ports whose requests arrive
+together. It is longer while the cold unit takes no lookup, for example
+when its 64 request slots are all in use, and the verdict path above then
+holds only for frames that find a slot.
+
+A frame also waits for the frames ahead of it on the same port. With the
+deadline as applied, a verdict leaves the context core at most
+19 + 1 + 562 = 582 cycles (6.21 us) after the request, and reaches the
+egress 6.35 us after the end of its frame. The frame just ahead, if it is
+1,518 bytes long and reaches its deadline, starts 6.35 us after its own end
+and finishes 12.21 us later. The next 1,518-byte frame ends 12.30 us after
+the one ahead, so it starts after its gap 6.35 us after its own end and
+crosses in 18.56 us. No standing queue can add to this, because the egress
+shortens the gap to 8 bytes whenever the next frame already has its
+verdict (see Egress).
 
 Sizes
 ~~~~~
@@ -197,7 +286,7 @@ Sizes
      - the context core takes a port's request every third cycle, 21 times that port's frame rate
    * - miss table
      - 16 entries
-     - the latency derivation above
+     - MISS_BOUND up to 16, reset 7 from the latency derivation above
    * - hot entry
      - 326 bits
      - 256-bit hot sector, 66-bit tag middle part, way, dirty, valid

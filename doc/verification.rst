@@ -86,7 +86,9 @@ design order from the context core's own outputs. It checks the following.
 * Every engine evaluation (``trace_valid`` of a bank) is applied to the
   reference cold image in the order the banks commit it, and the verdict
   reason and pass bit must equal the model's. The bank must be bits 1:0 of
-  the mixed key.
+  the mixed key. The model takes ``pickup_enable`` and the class pass bits
+  from the settings of the cycle in which the request entered the context
+  domain, and every other setting from the cycle of the evaluation.
 * The evaluations of one ingress port for one connection are committed in
   the port's arrival order.
 * Every verdict that leaves the reorder buffer belongs to the next frame of
@@ -94,13 +96,26 @@ design order from the context core's own outputs. It checks the following.
   verdict must match the evaluation of that request. A deadline verdict is
   legal only when at least DEADLINE context cycles have passed since the
   request was accepted and the engine had not answered more than 16 cycles
-  earlier. A miss-full verdict is legal only while at least MISS_BOUND other
+  earlier. It must leave the context core DEADLINE + 1 cycles after its
+  reorder slot was allocated, or 4 cycles after the port's verdict ahead of
+  it if that is later, plus the cycles in which the port took no verdict,
+  and neither earlier nor later. A miss-full verdict is legal only while at least MISS_BOUND other
   keys are unresolved or were active in the last 256 cycles. An entry can
   outlive its last request while its tag write completes, so this is a lower
   bound. A table-full verdict is legal only when the model finds every way of
   the set valid. An engine-fault verdict is legal only in a test that injects
   an SDRAM stall.
   Every policy verdict must pass exactly when its POLICY bit is set.
+* Every policy verdict (reasons 6 to 10) is counted in a step of
+  ``expect_verdicts`` lines, which gives the number expected for each
+  reason. A test whose policy verdicts are not all expected fails.
+* Every read that the write-back buffer answers carries the newest sector
+  placed in the buffer for its sector number (``buffer_insert``), and the
+  search that found it must have seen a live entry of that sector. An
+  entry is live from its placement to the write-done token of its slot
+  (``u_write_back.free_slot`` at the placement). The data is compared at
+  ``wb_answer_data`` in the cycle after ``read_answer``. Every test prints
+  the number of answers checked.
 * The frames leaving each egress port equal, byte for byte and in order, the
   good frames received on its partner port less those with a drop verdict,
   and none leaves before its verdict. Every frame of 1,518 bytes or more
@@ -109,8 +124,9 @@ design order from the context core's own outputs. It checks the following.
 * After the final flush, the tag sector and all sixteen context sectors of
   every set that either the model or the SDRAM writes touched equal the
   model's image.
-* Counters 0 to 21 of every port equal the testbench's own counts. Counter
-  22 is read but not compared, and counter 23 must be zero.
+* Counters 0 to 21 of every port equal the testbench's own counts, counter
+  4 being the number of refusals seen at the packet buffer. Counter 22 is
+  read but not compared, and counter 23 must be zero.
 * In a test with ``miss_limit``, every miss served alone takes no longer
   than the limit, and at least one miss is served alone. The service time
   of a miss is taken at the cold unit's SDRAM port, from the command of
@@ -339,11 +355,28 @@ command, and ``#`` starts a comment.
      - holds both sides of the SDRAM controller's command handshake, so
        every read and write waits in the cold-tier unit and its crossing and
        the write-back buffer keeps its entries, while refresh goes on
+   * - ``write_hold NS``
+     - holds the cold-tier unit's write issue (``wb_issue_ready`` low), so
+       the write-back buffer keeps its entries while reads go on until the
+       buffer is half full
+   * - ``drain``
+     - waits until every frame queued so far has its verdict and every
+       passed one has left its egress port
+   * - ``expect_verdicts reason=R count=N``
+     - waits as ``drain`` does, then requires N verdicts with reason R since
+       the previous step. Consecutive lines form one step, and a step fails
+       on any verdict with a policy reason (6 to 10) that it does not list
+   * - ``verdict_hold NS``
+     - holds both sides of the verdict handshake between the context core
+       and the ports, so frames collect in the packet buffers
+   * - ``expect_refused port=P count=N``
+     - requires N frames refused by the packet buffer of port P in the test
    * - ``miss_limit NS``
      - sets the limit on the service time of a miss served alone
-   * - ``needs aging``, ``needs meter``
-     - fails the test unless an OP_AGE reached a bank during the test, or
-       unless IMAGE reads the meter image
+   * - ``needs aging``, ``needs meter``, ``needs buffer_answers``
+     - fails the test unless an OP_AGE reached a bank during the test,
+       unless IMAGE reads the meter image, or unless the write-back buffer
+       answered at least one read
    * - ``reset DOMAIN [ns=]``
      - holds the synchronized reset of ``rx0`` to ``rx3``, ``tx``, ``ctx``
        or ``sdram``; ``ctx`` holds the context domain reset and
@@ -372,9 +405,10 @@ its port, whichever ends later, so two frames queued together on two ports
 start ``gap`` byte times apart. ``size`` pads or cuts the frame to that many
 bytes, FCS included. The sequencer queues frames without waiting, so
 ``wait`` is what separates the steps of a handshake. ``sdram_stall``,
-``sdram_hold``, ``reset``, ``restart``, ``flush`` and ``host_poll`` also hold the
-sequencer until they end, so frames queued ahead of them are sent while they act and frames
-queued after them wait.
+``sdram_hold``, ``write_hold``, ``verdict_hold``, ``reset``, ``restart``,
+``flush`` and ``host_poll`` also hold the sequencer until they end, so
+frames queued ahead of them are sent while they act and frames queued
+after them wait.
 
 A gap is counted from the end of the previous frame of the same port, so
 back-to-back frames at line rate on one port take the default gap, and a
@@ -438,8 +472,10 @@ Tests
    * - ``pickup_mid_stream``
      - unknown connections at line rate in both directions, picked up with
        pickup on and settled as no_context with pickup off, then opened
-       normally
-     - design review finding 3
+       normally. Pickup changes while the design is empty, so the totals
+       (2 picked_up, then 60 no_context) hold for any timing. A last step
+       turns pickup on while two unknown connections stream on link B
+     - design review finding 3, settings taken at the context-domain intake
      - pass
    * - ``evict_refetch``
      - a dirty context evicted by its neighbour on the hot index and fetched
@@ -453,13 +489,16 @@ Tests
      - pass
    * - ``bad_frames``
      - bad FCS, runt, giants, ARP, fragments (MF and offset), IP options,
-       short IHL, short TCP data offset, truncated IP packet, UDP, a tagged
-       SYN and invalid flag combinations between frames of a live connection
+       short IHL, short TCP data offset, truncated IP packet, a UDP frame of
+       63 bytes (a runt, so class 2 is not reached), a tagged SYN and invalid
+       flag combinations between frames of a live connection, with 7 class
+       verdicts expected
      - parser classes, counters 1 to 3, invalid_flags
      - pass
    * - ``registers_policy``
      - register map, reset values, refused writes, and POLICY changed under
-       traffic with class 1 to 3 frames before and after
+       traffic with class 1 and 3 frames before and after, 4 class verdicts
+       expected (its UDP frames are 63 bytes long and are dropped as runts)
      - host interface
      - pass
    * - ``drifting_clocks``
@@ -477,12 +516,18 @@ Tests
      - pass
    * - ``miss_full_deadline``
      - 24 new keys on the four ports during a 15 us SDRAM stall at the reset
-       bound of 16, then 8 more at a bound of 2 with the miss-full and
+       bound of 7, then 8 more at a bound of 2 with the miss-full and
        deadline policies set to drop. The keys beyond the bound take the
        miss-full policy, the frames parked on the stalled reads take the
        deadline verdict, and the replies find the contexts that the late
        evaluations allocated
      - miss table bound and verdict deadline
+     - pass
+   * - ``packet_buffer_full``
+     - 14 frames of 1,500 bytes on port 0 at line rate while the verdicts
+       are held for 180 us. 10 of them fit in the 16,383 bytes that the
+       ring can hold and 4 are refused, and the 10 leave on release
+     - packet buffer full at the top level, counter 4
      - pass
    * - ``port_pair_tb`` (``tb/unit/port``, seeds 1 to 4)
      - one ingress and egress port with random request and verdict latency:
@@ -541,9 +586,9 @@ Tests
    * - ``miss_service_unloaded``
      - 48 misses, each served with the SDRAM otherwise idle, on both links
        and both directions, every one a tag read and a hot sector read with
-       the dirty neighbour written back before the next, limit 344 ns
-     - worst service time of one miss
-     - known miss, 533 ns at commit fa4b543
+       the dirty neighbour written back before the next, limit 491 ns
+     - unloaded part of the worst service time of one miss
+     - pass, 480 ns
    * - ``reset_rx_idle_port``
      - receive domain of port 0 reset while ports 2 and 3 carry traffic, a
        frame and a host read in the first cycle after the reset, epoch
@@ -598,9 +643,11 @@ Tests
      - pass
    * - ``model_refetch_write_back``
      - two keys of one hot entry evicting each other on all four ports while
-       ``sdram_hold`` keeps the writes in the write-back buffer, so refetches
-       are answered from it
-     - coherence fault wb_released_at_issue
+       ``sdram_hold`` holds the SDRAM, then twice while ``write_hold`` keeps
+       the writes in the write-back buffer, the second time with the keys
+       taking turns 1.5 us apart so that a refetch meets two copies of its
+       sector. The buffer answers 7 reads
+     - coherence fault wb_released_at_issue, write-back buffer answers
      - pass
    * - ``model_allocate_same_set``
      - two new connections of one set on the two links send their SYNs
@@ -647,15 +694,43 @@ image compare found no error in that scenario, not that the timing which
 made the model fail was reached, because the bench controls the pins and
 not the pipeline.
 
-``miss_service_unloaded`` fails on the design. Each SDRAM read takes 213 to
-224 ns from the cold unit's command to its data (20 or 21 context cycles),
-and the cold unit takes 75 ns from the tag data to the hot sector read, so
-a miss served alone took 501 to 512 ns at commit 7931906, and 533 ns at
-commit fa4b543 after the cold unit was pipelined further. Two reads of 14 SDRAM cycles, a
-precharge, a read-to-write turnaround of four cycles and a refresh of tRFC
-already add up to 344 ns, which leaves nothing for the crossings, the read
-capture or the cold unit's own cycles. The limit stays at the
-specification's figure, and the test is listed as a known miss.
+``miss_service_unloaded`` holds a miss served alone to 491 ns, the
+unloaded part of the worst service time of one miss in the specification
+(490.7 ns). The table compares the derivation with the bench, which prints
+each miss with ``TB_VERBOSE`` set.
+
+.. list-table:: Miss served alone, derived against measured
+   :header-rows: 1
+
+   * - Part
+     - Derived, worst phase (ns)
+     - Measured before (ns)
+     - Measured (ns)
+   * - tag read command to tag data
+     - 208.0
+     - 224
+     - 203
+   * - tag data to hot read command
+     - 74.7
+     - 85
+     - 75
+   * - hot read command to hot data
+     - 208.0
+     - 224
+     - 203
+   * - miss
+     - 490.7
+     - 533
+     - 480
+
+The earlier design registered the head command in the controller a cycle
+after the FIFO showed it, passed each read through a queue of four before
+the read FIFO (two cycles), and loaded the picked entry's sector number in
+a cycle of its own in the read issuer. In the bench the command crossing
+takes its full two cycles, since the context edge of the command write
+coincides with an ``sdram_clk`` edge, and the read crossing's first edge
+comes 5.3 ns after the write instead of 10.7 ns, which accounts for the
+10.7 ns between the derived and the measured miss.
 
 The test does not detect planted fault F001, which loads the cold unit's
 command register only when it is empty. A miss served alone always finds
@@ -679,25 +754,46 @@ reference model and a way to preset the hot counts of a context near the
 move threshold, which a frame stream cannot reach in a short test.
 
 ``miss_full_deadline`` shows that every miss-full and deadline verdict is
-legal and carries its POLICY bit, and the image compare shows that every
-late evaluation reached its context. It does not check how many there are,
-because a case file states no expected totals. On the design the first step
-gives 20 deadline verdicts (the 16 keys that took entries and four
-retransmitted SYNs) and 8 miss-full verdicts, and the second step 2
-deadline and 6 miss-full verdicts, with 3 more miss-full verdicts on
-replies that missed while both entries were in use.
+legal, carries its POLICY bit and leaves at the cycle that the deadline
+rule gives, and the image compare shows that every late evaluation reached
+its context. Its totals follow from the bounds and not from the design's
+timing. In the first step 7 of the 24 keys take the 7 entries of the reset
+bound and the other 17 get the miss-full verdict, and the 7 keys and four
+retransmitted SYNs parked behind them get the deadline verdict (11). At a
+bound of 2 the 8 SYNs give 2 deadline and 6 miss-full verdicts. The
+replies of the six keys without a context then come four at once, so two
+of them take the entries and two get the miss-full verdict, and the last
+two come after those misses are resolved. Every deadline verdict left 563
+cycles after its allocation and 566 to 582 cycles after its request. With
+the offset of the rule set to 0 instead of 1 the check failed on each of
+the 22 deadline verdicts of a run at the former reset bound of 16
+(``deadline verdict 563 cycles after its allocation, DEADLINE 562,
+expected 562 to 562``).
 
-A packet buffer holds 131 us of line time, and frames only collect in it
-behind an unresolved head, so filling it at the ports needs DEADLINE raised
-and a lookup left unresolved for at least 118 us (16,384 bytes less one
-1,522-byte frame), beyond the supervisor's 100 us age limit. The SDRAM read
-timeout or the age fault then leads to an engine restart, which loses the
-buffered frames and restarts the port's sequence numbers. The harness
-follows the restart but not the refusals, so it expects zero in counter 4
-and fails on the first refused frame. A restart while a frame is on the
-wire has the same limit, because that frame is refused. The
-refusal rules are covered by ``port_pair_tb``, which holds its verdicts
-until the buffer is full.
+None of the three cases that the write-back buffer answer check was
+written for made the buffer answer at commit 02438b7. ``sdram_hold`` holds
+reads as well as writes, so a refetch's tag read left the SDRAM only after
+the eviction written before it, and ``evict_refetch`` and
+``hammer_shared_entries`` give the SDRAM time to take every write before
+the refetch. ``write_hold`` was added for this. With it, answering from the
+slot of the previous search (the slot encode moved from the decision stage
+to the search stage), or from the lowest matching slot regardless of a
+newer copy, fails ``model_refetch_write_back`` at the answer check and at
+the image compare. ``evict_refetch`` and ``hammer_shared_entries`` still
+pass with either change, since they make the buffer answer no read.
+
+A packet buffer holds 131 us of line time. Filling it with an unresolved
+lookup would need that lookup to stay unresolved for at least 118 us
+(16,384 bytes less one 1,522-byte frame), beyond the supervisor's 100 us
+age limit, and the engine restart that follows loses the buffered frames.
+``packet_buffer_full`` therefore holds both sides of the verdict handshake
+between the context core and the ports (``verdict_hold``). The lookups are
+resolved and only their verdicts wait, so the age limit is not reached.
+The harness takes every ``frame_refused`` pulse of a packet buffer as the
+refusal of the last frame that ended on that port, expects no request for
+it, and compares counter 4 with the number of refusals. The case states
+the expected number with ``expect_refused``, and a port that refuses a
+frame in a case without it fails.
 
 Planned tests
 -------------
@@ -727,9 +823,5 @@ not yet specified or the bench cannot yet produce the condition.
      - design review findings 7 and 9, the supervision chapter is missing
    * - SDRAM read timeout and engine fault verdicts
      - ``sdram_stall`` is in place, the expected recovery is not specified
-   * - packet buffer full at the ports
-     - the harness expects a request for every good frame and zero in
-       counter 4, and the buffer fills only behind a lookup older than the
-       100 us age limit, which ends in an engine restart
    * - VLAN key
      - not built

@@ -52,6 +52,8 @@ package ct_pkg;
   localparam int FLAG_URG = 5;
 
   typedef struct packed {
+    // pickup_enable as sampled at the context-domain intake
+    logic pickup;
     logic [15:0] arrival;
     logic [10:0] frame_length;
     logic [3:0] wscale;

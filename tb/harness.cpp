@@ -44,8 +44,10 @@ struct Frame {
   int sequence = -1;
   int epoch = -1;
 
+  bool refused = false;
   bool requested = false;
   int64_t request_cycle = 0;
+  ct::Settings intake_settings;
   bool has_verdict = false;
   int pass = 0, reason = 0;
   int64_t verdict_cycle = 0;
@@ -91,7 +93,11 @@ enum Kind {
   BOARD_RESET = 26,
   LOCK_LOSS = 27,
   HOST_CUT = 28,
-  BACKGROUND = 29
+  BACKGROUND = 29,
+  WRITE_HOLD = 30,
+  EXPECT_VERDICTS = 31,
+  DRAIN = 32,
+  VERDICT_HOLD = 33
 };
 
 struct Command {
@@ -133,9 +139,24 @@ struct Harness {
   ct::Settings settings;
   ct::ColdImage image{settings};
   int deadline_cycles = 562;
-  int miss_bound = 16;
+  long long allocate_cycle[4][256] = {};
+  long long last_verdict_cycle[4] = {-1000, -1000, -1000, -1000};
+  int verdict_waits[4] = {0, 0, 0, 0};
+  int miss_bound = 7;
   bool fault_expected = false;
-  bool needs_aging = false, needs_meter = false;
+  bool needs_aging = false, needs_meter = false, needs_buffer_answers = false;
+  int buffer_answers = 0;
+  int refused[4] = {0, 0, 0, 0};
+  int expected_refused[4] = {-1, -1, -1, -1};
+
+  // verdict totals per reason, checked in steps once the frames queued so far drain
+  struct VerdictStep {
+    int line = 0;
+    std::map<int, uint64_t> counts;
+  };
+  std::vector<VerdictStep> verdict_steps;
+  uint64_t verdict_totals[14] = {};
+  uint64_t verdict_base[14] = {};
   int age_operations = 0;
   int engine_restarts = 0, frames_lost = 0, sectors_loaded = 0;
   double miss_limit = 0;
@@ -802,6 +823,7 @@ bool load_case(const std::string& path) {
     } else if (verb == "needs" && words.size() == 2) {
       if (words[1] == "aging") h.needs_aging = true;
       else if (words[1] == "meter") h.needs_meter = true;
+      else if (words[1] == "buffer_answers") h.needs_buffer_answers = true;
       else ok = false;
       if (ok) continue;
     } else if (verb == "miss_limit" && words.size() == 2) {
@@ -819,6 +841,39 @@ bool load_case(const std::string& path) {
       }
     } else if (verb == "sdram_hold" && words.size() == 2) {
       command.kind = SDRAM_HOLD;
+      command.value = parse_number(words[1], ok);
+    } else if (verb == "expect_verdicts" && words.size() == 3 && words[1].rfind("reason=", 0) == 0 &&
+               words[2].rfind("count=", 0) == 0) {
+      bool count_ok;
+      int reason = int(parse_number(words[1].substr(7), ok));
+      int64_t count = parse_number(words[2].substr(6), count_ok);
+      ok = ok && count_ok && reason >= 0 && reason < 14 && count >= 0;
+      // consecutive lines form one step
+      bool joined = !h.commands.empty() && h.commands.back().kind == EXPECT_VERDICTS;
+      if (ok && !joined) {
+        h.verdict_steps.push_back({});
+        h.verdict_steps.back().line = line;
+        command.kind = EXPECT_VERDICTS;
+        command.value = int64_t(h.verdict_steps.size() - 1);
+      }
+      if (ok && h.verdict_steps.back().counts.count(reason)) ok = false;
+      if (ok) h.verdict_steps.back().counts[reason] = uint64_t(count);
+      if (ok && joined) continue;
+    } else if (verb == "verdict_hold" && words.size() == 2) {
+      command.kind = VERDICT_HOLD;
+      command.value = parse_number(words[1], ok);
+    } else if (verb == "expect_refused" && words.size() == 3 && words[1].rfind("port=", 0) == 0 &&
+               words[2].rfind("count=", 0) == 0) {
+      bool count_ok;
+      int port = int(parse_number(words[1].substr(5), ok));
+      int count = int(parse_number(words[2].substr(6), count_ok));
+      ok = ok && count_ok && port >= 0 && port < 4 && count >= 0;
+      if (ok) h.expected_refused[port] = count;
+      if (ok) continue;
+    } else if (verb == "drain" && words.size() == 1) {
+      command.kind = DRAIN;
+    } else if (verb == "write_hold" && words.size() == 2) {
+      command.kind = WRITE_HOLD;
       command.value = parse_number(words[1], ok);
     } else if (verb == "sdram_stall" && words.size() == 2) {
       command.kind = SDRAM_STALL;
@@ -895,7 +950,7 @@ void reset_registers() {
   h.registers[0x004] = 0x00000001;
   h.registers[0x010] = 0x00010B06;
   h.registers[0x014] = 562;
-  h.registers[0x018] = 16;
+  h.registers[0x018] = 7;
   h.registers[0x01C] = 2000;
   const uint32_t timeouts[10] = {0, 120, 120, 60, 7200, 120, 120, 30, 120, 10};
   for (int state = 1; state <= 9; state++) h.registers[0x020 + 4 * state] = timeouts[state];
@@ -960,6 +1015,23 @@ bool policy_bit(int reason) {
             : reason == ct::REASON_POLICY_TABLE_FULL ? ct::POLICY_TABLE_FULL
                                                       : ct::POLICY_ENGINE_FAULT;
   return ct::policy_pass(h.settings, bit);
+}
+
+// the class pass bits and pickup are taken at the context-domain intake, every
+// other setting where the design uses it
+ct::Verdict commit_with_intake_pickup(const Frame& frame, uint32_t now) {
+  const uint32_t pickup = 1u << ct::POLICY_PICKUP;
+  ct::Settings used = h.settings;
+  used.policy = (used.policy & ~pickup) | (frame.intake_settings.policy & pickup);
+  h.image.configure(used);
+  ct::Verdict verdict = h.image.commit(frame.request, now);
+  h.image.configure(h.settings);
+  return verdict;
+}
+
+// reasons 6 to 10 are the policy verdicts, and every one of them must be expected
+bool policy_reason(int reason) {
+  return reason >= ct::REASON_POLICY_CLASS && reason <= ct::REASON_POLICY_ENGINE_FAULT;
 }
 
 }  // namespace
@@ -1124,6 +1196,7 @@ void tb_request(int port, long long cycle, const int* fields) {
   ct::Request request = request_from(fields);
   frame.requested = true;
   frame.request_cycle = cycle;
+  frame.intake_settings = h.settings;
   // a new epoch restarts the sequence numbers
   if (h.expected_epoch[port] < 0) h.expected_epoch[port] = request.epoch;
   if (request.epoch != h.expected_epoch[port]) {
@@ -1140,7 +1213,30 @@ void tb_request(int port, long long cycle, const int* fields) {
     h.error("line %d: request differs from the model's parse:%s", frame.line, difference.c_str());
 }
 
+// The reorder head gives its deadline verdict DEADLINE + 1 cycles after the
+// allocation, and a slot that becomes the head later waits 4 cycles after the
+// verdict ahead of it. Only cycles in which the port refused a verdict add to that.
+constexpr int deadline_offset = 1;
+constexpr int head_settle = 4;
+
+void tb_allocate(int port, long long cycle, int sequence) { h.allocate_cycle[port][sequence & 255] = cycle; }
+
+void tb_verdict_wait(int port) { h.verdict_waits[port]++; }
+
+void check_deadline_time(int port, int sequence, long long cycle, long long previous, int waits, int line) {
+  long long allocated = h.allocate_cycle[port][sequence & 255];
+  long long earliest = allocated + h.deadline_cycles + deadline_offset;
+  long long latest = std::max(earliest, previous + head_settle) + waits;
+  if (cycle < earliest || cycle > latest)
+    h.error("line %d: deadline verdict %lld cycles after its allocation, DEADLINE %d, expected %lld to %lld", line,
+            cycle - allocated, h.deadline_cycles, earliest - allocated, latest - allocated);
+}
+
 void tb_verdict(int port, long long cycle, int pass, int reason, int verdict_port, int sequence, int epoch) {
+  long long previous_verdict = h.last_verdict_cycle[port];
+  int waits = h.verdict_waits[port];
+  h.last_verdict_cycle[port] = cycle;
+  h.verdict_waits[port] = 0;
   size_t k = h.verdicts_seen[port]++;
   if (k >= h.requests_seen[port]) {
     h.error("port %d verdict %zu before its request", port, k);
@@ -1159,11 +1255,14 @@ void tb_verdict(int port, long long cycle, int pass, int reason, int verdict_por
   if (h.verbose)
     std::printf("%s: line %d port %d verdict %d reason %d after %lld cycles\n", h.test.c_str(), frame.line, port,
                 pass, reason, cycle - frame.request_cycle);
-  if (reason >= 0 && reason < 14) h.counters[port][8 + reason]++;
+  if (reason >= 0 && reason < 14) {
+    h.counters[port][8 + reason]++;
+    h.verdict_totals[reason]++;
+  }
 
   const ct::Request& request = frame.request;
   if (request.frame_class != ct::CLASS_TCP) {
-    ct::Verdict expected = ct::class_policy(request, h.settings);
+    ct::Verdict expected = ct::class_policy(request, frame.intake_settings);
     if (reason != expected.reason || pass != int(expected.pass))
       h.error("line %d: class %d verdict %d/%d, model %d/%d", frame.line, request.frame_class, pass, reason,
               expected.pass, expected.reason);
@@ -1183,6 +1282,7 @@ void tb_verdict(int port, long long cycle, int pass, int reason, int verdict_por
     if (cycle - frame.request_cycle < h.deadline_cycles)
       h.error("line %d: deadline verdict %lld cycles after the request, deadline %d", frame.line,
               cycle - frame.request_cycle, h.deadline_cycles);
+    check_deadline_time(port, sequence, cycle, previous_verdict, waits, frame.line);
     if (frame.traced && cycle - frame.trace_cycle > 16)
       h.error("line %d: deadline verdict %lld cycles after the engine answered", frame.line,
               cycle - frame.trace_cycle);
@@ -1220,7 +1320,7 @@ void tb_trace(int bank, long long cycle, const int* fields, int pass, int reason
   h.last_commit[order_key] = frame->good_index;
   h.last_key_activity[request.mkey] = cycle;
 
-  ct::Verdict expected = h.image.commit(frame->request, uint32_t(now));
+  ct::Verdict expected = commit_with_intake_pickup(*frame, uint32_t(now));
   if (expected.reason != reason || int(expected.pass) != pass)
     h.error("line %d: %s: design %d/%d, model %d/%d", frame->line,
             ct::describe(frame->request, h.settings).c_str(), pass, reason, expected.pass, expected.reason);
@@ -1250,7 +1350,7 @@ void tb_policy(long long cycle, const int* fields, int pass, int reason, int now
   if (reason == ct::REASON_POLICY_TABLE_FULL) {
     auto order_key = std::make_pair(request.port, request.mkey);
     h.last_commit[order_key] = std::max(h.last_commit[order_key], frame->good_index);
-    ct::Verdict expected = h.image.commit(frame->request, uint32_t(now));
+    ct::Verdict expected = commit_with_intake_pickup(*frame, uint32_t(now));
     if (expected.reason != reason)
       h.error("line %d: table full, but the model gives reason %d", frame->line, expected.reason);
   } else if (reason == ct::REASON_POLICY_MISS_FULL) {
@@ -1433,7 +1533,7 @@ void tb_host_result(int write, int address, int data, int status) {
 
 void tb_counter(int port, int index, long long value) {
   uint64_t expected = h.counters[port][index];
-  if (index == 4 || index >= 22) expected = 0;
+  if (index >= 22) expected = 0;
   if (index == 22) return;
   if (index < 4 && h.counter_slack[port][index] > 0) {
     if (uint64_t(value) < expected || uint64_t(value) > expected + h.counter_slack[port][index])
@@ -1454,6 +1554,57 @@ void tb_counter(int port, int index, long long value) {
 void tb_age_operation(int bank) {
   h.age_operations++;
   (void)bank;
+}
+
+void tb_expect_verdicts(int index) {
+  const Harness::VerdictStep& step = h.verdict_steps[size_t(index)];
+  uint64_t given[14];
+  std::printf("%s: verdicts of the step checked at line %d:", h.test.c_str(), step.line);
+  for (int reason = 0; reason < 14; reason++) {
+    given[reason] = h.verdict_totals[reason] - h.verdict_base[reason];
+    h.verdict_base[reason] = h.verdict_totals[reason];
+    if (given[reason]) std::printf(" %d:%llu", reason, (unsigned long long)given[reason]);
+  }
+  std::printf("\n");
+  for (int reason = 0; reason < 14; reason++) {
+    auto expected = step.counts.find(reason);
+    if (expected != step.counts.end()) {
+      if (given[reason] != expected->second)
+        h.error("line %d: %llu verdicts with reason %d, expected %llu", step.line,
+                (unsigned long long)given[reason], reason, (unsigned long long)expected->second);
+    } else if (policy_reason(reason) && given[reason]) {
+      h.error("line %d: %llu verdicts with policy reason %d, none expected", step.line,
+              (unsigned long long)given[reason], reason);
+    }
+  }
+}
+
+// the refused frame is the last one that ended on the port, and it gets no request
+void tb_frame_refused(int port, double now) {
+  h.refused[port]++;
+  h.counters[port][4]++;
+  const std::vector<int>& order = h.sent_order[port];
+  for (size_t k = order.size(); k-- > 0;) {
+    Frame& frame = h.frames[order[k]];
+    if (!frame.sent) continue;
+    auto position = std::find(h.good[port].begin(), h.good[port].end(), order[k]);
+    if (frame.bad || frame.refused || position == h.good[port].end() ||
+        size_t(position - h.good[port].begin()) < h.requests_seen[port]) {
+      h.error("port %d refused a frame at %.0f ns, and line %d's frame has a request or is not good", port, now,
+              frame.line);
+      return;
+    }
+    frame.refused = true;
+    h.good[port].erase(position);
+    if (h.verbose) std::printf("%s: line %d refused on port %d at %.0f ns\n", h.test.c_str(), frame.line, port, now);
+    return;
+  }
+  h.error("port %d refused a frame at %.0f ns before any frame ended", port, now);
+}
+
+void tb_buffer_answer(long long cycle) {
+  h.buffer_answers++;
+  if (h.verbose) std::printf("%s: write-back buffer answer at cycle %lld\n", h.test.c_str(), cycle);
 }
 
 void tb_miss_service(int entry, double start, double tag_data, double hot_read, double finish, int alone) {
@@ -1572,6 +1723,20 @@ int tb_finish(double now) {
   int passed = 0, dropped = 0, frames_sent = 0;
   int lost[4] = {0, 0, 0, 0};
   if (h.miss_limit > 0 && h.misses_alone == 0) h.error("miss_limit set, and no miss was served alone");
+  for (int reason = 0; reason < 14; reason++) {
+    uint64_t given = h.verdict_totals[reason] - h.verdict_base[reason];
+    if (policy_reason(reason) && given)
+      h.error("%llu verdicts with policy reason %d after the last expect_verdicts step",
+              (unsigned long long)given, reason);
+  }
+  for (int port = 0; port < 4; port++) {
+    if (h.refused[port] && h.expected_refused[port] < 0)
+      h.error("port %d refused %d frames, and the case expects none", port, h.refused[port]);
+    else if (h.expected_refused[port] >= 0 && h.refused[port] != h.expected_refused[port])
+      h.error("port %d refused %d frames, expected %d", port, h.refused[port], h.expected_refused[port]);
+  }
+  if (h.needs_buffer_answers && h.buffer_answers == 0)
+    h.error("needs buffer answers, and the write-back buffer answered no read");
   if (h.needs_aging && h.age_operations == 0) h.error("needs aging, and no OP_AGE reached a bank");
   if (h.needs_meter && !(h.image_register & 0x100))
     h.error("needs the meter image, and IMAGE reads %08x", h.image_register);
@@ -1584,7 +1749,7 @@ int tb_finish(double now) {
         if (!frame.egressed) h.error("line %d: frame never came back", frame.line);
         continue;
       }
-      if (frame.bad) continue;
+      if (frame.bad || frame.refused) continue;
       if ((frame.at_risk || frame.lost) && !(frame.has_verdict && frame.pass && frame.egressed)) {
         lost[port]++;
         continue;

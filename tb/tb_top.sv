@@ -19,6 +19,8 @@ module tb_top;
   import "DPI-C" function void tb_request(input int port, input longint cycle, input int fields[17]);
   import "DPI-C" function void tb_verdict(input int port, input longint cycle, input int pass, input int reason,
                                           input int verdict_port, input int sequence_number, input int epoch);
+  import "DPI-C" function void tb_allocate(input int port, input longint cycle, input int sequence_number);
+  import "DPI-C" function void tb_verdict_wait(input int port);
   import "DPI-C" function void tb_trace(input int bank, input longint cycle, input int fields[17],
                                         input int pass, input int reason, input int now);
   import "DPI-C" function void tb_policy(input longint cycle, input int fields[17], input int pass,
@@ -33,6 +35,9 @@ module tb_top;
   import "DPI-C" function void tb_traffic_window(output real first, output real last);
   import "DPI-C" function void tb_counter(input int port, input int index, input longint value);
   import "DPI-C" function void tb_age_operation(input int bank);
+  import "DPI-C" function void tb_buffer_answer(input longint cycle);
+  import "DPI-C" function void tb_expect_verdicts(input int step);
+  import "DPI-C" function void tb_frame_refused(input int port, input real now);
   import "DPI-C" function void tb_miss_service(input int entry, input real start, input real tag_data,
                                                input real hot_read, input real finish, input int alone);
   import "DPI-C" function void tb_rx_reset(input int port, input int asserted, input real now);
@@ -113,6 +118,11 @@ module tb_top;
   mdio_phy #(.NUMBER(1), .ADDRESS(5'd22), .OUTPUT_DELAY(300.0)) u_phy1 (.mdc(mdc_left), .mdio(mdio_left));
   mdio_phy #(.NUMBER(2), .ADDRESS(5'd1), .OUTPUT_DELAY(300.0)) u_phy2 (.mdc(mdc_right), .mdio(mdio_right));
   mdio_phy #(.NUMBER(3), .ADDRESS(5'd13), .OUTPUT_DELAY(0.0)) u_phy3 (.mdc(mdc_right), .mdio(mdio_right));
+  // good frames refused by the packet buffer
+  for (genvar p = 0; p < 4; p++) begin : refusal
+    always @(posedge dut.rx_clk[p])
+      if (!dut.rx_reset[p] && dut.port[p].u_ingress.frame_refused) tb_frame_refused(p, $realtime);
+  end
 
   // context core observation
   longint ctx_cycle = 0;
@@ -230,11 +240,14 @@ module tb_top;
         if (dut.u_ctx.bank_op_valid[bank] && dut.u_ctx.bank_op_ready[bank] && dut.u_ctx.bank_op[bank].kind == OP_AGE)
           tb_age_operation(bank);
 
-      for (int p = 0; p < 4; p++)
+      for (int p = 0; p < 4; p++) begin
+        if (dut.u_ctx.allocate_valid[p]) tb_allocate(p, ctx_cycle, int'(dut.u_ctx.allocate_sequence[p]));
+        if (dut.u_ctx.verdict_valid[p] && !dut.u_ctx.verdict_ready[p]) tb_verdict_wait(p);
         if (dut.u_ctx.verdict_valid[p] && dut.u_ctx.verdict_ready[p])
           tb_verdict(p, ctx_cycle, int'(dut.u_ctx.verdict[p].pass), int'(dut.u_ctx.verdict[p].reason),
                      int'(dut.u_ctx.verdict[p].port), int'(dut.u_ctx.verdict[p].sequence_number),
                      int'(dut.u_ctx.verdict[p].epoch));
+      end
     end
   end
 
@@ -306,6 +319,7 @@ module tb_top;
   int refill_after_take = 0;
   int refill_from_empty = 0;
   bit refill_due = 0;
+  bit writes_held = 0;
   logic [SDRAM_ID_BITS-1:0] refill_id;
   logic [SECTOR_NUMBER_BITS-1:0] refill_sector;
 
@@ -318,13 +332,77 @@ module tb_top;
                          refill_id, refill_sector, $realtime));
     refill_due = 0;
 
-    if (!dut.u_ctx.u_cold.reset && dut.u_ctx.u_cold.sdram_command_ready && dut.u_ctx.u_cold.wb_issue_valid
+    if (!dut.u_ctx.u_cold.reset && !writes_held && dut.u_ctx.u_cold.sdram_command_ready && dut.u_ctx.u_cold.wb_issue_valid
         && (dut.u_ctx.u_cold.wb_used >= dut.u_ctx.u_cold.WRITE_BACK_SLOTS / 2 || !dut.u_ctx.u_cold.read_want)) begin
       refill_due = 1;
       refill_id = dut.u_ctx.u_cold.wb_issue_id;
       refill_sector = dut.u_ctx.u_cold.wb_issue_number;
       if (dut.u_ctx.u_cold.sdram_command_valid) refill_after_take++;
       else refill_from_empty++;
+    end
+  end
+
+  // write-back buffer answers
+  // every placement is kept by sector; an answer must carry the newest placement
+  // of its sector, and its search must have seen a live entry of that sector
+  typedef logic [SECTOR_NUMBER_BITS-1:0] sector_number_t;
+  localparam int BUFFER_SLOTS = 16;
+  sector_t buffer_newest [sector_number_t];
+  int buffer_live [sector_number_t];
+  sector_number_t buffer_slot_number [BUFFER_SLOTS];
+  int search_live_count = 0;
+  bit answer_due = 0;
+  sector_number_t answer_number;
+  sector_t answer_expected;
+  int buffer_answers = 0;
+
+  always @(posedge dut.u_ctx.clk) begin
+    automatic sector_number_t number;
+    automatic int slot;
+
+    if (dut.u_ctx.u_cold.reset) begin
+      buffer_newest.delete();
+      buffer_live.delete();
+      answer_due = 0;
+    end else begin
+      if (answer_due) begin
+        buffer_answers++;
+        tb_buffer_answer(ctx_cycle);
+        if (dut.u_ctx.u_cold.wb_answer_data != answer_expected)
+          tb_error($sformatf("write-back buffer answered sector %05x with data %h, newest placement %h at %.1f ns",
+                             answer_number, dut.u_ctx.u_cold.wb_answer_data, answer_expected, $realtime));
+      end
+      answer_due = 0;
+
+      if (dut.u_ctx.u_cold.read_answer) begin
+        answer_number = dut.u_ctx.u_cold.wb_search_number;
+        if (search_live_count == 0 || !buffer_newest.exists(answer_number))
+          tb_error($sformatf("write-back buffer answered sector %05x that it did not hold at the search, %.1f ns",
+                             answer_number, $realtime));
+        else begin
+          answer_due = 1;
+          answer_expected = buffer_newest[answer_number];
+        end
+      end
+
+      // read stage 2 is the search
+      if (dut.u_ctx.u_cold.read_stage == 2'd2) begin
+        number = dut.u_ctx.u_cold.wb_search_number;
+        search_live_count = buffer_live.exists(number) ? buffer_live[number] : 0;
+      end
+
+      if (dut.u_ctx.u_cold.sdram_write_done_valid && !dut.u_ctx.u_cold.sdram_write_done_id[SDRAM_ID_BITS-1]) begin
+        slot = int'(dut.u_ctx.u_cold.sdram_write_done_id) % BUFFER_SLOTS;
+        buffer_live[buffer_slot_number[slot]]--;
+      end
+
+      if (dut.u_ctx.u_cold.buffer_insert) begin
+        number = dut.u_ctx.u_cold.buffer_insert_number;
+        slot = int'(dut.u_ctx.u_cold.u_write_back.free_slot);
+        buffer_slot_number[slot] = number;
+        buffer_live[number] = buffer_live.exists(number) ? buffer_live[number] + 1 : 1;
+        buffer_newest[number] = dut.u_ctx.u_cold.buffer_insert_data;
+      end
     end
   end
 
@@ -718,6 +796,26 @@ module tb_top;
     host_read(24'h000000, value);
   endtask
 
+  // the cold unit issues no buffer write, while reads go on, so entries stay in
+  // the write-back buffer and misses are answered from it
+  task automatic write_hold(longint duration);
+    writes_held = 1;
+    force dut.u_ctx.u_cold.wb_issue_ready = 0;
+    #(duration * 1.0);
+    release dut.u_ctx.u_cold.wb_issue_ready;
+    writes_held = 0;
+  endtask
+
+  // both sides of the verdict handshake are held, so verdicts wait in the
+  // context core and frames collect in the packet buffers
+  task automatic verdict_hold(longint duration);
+    force dut.verdict_valid = '0;
+    force dut.verdict_ready = '0;
+    #(duration * 1.0);
+    release dut.verdict_valid;
+    release dut.verdict_ready;
+  endtask
+
   // burst count each microsecond, for the bandwidth over the traffic
   int burst_history[$];
 
@@ -778,6 +876,13 @@ module tb_top;
         28: host_cut(which != 0, 24'(address), data, int'(value));
         29: if (which == 0) fork sdram_hold(value); join_none
             else fork sdram_stall(value); join_none
+        30: write_hold(value);
+        31: begin
+          while (!tb_drained()) #200;
+          tb_expect_verdicts(int'(value));
+        end
+        32: while (!tb_drained()) #200;
+        33: verdict_hold(value);
         default: tb_error($sformatf("line %0d: command %0d", line, kind));
       endcase
     end
@@ -808,6 +913,7 @@ module tb_top;
     $display("%s: mdio reads answered %0d %0d %0d %0d, writes taken %0d %0d %0d %0d (PHY 0 to 3)", test,
              u_phy0.answers, u_phy1.answers, u_phy2.answers, u_phy3.answers,
              u_phy0.writes, u_phy1.writes, u_phy2.writes, u_phy3.writes);
+    $display("%s: write-back buffer answers checked, %0d", test, buffer_answers);
     errors += u_sdram_model.violations;
     if (errors == 0) $display("PASS %s", test);
     else $display("FAIL %s", test);

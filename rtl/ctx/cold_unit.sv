@@ -1062,7 +1062,7 @@ module cold_unit import ct_pkg::*; #(
             sequencer_state <= SEQUENCER_FETCH;
           end else begin
             head_request <= store_data;
-            head_may_allocate <= may_allocate(store_data, settings.pickup_enable);
+            head_may_allocate <= may_allocate(store_data, store_data.pickup);
             sequencer_state <= SEQUENCER_ACT;
           end
         SEQUENCER_ACT:
@@ -1132,12 +1132,11 @@ module cold_unit import ct_pkg::*; #(
 
   // ------------------------------------------------------------------
   // sdram reads: tag sector, then hot sector, answered by the write-back
-  // buffer when it holds the sector; pick, load, search and decide take a
-  // cycle each, and a decision waits in place for the command port
+  // buffer when it holds the sector; pick, search and decide take a cycle
+  // each, and a decision waits in place for the command port
 
   typedef enum logic [1:0] {
     READ_PICK,
-    READ_LOAD,
     READ_SEARCH,
     READ_DECIDE
   } read_stage_t;
@@ -1173,9 +1172,10 @@ module cold_unit import ct_pkg::*; #(
     end
 
   // the pick is registered from the wanted flags; only the issuer takes an
-  // entry out of that set, so its own entry is masked from the load stage
+  // entry out of that set, so its own entry is masked from the search stage
   // to the end of the cycle after the decision, when the issue reaches its
-  // state
+  // state. The picked entry's state and set are read from the pick register
+  // itself, as the entry register is loaded
   logic [MISS_ENTRIES-1:0] read_candidates;
   logic [MISS_ENTRIES-1:0] read_mask;
   logic [MISS_ENTRIES-1:0] read_above;
@@ -1218,17 +1218,14 @@ module cold_unit import ct_pkg::*; #(
             read_entry_bit <= MISS_ENTRIES'(1) << read_pick;
             read_mask <= MISS_ENTRIES'(1) << read_pick;
             read_above <= entries_above(read_pick);
-            read_stage <= READ_LOAD;
+            read_tag <= entry_state[read_pick] == ENTRY_TAG_READY;
+            read_set <= entry_set[read_pick];
+            wb_search_number <= entry_state[read_pick] == ENTRY_TAG_READY ? tag_sector(entry_set[read_pick])
+                : context_sector(entry_set[read_pick], entry_way[read_pick], 2'd0);
+            read_stage <= READ_SEARCH;
           end else begin
             read_mask <= '0;
           end
-        READ_LOAD: begin
-          read_tag <= entry_state[read_entry] == ENTRY_TAG_READY;
-          read_set <= entry_set[read_entry];
-          wb_search_number <= entry_state[read_entry] == ENTRY_TAG_READY ? tag_sector(entry_set[read_entry])
-              : context_sector(entry_set[read_entry], entry_way[read_entry], 2'd0);
-          read_stage <= READ_SEARCH;
-        end
         READ_SEARCH: begin
           search_hit <= wb_search_hit;
           answer_candidates <= wb_search_live;
@@ -1751,7 +1748,8 @@ module cold_unit import ct_pkg::*; #(
         else $error("miss joined a key whose replay has started");
       assert (!((sequencer_verdict || handler_refuse) && !verdict_room)) else $error("verdict register overrun");
       assert (!(store_write && !slot_free[free_slot])) else $error("request slot %0d taken twice", free_slot);
-      assert (!(read_stage == READ_LOAD && !read_wanted[read_entry])) else $error("read issuer picked entry %0d, not waiting", read_entry);
+      assert (!(read_stage == READ_PICK && read_pick_found && !read_wanted[read_pick]))
+        else $error("read issuer picked entry %0d, not waiting", read_pick);
       assert (!(sequencer_state == SEQUENCER_SYNC && !entry_ready[sequencer_entry]))
         else $error("sequencer picked entry %0d, not ready", sequencer_entry);
       for (int entry = 0; entry < MISS_ENTRIES; entry++)

@@ -123,12 +123,18 @@ module ctx_core import ct_pkg::*; #(
   request_t intake [4];
 
   for (genvar p = 0; p < 4; p++) begin : intakes
+    request_t sampled;
+    always_comb begin
+      sampled = request[p];
+      sampled.pickup = settings.pickup_enable;
+    end
+
     ctx_fifo #(.WIDTH($bits(request_t)), .DEPTH_LOG2(1), .FLAG_REGISTERS(1)) u_intake (
       .clk,
       .reset,
       .write_valid(request_valid[p] && request_ready[p]),
       .write_ready(intake_room[p]),
-      .write_data(request[p]),
+      .write_data(sampled),
       .read_valid(intake_valid[p]),
       .read_ready(intake_take[p]),
       .read_data(intake[p]),

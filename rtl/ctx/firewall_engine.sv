@@ -36,6 +36,7 @@ module firewall_engine import ct_pkg::*; (
     logic [15:0] window;
     logic [31:0] tcp_ack;
     logic [31:0] end_seq;
+    logic pickup;
   } prepare_t;
 
   typedef struct packed {
@@ -126,6 +127,7 @@ module firewall_engine import ct_pkg::*; (
     prepare_next.window = request.tcp_window;
     prepare_next.tcp_ack = request.tcp_ack;
     prepare_next.end_seq = request.tcp_seq + 32'(request.segment_length);
+    prepare_next.pickup = request.pickup;
   end
 
   // window shift, zero for a segment with SYN set or while either side has
@@ -320,7 +322,7 @@ module firewall_engine import ct_pkg::*; (
         && (second_next.no_context ? first.allocate_allowed && segment == SEGMENT_SYN
                                    : reopen);
     second_next.pickup = segment != SEGMENT_INVALID && second_next.no_context
-        && first.allocate_allowed && segment == SEGMENT_ACK && settings.pickup_enable;
+        && first.allocate_allowed && segment == SEGMENT_ACK && first.request.base.pickup;
   end
 
   always_ff @(posedge clk) second <= second_next;

@@ -7,6 +7,7 @@ module async_fifo #(
   input  logic write_valid,
   output logic write_ready,
   input  logic [WIDTH-1:0] write_data,
+  output logic [DEPTH_LOG2:0] write_fill,
   input  logic read_clk,
   input  logic read_reset,
   output logic read_valid,
@@ -25,6 +26,13 @@ module async_fifo #(
 
   function automatic pointer_t to_gray(pointer_t value);
     return value ^ (value >> 1);
+  endfunction
+
+  function automatic pointer_t from_gray(pointer_t value);
+    pointer_t binary;
+    binary[POINTER_BITS-1] = value[POINTER_BITS-1];
+    for (int index = POINTER_BITS - 2; index >= 0; index--) binary[index] = binary[index+1] ^ value[index];
+    return binary;
   endfunction
 
   // hold both sides while either side is in reset
@@ -66,6 +74,9 @@ module async_fifo #(
   assign write_ready = !write_hold
       && write_gray != {~read_gray_sync[POINTER_BITS-1:POINTER_BITS-2], read_gray_sync[POINTER_BITS-3:0]};
   assign write_accept = write_valid && write_ready;
+
+  // words held as the write side sees them, never fewer than the true count
+  assign write_fill = write_pointer - from_gray(read_gray_sync);
 
   always_ff @(posedge write_clk or posedge write_hold)
     if (write_hold) begin

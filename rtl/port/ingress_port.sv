@@ -289,7 +289,7 @@ module ingress_port
   assign verdict_ready = verdict_discard || verdict_write_ready;
   assign unused_verdict_fields = ^{verdict.reason, verdict.port, verdict.sequence_number};
   assign unused_descriptor_wrap = descriptor_start[ADDRESS_BITS];
-  assign unused_result_fields = ^{result.arrival, result.epoch, result.sequence_number};
+  assign unused_result_fields = ^{result.pickup, result.arrival, result.epoch, result.sequence_number};
 
   async_fifo #(
     .WIDTH(1),

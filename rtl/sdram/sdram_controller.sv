@@ -1,7 +1,8 @@
 module sdram_controller import ct_pkg::*; #(
   parameter int POWERUP_CYCLES = 12500,
   parameter int REFRESH_INTERVAL = 1900,
-  parameter bit PREFERRED_EDGE = 1'b0
+  parameter bit PREFERRED_EDGE = 1'b0,
+  parameter int READ_FIFO_DEPTH = 8
 ) (
   input  logic clk,
   input  logic reset,
@@ -13,6 +14,7 @@ module sdram_controller import ct_pkg::*; #(
   output logic read_valid,
   input  logic read_ready,
   output sdram_read_t read_data,
+  input  logic [$clog2(READ_FIFO_DEPTH):0] read_fill,
 
   output logic done_valid,
   input  logic done_ready,
@@ -114,10 +116,11 @@ module sdram_controller import ct_pkg::*; #(
   phase_t phase;
   logic [$clog2(POWERUP_CYCLES + POWERUP_MARGIN + 1)-1:0] init_timer;
 
-  // The kind and location of the head command are registered a cycle after
-  // it appears, for the activate decision. The command stays in the queue
-  // until its column command, which takes the data and id from there.
-  logic head_valid;
+  // The kind and location of the head command are registered from the
+  // FIFO word at its read pointer in every cycle, and belong to the head
+  // from the second cycle after a take. The command stays in the FIFO until
+  // its column command, which takes the data and id from there.
+  logic head_current;
   logic head_write;
   location_t head_place;
   logic command_taken;
@@ -133,7 +136,7 @@ module sdram_controller import ct_pkg::*; #(
   logic running;
 
   always_comb begin
-    source_valid = running && head_valid;
+    source_valid = running && command_valid && head_current;
     source_write = head_write;
     source_id = command.id;
     source_data = command.data;
@@ -147,8 +150,10 @@ module sdram_controller import ct_pkg::*; #(
     end
   end
 
-  // return queues
-  logic [2:0] read_queue_count;
+  // returns: a read goes into the crossing with its last beat, a done
+  // token through a queue
+  localparam int FILL_BITS = $clog2(READ_FIFO_DEPTH) + 1;
+
   logic [2:0] done_queue_count;
   logic [2:0] reads_open;
   logic [2:0] writes_open;
@@ -156,13 +161,14 @@ module sdram_controller import ct_pkg::*; #(
   logic done_push;
   sdram_read_t read_assembly;
   logic [SDRAM_ID_BITS-1:0] done_push_id;
+  logic [3:0] capture_beats;
+  logic capture_training;
+  logic [31:0] dq_sample;
 
-  sdram_queue #(.WIDTH($bits(sdram_read_t)), .DEPTH(QUEUE_DEPTH)) u_read_queue (
-    .clk, .reset,
-    .write_valid(read_push), .write_data(read_assembly),
-    .read_valid, .read_ready, .read_data,
-    .count(read_queue_count)
-  );
+  assign read_push = capture_beats == 4'd1 && !capture_training;
+  assign read_valid = read_push;
+  assign read_data.data = {dq_sample, read_assembly.data[255:32]};
+  assign read_data.id = read_assembly.id;
 
   sdram_queue #(.WIDTH(SDRAM_ID_BITS), .DEPTH(QUEUE_DEPTH)) u_done_queue (
     .clk, .reset,
@@ -214,7 +220,7 @@ module sdram_controller import ct_pkg::*; #(
   assign command_ready = command_taken;
 
   always_ff @(posedge clk) begin
-    head_valid <= !reset && command_valid && !command_taken;
+    head_current <= !reset && !command_taken;
     head_write <= command.write;
     head_place <= locate(command.sector_number);
   end
@@ -229,9 +235,6 @@ module sdram_controller import ct_pkg::*; #(
   logic read_track_training [LATENCY_LIMIT+1];
   logic [3:0] read_latency;
   logic capture_edge;
-  logic [3:0] capture_beats;
-  logic capture_training;
-  logic [31:0] dq_sample;
   logic [LATENCY_LIMIT:0] read_track_next;
   logic capture_start;
 
@@ -299,7 +302,6 @@ module sdram_controller import ct_pkg::*; #(
       capture_beats <= '0;
       capture_training <= 1'b0;
       read_assembly <= '0;
-      read_push <= 1'b0;
       done_push <= 1'b0;
       done_push_id <= '0;
       search_count <= '0;
@@ -312,7 +314,6 @@ module sdram_controller import ct_pkg::*; #(
     end else begin
       pad_cs_n <= 1'b0;
       {pad_ras_n, pad_cas_n, pad_we_n} <= COMMAND_NOP;
-      read_push <= 1'b0;
       done_push <= 1'b0;
 
       for (int bank = 0; bank < 4; bank++) begin
@@ -325,7 +326,7 @@ module sdram_controller import ct_pkg::*; #(
       if (read_gap <= 4'd1) read_gap_free <= 1'b1;
       if (write_gap <= 4'd1) write_gap_free <= 1'b1;
       if (command_hold <= 4'd1) hold_free <= 1'b1;
-      read_credit <= 3'(reads_open + read_queue_count) < 3'(QUEUE_DEPTH - 1);
+      read_credit <= FILL_BITS'(reads_open) + read_fill < FILL_BITS'(READ_FIFO_DEPTH - 1);
       write_credit <= 3'(writes_open + done_queue_count) < 3'(QUEUE_DEPTH - 1);
       if (column_wait != '0) column_wait <= column_wait - 1'b1;
 
@@ -467,7 +468,6 @@ module sdram_controller import ct_pkg::*; #(
       end else if (capture_beats != '0) begin
         read_assembly.data <= {dq_sample, read_assembly.data[255:32]};
         capture_beats <= capture_beats - 1'b1;
-        if (capture_beats == 4'd1 && !capture_training) read_push <= 1'b1;
       end
 
       // accesses between activate and their return entry
@@ -517,7 +517,7 @@ module sdram_controller import ct_pkg::*; #(
       assert (training == (phase == TRAIN_WRITE || phase == TRAIN_READ) && training_write == (phase == TRAIN_WRITE)
           && running == (phase == RUNNING)) else $error("phase flags differ from the phase");
       assert (!activate || phase >= TRAIN_WRITE) else $error("activate before the mode register is loaded");
-      assert (!(read_push && read_queue_count == 3'(QUEUE_DEPTH))) else $error("read queue overrun");
+      assert (!(read_valid && !read_ready)) else $error("read crossing full at a read");
     end
 `endif
 

@@ -45,13 +45,19 @@ module sdram_subsystem import ct_pkg::*; #(
     .read_valid(local_command_valid), .read_ready(local_command_ready), .read_data(local_command)
   );
 
+  // the controller writes a read straight into its crossing and counts the
+  // crossing's fill in its read credit, so the FIFO never refuses a word
+  localparam int READ_FIFO_LOG2 = 3;
+
   logic local_read_valid;
   logic local_read_ready;
   sdram_read_t local_read_data;
+  logic [READ_FIFO_LOG2:0] local_read_fill;
 
-  async_fifo #(.WIDTH($bits(sdram_read_t)), .DEPTH_LOG2(2)) u_read_fifo (
+  async_fifo #(.WIDTH($bits(sdram_read_t)), .DEPTH_LOG2(READ_FIFO_LOG2)) u_read_fifo (
     .write_clk(sdram_clk), .write_reset(sdram_reset),
     .write_valid(local_read_valid), .write_ready(local_read_ready), .write_data(local_read_data),
+    .write_fill(local_read_fill),
     .read_clk(ctx_clk), .read_reset(ctx_reset),
     .read_valid, .read_ready, .read_data
   );
@@ -81,11 +87,13 @@ module sdram_subsystem import ct_pkg::*; #(
   sdram_controller #(
     .POWERUP_CYCLES(SDRAM_POWERUP_CYCLES),
     .REFRESH_INTERVAL(REFRESH_INTERVAL),
-    .PREFERRED_EDGE(PREFERRED_EDGE)
+    .PREFERRED_EDGE(PREFERRED_EDGE),
+    .READ_FIFO_DEPTH(1 << READ_FIFO_LOG2)
   ) u_controller (
     .clk(sdram_clk), .reset(sdram_reset),
     .command_valid(local_command_valid), .command_ready(local_command_ready), .command(local_command),
     .read_valid(local_read_valid), .read_ready(local_read_ready), .read_data(local_read_data),
+    .read_fill(local_read_fill),
     .done_valid(local_done_valid), .done_ready(local_done_ready), .done_id(local_done_id),
     .pad_cke, .pad_cs_n, .pad_ras_n, .pad_cas_n, .pad_we_n, .pad_ba, .pad_a, .pad_dqm,
     .pad_dq_out, .pad_dq_enable, .pad_dq_rise, .pad_dq_fall,

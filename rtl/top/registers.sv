@@ -277,7 +277,7 @@ module registers import ct_pkg::*; #(
     if (reset) begin
       policy <= POLICY_RESET;
       deadline <= 16'd562;
-      miss_bound <= 5'd16;
+      miss_bound <= 5'd7;
       sdram_timeout <= 16'd2000;
       timeout <= TIMEOUT_RESET;
       holdoff_ms <= 16'd1000;

@@ -125,7 +125,7 @@ module cold_unit_test import ct_pkg::*; #(
   int policy_count [16];
 
   function automatic bit request_allocates(request_t request);
-    return request.tcp_flags == 8'h02 || (settings.pickup_enable && request.tcp_flags == 8'h10);
+    return request.tcp_flags == 8'h02 || (request.pickup && request.tcp_flags == 8'h10);
   endfunction
 
   function automatic void note_outcome(request_t request);

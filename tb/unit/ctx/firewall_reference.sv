@@ -78,7 +78,7 @@ package firewall_reference;
 
     if (no_context) begin
       if (allocate && segment == 0) rebuild = 1;
-      else if (allocate && segment == 3 && settings.pickup_enable) pickup = 1;
+      else if (allocate && segment == 3 && request.pickup) pickup = 1;
       else begin
         out.reason = REASON_NO_CONTEXT;
         return out;

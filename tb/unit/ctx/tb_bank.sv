@@ -229,6 +229,7 @@ module tb_bank;
     o.kind = kind;
     o.request.mkey = k;
     o.request.frame_class = CLASS_TCP;
+    o.request.pickup = 1'($urandom);
     o.request.port = 2'($urandom);
     o.request.sequence_number = 8'($urandom);
     return o;

@@ -76,6 +76,7 @@ module tb_firewall_engine;
     c.request.side = 1'($urandom);
     c.request.mkey = {$urandom, $urandom, $urandom, $urandom};
     c.request.frame_class = CLASS_TCP;
+    c.request.pickup = 1'($urandom);
     pick = $urandom_range(0, 11);
     case (pick)
       0: flags = 8'h02;

@@ -274,7 +274,7 @@ module tb_host_port;
     read_register(24'h000004, 32'h00000001, "IMAGE");
     read_register(24'h000010, 32'h00010B06, "POLICY reset");
     read_register(24'h000014, 32'd562, "DEADLINE reset");
-    read_register(24'h000018, 32'd16, "MISS_BOUND reset");
+    read_register(24'h000018, 32'd7, "MISS_BOUND reset");
     read_register(24'h00001C, 32'd2000, "SDRAM_TIMEOUT reset");
     read_register(24'h000030, 32'd7200, "TIMEOUT_4 reset");
     read_register(24'h000044, 32'd10, "TIMEOUT_9 reset");

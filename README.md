@@ -48,7 +48,7 @@ was run and what was not.
 | every promoted clock on a global line | checked on every place and route; the check fails on the log of attempt 2 | `flow/global_check.py`, CI self-test |
 | Murphi message and pipeline models, two ports, two colliding keys, one hot entry, two ways | six configurations, up to 3.7 M states, 3 min 52 s, no violation; each of 16 bug switches fails | `runs/model/README.md` |
 | lint | Verilator `-Wall` and `read_slang` clean, both images | CI |
-| short top-level tests (Verilator with the design's assertions, drifting clocks, SDRAM timing checks, command-register refill check, flush and image compare) and the shell, port, context-core, cold-tier and SDRAM subsystem unit tests | 68 passed, 0 failed, 5 known misses | CI run on commit 0e2b6bb |
+| short top-level tests (Verilator with the design's assertions, drifting clocks, SDRAM timing checks, command-register refill check, flush and image compare) and the shell, port, context-core, cold-tier and SDRAM subsystem unit tests | 69 passed, 0 failed, 4 known misses | `tests/run_tests.sh` on the working tree of this README |
 | planted faults, every row of the table in CI | F001, F002, F003, F005, F006 and F007 caught, F004 equivalent | `runs/faults/README.md`, CI run on commit 0e2b6bb |
 | reference model unit tests | 590 checks pass | `model/ref/build.sh` |
 | full-load run, half the lookups missing with dirty victims | 99.1 percent of line rate offered, every frame verdicted, worst 1,518-byte crossing 13.92 us (limit 20 us), 217.1 MB/s of SDRAM, 73 miss-full and 61 deadline verdicts, image equal | `runs/long/README.md`, commit fa4b543 (not repeated on the later context-core, cold-unit, bank and reset changes) |
@@ -56,7 +56,8 @@ was run and what was not.
 | full place and route of the firewall image, every clock met on the committed seed | seed 2: context clock 106.45 MHz (93.75), clk125 136.48 MHz, receive clocks 131.15 to 161.06 MHz (125), host clock 105.62 MHz (50); 46,431 of 83,640 slices; every clock on a global line; all 31 crossing bounds met; hold estimate 0.735 ns or more; bitstream written | `runs/pnr/README.md` attempt 4, commit 0e2b6bb |
 | bank with its engine out of context at 125 MHz | 154.20, 165.84 and 184.84 MHz on seeds 1 to 3, speed grade 8; no hold violation | `runs/ooc/bank.md`, `make ooc UNIT=bank` at commit fe185d0 |
 | context core out of context at 125 MHz, cold-tier unit replaced by its stand-in | 139.10, 127.31 and 130.12 MHz on seeds 1 to 3; no hold violation | `runs/ooc/ctx_core.md`, `make ooc UNIT=ctx_core` at commit fe185d0 |
-| cold-tier unit out of context at 125 MHz | 128.2 to 132.3 MHz on seeds 1 to 3 | `runs/ooc/cold_unit.md`, commit 21b523c |
+| cold-tier unit out of context at 125 MHz | 132.78, 125.44 and 125.63 MHz on seeds 1 to 3; no hold violation | `runs/ooc/cold_unit.md`, `make ooc UNIT=cold_unit` on the working tree of this README |
+| SDRAM controller with its two crossings out of context at 166 MHz | `sdram_clk` 175.13, 173.70 and 181.39 MHz on seeds 1 to 3 | `runs/ooc/sdram.md` |
 | port datapath out of context at 166 MHz | 189 to 196 MHz on every clock | `runs/ooc/ingress_port.md` |
 | register block out of context (context clock at 125 MHz) | 131 to 143 MHz | `runs/ooc/shell.md`, commit 2d21f5f |
 | SDRAM subsystem out of context at 166 MHz (clk125) and 125 MHz (context clock) | 173 to 184 MHz and 217 to 249 MHz; 386 to 416 MB/s of random sectors in simulation | `runs/ooc/shell.md`, `runs/ooc/sdram.md` |
@@ -84,26 +85,30 @@ was run and what was not.
   misses, and the reference model does not age.
 * The meter engine is not built. `model_aging_move` and
   `model_totals_read_reservation` are known misses.
-* `miss_service_unloaded` is a known miss: a miss served alone takes 533
-  ns from its tag-read command to its hot-sector data at commit fa4b543
-  (501 to 512 ns at commit 7931906), against the specification's worst
-  service time of one miss (344 ns), unchanged at commit a34cf27. The specification's sum (two reads of
-  14 cycles, a precharge, a turnaround and a refresh) already makes 344 ns
-  and leaves nothing for the command and data crossings that it names. In
-  the full-load run at commit fa4b543, misses behind other SDRAM traffic
-  took up to 8,352 ns against the 6.19 us that the verdict path table
-  allows for 16 misses ahead, and the run still met the 20 us crossing
-  (13.92 us).
+* The worst service time of one miss (779 ns) and the miss-table bound
+  (MISS_BOUND reset 7) are derived from the design's cycle counts with one
+  same-bank write ahead of each read and one refresh. In the full-load run
+  at commit fa4b543, with a bound of 16, misses behind other SDRAM traffic
+  took up to 8,352 ns and the run still met the 20 us crossing (13.92 us).
+  The run was not repeated at the bound of 7.
+* The verdict deadline counts from the request's lookup pick, not from its
+  acceptance by the context core, so a request that waits in the intake
+  while the cold unit takes no lookup (all 64 request slots in use) is not
+  covered by it.
 * F004 is marked equivalent on an argument (the early fold only writes RAM
   words before they are read) and on `tb_statistics_reset` passing with
   the fault planted; no formal proof was run. The refill check that
   catches F001 reads internal names of the cold-tier unit.
-* `pickup_mid_stream` depends on the cycle at which a pickup setting
-  change lands: the design reads the setting when dispatch decides to
-  settle a request, the reference model about ten cycles later when the
-  bank evaluates it. A faster cold-tier netlist (122 to 123 MHz) failed
-  the test for that reason and was not kept. The specification must say
-  which point is the rule.
+* A request now takes `pickup_enable` when it enters the context domain
+  and carries it (`request_t.pickup`) to the cold-tier unit's allocation
+  decision and to the engine, which before read the live setting at two
+  different cycles. The reference model takes it from the settings of the
+  request's intake cycle. `pickup_mid_stream` changes pickup only while the
+  design is empty and checks its totals, and a last step turns pickup on
+  under traffic, which fails with the setting read at its points of use.
+  The faster cold-tier netlist that failed the old test was not tried
+  again. Timeouts and the other policy bits are still read where they are
+  used (Interface, section Registers).
 * The SDRAM clock phase rests on two budgets with different assumed pin
   delays, which disagree (review table R20). The controller trains its
   read capture edge at power-up. All external timing figures are assumed
@@ -157,14 +162,16 @@ was run and what was not.
 * The SDRAM and packet-buffer crossings, the receive counters and the
   first-window start-up are described in `doc/`; the routed crossing
   bounds are checked by `flow/crossing_check.py` only on a routed seed.
-* A planted change that made the write-back buffer answer a miss from the
-  slot of the previous search (75 of 102 answers wrong) passed the
-  top-level tests `model_refetch_write_back`, `evict_refetch` and
-  `hammer_shared_entries`. The cold-tier unit test now keeps the newest
-  copy of every sector and catches it on seeds 1 to 6, but the top-level
-  tests still do not check the data of a buffer answer.
-* The top-level harness cannot drive a full packet buffer (it expects a
-  request for every good frame), so that case is covered by the port
-  unit test only, and the cases have no expected totals for policy
-  verdicts.
+* The top-level testbench checks the data of every write-back buffer
+  answer against the newest placement of its sector. At commit 02438b7
+  none of `model_refetch_write_back`, `evict_refetch` and
+  `hammer_shared_entries` made the buffer answer a read, which is why a
+  planted wrong-slot answer passed them. `model_refetch_write_back` now
+  holds the cold unit's writes (`write_hold`) and gets 7 answers, and it
+  fails with the wrong-slot and lowest-slot plants. The other two cases
+  still get none.
+* `packet_buffer_full` fills a packet buffer by holding the verdict
+  handshake, not by an unresolved lookup, because a lookup old enough to
+  let the buffer fill passes the 100 us age limit. A refusal behind an
+  unresolved head is therefore still covered by the port unit test only.
 

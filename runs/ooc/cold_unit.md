@@ -305,3 +305,27 @@ sequencer's own check for a tag read of its set still keeps an allocation
 off a set that is being read, so this round left the hold unchanged. Hold
 was not checked, the runs use `--timing-allow-fail`, and the unit test was
 not run beyond seeds 1 to 6.
+
+## Read issue in three steps
+
+The read issuer's load step read the picked entry's state and set from the
+entry register a cycle after the pick. It now reads them from the pick
+register in the pick step, which shortens the path from tag data to the
+hot read command from 8 to 7 context cycles. The same mux depth is kept,
+since the pick register is a flip-flop like the entry register. The flow
+and seeds are those of `make ooc UNIT=cold_unit`.
+
+| Netlist | LUT4 | TRELLIS_FF | DPR16X4 | CCU2C | Fmax seeds 1, 2, 3 (MHz) |
+|---|---|---|---|---|---|
+| pick, load, search, decide (last row above, commit 21b523c, not rerun) | 8,863 | 6,395 | 318 | 608 | 128.2, 131.4, 132.3 |
+| pick with the entry's set, search, decide (working tree) | 8,857 | 6,390 | 318 | 608 | 132.78, 125.44, 125.63 |
+
+Every seed meets 125 MHz with no hold violation, by 0.03 ns on seed 2.
+The worst paths are the buffer search and the new pick read:
+
+    seed 1: wb_search_number -> read_hold                      7.53 ns
+    seed 2: read_pick -> wb_search_number                      7.97 ns
+    seed 3: wb_search_number -> search_hit                     7.96 ns
+
+The unit test passed on seeds 1 to 6 and the top-level suite gave 69
+passed, 0 failed and 4 known misses.

@@ -34,3 +34,36 @@ models, with the same bandwidth figures (415.6, 404.3, 395.4 and 386.3 MB/s).
 Not checked here: the I/O cells and the pin timing (they need the full
 design with its constraints), hold (out-of-context runs report setup only),
 and other seeds.
+
+## Read return and head command without their registers
+
+The read queue of four ahead of the read FIFO and the registered head
+command cost three `sdram_clk` cycles on every read of a miss. A read now
+enters the read FIFO with its last beat, the FIFO is eight deep, and the
+read credit counts the FIFO's fill as its write side sees it. The head's
+kind and location are still registered from the FIFO word, but the
+activate decision takes the FIFO's own valid flag instead of a registered
+copy of it.
+
+The controller was run with both FIFOs of its subsystem around it, without
+the I/O cells (`runs/ooc/sdram_ooc.sv`), with `synth_ecp5 -nowidelut -top
+sdram_ooc` and `nextpnr-ecp5 --85k --speed 8 --package CABGA381
+--out-of-context --freq 166 --placer static --router router1 --seed N`, on
+the last commit and on the working tree. The last commit's netlist used
+the same wrapper without the fill port and with a read FIFO of four.
+
+| Netlist | LUT4 | TRELLIS_FF | TRELLIS_DPR16X4 | `sdram_clk` Fmax seeds 1, 2, 3 (MHz) |
+|---|---|---|---|---|
+| read queue, registered head | 749 | 933 | 205 | 191.50, 179.44, 193.01 |
+| read FIFO written with the last beat, head from the FIFO flag | 753 | 899 | 139 | 175.13, 173.70, 181.39 |
+
+Every run meets 166 MHz, and the context-clock side of both FIFOs routes
+above 216 MHz. The worst path of the new netlist on seed 2 runs from the
+training flag through the activate decision into the bank timer resets:
+
+    Info:      setup  0.29  5.76 Source u_controller.bank_timer[0]_TRELLIS_FF_Q_2.LSR
+    Info: 1.58 ns logic, 4.18 ns routing
+
+The subsystem unit test passed with both SDRAM models at 157.5 and 210
+degrees, at 415.9, 404.1, 395.6 and 386.4 MB/s. Hold and the I/O cells
+were not checked here.
