@@ -271,6 +271,10 @@ table:
 #. It writes the tag sector with every expired way invalid and holds the
    set until the write-done token of that write.
 
+The tag sector gives the key only up to bit 77, so OP_AGE names the hot
+entry by that part of the key and the way, which a hot entry records at its
+fill. A way backs at most one hot entry, so the compare is exact.
+
 A frame of a live connection that is hot passes through the bank without
 looking at the hold, but it reaches the entry either before OP_AGE, when it
 refreshes the last-seen time and the way stays, or after it, when the entry

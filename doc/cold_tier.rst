@@ -299,14 +299,59 @@ zeroed SDRAM model may set ``TAG_CLEAR_SETS`` to fewer sets.
 Aging
 -----
 
-Aging is not built. It is planned as a tag operation of the miss table
-that holds its set from the tag read to the tag write. For each valid way
-it sends OP_AGE with the way's key, through the same queue rule as a miss,
-and takes the last-seen time from the hot entry if present, else from the
-write-back buffer, else from the SDRAM hot sector. A way whose state
-timeout has passed is freed by a tag write, and a present entry is
-invalidated by OP_AGE (after its eviction if dirty), so a live connection
-whose newest fields are only in the hot tier or the buffer is never freed.
+The aging scan walks the 32,768 sets in order, starting one set every
+``age_interval`` cycles (AGE_INTERVAL, 22,888 cycles at reset, so a pass
+takes 8.0 s at 93.75 MHz). An interval of 0 stops the scan, and a write of
+``age_position`` (AGE_POSITION) moves it. The scan is a tag operation of the
+miss table and takes its set as follows:
+
+#. It marks the set held, which stops every new tag read of the set, and
+   waits five cycles for a tag read decided before the mark to reach its
+   entry's state.
+#. It waits until no valid miss entry of the set is past tag-ready and the
+   sequencer is not on the set. Entries of the set in tag-ready, including
+   misses that arrive later, stay there until the hold ends.
+#. It reads the tag sector through the read issuer, which serves the scan
+   ahead of the miss entries and holds the read while a tag write of the set
+   is in the write-back buffer.
+#. For each valid way, lowest first, it sends OP_AGE to bank ``s[1:0]``
+   with ``mkey[77:0]`` rebuilt from the set and the way's tag and with the
+   way in ``fill_way``. It waits for the operation's ``age_valid``.
+#. A present context has been judged by the bank. For a context that was
+   not present it reads sector 0 of the way through the read issuer, which
+   answers from the newest write-back entry or else reads the SDRAM, and
+   judges it by the engine's rule: state not NONE (a state above CLOSE
+   counts as NONE) and ``(now_seconds - last_seen) mod 2^16`` above the
+   state's timeout.
+#. If a way has expired it writes the tag sector with those ways invalid
+   through the write-back buffer, pulses ``aged_pulse`` once for each, and
+   holds the set until the write-done token of that write. Otherwise the
+   hold ends at once.
+
+OP_AGE knows the key only up to bit 77, so the bank compares the entry's
+middle tag and its way instead of the high tag. A way backs at most one hot
+entry, so the compare names exactly the way's context. The read issuer
+serves a hot read of the scan only after OP_AGE has retired and while no
+eviction is held, so an eviction of the context by an earlier fill is in the
+buffer by then.
+
+Aging reads carry SDRAM id 0. Reads of miss entries have the top id bit
+set and write-done tokens use their own channel, so the id is never
+ambiguous. A response from the buffer takes the response stages ahead of an
+SDRAM response, which waits a cycle. An aging read that exceeds
+``settings.sdram_timeout_cycles`` sets ``engine_fault``, abandons the set
+without a tag write, and stops the scan until its late response arrives or
+``fault_clear`` is written.
+
+OP_AGE can evict, so it is loaded under the fill's rules: the bank has no
+fill, flush or age in flight, its eviction register is empty, and the room
+flag shows a free buffer entry. Before its tag write the scan keeps fills,
+allocations and flush operations out for the five cycles that the room
+flags need to count the write. A flush completes only while the scan holds
+no set.
+
+The scan state is reset with the context domain, so an engine restart
+starts it again at set 0.
 
 Verification
 ------------
@@ -336,6 +381,37 @@ buffer. The random phase is required to reach racing misses, dispatch
 parks, buffer answers, allocations and settles. ``tb/unit/cold/run.sh`` builds the test
 with Verilator and runs seeds 1 to 6.
 
+The behavioural banks implement OP_AGE with the way compare and the
+engine's expiry rule. During the random phase the scan runs every 40 cycles
+and is moved to the set of a random key now and then. Every timeout is 0
+and the seconds stand still there, so nothing may expire, and the phase
+must send OP_AGE and write no tag. Directed aging steps follow, at a state
+timeout of 50 s and a seconds count of 0:
+
+.. list-table:: Aging steps
+   :header-rows: 1
+
+   * - Set
+     - Ways
+     - Expected
+   * - first
+     - 0 lapsed in the SDRAM, 1 live in the SDRAM, 2 hot, dirty and lapsed
+       over a live SDRAM copy, 3 in state NONE and long unseen
+     - four OP_AGE, one tag write with ways 0 and 2 invalid, two aged
+       pulses, the hot entry invalid and its dirty sector written back
+   * - second
+     - 0 lapsed in the SDRAM with a live copy in the write-back buffer
+       (writes held), 1 hot and live over a lapsed SDRAM copy
+     - two OP_AGE, a hot sector answered by the buffer, no tag write
+   * - third
+     - 0 lapsed, 1 live, with 24 lookups of both keys around the scan
+     - one tag write with way 0 invalid, one outcome for every lookup, and
+       a SYN of a new key allocates way 0
+   * - fourth
+     - 0 lapsed, with a SYN of a new key whose tag read is held in the SDRAM
+       while the scan starts
+     - way 1 allocated to the new key and way 0 invalid
+
 .. list-table:: Results (seeds 1 to 6, 3,000 random requests each)
    :header-rows: 1
 
@@ -359,3 +435,14 @@ with Verilator and runs seeds 1 to 6.
    * - lowest ready entry first in the sequencer and the read issuer
      - fails (turnover, last entry answered after 7,185 and 11,388 cycles
        on seeds 1 and 2, against 235 to 284 in turn)
+   * - aging steps
+     - pass on every seed
+   * - an SDRAM response taken in the cycle of a buffer answer to the scan
+     - fails (settles with the context in a way, random phase of seed 1)
+   * - hot sectors of the scan read from the SDRAM, never from the buffer
+     - fails (second set expires a live way)
+   * - tag write of the scan leaves expired ways valid
+     - fails (first and third sets)
+   * - scan takes its set without waiting for the set's misses
+     - passes, not detected (the tag-read and tag-write holds of the
+       misses close the window in every step)

@@ -43,7 +43,7 @@ test is named only where it exists.
      - Aging reads the SDRAM's last-seen time, which is frozen while a connection stays hot, and frees live connections. A miss that read the tags before aging wrote them installs the freed way.
      - serious
      - Aging holds the set from tag read to tag write and takes the newest last-seen time from the hot entry or the write-back buffer.
-     - not built: the aging scan is specified and OP_AGE exists in the bank; message model, aging configurations; ``model_aging_hot_hit`` and ``model_aging_miss_tag_read`` are known misses
+     - built in the cold-tier unit; message model, aging configurations; cold-tier unit test aging steps; ``model_aging_hot_hit`` and ``model_aging_miss_tag_read`` are known misses while the reference model does not age
    * - R7
      - The heartbeat watches the context clock, so a lost miss blocks a port's reorder buffer while the heartbeat runs and the relays never bypass.
      - serious
@@ -63,7 +63,7 @@ test is named only where it exists.
      - Aging frees a way that a hot entry still uses. A frame hits the expired entry between aging's tag read and tag write, aging marks the way free, a new connection is given the way, and the old entry's eviction overwrites the new context.
      - serious
      - The expiry check and the removal of the hot entry are one bank operation (OP_AGE) done before the tag write, and aging takes a set only when no miss that has read its tags is outstanding.
-     - not built: OP_AGE exists in the bank but no aging scan issues it; message model switches ``aging_check_apart`` and ``aging_beside_miss``; ``model_aging_hot_hit`` is a known miss
+     - built in the cold-tier unit; message model switches ``aging_check_apart`` and ``aging_beside_miss``; cold-tier unit test aging steps (a scan that does not wait for the set's misses is not detected); ``model_aging_hot_hit`` is a known miss
    * - R11
      - After a receive clock is lost, verdicts of frames that died with the receive domain are paired with new frames, shifting every later verdict by the number of lost frames.
      - serious

@@ -196,6 +196,21 @@ engine restart keeps every register, counter and snapshot.
      - WO
      - 0
      - write bit 0 = 1 to copy every counter into its snapshot
+   * - 0x000084
+     - AGE_INTERVAL
+     - RW
+     - 22888
+     - bits 23:0 context-clock cycles from the start of one aging set scan to the next; 0 stops the scan (32,768 sets take 8.0 s at the reset value)
+   * - 0x000088
+     - AGE_POSITION
+     - RW
+     - 0
+     - bits 14:0 the next set to scan; a write moves the scan there
+   * - 0x00008C
+     - AGED
+     - RO
+     - 0
+     - contexts removed by aging, 32 bits, wrapping
    * - 0x000090
      - MDIO_COMMAND
      - RW

@@ -39,6 +39,14 @@ that finds no way and may not allocate is settled, which runs the engine
 with no context and never writes. The hot sector is written whenever the
 engine says so.
 
+Aging decides expiry with the engine's rule, so a context is expired when
+its state is not NONE and ``(now - last_seen) mod 65536`` is above the timeout
+of its state. Removing an expired context clears its way's valid bit in the
+tag sector. The tag low part and the four context sectors keep the last
+image of the context, which is what the SDRAM holds once the design's
+OP_AGE has written back a dirty entry, and the next allocation of the way
+overwrites them.
+
 The SDRAM image is zero at start because the tag clear writes every tag
 sector as invalid. Sets that no request has written are not stored and read
 as zero.
@@ -83,6 +91,14 @@ Field, reason, state and class constants carry the names of the RTL package
      - replace one sector of the image, for the reload after an engine restart
    * - ``ColdImage::find_way(mkey)``, ``touched_set(set)``, ``touched_sets()``
      - the key's way or -1, and the sets that were ever written
+   * - ``context_expired(hot, now, settings)``
+     - the engine's expiry rule for one hot sector
+   * - ``ColdImage::way_valid(set, way)``, ``expired(set, way, now)``
+     - the way's valid bit, and whether its context has expired (false for a free way)
+   * - ``ColdImage::age(set, way, now)``, ``age(mkey, now)``
+     - ``AGE_FREE``, ``AGE_LIVE``, or ``AGE_EXPIRED`` after removing the context, and ``AGE_ABSENT`` for a key with no way
+   * - ``ColdImage::release(set, way)``, ``aged()``
+     - removes a valid way's context without a decision, and the count of contexts removed
    * - ``pack_hot``, ``unpack_hot``, ``sector_bits``, ``set_sector_bits``
      - firewall hot sector fields and raw bit access
    * - ``describe(request)``, ``describe(request, settings)``
@@ -133,6 +149,8 @@ place.
      - counted as a runt or giant
    * - A timeout register of 0
      - the context expires once a second has passed since its last update
+   * - Tag sector after aging frees a way, which the coherence chapter gives only as "every expired way invalid"
+     - the valid bit is cleared and the way's cold tag low part is kept
 
 What the model leaves out
 -------------------------
@@ -146,10 +164,11 @@ verdict deadline (reason 8) and engine fault (reason 10). Table full
 commit order.
 
 The hot tier, the miss table, the write-back buffer, the flush and the
-counters are not modelled. Aging (``OP_AGE``) is not modelled, so a way is
-never freed and an expired context keeps its way until a syn or a pickup
-starts over in it. The meter engine is not modelled. ``parse_frame``
-computes the meter image's key for class 2, and ``ColdImage`` refuses a
+counters are not modelled. Aging is modelled only as the removal of one
+way's context. The scan order, its interval and which copy of the hot
+sector the design reads are left to the scoreboard, which applies each
+removal in the design's order. The meter engine is not modelled.
+``parse_frame`` computes the meter image's key for class 2, and ``ColdImage`` refuses a
 meter configuration with an exception rather than answer it with firewall
 verdicts.
 
@@ -178,6 +197,11 @@ a request that finds no way and may not allocate, which covers the normal
 case. A syn that the design settles because it was parked behind a miss
 that ended without a fill shows as a no_context verdict where ``commit``
 allocates, and it must be replayed with ``settle``.
+
+Each OP_AGE commit that found its context is checked against ``expired``
+with the traced seconds, and each aging tag write against ``expired`` for
+every valid way of the set. The ways that the model expires are then
+removed with ``release``, and AGED is compared with ``aged``.
 
 After the final flush, the scoreboard reads the SDRAM model and compares,
 for every set in ``touched_sets``, the tag sector and the four sectors of

@@ -233,6 +233,12 @@ ports from the first command to the last return, with refresh running.
 They hold with the project's SDRAM model and with the unit test's own
 model.
 
+The aging scan adds at most one tag read, four hot-sector reads and one
+tag write for every set, one set every 22,888 context-clock cycles at the
+reset interval. That is 4,096 sets and at most 786 kB/s, 0.2
+percent of the 350 MB/s budget. Its accesses go one at a time, since the
+scan waits for each read before its next step.
+
 I/O cells and timing budget
 ---------------------------
 

@@ -124,9 +124,10 @@ The remaining 64 MB/s carries refresh (one auto refresh every 1,953 cycles
 of 8 ns, about 0.6 percent of the cycles), allocation and the aging scan.
 An allocation writes the tag sector, the key sector and the two variant
 sectors (128 bytes), so 0.5 M new connections a second use the margin. The
-aging scan reads one tag sector and up to four hot sectors a set, which is
-5.1 MB/s for a full pass of 32,768 sets every second and negligible at the
-default pass of 60 s. A higher miss or allocation rate is not lost: misses
+aging scan reads one tag sector and up to four hot sectors a set and writes
+the tag sector when a way expires, which is 6.3 MB/s for a full pass of
+32,768 sets every second and 0.79 MB/s at the reset pass of 8.0 s
+(AGE_INTERVAL 22,888 cycles). A higher miss or allocation rate is not lost: misses
 queue to the miss-table bound and beyond it the miss-table policy applies,
 and every frame it handles is counted.
 
@@ -232,6 +233,15 @@ cycles, so one miss meets at most one. With B misses ahead and two misses
 for the frame itself (a dirty eviction and its refetch), the bound B = 7
 keeps the verdict path at 7.35 us, below 7.79 us. B is the reset value of
 MISS_BOUND.
+
+The aging scan delays misses in two ways. Its reads go ahead of the miss
+entries' reads, one at a time, so a miss can find one aging read ahead of
+it, at most one unloaded read (208 ns). A miss of the set being scanned
+waits in tag-ready until the scan releases the set: a tag read, four OP_AGE
+operations of about 11 cycles each with a hot read after each, and the tag
+write and its write-done token, about 1.5 us in all. That wait falls on one
+set in 32,768 at a time and is not in the derivation above, so the
+verdict deadline covers it.
 
 The verdict deadline (DEADLINE, 562 cycles, 5.99 us) is applied at the
 head of each port's reorder buffer. It counts from the request's arrival

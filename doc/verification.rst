@@ -20,7 +20,8 @@ two clock phases), built in ``unit`` of the same folder, and reports one
 line for each test that a runner must pass, so a runner that stops early
 fails the missing lines. A missing tool or
 file, a build error, a time-out or an unread case file counts as a failure.
-``tests/run_long.sh`` runs the full-load test, which is not part of CI.
+``tests/run_long.sh`` runs the three full-load runs side by side, which are
+not part of CI.
 Setting ``TB_VERBOSE`` in the environment prints every verdict and
 evaluation with its case file line and latency.
 
@@ -121,6 +122,19 @@ design order from the context core's own outputs. It checks the following.
   and none leaves before its verdict. Every frame of 1,518 bytes or more
   must start leaving within 20 us of the start of its preamble on the
   ingress pin.
+* Every OP_AGE is seen at its bank's commit with its key, and the key must
+  hold a valid way in the reference image. When the context was present,
+  its expiry decision must equal the model's, taken from the model's hot
+  sector with the seconds of the engine stage. Every aging tag write must
+  free exactly the valid ways that the model expires. A way that was
+  present is judged by its OP_AGE. A way that was not present is judged
+  from the model's hot sector at the tag write, with the second before
+  also legal because the design decides such a way when its hot sector
+  arrives. Every valid way of the set must have had one OP_AGE since the
+  set's previous aging tag write. The model frees the expired ways, and no
+  key whose entry OP_AGE removed may be evaluated before the tag write of
+  its set. A read of AGED must equal the number of ways that the model
+  has freed.
 * After the final flush, the tag sector and all sixteen context sectors of
   every set that either the model or the SDRAM writes touched equal the
   model's image.
@@ -354,7 +368,10 @@ command, and ``#`` starts a comment.
    * - ``sdram_hold NS``
      - holds both sides of the SDRAM controller's command handshake, so
        every read and write waits in the cold-tier unit and its crossing and
-       the write-back buffer keeps its entries, while refresh goes on
+       the write-back buffer keeps its entries, while refresh goes on. The
+       hold starts on a falling edge of the SDRAM clock with no command
+       between its activate and its column command, because the controller
+       takes a command from the crossing only with the column command
    * - ``write_hold NS``
      - holds the cold-tier unit's write issue (``wb_issue_ready`` low), so
        the write-back buffer keeps its entries while reads go on until the
@@ -365,7 +382,8 @@ command, and ``#`` starts a comment.
    * - ``expect_verdicts reason=R count=N``
      - waits as ``drain`` does, then requires N verdicts with reason R since
        the previous step. Consecutive lines form one step, and a step fails
-       on any verdict with a policy reason (6 to 10) that it does not list
+       on any verdict with a policy reason (6 to 10) that it does not list.
+       ``count=any`` lists a reason whose number the case does not decide
    * - ``verdict_hold NS``
      - holds both sides of the verdict handshake between the context core
        and the ports, so frames collect in the packet buffers
@@ -373,6 +391,9 @@ command, and ``#`` starts a comment.
      - requires N frames refused by the packet buffer of port P in the test
    * - ``miss_limit NS``
      - sets the limit on the service time of a miss served alone
+   * - ``age_position FLOW [SETS]``
+     - AGE_POSITION write that starts the aging scan SETS sets (0 unless
+       given) before the cold set of FLOW on the link of its first frame
    * - ``needs aging``, ``needs meter``, ``needs buffer_answers``
      - fails the test unless an OP_AGE reached a bank during the test,
        unless IMAGE reads the meter image, or unless the write-back buffer
@@ -394,12 +415,37 @@ command, and ``#`` starts a comment.
      - sets a receive clock or the oscillator off nominal
    * - ``repeat N`` ... ``end``
      - repeats the lines between
+   * - ``drain``
+     - holds the sequencer until every queued frame has been sent, has its
+       verdict and, when passed, has left its egress port
+   * - ``mark``
+     - starts a measured phase and closes the previous one, printing the SDRAM
+       bandwidth and the peak miss-table occupancy of that phase
+   * - ``acks queued``, ``acks delivered``
+     - chooses how a frame without ``ack`` acknowledges (below), ``queued``
+       unless given
+   * - ``expect_forward [REASON ...]``
+     - fails the test unless every good frame leaves its egress port, apart
+       from frames dropped with one of the listed reasons
+   * - ``expect_reasons REASON ...``
+     - fails the test unless at least one verdict of each listed reason is
+       given
 
 Register addresses, data and PHY register values are hexadecimal, and PHY
 and register numbers are decimal. Flags are letters out of ``FSRPAUEC``, or ``-`` for none. Without ``seq``
-a frame takes the next sequence number of its side, and an ACK without
-``ack`` acknowledges everything the other side was sent so far, counted in
-file order. ``win`` is 65,535 unless given. A frame waits ``gap`` idle byte
+a frame takes the next sequence number of its side. With ``acks queued`` an
+ACK without ``ack`` acknowledges everything the other side was sent so far,
+counted in file order when the case is read. Frames of two ports are sent
+side by side, so such an acknowledgement can reach the engine ahead of the
+data it covers and is then dropped as out of window. With ``acks
+delivered`` the acknowledgement is filled in when the frame starts on the
+wire. It covers the other side's segments with data, SYN or FIN that have
+left the tracker, up to the second newest, or the newest while only one
+has left. A segment
+that took a deadline or miss-full verdict can leave before its context is
+updated, and acknowledging it at once would fail check III of the window
+check, so the acknowledgement stays one segment behind, which TCP allows.
+``win`` is 65,535 unless given. A frame waits ``gap`` idle byte
 times (12 unless given) after it is queued or after the previous frame of
 its port, whichever ends later, so two frames queued together on two ports
 start ``gap`` byte times apart. ``size`` pads or cuts the frame to that many
@@ -416,11 +462,11 @@ back-to-back frames at line rate on one port take the default gap, and a
 between is an error, because the receive MAC would take the two as one
 frame. Frames that must reach two ports together are given equal gaps.
 
-The flows ``collide_b`` and ``collide_c`` are replaced by connections whose
-mixed keys equal that of ``collide_a`` in bits 14:0 (one hot entry and one
-cold set), on the link of their first frame. A flow ``shadow_X`` shares the
-hot index (bits 11:0) of flow X on the same link but lies in another cold
-set. A flow ``bank_X`` lies in the bank of flow X (bits 1:0) on another hot
+Every flow whose name starts with ``collide_`` other than ``collide_a`` is
+replaced by a connection whose mixed key equals that of ``collide_a`` in
+bits 14:0 (one hot entry and one cold set), on the link of its first frame.
+A flow ``shadow_X`` shares the hot index (bits 11:0) of flow X on the same
+link but lies in another cold set. A flow ``bank_X`` lies in the bank of flow X (bits 1:0) on another hot
 entry, on the link of its own first frame. All three are found with the
 reference model's key and mix, and flow X must have sent a frame first.
 
@@ -553,11 +599,19 @@ Tests
        sector carries its high tag. Every write of a sector carries its
        oldest eviction not yet written, and no eviction is left unwritten.
        A directed step holds the SDRAM writes while two keys of one hot
-       entry evict each other, so refetches meet superseded copies. A seed
-       checks 76 to 105 buffer answers (4 with an older copy) and fails with
-       none. Answering from the slot of the previous search fails every
+       entry evict each other, so refetches meet superseded copies. With the
+       aging scan running beside the random phase a seed checks 27 to 43
+       fills from the buffer (4 with an older copy) and fails with none. Answering from the slot of the previous search fails every
        seed with 71 to 127 settles of keys whose context was in the buffer
      - write-back buffer answers, newest copy
+     - pass
+   * - ``cold_unit_test`` aging (``tb/unit/cold``, seeds 1 to 6)
+     - the scan beside the random phase with nothing expiring (282 to 316
+       OP_AGE a seed, no tag write), then the four directed sets of the
+       cold-tier chapter: removal of lapsed ways in the SDRAM and in the hot
+       tier, a live copy in the write-back buffer, lookups around the scan
+       and a SYN whose tag read meets it
+     - aging scan, OP_AGE, aging tag write
      - pass
    * - ``tb_statistics_reset`` (``tb/unit/shell``)
      - register block and statistics with every counter of every port
@@ -664,28 +718,55 @@ Tests
      - with every timeout at 1 s, an idle connection is hit again while the
        aging scan reaches its set
      - coherence fault aging_check_apart, design review finding 6
-     - known miss, aging is not built
+     - known miss, the scan does not reach the set and the model does not
+       age
    * - ``model_aging_miss_tag_read``
      - with every timeout at 1 s, misses of one set keep coming while the
        aging scan reaches it
      - coherence fault aging_beside_miss, design review finding 6
-     - known miss, aging is not built
+     - known miss, the scan does not reach the set and the model does not
+       age
    * - ``model_aging_move``
      - meter image, a totals move pending when aging reaches the set and
        the freed way allocated again
      - coherence fault aging_beside_move
-     - known miss, meter image and aging not built, no hot-count preset
+     - known miss, meter image not built, no hot-count preset
+   * - ``aging_mid_traffic``
+     - with every timeout at 2 s, two idle connections of a full set and one
+       idle connection alone on its hot entry expire while the other two
+       connections of the set and a key on the set's hot index are busy in
+       both directions. Three aimed scan passes find every way live, then
+       three expired, then every way live again after a new key has taken
+       the lowest freed way, the aged keys have been settled as no_context
+       and one freed way keeps its last image. AGED must read 3
+     - aging scan, OP_AGE, aging tag write, AGED
+     - known miss, aging is not built
    * - ``model_totals_read_reservation``
      - meter image, totals moves on four ports at line rate during an SDRAM
        stall
      - totals read reservation of the coherence chapter
      - known miss, meter image not built, no hot-count preset
-   * - ``line_rate`` (``run_long.sh``)
-     - all four ports at line rate both ways, every connection paired with a
-       shadow so that about half the lookups miss with a dirty victim,
-       reporting forwarded against offered rate, SDRAM bandwidth, policy
-       verdicts and the worst 1,518-byte crossing
+   * - ``long_min_frames`` (``run_long.sh``)
+     - 20 ms of 64-byte frames at line rate on all four ports, data both
+       ways on every connection, each connection paired with a shadow on its
+       hot entry so that half the lookups miss with a dirty victim, link A
+       100 ppm fast and link B 100 ppm slow, AGE_INTERVAL written, every good
+       frame forwarded
      - rates and budgets
+     - not in CI
+   * - ``long_long_frames`` (``run_long.sh``)
+     - the same with four 1,518-byte frames among every 64 frames of a port,
+       and an 8 us ``sdram_hold`` halfway that must give deadline verdicts,
+       reporting the worst and 99.9th percentile 1,518-byte crossing
+     - 20 us crossing at full load, verdict deadline
+     - not in CI
+   * - ``long_allocation`` (``run_long.sh``)
+     - 10 ms with a new connection every 4.03 us on each link (0.5 M/s)
+       beside hot traffic at line rate, then 5 ms each with three quarters of
+       the lookups missing, first with the miss-full policy passing and then
+       dropping, where miss-full verdicts must be given and are the only
+       drops allowed
+     - allocation rate, miss bound and its policy
      - not in CI
 
 The ``model_*`` cases replay the counterexamples of the faults put back
@@ -747,9 +828,10 @@ the first RAM word, the value that the first fold writes one cycle later,
 and with a reset of one cycle the stale word it writes is overwritten in
 the first round, during which the RAM is not read.
 
-The aging cases also need the reference model to age its image, since the
-final compare would otherwise see every freed way as an error. The meter
-cases need a testbench build with ``METER`` set, the meter engine in the
+The aging cases stop the scan, move it a few sets ahead of the set under
+test with ``age_position`` and restart it with a short AGE_INTERVAL,
+because a full pass at the reset interval takes 750 million context
+cycles. The meter cases need a testbench build with ``METER`` set, the meter engine in the
 reference model and a way to preset the hot counts of a context near the
 move threshold, which a frame stream cannot reach in a short test.
 
@@ -759,7 +841,10 @@ rule gives, and the image compare shows that every late evaluation reached
 its context. Its totals follow from the bounds and not from the design's
 timing. In the first step 7 of the 24 keys take the 7 entries of the reset
 bound and the other 17 get the miss-full verdict, and the 7 keys and four
-retransmitted SYNs parked behind them get the deadline verdict (11). At a
+retransmitted SYNs parked behind them get the deadline verdict (11). The
+replies of the 17 refused keys miss in turn, and 6 of them find the table
+full (23 miss-full verdicts in the step). That number depends on how fast
+the design serves misses, unlike the others. At a
 bound of 2 the 8 SYNs give 2 deadline and 6 miss-full verdicts. The
 replies of the six keys without a context then come four at once, so two
 of them take the entries and two get the miss-full verdict, and the last

@@ -23,6 +23,11 @@ struct Flow {
   uint32_t source_address = 0, destination_address = 0;
   uint16_t source_port = 0, destination_port = 0;
   uint32_t next_seq[2] = {0, 0};
+  uint32_t initial_seq[2] = {0, 0};
+  // ends of the newest two segments of each side that left the tracker
+  uint32_t delivered_last[2] = {0, 0};
+  uint32_t delivered_before[2] = {0, 0};
+  int delivered_count[2] = {0, 0};
   uint16_t ip_id = 0;
   bool resolved = true;
   int link = 0;
@@ -37,6 +42,12 @@ struct Frame {
   int line = 0;
   bool parsed = false;
   ct::Request request;
+
+  Flow* flow = nullptr;
+  int direction = 0;
+  uint32_t seq_end = 0;
+  bool advances = false;
+  bool ack_at_send = false;
 
   double start = -1, end = -1;
   bool sent = false;
@@ -97,7 +108,8 @@ enum Kind {
   WRITE_HOLD = 30,
   EXPECT_VERDICTS = 31,
   DRAIN = 32,
-  VERDICT_HOLD = 33
+  VERDICT_HOLD = 33,
+  MARK = 36
 };
 
 struct Command {
@@ -177,6 +189,18 @@ struct Harness {
   uint64_t bytes_out = 0;
   double first_egress = -1, last_egress = 0;
 
+  bool acks_delivered = false;
+  bool expect_forward = false;
+  std::set<int> intended_drops;
+  std::set<int> expected_reasons;
+  int sector_mismatches = 0, creation_mismatches = 0;
+  std::vector<double> long_crossings;
+  double mark_time = -1;
+  bool phase_open = false;
+  uint64_t phase_start_counts[14] = {};
+  uint64_t marked_bytes_in = 0, marked_bytes_out = 0;
+  double marked_first_send = -1, marked_last_send = 0, marked_first_egress = -1, marked_last_egress = 0;
+
   std::map<uint32_t, uint32_t> registers;
   const Command* host_expectation = nullptr;
 
@@ -194,6 +218,15 @@ struct Harness {
   int expected_restarts[4] = {-1, -1, -1, -1};
   std::vector<int> engine_pass_frames;
   std::map<uint32_t, uint32_t> maybe_written;
+
+  // OP_AGE results of each set since its last aging tag write, by way
+  struct AgeRecord {
+    bool present = false, expired = false, model_expired = false;
+    int now = 0;
+    int64_t cycle = 0;
+  };
+  std::map<uint32_t, std::map<int, AgeRecord>> aging;
+  int age_tag_writes = 0, absent_ages = 0;
 
   void error(const char* format, ...) {
     errors++;
@@ -254,6 +287,12 @@ uint32_t name_hash(const std::string& name) {
   uint32_t value = 2166136261u;
   for (char c : name) value = (value ^ uint8_t(c)) * 16777619u;
   return value;
+}
+
+void seed_flow(Flow& flow, const std::string& name) {
+  uint32_t seed = name_hash(name);
+  flow.next_seq[0] = flow.initial_seq[0] = seed * 2654435761u;
+  flow.next_seq[1] = flow.initial_seq[1] = seed * 40503u + 0x9E3779B9u;
 }
 
 ct::u128 flow_mkey(const Flow& flow, int link, int& side) {
@@ -421,9 +460,7 @@ bool build_tcp_frame(const std::vector<std::string>& words, size_t first, int po
     flow.source_port = 40000;
     flow.destination_port = 502;
     flow.resolved = false;
-    uint32_t seed = name_hash(flow_name);
-    flow.next_seq[0] = seed * 2654435761u;
-    flow.next_seq[1] = seed * 40503u + 0x9E3779B9u;
+    seed_flow(flow, flow_name);
     h.flows[flow_name] = flow;
   }
   resolve_collision(flow_name, port >> 1);
@@ -468,6 +505,9 @@ bool build_tcp_frame(const std::vector<std::string>& words, size_t first, int po
   }
   if (!has_seq) seq = flow.next_seq[direction];
   if (!has_ack) ack = (flags >> ct::FLAG_ACK) & 1 ? flow.next_seq[1 - direction] : 0;
+  frame.flow = &flow;
+  frame.direction = direction;
+  frame.ack_at_send = h.acks_delivered && !has_ack && ((flags >> ct::FLAG_ACK) & 1);
 
   uint32_t source_address = reverse ? flow.destination_address : flow.source_address;
   uint32_t destination_address = reverse ? flow.source_address : flow.destination_address;
@@ -536,8 +576,56 @@ bool build_tcp_frame(const std::vector<std::string>& words, size_t first, int po
   if (!corrupt) {
     uint32_t length = uint32_t(payload) + ((flags >> ct::FLAG_SYN) & 1) + (flags & 1);
     flow.next_seq[direction] = seq + length;
+    frame.seq_end = seq + length;
+    frame.advances = length > 0;
   }
   return true;
+}
+
+// the acknowledgement stays one segment behind the other side's delivered data,
+// because a segment that left on a deadline or miss-full verdict may not yet be
+// in its context
+void set_ack_at_send(Frame& frame) {
+  const Flow& flow = *frame.flow;
+  int peer = 1 - frame.direction;
+  uint32_t ack = flow.delivered_count[peer] >= 2   ? flow.delivered_before[peer]
+                 : flow.delivered_count[peer] == 1 ? flow.delivered_last[peer]
+                                                   : flow.initial_seq[peer];
+  std::vector<uint8_t>& bytes = frame.bytes;
+  const size_t tcp = 34;
+  size_t tcp_length = (size_t(bytes[16]) << 8 | bytes[17]) - 20;
+  bytes[tcp + 8] = uint8_t(ack >> 24);
+  bytes[tcp + 9] = uint8_t(ack >> 16);
+  bytes[tcp + 10] = uint8_t(ack >> 8);
+  bytes[tcp + 11] = uint8_t(ack);
+  bytes[tcp + 16] = 0;
+  bytes[tcp + 17] = 0;
+
+  std::vector<uint8_t> pseudo(bytes.begin() + 26, bytes.begin() + 34);
+  put16(pseudo, 6);
+  put16(pseudo, uint32_t(tcp_length));
+  pseudo.insert(pseudo.end(), bytes.begin() + tcp, bytes.begin() + tcp + tcp_length);
+  uint16_t sum = checksum(pseudo.data(), pseudo.size());
+  bytes[tcp + 16] = uint8_t(sum >> 8);
+  bytes[tcp + 17] = uint8_t(sum);
+
+  bytes.resize(bytes.size() - 4);
+  append_fcs(bytes, false);
+}
+
+void note_delivered(const Frame& frame) {
+  if (!frame.flow || !frame.advances) return;
+  Flow& flow = *frame.flow;
+  int side = frame.direction;
+  if (flow.delivered_count[side] == 0) {
+    flow.delivered_before[side] = flow.delivered_last[side] = frame.seq_end;
+    flow.delivered_count[side] = 1;
+    return;
+  }
+  if (int32_t(frame.seq_end - flow.delivered_last[side]) <= 0) return;
+  flow.delivered_before[side] = flow.delivered_last[side];
+  flow.delivered_last[side] = frame.seq_end;
+  flow.delivered_count[side]++;
 }
 
 std::vector<std::string> split(const std::string& line) {
@@ -669,6 +757,22 @@ bool parse_supervision(const std::vector<std::string>& words, Command& command, 
   return true;
 }
 
+// AGE_POSITION that starts the scan a number of sets before a flow's set, on
+// the link of the flow's first frame
+bool age_position_of(const std::string& name, int64_t before, int line, uint32_t& position) {
+  auto found = h.flows.find(name);
+  if (found == h.flows.end() || found->second.first_link < 0) {
+    h.error("line %d: age_position names %s before its first frame", line, name.c_str());
+    return false;
+  }
+  int side;
+  uint32_t set = ct::set_of(flow_mkey(found->second, found->second.first_link, side));
+  position = uint32_t(int64_t(set) - before) & 0x7FFF;
+  std::printf("%s: line %d moves the aging scan to set %04x, %lld sets before %s\n", h.test.c_str(), line,
+              position, (long long)before, name.c_str());
+  return true;
+}
+
 bool load_case(const std::string& path) {
   std::ifstream file(path);
   if (!file) {
@@ -729,9 +833,7 @@ bool load_case(const std::string& path) {
       flow.source_port = uint16_t(parse_number(words[3], port_ok1));
       flow.destination_port = uint16_t(parse_number(words[5], port_ok2));
       ok = address_ok && port_ok1 && port_ok2;
-      uint32_t seed = name_hash(words[1]);
-      flow.next_seq[0] = seed * 2654435761u;
-      flow.next_seq[1] = seed * 40503u + 0x9E3779B9u;
+      seed_flow(flow, words[1]);
       flow.resolved = words[1].rfind("collide_", 0) != 0;
       if (ok && !h.flows.count(words[1])) h.flows[words[1]] = flow;
       if (!ok) { h.error("line %d: cannot read \"%s\"", line, lines[index].second.c_str()); return false; }
@@ -826,6 +928,11 @@ bool load_case(const std::string& path) {
       else if (words[1] == "buffer_answers") h.needs_buffer_answers = true;
       else ok = false;
       if (ok) continue;
+    } else if (verb == "age_position" && (words.size() == 2 || words.size() == 3)) {
+      command.kind = HOST_WRITE;
+      command.address = 0x088;
+      int64_t before = words.size() == 3 ? parse_number(words[2], ok) : 0;
+      if (ok && !age_position_of(words[1], before, line, command.data)) return false;
     } else if (verb == "miss_limit" && words.size() == 2) {
       h.miss_limit = double(parse_number(words[1], ok));
       ok = ok && h.miss_limit > 0;
@@ -839,15 +946,38 @@ bool load_case(const std::string& path) {
         if (words[1].rfind("ns=", 0) == 0) command.value = parse_number(words[1].substr(3), ok);
         else ok = false;
       }
+    } else if (verb == "acks" && words.size() == 2) {
+      if (words[1] == "delivered") h.acks_delivered = true;
+      else if (words[1] == "queued") h.acks_delivered = false;
+      else ok = false;
+      if (ok) continue;
+    } else if (verb == "expect_forward") {
+      h.expect_forward = true;
+      for (size_t i = 1; ok && i < words.size(); i++) {
+        int reason = int(parse_number(words[i], ok));
+        ok = ok && reason >= 0 && reason < 14;
+        h.intended_drops.insert(reason);
+      }
+      if (ok) continue;
+    } else if (verb == "expect_reasons" && words.size() >= 2) {
+      for (size_t i = 1; ok && i < words.size(); i++) {
+        int reason = int(parse_number(words[i], ok));
+        ok = ok && reason >= 0 && reason < 14;
+        h.expected_reasons.insert(reason);
+      }
+      if (ok) continue;
+    } else if (verb == "mark" && words.size() == 1) {
+      command.kind = MARK;
     } else if (verb == "sdram_hold" && words.size() == 2) {
       command.kind = SDRAM_HOLD;
       command.value = parse_number(words[1], ok);
     } else if (verb == "expect_verdicts" && words.size() == 3 && words[1].rfind("reason=", 0) == 0 &&
                words[2].rfind("count=", 0) == 0) {
-      bool count_ok;
+      // count=any accounts for verdicts whose number the case does not decide
+      bool count_ok = words[2] == "count=any";
       int reason = int(parse_number(words[1].substr(7), ok));
-      int64_t count = parse_number(words[2].substr(6), count_ok);
-      ok = ok && count_ok && reason >= 0 && reason < 14 && count >= 0;
+      int64_t count = count_ok ? -1 : parse_number(words[2].substr(6), count_ok);
+      ok = ok && count_ok && reason >= 0 && reason < 14 && count >= -1;
       // consecutive lines form one step
       bool joined = !h.commands.empty() && h.commands.back().kind == EXPECT_VERDICTS;
       if (ok && !joined) {
@@ -939,6 +1069,9 @@ RegisterInfo register_info(uint32_t address) {
   if (address == 0x094) return {true, false, false, 0};
   if (address == 0x0A0) return {true, true, false, 0};
   if (address == 0x0A4) return {true, true, true, 0xFF};
+  if (address == 0x084) return {true, true, true, 0xFFFFFF};
+  if (address == 0x088) return {true, true, false, 0};
+  if (address == 0x08C) return {true, false, false, 0};
   if (address >= 0x100 && address < 0x500 && (address & 0xFF) < 0xC0 && address % 4 == 0)
     return {true, false, false, 0};
   return {false, false, true, 0};
@@ -958,6 +1091,7 @@ void reset_registers() {
   h.registers[0x074] = 5000;
   h.registers[0x090] = 0;
   h.registers[0x0A4] = 0;
+  h.registers[0x084] = 22888;
 }
 
 Frame* frame_for(int port, int sequence, int epoch) {
@@ -1034,6 +1168,99 @@ bool policy_reason(int reason) {
   return reason >= ct::REASON_POLICY_CLASS && reason <= ct::REASON_POLICY_ENGINE_FAULT;
 }
 
+// aging
+
+// a scan that reads only the tag sector knows the low tag of each way, so the
+// way is also found by that alone
+int aging_way(uint32_t set, ct::u128 mkey) {
+  int way = h.image.find_way(mkey);
+  if (way >= 0) return way;
+  ct::Sector tag = h.image.tag_sector(set);
+  for (int candidate = 0; candidate < ct::WAYS; candidate++)
+    if (h.image.way_valid(set, candidate) && ct::sector_bits(tag, 64 * candidate, 63) == ct::tag_low_of(mkey))
+      return candidate;
+  return -1;
+}
+
+std::string age_state(uint32_t set, int way, int now) {
+  ct::HotFields hot = ct::unpack_hot(h.image.context_sector(set, way, 0));
+  unsigned timeout = hot.state < 10 ? h.settings.timeout[hot.state] & 0x7FFF : 0;
+  char text[96];
+  std::snprintf(text, sizeof text, "state %d, last seen %u, now %u, timeout %u", hot.state, hot.last_seen,
+                uint32_t(now) & 0xFFFF, timeout);
+  return text;
+}
+
+// an entry that OP_AGE removed misses until the tag write of its set, so no
+// evaluation of its key may come between them
+void check_aging_hold(const Frame& frame, long long cycle) {
+  uint32_t set = ct::set_of(frame.request.mkey);
+  auto held = h.aging.find(set);
+  if (held == h.aging.end()) return;
+  int way = h.image.find_way(frame.request.mkey);
+  auto record = held->second.find(way);
+  if (way < 0 || record == held->second.end() || !record->second.present || !record->second.expired) return;
+  h.error("line %d: evaluated at cycle %lld, after OP_AGE removed its entry at cycle %lld and before the aging "
+          "tag write of set %04x", frame.line, cycle, (long long)record->second.cycle, set);
+}
+
+// verdicts of the phase that a mark closes
+void mark_phase(double now) {
+  if (h.mark_time < 0) h.mark_time = now;
+  uint64_t counts[14] = {};
+  for (int port = 0; port < 4; port++)
+    for (int reason = 0; reason < 14; reason++) counts[reason] += h.counters[port][8 + reason];
+  if (h.phase_open) {
+    std::printf("%s: phase to %.0f ns, verdict reasons", h.test.c_str(), now);
+    for (int reason = 0; reason < 14; reason++)
+      if (counts[reason] > h.phase_start_counts[reason])
+        std::printf(" %d:%llu", reason, (unsigned long long)(counts[reason] - h.phase_start_counts[reason]));
+    std::printf("\n");
+  }
+  h.phase_open = true;
+  std::copy(counts, counts + 14, h.phase_start_counts);
+}
+
+// per port figures, and with expect_forward every good frame must leave unless
+// its drop reason is one the case names
+void report_ports() {
+  for (int port = 0; port < 4; port++) {
+    uint64_t offered = 0, verdicted = 0, forwarded = 0, dropped = 0, intended = 0;
+    uint64_t reasons[14] = {};
+    for (int index : h.sent_order[port]) {
+      const Frame& frame = h.frames[index];
+      if (frame.bad) continue;
+      offered++;
+      if (frame.has_verdict) verdicted++;
+      if (frame.egressed) forwarded++;
+      if (frame.has_verdict && !frame.pass) {
+        dropped++;
+        if (frame.reason >= 0 && frame.reason < 14) reasons[frame.reason]++;
+        if (h.intended_drops.count(frame.reason)) intended++;
+      }
+    }
+    std::string drops, policies;
+    char text[64];
+    for (int reason = 0; reason < 14; reason++)
+      if (reasons[reason]) {
+        std::snprintf(text, sizeof text, " %d:%llu", reason, (unsigned long long)reasons[reason]);
+        drops += text;
+      }
+    for (int reason = ct::REASON_POLICY_MISS_FULL; reason <= ct::REASON_POLICY_ENGINE_FAULT; reason++) {
+      std::snprintf(text, sizeof text, " %d:%llu", reason, (unsigned long long)h.counters[port][8 + reason]);
+      policies += text;
+    }
+    std::printf("%s: port %d offered %llu, verdicted %llu, forwarded %llu, dropped %llu (by reason%s), "
+                "policy verdicts%s\n",
+                h.test.c_str(), port, (unsigned long long)offered, (unsigned long long)verdicted,
+                (unsigned long long)forwarded, (unsigned long long)dropped, drops.empty() ? " none" : drops.c_str(),
+                policies.c_str());
+    if (h.expect_forward && forwarded != offered - intended)
+      h.error("port %d forwarded %llu of %llu good frames with %llu intended drops", port,
+              (unsigned long long)forwarded, (unsigned long long)offered, (unsigned long long)intended);
+  }
+}
+
 }  // namespace
 
 extern "C" {
@@ -1058,6 +1285,7 @@ int tb_next_command(double now, int* kind, int* port, long long* value, int* add
       continue;
     }
     h.host_expectation = command.checked || command.refused ? &command : nullptr;
+    if (command.kind == MARK) mark_phase(now);
     *kind = command.kind;
     *port = command.port;
     *value = command.value;
@@ -1065,7 +1293,6 @@ int tb_next_command(double now, int* kind, int* port, long long* value, int* add
     *data = int(command.data);
     return command.line;
   }
-  (void)now;
   *kind = END;
   return 0;
 }
@@ -1088,6 +1315,7 @@ int tb_ingress_next(int port, double now, int* gap) {
   if (h.line_busy[port] && frame.gap < 1)
     h.error("line %d: frame follows the previous frame of port %d with no idle byte", frame.line, port);
   h.line_busy[port] = false;
+  if (frame.ack_at_send && frame.bad == 0) set_ack_at_send(frame);
   frame.parsed = ct::parse_frame(port, frame.bytes.data(), frame.bytes.size(), h.settings, frame.request);
   if (frame.parsed != (frame.bad == 0))
     h.error("line %d: the model %s a frame built as %s", frame.line, frame.parsed ? "accepts" : "rejects",
@@ -1115,6 +1343,11 @@ void tb_ingress_done(int port, double start, double finish) {
   h.line_busy[port] = true;
   h.last_send = finish;
   h.bytes_in += frame.bytes.size() + 20;
+  if (h.mark_time >= 0 && start >= h.mark_time) {
+    if (h.marked_first_send < 0) h.marked_first_send = start;
+    h.marked_last_send = finish;
+    h.marked_bytes_in += frame.bytes.size() + 20;
+  }
   // a frame that began before the receive domain left reset may or may not be counted
   int counter = frame.bad == 0 ? 0 : frame.bad == 1 ? 1 : frame.bad == 2 ? 2 : 3;
   if (h.rx_down[port]) return;
@@ -1162,10 +1395,17 @@ void tb_egress_end(int port, double start, double finish) {
   if (h.first_egress < 0) h.first_egress = start;
   h.last_egress = finish;
   h.bytes_out += bytes.size() + 20;
+  if (h.mark_time >= 0 && frame.start >= h.mark_time) {
+    if (h.marked_first_egress < 0) h.marked_first_egress = start;
+    h.marked_last_egress = finish;
+    h.marked_bytes_out += bytes.size() + 20;
+  }
   h.counters[source][5]++;
+  if (!h.loopback) note_delivered(frame);
   double crossing = start - frame.start;
   if (frame.bytes.size() >= 1518) {
     h.long_frames++;
+    h.long_crossings.push_back(crossing);
     h.worst_crossing = std::max(h.worst_crossing, crossing);
     if (crossing > 20000.0)
       h.error("line %d: 1518-byte frame crossed in %.0f ns, limit 20000 ns", frame.line, crossing);
@@ -1320,6 +1560,7 @@ void tb_trace(int bank, long long cycle, const int* fields, int pass, int reason
   h.last_commit[order_key] = frame->good_index;
   h.last_key_activity[request.mkey] = cycle;
 
+  check_aging_hold(*frame, cycle);
   ct::Verdict expected = commit_with_intake_pickup(*frame, uint32_t(now));
   if (expected.reason != reason || int(expected.pass) != pass)
     h.error("line %d: %s: design %d/%d, model %d/%d", frame->line,
@@ -1396,10 +1637,12 @@ int tb_drained() {
   return 1;
 }
 
-// receive counters live in the receive domain and restart with it
+// receive counters live in the receive domain and restart with it, and a
+// context reset ends any aging scan in progress
 void tb_domain_reset(int domain) {
   if (domain < 4)
     for (int index = 0; index < 5; index++) h.counters[domain][index] = 0;
+  if (domain == 5) h.aging.clear();
 }
 
 // An engine restart keeps the registers and statistics. Every frame that is
@@ -1437,8 +1680,8 @@ void tb_load_sector(int number, const int* words) {
 }
 
 void tb_traffic_window(double* first, double* last) {
-  *first = h.first_send;
-  *last = h.last_send;
+  *first = h.mark_time >= 0 ? h.marked_first_send : h.first_send;
+  *last = h.mark_time >= 0 ? h.marked_last_send : h.last_send;
 }
 
 void tb_sector_written(int number) {
@@ -1473,10 +1716,24 @@ void tb_compare_sector(int number, const int* words) {
     std::snprintf(text, sizeof text, "set %04x way %d sector %d", set, way, sector);
   }
   h.sectors_compared++;
+
+  // a key sector whose creation time is one second behind the model's
+  if (!((number >> 19) & 1) && (number & 3) == 1) {
+    int differing = 0;
+    for (int beat = 0; beat < 8; beat++) {
+      uint32_t want = uint32_t(expected[4 * beat]) | uint32_t(expected[4 * beat + 1]) << 8 |
+                      uint32_t(expected[4 * beat + 2]) << 16 | uint32_t(expected[4 * beat + 3]) << 24;
+      if (uint32_t(words[beat]) != want) differing |= 1 << beat;
+      if (beat == 4 && uint32_t(words[beat]) + 1 != want) differing |= 1 << 8;
+    }
+    if (differing == 1 << 4) h.creation_mismatches++;
+  }
+
   for (int beat = 0; beat < 8; beat++) {
     uint32_t want = uint32_t(expected[4 * beat]) | uint32_t(expected[4 * beat + 1]) << 8 |
                     uint32_t(expected[4 * beat + 2]) << 16 | uint32_t(expected[4 * beat + 3]) << 24;
     if (uint32_t(words[beat]) != want) {
+      h.sector_mismatches++;
       h.error("%s beat %d: SDRAM %08x, model %08x", text, beat, uint32_t(words[beat]), want);
       return;
     }
@@ -1512,6 +1769,8 @@ void tb_host_result(int write, int address, int data, int status) {
     return;
   }
   if (where == 0x004) h.image_register = uint32_t(data);
+  if (where == 0x08C && uint32_t(data) != h.image.aged())
+    h.error("AGED reads %u, the model has removed %u contexts by aging", uint32_t(data), h.image.aged());
   auto maybe = h.maybe_written.find(where);
   if (maybe != h.maybe_written.end()) {
     uint32_t value = uint32_t(data) & info.mask;
@@ -1551,9 +1810,85 @@ void tb_counter(int port, int index, long long value) {
             (unsigned long long)expected);
 }
 
-void tb_age_operation(int bank) {
+// every OP_AGE that found its context decides expiry as the model does, and
+// the aging tag write frees exactly the ways that the model expires
+void tb_age_result(int bank, long long cycle, const int* fields, int present, int expired, int now) {
   h.age_operations++;
-  (void)bank;
+  ct::u128 mkey = request_from(fields).mkey;
+  uint32_t set = ct::set_of(mkey);
+  if (bank != int(mkey & 3)) h.error("OP_AGE of key %s ran in bank %d", ct::hex(mkey).c_str(), bank);
+  int way = aging_way(set, mkey);
+  if (way < 0) {
+    h.error("OP_AGE at cycle %lld for key %s, which holds no way of set %04x in the model", cycle,
+            ct::hex(mkey).c_str(), set);
+    return;
+  }
+  auto& records = h.aging[set];
+  if (records.count(way))
+    h.error("OP_AGE of set %04x way %d at cycle %lld, again before the aging tag write", set, way, cycle);
+
+  Harness::AgeRecord& record = records[way];
+  record.present = present != 0;
+  record.expired = expired != 0;
+  record.model_expired = h.image.expired(set, way, uint32_t(now));
+  record.now = now;
+  record.cycle = cycle;
+  if (!present) h.absent_ages++;
+  if (present && record.expired != record.model_expired)
+    h.error("OP_AGE of set %04x way %d at cycle %lld: design %s, model %s (%s)", set, way, cycle,
+            expired ? "expired" : "live", record.model_expired ? "expired" : "live",
+            age_state(set, way, now).c_str());
+  if (h.verbose)
+    std::printf("%s: cycle %lld OP_AGE set %04x way %d, %s\n", h.test.c_str(), cycle, set, way,
+                !present ? "not present" : expired ? "expired" : "live");
+}
+
+void tb_age_tag_write(long long cycle, int set_number, int expired_ways, int now) {
+  uint32_t set = uint32_t(set_number) & 0x7FFF;
+  h.age_tag_writes++;
+  std::map<int, Harness::AgeRecord> records;
+  auto found = h.aging.find(set);
+  if (found != h.aging.end()) {
+    records.swap(found->second);
+    h.aging.erase(found);
+  }
+
+  for (int way = 0; way < ct::WAYS; way++) {
+    bool freed = (expired_ways >> way) & 1;
+    if (!h.image.way_valid(set, way)) {
+      if (freed)
+        h.error("aging tag write of set %04x at cycle %lld frees way %d, which the model holds free", set, cycle,
+                way);
+      continue;
+    }
+
+    // a way that was not hot is decided when its hot sector arrives, which
+    // may fall in the second before the tag write
+    bool model_expired, also_legal;
+    auto record = records.find(way);
+    if (record == records.end()) {
+      h.error("aging tag write of set %04x at cycle %lld, and valid way %d had no OP_AGE", set, cycle, way);
+      model_expired = also_legal = h.image.expired(set, way, uint32_t(now));
+    } else if (record->second.present) {
+      model_expired = also_legal = record->second.model_expired;
+    } else {
+      model_expired = h.image.expired(set, way, uint32_t(now));
+      also_legal = h.image.expired(set, way, uint32_t(now - 1));
+    }
+
+    bool removed = model_expired;
+    if (freed == model_expired || freed == also_legal) removed = freed;
+    else if (freed)
+      h.error("aging tag write of set %04x at cycle %lld frees way %d, which the model thinks is live (%s)", set,
+              cycle, way, age_state(set, way, now).c_str());
+    else
+      h.error("aging tag write of set %04x at cycle %lld keeps way %d, which the model expires (%s)", set, cycle,
+              way, age_state(set, way, now).c_str());
+    if (h.verbose)
+      std::printf("%s: cycle %lld aging tag write set %04x way %d %s\n", h.test.c_str(), cycle, set, way,
+                  removed ? "freed" : "kept");
+    if (removed) h.image.release(set, way);
+  }
 }
 
 void tb_expect_verdicts(int index) {
@@ -1569,7 +1904,7 @@ void tb_expect_verdicts(int index) {
   for (int reason = 0; reason < 14; reason++) {
     auto expected = step.counts.find(reason);
     if (expected != step.counts.end()) {
-      if (given[reason] != expected->second)
+      if (expected->second != UINT64_MAX && given[reason] != expected->second)
         h.error("line %d: %llu verdicts with reason %d, expected %llu", step.line,
                 (unsigned long long)given[reason], reason, (unsigned long long)expected->second);
     } else if (policy_reason(reason) && given[reason]) {
@@ -1738,6 +2073,12 @@ int tb_finish(double now) {
   if (h.needs_buffer_answers && h.buffer_answers == 0)
     h.error("needs buffer answers, and the write-back buffer answered no read");
   if (h.needs_aging && h.age_operations == 0) h.error("needs aging, and no OP_AGE reached a bank");
+  for (const auto& held : h.aging)
+    std::printf("%s: set %04x has %zu OP_AGE results and no aging tag write yet\n", h.test.c_str(), held.first,
+                held.second.size());
+  if (h.age_operations + h.age_tag_writes > 0)
+    std::printf("%s: aging %d OP_AGE (%d not present), %d set scans ended, %u contexts removed\n", h.test.c_str(),
+                h.age_operations, h.absent_ages, h.age_tag_writes, h.image.aged());
   if (h.needs_meter && !(h.image_register & 0x100))
     h.error("needs the meter image, and IMAGE reads %08x", h.image_register);
   for (int port = 0; port < 4; port++) {
@@ -1779,6 +2120,7 @@ int tb_finish(double now) {
     if (h.port_restarts[port] > 0 || lost[port] > 0)
       std::printf("%s: port %d restarted %d times, %d frames lost in restarts\n", h.test.c_str(), port,
                   h.port_restarts[port], lost[port]);
+  report_ports();
   std::printf("%s: verdict reasons", h.test.c_str());
   for (int reason = 0; reason < 14; reason++) {
     uint64_t count = 0;
@@ -1786,6 +2128,11 @@ int tb_finish(double now) {
     if (count) std::printf(" %d:%llu", reason, (unsigned long long)count);
   }
   std::printf("\n");
+  for (int reason : h.expected_reasons) {
+    uint64_t count = 0;
+    for (int port = 0; port < 4; port++) count += h.counters[port][8 + reason];
+    if (!count) h.error("no verdict with reason %d", reason);
+  }
   double seconds = (h.last_send - h.first_send) * 1e-9;
   std::printf("%s: %d frames sent, %d passed, %d dropped, %d evaluations, %d cold-unit policy verdicts, "
               "%d deadline verdicts, %d sectors compared\n",
@@ -1794,6 +2141,23 @@ int tb_finish(double now) {
   if (seconds > 0)
     std::printf("%s: offered %.1f Mb/s in %.1f us, worst 1518-byte crossing %.0f ns over %d frames\n",
                 h.test.c_str(), h.bytes_in * 8 / seconds / 1e6, seconds * 1e6, h.worst_crossing, h.long_frames);
+  if (!h.long_crossings.empty()) {
+    std::vector<double> sorted = h.long_crossings;
+    std::sort(sorted.begin(), sorted.end());
+    size_t rank = (sorted.size() * 999 + 999) / 1000;
+    std::printf("%s: 1518-byte crossings over %zu frames: worst %.0f ns, 99.9th percentile %.0f ns, median %.0f ns, "
+                "limit 20000 ns\n",
+                h.test.c_str(), sorted.size(), sorted.back(), sorted[rank - 1], sorted[sorted.size() / 2]);
+  }
+  if (h.mark_time >= 0 && h.marked_last_send > h.marked_first_send) {
+    double offered = h.marked_last_send - h.marked_first_send;
+    double forwarded = h.marked_last_egress - h.marked_first_egress;
+    std::printf("%s: after the mark, offered %.1f Mb/s over %.1f us, forwarded %.1f Mb/s over %.1f us\n",
+                h.test.c_str(), h.marked_bytes_in * 8 / offered * 1e3, offered * 1e-3,
+                forwarded > 0 ? h.marked_bytes_out * 8 / forwarded * 1e3 : 0.0, forwarded * 1e-3);
+  }
+  std::printf("%s: image compare %d sectors, %d differ, %d of them only by a creation time one second early\n",
+              h.test.c_str(), h.sectors_compared, h.sector_mismatches, h.creation_mismatches);
   double egress_seconds = (h.last_egress - h.first_egress) * 1e-9;
   if (egress_seconds > 0)
     std::printf("%s: forwarded %.1f Mb/s in %.1f us on the four egress ports\n", h.test.c_str(),

@@ -34,10 +34,13 @@ module tb_top;
   import "DPI-C" function void tb_load_sector(input int number, input int words[8]);
   import "DPI-C" function void tb_traffic_window(output real first, output real last);
   import "DPI-C" function void tb_counter(input int port, input int index, input longint value);
-  import "DPI-C" function void tb_age_operation(input int bank);
   import "DPI-C" function void tb_buffer_answer(input longint cycle);
   import "DPI-C" function void tb_expect_verdicts(input int step);
   import "DPI-C" function void tb_frame_refused(input int port, input real now);
+  import "DPI-C" function void tb_age_result(input int bank, input longint cycle, input int fields[17],
+                                             input int present, input int expired, input int now);
+  import "DPI-C" function void tb_age_tag_write(input longint cycle, input int set, input int expired_ways,
+                                                input int now);
   import "DPI-C" function void tb_miss_service(input int entry, input real start, input real tag_data,
                                                input real hot_read, input real finish, input int alone);
   import "DPI-C" function void tb_rx_reset(input int port, input int asserted, input real now);
@@ -236,9 +239,17 @@ module tb_top;
                   int'(dut.u_ctx.trace_policy_verdict.reason), int'(dut.u_ctx.trace_now));
       end
 
+      // OP_AGE at its commit, with the seconds its engine stage sampled
       for (int bank = 0; bank < 4; bank++)
-        if (dut.u_ctx.bank_op_valid[bank] && dut.u_ctx.bank_op_ready[bank] && dut.u_ctx.bank_op[bank].kind == OP_AGE)
-          tb_age_operation(bank);
+        if (dut.u_ctx.bank_age_valid[bank]) begin
+          request_fields(dut.u_ctx.bank_verdict_request[bank], fields);
+          tb_age_result(bank, ctx_cycle, fields, int'(dut.u_ctx.bank_age_present[bank]),
+                        int'(dut.u_ctx.bank_age_expired[bank]), int'(dut.u_ctx.trace_now));
+        end
+
+      if (dut.u_ctx.u_cold.age_tag_write_valid)
+        tb_age_tag_write(ctx_cycle, int'(dut.u_ctx.u_cold.age_tag_write_set),
+                         int'(dut.u_ctx.u_cold.age_tag_write_expired), int'(dut.u_ctx.now_seconds));
 
       for (int p = 0; p < 4; p++) begin
         if (dut.u_ctx.allocate_valid[p]) tb_allocate(p, ctx_cycle, int'(dut.u_ctx.allocate_sequence[p]));
@@ -385,8 +396,8 @@ module tb_top;
         end
       end
 
-      // read stage 2 is the search
-      if (dut.u_ctx.u_cold.read_stage == 2'd2) begin
+      // read stage 1 is the search
+      if (dut.u_ctx.u_cold.read_stage == 2'd1) begin
         number = dut.u_ctx.u_cold.wb_search_number;
         search_live_count = buffer_live.exists(number) ? buffer_live[number] : 0;
       end
@@ -611,8 +622,12 @@ module tb_top;
   endtask
 
   // both sides of the controller's command handshake are held, so commands wait in
-  // the crossing and the cold unit and none is lost, while refresh goes on
+  // the crossing and the cold unit and none is lost, while refresh goes on. The
+  // controller takes a command only with its column command, so the hold starts
+  // with no command under way, or that command would be issued twice
   task automatic sdram_hold(longint duration);
+    do @(negedge dut.u_sdram.sdram_clk);
+    while (dut.u_sdram.u_controller.column_pending || dut.u_sdram.u_controller.activate);
     force dut.u_sdram.local_command_valid = 0;
     force dut.u_sdram.local_command_ready = 0;
     #(duration * 1.0);
@@ -816,6 +831,31 @@ module tb_top;
     release dut.verdict_ready;
   endtask
 
+  // miss table occupancy, over the run and since the last mark
+  int miss_peak = 0;
+  int phase_miss_peak = 0;
+
+  always @(posedge dut.u_ctx.clk)
+    if (!dut.u_ctx.u_cold.reset) begin
+      if (int'(dut.u_ctx.u_cold.entries_used) > miss_peak) miss_peak = int'(dut.u_ctx.u_cold.entries_used);
+      if (int'(dut.u_ctx.u_cold.entries_used) > phase_miss_peak)
+        phase_miss_peak = int'(dut.u_ctx.u_cold.entries_used);
+    end
+
+  // a mark closes the previous phase of a long case
+  realtime phase_start = -1.0;
+  int phase_bursts = 0;
+
+  task automatic mark_phase(string test);
+    automatic int bursts = u_sdram_model.reads + u_sdram_model.writes;
+    if (phase_start >= 0)
+      $display("%s: phase from %.0f to %.0f ns, sdram %.1f MB/s, miss table peak %0d entries", test, phase_start,
+               $realtime, 32.0e3 * (bursts - phase_bursts) / ($realtime - phase_start), phase_miss_peak);
+    phase_start = $realtime;
+    phase_bursts = bursts;
+    phase_miss_peak = 0;
+  endtask
+
   // burst count each microsecond, for the bandwidth over the traffic
   int burst_history[$];
 
@@ -883,6 +923,7 @@ module tb_top;
         end
         32: while (!tb_drained()) #200;
         33: verdict_hold(value);
+        36: mark_phase(test);
         default: tb_error($sformatf("line %0d: command %0d", line, kind));
       endcase
     end
@@ -904,10 +945,11 @@ module tb_top;
       to = int'(last / 1000.0);
       if (to >= burst_history.size()) to = burst_history.size() - 1;
       if (first >= 0 && to > from)
-        $display("%s: sdram %0d reads, %0d writes, %0d refreshes in all, %.1f MB/s while frames arrived",
+        $display("%s: sdram %0d reads, %0d writes, %0d refreshes, %.1f MB/s while frames arrived (286 planned)",
                  test, u_sdram_model.reads, u_sdram_model.writes, u_sdram_model.refreshes,
                  32.0 * (burst_history[to] - burst_history[from]) / (1.0 * (to - from)));
     end
+    $display("%s: miss table peak %0d entries, bound %0d", test, miss_peak, int'(dut.u_ctx.settings.miss_bound));
     $display("%s: command register refills checked, %0d after a take and %0d into an empty register",
              test, refill_after_take, refill_from_empty);
     $display("%s: mdio reads answered %0d %0d %0d %0d, writes taken %0d %0d %0d %0d (PHY 0 to 3)", test,

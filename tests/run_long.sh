@@ -1,69 +1,234 @@
 #!/bin/bash
-# usage: run_long.sh [repeats]
+# usage: run_long.sh [milliseconds] [run ...]
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-/var/cache/elkton-ct}/tb
-repeats=${1:-40}
+milliseconds=${1:-20}
+shift || true
+runs=${*:-long_min_frames long_long_frames long_allocation}
 flows=32
 mkdir -p "$build/long"
 
 # the short tests rebuild the testbench, so the two never share a build directory at once
 exec 9>"$build/lock"
 if ! flock -n 9; then
-  echo "FAIL line_rate ($build is in use by another run)"
+  echo "FAIL long runs ($build is in use by another run)"
   exit 1
 fi
 
 # the short tests build the testbench
 if [ ! -x "$build/top/Vtb_top" ]; then
-  echo "FAIL line_rate (no testbench build, run tests/run_tests.sh first)"
+  echo "FAIL long runs (no testbench build, run tests/run_tests.sh first)"
   exit 1
 fi
 
-stimulus=$build/long/line_rate.case
-{
+# link A receives 100 ppm fast and link B 100 ppm slow; both ports of a link
+# drift together, so the two directions of a connection stay side by side
+settings() {
+  echo "acks delivered"
+  echo "expect_forward $*"
+  echo "drift 0 100"
+  echo "drift 1 100"
+  echo "drift 2 -100"
+  echo "drift 3 -100"
+  echo "host_write 84 3e8"
+  echo "host_read 84"
+}
+
+# a connection is opened one step at a time, its SYNs spaced to stay below the miss bound
+open_connections() {
+  local names=$*
+  for step in "S 0" "SA 1" "A 0"; do
+    set -- $step
+    for entry in $names; do
+      local link=${entry%%:*} name=${entry#*:}
+      if [ "$2" = 1 ]; then
+        echo "frame $((2 * link + 1)) ~$name $1 gap=1000"
+      else
+        echo "frame $((2 * link)) $name $1 gap=1000"
+      fi
+    done
+    echo "drain"
+  done
+}
+
+paired_flows() {
   for i in $(seq 0 $((flows - 1))); do
     echo "flow a$i 10.30.$i.1 $((40000 + i)) 10.31.0.1 80"
     echo "flow b$i 10.40.$i.1 $((40000 + i)) 10.41.0.1 502"
   done
-  for step in "0 S" "1 SA" "0 A"; do
-    set -- $step
+}
+
+paired_names() {
+  for i in $(seq 0 $((flows - 1))); do
+    echo "0:a$i 0:shadow_a$i 1:b$i 1:shadow_b$i"
+  done
+}
+
+# each flow and its shadow share a hot entry, so the lookup of one direction
+# misses and evicts the other key's dirty entry, and the other direction joins
+# it. The shadows follow 32 frames behind, because a key that comes back while
+# the other key's fill is still on its way finds its own entry still there.
+paired_pattern() {
+  local long_every=$1
+  for prefix in "" shadow_; do
     for i in $(seq 0 $((flows - 1))); do
-      for name in a$i shadow_a$i; do
-        [ "$1" = 1 ] && echo "frame 1 ~$name $2" || echo "frame 0 $name $2"
+      local length=6
+      [ "$long_every" -gt 0 ] && [ -z "$prefix" ] && [ $((i % long_every)) -eq $((long_every - 1)) ] \
+        && length=1460
+      echo "frame 0 ${prefix}a$i PA len=$length"
+      echo "frame 1 ~${prefix}a$i PA len=$length"
+      echo "frame 2 ${prefix}b$i PA len=$length"
+      echo "frame 3 ~${prefix}b$i PA len=$length"
+    done
+  done
+}
+
+# 64 minimum frames a port, 43.0 us at line rate
+min_frames_case() {
+  settings
+  paired_flows
+  open_connections $(paired_names)
+  echo "mark"
+  echo "repeat $(( (milliseconds * 1000 + 42) / 43 ))"
+  paired_pattern 0
+  echo "end"
+  echo "drain"
+  echo "mark"
+}
+
+# 60 minimum frames and four 1,518-byte frames a port, 89,536 ns at line rate,
+# and the SDRAM held for 8 us from the start of the middle repeat, so that the
+# lookups of its first frames, a long one among them, wait for the deadline
+long_frames_case() {
+  settings
+  paired_flows
+  open_connections $(paired_names)
+  echo "mark"
+  repeats=$(( (milliseconds * 1000 + 88) / 89 ))
+  echo "repeat $repeats"
+  paired_pattern 8
+  echo "end"
+  echo "wait $((repeats / 2 * 89536))"
+  echo "sdram_hold 8000"
+  echo "expect_reasons 8"
+  echo "drain"
+  echo "mark"
+  echo "expect_verdicts reason=7 count=any"
+  echo "expect_verdicts reason=8 count=any"
+}
+
+# a new connection every 4.03 us on each link beside hot traffic, then three
+# quarters of the lookups missing, first with the miss-full policy passing and
+# then dropping
+allocation_case() {
+  settings 7
+  echo "expect_reasons 7"
+  paired_flows
+  for i in $(seq 0 $((flows - 1))); do
+    echo "flow c$i 10.32.$i.1 $((40000 + i)) 10.33.0.1 80"
+    echo "flow d$i 10.42.$i.1 $((40000 + i)) 10.43.0.1 502"
+    echo "flow d$((i + flows)) 10.44.$i.1 $((40000 + i)) 10.45.0.1 502"
+  done
+  for link in 0 1; do
+    for j in $(seq 0 7); do
+      echo "flow f${link}_$j 10.$((50 + link)).0.$((j + 1)) 30000 10.$((52 + link)).0.1 443"
+    done
+  done
+  slots=$(( milliseconds * 500000 / 4032 ))
+  for link in 0 1; do
+    for s in $(seq 0 $((slots - 1))); do
+      echo "flow n${link}_$s 10.$((60 + link)).$((s / 200)).$((s % 200 + 1)) $((20000 + s)) 10.$((62 + link)).0.1 80"
+    done
+  done
+  {
+    paired_names
+    for i in $(seq 0 $((flows - 1))); do
+      echo "0:c$i 0:shadow_c$i 1:d$i 1:d$((i + flows))"
+    done
+    for link in 0 1; do
+      for j in $(seq 0 7); do echo "$link:f${link}_$j"; done
+    done
+  } > "$build/long/allocation_names"
+  open_connections $(cat "$build/long/allocation_names")
+  echo "mark"
+
+  # a connection's SYN-ACK, ACK and first data follow two, four and six slots
+  # after its SYN, so the segment each one acknowledges has left the tracker
+  for s in $(seq 0 $((slots + 5))); do
+    for link in 0 1; do
+      local forward=$((2 * link)) reverse=$((2 * link + 1)) fillers=0
+      [ $s -lt $slots ] && echo "frame $forward n${link}_$s S" || fillers=$((fillers + 1))
+      [ $s -ge 2 ] && [ $((s - 2)) -lt $slots ] && echo "frame $reverse ~n${link}_$((s - 2)) SA"
+      [ $s -ge 4 ] && [ $((s - 4)) -lt $slots ] && echo "frame $forward n${link}_$((s - 4)) A" \
+        || fillers=$((fillers + 1))
+      if [ $s -ge 6 ]; then
+        echo "frame $forward n${link}_$((s - 6)) PA len=6"
+        echo "frame $reverse ~n${link}_$((s - 6)) PA len=6"
+      else
+        fillers=$((fillers + 1))
+      fi
+      for k in $(seq 0 $((2 + fillers))); do
+        echo "frame $forward f${link}_$(( (s + k) % 8 )) PA len=6"
       done
-      for name in b$i shadow_b$i; do
-        [ "$1" = 1 ] && echo "frame 3 ~$name $2" || echo "frame 2 $name $2"
+      [ $s -ge 2 ] && [ $((s - 2)) -lt $slots ] && last=3 || last=4
+      for k in $(seq 0 $last); do
+        echo "frame $reverse ~f${link}_$(( (s + k) % 8 )) PA len=6"
       done
     done
-    echo "wait 20000"
   done
-  echo "repeat $repeats"
-  for i in $(seq 0 $((flows - 1))); do
-    echo "frame 0 a$i PA len=6"
-    echo "frame 1 ~a$i A"
-    echo "frame 0 shadow_a$i PA len=6"
-    echo "frame 1 ~shadow_a$i A"
-    echo "frame 2 b$i PA len=6"
-    echo "frame 3 ~b$i A"
-    echo "frame 2 shadow_b$i PA len=6"
-    echo "frame 3 ~shadow_b$i A"
-  done
-  echo "frame 0 a0 PA len=1460"
-  echo "frame 1 ~a1 PA len=1460"
-  echo "frame 2 b0 PA len=1460"
-  echo "frame 3 ~b1 PA len=1460"
-  echo "end"
-} > "$stimulus"
+  echo "drain"
+  echo "mark"
 
-log=$build/long/line_rate.log
-timeout 10800 "$build/top/Vtb_top" +case="$stimulus" +test=line_rate +limit_us=$((repeats * 200 + 2000)) >"$log" 2>&1
-status=$?
-grep "^line_rate:" "$log"
-if [ $status -eq 0 ] && grep -q "^PASS line_rate$" "$log"; then
-  echo "PASS line_rate"
-else
-  echo "FAIL line_rate ($(grep -m1 '^ERROR\|%Error\|^FAIL' "$log" || echo "exit $status"))"
-  exit 1
-fi
+  for policy in 00010B06 00010A06; do
+    echo "host_write 10 $policy"
+    echo "repeat $(( (milliseconds * 250 + 42) / 43 ))"
+    for prefix in "" shadow_; do
+      for i in $(seq 0 $((flows - 1))); do
+        echo "frame 0 ${prefix}a$i PA len=6"
+        echo "frame 1 ~${prefix}c$i PA len=6"
+        echo "frame 2 ${prefix}b$i PA len=6"
+      done
+    done
+    for i in $(seq 0 $((2 * flows - 1))); do
+      echo "frame 3 ~d$i PA len=6"
+    done
+    echo "end"
+    echo "drain"
+    echo "mark"
+  done
+  echo "expect_verdicts reason=7 count=any"
+  echo "expect_verdicts reason=8 count=any"
+}
+
+# the runs go side by side, one core each
+for run in $runs; do
+  case $run in
+    long_min_frames) min_frames_case > "$build/long/$run.case" ;;
+    long_long_frames) long_frames_case > "$build/long/$run.case" ;;
+    long_allocation) allocation_case > "$build/long/$run.case" ;;
+    *) echo "FAIL $run (no such run)"; exit 1 ;;
+  esac
+done
+for run in $runs; do
+  rm -f "$build/long/$run.status"
+  ( start=$(date +%s)
+    timeout 10800 "$build/top/Vtb_top" +case="$build/long/$run.case" +test="$run" \
+      +limit_us=$((milliseconds * 1000 * 2 + 5000)) >"$build/long/$run.log" 2>&1
+    echo "$? $(( $(date +%s) - start ))" > "$build/long/$run.status" ) &
+done
+wait
+
+failed=0
+for run in $runs; do
+  read -r status seconds < "$build/long/$run.status" || status=1
+  grep "^$run:" "$build/long/$run.log" | grep -v "deadline verdict [0-9]* cycles after"
+  if [ "$status" -eq 0 ] && grep -q "^PASS $run$" "$build/long/$run.log"; then
+    echo "PASS $run $seconds s"
+  else
+    failed=1
+    echo "FAIL $run ($(grep -m1 '^ERROR\|%Error\|^FAIL' "$build/long/$run.log" || echo "exit $status"))"
+  fi
+done
+exit $failed

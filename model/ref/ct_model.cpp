@@ -238,6 +238,13 @@ EngineResult write_result(int reason, HotFields hot, const Request& request, uin
 
 }  // namespace
 
+bool context_expired(const Sector& hot, uint32_t now_seconds, const Settings& settings) {
+  HotFields fields = unpack_hot(hot);
+  if (fields.state == TCP_NONE || fields.state > TCP_CLOSE) return false;
+  uint16_t idle = uint16_t(uint16_t(now_seconds) - fields.last_seen);
+  return idle > (settings.timeout[fields.state] & 0x7FFF);
+}
+
 EngineResult firewall_engine(const Request& request, const Sector* context, bool allow_allocate,
                              uint32_t now_seconds, const Settings& settings) {
   if (request.frame_class != CLASS_TCP)
@@ -258,8 +265,7 @@ EngineResult firewall_engine(const Request& request, const Sector* context, bool
   // context and expiry
   HotFields hot = context ? unpack_hot(*context) : HotFields{};
   int state = hot.state > TCP_CLOSE ? TCP_NONE : hot.state;
-  uint16_t idle = uint16_t(uint16_t(now_seconds) - hot.last_seen);
-  bool expired = state != TCP_NONE && idle > (settings.timeout[state] & 0x7FFF);
+  bool expired = context && context_expired(*context, now_seconds, settings);
 
   if (!context || state == TCP_NONE || expired) {
     if (allow_allocate && segment == SEGMENT_SYN)
@@ -428,6 +434,39 @@ std::vector<uint32_t> ColdImage::touched_sets() const {
   std::vector<uint32_t> sets;
   for (const auto& entry : sets_) sets.push_back(entry.first);
   return sets;
+}
+
+// aging
+
+bool ColdImage::way_valid(uint32_t set, int way) const {
+  if (way < 0 || way >= WAYS) throw std::out_of_range("way_valid: way " + std::to_string(way));
+  return sector_bits(tag_sector(set), 64 * way + 63, 1) != 0;
+}
+
+bool ColdImage::expired(uint32_t set, int way, uint32_t now_seconds) const {
+  if (settings_.meter) throw std::logic_error("ColdImage: the meter engine is not modelled");
+  return way_valid(set, way) && context_expired(context_sector(set, way, 0), now_seconds, settings_);
+}
+
+// an aging tag write clears only the valid bit, and the freed way's sectors
+// keep the context's last image, which its eviction writes when it was dirty
+void ColdImage::release(uint32_t set, int way) {
+  if (!way_valid(set, way)) throw std::logic_error("release: way " + std::to_string(way) + " is free");
+  set_sector_bits(sets_[set].tag, 64 * way + 63, 1, 0);
+  aged_++;
+}
+
+int ColdImage::age(uint32_t set, int way, uint32_t now_seconds) {
+  if (settings_.meter) throw std::logic_error("ColdImage: the meter engine is not modelled");
+  if (!way_valid(set, way)) return AGE_FREE;
+  if (!expired(set, way, now_seconds)) return AGE_LIVE;
+  release(set, way);
+  return AGE_EXPIRED;
+}
+
+int ColdImage::age(u128 mkey, uint32_t now_seconds) {
+  int way = find_way(mkey);
+  return way < 0 ? AGE_ABSENT : age(set_of(mkey), way, now_seconds);
 }
 
 // reports

@@ -181,6 +181,12 @@ struct Verdict {
 };
 Verdict class_policy(const Request&, const Settings&);
 
+// engine expiry rule, also applied by aging
+bool context_expired(const Sector& hot, uint32_t now_seconds, const Settings&);
+
+// outcomes of aging one way
+enum : int { AGE_FREE = 0, AGE_LIVE = 1, AGE_EXPIRED = 2, AGE_ABSENT = 3 };
+
 // cold tier image
 class ColdImage {
  public:
@@ -197,6 +203,14 @@ class ColdImage {
   bool touched_set(uint32_t set) const;
   std::vector<uint32_t> touched_sets() const;
 
+  // aging
+  bool way_valid(uint32_t set, int way) const;
+  bool expired(uint32_t set, int way, uint32_t now_seconds) const;
+  void release(uint32_t set, int way);
+  int age(uint32_t set, int way, uint32_t now_seconds);
+  int age(u128 mkey, uint32_t now_seconds);
+  uint32_t aged() const { return aged_; }
+
   const Settings& settings() const { return settings_; }
   void configure(const Settings& settings) { settings_ = settings; }
 
@@ -207,6 +221,7 @@ class ColdImage {
   };
   Settings settings_;
   std::map<uint32_t, SetImage> sets_;
+  uint32_t aged_ = 0;
 };
 
 // reports

@@ -1012,6 +1012,153 @@ void test_expiry() {
   CHECK_EQ(short_lived.hot().side[1].maxwin, 0u);
 }
 
+void test_aging() {
+  Settings settings;
+  settings.policy &= ~(1u << POLICY_PICKUP);
+  settings.timeout[TCP_SYN_SENT] = 3;
+  settings.timeout[TCP_ESTABLISHED] = 5;
+  const uint32_t set = 0x2345;
+  auto key_of = [&](int index) { return u128(index + 1) << 15 | set; };
+  auto open_way = [&](ColdImage& image, int index, uint32_t now) {
+    Session session(settings, key_of(index));
+    return image.commit(session.request(0, "S", 1000, 0, 100), now);
+  };
+
+  // three ways, way 1 established at 100, ways 0 and 2 in SYN_SENT at 100 and 102
+  ColdImage image(settings);
+  CHECK_VERDICT(open_way(image, 0, 100), true, REASON_ACCEPTED);
+  Session established_way(settings, key_of(1));
+  established_way.image = image;
+  established_way.now = 100;
+  established_way.send(0, "S", 1000, 0, 100);
+  established_way.send(1, "SA", 7000, 1001, 100);
+  established_way.send(0, "A", 1001, 7001, 100);
+  image = established_way.image;
+  CHECK_EQ(unpack_hot(image.context_sector(set, 1, 0)).state, TCP_ESTABLISHED);
+  CHECK_VERDICT(open_way(image, 2, 102), true, REASON_ACCEPTED);
+  for (int way = 0; way < 3; way++) CHECK(image.way_valid(set, way));
+  CHECK(!image.way_valid(set, 3));
+
+  // timeout per state: at 104 SYN_SENT (3 s) has passed and ESTABLISHED (5 s) has not
+  CHECK(image.expired(set, 0, 104));
+  CHECK(!image.expired(set, 1, 104));
+  CHECK(!image.expired(set, 2, 104));
+  CHECK(image.expired(set, 1, 106));
+  CHECK(image.expired(set, 2, 106));
+
+  // not expired: idle equal to the timeout, and a free way
+  ColdImage before = image;
+  CHECK(!image.expired(set, 0, 103));
+  CHECK_EQ(image.age(set, 0, 103), AGE_LIVE);
+  CHECK_EQ(image.age(set, 1, 105), AGE_LIVE);
+  CHECK_EQ(image.age(set, 3, 105), AGE_FREE);
+  CHECK_EQ(image.age(key_of(7), 105), AGE_ABSENT);
+  CHECK(image.tag_sector(set) == before.tag_sector(set));
+  CHECK_EQ(image.aged(), 0u);
+
+  // expired: only the valid bit is cleared and the sectors keep the last image
+  CHECK_EQ(image.age(key_of(0), 104), AGE_EXPIRED);
+  CHECK(!image.way_valid(set, 0));
+  CHECK_EQ(image.find_way(key_of(0)), -1);
+  CHECK_EQ(image.aged(), 1u);
+  Sector want_tag = before.tag_sector(set);
+  want_tag[7] &= 0x7F;
+  CHECK(image.tag_sector(set) == want_tag);
+  for (int sector = 0; sector < 4; sector++)
+    CHECK(image.context_sector(set, 0, sector) == before.context_sector(set, 0, sector));
+  CHECK_EQ(image.find_way(key_of(1)), 1);
+  CHECK_EQ(image.find_way(key_of(2)), 2);
+  CHECK_EQ(image.age(set, 0, 104), AGE_FREE);
+  CHECK(!image.expired(set, 0, 200));
+
+  // a later frame of the aged key finds no context, a new key takes the freed way
+  Session aged_key(settings, key_of(0));
+  CHECK_VERDICT(image.commit(aged_key.request(1, "SA", 7000, 1001, 100), 105), false,
+                REASON_NO_CONTEXT);
+  CHECK(image.tag_sector(set) == want_tag);
+  CHECK_VERDICT(open_way(image, 4, 105), true, REASON_ACCEPTED);
+  CHECK_EQ(image.find_way(key_of(4)), 0);
+  CHECK_EQ(uint64_t(sector_bits(image.context_sector(set, 0, 1), 0, 64)), uint64_t(key_of(4)));
+  CHECK_EQ(sector_bits(image.context_sector(set, 0, 1), 128, 32), 105u);
+
+  // with pickup on, an ack of the aged key starts over in the lowest free way
+  Settings pickup = settings;
+  pickup.policy |= 1u << POLICY_PICKUP;
+  image.configure(pickup);
+  CHECK_EQ(image.age(set, 1, 106), AGE_EXPIRED);
+  CHECK_VERDICT(image.commit(established_way.request(0, "A", 1001, 7001, 100), 106), true,
+                REASON_PICKED_UP);
+  CHECK_EQ(image.find_way(key_of(1)), 1);
+  CHECK_EQ(sector_bits(image.context_sector(set, 1, 1), 128, 32), 106u);
+  CHECK_EQ(image.aged(), 2u);
+  image.configure(settings);
+
+  // a free way cannot be released twice
+  bool refused = false;
+  try {
+    image.release(set, 3);
+  } catch (const std::logic_error&) {
+    refused = true;
+  }
+  CHECK(refused);
+
+  // state NONE and the codes above CLOSE never expire
+  HotFields fields;
+  fields.last_seen = 10;
+  for (int state : {int(TCP_NONE), 10, 15}) {
+    fields.state = state;
+    CHECK(!context_expired(pack_hot(fields), 60000, settings));
+  }
+  fields.state = TCP_CLOSE;
+  CHECK(context_expired(pack_hot(fields), 10 + settings.timeout[TCP_CLOSE] + 1, settings));
+  CHECK(!context_expired(pack_hot(fields), 10 + settings.timeout[TCP_CLOSE], settings));
+
+  // the idle time wraps at 65,536 s and the seconds above bit 15 do not count
+  fields.state = TCP_ESTABLISHED;
+  fields.last_seen = 65533;
+  CHECK(!context_expired(pack_hot(fields), 65536 + 2, settings));
+  CHECK(context_expired(pack_hot(fields), 65536 + 3, settings));
+  CHECK(!context_expired(pack_hot(fields), 0x70000 + 2, settings));
+  fields.last_seen = 2;
+  CHECK(context_expired(pack_hot(fields), 65535, settings));
+
+  // timeouts are 15 bits wide, and a timeout of 0 ends with the second
+  Settings wide_timeout = settings;
+  wide_timeout.timeout[TCP_ESTABLISHED] = 0x8005;
+  fields.last_seen = 100;
+  CHECK(context_expired(pack_hot(fields), 106, wide_timeout));
+  CHECK(!context_expired(pack_hot(fields), 105, wide_timeout));
+  wide_timeout.timeout[TCP_ESTABLISHED] = 0;
+  CHECK(!context_expired(pack_hot(fields), 100, wide_timeout));
+  CHECK(context_expired(pack_hot(fields), 101, wide_timeout));
+
+  // the engine and aging agree on every idle time around the timeout
+  Settings quick;
+  quick.timeout[TCP_ESTABLISHED] = 5;
+  for (uint32_t idle = 3; idle <= 7; idle++) {
+    Session session = established(quick);
+    session.now = 1000 + idle;
+    uint32_t session_set = set_of(session.mkey);
+    int way = session.image.find_way(session.mkey);
+    bool aged = session.image.expired(session_set, way, session.now);
+    Verdict verdict = session.send(0, "A", 1101, 5201, 512);
+    CHECK_EQ(aged, idle > 5);
+    CHECK_EQ(verdict.reason == REASON_PICKED_UP, aged);
+  }
+
+  // the meter engine is refused
+  Settings meter;
+  meter.meter = true;
+  ColdImage metered(meter);
+  refused = false;
+  try {
+    metered.age(set, 0, 0);
+  } catch (const std::logic_error&) {
+    refused = true;
+  }
+  CHECK(refused);
+}
+
 void test_table_full() {
   Settings settings;
   ColdImage image(settings);
@@ -1309,6 +1456,7 @@ int main() {
   test_window_scaling();
   test_pickup();
   test_expiry();
+  test_aging();
   test_table_full();
   test_allocation_image();
   test_sector_layout();

@@ -70,6 +70,8 @@ module bank import ct_pkg::*; #(
   stage_t stage_0, stage_1, stage_2, stage_3, stage_4, stage_5, stage_6;
   request_t request_0;
   key_t key_1, key_2, key_3;
+  logic [1:0] way_0, way_1, way_2, way_3;
+  logic age_3;
   hot_entry_t entry_3, entry_4, entry_5;
   logic hit_4, hit_5;
   logic expired_4, expired_5;
@@ -142,10 +144,15 @@ module bank import ct_pkg::*; #(
     if (op_ready) begin
       stage_0 <= incoming;
       request_0 <= op.request;
+      way_0 <= op.fill_way;
     end
     key_1 <= request_0.mkey;
     key_2 <= key_1;
     key_3 <= key_2;
+    way_1 <= way_0;
+    way_2 <= way_1;
+    way_3 <= way_2;
+    age_3 <= stage_2.kind == OP_AGE;
     stage_1 <= stage_0;
     stage_1.valid <= advance;
     stage_2 <= stage_1;
@@ -257,10 +264,12 @@ module bank import ct_pkg::*; #(
     end
   end
 
-  // tag compare
+  // tag compare. OP_AGE knows its key only up to bit 77 from the tag sector,
+  // so it names the context by its way instead of the high tag
   always_ff @(posedge clk) begin
     entry_4 <= entry_3;
-    hit_4 <= tag_match(entry_3, key_3);
+    hit_4 <= age_3 ? entry_3.valid && entry_3.tag_mid == key_3[77:12] && entry_3.way == way_3
+        : tag_match(entry_3, key_3);
     entry_5 <= entry_4;
     hit_5 <= hit_4;
     expired_5 <= expired_4;

@@ -34,6 +34,12 @@ module cold_unit import ct_pkg::*; #(
   input  logic [15:0] now_seconds,
   input  logic [31:0] now_seconds32,
 
+  input  logic [23:0] age_interval,
+  input  logic age_position_write,
+  input  logic [SET_BITS-1:0] age_position_value,
+  output logic [SET_BITS-1:0] age_position,
+  output logic aged_pulse,
+
   input  logic flush_start,
   output logic flush_busy,
   output logic engine_fault,
@@ -258,6 +264,52 @@ module cold_unit import ct_pkg::*; #(
 
   assign allocate_mask = handler_allocate ? MISS_ENTRIES'(1) << handler_free_entry : '0;
 
+  // aging scan
+  typedef enum logic [3:0] {
+    AGE_IDLE,
+    AGE_CLAIM,
+    AGE_CHECK,
+    AGE_TAG_READ,
+    AGE_TAG_WAIT,
+    AGE_WAY,
+    AGE_SEND,
+    AGE_RETIRE,
+    AGE_HOT_READ,
+    AGE_HOT_WAIT,
+    AGE_ELAPSE,
+    AGE_JUDGE,
+    AGE_WRITE,
+    AGE_WRITE_DONE
+  } age_state_t;
+
+  // aging reads use an sdram id with the top bit clear, which no entry read
+  // carries; write-done tokens travel apart from read responses
+  localparam logic [SDRAM_ID_BITS-1:0] AGE_READ_ID = '0;
+
+  age_state_t age_state;
+  logic [SET_BITS-1:0] age_set;
+  logic [1:0] age_way;
+  logic [1:0] age_bank;
+  request_t age_request;
+  logic age_sending;
+  logic age_word;
+  logic age_load;
+  logic [2:0] age_settle;
+  logic age_read_want;
+  logic age_read_blocked;
+  logic age_response;
+  logic age_blocks_room;
+  logic age_insert;
+  sector_t age_write_data;
+  logic [3:0] age_expired_ways;
+  logic [$clog2(WRITE_BACK_SLOTS)-1:0] wb_insert_slot;
+  logic age_released;
+  logic age_timed_out;
+
+  assign age_bank = age_set[1:0];
+  assign age_sending = age_state == AGE_SEND;
+  assign age_read_want = (age_state == AGE_TAG_READ || age_state == AGE_HOT_READ) && !age_read_blocked;
+
   // ------------------------------------------------------------------
   // request store, one write port (dispatch) and one read port; its output
   // feeds flip-flops only, since the block RAM is slow from the clock
@@ -383,7 +435,8 @@ module cold_unit import ct_pkg::*; #(
   // send while the sequencer acts
   always_ff @(posedge clk)
     if (!out_valid) begin
-      out_request <= sequencer_acting ? head_request : lookup_register;
+      out_request <= sequencer_acting ? head_request
+          : age_word ? age_request : lookup_register;
       fill_sector <= act_allocated ? allocation_sector(head_request.mkey) : sequencer_data;
     end
 
@@ -401,7 +454,7 @@ module cold_unit import ct_pkg::*; #(
         out_valid <= 1'b1;
         out_bank <= load_bank;
         out_kind <= load_kind;
-        out_fill_way <= entry_way[sequencer_entry];
+        out_fill_way <= age_load ? age_way : entry_way[sequencer_entry];
         out_fill_dirty <= act_allocated;
         out_flush_entry <= flush_entry_next;
       end
@@ -494,6 +547,7 @@ module cold_unit import ct_pkg::*; #(
   cold_write_back #(.SLOTS(WRITE_BACK_SLOTS)) u_write_back (
     .clk, .reset,
     .insert_valid(buffer_insert), .insert_sector_number(buffer_insert_number), .insert_data(buffer_insert_data),
+    .insert_slot(wb_insert_slot),
     .search_sector_number(wb_search_number), .search_pending(wb_search_pending), .search_hit(wb_search_hit),
     .search_live(wb_search_live),
     .answer_slot(wb_answer_slot), .answer_data(wb_answer_data),
@@ -948,7 +1002,7 @@ module cold_unit import ct_pkg::*; #(
         end else if (act_match) begin
           if (!act_filled)
             sequencer_fill = !out_valid && sequencer_bank_open && !sequencer_bank_evicting
-                && (act_allocated || room_one);
+                && (act_allocated || (room_one && !age_blocks_room));
           else
             sequencer_replay = !out_valid && sequencer_bank_open;
         end else if (!head_may_allocate) begin
@@ -958,7 +1012,7 @@ module cold_unit import ct_pkg::*; #(
         end else if (!act_free_way) begin
           sequencer_table_full = verdict_room;
         end else begin
-          sequencer_allocate = !act_tag_read && room_five;
+          sequencer_allocate = !act_tag_read && room_five && !age_blocks_room;
         end
       default: ;
     endcase
@@ -1108,14 +1162,28 @@ module cold_unit import ct_pkg::*; #(
   assign flush_bank_ready = flush_active && flush_lane_left && !out_valid && flush_lane_open && !flush_lane_busy
       && room_one;
   assign load_dispatch = dispatch_send;
+
+  // OP_AGE can evict, so it follows the fill's rules for room
+  logic age_bank_open;
+  logic age_bank_evicting;
+  always_ff @(posedge clk) begin
+    age_bank_open <= bank_open_next[age_bank];
+    age_bank_evicting <= evict_busy_now[age_bank];
+  end
+
+  assign age_word = age_sending && dispatch_state != DISPATCH_DECIDE;
+  assign age_load = age_sending && !out_valid && age_bank_open && !age_bank_evicting && room_one
+      && !sequencer_acting && dispatch_state != DISPATCH_DECIDE && sequencer_state != SEQUENCER_ALLOCATE;
   assign load_flush = flush_bank_ready && !sequencer_acting && dispatch_state != DISPATCH_DECIDE
-      && sequencer_state != SEQUENCER_ALLOCATE;
-  assign load = load_sequencer || load_dispatch || load_flush;
-  // the word loaded follows flip-flops only; dispatch and the flush never load
-  // while the sequencer acts, and the sequencer's kind follows its flags
-  assign load_bank = sequencer_acting ? sequencer_bank : dispatch_state == DISPATCH_DECIDE ? dispatch_bank : flush_turn;
+      && sequencer_state != SEQUENCER_ALLOCATE && !age_sending && !age_blocks_room;
+  assign load = load_sequencer || load_dispatch || load_flush || age_load;
+  // the word loaded follows flip-flops only; dispatch, aging and the flush
+  // never load while the sequencer acts, and the sequencer's kind follows its
+  // flags
+  assign load_bank = sequencer_acting ? sequencer_bank : dispatch_state == DISPATCH_DECIDE ? dispatch_bank
+      : age_sending ? age_bank : flush_turn;
   assign load_kind = sequencer_acting ? (!act_match ? OP_SETTLE : act_filled ? OP_LOOKUP : OP_FILL)
-      : dispatch_state == DISPATCH_DECIDE ? OP_LOOKUP : OP_FLUSH;
+      : dispatch_state == DISPATCH_DECIDE ? OP_LOOKUP : age_sending ? OP_AGE : OP_FLUSH;
   assign load_slot = sequencer_acting ? head_slot : free_slot;
   assign flush_entry_next = flush_next[flush_turn][ENTRY_BITS-1:0];
 
@@ -1147,6 +1215,7 @@ module cold_unit import ct_pkg::*; #(
   entry_index_t read_entry;
   logic [MISS_ENTRIES-1:0] read_entry_bit;
   logic read_tag;
+  logic read_aging;
   logic [SET_BITS-1:0] read_set;
   logic [MISS_ENTRIES-1:0] read_set_busy;
   logic set_busy;
@@ -1189,11 +1258,15 @@ module cold_unit import ct_pkg::*; #(
   // only the issuer starts tag reads, and the sequencer needs several cycles
   // from its pick to an allocation, so both holds may lag by a cycle
   logic sequencer_on_set_next;
+  logic age_on_set;
+  logic age_on_set_next;
   assign sequencer_on_set_next = sequencer_state != SEQUENCER_IDLE && sequencer_set == read_set;
+  assign age_on_set_next = age_state != AGE_IDLE && age_set == read_set && !read_aging;
 
   always_ff @(posedge clk) begin
     set_busy <= read_set_busy != '0;
     sequencer_on_set <= sequencer_on_set_next;
+    age_on_set <= age_on_set_next;
   end
 
   // a write placed in the buffer after the search makes its result stale
@@ -1205,6 +1278,7 @@ module cold_unit import ct_pkg::*; #(
       read_mask <= '0;
       read_above <= entries_above('0);
       read_tag <= 1'b0;
+      read_aging <= 1'b0;
       read_set <= '0;
       search_hit <= 1'b0;
       read_hold <= 1'b0;
@@ -1212,8 +1286,18 @@ module cold_unit import ct_pkg::*; #(
       wb_answer_slot <= '0;
     end else begin
       case (read_stage)
+        // aging goes first; it reads at most five sectors a set
         READ_PICK:
-          if (read_pick_found) begin
+          if (age_read_want) begin
+            read_aging <= 1'b1;
+            read_mask <= '0;
+            read_tag <= age_state == AGE_TAG_READ;
+            read_set <= age_set;
+            wb_search_number <= age_state == AGE_TAG_READ ? tag_sector(age_set)
+                : context_sector(age_set, age_way, 2'd0);
+            read_stage <= READ_SEARCH;
+          end else if (read_pick_found) begin
+            read_aging <= 1'b0;
             read_entry <= read_pick;
             read_entry_bit <= MISS_ENTRIES'(1) << read_pick;
             read_mask <= MISS_ENTRIES'(1) << read_pick;
@@ -1230,7 +1314,7 @@ module cold_unit import ct_pkg::*; #(
           search_hit <= wb_search_hit;
           answer_candidates <= wb_search_live;
           read_hold <= read_tag ? wb_search_pending || set_busy || sequencer_on_set || sequencer_on_set_next
-              : evict_held != '0 || bank_evict_valid != '0;
+              || age_on_set || age_on_set_next : evict_held != '0 || bank_evict_valid != '0;
           search_stale <= buffer_insert;
           read_stage <= READ_DECIDE;
         end
@@ -1239,7 +1323,7 @@ module cold_unit import ct_pkg::*; #(
           wb_answer_slot <= encode_slot(answer_candidates);
           if (search_stale || (buffer_insert && !read_blocked && !read_answer && !read_issue)) read_stage <= READ_SEARCH;
           else if (read_blocked || read_answer || read_issue) read_stage <= READ_PICK;
-          if (read_tag && sequencer_on_set_next) read_hold <= 1'b1;
+          if (read_tag && (sequencer_on_set_next || age_on_set_next)) read_hold <= 1'b1;
         end
       endcase
     end
@@ -1263,7 +1347,7 @@ module cold_unit import ct_pkg::*; #(
   // their decisions, so the wide state enables start at flip-flops. Both
   // picks mask the entry in that cycle
   always_ff @(posedge clk) begin
-    issue_bits <= (read_issue || read_answer) && !reset ? read_entry_bit : '0;
+    issue_bits <= (read_issue || read_answer) && !read_aging && !reset ? read_entry_bit : '0;
     issue_tag <= read_tag;
     release_bits <= sequencer_release && !reset ? sequencer_entry_bit : '0;
   end
@@ -1287,7 +1371,7 @@ module cold_unit import ct_pkg::*; #(
         sdram_command_valid <= 1'b1;
         sdram_command.write <= 1'b0;
         sdram_command.sector_number <= wb_search_number;
-        sdram_command.id <= {1'b1, (SDRAM_ID_BITS-1)'(read_entry)};
+        sdram_command.id <= read_aging ? AGE_READ_ID : {1'b1, (SDRAM_ID_BITS-1)'(read_entry)};
       end
     end
 
@@ -1314,9 +1398,11 @@ module cold_unit import ct_pkg::*; #(
   // decision, which keeps the decision off the wide capture select. A slot
   // freed after its search cannot be written again before then
   logic answer_pending;
+  logic answer_aging;
   entry_index_t answer_entry;
   always_ff @(posedge clk) begin
     answer_pending <= read_answer && !reset;
+    answer_aging <= read_aging;
     answer_entry <= read_entry;
   end
 
@@ -1329,6 +1415,7 @@ module cold_unit import ct_pkg::*; #(
   always_ff @(posedge clk)
     if (reset) begin
       response_valid <= 1'b0;
+      age_response <= 1'b0;
       response_entry <= '0;
       applied_valid <= 1'b0;
       applied_entry <= '0;
@@ -1338,7 +1425,9 @@ module cold_unit import ct_pkg::*; #(
       applied_expected <= 1'b0;
       applied_tag_wait <= 1'b0;
     end else begin
-      response_valid <= answer_pending || (sdram_read_valid && sdram_read.id[SDRAM_ID_BITS-1]);
+      // an sdram response waits while the buffer answers
+      response_valid <= answer_pending ? !answer_aging : sdram_read_valid && sdram_read.id[SDRAM_ID_BITS-1];
+      age_response <= answer_pending ? answer_aging : sdram_read_valid && !sdram_read.id[SDRAM_ID_BITS-1];
       response_entry <= response_source;
       response_data <= answer_pending ? wb_answer_data : sdram_read.data;
       response_key <= key_memory[response_source];
@@ -1385,7 +1474,8 @@ module cold_unit import ct_pkg::*; #(
     else unblock_timer <= unblock_timer + 1'b1;
 
   assign unblock = applied_valid || sdram_write_done_valid || evict_merge != '0 || sequencer_release
-      || sequencer_requeued || entry_expired != '0 || unblock_timer == '0;
+      || sequencer_requeued || entry_expired != '0 || unblock_timer == '0 || age_response
+      || age_released;
 
   // ------------------------------------------------------------------
   // miss table
@@ -1466,7 +1556,7 @@ module cold_unit import ct_pkg::*; #(
         if (entry_timer[entry] != 16'hFFFF) entry_timer[entry] <= entry_timer[entry] + 1'b1;
 
       if (unblock) entry_read_blocked <= '0;
-      if (read_blocked) entry_read_blocked[read_entry] <= 1'b1;
+      if (read_blocked && !read_aging) entry_read_blocked[read_entry] <= 1'b1;
 
       // a read that outlives its timeout faults the entry; its late response is dropped
       for (int entry = 0; entry < MISS_ENTRIES; entry++)
@@ -1474,6 +1564,7 @@ module cold_unit import ct_pkg::*; #(
           entry_orphan[entry] <= 1'b1;
           engine_fault <= 1'b1;
         end
+      if (age_timed_out) engine_fault <= 1'b1;
       if (fault_clear) begin
         engine_fault <= 1'b0;
         entry_orphan <= '0;
@@ -1638,12 +1729,14 @@ module cold_unit import ct_pkg::*; #(
 
   always_comb begin
     merge_found = evict_held != '0;
-    tag_clear_insert = !sequencer_insert && !merge_found && tag_clear_next < CLEAR_BITS'(TAG_CLEAR_SETS)
-        && room_one && !tag_clear_last;
+    age_insert = age_state == AGE_WRITE && age_settle == 3'd4 && !sequencer_insert && !merge_found && room_one;
+    tag_clear_insert = !sequencer_insert && !merge_found && !age_insert
+        && tag_clear_next < CLEAR_BITS'(TAG_CLEAR_SETS) && room_one && !tag_clear_last;
 
-    wb_insert = sequencer_insert || merge_found || tag_clear_insert;
+    wb_insert = sequencer_insert || merge_found || tag_clear_insert || age_insert;
     wb_insert_number = sequencer_insert_number;
-    if (!sequencer_insert && !merge_found) wb_insert_number = tag_sector(SET_BITS'(tag_clear_next));
+    if (!sequencer_insert && !merge_found)
+      wb_insert_number = tag_sector(age_insert ? age_set : SET_BITS'(tag_clear_next));
     if (!sequencer_insert && merge_found) begin
       wb_insert_number = '0;
       for (int bank = 0; bank < 4; bank++)
@@ -1653,7 +1746,7 @@ module cold_unit import ct_pkg::*; #(
     end
 
     // one-hot and-or select, zero for the tag clear
-    wb_insert_data = sequencer_insert ? sequencer_insert_data : '0;
+    wb_insert_data = sequencer_insert ? sequencer_insert_data : age_insert ? age_write_data : '0;
     for (int bank = 0; bank < 4; bank++)
       if (evict_merge[bank]) wb_insert_data = wb_insert_data | evict_register[bank].sector;
   end
@@ -1698,12 +1791,222 @@ module cold_unit import ct_pkg::*; #(
   assign verdict_room = !verdict_valid;
 
   // ------------------------------------------------------------------
+  // aging: one set at a time, held from before its tag read to the
+  // write-done token of its tag write
+
+  logic [23:0] age_timer;
+  logic age_start;
+  logic age_set_busy;
+  sector_t age_tag;
+  logic [3:0] age_ways_left;
+  logic [COLD_TAG_LOW_BITS-1:0] age_tag_low;
+  logic [3:0] age_hot_state;
+  logic [15:0] age_last_seen;
+  logic [15:0] age_elapsed;
+  logic [14:0] age_timeout;
+  logic age_hot_live;
+  logic [15:0] age_read_timer;
+  logic age_orphan;
+  logic age_insert_last;
+  logic [$clog2(WRITE_BACK_SLOTS)-1:0] age_write_slot;
+  logic [3:0] age_pulse_ways;
+  logic age_read_taken;
+  logic [MISS_ENTRIES-1:0] age_entries_busy;
+  firewall_sector_t response_hot;
+
+  assign response_hot = firewall_sector_t'(response_data);
+  logic [1:0] age_next_way;
+
+  always_comb begin
+    age_request = '0;
+    age_request.mkey[COLD_TAG_LOW_LSB +: COLD_TAG_LOW_BITS] = age_tag_low;
+    age_request.mkey[SET_BITS-1:0] = age_set;
+  end
+
+  // a miss of the set that has read its tags, or the sequencer on the set,
+  // keeps the set from being taken
+  always_comb
+    for (int entry = 0; entry < MISS_ENTRIES; entry++)
+      age_entries_busy[entry] = entry_valid[entry] && entry_set[entry] == age_set
+          && entry_state[entry] != ENTRY_TAG_READY;
+
+  always_ff @(posedge clk)
+    age_set_busy <= age_entries_busy != '0 || (sequencer_state != SEQUENCER_IDLE && sequencer_set == age_set);
+
+  always_comb begin
+    age_next_way = '0;
+    for (int way = 3; way >= 0; way--)
+      if (age_ways_left[way]) age_next_way = 2'(way);
+  end
+
+  always_comb begin
+    age_write_data = age_tag;
+    for (int way = 0; way < 4; way++)
+      if (age_expired_ways[way]) age_write_data[64 * way + 63] = 1'b0;
+  end
+
+  assign age_start = age_state == AGE_IDLE && tag_clear_done && age_interval != '0 && !age_orphan
+      && age_timer >= age_interval - 24'd1;
+  assign age_read_taken = read_aging && (read_issue || read_answer);
+  assign age_timed_out = (age_state == AGE_TAG_WAIT || age_state == AGE_HOT_WAIT) && !age_response
+      && age_read_timer >= settings.sdram_timeout_cycles;
+
+  // the scan keeps evicting loads and allocations out from just before its
+  // tag write until that write is counted in the room flags
+  assign age_blocks_room = age_state == AGE_WRITE || age_insert_last;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      age_state <= AGE_IDLE;
+      age_set <= '0;
+      age_way <= '0;
+      age_position <= '0;
+      age_timer <= '0;
+      age_settle <= '0;
+      age_ways_left <= '0;
+      age_expired_ways <= '0;
+      age_read_blocked <= 1'b0;
+      age_read_timer <= '0;
+      age_orphan <= 1'b0;
+      age_insert_last <= 1'b0;
+      age_pulse_ways <= '0;
+      aged_pulse <= 1'b0;
+      age_released <= 1'b0;
+    end else begin
+      age_released <= 1'b0;
+      age_insert_last <= age_insert;
+
+      if (age_interval == '0 || age_start) age_timer <= '0;
+      else if (age_timer != '1) age_timer <= age_timer + 1'b1;
+
+      if (age_start) age_position <= (age_position_write ? age_position_value : age_position) + 1'b1;
+      else if (age_position_write) age_position <= age_position_value;
+
+      if (unblock) age_read_blocked <= 1'b0;
+      if (read_blocked && read_aging) age_read_blocked <= 1'b1;
+
+      if (age_state == AGE_TAG_WAIT || age_state == AGE_HOT_WAIT) begin
+        if (age_read_timer != 16'hFFFF) age_read_timer <= age_read_timer + 1'b1;
+      end else begin
+        age_read_timer <= '0;
+      end
+
+      // a response that outlived its timeout is dropped
+      if (age_timed_out) age_orphan <= 1'b1;
+      if ((age_response && age_state != AGE_TAG_WAIT && age_state != AGE_HOT_WAIT) || fault_clear)
+        age_orphan <= 1'b0;
+
+      // one pulse for each context removed
+      if (age_insert) age_pulse_ways <= age_expired_ways;
+      else age_pulse_ways <= age_pulse_ways & (age_pulse_ways - 1'b1);
+      aged_pulse <= age_pulse_ways != '0;
+
+      if (age_insert_last) age_write_slot <= wb_insert_slot;
+
+      case (age_state)
+        AGE_IDLE:
+          if (age_start) begin
+            age_set <= age_position_write ? age_position_value : age_position;
+            age_settle <= '0;
+            age_state <= AGE_CLAIM;
+          end
+        // tag reads of the set decided before the hold reach their entries'
+        // states within three cycles
+        AGE_CLAIM: begin
+          age_settle <= age_settle + 1'b1;
+          if (age_settle == 3'd4) age_state <= AGE_CHECK;
+        end
+        AGE_CHECK:
+          if (!age_set_busy) age_state <= AGE_TAG_READ;
+        AGE_TAG_READ:
+          if (age_read_taken) age_state <= AGE_TAG_WAIT;
+        AGE_TAG_WAIT:
+          if (age_response) begin
+            age_tag <= response_data;
+            for (int way = 0; way < 4; way++) age_ways_left[way] <= response_data[64 * way + 63];
+            age_expired_ways <= '0;
+            age_state <= AGE_WAY;
+          end else if (age_timed_out) begin
+            age_released <= 1'b1;
+            age_state <= AGE_IDLE;
+          end
+        AGE_WAY:
+          if (age_ways_left == '0) begin
+            age_settle <= '0;
+            if (age_expired_ways != '0) begin
+              age_state <= AGE_WRITE;
+            end else begin
+              age_released <= 1'b1;
+              age_state <= AGE_IDLE;
+            end
+          end else begin
+            age_way <= age_next_way;
+            age_tag_low <= age_tag[64 * age_next_way +: COLD_TAG_LOW_BITS];
+            age_ways_left[age_next_way] <= 1'b0;
+            age_state <= AGE_SEND;
+          end
+        AGE_SEND:
+          if (age_load) age_state <= AGE_RETIRE;
+        AGE_RETIRE:
+          if (bank_age_valid[age_bank])
+            if (bank_age_present[age_bank]) begin
+              age_expired_ways[age_way] <= bank_age_expired[age_bank];
+              age_state <= AGE_WAY;
+            end else begin
+              age_state <= AGE_HOT_READ;
+            end
+        AGE_HOT_READ:
+          if (age_read_taken) age_state <= AGE_HOT_WAIT;
+        AGE_HOT_WAIT:
+          if (age_response) begin
+            age_hot_state <= response_hot.state;
+            age_last_seen <= response_hot.last_seen;
+            age_state <= AGE_ELAPSE;
+          end else if (age_timed_out) begin
+            age_released <= 1'b1;
+            age_state <= AGE_IDLE;
+          end
+        // the engine's rule: a state above CLOSE counts as NONE, and NONE
+        // never expires
+        AGE_ELAPSE: begin
+          age_elapsed <= now_seconds - age_last_seen;
+          age_timeout <= settings.timeout[age_hot_state > 4'd9 ? 4'd0 : age_hot_state];
+          age_hot_live <= age_hot_state != TCP_NONE && age_hot_state <= 4'd9;
+          age_state <= AGE_JUDGE;
+        end
+        AGE_JUDGE: begin
+          age_expired_ways[age_way] <= age_hot_live && age_elapsed > {1'b0, age_timeout};
+          age_state <= AGE_WAY;
+        end
+        AGE_WRITE:
+          if (age_settle != 3'd4) age_settle <= age_settle + 1'b1;
+          else if (age_insert) age_state <= AGE_WRITE_DONE;
+        default:
+          if (!age_insert_last && sdram_write_done_valid
+              && sdram_write_done_id == SDRAM_ID_BITS'(age_write_slot)) begin
+            age_released <= 1'b1;
+            age_state <= AGE_IDLE;
+          end
+      endcase
+    end
+
+  // the end of a set's scan, for the testbench: its tag write, or the cycle
+  // in which a scan that expired no way releases the set without one
+  logic age_tag_write_valid;
+  logic [SET_BITS-1:0] age_tag_write_set;
+  logic [3:0] age_tag_write_expired;
+  assign age_tag_write_valid = age_insert || (age_state == AGE_WAY && age_ways_left == '0 && age_expired_ways == '0);
+  assign age_tag_write_set = age_set;
+  assign age_tag_write_expired = age_expired_ways;
+
+  // ------------------------------------------------------------------
   // flush
 
   logic flush_quiet;
   always_comb begin
     flush_quiet = entry_valid == '0 && wb_used == '0 && !buffer_insert && handler_state == HANDLER_IDLE
-        && sequencer_state == SEQUENCER_IDLE && evict_held == '0 && !out_valid && !push_pending;
+        && sequencer_state == SEQUENCER_IDLE && evict_held == '0 && !out_valid && !push_pending
+        && age_state == AGE_IDLE;
     for (int bank = 0; bank < 4; bank++)
       flush_quiet = flush_quiet && flush_next[bank][ENTRY_BITS] && track_count[bank] == '0
           && miss_queue_count[bank] == '0;
@@ -1716,11 +2019,9 @@ module cold_unit import ct_pkg::*; #(
     else if (flush_start) flush_busy <= 1'b1;
     else if (flush_quiet) flush_busy <= 1'b0;
 
-  // ------------------------------------------------------------------
-  // not used this round: aging reports and the 16-bit seconds
   logic unused;
-  assign unused = &{1'b0, bank_age_valid, bank_age_present, bank_age_expired, now_seconds,
-                    bank_miss[0], bank_miss[1], bank_miss[2], bank_miss[3]};
+  assign unused = &{1'b0, bank_miss[0], bank_miss[1], bank_miss[2], bank_miss[3], response_hot,
+                    age_tag_write_valid, age_tag_write_set, age_tag_write_expired};
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
@@ -1748,7 +2049,7 @@ module cold_unit import ct_pkg::*; #(
         else $error("miss joined a key whose replay has started");
       assert (!((sequencer_verdict || handler_refuse) && !verdict_room)) else $error("verdict register overrun");
       assert (!(store_write && !slot_free[free_slot])) else $error("request slot %0d taken twice", free_slot);
-      assert (!(read_stage == READ_PICK && read_pick_found && !read_wanted[read_pick]))
+      assert (!(read_stage == READ_PICK && !age_read_want && read_pick_found && !read_wanted[read_pick]))
         else $error("read issuer picked entry %0d, not waiting", read_pick);
       assert (!(sequencer_state == SEQUENCER_SYNC && !entry_ready[sequencer_entry]))
         else $error("sequencer picked entry %0d, not ready", sequencer_entry);

@@ -8,6 +8,7 @@ module cold_write_back import ct_pkg::*; #(
   input  logic insert_valid,
   input  logic [SECTOR_NUMBER_BITS-1:0] insert_sector_number,
   input  sector_t insert_data,
+  output logic [$clog2(SLOTS)-1:0] insert_slot,
 
   // search for a sector still on its way to the sdram
   input  logic [SECTOR_NUMBER_BITS-1:0] search_sector_number,
@@ -102,6 +103,8 @@ module cold_write_back import ct_pkg::*; #(
   assign issue_sector_number = order_number[order_head];
   assign issue_id = SDRAM_ID_BITS'(issue_slot);
   assign issue_data = memory[issue_slot];
+
+  assign insert_slot = free_slot;
 
   always_ff @(posedge clk)
     if (insert_valid) memory[free_slot] <= insert_data;

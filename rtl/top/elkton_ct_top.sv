@@ -205,6 +205,11 @@ module elkton_ct_top import ct_pkg::*; #(
   logic fault_clear;
   logic tags_kept;
   logic tag_clear_done;
+  logic [23:0] age_interval;
+  logic age_position_write;
+  logic [SET_BITS-1:0] age_position_value;
+  logic [SET_BITS-1:0] age_position;
+  logic aged_pulse;
   logic [3:0][15:0] oldest_unresolved_age;
   logic [3:0] late_verdict_pulse;
   logic [3:0] stale_epoch_pulse;
@@ -238,6 +243,11 @@ module elkton_ct_top import ct_pkg::*; #(
     .fault_clear(fault_clear),
     .tags_kept(tags_kept),
     .tag_clear_done(tag_clear_done),
+    .age_interval(age_interval),
+    .age_position_write(age_position_write),
+    .age_position_value(age_position_value),
+    .age_position(age_position),
+    .aged_pulse(aged_pulse),
     .oldest_unresolved_age(oldest_unresolved_age),
     .late_verdict_pulse(late_verdict_pulse),
     .stale_epoch_pulse(stale_epoch_pulse),
@@ -361,6 +371,11 @@ module elkton_ct_top import ct_pkg::*; #(
     .flush_busy(flush_busy),
     .engine_fault(engine_fault),
     .fault_clear(fault_clear),
+    .age_interval(age_interval),
+    .age_position_write(age_position_write),
+    .age_position_value(age_position_value),
+    .age_position(age_position),
+    .aged_pulse(aged_pulse),
     .verdict_valid(verdict_valid),
     .verdict_ready(verdict_ready),
     .verdict(verdict),

@@ -21,6 +21,11 @@ module registers import ct_pkg::*; #(
   input  logic flush_busy,
   input  logic engine_fault,
   output logic fault_clear,
+  output logic [23:0] age_interval,
+  output logic age_position_write,
+  output logic [SET_BITS-1:0] age_position_value,
+  input  logic [SET_BITS-1:0] age_position,
+  input  logic aged_pulse,
   input  logic [3:0] verdict_valid,
   input  logic [3:0] verdict_ready,
   input  verdict_t verdict [4],
@@ -73,6 +78,9 @@ module registers import ct_pkg::*; #(
   localparam logic [23:0] ADDRESS_MDIO_STATUS = 24'h000094;
   localparam logic [23:0] ADDRESS_IRQ_STATUS = 24'h0000A0;
   localparam logic [23:0] ADDRESS_IRQ_ENABLE = 24'h0000A4;
+  localparam logic [23:0] ADDRESS_AGE_INTERVAL = 24'h000084;
+  localparam logic [23:0] ADDRESS_AGE_POSITION = 24'h000088;
+  localparam logic [23:0] ADDRESS_AGED = 24'h00008C;
 
   localparam logic [31:0] POLICY_MASK = 32'h00010F3E;
   localparam logic [31:0] POLICY_RESET = 32'h00010B06;
@@ -121,6 +129,7 @@ module registers import ct_pkg::*; #(
   logic [4:0] miss_bound;
   logic [15:0] sdram_timeout;
   logic [9:0][14:0] timeout;
+  logic [31:0] aged;
 
   assign settings.class_pass = policy[5:1];
   assign settings.miss_full_pass = policy[8];
@@ -217,6 +226,15 @@ module registers import ct_pkg::*; #(
         read_value = {24'd0, irq_enable};
         writable = 1'b1;
       end
+      ADDRESS_AGE_INTERVAL: begin
+        read_value = {8'd0, age_interval};
+        writable = 1'b1;
+      end
+      ADDRESS_AGE_POSITION: begin
+        read_value = {17'd0, age_position};
+        writable = 1'b1;
+      end
+      ADDRESS_AGED: read_value = aged;
       default:
         if (timeout_hit) begin
           read_value = {17'd0, timeout[timeout_state]};
@@ -287,10 +305,13 @@ module registers import ct_pkg::*; #(
       snapshot_request <= 1'b0;
       mdio_command <= '0;
       irq_enable <= '0;
+      age_interval <= 24'd22888;
+      age_position_write <= 1'b0;
     end else begin
       flush_start <= 1'b0;
       fault_clear <= 1'b0;
       snapshot_request <= 1'b0;
+      age_position_write <= 1'b0;
       if (do_write)
         case (address_q)
           ADDRESS_POLICY: policy <= data_q & POLICY_MASK;
@@ -305,9 +326,18 @@ module registers import ct_pkg::*; #(
           ADDRESS_SNAPSHOT: snapshot_request <= data_q[0];
           ADDRESS_MDIO_COMMAND: mdio_command <= data_q[27:0];
           ADDRESS_IRQ_ENABLE: irq_enable <= data_q[7:0];
+          ADDRESS_AGE_INTERVAL: age_interval <= data_q[23:0];
+          ADDRESS_AGE_POSITION: age_position_write <= 1'b1;
           default: if (timeout_hit) timeout[timeout_state] <= data_q[14:0];
         endcase
     end
+
+  assign age_position_value = data_q[SET_BITS-1:0];
+
+  // contexts removed by aging
+  always_ff @(posedge clk)
+    if (reset) aged <= '0;
+    else if (aged_pulse) aged <= aged + 1'b1;
 
   // probe commands to the supervisor
   logic [1:0] probe_next;

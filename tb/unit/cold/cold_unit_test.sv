@@ -26,6 +26,14 @@ module cold_unit_test import ct_pkg::*; #(
   eviction_t bank_evict [4];
   logic [3:0] bank_done_valid;
   bank_op_kind_t bank_done_kind [4];
+  logic [3:0] bank_age_valid;
+  logic [3:0] bank_age_present;
+  logic [3:0] bank_age_expired;
+  logic [23:0] age_interval = '0;
+  logic age_position_write = 0;
+  logic [14:0] age_position_value = '0;
+  logic [14:0] age_position;
+  logic aged_pulse;
   logic verdict_valid;
   logic verdict_ready;
   verdict_t verdict;
@@ -51,9 +59,10 @@ module cold_unit_test import ct_pkg::*; #(
     .bank_op_valid, .bank_op_ready, .bank_op,
     .bank_miss_valid, .bank_miss, .bank_evict_valid, .bank_evict,
     .bank_done_valid, .bank_done_kind,
-    .bank_age_valid(4'b0), .bank_age_present(4'b0), .bank_age_expired(4'b0),
+    .bank_age_valid, .bank_age_present, .bank_age_expired,
     .verdict_valid, .verdict_ready, .verdict, .verdict_request,
     .settings, .now_seconds(now_seconds32[15:0]), .now_seconds32,
+    .age_interval, .age_position_write, .age_position_value, .age_position, .aged_pulse,
     .flush_start, .flush_busy, .engine_fault, .fault_clear, .tags_kept(1'b0), .tag_clear_done(),
     .sdram_command_valid, .sdram_command_ready, .sdram_command,
     .sdram_read_valid, .sdram_read_ready, .sdram_read,
@@ -107,6 +116,8 @@ module cold_unit_test import ct_pkg::*; #(
     request_t request;
     bit evict;
     eviction_t eviction;
+    bit age_present;
+    bit age_expired;
   } outcome_t;
 
   outcome_t pipe [4][BANK_LATENCY];
@@ -128,6 +139,16 @@ module cold_unit_test import ct_pkg::*; #(
     return request.tcp_flags == 8'h02 || (request.pickup && request.tcp_flags == 8'h10);
   endfunction
 
+  // the engine's expiry rule
+  function automatic bit sector_expired(sector_t data);
+    automatic firewall_sector_t sector = firewall_sector_t'(data);
+    automatic logic [15:0] elapsed = now_seconds32[15:0] - sector.last_seen;
+    if (sector.state == 4'd0 || sector.state > 4'd9) return 0;
+    return elapsed > {1'b0, settings.timeout[sector.state]};
+  endfunction
+
+  int age_operations = 0;
+
   function automatic void note_outcome(request_t request);
     outcome_count[request.port][request.sequence_number]++;
   endfunction
@@ -140,6 +161,8 @@ module cold_unit_test import ct_pkg::*; #(
     result.kind = op.kind;
     result.miss = 0;
     result.evict = 0;
+    result.age_present = 0;
+    result.age_expired = 0;
     result.request = op.request;
     index = (op.kind == OP_FLUSH) ? int'(op.flush_entry) : int'(op.request.mkey[11:2]);
     entry = hot[bank][index];
@@ -199,6 +222,26 @@ module cold_unit_test import ct_pkg::*; #(
           hot[bank][index] = entry;
         end
       end
+      // the way names the context, since the key above bit 77 is not known
+      OP_AGE: begin
+        age_operations++;
+        if (op.request.mkey[KEY_BITS-1:78] != '0) fail("OP_AGE carries key bits above the tag sector's");
+        if (entry.valid && entry.tag_mid == op.request.mkey[77:12] && entry.way == op.fill_way) begin
+          result.age_present = 1;
+          result.age_expired = sector_expired(entry.sector);
+          if (result.age_expired) begin
+            if (entry.dirty) begin
+              result.evict = 1;
+              result.eviction.set_index = {entry.tag_mid[2:0], 10'(index), 2'(bank)};
+              result.eviction.way = entry.way;
+              result.eviction.sector = entry.sector;
+            end
+            entry.valid = 0;
+            entry.dirty = 0;
+            hot[bank][index] = entry;
+          end
+        end
+      end
       default: begin
         $error("unexpected op kind %0d", op.kind);
         errors++;
@@ -217,6 +260,8 @@ module cold_unit_test import ct_pkg::*; #(
     result.request = '0;
     result.evict = 0;
     result.eviction = '0;
+    result.age_present = 0;
+    result.age_expired = 0;
     return result;
   endfunction
 
@@ -235,6 +280,9 @@ module cold_unit_test import ct_pkg::*; #(
       bank_miss[bank] <= leaving.request;
       bank_evict_valid[bank] <= leaving.done && leaving.evict;
       bank_evict[bank] <= leaving.eviction;
+      bank_age_valid[bank] <= leaving.done && leaving.kind == OP_AGE;
+      bank_age_present[bank] <= leaving.age_present;
+      bank_age_expired[bank] <= leaving.age_expired;
       bank_op_ready[bank] <= $urandom_range(99) >= stall_percent;
     end
   end
@@ -286,7 +334,9 @@ module cold_unit_test import ct_pkg::*; #(
       automatic sdram_command_t command = read_queue.pop_front();
       void'(read_at.pop_front());
       if (!drop_reads) begin
-        sdram_reads_since_fill[command.sector_number] = sdram_reads_of(command.sector_number) + 1;
+        // reads of the aging scan do not count towards a fill's source
+        if (command.id[SDRAM_ID_BITS-1])
+          sdram_reads_since_fill[command.sector_number] = sdram_reads_of(command.sector_number) + 1;
         sdram_read_valid <= 1;
         sdram_read.id <= command.id;
         sdram_read.data <= image.exists(command.sector_number) ? image[command.sector_number] : '0;
@@ -535,6 +585,72 @@ module cold_unit_test import ct_pkg::*; #(
 
   int seed;
 
+  // aging tag writes and removals
+  int aged_count = 0;
+  int age_writes = 0;
+  logic [14:0] age_write_set;
+  logic [3:0] age_write_ways;
+  int age_buffer_answers = 0;
+  always @(posedge clk)
+    if (!reset) begin
+      aged_count += int'(aged_pulse);
+      age_buffer_answers += int'(u_dut.read_answer && u_dut.read_aging);
+      if (u_dut.age_insert) begin
+        age_writes++;
+        age_write_set = u_dut.age_tag_write_set;
+        age_write_ways = u_dut.age_tag_write_expired;
+      end
+    end
+
+  task automatic move_scan(logic [14:0] set_index);
+    @(negedge clk);
+    age_position_value = set_index;
+    age_position_write = 1;
+    @(negedge clk);
+    age_position_write = 0;
+  endtask
+
+  // scans exactly one set: the position moves past it, then the scan stops
+  // and the hold ends
+  task automatic age_one_set(logic [14:0] set_index);
+    int guard = 0;
+    move_scan(set_index);
+    @(negedge clk);
+    age_interval = 24'd100;
+    while (age_position == set_index && guard < 1000) begin
+      @(posedge clk);
+      guard++;
+    end
+    @(negedge clk);
+    age_interval = '0;
+    while (int'(u_dut.age_state) != 0 && guard < 20000) begin
+      @(posedge clk);
+      guard++;
+    end
+    if (guard >= 20000) fail($sformatf("scan of set %04h did not finish", set_index));
+  endtask
+
+  function automatic sector_t hot_sector(key_t key, logic [3:0] state, logic [15:0] last_seen, int count);
+    firewall_sector_t sector;
+    sector = '0;
+    sector.tag_high = key[104:78];
+    sector.state = state;
+    sector.last_seen = last_seen;
+    sector.side0.end_seq = 32'(count);
+    return sector_t'(sector);
+  endfunction
+
+  // a way of the sdram image, with its hot sector
+  function automatic void place_way(key_t key, int way, sector_t sector);
+    automatic logic [14:0] set_index = key[14:0];
+    automatic sector_t tag = image.exists(tag_sector(set_index)) ? image[tag_sector(set_index)] : '0;
+    tag[64 * way +: 64] = {1'b1, key[77:15]};
+    image[tag_sector(set_index)] = tag;
+    newest[tag_sector(set_index)] = tag;
+    image[context_sector(set_index, 2'(way), 2'd0)] = sector;
+    newest[context_sector(set_index, 2'(way), 2'd0)] = sector;
+  endfunction
+
   // paths the random phase must reach
   int racing_parks = 0;
   int dispatch_parks = 0;
@@ -599,15 +715,22 @@ module cold_unit_test import ct_pkg::*; #(
     wait_idle(20000);
     if (hits_of[0] != 6) fail($sformatf("key 0: %0d hits after its fill, expected 6", hits_of[0]));
 
-    // random traffic: new keys open with a syn, some keys never do
+    // random traffic: new keys open with a syn, some keys never do. The scan
+    // runs meanwhile and is moved to the sets of the keys now and then; with
+    // every timeout zero and the seconds standing still nothing expires
+    age_interval = 24'd40;
     for (int index = 0; index < REQUESTS; index++) begin
       automatic int key = $urandom_range(KEY_COUNT - 1);
       automatic int port = $urandom_range(3);
       automatic logic [7:0] flags = key_requests[key] == 0 && key % 7 != 3 ? 8'h02 : 8'h10;
       send(key, port, flags);
       if ($urandom_range(3) == 0) repeat ($urandom_range(20)) @(posedge clk);
+      if ($urandom_range(15) == 0) move_scan(keys[$urandom_range(KEY_COUNT - 1)][14:0]);
     end
+    age_interval = '0;
     wait_idle(200000);
+    $display("aging beside random traffic: %0d OP_AGE, %0d tag writes", age_operations, age_writes);
+    if (age_operations == 0 || age_writes != 0) fail("aging beside random traffic sent no OP_AGE or wrote a tag");
     flush();
     check_outcomes();
     check_order();
@@ -731,6 +854,188 @@ module cold_unit_test import ct_pkg::*; #(
     end
 
     flush();
+    check_outcomes();
+    check_order();
+
+    // aging, with a state timeout of 50 s at a seconds count of 0: last seen
+    // at ff00 has lapsed 256 s and expires, at fff0 it has lapsed 16 s
+    settings.timeout[4] = 15'd50;
+    begin
+      automatic key_t aged_keys [6];
+      automatic logic [14:0] first_set = 15'h2469;
+      automatic logic [14:0] second_set = 15'h5312;
+      automatic int index_of_first = int'(first_set[11:2]);
+      automatic int bank_of_first = int'(first_set[1:0]);
+      automatic int operations_before;
+      automatic int aged_before;
+      automatic int writes_before;
+      automatic sector_t tag_before;
+      automatic sector_t present_copy;
+      for (int index = 0; index < 6; index++) begin
+        aged_keys[index] = keys[0];
+        aged_keys[index][104:15] = {$urandom, $urandom, $urandom};
+        aged_keys[index][14:0] = index < 4 ? first_set : second_set;
+        keys[16 + index] = aged_keys[index];
+        key_of[aged_keys[index]] = 16 + index;
+      end
+
+      // first set: way 0 lapsed in the sdram, way 1 live in the sdram, way 2
+      // hot, dirty and lapsed over a live sdram copy, way 3 in state NONE and
+      // long unseen
+      place_way(aged_keys[0], 0, hot_sector(aged_keys[0], 4'd4, 16'hFF00, 1));
+      place_way(aged_keys[1], 1, hot_sector(aged_keys[1], 4'd4, 16'hFFF0, 2));
+      place_way(aged_keys[2], 2, hot_sector(aged_keys[2], 4'd4, 16'hFFF0, 3));
+      place_way(aged_keys[3], 3, hot_sector(aged_keys[3], 4'd0, 16'h8000, 4));
+      present_copy = hot_sector(aged_keys[2], 4'd4, 16'hFF00, 33);
+      hot[bank_of_first][index_of_first].valid = 1;
+      hot[bank_of_first][index_of_first].dirty = 1;
+      hot[bank_of_first][index_of_first].way = 2'd2;
+      hot[bank_of_first][index_of_first].tag_mid = aged_keys[2][77:12];
+      hot[bank_of_first][index_of_first].sector = present_copy;
+      tag_before = image[tag_sector(first_set)];
+      operations_before = age_operations;
+      aged_before = aged_count;
+      writes_before = age_writes;
+      age_one_set(first_set);
+      wait_idle(20000);
+      if (age_operations - operations_before != 4)
+        fail($sformatf("%0d OP_AGE for four valid ways", age_operations - operations_before));
+      if (age_writes - writes_before != 1 || age_write_set != first_set || age_write_ways != 4'b0101)
+        fail($sformatf("aging tag writes %0d, last of set %04h ways %b, expected one of set %04h ways 0101",
+                       age_writes - writes_before, age_write_set, age_write_ways, first_set));
+      if (aged_count - aged_before != 2) fail($sformatf("%0d contexts counted as aged, expected 2", aged_count - aged_before));
+      for (int way = 0; way < 4; way++)
+        if (image[tag_sector(first_set)][64 * way +: 64]
+            != (way == 0 || way == 2 ? {1'b0, tag_before[64 * way +: 63]} : tag_before[64 * way +: 64]))
+          fail($sformatf("aged tag sector way %0d is %h", way, image[tag_sector(first_set)][64 * way +: 64]));
+      if (hot[bank_of_first][index_of_first].valid) fail("lapsed hot context still present");
+      if (image[context_sector(first_set, 2'd2, 2'd0)] != present_copy)
+        fail("lapsed dirty hot context not written back");
+
+      // second set: way 0 lapsed in the sdram with a live copy in the
+      // write-back buffer, way 1 hot and live over a lapsed sdram copy; no
+      // way expires and the set is not written
+      place_way(aged_keys[4], 0, hot_sector(aged_keys[4], 4'd4, 16'hFF00, 5));
+      place_way(aged_keys[5], 1, hot_sector(aged_keys[5], 4'd4, 16'hFF00, 6));
+      hot[int'(second_set[1:0])][int'(second_set[11:2])].valid = 1;
+      hot[int'(second_set[1:0])][int'(second_set[11:2])].dirty = 1;
+      hot[int'(second_set[1:0])][int'(second_set[11:2])].way = 2'd0;
+      hot[int'(second_set[1:0])][int'(second_set[11:2])].tag_mid = aged_keys[4][77:12];
+      hot[int'(second_set[1:0])][int'(second_set[11:2])].sector = hot_sector(aged_keys[4], 4'd4, 16'hFFF8, 55);
+      initial_count[20] = 5;
+      initial_count[21] = 6;
+      hold_writes = 1;
+      // a lookup of way 1's key evicts way 0's live copy into the buffer
+      send(21, 0, 8'h10);
+      repeat (1500) @(posedge clk);
+      if (hot[int'(second_set[1:0])][int'(second_set[11:2])].tag_mid != aged_keys[5][77:12])
+        fail("second set: way 1 not filled");
+      hot[int'(second_set[1:0])][int'(second_set[11:2])].sector = hot_sector(aged_keys[5], 4'd4, 16'hFFF8, 66);
+      operations_before = age_operations;
+      aged_before = aged_count;
+      writes_before = age_writes;
+      begin
+        automatic int answers_before = age_buffer_answers;
+        age_one_set(second_set);
+        if (age_buffer_answers == answers_before) fail("second set: no hot sector answered by the write-back buffer");
+      end
+      hold_writes = 0;
+      wait_idle(20000);
+      if (age_operations - operations_before != 2)
+        fail($sformatf("%0d OP_AGE for two valid ways", age_operations - operations_before));
+      if (age_writes != writes_before || aged_count != aged_before)
+        fail($sformatf("second set: %0d aging tag writes and %0d removals, expected none",
+                       age_writes - writes_before, aged_count - aged_before));
+      if (image[tag_sector(second_set)][63] != 1'b1 || image[tag_sector(second_set)][127] != 1'b1)
+        fail("second set lost a live way");
+      // third set, aged while its keys are looked up: way 0 has lapsed in the
+      // sdram and way 1 is live. Whichever way a lookup meets the scan, way 0
+      // is removed and way 1 stays, and every lookup gets one outcome
+      begin
+        automatic logic [14:0] third_set = 15'h1A2B;
+        automatic int writes_earlier = age_writes;
+        automatic sector_t tag_after;
+        for (int index = 0; index < 2; index++) begin
+          automatic key_t fresh = keys[0];
+          fresh[104:15] = {$urandom, $urandom, $urandom};
+          fresh[14:0] = third_set;
+          keys[22 + index] = fresh;
+          key_of[fresh] = 22 + index;
+        end
+        place_way(keys[22], 0, hot_sector(keys[22], 4'd4, 16'hFF00, 7));
+        place_way(keys[23], 1, hot_sector(keys[23], 4'd4, 16'hFFF0, 8));
+        move_scan(third_set);
+        fork
+          for (int index = 0; index < 24; index++) begin
+            send(22 + index % 2, index % 4, 8'h10);
+            repeat ($urandom_range(120)) @(posedge clk);
+          end
+          begin
+            repeat ($urandom_range(600)) @(posedge clk);
+            age_one_set(third_set);
+          end
+        join
+        wait_idle(20000);
+        tag_after = image[tag_sector(third_set)];
+        if (age_writes - writes_earlier != 1 || age_write_set != third_set || age_write_ways != 4'b0001)
+          fail($sformatf("third set: %0d aging tag writes, last of set %04h ways %b", age_writes - writes_earlier,
+                         age_write_set, age_write_ways));
+        if (tag_after[63] || !tag_after[127]) fail($sformatf("third set tag sector %h after aging", tag_after));
+        // another key of the set takes the freed way with a syn
+        keys[19] = keys[22];
+        keys[19][104:15] = {$urandom, $urandom, $urandom};
+        key_of[keys[19]] = 19;
+        send(19, 0, 8'h02);
+        wait_idle(20000);
+        tag_after = image[tag_sector(third_set)];
+        if (!tag_after[63] || tag_after[62:0] != keys[19][77:15]) fail("new key did not allocate the freed way");
+      end
+
+      // fourth set: a syn of a new key has read the tags, with way 0 lapsed,
+      // when the scan reaches the set. The scan waits for the miss to be
+      // released, so the allocation of way 1 and the removal of way 0 both
+      // stay in the tag sector
+      begin
+        automatic logic [14:0] fourth_set = 15'h0B3C;
+        automatic sector_t tag_after;
+        automatic int guard = 0;
+        for (int index = 0; index < 2; index++) begin
+          automatic key_t fresh = keys[0];
+          fresh[104:15] = {$urandom, $urandom, $urandom};
+          fresh[14:0] = fourth_set;
+          keys[17 + index] = fresh;
+          key_of[fresh] = 17 + index;
+        end
+        place_way(keys[17], 0, hot_sector(keys[17], 4'd4, 16'hFF00, 9));
+        move_scan(fourth_set);
+        fork
+          send(18, 1, 8'h02);
+          begin
+            while (!(sdram_command_valid && sdram_command_ready && !sdram_command.write
+                     && sdram_command.sector_number == tag_sector(fourth_set)) && guard < 5000) begin
+              @(posedge clk);
+              guard++;
+            end
+            hold_reads = 1;
+            fork
+              age_one_set(fourth_set);
+              begin
+                repeat (200) @(posedge clk);
+                hold_reads = 0;
+              end
+            join
+          end
+        join
+        wait_idle(20000);
+        tag_after = image[tag_sector(fourth_set)];
+        if (tag_after[63] || !tag_after[127] || tag_after[126:64] != keys[18][77:15])
+          fail($sformatf("fourth set tag sector %h after a syn met the scan", tag_after));
+      end
+
+      $display("aging: %0d OP_AGE, %0d tag writes, %0d contexts removed, %0d hot sectors from the buffer",
+               age_operations, age_writes, aged_count, age_buffer_answers);
+    end
+    settings.timeout[4] = 15'd0;
     check_outcomes();
     check_order();
 

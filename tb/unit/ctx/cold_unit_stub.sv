@@ -15,6 +15,9 @@ module cold_unit import ct_pkg::*; #(
   output logic verdict_valid, input logic verdict_ready, output verdict_t verdict,
   output request_t verdict_request,
   input  config_t settings, input logic [15:0] now_seconds, input logic [31:0] now_seconds32,
+  input  logic [23:0] age_interval, input logic age_position_write,
+  input  logic [SET_BITS-1:0] age_position_value, output logic [SET_BITS-1:0] age_position,
+  output logic aged_pulse,
   input  logic flush_start, output logic flush_busy,
   output logic engine_fault, input logic fault_clear,
   input  logic tags_kept, output logic tag_clear_done,
@@ -38,6 +41,8 @@ module cold_unit import ct_pkg::*; #(
 
   assign lookup_ready = !reset && waiting.size() < 64;
   assign flush_busy = 1'b0;
+  assign age_position = '0;
+  assign aged_pulse = 1'b0;
   assign engine_fault = 1'b0;
   assign tag_clear_done = !reset;
   assign sdram_command_valid = 1'b0;

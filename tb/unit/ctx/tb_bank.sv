@@ -108,7 +108,7 @@ module tb_bank;
       end
       OP_AGE: begin
         e.age_valid = 1;
-        e.age_present = golden_match(old, o.request.mkey);
+        e.age_present = old.valid && old.tag_mid == o.request.mkey[77:12] && old.way == o.fill_way;
         e.age_expired = golden_expired(old, now_seconds);
         if (e.age_present && e.age_expired) begin
           e.evict_valid = old.dirty;
@@ -249,6 +249,17 @@ module tb_bank;
     return o;
   endfunction
 
+  // OP_AGE names a context by mkey[77:12] and its way; the key above bit 77
+  // is not known to the scan. One op in four names another way
+  function automatic bank_op_t age_op(key_t k);
+    bank_op_t o;
+    o = make_op(OP_AGE, k);
+    o.request.mkey[KEY_BITS-1:78] = '0;
+    o.fill_way = golden[k[11:2]].way;
+    if ($urandom_range(0, 3) == 0) o.fill_way = 2'($urandom);
+    return o;
+  endfunction
+
   function automatic bank_op_t fill_op(key_t k, logic dirty);
     bank_op_t o;
     o = make_op(OP_FILL, k);
@@ -299,7 +310,7 @@ module tb_bank;
       3: begin first = data_op(k, 0); second = flush_op(index); end
       4: begin first = flush_op(index); second = data_op(k, 1); end
       5: begin first = data_op(k, 0); second = fill_op(other, 1'b1); end
-      6: begin first = data_op(k, 1); second = make_op(OP_AGE, k); end
+      6: begin first = data_op(k, 1); second = age_op(k); end
       7: begin first = make_op(OP_SETTLE, k); second = data_op(k, 0); end
       default: begin first = data_op(k, 0); second = make_op(OP_LOOKUP, other); end
     endcase
@@ -336,7 +347,7 @@ module tb_bank;
       if (pick < 11) o = data_op(keys[e][v], 1'($urandom));
       else if (pick < 13) o = fill_op(keys[e][v], 1'($urandom));
       else if (pick < 15) o = flush_op(1000 + e);
-      else if (pick < 16) o = make_op(OP_AGE, keys[e][v]);
+      else if (pick < 16) o = age_op(keys[e][v]);
       else if (pick < 17) begin
         o = data_op(keys[e][v], 1'($urandom));
         o.kind = OP_SETTLE;
@@ -379,7 +390,7 @@ module tb_bank;
     // expire the stress entries and age them out
     now_seconds = 16'd9000;
     for (int i = 0; i < 2; i++) begin
-      for (int v = 0; v < 3; v++) issue(make_op(OP_AGE, make_key(1000 + i, 11 + v)));
+      for (int v = 0; v < 3; v++) issue(age_op(make_key(1000 + i, 11 + v)));
     end
     drain();
 

@@ -21,7 +21,7 @@ chapters are listed in `doc/index.rst`). Run records are in `runs/`.
 | `make pnr` | place and route on seeds 1 to 4 side by side (block RAM anchors from `constraints/floorplan.txt`, static placer, router1, each seed limited to `PNR_TIMEOUT`, 4 h by default), without `--timing-allow-fail`, then the global-clock, Fmax, hold (nextpnr's own analysis with clock skew) and crossing checks of every seed, and the picture and bitstream of the committed seed (2); it fails when the committed seed misses a clock, a crossing bound or a global line |
 | `make faults` | the planted-fault table run: plants every row of `tests/planted_faults.tsv` in a copy and fails unless its check catches it |
 | `make model` | the Murphi protocol models with Debian's rumur (outside CI, about 4 minutes) |
-| `make long` | the full-load Verilator run (outside CI) |
+| `make long` | the three full-load Verilator runs of 20 ms side by side (outside CI, about 9 minutes) |
 
 `.ci/run` installs what the machine image lacks, then runs the pin check,
 the self-tests of the global-clock check, the planted-fault script and the
@@ -51,7 +51,8 @@ was run and what was not.
 | short top-level tests (Verilator with the design's assertions, drifting clocks, SDRAM timing checks, command-register refill check, flush and image compare) and the shell, port, context-core, cold-tier and SDRAM subsystem unit tests | 69 passed, 0 failed, 4 known misses | `tests/run_tests.sh` on the working tree of this README |
 | planted faults, every row of the table in CI | F001, F002, F003, F005, F006 and F007 caught, F004 equivalent | `runs/faults/README.md`, CI run on commit 0e2b6bb |
 | reference model unit tests | 590 checks pass | `model/ref/build.sh` |
-| full-load run, half the lookups missing with dirty victims | 99.1 percent of line rate offered, every frame verdicted, worst 1,518-byte crossing 13.92 us (limit 20 us), 217.1 MB/s of SDRAM, 73 miss-full and 61 deadline verdicts, image equal | `runs/long/README.md`, commit fa4b543 (not repeated on the later context-core, cold-unit, bank and reset changes) |
+| full-load runs of 20 ms, half the lookups missing with dirty victims, receive clocks 100 ppm either side | every good frame verdicted and forwarded; 285.7 MB/s of SDRAM (286 planned) with no policy verdict at minimum frames; worst 1,518-byte crossing 14.54 us, 99.9th percentile 14.44 us (limit 20 us) with an SDRAM hold giving 32 deadline verdicts; image equal | `runs/long/README.md`, commit 02438b7 with the stimulus change |
+| overload, three quarters of the lookups missing | 399 MB/s of SDRAM, miss table at its bound of 16, miss-full verdicts on 2.5 to 2.7 percent of frames, passed or dropped as POLICY selects | `runs/long/README.md`, same run |
 | synthesis of the firewall image | 26,201 LUT4, 3,310 CCU2C, 1,933 DPR16X4, 29,573 FF, 139 DP16KD | `make synth`, commit 0e2b6bb |
 | full place and route of the firewall image, every clock met on the committed seed | seed 2: context clock 106.45 MHz (93.75), clk125 136.48 MHz, receive clocks 131.15 to 161.06 MHz (125), host clock 105.62 MHz (50); 46,431 of 83,640 slices; every clock on a global line; all 31 crossing bounds met; hold estimate 0.735 ns or more; bitstream written | `runs/pnr/README.md` attempt 4, commit 0e2b6bb |
 | bank with its engine out of context at 125 MHz | 154.20, 165.84 and 184.84 MHz on seeds 1 to 3, speed grade 8; no hold violation | `runs/ooc/bank.md`, `make ooc UNIT=bank` at commit fe185d0 |
@@ -80,9 +81,14 @@ was run and what was not.
   routed with it yet. The pin timing of the RGMII,
   SDRAM and QSPI interfaces is not analysed.
 * The cold-tier unit is 8,863 LUT4 against the 6,000 estimated.
-* Aging is not built: the bank's OP_AGE exists, the scan that issues it
-  does not. `model_aging_hot_hit` and `model_aging_miss_tag_read` are known
-  misses, and the reference model does not age.
+* OP_AGE carries the key only up to bit 77 and names the hot entry by the
+  way, so a testbench that follows OP_AGE must take the way from the
+  operation's `fill_way` (or the cold-tier unit's `age_way`).
+* The scan's position lives in the context domain, so an engine restart
+  starts the scan again at set 0 although it keeps AGE_INTERVAL and AGED.
+* The cold-tier unit test does not detect a scan that takes its set
+  without waiting for the set's misses: the tag-read and tag-write holds
+  of the misses close that window in every step it runs.
 * The meter engine is not built. `model_aging_move` and
   `model_totals_read_reservation` are known misses.
 * The worst service time of one miss (779 ns) and the miss-table bound
@@ -130,9 +136,14 @@ was run and what was not.
   service.
 * Not run: coverage, the netlist smoke test, the four-state Icarus run,
   and the meter and VLAN images.
-* The full-load run's stimulus lets acknowledgements run ahead of data, so
-  about half its segments are dropped as out of window (the model agrees);
-  it lasts 2.3 ms, so long-term drift is not covered.
+* `long_allocation` (0.5 M new connections a second, then overload) fails
+  its image compare on 3 of 5,232 key sectors, whose creation time is one
+  second earlier than the reference model's. The cold-tier unit takes the
+  time when it places the key sector, the model when the bank commits the
+  allocating SYN some cycles later. The specification must say which
+  cycle's second is written (`runs/long/README.md`).
+* Aging did not run in the full-load runs (AGE_INTERVAL is written and
+  refused), so they must be repeated when the scan is built.
 * With the VLAN ID, the mix's shifts reach only three of the set bits from
   the VLAN field; they must be revisited with that option.
 * The counter near-wrap interrupt event is tested only from a count

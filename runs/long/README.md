@@ -1,6 +1,153 @@
-# Full-load Verilator run
+# Full-load Verilator runs
 
-## Run of commit fa4b543, `tests/run_long.sh 40`
+## Runs of commit 02438b7 with the stimulus change, `make long`
+
+The runs were made on commit 02438b7 with the stimulus change to
+`tb/harness.cpp`, `tb/tb_top.sv` and `tests/run_long.sh` described below.
+`make long` runs `tests/run_long.sh 20`, which writes three cases and runs
+them side by side, one core each. Each offers at least 20 ms of traffic
+after its connections are open. A sizing run of 1 ms each
+(`tests/run_long.sh 1`) took 63 to 106 s of wall time, about 22 s per
+simulated millisecond with the opening of the connections. In `make long`
+the 20 ms runs took 497 s (`long_min_frames`), 495 s (`long_long_frames`)
+and 542 s (`long_allocation`). An earlier `make long` on the same tree
+before the testbench fix to `sdram_hold` below gave the same figures for
+the other two cases.
+
+In every case link A (ports 0 and 1) receives 100 ppm fast and link B
+100 ppm slow against the oscillator, both ports of a link together, and
+AGE_INTERVAL (0x84) is written with 1,000 before the traffic. This design
+has no aging yet, so the write is refused like one to an unlisted address,
+the register reads 0 and no scan ran.
+
+| Case | Traffic after the connections are open |
+|---|---|
+| `long_min_frames` | 466 repeats of 64 minimum frames a port at minimum gap, data both ways on all 128 connections, each flow and its shadow sharing a hot entry so that half the lookups miss and evict a dirty entry |
+| `long_long_frames` | 225 repeats of the same with four of every 64 frames a port 1,518 bytes long, and an 8 us `sdram_hold` after 112 repeats |
+| `long_allocation` | 10 ms with a new connection every 4.03 us on each link (0.50 M/s, 4,960 connections) among hot traffic at line rate, then 5 ms each with three quarters of the lookups missing, first with POLICY 0x00010B06 (miss-full passes) and then 0x00010A06 (miss-full drops) |
+
+### Cause and fix
+
+The automatic acknowledgement of the earlier runs was fixed when the case
+was read, as everything the other side had been sent up to that line. The
+two directions of a connection are sent side by side, so an
+acknowledgement could reach the engine before the data it covered, and it
+failed check III of the window check. With `acks delivered` the
+acknowledgement is filled in when the frame starts on the wire, from the
+other side's segments that have left the tracker, one segment behind the
+newest, and the TCP checksum and FCS are formed again. Each case ends with
+`expect_forward`, which fails the test when a port forwards fewer good
+frames than it received, less the drops with a reason the case names.
+
+The earlier pattern sent each flow and its shadow on consecutive frames.
+The shadow came 672 ns after the flow's miss, found its own entry still in
+place while the flow's fill was on its way, and hit, so only a quarter of
+the lookups missed. A 1 ms run in that order used 142.5 MB/s of SDRAM, and
+285.0 MB/s with each shadow sent 32 frames after its flow.
+
+The first 20 ms `long_long_frames` with the hold at the start of a repeat
+stopped on an assertion of the write-back buffer 8.5 us after the hold
+began:
+
+    %Error: cold_write_back.sv:153: Assertion failed in tb_top.dut.u_ctx.u_cold.u_write_back: write-done token 0 for a free write-back entry
+
+The controller takes a command from the crossing only with its column
+command. A hold that starts between an activate and its column command
+lets the controller issue the command while the forced handshake leaves it
+in the crossing, and the command is issued again after the hold, so a
+write returns two tokens. This was found by reading the controller and the
+crossing, so it is a fault of the testbench's hold, not of the design.
+`sdram_hold` now starts on a falling edge of the SDRAM clock with no
+command under way, and the same case passed with the change.
+`model_refetch_write_back`, the only short case that holds the SDRAM,
+passes with it too.
+
+### Checks seen to fail
+
+| Check | Input | Result |
+|---|---|---|
+| `expect_forward` | `long_min_frames` at 1 ms with `acks queued` | port 2 forwarded 836 of 1,664 frames and port 3 736 of 1,600 (out of window), FAIL |
+| `expect_verdicts 8` | the first 20 ms `long_long_frames`, whose hold fell 62.6 us into a repeat, by the case's timing while every port was sending a 1,518-byte frame | no deadline verdict, FAIL |
+
+### Figures
+
+    long_min_frames: port 0 offered 29952, verdicted 29952, forwarded 29952, dropped 0 (by reason none), policy verdicts 7:0 8:0 9:0 10:0
+    long_min_frames: port 1 offered 29888, verdicted 29888, forwarded 29888, dropped 0 (by reason none), policy verdicts 7:0 8:0 9:0 10:0
+    long_min_frames: port 2 offered 29952, verdicted 29952, forwarded 29952, dropped 0 (by reason none), policy verdicts 7:0 8:0 9:0 10:0
+    long_min_frames: port 3 offered 29888, verdicted 29888, forwarded 29888, dropped 0 (by reason none), policy verdicts 7:0 8:0 9:0 10:0
+    long_min_frames: after the mark, offered 3999.6 Mb/s over 20043.6 us, forwarded 3999.6 Mb/s over 20043.7 us
+    long_min_frames: sdram 119937 reads, 60545 writes, 1447 refreshes, 285.7 MB/s while frames arrived (286 planned)
+    PASS long_min_frames 497 s
+    long_long_frames: port 0 offered 14528, verdicted 14528, forwarded 14528, dropped 0 (by reason none), policy verdicts 7:0 8:8 9:0 10:0
+    long_long_frames: port 2 offered 14528, verdicted 14528, forwarded 14528, dropped 0 (by reason none), policy verdicts 7:2 8:8 9:0 10:0
+    long_long_frames: 1518-byte crossings over 3600 frames: worst 14542 ns, 99.9th percentile 14443 ns, median 13720 ns, limit 20000 ns
+    PASS long_long_frames 495 s
+    long_allocation: phase from 3569416 to 13595016 ns, sdram 87.4 MB/s, miss table peak 4 entries
+    long_allocation: phase to 18633880 ns, verdict reasons 0:28904 7:805 8:243
+    long_allocation: phase from 13595016 to 18633880 ns, sdram 398.6 MB/s, miss table peak 16 entries
+    long_allocation: phase to 23672344 ns, verdict reasons 0:28958 7:757 8:237
+    long_allocation: phase from 18633880 to 23672344 ns, sdram 399.2 MB/s, miss table peak 16 entries
+    long_allocation: port 0 offered 30164, verdicted 30164, forwarded 29882, dropped 282 (by reason 7:282), policy verdicts 7:558 8:174 9:0 10:0
+    long_allocation: port 3 offered 30022, verdicted 30022, forwarded 30022, dropped 0 (by reason none), policy verdicts 7:4 8:1 9:0 10:0
+    long_allocation: image compare 81787 sectors, 3 differ, 3 of them only by a creation time one second early
+    FAIL long_allocation (ERROR long_allocation: set 0d55 way 0 sector 1 beat 4: SDRAM 00000086, model 00000087)
+
+| Figure | `long_min_frames` | `long_long_frames` | `long_allocation` | Target |
+|---|---|---|---|---|
+| good frames offered, all ports | 119,680 | 57,984 | 120,372 | |
+| frames given a verdict | every one | every one | every one | every frame |
+| frames forwarded | 119,680 | 57,984 | 119,615 | offered less intended drops |
+| frames dropped | none | none | 757 miss-full, all in the dropping phase | |
+| offered load after the connections opened | 3,999.6 Mb/s over 20.04 ms | 3,999.6 Mb/s over 20.15 ms | 3,997.6 Mb/s over 20.10 ms | line rate on all ports |
+| SDRAM bandwidth | 285.7 MB/s | 137.1 MB/s | 87.4, 398.6 and 399.2 MB/s in the three phases | 286 MB/s planned, 350 MB/s available |
+| miss-table peak | 6 | 16 | 4, 16 and 16 | bound 16 |
+| policy verdicts | none | 32 deadline and 4 miss-full, all passed | none while allocating, then 805 miss-full passed and 243 deadline, then 757 miss-full dropped and 237 deadline | counted |
+| 1,518-byte crossing, worst and 99.9th percentile | | 14.54 us and 14.44 us over 3,600 frames (median 13.72 us) | | under 20 us |
+| image compare after the flush | 2,193 sectors equal | 2,193 sectors equal | 3 of 81,787 sectors differ | equal |
+| result | PASS | PASS | FAIL | |
+
+The deadline verdicts came 566 to 586 cycles after their requests (DEADLINE
+562). In the first 20 ms `long_long_frames`, whose hold fell in the gap
+of the long frames, no policy verdict was given, the miss table peaked at
+7 entries and the worst crossing was 15.77 us (99.9th percentile
+14.63 us). The frame behind that worst figure was not looked into.
+
+With half the lookups missing and a dirty victim for each, the SDRAM
+carried 285.7 MB/s, the planned 286 MB/s, for 20 ms with at most six miss
+entries in use and no policy verdict. With three quarters missing it
+carried 399 MB/s, above the 350 MB/s planned as available, the miss table
+stayed at its bound, and 2.7 and 2.5 percent of the frames took a
+miss-full verdict in the passing and dropping phases.
+
+### What failed or was not checked
+
+* `long_allocation` fails its image compare on 3 of its 5,232 key sectors
+  (272 connections opened first and 4,960 in the allocation phase). Each
+  holds a creation time one second earlier than the model's. The cold-tier
+  unit takes the time when its sequencer places the key sector, and the
+  reference model when the bank commits the allocating SYN some cycles
+  later, so an allocation that straddles a second boundary differs. The
+  testbench's second is 9,375 context cycles, and no short case met such
+  a boundary. The cold-tier chapter gives the time as "from the 32-bit
+  seconds counter" without naming the cycle, so the specification must
+  choose, and the design or the model must follow. Neither was changed.
+* Aging did not run. The runs must be repeated when the scan is built,
+  and the register model of the testbench must then list 0x84.
+* A frame passed on a miss-full verdict leaves its context unchanged. In
+  the overload phases each flow sends data one way only, so no later
+  acknowledgement covered such a segment. An acknowledgement of it that
+  reaches the engine before the sender's next segment is committed would
+  be dropped as out of window. The one-segment lag of `acks delivered`
+  avoids this, and no run tested it.
+* `acks delivered` acknowledges past a segment that the tracker dropped,
+  which a receiver without selective acknowledgement would not do. No
+  segment was dropped in the cases that allow no drops.
+* The crossing was not reported per link, so the effect of the 100 ppm
+  fast link was not separated.
+
+## Earlier runs of the single case `line_rate`
+
+### Run of commit fa4b543, `tests/run_long.sh 40`
 
 The same case as below, after the context core and cold-tier unit were
 pipelined for timing (a port's request is taken every third cycle, and a
@@ -31,7 +178,7 @@ against a deadline of 562 cycles, because the deadline applies at the head
 of the reorder and the deadline compare now follows the head by up to
 four cycles. The stimulus weaknesses of the earlier run remain.
 
-## Run of commit 4953824, `tests/run_long.sh 40`
+### Run of commit 4953824, `tests/run_long.sh 40`
 
 The case opens 128 connections (32 flows and 32 shadow flows a link, each
 shadow on its flow's hot index in another cold set) and then repeats a
@@ -67,7 +214,7 @@ state (the reference model agrees with each), and the forwarded rate is
 therefore about half the offered rate. The run also lasts 2.3 ms, so
 clock drift and aging over longer times are not covered.
 
-## Before: the same run on commit 2182cc7
+### Before: the same run on commit 2182cc7
 
 The run failed its image compare with 112 hot sectors older than the
 model's. The testbench waited a fixed 500 us after its last command, but
