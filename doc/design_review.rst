@@ -43,37 +43,37 @@ test is named only where it exists.
      - Aging reads the SDRAM's last-seen time, which is frozen while a connection stays hot, and frees live connections. A miss that read the tags before aging wrote them installs the freed way.
      - serious
      - Aging holds the set from tag read to tag write and takes the newest last-seen time from the hot entry or the write-back buffer.
-     - built in the cold-tier unit; message model, aging configurations; cold-tier unit test aging steps; ``model_aging_hot_hit`` and ``model_aging_miss_tag_read`` are known misses while the reference model does not age
+     - message model, aging configurations; cold-tier unit test aging steps; ``model_aging_hot_hit``, ``model_aging_miss_tag_read``, ``aging_mid_traffic`` (the scoreboard checks every OP_AGE and set scan against the reference model)
    * - R7
      - The heartbeat watches the context clock, so a lost miss blocks a port's reorder buffer while the heartbeat runs and the relays never bypass.
      - serious
      - The supervisor watches the age of the oldest unresolved lookup of each port, and SDRAM reads have a response timeout.
-     - supervisor unit test (age fault, lost lookup, engine fault); top-level stalled-SDRAM and stopped-clock tests are planned
+     - supervisor unit test (age fault, lost lookup, engine fault); ``supervisor_sdram_stall``, ``supervisor_ctx_stop``
    * - R8
      - A toggle handshake on the host port repeats or loses a command when one side alone is reset.
      - moderate
      - A four-phase request and acknowledge, cleared when CS rises, acted on only after it has been seen low since reset, with a status byte ahead of read data.
-     - host port unit test (0xA2 during a context reset, a request high when the reset ends is not acted on); top-level resets of each domain are planned
+     - host port unit test (0xA2 during a context reset, a request high when the reset ends is not acted on); ``reset_qspi_cs``, ``reset_board``
    * - R9
      - Bypass removes the link partners' signals, so a lost receive clock never returns and the link stays bypassed until a reload.
      - serious
      - After a hold-off or a host command the heartbeat restarts for a probe window long enough for autonegotiation.
-     - supervisor unit test (start-up probe, PROBE command, stopped receive clock); top-level test with the relays modelled is planned
+     - supervisor unit test (start-up probe, PROBE command, stopped receive clock); ``supervisor_rxc_stop`` with the bypass relays modelled
    * - R10
      - Aging frees a way that a hot entry still uses. A frame hits the expired entry between aging's tag read and tag write, aging marks the way free, a new connection is given the way, and the old entry's eviction overwrites the new context.
      - serious
      - The expiry check and the removal of the hot entry are one bank operation (OP_AGE) done before the tag write, and aging takes a set only when no miss that has read its tags is outstanding.
-     - built in the cold-tier unit; message model switches ``aging_check_apart`` and ``aging_beside_miss``; cold-tier unit test aging steps (a scan that does not wait for the set's misses is not detected); ``model_aging_hot_hit`` is a known miss
+     - message model switches ``aging_check_apart`` and ``aging_beside_miss``; cold-tier unit test aging steps (a scan that does not wait for the set's misses is not detected); ``model_aging_hot_hit``, ``aging_mid_traffic``
    * - R11
      - After a receive clock is lost, verdicts of frames that died with the receive domain are paired with new frames, shifting every later verdict by the number of lost frames.
      - serious
      - Each port has an epoch that advances at every receive reset. Requests and verdicts carry it, verdicts of an old epoch are discarded, and the port's reorder restarts at sequence 0.
-     - port unit test (receive reset in mid-traffic, epoch and sequence restart), context core unit test (stale-epoch verdicts), ``reset_rx_idle_port``; a top-level receive reset with lookups parked is planned
+     - port unit test (receive reset in mid-traffic, epoch and sequence restart), context core unit test (stale-epoch verdicts), ``reset_rx_idle_port``, ``reset_rx_each``
    * - R12
      - After an engine fault the probe window reopens the link with the engine still stalled, and this repeats after every hold-off.
      - serious
      - After an engine fault the context domain and SDRAM controller are reset and the fault must clear before a probe. Engine checks stay active during a probe.
-     - supervisor unit test (engine fault holds the probe); a top-level SDRAM stall followed by a probe is planned
+     - supervisor unit test (engine fault holds the probe); ``supervisor_sdram_stall`` (a stall during the start-up probe, and a test lookup passed before the probe)
    * - R13
      - A register write can be lost without notice: CS may rise 10 ns after the last data nibble, which clears the request before the context clock samples it.
      - moderate
@@ -83,7 +83,7 @@ test is named only where it exists.
      - A sender 100 ppm fast builds a standing egress queue because the gap is shortened only above a buffer threshold, so after one deadline event the crossing time grows past 20 us within milliseconds.
      - serious
      - The gap is 8 bytes whenever the next frame already has its verdict, whatever the buffer level.
-     - port unit test (gaps of 8 or 12 bytes only), ``drifting_clocks``; a long run with drift and a deadline event is planned
+     - port unit test (gaps of 8 or 12 bytes only), ``drifting_clocks``; ``long_long_frames`` in ``make long`` (20 ms, a deadline event, receive clocks at +100 and -100 ppm)
    * - R15
      - The meter's long totals are never updated or cleared, so a 32-bit count wraps after 35 s and a new connection inherits the previous owner's totals.
      - serious
@@ -114,3 +114,58 @@ test is named only where it exists.
      - moderate
      - Open. The controller trains its read capture edge at power-up, so the reads adapt wherever a window exists. One budget with the grade-8 data sheet figures must replace the two before the phase is fixed.
      - SDRAM subsystem unit test at 120, 157.5, 180 and 210 degrees (simulation only, no pin delays)
+   * - R21
+     - A planted change that answered a miss from the write-back buffer slot of the previous search passed every top-level test, because no case made the buffer answer a read: ``sdram_hold`` held the reads as well as the writes.
+     - moderate
+     - The testbench keeps a shadow of every buffer placement and checks the data of every buffer answer against the newest placement of its sector, and ``write_hold`` holds the writes alone.
+     - ``model_refetch_write_back`` (fails with either planted slot change)
+   * - R22
+     - The cold-tier unit cleared every tag sector after every reset of the context domain, so an engine restart would drop every connection. The testbench clears no tags at start, so no test showed it.
+     - serious
+     - Tags are cleared only after a board reset or a loss of lock.
+     - ``engine_restart_keeps`` (a tag clear after an engine restart is an error)
+   * - R23
+     - A context-domain reset with an SDRAM write in flight let the controller answer write-done tokens into the restarted cold-tier unit.
+     - serious
+     - Every engine reset also restarts the SDRAM controller through its own reset lane in ``clk125``.
+     - ``engine_restart_keeps``; the write-back buffer's token assertion
+   * - R24
+     - A reset of the context domain alone cleared every host register and the statistics, so the board controller had to configure the box again after every automatic recovery.
+     - moderate
+     - The register block and statistics take a reset that only a board reset or a loss of lock asserts.
+     - ``engine_restart_keeps``
+   * - R25
+     - The cold-tier unit's allocation on pickup and the engine's verdict read the live pickup setting at different cycles, so a change between them allocated a way that the engine then answered with no_context.
+     - moderate
+     - A request takes the class pass bits and the pickup setting when it enters the context domain.
+     - ``pickup_mid_stream``
+   * - R26
+     - A stopped receive clock resets its port's frame path only when the clock returns, because the combined frame-path reset is a register on the receive clock.
+     - moderate
+     - Open. The context and transmit sides of the port wait about 1 ms longer than the clock and reset plan states.
+     - ``supervisor_rxc_stop`` (shows the delay; it does not fail on it)
+   * - R27
+     - After an engine restart the SDRAM controller waits its full power-up time (100 us) while the cold-tier unit's read timeout is 21 us, so a miss soon after a restart can time out and start another restart. Found by reading; the testbench shortens the power-up wait.
+     - serious
+     - Open.
+     - not tested
+   * - R28
+     - A connection allocated just before an engine restart can leave a valid way whose hot sector was never written. The way is in state NONE, which aging never frees, so it costs its set a way until a board reset.
+     - moderate
+     - Open.
+     - ``engine_restart_keeps`` (four such ways, design and model agree)
+   * - R29
+     - The design stamps a context's creation time when the cold-tier unit writes the key sector and the reference model when the bank commits the SYN, so an allocation that straddles a second boundary differs by one second. The specification names no moment.
+     - minor
+     - Open.
+     - ``long_allocation`` in ``make long`` fails on three key sectors
+   * - R30
+     - A miss served alone took 533 ns against the specification's 344 ns, whose own sum left nothing for the crossings, so the miss-table bound of 16 did not keep the verdict path inside its budget.
+     - serious
+     - The read queue, the activate decision's extra register and a read-issue step were removed (480 ns measured), the worst service time was derived from the design's cycle counts (779 ns) and the reset miss-table bound is 7.
+     - ``miss_service_unloaded``, ``miss_full_deadline`` (deadline cycle check)
+   * - R31
+     - The verdict deadline counts from the request's pick at the intake, so a request that waits there while the cold-tier unit takes no lookup is not bounded by it.
+     - moderate
+     - Open. The specification states the limit.
+     - not tested

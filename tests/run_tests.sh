@@ -85,6 +85,11 @@ if ! bash "$root/model/ref/build.sh" "$build/ref" >"$build/logs/ref.log" 2>&1; t
   result FAIL "build reference model" "see $build/logs/ref.log"
   finish
 fi
+if "$build/ref/test_model" >"$build/logs/ref_unit.log" 2>&1 && grep -q " passed, 0 failed$" "$build/logs/ref_unit.log"; then
+  result PASS "reference model unit tests" "$(tail -1 "$build/logs/ref_unit.log")"
+else
+  result FAIL "reference model unit tests" "see $build/logs/ref_unit.log"
+fi
 
 # the three builds run side by side, the top-level one with the most jobs
 rtl=""

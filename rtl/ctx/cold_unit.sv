@@ -1314,7 +1314,7 @@ module cold_unit import ct_pkg::*; #(
           search_hit <= wb_search_hit;
           answer_candidates <= wb_search_live;
           read_hold <= read_tag ? wb_search_pending || set_busy || sequencer_on_set || sequencer_on_set_next
-              || age_on_set || age_on_set_next : evict_held != '0 || bank_evict_valid != '0;
+              || (age_on_set && !read_aging) || age_on_set_next : evict_held != '0 || bank_evict_valid != '0;
           search_stale <= buffer_insert;
           read_stage <= READ_DECIDE;
         end

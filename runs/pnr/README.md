@@ -397,3 +397,33 @@ logic, 5.93 ns routing). `firewall-0e2b6bb-seed2-placement.png` is seed
 
 The bitstream was not loaded on a board, and the limits listed under
 "Not checked" above still apply.
+
+## Attempt 5: hold from nextpnr's own analysis
+
+### Commit eecda4c, the netlist of 0e2b6bb
+
+`make pnr` no longer passes `--timing-allow-fail`, and hold is now taken
+from nextpnr's own analysis of the routed design instead of the estimate
+on direct flip-flop nets. The analysis runs for this device, with the
+clock skew of every sink (`--report` has no hold section, so
+`flow/timing_report.py` reads the log after `Routing complete.`, and a log
+without that section fails). `scripts/test_hold_check.sh`, in CI, routes a
+256-stage shift register twice: with its clock on a global line it has no
+violation, and with `--no-promote-globals` nextpnr reports 4 violations
+(worst slack -0.51 ns, clock skew -0.93 ns) and the check fails.
+
+The RTL of eecda4c is that of 0e2b6bb, and every seed routed to the same
+frequencies as attempt 4 (router1, 4 seeds side by side):
+
+| Seed | nextpnr exit | Clocks missed | Hold violations |
+|---|---|---|---|
+| 1 | 1 | rgmii1_rxc 122.82 MHz | 0 |
+| 2 | 0 | none | 0 |
+| 3 | 1 | ctx_clk 88.75 MHz | 0 |
+| 4 | 1 | ctx_clk 93.12 MHz, rgmii1_rxc 124.89 MHz | 0 |
+
+Without `--timing-allow-fail` nextpnr exits 1 on a missed clock but still
+writes the routed netlist, the report and the configuration, so the
+figures of every seed are read as before and a seed fails on its exit
+code as well. Seed 2 meets every clock and hold, and all 31 crossing
+bounds are met on it.
