@@ -33,7 +33,7 @@ wait
 status=0
 for seed in $seeds; do
   echo "$unit seed $seed: nextpnr exit $(cat "$out/$unit.seed$seed.rc")"
-  grep -E "^Info: Max frequency for clock" "$out/$unit.seed$seed.log" | sed -n '1p;$p' | sed 's/^Info: /  /'
+  grep -E "^(Info|ERROR): Max frequency for clock" "$out/$unit.seed$seed.log" | sed -n '1p;$p' | sed -E 's/^(Info|ERROR): /  /'
   python3 flow/timing_report.py "$out/$unit.seed$seed.report.json" "$out/$unit.seed$seed.log" || status=1
   [ "$(cat "$out/$unit.seed$seed.rc")" = 0 ] || status=1
 done

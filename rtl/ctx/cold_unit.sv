@@ -300,6 +300,7 @@ module cold_unit import ct_pkg::*; #(
   logic age_response;
   logic age_blocks_room;
   logic age_insert;
+  logic age_insert_last;
   sector_t age_write_data;
   logic [3:0] age_expired_ways;
   logic [$clog2(WRITE_BACK_SLOTS)-1:0] wb_insert_slot;
@@ -1729,7 +1730,8 @@ module cold_unit import ct_pkg::*; #(
 
   always_comb begin
     merge_found = evict_held != '0;
-    age_insert = age_state == AGE_WRITE && age_settle == 3'd4 && !sequencer_insert && !merge_found && room_one;
+    age_insert = age_state == AGE_WRITE && age_settle == 3'd4 && !age_insert_last && !sequencer_insert && !merge_found
+        && room_one;
     tag_clear_insert = !sequencer_insert && !merge_found && !age_insert
         && tag_clear_next < CLEAR_BITS'(TAG_CLEAR_SETS) && room_one && !tag_clear_last;
 
@@ -1807,7 +1809,6 @@ module cold_unit import ct_pkg::*; #(
   logic age_hot_live;
   logic [15:0] age_read_timer;
   logic age_orphan;
-  logic age_insert_last;
   logic [$clog2(WRITE_BACK_SLOTS)-1:0] age_write_slot;
   logic [3:0] age_pulse_ways;
   logic age_read_taken;
@@ -1980,7 +1981,9 @@ module cold_unit import ct_pkg::*; #(
         end
         AGE_WRITE:
           if (age_settle != 3'd4) age_settle <= age_settle + 1'b1;
-          else if (age_insert) age_state <= AGE_WRITE_DONE;
+          // the state follows the insert a cycle later, which keeps the buffer's
+          // room out of the state register's enable
+          else if (age_insert_last) age_state <= AGE_WRITE_DONE;
         default:
           if (!age_insert_last && sdram_write_done_valid
               && sdram_write_done_id == SDRAM_ID_BITS'(age_write_slot)) begin

@@ -151,11 +151,11 @@ was run and what was not.
 * An engine restart (the supervisor's, or a reset of the context domain
   alone) keeps the registers, counters, snapshots and the SDRAM's contexts,
   and the testbench reloads the model's image from the SDRAM model at each
-  one (`engine_restart_keeps`). Only the testbench's forced resets reach
-  this path: the supervisor's engine fault and age restarts are not
-  produced by a fault in any test. The harness does not predict which
-  frames a restarting port refuses (counter 4), so no test restarts the
-  engine while a frame is on the wire.
+  one (`engine_restart_keeps`, and the restarts after the stalled reads
+  of `supervisor_sdram_stall` and the `clk125` reset of `reset_clk125`).
+  The harness follows each refused frame (counter 4), and
+  `reset_clk125` expects one refused frame on each port, whose frame was on
+  the wire when its path went into reset.
 * A connection allocated shortly before an engine restart can leave a tag
   sector whose way is valid while its hot sector was never written. The
   key then takes another way, and the orphan way, in state NONE, stays
