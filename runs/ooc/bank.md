@@ -11,6 +11,23 @@ netlist.
     nextpnr-ecp5 --85k --package CABGA381 --out-of-context --json bank.json \
         --freq 125 --placer static --seed N --threads 1
 
+## Run of commit 316fcea, OP_AGE named by its way
+
+The bank after the aging scan went in: OP_AGE carries the key only up to
+bit 77 and finds its entry by the middle tag and the way (2,145 LUT4,
+3,697 TRELLIS_FF, 19 DP16KD). `make ooc UNIT=bank`, router1, speed 8,
+without `--timing-allow-fail`.
+
+| Seed | After placement | After routing | Hold | Target |
+|---|---|---|---|---|
+| 1 | 129.15 MHz | 156.72 MHz | 0 violations | 125 MHz |
+| 2 | 140.39 MHz | 172.27 MHz | 0 violations | 125 MHz |
+| 3 | 133.42 MHz | 161.50 MHz | 0 violations | 125 MHz |
+
+Every seed keeps the margin. The worst paths run from the entry register
+or the engine's first stage into the hit compare and the result of stage
+6, five or six logic levels.
+
 ## Run of `make ooc UNIT=bank`, with the hold check
 
 The same netlist as the run below (2,129 LUT4, 3,682 TRELLIS_FF, 19

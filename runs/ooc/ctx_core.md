@@ -13,6 +13,22 @@ this record.
         --placer static --freq 125 --seed N --threads 1 --timing-allow-fail \
         --report r.json --detailed-timing-report --log log
 
+## Run of commit 9c2f961, with the aging ports and the pickup bit
+
+The context core after the aging scan, the sampled pickup setting and the
+request intake's registered room flag (14,063 LUT4, 22,192 TRELLIS_FF, 88
+DP16KD, with the stand-in for `cold_unit`). `make ooc UNIT=ctx_core`;
+`ctx_core.sv` and the bank are unchanged from there to commit 930a339.
+
+| Seed | After routing | Hold | Target |
+|---|---|---|---|
+| 1 | 136.24 MHz | 0 violations | 125 MHz |
+| 2 | 138.14 MHz | 0 violations | 125 MHz |
+| 3 | 143.66 MHz | 0 violations | 125 MHz |
+
+Every seed keeps the margin. The worst paths are a bank engine's first to
+second stage and, on seed 3, the verdict merge into a bank's verdict queue.
+
 ## Run of `make ooc UNIT=ctx_core`, intake room flag registered
 
 `make ooc` now builds the stand-in for `cold_unit` itself
