@@ -718,14 +718,12 @@ Tests
      - with every timeout at 1 s, an idle connection is hit again while the
        aging scan reaches its set
      - coherence fault aging_check_apart, design review finding 6
-     - known miss, the scan does not reach the set and the model does not
-       age
+     - pass
    * - ``model_aging_miss_tag_read``
      - with every timeout at 1 s, misses of one set keep coming while the
        aging scan reaches it
      - coherence fault aging_beside_miss, design review finding 6
-     - known miss, the scan does not reach the set and the model does not
-       age
+     - pass
    * - ``model_aging_move``
      - meter image, a totals move pending when aging reaches the set and
        the freed way allocated again
@@ -740,7 +738,7 @@ Tests
        the lowest freed way, the aged keys have been settled as no_context
        and one freed way keeps its last image. AGED must read 3
      - aging scan, OP_AGE, aging tag write, AGED
-     - known miss, aging is not built
+     - pass
    * - ``model_totals_read_reservation``
      - meter image, totals moves on four ports at line rate during an SDRAM
        stall
@@ -892,21 +890,9 @@ not yet specified or the bench cannot yet produce the condition.
 
    * - Test
      - Reason
-   * - reset of a receive domain in mid-frame on its own port, of the
-       transmit and SDRAM domains in mid-traffic, and of the context domain
-       while frames are on the wire
-     - what happens to frames and lookups in flight is left to the chapter on
-       resets and supervision, which does not exist yet
-   * - QSPI access during and right after a context or QSPI reset (status
-       0xA2), transfers cut short
-     - same, and the QSPI domain has no reset of its own to force
-   * - PLL loss of lock
-     - the simulation PLL model has no way to lose lock
-   * - heartbeat stop within 1 ms on a stopped receive clock, a stalled SDRAM
-       and a stopped context clock, probe and return to service with the
-       relays modelled
-     - design review findings 7 and 9, the supervision chapter is missing
-   * - SDRAM read timeout and engine fault verdicts
-     - ``sdram_stall`` is in place, the expected recovery is not specified
+   * - engine fault verdicts (POLICY bit 11) while the engine is in its
+       fault state
+     - ``supervisor_sdram_stall`` accounts for its deadline verdicts, but
+       no case checks the number of engine fault verdicts
    * - VLAN key
      - not built

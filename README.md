@@ -4,7 +4,8 @@ A four-port gigabit inline connection tracker for the LFE5U-85F-8BG381.
 Ports 0 and 1 form link A and ports 2 and 3 link B. Every IPv4 frame's
 connection context is updated before the frame leaves on the partner port.
 The firewall image (`METER=0`) drops out-of-window and invalid-state TCP
-segments. The meter image (`METER=1`) is specified but its engine is not
+segments, ages idle connections out of the SDRAM, manages the PHYs over
+MDIO and raises `host_irq` on register-selected events. The meter image (`METER=1`) is specified but its engine is not
 built.
 
 The reference manual is in `doc/` (start at `doc/specification.rst`, the
@@ -28,8 +29,9 @@ the self-tests of the global-clock check, the planted-fault script and the
 block RAM floorplan, lint, `make test` with synthesis and packing of the
 firewall image beside it, the floorplan against the synthesized netlist,
 and the whole planted-fault table. It took 13 min 47 s on this machine
-(commit 2b6ece5), and 16 min 24 s (commit 0e2b6bb) with four
-place-and-route jobs running beside it. Set
+(commit 2b6ece5), and 33 min 35 s (commit a4a0b0e, 85 tests) with four
+place-and-route jobs and three full-load runs beside it, from a clean
+clone with an empty HOME. Set
 `BUILD=` to move the build folder (by default `build/`, which may be a link
 to a folder elsewhere). Stages are redone when the content of their inputs
 changes, never because of dates.
@@ -48,16 +50,16 @@ was run and what was not.
 | every promoted clock on a global line | checked on every place and route; the check fails on the log of attempt 2 | `flow/global_check.py`, CI self-test |
 | Murphi message and pipeline models, two ports, two colliding keys, one hot entry, two ways | six configurations, up to 3.7 M states, 3 min 52 s, no violation; each of 16 bug switches fails | `runs/model/README.md` |
 | lint | Verilator `-Wall` and `read_slang` clean, both images | CI |
-| short top-level tests (Verilator with the design's assertions, drifting clocks, SDRAM timing checks, command-register refill check, flush and image compare) and the shell, port, context-core, cold-tier and SDRAM subsystem unit tests | 69 passed, 0 failed, 4 known misses | `tests/run_tests.sh` on the working tree of this README |
+| short top-level tests (Verilator with the design's assertions, drifting clocks, SDRAM timing checks, command-register refill check, write-back answer check, aging and deadline checks, flush and image compare), resets of each clock domain alone, the supervisor with bypass relays, MDIO and interrupt cases, and the shell, port, context-core, cold-tier, SDRAM subsystem and reference model unit tests | 85 passed, 0 failed, 2 known misses | `.ci/run` on commit a4a0b0e |
 | planted faults, every row of the table in CI | F001, F002, F003, F005, F006 and F007 caught, F004 equivalent | `runs/faults/README.md`, CI run on commit 0e2b6bb |
-| reference model unit tests | 590 checks pass | `model/ref/build.sh` |
-| full-load runs of 20 ms, half the lookups missing with dirty victims, receive clocks 100 ppm either side | every good frame verdicted and forwarded; 285.7 MB/s of SDRAM (286 planned) with no policy verdict at minimum frames; worst 1,518-byte crossing 14.54 us, 99.9th percentile 14.44 us (limit 20 us) with an SDRAM hold giving 32 deadline verdicts; image equal | `runs/long/README.md`, commit 02438b7 with the stimulus change |
-| overload, three quarters of the lookups missing | 399 MB/s of SDRAM, miss table at its bound of 16, miss-full verdicts on 2.5 to 2.7 percent of frames, passed or dropped as POLICY selects | `runs/long/README.md`, same run |
-| synthesis of the firewall image | 26,201 LUT4, 3,310 CCU2C, 1,933 DPR16X4, 29,573 FF, 139 DP16KD | `make synth`, commit 0e2b6bb |
+| reference model unit tests | 669 checks pass | `model/ref/build.sh`, run in `make test` |
+| full-load runs of 20 ms, half the lookups missing with dirty victims, receive clocks 100 ppm either side, aging scan running | every good frame verdicted and forwarded; 288.7 MB/s of SDRAM (286 planned) with no policy verdict and a miss-table peak of 5 at minimum frames; worst 1,518-byte crossing 14.18 us, 99.9th percentile 14.17 us (limit 20 us) with an SDRAM hold giving 14 deadline and 22 miss-full verdicts; images equal | `runs/long/README.md`, `make long` on commit 9c2f961 |
+| overload, three quarters of the lookups missing | 382 MB/s of SDRAM, miss table at its bound of 7, 2,649 miss-full verdicts, passed or dropped as POLICY selects | `runs/long/README.md`, same run |
+| synthesis of the firewall image | 27,843 LUT4, 3,427 CCU2C, 1,867 DPR16X4, 30,395 FF, 140 DP16KD | `make pnr`'s synthesis, commit 930a339 |
 | full place and route of the firewall image, every clock met on the committed seed | seed 2: context clock 106.45 MHz (93.75), clk125 136.48 MHz, receive clocks 131.15 to 161.06 MHz (125), host clock 105.62 MHz (50); 46,431 of 83,640 slices; every clock on a global line; all 31 crossing bounds met; hold estimate 0.735 ns or more; bitstream written | `runs/pnr/README.md` attempt 4, commit 0e2b6bb |
-| bank with its engine out of context at 125 MHz | 154.20, 165.84 and 184.84 MHz on seeds 1 to 3, speed grade 8; no hold violation | `runs/ooc/bank.md`, `make ooc UNIT=bank` at commit fe185d0 |
-| context core out of context at 125 MHz, cold-tier unit replaced by its stand-in | 139.10, 127.31 and 130.12 MHz on seeds 1 to 3; no hold violation | `runs/ooc/ctx_core.md`, `make ooc UNIT=ctx_core` at commit fe185d0 |
-| cold-tier unit out of context at 125 MHz | 132.78, 125.44 and 125.63 MHz on seeds 1 to 3; no hold violation | `runs/ooc/cold_unit.md`, `make ooc UNIT=cold_unit` on the working tree of this README |
+| bank with its engine out of context at 125 MHz | 156.72, 172.27 and 161.50 MHz on seeds 1 to 3, speed grade 8; no hold violation | `runs/ooc/bank.md`, `make ooc UNIT=bank` at commit 316fcea |
+| context core out of context at 125 MHz, cold-tier unit replaced by its stand-in | 136.24, 138.14 and 143.66 MHz on seeds 1 to 3; no hold violation | `runs/ooc/ctx_core.md`, `make ooc UNIT=ctx_core` at commit 9c2f961 (the core and banks are unchanged to 930a339) |
+| cold-tier unit out of context at 125 MHz | 125.31 MHz on seed 2; seeds 1 and 3 miss (known issues) | `runs/ooc/cold_unit.md`, `make ooc UNIT=cold_unit` at commit 930a339 |
 | SDRAM controller with its two crossings out of context at 166 MHz | `sdram_clk` 175.13, 173.70 and 181.39 MHz on seeds 1 to 3 | `runs/ooc/sdram.md` |
 | port datapath out of context at 166 MHz | 189 to 196 MHz on every clock | `runs/ooc/ingress_port.md` |
 | register block out of context (context clock at 125 MHz) | 131 to 143 MHz | `runs/ooc/shell.md`, commit 2d21f5f |
@@ -80,7 +82,17 @@ was run and what was not.
   whose clock is left on general routing), but the full image has not been
   routed with it yet. The pin timing of the RGMII,
   SDRAM and QSPI interfaces is not analysed.
-* The cold-tier unit is 8,863 LUT4 against the 6,000 estimated.
+* The cold-tier unit routes out of context at 117.07, 125.31 and 123.52
+  MHz on seeds 1 to 3 at commit 930a339 (10,135 LUT4, against the 6,000
+  estimated), so two seeds miss the 125 MHz margin target. The worst paths
+  run from the miss entries' expiry flags through the unblock OR into the
+  aging read's blocked flag (8.54 ns) and through the 16-entry read pick
+  (8.10 ns). Before the aging scan it routed at 132.78, 125.44 and 125.63
+  MHz (`runs/ooc/cold_unit.md`).
+* `long_min_frames` and `long_long_frames` run the aging scan at its reset
+  interval, but their 20 ms are 200 of the bench's seconds, so no
+  established connection expires under full load. Expiry beside traffic
+  is covered by `aging_mid_traffic` alone.
 * OP_AGE carries the key only up to bit 77 and names the hot entry by the
   way, so a testbench that follows OP_AGE must take the way from the
   operation's `fill_way` (or the cold-tier unit's `age_way`).
@@ -96,7 +108,10 @@ was run and what was not.
   same-bank write ahead of each read and one refresh. In the full-load run
   at commit fa4b543, with a bound of 16, misses behind other SDRAM traffic
   took up to 8,352 ns and the run still met the 20 us crossing (13.92 us).
-  The run was not repeated at the bound of 7.
+  At the bound of 7 (commit 9c2f961) the minimum-frame run peaked at 5
+  entries with no policy verdict, and the long-frame run's worst crossing
+  was 14.18 us. The overload run reached 382 MB/s, above the 350 MB/s
+  that the budget takes as available.
 * The verdict deadline counts from the request's lookup pick, not from its
   acceptance by the context core, so a request that waits in the intake
   while the cold unit takes no lookup (all 64 request slots in use) is not
@@ -137,13 +152,12 @@ was run and what was not.
 * Not run: coverage, the netlist smoke test, the four-state Icarus run,
   and the meter and VLAN images.
 * `long_allocation` (0.5 M new connections a second, then overload) fails
-  its image compare on 3 of 5,232 key sectors, whose creation time is one
-  second earlier than the reference model's. The cold-tier unit takes the
+  its image compare on 6 key sectors at commit 9c2f961 (3 at commit
+  02438b7), whose creation time is one second earlier than the reference
+  model's (review table R29). The cold-tier unit takes the
   time when it places the key sector, the model when the bank commits the
   allocating SYN some cycles later. The specification must say which
   cycle's second is written (`runs/long/README.md`).
-* Aging did not run in the full-load runs (AGE_INTERVAL is written and
-  refused), so they must be repeated when the scan is built.
 * With the VLAN ID, the mix's shifts reach only three of the set bits from
   the VLAN field; they must be revisited with that option.
 * The counter near-wrap interrupt event is tested only from a count

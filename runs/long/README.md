@@ -1,5 +1,40 @@
 # Full-load Verilator runs
 
+## Runs of commit 9c2f961, aging scan on, miss-table bound 7
+
+`make long` on commit 9c2f961, after `make test` in the same build
+folder: the complete firewall image with the aging scan at its reset
+interval (one set every 22,888 context cycles), the miss-table bound of
+7 and the stimulus of the run below. Commit 930a339, which follows, only
+moves the aging scan's state change one cycle after its tag write. The
+three runs took 552 s, 533 s and 575 s of wall time side by side.
+
+| | long_min_frames | long_long_frames | long_allocation |
+|---|---|---|---|
+| result | PASS | PASS | FAIL |
+| good frames offered, verdicted, forwarded | 119,680, 119,680, 119,680 | 57,984, 57,984, 57,984 | 120,372, 120,372, 119,079 |
+| dropped, by reason | none | none | 1,293 miss-full, in the phase that drops |
+| policy verdicts | none | 22 miss-full, 14 deadline, all at the SDRAM hold | 2,649 miss-full (1,356 passed, 1,293 dropped), none while allocating |
+| SDRAM, from the connections open to the end | 288.7 MB/s (286 planned, 350 available) | 140.0 MB/s | 90.6 MB/s allocating, 381.9 and 382.1 MB/s overloaded |
+| miss-table peak (bound 7) | 5 | 7 | 4 allocating, 7 overloaded |
+| 1,518-byte crossing | | worst 14.18 us, 99.9th percentile 14.17 us, median 13.72 us, 3,600 frames (limit 20 us) | |
+| aging | 2,060 set scans, 8 OP_AGE, none expired | 2,070 set scans, 8 OP_AGE, none expired | 2,228 set scans, 233 OP_AGE, none expired |
+| image compare after the flush | 2,329 sectors equal | 2,329 sectors equal | 6 of 81,906 sectors differ, each only by a creation time one second early |
+
+Per port, `long_min_frames` offered 29,952, 29,888, 29,952 and 29,888
+frames and forwarded every one. In `long_long_frames` the deadline event
+gave each port 3 or 4 deadline and 4 or 7 miss-full verdicts, all passed,
+and no queue built after it: the worst crossing is 0.36 us below the
+bound of 14.54 us of the run at commit 02438b7 with a bound of 16.
+
+`long_allocation` fails on the creation-time stamp alone, as in the run
+below (review table R29): the cold-tier unit writes the second in which
+it places the key sector, the reference model the second in which the bank
+commits the allocating SYN. No scan expired a context: the runs
+last 20 ms, 200 of the bench's seconds (one every 100 us), and the
+connections stay established, whose timeout is 7,200 s. Expiry under load is covered by `aging_mid_traffic`
+only.
+
 ## Runs of commit 02438b7 with the stimulus change, `make long`
 
 The runs were made on commit 02438b7 with the stimulus change to

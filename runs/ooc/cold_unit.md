@@ -329,3 +329,29 @@ The worst paths are the buffer search and the new pick read:
 
 The unit test passed on seeds 1 to 6 and the top-level suite gave 69
 passed, 0 failed and 4 known misses.
+
+## The aging scan, commits 9c2f961 and 930a339
+
+`make ooc UNIT=cold_unit` (router1, speed 8, without
+`--timing-allow-fail`) after the aging scan went in.
+
+| Commit | Seed 1 | Seed 2 | Seed 3 | Hold |
+|---|---|---|---|---|
+| 9c2f961 | 123.84 MHz | 126.04 MHz | 113.57 MHz | 0 violations |
+| 930a339 | 117.07 MHz | 125.31 MHz | 123.52 MHz | 0 violations |
+
+At commit 9c2f961 the worst path of seed 3 (8.81 ns, 1.65 ns logic) ran
+from `sdram_command_valid` through the command register's load condition
+and the write-back buffer's room into the enable of the scan's state
+register, because the state left its write step on the same insert
+condition that placed the tag write. Commit 930a339 leaves the write step
+a cycle after the insert (`age_insert_last`), which removes that path.
+The placement estimates were 88.19, 100.31 and 100.25 MHz.
+
+The unit still misses the margin on seeds 1 and 3. Their worst paths run
+from a miss entry's expiry flag through the wide unblock OR into the aging
+read's blocked flag (8.54 ns, 6 logic levels) and through the 16-entry
+round-robin read pick (8.10 ns, 16 logic levels). Registering the unblock
+event would cut the first, at the cost of one cycle before a blocked read
+is tried again; it was not done. The unit is 10,135 LUT4, 6,875
+TRELLIS_FF and 8 DP16KD.
