@@ -56,7 +56,7 @@ was run and what was not.
 | full-load runs of 20 ms, half the lookups missing with dirty victims, receive clocks 100 ppm either side, aging scan running | every good frame verdicted and forwarded; 288.7 MB/s of SDRAM (286 planned) with no policy verdict and a miss-table peak of 5 at minimum frames; worst 1,518-byte crossing 14.18 us, 99.9th percentile 14.17 us (limit 20 us) with an SDRAM hold giving 14 deadline and 22 miss-full verdicts; images equal | `runs/long/README.md`, `make long` on commit 9c2f961 |
 | overload, three quarters of the lookups missing | 382 MB/s of SDRAM, miss table at its bound of 7, 2,649 miss-full verdicts, passed or dropped as POLICY selects | `runs/long/README.md`, same run |
 | synthesis of the firewall image | 27,843 LUT4, 3,427 CCU2C, 1,867 DPR16X4, 30,395 FF, 140 DP16KD | `make pnr`'s synthesis, commit 930a339 |
-| full place and route of the firewall image, every clock met on the committed seed | seed 2: context clock 106.45 MHz (93.75), clk125 136.48 MHz, receive clocks 131.15 to 161.06 MHz (125), host clock 105.62 MHz (50); 46,431 of 83,640 slices; every clock on a global line; all 31 crossing bounds met; hold estimate 0.735 ns or more; bitstream written | `runs/pnr/README.md` attempt 4, commit 0e2b6bb |
+| full place and route, hold | no hold violation on any of four seeds (nextpnr's analysis with clock skew); all 31 crossing bounds met on seed 2; bitstream written | `runs/pnr/README.md` attempt 5, commit 930a339 |
 | bank with its engine out of context at 125 MHz | 156.72, 172.27 and 161.50 MHz on seeds 1 to 3, speed grade 8; no hold violation | `runs/ooc/bank.md`, `make ooc UNIT=bank` at commit 316fcea |
 | context core out of context at 125 MHz, cold-tier unit replaced by its stand-in | 136.24, 138.14 and 143.66 MHz on seeds 1 to 3; no hold violation | `runs/ooc/ctx_core.md`, `make ooc UNIT=ctx_core` at commit 9c2f961 (the core and banks are unchanged to 930a339) |
 | cold-tier unit out of context at 125 MHz | 125.31 MHz on seed 2; seeds 1 and 3 miss (known issues) | `runs/ooc/cold_unit.md`, `make ooc UNIT=cold_unit` at commit 930a339 |
@@ -68,19 +68,25 @@ was run and what was not.
 
 ### Known issues
 
-* Only one seed of four meets every clock on the full device (commit
-  0e2b6bb, `runs/pnr/README.md` attempt 4). Seeds 1, 3 and 4 each miss one
-  or two clocks by 0.1 to 5 MHz (context clock 88.75 and 93.12 MHz on
-  seeds 3 and 4, port 1's receive clock 122.82 and 124.89 MHz on seeds 1
-  and 4), so the margin depends on the placement. Seed 2 is committed.
+* The complete firewall image misses the context clock on every seed
+  (commit 930a339, `runs/pnr/README.md` attempt 5): 83.58, 86.17, 88.47
+  and 85.97 MHz against 93.75 MHz on seeds 1 to 4, and port 0's and
+  port 1's receive clocks reach only 118.51 to 121.57 MHz on seeds 1 and 2.
+  The failing paths are long wires across the device (a 5.28 ns net inside
+  port 1's reorder, 10.16 ns of routing in the cold-tier unit), not deep
+  logic, after the netlist grew by about 1,500 LUT4 with the aging scan
+  and the MDIO master. The release target is therefore not met. Hold is met
+  on all four seeds with nextpnr's own analysis, and all 31 crossing
+  bounds on seed 2. The image of commit 0e2b6bb, without aging and MDIO,
+  met every clock on seed 2 only.
 * Router2 does not route the static placement (best stall point about
   3,000 overused wires), so `make pnr` uses router1, at about 35 minutes
   a seed. The hold figure on record is an estimate on direct flip-flop
   to flip-flop nets without clock skew. `make pnr` now takes nextpnr's own
   hold analysis, which runs for this device with the clock skew of every
   sink (`scripts/test_hold_check.sh` shows it failing on a shift register
-  whose clock is left on general routing), but the full image has not been
-  routed with it yet. The pin timing of the RGMII,
+  whose clock is left on general routing); it finds no violation on any
+  seed of commits eecda4c and 930a339. The pin timing of the RGMII,
   SDRAM and QSPI interfaces is not analysed.
 * The cold-tier unit routes out of context at 117.07, 125.31 and 123.52
   MHz on seeds 1 to 3 at commit 930a339 (10,135 LUT4, against the 6,000

@@ -427,3 +427,52 @@ writes the routed netlist, the report and the configuration, so the
 figures of every seed are read as before and a seed fails on its exit
 code as well. Seed 2 meets every clock and hold, and all 31 crossing
 bounds are met on it.
+
+### Commit 930a339, the complete firewall image: the context clock missed
+
+`make pnr` on commit 930a339, which adds the aging scan, the MDIO master,
+the host interrupt, the registers kept over an engine restart and the
+shorter miss path (27,843 LUT4, 3,427 CCU2C, 1,867 DPR16X4, 30,395 FF,
+140 DP16KD; 47,967 of 83,640 TRELLIS_COMB after packing, against 46,431 at
+commit 0e2b6bb). The request store's anchor rule grew from 7 to 8 block
+RAMs with the request's new pickup bit. The seeds took 47 to 62 minutes
+each from the anchored netlist to the end of routing, four side by side
+beside other jobs, against 29 to 35 minutes of router1 before. The
+router's remaining arcs stayed above 20,000 for most of the run on seed 1.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| ctx_clk | 93.75 | 83.58 | 86.17 | 88.47 | 85.97 |
+| clk125 | 125 | 136.59 | 135.08 | 128.14 | 134.81 |
+| rgmii0_rxc | 125 | 121.54 | 118.51 | 119.03 | 136.39 |
+| rgmii1_rxc | 125 | 121.57 | 118.68 | 126.49 | 125.60 |
+| rgmii2_rxc | 125 | 159.77 | 160.93 | 150.88 | 155.76 |
+| rgmii3_rxc | 125 | 131.96 | 128.98 | 133.23 | 128.14 |
+| qspi_clock | 50 | 104.67 | 107.46 | 108.98 | 98.64 |
+| osc_25m | 25 | 118.95 | 116.08 | 127.99 | 128.21 |
+| hold violations | | 0 | 0 | 0 | 0 |
+| crossing pairs over their bound (seed 2) | | | 0 of 31 | | |
+
+No seed meets the context clock, so the release target (every clock on
+the committed seed and on one other) is not met. Hold is met on every seed
+with nextpnr's own analysis and clock skew, every clock is on a global
+line, and the 31 crossing bounds of seed 2 are met. ecppack wrote the
+bitstream of seed 2, and `firewall-930a339-seed2-placement.png` is its
+placement.
+
+The failing paths are long wires, not deep logic. On seed 2 the worst
+context-clock path (11.60 ns, 2.27 ns logic) runs inside port 1's reorder,
+from `output_filled` at (8,53), beside the port's pins, to
+`occupied_almost` at (109,78), with one 5.28 ns net. On seed 4 it runs
+inside the cold-tier unit from `free_slot_found` at (101,18) to
+(43,47) and back to (107,18), 10.16 ns of routing. Port 0's receive path
+(8.44 ns, 1.12 ns logic) runs from the MAC at (17,61) through the parser
+at (69,55) back to (8,66). The same logic routed at 106.45 MHz on seed 2
+of commit 0e2b6bb, and out of context the context core with its stand-in
+routes at 136 to 144 MHz (`runs/ooc/ctx_core.md`), so the loss comes from
+where the static placer put the larger netlist.
+
+Not done for lack of time: anchoring each port's reorder and request
+intake near its pins, or registering the reorder's output flag, and
+routing again. The out-of-context cold-tier unit also misses 125 MHz on
+two of three seeds (`runs/ooc/cold_unit.md`).
