@@ -22,7 +22,8 @@ chapters are listed in `doc/index.rst`). Run records are in `runs/`.
 | `make pnr` | place and route on seeds 1 to 4 side by side (block RAM anchors from `constraints/floorplan.txt`, static placer, router1, each seed limited to `PNR_TIMEOUT`, 4 h by default), without `--timing-allow-fail`, then the global-clock, Fmax, hold (nextpnr's own analysis with clock skew) and crossing checks of every seed, and the picture and bitstream of the committed seed (2); it fails when the committed seed misses a clock, a crossing bound or a global line |
 | `make faults` | the planted-fault table run: plants every row of `tests/planted_faults.tsv` in a copy and fails unless its check catches it |
 | `make model` | the Murphi protocol models with Debian's rumur (outside CI, about 4 minutes) |
-| `make long` | the three full-load Verilator runs of 20 ms side by side (outside CI, about 9 minutes) |
+| `make ooc UNIT=bank`, `ctx_core` or `cold_unit` | one unit placed and routed alone at 125 MHz on seeds 1 to 3 (`OOC_SEEDS`), the context core with a generated stand-in for the cold-tier unit, with the Fmax and hold checks of `make pnr` |
+| `make long` | the three full-load Verilator runs of 20 ms side by side, after `make test` in the same build folder (outside CI, about 10 minutes) |
 
 `.ci/run` installs what the machine image lacks, then runs the pin check,
 the self-tests of the global-clock check, the planted-fault script and the
