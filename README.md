@@ -108,6 +108,10 @@ was run and what was not.
 * The cold-tier unit test does not detect a scan that takes its set
   without waiting for the set's misses: the tag-read and tag-write holds
   of the misses close that window in every step it runs.
+* `bench_loopback` failed once, in a run of several cases under heavy
+  machine load, with an unexpected epoch change on port 2 and sequence
+  numbers that differed from the model, and passed twice when the same
+  binary was run alone. The cause was not found.
 * The meter engine is not built. `model_aging_move` and
   `model_totals_read_reservation` are known misses.
 * The worst service time of one miss (779 ns) and the miss-table bound
