@@ -102,7 +102,9 @@ module verdict_reorder import ct_pkg::*; #(
   end
 
   // output buffer of two places, so that verdict_ready stops here, with its
-  // room and valid flags in flip-flops, because emit feeds every slot update
+  // room and valid flags in flip-flops, because emit feeds every slot update.
+  // The occupancy counts a take a cycle late, because verdict_ready comes
+  // from the port's verdict FIFO, which is placed beside the port's pins
   logic [1:0] output_count;
   logic output_filled;
   verdict_t output_place [2];
@@ -227,12 +229,13 @@ module verdict_reorder import ct_pkg::*; #(
   // for one short of full; neither count exceeds 256
   logic span_almost;
   logic occupied_almost;
+  logic output_taken;
   logic span_full_next;
   logic occupied_full_next;
   assign span_full_next = span_count[SEQUENCE_BITS] ? !(oldest_advance && !allocate_fire)
       : span_almost && allocate_fire && !oldest_advance;
-  assign occupied_full_next = occupied_count[SEQUENCE_BITS] ? !(output_take && !allocate_fire)
-      : occupied_almost && allocate_fire && !output_take;
+  assign occupied_full_next = occupied_count[SEQUENCE_BITS] ? !(output_taken && !allocate_fire)
+      : occupied_almost && allocate_fire && !output_taken;
 
   always_ff @(posedge clk) begin
     if (allocate_fire) begin
@@ -305,7 +308,7 @@ module verdict_reorder import ct_pkg::*; #(
       window_filled <= window_next != '0;
       span_next = span_count + (SEQUENCE_BITS + 1)'(allocate_fire) - (SEQUENCE_BITS + 1)'(oldest_advance);
       span_filled <= span_next != '0;
-      occupied_next = occupied_count + (SEQUENCE_BITS + 1)'(allocate_fire) - (SEQUENCE_BITS + 1)'(output_take);
+      occupied_next = occupied_count + (SEQUENCE_BITS + 1)'(allocate_fire) - (SEQUENCE_BITS + 1)'(output_taken);
       span_count <= span_next;
       occupied_count <= occupied_next;
       span_almost <= span_next == (SEQUENCE_BITS + 1)'(SLOTS - 1);
@@ -343,6 +346,7 @@ module verdict_reorder import ct_pkg::*; #(
     if (emit) output_place[output_write] <= emitted;
     if (reset || restart) begin
       output_count <= '0;
+      output_taken <= 1'b0;
       output_room <= 1'b1;
       output_filled <= 1'b0;
       output_read <= 1'b0;
@@ -351,6 +355,7 @@ module verdict_reorder import ct_pkg::*; #(
       logic [1:0] output_next;
       output_next = output_count + 2'(emit) - 2'(output_take);
       output_count <= output_next;
+      output_taken <= output_take;
       output_room <= output_next != 2'd2;
       output_filled <= output_next != 2'd0;
       if (emit) output_write <= !output_write;
@@ -421,7 +426,7 @@ module verdict_reorder import ct_pkg::*; #(
               - (SEQUENCE_BITS + 1)'(oldest_advance) == (SEQUENCE_BITS + 1)'(SLOTS)))
         else $error("port %0d: span flag differs from the count", PORT);
       assert (occupied_full_next == (occupied_count + (SEQUENCE_BITS + 1)'(allocate_fire)
-              - (SEQUENCE_BITS + 1)'(output_take) == (SEQUENCE_BITS + 1)'(SLOTS)))
+              - (SEQUENCE_BITS + 1)'(output_taken) == (SEQUENCE_BITS + 1)'(SLOTS)))
         else $error("port %0d: occupancy flag differs from the count", PORT);
       assert (!check_valid || check_pending == pending[check_sequence])
         else $error("port %0d: pending bit of result %0d differs", PORT, check_sequence);
