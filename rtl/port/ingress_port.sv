@@ -96,6 +96,17 @@ module ingress_port
   logic rx_valid;
   logic rx_error;
   logic [7:0] rx_data;
+  logic mac_reset;
+  logic parser_reset;
+  logic mac_valid;
+  logic mac_first;
+  logic [7:0] mac_data;
+  logic mac_end;
+  logic mac_good;
+  logic mac_fcs_error;
+  logic mac_runt;
+  logic mac_giant;
+  logic [10:0] mac_length;
   logic data_valid;
   logic data_first;
   logic [7:0] data;
@@ -118,28 +129,54 @@ module ingress_port
     .rx_data(rx_data)
   );
 
+  // The MAC sits beside the port's pins and the parser and buffer may be
+  // placed far from it, so the MAC outputs and the reset each take a
+  // register of their own. The two reset registers form a chain, which
+  // keeps synthesis from merging them.
+  initial begin
+    mac_reset = 1'b1;
+    parser_reset = 1'b1;
+  end
+
+  always_ff @(posedge rx_clk) begin
+    mac_reset <= rx_reset;
+    parser_reset <= mac_reset;
+  end
+
   mac_rx u_mac_rx (
     .clk(rx_clk),
-    .reset(rx_reset),
+    .reset(mac_reset),
     .rx_valid(rx_valid),
     .rx_error(rx_error),
     .rx_data(rx_data),
-    .data_valid(data_valid),
-    .data_first(data_first),
-    .data(data),
-    .frame_end(frame_end),
-    .frame_good(frame_good),
-    .frame_fcs_error(frame_fcs_error),
-    .frame_runt(frame_runt),
-    .frame_giant(frame_giant),
-    .frame_length(frame_length)
+    .data_valid(mac_valid),
+    .data_first(mac_first),
+    .data(mac_data),
+    .frame_end(mac_end),
+    .frame_good(mac_good),
+    .frame_fcs_error(mac_fcs_error),
+    .frame_runt(mac_runt),
+    .frame_giant(mac_giant),
+    .frame_length(mac_length)
   );
+
+  always_ff @(posedge rx_clk) begin
+    data_valid <= mac_valid;
+    data_first <= mac_first;
+    data <= mac_data;
+    frame_end <= mac_end;
+    frame_good <= mac_good;
+    frame_fcs_error <= mac_fcs_error;
+    frame_runt <= mac_runt;
+    frame_giant <= mac_giant;
+    frame_length <= mac_length;
+  end
 
   parser #(
     .PORT(PORT)
   ) u_parser (
     .clk(rx_clk),
-    .reset(rx_reset),
+    .reset(parser_reset),
     .data_valid(data_valid),
     .data_first(data_first),
     .data(data),
