@@ -228,7 +228,10 @@ cases=$(ls "$root"/tests/cases/*.case 2>/dev/null | grep -v '/bench_')
 if [ -n "${CASES:-}" ]; then
   selected=""
   for name in $CASES; do
-    if [ -f "$root/tests/cases/$name.case" ]; then
+    if [ "${name#bench_}" != "$name" ]; then
+      # bench cases run on the loopback bench above, never on the design
+      result FAIL "$name" "bench case named in CASES; it runs on the loopback bench in every run"
+    elif [ -f "$root/tests/cases/$name.case" ]; then
       selected="$selected $root/tests/cases/$name.case"
     else
       result FAIL "$name" "no tests/cases/$name.case"
