@@ -496,6 +496,31 @@ routed net delay and compares the sum with the bound in the table. A crossing
 register that the script cannot find, or a report without net timings, is a
 failure. The naming pattern is fixed with the RTL.
 
+Listing failing paths
+~~~~~~~~~~~~~~~~~~~~~
+
+Because nextpnr prints one path per pair of clocks, every endpoint that
+misses its period is listed from one routed run by ``flow/path_report.py``.
+The ``detailed_net_timings`` section of the report holds the arrival time at
+each timed endpoint, not the delay of each net, so the routed delay of every
+net to each of its sinks is first written by ``flow/net_delays.py``, which
+runs inside nextpnr-ecp5 (``--run``) on the routed netlist.
+
+The script builds a timing graph of the packed cells and propagates arrival
+times from every register output (slice flip-flop, block RAM output, I/O
+register) through the LUT, carry, distributed RAM read and RAM write-port
+arcs to every register input. Cell delays are taken from the critical paths
+of the reports, then from the Trellis timing database for speed grade 8, and
+0.5 ns is used for an arc found in neither. A register's clock-to-output is
+taken from the nets on which it drives an endpoint directly. Only paths
+launched and captured on the rising edge of one clock are checked, against
+the period of the clock constraint. The arrival at every endpoint is compared
+with nextpnr's, and the worst path of each clock with nextpnr's critical path,
+with a tolerance of 0.15 ns. The script fails on a missing report section,
+an unhandled cell type or port, an unparsed clock event, a sink without a
+routed delay or a combinational loop, and it names everything it leaves out
+(pins, the clock network and paths between clocks).
+
 Resets
 ------
 

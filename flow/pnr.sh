@@ -38,6 +38,25 @@ for seed in $seeds; do
 done
 grep -qx "$committed_seed" < <(tr ' ' '\n' <<< "$seeds") || { echo "committed seed $committed_seed was not run"; status=1; }
 
+# every failing endpoint of each seed, since nextpnr prints one path a clock
+for seed in $seeds; do
+  ( set +e
+    others=$(for other in $seeds; do
+      [ "$other" = "$seed" ] || [ ! -f "$out/$image.seed$other.report.json" ] || echo "$out/$image.seed$other.report.json"
+    done)
+    NET_DELAYS="$out/$image.seed$seed.delays.tsv" nextpnr-ecp5 --85k --speed 8 --package CABGA381 \
+      --json "$out/$image.seed$seed.routed.json" --run flow/net_delays.py -q > /dev/null 2>&1 &&
+    python3 flow/path_report.py "$out/$image.seed$seed.routed.json" "$out/$image.seed$seed.report.json" \
+      "$out/$image.seed$seed.delays.tsv" --calibrate $others > "$out/$image.seed$seed.paths.txt" 2>&1
+    echo $? > "$out/$image.seed$seed.paths.rc" ) &
+done
+wait
+for seed in $seeds; do
+  echo "seed $seed: path report exit $(cat "$out/$image.seed$seed.paths.rc")"
+  grep -E "^Clock " "$out/$image.seed$seed.paths.txt" | sed -E 's/^Clock \$glbnet\$/  /; s/\$TRELLIS_IO_IN//'
+  [ "$(cat "$out/$image.seed$seed.paths.rc")" = 0 ] || { [ "$seed" = "$committed_seed" ] && status=1; }
+done
+
 # crossings and bitstream from the committed seed
 python3 flow/crossing_check.py "$out/$image.seed$committed_seed.routed.json" \
   "$out/$image.seed$committed_seed.report.json" constraints/crossings.txt || status=1
