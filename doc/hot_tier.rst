@@ -235,7 +235,10 @@ The head slot leaves in sequence order. When it is waiting and
 deadline verdict (reason policy_deadline, pass from ``deadline_pass``) is
 sent two cycles later, but no earlier than four cycles after the slot
 became the head. Verdicts leave through an output buffer of
-two places, so ``verdict_ready`` of the ingress port stops there. A verdict that arrives in the cycle its slot's
+two places, so ``verdict_ready`` of the ingress port stops there. The
+occupancy that limits the slots in use counts a verdict taken from this
+buffer one cycle late, because ``verdict_ready`` comes from the verdict FIFO
+beside the port's pins. A verdict that arrives in the cycle its slot's
 deadline verdict is sent counts as late. A late slot is not reused until
 its verdict arrives, so the port stops taking requests at that sequence
 number instead of giving one frame two verdicts.

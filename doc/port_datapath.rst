@@ -78,6 +78,12 @@ Only the first 1,522 bytes of a frame are passed on, which is enough
 because a longer frame is a giant. A good frame is counted in counter 0 even
 when the packet buffer then refuses it.
 
+The MAC outputs pass through one register before they reach the parser and
+the packet buffer, and the MAC and the parser take the receive reset through
+registers of their own (a chain of two, so that synthesis keeps both). The
+MAC is placed beside the port's pins, and the parser and buffer may be
+placed far from it.
+
 The parser reads the same bytes. After at most one 802.1Q tag, an
 ethertype of 0x0800 starts the IPv4 header, and the TCP header is taken at
 byte 20 of it, since a frame with IPv4 options is not class 0. The class is
