@@ -147,8 +147,8 @@ test is named only where it exists.
    * - R27
      - After an engine restart the SDRAM controller waits its full power-up time (100 us) while the cold-tier unit's read timeout is 21 us, so a miss soon after a restart can time out and start another restart. Found by reading; the testbench shortens the power-up wait.
      - serious
-     - Open.
-     - not tested
+     - The SDRAM subsystem keeps a flag of an initialized part, cleared only by a board reset or a PLL loss, and a controller restart with the flag set skips the power-up wait.
+     - ``engine_restart_keeps`` and every case with an engine restart (the testbench fails a power-up wait after a restart)
    * - R28
      - A connection allocated just before an engine restart can leave a valid way whose hot sector was never written. The way is in state NONE, which aging never frees, so it costs its set a way until a board reset.
      - moderate

@@ -152,6 +152,14 @@ Command sequence
      - write of the training sector, then a read of it
      - until the pattern is found (at most 15 cycles after the read)
 
+The controller restarts with every engine restart. Only the first start
+after a board reset or a PLL loss waits the power-up time of step 1. A
+restart of the engine alone finds the part powered, clocked and
+initialized, so it skips the wait and starts at step 2, because the wait
+(100 us) is longer than the cold-tier unit's read timeout (21 us), and a
+miss soon after a restart would otherwise time out and start another
+restart.
+
 An access waits for its bank, for the data bus and for room on its return
 path, then issues an activate, and three cycles later a read or write
 with A10 high. Write data leaves with the write command, one beat a cycle.

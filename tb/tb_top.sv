@@ -180,6 +180,19 @@ module tb_top;
   bit engine_reset_seen = 1;
   bit engine_restarted = 0;
 
+  // a restart of the engine alone finds the SDRAM part initialized, and the
+  // controller must not wait for power-up again (review table R27)
+  int sdram_warm_starts = 0;
+  bit sdram_reset_before = 1;
+
+  always @(posedge dut.u_sdram.sdram_clk) begin
+    if (!dut.sdram_reset && dut.u_sdram.initialized && dut.u_sdram.u_controller.phase == 4'd0
+        && dut.u_sdram.u_controller.init_timer < SDRAM_POWERUP_CYCLES)
+      tb_error($sformatf("sdram power-up wait after an engine restart at %.1f ns", $realtime));
+    if (sdram_reset_before && !dut.sdram_reset && dut.u_sdram.initialized) sdram_warm_starts++;
+    sdram_reset_before = dut.sdram_reset;
+  end
+
   always @(posedge dut.u_ctx.clk) begin
     int fields[17];
     ctx_cycle++;
@@ -956,6 +969,7 @@ module tb_top;
              u_phy0.answers, u_phy1.answers, u_phy2.answers, u_phy3.answers,
              u_phy0.writes, u_phy1.writes, u_phy2.writes, u_phy3.writes);
     $display("%s: write-back buffer answers checked, %0d", test, buffer_answers);
+    $display("%s: sdram controller restarts without the power-up wait, %0d", test, sdram_warm_starts);
     errors += u_sdram_model.violations;
     if (errors == 0) $display("PASS %s", test);
     else $display("FAIL %s", test);

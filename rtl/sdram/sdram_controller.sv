@@ -6,6 +6,7 @@ module sdram_controller import ct_pkg::*; #(
 ) (
   input  logic clk,
   input  logic reset,
+  input  logic warm_start,
 
   input  logic command_valid,
   output logic command_ready,
@@ -259,7 +260,7 @@ module sdram_controller import ct_pkg::*; #(
       training <= 1'b0;
       training_write <= 1'b0;
       running <= 1'b0;
-      init_timer <= '0;
+      init_timer <= warm_start ? ($bits(init_timer))'(POWERUP_CYCLES + POWERUP_MARGIN) : '0;
       init_done <= 1'b0;
       pad_cke <= 1'b1;
       pad_cs_n <= 1'b1;

@@ -8,6 +8,7 @@ module sdram_subsystem import ct_pkg::*; #(
   input  logic ctx_reset,
   input  logic sdram_clk,
   input  logic sdram_reset,
+  input  logic power_reset,
 
   input  logic command_valid,
   output logic command_ready,
@@ -84,13 +85,23 @@ module sdram_subsystem import ct_pkg::*; #(
   logic [31:0] pad_dq_rise;
   logic [31:0] pad_dq_fall;
 
+  // A restart of the engine alone finds the part powered, clocked and
+  // initialized, so the controller skips the power-up wait, which is longer
+  // than the cold-tier unit's read timeout. A board reset or a pll loss
+  // clears the flag.
+  logic initialized;
+
+  always_ff @(posedge sdram_clk)
+    if (power_reset) initialized <= 1'b0;
+    else if (init_done) initialized <= 1'b1;
+
   sdram_controller #(
     .POWERUP_CYCLES(SDRAM_POWERUP_CYCLES),
     .REFRESH_INTERVAL(REFRESH_INTERVAL),
     .PREFERRED_EDGE(PREFERRED_EDGE),
     .READ_FIFO_DEPTH(1 << READ_FIFO_LOG2)
   ) u_controller (
-    .clk(sdram_clk), .reset(sdram_reset),
+    .clk(sdram_clk), .reset(sdram_reset), .warm_start(initialized),
     .command_valid(local_command_valid), .command_ready(local_command_ready), .command(local_command),
     .read_valid(local_read_valid), .read_ready(local_read_ready), .read_data(local_read_data),
     .read_fill(local_read_fill),

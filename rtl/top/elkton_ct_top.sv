@@ -283,6 +283,7 @@ module elkton_ct_top import ct_pkg::*; #(
     .ctx_reset(engine_reset),
     .sdram_clk(clk125),
     .sdram_reset(sdram_reset),
+    .power_reset(tx_reset),
     .command_valid(sdram_command_valid),
     .command_ready(sdram_command_ready),
     .command(sdram_command),

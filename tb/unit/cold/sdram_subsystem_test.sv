@@ -39,7 +39,7 @@ module sdram_subsystem_test import ct_pkg::*; #(
   logic init_done;
 
   sdram_subsystem #(.SDRAM_POWERUP_CYCLES(POWERUP)) u_dut (
-    .ctx_clk, .ctx_reset, .sdram_clk, .sdram_reset,
+    .ctx_clk, .ctx_reset, .sdram_clk, .sdram_reset, .power_reset(sdram_reset),
     .command_valid, .command_ready, .command,
     .read_valid, .read_ready, .read_data,
     .write_done_valid, .write_done_id,
