@@ -78,7 +78,7 @@ Only the first 1,522 bytes of a frame are passed on, which is enough
 because a longer frame is a giant. A good frame is counted in counter 0 even
 when the packet buffer then refuses it.
 
-The MAC outputs pass through one register before they reach the parser and
+The MAC outputs pass through two registers before they reach the parser and
 the packet buffer, and the MAC and the parser take the receive reset through
 registers of their own (a chain of two, so that synthesis keeps both). The
 MAC is placed beside the port's pins, and the parser and buffer may be

@@ -130,8 +130,8 @@ module ingress_port
   );
 
   // The MAC sits beside the port's pins and the parser and buffer may be
-  // placed far from it, so the MAC outputs and the reset each take a
-  // register of their own. The two reset registers form a chain, which
+  // placed far from it, so the MAC outputs pass two registers and the
+  // resets one each. The two reset registers form a chain, which
   // keeps synthesis from merging them.
   initial begin
     mac_reset = 1'b1;
@@ -160,17 +160,28 @@ module ingress_port
     .frame_length(mac_length)
   );
 
+  typedef struct packed {
+    logic valid;
+    logic first;
+    logic [7:0] data;
+    logic frame_end;
+    logic good;
+    logic fcs_error;
+    logic runt;
+    logic giant;
+    logic [10:0] length;
+  } mac_word_t;
+
+  mac_word_t mac_stage [2];
+
   always_ff @(posedge rx_clk) begin
-    data_valid <= mac_valid;
-    data_first <= mac_first;
-    data <= mac_data;
-    frame_end <= mac_end;
-    frame_good <= mac_good;
-    frame_fcs_error <= mac_fcs_error;
-    frame_runt <= mac_runt;
-    frame_giant <= mac_giant;
-    frame_length <= mac_length;
+    mac_stage[0] <= '{mac_valid, mac_first, mac_data, mac_end, mac_good, mac_fcs_error, mac_runt, mac_giant,
+                      mac_length};
+    mac_stage[1] <= mac_stage[0];
   end
+
+  assign {data_valid, data_first, data, frame_end, frame_good, frame_fcs_error, frame_runt, frame_giant,
+          frame_length} = mac_stage[1];
 
   parser #(
     .PORT(PORT)
