@@ -98,6 +98,10 @@ module cold_unit import ct_pkg::*; #(
     return index;
   endfunction
 
+  function automatic logic [1:0] lowest_of_four(logic [3:0] bits);
+    return bits[0] ? 2'd0 : bits[1] ? 2'd1 : bits[2] ? 2'd2 : 2'd3;
+  endfunction
+
   // lowest set bit above the last index taken, wrapping, so that no entry
   // of the miss table waits behind lower ones for ever; the entries above
   // the last are kept as a registered mask
@@ -105,8 +109,33 @@ module cold_unit import ct_pkg::*; #(
     return {MISS_ENTRIES{1'b1}} << last << 1;
   endfunction
 
+  // formed from groups of four with no carry chain, the lowest entry of each
+  // group and then the lowest group, which keeps the pick a few levels deep
+  localparam int PICK_GROUPS = MISS_ENTRIES / 4;
+
   function automatic entry_index_t next_entry(logic [MISS_ENTRIES-1:0] bits, logic [MISS_ENTRIES-1:0] above);
-    return (bits & above) != '0 ? lowest_entry(bits & above) : lowest_entry(bits);
+    logic [MISS_ENTRIES-1:0] upper;
+    logic [PICK_GROUPS-1:0] upper_any;
+    logic [PICK_GROUPS-1:0] any;
+    logic [1:0] upper_low [PICK_GROUPS];
+    logic [1:0] low [PICK_GROUPS];
+    logic use_upper;
+    logic [PICK_GROUPS-1:0] groups;
+    logic [ENTRY_INDEX_BITS-3:0] group;
+    upper = bits & above;
+    for (int index = 0; index < PICK_GROUPS; index++) begin
+      upper_any[index] = upper[4 * index +: 4] != '0;
+      any[index] = bits[4 * index +: 4] != '0;
+      upper_low[index] = lowest_of_four(upper[4 * index +: 4]);
+      low[index] = lowest_of_four(bits[4 * index +: 4]);
+    end
+
+    use_upper = upper_any != '0;
+    groups = use_upper ? upper_any : any;
+    group = '0;
+    for (int index = PICK_GROUPS - 1; index >= 0; index--)
+      if (groups[index]) group = (ENTRY_INDEX_BITS - 2)'(index);
+    return {group, use_upper ? upper_low[group] : low[group]};
   endfunction
 
   function automatic logic [4:0] count_ones(logic [15:0] bits);
@@ -294,9 +323,11 @@ module cold_unit import ct_pkg::*; #(
   logic age_sending;
   logic age_word;
   logic age_load;
+  logic age_loaded;
   logic [2:0] age_settle;
   logic age_read_want;
   logic age_read_blocked;
+  logic age_read_issued;
   logic age_response;
   logic age_blocks_room;
   logic age_insert;
@@ -309,7 +340,8 @@ module cold_unit import ct_pkg::*; #(
 
   assign age_bank = age_set[1:0];
   assign age_sending = age_state == AGE_SEND;
-  assign age_read_want = (age_state == AGE_TAG_READ || age_state == AGE_HOT_READ) && !age_read_blocked;
+  assign age_read_want = (age_state == AGE_TAG_READ || age_state == AGE_HOT_READ) && !age_read_blocked
+      && !age_read_issued;
 
   // ------------------------------------------------------------------
   // request store, one write port (dispatch) and one read port; its output
@@ -327,8 +359,7 @@ module cold_unit import ct_pkg::*; #(
   );
 
   // the free slot is found in two registered steps, within each quarter of
-  // the pool and then among the quarters; dispatch takes at most one slot
-  // every five cycles, so a slot taken is gone from the pick by the next
+  // the pool and then among the quarters
   logic [3:0] quarter_found;
   logic [3:0] quarter_slot [4];
   always_ff @(posedge clk)
@@ -520,8 +551,7 @@ module cold_unit import ct_pkg::*; #(
   logic [SECTOR_NUMBER_BITS-1:0] wb_insert_number;
   sector_t wb_insert_data;
   logic [SECTOR_NUMBER_BITS-1:0] wb_search_number;
-  logic wb_search_pending;
-  logic wb_search_hit;
+  logic [WRITE_BACK_SLOTS-1:0] wb_search_match;
   logic [WRITE_BACK_SLOTS-1:0] wb_search_live;
   logic [WRITE_BACK_SLOTS-1:0] answer_candidates;
   logic [$clog2(WRITE_BACK_SLOTS)-1:0] wb_answer_slot;
@@ -549,7 +579,7 @@ module cold_unit import ct_pkg::*; #(
     .clk, .reset,
     .insert_valid(buffer_insert), .insert_sector_number(buffer_insert_number), .insert_data(buffer_insert_data),
     .insert_slot(wb_insert_slot),
-    .search_sector_number(wb_search_number), .search_pending(wb_search_pending), .search_hit(wb_search_hit),
+    .search_sector_number(wb_search_number), .search_match(wb_search_match),
     .search_live(wb_search_live),
     .answer_slot(wb_answer_slot), .answer_data(wb_answer_data),
     .issue_valid(wb_issue_valid), .issue_ready(wb_issue_ready), .issue_sector_number(wb_issue_number),
@@ -637,12 +667,21 @@ module cold_unit import ct_pkg::*; #(
   // a pop decided in the check cycle reaches the queue in the decide cycle
   assign dispatch_empty = dispatch_empty_now || (dispatch_last && pop_pending);
 
-  assign dispatch_park = dispatch_state == DISPATCH_DECIDE && dispatch_hit && free_slot_found && !handler_queueing;
-  assign dispatch_send = dispatch_state == DISPATCH_DECIDE && !dispatch_hit && free_slot_found
+  // the free slot is sampled in the check cycle. A take decided in cycle t
+  // is written to the free mask in t + 1 and reaches free_slot in t + 4,
+  // after the two pick steps. The next decision is at t + 5 at the earliest
+  // (empty, compare, pick and check between), so its check in t + 4 never
+  // samples the slot just taken
+  logic dispatch_slot_found;
+  slot_t dispatch_slot;
+
+  assign dispatch_park = dispatch_state == DISPATCH_DECIDE && dispatch_hit && dispatch_slot_found
+      && !handler_queueing;
+  assign dispatch_send = dispatch_state == DISPATCH_DECIDE && !dispatch_hit && dispatch_slot_found
       && bank_loadable[dispatch_bank] && !sequencer_acting;
 
   assign store_write = dispatch_park || dispatch_send;
-  assign store_write_slot = free_slot;
+  assign store_write_slot = dispatch_slot;
 
   always_ff @(posedge clk)
     if (reset) begin
@@ -652,6 +691,7 @@ module cold_unit import ct_pkg::*; #(
       dispatch_entry <= '0;
       dispatch_found <= 1'b0;
       dispatch_hit <= 1'b0;
+      dispatch_slot_found <= 1'b0;
     end else begin
       dispatch_changed <= (dispatch_state == DISPATCH_COMPARE ? '0 : dispatch_changed) | allocate_mask;
       case (dispatch_state)
@@ -696,6 +736,8 @@ module cold_unit import ct_pkg::*; #(
           dispatch_empty_now <= queue_count[dispatch_entry] == '0
               || (queue_count[dispatch_entry] == 1 && pop_pending && dispatch_entry == sequencer_entry);
           dispatch_last <= queue_count[dispatch_entry] == 1 && dispatch_entry == sequencer_entry;
+          dispatch_slot_found <= free_slot_found;
+          dispatch_slot <= free_slot;
           dispatch_state <= DISPATCH_DECIDE;
         end
         default:
@@ -1031,7 +1073,15 @@ module cold_unit import ct_pkg::*; #(
   logic head_last;
   slot_t fetch_slot;
   always_ff @(posedge clk) head_last <= queue_count[sequencer_entry] == 1;
-  assign fetch_slot = pop_pending ? slot_next[head_slot] : queue_head[sequencer_entry];
+  // the head of the sequencer's queue is an and-or over the one-hot copy of
+  // its entry, which is shallower than a 16-way select
+  slot_t sequencer_head;
+  always_comb begin
+    sequencer_head = '0;
+    for (int entry = 0; entry < MISS_ENTRIES; entry++)
+      if (sequencer_entry_bit[entry]) sequencer_head = sequencer_head | queue_head[entry];
+  end
+  assign fetch_slot = pop_pending ? slot_next[head_slot] : sequencer_head;
 
   // a head that leaves without a replay frees its slot with the pop
   logic head_done;
@@ -1185,7 +1235,7 @@ module cold_unit import ct_pkg::*; #(
       : age_sending ? age_bank : flush_turn;
   assign load_kind = sequencer_acting ? (!act_match ? OP_SETTLE : act_filled ? OP_LOOKUP : OP_FILL)
       : dispatch_state == DISPATCH_DECIDE ? OP_LOOKUP : age_sending ? OP_AGE : OP_FLUSH;
-  assign load_slot = sequencer_acting ? head_slot : free_slot;
+  assign load_slot = sequencer_acting ? head_slot : dispatch_slot;
   assign flush_entry_next = flush_next[flush_turn][ENTRY_BITS-1:0];
 
   always_ff @(posedge clk)
@@ -1222,7 +1272,10 @@ module cold_unit import ct_pkg::*; #(
   logic set_busy;
   logic sequencer_on_set;
   logic search_hit;
+  logic [3:0] search_hit_groups;
   logic read_hold;
+  logic read_hold_other;
+  logic [3:0] pending_groups;
   logic search_stale;
   logic read_ready;
   logic read_blocked;
@@ -1281,8 +1334,9 @@ module cold_unit import ct_pkg::*; #(
       read_tag <= 1'b0;
       read_aging <= 1'b0;
       read_set <= '0;
-      search_hit <= 1'b0;
-      read_hold <= 1'b0;
+      search_hit_groups <= '0;
+      read_hold_other <= 1'b0;
+      pending_groups <= '0;
       search_stale <= 1'b0;
       wb_answer_slot <= '0;
     end else begin
@@ -1312,9 +1366,14 @@ module cold_unit import ct_pkg::*; #(
             read_mask <= '0;
           end
         READ_SEARCH: begin
-          search_hit <= wb_search_hit;
+          // the buffer's hit and pending flags are kept in four groups and
+          // ored at the decision, which takes the or trees off the compare
+          for (int group = 0; group < 4; group++) begin
+            search_hit_groups[group] <= wb_search_live[4 * group +: 4] != '0;
+            pending_groups[group] <= wb_search_match[4 * group +: 4] != '0;
+          end
           answer_candidates <= wb_search_live;
-          read_hold <= read_tag ? wb_search_pending || set_busy || sequencer_on_set || sequencer_on_set_next
+          read_hold_other <= read_tag ? set_busy || sequencer_on_set || sequencer_on_set_next
               || (age_on_set && !read_aging) || age_on_set_next : evict_held != '0 || bank_evict_valid != '0;
           search_stale <= buffer_insert;
           read_stage <= READ_DECIDE;
@@ -1324,7 +1383,7 @@ module cold_unit import ct_pkg::*; #(
           wb_answer_slot <= encode_slot(answer_candidates);
           if (search_stale || (buffer_insert && !read_blocked && !read_answer && !read_issue)) read_stage <= READ_SEARCH;
           else if (read_blocked || read_answer || read_issue) read_stage <= READ_PICK;
-          if (read_tag && (sequencer_on_set_next || age_on_set_next)) read_hold <= 1'b1;
+          if (read_tag && (sequencer_on_set_next || age_on_set_next)) read_hold_other <= 1'b1;
         end
       endcase
     end
@@ -1334,9 +1393,11 @@ module cold_unit import ct_pkg::*; #(
   // hold takes the sequencer's set in every cycle of the decision
   logic read_clear;
   logic read_want;
+  assign read_hold = read_hold_other || (read_tag && pending_groups != '0);
   assign read_ready = read_stage == READ_DECIDE && !search_stale;
   assign read_clear = read_ready && !read_hold;
   assign read_blocked = read_ready && read_hold;
+  assign search_hit = search_hit_groups != '0;
   assign read_answer = read_clear && !read_tag && search_hit;
   assign read_want = read_clear && !search_hit;
   assign command_loadable = !sdram_command_valid || sdram_command_ready;
@@ -1468,15 +1529,16 @@ module cold_unit import ct_pkg::*; #(
       && (entry_state[response_entry] == ENTRY_TAG_WAIT || entry_state[response_entry] == ENTRY_HOT_WAIT);
 
   // blocked reads are tried again after any event that can unblock them, and
-  // every 16 cycles in any case
+  // every 16 cycles in any case. The event is registered, so the retry comes
+  // a cycle after it, which keeps the wide or off the blocked flags
   logic [3:0] unblock_timer;
   always_ff @(posedge clk)
     if (reset) unblock_timer <= '0;
     else unblock_timer <= unblock_timer + 1'b1;
 
-  assign unblock = applied_valid || sdram_write_done_valid || evict_merge != '0 || sequencer_release
-      || sequencer_requeued || entry_expired != '0 || unblock_timer == '0 || age_response
-      || age_released;
+  always_ff @(posedge clk)
+    unblock <= !reset && (applied_valid || sdram_write_done_valid || evict_merge != '0 || sequencer_release
+        || sequencer_requeued || entry_expired != '0 || unblock_timer == '0 || age_response || age_released);
 
   // ------------------------------------------------------------------
   // miss table
@@ -1602,7 +1664,7 @@ module cold_unit import ct_pkg::*; #(
         end
 
       // dispatch park at the tail
-      if (dispatch_park) queue_tail[dispatch_entry] <= free_slot;
+      if (dispatch_park) queue_tail[dispatch_entry] <= dispatch_slot;
 
       // a racing miss joins behind the earlier misses of its key and ahead of
       // requests parked at dispatch, which all arrived later
@@ -1629,7 +1691,7 @@ module cold_unit import ct_pkg::*; #(
       // sequencer; a park into a queue that is emptying becomes its head
       for (int entry = 0; entry < MISS_ENTRIES; entry++)
         if (queue_shrink[entry]) queue_head[entry] <= slot_next[head_slot];
-      if (dispatch_park && dispatch_empty) queue_head[dispatch_entry] <= free_slot;
+      if (dispatch_park && dispatch_empty) queue_head[dispatch_entry] <= dispatch_slot;
       if (sequencer_state == SEQUENCER_DRAIN && sequencer_drain == '0) entry_fenced[sequencer_entry] <= 1'b1;
       for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
         if (requeue_bits[entry]) entry_read_blocked[entry] <= 1'b0;
@@ -1655,7 +1717,7 @@ module cold_unit import ct_pkg::*; #(
     link_next = handler_slot;
     if (dispatch_park) begin
       link_slot = queue_tail[dispatch_entry];
-      link_next = free_slot;
+      link_next = dispatch_slot;
     end else if (handler_inserting) begin
       link_slot = handler_slot;
       link_next = slot_next[handler_bank_tail];
@@ -1690,11 +1752,20 @@ module cold_unit import ct_pkg::*; #(
     if (handler_refuse) slot_release[handler_slot] = 1'b1;
   end
 
+  // the take is registered, which keeps the dispatch decision off the
+  // 64 free-bit enables
+  logic slot_take;
+  slot_t slot_take_slot;
+  always_ff @(posedge clk) begin
+    slot_take <= store_write && !reset;
+    slot_take_slot <= dispatch_slot;
+  end
+
   always_ff @(posedge clk)
     if (reset) slot_free <= '1;
     else begin
       slot_free <= slot_free | slot_release;
-      if (store_write) slot_free[free_slot] <= 1'b0;
+      if (slot_take) slot_free[slot_take_slot] <= 1'b0;
     end
 
   assign store_read_slot = handler_store_read ? handler_slot : fetch_slot;
@@ -1825,14 +1896,16 @@ module cold_unit import ct_pkg::*; #(
   end
 
   // a miss of the set that has read its tags, or the sequencer on the set,
-  // keeps the set from being taken
-  always_comb
+  // keeps the set from being taken. The set compares are registered per
+  // entry and ored in the check step
+  logic age_sequencer_busy;
+  always_ff @(posedge clk) begin
     for (int entry = 0; entry < MISS_ENTRIES; entry++)
-      age_entries_busy[entry] = entry_valid[entry] && entry_set[entry] == age_set
+      age_entries_busy[entry] <= entry_valid[entry] && entry_set[entry] == age_set
           && entry_state[entry] != ENTRY_TAG_READY;
-
-  always_ff @(posedge clk)
-    age_set_busy <= age_entries_busy != '0 || (sequencer_state != SEQUENCER_IDLE && sequencer_set == age_set);
+    age_sequencer_busy <= sequencer_state != SEQUENCER_IDLE && sequencer_set == age_set;
+  end
+  assign age_set_busy = age_entries_busy != '0 || age_sequencer_busy;
 
   always_comb begin
     age_next_way = '0;
@@ -1846,8 +1919,13 @@ module cold_unit import ct_pkg::*; #(
       if (age_expired_ways[way]) age_write_data[64 * way + 63] = 1'b0;
   end
 
+  // the interval is taken a cycle late, which keeps its subtraction out of
+  // the timer's reset
+  logic [23:0] age_interval_last;
+  always_ff @(posedge clk) age_interval_last <= age_interval - 24'd1;
+
   assign age_start = age_state == AGE_IDLE && tag_clear_done && age_interval != '0 && !age_orphan
-      && age_timer >= age_interval - 24'd1;
+      && age_timer >= age_interval_last;
   assign age_read_taken = read_aging && (read_issue || read_answer);
   assign age_timed_out = (age_state == AGE_TAG_WAIT || age_state == AGE_HOT_WAIT) && !age_response
       && age_read_timer >= settings.sdram_timeout_cycles;
@@ -1867,6 +1945,8 @@ module cold_unit import ct_pkg::*; #(
       age_ways_left <= '0;
       age_expired_ways <= '0;
       age_read_blocked <= 1'b0;
+      age_read_issued <= 1'b0;
+      age_loaded <= 1'b0;
       age_read_timer <= '0;
       age_orphan <= 1'b0;
       age_insert_last <= 1'b0;
@@ -1876,6 +1956,8 @@ module cold_unit import ct_pkg::*; #(
     end else begin
       age_released <= 1'b0;
       age_insert_last <= age_insert;
+      age_read_issued <= age_read_taken;
+      age_loaded <= age_load;
 
       if (age_interval == '0 || age_start) age_timer <= '0;
       else if (age_timer != '1) age_timer <= age_timer + 1'b1;
@@ -1919,8 +2001,11 @@ module cold_unit import ct_pkg::*; #(
         end
         AGE_CHECK:
           if (!age_set_busy) age_state <= AGE_TAG_READ;
+        // the state leaves its read and send steps a cycle after the issue or
+        // the load, which keeps those decisions out of the state register's
+        // enable. A buffer answer or a bank result comes no earlier
         AGE_TAG_READ:
-          if (age_read_taken) age_state <= AGE_TAG_WAIT;
+          if (age_read_issued) age_state <= AGE_TAG_WAIT;
         AGE_TAG_WAIT:
           if (age_response) begin
             age_tag <= response_data;
@@ -1947,7 +2032,7 @@ module cold_unit import ct_pkg::*; #(
             age_state <= AGE_SEND;
           end
         AGE_SEND:
-          if (age_load) age_state <= AGE_RETIRE;
+          if (age_loaded) age_state <= AGE_RETIRE;
         AGE_RETIRE:
           if (bank_age_valid[age_bank])
             if (bank_age_present[age_bank]) begin
@@ -1957,7 +2042,7 @@ module cold_unit import ct_pkg::*; #(
               age_state <= AGE_HOT_READ;
             end
         AGE_HOT_READ:
-          if (age_read_taken) age_state <= AGE_HOT_WAIT;
+          if (age_read_issued) age_state <= AGE_HOT_WAIT;
         AGE_HOT_WAIT:
           if (age_response) begin
             age_hot_state <= response_hot.state;
@@ -2027,6 +2112,18 @@ module cold_unit import ct_pkg::*; #(
                     age_tag_write_valid, age_tag_write_set, age_tag_write_expired};
 
 `ifndef SYNTHESIS
+  // slots in use, set by the take decision itself rather than by the free
+  // mask, which lags the decision
+  logic [POOL_SLOTS-1:0] slot_held;
+  logic [POOL_SLOTS-1:0] slot_take_mask;
+  assign slot_take_mask = slot_take ? POOL_SLOTS'(1) << slot_take_slot : '0;
+  always_ff @(posedge clk)
+    if (reset) slot_held <= '0;
+    else begin
+      slot_held <= slot_held & ~slot_release;
+      if (store_write) slot_held[dispatch_slot] <= 1'b1;
+    end
+
   always_ff @(posedge clk)
     if (!reset) begin
       for (int bank = 0; bank < 4; bank++) begin
@@ -2051,9 +2148,12 @@ module cold_unit import ct_pkg::*; #(
       assert (!(handler_inserting && entry_fenced[handler_entry]))
         else $error("miss joined a key whose replay has started");
       assert (!((sequencer_verdict || handler_refuse) && !verdict_room)) else $error("verdict register overrun");
-      assert (!(store_write && !slot_free[free_slot])) else $error("request slot %0d taken twice", free_slot);
+      assert (!(store_write && slot_held[dispatch_slot])) else $error("request slot %0d taken twice", dispatch_slot);
+      assert (slot_free == ~(slot_held & ~slot_take_mask)) else $error("request slot free mask out of step");
+      assert (!(bank_age_valid != '0 && age_state != AGE_RETIRE)) else $error("aging result outside the retire step");
       assert (!(read_stage == READ_PICK && !age_read_want && read_pick_found && !read_wanted[read_pick]))
         else $error("read issuer picked entry %0d, not waiting", read_pick);
+      assert (sequencer_entry_bit == MISS_ENTRIES'(1) << sequencer_entry) else $error("sequencer entry copy out of step");
       assert (!(sequencer_state == SEQUENCER_SYNC && !entry_ready[sequencer_entry]))
         else $error("sequencer picked entry %0d, not ready", sequencer_entry);
       for (int entry = 0; entry < MISS_ENTRIES; entry++)

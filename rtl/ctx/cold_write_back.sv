@@ -12,8 +12,7 @@ module cold_write_back import ct_pkg::*; #(
 
   // search for a sector still on its way to the sdram
   input  logic [SECTOR_NUMBER_BITS-1:0] search_sector_number,
-  output logic search_pending,
-  output logic search_hit,
+  output logic [SLOTS-1:0] search_match,
   output logic [SLOTS-1:0] search_live,
 
   // data of a slot found by an earlier search
@@ -85,16 +84,13 @@ module cold_write_back import ct_pkg::*; #(
   // cycle of an insert misses the new entry, so the caller repeats it. At
   // most one live entry of a sector is not superseded
   logic [SLOTS-1:0] sector_match;
-  logic [SLOTS-1:0] search_match;
   always_comb
     for (int index = 0; index < SLOTS; index++) begin
       sector_match[index] = live[index] && sector_number[index] == insert_sector_number;
       search_match[index] = live[index] && sector_number[index] == search_sector_number;
     end
 
-  assign search_pending = search_match != '0;
   assign search_live = search_match & ~superseded;
-  assign search_hit = search_live != '0;
   assign answer_data = memory[answer_slot];
 
   // issue
