@@ -116,6 +116,12 @@ Requests for other keys, on the same hot index or the same set, are never
 parked. Dispatch takes at least five cycles a request, against one lookup
 every 15.75 cycles on average.
 
+The free slot is found from the free mask in two registered steps and
+sampled in the cycle before the decision, and a slot taken is cleared in
+the mask a cycle after the decision. The slot taken in one decision
+therefore reaches the sample four cycles later, one cycle before the next
+decision can be made.
+
 Every operation goes through one operation register, which is loaded only
 when it is empty, so the banks together take at most one operation every
 two cycles. Each operation is recorded in its bank's tracking list in the

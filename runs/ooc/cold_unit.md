@@ -355,3 +355,38 @@ round-robin read pick (8.10 ns, 16 logic levels). Registering the unblock
 event would cut the first, at the cost of one cycle before a blocked read
 is tried again; it was not done. The unit is 10,135 LUT4, 6,875
 TRELLIS_FF and 8 DP16KD.
+
+## Slot take, unblock and read pick registered, commit 18861b3
+
+In the complete image of commit 930a339 the worst context-clock path of
+seeds 1 and 4 ran from `free_slot_found` through the dispatch decision into
+the 64-bit free mask, with about 10 ns of routing. Commit 18861b3 registers
+the slot take and samples the free slot in the check step, registers the
+unblock event, builds the round-robin read pick from groups of four (16 to
+9 LUT levels; compared with the old pick on every turn and request pattern
+outside the repository), and registers the aging scan's set compares, its
+read and send steps, the buffer search flags and the interval. Each round
+below is `make ooc UNIT=cold_unit` on seeds 1 to 3 (router1, speed 8).
+
+| Round | LUT4 / TRELLIS_FF | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| commit 930a339 | 10,135 / 6,875 | 117.07 | 125.31 | 123.52 |
+| take, sample, unblock, pick | 10,066 / 6,890 | 125.77 | 119.49 | 119.10 |
+| and the aging read step | 10,093 / 6,891 | 122.52 | 126.98 | 128.87 |
+| and the set-busy compares split | 10,100 / 6,907 | 123.43 | 129.20 | 122.29 |
+| and the aging load step, search hit groups | 10,087 / 6,911 | 107.86 | 120.69 | 116.55 |
+| and the search pending groups | 10,038 / 6,915 | 116.67 | 123.12 | 133.58 |
+| and the interval, one-hot sequencer head (commit 18861b3) | 10,080 / 6,939 | 124.42 | 122.62 | 126.79 |
+
+Every round has 8 DP16KD and no hold violation. A seventh round (the
+operation word loaded while empty, a registered bank compare) gave 110.55,
+122.74 and 122.65 MHz and was dropped. The target of 125 MHz is met on
+seed 3 only. The worst paths of the committed netlist are
+
+    seed 1: age_state -> out_flush_entry (enable)        8.04 ns, 6.56 ns routing
+    seed 2: handler_hit -> sequencer_drain               8.15 ns, 6.14 ns routing
+    seed 3: handler_hit -> miss_queue[3] count           7.89 ns
+
+Each fix moved the limit to another path of 8.1 to 8.4 ns that is mostly
+routing, and the same logic varies by about 8 MHz between seeds, so the
+unit's spread rather than its depth now sets the figure.
