@@ -476,3 +476,58 @@ Not done for lack of time: anchoring each port's reorder and request
 intake near its pins, or registering the reorder's output flag, and
 routing again. The out-of-context cold-tier unit also misses 125 MHz on
 two of three seeds (`runs/ooc/cold_unit.md`).
+
+## Attempt 6: the long wires cut with registers
+
+### Every failing path listed
+
+nextpnr prints one critical path per clock, so each run of attempt 5
+showed one failing path. `flow/path_report.py` lists every failing
+endpoint of a routed seed from the routed netlist and the routed delay of
+each net, which `flow/net_delays.py` reads inside nextpnr. On the four
+seeds of commit 930a339 it reproduced nextpnr's arrival at all 92,747
+same-clock endpoints to 0.000 ns. Its lists for 930a339 named two families
+of context-clock failures and two of the receive clocks:
+
+| Seed (930a339) | ctx_clk failing endpoints | Worst group |
+|---|---|---|
+| 1 | 71 (TNS -36.96 ns) | cold-tier unit, `free_slot_found` to `slot_free` (-1.298 ns) |
+| 2 | 1 | port 1 reorder, `output_filled` to `occupied_almost` (-0.939 ns) |
+| 3 | 1 | port 1 verdict FIFO into the reorder occupancy (-0.637 ns) |
+| 4 | 48 (TNS -17.98 ns) | cold-tier unit, `free_slot_found` to `slot_free` (-0.966 ns) |
+
+The receive failures ran from the MAC beside the pins to the parser placed
+mid-device (ports 0 and 1) and from the receive reset register to the MAC
+(port 3, a 5.7 ns net).
+
+### Run 6a: commit 9ce5667, reorder and receive registers
+
+Commit 89a9fd2 counts a verdict take in the reorder's occupancy a cycle
+late, and commit 9ce5667 registers the MAC outputs once and gives the MAC
+and the parser reset registers of their own. The netlist has 27,849 LUT4
+and 30,511 TRELLIS_FF (47,973 TRELLIS_COMB after packing).
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| ctx_clk | 93.75 | 85.98 | 90.67 | 84.71 | 87.54 |
+| clk125 | 125 | 143.88 | 138.18 | 138.20 | 129.92 |
+| rgmii0_rxc | 125 | 133.94 | 134.68 | 144.95 | 136.93 |
+| rgmii1_rxc | 125 | 129.05 | 111.78 | 121.61 | 119.22 |
+| rgmii2_rxc | 125 | 161.19 | 164.83 | 151.24 | 169.84 |
+| rgmii3_rxc | 125 | 154.25 | 159.24 | 150.42 | 156.32 |
+| qspi_clock | 50 | 113.51 | 110.08 | 114.34 | 108.67 |
+| osc_25m | 25 | 121.49 | 130.91 | 132.68 | 132.42 |
+| hold violations | | 0 | 0 | 0 | 0 |
+
+No reorder path fails on any seed. The context clock now fails only inside
+the cold-tier unit: the slot take on seeds 1, 3 and 4 (-0.965, -1.139 and
+-0.758 ns) and the aging scan's set into the read issuer's hold and the
+set-busy flag on seeds 1, 2 and 4 (-0.241 to -0.423 ns). Port 1's receive
+clock failed on seeds 2 to 4 from the start-of-frame register, which the
+placer left beside the MAC, to the parser's capture enables:
+
+    seed 2: data_first -> u_parser.destination_port (enable)  -0.946 ns, net 3.32 ns X15/Y51 -> X81/Y43
+    seed 4: data_first -> u_parser.destination_port (enable)  -0.388 ns, net 2.68 ns X17/Y50 -> X74/Y50
+
+Commit 232c826 adds a second register stage to the MAC outputs, and
+commit 18861b3 pipelines the cold-tier unit (`runs/ooc/cold_unit.md`).
