@@ -1,5 +1,33 @@
 # Full-load Verilator runs
 
+## Runs of commit 18861b3, after the timing changes
+
+`make long` on commit 18861b3, after `make test` in the same build folder,
+with the same stimulus as the runs of commit 9c2f961 below. Since then the
+reorder counts a verdict take a cycle late, the MAC outputs pass two more
+registers, the SDRAM controller skips the power-up wait on a restart, and
+the cold-tier unit registers its slot take, unblock event and aging steps.
+The three runs took 657 s, 628 s and about 640 s side by side with four
+place-and-route jobs.
+
+| | long_min_frames | long_long_frames | long_allocation |
+|---|---|---|---|
+| result | PASS | PASS | FAIL |
+| good frames offered, verdicted, forwarded | 119,680, 119,680, 119,680 | 57,984, 57,984, 57,984 | 120,372, 120,372, 119,064 |
+| dropped, by reason | none | none | 1,308 miss-full, in the phase that drops |
+| policy verdicts | none | 20 miss-full, 14 deadline, all at the SDRAM hold | 2,677 miss-full, none while allocating |
+| SDRAM, from the connections open to the end | 288.7 MB/s (286 planned, 350 available) | 140.1 MB/s | 90.6 MB/s allocating, 381.7 and 381.6 MB/s overloaded |
+| miss-table peak (bound 7) | 5 | 7 | 4 allocating, 7 overloaded |
+| 1,518-byte crossing | | worst 14.36 us, 99.9th percentile 14.28 us, median 13.73 us, 3,600 frames (limit 20 us) | |
+| misses served alone | | 742, worst 533 ns, mean 480 ns | 146, worst 491 ns, mean 480 ns |
+| aging | 2,060 set scans, 8 OP_AGE, none expired | 2,070 set scans, 8 OP_AGE, none expired | 2,227 set scans, 233 OP_AGE, none expired |
+| image compare after the flush | 2,329 sectors equal | 2,329 sectors equal | 4 of 81,906 sectors differ, each only by a creation time one second early |
+
+The worst 1,518-byte crossing rose by 0.18 us against commit 9c2f961,
+about the two receive registers and the later occupancy take at each
+frame. `long_allocation` fails on the creation-time stamp alone (review
+table R29), as before.
+
 ## Runs of commit 9c2f961, aging scan on, miss-table bound 7
 
 `make long` on commit 9c2f961, after `make test` in the same build
