@@ -23,9 +23,8 @@ place-and-route jobs.
 | aging | 2,060 set scans, 8 OP_AGE, none expired | 2,070 set scans, 8 OP_AGE, none expired | 2,227 set scans, 233 OP_AGE, none expired |
 | image compare after the flush | 2,329 sectors equal | 2,329 sectors equal | 4 of 81,906 sectors differ, each only by a creation time one second early |
 
-The worst 1,518-byte crossing rose by 0.18 us against commit 9c2f961,
-about the two receive registers and the later occupancy take at each
-frame. `long_allocation` fails on the creation-time stamp alone (review
+The worst 1,518-byte crossing is 0.18 us above that of commit 9c2f961.
+The receive registers add 16 ns to a frame, and the rest was not traced. `long_allocation` fails on the creation-time stamp alone (review
 table R29), as before.
 
 ## Runs of commit 9c2f961, aging scan on, miss-table bound 7
