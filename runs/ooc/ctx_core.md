@@ -13,6 +13,20 @@ this record.
         --placer static --freq 125 --seed N --threads 1 --timing-allow-fail \
         --report r.json --detailed-timing-report --log log
 
+## Commit 18861b3, the late occupancy take
+
+`make ooc UNIT=ctx_core` on commit 18861b3, whose reorder counts a verdict
+take in its occupancy a cycle late (14,066 LUT4, 22,196 TRELLIS_FF and 88
+DP16KD with the stand-in).
+
+| Seed | Fmax (MHz) | Worst path |
+|---|---|---|
+| 1 | 135.96 | port 1 reorder, `output_room` to the result store's output register, 7.36 ns, 14 levels |
+| 2 | 137.82 | timebase `second_cycles` into its own reset, 7.26 ns |
+| 3 | 148.39 | bank 0 engine `first` to `evict`, 6.74 ns |
+
+Every seed meets 125 MHz with no hold violation.
+
 ## Run of commit 9c2f961, with the aging ports and the pickup bit
 
 The context core after the aging scan, the sampled pickup setting and the
@@ -199,20 +213,6 @@ core boundary, with the allocation and the class verdict dropped when
 their epoch no longer matches, and to load the lookup register from a
 registered pick. Out of context the port inputs are unconstrained, so the
 epoch route from an ingress port at the die edge is not in these figures.
-
-## Commit 18861b3, the late occupancy take
-
-`make ooc UNIT=ctx_core` on commit 18861b3, whose reorder counts a verdict
-take in its occupancy a cycle late (14,066 LUT4, 22,196 TRELLIS_FF and 88
-DP16KD with the stand-in).
-
-| Seed | Fmax (MHz) | Worst path |
-|---|---|---|
-| 1 | 135.96 | port 1 reorder, `output_room` to the result store's output register, 7.36 ns, 14 levels |
-| 2 | 137.82 | timebase `second_cycles` into its own reset, 7.26 ns |
-| 3 | 148.39 | bank 0 engine `first` to `evict`, 6.74 ns |
-
-Every seed meets 125 MHz with no hold violation.
 
 ## Not checked
 
