@@ -1919,12 +1919,17 @@ module cold_unit import ct_pkg::*; #(
       if (age_expired_ways[way]) age_write_data[64 * way + 63] = 1'b0;
   end
 
-  // the interval is taken a cycle late, which keeps its subtraction out of
-  // the timer's reset
+  // the interval is taken a cycle late, which keeps its subtraction and its
+  // zero compare out of the timer's reset, since the register block is
+  // placed far from the unit
   logic [23:0] age_interval_last;
-  always_ff @(posedge clk) age_interval_last <= age_interval - 24'd1;
+  logic age_enabled;
+  always_ff @(posedge clk) begin
+    age_interval_last <= age_interval - 24'd1;
+    age_enabled <= age_interval != '0;
+  end
 
-  assign age_start = age_state == AGE_IDLE && tag_clear_done && age_interval != '0 && !age_orphan
+  assign age_start = age_state == AGE_IDLE && tag_clear_done && age_enabled && !age_orphan
       && age_timer >= age_interval_last;
   assign age_read_taken = read_aging && (read_issue || read_answer);
   assign age_timed_out = (age_state == AGE_TAG_WAIT || age_state == AGE_HOT_WAIT) && !age_response
@@ -1959,7 +1964,7 @@ module cold_unit import ct_pkg::*; #(
       age_read_issued <= age_read_taken;
       age_loaded <= age_load;
 
-      if (age_interval == '0 || age_start) age_timer <= '0;
+      if (!age_enabled || age_start) age_timer <= '0;
       else if (age_timer != '1) age_timer <= age_timer + 1'b1;
 
       if (age_start) age_position <= (age_position_write ? age_position_value : age_position) + 1'b1;
