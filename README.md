@@ -108,10 +108,13 @@ was run and what was not.
 * The cold-tier unit test does not detect a scan that takes its set
   without waiting for the set's misses: the tag-read and tag-write holds
   of the misses close that window in every step it runs.
-* `bench_loopback` failed once, in a run of several cases under heavy
-  machine load, with an unexpected epoch change on port 2 and sequence
-  numbers that differed from the model, and passed twice when the same
-  binary was run alone. The cause was not found.
+* `bench_loopback` once failed with an unexpected epoch change on port 2
+  and sequence numbers that differed from the model. A run that named the
+  case in `CASES` shows the same failure: the selection ran the bench case
+  on the design testbench as well, where the design restarts port 2 after
+  the case's receive-clock stop, and that run wrote the bench's own log.
+  `CASES` now refuses bench cases. The run of the first failure was not
+  kept, so that it had the same cause is likely but not shown.
 * The meter engine is not built. `model_aging_move` and
   `model_totals_read_reservation` are known misses.
 * The worst service time of one miss (779 ns) and the miss-table bound
@@ -163,8 +166,8 @@ was run and what was not.
 * Not run: coverage, the netlist smoke test, the four-state Icarus run,
   and the meter and VLAN images.
 * `long_allocation` (0.5 M new connections a second, then overload) fails
-  its image compare on 6 key sectors at commit 9c2f961 (3 at commit
-  02438b7), whose creation time is one second earlier than the reference
+  its image compare on 4 key sectors at commit 18861b3 (6 at commit
+  9c2f961), whose creation time is one second earlier than the reference
   model's (review table R29). The cold-tier unit takes the
   time when it places the key sector, the model when the bank commits the
   allocating SYN some cycles later. The specification must say which
@@ -188,13 +191,14 @@ was run and what was not.
   (the design and the model agree on them). Aging as specified never frees
   a way in state NONE, so each such loss costs its set a way until a board
   reset clears the tags.
-* The SDRAM controller restarts with every engine reset and then waits its
-  full power-up time (12,500 `clk125` cycles, 100 us) before it takes a
-  command, while the cold-tier unit times a read from its issue (2,000
-  context cycles, 21 us, by default). A miss in the first 80 us after a
-  restart can therefore time out, raise the engine fault and start another
-  restart. This was read from the code, not simulated, because the
-  testbench shortens the power-up wait to 200 cycles.
+* The SDRAM controller restarts with every engine reset. It waits its
+  power-up time (12,500 `clk125` cycles, 100 us) only after a board reset
+  or a PLL loss, since that wait is longer than the cold-tier unit's read
+  timeout (21 us) and a miss soon after a restart would time out and start
+  another restart (review table R27). The testbench fails any power-up
+  wait after a restart; the restart path itself runs with the testbench's
+  shortened power-up wait of 200 cycles, so the 100 us figure is not
+  simulated.
 * The SDRAM and packet-buffer crossings, the receive counters and the
   first-window start-up are described in `doc/`; the routed crossing
   bounds are checked by `flow/crossing_check.py` only on a routed seed.
