@@ -531,3 +531,39 @@ placer left beside the MAC, to the parser's capture enables:
 
 Commit 232c826 adds a second register stage to the MAC outputs, and
 commit 18861b3 pipelines the cold-tier unit (`runs/ooc/cold_unit.md`).
+
+### Run 6b: commit 18861b3, second receive register and cold-tier pipelining
+
+27,694 LUT4, 3,395 CCU2C, 1,867 DPR16X4, 30,680 TRELLIS_FF and 140 DP16KD
+(47,738 TRELLIS_COMB after packing).
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| ctx_clk | 93.75 | 85.62 | 84.90 | 93.03 | 86.18 |
+| clk125 | 125 | 142.63 | 136.26 | 122.31 | 145.39 |
+| rgmii0_rxc | 125 | 118.05 | 131.82 | 130.94 | 132.05 |
+| rgmii1_rxc | 125 | 124.63 | 122.62 | 121.02 | 140.10 |
+| rgmii2_rxc | 125 | 179.47 | 160.82 | 161.92 | 165.48 |
+| rgmii3_rxc | 125 | 150.81 | 151.13 | 139.55 | 146.07 |
+| qspi_clock | 50 | 116.17 | 116.71 | 95.97 | 108.60 |
+| osc_25m | 25 | 134.03 | 136.57 | 125.42 | 131.60 |
+| hold violations | | 0 | 0 | 0 | 0 |
+
+The slot take and the aging paths are gone from the lists. Every failing
+context-clock endpoint on every seed is now one path of the cold-tier
+unit's read stage: the registered search flags through the hold, the
+decision and the issue into the synchronous reset of `issue_bits`, the
+per-entry issue flags that sit beside the entry states (-1.013, -1.113,
+-0.083 and -0.938 ns). Ports 0 and 1 still failed by up to 0.47 ns,
+because the second register, which also feeds the packet buffer beside
+the pins, stayed there as well:
+
+    seed 1: data_valid -> u_parser.option_state     -0.471 ns, net 4.21 ns X21/Y75 -> X97/Y55
+    seed 2: data_first -> u_parser.destination_address (enable)  -0.155 ns, net 4.20 ns X12/Y56 -> X100/Y53
+
+Seed 3 also missed clk125 by 0.176 ns inside the SDRAM controller
+(`head_place` to a bank timer, 9 levels, no long net).
+
+The next commit registers the read decision apart from the entry it
+names, and gives the parser a second-stage copy of its own, reset with the
+parser so that synthesis does not merge it with the buffer's.
