@@ -1408,8 +1408,16 @@ module cold_unit import ct_pkg::*; #(
   // the read issue and the release reach the entry states a cycle after
   // their decisions, so the wide state enables start at flip-flops. Both
   // picks mask the entry in that cycle
+  // The decision and the entry are registered apart, so that the decision's
+  // register can sit beside the read stage and the entry states take its
+  // long wire from a flip-flop
+  logic issue_fire;
+  logic [MISS_ENTRIES-1:0] issue_entry;
+  assign issue_bits = issue_fire ? issue_entry : '0;
+
   always_ff @(posedge clk) begin
-    issue_bits <= (read_issue || read_answer) && !read_aging && !reset ? read_entry_bit : '0;
+    issue_fire <= (read_issue || read_answer) && !read_aging && !reset;
+    issue_entry <= read_entry_bit;
     issue_tag <= read_tag;
     release_bits <= sequencer_release && !reset ? sequencer_entry_bit : '0;
   end

@@ -172,13 +172,25 @@ module ingress_port
     logic [10:0] length;
   } mac_word_t;
 
+  // The parser takes the second stage from a copy of its own, which is
+  // reset with the parser so that synthesis keeps it apart from the
+  // buffer's; a shared copy stays beside the buffer at the pins.
   mac_word_t mac_stage [2];
+  logic parser_valid;
+  logic parser_first;
+  logic [7:0] parser_data;
+  logic parser_end;
 
   always_ff @(posedge rx_clk) begin
     mac_stage[0] <= '{mac_valid, mac_first, mac_data, mac_end, mac_good, mac_fcs_error, mac_runt, mac_giant,
                       mac_length};
     mac_stage[1] <= mac_stage[0];
   end
+
+  always_ff @(posedge rx_clk)
+    if (parser_reset) {parser_valid, parser_first, parser_data, parser_end} <= '0;
+    else {parser_valid, parser_first, parser_data, parser_end}
+        <= {mac_stage[0].valid, mac_stage[0].first, mac_stage[0].data, mac_stage[0].frame_end};
 
   assign {data_valid, data_first, data, frame_end, frame_good, frame_fcs_error, frame_runt, frame_giant,
           frame_length} = mac_stage[1];
@@ -188,10 +200,10 @@ module ingress_port
   ) u_parser (
     .clk(rx_clk),
     .reset(parser_reset),
-    .data_valid(data_valid),
-    .data_first(data_first),
-    .data(data),
-    .frame_end(frame_end),
+    .data_valid(parser_valid),
+    .data_first(parser_first),
+    .data(parser_data),
+    .frame_end(parser_end),
     .result_valid(result_valid),
     .result(result)
   );
