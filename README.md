@@ -54,13 +54,13 @@ was run and what was not.
 | short top-level tests (Verilator with the design's assertions, drifting clocks, SDRAM timing checks, command-register refill check, write-back answer check, aging and deadline checks, flush and image compare), resets of each clock domain alone, the supervisor with bypass relays, MDIO and interrupt cases, and the shell, port, context-core, cold-tier, SDRAM subsystem and reference model unit tests | 85 passed, 0 failed, 2 known misses | `.ci/run` on commit a4a0b0e |
 | planted faults, every row of the table in CI | F001, F002, F003, F005, F006 and F007 caught, F004 equivalent | `runs/faults/README.md`, CI run on commit 0e2b6bb |
 | reference model unit tests | 669 checks pass | `model/ref/build.sh`, run in `make test` |
-| full-load runs of 20 ms, half the lookups missing with dirty victims, receive clocks 100 ppm either side, aging scan running | every good frame verdicted and forwarded; 288.7 MB/s of SDRAM (286 planned) with no policy verdict and a miss-table peak of 5 at minimum frames; worst 1,518-byte crossing 14.18 us, 99.9th percentile 14.17 us (limit 20 us) with an SDRAM hold giving 14 deadline and 22 miss-full verdicts; images equal | `runs/long/README.md`, `make long` on commit 9c2f961 |
-| overload, three quarters of the lookups missing | 382 MB/s of SDRAM, miss table at its bound of 7, 2,649 miss-full verdicts, passed or dropped as POLICY selects | `runs/long/README.md`, same run |
+| full-load runs of 20 ms, half the lookups missing with dirty victims, receive clocks 100 ppm either side, aging scan running | every good frame verdicted and forwarded; 288.7 MB/s of SDRAM (286 planned) with no policy verdict and a miss-table peak of 5 at minimum frames; worst 1,518-byte crossing 14.36 us, 99.9th percentile 14.28 us (limit 20 us) with an SDRAM hold giving 14 deadline and 20 miss-full verdicts; images equal | `runs/long/README.md`, `make long` on commit 18861b3 |
+| overload, three quarters of the lookups missing | 382 MB/s of SDRAM, miss table at its bound of 7, 2,677 miss-full verdicts, passed or dropped as POLICY selects | `runs/long/README.md`, same run |
 | synthesis of the firewall image | 27,843 LUT4, 3,427 CCU2C, 1,867 DPR16X4, 30,395 FF, 140 DP16KD | `make pnr`'s synthesis, commit 930a339 |
 | full place and route, hold | no hold violation on any of four seeds (nextpnr's analysis with clock skew); all 31 crossing bounds met on seed 2; bitstream written | `runs/pnr/README.md` attempt 5, commit 930a339 |
 | bank with its engine out of context at 125 MHz | 156.72, 172.27 and 161.50 MHz on seeds 1 to 3, speed grade 8; no hold violation | `runs/ooc/bank.md`, `make ooc UNIT=bank` at commit 316fcea |
-| context core out of context at 125 MHz, cold-tier unit replaced by its stand-in | 136.24, 138.14 and 143.66 MHz on seeds 1 to 3; no hold violation | `runs/ooc/ctx_core.md`, `make ooc UNIT=ctx_core` at commit 9c2f961 (the core and banks are unchanged to 930a339) |
-| cold-tier unit out of context at 125 MHz | 125.31 MHz on seed 2; seeds 1 and 3 miss (known issues) | `runs/ooc/cold_unit.md`, `make ooc UNIT=cold_unit` at commit 930a339 |
+| context core out of context at 125 MHz, cold-tier unit replaced by its stand-in | 135.96, 137.82 and 148.39 MHz on seeds 1 to 3; no hold violation | `runs/ooc/ctx_core.md`, `make ooc UNIT=ctx_core` at commit 18861b3 |
+| cold-tier unit out of context at 125 MHz | 126.79 MHz on seed 3; seeds 1 and 2 miss (known issues) | `runs/ooc/cold_unit.md`, `make ooc UNIT=cold_unit` at commit 18861b3 |
 | SDRAM controller with its two crossings out of context at 166 MHz | `sdram_clk` 175.13, 173.70 and 181.39 MHz on seeds 1 to 3 | `runs/ooc/sdram.md` |
 | port datapath out of context at 166 MHz | 189 to 196 MHz on every clock | `runs/ooc/ingress_port.md` |
 | register block out of context (context clock at 125 MHz) | 131 to 143 MHz | `runs/ooc/shell.md`, commit 2d21f5f |
@@ -89,13 +89,15 @@ was run and what was not.
   whose clock is left on general routing); it finds no violation on any
   seed of commits eecda4c and 930a339. The pin timing of the RGMII,
   SDRAM and QSPI interfaces is not analysed.
-* The cold-tier unit routes out of context at 117.07, 125.31 and 123.52
-  MHz on seeds 1 to 3 at commit 930a339 (10,135 LUT4, against the 6,000
-  estimated), so two seeds miss the 125 MHz margin target. The worst paths
-  run from the miss entries' expiry flags through the unblock OR into the
-  aging read's blocked flag (8.54 ns) and through the 16-entry read pick
-  (8.10 ns). Before the aging scan it routed at 132.78, 125.44 and 125.63
-  MHz (`runs/ooc/cold_unit.md`).
+* The cold-tier unit routes out of context at 124.42, 122.62 and 126.79
+  MHz on seeds 1 to 3 at commit 18861b3 (10,080 LUT4, against the 6,000
+  estimated), so two seeds miss the 125 MHz margin target, by 0.04 and
+  0.15 ns. Its worst paths are 8.0 to 8.2 ns, three quarters of it
+  routing (the aging state into the operation register's enables, the
+  handler's hit into the sequencer's drain count), and each register
+  added moved the limit to another such path (`runs/ooc/cold_unit.md`).
+  The commits after 18861b3 change the unit's read issue and its aging
+  enable, and the unit was not timed alone again.
 * `long_min_frames` and `long_long_frames` run the aging scan at its reset
   interval, but their 20 ms are 200 of the bench's seconds, so no
   established connection expires under full load. Expiry beside traffic
