@@ -170,7 +170,7 @@ test is named only where it exists.
      - Open. The specification states the limit.
      - not tested
    * - R32
-     - The complete firewall image misses the context clock by 0.6 to 0.7 ns (87.7 to 88.8 MHz against 93.75 MHz). Every failing endpoint is the cold-tier unit's read decision, from the registered write-back search flags through the hold, the decision and the issue into the SDRAM command register, the buffer's order count and the read stage, with one 2.3 to 3.0 ns net between the search and the command register. On one seed port 1's parser was placed at the far side of the device from its pins, and its receive clock missed 125 MHz by 1.1 ns.
+     - The complete firewall image misses the context clock by 0.6 to 1.0 ns (85.9 to 88.8 MHz against 93.75 MHz on four seeds). Every failing endpoint is the cold-tier unit's read decision, from the registered write-back search flags through the hold, the decision and the issue into the SDRAM command register, the buffer's order count and the read stage, with one 2.3 to 3.0 ns net between the search and the command register. On one seed port 1's parser was placed at the far side of the device from its pins, and its receive clock missed 125 MHz by 1.1 ns.
      - serious
      - Open. The slot take, the reorder occupancy, the aging enable, the per-entry issue flags and the receive registers were fixed on the way there. A registered hold flag would cut the read decision at the cost of a cycle on every tag read, which the unloaded miss limit of 491 ns does not leave.
      - ``make pnr`` with its path lists (``flow/path_report.py``)

@@ -567,3 +567,56 @@ Seed 3 also missed clk125 by 0.176 ns inside the SDRAM controller
 The next commit registers the read decision apart from the entry it
 names, and gives the parser a second-stage copy of its own, reset with the
 parser so that synthesis does not merge it with the buffer's.
+
+### Run 6c: commit 2658dae, read issue and parser copy registered
+
+Commit c255532 registers the aging scan's enable from AGE_INTERVAL, and
+commit 2658dae registers the cold-tier read decision apart from the entry
+it names and gives the parser its own reset copy of the second receive
+register. The netlist has 27,770 LUT4, 3,394 CCU2C, 1,867 DPR16X4,
+30,726 TRELLIS_FF and 140 DP16KD (47,808 TRELLIS_COMB after packing). A
+run of commit c255532 alone (context clock 91.69, 86.04 and 88.32 MHz on
+seeds 1, 2 and 4) was overtaken by this one and is not listed further.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| ctx_clk | 93.75 | 85.90 | 88.72 | 87.67 | 88.81 |
+| clk125 | 125 | 135.10 | 134.68 | 142.73 | 137.25 |
+| rgmii0_rxc | 125 | 156.96 | 149.59 | 147.97 | 132.64 |
+| rgmii1_rxc | 125 | 147.23 | 142.61 | 109.45 | 140.41 |
+| rgmii2_rxc | 125 | 156.47 | 157.18 | 167.00 | 162.92 |
+| rgmii3_rxc | 125 | 149.32 | 160.18 | 151.22 | 152.53 |
+| qspi_clock | 50 | 100.38 | 92.80 | 115.15 | 103.93 |
+| osc_25m | 25 | 127.98 | 131.58 | 121.04 | 128.85 |
+| hold violations | | 0 | 0 | 0 | 0 |
+| crossing pairs over their bound (seed 2) | | | 0 of 31 | | |
+
+Every clock except the context clock is met on seeds 1, 2 and 4. The
+context clock fails on every seed, and all its failing endpoints (11 to 22
+a seed) are one cone of the cold-tier unit's read stage: from the
+registered write-back search flags (`pending_groups`) through the hold,
+the decision and the issue into the SDRAM command register's enable and
+reset, the write-back buffer's order count and the read stage:
+
+    seed 1: pending_groups -> sdram_command (reset)      -0.976 ns, 8 levels, net 2.86 ns X76/Y9 -> X19/Y14
+    seed 2: pending_groups -> read_stage                 -0.606 ns, 9 levels, net 2.99 ns X75/Y9 -> X19/Y13
+    seed 3: pending_groups -> sdram_command (reset)      -0.741 ns, 8 levels, net 2.34 ns X65/Y12 -> X18/Y13
+    seed 4: pending_groups -> u_write_back.order_count   -0.594 ns, 11 levels, net 2.64 ns X70/Y11 -> X19/Y15
+
+The search flags sit beside the write-back buffer and the command register
+beside the SDRAM pins, and the decision between them is 7 to 11 levels. A
+hold flag registered a cycle ahead would cut it, but it adds a cycle to
+every tag read, and the unloaded miss limit (491 ns in
+`miss_service_unloaded`, 491 ns measured in `long_allocation`) leaves none,
+so the service-time derivation and the bound would have to be redone. On
+seed 3 port 1's parser was placed at X112 to X114, across the device from
+its pins, and its receive clock missed by 1.137 ns from the parser's
+start-of-frame copy, which stayed at X12.
+
+The release target (every clock on the committed seed and one other) is
+not met. Hold is met on every seed, the 31 crossing bounds on seed 2, and
+`firewall-2658dae-seed2-placement.png` is the placement of seed 2.
+
+Not done for lack of time: the registered hold flag with the service-time
+derivation redone, and a second `make ooc UNIT=cold_unit` after commits
+c255532 and 2658dae.
