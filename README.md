@@ -19,7 +19,7 @@ chapters are listed in `doc/index.rst`). Run records are in `runs/`.
 | `make lint` | Verilator `-Wall` and yosys `read_slang` on the whole design, both images |
 | `make pin-check` | checks the constraint file against the Trellis package data, and that the check fails on three bad files |
 | `make synth`, `make pack` | `synth_ecp5 -nowidelut` of the image and nextpnr `--pack-only` |
-| `make pnr` | place and route on seeds 1 to 4 side by side (block RAM anchors from `constraints/floorplan.txt`, static placer, router1, each seed limited to `PNR_TIMEOUT`, 4 h by default), without `--timing-allow-fail`, then the global-clock, Fmax, hold (nextpnr's own analysis with clock skew) and crossing checks of every seed, and the picture and bitstream of the committed seed (2); it fails when the committed seed misses a clock, a crossing bound or a global line |
+| `make pnr` | place and route on seeds 1 to 4 side by side (block RAM anchors from `constraints/floorplan.txt`, static placer, router1, each seed limited to `PNR_TIMEOUT`, 4 h by default), without `--timing-allow-fail`, then the global-clock, Fmax, hold (nextpnr's own analysis with clock skew) and crossing checks of every seed, the list of every failing endpoint of each seed (`flow/path_report.py`), and the picture and bitstream of the committed seed (2); it fails when the committed seed misses a clock, a crossing bound or a global line |
 | `make faults` | the planted-fault table run: plants every row of `tests/planted_faults.tsv` in a copy and fails unless its check catches it |
 | `make model` | the Murphi protocol models with Debian's rumur (outside CI, about 4 minutes) |
 | `make ooc UNIT=bank`, `ctx_core` or `cold_unit` | one unit placed and routed alone at 125 MHz on seeds 1 to 3 (`OOC_SEEDS`), the context core with a generated stand-in for the cold-tier unit, with the Fmax and hold checks of `make pnr` |
@@ -30,9 +30,8 @@ the self-tests of the global-clock check, the planted-fault script and the
 block RAM floorplan, lint, `make test` with synthesis and packing of the
 firewall image beside it, the floorplan against the synthesized netlist,
 and the whole planted-fault table. It took 13 min 47 s on this machine
-(commit 2b6ece5), and 33 min 35 s (commit a4a0b0e, 85 tests) with four
-place-and-route jobs and three full-load runs beside it, from a clean
-clone with an empty HOME. Set
+(commit 2b6ece5), and 37 min 8 s (commit 3664b1e, 85 tests) with four
+place-and-route jobs beside it, from a clean clone with an empty HOME. Set
 `BUILD=` to move the build folder (by default `build/`, which may be a link
 to a folder elsewhere). Stages are redone when the content of their inputs
 changes, never because of dates.
@@ -51,13 +50,13 @@ was run and what was not.
 | every promoted clock on a global line | checked on every place and route; the check fails on the log of attempt 2 | `flow/global_check.py`, CI self-test |
 | Murphi message and pipeline models, two ports, two colliding keys, one hot entry, two ways | six configurations, up to 3.7 M states, 3 min 52 s, no violation; each of 16 bug switches fails | `runs/model/README.md` |
 | lint | Verilator `-Wall` and `read_slang` clean, both images | CI |
-| short top-level tests (Verilator with the design's assertions, drifting clocks, SDRAM timing checks, command-register refill check, write-back answer check, aging and deadline checks, flush and image compare), resets of each clock domain alone, the supervisor with bypass relays, MDIO and interrupt cases, and the shell, port, context-core, cold-tier, SDRAM subsystem and reference model unit tests | 85 passed, 0 failed, 2 known misses | `.ci/run` on commit a4a0b0e |
+| short top-level tests (Verilator with the design's assertions, drifting clocks, SDRAM timing checks, command-register refill check, write-back answer check, aging and deadline checks, flush and image compare), resets of each clock domain alone, the supervisor with bypass relays, MDIO and interrupt cases, and the shell, port, context-core, cold-tier, SDRAM subsystem and reference model unit tests | 85 passed, 0 failed, 2 known misses | `.ci/run` on commit 3664b1e |
 | planted faults, every row of the table in CI | F001, F002, F003, F005, F006 and F007 caught, F004 equivalent | `runs/faults/README.md`, CI run on commit 0e2b6bb |
 | reference model unit tests | 669 checks pass | `model/ref/build.sh`, run in `make test` |
 | full-load runs of 20 ms, half the lookups missing with dirty victims, receive clocks 100 ppm either side, aging scan running | every good frame verdicted and forwarded; 288.7 MB/s of SDRAM (286 planned) with no policy verdict and a miss-table peak of 5 at minimum frames; worst 1,518-byte crossing 14.36 us, 99.9th percentile 14.28 us (limit 20 us) with an SDRAM hold giving 14 deadline and 20 miss-full verdicts; images equal | `runs/long/README.md`, `make long` on commit 18861b3 |
 | overload, three quarters of the lookups missing | 382 MB/s of SDRAM, miss table at its bound of 7, 2,677 miss-full verdicts, passed or dropped as POLICY selects | `runs/long/README.md`, same run |
-| synthesis of the firewall image | 27,843 LUT4, 3,427 CCU2C, 1,867 DPR16X4, 30,395 FF, 140 DP16KD | `make pnr`'s synthesis, commit 930a339 |
-| full place and route, hold | no hold violation on any of four seeds (nextpnr's analysis with clock skew); all 31 crossing bounds met on seed 2; bitstream written | `runs/pnr/README.md` attempt 5, commit 930a339 |
+| synthesis of the firewall image | 27,770 LUT4, 3,394 CCU2C, 1,867 DPR16X4, 30,726 FF, 140 DP16KD | `make pnr`'s synthesis, commit 2658dae |
+| full place and route, hold and every clock but the context clock | no hold violation on any of four seeds (nextpnr's analysis with clock skew); clk125, the four receive clocks, qspi_clock and osc_25m met on seeds 1, 2 and 4; all 31 crossing bounds met on seed 2; bitstream written | `runs/pnr/README.md` attempt 6, commit 2658dae |
 | bank with its engine out of context at 125 MHz | 156.72, 172.27 and 161.50 MHz on seeds 1 to 3, speed grade 8; no hold violation | `runs/ooc/bank.md`, `make ooc UNIT=bank` at commit 316fcea |
 | context core out of context at 125 MHz, cold-tier unit replaced by its stand-in | 135.96, 137.82 and 148.39 MHz on seeds 1 to 3; no hold violation | `runs/ooc/ctx_core.md`, `make ooc UNIT=ctx_core` at commit 18861b3 |
 | cold-tier unit out of context at 125 MHz | 126.79 MHz on seed 3; seeds 1 and 2 miss (known issues) | `runs/ooc/cold_unit.md`, `make ooc UNIT=cold_unit` at commit 18861b3 |
@@ -70,16 +69,19 @@ was run and what was not.
 ### Known issues
 
 * The complete firewall image misses the context clock on every seed
-  (commit 930a339, `runs/pnr/README.md` attempt 5): 83.58, 86.17, 88.47
-  and 85.97 MHz against 93.75 MHz on seeds 1 to 4, and port 0's and
-  port 1's receive clocks reach only 118.51 to 121.57 MHz on seeds 1 and 2.
-  The failing paths are long wires across the device (a 5.28 ns net inside
-  port 1's reorder, 10.16 ns of routing in the cold-tier unit), not deep
-  logic, after the netlist grew by about 1,500 LUT4 with the aging scan
-  and the MDIO master. The release target is therefore not met. Hold is met
-  on all four seeds with nextpnr's own analysis, and all 31 crossing
-  bounds on seed 2. The image of commit 0e2b6bb, without aging and MDIO,
-  met every clock on seed 2 only.
+  (commit 2658dae, `runs/pnr/README.md` attempt 6): 85.90, 88.72, 87.67
+  and 88.81 MHz against 93.75 MHz on seeds 1 to 4. Every failing endpoint
+  is the cold-tier unit's read decision, from the registered write-back
+  search flags through 7 to 11 levels and one 2.3 to 3.0 ns net into the
+  SDRAM command register, the buffer's order count and the read stage
+  (review table R32). A registered hold flag would cut it at the cost of a
+  cycle on every tag read, which the unloaded miss limit of 491 ns does not
+  leave, so it was not done. Every other clock is met on seeds 1, 2 and 4;
+  on seed 3 port 1's receive clock reaches 109.45 MHz, because its parser
+  was placed across the device from its pins. The release target is
+  therefore not met. Hold is met on all four seeds, and all 31 crossing
+  bounds on seed 2. The slot take, the reorder occupancy, the receive paths
+  and the aging enable, which failed at commit 930a339, are fixed.
 * Router2 does not route the static placement (best stall point about
   3,000 overused wires), so `make pnr` uses router1, at about 35 minutes
   a seed. The hold figure on record is an estimate on direct flip-flop
