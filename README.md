@@ -83,13 +83,12 @@ was run and what was not.
   bounds on seed 2. The slot take, the reorder occupancy, the receive paths
   and the aging enable, which failed at commit 930a339, are fixed.
 * Router2 does not route the static placement (best stall point about
-  3,000 overused wires), so `make pnr` uses router1, at about 35 minutes
-  a seed. The hold figure on record is an estimate on direct flip-flop
-  to flip-flop nets without clock skew. `make pnr` now takes nextpnr's own
+  3,000 overused wires), so `make pnr` uses router1, at 45 to 75 minutes
+  a seed with four seeds side by side. `make pnr` takes nextpnr's own
   hold analysis, which runs for this device with the clock skew of every
   sink (`scripts/test_hold_check.sh` shows it failing on a shift register
   whose clock is left on general routing); it finds no violation on any
-  seed of commits eecda4c and 930a339. The pin timing of the RGMII,
+  seed of commits 930a339, 9ce5667, 18861b3 and 2658dae. The pin timing of the RGMII,
   SDRAM and QSPI interfaces is not analysed.
 * The cold-tier unit routes out of context at 124.42, 122.62 and 126.79
   MHz on seeds 1 to 3 at commit 18861b3 (10,080 LUT4, against the 6,000
@@ -126,9 +125,9 @@ was run and what was not.
   same-bank write ahead of each read and one refresh. In the full-load run
   at commit fa4b543, with a bound of 16, misses behind other SDRAM traffic
   took up to 8,352 ns and the run still met the 20 us crossing (13.92 us).
-  At the bound of 7 (commit 9c2f961) the minimum-frame run peaked at 5
+  At the bound of 7 (commit 18861b3) the minimum-frame run peaked at 5
   entries with no policy verdict, and the long-frame run's worst crossing
-  was 14.18 us. The overload run reached 382 MB/s, above the 350 MB/s
+  was 14.36 us. The overload run reached 382 MB/s, above the 350 MB/s
   that the budget takes as available.
 * The verdict deadline counts from the request's lookup pick, not from its
   acceptance by the context core, so a request that waits in the intake
