@@ -486,7 +486,11 @@ showed one failing path. `flow/path_report.py` lists every failing
 endpoint of a routed seed from the routed netlist and the routed delay of
 each net, which `flow/net_delays.py` reads inside nextpnr. On the four
 seeds of commit 930a339 it reproduced nextpnr's arrival at all 92,747
-same-clock endpoints to 0.000 ns. Its lists for 930a339 named two families
+same-clock endpoints to 0.000 ns. It was seen to fail on a report without
+its net timings, an unknown cell type, an unparsed clock event, a sink
+without a routed delay, a combinational loop and a shifted critical path,
+each planted by hand in copies of those files; CI does not run it, because
+it needs a routed design. Its lists for 930a339 named two families
 of context-clock failures and two of the receive clocks:
 
 | Seed (930a339) | ctx_clk failing endpoints | Worst group |
