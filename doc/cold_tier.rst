@@ -145,8 +145,13 @@ it to the table, so the handler sees a released entry two cycles after the
 miss table does.
 
 The read issuer picks the next entry that needs a read, in turn after the
-last one picked, searches the write-back buffer and decides, one cycle
-each. The entry's state and set are read from the pick register as the
+last one picked, searches the write-back buffer, reduces the search and the
+set holds to one hold flag and one hit flag, and decides, one cycle each.
+The check cycle keeps the search's or trees out of the command register's
+enables. A buffer slot freed by a write-done token in the search cycle can
+take a new write before the answer reads it, so the check drops it from the
+hits and the SDRAM, which has that write by then, answers the read. The
+entry's state and set are read from the pick register as the
 entry is loaded, so the search has its sector number in the next cycle.
 The pick is registered from the entries' read flags, with the issuer's own
 entry masked, since only the issuer takes an entry out of that set. The read flags are registered from the entries' next

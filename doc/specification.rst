@@ -149,14 +149,14 @@ and any wait behind earlier frames of the same port.
      - 0.06 us
    * - intake and lookup pick, with the other three ports ahead (19 cycles)
      - 0.20 us
-   * - miss with B = 7 misses ahead, (B + 2) x 779 ns
-     - 7.01 us
+   * - miss with B = 7 misses ahead, (B + 2) x 789 ns
+     - 7.10 us
    * - verdict crossing, context clock to clk125, and egress start
      - 0.08 us
    * - total
-     - 7.35 us
+     - 7.44 us
 
-The worst service time of one miss is 779 ns, from the cold unit's tag
+The worst service time of one miss is 789 ns, from the cold unit's tag
 read command to the data of its hot sector read. The table below derives it
 from the cycle counts of the design, with SDRAM cycles of 8 ns and context
 cycles of 10.67 ns. A crossing is counted with its first synchronizer edge
@@ -203,15 +203,15 @@ coincide.
      - 208.0
    * - cold unit from the tag data to the hot read command in the command
        FIFO: way compare, entry state, read pick, pick with the entry's set,
-       write-back buffer search, decision into the command register, FIFO
-       write
+       write-back buffer search, hold and hit flags, decision into the
+       command register, FIFO write
      -
-     - 7
-     - 74.7
+     - 8
+     - 85.3
    * - miss alone, two reads and the cold unit
      - 44
-     - 13
-     - 490.7
+     - 14
+     - 501.3
    * - a write to the same bank just activated ahead of each read
        (15-cycle bank busy time less the cycle it leads by), twice
      - 28
@@ -223,15 +223,15 @@ coincide.
      - 64.0
    * - worst service time of one miss
      - 80
-     - 13
-     - 778.7
+     - 14
+     - 789.3
 
 The bank busy time of a write (tRCD, seven more beats, tWR and tRP) covers
 the write-to-read bus spacing of 8 cycles, and the refresh waits for the
 same idle banks, so neither adds further. Refresh comes every 1,900
 cycles, so one miss meets at most one. With B misses ahead and two misses
 for the frame itself (a dirty eviction and its refetch), the bound B = 7
-keeps the verdict path at 7.35 us, below 7.79 us. B is the reset value of
+keeps the verdict path at 7.44 us, below 7.79 us. B is the reset value of
 MISS_BOUND.
 
 The aging scan delays misses in two ways. Its reads go ahead of the miss

@@ -640,9 +640,9 @@ Tests
    * - ``miss_service_unloaded``
      - 48 misses, each served with the SDRAM otherwise idle, on both links
        and both directions, every one a tag read and a hot sector read with
-       the dirty neighbour written back before the next, limit 491 ns
+       the dirty neighbour written back before the next, limit 502 ns
      - unloaded part of the worst service time of one miss
-     - pass, 480 ns
+     - pass, 491 ns
    * - ``reset_rx_idle_port``
      - receive domain of port 0 reset while ports 2 and 3 carry traffic, a
        frame and a host read in the first cycle after the reset, epoch
@@ -773,36 +773,38 @@ image compare found no error in that scenario, not that the timing which
 made the model fail was reached, because the bench controls the pins and
 not the pipeline.
 
-``miss_service_unloaded`` holds a miss served alone to 491 ns, the
+``miss_service_unloaded`` holds a miss served alone to 502 ns, the
 unloaded part of the worst service time of one miss in the specification
-(490.7 ns). The table compares the derivation with the bench, which prints
-each miss with ``TB_VERBOSE`` set.
+(501.3 ns). The table compares the derivation with the bench, which prints
+each miss with ``TB_VERBOSE`` set. The read stage's check cycle, which
+keeps the write-back search off the command register's enables, adds one
+context cycle to the hot read.
 
 .. list-table:: Miss served alone, derived against measured
    :header-rows: 1
 
    * - Part
      - Derived, worst phase (ns)
-     - Measured before (ns)
+     - Measured without the check cycle (ns)
      - Measured (ns)
    * - tag read command to tag data
      - 208.0
-     - 224
+     - 203
      - 203
    * - tag data to hot read command
-     - 74.7
-     - 85
+     - 85.3
      - 75
+     - 85
    * - hot read command to hot data
      - 208.0
-     - 224
+     - 203
      - 203
    * - miss
-     - 490.7
-     - 533
+     - 501.3
      - 480
+     - 491
 
-The earlier design registered the head command in the controller a cycle
+Before it measured 480 ns, the miss took 533 ns. The earlier design registered the head command in the controller a cycle
 after the FIFO showed it, passed each read through a queue of four before
 the read FIFO (two cycles), and loaded the picked entry's sector number in
 a cycle of its own in the read issuer. In the bench the command crossing

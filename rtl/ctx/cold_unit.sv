@@ -1251,12 +1251,13 @@ module cold_unit import ct_pkg::*; #(
 
   // ------------------------------------------------------------------
   // sdram reads: tag sector, then hot sector, answered by the write-back
-  // buffer when it holds the sector; pick, search and decide take a cycle
-  // each, and a decision waits in place for the command port
+  // buffer when it holds the sector; pick, search, check and decide take a
+  // cycle each, and a decision waits in place for the command port
 
   typedef enum logic [1:0] {
     READ_PICK,
     READ_SEARCH,
+    READ_CHECK,
     READ_DECIDE
   } read_stage_t;
 
@@ -1272,7 +1273,7 @@ module cold_unit import ct_pkg::*; #(
   logic set_busy;
   logic sequencer_on_set;
   logic search_hit;
-  logic [3:0] search_hit_groups;
+  logic [WRITE_BACK_SLOTS-1:0] search_freed;
   logic read_hold;
   logic read_hold_other;
   logic [3:0] pending_groups;
@@ -1334,7 +1335,9 @@ module cold_unit import ct_pkg::*; #(
       read_tag <= 1'b0;
       read_aging <= 1'b0;
       read_set <= '0;
-      search_hit_groups <= '0;
+      search_hit <= 1'b0;
+      search_freed <= '0;
+      read_hold <= 1'b0;
       read_hold_other <= 1'b0;
       pending_groups <= '0;
       search_stale <= 1'b0;
@@ -1366,16 +1369,26 @@ module cold_unit import ct_pkg::*; #(
             read_mask <= '0;
           end
         READ_SEARCH: begin
-          // the buffer's hit and pending flags are kept in four groups and
-          // ored at the decision, which takes the or trees off the compare
-          for (int group = 0; group < 4; group++) begin
-            search_hit_groups[group] <= wb_search_live[4 * group +: 4] != '0;
+          for (int group = 0; group < 4; group++)
             pending_groups[group] <= wb_search_match[4 * group +: 4] != '0;
-          end
           answer_candidates <= wb_search_live;
+          search_freed <= sdram_write_done_valid && !sdram_write_done_id[SDRAM_ID_BITS-1]
+              ? WRITE_BACK_SLOTS'(1) << sdram_write_done_id[$clog2(WRITE_BACK_SLOTS)-1:0] : '0;
           read_hold_other <= read_tag ? set_busy || sequencer_on_set || sequencer_on_set_next
               || (age_on_set && !read_aging) || age_on_set_next : evict_held != '0 || bank_evict_valid != '0;
           search_stale <= buffer_insert;
+          read_stage <= READ_CHECK;
+        end
+        // the hold and the hit are single flip-flops at the decision, which
+        // keeps the search's or trees out of the command register's enables.
+        // A slot freed in the search cycle can take an insert before the
+        // answer reads it, so it answers nothing and the sdram, which has
+        // its write by then, answers instead
+        READ_CHECK: begin
+          read_hold <= read_hold_other || (read_tag && (pending_groups != '0 || sequencer_on_set_next || age_on_set_next));
+          search_hit <= (answer_candidates & ~search_freed) != '0;
+          answer_candidates <= answer_candidates & ~search_freed;
+          search_stale <= search_stale || buffer_insert;
           read_stage <= READ_DECIDE;
         end
         // the answered slot is encoded here and read a cycle after the decision
@@ -1383,7 +1396,7 @@ module cold_unit import ct_pkg::*; #(
           wb_answer_slot <= encode_slot(answer_candidates);
           if (search_stale || (buffer_insert && !read_blocked && !read_answer && !read_issue)) read_stage <= READ_SEARCH;
           else if (read_blocked || read_answer || read_issue) read_stage <= READ_PICK;
-          if (read_tag && (sequencer_on_set_next || age_on_set_next)) read_hold_other <= 1'b1;
+          if (read_tag && (sequencer_on_set_next || age_on_set_next)) read_hold <= 1'b1;
         end
       endcase
     end
@@ -1393,11 +1406,9 @@ module cold_unit import ct_pkg::*; #(
   // hold takes the sequencer's set in every cycle of the decision
   logic read_clear;
   logic read_want;
-  assign read_hold = read_hold_other || (read_tag && pending_groups != '0);
   assign read_ready = read_stage == READ_DECIDE && !search_stale;
   assign read_clear = read_ready && !read_hold;
   assign read_blocked = read_ready && read_hold;
-  assign search_hit = search_hit_groups != '0;
   assign read_answer = read_clear && !read_tag && search_hit;
   assign read_want = read_clear && !search_hit;
   assign command_loadable = !sdram_command_valid || sdram_command_ready;
