@@ -47,7 +47,8 @@ model:
 
 faults: pack
 	SYNTH_JSON=$(abspath $(BUILD))/synth/firewall.json python3 scripts/planted_faults.py run --jobs 2 \
-		--checks tests/planted_checks.tsv --scratch $(abspath $(BUILD))/faults --logs $(abspath $(BUILD))/faults/logs
+		--checks tests/planted_checks.tsv --scratch $(abspath $(BUILD))/faults --logs $(abspath $(BUILD))/faults/logs \
+		$(if $(BASELINE_PASSED),--baseline-passed $(BASELINE_PASSED))
 
 long:
 	BUILD_DIR=$(abspath $(BUILD)) tests/run_long.sh

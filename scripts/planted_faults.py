@@ -774,6 +774,14 @@ def command_run(arguments):
 
     needed = sorted({row["check"] for row in rows if not equivalent(row) and row["check"] in checks})
     good = set()
+    # a caller that has just run a check on the same checkout may vouch for it
+    for name in arguments.baseline_passed or []:
+        if name not in needed:
+            print(f"FAIL      --baseline-passed names {name}, which no selected row uses")
+            return 1
+        needed.remove(name)
+        good.add(name)
+        print(f"baseline  {name} passed in the caller's run of the same checkout, not run again")
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         for name, status, output, seconds in pool.map(baseline, needed):
             if status == 0:
@@ -831,6 +839,8 @@ def main():
     run.add_argument("--timeout", type=int, help="time limit in seconds for every check")
     run.add_argument("--scratch", help="folder for the copies")
     run.add_argument("--logs", help="folder to keep each check's output")
+    run.add_argument("--baseline-passed", nargs="*", metavar="CHECK",
+                     help="checks that the caller ran on this checkout and saw pass")
 
     arguments = parser.parse_args()
     try:

@@ -14,7 +14,17 @@ missed=0
 declare -A miss_reason=()
 declare -A ran=()
 
-# a listed test reports MISS while it fails and fails the run once it passes
+# every process started below this script, deepest first
+stop_all() {
+  local child
+  for child in $(pgrep -P "$1"); do
+    stop_all "$child"
+    kill -TERM "$child" 2>/dev/null
+  done
+}
+
+# a listed test reports MISS while it fails and fails the run once it passes;
+# with FAIL_FAST set the first failure ends the run, for the planted faults
 result() {
   ran[$2]=1
   if [ -n "${miss_reason[$2]+set}" ]; then
@@ -29,6 +39,12 @@ result() {
   fi
   if [ "$1" = PASS ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
   echo "$1 $2${3:+ ($3)}"
+  if [ "$1" != PASS ] && [ -n "${FAIL_FAST:-}" ]; then
+    echo "FAIL_FAST set, the run stops at its first failure"
+    stop_all $$
+    echo "$passed passed, $failed failed, the rest not run"
+    exit 1
+  fi
 }
 
 finish() {
@@ -69,7 +85,7 @@ while read -r name reason; do
 done < "$known_list"
 
 # tools
-for tool in verilator g++ timeout make flock xargs; do
+for tool in verilator g++ timeout make flock xargs pgrep; do
   if ! command -v "$tool" >/dev/null; then
     result FAIL "tools" "$tool not found"
     finish
