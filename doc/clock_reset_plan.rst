@@ -13,53 +13,101 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 10 30 32
+   :widths: 14 16 11 9 26 24
 
    * - Clock
+     - Net in the design
      - Frequency
      - Period
      - Source
      - Used by
    * - ``osc``
+     - ``osc_25m``
      - 25 MHz
      - 40.0 ns
      - oscillator on A4 (ULC_GPLL0T_IN)
      - supervisor, PLL reference
    * - ``rx0`` to ``rx3``
+     - ``rgmii0_rxc`` to ``rgmii3_rxc``
      - 125 MHz
      - 8.0 ns
      - ``rgmiiP_rxc`` on a PCLKT pin of the PHY's bank
-     - receive MAC, parser, packet buffer write
+     - receive MAC, parser, packet buffer write, request FIFO write
    * - ``clk125``
+     - ``clk125``
      - 125 MHz
      - 8.0 ns
      - PLL CLKOP
-     - transmit MACs, packet buffer read, SDRAM controller
+     - transmit MACs, packet buffer read, transmit counters, SDRAM
+       controller
    * - ``clk125_tx90``
+     - ``clk125_tx90``
      - 125 MHz
      - 8.0 ns
-     - PLL CLKOS, 90 degrees after ``clk125``
-     - RGMII TXC forwarding only
+     - PLL CLKOS through a DCCA, 90 degrees after ``clk125``
+     - the four ODDRX1F cells that forward RGMII TXC
    * - ``clk_ctx``
+     - ``ctx_clk``
      - 93.75 MHz
      - 10.667 ns
      - PLL CLKOS2
-     - hot tier, engines, cold-tier unit, registers, aging
+     - context core, cold-tier unit, register block, statistics, MDIO
+       master
    * - ``clk_sdram_out``
+     - ``sdram_clock_global``
      - 125 MHz
      - 8.0 ns
-     - PLL CLKOS3, 210 degrees after ``clk125``
-     - ``sdram_clk`` forwarding only
+     - PLL CLKOS3 through a DCCA, 210 degrees after ``clk125``
+     - the ODDRX1F that forwards ``sdram_clk``
    * - ``qspi_sck``
+     - ``qspi_clock``
      - up to 50 MHz
      - 20.0 ns
-     - host SCK on G2 (PCLKT6_1), runs only during transfers
+     - host SCK on G2 (PCLKT6_1) through a DCCA, runs only during
+       transfers
      - QSPI front end
 
 The receive clocks are independent of each other and of ``clk125`` and may
 differ from it by up to 200 ppm. ``clk125`` and ``clk_ctx`` come from one VCO,
 but every path between them goes through a crossing listed below, so no path
-depends on their phase relation. The design uses ten primary clocks.
+depends on their phase relation. The supervisor's clock monitors also count
+the edges of each receive clock and of ``clk_ctx`` in their own clocks, in
+counters that are never reset (clock and reset crossings below). The routed
+design of seed 2 of the place-and-route run of commit 2658dae has ten DCCA
+buffers, one for each of the ten clocks.
+``constraints/elkton_ct.lpf`` constrains the six clock inputs, and nextpnr
+derives the four PLL outputs.
+
+.. list-table:: Routed maximum frequency, seed 2 of the run of commit 2658dae
+   :header-rows: 1
+
+   * - Clock
+     - Constraint (MHz)
+     - Routed (MHz)
+     - Result
+   * - ``clk_ctx``
+     - 93.75
+     - 88.72
+     - not met (review table R32)
+   * - ``clk125``
+     - 125
+     - 134.68
+     - met
+   * - ``rx0``, ``rx1``, ``rx2``, ``rx3``
+     - 125
+     - 149.59, 142.61, 157.18, 160.18
+     - met
+   * - ``qspi_sck``
+     - 50
+     - 92.80
+     - met
+   * - ``osc``
+     - 25
+     - 131.58
+     - met
+
+``clk125_tx90`` and ``clk_sdram_out`` clock only I/O cells with constant
+inputs, so nextpnr reports no figure for them.
 
 PLL settings
 ~~~~~~~~~~~~
@@ -339,162 +387,339 @@ of the host port.
 Clock crossings
 ---------------
 
-Every crossing uses one of three synchronizers:
+Every crossing uses one of four synchronizers:
 
 * An asynchronous FIFO with Gray-coded read and write pointers, each
-  synchronized by two flip-flops in the other domain. The writer sees the
-  FIFO full and the reader sees it empty while either side is in reset.
+  synchronized by two flip-flops in the other domain. Either side's reset
+  clears both sides at once through a reset synchronizer on each side, and
+  the writer sees the FIFO full and the reader sees it empty while either
+  side is in reset.
 * A four-phase request and acknowledge, each a level synchronized by two
-  flip-flops, with the data held stable by the sender from before the request
-  until the acknowledge.
-* A level or a Gray-coded counter synchronized by two flip-flops, for monitors
-  and alarms.
-
-Every first synchronizer stage must be placed next to its second stage, with
-a routed delay of at most 1.0 ns between them to leave the rest of the period
-for metastability to resolve. The bounds in the last column apply from the
-source register to the first stage. A Gray pointer bit must arrive within one
-period of the faster of the two clocks, so that two successive pointer values
-can never be seen out of order. Data held by a handshake must arrive within
-one period of the destination clock, so that it is stable before the
-synchronized request can be seen.
+  or three flip-flops, with the data held stable by the sender from before
+  the request until the acknowledge.
+* A toggle per event, or a level, synchronized by two flip-flops, with an
+  edge detector behind it for the toggles. Toggles and the clock monitors'
+  Gray counters are never reset, because a reset toggle would count an
+  event that never happened.
+* A reset synchronizer, which asserts asynchronously and releases through
+  two flip-flops of the destination clock.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 16 6 24 16 16
+   :widths: 24 16 6 24 14
 
    * - Crossing
      - Direction
      - Count
      - Synchronizer
      - Depth
-     - Bound
    * - request FIFO
      - rxP to ``clk_ctx``
      - 4
-     - asynchronous FIFO
+     - asynchronous FIFO, distributed RAM
      - 16 requests
-     - 8.0 ns
-   * - packet buffer
+   * - packet buffer data
      - rxP to ``clk125``
      - 4
-     - dual-clock block RAM, read pointer returned in Gray code
+     - dual-clock block RAM, ordered by the descriptor FIFO
      - 16 KiB
-     - 8.0 ns
    * - frame-descriptor FIFO
      - rxP to ``clk125``
      - 4
-     - asynchronous FIFO
+     - asynchronous FIFO, block RAM
      - 256 frames
-     - 8.0 ns
+   * - frame-release FIFO
+     - ``clk125`` to rxP
+     - 4
+     - asynchronous FIFO, distributed RAM
+     - 16 lengths
    * - verdict FIFO
      - ``clk_ctx`` to ``clk125``
      - 4
-     - asynchronous FIFO
+     - asynchronous FIFO, distributed RAM
      - 16 verdicts
-     - 8.0 ns
-   * - SDRAM command FIFO
+   * - SDRAM command FIFO, with write data
      - ``clk_ctx`` to ``clk125``
      - 1
-     - asynchronous FIFO
-     - 16 commands
-     - 8.0 ns
-   * - SDRAM write-data FIFO
-     - ``clk_ctx`` to ``clk125``
-     - 1
-     - asynchronous FIFO, block RAM
-     - 128 words (16 sectors)
-     - 8.0 ns
+     - asynchronous FIFO, distributed RAM
+     - 4 commands
    * - SDRAM read-data FIFO
      - ``clk125`` to ``clk_ctx``
      - 1
-     - asynchronous FIFO, block RAM
-     - 128 words (16 sectors)
-     - 8.0 ns
+     - asynchronous FIFO, distributed RAM
+     - 8 sectors
    * - SDRAM write-done FIFO
      - ``clk125`` to ``clk_ctx``
      - 1
-     - asynchronous FIFO
+     - asynchronous FIFO, distributed RAM
      - 16 tokens
-     - 8.0 ns
+   * - receive counter events
+     - rxP to ``clk_ctx``
+     - 20
+     - toggle
+     - none
+   * - transmitted frames
+     - ``clk125`` to ``clk_ctx``
+     - 4
+     - toggle
+     - none
    * - QSPI request with command, address and write data
      - ``qspi_sck`` to ``clk_ctx``
      - 1
-     - four-phase request
+     - four-phase request, three flip-flops reset to one
      - 1
-     - 10.6 ns
-   * - QSPI acknowledge with status and read data
+   * - QSPI acknowledge with refused flag and read data, register block
+       reset
      - ``clk_ctx`` to ``qspi_sck``
+     - 2
+     - four-phase acknowledge, level
      - 1
-     - four-phase acknowledge
+   * - counter snapshot read address (the held QSPI address)
+     - ``qspi_sck`` to ``clk_ctx``
      - 1
-     - 10.0 ns
-   * - statistics snapshot
-     - rxP and ``clk125`` to ``clk_ctx``
-     - 5
-     - four-phase, counters copied to a holding register
+     - held by the QSPI request
      - 1
-     - 10.6 ns
-   * - configuration fields
-     - ``clk_ctx`` to rxP and ``clk125``
-     - 5
-     - four-phase, shadow register taken on the request
-     - 1
-     - 8.0 ns
-   * - clock monitors
-     - rxP, ``clk125`` and ``clk_ctx`` to ``osc``
-     - 6
-     - 8-bit Gray counter
-     - none
-     - 8.0 ns (10.6 ns from ``clk_ctx``)
-   * - alarms (oldest lookup age per port, SDRAM read timeout, PLL lock)
-     - ``clk_ctx`` and PLL to ``osc``
-     - 6
+   * - STATUS bits (PLL lock, clocks in range, links in service, fault
+       hold)
+     - ``osc`` to ``clk_ctx``
+     - 8
      - level
      - none
-     - 40.0 ns
-   * - supervisor registers (hold-off, probe command, status)
+   * - probe command with its two link bits
      - ``clk_ctx`` to ``osc`` and back
-     - 2
+     - 1
      - four-phase
      - 1
-     - 40.0 ns and 10.6 ns
+   * - hold-off and probe window
+     - ``clk_ctx`` to ``osc``
+     - 32
+     - two flip-flops, taken when two successive samples agree
+     - none
+   * - engine fault, age over limit of each port
+     - ``clk_ctx`` to ``osc``
+     - 5
+     - level
+     - none
+   * - PLL lock
+     - PLL to ``osc``
+     - 1
+     - level
+     - none
+   * - clock monitors
+     - rxP and ``clk_ctx`` to ``osc``
+     - 5
+     - 12-bit Gray counter, sampled every ``osc`` cycle
+     - none
    * - MDIO data pins
      - pins to ``clk_ctx``
      - 2
-     - level
+     - level, reset to one
      - none
-     - none, the pins have no launch clock
-   * - reset requests
-     - ``osc`` and PLL lock to every domain, ``clk_ctx`` to ``clk125``
+   * - board reset
+     - pin to ``osc``
+     - 1
+     - reset synchronizer
+     - none
+   * - domain resets
+     - ``osc`` and PLL lock to every other domain, ``clk_ctx`` to
+       ``clk125``
      - 9
-     - asynchronous assertion, two-flip-flop release
+     - reset synchronizer
      - none
-     - one period of the destination
+   * - frame-path resets of each port
+     - rxP to ``clk_ctx`` and ``clk125``, ``clk_ctx`` and ``clk125`` to rxP
+     - 12
+     - reset synchronizer
+     - none
+   * - receive counter clear
+     - rxP to ``clk_ctx``
+     - 4
+     - reset synchronizer
+     - none
+   * - FIFO holds
+     - both sides of each asynchronous FIFO
+     - 38
+     - reset synchronizer
+     - none
 
-The depths follow from the rates. A frame-descriptor FIFO holds one entry for
-each minimum frame that fits in its 16 KiB packet buffer (16384 / 64 = 256).
-The request FIFO holds 16 requests, which covers a bank input blocked by the
-replay of a full miss table (about 16 entries) while a port delivers at most
-one request every 672 ns. The SDRAM FIFOs hold 16 sectors each way, one for
-each miss-table entry. The verdict FIFO
-needs only 16 entries because the reorder buffer in ``clk_ctx`` holds the
-rest. A clock monitor counter wraps after 256 cycles of its clock (2.0 us at
-125 MHz), far longer than the 40 ns between samples.
+The depths follow from the rates. A frame-descriptor FIFO holds one entry
+for each minimum frame that fits in its 16 KiB packet buffer
+(16,384 / 64 = 256). The request FIFO holds 16 requests, which covers a
+bank input blocked by the replay of a full miss table (16 entries) while a
+port delivers at most one request every 672 ns. The SDRAM command FIFO
+carries each write's sector with its command, and the controller counts
+the read-data FIFO's fill in its read credit, so that FIFO never refuses a
+sector. The verdict FIFO needs only 16 entries because the reorder buffer
+in ``clk_ctx`` holds the rest. A clock monitor counter wraps after 4,096
+cycles of its clock (33 us at 125 MHz), far longer than the 40 ns between
+samples and the 10 us window.
 
-Checking the bounds
-~~~~~~~~~~~~~~~~~~~
+A toggle carries one event per edge, so each of its levels must last
+longer than one destination period to be sampled. Two receive events of
+one counter are at least two receive cycles (16 ns) apart, and two
+transmitted frames at least 80 ``clk125`` cycles apart, against the
+10.667 ns of ``clk_ctx``. The held data of a four-phase crossing and the
+counter snapshot address must reach the destination within one
+destination period, so that they are stable before the synchronized
+request can be seen. The hold-off and probe-window words may be sampled
+while they change, and the supervisor takes a new value only when two
+successive samples agree. The MDIO pins have no launch clock.
 
-nextpnr has no false-path or max-delay constraint (its ``set_false_path`` is
-accepted and ignored) and it reports the worst path of each pair of clocks
-without a requirement. The bounds above are therefore checked by a script,
-planned and not yet written, that runs with the place-and-route flow. It
-reads the JSON report that nextpnr writes with ``--report`` and
-``--detailed-timing-report``, finds every crossing by the names of its source
-register and first synchronizer stage, adds the source clock-to-out to the
-routed net delay and compares the sum with the bound in the table. A crossing
-register that the script cannot find, or a report without net timings, is a
-failure. The naming pattern is fixed with the RTL.
+Routed bounds
+~~~~~~~~~~~~~
+
+nextpnr has no false-path or max-delay constraint and runs with
+``--ignore-rel-clk``, so it times no path between two clocks. The bounds
+are therefore checked by ``flow/crossing_check.py``, which ``make pnr``
+runs on the committed seed. It reads the ``detailed_net_timings`` section
+of the report that nextpnr writes with ``--report`` and
+``--detailed-timing-report``, takes every register-driven net whose sink is
+clocked by another clock, and compares the worst arrival at such a sink
+(source clock-to-out and routed delay, with any logic between) with the
+bound of the clock pair in ``constraints/crossings.txt``. A clock pair
+without a bound, a bound exceeded, a report without the section or a
+report with no crossing at all fails the check. A Gray pointer bit must
+arrive within one period of the faster clock, so that two successive
+pointer values are never seen out of order, and held data within one
+period of the destination. Nets into asynchronous set and reset inputs,
+and pins, carry no clock event, so the check does not see them.
+
+The check was run on all four seeds of the place-and-route run of commit
+2658dae (``python3 flow/crossing_check.py ROUTED REPORT
+constraints/crossings.txt``). It passed on each, with 31 clock pairs.
+Seed 2 is the committed seed. The table gives the worst arrival in ns over
+the nets of each pair, and over the four ports for the receive clocks.
+
+.. list-table:: Routed crossing delays, run of commit 2658dae
+   :header-rows: 1
+
+   * - Launch
+     - Capture
+     - Bound
+     - Nets
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - rxP
+     - ``clk_ctx``
+     - 8.0
+     - 56
+     - 2.43
+     - 2.63
+     - 1.97
+     - 2.40
+   * - ``clk_ctx``
+     - rxP
+     - 8.0
+     - 52
+     - 3.12
+     - 3.95
+     - 3.21
+     - 3.53
+   * - rxP
+     - ``clk125``
+     - 8.0
+     - 72
+     - 3.92
+     - 3.77
+     - 3.93
+     - 3.70
+   * - ``clk125``
+     - rxP
+     - 8.0
+     - 64
+     - 3.82
+     - 4.48
+     - 4.10
+     - 4.37
+   * - ``clk_ctx``
+     - ``clk125``
+     - 8.0
+     - 48
+     - 3.81
+     - 3.40
+     - 3.40
+     - 3.19
+   * - ``clk125``
+     - ``clk_ctx``
+     - 8.0
+     - 44
+     - 4.28
+     - 4.48
+     - 4.58
+     - 4.30
+   * - ``qspi_sck``
+     - ``clk_ctx``
+     - 10.6
+     - 81
+     - 3.99
+     - 4.52
+     - 4.65
+     - 4.18
+   * - ``clk_ctx``
+     - ``qspi_sck``
+     - 10.0
+     - 67
+     - 5.40
+     - 5.76
+     - 5.02
+     - 5.32
+   * - ``clk_ctx``
+     - ``osc``
+     - 10.6
+     - 54
+     - 3.59
+     - 3.83
+     - 4.51
+     - 4.14
+   * - ``osc``
+     - ``clk_ctx``
+     - 10.6
+     - 15
+     - 2.71
+     - 4.25
+     - 4.39
+     - 3.43
+   * - rxP
+     - ``osc``
+     - 8.0
+     - 48
+     - 1.14
+     - 1.12
+     - 1.14
+     - 1.13
+   * - ``osc``
+     - rxP
+     - 8.0
+     - 8
+     - 2.24
+     - 3.21
+     - 2.34
+     - 2.88
+   * - ``osc``
+     - ``clk125``
+     - 8.0
+     - 2
+     - 2.07
+     - 2.08
+     - 2.30
+     - 3.13
+
+``constraints/crossings.txt`` also bounds ``clk125`` to ``osc`` and
+``osc`` to ``qspi_sck``, which have no net in this design. The check does
+not report a bound that no net uses.
+
+Every first synchronizer stage must be placed next to its second stage,
+with a routed delay of at most 1.0 ns between them, to leave the rest of
+the period for metastability to resolve. No flow step checks this, and the
+routed design does not meet it. In the routed net delays of seed 2
+(written by ``flow/net_delays.py`` in the same run), 42 of the 406 nets
+from a first stage to its second stage (nets named ``*_meta`` and
+``stages[0]``) are longer than 1.0 ns. The longest are the receive counter
+toggles of port 3 in ``clk_ctx`` (3.21 ns), the age synchronizers in
+``osc`` (2.77 ns) and the transmit counter toggles in ``clk_ctx``
+(2.52 ns).
 
 Listing failing paths
 ~~~~~~~~~~~~~~~~~~~~~

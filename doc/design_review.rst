@@ -179,3 +179,18 @@ test is named only where it exists.
      - minor
      - The selection refuses bench cases.
      - ``tests/run_tests.sh`` (fails the run on a bench case name)
+   * - R34
+     - An engine restart resets the SDRAM controller in the middle of a write burst, which releases the data pins, so the words of that sector not yet written are undefined and the context it belongs to is damaged. Found by reading the RTL. The testbench takes its reference image from the SDRAM model at each restart, so a cut sector is not detected.
+     - moderate
+     - Open. A restart must let a started burst finish before the controller enters reset.
+     - not tested
+   * - R35
+     - The QSPI pins are sampled and driven by fabric flip-flops, not by I/O registers as the shell chapter assumed, so the QSPI budget taken from I/O-register delays was optimistic.
+     - moderate
+     - The interface timing budget uses the routed pad-to-register delays of the committed seed.
+     - interface timing budget of the QSPI port
+   * - R36
+     - The clock and reset plan requires at most 1.0 ns between the first and second stage of a synchronizer. On seed 2 of commit 2658dae, 42 of 406 first-stage nets are longer (worst 3.21 ns, port 3's receive-counter toggles), and no check reads it.
+     - minor
+     - Open. The target is kept and stands unmet.
+     - not checked

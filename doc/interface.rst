@@ -40,8 +40,9 @@ Heartbeats
 link is in service. A heartbeat that holds its level for more than 100 us
 releases the link's relays, which join the two line jacks of the link. The
 tracker stops a heartbeat within 1 ms of a fault in service. The faults,
-the hold-off and the probe window are described in the chapter on resets
-and supervision.
+the hold-off and the probe window are described in the sections
+Resets and supervision and Bypass recovery of the specification, and in
+the supervisor section of the shell chapter.
 
 QSPI protocol
 -------------
@@ -108,10 +109,35 @@ running SCK slower gets more margin.
 Registers
 ---------
 
-All registers are 32 bits wide at word-aligned byte addresses. Unlisted
-addresses read as 0. A write to a read-only or unlisted address is refused.
-The reset values apply after a board reset and after a loss of PLL lock. An
-engine restart keeps every register, counter and snapshot.
+All registers are 32 bits wide at word-aligned byte addresses and are held
+in the register block, in the context clock. A read has no side effect.
+Unlisted and unaligned addresses read as 0, and so do the bits that a
+register does not list. A write to a read-only, unlisted or unaligned
+address is refused (0xA4) and changes nothing. A write takes effect in one
+register cycle, so every field of a register changes at the same edge, and
+the ready status of the write is sent only after that edge. The reset
+values apply after a board reset and after a loss of PLL lock. An engine
+restart and a reset of the context domain alone keep every register,
+counter and snapshot, with the exceptions given for FLUSH and AGE_POSITION.
+
+.. list-table:: Access types
+   :header-rows: 1
+
+   * - Type
+     - Read
+     - Write
+   * - RO
+     - the value
+     - refused
+   * - RW
+     - the stored value, unless the register's row gives another
+     - accepted, unless the register's row gives a refusal
+   * - WO
+     - 0
+     - accepted, acts on the bits set
+   * - RW1C
+     - the value
+     - accepted, clears the bits written as 1
 
 .. list-table:: Register map
    :header-rows: 1
@@ -129,13 +155,13 @@ engine restart keeps every register, counter and snapshot.
    * - 0x000004
      - IMAGE
      - RO
-     - see contents
+     - 0x00000001 (firewall image)
      - bits 7:0 format version (1), bit 8 meter image, bit 9 VLAN ID in the key
    * - 0x000010
      - POLICY
      - RW
      - 0x00010B06
-     - pass bits, table below
+     - pass bits, table below. The other bits read 0 and ignore writes
    * - 0x000014
      - DEADLINE
      - RW
@@ -150,27 +176,37 @@ engine restart keeps every register, counter and snapshot.
      - MISS_BOUND
      - RW
      - 7
-     - bits 4:0 miss-table entries that may be in use, 1 to 16
+     - bits 4:0 miss-table entries that may be in use, 1 to 16. A write of
+       0 stores 1 and a write above 16 stores 16, and reads return the
+       stored value
    * - 0x00001C
      - SDRAM_TIMEOUT
      - RW
      - 2000
      - bits 15:0 SDRAM read response timeout in context-clock cycles
-   * - 0x000020 + 4s
+       (21.3 us)
+   * - 0x000024 to 0x000044
      - TIMEOUT_s
      - RW
-     - firewall defaults
-     - bits 14:0 timeout in seconds of TCP state *s*, 1 to 9
+     - table below
+     - bits 14:0 idle timeout in seconds of TCP state *s* (1 to 9) at
+       0x000020 + 4\ *s*
    * - 0x000060
      - FLUSH
      - RW
      - 0
-     - write bit 0 = 1 to start a flush, refused while the engine is in reset; read bit 0 busy, bit 1 completed since the last start
+     - write bit 0 = 1 to start a flush, or to start it again from the
+       first entry while one runs. A write is refused while the engine is in
+       reset. Read bit 0 busy, bit 1 completed since the last start. Both
+       bits are cleared by an engine restart
    * - 0x000064
      - STATUS
      - RO
      - 0
-     - bit 0 PLL locked, bits 4:1 receive clock of port 0 to 3 in range, bit 5 link A in service, bit 6 link B in service, bit 7 engine fault, bit 8 flush busy
+     - bit 0 PLL locked, bits 4:1 receive clock of port 0 to 3 in range,
+       bit 5 link A in service, bit 6 link B in service, bit 7 engine fault
+       (the context core's fault or the supervisor's fault hold), bit 8
+       flush busy
    * - 0x000068
      - FAULT_CLEAR
      - WO
@@ -200,12 +236,15 @@ engine restart keeps every register, counter and snapshot.
      - AGE_INTERVAL
      - RW
      - 22888
-     - bits 23:0 context-clock cycles from the start of one aging set scan to the next; 0 stops the scan (32,768 sets take 8.0 s at the reset value)
+     - bits 23:0 context-clock cycles from the start of one aging set scan
+       to the next. 0 stops the scan. 32,768 sets take 8.0 s at the reset
+       value
    * - 0x000088
      - AGE_POSITION
      - RW
      - 0
-     - bits 14:0 the next set to scan; a write moves the scan there
+     - bits 14:0 the next set to scan. A write makes the written set the
+       next one. An engine restart returns it to 0
    * - 0x00008C
      - AGED
      - RO
@@ -215,27 +254,32 @@ engine restart keeps every register, counter and snapshot.
      - MDIO_COMMAND
      - RW
      - 0
-     - bits 15:0 write data, 20:16 register address, 25:21 PHY address, bit 26 read (1) or write (0), bit 27 side (0 link A, 1 link B). A write starts a frame, and a write while MDIO_STATUS bit 0 is set is refused
+     - bits 15:0 write data, 20:16 register address, 25:21 PHY address,
+       bit 26 read (1) or write (0), bit 27 side (0 link A, 1 link B). A
+       write starts a frame, and a write while MDIO_STATUS bit 0 is set is
+       refused. A read returns the last accepted command
    * - 0x000094
      - MDIO_STATUS
      - RO
      - 0
-     - bit 0 busy, bit 1 no answer on the last read, bits 31:16 data of the last read
+     - bit 0 busy, bit 1 no answer on the last read, bits 31:16 data of the
+       last read
    * - 0x0000A0
      - IRQ_STATUS
      - RW1C
      - 0
-     - bits 7:0 event flags, table below. Writing 1 to a bit clears it
+     - bits 7:0 event flags, table below
    * - 0x0000A4
      - IRQ_ENABLE
      - RW
      - 0
      - bits 7:0 enable of the matching IRQ_STATUS bit
-   * - 0x000100 + 0x100p + 8i
+   * - 0x000100 + 0x100\ *p* + 8\ *i*
      - COUNTER_p_i
      - RO
      - 0
-     - 64-bit snapshot of counter *i* of port *p*, low word first
+     - 64-bit snapshot of counter *i* (0 to 23) of port *p* (0 to 3), low
+       word at the address and high word at the address + 4
 
 .. list-table:: POLICY bits (1 passes the frame)
    :header-rows: 1
@@ -274,27 +318,84 @@ engine restart keeps every register, counter and snapshot.
      - pickup enable (not a pass bit)
      - 1
 
-A request takes the class pass bits and ``pickup_enable`` in the cycle it
-enters the context domain, when the context core takes it from its port's
-request FIFO. It keeps these values through the banks, the miss table and
-its replay after a fill, so the decision to allocate a way on pickup and
-the engine's verdict always use the same value. The other settings are
-read where they are used, and a request already in the context domain
-when one of them changes may see either value.
+.. list-table:: TIMEOUT_s reset values (the firewall's defaults)
+   :header-rows: 1
 
-.. list-table:: Where a request reads its settings
+   * - *s*
+     - State
+     - Address
+     - Reset (s)
+   * - 1
+     - SYN_SENT
+     - 0x000024
+     - 120
+   * - 2
+     - SYN_SENT2
+     - 0x000028
+     - 120
+   * - 3
+     - SYN_RECV
+     - 0x00002C
+     - 60
+   * - 4
+     - ESTABLISHED
+     - 0x000030
+     - 7,200
+   * - 5
+     - FIN_WAIT_0
+     - 0x000034
+     - 120
+   * - 6
+     - FIN_WAIT_1
+     - 0x000038
+     - 120
+   * - 7
+     - LAST_ACK
+     - 0x00003C
+     - 30
+   * - 8
+     - TIME_WAIT
+     - 0x000040
+     - 120
+   * - 9
+     - CLOSE
+     - 0x000044
+     - 10
+
+Each setting is read where it is used, at the point given below.
+
+.. list-table:: Where each setting is read
    :header-rows: 1
 
    * - Setting
      - Read
    * - POLICY bits 5:1 and 16
-     - when the request enters the context domain
+     - when the request enters the context domain, and kept with the
+       request through the banks, the miss table and its replay
    * - TIMEOUT_s
-     - by the engine when it evaluates the request
+     - by the engine when it evaluates the request, and by the aging scan
+       when it judges a way
    * - POLICY bits 8, 10 and 11, MISS_BOUND, SDRAM_TIMEOUT
      - by the cold-tier unit when it admits the miss or gives the verdict
    * - POLICY bit 9, DEADLINE
-     - by the context core's deadline check while the request waits
+     - by the reorder's deadline check in every cycle while the request
+       waits
+   * - AGE_INTERVAL
+     - by the aging scan in every cycle while it waits to start the next
+       set
+   * - AGE_POSITION
+     - by the aging scan when it starts the next set
+   * - HOLDOFF, PROBE_WINDOW
+     - by the supervisor, which takes a new value when two successive
+       samples agree and loads it into a link's timer when the link enters
+       bypass (HOLDOFF) or a probe (PROBE_WINDOW)
+
+Counters
+--------
+
+Each port has 24 counters of 64 bits. The host reads them only through
+their snapshot, which a SNAPSHOT write refreshes. The verdict reasons are
+those of the data formats chapter.
 
 .. list-table:: Counters of each port
    :header-rows: 1
@@ -302,43 +403,66 @@ when one of them changes may see either value.
    * - Index
      - Counter
      - Clock
+     - Cleared by
    * - 0
      - frames received with good FCS and length
      - receive
+     - register block reset, receive domain reset
    * - 1
      - FCS errors
      - receive
+     - register block reset, receive domain reset
    * - 2
      - runts
      - receive
+     - register block reset, receive domain reset
    * - 3
      - giants
      - receive
+     - register block reset, receive domain reset
    * - 4
-     - frames dropped on a full packet buffer
+     - good frames refused by the packet buffer (no room, 256 frames held,
+       or the request FIFO full), or ending while the port restarts
      - receive
+     - register block reset, receive domain reset
    * - 5
      - frames transmitted on the partner port
      - transmit
+     - register block reset
    * - 6
      - verdicts pass
      - context
+     - register block reset
    * - 7
      - verdicts drop
      - context
+     - register block reset
    * - 8 + r
      - verdicts with reason *r*, 0 to 13
      - context
+     - register block reset
    * - 22
      - engine verdicts that arrived after a deadline verdict
      - context
+     - register block reset
    * - 23
      - verdicts discarded for an old epoch
      - context
+     - register block reset
 
-The counters of one SNAPSHOT write are taken one after another, not at one
-instant, within 1 us of the write (2 us if the previous SNAPSHOT write was
-less than 1 us earlier), and reads return them from then on.
+The receive domain of a port is reset while the PLL is unlocked, during
+the start-up hold and while its receive clock is out of range, so counters
+0 to 4 of a port restart from zero after every such event. The snapshot
+keeps the values of the last sweep until the next SNAPSHOT write. Until
+the first sweep after a register block reset, every counter reads 0.
+
+A SNAPSHOT write starts a sweep in which every counter is taken, one after
+another, between 2 and 49 context-clock cycles after the register cycle of
+the write. The new snapshot is returned by every read whose register cycle
+comes 52 or more cycles after that of the SNAPSHOT write (555 ns). Until
+then a read returns the previous snapshot in full. A SNAPSHOT write during
+a sweep starts one more sweep when the first ends, so its snapshot is
+complete within 104 cycles (1.11 us).
 
 MDIO
 ----
@@ -356,7 +480,6 @@ the cycle after the register cycle of that write until the frame ends. A
 write to MDIO_COMMAND while the bit is set is refused with status 0xA4 and
 changes nothing, like a write to a read-only register, so the host must
 poll the busy bit or wait for the MDIO interrupt before the next command.
-MDIO_COMMAND reads back the last accepted command.
 
 .. list-table:: Frame, first bit first
    :header-rows: 1
@@ -433,7 +556,7 @@ answer) is set when the second turnaround bit is high, which means that
 no PHY at that address drove the line and the pull-up held it. Bits 31:16
 hold the 16 data bits taken from the line in either case, so a read
 without an answer returns 0xFFFF. A write leaves bits 31:16 and bit 1 as
-they were. A reset of the context domain stops a frame at once, releases
+they were. A register block reset stops a frame at once, releases
 both MDIO pins and drives both MDC pins low. A PHY that was sending read
 data at that instant keeps its output until MDC runs again, so the host
 should repeat the interrupted command, whose preamble clocks the PHY back
@@ -447,8 +570,9 @@ IRQ_ENABLE bit, and low otherwise. It is a level, driven from a register in
 the context clock one cycle after IRQ_STATUS changes. An event sets its
 IRQ_STATUS bit whether or not it is enabled, and the bit stays set until
 the host writes 1 to it. An event in the same cycle as the clearing write
-sets the bit again. A reset of the context domain clears IRQ_STATUS and
-IRQ_ENABLE, and an engine restart keeps them.
+sets the bit again. A register block reset clears IRQ_STATUS and
+IRQ_ENABLE, and an engine restart or a reset of the context domain alone
+keeps them.
 
 .. list-table:: IRQ_STATUS bits
    :header-rows: 1
@@ -469,8 +593,11 @@ IRQ_ENABLE, and an engine restart keeps them.
      - a policy verdict was given on any port
      - a verdict with reason 6 to 10 is handed to its port
    * - 4
-     - a receive domain entered reset
-     - the frame path of any port enters reset, for any cause (a receive clock out of range, a receive-domain reset, a reset of ``clk125`` or of the context clock); a port already in reset when the register block leaves reset is no event
+     - the frame path of a port entered reset
+     - the frame path of any port enters reset, for any cause (its receive
+       domain reset, a reset of ``clk125`` or of the context domain, an
+       engine restart). A port already in reset when the register block
+       leaves reset is no event
    * - 5
      - a statistics counter passed 2^63
      - a fold carries a count from below 2^63 to 2^63 or above
@@ -486,41 +613,308 @@ synchronizers, so their events are seen in IRQ_STATUS at most four
 context-clock cycles after the supervisor's register changes. The other
 events arise in the context clock and set their bit within two cycles.
 
-What is seen at the ports
--------------------------
+The frame path of a port enters reset through a register on its receive
+clock. When the receive clock stops, the frame path therefore enters reset,
+and bit 4 is set, only at the first edge of the returning clock (review
+table R26).
 
-Wherever two requests can meet on one context, the outcome is given in the
-coherence chapter. At the ports this means:
+Concurrent requests
+-------------------
 
-* the frames of one ingress port leave in arrival order, each with its own
-  verdict;
-* the updates of one ingress port to one context are applied in arrival
-  order;
-* two ports updating one context within the forwarding window commit in
-  an order that is free, and the verdicts are those of that commit order;
-* a flush completes only after every dirty context has reached the SDRAM.
+Wherever two requests can meet on one address or resource, the outcome is
+given below, or the order is stated to be free. Where it is free, each of
+the outcomes listed can occur, and a testbench must accept any of them.
+The rules inside the context domain behind these outcomes are in the
+coherence chapter.
 
-Engine restart
---------------
+Both directions of one connection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both directions of a connection share one key, one context and one hot
+entry. The bank applies every update to the newest copy of the entry,
+taken from its pipeline or its block RAM, so no update is lost at any
+spacing of the two requests. The updates to one context commit in the
+order in which their requests pass the context core's lookup register,
+and each frame's verdict is the engine's verdict on the context as the
+updates committed before it left it.
+
+The requests of one port pass the lookup register in the order of their
+frames. The lookup register takes the ports' requests in turn, so between
+two ports the order is free for requests that wait in the context domain
+at the same time. A request that enters the context domain after the other
+port's request has passed the lookup register commits after it. In the
+firewall the free order can change a verdict, for example a SYN-ACK
+committed before its SYN is dropped with reason no_context.
+
+``same_entry_spacing`` (both orders, 0 to 24 byte times apart),
+``model_forwarding_window`` and ``hammer_shared_entries`` show this. The
+scoreboard applies each evaluation to the reference image in the design's
+commit order and checks each port's own order.
+
+Requests of one key while it misses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A key that misses gets one miss-table entry, and every later request of
+that key, from either port, waits on it in the order of the lookup
+register. After the fill they are evaluated in that order before any
+request that arrives later, including one that arrives during their
+replay. A miss that finds no way settles its waiting requests in order,
+allocating a way for the first one that may allocate (a SYN alone, or an
+ACK alone with pickup on), so every waiting request gets exactly one
+verdict and none starts a miss of its own. ``model_replay_same_port``,
+``model_replay_joiner``, ``model_racing_miss_order``,
+``model_fence_placement`` and ``model_settle_queue`` show this.
+
+A new miss finds the miss table full when MISS_BOUND entries are in use.
+Its request then gets the miss-full verdict (reason 7, POLICY bit 8) and
+its context is not changed, while requests of keys that already have an
+entry still join them. A request that is still unresolved when its
+deadline passes gets the deadline verdict (reason 8, POLICY bit 9) at the
+cycle given for DEADLINE, and its evaluation still updates the context
+when its fill arrives. An evaluation that reaches the
+reorder in the same cycle as the deadline verdict, or later, is counted in
+counter 22 and does not change the frame's verdict. ``miss_full_deadline``
+shows both.
+
+Two keys on one hot entry or one set
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Requests of the key that holds a hot entry go on hitting while another key
+of the same entry or set misses. The victim is read at the fill, so it is
+written back with every update committed before the fill, and a request of
+the victim key after the fill misses and finds those updates. A second
+missing key of the same entry starts its own SDRAM reads at once.
+
+Two keys that miss on one set at the same time and may both allocate take
+two different ways. Which key takes the lower way is free. A key finds the
+set full, and gets the table-full verdict (reason 9, POLICY bit 10), only
+when all four ways are valid in the set's tag sector.
+``hot_index_two_keys``, ``hot_index_three_keys``,
+``model_victim_at_fill``, ``evict_refetch`` and
+``model_allocate_same_set`` show this.
+
+Write-back and refetch of one sector
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A dirty context that is evicted and requested again before its write has
+reached the SDRAM is answered from the write-back buffer with its newest
+copy. Two writes of one sector reach the SDRAM in the order in which they
+were placed, and a freed way's writes reach it before those of a key that
+allocates the way again. ``model_refetch_write_back`` shows the buffer
+answers (7 in the case), and the cold-tier unit test shows them with writes
+held for 150 cycles.
+
+Aging and traffic on one set
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The aging scan judges each valid way of a set by the newest copy of its
+context. A connection whose context is hot is judged in the bank, in one
+operation that also removes the entry when it has expired, so a frame of
+that connection meets the scan in one of two ways, and the order is free:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame reaches the bank
+     - Outcome
+   * - before the scan's operation on the entry
+     - the frame is evaluated on the context and refreshes its last-seen
+       time, and the way stays valid
+   * - after the scan removed the entry
+     - the frame misses, waits until the set's tag write has reached the
+       SDRAM, finds no way and is settled as a connection with no context,
+       or allocates a new way when it may
+
+A miss of the set that has read its tag sector is served before the scan
+takes the set, and misses that come later wait until the scan has written
+the tag sector. AGED counts one for each way that the scan frees.
+``model_aging_hot_hit``, ``model_aging_miss_tag_read`` and
+``aging_mid_traffic`` show this.
+
+Flush and traffic
+~~~~~~~~~~~~~~~~~
+
+A flush writes every dirty hot entry back and keeps it in the hot tier.
+Lookups go on during a flush. A context that an update changes after the
+flush has passed its entry is dirty again when the flush completes, so the
+SDRAM holds every committed update only when no frame arrives and no
+request is in flight from the FLUSH write until FLUSH bit 1 is set. FLUSH
+bit 0 falls when every entry has been passed, no miss is outstanding, the
+write-back buffer is empty and the aging scan holds no set, so under heavy
+traffic a flush completes at the first moment that no miss is outstanding.
+A FLUSH write during a flush starts the pass again from the first entry,
+and one completion is reported for both. ``hammer_shared_entries`` flushes
+during traffic and every case ends with a flush of quiet ports and the
+image compare.
+
+Host writes and the settings in use
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A host write of a setting takes effect at the edge that ends its register
+cycle. Each setting is read at the point given in the table of settings
+above, so a request already in the context domain when a setting changes
+may see either value, except that POLICY bits 5:1 and 16 never change for
+a request once it has entered. A frame whose last byte arrives after the
+master has read the ready status of the write is always judged with the
+new value, because its request is formed only at the end of the frame.
+Lowering MISS_BOUND below the number of entries in use releases no entry,
+and new misses are refused until fewer entries than the new bound are in
+use. A new DEADLINE applies at once to the requests that already wait. An
+AGE_POSITION write while the scan holds a set lets that set finish and
+makes the written set the next one, and an AGE_INTERVAL below the time
+already waited starts the next set at once. ``registers_policy`` changes
+POLICY under traffic, ``pickup_mid_stream`` turns pickup on while unknown
+connections stream, and the aging cases move the stopped scan with
+AGE_POSITION and start it with AGE_INTERVAL.
+
+Counters, snapshots and clears
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An event is counted by its pre-counter in the statistics block two
+context-clock cycles after a verdict handshake, and three to five cycles
+after a receive or transmit event in its own clock. An event counted
+before the register cycle of a SNAPSHOT write is in that snapshot, one
+counted more than 49 cycles after it is not, and for one counted in
+between the order is free, so it is in this snapshot or only in the next.
+Outside a clear, no event is lost or counted twice. The low and high words
+of a counter are two reads, and they belong to one snapshot unless a
+SNAPSHOT write ends a sweep between them, so the host must not write
+SNAPSHOT between the two reads.
+
+While a receive domain reset clears counters 0 to 4 of its port, the
+events that reach them are discarded, except in the last cycle of the
+clear, where they are counted after it. An event of a frame that ended
+just before its receive domain entered reset may therefore be lost. The
+clear changes the snapshot only at the next SNAPSHOT write.
+``tb_statistics`` checks snapshots during traffic, reads during a sweep,
+a second SNAPSHOT write during a sweep and receive clears of seven cycles
+and of one cycle while every counter counts, and ``tb_statistics_reset``
+checks counting from the first cycle after a register block reset.
+
+Engine restart and requests in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The supervisor restarts the context engine after an engine fault or a lost
-lookup, and a reset of the context domain alone restarts it in the same way.
-The host registers, the counters and their snapshots keep their values. The
-engine loses every context update that was still in the hot tier or in the
-write-back buffer, and every frame that was buffered, requested or given a
-verdict and not yet sent, without counting it. Good frames that arrive while
-a port restarts are counted in counter 4.
+lookup, and a reset of the context domain alone restarts it in the same
+way. The restart resets the context core, the frame path of every port
+(its request FIFO, packet buffer accounting, descriptor and verdict FIFOs)
+and the SDRAM subsystem. The receive MACs keep running. The host
+registers, the counters and their snapshots keep their values, except
+FLUSH and AGE_POSITION.
 
-After the restart a connection sees the context that the SDRAM holds, which
-is its state at its last eviction or flush, or no context if it was never
-written back. A connection whose allocation wrote its tag sector but whose
-hot sector was never written back keeps its way valid, so its set has one
-free way fewer. Its next segments are judged against that context, so a
-connection whose later updates were lost may have segments dropped as out
-of window, and a connection with no context is dropped (reason 4) unless
-pickup is on. The ports restart their epochs and sequence numbers, so no
-verdict of a request from before the restart is given to a frame after it.
+.. list-table:: Requests in flight at an engine restart
+   :header-rows: 1
 
-A flush that a restart cuts short never reads as completed, and a FLUSH
-write while the engine is in reset is refused (0xA4). The host must start
-the flush again once the restart has ended.
+   * - Request
+     - Outcome
+   * - frame buffered, requested, waiting on a miss or given a verdict and
+       not yet sent
+     - lost with no verdict and no count
+   * - frame being sent
+     - finished from the packet buffer
+   * - frame ending while its port restarts
+     - refused and counted in counter 4
+   * - SDRAM read in flight
+     - its answer never reaches the restarted cold-tier unit, because the
+       SDRAM controller restarts with it
+   * - hot entry updated since its last write-back, write-back buffer
+       entry, SDRAM write not yet issued
+     - lost
+   * - SDRAM write burst under way
+     - cut, and the words of that sector that were not yet written are
+       undefined
+   * - flush
+     - cut short, never reads as completed, and a FLUSH write is refused
+       while the engine is in reset
+   * - aging set between its tag read and its tag write
+     - abandoned, and the scan starts again at set 0. A way that AGED
+       counted but whose tag write had not reached the SDRAM stays valid
+       and is counted again when a later pass frees it
+   * - allocation whose tag sector was written but whose hot sector was not
+     - the way stays valid in state NONE and costs its set a way until a
+       board reset (review table R28)
+
+After the restart a connection sees the context that the SDRAM holds,
+which is its state at its last eviction or flush, or no context if it was
+never written back. Its next segments are judged against that context, so
+a connection whose later updates were lost may have segments dropped as
+out of window, and a connection with no context is dropped (reason 4)
+unless pickup is on. The ports restart their epochs and sequence numbers,
+so no verdict of a request from before the restart is given to a frame
+after it. The tag sectors are not cleared after a restart.
+
+``engine_restart_keeps`` shows the kept registers, counters and SDRAM
+contexts, with a context reset both with the ports quiet and 1.7 us after
+eight SYNs, and a supervisor restart. ``reset_clk125`` and
+``supervisor_sdram_stall`` show reads in flight timing out and the restart
+that follows. No test cuts an SDRAM write burst. The testbench takes its
+reference image from the SDRAM model at each restart, so a cut sector
+would not be detected.
+
+Receive domain reset and the other ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset of one port's receive domain restarts that port's frame path on
+all three of its clocks. Its frames that were buffered, requested or given
+a verdict and not yet sent are lost without a count, a frame being sent
+is finished, its counters 0 to 4 restart from zero and its epoch
+advances. The other three frame paths, the context engine and the SDRAM
+are not touched, so the partner port goes on sending the frames of the
+other direction. ``reset_rx_each``, ``reset_rx_idle_port`` and
+``supervisor_rxc_stop`` show this, with a frame and a host read in the
+first cycle after the reset.
+
+Host access and resets
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Meeting
+     - Outcome
+   * - a transfer during a register block reset (board reset, loss of lock)
+     - answered 0xA2 and not acted on
+   * - a request that is high when the register block leaves reset
+     - never acted on
+   * - a transfer during an engine restart or a reset of the context
+       domain alone
+     - acted on as usual. A FLUSH write is refused (0xA4), and an
+       AGE_POSITION write is lost, because the scan restarts at set 0
+   * - ``qspi_cs_n`` rising before the request is raised, at the SCK rising
+       edge after the last address nibble of a read or the last data nibble
+       of a write
+     - the transfer never acts
+   * - ``qspi_cs_n`` rising after the request is raised and before the
+       status byte
+     - the transfer may or may not take effect, and the master must read
+       back or repeat it
+   * - a write acknowledged before a register block reset
+     - reports ready, and the reset then returns the register to its
+       reset value
+
+``reset_qspi_cs`` cuts writes in the address, the data, the dummy clocks
+and the status byte, and reads in the command, the status byte and the
+data, during traffic, and ``tb_host_port`` checks a transfer during a
+register block reset and a request high at its end. No test writes FLUSH
+or AGE_POSITION while the engine alone is in reset.
+
+MDIO, probe and interrupt commands
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An MDIO_COMMAND write while a frame runs is refused (0xA4), leaves
+MDIO_COMMAND and MDIO_STATUS unchanged and does not disturb the frame. A
+write in the register cycle after busy falls is accepted. This is shown by
+``mdio_read_write``, ``tb_host_port`` and ``tb_mdio_master``.
+
+PROBE writes are collected and passed to the supervisor one batch at a
+time, so a PROBE write while an earlier one is in flight is delivered after
+it and is never lost. A probe request of a link that is in service or
+probing is dropped. A probe request of a bypassed link waits while an
+engine fault, a fault of both links or an age fault of the link is
+present, and starts the probe when it ends. ``tb_supervisor`` issues a
+PROBE command.
+
+An interrupt event in the same cycle as a write that clears its IRQ_STATUS
+bit leaves the bit set. ``host_irq`` follows IRQ_STATUS and IRQ_ENABLE one
+cycle later. ``host_irq`` and ``tb_host_port`` show the events, the enables
+and the clear, and no test places an event in the cycle of its clear.

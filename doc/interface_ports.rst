@@ -1,11 +1,13 @@
-.. Top-level ports of elkton_ct_top, included by the interface description.
-
 Every top-level port of ``elkton_ct_top`` is listed below with its pins in
 bit order, its bank, I/O standard and clock domain. The pins and standards are
 those of ``constraints/elkton_ct.lpf``, and the bank plan is given in the pin
 and bank plan. A domain marked "both edges" is registered by IDDRX1F or
-ODDRX1F cells in the pin's I/O logic. Every SDRAM and QSPI signal is also
-registered in the I/O logic.
+ODDRX1F cells in the pin's I/O logic. The SDRAM command, address, byte-mask
+and data pins are registered in their I/O logic too, by ODDRX1F and IDDRX1F
+cells whose two data inputs are equal. The remaining pins are sampled and
+driven by flip-flops in the fabric, apart from the clock inputs and the
+asynchronous ``qspi_cs_n`` and ``board_reset_n``. The SDRAM data output
+enable is a fabric register as well.
 
 .. list-table::
    :header-rows: 1
@@ -368,3 +370,67 @@ registered in the I/O logic.
      - bidirectional
      - clk125
      - SDRAM data
+
+.. list-table:: Pad settings
+   :header-rows: 1
+
+   * - Pins
+     - Settings
+   * - ``osc_25m``, ``rgmiiP_rxc``, ``rgmiiP_rx_ctl``, ``rgmiiP_rxd``
+     - no pull
+   * - ``rgmiiP_txc``, ``rgmiiP_tx_ctl``, ``rgmiiP_txd``
+     - fast slew
+   * - ``phyP_reset_n``, ``mdc_left``, ``mdc_right``, ``host_irq``, ``heartbeat_a``, ``heartbeat_b``
+     - slow slew
+   * - ``mdio_left``, ``mdio_right``
+     - slow slew, pull-up
+   * - ``qspi_sck``
+     - pull-down
+   * - ``qspi_cs_n``, ``board_reset_n``
+     - pull-up
+   * - ``qspi_io``
+     - fast slew, pull-up
+   * - every SDRAM pin
+     - 8 mA drive, fast slew
+
+The pull-ups keep the host port idle (``qspi_cs_n`` high) and the board
+reset released while nothing drives them, and they hold an MDIO line high
+when no PHY answers.
+
+.. list-table:: Outputs while their logic is in reset
+   :header-rows: 1
+
+   * - Pins
+     - Level
+   * - ``rgmiiP_txc``
+     - follows ``clk125_tx90`` whenever the PLL is locked, in reset too
+   * - ``rgmiiP_tx_ctl``, ``rgmiiP_txd``
+     - low while ``clk125`` is in reset
+   * - ``phyP_reset_n``
+     - low for 250,000 oscillator cycles (10 ms) after a board reset, then
+       high. A loss of lock does not reset the PHYs
+   * - ``mdc_left``, ``mdc_right``
+     - low while the register block is in reset or no MDIO frame runs
+   * - ``mdio_left``, ``mdio_right``
+     - released while the register block is in reset or no MDIO frame runs
+   * - ``qspi_io``
+     - released while ``qspi_cs_n`` is high and outside the status and
+       read-data phases
+   * - ``host_irq``
+     - low while the register block is in reset
+   * - ``heartbeat_a``, ``heartbeat_b``
+     - low after a board reset. A link that is not in service or probing
+       holds its level
+   * - ``sdram_clk``
+     - follows ``clk_sdram_out`` whenever the PLL is locked
+   * - ``sdram_cke``, ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``
+     - high (deselect, NOP) while the SDRAM subsystem is in reset and
+       ``clk125`` runs
+   * - ``sdram_ba``, ``sdram_a``, ``sdram_dqm``
+     - low while the SDRAM subsystem is in reset and ``clk125`` runs
+   * - ``sdram_dq``
+     - released while the SDRAM subsystem is in reset
+
+Before the PLL has locked, ``clk125`` does not run, and the RGMII transmit
+and SDRAM outputs keep the level that their I/O registers took at
+configuration.

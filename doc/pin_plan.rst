@@ -22,13 +22,14 @@ the package database of Project Trellis.
    * - 0
      - top
      - 3.3 V
-     - SDRAM bytes 0 and 1, SDRAM clock, command, bank address
+     - SDRAM bytes 0 and 1, SDRAM clock, command, bank address, address
+       bit 10
      - 27
      - 27
    * - 1
      - top
      - 3.3 V
-     - SDRAM address, bytes 2 and 3
+     - SDRAM address bits 0 to 9, 11 and 12, bytes 2 and 3
      - 30
      - 33
    * - 7
@@ -136,7 +137,11 @@ because LVCMOS inputs need no reference.
 The management pins are slow. MDC and MDIO of the left PHYs are in bank 7
 and those of the right PHYs in bank 2, and each MDIO carries the internal
 pull-up in addition to the board's pull-up resistor. The PHY resets, the
-heartbeat outputs and the host interrupt use slow slew.
+heartbeat outputs and the host interrupt use slow slew. ``qspi_sck`` has
+the internal pull-down, and ``qspi_cs_n``, the four QSPI data lines and
+``board_reset_n`` have the internal pull-up, so the host port stays idle
+and the board reset released while nothing drives them. The QSPI pins are
+sampled and driven by fabric flip-flops, not by the I/O logic.
 
 SDRAM
 -----
@@ -154,8 +159,10 @@ ODDRX1F (D0 high, D1 low) clocked by ``clk_sdram_out``, which every PIO of
 banks 0 and 1 supports. It is placed on B11, in the middle of the address and
 command group, so its trace length matches theirs. B11 is a PCLK pin (PCLKT0_0),
 which costs nothing here because the top banks need no clock input. Every
-SDRAM output, DQ input and DQ output enable is registered in the pin's I/O
-logic, as the SDRAM budget assumes.
+SDRAM output and DQ input is registered in the pin's I/O logic, as the
+SDRAM budget assumes. The DQ output enable is a fabric register, delayed by
+three ``clk125`` cycles to line up with the data leaving the output
+cells.
 
 All SDRAM pins use LVCMOS33 with 8 mA drive and fast slew. Trellis sets drive
 strength only on 3.3 V pins, so the 2.5 V outputs carry a slew rate and no
@@ -173,10 +180,13 @@ gives every internal clock.
 Checks
 ------
 
-``scripts/check_pins.py`` reads the port list from ``rtl/elkton_ct_top.sv``
-when that file exists and compares it with the fixed list in
-``constraints/ports.txt``, and otherwise uses the fixed list alone. It prints
-one line per check and exits non-zero if any check fails or cannot run.
+``scripts/check_pins.py`` reads the port list from
+``rtl/top/elkton_ct_top.sv`` and compares it with the fixed list in
+``constraints/ports.txt``. When the top-level file is missing, it names the
+fixed list as its source, checks the constraints against that list alone
+and leaves out the comparison. It prints one line per check and exits
+non-zero if any check fails or cannot run. On commit 199cfa5 it passes all
+17 checks with 50 ports and 124 bits from the top level.
 
 .. list-table::
    :header-rows: 1
