@@ -529,7 +529,7 @@ Every crossing uses one of four synchronizers:
    * - frame-path resets of each port
      - rxP to ``clk_ctx`` and ``clk125``, ``clk_ctx`` and ``clk125`` to rxP
      - 12
-     - reset synchronizer
+     - asynchronous assertion, two-flip-flop release
      - none
    * - receive counter clear
      - rxP to ``clk_ctx``
@@ -841,7 +841,8 @@ advanced by each reset of the path, lets the reorder buffer discard them.
      - Effect at its crossings
    * - rxP
      - PLL not locked, or its clock missing or off frequency
-     - Frame path of port P reset on both sides, its verdict FIFO drained
+     - Frame path of port P reset on all three sides, with its receive
+       clock stopped too (below), its verdict FIFO drained
        and its epoch advanced, frames in its buffer dropped and counted. The statistics snapshot of P is refused and reported as
        in reset. The configuration fields of P are sent again after release.
        Other ports are not touched.
@@ -867,6 +868,63 @@ advanced by each reset of the path, lets the reorder buffer discard them.
    * - ``osc``
      - board reset or configuration
      - Every domain is in reset.
+
+Frame-path reset of a port
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each port combines the resets of its three domains into one frame-path
+reset with a side in each domain. The receive side is ``port_reset_rx``, a
+register of rxP set by ``rx_reset`` or, through a synchronizer on rxP, by
+``tx_reset`` or ``engine_reset``. The context side (``port_down_ctx``) and
+the transmit side (``port_down_tx``) are registers of their own clocks, set
+by ``engine_reset`` and ``tx_reset`` respectively and by a synchronizer
+whose request is ``rx_reset`` or ``port_reset_rx``. Because ``rx_reset`` is
+asserted asynchronously, a receive clock that stops puts the context and
+transmit sides into reset without any receive edge. The request FIFO takes
+the same request on its write side, so it is held empty on both sides at
+once.
+
+.. list-table:: Frame path of port P after its receive clock stops
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Time
+   * - A monitor window counts fewer than 1,225 edges of rxP, and the
+       supervisor asserts the hold of rxP
+     - at most 10.3 us after the last receive edge
+   * - ``rx_reset[P]`` asserted, request FIFO held empty on both sides
+     - at once, without a clock edge
+   * - ``port_down_ctx``: requests of P masked, verdicts of P taken and
+       dropped, verdict FIFO held
+     - first ``clk_ctx`` edge
+   * - context core holds the restart of P: no request taken and no verdict
+       offered on P
+     - second ``clk_ctx`` edge
+   * - context core's intake of P emptied and reorder of P reset
+     - third ``clk_ctx`` edge
+   * - ``port_down_tx``: no new frame started, verdict, descriptor and
+       release FIFOs held
+     - first ``clk125`` edge
+   * - receive MAC, parser and buffer write side reset
+     - on the first receive edges after the clock returns, while
+       ``rx_reset[P]`` is still asserted
+
+A frame that the partner's egress is already sending is finished from the
+buffer, which the stopped receive side cannot overwrite, and its release is
+dropped. Every crossing of the path is held once the first ``clk_ctx`` and
+``clk125`` edges have passed, so no side hands over or takes a transfer
+while another side is in reset.
+
+The supervisor releases the hold at the end of the first full monitor
+window in which rxP measured in range. ``rx_reset[P]`` falls on the second
+rxP edge after that and ``port_reset_rx`` on the third. The synchronizers
+of the other two sides release two edges of their own clocks later and the
+side registers one edge after that. The port's epoch advances at the edge
+at which ``port_down_ctx`` falls. The context core takes no request of P in
+the next cycle, restarts the reorder of P on the epoch change and clears
+its slot flags for 16 cycles before it allocates a slot. The other ports
+are never touched.
 
 Engine restart
 ~~~~~~~~~~~~~~

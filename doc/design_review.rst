@@ -142,8 +142,8 @@ test is named only where it exists.
    * - R26
      - A stopped receive clock resets its port's frame path only when the clock returns, because the combined frame-path reset is a register on the receive clock.
      - moderate
-     - Open. The context and transmit sides of the port wait about 1 ms longer than the clock and reset plan states.
-     - ``supervisor_rxc_stop`` (shows the delay; it does not fail on it)
+     - ``rx_reset``, which is asserted without a receive edge, also requests the reset synchronizers of the port's context and transmit sides and holds the request FIFO on both sides. The context core holds the port's restart while its context side is in reset, which empties the port's intake and resets its reorder. With the receive clock stopped, the context side is in reset after one context-clock edge and the intake and reorder after three, and the transmit side after one ``clk125`` edge. The clock and reset plan gives every step with its time.
+     - ``supervisor_rxc_stop``
    * - R27
      - After an engine restart the SDRAM controller waits its full power-up time (100 us) while the cold-tier unit's read timeout is 21 us, so a miss soon after a restart can time out and start another restart. Found by reading; the testbench shortens the power-up wait.
      - serious
@@ -167,8 +167,8 @@ test is named only where it exists.
    * - R31
      - The verdict deadline counts from the request's pick at the intake, so a request that waits there while the cold-tier unit takes no lookup is not bounded by it.
      - moderate
-     - Open. The specification states the limit.
-     - not tested
+     - The deadline counts from the first context-clock cycle in which the port's request FIFO shows the request. The context core allocates the request's reorder slot with that stamp while the request still waits in the FIFO, and takes it from the port only once it has a slot, so the wait in the FIFO, in the intake and for the pick is covered. A request past its deadline gets the deadline verdict in port order, DEADLINE + 2 cycles after the stamp, and is still looked up. The testbench checks the verdict cycle against the stamp.
+     - ``intake_full_deadline``
    * - R32
      - The complete firewall image misses the context clock by 0.6 to 1.0 ns (85.9 to 88.8 MHz against 93.75 MHz on four seeds). Every failing endpoint is the cold-tier unit's read decision, from the registered write-back search flags through the hold, the decision and the issue into the SDRAM command register, the buffer's order count and the read stage, with one 2.3 to 3.0 ns net between the search and the command register. On one seed port 1's parser was placed at the far side of the device from its pins, and its receive clock missed 125 MHz by 1.1 ns.
      - serious

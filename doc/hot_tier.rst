@@ -193,18 +193,22 @@ policy_class. Each port's requests enter a buffer of two places, so
 tier through one lookup register, taken round-robin over the ports. The
 grant is registered, and the lookup register is loaded from the granted
 buffer in the next cycle, once the register has emptied (one lookup every
-three cycles). The slot of a request is allocated in the reorder from a
-register one cycle after the grant of a class 1 to 5 request or the load
-of a class 0 request, and the arrival time is stamped in that same cycle.
-A port is therefore taken at most every other cycle for classes 1 to 5 and
-every third cycle for class 0. A request whose epoch is not the port's
-current epoch is taken and dropped without a verdict, because its frame
-was lost with the reset of its receive domain.
+three cycles). The slot of a request is allocated in the reorder as soon as
+the port's request count (``request_count``, a register of the port one
+cycle behind its request FIFO) shows the request, before it reaches the
+head of the FIFO, and the arrival time is stamped with the cycle before the
+count first showed it. A port's request is taken only while the head of its
+FIFO has a slot, and the core allocates at most one slot of a port every
+second cycle. A request whose epoch is not the port's current epoch is
+taken and dropped without a verdict, because its frame was lost with the
+reset of its receive domain. While ``port_held`` of a port is high its
+frame path is in reset, and the core holds the port's restart, which empties
+its intake buffer and resets its reorder.
 
 Reorder and deadline
 --------------------
 
-Each port has 256 slots indexed by sequence number. A request is taken
+Each port has 256 slots indexed by sequence number. A request is allocated
 only when its slot is free, and the slot records the arrival time. A slot
 is free, waiting, resolved or late.
 
@@ -214,7 +218,7 @@ is free, waiting, resolved or late.
    * - Event
      - From
      - To
-   * - request taken
+   * - request allocated
      - free
      - waiting
    * - engine or policy verdict
@@ -234,13 +238,14 @@ The head slot leaves in sequence order. When it is waiting and
 ``now - arrival`` (16-bit cycles) has reached ``deadline_cycles``, the
 deadline verdict (reason policy_deadline, pass from ``deadline_pass``) is
 sent two cycles later, but no earlier than four cycles after the slot
-became the head. Verdicts leave through an output buffer of
-two places, so ``verdict_ready`` of the ingress port stops there. The
+became the head or five cycles after its allocation. Verdicts leave
+through an output buffer of two places, so ``verdict_ready`` of the
+ingress port stops there. The
 occupancy that limits the slots in use counts a verdict taken from this
 buffer one cycle late, because ``verdict_ready`` comes from the verdict FIFO
 beside the port's pins. A verdict that arrives in the cycle its slot's
 deadline verdict is sent counts as late. A late slot is not reused until
-its verdict arrives, so the port stops taking requests at that sequence
+its verdict arrives, so the port stops allocating at that sequence
 number instead of giving one frame two verdicts.
 
 Each slot keeps two lap bits in distributed RAM, written only when a

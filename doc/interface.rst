@@ -167,11 +167,12 @@ counter and snapshot, with the exceptions given for FLUSH and AGE_POSITION.
      - RW
      - 562
      - bits 15:0 verdict deadline in context-clock cycles (6.0 us), counted
-       from the cycle in which the request is picked for its lookup. The
-       reorder head's deadline verdict leaves the context core DEADLINE + 1
-       cycles after the slot's allocation (the cycle after the pick), or 4
-       cycles after the port's verdict ahead of it if that is later, plus
-       any cycles in which the port takes no verdict
+       from the first cycle in which the port's request FIFO shows the
+       request to the context core. The reorder head's deadline verdict
+       leaves the context core DEADLINE + 2 cycles after that cycle, or 5
+       cycles after the slot's allocation, or 4 cycles after the port's
+       verdict ahead of it, whichever is latest, plus any cycles in which
+       the port takes no verdict
    * - 0x000018
      - MISS_BOUND
      - RW
@@ -442,7 +443,7 @@ those of the data formats chapter.
      - context
      - register block reset
    * - 22
-     - engine verdicts that arrived after a deadline verdict
+     - engine or class verdicts that arrived after a deadline verdict
      - context
      - register block reset
    * - 23

@@ -180,10 +180,14 @@ Requests, verdicts and epoch
 ----------------------------
 
 The ingress unit stamps ``epoch`` on every request as it leaves the
-request FIFO and sets ``arrival`` to zero. A verdict is taken and discarded
-while the port restarts, in the first context cycle after it, and whenever
-its epoch is not the current one. Only the pass bit crosses the verdict
-FIFO.
+request FIFO and sets ``arrival`` to zero. ``request_count`` is the number
+of requests that the FIFO shows to the context clock, registered and zero
+while the port restarts, and ``port_held`` is the port's context-side
+reset. The context core starts each request's deadline from the count and
+holds the port's intake and reorder in reset while ``port_held`` is high.
+A verdict is taken and discarded while the port restarts, in the first
+context cycle after it, and whenever its epoch is not the current one.
+Only the pass bit crosses the verdict FIFO.
 
 Clock crossings
 ---------------
@@ -276,11 +280,14 @@ whole when any of the three resets is asserted, because each domain holds
 state that the others depend on (buffered frames, their requests, their
 verdicts). The port's reset in each domain is that domain's reset or the
 synchronized reset of the others, combined in a register of the domain
-that starts asserted, so it takes effect one cycle after its source.
-Inside ``async_fifo`` both sides are held while either reset is
-asserted, and the pointers on both sides are cleared by the asynchronous
-assertion of the hold, so a FIFO restarts empty even when the other clock
-has stopped. A held side reports itself empty or full.
+that starts asserted, so it takes effect one cycle after its source. The
+synchronizers of the context and transmit sides and the request FIFO also
+take ``rx_reset`` itself, which is asserted without a receive edge, so a
+stopped receive clock puts them into reset at once (the clock and reset
+plan, section Frame-path reset of a port). Inside ``async_fifo`` both
+sides are held while either reset is asserted, and the pointers on both
+sides are cleared by the asynchronous assertion of the hold, so a FIFO
+restarts empty even when the other clock has stopped. A held side reports itself empty or full.
 
 .. list-table:: Effect of each reset alone
    :header-rows: 1
@@ -292,8 +299,9 @@ has stopped. A held side reports itself empty or full.
    * - ``rx_reset``
      - MAC and parser reset, receive counts cleared through
        ``counter_clear``, buffer emptied, sequence number 0
-     - ``request_valid`` low, verdicts taken and discarded, epoch advanced
-       once the receive side is out of reset
+     - ``request_valid`` low, verdicts taken and discarded, the context
+       core's intake and reorder of the port held, also with the receive
+       clock stopped, epoch advanced once the receive side is out of reset
      - descriptor, verdict and release FIFOs emptied, a frame being sent is
        finished
    * - ``ctx_reset``

@@ -147,14 +147,15 @@ and any wait behind earlier frames of the same port.
      - Worst case
    * - request crossing, rx to context clock
      - 0.06 us
-   * - intake and lookup pick, with the other three ports ahead (19 cycles)
-     - 0.20 us
+   * - slot allocation, intake and lookup pick, with the other three ports
+       ahead (21 cycles)
+     - 0.22 us
    * - miss with B = 7 misses ahead, (B + 2) x 789 ns
      - 7.10 us
    * - verdict crossing, context clock to clk125, and egress start
      - 0.08 us
    * - total
-     - 7.44 us
+     - 7.46 us
 
 The worst service time of one miss is 789 ns, from the cold unit's tag
 read command to the data of its hot sector read. The table below derives it
@@ -231,7 +232,7 @@ the write-to-read bus spacing of 8 cycles, and the refresh waits for the
 same idle banks, so neither adds further. Refresh comes every 1,900
 cycles, so one miss meets at most one. With B misses ahead and two misses
 for the frame itself (a dirty eviction and its refetch), the bound B = 7
-keeps the verdict path at 7.44 us, below 7.79 us. B is the reset value of
+keeps the verdict path at 7.46 us, below 7.79 us. B is the reset value of
 MISS_BOUND.
 
 The aging scan delays misses in two ways. Its reads go ahead of the miss
@@ -243,33 +244,48 @@ write and its write-done token, about 1.5 us in all. That wait falls on one
 set in 32,768 at a time and is not in the derivation above, so the
 verdict deadline covers it.
 
-The verdict deadline (DEADLINE, 562 cycles, 5.99 us) is applied at the
-head of each port's reorder buffer. It counts from the request's arrival
-stamp, which the context core takes in the cycle in which it picks the
-request from the port's intake for a lookup. The slot is allocated in the
-next cycle. While the head slot still waits for its verdict, the deadline
-verdict leaves the context core exactly DEADLINE + 1 cycles after the
-slot's allocation. A slot that becomes the head after its deadline gets its
-deadline verdict 4 cycles after the verdict ahead of it, and each cycle in
-which the port does not take a verdict delays it by one more. A frame whose
-verdict is still missing at its deadline gets the deadline policy, and the
-deadline bounds the wait of every frame behind the head as well.
+The verdict deadline (DEADLINE, 562 cycles, 5.99 us) covers the whole
+verdict path in the context domain. It counts from the request's arrival
+stamp, which is the first context-clock cycle in which the port's request
+FIFO shows the request to the context core through its synchronized write
+pointer, whether or not the request is at the head. The context core
+allocates the request's reorder slot with that stamp while the request
+still waits in the FIFO, and takes the request from the port only once
+its slot is allocated. The deadline therefore also runs while the request
+waits behind others in the FIFO, waits in the intake, or waits for its pick
+while the cold unit takes no lookup (for example when its 64 request slots
+are all in use).
 
-The deadline does not cover the wait in the intake before the pick. That
-wait is 3 cycles from the request's acceptance when the lookup register is
-free, and 19 cycles for the last of four ports whose requests arrive
-together. It is longer while the cold unit takes no lookup, for example
-when its 64 request slots are all in use, and the verdict path above then
-holds only for frames that find a slot.
+The deadline is applied at the head of each port's reorder buffer. While
+the head slot still waits for its verdict, the deadline verdict leaves the
+context core exactly DEADLINE + 2 cycles after the stamp. A slot that
+becomes the head after its deadline gets its deadline verdict 4 cycles
+after the verdict ahead of it, a slot allocated later than DEADLINE − 3
+cycles after its stamp gets it 5 cycles after its allocation, and each
+cycle in which the port does not take a verdict delays it by one more. The
+verdict can leave while the request is still in the FIFO or the intake.
+The request is then looked up as usual, its context update completes, and
+its engine verdict is counted as late. A request of class 1 to 5 waits in
+the same FIFO and intake, so it can also reach its deadline, and its class
+verdict is then counted as late. A frame whose verdict is still
+missing at its deadline gets the deadline policy, and the deadline bounds
+the wait of every frame behind the head as well.
+
+The core allocates at most one slot of a port every second cycle, and a
+port's requests are at least 63 context cycles apart, so the allocation
+waits only while the reorder is clearing after a restart (16 cycles), and
+every request gets the stamp of its own first cycle. Only while the port's
+reorder holds all 256 slots can two requests wait for a slot, and the
+second is then stamped in the cycle after the first is allocated.
 
 A frame also waits for the frames ahead of it on the same port. With the
 deadline as applied, a verdict leaves the context core at most
-19 + 1 + 562 = 582 cycles (6.21 us) after the request, and reaches the
-egress 6.35 us after the end of its frame. The frame just ahead, if it is
-1,518 bytes long and reaches its deadline, starts 6.35 us after its own end
+562 + 2 = 564 cycles (6.02 us) after the stamp, and reaches the egress
+6.16 us after the end of its frame. The frame just ahead, if it is
+1,518 bytes long and reaches its deadline, starts 6.16 us after its own end
 and finishes 12.21 us later. The next 1,518-byte frame ends 12.30 us after
-the one ahead, so it starts after its gap 6.35 us after its own end and
-crosses in 18.56 us. No standing queue can add to this, because the egress
+the one ahead, so it starts after its gap 6.16 us after its own end and
+crosses in 18.37 us. No standing queue can add to this, because the egress
 shortens the gap to 8 bytes whenever the next frame already has its
 verdict (see Egress).
 

@@ -95,12 +95,13 @@ design order from the context core's own outputs. It checks the following.
 * Every verdict that leaves the reorder buffer belongs to the next frame of
   its port. A class policy verdict must match the POLICY register. An engine
   verdict must match the evaluation of that request. A deadline verdict is
-  legal only when at least DEADLINE context cycles have passed since the
-  request was accepted and the engine had not answered more than 16 cycles
-  earlier. It must leave the context core DEADLINE + 1 cycles after its
-  reorder slot was allocated, or 4 cycles after the port's verdict ahead of
-  it if that is later, plus the cycles in which the port took no verdict,
-  and neither earlier nor later. A miss-full verdict is legal only while at least MISS_BOUND other
+  legal only when the engine had not answered more than 16 cycles earlier.
+  It must leave the context core DEADLINE + 2 cycles after the first cycle
+  in which the port's request FIFO showed the request, or 5 cycles after
+  its reorder slot was allocated, or 4 cycles after the port's verdict
+  ahead of it, whichever is latest, plus the cycles in which the port took
+  no verdict, and neither earlier nor later. It may leave before the
+  request is accepted from the FIFO. A miss-full verdict is legal only while at least MISS_BOUND other
   keys are unresolved or were active in the last 256 cycles. An entry can
   outlive its last request while its tag write completes, so this is a lower
   bound. A table-full verdict is legal only when the model finds every way of

@@ -58,6 +58,7 @@ struct Frame {
   bool refused = false;
   bool requested = false;
   int64_t request_cycle = 0;
+  int64_t shown_cycle = -1;
   ct::Settings intake_settings;
   bool has_verdict = false;
   int pass = 0, reason = 0;
@@ -152,6 +153,7 @@ struct Harness {
   ct::ColdImage image{settings};
   int deadline_cycles = 562;
   long long allocate_cycle[4][256] = {};
+  std::deque<long long> shown[4];
   long long last_verdict_cycle[4] = {-1000, -1000, -1000, -1000};
   int verdict_waits[4] = {0, 0, 0, 0};
   int miss_bound = 7;
@@ -1436,6 +1438,12 @@ void tb_request(int port, long long cycle, const int* fields) {
   ct::Request request = request_from(fields);
   frame.requested = true;
   frame.request_cycle = cycle;
+  if (h.shown[port].empty()) {
+    h.error("line %d: port %d request accepted before its FIFO showed it", frame.line, port);
+  } else {
+    frame.shown_cycle = h.shown[port].front();
+    h.shown[port].pop_front();
+  }
   frame.intake_settings = h.settings;
   // a new epoch restarts the sequence numbers
   if (h.expected_epoch[port] < 0) h.expected_epoch[port] = request.epoch;
@@ -1453,23 +1461,35 @@ void tb_request(int port, long long cycle, const int* fields) {
     h.error("line %d: request differs from the model's parse:%s", frame.line, difference.c_str());
 }
 
-// The reorder head gives its deadline verdict DEADLINE + 1 cycles after the
-// allocation, and a slot that becomes the head later waits 4 cycles after the
-// verdict ahead of it. Only cycles in which the port refused a verdict add to that.
-constexpr int deadline_offset = 1;
+// requests that the port's request FIFO shows to the context core and that it
+// has not yet accepted, each with the first cycle in which it was shown
+void tb_request_shown(int port, long long cycle, int count) {
+  std::deque<long long>& shown = h.shown[port];
+  while (int(shown.size()) > count) shown.pop_back();
+  while (int(shown.size()) < count) shown.push_back(cycle);
+}
+
+// A deadline verdict leaves the context core DEADLINE + 2 cycles after the
+// request FIFO first showed the request. A slot allocated later waits 5 cycles
+// after its allocation, and a slot that becomes the head later waits 4 cycles
+// after the verdict ahead of it. Only cycles in which the port refused a
+// verdict add to that.
+constexpr int deadline_offset = 2;
+constexpr int allocation_settle = 5;
 constexpr int head_settle = 4;
 
 void tb_allocate(int port, long long cycle, int sequence) { h.allocate_cycle[port][sequence & 255] = cycle; }
 
 void tb_verdict_wait(int port) { h.verdict_waits[port]++; }
 
-void check_deadline_time(int port, int sequence, long long cycle, long long previous, int waits, int line) {
+void check_deadline_time(int port, int sequence, long long shown, long long cycle, long long previous, int waits,
+                         int line) {
   long long allocated = h.allocate_cycle[port][sequence & 255];
-  long long earliest = allocated + h.deadline_cycles + deadline_offset;
-  long long latest = std::max(earliest, previous + head_settle) + waits;
+  long long earliest = shown + h.deadline_cycles + deadline_offset;
+  long long latest = std::max({earliest, allocated + allocation_settle, previous + head_settle}) + waits;
   if (cycle < earliest || cycle > latest)
-    h.error("line %d: deadline verdict %lld cycles after its allocation, DEADLINE %d, expected %lld to %lld", line,
-            cycle - allocated, h.deadline_cycles, earliest - allocated, latest - allocated);
+    h.error("line %d: deadline verdict %lld cycles after its request was shown, DEADLINE %d, expected %lld to %lld",
+            line, cycle - shown, h.deadline_cycles, earliest - shown, latest - shown);
 }
 
 void tb_verdict(int port, long long cycle, int pass, int reason, int verdict_port, int sequence, int epoch) {
@@ -1478,11 +1498,22 @@ void tb_verdict(int port, long long cycle, int pass, int reason, int verdict_por
   h.last_verdict_cycle[port] = cycle;
   h.verdict_waits[port] = 0;
   size_t k = h.verdicts_seen[port]++;
-  if (k >= h.requests_seen[port]) {
+  // a deadline verdict may leave while its request still waits in the port's FIFO
+  size_t waiting = k >= h.requests_seen[port] ? k - h.requests_seen[port] : 0;
+  if (k >= h.requests_seen[port] &&
+      (reason != ct::REASON_POLICY_DEADLINE || h.resync[port] || waiting >= h.shown[port].size() ||
+       k >= h.good[port].size() || h.expected_epoch[port] < 0)) {
     h.error("port %d verdict %zu before its request", port, k);
     return;
   }
   Frame& frame = h.frames[h.good[port][k]];
+  if (k >= h.requests_seen[port]) {
+    frame.sequence = int((k - h.sequence_base[port]) & 255);
+    frame.epoch = h.expected_epoch[port];
+    frame.shown_cycle = h.shown[port][waiting];
+    std::printf("%s: line %d took its verdict while its request waited in the FIFO of port %d\n", h.test.c_str(),
+                frame.line, port);
+  }
   if (h.port_restarts[port] > 0 && epoch != h.current_epoch[port])
     h.error("port %d verdict of epoch %d after its restart to epoch %d", port, epoch, h.current_epoch[port]);
   if (verdict_port != port || sequence != frame.sequence || epoch != frame.epoch)
@@ -1500,8 +1531,9 @@ void tb_verdict(int port, long long cycle, int pass, int reason, int verdict_por
     h.verdict_totals[reason]++;
   }
 
+  // a class 1 to 5 request waits in the same FIFO and intake, so it can reach its deadline too
   const ct::Request& request = frame.request;
-  if (request.frame_class != ct::CLASS_TCP) {
+  if (request.frame_class != ct::CLASS_TCP && reason != ct::REASON_POLICY_DEADLINE) {
     ct::Verdict expected = ct::class_policy(request, frame.intake_settings);
     if (reason != expected.reason || pass != int(expected.pass))
       h.error("line %d: class %d verdict %d/%d, model %d/%d", frame.line, request.frame_class, pass, reason,
@@ -1517,12 +1549,9 @@ void tb_verdict(int port, long long cycle, int pass, int reason, int verdict_por
   }
   if (reason == ct::REASON_POLICY_DEADLINE) {
     h.deadline_verdicts++;
-    std::printf("%s: line %d took the deadline verdict %lld cycles after its request\n", h.test.c_str(),
-                frame.line, cycle - frame.request_cycle);
-    if (cycle - frame.request_cycle < h.deadline_cycles)
-      h.error("line %d: deadline verdict %lld cycles after the request, deadline %d", frame.line,
-              cycle - frame.request_cycle, h.deadline_cycles);
-    check_deadline_time(port, sequence, cycle, previous_verdict, waits, frame.line);
+    std::printf("%s: line %d took the deadline verdict %lld cycles after its request was shown\n", h.test.c_str(),
+                frame.line, cycle - frame.shown_cycle);
+    check_deadline_time(port, sequence, frame.shown_cycle, cycle, previous_verdict, waits, frame.line);
     if (frame.traced && cycle - frame.trace_cycle > 16)
       h.error("line %d: deadline verdict %lld cycles after the engine answered", frame.line,
               cycle - frame.trace_cycle);

@@ -20,6 +20,7 @@ module tb_top;
   import "DPI-C" function void tb_verdict(input int port, input longint cycle, input int pass, input int reason,
                                           input int verdict_port, input int sequence_number, input int epoch);
   import "DPI-C" function void tb_allocate(input int port, input longint cycle, input int sequence_number);
+  import "DPI-C" function void tb_request_shown(input int port, input longint cycle, input int count);
   import "DPI-C" function void tb_verdict_wait(input int port);
   import "DPI-C" function void tb_trace(input int bank, input longint cycle, input int fields[17],
                                         input int pass, input int reason, input int now);
@@ -172,6 +173,15 @@ module tb_top;
     endcase
   endfunction
 
+  function automatic int request_shown(int p);
+    case (p)
+      0: return int'(dut.port[0].u_ingress.request_shown);
+      1: return int'(dut.port[1].u_ingress.request_shown);
+      2: return int'(dut.port[2].u_ingress.request_shown);
+      default: return int'(dut.port[3].u_ingress.request_shown);
+    endcase
+  endfunction
+
   config_t settings_seen = '0;
   bit [3:0] restarting_seen = '1;
 
@@ -231,6 +241,9 @@ module tb_top;
       tb_settings(policy_word(settings_seen), timeouts, int'(settings_seen.deadline_cycles),
                   int'(settings_seen.miss_bound));
     end
+
+    // a deadline counts from the first cycle in which the request FIFO shows the request
+    for (int p = 0; p < 4; p++) tb_request_shown(p, ctx_cycle, request_shown(p));
 
     if (!dut.u_ctx.reset) begin
       for (int p = 0; p < 4; p++)
@@ -790,7 +803,7 @@ module tb_top;
 
   // port restarts and receive resets, for the harness's lost-frame bounds
   for (genvar p = 0; p < 4; p++) begin : restart_watch
-    always @(dut.port[p].u_ingress.port_reset_rx) tb_port_reset(p, int'(dut.port[p].u_ingress.port_reset_rx), $realtime);
+    always @(dut.port[p].u_ingress.path_reset) tb_port_reset(p, int'(dut.port[p].u_ingress.path_reset), $realtime);
     always @(dut.rx_reset[p]) tb_rx_reset(p, int'(dut.rx_reset[p]), $realtime);
   end
 

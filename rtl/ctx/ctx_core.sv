@@ -8,6 +8,8 @@ module ctx_core import ct_pkg::*; #(
   input  logic [3:0] request_valid,
   output logic [3:0] request_ready,
   input  request_t request [4],
+  input  logic [3:0][4:0] request_count,
+  input  logic [3:0] port_held,
   output logic [3:0] verdict_valid,
   input  logic [3:0] verdict_ready,
   output verdict_t verdict [4],
@@ -76,12 +78,14 @@ module ctx_core import ct_pkg::*; #(
   // reorder from a register, so in the cycle of a change only request_ready
   // and verdict_valid see the new epoch; they are held low in that cycle, and
   // an allocation or class verdict taken before the restart is dropped with it
+  // a port whose frame path is in reset holds its restart, so its intake and
+  // reorder stay empty until the new epoch begins
   logic [3:0][EPOCH_BITS-1:0] epoch_seen;
   logic [3:0] epoch_change;
   logic [3:0] restart;
   always_ff @(posedge clk) begin
     epoch_seen <= port_epoch;
-    for (int p = 0; p < 4; p++) restart[p] <= reset || epoch_change[p];
+    for (int p = 0; p < 4; p++) restart[p] <= reset || epoch_change[p] || port_held[p];
   end
   always_comb for (int p = 0; p < 4; p++) epoch_change[p] = epoch_seen[p] != port_epoch[p];
 
@@ -111,6 +115,68 @@ module ctx_core import ct_pkg::*; #(
     return 1'b0;
   endfunction
 
+  // reorder allocation
+  // a request takes its reorder slot as soon as its port's request count
+  // shows it, so its deadline also covers the wait in the request FIFO and in
+  // the intake, and a request is taken from the port only once it has a slot
+  // the count is a register one cycle behind the FIFO and sees an accept two
+  // cycles late, so the allocations are also kept as the count sees them, and
+  // the arrival is the cycle before the count first shows the request
+  logic [3:0] allocate_ready;
+  logic [3:0] allocate_valid;
+  logic [3:0][SEQUENCE_BITS-1:0] allocate_sequence;
+  logic [3:0][15:0] allocate_arrival;
+  logic [3:0] allocate_take;
+  logic [3:0] request_accept;
+  logic [3:0][4:0] allocations_held;
+  logic [3:0] allocation_ahead;
+  logic [3:0][4:0] allocations_shown;
+  logic [3:0] unallocated;
+  logic [3:0] unallocated_seen;
+  logic [3:0][15:0] shown_since;
+  logic [15:0] now_before;
+
+  always_comb
+    for (int p = 0; p < 4; p++) begin
+      request_accept[p] = request_valid[p] && request_ready[p];
+      unallocated[p] = request_count[p] > allocations_shown[p];
+      allocate_take[p] = unallocated[p] && allocate_ready[p] && !allocate_valid[p] && !restart[p]
+          && !epoch_change[p];
+    end
+
+  always_ff @(posedge clk) begin
+    now_before <= now_cycles;
+    for (int p = 0; p < 4; p++) begin
+      allocate_valid[p] <= allocate_take[p];
+      allocate_arrival[p] <= unallocated_seen[p] ? shown_since[p] : now_before;
+      shown_since[p] <= unallocated_seen[p] ? shown_since[p] : now_before;
+      unallocated_seen[p] <= unallocated[p] && !allocate_take[p];
+      allocations_held[p] <= allocations_held[p] + 5'(allocate_take[p]) - 5'(request_accept[p]);
+      allocation_ahead[p] <= allocations_held[p] + 5'(allocate_take[p]) - 5'(request_accept[p]) != '0;
+      allocations_shown[p] <= allocations_held[p] + 5'(allocate_take[p]);
+      if (allocate_valid[p]) allocate_sequence[p] <= allocate_sequence[p] + 1'b1;
+      if (reset || restart[p]) begin
+        allocate_valid[p] <= 1'b0;
+        allocate_sequence[p] <= '0;
+        unallocated_seen[p] <= 1'b0;
+        allocations_held[p] <= '0;
+        allocation_ahead[p] <= 1'b0;
+        allocations_shown[p] <= '0;
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  // the head of the port's FIFO is the oldest allocation not yet accepted
+  always_ff @(posedge clk)
+    for (int p = 0; p < 4; p++)
+      if (!reset && !restart[p] && request_accept[p])
+        assert (request[p].sequence_number == allocate_sequence[p] - SEQUENCE_BITS'(allocations_held[p])
+                + SEQUENCE_BITS'(allocate_valid[p]))
+          else $error("port %0d: accepted sequence %0d is not the oldest allocation", p,
+                      request[p].sequence_number);
+`endif
+
   // request intake
   // each port's requests pass a buffer of two places, so request_ready comes
   // from its count and stops at the port boundary; the class policy is read
@@ -136,7 +202,7 @@ module ctx_core import ct_pkg::*; #(
 
     ctx_fifo #(.WIDTH($bits(request_t)), .DEPTH_LOG2(1), .FLAG_REGISTERS(1)) u_intake (
       .clk,
-      .reset,
+      .reset(reset || restart[p]),
       .write_valid(request_valid[p] && request_ready[p]),
       .write_ready(intake_room[p]),
       .write_data(sampled),
@@ -149,7 +215,7 @@ module ctx_core import ct_pkg::*; #(
     // the fields that decide the pick are kept in flip-flops beside it
     ctx_fifo #(.WIDTH(EPOCH_BITS + 2), .DEPTH_LOG2(1), .OUTPUT_REGISTER(1)) u_intake_tags (
       .clk,
-      .reset,
+      .reset(reset || restart[p]),
       .write_valid(request_valid[p] && request_ready[p]),
       .write_ready(intake_tag_room[p]),
       .write_data({class_policy(settings, request[p].frame_class), request[p].frame_class == CLASS_TCP,
@@ -159,7 +225,7 @@ module ctx_core import ct_pkg::*; #(
       .read_data({intake_policy_pass[p], intake_tcp[p], intake_epoch[p]}),
       .count(intake_tag_count[p])
     );
-    assign request_ready[p] = intake_room[p] && !reset && !restart[p] && !epoch_change[p];
+    assign request_ready[p] = intake_room[p] && !reset && !restart[p] && !epoch_change[p] && allocation_ahead[p];
   end
 
   // the lookup register is refilled only after it has emptied, so the
@@ -168,13 +234,6 @@ module ctx_core import ct_pkg::*; #(
   // the next cycle, when the granted intake is also popped
   // lookup_busy repeats the pick so that the wide pick bits drive only the
   // load, and the turn moves in the pick cycle, when no grant can be made
-  // a taken request is allocated in its reorder from a register in the cycle
-  // after its load, and the port waits for that allocation, because
-  // allocate_ready includes an allocation only from the cycle after it
-  logic [3:0] allocate_ready;
-  logic [3:0] allocate_valid;
-  logic [3:0][SEQUENCE_BITS-1:0] allocate_sequence;
-  logic [3:0][15:0] allocate_arrival;
   logic lookup_valid;
   logic lookup_ready;
   request_t lookup;
@@ -193,8 +252,7 @@ module ctx_core import ct_pkg::*; #(
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       stale_request[p] = intake_epoch[p] != epoch_seen[p];
-      intake_open[p] = intake_valid[p] && !stale_request[p] && allocate_ready[p] && !allocate_valid[p]
-          && !restart[p];
+      intake_open[p] = intake_valid[p] && !stale_request[p] && !restart[p];
       lookup_candidate[p] = intake_open[p] && intake_tcp[p] && !lookup_valid && !lookup_busy;
       policy_accept[p] = intake_open[p] && !intake_tcp[p];
     end
@@ -223,13 +281,9 @@ module ctx_core import ct_pkg::*; #(
     for (int p = 0; p < 4; p++) begin
       policy_valid[p] <= policy_accept[p];
       policy_pass[p] <= intake_policy_pass[p];
-      allocate_valid[p] <= policy_accept[p] || (lookup_pick[p] && !restart[p]);
-      allocate_sequence[p] <= intake[p].sequence_number;
-      allocate_arrival[p] <= now_cycles;
     end
 
     if (reset) begin
-      allocate_valid <= '0;
       lookup_valid <= 1'b0;
       lookup_pick <= '0;
       lookup_busy <= 1'b0;

@@ -12,7 +12,8 @@ module async_fifo #(
   input  logic read_reset,
   output logic read_valid,
   input  logic read_ready,
-  output logic [WIDTH-1:0] read_data
+  output logic [WIDTH-1:0] read_data,
+  output logic [DEPTH_LOG2:0] read_fill
 );
 
   localparam int POINTER_BITS = DEPTH_LOG2 + 1;
@@ -118,6 +119,7 @@ module async_fifo #(
 
     assign read_valid = !read_hold && read_available;
     assign read_data = memory[read_pointer[DEPTH_LOG2-1:0]];
+    assign read_fill = read_hold ? '0 : from_gray(write_gray_sync) - read_pointer;
 
     always_ff @(posedge read_clk or posedge read_hold)
       if (read_hold) begin
@@ -137,6 +139,7 @@ module async_fifo #(
 
     assign fetch = read_available && (!output_valid || read_ready);
     assign read_valid = !read_hold && output_valid;
+    assign read_fill = read_hold ? '0 : from_gray(write_gray_sync) - read_pointer + POINTER_BITS'(output_valid);
 
     dual_clock_ram #(
       .WIDTH(WIDTH),

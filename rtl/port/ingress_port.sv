@@ -13,6 +13,7 @@ module ingress_port
   output logic request_valid,
   input  logic request_ready,
   output request_t request,
+  output logic [4:0] request_count,
   input  logic verdict_valid,
   output logic verdict_ready,
   input  verdict_t verdict,
@@ -26,7 +27,8 @@ module ingress_port
   output logic frame_waiting,
   output logic [4:0] counter_increment,
   output logic counter_clear,
-  output logic port_down
+  output logic port_down,
+  output logic port_held
 );
 
   localparam int ADDRESS_BITS = 14;
@@ -54,6 +56,7 @@ module ingress_port
   // their requests, or their verdicts).
   logic remote_reset_rx;
   logic port_reset_rx;
+  logic path_reset;
   logic port_down_ctx_sync;
   logic port_down_ctx;
   logic port_down_tx_sync;
@@ -75,18 +78,25 @@ module ingress_port
 
   always_ff @(posedge rx_clk) port_reset_rx <= rx_reset | remote_reset_rx;
 
+  // rx_reset is asserted without a receive edge, so it also asserts the
+  // other two sides at once, because port_reset_rx would wait for a stopped
+  // clock to return. port_reset_rx holds the request for one edge after
+  // rx_reset is released, so the or has no gap.
+  assign path_reset = rx_reset | port_reset_rx;
+
   reset_sync u_port_down_ctx (
     .clk(ctx_clk),
-    .async_reset(port_reset_rx),
+    .async_reset(path_reset),
     .reset(port_down_ctx_sync)
   );
 
   always_ff @(posedge ctx_clk) port_down_ctx <= ctx_reset | port_down_ctx_sync;
   assign port_down = port_down_ctx_sync;
+  assign port_held = port_down_ctx;
 
   reset_sync u_port_down_tx (
     .clk(tx_clk),
-    .async_reset(port_reset_rx),
+    .async_reset(path_reset),
     .reset(port_down_tx_sync)
   );
 
@@ -257,6 +267,7 @@ module ingress_port
   request_word_t request_in;
   request_word_t request_out;
   logic request_fifo_valid;
+  logic [4:0] request_fill;
   logic request_open;
 
   always_ff @(posedge rx_clk)
@@ -284,7 +295,7 @@ module ingress_port
     .DEPTH_LOG2(4)
   ) u_requests (
     .write_clk(rx_clk),
-    .write_reset(port_reset_rx),
+    .write_reset(path_reset),
     .write_valid(frame_stored && result_valid),
     .write_ready(request_write_ready),
     .write_data(request_in),
@@ -292,7 +303,8 @@ module ingress_port
     .read_reset(ctx_reset),
     .read_valid(request_fifo_valid),
     .read_ready(request_ready && request_open),
-    .read_data(request_out)
+    .read_data(request_out),
+    .read_fill(request_fill)
   );
 
   // epoch
@@ -314,6 +326,13 @@ module ingress_port
 
   assign request_open = !port_down_ctx && !restarting;
   assign request_valid = request_fifo_valid && request_open;
+
+  // requests visible to the context core, whose deadlines start before they
+  // reach the head of the FIFO
+  logic [4:0] request_shown;
+  assign request_shown = request_open ? request_fill : '0;
+
+  always_ff @(posedge ctx_clk) request_count <= request_shown;
 
   always_comb begin
     request = '0;

@@ -133,11 +133,13 @@ module elkton_ct_top import ct_pkg::*; #(
   logic [3:0] request_valid;
   logic [3:0] request_ready;
   request_t request [4];
+  logic [3:0][4:0] request_count;
   logic [3:0] verdict_valid;
   logic [3:0] verdict_ready;
   verdict_t verdict [4];
   logic [3:0][EPOCH_BITS-1:0] port_epoch;
   logic [3:0] rx_down;
+  logic [3:0] port_held;
   logic [3:0] frame_valid;
   logic [3:0] frame_ready;
   logic [3:0][7:0] frame_data;
@@ -162,11 +164,13 @@ module elkton_ct_top import ct_pkg::*; #(
       .request_valid(request_valid[p]),
       .request_ready(request_ready[p]),
       .request(request[p]),
+      .request_count(request_count[p]),
       .verdict_valid(verdict_valid[p]),
       .verdict_ready(verdict_ready[p]),
       .verdict(verdict[p]),
       .epoch(port_epoch[p]),
       .port_down(rx_down[p]),
+      .port_held(port_held[p]),
       .tx_clk(clk125),
       .tx_reset(tx_reset),
       .frame_valid(frame_valid[p]),
@@ -232,6 +236,8 @@ module elkton_ct_top import ct_pkg::*; #(
     .request_valid(request_valid),
     .request_ready(request_ready),
     .request(request),
+    .request_count(request_count),
+    .port_held(port_held),
     .verdict_valid(verdict_valid),
     .verdict_ready(verdict_ready),
     .verdict(verdict),

@@ -9,6 +9,8 @@ module tb_ctx_core;
   logic reset;
   logic [3:0] request_valid, request_ready;
   request_t request [4];
+  logic [3:0][4:0] request_count = '0;
+  logic [3:0] port_held = '0;
   logic [3:0] verdict_valid, verdict_ready;
   verdict_t verdict [4];
   logic [3:0][EPOCH_BITS-1:0] port_epoch;
@@ -59,6 +61,7 @@ module tb_ctx_core;
   int engine_count = 0;
   int max_age [4];
   logic [SEQUENCE_BITS-1:0] next_sequence [4];
+  bit [3:0] offered = '0;
   logic [31:0] last_trace_now;
 
   function automatic int key_of(logic [1:0] port, logic [EPOCH_BITS-1:0] epoch, logic [7:0] sequence_number);
@@ -71,6 +74,10 @@ module tb_ctx_core;
   endfunction
 
   always @(posedge clk) cycle <= cycle + 1;
+
+  // each port offers one request at a time, and its count register follows it by a cycle
+  always @(posedge clk)
+    for (int p = 0; p < 4; p++) request_count[p] <= 5'(request_valid[p]);
 
   // monitors
   always @(negedge clk) begin
@@ -103,12 +110,15 @@ module tb_ctx_core;
         if (late_verdict_pulse[p]) late_count[p]++;
         if (stale_epoch_pulse[p]) stale_count[p]++;
         if (oldest_unresolved_age[p] > max_age[p]) max_age[p] = oldest_unresolved_age[p];
-        if (request_valid[p] && request_ready[p]) begin
+        // a request is owed a verdict from the cycle it is offered, because its
+        // deadline verdict can leave before the core accepts it
+        if (request_valid[p] && !offered[p]) begin
           sent_t s;
           s.request = request[p];
           s.accepted = cycle;
           if (request[p].epoch == port_epoch[p]) sent[p].push_back(s);
         end
+        offered[p] = request_valid[p] && !request_ready[p];
         if (verdict_valid[p] && verdict_ready[p]) begin
           sent_t s;
           outputs[p]++;
@@ -119,7 +129,7 @@ module tb_ctx_core;
                 || verdict[p].epoch != s.request.epoch)
               fail($sformatf("port %0d: verdict for %0d, expected %0d", p,
                              verdict[p].sequence_number, s.request.sequence_number));
-            else if (s.request.frame_class != CLASS_TCP) begin
+            else if (s.request.frame_class != CLASS_TCP && verdict[p].reason != REASON_POLICY_DEADLINE) begin
               policy_class_count++;
               if (verdict[p].reason != REASON_POLICY_CLASS
                   || verdict[p].pass != settings.class_pass[s.request.frame_class])
