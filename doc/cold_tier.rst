@@ -183,11 +183,14 @@ this order:
    order;
 #. with no matching way, it walks the queue. A request that may not
    allocate is sent as OP_SETTLE. The first one that may allocate takes
-   the lowest free way: the tag sector (way valid, ``mkey[77:15]``), the
-   key sector (mixed key, creation time from the 32-bit seconds counter)
-   and zero sectors 2 and 3 are written, an all-zero hot sector carrying
-   the high tag is sent as OP_FILL with fill_dirty 1, and it and every
-   later request are replayed as OP_LOOKUP. A request that may allocate
+   the lowest free way: the tag sector (way valid, ``mkey[77:15]``) and
+   zero sectors 2 and 3 are written, an all-zero hot sector carrying the
+   high tag is sent as OP_FILL with fill_dirty 1, and the request is
+   replayed as OP_LOOKUP. The sequencer then waits until that lookup
+   retires in the bank and writes the key sector (mixed key and creation
+   time), taking the seconds count of four cycles before the lookup's done
+   pulse, which is the count that the engine read for it. Every later
+   request is then replayed as OP_LOOKUP. A request that may allocate
    when the set has no free way gets a policy_table_full verdict with pass
    ``settings.table_full_pass``;
 #. it releases the entry when the queue is empty.
@@ -198,7 +201,10 @@ fetch in that cycle takes the next head from the park links. The fetch
 reads the head before the empty flag is looked at, so an empty queue
 releases the entry in the latch cycle, and a park by dispatch in the fetch
 cycle repeats the fetch. The release, a requeue of a stale entry and the
-table writes of an allocation take effect a cycle after the decision.
+table writes of an allocation take effect a cycle after the decision. An
+allocation adds three insert cycles before its fill and, after the
+allocating lookup, the bank's round trip and one insert cycle for the key
+sector.
 
 A request may allocate when it is class 0 with SYN alone, or with ACK
 alone and ``settings.pickup_enable`` set. RST and FIN exclude both.
@@ -268,7 +274,8 @@ before an operation is sent:
   buffer's used entries, the evictions in flight and the sequencer's own
   reservation leave a free entry;
 * an allocation reserves five buffer entries (four writes and the fill's
-  victim) before its first write.
+  victim) before its first write, and keeps the key sector's entry
+  reserved from the fill until that sector is written.
 
 The room checks are registered, so they lag the buffer by a cycle. Each
 keeps one entry spare for an evicting operation loaded in that cycle, no
@@ -330,14 +337,34 @@ miss table and takes its set as follows:
    way in ``fill_way``. It waits for the operation's ``age_valid``.
 #. A present context has been judged by the bank. For a context that was
    not present it reads sector 0 of the way through the read issuer, which
-   answers from the newest write-back entry or else reads the SDRAM, and
-   judges it by the engine's rule: state not NONE (a state above CLOSE
-   counts as NONE) and ``(now_seconds - last_seen) mod 2^16`` above the
-   state's timeout.
+   answers from the newest write-back entry or else reads the SDRAM. The
+   way has expired when that hot sector is in state NONE (a state above
+   CLOSE counts as NONE), or when ``(now_seconds - last_seen) mod 2^16`` is
+   above its state's timeout.
 #. If a way has expired it writes the tag sector with those ways invalid
    through the write-back buffer, pulses ``aged_pulse`` once for each, and
    holds the set until the write-done token of that write. Otherwise the
    hold ends at once.
+
+A hot sector that is read from the buffer or the SDRAM in state NONE
+belongs to an allocation that never completed. The segment that allocates
+a context always leaves it in SYN_SENT or ESTABLISHED, and the fill and its
+replays reach the bank with no other fill between them, so the new entry
+cannot be evicted before that write. The SDRAM copy of a valid way is
+therefore in state NONE only when an engine restart came after the tag
+write and before the entry's first eviction or flush. A lookup of the key
+finds no context there, because the hot sector lacks the key's high tag or
+is in state NONE, so the key's next syn starts a new context. The scan
+frees the way at the first visit of its set after the restart, which is
+within one pass (32,768 intervals), and counts it in AGED like an expired
+context. The bank's own rule is unchanged, and a present entry in state
+NONE never expires there.
+
+A hot sector that was never written holds what the SDRAM held before,
+which is the last image of an earlier context of the way or, after a power
+cycle, arbitrary data. Such a sector in a state other than NONE is judged
+by its timeout, so the way is freed within that timeout (at most 32,767 s)
+and one pass after the restart.
 
 OP_AGE knows the key only up to bit 77, so the bank compares the entry's
 middle tag and its way instead of the high tag. A way backs at most one hot
@@ -407,8 +434,8 @@ timeout of 50 s and a seconds count of 0:
      - Expected
    * - first
      - 0 lapsed in the SDRAM, 1 live in the SDRAM, 2 hot, dirty and lapsed
-       over a live SDRAM copy, 3 in state NONE and long unseen
-     - four OP_AGE, one tag write with ways 0 and 2 invalid, two aged
+       over a live SDRAM copy, 3 in state NONE in the SDRAM
+     - four OP_AGE, one tag write with ways 0, 2 and 3 invalid, three aged
        pulses, the hot entry invalid and its dirty sector written back
    * - second
      - 0 lapsed in the SDRAM with a live copy in the write-back buffer
@@ -454,6 +481,8 @@ timeout of 50 s and a seconds count of 0:
      - fails (second set expires a live way)
    * - tag write of the scan leaves expired ways valid
      - fails (first and third sets)
+   * - a hot sector in state NONE read by the scan never expires
+     - fails (first set frees ways 0 and 2 only, seeds 1 and 2 run)
    * - scan takes its set without waiting for the set's misses
      - passes, not detected (the tag-read and tag-write holds of the
        misses close the window in every step)

@@ -152,13 +152,13 @@ test is named only where it exists.
    * - R28
      - A connection allocated just before an engine restart can leave a valid way whose hot sector was never written. The way is in state NONE, which aging never frees, so it costs its set a way until a board reset.
      - moderate
-     - Open.
-     - ``engine_restart_keeps`` (four such ways, design and model agree)
+     - The aging scan frees a valid way whose hot sector, read from the write-back buffer or the SDRAM, is in state NONE. The allocating segment always leaves SYN_SENT or ESTABLISHED before the new entry can be evicted, so such a sector exists only where a restart cut the allocation short. The way is freed at the first visit of its set after the restart, within one pass, and counted in AGED, and the reference model's aging does the same. The testbench found the way of an OP_AGE by its partial key, which named the unfinished way twice where the key had allocated again in the set, and now takes the ways of a set in scan order.
+     - cold-unit test aging steps (first set, a way in state NONE is freed); model unit test; ``engine_restart_keeps`` still ends with the four ways valid and does not yet aim the scan at them
    * - R29
      - The design stamps a context's creation time when the cold-tier unit writes the key sector and the reference model when the bank commits the SYN, so an allocation that straddles a second boundary differs by one second. The specification names no moment.
      - minor
-     - Open.
-     - ``long_allocation`` in ``make long`` fails on three key sectors
+     - The creation time is the seconds counter as the engine reads it for the allocating segment, so its low half equals that segment's last-seen time. The cold-tier unit writes the key sector once that segment's lookup retires, with the count of four cycles before its done pulse. The model already stamped the seconds of the commit.
+     - ``long_allocation`` in ``make long``; model unit test
    * - R30
      - A miss served alone took 533 ns against the specification's 344 ns, whose own sum left nothing for the crossings, so the miss-table bound of 16 did not keep the verdict path inside its budget.
      - serious

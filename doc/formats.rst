@@ -296,6 +296,13 @@ set. Sector 0 is the hot sector, sector 1 the key sector, and sectors 2 and
    * - 255:160
      - zero
 
+The creation time is the 32-bit seconds counter as the engine reads it for
+the segment that allocates the context. Its low 16 bits therefore equal the
+last-seen time that the same segment writes into the hot sector. A syn or
+pickup that meets an expired context in its own way, and a syn that reopens
+a context in TIME_WAIT or CLOSE, keep the first creation time, because the
+key sector is written only when a free way is taken.
+
 .. list-table:: Firewall hot sector
    :header-rows: 1
 

@@ -31,21 +31,24 @@ and the key's way is the one whose tag sector entry is valid and holds
 ``m[77:15]`` and whose hot sector holds ``m[104:78]`` (and ``m[116:105]``
 with the VLAN ID). When no way matches and the request may allocate, the
 lowest-numbered way with a clear valid bit is taken. The model then writes
-the tag, the key sector (mixed key and the 32-bit creation time), zero
-variant sectors and a zero hot sector carrying the high tag, and runs the
-engine on that hot sector, which starts the connection. A set with no free
-way returns the table-full policy verdict and changes nothing. A request
-that finds no way and may not allocate is settled, which runs the engine
-with no context and never writes. The hot sector is written whenever the
-engine says so.
+the tag, the key sector (mixed key and the 32-bit creation time, which is
+the ``now`` of this commit), zero variant sectors and a zero hot sector
+carrying the high tag, and runs the engine on that hot sector, which starts
+the connection. A set with no free way returns the table-full policy
+verdict and changes nothing. A request that finds no way and may not
+allocate is settled, which runs the engine with no context and never
+writes. The hot sector is written whenever the engine says so.
 
-Aging decides expiry with the engine's rule, so a context is expired when
-its state is not NONE and ``(now - last_seen) mod 65536`` is above the timeout
-of its state. Removing an expired context clears its way's valid bit in the
-tag sector. The tag low part and the four context sectors keep the last
-image of the context, which is what the SDRAM holds once the design's
-OP_AGE has written back a dirty entry, and the next allocation of the way
-overwrites them.
+Aging frees a valid way when its hot sector is in state NONE (or a code
+above CLOSE), or when ``(now - last_seen) mod 65536`` is above the timeout of
+its state. The image never holds a valid way in state NONE after a commit,
+so the first case arises only from a reload after an engine restart, where
+it marks an allocation whose hot sector never reached the SDRAM. The
+engine's own rule, ``context_expired``, still never expires state NONE.
+Removing an expired context clears its way's valid bit in the tag sector.
+The tag low part and the four context sectors keep the last image of the
+context, which is what the SDRAM holds once the design's OP_AGE has written
+back a dirty entry, and the next allocation of the way overwrites them.
 
 The SDRAM image is zero at start because the tag clear writes every tag
 sector as invalid. Sets that no request has written are not stored and read
@@ -94,7 +97,7 @@ Field, reason, state and class constants carry the names of the RTL package
    * - ``context_expired(hot, now, settings)``
      - the engine's expiry rule for one hot sector
    * - ``ColdImage::way_valid(set, way)``, ``expired(set, way, now)``
-     - the way's valid bit, and whether its context has expired (false for a free way)
+     - the way's valid bit, and whether aging frees the way (false for a free way)
    * - ``ColdImage::age(set, way, now)``, ``age(mkey, now)``
      - ``AGE_FREE``, ``AGE_LIVE``, or ``AGE_EXPIRED`` after removing the context, and ``AGE_ABSENT`` for a key with no way
    * - ``ColdImage::release(set, way)``, ``aged()``

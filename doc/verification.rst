@@ -124,18 +124,20 @@ design order from the context core's own outputs. It checks the following.
   must start leaving within 20 us of the start of its preamble on the
   ingress pin.
 * Every OP_AGE is seen at its bank's commit with its key, and the key must
-  hold a valid way in the reference image. When the context was present,
-  its expiry decision must equal the model's, taken from the model's hot
-  sector with the seconds of the engine stage. Every aging tag write must
-  free exactly the valid ways that the model expires. A way that was
-  present is judged by its OP_AGE. A way that was not present is judged
-  from the model's hot sector at the tag write, with the second before
-  also legal because the design decides such a way when its hot sector
-  arrives. Every valid way of the set must have had one OP_AGE since the
-  set's previous aging tag write. The model frees the expired ways, and no
-  key whose entry OP_AGE removed may be evaluated before the tag write of
-  its set. A read of AGED must equal the number of ways that the model
-  has freed.
+  hold a valid way in the reference image. The key is known only up to bit
+  77, so the way is the lowest valid way with that low tag and no OP_AGE
+  since the set's previous aging tag write, which is the scan's order. When
+  the context was present, its expiry decision must equal the model's, taken
+  from the model's hot sector with the seconds of the engine stage. Every
+  aging tag write must free exactly the valid ways that the model expires. A
+  way that was present is judged by its OP_AGE. A way that was not present
+  is judged from the model's hot sector at the tag write, with the second
+  before also legal because the design decides such a way when its hot
+  sector arrives. Every valid way of the set must have had one OP_AGE since
+  the set's previous aging tag write. The model frees the expired ways, and
+  no key whose entry OP_AGE removed may be evaluated before the tag write of
+  its set. A read of AGED must equal the number of ways that the model has
+  freed.
 * After the final flush, the tag sector and all sixteen context sectors of
   every set that either the model or the SDRAM writes touched equal the
   model's image.

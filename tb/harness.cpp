@@ -1172,16 +1172,22 @@ bool policy_reason(int reason) {
 
 // aging
 
-// a scan that reads only the tag sector knows the low tag of each way, so the
-// way is also found by that alone
+// OP_AGE knows the key only up to bit 77, so its way is found by the low tag.
+// Two valid ways share a low tag when a key allocated again beside a way that
+// an engine restart left unfinished, and since the scan sends the ways of a
+// set lowest first, the first such way without an OP_AGE since the set's last
+// aging tag write is the one meant
 int aging_way(uint32_t set, ct::u128 mkey) {
-  int way = h.image.find_way(mkey);
-  if (way >= 0) return way;
   ct::Sector tag = h.image.tag_sector(set);
-  for (int candidate = 0; candidate < ct::WAYS; candidate++)
-    if (h.image.way_valid(set, candidate) && ct::sector_bits(tag, 64 * candidate, 63) == ct::tag_low_of(mkey))
-      return candidate;
-  return -1;
+  auto held = h.aging.find(set);
+  int first = -1;
+  for (int candidate = 0; candidate < ct::WAYS; candidate++) {
+    if (!h.image.way_valid(set, candidate) || ct::sector_bits(tag, 64 * candidate, 63) != ct::tag_low_of(mkey))
+      continue;
+    if (first < 0) first = candidate;
+    if (held == h.aging.end() || held->second.count(candidate) == 0) return candidate;
+  }
+  return first;
 }
 
 std::string age_state(uint32_t set, int way, int now) {

@@ -443,9 +443,15 @@ bool ColdImage::way_valid(uint32_t set, int way) const {
   return sector_bits(tag_sector(set), 64 * way + 63, 1) != 0;
 }
 
+// a valid way whose hot sector reads as NONE lost its allocation to an engine
+// restart before the engine's first write reached the SDRAM, and is freed
 bool ColdImage::expired(uint32_t set, int way, uint32_t now_seconds) const {
   if (settings_.meter) throw std::logic_error("ColdImage: the meter engine is not modelled");
-  return way_valid(set, way) && context_expired(context_sector(set, way, 0), now_seconds, settings_);
+  if (!way_valid(set, way)) return false;
+  const Sector hot = context_sector(set, way, 0);
+  int state = unpack_hot(hot).state;
+  if (state == TCP_NONE || state > TCP_CLOSE) return true;
+  return context_expired(hot, now_seconds, settings_);
 }
 
 // an aging tag write clears only the valid bit, and the freed way's sectors

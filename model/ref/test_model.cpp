@@ -1425,6 +1425,66 @@ void test_reload() {
   CHECK(thrown);
 }
 
+// a way left valid by an engine restart before its hot sector was written
+// is freed by the first aging of its set, whatever the time
+void test_aging_unstarted() {
+  Settings settings;
+  Session session;
+  session.now = 500;
+  session.send(0, "S", 1000, 0, 65535);
+  uint32_t set = set_of(kFlowMixed);
+
+  Session restarted;
+  restarted.image.load_tag_sector(set, session.image.tag_sector(set));
+  for (int sector = 1; sector < 4; sector++)
+    restarted.image.load_context_sector(set, 0, sector, session.image.context_sector(set, 0, sector));
+  CHECK(restarted.image.way_valid(set, 0));
+  CHECK_EQ(restarted.image.find_way(kFlowMixed), -1);
+  CHECK(restarted.image.expired(set, 0, 500));
+  CHECK(restarted.image.expired(set, 0, 0));
+
+  // codes above CLOSE read as NONE, and a started context keeps its timeout
+  HotFields fields;
+  fields.tag_high = tag_high_of(kFlowMixed);
+  fields.last_seen = 500;
+  for (int state : {10, 15}) {
+    fields.state = state;
+    restarted.image.load_context_sector(set, 0, 0, pack_hot(fields));
+    CHECK(restarted.image.expired(set, 0, 500));
+  }
+  fields.state = TCP_SYN_SENT;
+  restarted.image.load_context_sector(set, 0, 0, pack_hot(fields));
+  CHECK(!restarted.image.expired(set, 0, 500 + settings.timeout[TCP_SYN_SENT]));
+  CHECK(restarted.image.expired(set, 0, 500 + settings.timeout[TCP_SYN_SENT] + 1));
+
+  // the freed way is counted and taken again by the retransmitted syn
+  restarted.image.load_context_sector(set, 0, 0, Sector{});
+  CHECK_EQ(restarted.image.age(set, 0, 501), AGE_EXPIRED);
+  CHECK_EQ(restarted.image.aged(), 1u);
+  CHECK(!restarted.image.way_valid(set, 0));
+  restarted.now = 502;
+  CHECK_EQ(restarted.send(0, "S", 1000, 0, 65535).reason, REASON_ACCEPTED);
+  CHECK_EQ(restarted.image.find_way(kFlowMixed), 0);
+
+  // the engine's own rule is unchanged, and NONE never expires there
+  CHECK(!context_expired(Sector{}, 60000, settings));
+}
+
+// the creation time is the second in which the allocating segment is
+// evaluated, so its low half equals the first last-seen time
+void test_creation_time() {
+  Session session;
+  session.now = 0x0001FFFF;
+  session.send(0, "S", 1000, 0, 65535);
+  uint32_t set = set_of(kFlowMixed);
+  uint32_t creation = uint32_t(sector_bits(session.image.context_sector(set, 0, 1), 128, 32));
+  CHECK_EQ(creation, 0x0001FFFFu);
+  CHECK_EQ(unsigned(session.hot().last_seen), creation & 0xFFFF);
+  session.now = 0x00020000;
+  session.send(1, "SA", 5000, 1001, 65535);
+  CHECK_EQ(uint32_t(sector_bits(session.image.context_sector(set, 0, 1), 128, 32)), 0x0001FFFFu);
+}
+
 void test_describe() {
   Session session;
   Request request = session.request(1, "FA", 5, 6, 7, 8, -1);
@@ -1461,6 +1521,8 @@ int main() {
   test_allocation_image();
   test_sector_layout();
   test_reload();
+  test_aging_unstarted();
+  test_creation_time();
   test_describe();
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed == 0 ? 0 : 1;

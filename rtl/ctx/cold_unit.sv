@@ -914,6 +914,7 @@ module cold_unit import ct_pkg::*; #(
     SEQUENCER_LATCH,
     SEQUENCER_ACT,
     SEQUENCER_ALLOCATE,
+    SEQUENCER_STAMP,
     SEQUENCER_REQUEUE
   } sequencer_state_t;
 
@@ -933,6 +934,10 @@ module cold_unit import ct_pkg::*; #(
   logic sequencer_replay;
   logic sequencer_fill;
   logic sequencer_allocate;
+  logic sequencer_stamp;
+  logic stamp_owed;
+  logic stamp_retired;
+  logic [31:0] creation_seconds;
   logic sequencer_insert;
   logic [SECTOR_NUMBER_BITS-1:0] sequencer_insert_number;
   sector_t sequencer_insert_data;
@@ -964,6 +969,20 @@ module cold_unit import ct_pkg::*; #(
   logic [3:0] allocate_lane;
   always_ff @(posedge clk)
     if (sequencer_allocate) allocate_lane <= 4'b0001 << entry_free_way[sequencer_entry];
+
+  // the key sector is written once the allocating request's replay retires,
+  // with the seconds that the engine read for it four cycles before its done
+  // pulse, so the creation time is the second of the allocating evaluation
+  logic [3:0][31:0] engine_seconds;
+  always_ff @(posedge clk) engine_seconds <= {engine_seconds[2:0], now_seconds32};
+
+  always_ff @(posedge clk) begin
+    stamp_retired <= sequencer_state == SEQUENCER_STAMP && !stamp_retired && !reset
+        && retire_lookup[sequencer_bank] && retire_slot[sequencer_bank] == head_slot;
+    if (sequencer_state == SEQUENCER_STAMP && !stamp_retired) creation_seconds <= engine_seconds[3];
+  end
+  assign sequencer_stamp = sequencer_state == SEQUENCER_STAMP && stamp_retired;
+
   // the pick is registered from the ready flags; only the sequencer takes an
   // entry out of that set, so its own entry is masked until the end of the
   // first idle cycle after it, when a release reaches the entry's state
@@ -1089,7 +1108,8 @@ module cold_unit import ct_pkg::*; #(
   assign sequencer_verdict = sequencer_fault || sequencer_table_full;
   assign load_sequencer = sequencer_fill || sequencer_replay || sequencer_settle;
 
-  // allocation writes: tag, key, and the two variant sectors cleared
+  // allocation writes: tag and the two variant sectors cleared in steps 0
+  // to 2, the key sector in step 3 after the replay
   always_comb begin
     sequencer_insert_data = '0;
     sequencer_insert_number = tag_sector(sequencer_set);
@@ -1098,11 +1118,12 @@ module cold_unit import ct_pkg::*; #(
         for (int way = 0; way < 4; way++)
           sequencer_insert_data[64 * way +: 64] = allocate_lane[way]
               ? {1'b1, head_request.mkey[COLD_TAG_LOW_LSB +: COLD_TAG_LOW_BITS]} : sequencer_data[64 * way +: 64];
-      2'd1: begin
+      2'd3: begin
         sequencer_insert_number = context_sector(sequencer_set, entry_way[sequencer_entry], 2'd1);
-        sequencer_insert_data = key_sector(head_request.mkey, now_seconds32);
+        sequencer_insert_data = key_sector(head_request.mkey, creation_seconds);
       end
-      default: sequencer_insert_number = context_sector(sequencer_set, entry_way[sequencer_entry], allocate_step);
+      default:
+        sequencer_insert_number = context_sector(sequencer_set, entry_way[sequencer_entry], allocate_step + 2'd1);
     endcase
   end
 
@@ -1118,6 +1139,7 @@ module cold_unit import ct_pkg::*; #(
       sequencer_drain <= '0;
       sequencer_reserved <= '0;
       allocate_step <= '0;
+      stamp_owed <= 1'b0;
       head_may_allocate <= 1'b0;
     end else begin
       case (sequencer_state)
@@ -1176,17 +1198,26 @@ module cold_unit import ct_pkg::*; #(
           end else if (sequencer_allocate) begin
             sequencer_reserved <= 3'd5;
             allocate_step <= '0;
+            stamp_owed <= 1'b1;
             sequencer_state <= SEQUENCER_ALLOCATE;
           end else if (sequencer_fill) begin
-            if (act_allocated) sequencer_reserved <= '0;
+            // the fill's victim is counted as an eviction from here on
+            if (act_allocated) sequencer_reserved <= 3'd1;
           end else if (sequencer_pop) begin
-            sequencer_state <= SEQUENCER_FETCH;
+            sequencer_state <= sequencer_replay && stamp_owed ? SEQUENCER_STAMP : SEQUENCER_FETCH;
           end
         SEQUENCER_ALLOCATE: begin
           allocate_step <= allocate_step + 1'b1;
           sequencer_reserved <= sequencer_reserved - 1'b1;
-          if (allocate_step == 2'd3) sequencer_state <= SEQUENCER_ACT;
+          if (allocate_step == 2'd2) sequencer_state <= SEQUENCER_ACT;
+          if (allocate_step == 2'd3) sequencer_state <= SEQUENCER_FETCH;
         end
+        SEQUENCER_STAMP:
+          if (sequencer_stamp) begin
+            allocate_step <= 2'd3;
+            stamp_owed <= 1'b0;
+            sequencer_state <= SEQUENCER_ALLOCATE;
+          end
         default: sequencer_state <= SEQUENCER_IDLE;
       endcase
     end
@@ -1804,7 +1835,7 @@ module cold_unit import ct_pkg::*; #(
   logic [3:0] evict_held_next;
   logic [3:0] evict_merge_next;
   always_comb begin
-    allocating_next = sequencer_allocate || (sequencer_insert && allocate_step != 2'd3);
+    allocating_next = sequencer_allocate || sequencer_stamp || (sequencer_insert && allocate_step < 2'd2);
     evict_held_next = bank_evict_valid | (evict_held & ~evict_merge);
     evict_merge_next = allocating_next ? '0 : evict_held_next & (~evict_held_next + 1'b1);
   end
@@ -1896,7 +1927,7 @@ module cold_unit import ct_pkg::*; #(
   logic [15:0] age_last_seen;
   logic [15:0] age_elapsed;
   logic [14:0] age_timeout;
-  logic age_hot_live;
+  logic age_hot_started;
   logic [15:0] age_read_timer;
   logic age_orphan;
   logic [$clog2(WRITE_BACK_SLOTS)-1:0] age_write_slot;
@@ -2076,16 +2107,19 @@ module cold_unit import ct_pkg::*; #(
             age_released <= 1'b1;
             age_state <= AGE_IDLE;
           end
-        // the engine's rule: a state above CLOSE counts as NONE, and NONE
-        // never expires
+        // a hot sector read here in state NONE was never written by the
+        // engine, because the allocating segment leaves another state before
+        // the new entry can be evicted. Its allocation was cut short by an
+        // engine restart, so the way is freed. A state above CLOSE counts as
+        // NONE
         AGE_ELAPSE: begin
           age_elapsed <= now_seconds - age_last_seen;
           age_timeout <= settings.timeout[age_hot_state > 4'd9 ? 4'd0 : age_hot_state];
-          age_hot_live <= age_hot_state != TCP_NONE && age_hot_state <= 4'd9;
+          age_hot_started <= age_hot_state != TCP_NONE && age_hot_state <= 4'd9;
           age_state <= AGE_JUDGE;
         end
         AGE_JUDGE: begin
-          age_expired_ways[age_way] <= age_hot_live && age_elapsed > {1'b0, age_timeout};
+          age_expired_ways[age_way] <= !age_hot_started || age_elapsed > {1'b0, age_timeout};
           age_state <= AGE_WAY;
         end
         AGE_WRITE:

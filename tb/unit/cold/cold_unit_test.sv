@@ -880,8 +880,8 @@ module cold_unit_test import ct_pkg::*; #(
       end
 
       // first set: way 0 lapsed in the sdram, way 1 live in the sdram, way 2
-      // hot, dirty and lapsed over a live sdram copy, way 3 in state NONE and
-      // long unseen
+      // hot, dirty and lapsed over a live sdram copy, way 3 in state NONE in
+      // the sdram, as an allocation cut short by an engine restart leaves it
       place_way(aged_keys[0], 0, hot_sector(aged_keys[0], 4'd4, 16'hFF00, 1));
       place_way(aged_keys[1], 1, hot_sector(aged_keys[1], 4'd4, 16'hFFF0, 2));
       place_way(aged_keys[2], 2, hot_sector(aged_keys[2], 4'd4, 16'hFFF0, 3));
@@ -900,13 +900,13 @@ module cold_unit_test import ct_pkg::*; #(
       wait_idle(20000);
       if (age_operations - operations_before != 4)
         fail($sformatf("%0d OP_AGE for four valid ways", age_operations - operations_before));
-      if (age_writes - writes_before != 1 || age_write_set != first_set || age_write_ways != 4'b0101)
-        fail($sformatf("aging tag writes %0d, last of set %04h ways %b, expected one of set %04h ways 0101",
+      if (age_writes - writes_before != 1 || age_write_set != first_set || age_write_ways != 4'b1101)
+        fail($sformatf("aging tag writes %0d, last of set %04h ways %b, expected one of set %04h ways 1101",
                        age_writes - writes_before, age_write_set, age_write_ways, first_set));
-      if (aged_count - aged_before != 2) fail($sformatf("%0d contexts counted as aged, expected 2", aged_count - aged_before));
+      if (aged_count - aged_before != 3) fail($sformatf("%0d contexts counted as aged, expected 3", aged_count - aged_before));
       for (int way = 0; way < 4; way++)
         if (image[tag_sector(first_set)][64 * way +: 64]
-            != (way == 0 || way == 2 ? {1'b0, tag_before[64 * way +: 63]} : tag_before[64 * way +: 64]))
+            != (way != 1 ? {1'b0, tag_before[64 * way +: 63]} : tag_before[64 * way +: 64]))
           fail($sformatf("aged tag sector way %0d is %h", way, image[tag_sector(first_set)][64 * way +: 64]));
       if (hot[bank_of_first][index_of_first].valid) fail("lapsed hot context still present");
       if (image[context_sector(first_set, 2'd2, 2'd0)] != present_copy)
