@@ -390,3 +390,21 @@ seed 3 only. The worst paths of the committed netlist are
 Each fix moved the limit to another path of 8.1 to 8.4 ns that is mostly
 routing, and the same logic varies by about 8 MHz between seeds, so the
 unit's spread rather than its depth now sets the figure.
+
+## The read stage's check cycle, commit 9f2b78f
+
+`make ooc UNIT=cold_unit` on commit 9f2b78f, which adds the check cycle
+between the write-back search and the read decision (10,060 LUT4, 6,941
+TRELLIS_FF and 8 DP16KD after synthesis of the unit).
+
+| Seed | Fmax (MHz) | Worst path |
+|---|---|---|
+| 1 | 116.35 | `allocate_step` to `buffer_insert_number`, 8.60 ns, 5 levels |
+| 2 | 117.86 | `age_timer` to itself through the interval compare, 8.48 ns, 23 levels with the carry chain |
+| 3 | 119.03 | `sequencer_entry_bit` to the request store's read address, 8.40 ns, 7 levels |
+
+No seed meets 125 MHz, and hold is met on every seed. The worst path of
+no seed is the read decision. Only the worst path of each seed was read,
+since `make ooc` keeps no routed design for a path list. The figures are 3 to 8 MHz below those of commit 18861b3 on
+paths that the change does not touch, within the spread between seeds
+that the earlier rounds showed.
