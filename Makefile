@@ -32,7 +32,7 @@ pack: synth
 		flow/pack.sh $(IMAGE) $(BUILD)/synth/$(IMAGE).json $(BUILD)/pack
 
 pnr: synth
-	scripts/stage.sh pnr_$(IMAGE) $(BUILD)/stamps "$(BUILD)/synth/$(IMAGE).json constraints/elkton_ct.lpf constraints/floorplan.txt flow/pnr.sh flow/*.py" -- \
+	scripts/stage.sh pnr_$(IMAGE) $(BUILD)/stamps "$(BUILD)/synth/$(IMAGE).json constraints/elkton_ct.lpf constraints/floorplan.txt constraints/shell_placement.txt flow/pnr.sh flow/*.py" -- \
 		flow/pnr.sh $(IMAGE) $(BUILD)/synth/$(IMAGE).json $(BUILD)/pnr "$(SEEDS)" $(COMMITTED_SEED)
 
 UNIT ?= ctx_core

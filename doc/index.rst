@@ -17,6 +17,7 @@ elkton-ct reference manual
    interface
    pin_plan
    clock_reset_plan
+   floorplan
    design_review
    verification
    reference_model

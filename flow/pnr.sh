@@ -6,6 +6,10 @@ mkdir -p "$out"
 # block RAM anchors
 python3 flow/floorplan.py constraints/floorplan.txt "$json" "$out/$image.anchored.json"
 
+# shell lock, applied by a pre-place script because nextpnr cannot take a
+# BEL attribute on a flip-flop that it packs with its LUT
+export SHELL_PLACEMENT=constraints/shell_placement.txt
+
 # one nextpnr per seed, side by side; nextpnr places on one core
 # static placer and router1: router2 stalls on the static placement, and the
 # analytic placement that router2 does route is 15 to 33 percent slower on
@@ -14,8 +18,9 @@ python3 flow/floorplan.py constraints/floorplan.txt "$json" "$out/$image.anchore
 limit=${PNR_TIMEOUT:-4h}
 for seed in $seeds; do
   ( set +e
+    SHELL_PLACEMENT_SUMMARY="$out/$image.seed$seed.lock.txt" \
     timeout "$limit" nextpnr-ecp5 --85k --speed 8 --package CABGA381 --json "$out/$image.anchored.json" --lpf constraints/elkton_ct.lpf \
-      --placer static --router router1 --seed "$seed" --ignore-rel-clk \
+      --placer static --router router1 --seed "$seed" --ignore-rel-clk --pre-place flow/regions.py \
       --report "$out/$image.seed$seed.report.json" --detailed-timing-report \
       --write "$out/$image.seed$seed.routed.json" --textcfg "$out/$image.seed$seed.config" \
       --log "$out/$image.seed$seed.log" -q
@@ -31,6 +36,8 @@ for seed in $seeds; do
   [ "$(cat "$out/$image.seed$seed.rc" 2>/dev/null)" = 0 ] || seed_status=1
   python3 flow/global_check.py "$out/$image.seed$seed.log" || seed_status=1
   python3 flow/timing_report.py "$out/$image.seed$seed.report.json" "$out/$image.seed$seed.log" || seed_status=1
+  head -1 "$out/$image.seed$seed.lock.txt" 2>/dev/null || echo "seed $seed: no shell lock summary"
+  python3 flow/placement_check.py "$SHELL_PLACEMENT" "$out/$image.seed$seed.routed.json" --label "seed $seed" || seed_status=1
   if [ "$seed_status" -ne 0 ]; then
     echo "seed $seed: FAILED"
     [ "$seed" = "$committed_seed" ] && status=1
@@ -57,9 +64,17 @@ for seed in $seeds; do
   [ "$(cat "$out/$image.seed$seed.paths.rc")" = 0 ] || { [ "$seed" = "$committed_seed" ] && status=1; }
 done
 
-# crossings and bitstream from the committed seed
-python3 flow/crossing_check.py "$out/$image.seed$committed_seed.routed.json" \
-  "$out/$image.seed$committed_seed.report.json" constraints/crossings.txt || status=1
+# crossings on every seed, the committed seed decides the result
+for seed in $seeds; do
+  echo "seed $seed: crossings"
+  if ! python3 flow/crossing_check.py "$out/$image.seed$seed.routed.json" \
+      "$out/$image.seed$seed.report.json" constraints/crossings.txt; then
+    echo "seed $seed: crossings FAILED"
+    if [ "$seed" = "$committed_seed" ]; then status=1; fi
+  fi
+done
+
+# bitstream from the committed seed
 ecppack --compress "$out/$image.seed$committed_seed.config" "$out/$image.bit" || status=1
 python3 flow/placement_png.py "$out/$image.seed$committed_seed.routed.json" "$out/$image.placement.png" || status=1
 exit $status

@@ -1,0 +1,161 @@
+Floorplan
+=========
+
+Both images share one pinout and one shell placement. The shell is placed
+once, with the firewall image, and its placement is written to
+``constraints/shell_placement.txt`` by ``flow/shell_lock.py``. Every later
+run of either image places the variant logic around it. The shell's
+flip-flops, block RAMs, I/O cells, global buffers and PLL are fixed to the
+sites that they took in the locking run. Its remaining cells (LUTs, carry
+chains, distributed RAM) are confined to a region around the tiles that its
+cells took. The parsers are variant logic but are confined to a region as
+well, so that a parser never again lands across the die from the cells that
+feed it. The context core ``u_ctx`` is free apart from its block RAM anchors.
+
+Shell units
+-----------
+
+A cell belongs to a unit when its name starts with one of the unit's
+prefixes. The longest matching prefix decides, so ``port[0].u_ingress.u_parser.``
+takes the parser out of its port. Flip-flops that yosys names after a
+top-level net (``heartbeat_a_TRELLIS_FF_Q``) are caught by the net-name
+prefixes. Every ``TRELLIS_IO``, ``IOLOGIC``, ``SIOLOGIC``, ``DCCA`` and
+``EHXPLLL`` is fixed whatever its name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Region
+     - Name prefixes
+     - Contents
+   * - ``port0`` to ``port3``
+     - ``port[N].u_ingress.``, ``port[N].u_egress.``
+     - RGMII receive and transmit, MAC, FIFOs, packet buffer, request and verdict FIFOs, counters
+   * - ``parser0`` to ``parser3``
+     - ``port[N].u_ingress.u_parser.``
+     - parser and tuple hash (``mix_key`` is called inside the parser), confined only
+   * - ``sdram``
+     - ``u_sdram.``, ``sdram_``
+     - controller, queues, crossings, I/O registers, tristate inverters
+   * - ``host``
+     - ``u_qspi.``, ``u_qspi_clock_buffer``, ``u_registers.``, ``qspi_``, ``host_``, ``mdc_``, ``mdio_``
+     - QSPI front end, registers, statistics, transmit counters, MDIO
+   * - ``supervisor``
+     - ``u_clocks.``, ``u_resets.``, ``u_supervisor.``, ``heartbeat_``, ``phy``, ``osc_reset``, ``pll_locked_status``, ``board_reset_n``
+     - PLL, reset synchronizers, clock monitors, heartbeats, PHY resets
+
+Cells of no unit (``u_ctx.``, ``tags_kept_`` and cells that nextpnr names
+itself, such as ``$nextpnr_CCU2C_12``) are free.
+
+Fixed cells and regions
+-----------------------
+
+nextpnr-ecp5 0.11 packs a flip-flop whose D input comes from a LUT into one
+macro with that LUT. A ``BEL`` attribute on such a flip-flop is not usable:
+the static placer stops on an assertion (``slot == nullptr`` in
+``ecp5/arch.h``) and the HeAP placer moves the flip-flop anyway, both seen
+on a 48-flip-flop test design. The shell is therefore fixed after packing,
+by the ``--pre-place`` script ``flow/regions.py``, which binds every fixed
+flip-flop together with the LUT that feeds it (same slice, ``FFn`` beside
+``Kn``). The packer has already placed the I/O cells, the global buffers
+and the PLL from the pins, and the script checks each of them against its
+locked site. A flip-flop packed into a carry chain or a wide-LUT macro is
+not fixed, because the whole macro would have to be bound, and is confined
+with the rest of its unit. The static placer's legaliser can rip up a
+placed cell that is not part of a macro, so each fixed flip-flop without a
+LUT and each fixed block RAM also gets a region of its own single site.
+
+A region is the bounding box of the tiles in which the unit had a cell in
+the locking run, widened by 2 tiles. It must be a single rectangle. With
+regions made of several rectangles (483 for the same 11 units), the
+annealing that ends the static placement did not get past its first
+iteration in 30 minutes on the full design, where it otherwise takes 3 to
+6 minutes. The static placer ignores regions while it spreads the cells,
+but its legaliser and the annealing keep every confined cell inside its
+region. On a test design of two small units, the 129 cells of one unit,
+confined to a rectangle about 40 columns and 55 rows from where the placer
+put them unconstrained, all landed inside, and 17 flip-flops of the other
+unit, fixed 20 columns from their unconstrained sites, stayed there.
+
+``flow/regions.py`` fails when a fixed cell is missing from the packed
+netlist, when a fixed site is taken or claimed by a block RAM anchor, when
+a fixed flip-flop is packed into a carry or wide-LUT macro, when a slice
+becomes illegal, and when a region receives no cell.
+
+Block RAM anchors
+-----------------
+
+The block RAMs of the context core are anchored by ``flow/floorplan.py``
+from ``constraints/floorplan.txt``, which sets a ``BEL`` attribute on each
+block RAM of a rule before nextpnr reads the netlist. Each hot-tier bank
+takes 19 consecutive sites of row 22 or row 70, and the cold-tier store
+takes 8 sites in the middle of row 46. The ends of the rows stay free for
+the packet buffers, which the shell placement fixes.
+
+Current placement
+-----------------
+
+``constraints/shell_placement.txt`` was generated from seed 2 of
+``make pnr`` on commit 2658dae, in which every shell clock met its target
+and hold. Its first line names the commit and the seed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cells
+   * - Flip-flops fixed alone
+     - 2,711
+   * - Flip-flops fixed with their LUT
+     - 1,916
+   * - Block RAMs fixed (packet buffers and statistics)
+     - 44
+   * - I/O cells, I/O logic, global buffers and PLL fixed
+     - 236
+   * - Flip-flops in carry or wide-LUT macros, confined
+     - 823
+   * - Other confined cells (11 regions)
+     - 14,131
+
+Note that this run did not place the shell beside its pins. The request
+FIFOs and the parsers of all four ports sit between X 77 and X 126, on the
+right half of the die, so the regions of ports 0 and 1 (X 0 to 108 and
+X 0 to 121) and of the host unit (X 0 to 123) span most of the die and
+confine little. The regions hold the units where they met timing, not
+where the pin plan puts them. A shell that stays at its pins needs a
+locking run that was placed with pin-side regions first.
+
+To lock a new run, its routed design is given to the generator together
+with the synthesized netlist, which must hold every fixed cell:
+
+.. code-block:: sh
+
+   python3 flow/shell_lock.py build/pnr/firewall.seed2.routed.json COMMIT 2 \
+       constraints/shell_placement.txt --netlist build/synth/firewall.json
+
+Checks
+------
+
+``make pnr`` runs ``flow/placement_check.py`` on every seed. It prints one
+line for each seed and fails the seed when a fixed cell is missing or not at
+its site, or when a confined cell lies outside its region. A LUT that
+feeds a fixed flip-flop is held in that flip-flop's slice and is not
+checked against a region. CI checks that the synthesized netlist holds
+every fixed cell (``flow/placement_check.py --netlist``), so a renamed shell
+cell is found before place and route. ``scripts/test_placement_check.sh``
+shows the check pass on a placement as locked and fail on a moved
+flip-flop, a LUT outside its region, a missing block RAM, a renamed cell
+in the netlist and an unreadable placement file, and the generator fail
+on a shell cell without a site and on a unit without cells.
+
+The lock was applied to the synthesized netlist of commit 2658dae in two
+placement runs without routing (static placer, seeds 2 and 3). Both
+reported ``PASS: 4907 fixed cells, 0 moved, 0 missing; 14954 confined
+cells, 0 outside their regions``. No routed run with the lock has been
+made yet, so its timing, hold and crossings are not known.
+
+The placement picture of the committed seed of every recorded run is kept
+in ``runs/pnr/`` as ``firewall-COMMIT-seedN-placement.png``, drawn by
+``flow/placement_png.py``. The locking run is
+``firewall-2658dae-seed2-placement.png``.
