@@ -624,3 +624,55 @@ not met. Hold is met on every seed, the 31 crossing bounds on seed 2, and
 Not done for lack of time: the registered hold flag with the service-time
 derivation redone, and a second `make ooc UNIT=cold_unit` after commits
 c255532 and 2658dae.
+
+## Attempt 7: the read decision cut, then the shell placed once
+
+### Run 7a: commit 9f2b78f, the read stage's check cycle
+
+Commit 9f2b78f registers the cold-tier read stage's hold and hit flags in
+a check cycle of their own, so that the write-back search's or trees no
+longer reach the SDRAM command register's enables (review table R32). The
+hot read gains one context cycle, and the service-time derivation of the
+specification was redone with it (501.3 ns alone, 789.3 ns worst). The
+netlist has 27,810 LUT4, 3,393 CCU2C, 1,867 DPR16X4, 30,742 TRELLIS_FF and
+140 DP16KD. `make pnr` ran while other simulations loaded the machine, so
+its wall time (about 80 minutes a seed) is not comparable with the runs
+above.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| ctx_clk | 93.75 | 97.22 | 99.04 | 108.18 | 104.56 |
+| clk125 | 125 | 151.77 | 145.90 | 132.80 | 145.54 |
+| rgmii0_rxc | 125 | 145.90 | 134.79 | 118.71 | 152.53 |
+| rgmii1_rxc | 125 | 154.18 | 149.77 | 144.74 | 135.03 |
+| rgmii2_rxc | 125 | 137.29 | 148.39 | 143.88 | 162.73 |
+| rgmii3_rxc | 125 | 142.03 | 156.42 | 166.89 | 172.74 |
+| qspi_clock | 50 | 94.84 | 93.97 | 98.39 | 106.68 |
+| osc_25m | 25 | 116.29 | 126.61 | 129.50 | 116.13 |
+| hold violations | | 0 | 0 | 0 | 0 |
+| crossing pairs over their bound (seed 2) | | | 0 of 31 | | |
+
+Every clock is met, hold too, on seeds 1, 2 and 4, so the release target
+(the committed seed 2 and one other) is met for this commit. The read
+decision is gone from the path lists. The context clock's worst paths are
+now the register block's host decode and the miss sequencer's queue
+counts, with 0.38 to 1.42 ns of slack:
+
+    seed 1: u_registers.address_q -> u_registers.timeout (enable)    +0.380 ns, 9 levels
+    seed 2: u_cold.sequencer_state -> miss_queue[2] count            +0.569 ns, 9 levels, net 1.94 ns X64/Y47 -> X87/Y35
+    seed 3: u_registers.address_q -> u_registers.timeout (enable)    +1.422 ns, 9 levels
+    seed 4: u_cold.sequencer_state -> miss_queue[0] count            +1.102 ns, 9 levels
+
+Seed 3 misses port 0's receive clock on three endpoints, the same way as
+seed 3 of commit 2658dae did for port 1: the parser was placed at X108
+while its input register stayed at X19 beside the pins.
+
+    seed 3: port[0].parser_data -> u_parser.ipv4 (enable)   -0.424 ns, 5 levels, net 4.49 ns X19/Y61 -> X108/Y61
+
+In every seed the placer put the parsers of ports 0 and 1, whose pins are
+on the left edge, at X73 to X122 near their request FIFOs, and split the
+distance with the parser's input registers. The shell lock that follows
+confines each parser to the 40 columns beside its receive pins.
+`firewall-9f2b78f-seed2-placement.png` is the placement of seed 2. The
+RTL changed after this run (review rows R26, R28, R29 and R31), so its
+figures are not the release figures.
