@@ -57,7 +57,7 @@ Clocks
      - ``sdram_clock_global``
      - 125 MHz
      - 8.0 ns
-     - PLL CLKOS3 through a DCCA, 210 degrees after ``clk125``
+     - PLL CLKOS3 through a DCCA, 165 degrees after ``clk125``
      - the ODDRX1F that forwards ``sdram_clk``
    * - ``qspi_sck``
      - ``qspi_clock``
@@ -141,8 +141,8 @@ DIV − 1 with FPHASE 0 is zero phase.
      - 8, 7, 0
      - ``clk_ctx``, 93.75 MHz
    * - ``CLKOS3_DIV``, ``CPHASE``, ``FPHASE``
-     - 6, 8, 4
-     - ``clk_sdram_out``, 125 MHz, 3.5 VCO cycles later (4.667 ns, 210 degrees)
+     - 6, 7, 6
+     - ``clk_sdram_out``, 125 MHz, 2.75 VCO cycles later (3.667 ns, 165 degrees)
 
 These settings were placed and routed with the constraint file in a test design that holds every top-level
 port and the I/O primitives of this plan. nextpnr derived 125.0, 125.0, 93.8
@@ -150,235 +150,21 @@ and 125.0 MHz for the four outputs and the bitstream packed. No tool checks
 the phases, so the CLKOS and CLKOS3 offsets rest on the PLL's documented
 phase steps alone.
 
-SDRAM budget
-------------
+Interface clocks
+----------------
 
-The controller launches command, address and write data from output registers
-in the I/O logic on ``clk125`` and takes read data into input registers in the
-I/O logic on ``clk125``. ``sdram_clk`` is forwarded from ``clk_sdram_out`` by an
-ODDRX1F in the same banks, so the clock and the signals leave through the
-same kind of cell and most of the output delay cancels. The phase of
-``clk_sdram_out`` (Δ below, its delay after ``clk125``) is chosen so that both
-the SDRAM's input window and the FPGA's read window hold.
+The phases of ``clk125_tx90`` and ``clk_sdram_out`` and the PHY delay modes
+follow from the interface timing budgets, which are kept in the interface
+timing chapter with the routed pin delays. ``clk_sdram_out`` runs at 165
+degrees, the PLL step at which the smaller of the command and write margin
+and the margin of the trained rising read edge is largest. ``clk125_tx90``
+forwards TXC 2.000 ns after the data, for PHYs with their transmit delay
+off. The receive side needs the PHYs' receive clock delay off and the data
+sheet's primary clock network delay before it can be closed, and the QSPI
+output path does not close at 50 MHz.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 15 35
-
-   * - Figure
-     - Value
-     - Source
-   * - clock period T at CAS latency 3
-     - 8.000 ns
-     - 125 MHz
-   * - SDRAM access time from clock, tAC (max)
-     - 5.4 ns
-     - assumed, -7 grade
-   * - SDRAM output hold time, tOH (min)
-     - 2.5 ns
-     - assumed, -6 and -7 grades
-   * - SDRAM input setup time, tIS
-     - 1.5 ns
-     - assumed, -6 and -7 grades
-   * - SDRAM input hold time, tIH
-     - 0.8 ns
-     - assumed, -6 and -7 grades
-   * - FPGA clock to pad of an I/O register, tOUT (LVCMOS33, 8 mA, fast)
-     - 2.0 to 3.5 ns
-     - assumed
-   * - skew between any two SDRAM outputs, including the clock, s
-     - ±0.6 ns
-     - assumed, ±0.5 ns in the FPGA and ±0.1 ns on the board
-   * - FPGA input register setup and hold at the pin, tSUi and tHi
-     - 0.5 ns each
-     - assumed
-   * - board flight time each way, tFL
-     - 0.3 ns
-     - assumed, about 50 mm
-
-The SDRAM figures are those of the AC characteristics tables of 256 Mbit and
-128 Mbit SDR SDRAM data sheets in the -6 and -7 grades (for example the
-Alliance Memory AS4C4M32SA data sheet, table 10). The FPGA figures must be
-replaced by those of the ECP5 and ECP5-5G Family Data Sheet, section
-"External Switching Characteristics", for grade 8 once the board is fixed.
-
-Commands and write data are launched at a ``clk125`` edge and captured by the
-``sdram_clk`` edge Δ later, so the SDRAM sees
-
-.. math::
-
-   \text{setup} = \Delta - s - t_{IS} \ge 0, \qquad
-   \text{hold} = T - \Delta - s - t_{IH} \ge 0,
-
-which allows 2.1 ns ≤ Δ ≤ 6.6 ns. A read issued at ``clk125`` edge k drives
-data that is valid at the FPGA pins from edge k + 2 plus
-Δ + tOUT + 2 tFL + tAC until edge k + 3 plus Δ + tOUT + 2 tFL + tOH. It is taken
-at ``clk125`` edge k + 4, so
-
-.. math::
-
-   \text{setup} = 2T - \Delta - t_{OUT,max} - 2t_{FL} - t_{AC} - t_{SUi} \ge 0,
-   \qquad
-   \text{hold} = \Delta + t_{OUT,min} + 2t_{FL} + t_{OH} - T - t_{Hi} \ge 0,
-
-which allows 3.4 ns ≤ Δ ≤ 6.0 ns. The common range is 3.4 ns to 6.0 ns, with
-its centre at 4.7 ns. The nearest PLL step is 4.667 ns (210 degrees).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Path at Δ = 4.667 ns
-     - Requirement
-     - Achieved
-     - Margin
-   * - command and write data setup at the SDRAM
-     - 1.5 ns
-     - 4.067 ns
-     - 2.57 ns
-   * - command and write data hold at the SDRAM
-     - 0.8 ns
-     - 2.733 ns
-     - 1.93 ns
-   * - read data setup at the FPGA
-     - 0.5 ns
-     - 1.833 ns
-     - 1.33 ns
-   * - read data hold at the FPGA
-     - 0.5 ns
-     - 1.767 ns
-     - 1.27 ns
-
-The controller therefore takes read data in the I/O register on the fourth
-``clk125`` edge after the edge that launches READ. A slower board or FPGA
-output stage moves the read window later. If the data sheet figures leave
-less than 0.5 ns of margin, Δ is moved by 7.5 degree steps and the read
-capture edge is kept at k + 4.
-
-RGMII receive budget
---------------------
-
-Each PHY is set to delay its receive clock internally (RGMII-ID), so RXC
-reaches the FPGA centred in the data eye. The receive clock enters on its PCLK
-pin and clocks IDDRX1F cells through the primary clock network. Each data
-and control input passes a DELAYG in ``SCLK_CENTERED`` mode, which adds the
-delay that matches the clock network insertion, so the centred relation at
-the pins holds at the registers.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 15 35
-
-   * - Figure
-     - Value
-     - Source
-   * - data valid before RXC at the receiver, TsetupR (min)
-     - 1.0 ns
-     - RGMII specification, version 2.0, timing table
-   * - data valid after RXC at the receiver, TholdR (min)
-     - 1.0 ns
-     - RGMII specification, version 2.0, timing table
-   * - RXC to data skew on the board
-     - ±0.1 ns
-     - assumed
-   * - IDDRX1F setup and hold at the pins, centred mode
-     - 0.5 ns each
-     - assumed
-
-Setup and hold margins are both 1.0 − 0.1 − 0.5 = 0.4 ns, on each edge. If a
-PHY is left without its internal delay, the data arrives edge aligned
-(TskewT of ±0.5 ns) and the DELAYG must change to ``SCLK_ALIGNED``, so the PHY
-delay setting is part of the PHY initialization that the host performs
-through the MDIO master. nextpnr does not analyse input timing, so this
-budget is checked only by these figures.
-
-RGMII transmit budget
----------------------
-
-TXD and TX_CTL are driven by ODDRX1F cells on ``clk125``. TXC is driven by an
-ODDRX1F with D0 high and D1 low on ``clk125_tx90``, so each TXC edge leaves
-2.000 ns after the data changes. The PHY's internal transmit delay must be
-off, because the delay is already in the forwarded clock.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 15 35
-
-   * - Figure
-     - Value
-     - Source
-   * - data to TXC skew between two ODDRX1F outputs, including the CLKOP and CLKOS trees
-     - ±0.3 ns
-     - assumed
-   * - duty cycle distortion of a half period
-     - ±0.2 ns
-     - assumed
-   * - board skew
-     - ±0.1 ns
-     - assumed
-   * - setup and hold required at the PHY, TsetupR and TholdR (min)
-     - 1.0 ns each
-     - RGMII specification, version 2.0, timing table
-
-At the PHY the setup is 2.0 − 0.3 − 0.1 = 1.6 ns and the hold is
-4.0 − 0.2 − 2.0 − 0.3 − 0.1 = 1.4 ns, margins of 0.6 ns and 0.4 ns.
-
-QSPI budget
------------
-
-The host uses SPI mode 0 at up to 50 MHz. Both sides launch data after the
-falling SCK edge and sample it on the rising edge, in I/O registers on the
-FPGA side. The tightest path is the FPGA's own output, which has half a
-period from the falling edge at the SCK pin, through the clock tree that no
-PLL compensates, to the host's sampling edge.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 15 35
-
-   * - Figure
-     - Value
-     - Source
-   * - host output valid after its falling SCK edge (max)
-     - 4.0 ns
-     - assumed
-   * - host input setup and hold at its rising SCK edge
-     - 2.0 ns and 1.0 ns
-     - assumed
-   * - SCK pin to FPGA output pad through the PCLK tree, tCO
-     - 2.0 to 5.5 ns
-     - assumed
-   * - FPGA input register setup and hold at the pins
-     - 0.5 ns and 3.5 ns
-     - assumed
-   * - board flight time each way
-     - 0.2 ns
-     - assumed
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Path
-     - Calculation
-     - Margin
-   * - host to FPGA setup
-     - 10.0 − 4.0 − 0.2 − 0.5
-     - 5.3 ns
-   * - host to FPGA hold
-     - 10.0 + 0.2 − 3.5
-     - 6.7 ns
-   * - FPGA to host setup
-     - 10.0 − 5.5 − 0.4 − 2.0
-     - 2.1 ns
-   * - FPGA to host hold
-     - 10.0 + 2.0 + 0.4 − 1.0
-     - 11.4 ns
-
-If the data sheet clock to out exceeds 7.6 ns, the FPGA to host setup is
-lost at 50 MHz, and the host must either sample half a period later or run
-SCK slower. A request must cross to the context clock and be acknowledged
-back before the status byte. The request is seen in ``clk_ctx`` after at most
+The QSPI request must cross to the context clock and be acknowledged back
+before the status byte. The request is seen in ``clk_ctx`` after at most
 three cycles (32 ns) and the acknowledge in the SCK domain after at most
 three SCK cycles (60 ns), so with a two-cycle register access (21 ns) the
 handshake takes about 113 ns, well inside the twelve dummy clocks (240 ns)

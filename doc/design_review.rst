@@ -112,8 +112,8 @@ test is named only where it exists.
    * - R20
      - The SDRAM clock phase has two budgets that use different assumed pin delays: the clock and reset plan centres the commands at 210 degrees, while the SDRAM chapter's read window leaves no capture edge at 210 degrees and centres the reads at 120 degrees.
      - moderate
-     - Open. The controller trains its read capture edge at power-up, so the reads adapt wherever a window exists. One budget with the grade-8 data sheet figures must replace the two before the phase is fixed.
-     - SDRAM subsystem unit test at 120, 157.5, 180 and 210 degrees (simulation only, no pin delays)
+     - One budget in the interface timing chapter, from the routed pin delays of seed 2 at commit 2658dae and the Trellis cell delays, replaces both. At 210 degrees it keeps 0.07 ns on the rising read edge, and the first write beat misses setup by 2.16 ns behind the fabric output enable, which no phase cures while the enable stays in fabric. The enable is now the tristate register of each DQ pin's I/O cell and the phase is 165 degrees, with at least 0.97 ns on every command, write and read check and a read window at the rising edge alone, which training takes. The primary clock network cancels here only to within an assumed skew.
+     - ``flow/io_timing.py`` on the routed netlist of seed 2; SDRAM subsystem unit test at 157.5 and 165 degrees (simulation only, no pin delays)
    * - R21
      - A planted change that answered a miss from the write-back buffer slot of the previous search passed every top-level test, because no case made the buffer answer a read: ``sdram_hold`` held the reads as well as the writes.
      - moderate

@@ -16,6 +16,7 @@ elkton-ct reference manual
    shell
    interface
    pin_plan
+   interface_timing
    clock_reset_plan
    floorplan
    design_review

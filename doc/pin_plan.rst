@@ -69,7 +69,7 @@ Clock inputs
 Every receive clock and the QSPI SCK enter on the true pin of a PCLK pair of
 their own bank, which has a dedicated path to the primary clock network.
 Placing a clock on a general pin would route it through the fabric to a DCC
-with a delay that the receive budgets in the clock and reset plan do not
+with a delay that the receive budgets in the interface timing chapter do not
 allow. The complement pin of each used pair carries a data signal of the same
 interface.
 

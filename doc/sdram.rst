@@ -27,7 +27,7 @@ asynchronous FIFOs. Accesses are served in command order.
    * - ``sdram_io``
      - ``sdram_clk``
      - ``ODDRX1F`` on every output (D0 = D1), ``IDDRX1F`` on every DQ input,
-       output enable in fabric
+       ``OFS1P3BX`` tristate register on every DQ output enable
    * - ``sdram_queue``
      - ``sdram_clk``
      - small synchronous FIFO
@@ -253,10 +253,14 @@ I/O cells and timing budget
 Every command, address and byte-mask output and every DQ output leaves
 through an ``ODDRX1F`` with both data inputs equal, and every DQ input is
 captured by an ``IDDRX1F``, so nextpnr places all of them in the I/O
-tiles of banks 0 and 1. The DQ output enable is a fabric register chain of
-``ENABLE_DELAY`` stages (3) matched to the output cell. The read bus has
-at least one idle cycle at each change of direction, which covers the
-skew between the enable and the data.
+tiles of banks 0 and 1. The DQ output enable passes ``ENABLE_DELAY`` − 1
+fabric stages (2) and then the tristate register of each DQ pin's I/O cell,
+an ``OFS1P3BX`` for each pin that drives the T input of the pin's ``BB``.
+It therefore turns the drivers on at the same ``clk125`` edge as the first
+write beat. nextpnr packs the register only when it drives one ``BB`` alone,
+so the module instantiates both cells instead of leaving the tristate to
+inference. The read bus has at least one idle cycle at each change of
+direction.
 
 The read latency and the capture edge are found at run time. After the
 mode register is loaded, the controller writes a known pattern to the
@@ -267,57 +271,17 @@ which the first two beats appear. It takes the edge named by
 does, and repeats the training when neither does. Every later read is
 captured at that cycle and edge, so the controller needs no change for
 another clock phase, board or simulation model. The unit test finds a
-latency of 7 cycles on the rising edge with its own model and on the
-falling edge with the project's model, at clock phases of 120, 157.5, 180
-and 210 degrees.
+latency of 7 cycles at 157.5 and 165 degrees, on the rising edge with its
+own model and on the falling edge with the project's model. Its pins have
+no delay, so the edge that it finds says nothing about the board.
 
-The budget below uses these assumed FPGA figures: output cell clock to pad
-3.5 to 5.5 ns for every SDRAM pin (the clock pin included), 0.5 ns of skew
-between pins of one bank, 0.5 ns board flight each way, and input cell
-setup 0.5 ns and hold 1.0 ns. The SDRAM clock pin lags clk125 by a phase
-of p ns. A command is sampled p ns after it leaves the FPGA, so its setup
-is p - 0.5 ns and its hold 8 - p - 0.5 ns. Read data of one beat is valid
-at the FPGA pins from p + 5.5 + 0.5 + 5.4 + 0.5 = p + 11.9 ns to
-p + 3.5 + 0.5 + 8 + 2.7 + 0.5 = p + 15.2 ns after the clk125 edge that
-launched the read command, so a capture edge must lie between p + 12.4 and
-p + 14.2 ns.
-
-.. list-table:: Budget at four clock phases (assumed figures)
-   :header-rows: 1
-
-   * - Phase
-     - p (ns)
-     - Command setup / hold (ns)
-     - Capture edge range (ns)
-     - Read capture
-   * - 120 degrees
-     - 2.67
-     - 2.2 / 4.8
-     - 15.1 to 16.9
-     - rising edge at 16, 0.9 ns either side
-   * - 157.5 degrees
-     - 3.50
-     - 3.0 / 4.0
-     - 15.9 to 17.7
-     - rising edge at 16, 0.1 ns early side
-   * - 180 degrees
-     - 4.00
-     - 3.5 / 3.5
-     - 16.4 to 18.2
-     - no edge
-   * - 210 degrees
-     - 4.67
-     - 4.2 / 2.8
-     - 17.1 to 18.9
-     - no edge
-
-On these figures 120 degrees (16 steps of one eighth of the VCO period)
-centres the read capture on the rising edge and keeps 0.7 ns of command
-setup margin, and ``PREFERRED_EDGE`` is 0 (rising) to match. Phases from
-180 degrees close the commands but leave no sampling edge for reads.
-Training finds an edge whenever one exists, but the margin rests on the
-real pin delays, so the phase of ``clk_sdram_out`` must be checked against
-measured or vendor-reported pin delays before the budget is closed.
+``clk_sdram_out`` runs 165 degrees (3.667 ns) after ``clk125``. The budget
+of this phase is in the interface timing chapter, with the routed pin
+delays. It leaves at least 0.97 ns on every command, write and read check,
+and a read window only at the rising edge four ``clk125`` cycles after the
+READ edge, so training takes that edge. ``PREFERRED_EDGE`` is 0 (rising), so
+that a falling edge that passes training at the edge of its window is
+never taken in its place.
 
 Verification
 ------------

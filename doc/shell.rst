@@ -47,7 +47,7 @@ The EHXPLLL takes the 25 MHz oscillator on its dedicated input and feeds
 back from CLKOP, so the VCO runs at 750 MHz. The phase of an output is
 ``CPHASE - (DIV - 1)`` whole VCO cycles plus ``FPHASE`` eighths, which
 the top level derives from the parameter ``SDRAM_CLOCK_PHASE`` (degrees,
-7.5 degree steps, default 210) for CLKOS3.
+7.5 degree steps, default 165) for CLKOS3.
 
 .. list-table:: PLL outputs
    :header-rows: 1
@@ -79,9 +79,9 @@ the top level derives from the parameter ``SDRAM_CLOCK_PHASE`` (degrees,
    * - CLKOS3
      - ``clk_sdram_out``
      - 6
-     - 8
-     - 4
-     - 4.667 ns (210 degrees)
+     - 7
+     - 6
+     - 3.667 ns (165 degrees)
 
 ``CLKI_DIV`` is 1 and ``CLKFB_DIV`` is 5. The loop-filter attributes
 (``ICP_CURRENT`` 12, ``LPF_RESISTOR`` 8) are set on the instance, because
@@ -431,7 +431,7 @@ board reset.
      - Default
      - Meaning
    * - ``SDRAM_CLOCK_PHASE``
-     - 210
+     - 165
      - phase of ``clk_sdram_out`` after ``clk125`` in degrees
    * - ``MILLISECOND_CYCLES``
      - 25,000

@@ -329,6 +329,19 @@ Sizes
 Block RAMs are counted per unit in the pin and resource summary of the
 README. The planning figure is about 160 of the device's 208.
 
+Interface timing
+----------------
+
+Each external interface has one timing budget, in the interface timing
+chapter, built from the routed pin delays of the committed seed and the
+assumed figures of the parts and the board. ``flow/io_timing.py`` prints it
+from a routed netlist. The SDRAM closes with ``clk_sdram_out`` at 165
+degrees and the DQ output enable in the I/O cells, and MDIO closes. The
+RGMII receive side needs the PHYs' receive clock delay off and closes only
+for part of the assumed primary clock network delay, the RGMII transmit
+side misses its late limit narrowly at 90 degrees, and the QSPI port misses
+the FPGA to host setup at 50 MHz. These three remain open.
+
 Policies and counters
 ---------------------
 

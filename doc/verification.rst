@@ -589,7 +589,7 @@ Tests
      - pass
    * - ``sdram_subsystem_test`` (``tb/unit/cold``)
      - the SDRAM subsystem with ``sdram_chip`` and with ``sdram_model``, each
-       at clock phases of 157.5 and 210 degrees: every read against a
+       at clock phases of 157.5 and 165 degrees: every read against a
        reference image, write-done tokens in write order, reads held back
        and refresh
      - SDRAM subsystem

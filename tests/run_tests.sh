@@ -233,7 +233,7 @@ for seed in 1 2 3 4; do
   unit_result unit_port "port_pair_tb seed $seed" "^port_pair_tb seed $seed: passed\$"
 done
 wait $unit_sdram_run
-for run in "sdram_chip 157.5" "sdram_model 157.5" "sdram_chip 210" "sdram_model 210"; do
+for run in "sdram_chip 157.5" "sdram_model 157.5" "sdram_chip 165" "sdram_model 165"; do
   unit_result unit_sdram "sdram_subsystem_test $run degrees" "^PASS $run degrees\$"
 done
 

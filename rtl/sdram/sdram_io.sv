@@ -47,15 +47,21 @@ module sdram_io #(
     );
   end
 
-  // the output enable sits in fabric, delayed to match the output cells
-  logic [ENABLE_DELAY-1:0] enable_line;
+  // The last enable stage is the tristate register of each DQ pin's I/O cell,
+  // one instance a pin holding the active-low T. nextpnr packs it beside the
+  // pin's ODDRX1F only when it drives a BB alone, so it is not left to inference.
+  logic [ENABLE_DELAY-2:0] enable_line;
+  logic release_next;
 
   always_ff @(posedge clk)
     if (reset) enable_line <= '0;
-    else enable_line <= {enable_line[ENABLE_DELAY-2:0], dq_enable};
+    else enable_line <= {enable_line[ENABLE_DELAY-3:0], dq_enable};
+
+  assign release_next = reset || !enable_line[ENABLE_DELAY-2];
 
   logic [31:0] dq_pad_out;
   logic [31:0] dq_pad_in;
+  logic [31:0] dq_release;
 
   for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : data_cell
     ODDRX1F u_oddr (
@@ -66,8 +72,20 @@ module sdram_io #(
       .Q(dq_pad_out[bit_index])
     );
 
-    assign sdram_dq[bit_index] = enable_line[ENABLE_DELAY-1] ? dq_pad_out[bit_index] : 1'bz;
-    assign dq_pad_in[bit_index] = sdram_dq[bit_index];
+    OFS1P3BX u_release (
+      .D(release_next),
+      .SP(1'b1),
+      .SCLK(clk),
+      .PD(1'b0),
+      .Q(dq_release[bit_index])
+    );
+
+    BB u_pad (
+      .I(dq_pad_out[bit_index]),
+      .T(dq_release[bit_index]),
+      .O(dq_pad_in[bit_index]),
+      .B(sdram_dq[bit_index])
+    );
 
     IDDRX1F u_iddr (
       .D(dq_pad_in[bit_index]),

@@ -1,5 +1,5 @@
 module clocks #(
-  parameter int SDRAM_CLOCK_PHASE = 210
+  parameter int SDRAM_CLOCK_PHASE = 165
 ) (
   input  logic osc_clk,
   output logic clk125,

@@ -61,4 +61,21 @@ module ODDRX1F #(
   output logic Q
 );
 endmodule
+
+(* blackbox *)
+module OFS1P3BX #(
+  parameter GSR = "ENABLED"
+) (
+  input  logic D, SP, SCLK, PD,
+  output logic Q
+);
+endmodule
+
+(* blackbox *)
+module BB (
+  input  logic I, T,
+  output logic O,
+  inout  wire  B
+);
+endmodule
 `endif

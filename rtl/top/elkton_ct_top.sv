@@ -3,7 +3,7 @@ module elkton_ct_top import ct_pkg::*; #(
   parameter int CYCLES_PER_SECOND = 93_750_000,
   parameter int TAG_CLEAR_SETS = 32768,
   parameter int SDRAM_POWERUP_CYCLES = 12500,
-  parameter int SDRAM_CLOCK_PHASE = 210,
+  parameter int SDRAM_CLOCK_PHASE = 165,
   parameter int MILLISECOND_CYCLES = 25000,
   parameter int HEARTBEAT_HALF_CYCLES = 1250,
   parameter int PHY_RESET_CYCLES = 250000

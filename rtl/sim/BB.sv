@@ -1,0 +1,14 @@
+module BB (
+  input  logic I,
+  input  logic T,
+  output logic O,
+  inout  wire  B
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  assign B = T ? 1'bz : I;
+  assign O = B;
+
+endmodule
