@@ -408,3 +408,18 @@ no seed is the read decision. Only the worst path of each seed was read,
 since `make ooc` keeps no routed design for a path list. The figures are 3 to 8 MHz below those of commit 18861b3 on
 paths that the change does not touch, within the spread between seeds
 that the earlier rounds showed.
+
+## Commit 6bf588d, aging of unfinished ways and the creation stamp
+
+`make ooc UNIT=cold_unit` on commit 6bf588d, which adds the sequencer's
+stamp step (review row R29) and the aging of ways in state NONE (R28).
+
+| Seed | Fmax (MHz) | Worst path |
+|---|---|---|
+| 1 | 129.92 | `entries_idle` to `handler_free_found`, 7.70 ns, 10 levels |
+| 2 | 120.82 | `sequencer_entry_bit` to the request store's read address, 8.28 ns, 6 levels |
+| 3 | 110.06 | `sequencer_state` to `sequencer_drain`, 9.09 ns, 9 levels |
+
+Seed 1 meets 125 MHz and seeds 2 and 3 miss it, and hold is met on every
+seed. Seed 3's path runs from the sequencer state, which gained its stamp
+state, into the drain count.

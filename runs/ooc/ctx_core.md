@@ -462,3 +462,22 @@ registered a cycle ahead of the wrap without a change of behaviour.
   seed 1 were found after the last test run and were left as they are.
 - Hold, the core's ports and the real cold unit were not checked, and the
   full image was not placed, for the reasons given in the first record.
+
+## Commit 6bf588d, the request stamped in the FIFO
+
+`make ooc UNIT=ctx_core` on commit 6bf588d, whose context core allocates
+each request's reorder slot while the request is still in the port's
+request FIFO (review row R31), 14,063 LUT4, 22,404 TRELLIS_FF and 88
+DP16KD with the stand-in.
+
+| Seed | Fmax (MHz) | Worst path |
+|---|---|---|
+| 1 | 124.39 | `result_sequence` to port 1's reorder `check_pending`, 8.04 ns, 8 levels |
+| 2 | 130.51 | `allocations_shown` to `allocation_ahead`, 7.66 ns, 12 levels |
+| 3 | 122.43 | bank 3 engine `first` to `second`, 8.17 ns, 7 levels |
+
+Hold is met on every seed. Seeds 1 and 3 miss the 125 MHz margin target
+by 0.04 and 0.17 ns, against 135.96 to 148.39 MHz at commit 18861b3. The
+allocation from the FIFO adds the count compare of seed 2's path, and
+the other two paths did not change in the RTL, so part of the loss is the
+placement spread between netlists.
