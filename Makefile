@@ -10,7 +10,7 @@ RTL_SOURCES = rtl/ct_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard r
 SIM_SOURCES = $(sort $(wildcard rtl/sim/*.sv))
 LINT_WAIVERS = $(wildcard rtl/*/*.vlt)
 
-.PHONY: all lint test synth pack pnr ooc model long ci pin-check faults clean
+.PHONY: all lint test synth pack pnr ooc model long ci pin-check faults netlist netlist-smoke four-state clean
 
 all: lint test synth pack
 
@@ -52,6 +52,18 @@ faults: pack
 
 long:
 	BUILD_DIR=$(abspath $(BUILD)) tests/run_long.sh
+
+netlist: synth
+	scripts/stage.sh netlist_$(IMAGE) $(BUILD)/stamps "$(BUILD)/synth/$(IMAGE).json flow/netlist.sh" -- \
+		flow/netlist.sh $(BUILD)/synth/$(IMAGE).json $(BUILD)/netlist/$(IMAGE).v
+
+# the smoke case and its checks are the firewall's
+netlist-smoke: IMAGE = firewall
+netlist-smoke: netlist
+	tb/netlist/run.sh $(abspath $(BUILD))/netlist/firewall.v $(abspath $(BUILD))/netlist_smoke
+
+four-state:
+	tb/four_state/run.sh $(abspath $(BUILD))/four_state $(RTL_SOURCES)
 
 clean:
 	rm -rf $(BUILD)/*

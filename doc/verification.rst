@@ -883,6 +883,153 @@ it, and compares counter 4 with the number of refusals. The case states
 the expected number with ``expect_refused``, and a port that refuses a
 frame in a case without it fails.
 
+Netlist smoke test
+------------------
+
+``make netlist-smoke`` runs a short top-level case on the synthesized netlist
+of the firewall image. ``make netlist`` reads ``build/synth/firewall.json`` as
+``synth_ecp5`` wrote it and writes the same netlist as Verilog
+(``build/netlist/firewall.v``) with no other pass, so the netlist simulated is
+the one that place and route receives. ``tb/netlist/run.sh`` then builds the
+bench ``tb_netlist`` twice in Verilator, once around the netlist and once
+around the RTL, and runs ``tests/cases/netlist/smoke.case`` on both.
+
+The netlist is simulated with the cell models that yosys installs in its
+share directory, read where they lie: ``ecp5/common_sim.vh`` and
+``ecp5/ccu2c_sim.vh`` for the LUTs, flip-flops, carry chains and distributed
+RAM, and ``simcells.v`` for the 38 tristate buffers. yosys installs DP16KD
+only as a black box, so ``tb/netlist/DP16KD.sv`` models the block RAM. It
+covers the configurations that ``synth_ecp5`` writes (equal port widths of
+1, 2, 4, 9 or 18 bits and the 36-bit pseudo dual port, output registers,
+the three write modes, byte enables, chip selects and both reset modes) and
+stops at time 0 on any other configuration or on nonzero initial contents.
+The PLL, clock buffer and DDR cells use the project's models in ``rtl/sim``.
+
+The netlist carries the image's own parameters, so the bench waits through
+the full SDRAM power-up wait and the clear of all 32,768 tag sectors, which
+ends 2.26 ms into the run, before the first frame. The netlist has none of
+the internal signals that the scoreboard of ``tb_top`` reads, so the harness
+runs in its loopback mode. Each sink watches the transmit pins of the
+partner port, and every frame must come back unchanged and in order. The
+case writes POLICY so that every policy verdict drops, so a frame comes back
+only if the engine passed it. After the frames have drained the bench
+flushes the hot tier and checks the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Requirement
+   * - frames
+     - every frame of the case leaves the partner port byte for byte, in order
+   * - registers
+     - ID reads 454C4B54, POLICY reads back the value written, every transfer
+       has status A1
+   * - counters
+     - on each port the good, passed and accepted counts equal the frames seen
+       at the sink, with no drop and no verdict of any other reason
+   * - fills and write-backs
+     - at least one tag sector read, one hot sector read and one second write
+       of a hot sector while frames flow, counted at the SDRAM pins
+   * - SDRAM timing
+     - no violation in the SDRAM model
+   * - RTL comparison
+     - the three summary lines (a digest of every sector written, the SDRAM
+       traffic by kind and the frames per port) equal those of the RTL run
+   * - planted fault
+     - a second netlist run, with the cold-tier sequencer's bank-open flag
+       (``u_ctx.u_cold.sequencer_bank_open``) forced to zero from the first
+       frame, must fail with dropped frames
+
+The case runs one connection on link B that hits in the hot tier and two on
+link A that share a hot index (``collide_a`` and ``collide_b``), so that
+each of their frames misses, fills and evicts the other's dirty context. It
+lies in a folder of its own, so ``tests/run_tests.sh`` does not run it on
+``tb_top``.
+
+The planted fault is forced on a flip-flop output. The netlist keeps the
+RTL name of a register on the net that its flip-flop drives, while a
+combinational RTL name may survive only as an alias that no cell reads.
+Forcing the fill decision (``sequencer_fill``) that way left the netlist
+run passing.
+
+Verilator was chosen because the run spans 2.6 ms of simulated time and the
+harness and reference model connect through DPI, which Icarus does not
+offer. Icarus was not tried on the netlist. The netlist build takes about 20
+minutes on a loaded machine, so the target is not fit for
+CI. Its figures are in ``runs/netlist/README.md``.
+
+Four-state run
+--------------
+
+``make four-state`` runs the RTL in Icarus from power-up and checks that no
+control output is unknown (x or z) once every domain has left reset.
+Icarus 13 cannot read the RTL as written. It does not support packed array
+parameters (``registers.sv`` line 89) and fails an internal assertion on
+``ingress_port.sv``. ``tb/four_state/run.sh`` therefore has the slang
+frontend of yosys elaborate the RTL, with ``SYNTHESIS`` undefined and the
+parameters of ``tb_top`` (tag clear of 8 sets, 200 cycles of SDRAM power-up
+wait, 250 cycles of PHY reset, 9,375 context cycles a second), and write it
+back as Verilog. The primitives of ``rtl/sim`` stay instances and are
+simulated with their own models, and ``simlib.v`` of yosys supplies the
+``$bwmux`` cell. No option or define sets any register at time 0. The only
+initial values are those written in the RTL.
+
+The elaborated form is not the RTL text, and its unknowns differ in one
+way. A multiplexer with an unknown select gives an unknown in every bit
+where its two inputs differ, where an ``if`` of the RTL would take its
+``else`` branch, so combinational logic is at least as pessimistic as in an
+RTL simulation. A flip-flop with an unknown enable or reset keeps the RTL's
+behaviour.
+
+The bench runs the four receive clocks idle at slightly different rates,
+answers the SDRAM with ``tb/four_state/sdram_responder.sv`` (CAS latency 3,
+burst 8, the read window of ``tb_top``, contents starting at zero), and 20
+us after reset writes IRQ_ENABLE and reads ID through
+``tb/four_state/qspi_driver.sv``, because the Icarus build of
+``tb/qspi_host.sv`` stops with a segmentation fault. The SDRAM data lines
+are pulled down. An undriven line on the board holds some level, while in
+the bench the read training samples the bus at edges where nothing drives
+it, and a floating z there made the training result and then the SDRAM
+command pins unknown. The check starts at the first instant after PLL lock
+at which no domain is in reset (oscillator, the four receive domains,
+transmit, SDRAM, registers and engine) and lasts 100 us. The watched
+outputs are the following. A data pin is checked only while its enable is
+on, and an enable is always checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Outputs
+     - Checked
+   * - ``heartbeat_a``, ``heartbeat_b``, ``host_irq``, ``phy*_reset_n``
+     - always
+   * - ``rgmii*_txc``, ``rgmii*_tx_ctl``, ``rgmii*_txd``
+     - always
+   * - ``sdram_clk``, ``sdram_cke``, ``sdram_cs_n``, ``sdram_ras_n``,
+       ``sdram_cas_n``, ``sdram_we_n``, ``sdram_ba``, ``sdram_a``,
+       ``sdram_dqm``
+     - always
+   * - SDRAM data output enable (last stage of ``u_sdram.u_io.enable_line``)
+       and ``sdram_dq``
+     - enable always, data while enabled
+   * - ``qspi_drive`` and ``qspi_io``
+     - enable always, data while enabled
+   * - ``mdc_left``, ``mdc_right``, ``mdio_drive`` and the MDIO pins
+     - clocks and enables always, data while enabled
+
+Each check waits 10 ps after a change before it looks, so that a pin and its
+enable, which change in one time step, are compared after both have
+settled. A design assertion that fails during the run also fails it, and a
+crash of the simulator or a reset that has not ended 200 us after power-up
+fails it as well. ``scripts/test_four_state.sh`` shows that the check
+fails. It removes the reset of the supervisor's heartbeat flip-flops in a
+copy of ``rtl/top/supervisor.sv`` (the script fails if the line is not
+found) and expects the run to fail with an unknown ``heartbeat_a``. The
+figures of both runs are in ``runs/netlist/README.md``.
+
 Planned tests
 -------------
 

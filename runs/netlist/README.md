@@ -1,0 +1,125 @@
+# Netlist smoke test and four-state run
+
+## Netlist smoke test, commit 199cfa5
+
+`make netlist-smoke BUILD=/var/cache/elkton-ct/b-net` on the tree of commit
+199cfa5 with the netlist bench added. `make synth` in the same folder wrote
+a `firewall.json` that is byte for byte the one of the place-and-route run
+of commit 2658dae, since the RTL has not changed between the two. The runs
+shared the machine with a place-and-route job and other builds, at a load
+of about 20 on 15 cores, so the times are upper figures.
+
+| Step | Time | Result |
+|---|---|---|
+| `make synth` (earlier, same folder) | 4 min 50 s | 30,726 TRELLIS_FF, 27,770 LUT4, 140 DP16KD |
+| `make netlist` (read the JSON, write Verilog) | 6 s | 30,726 flip-flops written |
+| gate-level build, Verilator, 2 jobs (`NETLIST_JOBS=2`) | 1,025 s | built |
+| RTL build of the same bench | 81 s | built |
+| RTL run | 47 s | PASS |
+| gate-level run, 2.63 ms simulated | 291 s (9.4 us a second) | PASS |
+| gate-level run with the planted fault, 4.99 ms simulated | 511 s | FAIL, as required (55 errors) |
+| summaries of the two passing runs | | equal |
+
+The target took 32 min 45 s and closed with `4 passed, 0 failed`. More
+than half of it is the gate-level build, so it is not fit for CI.
+
+Lines from the log, the RTL's summary lines being the same:
+
+```
+netlist_smoke: 32769 tag sectors cleared at 2264.0 us
+netlist_smoke: port 0 counters: 12 good, 12 passed, 0 dropped, 12 accepted, 12 sent on port 1
+netlist_smoke: port 3 counters: 9 good, 9 passed, 0 dropped, 9 accepted, 9 sent on port 2
+  gate: sdram image 32780 sectors, digest d5480462
+  gate: 32772 tag writes, 14 tag reads, 8 hot sector reads, 7 hot write-backs before the flush, 9 other writes
+  gate: 41 frames passed, 12 10 10 9 left ports 1 0 3 2
+PASS netlist and RTL summaries equal
+```
+
+| | RTL | Netlist |
+|---|---|---|
+| frames passed by the engine, ports 0 to 3 | 12, 10, 10, 9 | 12, 10, 10, 9 |
+| drops and policy verdicts | none | none |
+| tag sector reads, hot sector reads (fills) | 14, 8 | 14, 8 |
+| hot sector write-backs before the flush | 7 | 7 |
+| SDRAM image after the flush | 32,780 sectors, digest d5480462 | the same |
+| SDRAM timing violations | 0 | 0 |
+
+The planted run fails on every check that depends on a fill:
+
+```
+netlist_smoke: sequencer bank-open flag held at zero from 2266.0 us
+netlist_smoke: port 0 counters: 12 good, 0 passed, 3 dropped, 0 accepted, 0 sent on port 1
+ERROR netlist_smoke: port 0 gave 3 verdicts with deadline policy
+ERROR netlist_smoke: no fill or no write-back: 15 tag reads, 0 hot sector reads, 0 hot write-backs
+PASS netlist_smoke fails with the sequencer bank-open flag held at zero 511 s
+```
+
+The run of the target before it (gate-level build 1,225 s with 3 jobs, RTL
+run 53 s, gate-level run 286 s, same summaries) closed with `3 passed, 1
+failed`. Its planted fault held the fill decision
+`u_ctx.u_cold.sequencer_fill` at zero. That made the RTL run fail (no frame
+passed, deadline drops on every port), but the netlist run passed with the
+summaries above. In the netlist the wire of that name is only assigned from
+`u_ctx.u_cold.sequencer_fill_LUT4_C_D[1]` and read by no cell, so the force
+changed nothing. The fault now holds the flip-flop output
+`u_ctx.u_cold.sequencer_bank_open`, whose net carries the register's own
+name. The RTL run with it fails as before (port 0 passes 0 of 12 frames).
+In both planted runs most frames got no verdict at all before the run
+ended, not even a deadline verdict (port 0 dropped 3 of its 12 and held the
+other 9). This was not traced further.
+
+An earlier run of the bench without the planted step, on the netlist of the
+place-and-route run of commit 2658dae, gave the same summaries (gate-level
+build 1,103 s, run 313 s).
+
+## Four-state run, commit 199cfa5
+
+`make four-state BUILD=/var/cache/elkton-ct/b-net` and
+`scripts/test_four_state.sh` on the same tree. The yosys elaboration takes
+about 10 s, the Icarus build 280 to 340 s and the run of 150 us 190 to
+270 s, so each takes 8 to 10 minutes and neither is fit for the CI test
+list. `make four-state` took 7 min 56 s and the script 9 min 15 s.
+
+The run of `make four-state`:
+
+```
+icarus build 280 s
+four_state: reset ended at 49.2 us
+four_state: ID reads 454c4b54, status a1
+four_state: 0 unknown values on control outputs from 49.2 us to 150.5 us
+four_state: 2 heartbeat edges, 30 sdram commands, 2 qspi output turns, PHY reset released at 11.1 us
+four_state: 0 design assertion failures
+PASS four_state 189 s
+```
+
+The script's run, with the heartbeat reset removed in its copy of
+`rtl/top/supervisor.sv`:
+
+```
+four_state: reset ended at 49.2 us
+ERROR unknown heartbeat_b = x at 49.188 us
+ERROR unknown heartbeat_a = x at 49.188 us
+four_state: 2 unknown values on control outputs from 49.2 us to 150.5 us
+FAIL four_state ERROR unknown heartbeat_b = x at 49.188 us
+PASS four-state check fails on the planted unknown heartbeat
+```
+
+The first runs failed on the bench, not on the design. With nothing on the
+SDRAM pins, and then with an SDRAM responder but floating data lines,
+`sdram_ras_n`, `sdram_cas_n`, `sdram_ba` and `sdram_a` went unknown at
+51.4 us, 2.2 us after reset ended, and the controller's assertions fired on
+unknowns from then on. The read training samples the bus at edges where
+nothing drives it, so a z there made the training result unknown. The
+data lines are now pulled down, as an undriven line on the board holds some
+level. The Icarus build of `tb/qspi_host.sv` stops with a segmentation
+fault as soon as a transfer starts, also on a bench that holds nothing but
+that model, so the four-state bench drives the QSPI port with
+`tb/four_state/qspi_driver.sv`, which uses static tasks.
+
+## Not checked
+
+The four-state run has no frame on any port, so the transmit path is
+checked only while idle, and it makes no MDIO transfer. It runs 100 us
+after reset with the parameters of `tb_top`. The netlist run is zero-delay
+and checks function only. Neither run covers the meter image. Icarus was
+not tried on the netlist, and no four-state run of the netlist was made.
