@@ -10,7 +10,7 @@ RTL_SOURCES = rtl/ct_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard r
 SIM_SOURCES = $(sort $(wildcard rtl/sim/*.sv))
 LINT_WAIVERS = $(wildcard rtl/*/*.vlt)
 
-.PHONY: all lint test synth pack pnr ooc model long ci pin-check faults netlist netlist-smoke four-state clean
+.PHONY: all lint test synth pack pnr ooc model long coverage ci pin-check faults netlist netlist-smoke four-state clean
 
 all: lint test synth pack
 
@@ -64,6 +64,9 @@ netlist-smoke: netlist
 
 four-state:
 	tb/four_state/run.sh $(abspath $(BUILD))/four_state $(RTL_SOURCES)
+
+coverage:
+	scripts/coverage.sh $(BUILD)/coverage
 
 clean:
 	rm -rf $(BUILD)/*

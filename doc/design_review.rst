@@ -143,7 +143,7 @@ test is named only where it exists.
      - A stopped receive clock resets its port's frame path only when the clock returns, because the combined frame-path reset is a register on the receive clock.
      - moderate
      - ``rx_reset``, which is asserted without a receive edge, also requests the reset synchronizers of the port's context and transmit sides and holds the request FIFO on both sides. The context core holds the port's restart while its context side is in reset, which empties the port's intake and resets its reorder. With the receive clock stopped, the context side is in reset after one context-clock edge and the intake and reorder after three, and the transmit side after one ``clk125`` edge. The clock and reset plan gives every step with its time.
-     - ``supervisor_rxc_stop``
+     - ``supervisor_rxc_stop`` (both sides of the frame path in reset within 11 us of the stop, with the clock still stopped)
    * - R27
      - After an engine restart the SDRAM controller waits its full power-up time (100 us) while the cold-tier unit's read timeout is 21 us, so a miss soon after a restart can time out and start another restart. Found by reading; the testbench shortens the power-up wait.
      - serious
@@ -153,7 +153,7 @@ test is named only where it exists.
      - A connection allocated just before an engine restart can leave a valid way whose hot sector was never written. The way is in state NONE, which aging never frees, so it costs its set a way until a board reset.
      - moderate
      - The aging scan frees a valid way whose hot sector, read from the write-back buffer or the SDRAM, is in state NONE. The allocating segment always leaves SYN_SENT or ESTABLISHED before the new entry can be evicted, so such a sector exists only where a restart cut the allocation short. The way is freed at the first visit of its set after the restart, within one pass, and counted in AGED, and the reference model's aging does the same. The testbench found the way of an OP_AGE by its partial key, which named the unfinished way twice where the key had allocated again in the set, and now takes the ways of a set in scan order.
-     - cold-unit test aging steps (first set, a way in state NONE is freed); model unit test; ``engine_restart_keeps`` still ends with the four ways valid and does not yet aim the scan at them
+     - cold-unit test aging steps (first set, a way in state NONE is freed); model unit test; ``restart_ways_aged`` (the four ways that ``engine_restart_keeps`` leaves are freed and counted in AGED, and a new key of the set gets the way)
    * - R29
      - The design stamps a context's creation time when the cold-tier unit writes the key sector and the reference model when the bank commits the SYN, so an allocation that straddles a second boundary differs by one second. The specification names no moment.
      - minor

@@ -56,8 +56,8 @@ Testbench
    * - ``tb_top``
      - tracker with shortened parameters (one second is 9,375 context cycles,
        tag clear of 8 sets over a zeroed SDRAM, 200 cycles of SDRAM power-up
-       wait, 250 oscillator cycles of PHY reset), 25 MHz oscillator, test
-       sequencer
+       wait, 250 oscillator cycles of PHY reset), 25 MHz oscillator that a
+       case can stop, test sequencer
    * - ``rgmii_source``
      - one per port, a PHY with its receive clock delay on, clock period
        settable in ppm while running, clock stop and start
@@ -108,6 +108,20 @@ design order from the context core's own outputs. It checks the following.
   the set valid. An engine-fault verdict is legal only in a test that injects
   an SDRAM stall.
   Every policy verdict must pass exactly when its POLICY bit is set.
+* In a test with ``intake_deadline``, every verdict of a TCP frame, engine
+  or policy, must leave the context core no later than the deadline rule
+  allows a deadline verdict. That is DEADLINE + 2 cycles after the first
+  cycle in which the port's request FIFO showed the request, or 5 cycles
+  after its reorder slot was allocated, or 4 cycles after the port's verdict
+  ahead of it, whichever is latest, plus the cycles in which the port took
+  no verdict. The bound holds however long the request waited in the FIFO,
+  in the intake or for its pick. The test also fails unless some request
+  waited at a full intake (``request_valid`` high and the intake buffer
+  without room at the context core, outside a restart of the port).
+* A new miss may take a miss-table entry only while fewer than MISS_BOUND
+  entries are in use (``entries_used`` of the cold unit). The highest bound
+  of the last 8 context cycles applies, because a request at a change of
+  the bound may see either value.
 * Every policy verdict (reasons 6 to 10) is counted in a step of
   ``expect_verdicts`` lines, which gives the number expected for each
   reason. A test whose policy verdicts are not all expected fails.
@@ -120,9 +134,12 @@ design order from the context core's own outputs. It checks the following.
   the number of answers checked.
 * The frames leaving each egress port equal, byte for byte and in order, the
   good frames received on its partner port less those with a drop verdict,
-  and none leaves before its verdict. Every frame of 1,518 bytes or more
-  must start leaving within 20 us of the start of its preamble on the
-  ingress pin.
+  and none leaves before its verdict. A ``tx_reset`` cuts short the frame
+  being sent, so a frame that began before the latest ``tx_reset`` may end
+  early. The bytes taken before the reset must then be its own, at most 2
+  bytes of any value may follow, and the frame counts as lost. Every frame
+  of 1,518 bytes or more must start leaving within 20 us of the start of
+  its preamble on the ingress pin.
 * Every OP_AGE is seen at its bank's commit with its key, and the key must
   hold a valid way in the reference image. The key is known only up to bit
   77, so the way is the lowest valid way with that low tag and no OP_AGE
@@ -237,8 +254,12 @@ SDRAM model
 The model checks the command stream at every rising edge of ``sdram_clk``.
 A violation raises ``$error``, which ends a Verilator run with a failure, and
 is counted in ``violations`` for the harness. The figures are those of a
--6 or -7 grade 256 Mbit SDR part at 125 MHz and are assumed until the part
-is chosen.
+-6 or -7 grade 256 Mbit SDR part and are assumed until the part is chosen.
+Every rule with a figure in ns is checked in time, between the edges at
+which the commands are taken, so a clock that pauses or drifts is judged as
+the part would judge it. tMRD, the CAS latency, the burst length and the
+DQM latency are counted in clock cycles. At 125 MHz each figure in ns takes
+at least the number of cycles given beside it.
 
 .. list-table::
    :header-rows: 1
@@ -247,8 +268,14 @@ is chosen.
      - Rule
      - Figure
    * - power-up wait
-     - no command before the wait has passed
-     - 200 cycles in the testbench, 12,500 (100 us) in the part
+     - no command before the wait has passed, counted from the first clock
+       edge or from the first edge after a clock stop
+     - 1.6 us (200 cycles) in the testbench, 100 us in the part
+   * - clock stop
+     - a gap of more than 100 ns between two clock edges puts the part back
+       to its power-up state, so the power-up wait and the whole
+       initialization must come again before any access. The memory is kept
+     -
    * - initialization
      - precharge all, then at least two auto refreshes, then the mode
        register, before any activate, read or write
@@ -261,31 +288,31 @@ is chosen.
      - 2 cycles (assumed)
    * - tRFC
      - auto refresh to any command
-     - 8 cycles, 60 ns (assumed)
+     - 60 ns (assumed), 8 cycles
    * - tRCD
      - activate to read or write in the bank
-     - 3 cycles, 18 ns (assumed)
+     - 18 ns (assumed), 3 cycles
    * - tRP
      - precharge to activate or refresh
-     - 3 cycles, 18 ns (assumed)
+     - 18 ns (assumed), 3 cycles
    * - tRAS
      - activate to precharge
-     - 6 cycles, 42 ns (assumed)
+     - 42 ns (assumed), 6 cycles
    * - tRAS max
      - longest time a row stays open
-     - 15,000 cycles, 120 us (assumed)
+     - 120 us (assumed)
    * - tRC
      - activate to activate in one bank
-     - 8 cycles, 60 ns (assumed)
+     - 60 ns (assumed), 8 cycles
    * - tRRD
      - activate to activate in another bank
-     - 2 cycles, 12 ns (assumed)
+     - 12 ns (assumed), 2 cycles
    * - tWR
-     - last write beat to precharge
-     - 2 cycles, 12 ns (assumed)
+     - last write beat to precharge, also before an auto precharge
+     - 12 ns (assumed), 2 cycles
    * - refresh interval
-     - one auto refresh per 1,953 cycles on average (64 ms over 4,096
-       rows is 15.6 us), at most 8 postponed
+     - one auto refresh per 15.625 us on average (64 ms over 4,096 rows),
+       at most 8 postponed
      -
    * - bank state
      - no activate to an open bank, no read or write to an idle bank, no
@@ -414,6 +441,24 @@ command, and ``#`` starts a comment.
        scoreboard's count, as at the end of a test
    * - ``rxc_stop PORT``, ``rxc_start PORT``
      - stops or restarts a receive clock
+   * - ``port_reset PORT US``
+     - waits until the frame path of port PORT is in reset on its context
+       and transmit sides, and fails the test unless both sides are there
+       within US microseconds of the last fault (``fault`` or
+       ``osc_stop``). From then on, either side leaving reset while the
+       port's receive clock is stopped fails the test
+   * - ``osc_stop NS``
+     - stops the 25 MHz oscillator for NS ns, fails the test unless the PLL
+       lock is low at the end, clears the SDRAM model's memory and the
+       scoreboard's registers, counters and image as a loss of lock does,
+       and holds the sequencer until the design is out of reset. The SDRAM
+       model must have seen its clock stop once and one initialization
+       since, and a controller that starts without its power-up wait after
+       a loss of lock fails the test
+   * - ``intake_deadline``
+     - checks every verdict of a TCP frame against the deadline counted from
+       the first cycle in which the request FIFO showed the request
+       (scoreboard, above)
    * - ``drift PORT PPM``, ``drift osc PPM``
      - sets a receive clock or the oscillator off nominal
    * - ``repeat N`` ... ``end``
@@ -665,6 +710,42 @@ Tests
      - engine restart: registers, counters and SDRAM contexts kept, hot
        updates and frames in flight lost
      - pass
+   * - ``restart_ways_aged``
+     - three connections of one set established and flushed, a fourth
+       allocated 5 us before a ``reset ctx`` so that its way stays valid
+       with a hot sector never written (state NONE), then an aimed scan of
+       the set 2.5 s later. AGED must read 1, and a SYN of a fifth key of
+       the set must be passed by the engine with no table-full verdict
+     - aging of a way left in state NONE by an engine restart
+     - pass
+   * - ``supervisor_rxc_stop``
+     - with the relays modelled, receive clock 0 stops while link B carries
+       a frame each way every 20 us. Port 0's frame path must be in reset
+       on its context and transmit sides within 11 us of the stop and stay
+       there while the clock is stopped, IRQ_STATUS bit 4 must be set by
+       then, link A's heartbeat must stop within 1 ms, link B's relays must
+       not release, and link A must return to service without an engine
+       restart once the clock runs again
+     - receive clock loss, bypass and recovery of one link
+     - pass
+   * - ``intake_full_deadline``
+     - two connections evicted from the hot tier carry minimum frames at
+       line rate on all four ports, staggered by 10 byte times, during a
+       22 us ``sdram_hold``, so that the 64 request slots of the cold unit
+       fill and requests wait in the context-domain intake
+       (``intake_deadline``)
+     - verdict deadline counted from the request FIFO, with requests
+       waiting in the intake
+     - pass
+   * - ``osc_stop``
+     - the oscillator stops for 150 us with frames on all four ports. LOCK
+       must fall, both heartbeats must stop within 1 ms, the SDRAM model must
+       see its clock stop and one whole initialization after it, and after
+       a PROBE command both links must return to service and new
+       connections get their verdicts from the model. A frame being sent
+       when the oscillator stops may be cut short
+     - loss of the oscillator and of PLL lock, SDRAM power-up in time
+     - pass
    * - ``model_forwarding_window``
      - both directions of one connection 0 to 12 byte times apart in both
        orders, with a connection on another entry of the bank halfway
@@ -747,6 +828,39 @@ Tests
        stall
      - totals read reservation of the coherence chapter
      - known miss, meter image not built, no hot-count preset
+   * - ``miss_hash_alias``
+     - three new connections whose mixed keys fold to one miss-table hash,
+       in three sets, miss together while the SDRAM commands are held, and
+       each gets its own entry after its key fails the confirmation against
+       the others
+     - miss-table hash and key confirmation at dispatch and in the miss
+       handler
+     - pass
+   * - ``tcp_option_walk``
+     - raw SYNs with a length-2 option ahead of the window scale, the usual
+       MSS, SACK permitted, NOP and window scale order, a length-1 option
+       that ends the walk, and two window scale options, then data both ways
+     - option walk and window scale of the port data path chapter
+     - pass
+   * - ``reset_rx_mid_frame``
+     - a receive-domain reset of port 0 that ends 3 us into a 1,400-byte
+       frame while link B carries traffic, then frames on both links
+     - receive MAC discard up to the end of carrier, reset of one domain
+       alone
+     - pass
+   * - ``aging_tag_read_timeout``
+     - SDRAM_TIMEOUT written to 256 and read back, the aging scan aimed at a
+       full set, and a 3.5 us stall of every read before the set's tag
+       sector returns. The engine fault stops both heartbeats, the engine
+       restarts once with its registers kept, a new connection passes and
+       both links return to service
+     - aging read timeout, SDRAM_TIMEOUT
+     - pass
+   * - ``aging_hot_read_timeout``
+     - as ``aging_tag_read_timeout``, with the stall in one of the set's
+       hot sector reads
+     - aging hot read timeout
+     - pass
    * - ``long_min_frames`` (``run_long.sh``)
      - 20 ms of 64-byte frames at line rate on all four ports, data both
        ways on every connection, each connection paired with a shadow on its
@@ -841,13 +955,24 @@ move threshold, which a frame stream cannot reach in a short test.
 ``miss_full_deadline`` shows that every miss-full and deadline verdict is
 legal, carries its POLICY bit and leaves at the cycle that the deadline
 rule gives, and the image compare shows that every late evaluation reached
-its context. Its totals follow from the bounds and not from the design's
-timing. In the first step 7 of the 24 keys take the 7 entries of the reset
-bound and the other 17 get the miss-full verdict, and the 7 keys and four
+its context. The counts of its steps follow from the bounds, except one. In
+the first step 7 of the 24 keys take the 7 entries of the reset bound and
+the other 17 get the miss-full verdict, and the 7 keys and four
 retransmitted SYNs parked behind them get the deadline verdict (11). The
-replies of the 17 refused keys miss in turn, and 6 of them find the table
-full (23 miss-full verdicts in the step). That number depends on how fast
-the design serves misses, unlike the others. At a
+replies of the 17 refused keys then miss and pick up their connections,
+and those that find 7 entries in use are refused. How many do depends on
+how long each allocation holds its entry, which the specification does
+not fix, so that step accepts any number of miss-full verdicts, each of
+which must still be legal, and the miss table must never take an entry
+beyond the bound. 6 replies were refused up to commit dc73eac, as the
+case then expected, and 7 are refused at commit 6bf588d, whose key sector
+write after the allocating lookup holds each allocation's entry longer (the
+case at
+6bf588d without the testbench changes of this section failed on ``24
+verdicts with reason 7, expected 23``, and passed at dc73eac). A trial
+build whose cold unit still allocates with MISS_BOUND entries in use fails
+the case on ``miss table took its entry 8 at 66790.7 ns with MISS_BOUND
+7`` and on the counts of the first step. At a
 bound of 2 the 8 SYNs give 2 deadline and 6 miss-full verdicts. The
 replies of the six keys without a context then come four at once, so two
 of them take the entries and two get the miss-full verdict, and the last
@@ -1029,6 +1154,149 @@ fails. It removes the reset of the supervisor's heartbeat flip-flops in a
 copy of ``rtl/top/supervisor.sv`` (the script fails if the line is not
 found) and expects the run to fail with an unknown ``heartbeat_a``. The
 figures of both runs are in ``runs/netlist/README.md``.
+
+Receive clock loss, intake wait, restart ways and oscillator stop
+-----------------------------------------------------------------
+
+``supervisor_rxc_stop`` bounds the reset of the frame path by the
+supervisor's measurement. A stopped clock is seen at the end of the next
+10 us window, at most 10.2 us after its last edge (a window that still
+counted 1,225 edges passes), plus two oscillator cycles, and the path is
+then reset on all three sides through their reset registers. The case
+allows 11 us. At commit 199cfa5 it fails at its ``port_reset`` line. Port
+0's frame path is out of reset on both sides 11 us after the stop, and
+IRQ_STATUS bit 4 is clear. The path is reset only when the relays close
+again and the clock returns, about 2 ms after the stop (``frame path reset
+from 3072003 to 3091083 ns``), and the rest of the case passes. A trial
+build, kept out of the repository, in which the receive reset also asserts
+the port's context and transmit reset synchronizers passes the case, with
+both sides in reset 6.63 us after the stop. With that build and a context
+reset register that clears itself one cycle after it is set, the case
+fails on ``port 0 frame path left reset at 2031078.7 ns with its receive
+clock stopped``.
+
+``intake_full_deadline`` fails at commit 199cfa5 on the 8 requests that
+waited in the full intake (4,238 port cycles at a full intake in all).
+Their engine verdicts leave 1,114 to 1,461 cycles after the requests
+entered the intake (``verdict with reason 0 left 1461 cycles after its
+request entered the intake, DEADLINE 562, latest 566``), while the 66
+deadline verdicts of the parked frames leave 566 cycles after their
+requests. In a first version of the case the four ports sent in step, and
+the check also failed on deadline verdicts that left 569 to 583 cycles
+after their requests, because the last of four requests that arrive
+together is picked up to 16 cycles later than the first. With the hold cut
+to 2 us the intake never fills, and the case fails on ``intake_deadline
+set, and no request waited at a full intake``.
+
+At commit dc73eac, whose deadline counts from the first cycle in which the
+request FIFO shows the request, the case failed because its check still
+counted from the request's entry into the intake. It failed on the 26
+deadline verdicts that left while their requests still waited in the FIFO
+(``verdict with reason 8 left 21153 cycles after its request entered the
+intake``). The check now applies the deadline rule of the specification
+from that first cycle to every verdict. On commit 6bf588d with the
+changes of this section the case passes, with 124 verdicts checked, the
+latest 564 cycles after its request was shown, 100 deadline verdicts and
+4,942 port cycles at a full intake. With the rule's offset lowered by one
+in the check, the case fails on every deadline verdict.
+
+``restart_ways_aged`` fails at commit 199cfa5 on all three of its checks.
+AGED reads 0, the fifth key's SYN takes the table-full policy, and the
+test lookup has no engine verdict. The scan found all four ways of the set
+absent from the hot tier and wrote no tag sector. A trial build whose scan
+frees an absent way in state NONE passes the case, and
+``engine_restart_keeps`` still passes with it.
+
+``osc_stop`` passes at commit 199cfa5. Under Verilator 5.046 the PLL
+model's stop detector clears its running flag and its outputs stop, but
+LOCK, assigned from that flag, stays high, so the design was never reset.
+The SDRAM model then failed the case at the first command after the clock
+returned (``auto refresh before precharge all``), which is the clock-stop
+rule seen at work. The testbench now polls the flag during a stop and
+forces LOCK low while it is clear. It also starts the scoreboard afresh
+only after the first context edge that follows the stop, because one
+verdict handshake frozen by the stop completes at that edge, before the
+context reset register is set, and the statistics do not count it. A
+trial build whose SDRAM subsystem keeps its initialized flag over a loss of
+lock fails the case on ``sdram controller started without its power-up
+wait after a loss of lock``. The SDRAM model does not see that fault,
+because the clock returns 41 us before the controller leaves reset, which
+is longer than the shortened power-up wait.
+
+At commit dc73eac ``osc_stop`` failed on ``port 2 sent a frame of 63 bytes
+at 237870 ns that port 3 never passed``, while commit 9f2b78f with the
+testbench changes of this section passed it. The frames of that commit
+leave at slightly different times, and port 3's frame of line 27 was still
+being sent by port 2 when the oscillator stopped (port 3 forwarded 5
+frames at 9f2b78f and 4 at dc73eac). The loss of lock asserts
+``tx_reset``, which cuts the frame short as the port data path chapter
+states (Resets). 61 of its 64 bytes were taken before the reset, and 2
+bytes of other values followed when the clocks returned. The scoreboard
+now accepts such a frame (above), and the case passes on commit 6bf588d
+with the changes of this section. With at most 1 byte allowed after the
+reset, it fails again with the same message.
+
+The 21 ``sdram_check`` scenarios were run again with the checks in time,
+and each still trips exactly its own check.
+
+Line coverage
+-------------
+
+``make coverage`` runs ``scripts/coverage.sh``, which builds the top-level
+testbench again with Verilator line coverage (``--coverage-line``) and runs
+every design case of ``tests/cases`` on it, each writing its own coverage
+file. Beside that build it runs the unit runners of ``tb/unit`` once per
+test or seed, with a ``verilator`` wrapper first on the path that adds the
+same option, so each runner builds with its own file list.
+``verilator_coverage`` merges the files, and ``scripts/coverage_report.py``
+writes ``report.txt`` (lines and points of every file under ``rtl``, and
+the total) and ``uncovered.txt`` (the lines and points not reached) to
+``coverage`` in the build folder. The target fails when the line coverage
+is below 90 percent, when a build, a unit run or a case that is not a known
+miss fails, when a known miss passes, when a case writes no coverage file,
+or when a file under
+``rtl`` gives no coverage point and is not among the files that the report
+lists, with their reasons, as unable to give one. A run takes about 15
+minutes with 4 jobs, so it is not part of CI.
+
+A line is counted when it holds a coverage point and is covered when one of
+its points was reached in any instance and any build. Points are given as
+well, because a branch that shares its line with a reached one counts as
+covered in the line figure. The following are not counted:
+
+* the behavioural cell models of ``rtl/sim`` and the testbench,
+* the Icarus build of ``tb_primitives`` (every unit run in Verilator is
+  counted),
+* the ``bench_*`` cases, which run without the design,
+* known misses, since a failing case adds no coverage,
+* the meter image, which is not built. Every run uses the firewall image,
+  and the branches for the VLAN key show as points not reached.
+
+.. list-table:: Line coverage of ``make coverage`` on commit 199cfa5 with the five new cases
+   :header-rows: 1
+
+   * - Data
+     - Lines
+     - Points
+   * - cases of commit 199cfa5 and unit runs
+     - 3,004 of 3,025 (99.3%)
+     - 1,743 of 1,783 (97.8%)
+   * - every passing case and unit run
+     - 3,017 of 3,025 (99.7%)
+     - 1,755 of 1,783 (98.4%)
+   * - design cases alone
+     - 2,972 of 3,025 (98.2%)
+     - 1,705 of 1,783 (95.6%)
+
+Eight lines are not reached in that run. Two are the aging scan's hot read
+timeout, which only ``aging_hot_read_timeout`` reaches, and that case was
+then a known miss (the testbench kept its aging records across an engine
+restart, and now clears them at each one). Two are the
+egress error symbol for a stream that runs dry inside a frame, which cannot
+happen while frames are sent from a buffer that holds them whole. Four are
+the SDRAM read training retry, which the bench's SDRAM models never need.
+The run record in ``runs/coverage`` has the table of every file and the
+reasons in full.
 
 Planned tests
 -------------

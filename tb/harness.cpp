@@ -110,7 +110,9 @@ enum Kind {
   EXPECT_VERDICTS = 31,
   DRAIN = 32,
   VERDICT_HOLD = 33,
-  MARK = 36
+  MARK = 36,
+  PATH_RESET = 42,
+  OSCILLATOR_STOP = 43
 };
 
 struct Command {
@@ -160,6 +162,10 @@ struct Harness {
   bool fault_expected = false;
   bool needs_aging = false, needs_meter = false, needs_buffer_answers = false;
   int buffer_answers = 0;
+  bool intake_deadline = false;
+  long long intake_blocked = 0;
+  int intake_checked = 0;
+  long long intake_worst = 0;
   int refused[4] = {0, 0, 0, 0};
   int expected_refused[4] = {-1, -1, -1, -1};
 
@@ -215,6 +221,8 @@ struct Harness {
   bool resync[4] = {false, false, false, false};
   bool rx_down[4] = {false, false, false, false};
   double rx_up_at[4] = {0, 0, 0, 0};
+  double transmit_reset_at = -1.0;
+  size_t bytes_at_transmit_reset[4] = {0, 0, 0, 0};
   uint64_t counter_slack[4][5] = {};
   int whole_resets = 0;
   int expected_restarts[4] = {-1, -1, -1, -1};
@@ -748,6 +756,19 @@ bool parse_supervision(const std::vector<std::string>& words, Command& command, 
     command.value = parse_number(words[3], ok);
     if (words.size() == 5) command.data = uint32_t(std::strtoul(words[4].c_str(), nullptr, 16));
     ok = ok && command.value >= 0 && command.value <= 30 && (command.port == 1) == (words.size() == 5);
+  } else if (verb == "port_reset" && words.size() == 3) {
+    command.kind = PATH_RESET;
+    command.port = int(parse_number(words[1], ok));
+    command.value = parse_number(words[2], ok);
+    ok = ok && command.port >= 0 && command.port < 4 && command.value > 0;
+  } else if (verb == "osc_stop" && words.size() == 2) {
+    command.kind = OSCILLATOR_STOP;
+    command.value = parse_number(words[1], ok);
+    ok = ok && command.value > 0;
+  } else if (verb == "intake_deadline" && words.size() == 1) {
+    h.intake_deadline = true;
+    command.kind = WAIT;
+    command.value = 0;
   } else if (verb == "background" && words.size() == 3 && (words[1] == "sdram_hold" || words[1] == "sdram_stall")) {
     command.kind = BACKGROUND;
     command.port = words[1] == "sdram_hold" ? 0 : 1;
@@ -1367,6 +1388,10 @@ void tb_ingress_done(int port, double start, double finish) {
 
 void tb_egress_byte(int port, int value) { h.egress_bytes[port].push_back(uint8_t(value)); }
 
+// The sink can complete one byte from nibbles on both sides of a stopped
+// transmit clock, and the output register sends one more after the reset.
+constexpr size_t cut_tail = 2;
+
 void tb_egress_end(int port, double start, double finish) {
   std::vector<uint8_t> bytes;
   bytes.swap(h.egress_bytes[port]);
@@ -1375,6 +1400,19 @@ void tb_egress_end(int port, double start, double finish) {
   size_t& next = h.egress_next[source];
   while (next < order.size()) {
     Frame& frame = h.frames[order[next]];
+    // A transmit reset cuts short the frame being sent. The bytes taken
+    // before the reset must be the frame's, and at most cut_tail bytes of
+    // any value may follow before the frame ends.
+    size_t before = std::min(h.bytes_at_transmit_reset[port], bytes.size());
+    if (!h.loopback && frame.at_risk && frame.has_verdict && frame.pass && start < h.transmit_reset_at &&
+        bytes.size() < frame.bytes.size() && bytes.size() <= before + cut_tail &&
+        std::equal(bytes.begin(), bytes.begin() + long(before), frame.bytes.begin())) {
+      std::printf("%s: line %d cut short on port %d by the transmit reset at %.0f ns, %zu of %zu bytes before "
+                  "it and %zu after\n", h.test.c_str(), frame.line, port, h.transmit_reset_at, before,
+                  frame.bytes.size(), bytes.size() - before);
+      next++;
+      return;
+    }
     // a frame lost at an engine restart may still leave if it was being sent
     if ((frame.lost && bytes != frame.bytes) ||
         (!h.loopback && frame.at_risk && (!frame.has_verdict || !frame.pass || frame.bytes != bytes))) {
@@ -1498,6 +1536,25 @@ void check_deadline_time(int port, int sequence, long long shown, long long cycl
             line, cycle - shown, h.deadline_cycles, earliest - shown, latest - shown);
 }
 
+// With intake_deadline, every verdict of a TCP frame must leave the context
+// core no later than its deadline verdict would, counted from the first cycle
+// in which the port's request FIFO showed the request, however long the
+// request then waited in the FIFO, in the intake or for its pick.
+void check_intake_deadline(const Frame& frame, int port, long long cycle, long long previous, int waits,
+                           int reason) {
+  if (!h.intake_deadline || frame.request.frame_class != ct::CLASS_TCP) return;
+  h.intake_checked++;
+  long long shown = frame.shown_cycle;
+  long long allocated = h.allocate_cycle[port][frame.sequence & 255];
+  long long since = cycle - shown;
+  h.intake_worst = std::max(h.intake_worst, since);
+  long long latest = std::max({shown + h.deadline_cycles + deadline_offset, allocated + allocation_settle,
+                               previous + head_settle}) + waits;
+  if (shown < 0 || cycle > latest)
+    h.error("line %d: verdict with reason %d left %lld cycles after its request was shown, DEADLINE %d, "
+            "latest %lld", frame.line, reason, since, h.deadline_cycles, latest - shown);
+}
+
 void tb_verdict(int port, long long cycle, int pass, int reason, int verdict_port, int sequence, int epoch) {
   long long previous_verdict = h.last_verdict_cycle[port];
   int waits = h.verdict_waits[port];
@@ -1528,6 +1585,7 @@ void tb_verdict(int port, long long cycle, int pass, int reason, int verdict_por
   frame.pass = pass;
   frame.reason = reason;
   frame.verdict_cycle = cycle;
+  check_intake_deadline(frame, port, cycle, previous_verdict, waits, reason);
   h.counters[port][pass ? 6 : 7]++;
   if (h.verbose)
     std::printf("%s: line %d port %d verdict %d reason %d after %lld cycles\n", h.test.c_str(), frame.line, port,
@@ -1698,6 +1756,8 @@ void tb_engine_restart(long long cycle) {
     h.expected_epoch[port] = -1;
   }
   h.last_key_activity.clear();
+  // the restart abandons the aging scan's set, whose tag write never comes
+  h.aging.clear();
 }
 
 // the cold image after a restart is the SDRAM's, sector by sector
@@ -2008,6 +2068,12 @@ void tb_port_reset(int port, int asserted, double now) {
   h.port_down[port] = asserted != 0;
 }
 
+void tb_transmit_reset(int asserted, double now) {
+  if (!asserted) return;
+  h.transmit_reset_at = now;
+  for (int port = 0; port < 4; port++) h.bytes_at_transmit_reset[port] = h.egress_bytes[port].size();
+}
+
 void tb_rx_reset(int port, int asserted, double now) {
   if (asserted && !h.rx_down[port])
     for (int index = 0; index < 5; index++) h.counters[port][index] = 0;
@@ -2089,9 +2155,17 @@ void tb_host_cut(int write, int address, int data, int clocks) {
     h.maybe_written[where] = uint32_t(data) & info.mask;
 }
 
+void tb_intake_blocked(long long cycles) { h.intake_blocked = cycles; }
+
 int tb_finish(double now) {
   int passed = 0, dropped = 0, frames_sent = 0;
   int lost[4] = {0, 0, 0, 0};
+  if (h.intake_deadline) {
+    std::printf("%s: intake deadline checked on %d verdicts, worst %lld cycles after the request was shown, "
+                "requests held at a full intake for %lld port cycles\n", h.test.c_str(), h.intake_checked,
+                h.intake_worst, h.intake_blocked);
+    if (h.intake_blocked == 0) h.error("intake_deadline set, and no request waited at a full intake");
+  }
   if (h.miss_limit > 0 && h.misses_alone == 0) h.error("miss_limit set, and no miss was served alone");
   for (int reason = 0; reason < 14; reason++) {
     uint64_t given = h.verdict_totals[reason] - h.verdict_base[reason];

@@ -2,17 +2,19 @@
 
 module sdram_model #(
   parameter int POWERUP_CYCLES = 12500,
-  parameter int T_RCD = 3,
-  parameter int T_RP = 3,
-  parameter int T_RAS = 6,
-  parameter int T_RAS_MAX = 15000,
-  parameter int T_RC = 8,
-  parameter int T_RRD = 2,
-  parameter int T_WR = 2,
-  parameter int T_RFC = 8,
+  parameter realtime POWERUP_TIME = POWERUP_CYCLES * 8.0,
+  parameter realtime T_RCD = 18.0,
+  parameter realtime T_RP = 18.0,
+  parameter realtime T_RAS = 42.0,
+  parameter realtime T_RAS_MAX = 120000.0,
+  parameter realtime T_RC = 60.0,
+  parameter realtime T_RRD = 12.0,
+  parameter realtime T_WR = 12.0,
+  parameter realtime T_RFC = 60.0,
   parameter int T_MRD = 2,
-  parameter int REFRESH_CYCLES = 1953,
+  parameter realtime T_REFI = 15625.0,
   parameter int REFRESH_POSTPONED = 8,
+  parameter realtime CLOCK_STOP = 100.0,
   parameter logic [12:0] MODE = 13'h033,
   parameter realtime T_AC = 5.4,
   parameter realtime T_OH = 2.7,
@@ -66,6 +68,8 @@ module sdram_model #(
   int writes = 0;
   int refreshes = 0;
   int activates = 0;
+  int clock_stops = 0;
+  int initializations = 0;
 
   bit [31:0] memory [4 * 4096 * 512];
   bit written [int];
@@ -102,7 +106,7 @@ module sdram_model #(
   function automatic void violation(int check, string message);
     violations++;
     check_hits[check]++;
-    $error("sdram %s violation at cycle %0d: %s", check_name(check), cycle, message);
+    $error("sdram %s violation at cycle %0d (%.1f ns): %s", check_name(check), cycle, $realtime, message);
   endfunction
 
   // backdoor
@@ -168,31 +172,29 @@ module sdram_model #(
     memory_clear();
   end
 
-  // bank state
+  // bank state, timed in ns from the clock edges
+  localparam realtime LONG_AGO = -1.0e9;
   bit bank_active [4];
+  bit open_too_long [4];
   int bank_row [4];
-  longint activate_cycle [4];
-  longint precharge_cycle [4];
-  longint last_write_beat [4];
+  realtime activate_time [4];
+  realtime precharge_time [4];
+  realtime last_write_time [4];
   longint auto_precharge_at [4];
-  longint last_activate = -1000;
-  longint refresh_cycle = -1000;
+  bit auto_precharge_write [4];
+  realtime last_activate = LONG_AGO;
+  realtime refresh_time = LONG_AGO;
   longint mode_cycle = -1000;
   bit mode_set = 0;
   bit first_command_seen = 0;
   bit init_precharged = 0;
   int init_refreshes = 0;
-  longint refresh_owed_since = 0;
+  realtime refresh_owed_since = 0.0;
   int refresh_owed = 0;
-
-  initial
-    for (int bank = 0; bank < 4; bank++) begin
-      bank_active[bank] = 0;
-      activate_cycle[bank] = -1000;
-      precharge_cycle[bank] = -1000;
-      last_write_beat[bank] = -1000;
-      auto_precharge_at[bank] = -1;
-    end
+  bit clock_seen = 0;
+  realtime powerup_start = 0.0;
+  realtime previous_edge = LONG_AGO;
+  realtime now = 0.0;
 
   // bursts
   typedef struct {
@@ -206,6 +208,33 @@ module sdram_model #(
   bit write_active = 0;
   int write_bank, write_row, write_column, write_beat;
   bit [3:0] dqm_history [3];
+
+  // A stopped clock leaves the part in an unknown state, so it must wait its
+  // power-up time again and be initialized before any access. The memory is
+  // kept, since refresh stops for far less than the retention time.
+  function automatic void power_up(realtime at);
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_active[bank] = 0;
+      open_too_long[bank] = 0;
+      activate_time[bank] = LONG_AGO;
+      precharge_time[bank] = LONG_AGO;
+      last_write_time[bank] = LONG_AGO;
+      auto_precharge_at[bank] = -1;
+    end
+    for (int slot = 0; slot < 16; slot++) read_beats[slot].valid = 0;
+    write_active = 0;
+    last_activate = LONG_AGO;
+    refresh_time = LONG_AGO;
+    mode_cycle = -1000;
+    mode_set = 0;
+    first_command_seen = 0;
+    init_precharged = 0;
+    init_refreshes = 0;
+    refresh_owed = 0;
+    powerup_start = at;
+  endfunction
+
+  initial power_up(0.0);
 
   // data output
   logic [31:0] dq_value = '0;
@@ -240,16 +269,15 @@ module sdram_model #(
     return auto_precharge_at[bank] >= 0;
   endfunction
 
-  function automatic void start_precharge(int bank, longint at);
+  function automatic void start_precharge(int bank, realtime at);
     if (!bank_active[bank]) return;
-    if (at - activate_cycle[bank] < T_RAS)
-      violation(CHECK_TRAS, $sformatf("bank %0d precharged %0d cycles after activate", bank,
-                                      at - activate_cycle[bank]));
-    if (at - last_write_beat[bank] < T_WR)
-      violation(CHECK_TWR, $sformatf("bank %0d precharged %0d cycles after the last write beat", bank,
-                                     at - last_write_beat[bank]));
+    if (at - activate_time[bank] < T_RAS)
+      violation(CHECK_TRAS, $sformatf("bank %0d precharged %.1f ns after activate", bank, at - activate_time[bank]));
+    if (at - last_write_time[bank] < T_WR)
+      violation(CHECK_TWR, $sformatf("bank %0d precharged %.1f ns after the last write beat", bank,
+                                     at - last_write_time[bank]));
     bank_active[bank] = 0;
-    precharge_cycle[bank] = at;
+    precharge_time[bank] = at;
   endfunction
 
   function automatic bit all_banks_idle_for_tRP(string command);
@@ -258,9 +286,9 @@ module sdram_model #(
       if (bank_active[bank] || bank_busy_with_auto_precharge(bank)) begin
         violation(CHECK_BANK_STATE, $sformatf("%s with bank %0d active", command, bank));
         ok = 0;
-      end else if (cycle - precharge_cycle[bank] < T_RP) begin
-        violation(CHECK_TRP, $sformatf("%s %0d cycles after bank %0d precharge", command,
-                                       cycle - precharge_cycle[bank], bank));
+      end else if (now - precharge_time[bank] < T_RP) begin
+        violation(CHECK_TRP, $sformatf("%s %.1f ns after bank %0d precharge", command, now - precharge_time[bank],
+                                       bank));
         ok = 0;
       end
     end
@@ -274,7 +302,7 @@ module sdram_model #(
   endfunction
 
   function automatic void end_write_burst();
-    if (write_active) last_write_beat[write_bank] = cycle - 1;
+    if (write_active) last_write_time[write_bank] = previous_edge;
     write_active = 0;
   endfunction
 
@@ -284,16 +312,16 @@ module sdram_model #(
       violation(CHECK_BANK_STATE, $sformatf("%s to bank %0d during auto precharge", command, bank));
     else if (!bank_active[bank])
       violation(CHECK_BANK_STATE, $sformatf("%s to idle bank %0d", command, bank));
-    else if (cycle - activate_cycle[bank] < T_RCD)
-      violation(CHECK_TRCD, $sformatf("%s %0d cycles after activate of bank %0d", command,
-                                      cycle - activate_cycle[bank], bank));
+    else if (now - activate_time[bank] < T_RCD)
+      violation(CHECK_TRCD, $sformatf("%s %.1f ns after activate of bank %0d", command, now - activate_time[bank],
+                                      bank));
   endfunction
 
   function automatic void command_timing(string command);
     if (cycle - mode_cycle < T_MRD)
       violation(CHECK_TMRD, $sformatf("%s %0d cycles after load mode register", command, cycle - mode_cycle));
-    if (cycle - refresh_cycle < T_RFC)
-      violation(CHECK_TRFC, $sformatf("%s %0d cycles after auto refresh", command, cycle - refresh_cycle));
+    if (now - refresh_time < T_RFC)
+      violation(CHECK_TRFC, $sformatf("%s %.1f ns after auto refresh", command, now - refresh_time));
   endfunction
 
   always @(posedge clk) begin
@@ -302,6 +330,15 @@ module sdram_model #(
     automatic beat_t next_beat;
 
     cycle++;
+    now = $realtime;
+    if (clock_seen && now - previous_edge > CLOCK_STOP) begin
+      clock_stops++;
+      $display("sdram model: clock stopped for %.1f ns before %.1f ns, power-up wait and initialization required",
+               now - previous_edge, now);
+      power_up(now);
+    end
+    if (!clock_seen) powerup_start = now;
+    clock_seen = 1;
     last_edge = $realtime;
     last_edge_command = cke && !cs_n;
     last_edge_write = 0;
@@ -311,23 +348,25 @@ module sdram_model #(
     if (first_command_seen && !cke) violation(CHECK_CKE, "clock enable low after initialization began");
 
     // auto precharge and row open time
+    // The precharge starts at the end of a read burst or tWR after the last
+    // write beat, but not before tRAS, and the bank takes no command meanwhile.
     for (int b = 0; b < 4; b++) begin
       if (auto_precharge_at[b] >= 0 && cycle >= auto_precharge_at[b]) begin
-        automatic longint at = auto_precharge_at[b];
-        if (at < activate_cycle[b] + T_RAS) at = activate_cycle[b] + T_RAS;
-        if (cycle >= at) begin
-          bank_active[b] = 0;
-          precharge_cycle[b] = at;
-          auto_precharge_at[b] = -1;
-        end
+        automatic realtime at = auto_precharge_write[b] ? now + T_WR : now;
+        if (at < activate_time[b] + T_RAS) at = activate_time[b] + T_RAS;
+        bank_active[b] = 0;
+        precharge_time[b] = at;
+        auto_precharge_at[b] = -1;
       end
-      if (bank_active[b] && cycle - activate_cycle[b] == longint'(T_RAS_MAX) + 1)
-        violation(CHECK_TRAS_MAX, $sformatf("bank %0d row open longer than %0d cycles", b, T_RAS_MAX));
+      if (bank_active[b] && !open_too_long[b] && now - activate_time[b] > T_RAS_MAX) begin
+        open_too_long[b] = 1;
+        violation(CHECK_TRAS_MAX, $sformatf("bank %0d row open longer than %.0f ns", b, T_RAS_MAX));
+      end
     end
 
     // refresh average
-    if (mode_set && cycle - refresh_owed_since >= REFRESH_CYCLES) begin
-      refresh_owed_since += REFRESH_CYCLES;
+    while (mode_set && now - refresh_owed_since >= T_REFI) begin
+      refresh_owed_since += T_REFI;
       refresh_owed++;
       if (refresh_owed == REFRESH_POSTPONED + 1)
         violation(CHECK_REFRESH, $sformatf("%0d refreshes owed, at most %0d may be postponed", refresh_owed,
@@ -343,15 +382,16 @@ module sdram_model #(
         violation(CHECK_SETUP, $sformatf("write data changed %.3f ns before the edge", $realtime - last_dq_change));
       for (int lane = 0; lane < 4; lane++)
         if (!dqm[lane]) memory[index][8*lane +: 8] = dq[8*lane +: 8];
-      last_write_beat[write_bank] = cycle;
+      last_write_time[write_bank] = now;
       last_edge_write = 1;
       write_beat++;
       if (write_beat == BURST) write_active = 0;
     end
 
     if (command) begin
-      if (cycle < POWERUP_CYCLES)
-        violation(CHECK_POWERUP, $sformatf("command at cycle %0d, power-up wait is %0d cycles", cycle, POWERUP_CYCLES));
+      if (now - powerup_start < POWERUP_TIME)
+        violation(CHECK_POWERUP, $sformatf("command %.1f ns after the clock started, power-up wait is %.1f ns",
+                                           now - powerup_start, POWERUP_TIME));
       first_command_seen = 1;
       command_timing("command");
     end
@@ -367,8 +407,9 @@ module sdram_model #(
           if (!mode_set && init_refreshes < 2)
             violation(CHECK_INIT, $sformatf("mode register loaded after %0d auto refreshes", init_refreshes));
           if (!mode_set) begin
-            refresh_owed_since = cycle;
+            refresh_owed_since = now;
             refresh_owed = 0;
+            initializations++;
           end
           mode_set = 1;
           mode_cycle = cycle;
@@ -378,7 +419,7 @@ module sdram_model #(
         3'b001: begin
           void'(all_banks_idle_for_tRP("auto refresh"));
           if (!init_precharged) violation(CHECK_INIT, "auto refresh before precharge all");
-          refresh_cycle = cycle;
+          refresh_time = now;
           refreshes++;
           if (!mode_set) init_refreshes++;
           if (refresh_owed > -REFRESH_POSTPONED) refresh_owed--;
@@ -393,7 +434,7 @@ module sdram_model #(
                 violation(CHECK_BANK_STATE, $sformatf("precharge of bank %0d during auto precharge", b));
               if (write_active && write_bank == b) end_write_burst();
               cancel_reads_from(cycle + CAS_LATENCY, b);
-              start_precharge(b, cycle);
+              start_precharge(b, now);
             end
         end
 
@@ -403,16 +444,19 @@ module sdram_model #(
           if (a[12]) violation(CHECK_ADDRESS, $sformatf("row %h beyond the 4096 rows of the part", a));
           if (bank_active[bank] || bank_busy_with_auto_precharge(bank))
             violation(CHECK_BANK_STATE, $sformatf("activate of bank %0d with row %0d open", bank, bank_row[bank]));
-          else if (cycle - precharge_cycle[bank] < T_RP)
-            violation(CHECK_TRP, $sformatf("activate %0d cycles after precharge of bank %0d", cycle - precharge_cycle[bank], bank));
-          if (cycle - activate_cycle[bank] < T_RC)
-            violation(CHECK_TRC, $sformatf("activate %0d cycles after the last activate of bank %0d", cycle - activate_cycle[bank], bank));
-          if (cycle - last_activate < T_RRD)
-            violation(CHECK_TRRD, $sformatf("activate %0d cycles after an activate of another bank", cycle - last_activate));
+          else if (now - precharge_time[bank] < T_RP)
+            violation(CHECK_TRP, $sformatf("activate %.1f ns after precharge of bank %0d", now - precharge_time[bank],
+                                           bank));
+          if (now - activate_time[bank] < T_RC)
+            violation(CHECK_TRC, $sformatf("activate %.1f ns after the last activate of bank %0d",
+                                           now - activate_time[bank], bank));
+          if (now - last_activate < T_RRD)
+            violation(CHECK_TRRD, $sformatf("activate %.1f ns after an activate of another bank", now - last_activate));
           bank_active[bank] = 1;
+          open_too_long[bank] = 0;
           bank_row[bank] = int'(a[11:0]);
-          activate_cycle[bank] = cycle;
-          last_activate = cycle;
+          activate_time[bank] = now;
+          last_activate = now;
           activates++;
         end
 
@@ -427,7 +471,10 @@ module sdram_model #(
             read_beats[at % 16].row = bank_row[bank];
             read_beats[at % 16].column = (int'(a[8:0]) & ~7) | ((int'(a[8:0]) + beat) & 7);
           end
-          if (a[10]) auto_precharge_at[bank] = cycle + BURST;
+          if (a[10]) begin
+            auto_precharge_at[bank] = cycle + BURST;
+            auto_precharge_write[bank] = 0;
+          end
           reads++;
         end
 
@@ -443,7 +490,10 @@ module sdram_model #(
           write_row = bank_row[bank];
           write_column = int'(a[8:0]);
           write_beat = 0;
-          if (a[10]) auto_precharge_at[bank] = cycle + BURST - 1 + T_WR;
+          if (a[10]) begin
+            auto_precharge_at[bank] = cycle + BURST - 1;
+            auto_precharge_write[bank] = 1;
+          end
           begin
             automatic int index = word_index(write_bank, write_row, write_column);
             if (CHECK_PINS && $realtime - last_dq_change < T_IS)
@@ -451,7 +501,7 @@ module sdram_model #(
             for (int lane = 0; lane < 4; lane++)
               if (!dqm[lane]) memory[index][8*lane +: 8] = dq[8*lane +: 8];
           end
-          last_write_beat[bank] = cycle;
+          last_write_time[bank] = now;
           last_edge_write = 1;
           write_beat = 1;
           writes++;
@@ -490,6 +540,7 @@ module sdram_model #(
         end
       join_none
     end
+    previous_edge = now;
   end
 
 endmodule

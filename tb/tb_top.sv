@@ -46,19 +46,24 @@ module tb_top;
                                                input real hot_read, input real finish, input int alone);
   import "DPI-C" function void tb_rx_reset(input int port, input int asserted, input real now);
   import "DPI-C" function void tb_port_reset(input int port, input int asserted, input real now);
+  import "DPI-C" function void tb_transmit_reset(input int asserted, input real now);
   import "DPI-C" function void tb_port_restart(input int port, input int epoch, input real now);
   import "DPI-C" function void tb_whole_reset(input real now);
   import "DPI-C" function void tb_host_cut(input int write, input int address, input int data, input int clocks);
   import "DPI-C" function void tb_host_in_reset(input int write, input int address, input int data,
                                                 input int status);
+  import "DPI-C" function void tb_intake_blocked(input longint cycles);
 
   // board
   logic osc_25m = 0;
   logic board_reset_n = 0;
   real osc_ppm = 0.0;
 
+  bit osc_running = 1;
+
   always begin
     #(20.0 * (1.0 + osc_ppm * 1.0e-6));
+    if (!osc_running) wait (osc_running);
     osc_25m = ~osc_25m;
   end
 
@@ -101,7 +106,7 @@ module tb_top;
   // the read window includes the FPGA output delay and the board flight both ways
   // (2.0 to 3.5 ns and 0.3 ns), so late data uses the slow figure and early data the fast one
   sdram_model #(
-    .POWERUP_CYCLES(SDRAM_POWERUP_CYCLES),
+    .POWERUP_TIME(SDRAM_POWERUP_CYCLES * 8.0),
     .T_AC(5.4 + 3.5 + 0.6),
     .T_OH(2.5 + 2.0 + 0.6)
   ) u_sdram_model (
@@ -195,11 +200,23 @@ module tb_top;
   int sdram_warm_starts = 0;
   bit sdram_reset_before = 1;
 
+  // after a loss of lock the part may have lost its clock, so the next start
+  // must take the whole power-up wait and initialization
+  bit lock_lost = 0;
+
+  always @(negedge dut.pll_locked) lock_lost = 1;
+
   always @(posedge dut.u_sdram.sdram_clk) begin
     if (!dut.sdram_reset && dut.u_sdram.initialized && dut.u_sdram.u_controller.phase == 4'd0
         && dut.u_sdram.u_controller.init_timer < SDRAM_POWERUP_CYCLES)
       tb_error($sformatf("sdram power-up wait after an engine restart at %.1f ns", $realtime));
-    if (sdram_reset_before && !dut.sdram_reset && dut.u_sdram.initialized) sdram_warm_starts++;
+    if (sdram_reset_before && !dut.sdram_reset && dut.u_sdram.initialized) begin
+      sdram_warm_starts++;
+      if (lock_lost)
+        tb_error($sformatf("sdram controller started without its power-up wait after a loss of lock, %.1f ns",
+                           $realtime));
+    end
+    if (sdram_reset_before && !dut.sdram_reset) lock_lost = 0;
     sdram_reset_before = dut.sdram_reset;
   end
 
@@ -605,12 +622,15 @@ module tb_top;
   // a receive clock runs while the case has not stopped it and its link's relay is closed
   bit [3:0] clock_stopped = '0;
   bit [1:0] relay_open = '0;
+  bit [3:0] path_held = '0;
 
   task automatic update_sources();
     port[0].u_source.running = !clock_stopped[0] && !relay_open[0];
     port[1].u_source.running = !clock_stopped[1] && !relay_open[0];
     port[2].u_source.running = !clock_stopped[2] && !relay_open[1];
     port[3].u_source.running = !clock_stopped[3] && !relay_open[1];
+    for (int p = 0; p < 4; p++)
+      if (!clock_stopped[p] && !relay_open[p / 2]) path_held[p] = 0;
   endtask
 
   task automatic set_running(int which, bit running);
@@ -729,6 +749,7 @@ module tb_top;
       3: return "receive clock 2 stopped";
       4: return "receive clock 3 stopped";
       5: return "the context clock stopped";
+      6: return "the oscillator stopped";
       default: return "the mark";
     endcase
   endfunction
@@ -801,18 +822,117 @@ module tb_top;
     release dut.ctx_clk;
   endtask
 
+  // frame path of a port on its context and transmit sides
+  function automatic bit path_down(int p, bit transmit);
+    case (p)
+      0: return transmit ? dut.port[0].u_ingress.port_down_tx : dut.port[0].u_ingress.port_down_ctx;
+      1: return transmit ? dut.port[1].u_ingress.port_down_tx : dut.port[1].u_ingress.port_down_ctx;
+      2: return transmit ? dut.port[2].u_ingress.port_down_tx : dut.port[2].u_ingress.port_down_ctx;
+      default: return transmit ? dut.port[3].u_ingress.port_down_tx : dut.port[3].u_ingress.port_down_ctx;
+    endcase
+  endfunction
+
+  // once seen in reset, a frame path stays there until its receive clock runs
+  for (genvar p = 0; p < 4; p++) begin : path_watch
+    always @(negedge dut.port[p].u_ingress.port_down_ctx or negedge dut.port[p].u_ingress.port_down_tx)
+      if (path_held[p] && !port[p].u_source.running)
+        tb_error($sformatf("port %0d frame path left reset at %.1f ns with its receive clock stopped", p,
+                           $realtime));
+  end
+
+  task automatic check_path_reset(int p, longint limit_us);
+    realtime give_up, entered [2];
+    string side [2] = '{"context", "transmit"};
+    give_up = fault_at + limit_us * 1000.0;
+    entered = '{-1.0, -1.0};
+    forever begin
+      for (int s = 0; s < 2; s++)
+        if (entered[s] < 0 && path_down(p, s)) entered[s] = $realtime;
+      if ((entered[0] >= 0 && entered[1] >= 0) || $realtime >= give_up) break;
+      #10;
+    end
+    for (int s = 0; s < 2; s++)
+      if (entered[s] < 0) begin
+        $display("supervisor: port %0d frame path not in reset on its %s side %.1f us after %s", p, side[s],
+                 ($realtime - fault_at) / 1000.0, fault_name);
+        tb_error($sformatf("port %0d frame path not in reset on its %s side within %0d us of %s", p, side[s],
+                           limit_us, fault_name));
+      end else
+        $display("supervisor: port %0d frame path in reset on its %s side %.2f us after %s, limit %0d us", p,
+                 side[s], (entered[s] - fault_at) / 1000.0, fault_name, limit_us);
+    if (entered[0] >= 0 && entered[1] >= 0) path_held[p] = 1;
+  endtask
+
+  // Under Verilator the PLL model's stop detector clears its running flag and
+  // stops the outputs, but LOCK, assigned from that flag, keeps its value. The
+  // flag is therefore polled during a stop and LOCK is forced low while it is
+  // clear, which gives the design the loss of lock that the model describes.
+  bit lock_bridged = 0;
+
+  task automatic bridge_lock();
+    while (!osc_running || lock_bridged) begin
+      if (!dut.u_clocks.u_pll.running && !lock_bridged) begin
+        force dut.pll_locked = 1'b0;
+        lock_bridged = 1;
+        lock_lost = 1;
+        $display("supervisor: PLL lost lock %.1f ns after the oscillator stopped", $realtime - fault_at);
+      end else if (dut.u_clocks.u_pll.running && lock_bridged) begin
+        release dut.pll_locked;
+        lock_bridged = 0;
+        $display("supervisor: PLL locked again at %.1f us", $realtime / 1000.0);
+      end
+      #10;
+    end
+  endtask
+
+  // The oscillator stops, so the PLL drops its lock and its clocks, and every
+  // domain but the supervisor's is held in reset until it locks again. The
+  // design clears only TAG_CLEAR_SETS sets, so the SDRAM model's memory is
+  // cleared instead.
+  task automatic stop_oscillator(longint duration);
+    int stops, initializations;
+    realtime back;
+    note_fault(fault_text(6));
+    stops = u_sdram_model.clock_stops;
+    initializations = u_sdram_model.initializations;
+    osc_running = 0;
+    fork bridge_lock(); join_none
+    #(duration * 1.0);
+    if (dut.u_clocks.u_pll.running || !lock_bridged)
+      tb_error($sformatf("PLL still locked %0d ns after the oscillator stopped", duration));
+    osc_running = 1;
+    back = $realtime;
+
+    // A handshake frozen by the stop can complete at the first context edge
+    // after the PLL locks again, before the context reset register takes the
+    // reset, so the scoreboard starts afresh only once that register is set.
+    while (!dut.u_ctx.reset && $realtime < back + 50000.0) #10;
+    if (!dut.u_ctx.reset) tb_error("context domain not in reset 50 us after the oscillator returned");
+    u_sdram_model.memory_clear();
+    tb_whole_reset($realtime);
+    wait_for_design($realtime + 200000.0);
+    $display("supervisor: oscillator back at %.1f us, design out of reset %.1f us later", back / 1000.0,
+             ($realtime - back) / 1000.0);
+    if (u_sdram_model.clock_stops != stops + 1)
+      tb_error($sformatf("sdram model saw %0d clock stops, expected 1", u_sdram_model.clock_stops - stops));
+    if (u_sdram_model.initializations != initializations + 1)
+      tb_error($sformatf("sdram initialized %0d times after the oscillator returned, expected once",
+                         u_sdram_model.initializations - initializations));
+  endtask
+
   // port restarts and receive resets, for the harness's lost-frame bounds
   for (genvar p = 0; p < 4; p++) begin : restart_watch
     always @(dut.port[p].u_ingress.path_reset) tb_port_reset(p, int'(dut.port[p].u_ingress.path_reset), $realtime);
     always @(dut.rx_reset[p]) tb_rx_reset(p, int'(dut.rx_reset[p]), $realtime);
   end
 
+  always @(dut.tx_reset) tb_transmit_reset(int'(dut.tx_reset), $realtime);
+
   // board reset and loss of lock
   // The design clears every tag sector after such a reset, which the bench
   // skips for time, so the SDRAM model's memory is cleared instead. A loss of
-  // lock is forced on LOCK with the clocks running, because a stopped
-  // oscillator stops the SDRAM clock between two commands and the SDRAM model
-  // counts its timing in clock cycles.
+  // lock is forced on LOCK with the clocks running, and osc_stop stops the
+  // oscillator itself.
   task automatic wait_for_design(realtime limit);
     wait (dut.pll_locked || $realtime > limit);
     while ((dut.engine_reset || dut.tx_reset || dut.sdram_reset || !dut.u_sdram.init_done) && $realtime < limit) #100;
@@ -857,6 +977,15 @@ module tb_top;
     release dut.verdict_ready;
   endtask
 
+  // requests held at the port boundary by a full context-domain intake, not
+  // by the wait for their reorder slot
+  longint intake_blocked = 0;
+
+  always @(posedge dut.u_ctx.clk)
+    if (!dut.u_ctx.reset)
+      for (int p = 0; p < 4; p++)
+        if (dut.u_ctx.request_valid[p] && !dut.u_ctx.restart[p] && !dut.u_ctx.intake_room[p]) intake_blocked++;
+
   // miss table occupancy, over the run and since the last mark
   int miss_peak = 0;
   int phase_miss_peak = 0;
@@ -867,6 +996,24 @@ module tb_top;
       if (int'(dut.u_ctx.u_cold.entries_used) > phase_miss_peak)
         phase_miss_peak = int'(dut.u_ctx.u_cold.entries_used);
     end
+
+  // a new miss takes an entry only while fewer than MISS_BOUND are in use; a
+  // request at a change of the bound may see either value, so the highest
+  // bound of the last 8 cycles applies
+  int entries_before = 0;
+  int bound_history[8] = '{default: 16};
+
+  always @(posedge dut.u_ctx.clk) begin
+    automatic int used = int'(dut.u_ctx.u_cold.entries_used);
+    automatic int bound = 0;
+    for (int k = 7; k > 0; k--) bound_history[k] = bound_history[k - 1];
+    bound_history[0] = int'(dut.u_ctx.settings.miss_bound);
+    foreach (bound_history[k]) if (bound_history[k] > bound) bound = bound_history[k];
+    if (dut.u_ctx.u_cold.reset) used = 0;
+    else if (used > entries_before && used > bound)
+      tb_error($sformatf("miss table took its entry %0d at %.1f ns with MISS_BOUND %0d", used, $realtime, bound));
+    entries_before = used;
+  end
 
   // a mark closes the previous phase of a long case
   realtime phase_start = -1.0;
@@ -950,6 +1097,8 @@ module tb_top;
         32: while (!tb_drained()) #200;
         33: verdict_hold(value);
         36: mark_phase(test);
+        42: check_path_reset(which, value);
+        43: stop_oscillator(value);
         default: tb_error($sformatf("line %0d: command %0d", line, kind));
       endcase
     end
@@ -962,6 +1111,7 @@ module tb_top;
     compare_image();
     compare_counters();
 
+    tb_intake_blocked(intake_blocked);
     errors = tb_finish($realtime);
     begin
       real first, last;
