@@ -74,7 +74,9 @@ module tb_four_state;
   reg checking = 0;
 
   // control outputs, and the data pins while their enables are on
-  wire dq_enable = dut.u_sdram.u_io.enable_line[2];
+  // the dq output enable is the tristate register of each pin's I/O cell, low
+  // while the pin drives
+  wire [31:0] dq_release = dut.u_sdram.u_io.dq_release;
 
   unknown_watch #(.NAME("heartbeat_a")) w_heartbeat_a (checking, 1'b1, heartbeat_a);
   unknown_watch #(.NAME("heartbeat_b")) w_heartbeat_b (checking, 1'b1, heartbeat_b);
@@ -85,8 +87,8 @@ module tb_four_state;
   unknown_watch #(.NAME("sdram clk and command"), .WIDTH(6)) w_command (checking, 1'b1,
     {sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n});
   unknown_watch #(.NAME("sdram ba, a and dqm"), .WIDTH(19)) w_address (checking, 1'b1, {sdram_ba, sdram_a, sdram_dqm});
-  unknown_watch #(.NAME("sdram dq output enable")) w_dq_enable (checking, 1'b1, dq_enable);
-  unknown_watch #(.NAME("sdram dq driven"), .WIDTH(32)) w_dq (checking, dq_enable === 1'b1, sdram_dq);
+  unknown_watch #(.NAME("sdram dq output enable"), .WIDTH(32)) w_dq_enable (checking, 1'b1, dq_release);
+  unknown_watch #(.NAME("sdram dq driven"), .WIDTH(32)) w_dq (checking, dq_release === 32'h0, sdram_dq);
   unknown_watch #(.NAME("qspi output enable")) w_qspi_enable (checking, 1'b1, dut.qspi_drive);
   unknown_watch #(.NAME("qspi io driven"), .WIDTH(4)) w_qspi_io (checking, dut.qspi_drive === 1'b1, qspi_io);
   unknown_watch #(.NAME("mdc"), .WIDTH(2)) w_mdc (checking, 1'b1, {mdc_right, mdc_left});
