@@ -16,9 +16,11 @@ UNITS = [
                     "pll_locked_status", "board_reset_n"]),
 ]
 
-# parsers are variant logic, confined but never fixed, to a region beside
-# their receive pins rather than where the routed design put them. The two
-# ports of one side share the rows between their pins
+# parsers are variant logic, confined but never fixed, to the tiles that
+# they took in the routed design, beside their input registers and request
+# FIFOs. With --parsers-beside-pins each is confined to the columns beside
+# its receive pins instead, the two ports of one side sharing the rows
+# between their pins
 PARSERS = [("parser%d" % port, ["port[%d].u_ingress.u_parser." % port]) for port in range(4)]
 PARSER_COLUMNS = 40
 PARSER_ROWS = 24
@@ -64,6 +66,8 @@ def main():
     parser.add_argument("seed")
     parser.add_argument("output")
     parser.add_argument("--netlist", help="synthesized netlist that must hold every fixed cell")
+    parser.add_argument("--parsers-beside-pins", action="store_true",
+                        help="confine each parser beside its receive pins, not to its routed tiles")
     arguments = parser.parse_args()
 
     with open(arguments.routed) as file:
@@ -152,6 +156,8 @@ def main():
                     fail("ports %d and %d share receive pin rows" % (port, other))
         x0, x1 = (1, PARSER_COLUMNS) if side == 0 else (GRID[0] - PARSER_COLUMNS, GRID[0] - 1)
         boxes["parser%d" % port] = (x0, max(1, low), x1, min(GRID[1] - 1, high))
+    if not arguments.parsers_beside_pins:
+        boxes = {}
 
     if arguments.netlist:
         with open(arguments.netlist) as file:
@@ -172,8 +178,13 @@ def main():
                    "%d block RAMs, %d I/O cells, global buffers and PLL\n"
                    % (len(fixed), counts["alone"], counts["paired"], counts["ram"], counts["io"]))
         file.write("# %d flip-flops packed into carry or wide-LUT macros are confined, not fixed\n" % counts["macro"])
-        file.write("# region name x0 y0 x1 y1: a shell unit's tiles in the routed design widened by %d tiles, a parser's "
-                   "the %d columns beside its receive pins and %d rows each way\n" % (MARGIN, PARSER_COLUMNS, PARSER_ROWS))
+        if boxes:
+            file.write("# region name x0 y0 x1 y1: a shell unit's tiles in the routed design widened by %d tiles, a "
+                       "parser's the %d columns beside its receive pins and %d rows each way\n"
+                       % (MARGIN, PARSER_COLUMNS, PARSER_ROWS))
+        else:
+            file.write("# region name x0 y0 x1 y1: the tiles of each unit and parser in the routed design, widened by "
+                       "%d tiles\n" % MARGIN)
         for unit in units:
             if unit in boxes:
                 file.write("region %s %d %d %d %d\n" % ((unit,) + boxes[unit]))

@@ -141,11 +141,12 @@ if sys.argv[2] == "no_host":
 json.dump({"modules": {"top": {"cells": cells}}}, open(sys.argv[1], "w"))
 PY
 }
+GENERATOR_OPTIONS=
 generate() {
     verdict=$1 label=$2 edit=$3 pattern=$4
     locked "$edit"
     rm -f "$scratch/locked.txt"
-    if python3 "$root/flow/shell_lock.py" "$scratch/locked.json" 0000000 1 "$scratch/locked.txt" \
+    if python3 "$root/flow/shell_lock.py" "$scratch/locked.json" 0000000 1 "$scratch/locked.txt" $GENERATOR_OPTIONS \
         > "$scratch/out.log" 2>&1 &&
         python3 "$checker" "$scratch/locked.txt" "$scratch/locked.json" --label locked >> "$scratch/out.log" 2>&1; then
         result=pass
@@ -164,6 +165,7 @@ generate() {
 generate fail "generator, shell LUT without a site" unplaced "u_sdram.lut (TRELLIS_COMB) has no site"
 generate fail "generator, host unit without cells" no_host "no cells found for host"
 generate fail "generator, a receive pin missing" no_pins "port 2: expected 6 receive pins, found 5"
+GENERATOR_OPTIONS=--parsers-beside-pins
 generate pass "generator output checked against its own design" complete "placement locked: PASS"
 if grep -q "^fix u_sdram.flop X50/Y20/SLICEA.FF0$" "$scratch/locked.txt" &&
     grep -q "^region sdram 48 18 52 22$" "$scratch/locked.txt" &&
@@ -171,6 +173,15 @@ if grep -q "^fix u_sdram.flop X50/Y20/SLICEA.FF0$" "$scratch/locked.txt" &&
     grep -q "^region parser2 86 1 125 30$" "$scratch/locked.txt" &&
     ! grep -q "^fix port\[0\].u_ingress.u_parser" "$scratch/locked.txt"; then
     echo "ok    generator fixes the shell flip-flop, confines the parser beside its pins, widens by 2 tiles"
+else
+    echo "WRONG generator output:"
+    cat "$scratch/locked.txt"
+    errors=$((errors + 1))
+fi
+GENERATOR_OPTIONS=
+generate pass "generator output, parsers on their routed tiles" complete "placement locked: PASS"
+if grep -q "^region parser1 8 38 12 42$" "$scratch/locked.txt"; then
+    echo "ok    generator confines the parser to its routed tiles by default"
 else
     echo "WRONG generator output:"
     cat "$scratch/locked.txt"
