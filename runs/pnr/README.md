@@ -676,3 +676,56 @@ confines each parser to the 40 columns beside its receive pins.
 `firewall-9f2b78f-seed2-placement.png` is the placement of seed 2. The
 RTL changed after this run (review rows R26, R28, R29 and R31), so its
 figures are not the release figures.
+
+### Run 7b: commit 6bf588d, the reset, deadline and aging changes
+
+Commits dc73eac and 6bf588d reset a port's other sides at once when its
+receive clock stops (R26), stamp each request's reorder slot while the
+request is still in its FIFO (R31), free unfinished ways in aging (R28) and
+write the key sector after the allocating lookup (R29). The netlist has
+27,848 LUT4, 3,425 CCU2C, 1,867 DPR16X4, 31,100 TRELLIS_FF and 140 DP16KD.
+No placement constraint beyond the block RAM anchors.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| ctx_clk | 93.75 | 96.20 | 100.88 | 94.00 | 97.44 |
+| clk125 | 125 | 135.46 | 139.47 | 122.53 | 139.84 |
+| rgmii0_rxc | 125 | 137.84 | 118.64 | 145.07 | 117.55 |
+| rgmii1_rxc | 125 | 142.88 | 138.05 | 127.98 | 139.53 |
+| rgmii2_rxc | 125 | 166.86 | 164.77 | 152.44 | 150.92 |
+| rgmii3_rxc | 125 | 163.80 | 164.83 | 146.95 | 153.68 |
+| qspi_clock | 50 | 105.33 | 106.38 | 95.37 | 107.37 |
+| osc_25m | 25 | 127.13 | 125.68 | 116.84 | 126.61 |
+| hold violations | | 0 | 0 | 0 | 0 |
+
+The context clock is met on every seed. Only seed 1 meets every clock.
+Seeds 2 and 4 miss port 0's receive clock as seed 3 of run 7a did, with the
+parser at X106 to X109 and its input register at X17 to X19 (3.91 and
+4.34 ns on that one net). Seed 3 misses clk125 on the single `tx_reset`
+register that feeds the transmit side of every port, 6.32 ns from X35/Y77
+to port 3 at X120/Y19. The path lists were not written, because this run
+stopped at the failing committed seed before them.
+
+### Run 7c: commit 55c9544, parsers confined beside their pins
+
+Commit 55c9544 moves the SDRAM DQ output enable into the I/O cells and the
+SDRAM clock to 165 degrees (review row R20). The run confined each parser
+to the 40 columns beside its receive pins (rows split between the two
+ports of one side), with the rest of the design free, as a locking run for
+the shell placement. Seeds 1 and 2 finished before the run was stopped:
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 |
+|---|---|---|---|
+| ctx_clk | 93.75 | 86.59 | 88.50 |
+| clk125 | 125 | 124.88 | 139.59 |
+| rgmii0_rxc | 125 | 115.66 | 120.02 |
+| rgmii1_rxc | 125 | 149.75 | 149.54 |
+
+The parsers stayed in their regions, but each request FIFO's write side
+stayed near the context core, so port 0's write accept went from the FIFO
+at X85 to the parser side at X45 and back (2.6 ns each way). The context
+clock lost 10 MHz on the cold-tier handler, whose hit register was placed
+at X22 to X25 and reaches the sequencer at X100 through three long nets.
+The pin-side parser regions were therefore dropped as the default of the
+shell lock (they stay an option of `flow/shell_lock.py`), and the parsers
+are confined to the tiles that the locking run gives them.
