@@ -1,5 +1,36 @@
 # Full-load Verilator runs
 
+## Runs of commit 24a64f3, the release candidate
+
+`make test` with one case and then `tests/run_long.sh` in the same build
+folder, on commit 24a64f3 (RTL of commit 55c9544: the read stage's check
+cycle, the receive-clock stop reset, the deadline stamped in the request
+FIFO, the aging of unfinished ways, the creation time of the allocating
+evaluation and the SDRAM enable in the I/O cells at 165 degrees). The
+three runs took 526 s, 525 s and 583 s side by side with a place-and-route
+run and other simulations.
+
+| | long_min_frames | long_long_frames | long_allocation |
+|---|---|---|---|
+| result | PASS | PASS | PASS |
+| good frames offered, verdicted, forwarded | 119,680, 119,680, 119,680 | 57,984, 57,984, 57,984 | 120,372, 120,372, 119,013 |
+| dropped, by reason | none | none | 1,359 miss-full, in the phase that drops |
+| policy verdicts | none | 22 miss-full, 14 deadline, all at the SDRAM hold | 2,773 miss-full, none while allocating |
+| SDRAM, from the connections open to the end | 288.7 MB/s (286 planned, 350 available) | 140.0 MB/s | 90.6 MB/s allocating, 379.4 and 379.6 MB/s overloaded |
+| miss-table peak (bound 7) | 5 | 7 | 4 allocating, 7 overloaded |
+| 1,518-byte crossing | | worst 14.39 us, 99.9th percentile 14.22 us, median 13.76 us, 3,600 frames (limit 20 us) | |
+| misses served alone | | 739, worst 555 ns, mean 491 ns | 150, worst 523 ns, mean 491 ns |
+| aging | 2,060 set scans, 8 OP_AGE, none expired | 2,070 set scans, 8 OP_AGE, none expired | 2,227 set scans, 233 OP_AGE, none expired |
+| image compare after the flush | 2,329 sectors equal | 2,329 sectors equal | 81,906 sectors equal |
+
+`long_allocation` passes, since the design now stamps the creation time of
+the allocating evaluation, as the model does (review row R29). The mean
+miss served alone is 11 ns longer than at commit 18861b3, the read stage's
+check cycle. A miss counted as alone here may still meet a refresh or a
+write-back, so its worst (555 ns) is held to the worst service time of the
+specification (789 ns) and not to the unloaded limit of
+`miss_service_unloaded`. The worst 1,518-byte crossing rose by 0.03 us.
+
 ## Runs of commit 18861b3, after the timing changes
 
 `make long` on commit 18861b3, after `make test` in the same build folder,
