@@ -10,9 +10,13 @@ RTL_SOURCES = rtl/ct_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard r
 SIM_SOURCES = $(sort $(wildcard rtl/sim/*.sv))
 LINT_WAIVERS = $(wildcard rtl/*/*.vlt)
 
-.PHONY: all lint test synth pack pnr ooc model long coverage ci pin-check faults netlist netlist-smoke four-state clean
+.PHONY: all release lint test synth pack pnr ooc model long coverage ci pin-check faults netlist netlist-smoke four-state clean
 
 all: lint test synth pack
+
+# every full-size result of the firewall image, in order; long reuses the
+# test build
+release: lint test faults pnr long coverage netlist-smoke four-state
 
 lint:
 	flow/lint.sh $(BUILD)/lint "$(LINT_WAIVERS)" "$(RTL_SOURCES)" "$(SIM_SOURCES)"

@@ -15,15 +15,20 @@ chapters are listed in `doc/index.rst`). Run records are in `runs/`.
 
 | Command | What it does |
 |---|---|
+| `make release` | every full-size result of the firewall image in turn: lint, the tests, the planted faults, place and route, the full-load runs, coverage, the netlist smoke test and the four-state run (about 3 hours) |
 | `make test` | the test command: builds the Verilator top-level testbench and runs the short tests, closing with `N passed, N failed`; `CASES="a b"` runs only those design cases beside the unit tests |
 | `make lint` | Verilator `-Wall` and yosys `read_slang` on the whole design, both images |
 | `make pin-check` | checks the constraint file against the Trellis package data, and that the check fails on three bad files |
 | `make synth`, `make pack` | `synth_ecp5 -nowidelut` of the image and nextpnr `--pack-only` |
-| `make pnr` | place and route on seeds 1 to 4 side by side (block RAM anchors from `constraints/floorplan.txt`, static placer, router1, each seed limited to `PNR_TIMEOUT`, 4 h by default), without `--timing-allow-fail`, then the global-clock, Fmax, hold (nextpnr's own analysis with clock skew) and crossing checks of every seed, the list of every failing endpoint of each seed (`flow/path_report.py`), and the picture and bitstream of the committed seed (2); it fails when the committed seed misses a clock, a crossing bound or a global line |
+| `make pnr` | place and route on seeds 1 to 4 side by side (block RAM anchors from `constraints/floorplan.txt`, the shell placement of `constraints/shell_placement.txt` bound by `flow/regions.py` before placement, static placer, router1, each seed limited to `PNR_TIMEOUT`, 4 h by default), without `--timing-allow-fail`, then on every seed the global-clock, Fmax, hold (nextpnr's own analysis with clock skew), shell placement and crossing checks and the list of every failing endpoint (`flow/path_report.py`), and for the committed seed (2) the interface budgets (`flow/io_timing.py`), the picture and the bitstream; it fails when the committed seed misses a clock, a crossing bound, a global line or its shell placement |
+| `python3 flow/shell_lock.py ROUTED COMMIT SEED constraints/shell_placement.txt --netlist SYNTH` | writes the shell placement from a routed seed (`doc/floorplan.rst`) |
 | `make faults` | the planted-fault table run: plants every row of `tests/planted_faults.tsv` in a copy and fails unless its check catches it |
 | `make model` | the Murphi protocol models with Debian's rumur (outside CI, about 4 minutes) |
 | `make ooc UNIT=bank`, `ctx_core` or `cold_unit` | one unit placed and routed alone at 125 MHz on seeds 1 to 3 (`OOC_SEEDS`), the context core with a generated stand-in for the cold-tier unit, with the Fmax and hold checks of `make pnr` |
 | `make long` | the three full-load Verilator runs of 20 ms side by side, after `make test` in the same build folder (outside CI, about 10 minutes) |
+| `make coverage` | line coverage of `rtl/` by every design case and unit runner, per file, failing below 90 percent (outside CI, about 15 minutes) |
+| `make netlist-smoke` | the smoke case on the synthesized firewall netlist with the installed ECP5 cell models and on the RTL, compared, with a planted-fault run that must fail (outside CI, about 35 minutes) |
+| `make four-state` | the Icarus run from power-up that fails on any unknown control output after reset (outside CI, about 8 minutes); `scripts/test_four_state.sh` shows it failing on a planted unknown |
 
 `.ci/run` installs what the machine image lacks, then runs the pin check,
 the self-tests of the global-clock check, the planted-fault script and the
