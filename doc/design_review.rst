@@ -194,3 +194,18 @@ test is named only where it exists.
      - minor
      - Open. The target is kept and stands unmet.
      - not checked
+   * - R37
+     - Parsers confined to the 40 columns beside their receive pins left each request FIFO's write side near the context core, so the FIFO's write accept crossed the die twice in one receive-clock cycle (port 0 at 115.66 and 120.02 MHz), and the context clock fell to 86.59 and 88.50 MHz on the two seeds that finished.
+     - moderate
+     - The shell lock confines each parser to the tiles of the locking run, beside its input registers and its request FIFO, which for ports 0 and 1 is across the die from their pins. The pin-side regions stay an option of the generator.
+     - ``make pnr`` run 7c (commit 55c9544), ``scripts/test_placement_check.sh``
+   * - R38
+     - The shell placement names flip-flops by their synthesized names, and many of those follow the net that drives them. Between commits 6bf588d and 55c9544, whose RTL differs only in the SDRAM I/O cells and clock phase, 184 of the 4,911 cells that seed 1 of run 7b would fix changed their names (129 in the ingress ports, 37 in the register block, 9 in an egress port, 8 in the SDRAM subsystem, 1 in the supervisor).
+     - moderate
+     - The placement is generated again from a locking run of the netlist that it fixes. CI fails when the synthesized netlist lacks a fixed cell.
+     - CI (``flow/placement_check.py --netlist``)
+   * - R39
+     - ``tx_reset`` is one register that feeds the transmit side of all four ports. On seed 3 of run 7b its net of 6.32 ns to port 3 missed clk125 (122.53 MHz). Synthesis merges per-port copies that share their input.
+     - minor
+     - Open. The shell placement keeps the register where the locking run met clk125.
+     - ``make pnr`` run 7b (commit 6bf588d)
