@@ -82,7 +82,7 @@ export build root
   echo "ctx ctx/run.sh tb_firewall_engine tb_bank tb_ctx_core"
   echo "cold cold/run.sh 1 2 3 4 5 6"
   echo "port port/run.sh 1 2 3 4"
-  echo "sdram cold/run_subsystem.sh sdram_chip:157.5 sdram_model:157.5 sdram_chip:210 sdram_model:210"
+  echo "sdram cold/run_subsystem.sh sdram_chip:157.5 sdram_model:157.5 sdram_chip:165 sdram_model:165"
 } | xargs -P "$half" -L 1 bash -c 'unit_group "$@"' unit >"$build/logs/unit.log" 2>&1
 cat "$build/logs/unit.log"
 failed=$((failed + $(grep -c '^FAIL' "$build/logs/unit.log")))
