@@ -1,5 +1,71 @@
 # Line coverage runs
 
+## Run 3, commit e647739
+
+`COVERAGE_JOBS=3 make coverage` on a clean checkout of commit e647739, the
+RTL of the release candidate (commit 55c9544) with every case of this run
+committed. It ran beside a place-and-route run and took 1,376 s. The
+SDRAM subsystem test ran at 157.5 and 210 degrees, since the coverage
+script had not yet followed the design to 165 degrees.
+
+```
+MISS model_aging_move, not counted
+MISS model_totals_read_reservation, not counted
+line coverage 99.80% of 3072 lines, minimum 90%
+0 failed
+```
+
+| File | Lines | Covered | Line % | Points | Covered | Point % |
+|---|---:|---:|---:|---:|---:|---:|
+| rtl/ct_pkg.sv | no points, declarations and straight-line functions | | | | | |
+| rtl/ctx/bank.sv | 167 | 167 | 100.0 | 71 | 71 | 100.0 |
+| rtl/ctx/cold_bank_track.sv | 20 | 20 | 100.0 | 15 | 15 | 100.0 |
+| rtl/ctx/cold_queue.sv | 13 | 13 | 100.0 | 16 | 16 | 100.0 |
+| rtl/ctx/cold_request_store.sv | 4 | 4 | 100.0 | 4 | 4 | 100.0 |
+| rtl/ctx/cold_unit.sv | 994 | 994 | 100.0 | 620 | 612 | 98.7 |
+| rtl/ctx/cold_write_back.sv | 55 | 55 | 100.0 | 31 | 31 | 100.0 |
+| rtl/ctx/ctx_core.sv | 145 | 145 | 100.0 | 84 | 82 | 97.6 |
+| rtl/ctx/ctx_fifo.sv | 27 | 27 | 100.0 | 25 | 25 | 100.0 |
+| rtl/ctx/ecp5_blackbox.sv | no points, black-box declaration for synthesis | | | | | |
+| rtl/ctx/entry_ram.sv | 7 | 7 | 100.0 | 7 | 7 | 100.0 |
+| rtl/ctx/firewall_engine.sv | 246 | 246 | 100.0 | 133 | 128 | 96.2 |
+| rtl/ctx/verdict_reorder.sv | 162 | 162 | 100.0 | 84 | 81 | 96.4 |
+| rtl/lib/async_fifo.sv | 50 | 50 | 100.0 | 32 | 32 | 100.0 |
+| rtl/lib/dual_clock_ram.sv | 4 | 4 | 100.0 | 6 | 6 | 100.0 |
+| rtl/lib/pulse_sync.sv | no points, instantiated by no module | | | | | |
+| rtl/lib/reset_sync.sv | 4 | 4 | 100.0 | 3 | 3 | 100.0 |
+| rtl/lib/sync_bit.sv | 3 | 3 | 100.0 | 3 | 3 | 100.0 |
+| rtl/port/egress_port.sv | 40 | 38 | 95.0 | 22 | 21 | 95.5 |
+| rtl/port/frame_ram.sv | 5 | 5 | 100.0 | 6 | 6 | 100.0 |
+| rtl/port/ingress_port.sv | 110 | 110 | 100.0 | 55 | 54 | 98.2 |
+| rtl/port/mac_rx.sv | 50 | 50 | 100.0 | 32 | 30 | 93.8 |
+| rtl/port/packet_buffer.sv | 22 | 22 | 100.0 | 13 | 13 | 100.0 |
+| rtl/port/parser.sv | 142 | 142 | 100.0 | 103 | 101 | 98.1 |
+| rtl/port/rgmii_rx.sv | 4 | 4 | 100.0 | 1 | 1 | 100.0 |
+| rtl/port/rgmii_tx.sv | no points, cell instances only | | | | | |
+| rtl/sdram/sdram_controller.sv | 247 | 243 | 98.4 | 102 | 101 | 99.0 |
+| rtl/sdram/sdram_io.sv | 3 | 3 | 100.0 | 3 | 3 | 100.0 |
+| rtl/sdram/sdram_queue.sv | 13 | 13 | 100.0 | 16 | 16 | 100.0 |
+| rtl/sdram/sdram_subsystem.sv | 3 | 3 | 100.0 | 4 | 4 | 100.0 |
+| rtl/top/clocks.sv | no points, cell instances only | | | | | |
+| rtl/top/ecp5_cells.sv | no points, black-box declarations for synthesis | | | | | |
+| rtl/top/elkton_ct_top.sv | 6 | 6 | 100.0 | 10 | 10 | 100.0 |
+| rtl/top/mdio_master.sv | 49 | 49 | 100.0 | 23 | 23 | 100.0 |
+| rtl/top/qspi_front.sv | 53 | 53 | 100.0 | 41 | 40 | 97.6 |
+| rtl/top/registers.sv | 189 | 189 | 100.0 | 98 | 98 | 100.0 |
+| rtl/top/resets.sv | 5 | 5 | 100.0 | 3 | 3 | 100.0 |
+| rtl/top/statistics.sv | 98 | 98 | 100.0 | 71 | 70 | 98.6 |
+| rtl/top/supervisor.sv | 122 | 122 | 100.0 | 74 | 74 | 100.0 |
+| rtl/top/transmit_counters.sv | 10 | 10 | 100.0 | 6 | 6 | 100.0 |
+| Total | 3072 | 3066 | 99.8 | 1817 | 1790 | 98.5 |
+
+Six lines are not reached: the egress error symbol for a stream that runs
+dry inside a frame (`egress_port.sv`, 2 lines), which cannot happen while
+frames are sent only from a buffer that holds them whole, and the SDRAM
+read training retry (`sdram_controller.sv`, 4 lines), which neither bench
+SDRAM model needs. The aging scan's hot read timeout, unreached in run 2,
+is reached by `aging_hot_read_timeout`, which now passes.
+
 ## Run 2, commit 199cfa5 with the coverage target and five new cases
 
 `make coverage BUILD=/var/cache/elkton-ct/b-cov` on commit 199cfa5, with
