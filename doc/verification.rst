@@ -1295,8 +1295,11 @@ restart, and now clears them at each one). Two are the
 egress error symbol for a stream that runs dry inside a frame, which cannot
 happen while frames are sent from a buffer that holds them whole. Four are
 the SDRAM read training retry, which the bench's SDRAM models never need.
-The run record in ``runs/coverage`` has the table of every file and the
-reasons in full.
+On commit e647739, with every case passing but the two meter known
+misses, ``make coverage`` reached 3,066 of 3,072 lines (99.8%) and 1,790
+of 1,817 points (98.5%), and the six lines left are the egress error
+symbol and the training retry. The run record in ``runs/coverage`` has the
+table of every file and the reasons in full.
 
 Planned tests
 -------------
