@@ -1020,15 +1020,28 @@ bench ``tb_netlist`` twice in Verilator, once around the netlist and once
 around the RTL, and runs ``tests/cases/netlist/smoke.case`` on both.
 
 The netlist is simulated with the cell models that yosys installs in its
-share directory, read where they lie: ``ecp5/common_sim.vh`` and
-``ecp5/ccu2c_sim.vh`` for the LUTs, flip-flops, carry chains and distributed
-RAM, and ``simcells.v`` for the 38 tristate buffers. yosys installs DP16KD
-only as a black box, so ``tb/netlist/DP16KD.sv`` models the block RAM. It
-covers the configurations that ``synth_ecp5`` writes (equal port widths of
-1, 2, 4, 9 or 18 bits and the 36-bit pseudo dual port, output registers,
-the three write modes, byte enables, chip selects and both reset modes) and
-stops at time 0 on any other configuration or on nonzero initial contents.
-The PLL, clock buffer and DDR cells use the project's models in ``rtl/sim``.
+share directory: ``ecp5/common_sim.vh`` and ``ecp5/ccu2c_sim.vh`` for the
+LUTs, flip-flops, carry chains and distributed RAM, and ``simcells.v`` for
+the six tristate buffers of the QSPI and MDIO pins. ``synth_ecp5`` maps the
+``OFS1P3BX`` tristate register of each SDRAM DQ pin to a ``TRELLIS_FF``
+with an asynchronous preset, so it is simulated with that model and starts
+released. yosys installs DP16KD only as a black box, so
+``tb/netlist/DP16KD.sv`` models the block RAM. It covers the configurations
+that ``synth_ecp5`` writes (equal port widths of 1, 2, 4, 9 or 18 bits and
+the 36-bit pseudo dual port, output registers, the three write modes, byte
+enables, chip selects and both reset modes) and stops at time 0 on any
+other configuration or on nonzero initial contents. The PLL, clock buffer
+and DDR cells use the project's models in ``rtl/sim``.
+
+The 32 DQ pads are ``TRELLIS_IO`` cells in bidirectional mode. The yosys
+model of that cell compares T with z, and Verilator then treats T as a
+tristate net and stops on it at the top-level pad. ``tb/netlist/run.sh``
+therefore writes a copy of ``common_sim.vh`` without ``TRELLIS_IO`` into the
+build folder, and fails if it does not remove exactly one module of that
+name. ``tb/netlist/TRELLIS_IO.sv`` takes its place. It drives the pad from I
+while T is low and reads O from the pad, takes T as two-state because a
+register drives every T in the netlist, and stops at time 0 on any mode
+other than bidirectional.
 
 The netlist carries the image's own parameters, so the bench waits through
 the full SDRAM power-up wait and the clear of all 32,768 tag sectors, which

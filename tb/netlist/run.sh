@@ -28,6 +28,18 @@ if ! bash "$root/model/ref/build.sh" "$build/ref" >"$build/logs/ref.log" 2>&1; t
   exit 1
 fi
 
+# the pad model of yosys is left out, as Verilator cannot build it on a driven T
+mkdir -p "$build/cells"
+awk '/^module TRELLIS_IO\(/ { skip = 1 } !skip { print } skip && /^endmodule/ { skip = 0 }' \
+  "$cells/ecp5/common_sim.vh" >"$build/cells/common_sim.vh"
+modules=$(( $(grep -c '^module ' "$cells/ecp5/common_sim.vh") - $(grep -c '^module ' "$build/cells/common_sim.vh") ))
+ends=$(( $(grep -c '^endmodule' "$cells/ecp5/common_sim.vh") - $(grep -c '^endmodule' "$build/cells/common_sim.vh") ))
+if [ "$modules" -ne 1 ] || [ "$ends" -ne 1 ] || grep -q 'TRELLIS_IO' "$build/cells/common_sim.vh"; then
+  fail "netlist smoke (TRELLIS_IO not found as one module in $cells/ecp5/common_sim.vh)"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
 bench="$root/tb/sdram_model.sv $root/tb/rgmii_source.sv $root/tb/rgmii_sink.sv $root/tb/qspi_host.sv
   $root/tb/netlist/tb_netlist.sv $root/tb/harness.cpp"
 flags="--binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_netlist
@@ -35,10 +47,11 @@ flags="--binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_netlist
   -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_SLOW=-O1 -j $jobs"
 
 # gate level: the netlist with the cell models that yosys installs, the project's
-# block RAM model and the project's models of the clock and pin primitives
+# block RAM and pad models and the project's models of the clock and pin primitives
 start=$(date +%s)
 if ! verilator $flags --output-split 20000 -DGATE_LEVEL -I"$cells/ecp5" \
-    "$cells/ecp5/common_sim.vh" "$cells/ecp5/ccu2c_sim.vh" "$cells/simcells.v" "$root/tb/netlist/DP16KD.sv" \
+    "$build/cells/common_sim.vh" "$cells/ecp5/ccu2c_sim.vh" "$cells/simcells.v" \
+    "$root/tb/netlist/DP16KD.sv" "$root/tb/netlist/TRELLIS_IO.sv" \
     "$root"/rtl/sim/*.sv "$netlist" $bench -Mdir "$build/gate" >"$build/logs/gate_build.log" 2>&1; then
   fail "netlist smoke (gate-level build, see $build/logs/gate_build.log)"
 fi

@@ -1,5 +1,65 @@
 # Netlist smoke test and four-state run
 
+## Netlist smoke test, commit 9a5148f with the pad model
+
+Commit 55c9544 placed the SDRAM DQ output enable in the I/O cells, so each
+DQ pin is now a `BB` driven by an `OFS1P3BX`. `synth_ecp5` writes these as
+a `TRELLIS_IO` with `DIR` "BIDIR" and a `TRELLIS_FF` with an asynchronous
+preset, where it had written `$_TBUF_` cells before. The gate-level build
+then stopped in Verilator on the first pad:
+
+```
+%Error-UNSUPPORTED: .../netlist/firewall.v:764218:6: Unsupported: tristate in top-level IO: 'T'
+```
+
+The yosys model of `TRELLIS_IO` compares T with z, which makes Verilator
+treat T as a tristate net. `tb/netlist/run.sh` now reads a copy of
+`common_sim.vh` without that module, and `tb/netlist/TRELLIS_IO.sv` takes
+its place with a two-state T. The copy is checked to lack exactly one
+module. With a `common_sim.vh` that had no `TRELLIS_IO`, and with one whose
+`TRELLIS_IO` had lost its `endmodule`, the script stopped with
+`FAIL netlist smoke (TRELLIS_IO not found as one module in ...)` and
+`0 passed, 1 failed`. A small Verilator bench of two preset flip-flops
+driving two such pads failed with the same error on the yosys model and
+built and ran with the project's model.
+
+The run is `tb/netlist/run.sh` with `NETLIST_JOBS=3` on the tree of commit
+9a5148f plus the two bench files above, on a `firewall.json` that is byte
+for byte the one that `make synth` writes on that tree. `flow/netlist.sh`
+wrote the same `firewall.v` from it (31,131 flip-flops). The target itself
+was not run, because its stamps would have rerun synthesis.
+
+| Step | Time | Result |
+|---|---|---|
+| gate-level build, Verilator, 3 jobs | 831 s | built |
+| RTL build of the same bench | 64 s | built |
+| RTL run | 37 s | PASS |
+| gate-level run, 2.63 ms simulated | 219 s (12.0 us a second) | PASS |
+| gate-level run with the planted fault, 4.99 ms simulated | 463 s | FAIL, as required (55 errors) |
+| summaries of the two passing runs | | equal |
+
+The script took 1,621 s and closed with `4 passed, 0 failed`. The
+summaries are those of commit 199cfa5:
+
+```
+PASS netlist_smoke (gate) 219 s
+  gate: sdram image 32780 sectors, digest d5480462
+  gate: 32772 tag writes, 14 tag reads, 8 hot sector reads, 7 hot write-backs before the flush, 9 other writes
+  gate: 41 frames passed, 12 10 10 9 left ports 1 0 3 2
+PASS netlist_smoke fails with the sequencer bank-open flag held at zero 463 s
+PASS netlist and RTL summaries equal
+```
+
+In the planted run every frame now gets its deadline verdict, where at
+commit 199cfa5 most frames got none. The flush also does not complete:
+
+```
+ERROR netlist_smoke: flush not completed, FLUSH reads 00000001
+netlist_smoke: port 0 counters: 12 good, 0 passed, 12 dropped, 0 accepted, 0 sent on port 1
+ERROR netlist_smoke: port 0 gave 12 verdicts with deadline policy
+ERROR netlist_smoke: no fill or no write-back: 15 tag reads, 0 hot sector reads, 0 hot write-backs
+```
+
 ## Netlist smoke test, commit 199cfa5
 
 `make netlist-smoke BUILD=/var/cache/elkton-ct/b-net` on the tree of commit
@@ -121,5 +181,6 @@ that model, so the four-state bench drives the QSPI port with
 The four-state run has no frame on any port, so the transmit path is
 checked only while idle, and it makes no MDIO transfer. It runs 100 us
 after reset with the parameters of `tb_top`. The netlist run is zero-delay
-and checks function only. Neither run covers the meter image. Icarus was
+and checks function only. The pad model has no floating T and covers only
+the bidirectional mode. Neither run covers the meter image. Icarus was
 not tried on the netlist, and no four-state run of the netlist was made.
