@@ -184,3 +184,24 @@ after reset with the parameters of `tb_top`. The netlist run is zero-delay
 and checks function only. The pad model has no floating T and covers only
 the bidirectional mode. Neither run covers the meter image. Icarus was
 not tried on the netlist, and no four-state run of the netlist was made.
+
+## Four-state run of commit e647739
+
+`make four-state` on a clean checkout of commit f5bbb43 with the bench
+change of commit e647739, which watches the DQ tristate registers of the
+I/O cells (`u_sdram.u_io.dq_release`) in place of the fabric enable that
+commit 55c9544 removed. Without the change the run failed on
+`unknown sdram dq output enable = x at 49.188 us`, the name of the removed
+enable stage.
+
+```
+four_state: reset ended at 49.2 us
+four_state: 0 unknown values on control outputs from 49.2 us to 150.5 us
+four_state: 2 heartbeat edges, 30 sdram commands, 2 qspi output turns, PHY reset released at 11.1 us
+four_state: 0 design assertion failures
+PASS four_state 203 s
+```
+
+The run took 8 min 5 s. `scripts/test_four_state.sh` (the planted unknown
+heartbeat) was not run again on this commit.
+
