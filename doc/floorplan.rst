@@ -97,8 +97,9 @@ Current placement
 -----------------
 
 ``constraints/shell_placement.txt`` was generated from seed 2 of
-``make pnr`` on commit 2658dae, in which every shell clock met its target
-and hold. Its first line names the commit and the seed.
+``make pnr`` on commit 9a5148f, in which every clock met its target and
+hold (run 7d of ``runs/pnr``). No constraint beyond the block RAM anchors
+applied to that run. Its first line names the commit and the seed.
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +107,7 @@ and hold. Its first line names the commit and the seed.
    * - Item
      - Cells
    * - Flip-flops fixed alone
-     - 2,711
+     - 2,720
    * - Flip-flops fixed with their LUT
      - 1,916
    * - Block RAMs fixed (packet buffers and statistics)
@@ -114,17 +115,50 @@ and hold. Its first line names the commit and the seed.
    * - I/O cells, I/O logic, global buffers and PLL fixed
      - 236
    * - Flip-flops in carry or wide-LUT macros, confined
-     - 823
+     - 843
    * - Other confined cells (11 regions)
-     - 14,131
+     - 14,448
 
-Note that this run did not place the shell beside its pins. The request
-FIFOs and the parsers of all four ports sit between X 77 and X 126, on the
-right half of the die, so the regions of ports 0 and 1 (X 0 to 108 and
-X 0 to 121) and of the host unit (X 0 to 123) span most of the die and
-confine little. The regions hold the units where they met timing, not
-where the pin plan puts them. A shell that stays at its pins needs a
-locking run that was placed with pin-side regions first.
+.. list-table:: Regions (tiles)
+   :header-rows: 1
+
+   * - Region
+     - X
+     - Y
+   * - ``port0``, ``port1``
+     - 0 to 96, 0 to 107
+     - 29 to 89, 20 to 88
+   * - ``port2``, ``port3``
+     - 46 to 126, 7 to 126
+     - 19 to 88, 12 to 86
+   * - ``sdram``
+     - 27 to 92
+     - 0 to 21
+   * - ``host``
+     - 0 to 123
+     - 28 to 95
+   * - ``supervisor``
+     - 30 to 126
+     - 57 to 95
+   * - ``parser0``, ``parser1``
+     - 58 to 101, 60 to 109
+     - 27 to 58, 19 to 55
+   * - ``parser2``, ``parser3``
+     - 74 to 126, 76 to 126
+     - 30 to 62, 19 to 54
+
+Each port's MAC, packet buffer and egress sit beside its pins, but its
+request and verdict FIFOs reach towards the context core, so the port
+regions span most of the width of the die and confine little. The regions
+hold the units where they met timing. The parsers sit beside their input
+registers and request FIFOs, which for ports 0 and 1 means the middle of the
+die, 58 to 109 columns from their pins. A locking run with each parser in
+the 40 columns beside its pins (``--parsers-beside-pins``, run 7c) left the
+request FIFOs' write sides near the context core, so each FIFO's write
+accept crossed the die twice in one receive-clock cycle and port 0 missed
+its receive clock by 0.4 to 0.6 ns, and the context clock lost 10 MHz
+(review row R37). A parser beside its pins needs its request FIFO's write
+side there too, which no locking run has tried.
 
 To lock a new run, its routed design is given to the generator together
 with the synthesized netlist, which must hold every fixed cell:
@@ -149,13 +183,13 @@ flip-flop, a LUT outside its region, a missing block RAM, a renamed cell
 in the netlist and an unreadable placement file, and the generator fail
 on a shell cell without a site and on a unit without cells.
 
-The lock was applied to the synthesized netlist of commit 2658dae in two
-placement runs without routing (static placer, seeds 2 and 3). Both
-reported ``PASS: 4907 fixed cells, 0 moved, 0 missing; 14954 confined
-cells, 0 outside their regions``. No routed run with the lock has been
-made yet, so its timing, hold and crossings are not known.
+Before the first routed run with the lock, the placement of commit 2658dae
+was applied in two placement runs without routing (static placer, seeds 2
+and 3), and both reported ``PASS: 4907 fixed cells, 0 moved, 0 missing;
+14954 confined cells, 0 outside their regions``. The routed runs with the
+current placement are in ``runs/pnr`` (attempt 7).
 
 The placement picture of the committed seed of every recorded run is kept
 in ``runs/pnr/`` as ``firewall-COMMIT-seedN-placement.png``, drawn by
 ``flow/placement_png.py``. The locking run is
-``firewall-2658dae-seed2-placement.png``.
+``firewall-9a5148f-seed2-placement.png``.
