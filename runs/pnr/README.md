@@ -729,3 +729,38 @@ at X22 to X25 and reaches the sequencer at X100 through three long nets.
 The pin-side parser regions were therefore dropped as the default of the
 shell lock (they stay an option of `flow/shell_lock.py`), and the parsers
 are confined to the tiles that the locking run gives them.
+
+### Run 7d: commit 9a5148f, the locking run
+
+The RTL of commit 55c9544 with nothing confined (the placement file of the
+run held one fixed pad and regions of the whole device for the parsers).
+The netlist has 27,892 LUT4, 3,438 CCU2C, 1,867 DPR16X4, 31,131
+TRELLIS_FF and 140 DP16KD; a fresh synthesis of the same RTL is byte for
+byte the same netlist.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| ctx_clk | 93.75 | 102.59 | 101.75 | 103.56 | 90.52 |
+| clk125 | 125 | 129.68 | 130.24 | 131.67 | 124.29 |
+| rgmii0_rxc | 125 | 158.10 | 153.21 | 151.24 | 156.37 |
+| rgmii1_rxc | 125 | 142.69 | 155.88 | 127.32 | 123.61 |
+| rgmii2_rxc | 125 | 147.65 | 146.97 | 145.79 | 162.97 |
+| rgmii3_rxc | 125 | 153.47 | 156.86 | 144.63 | 133.01 |
+| qspi_clock | 50 | 106.88 | 111.88 | 109.94 | 98.64 |
+| osc_25m | 25 | 120.73 | 125.16 | 130.57 | 128.77 |
+| hold violations | | 0 | 0 | 0 | 0 |
+| crossing pairs over their bound | | 0 of 31 | 0 of 31 | 0 of 31 | 0 of 31 |
+
+Every clock and hold are met on seeds 1, 2 and 3. Seed 4 misses three
+clocks, each on a reset or a parser net across the die:
+
+    ctx_clk:    u_resets.engine_reset -> port[1] verdict FIFO write enable   -0.381 ns, net 5.06 ns X106/Y65 -> X5/Y40
+    clk125:     u_resets.sdram_reset -> DQ[29] tristate register             -0.046 ns, net 4.35 ns X38/Y74 -> X60/Y2
+    rgmii1_rxc: port[1].parser_first -> u_parser.ipv4 (enable)              -0.090 ns, net 4.27 ns X19/Y41 -> X120/Y42
+
+The context clock's worst paths on the three good seeds have 0.84 to
+1.01 ns of slack. Seed 2, the committed seed, is the locking run of the
+shell placement (`constraints/shell_placement.txt`), and
+`firewall-9a5148f-seed2-placement.png` is its placement. Its interface
+budgets (`flow/io_timing.py`) have 13 rows with a negative margin, the
+RGMII and QSPI misses of the interface timing chapter.
