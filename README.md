@@ -44,27 +44,31 @@ changes, never because of dates.
 ## Status
 
 Figures name their run record and commit. Each `runs/` record says what
-was run and what was not.
+was run and what was not. The firewall image is the release candidate;
+its RTL is that of commit 55c9544, and its place-and-route figures come
+from RELEASE_RUN.
 
 ### Met
 
 | Item | Figure | Run |
 |---|---|---|
-| specification, data formats, firewall algorithm, coherence, interface, pin and clock plans, review table | `doc/` | commit of this README |
+| specification, data formats, firewall algorithm, coherence, interface with the outcome of every meeting of two requests, pin, clock and reset plans, floorplan, interface timing budgets, review table | `doc/` | commit of this README |
 | every port has its pin and I/O standard, checked against the Trellis package data | 17 checks pass, the check fails on three bad files | `make pin-check`, CI |
 | every promoted clock on a global line | checked on every place and route; the check fails on the log of attempt 2 | `flow/global_check.py`, CI self-test |
 | Murphi message and pipeline models, two ports, two colliding keys, one hot entry, two ways | six configurations, up to 3.7 M states, 3 min 52 s, no violation; each of 16 bug switches fails | `runs/model/README.md` |
 | lint | Verilator `-Wall` and `read_slang` clean, both images | CI |
-| short top-level tests (Verilator with the design's assertions, drifting clocks, SDRAM timing checks, command-register refill check, write-back answer check, aging and deadline checks, flush and image compare), resets of each clock domain alone, the supervisor with bypass relays, MDIO and interrupt cases, and the shell, port, context-core, cold-tier, SDRAM subsystem and reference model unit tests | 85 passed, 0 failed, 2 known misses | `.ci/run` on commit 3664b1e |
-| planted faults, every row of the table in CI | F001, F002, F003, F005, F006 and F007 caught, F004 equivalent | `runs/faults/README.md`, CI run on commit 0e2b6bb |
-| reference model unit tests | 669 checks pass | `model/ref/build.sh`, run in `make test` |
-| full-load runs of 20 ms, half the lookups missing with dirty victims, receive clocks 100 ppm either side, aging scan running | every good frame verdicted and forwarded; 288.7 MB/s of SDRAM (286 planned) with no policy verdict and a miss-table peak of 5 at minimum frames; worst 1,518-byte crossing 14.36 us, 99.9th percentile 14.28 us (limit 20 us) with an SDRAM hold giving 14 deadline and 20 miss-full verdicts; images equal | `runs/long/README.md`, `make long` on commit 18861b3 |
-| overload, three quarters of the lookups missing | 382 MB/s of SDRAM, miss table at its bound of 7, 2,677 miss-full verdicts, passed or dropped as POLICY selects | `runs/long/README.md`, same run |
-| synthesis of the firewall image | 27,770 LUT4, 3,394 CCU2C, 1,867 DPR16X4, 30,726 FF, 140 DP16KD | `make pnr`'s synthesis, commit 2658dae |
-| full place and route, hold and every clock but the context clock | no hold violation on any of four seeds (nextpnr's analysis with clock skew); clk125, the four receive clocks, qspi_clock and osc_25m met on seeds 1, 2 and 4; all 31 crossing bounds met on seed 2; bitstream written | `runs/pnr/README.md` attempt 6, commit 2658dae |
+| short top-level tests (Verilator with the design's assertions, drifting clocks, SDRAM timing checks in ns, command-register refill check, write-back answer check, aging, deadline and miss-table checks, flush and image compare), resets of each clock domain alone, a receive-clock stop, an oscillator stop, the supervisor with bypass relays, MDIO and interrupt cases, and the shell, port, context-core, cold-tier, SDRAM subsystem and reference model unit tests | TEST_FIGURE | TEST_RUN |
+| planted faults, every row of the table in CI | F001, F002, F003, F005, F006 and F007 caught, F004 equivalent | `runs/faults/README.md`, CI |
+| line coverage of the RTL by the testbench | 99.80 percent of 3,072 lines and 98.5 percent of 1,817 points of `rtl/` (target 90 percent of the lines); the six lines left are listed with their reasons | `runs/coverage/README.md`, `make coverage` on commit e647739 |
+| netlist smoke test: the synthesized firewall netlist with the installed ECP5 cell models, frames on every port, fills, write-backs and QSPI register access, against the same bench on the RTL | gate and RTL runs pass with equal summaries (41 frames passed by the engine on all four ports, 8 fills, 7 write-backs, SDRAM image digest equal); the planted run fails | `runs/netlist/README.md`, `tb/netlist/run.sh` on commit 9a5148f (RTL of 55c9544) with the pad model of commit a5356fb |
+| four-state run (Icarus) from power-up | no unknown value on any control output from the end of reset (49.2 us) to 150.5 us; the check fails on a planted unknown heartbeat | `make four-state` on commit e647739; the planted run on commit 199cfa5 (`runs/netlist/README.md`) |
+| full-load runs of 20 ms, half the lookups missing with dirty victims, receive clocks 100 ppm either side, aging scan running | every good frame verdicted and forwarded; 288.7 MB/s of SDRAM (286 planned) with no policy verdict and a miss-table peak of 5 at minimum frames; worst 1,518-byte crossing 14.39 us, 99.9th percentile 14.22 us (limit 20 us) with an SDRAM hold giving 14 deadline and 22 miss-full verdicts; images equal | `runs/long/README.md`, `make long` on commit 24a64f3 |
+| allocation at 0.5 M connections a second, then overload | image compare of 81,906 sectors equal; 379 MB/s of SDRAM overloaded, miss table at its bound of 7, 2,773 miss-full verdicts, passed or dropped as POLICY selects | `runs/long/README.md`, same run |
+| worst service time of one miss, derived from the design's cycle counts | 501.3 ns alone (491 ns measured), 789.3 ns worst, verdict path 7.46 us of the 7.79 us left after a 1,518-byte frame | `doc/specification.rst`, `miss_service_unloaded` |
+| synthesis of the firewall image | 27,892 LUT4, 3,438 CCU2C, 1,867 DPR16X4, 31,131 FF, 140 DP16KD | `make pnr`'s synthesis, commit 9a5148f (RTL of 55c9544) |
+| full place and route of the firewall image with the shell placement fixed | PNR_FIGURE | PNR_RUN |
+| interface timing budgets: SDRAM commands, write data and read capture at 165 degrees, MDIO | every SDRAM and MDIO budget row met, worst SDRAM margin IO_SDRAM | IO_RUN |
 | bank with its engine out of context at 125 MHz | 156.72, 172.27 and 161.50 MHz on seeds 1 to 3, speed grade 8; no hold violation | `runs/ooc/bank.md`, `make ooc UNIT=bank` at commit 316fcea |
-| context core out of context at 125 MHz, cold-tier unit replaced by its stand-in | 135.96, 137.82 and 148.39 MHz on seeds 1 to 3; no hold violation | `runs/ooc/ctx_core.md`, `make ooc UNIT=ctx_core` at commit 18861b3 |
-| cold-tier unit out of context at 125 MHz | 126.79 MHz on seed 3; seeds 1 and 2 miss (known issues) | `runs/ooc/cold_unit.md`, `make ooc UNIT=cold_unit` at commit 18861b3 |
 | SDRAM controller with its two crossings out of context at 166 MHz | `sdram_clk` 175.13, 173.70 and 181.39 MHz on seeds 1 to 3 | `runs/ooc/sdram.md` |
 | port datapath out of context at 166 MHz | 189 to 196 MHz on every clock | `runs/ooc/ingress_port.md` |
 | register block out of context (context clock at 125 MHz) | 131 to 143 MHz | `runs/ooc/shell.md`, commit 2d21f5f |
@@ -73,37 +77,59 @@ was run and what was not.
 
 ### Known issues
 
-* The complete firewall image misses the context clock on every seed
-  (commit 2658dae, `runs/pnr/README.md` attempt 6): 85.90, 88.72, 87.67
-  and 88.81 MHz against 93.75 MHz on seeds 1 to 4. Every failing endpoint
-  is the cold-tier unit's read decision, from the registered write-back
-  search flags through 7 to 11 levels and one 2.3 to 3.0 ns net into the
-  SDRAM command register, the buffer's order count and the read stage
-  (review table R32). A registered hold flag would cut it at the cost of a
-  cycle on every tag read, which the unloaded miss limit of 491 ns does not
-  leave, so it was not done. Every other clock is met on seeds 1, 2 and 4;
-  on seed 3 port 1's receive clock reaches 109.45 MHz, because its parser
-  was placed across the device from its pins. The release target is
-  therefore not met. Hold is met on all four seeds, and all 31 crossing
-  bounds on seed 2. The slot take, the reorder occupancy, the receive paths
-  and the aging enable, which failed at commit 930a339, are fixed.
+KNOWN_PNR
+* The interface timing budgets of the RGMII receive and transmit ports and
+  of the QSPI output miss (`doc/interface_timing.rst`, from the committed
+  seed's routed delays). RGMII receive misses hold by 2.75 ns with the
+  PHY's receive clock delay on, and with it off closes only for a clock
+  network delay of 0.96 to 2.75 ns, which is assumed, not taken from a
+  data sheet. RGMII transmit misses its late limit by 0.03 ns at 90
+  degrees; one PLL step earlier (82.5 degrees) would give 0.20 and
+  0.13 ns and was not made. The QSPI output to the host at 50 MHz closes
+  only for a clock network delay up to 1.15 ns, because the QSPI pins are
+  registered in fabric (review row R35). The SDRAM figures assume a grade
+  -7 part of another density, and nextpnr gives the global clock networks
+  no delay, so the clock network terms of every budget are assumed.
+* The cold-tier unit and the context core out of context miss their
+  125 MHz margin target on some seeds: cold_unit 129.92, 120.82 and
+  110.06 MHz, ctx_core 124.39, 130.51 and 122.43 MHz on seeds 1 to 3 at
+  commit 6bf588d (`runs/ooc/cold_unit.md`, `runs/ooc/ctx_core.md`). The
+  worst paths are the miss sequencer's state into its drain count and the
+  request store's address, the reorder's pending check and the new
+  allocation-count compare, mostly routing. The full design meets the
+  context clock on every seed of runs 7a and 7b.
+* `tx_reset` is one register that feeds the transmit side of all four
+  ports, and synthesis merges per-port copies with the same input. On one
+  seed of run 7b its 6.32 ns net missed clk125; the shell placement holds
+  it where the locking run met timing.
+* The parsers are confined to the tiles that the locking run gave them,
+  beside their input registers and request FIFOs. For ports 0 and 1 that
+  is the right half of the die, across from their pins. Regions beside the
+  pins (run 7c) split the request FIFO's write accept across the die and
+  missed port 0's receive clock and the context clock, so they are an
+  option of the generator and not the default (`doc/floorplan.rst`).
+* An engine restart resets the SDRAM controller in the middle of a write
+  burst, so the sector being written can be left with undefined words
+  (review row R34, found by reading; no test cuts a burst).
+* 42 of 406 synchronizer first-stage nets are longer than the 1.0 ns that
+  the clock and reset plan asks for (seed 2 of commit 2658dae, worst
+  3.21 ns), and no check reads it (review row R36).
 * Router2 does not route the static placement (best stall point about
-  3,000 overused wires), so `make pnr` uses router1, at 45 to 75 minutes
+  3,000 overused wires), so `make pnr` uses router1, at 45 to 80 minutes
   a seed with four seeds side by side. `make pnr` takes nextpnr's own
-  hold analysis, which runs for this device with the clock skew of every
-  sink (`scripts/test_hold_check.sh` shows it failing on a shift register
-  whose clock is left on general routing); it finds no violation on any
-  seed of commits 930a339, 9ce5667, 18861b3 and 2658dae. The pin timing of the RGMII,
-  SDRAM and QSPI interfaces is not analysed.
-* The cold-tier unit routes out of context at 124.42, 122.62 and 126.79
-  MHz on seeds 1 to 3 at commit 18861b3 (10,080 LUT4, against the 6,000
-  estimated), so two seeds miss the 125 MHz margin target, by 0.04 and
-  0.15 ns. Its worst paths are 8.0 to 8.2 ns, three quarters of it
-  routing (the aging state into the operation register's enables, the
-  handler's hit into the sequencer's drain count), and each register
-  added moved the limit to another such path (`runs/ooc/cold_unit.md`).
-  The commits after 18861b3 change the unit's read issue and its aging
-  enable, and the unit was not timed alone again.
+  hold analysis, which runs with the clock skew of every sink
+  (`scripts/test_hold_check.sh` shows it failing on a shift register
+  whose clock is left on general routing).
+* The shell placement names flip-flops by the names that synthesis gives
+  them, many of which follow the nets that drive them, so any change of
+  the RTL can rename shell cells, and the placement must then be
+  generated again from a new locking run. CI fails when the synthesized
+  netlist lacks a fixed cell.
+* Coverage was measured on commit e647739, whose SDRAM subsystem test
+  still ran at 157.5 and 210 degrees. Six lines stay unreached: the egress error symbol for a stream that runs dry inside a
+  frame, which the whole-frame buffer rules out, and the SDRAM read
+  training retry, which neither bench SDRAM model needs
+  (`runs/coverage/README.md`).
 * `long_min_frames` and `long_long_frames` run the aging scan at its reset
   interval, but their 20 ms are 200 of the bench's seconds, so no
   established connection expires under full load. Expiry beside traffic
@@ -113,113 +139,43 @@ was run and what was not.
   operation's `fill_way` (or the cold-tier unit's `age_way`).
 * The scan's position lives in the context domain, so an engine restart
   starts the scan again at set 0 although it keeps AGE_INTERVAL and AGED.
+* An unfinished way whose never-written hot sector holds a state other
+  than NONE (an older context, or random data after a power cycle) is
+  freed only when that state's timeout runs out.
 * The cold-tier unit test does not detect a scan that takes its set
   without waiting for the set's misses: the tag-read and tag-write holds
   of the misses close that window in every step it runs.
-* `bench_loopback` once failed with an unexpected epoch change on port 2
-  and sequence numbers that differed from the model. A run that named the
-  case in `CASES` shows the same failure: the selection ran the bench case
-  on the design testbench as well, where the design restarts port 2 after
-  the case's receive-clock stop, and that run wrote the bench's own log.
-  `CASES` now refuses bench cases. The run of the first failure was not
-  kept, so that it had the same cause is likely but not shown.
-* The meter engine is not built. `model_aging_move` and
-  `model_totals_read_reservation` are known misses.
-* The worst service time of one miss (779 ns) and the miss-table bound
-  (MISS_BOUND reset 7) are derived from the design's cycle counts with one
-  same-bank write ahead of each read and one refresh. In the full-load run
-  at commit fa4b543, with a bound of 16, misses behind other SDRAM traffic
-  took up to 8,352 ns and the run still met the 20 us crossing (13.92 us).
-  At the bound of 7 (commit 18861b3) the minimum-frame run peaked at 5
-  entries with no policy verdict, and the long-frame run's worst crossing
-  was 14.36 us. The overload run reached 382 MB/s, above the 350 MB/s
-  that the budget takes as available.
-* The verdict deadline counts from the request's lookup pick, not from its
-  acceptance by the context core, so a request that waits in the intake
-  while the cold unit takes no lookup (all 64 request slots in use) is not
-  covered by it.
+* The meter engine is not built, and neither are the meter and VLAN
+  images. `model_aging_move` and `model_totals_read_reservation` are
+  known misses.
 * F004 is marked equivalent on an argument (the early fold only writes RAM
   words before they are read) and on `tb_statistics_reset` passing with
   the fault planted; no formal proof was run. The refill check that
   catches F001 reads internal names of the cold-tier unit.
-* A request now takes `pickup_enable` when it enters the context domain
-  and carries it (`request_t.pickup`) to the cold-tier unit's allocation
-  decision and to the engine, which before read the live setting at two
-  different cycles. The reference model takes it from the settings of the
-  request's intake cycle. `pickup_mid_stream` changes pickup only while the
-  design is empty and checks its totals, and a last step turns pickup on
-  under traffic, which fails with the setting read at its points of use.
-  The faster cold-tier netlist that failed the old test was not tried
-  again. Timeouts and the other policy bits are still read where they are
+* Timeouts and the policy bits other than pickup are read where they are
   used (Interface, section Registers).
-* The SDRAM clock phase rests on two budgets with different assumed pin
-  delays, which disagree (review table R20). The controller trains its
-  read capture edge at power-up. All external timing figures are assumed
-  and marked so.
-* The SDRAM output enable register sits in the fabric, not the I/O cell.
-* A receive clock that stops resets its port's frame path only when the
-  clock returns, because the combined frame-path reset is a register on
-  the receive clock (`supervisor_rxc_stop`, about 1 ms late). The clock
-  and reset plan says that the path is reset on both sides whenever the
-  receive domain is.
-* A loss of lock is tested by forcing the PLL's LOCK low with the clocks
-  running. Stopping the oscillator halts the SDRAM clock between an
-  activate and the read held in the output register, and the SDRAM model
-  then reports a tRCD violation counted in cycles and ends the run.
 * The bypass relay model holds a released link's frames back instead of
-  passing them around the tracker, and the start-up probe always uses the
-  5 s reset value of PROBE_WINDOW, so the receive-clock and context-clock
-  cases first stop the context clock for 30 us to bring both links into
-  service.
-* Not run: coverage, the netlist smoke test, the four-state Icarus run,
-  and the meter and VLAN images.
-* `long_allocation` (0.5 M new connections a second, then overload) fails
-  its image compare on 4 key sectors at commit 18861b3 (6 at commit
-  9c2f961), whose creation time is one second earlier than the reference
-  model's (review table R29). The cold-tier unit takes the
-  time when it places the key sector, the model when the bank commits the
-  allocating SYN some cycles later. The specification must say which
-  cycle's second is written (`runs/long/README.md`).
+  passing them around the tracker. A loss of lock keeps both links
+  bypassed for the 1 s reset hold-off, so `osc_stop` shortens PROBE_WINDOW
+  and sends a PROBE. The PLL model under Verilator keeps LOCK high when its
+  input stops, so `osc_stop` forces LOCK low while the model's clocks are
+  stopped.
+* `osc_stop` accepts a frame that the transmit reset cuts short with at
+  most 2 bytes after the reset, a figure from one stop phase; those bytes
+  are not checked for value.
 * With the VLAN ID, the mix's shifts reach only three of the set bits from
   the VLAN field; they must be revisited with that option.
 * The counter near-wrap interrupt event is tested only from a count
   preset just below 2^63 in the statistics RAM (`tb_host_port`).
-* An engine restart (the supervisor's, or a reset of the context domain
-  alone) keeps the registers, counters, snapshots and the SDRAM's contexts,
-  and the testbench reloads the model's image from the SDRAM model at each
-  one (`engine_restart_keeps`, and the restarts after the stalled reads
-  of `supervisor_sdram_stall` and the `clk125` reset of `reset_clk125`).
-  The harness follows each refused frame (counter 4), and
-  `reset_clk125` expects one refused frame on each port, whose frame was on
-  the wire when its path went into reset.
-* A connection allocated shortly before an engine restart can leave a tag
-  sector whose way is valid while its hot sector was never written. The
-  key then takes another way, and the orphan way, in state NONE, stays
-  valid. The final image of `engine_restart_keeps` holds four such ways
-  (the design and the model agree on them). Aging as specified never frees
-  a way in state NONE, so each such loss costs its set a way until a board
-  reset clears the tags.
-* The SDRAM controller restarts with every engine reset. It waits its
-  power-up time (12,500 `clk125` cycles, 100 us) only after a board reset
-  or a PLL loss, since that wait is longer than the cold-tier unit's read
-  timeout (21 us) and a miss soon after a restart would time out and start
-  another restart (review table R27). The testbench fails any power-up
-  wait after a restart; the restart path itself runs with the testbench's
-  shortened power-up wait of 200 cycles, so the 100 us figure is not
-  simulated.
-* The SDRAM and packet-buffer crossings, the receive counters and the
-  first-window start-up are described in `doc/`; the routed crossing
-  bounds are checked by `flow/crossing_check.py` only on a routed seed.
+* The SDRAM controller waits its power-up time (12,500 `clk125` cycles,
+  100 us) only after a board reset or a PLL loss (review table R27). The
+  testbench fails any power-up wait after a restart; the restart path runs
+  with the testbench's shortened power-up wait of 200 cycles, so the
+  100 us figure is not simulated.
 * The top-level testbench checks the data of every write-back buffer
-  answer against the newest placement of its sector. At commit 02438b7
-  none of `model_refetch_write_back`, `evict_refetch` and
-  `hammer_shared_entries` made the buffer answer a read, which is why a
-  planted wrong-slot answer passed them. `model_refetch_write_back` now
-  holds the cold unit's writes (`write_hold`) and gets 7 answers, and it
-  fails with the wrong-slot and lowest-slot plants. The other two cases
-  still get none.
+  answer against the newest placement of its sector. Only
+  `model_refetch_write_back` makes the buffer answer a read (7 answers).
 * `packet_buffer_full` fills a packet buffer by holding the verdict
   handshake, not by an unresolved lookup, because a lookup old enough to
   let the buffer fill passes the 100 us age limit. A refusal behind an
   unresolved head is therefore still covered by the port unit test only.
-
