@@ -614,10 +614,12 @@ synchronizers, so their events are seen in IRQ_STATUS at most four
 context-clock cycles after the supervisor's register changes. The other
 events arise in the context clock and set their bit within two cycles.
 
-The frame path of a port enters reset through a register on its receive
-clock. When the receive clock stops, the frame path therefore enters reset,
-and bit 4 is set, only at the first edge of the returning clock (review
-table R26).
+When a receive clock stops, the supervisor resets that receive domain at
+the end of its next 10 us window, and the receive reset, which needs no
+receive edge, puts the port's context and transmit sides into reset at
+once. The frame path is therefore in reset, and bit 4 is set, within
+11 us of the clock's last edge, while the clock is still stopped
+(``supervisor_rxc_stop``).
 
 Concurrent requests
 -------------------
@@ -832,8 +834,9 @@ FLUSH and AGE_POSITION.
        counted but whose tag write had not reached the SDRAM stays valid
        and is counted again when a later pass frees it
    * - allocation whose tag sector was written but whose hot sector was not
-     - the way stays valid in state NONE and costs its set a way until a
-       board reset (review table R28)
+     - the way stays valid with its hot sector in state NONE until the
+       aging scan's first visit of its set, which frees it and counts it
+       in AGED (``restart_ways_aged``)
 
 After the restart a connection sees the context that the SDRAM holds,
 which is its state at its last eviction or flush, or no context if it was
