@@ -764,3 +764,46 @@ shell placement (`constraints/shell_placement.txt`), and
 `firewall-9a5148f-seed2-placement.png` is its placement. Its interface
 budgets (`flow/io_timing.py`) have 13 rows with a negative margin, the
 RGMII and QSPI misses of the interface timing chapter.
+
+### Run 7e: commit b65087c, the shell placement fixed
+
+`make pnr` on a clean checkout of commit b65087c, the RTL of run 7d with
+the shell placement of its seed 2 (`constraints/shell_placement.txt`:
+4,916 cells fixed, 843 flip-flops in macros and 14,448 other cells
+confined to 11 regions). The synthesized netlist is the one of run 7d,
+byte for byte, taken from that run's build folder.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| ctx_clk | 93.75 | 103.10 | 100.44 | 93.92 | 107.41 |
+| clk125 | 125 | 130.24 | 127.58 | 129.95 | 129.43 |
+| rgmii0_rxc | 125 | 152.46 | 138.08 | 147.65 | 142.29 |
+| rgmii1_rxc | 125 | 144.53 | 136.63 | 147.56 | 140.51 |
+| rgmii2_rxc | 125 | 169.92 | 155.11 | 164.04 | 164.74 |
+| rgmii3_rxc | 125 | 161.11 | 159.95 | 166.47 | 144.95 |
+| qspi_clock | 50 | 103.07 | 100.73 | 108.70 | 102.44 |
+| osc_25m | 25 | 125.11 | 125.66 | 125.45 | 124.84 |
+| hold violations | | 0 | 0 | 0 | 0 |
+| shell placement check | | pass | pass | pass | pass |
+| crossing pairs over their bound | | 0 of 31 | 0 of 31 | 0 of 31 | 0 of 31 |
+
+    placement seed 2: PASS: 4916 fixed cells, 0 moved, 0 missing; 14448 confined cells, 0 outside their regions
+    interface budgets of seed 2: exit 2, 115 pins, 43 budget rows, 13 with a negative margin
+
+Every clock, hold and crossing bound is met on all four seeds, and no
+fixed cell moved on any seed, so the release target (the committed seed
+and one other, with no allow-fail option) is met with the shell fixed.
+The path lists have no failing endpoint. The context clock's worst paths
+are 0.02 to 1.36 ns from their limit:
+
+    seed 1: u_cold.age_set -> read_hold_other                           +0.967 ns, 7 levels, net 4.14 ns X43/Y76 -> X15/Y23
+    seed 2: u_ctx.allocations_shown -> allocation_ahead                 +0.710 ns, 11 levels
+    seed 3: port 1 reorder output_filled -> u_verdicts.write_gray       +0.019 ns, 4 levels, net 4.01 ns X84/Y59 -> X14/Y43
+    seed 4: port[0].request_count -> u_ctx.allocation_ahead             +1.356 ns, 9 levels
+
+Seed 3 meets the context clock by 0.02 ns on the write side of port 1's
+verdict FIFO, whose fixed pointer registers sit beside the port at X14
+while the reorder is at X84. The 13 negative rows of the interface
+budgets are the RGMII receive and transmit and QSPI output misses of the
+interface timing chapter. `firewall-b65087c-seed2-placement.png` is the
+placement of seed 2, and its bitstream packed (`ecppack`).
