@@ -22,9 +22,13 @@ negative margin.
    python3 flow/io_timing.py build/pnr/firewall.seed2.routed.json \
      --label "make pnr, seed 2"
 
-The routed figures below are from ``make pnr``, seed 2, of commit 199cfa5
-with the DQ output enable moved into the I/O cells and the SDRAM clock at
-165 degrees. The figures of the design before that change are from
+The routed figures below are from ``make pnr`` run 7e, seed 2, of commit
+b65087c, the committed seed of the released placement. Its RGMII and SDRAM
+figures are those of the I/O cells and their pads, and equal those of seed
+2 of commit 199cfa5 with the DQ output enable moved into the I/O cells and
+the SDRAM clock at 165 degrees, on which the budgets were first formed.
+The QSPI and MDIO figures depend on the fabric placement and are those of
+run 7e. The figures of the design before that change are from
 ``make pnr`` at commit 2658dae, seed 2, and are named where they are used.
 The options ``--enable-register`` and ``--sdram-phase`` of the script budget
 such an older netlist as if the enable were in the I/O cell or the clock at
@@ -147,10 +151,10 @@ Results
      - −2.157
      - missed, first write beat setup
    * - QSPI at 50 MHz
-     - −1.852
-     - missed, FPGA to host setup, for any clock tree above 1.15 ns
+     - −1.495
+     - missed, FPGA to host setup, for any clock tree above 1.51 ns
    * - MDIO
-     - 32.976
+     - 31.763
      - met
 
 RGMII receive
@@ -416,17 +420,17 @@ are fabric registers, so their routed nets are long.
      - 1.076
      - 1.126
    * - IO0 to IO3 pad to the sample register
-     - 2.376
-     - 2.572
+     - 2.368
+     - 2.561
    * - CS pad to its 113 registers (asynchronous reset)
-     - 4.493
-     - 5.775
+     - 4.050
+     - 5.243
    * - output register to pad, IO0 to IO3
-     - 3.941
-     - 4.314
+     - 3.965
+     - 4.210
    * - output enable register to pad, through its inverter
-     - 4.678
-     - 5.326
+     - 4.473
+     - 4.969
 
 The host and the FPGA both launch after the falling SCK edge and sample on
 the rising edge, half a period (10 ns) later.
@@ -439,21 +443,21 @@ the rising edge, half a period (10 ns) later.
      - Margin
      - Clock tree for which it holds
    * - host to FPGA setup
-     - 2.014
+     - 2.546
      - any
    * - host to FPGA hold
-     - 8.019
+     - 8.011
      - any
    * - FPGA to host setup
-     - −1.852
-     - 1.15 ns or less
+     - −1.495
+     - 1.51 ns or less
    * - FPGA to host hold
-     - 15.417
+     - 15.441
      - any
 
-The FPGA to host path misses. It takes 0.2 + 1.126 + tree + 5.326 + 0.2 +
+The FPGA to host path misses. It takes 0.2 + 1.126 + tree + 4.969 + 0.2 +
 2.0 ns of the half period, so with the fabric registers and a 3.0 ns tree
-SCK must stay at or below 42 MHz. The proposed change is to move the output
+SCK must stay at or below 43 MHz. The proposed change is to move the output
 and enable registers of IO0 to IO3 into the I/O cells, which by the
 database figures (2.884 ns for the data, 2.753 ns for the enable) cuts
 about 1.4 ns from the data and 2.6 ns from the enable and closes the path
@@ -478,17 +482,17 @@ PHY answers within 300 ns of the previous rising edge, 40 cycles earlier.
      - Left (F4, F5)
      - Right (C20, D19)
    * - MDC register to pad
-     - 6.933 to 7.029
-     - 8.224 to 8.320
+     - 6.444 to 6.540
+     - 8.631 to 8.727
    * - MDIO register to pad
-     - 6.736 to 6.832
-     - 8.358 to 8.454
+     - 6.257 to 6.353
+     - 8.396 to 8.492
    * - MDIO enable register to pad
-     - 7.573 to 7.859
-     - 9.256 to 9.542
+     - 7.263 to 7.549
+     - 9.666 to 9.952
    * - MDIO pad to the synchronizer
-     - 5.041 to 5.091
-     - 6.854 to 6.904
+     - 4.317 to 4.367
+     - 6.595 to 6.645
 
 .. list-table:: Budget (ns)
    :header-rows: 1
@@ -498,20 +502,25 @@ PHY answers within 300 ns of the previous rising edge, 40 cycles earlier.
      - Left
      - Right
    * - write setup at the PHY
-     - 202.307
-     - 201.915
+     - 202.128
+     - 201.912
    * - write hold at the PHY
-     - 202.940
-     - 203.271
+     - 202.950
+     - 202.902
    * - read setup
-     - 92.826
-     - 89.722
+     - 94.039
+     - 89.574
    * - read hold
-     - 32.976
-     - 36.080
+     - 31.763
+     - 36.228
 
 What was run
 ------------
+
+``make pnr`` run 7e (commit b65087c) ran ``flow/io_timing.py`` on its
+committed seed 2: 115 pins, 43 budget rows, 13 with a negative margin (the
+RGMII receive hold and transmit late rows of every port and the QSPI
+output), exit status 2. Its RGMII and SDRAM rows equal those below.
 
 ``make pnr`` with seed 2 was run on commit 199cfa5 with the two changes
 applied. nextpnr met every clock and reported no hold violation, and the

@@ -31,15 +31,14 @@ chapters are listed in `doc/index.rst`). Run records are in `runs/`.
 | `make four-state` | the Icarus run from power-up that fails on any unknown control output after reset (outside CI, about 8 minutes); `scripts/test_four_state.sh` shows it failing on a planted unknown |
 
 `.ci/run` installs what the machine image lacks, then runs the pin check,
-the self-tests of the global-clock check, the planted-fault script and the
-block RAM floorplan, lint, `make test` with synthesis and packing of the
-firewall image beside it, the floorplan against the synthesized netlist,
-and the whole planted-fault table. It took 13 min 47 s on this machine
-(commit 2b6ece5), and 37 min 8 s (commit 3664b1e, 85 tests) with four
-place-and-route jobs beside it, from a clean clone with an empty HOME. Set
-`BUILD=` to move the build folder (by default `build/`, which may be a link
-to a folder elsewhere). Stages are redone when the content of their inputs
-changes, never because of dates.
+the self-tests of the global-clock, hold, planted-fault, block RAM
+floorplan and shell placement checks, lint, `make test` with synthesis and
+packing of the firewall image beside it, the floorplan and the shell
+placement against the synthesized netlist, and the whole planted-fault
+table, whose test check stops at its first failure and takes CI's own test
+run as its baseline. CI_TIME Set `BUILD=` to move the build folder (by
+default `build/`, which may be a link to a folder elsewhere). Stages are
+redone when the content of their inputs changes, never because of dates.
 
 ## Status
 
@@ -86,7 +85,7 @@ KNOWN_PNR
   data sheet. RGMII transmit misses its late limit by 0.03 ns at 90
   degrees; one PLL step earlier (82.5 degrees) would give 0.20 and
   0.13 ns and was not made. The QSPI output to the host at 50 MHz closes
-  only for a clock network delay up to 1.15 ns, because the QSPI pins are
+  only for a clock network delay up to 1.51 ns, because the QSPI pins are
   registered in fabric (review row R35). The SDRAM figures assume a grade
   -7 part of another density, and nextpnr gives the global clock networks
   no delay, so the clock network terms of every budget are assumed.
