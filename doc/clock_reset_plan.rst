@@ -73,12 +73,12 @@ but every path between them goes through a crossing listed below, so no path
 depends on their phase relation. The supervisor's clock monitors also count
 the edges of each receive clock and of ``clk_ctx`` in their own clocks, in
 counters that are never reset (clock and reset crossings below). The routed
-design of seed 2 of the place-and-route run of commit 2658dae has ten DCCA
+design of seed 2 of ``make pnr`` run 7e (commit b65087c) has ten DCCA
 buffers, one for each of the ten clocks.
 ``constraints/elkton_ct.lpf`` constrains the six clock inputs, and nextpnr
 derives the four PLL outputs.
 
-.. list-table:: Routed maximum frequency, seed 2 of the run of commit 2658dae
+.. list-table:: Routed maximum frequency, seed 2 of run 7e (commit b65087c)
    :header-rows: 1
 
    * - Clock
@@ -87,23 +87,23 @@ derives the four PLL outputs.
      - Result
    * - ``clk_ctx``
      - 93.75
-     - 88.72
-     - not met (review table R32)
+     - 100.44
+     - met
    * - ``clk125``
      - 125
-     - 134.68
+     - 127.58
      - met
    * - ``rx0``, ``rx1``, ``rx2``, ``rx3``
      - 125
-     - 149.59, 142.61, 157.18, 160.18
+     - 138.08, 136.63, 155.11, 159.95
      - met
    * - ``qspi_sck``
      - 50
-     - 92.80
+     - 100.73
      - met
    * - ``osc``
      - 25
-     - 131.58
+     - 125.66
      - met
 
 ``clk125_tx90`` and ``clk_sdram_out`` clock only I/O cells with constant
@@ -370,127 +370,127 @@ pointer values are never seen out of order, and held data within one
 period of the destination. Nets into asynchronous set and reset inputs,
 and pins, carry no clock event, so the check does not see them.
 
-The check was run on all four seeds of the place-and-route run of commit
-2658dae (``python3 flow/crossing_check.py ROUTED REPORT
-constraints/crossings.txt``). It passed on each, with 31 clock pairs.
-Seed 2 is the committed seed. The table gives the worst arrival in ns over
+``make pnr`` runs the check on every seed (``python3
+flow/crossing_check.py ROUTED REPORT constraints/crossings.txt``). On all
+four seeds of run 7e (commit b65087c, the shell placement fixed) it passed
+with 31 clock pairs. Seed 2 is the committed seed. The table gives the worst arrival in ns over
 the nets of each pair, and over the four ports for the receive clocks.
 
-.. list-table:: Routed crossing delays, run of commit 2658dae
+.. list-table:: Routed crossing delays (ns), run 7e of commit b65087c
    :header-rows: 1
 
    * - Launch
      - Capture
      - Bound
-     - Nets
+     - Nets (seed 2)
      - Seed 1
      - Seed 2
      - Seed 3
      - Seed 4
-   * - rxP
-     - ``clk_ctx``
-     - 8.0
-     - 56
-     - 2.43
-     - 2.63
-     - 1.97
-     - 2.40
-   * - ``clk_ctx``
-     - rxP
-     - 8.0
-     - 52
-     - 3.12
-     - 3.95
-     - 3.21
-     - 3.53
-   * - rxP
-     - ``clk125``
-     - 8.0
-     - 72
-     - 3.92
-     - 3.77
-     - 3.93
-     - 3.70
-   * - ``clk125``
-     - rxP
-     - 8.0
-     - 64
-     - 3.82
-     - 4.48
-     - 4.10
-     - 4.37
-   * - ``clk_ctx``
-     - ``clk125``
-     - 8.0
-     - 48
-     - 3.81
-     - 3.40
-     - 3.40
-     - 3.19
    * - ``clk125``
      - ``clk_ctx``
-     - 8.0
+     - 8.00
      - 44
-     - 4.28
-     - 4.48
-     - 4.58
+     - 4.79
+     - 4.61
+     - 4.51
+     - 4.83
+   * - ``clk125``
+     - rxP
+     - 8.00
+     - 64
+     - 4.61
+     - 4.61
+     - 4.61
+     - 4.93
+   * - ``clk_ctx``
+     - ``clk125``
+     - 8.00
+     - 44
+     - 3.37
+     - 3.37
+     - 3.54
+     - 3.17
+   * - ``clk_ctx``
+     - ``osc``
+     - 10.60
+     - 54
+     - 3.62
+     - 3.56
+     - 3.87
+     - 4.12
+   * - ``clk_ctx``
+     - rxP
+     - 8.00
+     - 44
      - 4.30
-   * - ``qspi_sck``
-     - ``clk_ctx``
-     - 10.6
-     - 81
      - 3.99
-     - 4.52
-     - 4.65
-     - 4.18
+     - 3.99
+     - 4.14
    * - ``clk_ctx``
      - ``qspi_sck``
-     - 10.0
+     - 10.00
      - 67
-     - 5.40
-     - 5.76
-     - 5.02
-     - 5.32
-   * - ``clk_ctx``
-     - ``osc``
-     - 10.6
-     - 54
-     - 3.59
-     - 3.83
-     - 4.51
-     - 4.14
-   * - ``osc``
-     - ``clk_ctx``
-     - 10.6
-     - 15
-     - 2.71
-     - 4.25
-     - 4.39
-     - 3.43
-   * - rxP
-     - ``osc``
-     - 8.0
-     - 48
-     - 1.14
-     - 1.12
-     - 1.14
-     - 1.13
-   * - ``osc``
-     - rxP
-     - 8.0
-     - 8
-     - 2.24
-     - 3.21
-     - 2.34
-     - 2.88
+     - 5.73
+     - 6.09
+     - 5.22
+     - 5.58
    * - ``osc``
      - ``clk125``
-     - 8.0
-     - 2
-     - 2.07
-     - 2.08
-     - 2.30
-     - 3.13
+     - 8.00
+     - 6
+     - 3.08
+     - 3.36
+     - 3.34
+     - 3.37
+   * - ``osc``
+     - ``clk_ctx``
+     - 10.60
+     - 15
+     - 2.79
+     - 2.95
+     - 2.95
+     - 2.94
+   * - ``osc``
+     - rxP
+     - 8.00
+     - 8
+     - 1.71
+     - 1.86
+     - 1.80
+     - 1.79
+   * - rxP
+     - ``clk125``
+     - 8.00
+     - 72
+     - 4.82
+     - 4.71
+     - 4.82
+     - 4.82
+   * - rxP
+     - ``clk_ctx``
+     - 8.00
+     - 64
+     - 5.45
+     - 5.47
+     - 5.23
+     - 5.47
+   * - rxP
+     - ``osc``
+     - 8.00
+     - 48
+     - 1.13
+     - 1.13
+     - 1.13
+     - 1.17
+   * - ``qspi_sck``
+     - ``clk_ctx``
+     - 10.60
+     - 81
+     - 4.00
+     - 3.77
+     - 4.20
+     - 4.36
 
 ``constraints/crossings.txt`` also bounds ``clk125`` to ``osc`` and
 ``osc`` to ``qspi_sck``, which have no net in this design. The check does
