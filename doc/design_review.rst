@@ -173,7 +173,7 @@ test is named only where it exists.
      - The complete firewall image misses the context clock by 0.6 to 1.0 ns (85.9 to 88.8 MHz against 93.75 MHz on four seeds). Every failing endpoint is the cold-tier unit's read decision, from the registered write-back search flags through the hold, the decision and the issue into the SDRAM command register, the buffer's order count and the read stage, with one 2.3 to 3.0 ns net between the search and the command register. On one seed port 1's parser was placed at the far side of the device from its pins, and its receive clock missed 125 MHz by 1.1 ns.
      - serious
      - A check cycle between the search and the decision registers the hold and the hit as single flip-flops, so the search's or trees no longer reach the command register. The hot read takes one more context cycle, and the specification's service time of one miss was derived again (501.3 ns alone, 789.3 ns worst, verdict path 7.46 us of 7.79 us). The parsers are confined to the columns beside their receive pins by the shell placement.
-     - ``make pnr`` on commit 9f2b78f (run 7a): every clock and hold met on seeds 1, 2 and 4, the context clock at 97.22 to 108.18 MHz, no read-stage path in the lists; ``miss_service_unloaded`` (limit 502 ns, 491 ns measured)
+     - ``make pnr`` on commit 9f2b78f (run 7a): every clock and hold met on seeds 1, 2 and 4, the context clock at 97.22 to 108.18 MHz, no read-stage path in the lists; run 7e (commit b65087c, shell placement fixed): every clock, hold and crossing met on all four seeds, context clock 93.92 to 107.41 MHz; ``miss_service_unloaded`` (limit 502 ns, 491 ns measured)
    * - R33
      - A bench case named in the test runner's case selection also ran on the design testbench and overwrote the bench's own log, where it fails, which looked like an intermittent bench failure.
      - minor

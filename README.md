@@ -45,7 +45,7 @@ redone when the content of their inputs changes, never because of dates.
 Figures name their run record and commit. Each `runs/` record says what
 was run and what was not. The firewall image is the release candidate;
 its RTL is that of commit 55c9544, and its place-and-route figures come
-from RELEASE_RUN.
+from `make pnr` run 7e on commit b65087c, whose shell placement comes from the locking run 7d on commit 9a5148f (`runs/pnr/README.md`, attempt 7).
 
 ### Met
 
@@ -65,8 +65,8 @@ from RELEASE_RUN.
 | allocation at 0.5 M connections a second, then overload | image compare of 81,906 sectors equal; 379 MB/s of SDRAM overloaded, miss table at its bound of 7, 2,773 miss-full verdicts, passed or dropped as POLICY selects | `runs/long/README.md`, same run |
 | worst service time of one miss, derived from the design's cycle counts | 501.3 ns alone (491 ns measured), 789.3 ns worst, verdict path 7.46 us of the 7.79 us left after a 1,518-byte frame | `doc/specification.rst`, `miss_service_unloaded` |
 | synthesis of the firewall image | 27,892 LUT4, 3,438 CCU2C, 1,867 DPR16X4, 31,131 FF, 140 DP16KD | `make pnr`'s synthesis, commit 9a5148f (RTL of 55c9544) |
-| full place and route of the firewall image with the shell placement fixed | PNR_FIGURE | PNR_RUN |
-| interface timing budgets: SDRAM commands, write data and read capture at 165 degrees, MDIO | every SDRAM and MDIO budget row met, worst SDRAM margin IO_SDRAM | IO_RUN |
+| full place and route of the firewall image with the shell placement fixed | every clock met on all four seeds (context clock 103.10, 100.44, 93.92 and 107.41 MHz against 93.75; clk125 127.58 to 130.24 MHz; receive clocks 136.63 MHz or more; qspi_clock 100.73 MHz or more); no hold violation (nextpnr's analysis with clock skew); all 31 crossing bounds met on every seed; no fixed shell cell moved and no confined cell outside its region on any seed; bitstream packed from seed 2 | `runs/pnr/README.md` run 7e, `make pnr` on commit b65087c |
+| interface timing budgets: SDRAM commands, write data and read capture at 165 degrees, MDIO | every SDRAM and MDIO budget row met, worst SDRAM margin 0.970 ns (first write beat behind the output enable), worst MDIO margin 31.763 ns | `doc/interface_timing.rst`, `flow/io_timing.py` on seed 2 of run 7e |
 | bank with its engine out of context at 125 MHz | 156.72, 172.27 and 161.50 MHz on seeds 1 to 3, speed grade 8; no hold violation | `runs/ooc/bank.md`, `make ooc UNIT=bank` at commit 316fcea |
 | SDRAM controller with its two crossings out of context at 166 MHz | `sdram_clk` 175.13, 173.70 and 181.39 MHz on seeds 1 to 3 | `runs/ooc/sdram.md` |
 | port datapath out of context at 166 MHz | 189 to 196 MHz on every clock | `runs/ooc/ingress_port.md` |
@@ -76,7 +76,12 @@ from RELEASE_RUN.
 
 ### Known issues
 
-KNOWN_PNR
+* The context clock's margin is thin on some seeds: seed 3 of run 7e
+  meets it by 0.02 ns on the write side of port 1's verdict FIFO, whose
+  fixed pointer registers sit beside the port while the reorder is in the
+  middle of the die, and seed 4 of the locking run 7d missed the context
+  clock, clk125 and port 1's receive clock on reset and parser nets that
+  cross the die (`runs/pnr/README.md`).
 * The interface timing budgets of the RGMII receive and transmit ports and
   of the QSPI output miss (`doc/interface_timing.rst`, from the committed
   seed's routed delays). RGMII receive misses hold by 2.75 ns with the
