@@ -36,7 +36,7 @@ floorplan and shell placement checks, lint, `make test` with synthesis and
 packing of the firewall image beside it, the floorplan and the shell
 placement against the synthesized netlist, and the whole planted-fault
 table, whose test check stops at its first failure and takes CI's own test
-run as its baseline. CI_TIME Set `BUILD=` to move the build folder (by
+run as its baseline. It took 12 min 34 s alone on this machine (commit 34b5544, from a clean clone with an empty HOME), and 13 min 33 s beside a place-and-route run. Set `BUILD=` to move the build folder (by
 default `build/`, which may be a link to a folder elsewhere). Stages are
 redone when the content of their inputs changes, never because of dates.
 
@@ -56,7 +56,7 @@ from `make pnr` run 7e on commit b65087c, whose shell placement comes from the l
 | every promoted clock on a global line | checked on every place and route; the check fails on the log of attempt 2 | `flow/global_check.py`, CI self-test |
 | Murphi message and pipeline models, two ports, two colliding keys, one hot entry, two ways | six configurations, up to 3.7 M states, 3 min 52 s, no violation; each of 16 bug switches fails | `runs/model/README.md` |
 | lint | Verilator `-Wall` and `read_slang` clean, both images | CI |
-| short top-level tests (Verilator with the design's assertions, drifting clocks, SDRAM timing checks in ns, command-register refill check, write-back answer check, aging, deadline and miss-table checks, flush and image compare), resets of each clock domain alone, a receive-clock stop, an oscillator stop, the supervisor with bypass relays, MDIO and interrupt cases, and the shell, port, context-core, cold-tier, SDRAM subsystem and reference model unit tests | TEST_FIGURE | TEST_RUN |
+| short top-level tests (Verilator with the design's assertions, drifting clocks, SDRAM timing checks in ns, command-register refill check, write-back answer check, aging, deadline and miss-table checks, flush and image compare), resets of each clock domain alone, a receive-clock stop, an oscillator stop, the supervisor with bypass relays, MDIO and interrupt cases, and the shell, port, context-core, cold-tier, SDRAM subsystem and reference model unit tests | 93 passed, 0 failed, 2 known misses | `.ci/run` on commit 34b5544 |
 | planted faults, every row of the table in CI | F001, F002, F003, F005, F006 and F007 caught, F004 equivalent | `runs/faults/README.md`, CI |
 | line coverage of the RTL by the testbench | 99.80 percent of 3,072 lines and 98.5 percent of 1,817 points of `rtl/` (target 90 percent of the lines); the six lines left are listed with their reasons | `runs/coverage/README.md`, `make coverage` on commit e647739 |
 | netlist smoke test: the synthesized firewall netlist with the installed ECP5 cell models, frames on every port, fills, write-backs and QSPI register access, against the same bench on the RTL | gate and RTL runs pass with equal summaries (41 frames passed by the engine on all four ports, 8 fills, 7 write-backs, SDRAM image digest equal); the planted run fails | `runs/netlist/README.md`, `tb/netlist/run.sh` on commit 9a5148f (RTL of 55c9544) with the pad model of commit a5356fb |
