@@ -180,10 +180,10 @@ Allocation and set full
 -----------------------
 
 An allocation takes the lowest invalid way of the kept tag result. It
-writes the tag sector (way valid, ``mkey[77:15]``) and zero variant sectors
-through the write-back buffer, and sends an all-zero hot sector as OP_FILL
-with fill_dirty 1, so the new context reaches the SDRAM on its first
-eviction or flush. The key sector follows once the allocating lookup has
+writes an all-zero hot sector carrying the high tag, zero variant sectors
+and then the tag sector (way valid, ``mkey[77:15]``) through the write-back
+buffer, and sends the same hot sector as OP_FILL with fill_dirty 1, so the
+new context reaches the SDRAM on its first eviction or flush. The key sector follows once the allocating lookup has
 retired, stamped with the second that the engine read for it.
 
 An allocation marks the kept result of every other miss entry of the set

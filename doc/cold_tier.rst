@@ -81,7 +81,11 @@ buffer that answers reads until the SDRAM confirms each write.
      - the key has a way, or has just been allocated one
    * - way
      - 2
-     - matching or allocated way
+     - way being searched, matching way or allocated way
+   * - ways left
+     - 4
+     - ways of the kept tag sector with the key's low tag that are not yet
+       searched
    * - free way, free found
      - 2, 1
      - lowest invalid way of the kept tag sector
@@ -167,15 +171,19 @@ entry masked, since only the issuer takes an entry out of that set. The read fla
 states. A read issue reaches the entry's state a cycle after the decision,
 and the mask holds until then. A tag-ready entry reads the
 tag sector of its set. When the tag sector returns, the four
-ways are compared with ``mkey[77:15]``. A matching valid way moves the
-entry to hot-ready, and the entry then reads context sector 0 of that way,
-or takes it from the write-back buffer when the buffer holds it. An answer
-from the buffer enters the response stages a cycle after the decision, and
-the SDRAM's read ready is low in that cycle. When the
-hot sector arrives its high tag is compared with ``mkey[104:78]`` and
-``mkey[116:105]``. A hot sector with another high tag
-belongs to a different key with the same low tag, and the entry keeps its
-tag sector and continues as if no way matched.
+ways are compared with ``mkey[77:15]``. The valid ways that match are the
+entry's ways left. The lowest of them becomes the entry's way and moves
+the entry to hot-ready, and the entry then reads context sector 0 of that
+way, or takes it from the write-back buffer when the buffer holds it. An
+answer from the buffer enters the response stages a cycle after the
+decision, and the SDRAM's read ready is low in that cycle. When the hot
+sector arrives its high tag is compared with ``mkey[104:78]`` and
+``mkey[116:105]``. A hot sector with the key's high tag makes the way the
+key's way, and the sector is kept for the fill. A hot sector with another
+high tag belongs to another key with the same low tag. The way is then
+dropped from the ways left, and the next way left is read in the same way.
+When no way is left, the entry keeps its tag sector and goes on as if no
+way had matched. Section Keys that share a low tag gives the reasons.
 
 The sequencer completes one ready entry at a time, taking the next ready
 entry in turn after the last one, so that an entry high in the table is
@@ -192,10 +200,10 @@ this order:
    order;
 #. with no matching way, it walks the queue. A request that may not
    allocate is sent as OP_SETTLE. The first one that may allocate takes
-   the lowest free way: the tag sector (way valid, ``mkey[77:15]``) and
-   zero sectors 2 and 3 are written, an all-zero hot sector carrying the
-   high tag is sent as OP_FILL with fill_dirty 1, and the request is
-   replayed as OP_LOOKUP. The sequencer then waits until that lookup
+   the lowest free way. An all-zero hot sector carrying the high tag is
+   written to sector 0, zero sectors to sectors 2 and 3, and then the tag
+   sector (way valid, ``mkey[77:15]``). The same hot sector is sent as
+   OP_FILL with fill_dirty 1, and the request is replayed as OP_LOOKUP. The sequencer then waits until that lookup
    retires in the bank and writes the key sector (mixed key and creation
    time), taking the seconds count of four cycles before the lookup's done
    pulse, which is the count that the engine read for it. Every later
@@ -211,7 +219,7 @@ reads the head before the empty flag is looked at, so an empty queue
 releases the entry in the latch cycle, and a park by dispatch in the fetch
 cycle repeats the fetch. The release, a requeue of a stale entry and the
 table writes of an allocation take effect a cycle after the decision. An
-allocation adds three insert cycles before its fill and, after the
+allocation adds four insert cycles before its fill and, after the
 allocating lookup, the bank's round trip and one insert cycle for the key
 sector.
 
@@ -252,6 +260,65 @@ stale settles its non-allocating requests from it, since another key's
 allocation does not give its key a way, and reads the tag sector again
 before it allocates.
 
+Keys that share a low tag
+-------------------------
+
+The tag sector holds only ``mkey[77:15]`` of each way, and the mix is linear
+and published, so keys that agree in ``mkey[77:0]`` and differ only in
+``mkey[116:78]`` are easy to build. Up to four such keys can live in one
+set, one way each, and they also share one hot entry. Two rules keep them
+apart.
+
+Sector 0 of a valid way carries the high tag of the key that allocated the
+way, in the write-back buffer and in the SDRAM, from the allocation on. The
+allocation places sector 0 in the buffer ahead of the tag sector, and every
+later write of sector 0 is an eviction of that key's own hot entry. Without
+that write, sector 0 of a way freed by the scan and taken by another key
+would still hold the freed key's context until the new context's first
+eviction, and a miss of the freed key would take that stale sector as its
+own.
+
+A set never holds two valid ways of one key. A key gets a way only by an
+allocation, and an allocation follows a search that read sector 0 of every
+valid way of the kept tag sector with the key's low tag and found none with
+its high tag. The kept tag sector is current when the allocation is made,
+because tag reads and allocations of a set are ordered (section Sets and tag
+writes), and the scan takes the set only when no entry of the set is past
+tag-ready.
+
+.. list-table:: Key A misses while key B, with A's low tag, owns a way of the set
+   :header-rows: 1
+
+   * - B's operation in flight
+     - Outcome for A
+   * - miss
+     - the two entries read the tag sector one after the other, and each
+       search reads the other key's sector 0 for its high tag only. Each
+       key finds its own way, and the order of the two fills is free
+   * - fill or replay
+     - the high tag of B's way does not change, so an older copy of B's
+       sector 0 gives the same answer
+   * - eviction or dirty write-back
+     - the read is answered from the buffer or from the SDRAM, and both
+       copies carry B's high tag
+   * - allocation
+     - waits until A's tag read has returned, and marks A's kept result
+       stale. A's search never reads the new way, and when it ends with no
+       way, A reads the tag sector again before it allocates
+   * - aging free
+     - cannot meet A's search. When A allocates B's freed way later, its
+       sector 0 write replaces B's old context
+   * - totals move or record read (meter)
+     - writes sector 2 or reads the freed way's sectors under the scan's
+       hold, and never writes sector 0
+
+A fifth key of the set with the same low tag reads four hot sectors and
+then finds the set full. Each way with the key's low tag and another high
+tag costs its miss one more hot-sector read. For random keys two live keys
+share a low tag with a chance of 2\ :sup:`-63` per pair, so the SDRAM
+budget is not changed, but traffic built for it lowers the miss rate that
+the unit sustains, and the miss-table bound and the deadline then apply.
+
 Write-back buffer
 -----------------
 
@@ -282,7 +349,7 @@ before an operation is sent:
   flight there and its eviction register is empty, and only when the
   buffer's used entries, the evictions in flight and the sequencer's own
   reservation leave a free entry;
-* an allocation reserves five buffer entries (four writes and the fill's
+* an allocation reserves six buffer entries (five writes and the fill's
   victim) before its first write, and keeps the key sector's entry
   reserved from the fill until that sector is written.
 
@@ -360,24 +427,24 @@ miss table and takes its set as follows:
    write-done token of that write. Otherwise the hold ends at once.
 
 A hot sector that is read from the buffer or the SDRAM in state NONE
-belongs to an allocation that never completed. The segment that allocates
-a context always leaves it in SYN_SENT or ESTABLISHED, and the fill and its
-replays reach the bank with no other fill between them, so the new entry
-cannot be evicted before that write. The SDRAM copy of a valid way is
-therefore in state NONE only when an engine restart came after the tag
-write and before the entry's first eviction or flush. A lookup of the key
-finds no context there, because the hot sector lacks the key's high tag or
-is in state NONE, so the key's next syn starts a new context. The scan
-frees the way at the first visit of its set after the restart, which is
-within one pass (32,768 intervals), and counts it in AGED like an expired
-context. The bank's own rule is unchanged, and a present entry in state
-NONE never expires there.
+belongs to an allocation whose context was never evicted. The allocation
+writes sector 0 in state NONE ahead of its tag sector, the segment that
+allocates a context always leaves it in SYN_SENT or ESTABLISHED, and the
+fill and its replays reach the bank with no other fill between them, so
+the new entry cannot be evicted before that segment. While the entry is
+hot the scan judges it in the bank, so the SDRAM copy of a valid way is
+seen in state NONE only when an engine restart came after the allocation
+and before the entry's first eviction or flush. A lookup of the key then
+finds its way in state NONE, so the key's next syn starts a new context in
+that way. The scan frees the way at the first visit of its set after the
+restart, which is within one pass (32,768 intervals), and counts it in
+AGED like an expired context. The bank's own rule is unchanged, and a
+present entry in state NONE never expires there.
 
-A hot sector that was never written holds what the SDRAM held before,
-which is the last image of an earlier context of the way or, after a power
-cycle, arbitrary data. Such a sector in a state other than NONE is judged
-by its timeout, so the way is freed within that timeout (at most 32,767 s)
-and one pass after the restart.
+Since sector 0 is written before the tag sector, a restart never leaves a
+valid way whose sector 0 was not written by its own allocation. Sectors 2
+and 3 are also written before the tag sector, and only the key sector,
+written after the allocating lookup, can be missing after a restart.
 
 OP_AGE knows the key only up to bit 77, so the bank compares the entry's
 middle tag and its way instead of the high tag. A way backs at most one hot
@@ -447,7 +514,7 @@ Each bank keeps the set of banks whose moves were placed before its own,
 and the unit takes the oldest full register. Of moves placed in one cycle,
 the lower bank counts as older. It does one move at a time:
 
-#. It reserves one write-back entry when the five-entry room flag is set
+#. It reserves one write-back entry when the six-entry room flag is set
    and the sequencer, in the cycle before, was in none of the latch, act,
    allocation and stamp steps, so it can neither fill nor allocate in this
    cycle. The reservation is counted in the room flags of the next cycle,

@@ -716,6 +716,24 @@ when all four ways are valid in the set's tag sector.
 ``model_victim_at_fill``, ``evict_refetch`` and
 ``model_allocate_same_set`` show this.
 
+Keys of one set that share a low tag
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Keys whose mixed keys agree in bits 77:0 share a hot entry, a set and the
+low tag that the tag sector holds, and differ only in the high tag (bits
+116:78). Up to four of them live in one set, and each request of such a
+key is evaluated on its own context, whatever the order of the ways and
+whatever the other keys' misses, fills, evictions, write-backs, aging frees
+and, in the meter image, totals moves and record reads do at the same time.
+A set never holds two valid ways of one key. A key that has no way
+allocates the lowest invalid way, as any other key, and a key that may
+allocate when the four ways hold other keys gets the table-full verdict.
+A way freed by the scan and allocated by another key never brings back the
+freed key's context. The outcome of each case equals the reference model's.
+``vlan_tag_bits_pair``, ``low_tag_pair_vlan``, ``low_tag_pair_high``,
+``low_tag_four_keys``, ``low_tag_freed_way`` and their meter cases show
+this.
+
 Write-back and refetch of one sector
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -122,8 +122,9 @@ and traffic that maps to one bank never limits the rate.
 
 The remaining 64 MB/s carries refresh (one auto refresh every 1,953 cycles
 of 8 ns, about 0.6 percent of the cycles), allocation and the aging scan.
-An allocation writes the tag sector, the key sector and the two variant
-sectors (128 bytes), so 0.5 M new connections a second use the margin. The
+An allocation writes the tag sector, the hot sector, the key sector and the
+two variant sectors (160 bytes), so 0.4 M new connections a second use the
+margin. The
 aging scan reads one tag sector and up to four hot sectors a set and writes
 the tag sector when a way expires, which is 6.3 MB/s for a full pass of
 32,768 sets every second and 0.79 MB/s at the reset pass of 8.0 s

@@ -265,6 +265,7 @@ module cold_unit import ct_pkg::*; #(
   logic [MISS_ENTRIES-1:0] entry_fenced;
   logic [1:0] entry_way [MISS_ENTRIES];
   logic [1:0] entry_free_way [MISS_ENTRIES];
+  logic [3:0] entry_ways_left [MISS_ENTRIES];
   logic [15:0] entry_timer [MISS_ENTRIES];
   slot_t queue_head [MISS_ENTRIES];
   slot_t queue_tail [MISS_ENTRIES];
@@ -633,7 +634,7 @@ module cold_unit import ct_pkg::*; #(
   logic [2:0] evict_busy_count;
   logic [RESERVE_BITS-1:0] reserved;
   logic room_one;
-  logic room_five;
+  logic room_six;
   assign reserved_base = RESERVE_BITS'(wb_used) + RESERVE_BITS'(sequencer_reserved) + RESERVE_BITS'(buffer_insert)
       + RESERVE_BITS'(move_reserve) + RESERVE_BITS'(move_reserved);
   assign evict_busy_count = 3'(evict_busy_now[0]) + 3'(evict_busy_now[1]) + 3'(evict_busy_now[2])
@@ -644,20 +645,20 @@ module cold_unit import ct_pkg::*; #(
   // operation loaded in the cycle they lag by; loads are two cycles apart.
   // The base is compared with each threshold while the evictions are counted
   logic [7:0] base_one;
-  logic [7:0] base_five;
+  logic [7:0] base_six;
   always_comb
     for (int count = 0; count < 8; count++) begin
       base_one[count] = reserved_base + RESERVE_BITS'(count + 2) <= RESERVE_BITS'(WRITE_BACK_SLOTS);
-      base_five[count] = reserved_base + RESERVE_BITS'(count + 6) <= RESERVE_BITS'(WRITE_BACK_SLOTS);
+      base_six[count] = reserved_base + RESERVE_BITS'(count + 7) <= RESERVE_BITS'(WRITE_BACK_SLOTS);
     end
 
   always_ff @(posedge clk)
     if (reset) begin
       room_one <= 1'b0;
-      room_five <= 1'b0;
+      room_six <= 1'b0;
     end else begin
       room_one <= base_one[evict_busy_count];
-      room_five <= base_five[evict_busy_count];
+      room_six <= base_six[evict_busy_count];
     end
 
   // ------------------------------------------------------------------
@@ -973,7 +974,7 @@ module cold_unit import ct_pkg::*; #(
   logic [1:0] sequencer_bank;
   logic [7:0] sequencer_fence;
   logic [TRACK_COUNT_BITS-1:0] sequencer_drain;
-  logic [1:0] allocate_step;
+  logic [2:0] allocate_step;
   logic sequencer_store_read;
   logic fetch_empty;
   logic fetch_parked;
@@ -1015,10 +1016,14 @@ module cold_unit import ct_pkg::*; #(
   always_ff @(posedge clk)
     fence_done_count <= done_count[sequencer_bank] + 8'(bank_done_valid[sequencer_bank]);
 
-  // the tag lane of an allocation is registered with the allocation
+  // the way and tag lane of an allocation are registered with the allocation
+  logic [1:0] allocate_way;
   logic [3:0] allocate_lane;
   always_ff @(posedge clk)
-    if (sequencer_allocate) allocate_lane <= 4'b0001 << entry_free_way[sequencer_entry];
+    if (sequencer_allocate) begin
+      allocate_way <= entry_free_way[sequencer_entry];
+      allocate_lane <= 4'b0001 << entry_free_way[sequencer_entry];
+    end
 
   // the key sector is written once the allocating request's replay retires,
   // with the seconds that the engine read for it four cycles before its done
@@ -1124,7 +1129,7 @@ module cold_unit import ct_pkg::*; #(
         end else if (!act_free_way) begin
           sequencer_table_full = verdict_room;
         end else begin
-          sequencer_allocate = !act_tag_read && room_five && !age_blocks_room;
+          sequencer_allocate = !act_tag_read && room_six && !age_blocks_room;
         end
       default: ;
     endcase
@@ -1158,22 +1163,27 @@ module cold_unit import ct_pkg::*; #(
   assign sequencer_verdict = sequencer_fault || sequencer_table_full;
   assign load_sequencer = sequencer_fill || sequencer_replay || sequencer_settle;
 
-  // allocation writes: tag and the two variant sectors cleared in steps 0
-  // to 2, the key sector in step 3 after the replay
+  // allocation writes: the hot sector and the two variant sectors ahead of
+  // the tag sector, so that sector 0 of a valid way never holds a freed
+  // key's context; the key sector follows the replay
   always_comb begin
     sequencer_insert_data = '0;
     sequencer_insert_number = tag_sector(sequencer_set);
     case (allocate_step)
-      2'd0:
+      3'd0: begin
+        sequencer_insert_number = context_sector(sequencer_set, allocate_way, 2'd0);
+        sequencer_insert_data = allocation_sector(head_request.mkey);
+      end
+      3'd1: sequencer_insert_number = context_sector(sequencer_set, allocate_way, 2'd2);
+      3'd2: sequencer_insert_number = context_sector(sequencer_set, allocate_way, 2'd3);
+      3'd3:
         for (int way = 0; way < 4; way++)
           sequencer_insert_data[64 * way +: 64] = allocate_lane[way]
               ? {1'b1, head_request.mkey[COLD_TAG_LOW_LSB +: COLD_TAG_LOW_BITS]} : sequencer_data[64 * way +: 64];
-      2'd3: begin
-        sequencer_insert_number = context_sector(sequencer_set, entry_way[sequencer_entry], 2'd1);
+      default: begin
+        sequencer_insert_number = context_sector(sequencer_set, allocate_way, 2'd1);
         sequencer_insert_data = key_sector(head_request.mkey, creation_seconds);
       end
-      default:
-        sequencer_insert_number = context_sector(sequencer_set, entry_way[sequencer_entry], allocate_step + 2'd1);
     endcase
   end
 
@@ -1246,7 +1256,7 @@ module cold_unit import ct_pkg::*; #(
           if (sequencer_requeue) begin
             sequencer_state <= SEQUENCER_REQUEUE;
           end else if (sequencer_allocate) begin
-            sequencer_reserved <= 3'd5;
+            sequencer_reserved <= 3'd6;
             allocate_step <= '0;
             stamp_owed <= 1'b1;
             sequencer_state <= SEQUENCER_ALLOCATE;
@@ -1259,12 +1269,12 @@ module cold_unit import ct_pkg::*; #(
         SEQUENCER_ALLOCATE: begin
           allocate_step <= allocate_step + 1'b1;
           sequencer_reserved <= sequencer_reserved - 1'b1;
-          if (allocate_step == 2'd2) sequencer_state <= SEQUENCER_ACT;
-          if (allocate_step == 2'd3) sequencer_state <= SEQUENCER_FETCH;
+          if (allocate_step == 3'd3) sequencer_state <= SEQUENCER_ACT;
+          if (allocate_step == 3'd4) sequencer_state <= SEQUENCER_FETCH;
         end
         SEQUENCER_STAMP:
           if (sequencer_stamp) begin
-            allocate_step <= 2'd3;
+            allocate_step <= 3'd4;
             stamp_owed <= 1'b0;
             sequencer_state <= SEQUENCER_ALLOCATE;
           end
@@ -1564,8 +1574,11 @@ module cold_unit import ct_pkg::*; #(
   logic applied_write;
   logic applied_expected;
   logic applied_tag_wait;
+  logic [3:0] applied_ways_left;
   logic response_expected;
-  logic [1:0] response_match_way;
+  logic [3:0] search_ways;
+  logic [1:0] search_way;
+  logic search_on;
   logic [1:0] response_free_way;
   logic response_free_found;
 
@@ -1606,6 +1619,7 @@ module cold_unit import ct_pkg::*; #(
       applied_high_match <= 1'b0;
       applied_expected <= 1'b0;
       applied_tag_wait <= 1'b0;
+      applied_ways_left <= '0;
     end else begin
       // an sdram response waits while the buffer answers
       response_valid <= answer_pending ? !answer_aging && !answer_moving
@@ -1620,6 +1634,7 @@ module cold_unit import ct_pkg::*; #(
       applied_entry <= response_entry;
       applied_expected <= response_expected;
       applied_tag_wait <= entry_state[response_entry] == ENTRY_TAG_WAIT;
+      applied_ways_left <= entry_ways_left[response_entry];
       applied_data <= response_data;
       applied_high_match <= high_tag_match(response_data, response_key);
       for (int way = 0; way < 4; way++) begin
@@ -1630,16 +1645,24 @@ module cold_unit import ct_pkg::*; #(
     end
 
   always_comb begin
-    response_match_way = '0;
     response_free_way = '0;
     response_free_found = 1'b0;
     for (int way = 3; way >= 0; way--) begin
-      if (applied_way_match[way]) response_match_way = 2'(way);
       if (!applied_way_valid[way]) begin
         response_free_way = 2'(way);
         response_free_found = 1'b1;
       end
     end
+  end
+
+  // a hot sector with another key's high tag sends the search on to the
+  // next way with the key's low tag
+  always_comb begin
+    search_ways = applied_tag_wait ? applied_way_match : applied_ways_left;
+    search_way = '0;
+    for (int way = 3; way >= 0; way--)
+      if (search_ways[way]) search_way = 2'(way);
+    search_on = search_ways != '0 && (applied_tag_wait || !applied_high_match);
   end
 
   // whether the entry takes the response is decided in the capture stage,
@@ -1703,7 +1726,7 @@ module cold_unit import ct_pkg::*; #(
       if (entry_expired[entry]) entry_state_next[entry] = ENTRY_FAULT;
       if (issue_bits[entry]) entry_state_next[entry] = issue_tag ? ENTRY_TAG_WAIT : ENTRY_HOT_WAIT;
       if (applied_expected && applied_entry == entry_index_t'(entry))
-        entry_state_next[entry] = applied_tag_wait && applied_way_match != '0 ? ENTRY_HOT_READY : ENTRY_READY;
+        entry_state_next[entry] = search_on ? ENTRY_HOT_READY : ENTRY_READY;
       if (allocate_mask[entry] || requeue_bits[entry]) entry_state_next[entry] = ENTRY_TAG_READY;
       if (release_bits[entry]) entry_state_next[entry] = ENTRY_IDLE;
     end
@@ -1734,6 +1757,7 @@ module cold_unit import ct_pkg::*; #(
       for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
         entry_way[entry] <= '0;
         entry_free_way[entry] <= '0;
+        entry_ways_left[entry] <= '0;
         queue_count[entry] <= '0;
         queue_empty[entry] <= 1'b1;
       end
@@ -1763,15 +1787,18 @@ module cold_unit import ct_pkg::*; #(
       // response
       if (applied_valid && !applied_expected) entry_orphan[applied_entry] <= 1'b0;
       if (applied_expected) begin
+        if (search_on) begin
+          entry_way[applied_entry] <= search_way;
+          entry_ways_left[applied_entry] <= search_ways & (search_ways - 1'b1);
+        end
         if (applied_tag_wait) begin
-          entry_way[applied_entry] <= response_match_way;
           entry_free_way[applied_entry] <= response_free_way;
           entry_free_way_valid[applied_entry] <= response_free_found;
           entry_kept_stale[applied_entry] <= 1'b0;
           entry_match[applied_entry] <= 1'b0;
         end else begin
           // a sector whose high tag differs belongs to another key with the
-          // same low tag, so the kept tag sector stays and the key has no way
+          // same low tag, so the kept tag sector stays
           if (applied_high_match) entry_match[applied_entry] <= 1'b1;
         end
       end
@@ -1908,7 +1935,7 @@ module cold_unit import ct_pkg::*; #(
   logic [3:0] evict_held_next;
   logic [3:0] evict_merge_next;
   always_comb begin
-    allocating_next = sequencer_allocate || sequencer_stamp || (sequencer_insert && allocate_step < 2'd2);
+    allocating_next = sequencer_allocate || sequencer_stamp || (sequencer_insert && allocate_step < 3'd3);
     evict_held_next = bank_evict_valid | (evict_held & ~evict_merge);
     evict_merge_next = allocating_next ? '0 : evict_held_next & (~evict_held_next + 1'b1);
   end
@@ -2318,7 +2345,7 @@ module cold_unit import ct_pkg::*; #(
       move_clear <= sequencer_state != SEQUENCER_LATCH && sequencer_state != SEQUENCER_ACT
           && sequencer_state != SEQUENCER_ALLOCATE && sequencer_state != SEQUENCER_STAMP;
 
-    assign move_reserve = move_state == MOVE_RESERVE && room_five && move_clear;
+    assign move_reserve = move_state == MOVE_RESERVE && room_six && move_clear;
 
     always_ff @(posedge clk)
       if (reset) begin

@@ -381,6 +381,7 @@ module cold_unit_test import ct_pkg::*; #(
 
   sector_t newest [logic [SECTOR_NUMBER_BITS-1:0]];
   copy_t unwritten [$];
+  sector_t allocation_unwritten [logic [SECTOR_NUMBER_BITS-1:0]];
   int sdram_reads_since_fill [logic [SECTOR_NUMBER_BITS-1:0]];
   int copies [logic [SECTOR_NUMBER_BITS-1:0]];
   int superseded_answers = 0;
@@ -411,7 +412,16 @@ module cold_unit_test import ct_pkg::*; #(
   // a write of a sector with evictions still unwritten must carry the oldest
   // of them, and only the unit's own writes (tag, key and zero sectors) are
   // new data
+  // the allocation's hot sector is placed in the buffer before its fill, so
+  // it goes out ahead of every eviction of the new context
   function automatic void note_write(logic [SECTOR_NUMBER_BITS-1:0] number, sector_t data);
+    if (allocation_unwritten.exists(number)) begin
+      if (allocation_unwritten[number] != data)
+        fail($sformatf("sector %05h written with %h, allocation's hot sector %h unwritten", number, data,
+                       allocation_unwritten[number]));
+      allocation_unwritten.delete(number);
+      return;
+    end
     for (int index = 0; index < unwritten.size(); index++)
       if (unwritten[index].number == number) begin
         if (unwritten[index].data != data)
@@ -425,14 +435,16 @@ module cold_unit_test import ct_pkg::*; #(
 
   // a key is settled, allocated or refused only when no way of its newest tag
   // sector holds it with a hot sector carrying its high tag
-  function automatic void check_no_context(key_t key, string outcome);
+  // the allocation's own way is left out, since its hot and tag sectors are
+  // written ahead of the fill
+  function automatic void check_no_context(key_t key, string outcome, int own_way = -1);
     automatic logic [SET_BITS-1:0] set_index = key[14:0];
     automatic sector_t tag = newest.exists(tag_sector(set_index)) ? newest[tag_sector(set_index)] : '0;
     no_context_checked++;
     for (int way = 0; way < 4; way++) begin
       automatic logic [SECTOR_NUMBER_BITS-1:0] number = context_sector(set_index, 2'(way), 2'd0);
       automatic firewall_sector_t sector = firewall_sector_t'(newest.exists(number) ? newest[number] : '0);
-      if (tag[64 * way + 63] && tag[64 * way +: 63] == key[77:15] && sector.tag_high == key[104:78]
+      if (way != own_way && tag[64 * way + 63] && tag[64 * way +: 63] == key[77:15] && sector.tag_high == key[104:78]
           && sector.tag_vlan == key[116:105]) begin
         wrong_outcomes++;
         fail($sformatf("key %0d %s with its context in way %0d (sector %05h, %s reads since its last fill)",
@@ -453,7 +465,9 @@ module cold_unit_test import ct_pkg::*; #(
       fresh.tag_vlan = op.request.mkey[116:105];
       expected = sector_t'(fresh);
       source = "allocation";
-      check_no_context(op.request.mkey, "allocated");
+      check_no_context(op.request.mkey, "allocated", int'(op.fill_way));
+      if (!newest.exists(number) || newest[number] != expected) allocation_unwritten[number] = expected;
+      newest[number] = expected;
     end else if (sdram_reads_of(number) != 0) begin
       source = "sdram";
       sdram_fills++;
