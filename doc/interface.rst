@@ -915,10 +915,13 @@ FLUSH and AGE_POSITION.
      - abandoned, and the scan starts again at set 0. A way that AGED
        counted but whose tag write had not reached the SDRAM stays valid
        and is counted again when a later pass frees it
-   * - allocation whose tag sector was written but whose hot sector was not
-     - the way stays valid with its hot sector in state NONE until the
-       aging scan's first visit of its set, which frees it and counts it
-       in AGED (``restart_ways_aged``)
+   * - allocation whose tag sector was written but whose context was never
+       evicted
+     - the way stays valid with the allocation's hot sector in state NONE
+       until the aging scan's first visit of its set, which frees it and
+       counts it in AGED (``restart_ways_aged``). The allocation writes the
+       hot sector ahead of the tag sector, so a valid way never holds an
+       unwritten hot sector
 
 After the restart a connection sees the context that the SDRAM holds,
 which is its state at its last eviction or flush, or no context if it was

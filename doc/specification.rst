@@ -158,6 +158,16 @@ and any wait behind earlier frames of the same port.
    * - total
      - 7.46 us
 
+Traffic built so that several keys of one set share the low tag of the
+tag sector (section Keys that share a low tag of the cold-tier chapter)
+makes a miss read up to three more hot sectors in series, each about
+405 ns (208 ns of command, 85.3 ns of SDRAM access and 112 ns of return),
+so the worst service time of such a miss is about 2,005 ns. With two or
+more such misses ahead, (B + 2) x 2,005 ns exceeds the 7.79 us that remain,
+and a 1,518-byte frame of another connection on the same port may then get
+the deadline verdict. Random keys share a low tag with a chance of
+2\ :sup:`-63` per pair, so the bound above holds for them.
+
 The worst service time of one miss is 789 ns, from the cold unit's tag
 read command to the data of its hot sector read. The table below derives it
 from the cycle counts of the design, with SDRAM cycles of 8 ns and context
