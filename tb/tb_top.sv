@@ -763,7 +763,18 @@ module tb_top #(
 
   // restart while a hot sector is written back: wait for the WRITE command of
   // the next hot sector on the SDRAM pins, then raise the restart request the
-  // given number of SDRAM clock edges after it
+  // given number of SDRAM clock edges after it. An allocation's own hot
+  // sector, which holds nothing but the key's high tag, is passed over, since
+  // the model has no copy of it before the allocating commit
+  function automatic bit allocation_hot_sector(sector_number_t number);
+    sector_t data;
+    if (!buffer_newest.exists(number)) return 0;
+    data = buffer_newest[number];
+    data[26:0] = '0;
+    data[255:244] = '0;
+    return data == '0;
+  endfunction
+
   task automatic restart_in_write(int edges, longint duration);
     int writes, number, words[8];
     bit placed;
@@ -776,7 +787,7 @@ module tb_top #(
       if (u_sdram_model.writes != writes) begin
         writes = u_sdram_model.writes;
         number = u_sdram_model.last_write_sector;
-        if (number[19] == 1'b0 && number[1:0] == 2'd0) break;
+        if (number[19] == 1'b0 && number[1:0] == 2'd0 && !allocation_hot_sector(sector_number_t'(number))) break;
       end
       if ($realtime > limit) begin
         tb_error("no hot sector written back within 200 us, so the restart was not made");
