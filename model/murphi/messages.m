@@ -1,4 +1,4 @@
--- two ports, two keys on one hot index and one cold set, one hot entry, two ways
+-- two ports, two keys on one hot index, one cold set and one low tag, one hot entry, two ways
 
 const
   PORT_COUNT: 2;
@@ -22,6 +22,10 @@ const
   COVER_MOVES: false;
   COVER_RECORDS: false;
 
+  -- keys that share a low tag
+  COVER_SEARCH: false;
+  COVER_FREED_WAY: false;
+
   -- known faults, selected by run.sh
   WB_RELEASED_AT_ISSUE: 1;
   PARK_ENDS_AT_INSTALL: 2;
@@ -35,11 +39,14 @@ const
   RECORD_AFTER_TAG_WRITE: 10;
   SCAN_WITH_FULL_QUEUE: 11;
   FLUSH_BESIDE_MOVE: 12;
+  LOWEST_WAY_ONLY: 13;
+  NO_HOT_WRITE: 14;
   FAULT: 0;
 
 type
   Port: 0..PORT_COUNT-1;
   Key: 0..2;
+  LowTag: 0..1;
   Requested: 0..1;
   Way: 0..1;
   Seq: 0..BUDGET-1;
@@ -65,12 +72,18 @@ type
     total: Total;
   end;
 
+  -- the tag sector holds the low tag only, sector 0 carries the whole key
   TagWay: record
     valid: boolean;
-    key: Key;
+    low: LowTag;
   end;
 
   TagSector: array [Way] of TagWay;
+
+  OwnerWay: record
+    valid: boolean;
+    key: Key;
+  end;
 
   MissState: enum {M_IDLE, M_TAG_WAIT, M_TAG_READ, M_KEPT,
                    M_CONTEXT_READ, M_FILL, M_REPLAY};
@@ -78,6 +91,7 @@ type
   MissEntry: record
     state: MissState;
     kept: TagSector;
+    left: array [Way] of boolean;
     way: Way;
     fill: HotSector;
     fresh: boolean;
@@ -203,7 +217,12 @@ var
   context_exists: array [Key] of boolean;
   context_count: array [Key] of Count;
   context_stale: array [Key] of boolean;
-  logical_tag: TagSector;
+  logical_tag: array [Way] of OwnerWay;
+
+  -- a way freed by aging, taken by the other key, and searched by the freed key
+  freed_from: array [Way] of Key;
+  freed_taken: array [Way] of boolean;
+  freed_key_searched: boolean;
 
 -- queues
 
@@ -363,15 +382,18 @@ begin
   write_back_put(S_KEY, w, h, t);
 end;
 
--- room for the zero totals and the key sector of an allocation
+-- room for sector 0, the zero totals and, in the meter, the key sector of an allocation
 function write_back_room_for_allocation(w: Way): boolean;
-var needed: 0..2;
+var needed: 0..3;
 begin
   needed := 0;
+  if FAULT != NO_HOT_WRITE & !write_back_pending(S_HOT, w) then
+    needed := needed + 1;
+  end;
   if !write_back_pending(S_TOTALS, w) then
     needed := needed + 1;
   end;
-  if !write_back_pending(S_KEY, w) then
+  if METER & !write_back_pending(S_KEY, w) then
     needed := needed + 1;
   end;
   return write_back_length + write_back_reserved + needed <= WB_DEPTH;
@@ -420,9 +442,26 @@ begin
   miss[k].length := 0;
 end;
 
-function matching_way(k: Requested): boolean;
+function low_tag(k: Key): LowTag;
 begin
-  return exists w: Way do miss[k].kept[w].valid & miss[k].kept[w].key = k end;
+  if k = 2 then
+    return 1;
+  end;
+  return 0;
+end;
+
+-- valid ways of the kept tag sector with the key's low tag, not yet searched
+function searching(k: Requested): boolean;
+begin
+  return exists w: Way do miss[k].left[w] end;
+end;
+
+function next_way(k: Requested): Way;
+begin
+  if miss[k].left[0] then
+    return 0;
+  end;
+  return 1;
 end;
 
 function has_kept(s: MissState): boolean;
@@ -465,6 +504,7 @@ end;
 procedure update(r: Request; k: Key);
 begin
   assert hot.valid & hot.key = k "update without the hot entry";
+  assert context_exists[k] & hot.data.key = k "request evaluated on another context";
   answer(r, k);
   hot.data.count := hot.data.count + 1;
   hot.data.stale := false;
@@ -508,24 +548,14 @@ end;
 
 function allocation_ready(k: Requested): boolean;
 begin
-  if METER then
-    return hold = H_FREE & command_room()
-      & write_back_room_for_allocation(first_free_way(k));
-  end;
   return hold = H_FREE & command_room()
-    & write_back_room(S_TOTALS, first_free_way(k));
+    & write_back_room_for_allocation(first_free_way(k));
 end;
 
 function may_advance(k: Requested): boolean;
-var w: Way;
 begin
-  if matching_way(k) then
-    for v: Way do
-      if miss[k].kept[v].valid & miss[k].kept[v].key = k then
-        w := v;
-      end;
-    end;
-    return write_back_find(S_HOT, w) < WB_DEPTH | command_room();
+  if searching(k) then
+    return write_back_find(S_HOT, next_way(k)) < WB_DEPTH | command_room();
   end;
   if !miss[k].queue[0].allocate | miss[k].kept_stale
      | (forall v: Way do miss[k].kept[v].valid end) then
@@ -542,26 +572,16 @@ begin
   f := first_free_way(k);
   assert !context_exists[k] "allocation for a key that has a context";
   miss[k].way := f;
-  miss[k].kept[f].valid := true;
-  miss[k].kept[f].key := k;
-  undefine m;
-  m.kind := WRITE_TAG;
-  m.agent := BY_MISS;
-  m.index := k;
-  m.tag := miss[k].kept;
-  send(m);
-  hold := H_MISS_WRITE;
-  hold_key := k;
-  logical_tag := miss[k].kept;
+  miss[k].fill.key := k;
+  miss[k].fill.count := 0;
+  miss[k].fill.stale := false;
+  miss[k].fresh := true;
 
-  -- other kept results of the set are stale from here on
-  for j: Requested do
-    if j != k & has_kept(miss[j].state) & FAULT != NO_STALE_MARK then
-      miss[j].kept_stale := true;
-    end;
+  -- sector 0 and the zero totals go into the write-back buffer ahead of the tag sector,
+  -- behind any older write of a freed context
+  if FAULT != NO_HOT_WRITE then
+    write_back_hot(f, miss[k].fill);
   end;
-
-  -- the totals clear goes through the write-back buffer behind any older write
   t.key := k;
   t.total := 0;
   write_back_totals(f, t);
@@ -573,20 +593,70 @@ begin
     end;
     write_back_key(f, k);
   end;
+
+  miss[k].kept[f].valid := true;
+  miss[k].kept[f].low := low_tag(k);
+  undefine m;
+  m.kind := WRITE_TAG;
+  m.agent := BY_MISS;
+  m.index := k;
+  m.tag := miss[k].kept;
+  send(m);
+  hold := H_MISS_WRITE;
+  hold_key := k;
+  for v: Way do
+    if v = f then
+      logical_tag[v].valid := true;
+      logical_tag[v].key := k;
+    elsif !miss[k].kept[v].valid then
+      undefine logical_tag[v];
+      logical_tag[v].valid := false;
+    end;
+  end;
+  if COVER_FREED_WAY then
+    if !isundefined(freed_from[f]) then
+      freed_taken[f] := freed_from[f] != k;
+    end;
+  end;
+
+  -- other kept results of the set are stale from here on
+  for j: Requested do
+    if j != k & has_kept(miss[j].state) & FAULT != NO_STALE_MARK then
+      miss[j].kept_stale := true;
+    end;
+  end;
+
   context_exists[k] := true;
   context_count[k] := 0;
   context_stale[k] := false;
-  miss[k].fill.key := k;
-  miss[k].fill.count := 0;
-  miss[k].fill.stale := false;
-  miss[k].fresh := true;
   miss[k].state := M_FILL;
+end;
+
+-- sector 0 of a searched way: the key's own high tag ends the search
+procedure search_result(k: Requested; w: Way; h: HotSector);
+begin
+  miss[k].left[w] := false;
+  if h.key = k then
+    for v: Way do
+      miss[k].left[v] := false;
+    end;
+    miss[k].fill := h;
+    miss[k].fresh := false;
+    miss[k].state := M_FILL;
+  else
+    if FAULT = LOWEST_WAY_ONLY then
+      for v: Way do
+        miss[k].left[v] := false;
+      end;
+    end;
+    miss[k].state := M_KEPT;
+  end;
 end;
 
 -- the allocation itself is a later sequencer step, so other tag reads of the set may come between
 function wants_allocation(k: Requested): boolean;
 begin
-  return !matching_way(k) & miss[k].queue[0].allocate & !miss[k].kept_stale
+  return !searching(k) & miss[k].queue[0].allocate & !miss[k].kept_stale
     & (exists v: Way do !miss[k].kept[v].valid end);
 end;
 
@@ -595,18 +665,16 @@ var m: Message;
     w: Way;
 begin
   while miss[k].state = M_KEPT & may_advance(k) & !wants_allocation(k) do
-    if matching_way(k) then
-      for v: Way do
-        if miss[k].kept[v].valid & miss[k].kept[v].key = k then
-          w := v;
+    if searching(k) then
+      w := next_way(k);
+      miss[k].way := w;
+      if COVER_FREED_WAY then
+        if freed_taken[w] & freed_from[w] = k then
+          freed_key_searched := true;
         end;
       end;
-      miss[k].way := w;
       if write_back_find(S_HOT, w) < WB_DEPTH then
-        miss[k].fill := write_back[write_back_find(S_HOT, w)].hot;
-        assert miss[k].fill.key = k "fill carries another key";
-        miss[k].fresh := false;
-        miss[k].state := M_FILL;
+        search_result(k, w, write_back[write_back_find(S_HOT, w)].hot);
       else
         undefine m;
         m.kind := READ_HOT;
@@ -619,10 +687,12 @@ begin
     elsif miss[k].queue[0].allocate & miss[k].kept_stale then
       -- another key allocated in the set since the tag read
       undefine miss[k].kept;
+      undefine miss[k].left;
       miss[k].kept_stale := false;
       miss[k].state := M_TAG_WAIT;
     elsif !miss[k].queue[0].allocate | (forall v: Way do miss[k].kept[v].valid end) then
       -- no context for the head, or a full set: the kept result answers it
+      assert !context_exists[k] "request settled although its key has a context";
       answer(miss[k].queue[0], k);
       pop(k);
       if miss[k].length = 0 | FAULT = SETTLE_HEAD_ONLY then
@@ -665,6 +735,11 @@ begin
   host_draining := true;
   freed_way_taken := false;
   second_sum_after_refetch := false;
+  undefine freed_from;
+  for w: Way do
+    freed_taken[w] := false;
+  end;
+  freed_key_searched := false;
   flushing := false;
   timeouts := 0;
   flushes := 0;
@@ -686,16 +761,18 @@ end;
 startstate "no contexts"
 begin
   clear_common();
+  -- a cleared sdram holds no requested key's high tag
   for w: Way do
-    undefine sdram_tag[w].key;
+    undefine sdram_tag[w].low;
     sdram_tag[w].valid := false;
-    sdram_hot[w].key := 0;
+    undefine logical_tag[w].key;
+    logical_tag[w].valid := false;
+    sdram_hot[w].key := 2;
     sdram_hot[w].count := 0;
     sdram_hot[w].stale := true;
-    sdram_totals[w].key := 0;
+    sdram_totals[w].key := 2;
     sdram_totals[w].total := 0;
   end;
-  logical_tag := sdram_tag;
   for k: Key do
     context_exists[k] := false;
     context_count[k] := 0;
@@ -708,7 +785,9 @@ begin
   clear_common();
   for w: Way do
     sdram_tag[w].valid := true;
-    sdram_tag[w].key := w;
+    sdram_tag[w].low := low_tag(w);
+    logical_tag[w].valid := true;
+    logical_tag[w].key := w;
     sdram_hot[w].key := w;
     sdram_hot[w].count := 0;
     sdram_hot[w].stale := true;
@@ -719,7 +798,6 @@ begin
     end;
   end;
   sdram_totals[0].total := 1;
-  logical_tag := sdram_tag;
   hot.valid := true;
   hot.key := 0;
   hot.way := 0;
@@ -741,7 +819,9 @@ begin
   clear_common();
   for w: Way do
     sdram_tag[w].valid := true;
-    sdram_tag[w].key := w + 1;
+    sdram_tag[w].low := low_tag(w + 1);
+    logical_tag[w].valid := true;
+    logical_tag[w].key := w + 1;
     sdram_hot[w].key := w + 1;
     sdram_hot[w].count := 0;
     sdram_hot[w].stale := true;
@@ -751,7 +831,6 @@ begin
       sdram_key[w] := w + 1;
     end;
   end;
-  logical_tag := sdram_tag;
   for k: Key do
     context_exists[k] := k != 0;
     context_count[k] := 0;
@@ -1030,11 +1109,18 @@ ruleset w: Way do
   end;
 end;
 
+-- OP_AGE names the hot entry by its low tag and way
+function aging_finds_hot(): boolean;
+begin
+  return hot.valid & hot.way = aging.way & low_tag(hot.key) = aging.tag[aging.way].low;
+end;
+
 -- bank operation: expiry check and removal of the hot entry in one pass
 rule "bank checks expiry of the hot entry"
-  aging.state = G_CHECK & hot_holds(aging.key)
+  aging.state = G_CHECK & aging_finds_hot()
 ==>
 begin
+  assert hot.key = aging.key "aged way backs another key's hot entry";
   if move_blocks_aging() | !hot.data.stale then
     aging_done();
   else
@@ -1047,7 +1133,7 @@ begin
 end;
 
 rule "aging checks the write-back buffer"
-  aging.state = G_CHECK & !hot_holds(aging.key)
+  aging.state = G_CHECK & !aging_finds_hot()
   & write_back_find(S_HOT, aging.way) < WB_DEPTH
 ==>
 begin
@@ -1061,7 +1147,7 @@ begin
 end;
 
 rule "aging reads the hot sector"
-  aging.state = G_CHECK & !hot_holds(aging.key)
+  aging.state = G_CHECK & !aging_finds_hot()
   & write_back_find(S_HOT, aging.way) = WB_DEPTH & command_room()
 ==>
 var m: Message;
@@ -1137,14 +1223,19 @@ var m: Message;
 begin
   assert context_stale[aging.key] "aging frees a live context";
   aging.tag[aging.way].valid := false;
-  undefine aging.tag[aging.way].key;
+  undefine aging.tag[aging.way].low;
   undefine m;
   m.kind := WRITE_TAG;
   m.agent := BY_AGING;
   m.index := 0;
   m.tag := aging.tag;
   send(m);
-  logical_tag := aging.tag;
+  undefine logical_tag[aging.way];
+  logical_tag[aging.way].valid := false;
+  if COVER_FREED_WAY then
+    freed_from[aging.way] := aging.key;
+    freed_taken[aging.way] := false;
+  end;
   context_exists[aging.key] := false;
   context_count[aging.key] := 0;
   aging.state := G_TAG_WRITE;
@@ -1303,6 +1394,9 @@ begin
         error "tag data for a miss that did not read";
       end;
       miss[k].kept := m.tag;
+      for w: Way do
+        miss[k].left[w] := m.tag[w].valid & m.tag[w].low = low_tag(k);
+      end;
       miss[k].kept_stale := false;
       miss[k].state := M_KEPT;
       hold := H_FREE;
@@ -1314,7 +1408,9 @@ begin
       end;
       aging.tag := m.tag;
       if m.tag[aging.way].valid then
-        aging.key := m.tag[aging.way].key;
+        -- the owner is the model's own record, the scan knows only the low tag
+        assert logical_tag[aging.way].valid "tag sector differs from the owners";
+        aging.key := logical_tag[aging.way].key;
         aging.state := G_CHECK;
       else
         aging_done();
@@ -1329,10 +1425,8 @@ begin
       if miss[k].state != M_CONTEXT_READ | miss[k].way != m.way then
         error "hot sector for a miss that did not read";
       end;
-      assert m.hot.key = k "fill carries another key";
-      miss[k].fill := m.hot;
-      miss[k].fresh := false;
-      miss[k].state := M_FILL;
+      search_result(k, m.way, m.hot);
+      advance(k);
     elsif m.agent = BY_AGING then
       if aging.state != G_HOT_READ | aging.way != m.way then
         error "hot sector for aging that did not read";
@@ -1491,22 +1585,22 @@ rule "flush completes"
 begin
   assert forall w: Way do
     sdram_tag[w].valid = logical_tag[w].valid
-    & (sdram_tag[w].valid -> sdram_tag[w].key = logical_tag[w].key)
+    & (sdram_tag[w].valid -> sdram_tag[w].low = low_tag(logical_tag[w].key))
   end "tag sector differs after the flush";
   for k: Key do
     if context_exists[k] then
       for w: Way do
-        if sdram_tag[w].valid & sdram_tag[w].key = k then
+        if logical_tag[w].valid & logical_tag[w].key = k then
           assert sdram_hot[w].key = k "hot sector of another key after the flush";
           assert sdram_totals[w].key = k "totals sector of another key after the flush";
           assert sdram_hot[w].count + sdram_totals[w].total = context_count[k]
             "context count differs after the flush";
         end;
       end;
-      assert exists w: Way do sdram_tag[w].valid & sdram_tag[w].key = k end
+      assert exists w: Way do logical_tag[w].valid & logical_tag[w].key = k end
         "context lost by the flush";
     else
-      assert !exists w: Way do sdram_tag[w].valid & sdram_tag[w].key = k end
+      assert !exists w: Way do logical_tag[w].valid & logical_tag[w].key = k end
         "freed context still tagged after the flush";
     end;
   end;
@@ -1523,9 +1617,10 @@ invariant "hot entry backed by its own way"
     (context_exists[hot.key] & logical_tag[hot.way].valid
      & logical_tag[hot.way].key = hot.key);
 
+-- a searching miss reads other keys' ways, so only the fill is checked
 invariant "fetching miss backed by its own way"
   forall k: Requested do
-    (miss[k].state = M_CONTEXT_READ | miss[k].state = M_FILL) ->
+    miss[k].state = M_FILL ->
       (logical_tag[miss[k].way].valid & logical_tag[miss[k].way].key = k)
   end;
 
@@ -1661,3 +1756,17 @@ cover "record queue full, host stopped, a miss of the set goes on"
                     & exists k: Requested do
                         miss[k].state = M_KEPT | miss[k].state = M_CONTEXT_READ
                         | miss[k].state = M_FILL end);
+
+-- keys that share a low tag
+
+cover "both keys search the set at once"
+  !COVER_SEARCH | forall k: Requested do
+    miss[k].state = M_CONTEXT_READ | (miss[k].state = M_KEPT & searching(k)) end;
+
+cover "search passes the other key's way and finds its own"
+  !COVER_SEARCH | exists k: Requested do
+    miss[k].state = M_FILL & !miss[k].fresh & miss[k].way = 1
+    & miss[k].kept[0].valid & miss[k].kept[0].low = low_tag(k) end;
+
+cover "freed key searches its old way, taken by the other key"
+  !COVER_FREED_WAY | freed_key_searched;
