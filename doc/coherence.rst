@@ -374,6 +374,18 @@ Both models use two ports and two keys that share one entry and one set,
 with one hot entry and two ways. The message model adds a third connection
 that is never requested, so that a set can be full.
 
+In the message model the two keys also share a low tag. The tag sector
+holds the validity and the low tag of each way, sector 0 carries the key,
+and a miss reads sector 0 of each valid way with its low tag, lowest first,
+until one carries its key (cold-tier chapter, section Keys that share a low
+tag). The third connection has another low tag, so a search never reads
+its way. An allocation places sector 0 and the zero totals in the
+write-back buffer in the step that sends its tag write. The model's SDRAM
+serves its queue in any order, so a later search finds sector 0 through the
+buffer search and never depends on the buffer's issue order. A sector 0
+that no allocation has written holds the third connection's key, as a
+cleared SDRAM holds no requested key's high tag.
+
 The message model's meter configurations (``METER``) replace the per-way
 move state with the design of the meter chapter. The bank operation of a
 packet hands the hot count over to the bank's move register when the
@@ -397,11 +409,15 @@ operations to another entry lie between operations to the shared one.
    * - ownership
      - at most one way per key, a hot entry and every fetching miss backed
        by a valid way of its own key, a fill carrying the key it was read
-       for, a pending totals move backed by its way. In the meter
+       for, a pending totals move backed by its way, an aged way backing no
+       other key's hot entry. In the meter
        configurations also a record whose key sector and sector 2 belong to
        the aged key, and no move mark in a hot sector without its move
    * - data
-     - after a flush, each context's hot sector and totals in the SDRAM
+     - every request evaluated on its own key's context: an update only
+       while its key has a context and on a hot entry that carries the key,
+       a settle or table-full verdict only while its key has none. After a
+       flush, each context's hot sector and totals in the SDRAM
        equal the updates committed to it, freed contexts no longer tagged.
        In the meter configurations, in every state, the newest hot count
        plus the moves in the register and in progress plus the newest
@@ -420,7 +436,13 @@ operations to another entry lie between operations to the shared one.
        context was evicted and refetched, that second move summed from the
        buffer, a new key waiting in tag-ready during the record read, a
        freed way allocated by a new key, and a full queue with the host
-       stopped while a miss of the set goes on
+       stopped while a miss of the set goes on. In misses, both keys
+       searching the set at once and a search that passes the other key's
+       way and finds its own. In aging and aging-twice, a way freed by
+       aging, allocated by the other key and searched by the freed key
+
+The state counts below are from ``make model`` on commit 6abff58, with the
+message model of commit 5b1d427.
 
 .. list-table:: Configurations and results
    :header-rows: 1
@@ -433,37 +455,37 @@ operations to another entry lie between operations to the shared one.
    * - messages, misses
      - 2, 1
      - no aging, no move, queues of 4
-     - 226,495
+     - 1,549,265
      - pass
    * - messages, aging
      - 2, 1
      - one aging pass, one timeout, queues of 3, 2 and 3
-     - 2,186,024
+     - 6,586,320
      - pass
    * - messages, aging-twice
      - 1, 1
      - two aging passes, one move, one timeout
-     - 3,183,738
+     - 8,163,129
      - pass
    * - messages, totals
      - 1, 1
      - one aging pass, two moves, one timeout
-     - 2,884,526
+     - 5,868,386
      - pass
    * - messages, meter-moves
      - 2, 1
      - meter, no aging, two moves, queues of 3, 2 and 3
-     - 5,326,150
+     - 5,801,256
      - pass
    * - messages, meter-records
      - 1, 1
      - meter, two aging passes, no move, one timeout, record queue of 1
-     - 3,873,680
+     - 6,101,650
      - pass
    * - messages, meter-aging
      - 1, 0
      - meter, two aging passes, one move, one timeout, record queue of 1
-     - 322,242
+     - 657,310
      - pass
    * - pipeline, bank
      - 2, 2
@@ -518,6 +540,13 @@ kept as top-level test cases (``tests/cases/model_*.case``).
    * - ``flush_beside_move``: the flush ends with a move in the register
      - messages
      - data
+   * - ``lowest_way_only``: the search ends at the lowest way with the low
+       tag, and a high tag that differs leaves the key with no way
+     - messages
+     - data
+   * - ``no_hot_write``: the allocation writes no sector 0
+     - messages
+     - ownership
    * - ``record_after_tag_write``: record reads after the aging tag write
      - messages
      - data
@@ -556,6 +585,9 @@ kept as top-level test cases (``tests/cases/model_*.case``).
 Left out of the models
 ----------------------
 
+* Two ways, so a search reads at most two hot sectors. Four keys on one
+  low tag, and a fifth one that finds their set full, are left to the
+  top-level cases.
 * One bank, one shared entry and one set. A third key on the shared entry
   but in another set, whose fill could evict a key of a set that aging
   holds, is not modelled. The rule that the aging buffer search follows

@@ -2,7 +2,74 @@
 
 Both Murphi models of the coherence chapter are run by `model/murphi/run.sh` with rumur v2025.02.02 (Debian), the verifier compiled with `cc -O2 -mcx16` and run on two threads. Build output goes to `/var/cache/elkton-ct/model/`. A fault is put back with `FAULT=name model/murphi/run.sh`.
 
-## Final runs
+## Keys that share a low tag
+
+The message model now gives its two requested keys one low tag. The tag sector holds the validity and the low tag of each way, sector 0 carries the key, and a miss reads sector 0 of each valid way with its low tag, lowest first, until one carries its key. An allocation places sector 0 and the zero totals in the write-back buffer in the step that sends its tag write. The third connection keeps another low tag. Two checks were added to the update and the settle: a request is evaluated only on a hot entry that carries its key while the key has a context, and it is settled or refused for a full set only while its key has none. The model is that of commit 5b1d427, and the figures below are from `make model BUILD=/var/cache/elkton-ct/hb-murphi` on commit 6abff58, which took 16 min 7 s. The machine was shared, with a load average near 40 on 15 cores during the run.
+
+| Model, configuration | States before | States now | Time now | Result |
+|---|---|---|---|---|
+| messages, misses | 226,495 | 1,549,265 | 33 s | pass |
+| messages, aging | 2,186,024 | 6,586,320 | 157 s | pass |
+| messages, aging-twice | 3,183,738 | 8,163,129 | 149 s | pass |
+| messages, totals | 2,884,526 | 5,868,386 | 93 s | pass |
+| messages, meter-moves | 5,326,150 | 5,801,256 | 193 s | pass |
+| messages, meter-records | 3,873,680 | 6,101,650 | 171 s | pass |
+| messages, meter-aging | 322,242 | 657,310 | 11 s | pass |
+| pipeline, bank | 403,262 | 403,262 | 17 s | pass |
+| pipeline, bank-long (no liveness) | 3,718,717 | 3,718,717 | 33 s | pass |
+
+No configuration was cut down. The counts grew because every miss of a key with a way now takes one or two more steps, and because the start state with no contexts holds the third connection's key in both hot sectors instead of key 0's. Three new cover properties are reached. In misses both keys search the set at once (hit 1,160 times) and a search passes the other key's way and finds its own (hit 14,930 times). In aging and aging-twice a way freed by aging is allocated by the other key and then searched by the freed key (hit 62,338 and 493,734 times).
+
+### Counterexamples
+
+`FAULT=lowest_way_only model/murphi/run.sh` ends the search at the lowest way with the low tag. Every message configuration fails on the settle check (misses after 867 states):
+
+```
+messages  misses              867 states     0s  FAIL assertion: request settled although its key has a context
+messages  meter-aging         280 states     0s  FAIL assertion: request settled although its key has a context
+```
+
+The trace starts with key 0 hot and dirty in way 0 and key 1 in way 1. A request of key 1 misses and reads the tag sector, in which both ways carry its low tag. It reads sector 0 of way 0, which carries key 0, and the search stops there, so the request is settled as if key 1 had no context while way 1 holds it.
+
+`FAULT=no_hot_write model/murphi/run.sh` leaves sector 0 out of the allocation. It passes misses and meter-moves, which have no aging, so that sector 0 of a fresh way holds a cleared sector until the new context's first eviction. It also passes meter-aging, which has a single request, while the counterexample needs one key to allocate and the other to return. The other four configurations fail on ownership:
+
+```
+messages  misses           241295 states     4s  pass
+messages  aging            769673 states     7s  FAIL invariant "fetching miss backed by its own way" failed
+messages  aging-twice      314449 states     3s  FAIL invariant "fetching miss backed by its own way" failed
+messages  totals           221202 states     2s  FAIL invariant "fetching miss backed by its own way" failed
+messages  meter-moves     5759392 states   170s  pass
+messages  meter-records     567575 states     9s  FAIL invariant "fetching miss backed by its own way" failed
+messages  meter-aging      323130 states     6s  pass
+```
+
+The trace starts from the full set (way 0 key 1, way 1 the third connection, both idle past their timeout). A request of key 0 that may allocate and one of key 1 both miss and wait in tag-ready. The scan takes the set, reads sector 0 of way 0, finds key 1 expired and frees way 0. Key 0 reads the tag sector and allocates way 0, writing its tag sector but not sector 0. Key 1 then reads the tag sector, finds way 0 with its low tag, reads sector 0, which still holds key 1's freed context, and takes way 0 as its own while key 0 owns it.
+
+The twelve earlier faults of the message model were run again on the new model, each only in the configuration of its first failure in the table of faults below, and each still fails on the same property, within 1 s. The pipeline faults were not run again, because the pipeline model did not change.
+
+### Cases
+
+Each counterexample is a top-level case on the pair of `vlan_tag_bits_pair` (k100 and k3, mixed keys equal in bits 104:0). No key generator was written. `CASES="model_search_past_other_way model_freed_way_other_key" BUILD_DIR=/var/cache/elkton-ct/hb-murphi tests/run_tests.sh` (with `TEST_JOBS=1`) gave 59 passed, 0 failed.
+
+| Case | Model fault | What it does | Time |
+|---|---|---|---|
+| model_search_past_other_way | lowest_way_only | k100 in way 0, k3 in way 1, k3 misses with k100's sector in way 0, then both miss at once behind a third connection on the hot entry (miss table peak 2) | 9 s |
+| model_freed_way_other_key | no_hot_write | k100 takes way 0 and is flushed, the scan frees it, k3 allocates way 0, and k100's ack misses while k3 is still hot | 48 s |
+
+Each case was also run once on a copy of the RTL with its fault planted in `rtl/ctx/cold_unit.sv`, built outside the checkout. With the search's ways left cleared after the first way, model_search_past_other_way fails at the first miss of k3 (design verdict reason 5, reference 0) and later with table-full verdicts. With the first allocation step writing sector 2 instead of sector 0, model_freed_way_other_key gives the same verdicts as the reference and fails the flush compare:
+
+```
+ERROR model_freed_way_other_key: set 5e12 way 0 sector 0 beat 0: SDRAM a6093c96, model 26093c96
+model_freed_way_other_key: image compare 170 sectors, 3 differ, 0 of them only by a creation time one second early
+```
+
+### Open
+
+The model has two ways, so four keys on one low tag and a fifth key that finds their set full are checked only by top-level cases. The meter configurations do not turn on the new cover properties, and the meter image has no case of either counterexample. The pipeline model is unchanged, since it has no tag sector. The times above were taken on a loaded machine, with a scratch testbench build beside the run during its first half.
+
+## Runs with whole-key tags
+
+The figures in this section and the sections below were taken before the low-tag search.
 
 All nine configurations pass. Each run has a limit of 300 s. `make model` took 10 min 18 s in all, about a third of it compiling the generated C.
 
@@ -115,6 +182,8 @@ Every fault fails at least one configuration. A fault that passes a configuratio
 | flush_beside_move | messages | meter-moves, "context count differs after the flush" | data |
 | record_after_tag_write | messages | meter-records and meter-aging, "record carries other totals than its flow's" | data |
 | scan_with_full_queue | messages | meter-records and meter-aging, deadlock | deadlock |
+| lowest_way_only | messages | misses, "request settled although its key has a context" | data |
+| no_hot_write | messages | aging, aging-twice, totals and meter-records, "fetching miss backed by its own way" | ownership |
 | write_stage_unchecked | pipeline | bank, "update lost or applied twice" | data |
 | short_history | pipeline | bank, "update lost or applied twice" | data |
 | short_interlock | pipeline | bank, "update lost or applied twice" | data |
