@@ -69,7 +69,7 @@ The model has two ways, so four keys on one low tag and a fifth key that finds t
 
 ## Runs with whole-key tags
 
-The figures in this section and the sections below were taken before the low-tag search.
+The figures of this section were taken with whole-key tags, before the low-tag search.
 
 All nine configurations pass. Each run has a limit of 300 s. `make model` took 10 min 18 s in all, about a third of it compiling the generated C.
 
