@@ -731,7 +731,8 @@ allocate when the four ways hold other keys gets the table-full verdict.
 A way freed by the scan and allocated by another key never brings back the
 freed key's context. The outcome of each case equals the reference model's.
 ``vlan_tag_bits_pair``, ``low_tag_pair_vlan``, ``low_tag_pair_high``,
-``low_tag_four_keys``, ``low_tag_freed_way`` and their meter cases show
+``low_tag_four_keys``, ``low_tag_freed_way``, their meter cases,
+``model_search_past_other_way`` and ``model_freed_way_other_key`` show
 this.
 
 Write-back and refetch of one sector
