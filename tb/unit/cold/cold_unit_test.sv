@@ -10,6 +10,8 @@ module cold_unit_test import ct_pkg::*; #(
 
   localparam int BANK_LATENCY = 5;
   localparam int KEY_COUNT = 24;
+  localparam int PAIR_KEYS = 14;
+  localparam int ALL_KEYS = KEY_COUNT + PAIR_KEYS;
 
   logic clk = 0;
   logic reset = 1;
@@ -84,15 +86,16 @@ module cold_unit_test import ct_pkg::*; #(
   );
 
   int errors = 0;
+  int errors_shown = 19;
   function automatic void fail(string message);
     errors++;
-    if (errors < 20) $display("ERROR %0t: %s", $time, message);
+    if (errors <= errors_shown) $display("ERROR %0t: %s", $time, message);
   endfunction
 
   // ------------------------------------------------------------------
   // keys: a few hot indices and sets shared by several keys
 
-  key_t keys [KEY_COUNT];
+  key_t keys [ALL_KEYS];
   int key_of [key_t];
 
   function automatic key_t make_key(int index);
@@ -146,7 +149,7 @@ module cold_unit_test import ct_pkg::*; #(
 
   commit_t commits [$];
   int outcome_count [4][256];
-  int hits_of [KEY_COUNT];
+  int hits_of [ALL_KEYS];
   int policy_count [16];
 
   function automatic bit request_allocates(request_t request);
@@ -205,6 +208,8 @@ module cold_unit_test import ct_pkg::*; #(
         end
       end
       OP_SETTLE: begin
+        pending_miss.delete(op.request.mkey);
+        settles_of[key_of[op.request.mkey]]++;
         check_no_context(op.request.mkey, "settled");
         commits.push_back('{key_of[op.request.mkey], op.request.port,
                             full_number[op.request.port][op.request.sequence_number], 1});
@@ -218,7 +223,8 @@ module cold_unit_test import ct_pkg::*; #(
           result.eviction.way = entry.way;
           result.eviction.sector = entry.sector;
         end
-        if (entry.valid && entry.tag_mid == op.request.mkey[77:12]) begin
+        if (entry.valid && entry.tag_mid == op.request.mkey[77:12]
+            && high_tag(entry.sector) == op.request.mkey[116:78]) begin
           $error("fill over its own key %0d", key_of[op.request.mkey]);
           errors++;
         end
@@ -391,6 +397,94 @@ module cold_unit_test import ct_pkg::*; #(
   int wrong_fills = 0;
   int wrong_outcomes = 0;
 
+  // keys that share a low tag
+  sector_t zero_written [logic [SECTOR_NUMBER_BITS-1:0]];
+  bit pending_miss [key_t];
+  int tag_writes_checked = 0;
+  int allocations_ordered = 0;
+  int shared_tag_writes = 0;
+  int pair_fills = 0;
+  int searches_past_first = 0;
+  int racing_evictions = 0;
+  int misses_together = 0;
+  int full_refusals = 0;
+
+  function automatic logic [38:0] high_tag(sector_t data);
+    return {data[255:244], data[26:0]};
+  endfunction
+
+  function automatic sector_t cleared_sector(key_t key);
+    automatic sector_t result = '0;
+    result[255:244] = key[116:105];
+    result[26:0] = key[104:78];
+    return result;
+  endfunction
+
+  function automatic sector_t newest_tag(logic [SET_BITS-1:0] set_index);
+    return newest.exists(tag_sector(set_index)) ? newest[tag_sector(set_index)] : '0;
+  endfunction
+
+  function automatic sector_t newest_sector(logic [SECTOR_NUMBER_BITS-1:0] number);
+    return newest.exists(number) ? newest[number] : '0;
+  endfunction
+
+  // valid ways of a set below the given one that hold the key's low tag
+  function automatic int low_tag_ways_below(key_t key, int limit);
+    automatic sector_t tag = newest_tag(key[14:0]);
+    automatic int count = 0;
+    for (int way = 0; way < limit; way++)
+      if (tag[64 * way + 63] && tag[64 * way +: 63] == key[77:15]) count++;
+    return count;
+  endfunction
+
+  // an eviction of the sector by a key with another high tag, not yet written
+  function automatic bit other_unwritten(logic [SECTOR_NUMBER_BITS-1:0] number, logic [38:0] tag_high);
+    foreach (unwritten[index])
+      if (unwritten[index].number == number && high_tag(unwritten[index].data) != tag_high) return 1;
+    return 0;
+  endfunction
+
+  // checked as the sdram takes a tag sector. A way that turns valid must
+  // have had its cleared sector 0 written since the set's last tag write, no
+  // two valid ways may hold one key, and the set's hot context keeps its way
+  function automatic void check_tag_write(logic [SET_BITS-1:0] set_index, sector_t data);
+    automatic sector_t earlier = newest_tag(set_index);
+    automatic key_t held [4];
+    automatic hot_t entry = hot[int'(set_index[1:0])][int'(set_index[11:2])];
+    automatic bit shared = 0;
+    tag_writes_checked++;
+    for (int way = 0; way < 4; way++) begin
+      automatic logic [SECTOR_NUMBER_BITS-1:0] number = context_sector(set_index, 2'(way), 2'd0);
+      if (!data[64 * way + 63]) continue;
+      if (!earlier[64 * way + 63] || earlier[64 * way +: 63] != data[64 * way +: 63]) begin
+        if (!zero_written.exists(number))
+          fail($sformatf("tag sector of set %04h makes way %0d valid with no sector 0 written before it",
+                         set_index, way));
+        else if (zero_written[number] != cleared_sector({high_tag(zero_written[number]), data[64 * way +: 63],
+                                                         set_index}))
+          fail($sformatf("tag sector of set %04h makes way %0d valid over sector 0 %h", set_index, way,
+                         zero_written[number]));
+        else allocations_ordered++;
+        if (zero_written.exists(number) && other_unwritten(number, high_tag(zero_written[number])))
+          fail($sformatf("tag sector of set %04h makes way %0d valid with an older eviction unwritten", set_index,
+                         way));
+      end
+      held[way] = {high_tag(newest_sector(number)), data[64 * way +: 63], set_index};
+      for (int other = 0; other < way; other++)
+        if (data[64 * other + 63] && data[64 * other +: 63] == data[64 * way +: 63]) begin
+          shared = 1;
+          if (held[other] == held[way])
+            fail($sformatf("tag sector of set %04h holds key %h in ways %0d and %0d", set_index, held[way], other,
+                           way));
+        end
+    end
+    shared_tag_writes += int'(shared);
+    if (entry.valid && entry.tag_mid[2:0] == set_index[14:12]
+        && (!data[64 * entry.way + 63] || data[64 * entry.way +: 63] != entry.tag_mid[65:3]))
+      fail($sformatf("tag sector of set %04h drops way %0d while its context is hot", set_index, entry.way));
+    for (int way = 0; way < 4; way++) zero_written.delete(context_sector(set_index, 2'(way), 2'd0));
+  endfunction
+
   function automatic int copies_of(logic [SECTOR_NUMBER_BITS-1:0] number);
     return copies.exists(number) ? copies[number] : 0;
   endfunction
@@ -409,16 +503,31 @@ module cold_unit_test import ct_pkg::*; #(
         copies[number] = copies_of(number) + 1;
       end
 
+  // misses of keys with one low tag in flight together
+  always @(posedge clk)
+    for (int bank = 0; bank < 4; bank++)
+      if (!reset && bank_miss_valid[bank]) begin
+        automatic key_t key = bank_miss[bank].mkey;
+        automatic bit together = 0;
+        foreach (pending_miss[other]) if (other != key && other[77:0] == key[77:0]) together = 1;
+        misses_together += int'(together);
+        pending_miss[key] = 1;
+      end
+
   // a write of a sector with evictions still unwritten must carry the oldest
   // of them, and only the unit's own writes (tag, key and zero sectors) are
   // new data
   // the allocation's hot sector is placed in the buffer before its fill, so
   // it goes out ahead of every eviction of the new context
   function automatic void note_write(logic [SECTOR_NUMBER_BITS-1:0] number, sector_t data);
+    if (number[SECTOR_NUMBER_BITS-1]) check_tag_write(number[SET_BITS-1:0], data);
+    else if (number[1:0] == 2'd0) zero_written[number] = data;
     if (allocation_unwritten.exists(number)) begin
       if (allocation_unwritten[number] != data)
         fail($sformatf("sector %05h written with %h, allocation's hot sector %h unwritten", number, data,
                        allocation_unwritten[number]));
+      if (other_unwritten(number, high_tag(data)))
+        fail($sformatf("allocation's hot sector %05h written ahead of another key's eviction", number));
       allocation_unwritten.delete(number);
       return;
     end
@@ -435,8 +544,8 @@ module cold_unit_test import ct_pkg::*; #(
 
   // a key is settled, allocated or refused only when no way of its newest tag
   // sector holds it with a hot sector carrying its high tag
-  // the allocation's own way is left out, since its hot and tag sectors are
-  // written ahead of the fill
+  // the allocation's own way is left out while it holds the cleared sector,
+  // since its hot and tag sectors are written ahead of the fill
   function automatic void check_no_context(key_t key, string outcome, int own_way = -1);
     automatic logic [SET_BITS-1:0] set_index = key[14:0];
     automatic sector_t tag = newest.exists(tag_sector(set_index)) ? newest[tag_sector(set_index)] : '0;
@@ -444,8 +553,9 @@ module cold_unit_test import ct_pkg::*; #(
     for (int way = 0; way < 4; way++) begin
       automatic logic [SECTOR_NUMBER_BITS-1:0] number = context_sector(set_index, 2'(way), 2'd0);
       automatic firewall_sector_t sector = firewall_sector_t'(newest.exists(number) ? newest[number] : '0);
-      if (way != own_way && tag[64 * way + 63] && tag[64 * way +: 63] == key[77:15] && sector.tag_high == key[104:78]
-          && sector.tag_vlan == key[116:105]) begin
+      if ((way != own_way || sector_t'(sector) != cleared_sector(key)) && tag[64 * way + 63]
+          && tag[64 * way +: 63] == key[77:15] && sector.tag_high == key[104:78] && sector.tag_vlan == key[116:105])
+      begin
         wrong_outcomes++;
         fail($sformatf("key %0d %s with its context in way %0d (sector %05h, %s reads since its last fill)",
                        key_of[key], outcome, way, number, sdram_reads_of(number) != 0 ? "sdram" : "no sdram"));
@@ -460,12 +570,19 @@ module cold_unit_test import ct_pkg::*; #(
     automatic firewall_sector_t fresh = '0;
     automatic sector_t expected = newest.exists(number) ? newest[number] : '0;
     automatic string source = "write-back buffer";
+    automatic key_t key = op.request.mkey;
+    automatic sector_t tag = newest_tag(key[14:0]);
+    automatic bit way_held = tag[64 * op.fill_way + 63] && tag[64 * op.fill_way +: 63] == key[77:15];
+    pending_miss.delete(key);
     if (op.fill_dirty) begin
       fresh.tag_high = op.request.mkey[104:78];
       fresh.tag_vlan = op.request.mkey[116:105];
       expected = sector_t'(fresh);
       source = "allocation";
       check_no_context(op.request.mkey, "allocated", int'(op.fill_way));
+      if (tag[64 * op.fill_way + 63] && (!way_held || newest_sector(number) != expected))
+        fail($sformatf("key %0d allocated way %0d of set %04h, which holds another context", key_of[key],
+                       op.fill_way, key[14:0]));
       if (!newest.exists(number) || newest[number] != expected) allocation_unwritten[number] = expected;
       newest[number] = expected;
     end else if (sdram_reads_of(number) != 0) begin
@@ -474,6 +591,24 @@ module cold_unit_test import ct_pkg::*; #(
     end else begin
       buffer_fills++;
       if (copies_of(number) > 1) superseded_answers++;
+    end
+    if (!op.fill_dirty) begin
+      if (high_tag(op.fill_sector) != key[116:78])
+        fail($sformatf("key %0d filled from way %0d of set %04h with the context of high tag %h", key_of[key],
+                       op.fill_way, key[14:0], high_tag(op.fill_sector)));
+      if (!way_held)
+        fail($sformatf("key %0d filled from way %0d of set %04h, which its tag sector does not hold", key_of[key],
+                       op.fill_way, key[14:0]));
+      if (low_tag_ways_below(key, 4) > 1) begin
+        pair_fills++;
+        if (low_tag_ways_below(key, int'(op.fill_way)) != 0) searches_past_first++;
+        for (int way = 0; way < 4; way++)
+          if (way != int'(op.fill_way) && tag[64 * way + 63] && tag[64 * way +: 63] == key[77:15]
+              && copies_of(context_sector(key[14:0], 2'(way), 2'd0)) != 0) begin
+            racing_evictions++;
+            break;
+          end
+      end
     end
     sdram_reads_since_fill[number] = 0;
     if (op.fill_sector != expected) begin
@@ -490,7 +625,14 @@ module cold_unit_test import ct_pkg::*; #(
     verdict_ready <= $urandom_range(3) != 0;
     if (verdict_valid && verdict_ready) begin
       policy_count[verdict.reason]++;
-      if (verdict.reason == REASON_POLICY_TABLE_FULL) check_no_context(verdict_request.mkey, "refused for a full set");
+      pending_miss.delete(verdict_request.mkey);
+      if (verdict.reason == REASON_POLICY_TABLE_FULL) begin
+        automatic sector_t tag = newest_tag(verdict_request.mkey[14:0]);
+        check_no_context(verdict_request.mkey, "refused for a full set");
+        if (!(tag[63] && tag[127] && tag[191] && tag[255]))
+          fail($sformatf("key %0d refused for a full set with tag sector %h", key_of[verdict_request.mkey], tag));
+        if (low_tag_ways_below(verdict_request.mkey, 4) == 4) full_refusals++;
+      end
       note_outcome(verdict_request);
       if (verdict.port != verdict_request.port || verdict.sequence_number != verdict_request.sequence_number)
         fail("policy verdict does not match its request");
@@ -502,9 +644,9 @@ module cold_unit_test import ct_pkg::*; #(
 
   int sent [4];
   int full_number [4][256];
-  int key_requests [KEY_COUNT];
-  int initial_count [KEY_COUNT];
-  bit preloaded [KEY_COUNT];
+  int key_requests [ALL_KEYS];
+  int initial_count [ALL_KEYS];
+  bit preloaded [ALL_KEYS];
 
   task automatic send(int key, int port, logic [7:0] flags);
     request_t request;
@@ -584,8 +726,8 @@ module cold_unit_test import ct_pkg::*; #(
 
   // per key and port, commits follow arrival order
   task automatic check_order();
-    int last [KEY_COUNT][4];
-    for (int key = 0; key < KEY_COUNT; key++) for (int port = 0; port < 4; port++) last[key][port] = -1;
+    int last [ALL_KEYS][4];
+    for (int key = 0; key < ALL_KEYS; key++) for (int port = 0; port < 4; port++) last[key][port] = -1;
     foreach (commits[index]) begin
       automatic commit_t c = commits[index];
       if (c.sequence_number <= last[c.key][c.port])
@@ -595,18 +737,29 @@ module cold_unit_test import ct_pkg::*; #(
     end
   endtask
 
-  // after a flush every context holds every update, in exactly one way
-  task automatic check_image();
-    for (int key = 0; key < KEY_COUNT; key++) begin
+  // after a flush every context holds every update, in exactly one way; a
+  // way of another key with the same low tag is told apart by its hot sector
+  task automatic check_image(int first = 0, int last = KEY_COUNT - 1);
+    for (int key = first; key <= last; key++) begin
       automatic logic [14:0] set_index = keys[key][14:0];
       automatic sector_t tag = image.exists(tag_sector(set_index)) ? image[tag_sector(set_index)] : '0;
       automatic int found = 0;
+      automatic int low_found = 0;
       automatic int way_found = 0;
-      for (int way = 0; way < 4; way++)
+      automatic bit shared = 0;
+      for (int other = 0; other < ALL_KEYS; other++)
+        if (keys[other][77:0] == keys[key][77:0] && keys[other] != keys[key]) shared = 1;
+      for (int way = 0; way < 4; way++) begin
+        automatic logic [SECTOR_NUMBER_BITS-1:0] number = context_sector(set_index, 2'(way), 2'd0);
         if (tag[64 * way + 63] && tag[64 * way +: 63] == keys[key][77:15]) begin
-          found++;
-          way_found = way;
+          low_found++;
+          if (high_tag(image.exists(number) ? image[number] : '0) == keys[key][116:78]) begin
+            found++;
+            way_found = way;
+          end
         end
+      end
+      if (!shared && low_found != found) fail($sformatf("key %0d hot sector carries another tag", key));
       if (found > 1) fail($sformatf("key %0d in %0d ways", key, found));
       if (found == 0 && (hits_of[key] != 0 || preloaded[key]))
         fail($sformatf("key %0d has %0d hits and no way", key, hits_of[key]));
@@ -614,7 +767,6 @@ module cold_unit_test import ct_pkg::*; #(
         automatic firewall_sector_t sector = firewall_sector_t'(image[context_sector(set_index, 2'(way_found), 2'd0)]);
         automatic sector_t key_data = image.exists(context_sector(set_index, 2'(way_found), 2'd1))
             ? image[context_sector(set_index, 2'(way_found), 2'd1)] : '0;
-        if (sector.tag_high != keys[key][104:78] || sector.tag_vlan != keys[key][116:105]) fail($sformatf("key %0d hot sector carries another tag", key));
         if (int'(sector.side0.end_seq) != initial_count[key] + hits_of[key])
           fail($sformatf("key %0d count %0d, expected %0d + %0d hits", key, sector.side0.end_seq,
                          initial_count[key], hits_of[key]));
@@ -885,6 +1037,189 @@ module cold_unit_test import ct_pkg::*; #(
     newest[context_sector(set_index, 2'(way), 2'd0)] = sector;
   endfunction
 
+  // ------------------------------------------------------------------
+  // keys that share mkey[77:0]
+
+  int settles_of [ALL_KEYS];
+
+  function automatic void name_key(int slot, key_t key);
+    keys[slot] = key;
+    key_of[key] = slot;
+  endfunction
+
+  function automatic key_t random_key(logic [14:0] set_index);
+    automatic key_t key = {$urandom, $urandom, $urandom, $urandom};
+    key[14:0] = set_index;
+    return key;
+  endfunction
+
+  // counters of one phase, taken as differences
+  typedef struct {
+    int fills;
+    int past_first;
+    int racing;
+    int together;
+    int ordered;
+    int shared;
+    int refusals;
+  } pair_counts_t;
+
+  function automatic pair_counts_t pair_counts();
+    return '{pair_fills, searches_past_first, racing_evictions, misses_together, allocations_ordered,
+             shared_tag_writes, full_refusals};
+  endfunction
+
+  function automatic pair_counts_t pair_delta(pair_counts_t start);
+    automatic pair_counts_t now = pair_counts();
+    return '{now.fills - start.fills, now.past_first - start.past_first, now.racing - start.racing,
+             now.together - start.together, now.ordered - start.ordered, now.shared - start.shared,
+             now.refusals - start.refusals};
+  endfunction
+
+  function automatic void report_pairs(string phase, pair_counts_t counted, bit refusals_expected);
+    $write("%s: %0d fills beside another key of the low tag, %0d searches past the first way, ", phase,
+           counted.fills, counted.past_first);
+    $write("%0d with another key's eviction still unwritten, %0d misses in flight together, ", counted.racing,
+           counted.together);
+    $display("%0d allocations with sector 0 ahead of the tag sector, %0d tag writes with a shared low tag, %0d refusals of a fifth key",
+             counted.ordered, counted.shared, counted.refusals);
+    if (counted.fills == 0 || counted.past_first == 0 || counted.racing == 0 || counted.together == 0
+        || counted.ordered == 0 || counted.shared == 0 || (counted.refusals == 0) == refusals_expected)
+      fail($sformatf("%s: a count is zero", phase));
+  endfunction
+
+  // lookups of the keys in random order, often two keys back to back;
+  // writes are held for every other block of ten, so a search reads the
+  // other keys' evictions from the buffer. A neighbour of another set on
+  // the same hot entry evicts them all, so both keys of a pair can miss
+  task automatic pair_traffic(int first, int count, int lookups, int neighbour = -1);
+    for (int index = 0; index < lookups; index++) begin
+      automatic int pick = $urandom_range(count - 1);
+      if (index % 10 == 0) hold_writes = index % 20 == 0;
+      if (neighbour >= 0 && $urandom_range(3) == 0) send(neighbour, $urandom_range(3), 8'h10);
+      send(first + pick, $urandom_range(3), 8'h10);
+      if ($urandom_range(1) == 0)
+        send(first + (pick + 1 + $urandom_range(count - 2)) % count, $urandom_range(3), 8'h10);
+      repeat ($urandom_range(80)) @(posedge clk);
+    end
+    hold_writes = 0;
+    wait_idle(40000);
+  endtask
+
+  // two keys of one set that differ only in the vlan bits or only in
+  // mkey[104:78]; both open together, so the second allocation reads the
+  // tag sector again and searches the first key's way
+  task automatic pair_phase(string phase, int first, logic [14:0] set_index, bit vlan);
+    automatic pair_counts_t start = pair_counts();
+    automatic key_t twin;
+    name_key(first, random_key(set_index));
+    twin = keys[first];
+    if (vlan) twin[116:105] = ~twin[116:105];
+    else twin[104:78] = twin[104:78] ^ 27'($urandom_range(1, 2 ** 20));
+    name_key(first + 1, twin);
+    twin[14:12] = ~twin[14:12];
+    name_key(first + 2, twin);
+
+    send(first, 0, 8'h02);
+    send(first + 1, 1, 8'h02);
+    send(first + 2, 2, 8'h02);
+    wait_idle(20000);
+
+    pair_traffic(first, 2, 60, first + 2);
+
+    // a syn of the second key after the neighbour took the hot entry must
+    // find its way, not open a second one
+    send(first + 2, 0, 8'h10);
+    send(first + 1, 3, 8'h02);
+    wait_idle(20000);
+    flush();
+    check_image(first, first + 2);
+    if (hits_of[first] == 0 || hits_of[first + 1] == 0) fail($sformatf("%s: a key has no hits", phase));
+    report_pairs(phase, pair_delta(start), 0);
+  endtask
+
+  // four keys of one low tag take the four ways, and a fifth is refused
+  task automatic four_keys_phase(int first, logic [14:0] set_index);
+    automatic pair_counts_t start = pair_counts();
+    automatic int refused = policy_count[REASON_POLICY_TABLE_FULL];
+    name_key(first, random_key(set_index));
+    for (int index = 1; index < 5; index++) begin
+      automatic key_t other = keys[first];
+      if (index != 2) other[104:78] = 27'({$urandom} + 1);
+      if (index >= 2) other[116:105] = 12'(index * 1000 + 7);
+      name_key(first + index, other);
+    end
+
+    for (int index = 0; index < 4; index++) send(first + index, index, 8'h02);
+    wait_idle(20000);
+    send(first + 4, 0, 8'h02);
+    wait_idle(20000);
+
+    pair_traffic(first, 5, 60);
+    send(first + 4, 2, 8'h02);
+    wait_idle(20000);
+
+    flush();
+    check_image(first, first + 4);
+    if (policy_count[REASON_POLICY_TABLE_FULL] - refused != 2 || hits_of[first + 4] != 0)
+      fail($sformatf("four keys: %0d table-full verdicts and %0d hits of the fifth key, expected 2 and 0",
+                     policy_count[REASON_POLICY_TABLE_FULL] - refused, hits_of[first + 4]));
+    if (settles_of[first + 4] == 0) fail("four keys: the fifth key's lookups were never settled");
+    report_pairs("pairs, four keys and a fifth", pair_delta(start), 1);
+  endtask
+
+  // a way freed by the scan is taken by a key of its low tag while the
+  // writes are held, and the freed key returns behind it: it must be settled,
+  // then opens again in a way of its own
+  task automatic freed_way_phase(int first, logic [14:0] set_index);
+    automatic pair_counts_t start = pair_counts();
+    automatic int aged_before = aged_count;
+    automatic int bank = int'(set_index[1:0]);
+    automatic int index = int'(set_index[11:2]);
+    automatic sector_t tag_after;
+    name_key(first, random_key(set_index));
+    for (int offset = 1; offset < 3; offset++) begin
+      automatic key_t other = keys[first];
+      other[116:78] = {$urandom, $urandom};
+      name_key(first + offset, other);
+    end
+    settings.timeout[4] = 15'd50;
+    place_way(keys[first], 0, hot_sector(keys[first], 4'd4, 16'hFF00, 0));
+    place_way(keys[first + 2], 1, hot_sector(keys[first + 2], 4'd4, 16'hFFF0, 0));
+    preloaded[first + 2] = 1;
+    hot[bank][index].valid = 1;
+    hot[bank][index].dirty = 1;
+    hot[bank][index].way = 2'd0;
+    hot[bank][index].tag_mid = keys[first][77:12];
+    hot[bank][index].sector = hot_sector(keys[first], 4'd4, 16'hFF00, 5);
+
+    age_one_set(set_index);
+    wait_idle(20000);
+    settings.timeout[4] = 15'd0;
+    if (aged_count - aged_before != 1 || image[tag_sector(set_index)][63])
+      fail($sformatf("freed way: %0d ways aged, tag sector %h", aged_count - aged_before,
+                     image[tag_sector(set_index)]));
+
+    hold_writes = 1;
+    send(first + 1, 0, 8'h02);
+    repeat (150) @(posedge clk);
+    send(first, 1, 8'h10);
+    repeat (300) @(posedge clk);
+    hold_writes = 0;
+    wait_idle(20000);
+    tag_after = image[tag_sector(set_index)];
+    if (!tag_after[63] || tag_after[62:0] != keys[first][77:15] || hits_of[first] != 0 || settles_of[first] != 1)
+      fail($sformatf("freed way: key %0d has %0d hits and %0d settles, tag sector %h", first, hits_of[first],
+                     settles_of[first], tag_after));
+
+    send(first, 2, 8'h02);
+    wait_idle(20000);
+    pair_traffic(first, 3, 40);
+    flush();
+    check_image(first, first + 2);
+    report_pairs("pairs, freed way", pair_delta(start), 0);
+  endtask
+
   // paths the random phase must reach
   int racing_parks = 0;
   int dispatch_parks = 0;
@@ -903,6 +1238,7 @@ module cold_unit_test import ct_pkg::*; #(
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = SEED;
+    void'($value$plusargs("errors_shown=%d", errors_shown));
     void'($urandom(seed));
     settings = '0;
     settings.miss_bound = 5'd16;
@@ -1185,6 +1521,14 @@ module cold_unit_test import ct_pkg::*; #(
                          victim_done < 0 ? cycle - victim_sent : victim_done - victim_sent));
         else $display("turnover: last entry served after %0d cycles", victim_done - victim_sent);
       end
+
+      // keys that share mkey[77:0]
+      pair_phase("pairs, vlan bits", KEY_COUNT, 15'h4A51, 1);
+      pair_phase("pairs, mkey[104:78]", KEY_COUNT + 3, 15'h4A52, 0);
+      four_keys_phase(KEY_COUNT + 6, 15'h4A53);
+      freed_way_phase(KEY_COUNT + 11, 15'h4A54);
+      $display("tag writes checked: %0d, %0d allocations with sector 0 ahead of the tag sector", tag_writes_checked,
+               allocations_ordered);
 
       flush();
       check_outcomes();
