@@ -575,7 +575,23 @@ holds the SDRAM writes while two keys on one hot entry evict each other,
 so that misses are answered while two copies of a sector are in the
 buffer. The random phase is required to reach racing misses, dispatch
 parks, buffer answers, allocations and settles. ``tb/unit/cold/run.sh`` builds the test
-with Verilator and runs seeds 1 to 6.
+with Verilator and runs seeds 1 to 6. With ``COLD_UNIT`` set it builds
+against a copy of the unit.
+
+Four directed phases use keys that agree in ``mkey[77:0]``. A pair that
+differs only in ``mkey[116:105]`` and a pair that differs only in
+``mkey[104:78]`` each get a neighbour key of another set on the same hot
+entry, so that both keys of the pair can miss together. Four keys and a
+fifth share one low tag. In the last phase the scan frees a way, a key of
+its low tag allocates it with the SDRAM writes held, and the freed key
+returns behind it and must be settled. Lookups come in blocks of ten with
+the writes held in every other block, often two keys back to back. A fill
+from a way must carry the key's high tag, from a way that the newest tag
+sector gives the key's low tag. Every tag sector is checked as the SDRAM
+takes it. A way that turns valid must have had its cleared sector 0 written
+since the set's last tag write, no two valid ways may hold one key, and the
+set's hot context must keep its way. A table-full verdict needs four valid
+ways. Each phase prints its counts and fails when one of them is zero.
 
 The behavioural banks implement OP_AGE with the way compare and the
 engine's expiry rule. During the random phase the scan runs every 40 cycles
@@ -607,6 +623,11 @@ timeout of 50 s and a seconds count of 0:
      - 0 lapsed, with a SYN of a new key whose tag read is held in the SDRAM
        while the scan starts
      - way 1 allocated to the new key and way 0 invalid
+   * - fifth
+     - 0 lapsed, 1 live with the same low tag, with a lookup of way 0's key
+       whose hot-sector read is held for 300 cycles while the scan starts
+     - the scan waits in its check step, the key is evaluated before the
+       set's first OP_AGE, then one way aged and the hot context removed
 
 .. list-table:: Results (seeds 1 to 6, 3,000 random requests each)
    :header-rows: 1
@@ -642,8 +663,13 @@ timeout of 50 s and a seconds count of 0:
    * - a hot sector in state NONE read by the scan never expires
      - fails (first set frees ways 0 and 2 only, seeds 1 and 2 run)
    * - scan takes its set without waiting for the set's misses
-     - passes, not detected (the tag-read and tag-write holds of the
-       misses close the window in every step)
+     - fails (fifth set, every seed: the tag write drops way 0 while its
+       context is hot, and two OP_AGE come before the miss is evaluated)
+   * - the unit of commit 899703a, whose miss reads only the lowest way
+       with its low tag and whose allocation writes no sector 0
+     - fails (every seed and the meter run: settles and allocations of a
+       key with its context in a way, a key in two ways, a freed key filled
+       with its old context, no search past the first way)
 
 The meter build (``METER`` set, seed 1) leaves out the random phase and
 the firewall's directed steps and runs the first aging set. The testbench

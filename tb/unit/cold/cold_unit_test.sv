@@ -10,7 +10,7 @@ module cold_unit_test import ct_pkg::*; #(
 
   localparam int BANK_LATENCY = 5;
   localparam int KEY_COUNT = 24;
-  localparam int PAIR_KEYS = 14;
+  localparam int PAIR_KEYS = 16;
   localparam int ALL_KEYS = KEY_COUNT + PAIR_KEYS;
 
   logic clk = 0;
@@ -248,6 +248,8 @@ module cold_unit_test import ct_pkg::*; #(
       // the way names the context, since the key above bit 77 is not known
       OP_AGE: begin
         age_operations++;
+        age_operations_of[op.request.mkey[14:0]] = (age_operations_of.exists(op.request.mkey[14:0])
+                                                    ? age_operations_of[op.request.mkey[14:0]] : 0) + 1;
         if (op.request.mkey[KEY_BITS-1:78] != '0) fail("OP_AGE carries key bits above the tag sector's");
         if (entry.valid && entry.tag_mid == op.request.mkey[77:12] && entry.way == op.fill_way) begin
           result.age_present = 1;
@@ -1041,6 +1043,12 @@ module cold_unit_test import ct_pkg::*; #(
   // keys that share mkey[77:0]
 
   int settles_of [ALL_KEYS];
+  int age_operations_of [logic [14:0]];
+  int scan_wait_cycles = 0;
+
+  // the scan in its check step (AGE_CHECK) with a miss of its set past tag-ready
+  always @(posedge clk)
+    if (!reset) scan_wait_cycles += int'(int'(u_dut.age_state) == 2 && u_dut.age_entries_busy != '0);
 
   function automatic void name_key(int slot, key_t key);
     keys[slot] = key;
@@ -1218,6 +1226,59 @@ module cold_unit_test import ct_pkg::*; #(
     flush();
     check_image(first, first + 2);
     report_pairs("pairs, freed way", pair_delta(start), 0);
+  endtask
+
+  // a miss of the set waits for its hot sector while the scan reaches the
+  // set; the scan must wait for it, so the key is evaluated on its context
+  // before OP_AGE and the scan then removes the hot context it left
+  task automatic scan_wait_phase(int first, logic [14:0] set_index);
+    automatic int aged_before = aged_count;
+    automatic int guard = 0;
+    automatic int operations_at_hit = -1;
+    automatic int waited = scan_wait_cycles;
+    automatic key_t twin;
+    name_key(first, random_key(set_index));
+    twin = keys[first];
+    twin[116:78] = {$urandom, $urandom};
+    name_key(first + 1, twin);
+    settings.timeout[4] = 15'd50;
+    place_way(keys[first], 0, hot_sector(keys[first], 4'd4, 16'hFF00, 0));
+    place_way(keys[first + 1], 1, hot_sector(keys[first + 1], 4'd4, 16'hFFF0, 0));
+
+    held_sector = context_sector(set_index, 2'd0, 2'd0);
+    hold_sector = 1;
+    send(first, 0, 8'h10);
+    while (set_aside.size() == 0 && guard < 5000) begin
+      @(posedge clk);
+      guard++;
+    end
+    if (set_aside.size() == 0) fail("scan wait: the miss never read its hot sector");
+
+    fork
+      age_one_set(set_index);
+      begin
+        repeat (300) @(posedge clk);
+        hold_sector = 0;
+      end
+      begin
+        while (hits_of[first] == 0 && guard < 20000) begin
+          @(posedge clk);
+          guard++;
+        end
+        operations_at_hit = age_operations_of.exists(set_index) ? age_operations_of[set_index] : 0;
+      end
+    join
+    wait_idle(20000);
+    settings.timeout[4] = 15'd0;
+
+    waited = scan_wait_cycles - waited;
+    $display("scan wait: %0d cycles waited for the miss, %0d OP_AGE of the set before its evaluation, %0d ways aged",
+             waited, operations_at_hit, aged_count - aged_before);
+    if (operations_at_hit != 0) fail("scan took a set with a miss past its tag read");
+    if (waited == 0) fail("scan wait: the scan never met the miss");
+    if (aged_count - aged_before != 1 || image[tag_sector(set_index)][63])
+      fail($sformatf("scan wait: %0d ways aged, tag sector %h", aged_count - aged_before,
+                     image[tag_sector(set_index)]));
   endtask
 
   // paths the random phase must reach
@@ -1527,6 +1588,7 @@ module cold_unit_test import ct_pkg::*; #(
       pair_phase("pairs, mkey[104:78]", KEY_COUNT + 3, 15'h4A52, 0);
       four_keys_phase(KEY_COUNT + 6, 15'h4A53);
       freed_way_phase(KEY_COUNT + 11, 15'h4A54);
+      scan_wait_phase(KEY_COUNT + 14, 15'h4A55);
       $display("tag writes checked: %0d, %0d allocations with sector 0 ahead of the tag sector", tag_writes_checked,
                allocations_ordered);
 
