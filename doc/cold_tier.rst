@@ -664,7 +664,8 @@ timeout of 50 s and a seconds count of 0:
      - fails (first set frees ways 0 and 2 only, seeds 1 and 2 run)
    * - scan takes its set without waiting for the set's misses
      - fails (fifth set, every seed: the tag write drops way 0 while its
-       context is hot, and two OP_AGE come before the miss is evaluated)
+       context is hot, and two OP_AGE come before the miss is evaluated.
+       Seeds 5 and 6 also fail in the third set)
    * - the unit of commit 899703a, whose miss reads only the lowest way
        with its low tag and whose allocation writes no sector 0
      - fails (every seed and the meter run: settles and allocations of a

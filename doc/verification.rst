@@ -996,12 +996,37 @@ Tests
      - write-back buffer answers, newest copy
      - pass
    * - ``cold_unit_test`` aging (``tb/unit/cold``, seeds 1 to 6)
-     - the scan beside the random phase with nothing expiring (282 to 316
-       OP_AGE a seed, no tag write), then the four directed sets of the
+     - the scan beside the random phase with nothing expiring (271 to 316
+       OP_AGE a seed, no tag write), then the five directed sets of the
        cold-tier chapter: removal of lapsed ways in the SDRAM and in the hot
-       tier, a live copy in the write-back buffer, lookups around the scan
-       and a SYN whose tag read meets it
-     - aging scan, OP_AGE, aging tag write
+       tier, a live copy in the write-back buffer, lookups around the scan,
+       a SYN whose tag read meets it, and a miss whose hot-sector read is
+       held while the scan starts. With ``tb/unit/cold/run.sh`` on commit
+       ad4d463 the scan waits 228 cycles for that miss on every seed and
+       sends no OP_AGE before the key is evaluated. A copy of the unit
+       without the wait for the set's misses (built with ``COLD_UNIT``)
+       fails every seed with ``tag sector of set 4a55 drops way 0 while its
+       context is hot`` and ``scan took a set with a miss past its tag
+       read``
+     - aging scan, OP_AGE, aging tag write, scan waiting for a miss
+     - pass
+   * - ``cold_unit_test`` low-tag keys (``tb/unit/cold``, seeds 1 to 6)
+     - keys that agree in ``mkey[77:0]``: a pair differing only in the VLAN
+       bits, a pair differing only in ``mkey[104:78]``, four keys and a
+       fifth on one set, and a way freed by the scan that a key of its low
+       tag takes while the freed key returns. Every fill carries its key's
+       high tag, every tag sector that the SDRAM takes is checked (sector 0
+       written first, no key in two ways, the hot context keeps its way),
+       and the fifth key is refused only with four ways valid. With
+       ``run.sh`` on commit ad4d463 a phase counts 11 to 26 searches past
+       the first way, 9 to 21 fills with another key's eviction unwritten
+       and 5 to 43 misses of one low tag in flight together, and a seed
+       checks 96 or 97 tag writes. On commit 4a41e3c the unit of commit
+       899703a fails every seed and the meter run, with 246 to 267 errors in
+       these phases, among them ``key 25 in 2 ways`` and ``freed way: key 35
+       has 1 hits and 0 settles``
+     - miss search over the ways of one low tag, sector 0 ahead of the tag
+       sector, table full with four keys of one low tag
      - pass
    * - ``cold_unit_test`` meter (``tb/unit/cold``, ``METER`` set, seed 1)
      - the meter steps of the cold-tier chapter: totals moves of four banks
