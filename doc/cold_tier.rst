@@ -671,6 +671,10 @@ timeout of 50 s and a seconds count of 0:
      - fails (every seed and the meter run: settles and allocations of a
        key with its context in a way, a key in two ways, a freed key filled
        with its old context, no search past the first way)
+   * - the miss search takes the first way with the key's low tag, without
+       the high-tag compare of the hot sector
+     - fails (every seed, only in the low-tag phases: a fill from way 0
+       carries the other key's high tag)
 
 The meter build (``METER`` set, seed 1) leaves out the random phase and
 the firewall's directed steps and runs the first aging set. The testbench
