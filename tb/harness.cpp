@@ -235,6 +235,8 @@ struct Harness {
   uint64_t phase_start_counts[14] = {};
   uint64_t marked_bytes_in = 0, marked_bytes_out = 0;
   uint64_t marked_frames_in = 0, marked_tagged_in = 0;
+  uint64_t marked_kind_in[7] = {}, marked_kind_giants[7] = {};
+  std::map<std::pair<int, size_t>, std::vector<double>> kind_crossings;
   double marked_first_send = -1, marked_last_send = 0, marked_first_egress = -1, marked_last_egress = 0;
 
   std::map<uint32_t, uint32_t> registers;
@@ -320,6 +322,20 @@ struct Harness {
 };
 
 Harness h;
+
+// the tags of a frame as the parser's table of tagged frames tells them apart
+const char* const tag_kind_names[7] = {"untagged", "0x8100 VLAN 1-4094", "0x8100 VLAN 0", "0x8100 VLAN 4095",
+                                       "0x88A8", "0x88A8 then 0x8100", "0x8100 then 0x8100"};
+
+int tag_kind(const std::vector<uint8_t>& bytes) {
+  if (bytes.size() < 18) return 0;
+  int first = bytes[12] << 8 | bytes[13], second = bytes[16] << 8 | bytes[17];
+  int vlan = (bytes[14] & 0x0F) << 8 | bytes[15];
+  if (first == 0x88A8) return second == 0x8100 ? 5 : 4;
+  if (first != 0x8100) return 0;
+  if (second == 0x8100) return 6;
+  return vlan == 0 ? 2 : vlan == 4095 ? 3 : 1;
+}
 
 uint32_t crc32(const uint8_t* bytes, size_t length) {
   uint32_t crc = 0xFFFFFFFF;
@@ -1900,6 +1916,8 @@ void tb_ingress_done(int port, double start, double finish) {
     h.marked_bytes_in += frame.bytes.size() + 20;
     h.marked_frames_in++;
     if (frame.bytes.size() >= 14 && frame.bytes[12] == 0x81 && frame.bytes[13] == 0x00) h.marked_tagged_in++;
+    h.marked_kind_in[tag_kind(frame.bytes)]++;
+    if (frame.bad == 3) h.marked_kind_giants[tag_kind(frame.bytes)]++;
   }
   // a frame that began before the receive domain left reset may or may not be counted
   int counter = frame.bad == 0 ? 0 : frame.bad == 1 ? 1 : frame.bad == 2 ? 2 : 3;
@@ -2001,6 +2019,7 @@ void tb_egress_end(int port, double start, double finish) {
     h.long_crossings.push_back(crossing);
     h.worst_crossing = std::max(h.worst_crossing, crossing);
   }
+  if (frame.bytes.size() >= 1518) h.kind_crossings[{tag_kind(frame.bytes), frame.bytes.size()}].push_back(crossing);
   if (frame.bytes.size() >= 1518 && crossing > 20000.0)
     h.error("line %d: %zu-byte %sframe crossed in %.0f ns, limit 20000 ns", frame.line, frame.bytes.size(),
             tagged ? "tagged " : "", crossing);
@@ -3109,6 +3128,19 @@ int tb_finish(double now) {
                 h.test.c_str(), h.marked_bytes_in * 8 / offered * 1e3, offered * 1e-3,
                 forwarded > 0 ? h.marked_bytes_out * 8 / forwarded * 1e3 : 0.0, forwarded * 1e-3,
                 (unsigned long long)h.marked_tagged_in, (unsigned long long)h.marked_frames_in);
+    for (int kind = 0; kind < 7; kind++)
+      if (h.marked_kind_in[kind])
+        std::printf("%s: after the mark, %llu frames offered %s, %llu of them giants\n", h.test.c_str(),
+                    (unsigned long long)h.marked_kind_in[kind], tag_kind_names[kind],
+                    (unsigned long long)h.marked_kind_giants[kind]);
+  }
+  for (const auto& [group, crossings] : h.kind_crossings) {
+    std::vector<double> sorted = crossings;
+    std::sort(sorted.begin(), sorted.end());
+    size_t rank = (sorted.size() * 999 + 999) / 1000;
+    std::printf("%s: %zu-byte %s crossings over %zu frames: worst %.0f ns, 99.9th percentile %.0f ns, median "
+                "%.0f ns, limit 20000 ns\n", h.test.c_str(), group.second, tag_kind_names[group.first],
+                sorted.size(), sorted.back(), sorted[rank - 1], sorted[sorted.size() / 2]);
   }
   std::printf("%s: image compare %d sectors, %d differ, %d of them only by a creation time one second early\n",
               h.test.c_str(), h.sectors_compared, h.sector_mismatches, h.creation_mismatches);

@@ -49,32 +49,81 @@ settings() {
   echo "host_read 84"
 }
 
-# Four of every eight flows of a family are tagged, on the four VLAN IDs in
+# Four of every eight flows of a family are tagged, on the five VLAN IDs in
 # turn, and a shadow takes its flow's VLAN ID. The flow line gives the VLAN ID
-# to every frame of the connection, both ways.
-declare -A tagged=()
-vlan_ids=(10 100 2000 4094)
+# to every frame of the connection, both ways. The reverse frames of an
+# untagged flow of odd index carry a priority tag (VLAN ID 0), which keys as
+# untagged, with the flow's index modulo 8 as PCP.
+declare -A tagged=() priority=()
+vlan_ids=(10 4095 100 2000 4094)
 flow_line() {
   local name=$1 index=$2
   shift 2
   if [ $(( (index + index / 8) % 2 )) -eq 1 ]; then
-    tagged[$name]=1
-    tagged[shadow_$name]=1
-    echo "flow $name $* vlan=${vlan_ids[$(( index / 2 % 4 ))]}"
+    tagged[$name]=${vlan_ids[$(( index / 2 % 5 ))]}
+    tagged[shadow_$name]=${tagged[$name]}
+    echo "flow $name $* vlan=${tagged[$name]}"
   else
+    if [ $((index % 2)) -eq 1 ]; then
+      priority[$name]=$((index % 8))
+      priority[shadow_$name]=$((index % 8))
+    fi
     echo "flow $name $*"
   fi
 }
 
+# Class 1 frames of the paired and overload patterns: an 0x88A8 tag (s_tag),
+# 0x88A8 before 0x8100 (s_c_tags) and two 0x8100 tags (c_c_tags). They take
+# no context and leave the flow's numbers unchanged. Each one that is not a
+# giant gets a POLICY bit 1 verdict (reason 6) and is counted in class_one.
+class_one=0
+declare -A special_tags=(
+  [s_tag]="tpid=88a8 vlan=300"
+  [s_c_tags]="tpid=88a8 vlan=300 inner=VLAN"
+  [c_c_tags]="vlan=VLAN inner=30"
+)
+
 # The tag takes four bytes, so a tagged minimum frame has 2 bytes of data
-# where an untagged one has 6, and 1,460 bytes make a 1,522-byte tagged frame.
+# where an untagged one has 6, and one with two tags has none and is 66 bytes
+# long. 1,460 bytes make a 1,518-byte frame untagged and a 1,522-byte frame
+# with one tag. The longest frame that is not a giant has 1,456 bytes of data
+# under an 0x88A8 tag (1,518 bytes) or under two tags (1,522 bytes).
 frame_line() {
-  local port=$1 name=$2 flags=$3 length=${4:-} gap=${5:-}
-  if [ "$length" = min ]; then
-    length=6
-    [ -n "${tagged[${name#\~}]:-}" ] && length=2
+  local port=$1 name=$2 flags=$3 length=${4:-} gap=${5:-} kind=${6:-}
+  local flow=${name#\~} fields="" tags=0
+  if [ -n "$kind" ]; then
+    fields=" ${special_tags[$kind]//VLAN/${tagged[$flow]:-20}}"
+    tags=1
+    [ "$kind" != s_tag ] && tags=2
+  elif [ "$flow" != "$name" ] && [ -n "${priority[$flow]:-}" ]; then
+    fields=" vlan=0 pcp=${priority[$flow]}"
+    tags=1
+  elif [ -n "${tagged[$flow]:-}" ]; then
+    tags=1
   fi
-  echo "frame $port $name $flags${length:+ len=$length}${gap:+ gap=$gap}"
+  case $length in
+    min) length=$(( tags == 0 ? 6 : tags == 1 ? 2 : 0 )) ;;
+    longest) length=1456 ;;
+  esac
+  if [ -n "$kind" ]; then
+    local limit=1518
+    [ "$kind" = c_c_tags ] && limit=1522
+    [ $((58 + 4 * tags + ${length:-0})) -le $limit ] && class_one=$((class_one + 1))
+  fi
+  echo "frame $port $name $flags${length:+ len=$length}${gap:+ gap=$gap}$fields"
+}
+
+# the class 1 kind of a minimum frame: one forward frame in eight with an
+# 0x88A8 tag, and one reverse frame in eight with two tags
+special_kind() {
+  local port=$1 index=$2
+  if [ $((port % 2)) -eq 0 ] && [ $((index % 8)) -eq 3 ]; then
+    echo s_tag
+  elif [ $((port % 2)) -eq 1 ] && [ $((index % 16)) -eq 5 ]; then
+    echo s_c_tags
+  elif [ $((port % 2)) -eq 1 ] && [ $((index % 16)) -eq 13 ]; then
+    echo c_c_tags
+  fi
 }
 
 # a connection is opened one step at a time, its SYNs spaced to stay below the miss bound
@@ -111,19 +160,34 @@ paired_names() {
 # misses and evicts the other key's dirty entry, and the other direction joins
 # it. The shadows follow 32 frames behind, because a key that comes back while
 # the other key's fill is still on its way finds its own entry still there.
-# Half the frames are tagged, and of the long frames every other one is a
-# tagged 1,522-byte frame.
+# Half the frames are tagged. The long frames of flows 7 and 23 carry VLAN
+# IDs 2000 and 4095, those of flows 15 and 31 go untagged one way and
+# priority-tagged the other, and four of them are class 1 instead, one port
+# each: an 0x88A8 tag and two tags at the longest length that is not a
+# giant, and both kinds with the 1,460 bytes of data, which makes giants.
+declare -A long_kinds=(
+  [2:15]="s_tag 1460" [3:15]="c_c_tags longest" [0:31]="s_tag longest" [1:31]="c_c_tags 1460"
+)
 paired_pattern() {
   local long_every=$1
   for prefix in "" shadow_; do
     for i in $(seq 0 $((flows - 1))); do
-      local length=min
-      [ "$long_every" -gt 0 ] && [ -z "$prefix" ] && [ $((i % long_every)) -eq $((long_every - 1)) ] \
-        && length=1460
-      frame_line 0 "${prefix}a$i" PA $length
-      frame_line 1 "~${prefix}a$i" PA $length
-      frame_line 2 "${prefix}b$i" PA $length
-      frame_line 3 "~${prefix}b$i" PA $length
+      local length=min long=""
+      [ "$long_every" -gt 0 ] && [ -z "$prefix" ] && [ $((i % long_every)) -eq $((long_every - 1)) ] && long=1
+      local port name
+      for port in 0 1 2 3; do
+        name=${prefix}$([ $port -lt 2 ] && echo a || echo b)$i
+        [ $((port % 2)) -eq 1 ] && name="~$name"
+        local kind=""
+        [ -z "$prefix" ] && kind=$(special_kind $port $i)
+        length=min
+        if [ -n "$long" ]; then
+          length=1460
+          local special=${long_kinds[$port:$i]:-}
+          [ -n "$special" ] && kind=${special% *} length=${special#* }
+        fi
+        frame_line $port "$name" PA $length "" "$kind"
+      done
     done
   done
 }
@@ -136,17 +200,20 @@ min_frames_case() {
   echo "mark"
   local repeats=$(( (milliseconds * 1000 + 42) / 43 ))
   echo "repeat $repeats"
+  class_one=0
   paired_pattern 0
   echo "end"
   record_polls 0 $((repeats * 43000))
   echo "drain"
   echo "mark"
+  echo "expect_verdicts reason=6 count=$((class_one * repeats))"
 }
 
-# 60 minimum frames, two 1,518-byte and two tagged 1,522-byte frames a port,
-# 89,600 ns at line rate, and the SDRAM held for 8 us from the start of the
-# middle repeat, so that the lookups of its first frames, a tagged 1,522-byte
-# one among them, wait for the deadline
+# 60 minimum frames and four long frames a port, 89,600 ns at line rate (up
+# to 128 ns more on a port that sends the longer frames with two tags), and
+# the SDRAM held for 8 us from the start of the middle repeat, so that the
+# lookups of its first frames, a tagged 1,522-byte one among them, wait for
+# the deadline
 long_frames_case() {
   settings
   paired_flows
@@ -154,6 +221,7 @@ long_frames_case() {
   echo "mark"
   repeats=$(( (milliseconds * 1000 + 88) / 89 ))
   echo "repeat $repeats"
+  class_one=0
   paired_pattern 8
   echo "end"
   if [ "$poll_period" -gt 0 ]; then
@@ -167,6 +235,7 @@ long_frames_case() {
   record_polls $((repeats / 2 * 89600 + 8000)) $((repeats * 89600))
   echo "drain"
   echo "mark"
+  echo "expect_verdicts reason=6 count=$((class_one * repeats))"
   echo "expect_verdicts reason=7 count=any"
   echo "expect_verdicts reason=8 count=any"
 }
@@ -218,13 +287,17 @@ record_polls() {
 overload_frames() {
   for prefix in "" shadow_; do
     for i in $(seq 0 $((flows - 1))); do
-      frame_line 0 "${prefix}a$i" PA min
-      frame_line 1 "~${prefix}c$i" PA min
-      frame_line 2 "${prefix}b$i" PA min
+      local kind=""
+      [ -z "$prefix" ] && kind=$(special_kind 0 $i)
+      frame_line 0 "${prefix}a$i" PA min "" "$kind"
+      [ -z "$prefix" ] && kind=$(special_kind 1 $i)
+      frame_line 1 "~${prefix}c$i" PA min "" "$kind"
+      [ -z "$prefix" ] && kind=$(special_kind 2 $i)
+      frame_line 2 "${prefix}b$i" PA min "" "$kind"
     done
   done
   for i in $(seq 0 $((2 * flows - 1))); do
-    frame_line 3 "~d$i" PA min
+    frame_line 3 "~d$i" PA min "" "$(special_kind 3 $i)"
   done
 }
 
@@ -304,6 +377,7 @@ allocation_case() {
 
   # 43.0 us of frames a repeat
   local repeats=$(( (milliseconds * 250 + 42) / 43 ))
+  class_one=0
   for policy in 00010B06 00010A06; do
     echo "host_write 10 $policy"
     echo "repeat $repeats"
@@ -313,6 +387,7 @@ allocation_case() {
     echo "drain"
     echo "mark"
   done
+  echo "expect_verdicts reason=6 count=$((class_one * repeats))"
   echo "expect_verdicts reason=7 count=any"
   echo "expect_verdicts reason=8 count=any"
 
