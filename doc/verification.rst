@@ -1395,18 +1395,20 @@ Tests
      - design review R45, elapsed time of 2^24 - 1 units after 128 s
      - pass
    * - ``long_min_frames`` (``run_long.sh``)
-     - 20 ms of 64-byte frames at line rate on all four ports, half of them
-       tagged, data both ways on every connection, each connection paired
+     - 20 ms of minimum frames at line rate on all four ports, half of them
+       tagged, some with a priority tag, an 0x88A8 tag or two tags, data
+       both ways on every connection, each connection paired
        with a shadow on its hot entry so that half the lookups miss with a
        dirty victim, link A 100 ppm fast and link B 100 ppm slow,
        AGE_INTERVAL written, every good frame forwarded
      - rates and budgets
      - not in CI
    * - ``long_long_frames`` (``run_long.sh``)
-     - the same with four long frames among every 64 frames of a port, two
-       untagged of 1,518 bytes and two tagged of 1,522 bytes, and an 8 us
+     - the same with four long frames among every 64 frames of a port,
+       untagged of 1,518 bytes and tagged of 1,522 bytes, among them
+       priority-tagged, VLAN ID 4095, class 1 and giant frames, and an 8 us
        ``sdram_hold`` halfway that must give deadline verdicts, reporting the
-       worst and 99.9th percentile crossing of each length apart
+       worst and 99.9th percentile crossing of each kind and length apart
      - 20 us crossing at full load, verdict deadline
      - not in CI
    * - ``long_allocation`` (``run_long.sh``)
@@ -1414,23 +1416,49 @@ Tests
        beside hot traffic at line rate, then 5 ms each with three quarters of
        the lookups missing, first with the miss-full policy passing and then
        dropping, where miss-full verdicts must be given and are the only
-       drops allowed, half the connections tagged
+       drops allowed, half the connections tagged and class 1 frames among
+       the overload frames
      - allocation rate, miss bound and its policy
      - not in CI
 
 Half the connections of every family of flows in the full-load runs
-carry an 802.1Q tag, four of every eight flow indices, on VLAN IDs 10, 100,
-2000 and 4094 in turn. The VLAN ID is given on the flow line, so both
-directions of a connection carry it. A shadow takes the VLAN ID of its flow
-and is found on the tagged key, so tagged lookups miss and evict as often as
-untagged ones. The tag adds four bytes, so a tagged minimum frame carries 2
-bytes of data against 6 untagged, and every short frame of the runs is 64
-bytes long. The same 1,460 bytes of data make a 1,518-byte frame untagged
-and a 1,522-byte frame tagged, and a repeat of ``long_long_frames`` takes
-89,600 ns. The harness counts the tagged frames offered after the first
-``mark`` and reports the crossing of tagged 1,522-byte frames apart from
-that of untagged 1,518-byte frames. Every frame of 1,518 bytes or more must
-cross within 20 us.
+carry an 802.1Q tag, four of every eight flow indices, on VLAN IDs 10,
+4095, 100, 2000 and 4094 in turn. The VLAN ID is given on the flow line, so
+both directions of a connection carry it. A shadow takes the VLAN ID of its
+flow and is found on the tagged key, so tagged lookups miss and evict as
+often as untagged ones. The reverse frames of an untagged flow of odd index
+carry a priority tag (VLAN ID 0, PCP from 1 to 7), which keys as untagged,
+so they meet the context that their untagged forward frames opened.
+
+The paired and overload patterns also carry class 1 frames in place of some
+minimum frames: one forward frame in eight has an 0x88A8 tag alone, and one
+reverse frame in eight has two tags (0x88A8 before 0x8100, or 0x8100 twice,
+in turn). Such a frame takes no context and leaves its flow's numbers
+unchanged, and every run expects exactly as many POLICY bit 1 verdicts
+(reason 6) as it sends class 1 frames that are not giants.
+
+The tag adds four bytes, so a tagged minimum frame carries 2 bytes of data
+against 6 untagged and is 64 bytes long. A minimum frame with two tags
+carries no data and is 66 bytes long. The same 1,460 bytes of data make a
+1,518-byte frame untagged and a 1,522-byte frame with one 0x8100 tag. In
+each ``long_long_frames`` repeat of a port, flows 7 and 23 send 1,522-byte
+frames on VLAN IDs 2000 and 4095, and flows 15 and 31 send untagged
+1,518-byte frames one way and priority-tagged 1,522-byte frames the other,
+except for four class 1 frames of one port each: an 0x88A8 frame of 1,518
+bytes and a frame with two 0x8100 tags of 1,522 bytes (1,456 bytes of
+data, the longest of either kind that is not a giant), and the same two
+kinds with 1,460 bytes of data. The latter are 1,522 and 1,526 bytes long
+and are giants by the receive outcome table, because a frame whose first
+type is 0x8100 may have 1,522 bytes and any other frame 1,518. They are
+dropped and counted in counter 3, and never leave. The 20 us bar is set
+on frames that leave, so it does not apply to them. The harness's check
+that every frame leaving a port is a good frame of its partner, and the
+compare of counter 3 at the end, apply instead. A repeat takes 89,600 ns
+on port 0 and up to 128 ns more on the ports that send the longer frames
+with two tags. The harness counts the frames of each kind of tag offered
+after the first ``mark``, with the giants among them, and reports the
+crossing of each kind and length of 1,518 bytes or more apart. Every frame
+of 1,518 bytes or more that leaves must cross within 20 us.
 
 With ``IMAGE=meter``, ``make long`` runs the same three runs on the meter
 build (``top_meter``) as ``meter_long_min_frames``,
