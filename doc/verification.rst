@@ -827,6 +827,12 @@ Tests
        expected (its UDP frames are 63 bytes long and are dropped as runts)
      - host interface
      - pass
+   * - ``fault_clear_write``
+     - a FAULT_CLEAR write with no engine fault set, while data of an open
+       connection is on its way both ways. FAULT_CLEAR reads 0, STATUS bit 7
+       stays 0 and the connection goes on
+     - write-only register, FAULT_CLEAR without a fault
+     - pass
    * - ``drifting_clocks``
      - receive clocks at +100, -100, +60 and -40 ppm and the oscillator at
        -20 ppm, 1,518-byte frames at line rate
@@ -953,6 +959,16 @@ Tests
        deadline verdict, and the replies find the contexts that the late
        evaluations allocated
      - miss table bound and verdict deadline
+     - pass
+   * - ``miss_full_refusal_wait``
+     - 16 connections on each link, each paired with a shadow on its hot
+       entry, then six repeats of data at line rate on all four ports at a
+       bound of 1, so that half the lookups miss with a dirty victim and the
+       misses beyond the one in service take the miss-full policy while
+       served misses replay. Every verdict is compared with the reference
+       model
+     - miss table bound under load, a refusal that waits for the verdict
+       register
      - pass
    * - ``packet_buffer_full``
      - 14 frames of 1,500 bytes on port 0 at line rate while the verdicts
