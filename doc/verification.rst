@@ -965,8 +965,10 @@ Tests
        entry, then six repeats of data at line rate on all four ports at a
        bound of 1, so that half the lookups miss with a dirty victim and the
        misses beyond the one in service take the miss-full policy while
-       served misses replay. Every verdict is compared with the reference
-       model
+       served misses replay. A segment passed on the miss-full policy does
+       not reach its context, so later segments of that side can fall out
+       of the window and be dropped. Every verdict is compared with the
+       reference model
      - miss table bound under load, a refusal that waits for the verdict
        register
      - pass
