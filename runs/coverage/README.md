@@ -1,5 +1,57 @@
 # Line coverage runs
 
+## Run 4, commit 899703a, and the lines it left
+
+`COVERAGE_JOBS=3 make coverage BUILD=/var/cache/elkton-ct/hb-loadcov` on a
+clean checkout of commit 899703a, beside other engineers' jobs. It took
+1,675 s. The 26 unit runs and 84 of the 86 design cases passed, and the
+other two are the known misses.
+
+```
+MISS meter_vlan_tag_bits_pair, not counted
+MISS vlan_tag_bits_pair, not counted
+line coverage 99.39% of 3621 lines, minimum 90%
+coverage run took 1675 s
+0 failed
+```
+
+The run left 22 lines unreached (3,599 of 3,621 covered). Two groups of them
+are now reached by new cases, and the others cannot be reached for the
+reasons given.
+
+| File:line | Statement | Reached by, or reason |
+|---|---|---|
+| rtl/ctx/cold_unit.sv:947-948 | `end else begin`, `handler_allocate_armed <= !handler_hit && handler_room;` (the miss handler waits in its decision because the verdict register is full or the sequencer acts) | `miss_full_refusal_wait`, 87 times in its run. The 1 ms `long_allocation` of `run_long.sh` also reaches it, 4 times in 2,911 decisions |
+| rtl/ctx/cold_unit.sv:1755-1756 | `engine_fault <= 1'b0;`, `entry_orphan <= '0;` (a FAULT_CLEAR write) | `fault_clear_write`. No case wrote FAULT_CLEAR, because the engine restart after a fault resets the context domain, which clears the fault |
+| rtl/ctx/cold_unit.sv:2518 | `default: record_state <= RECORD_IDLE;` | dead by construction. `record_state` has five values in three bits, is reset to `RECORD_IDLE` and is loaded only with named values |
+| rtl/ctx/meter_engine.sv:40 | `default: ;` of the profile word | dead by construction. The register block passes only words 0 to 2, because an address whose bits 1:0 are 3 is no profile access and the reset sweep writes words 0 to 2 |
+| rtl/ctx/meter_registers.sv:125 | `default: ;` of the profile word | dead by construction, for the same decode |
+| rtl/ctx/meter_policer.sv:44-48 | function `limits` | elaboration only. It is called for the parameters `HIGH_LIMITS` and `LOW_LIMITS`, which Verilator computes at compile time, so no run executes it |
+| rtl/ctx/meter_policer.sv:52-55 | function `stale_sums` | elaboration only, for the parameter `STALE_SUMS` |
+| rtl/port/egress_port.sv:79-80 | `end else begin`, `tx_error <= 1'b1;` (the stream runs dry inside a frame) | not reachable, as in run 3. A frame is sent only from a buffer that holds it whole, at one byte a cycle, and a transmit reset resets the egress itself |
+| rtl/sdram/sdram_controller.sv:512-515 | `end else begin`, `phase <= TRAIN_WRITE;`, `training <= 1'b1;`, `training_write <= 1'b1;` (read training starts again) | not reachable on this bench, as in run 3. Both SDRAM models return the training pattern within the latency limit at every clock phase that the tests use, and a retry needs a board delay that they do not model |
+
+The coverage files of the two new cases were made on the run's coverage
+build of the firewall image (the case files of commit cf3d3c5 on the RTL
+of commit 899703a) and merged with the files of the run by
+`verilator_coverage` and `scripts/coverage_report.py`, without a new run of
+the target.
+
+| Data merged | Lines covered | Points covered |
+|---|---|---|
+| run 4 | 3,599 of 3,621 (99.39%) | 2,091 of 2,134 (98.0%) |
+| run 4 and the two new cases | 3,603 of 3,621 (99.50%) | 2,093 of 2,134 (98.1%) |
+
+The other 18 lines are those with a reason in the table. The points not
+reached are in `uncovered.txt` beside the report, and no point was traced
+further in this run.
+
+Both new cases were seen to fail on a bad input. With the FAULT_CLEAR read
+expecting 1, `fault_clear_write` ends with `line 20: 000068 reads 00000000,
+expected 00000001 under mask ffffffff`, and without its expectation of
+miss-full verdicts `miss_full_refusal_wait` ends with `line 369: 314
+verdicts with policy reason 7, none expected`.
+
 ## Run 3, commit e647739
 
 `COVERAGE_JOBS=3 make coverage` on a clean checkout of commit e647739, the
