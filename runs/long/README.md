@@ -1,5 +1,153 @@
 # Full-load Verilator runs
 
+## Special tags beside the 802.1Q ones, runs of commit 2456fa4
+
+The runs were made on commit 2456fa4. The two top-level builds (firewall
+and meter image) were made in `/var/cache/elkton-ct/hb-loadcov/iter` with
+the Verilator command of `tests/run_tests.sh`, one job each, from commit
+7307d1e, which differs from 2456fa4 only in the verification chapter. Then
+`make long BUILD=/var/cache/elkton-ct/hb-loadcov/iter` ran, and after it
+`make long IMAGE=meter BUILD=/var/cache/elkton-ct/hb-loadcov/iter`. The two
+ran one after the other and not side by side, because together they are
+seven simulations against a limit of four cores, and because both lock the
+same build folder. The firewall runs took 547 s, 585 s and 602 s side by
+side, and the meter runs 727 s, 739 s, 751 s and 799 s, on a machine busy
+with other jobs.
+
+Four of every eight flow indices are tagged as before, now on VLAN IDs 10,
+4095, 100, 2000 and 4094 in turn. The reverse frames of an untagged flow of
+odd index carry a priority tag (VLAN ID 0, PCP 1 to 7), which keys as
+untagged and meets the context that the forward frames opened. In the
+paired and overload patterns one forward frame in eight carries an 0x88A8
+tag alone, and one reverse frame in eight carries two tags (0x88A8 before
+0x8100, or 0x8100 twice). These are class 1, take no context, and each of
+them that is not a giant must get a POLICY bit 1 verdict (reason 6), counted
+exactly by the script. A minimum frame with two tags has no data and is 66
+bytes long. In `long_long_frames` the long frames of flows 7 and 23 carry
+VLAN IDs 2000 and 4095, flows 15 and 31 send untagged 1,518-byte frames one
+way and priority-tagged 1,522-byte frames the other, and four of their
+frames are class 1, one on each port: an 0x88A8 frame of 1,518 bytes and a
+frame with two 0x8100 tags of 1,522 bytes (1,456 bytes of data, the longest
+of each kind that is not a giant), an 0x88A8 frame of 1,522 bytes and a
+frame with two 0x8100 tags of 1,526 bytes (1,460 bytes of data).
+
+A double-tagged frame with the full 1,460 bytes of data is 1,526 bytes
+long. The receive outcome table of the port data path chapter makes it a
+giant, because a frame whose first type is 0x8100 may have at most 1,522
+bytes, and the 0x88A8 frame of 1,522 bytes is a giant by the same table,
+whose limit for any other first type is 1,518 bytes. A giant is dropped,
+counted in counter 3 and never leaves, and the 20 us bar of the
+verification chapter applies to the frames that leave. So no crossing is
+measured for these frames. They are held instead to the harness's check
+that every frame leaving a port is a good frame of its partner, and to the
+compare of counter 3 at the end of the run. Both held in every run.
+
+| Firewall image | long_min_frames | long_long_frames | long_allocation |
+|---|---|---|---|
+| result | PASS | PASS | PASS |
+| good frames offered, verdicted, forwarded | 119,680, 119,680, 119,680 | 57,534, 57,534, 57,534 | 120,372, 120,372, 120,268 |
+| giants sent, dropped and counted | none | 450 | none |
+| class 1 verdicts (reason 6), expected and given | 7,456 | 4,050 | 4,680 |
+| dropped, by reason | none | none | 104 miss-full, in the phase that drops |
+| policy verdicts | none | 12 miss-full, 7 deadline (564 cycles after the request), all at the SDRAM hold and passed | none while allocating, 140 miss-full passed, then 104 miss-full dropped |
+| SDRAM, from the connections open to the end | 288.7 MB/s | 140.9 MB/s | 89.9 MB/s allocating, 373.4 and 373.0 MB/s overloaded |
+| miss-table peak (bound 7) | 7 | 7 | 3 allocating, 7 overloaded |
+| image compare after the flush | 2,329 sectors equal | 2,329 sectors equal | 80,325 sectors equal |
+
+| Meter image | meter_long_min_frames | meter_long_long_frames | meter_long_allocation | meter_long_allocation_slow_host |
+|---|---|---|---|---|
+| result | PASS | PASS | PASS | PASS |
+| good frames offered, verdicted, forwarded | 119,680, 119,680, 119,680 | 57,534, 57,534, 57,534 | 120,372, 120,372, 119,889 | 120,372, 120,372, 120,269 |
+| giants sent, dropped and counted | none | 450 | none | none |
+| class 1 verdicts (reason 6), expected and given | 7,456 | 4,050 | 4,680 | 4,680 |
+| verdicts other than class 1 | 112,224 green | 53,465 green, 12 miss-full and 7 deadline (564 cycles), all at the SDRAM hold | 114,623 green, 586 miss-full passed, then 483 miss-full dropped | 115,404 green, 185 miss-full passed, then 103 miss-full dropped |
+| SDRAM, from the connections open to the end | 288.7 MB/s | 140.9 MB/s | 106.9 MB/s allocating, 376.9 and 375.9 MB/s overloaded | 105.8 MB/s allocating, 369.3 and 369.2 MB/s overloaded |
+| flow records queued, read and compared, popped | 0 | 0 | 1,032, 1,032, 1,032 | 404, 404, 404 |
+| RECORD_HOLD at the end (cycles) | 0 | 0 | 0 | 894,998 |
+| contexts compared as splits of their totals | 548 | 548 | 18,900 | 18,900 |
+| image compare after the flush | 2,329 sectors equal | 2,329 sectors equal | 80,325 sectors equal | 80,325 sectors equal |
+
+The frames offered after the first mark, by kind of tag, are the same in
+both images.
+
+| Kind | long_min_frames | long_long_frames | long_allocation |
+|---|---:|---:|---:|
+| untagged | 42,872 | 20,250 | 48,874 |
+| 0x8100, VLAN ID 1 to 4094 | 45,668 | 22,050 | 45,452 |
+| 0x8100, VLAN ID 0 (priority tag) | 13,048 | 5,850 | 8,564 |
+| 0x8100, VLAN ID 4095 | 10,252 | 4,950 | 11,986 |
+| 0x88A8 alone | 3,728 | 2,250, 225 of them giants | 1,872 |
+| 0x88A8 then 0x8100 | 1,864 | 900 | 1,404 |
+| 0x8100 then 0x8100 | 1,864 | 1,350, 225 of them giants | 1,404 |
+| all | 119,296 | 57,600 | 119,556 |
+
+After the mark, the four ports were offered 3,996.6 Mb/s in both
+minimum-frame runs and 3,996.9 Mb/s in both long-frame runs. The
+allocation runs were offered 3,994.7 Mb/s (firewall), 3,988.7 Mb/s (meter)
+and 3,986.5 Mb/s (meter, slow host), as their phases end with a drain. In
+`long_long_frames` the egress forwarded 3,720.4 Mb/s, since the 450 giants
+do not leave.
+
+The crossing of each kind and length in `long_long_frames`, worst, 99.9th
+percentile and median, against the limit of 20 us:
+
+| Frames | Count | Firewall image | Meter image |
+|---|---:|---|---|
+| untagged, 1,518 bytes | 450 | 14.05, 14.05, 13.61 us | 13.99, 13.99, 13.62 us |
+| 0x88A8, 1,518 bytes | 225 | 13.73, 13.73, 13.33 us | 13.69, 13.69, 13.33 us |
+| 0x8100, VLAN ID 1 to 4094, 1,522 bytes | 900 | 14.05, 14.05, 13.63 us | 14.05, 14.05, 13.63 us |
+| 0x8100, VLAN ID 0, 1,522 bytes | 450 | 13.82, 13.82, 12.69 us | 13.81, 13.81, 12.69 us |
+| 0x8100, VLAN ID 4095, 1,522 bytes | 900 | 14.19, 14.19, 13.58 us | 14.19, 14.19, 13.58 us |
+| 0x8100 then 0x8100, 1,522 bytes | 225 | 13.53, 13.53, 12.52 us | 13.58, 13.58, 12.52 us |
+| 0x88A8, 1,522 bytes, and 0x8100 then 0x8100, 1,526 bytes | 225 each | giants, dropped and counted, none left | the same |
+
+    long_long_frames: 1522-byte 0x8100 VLAN 4095 crossings over 900 frames: worst 14193 ns, 99.9th percentile 14193 ns, median 13577 ns, limit 20000 ns
+    long_long_frames: 1522-byte 0x8100 then 0x8100 crossings over 225 frames: worst 13528 ns, 99.9th percentile 13528 ns, median 12519 ns, limit 20000 ns
+    long_long_frames: after the mark, 1350 frames offered 0x8100 then 0x8100, 225 of them giants
+    long_long_frames: verdicts of the step checked at line 724: 0:53465 6:4050 7:12 8:7
+    meter_long_long_frames: 1518-byte 0x88A8 crossings over 225 frames: worst 13692 ns, 99.9th percentile 13692 ns, median 13330 ns, limit 20000 ns
+    meter_long_allocation: image compare 80325 sectors, 0 differ, 0 of them only by a creation time one second early
+
+| Figure | Firewall, 802.1Q only (commit 56ef713) | Firewall, special tags | Meter, 802.1Q only (commit 56ef713) | Meter, special tags |
+|---|---|---|---|---|
+| SDRAM at minimum frames | 288.7 MB/s | 288.7 MB/s | 288.7 MB/s | 288.7 MB/s |
+| worst 1,518-byte untagged crossing | 14.22 us over 1,800 frames | 14.05 us over 450 frames | 14.53 us over 1,800 frames | 13.99 us over 450 frames |
+| worst 1,522-byte crossing with one 0x8100 tag | 14.22 us over 1,800 frames | 14.19 us over 2,250 frames | 14.43 us over 1,800 frames | 14.19 us over 2,250 frames |
+| policy verdicts at the SDRAM hold | 22 miss-full, 14 deadline | 12 miss-full, 7 deadline | 20 miss-full, 14 deadline | 12 miss-full, 7 deadline |
+| SDRAM overloaded | 385.7 and 385.6 MB/s | 373.4 and 373.0 MB/s | 386.1 and 384.7 MB/s | 376.9 and 375.9 MB/s |
+| miss-full verdicts overloaded, passed and dropped | 1,269 and 1,202 | 140 and 104 | 1,376 and 1,325 | 586 and 483 |
+| sectors compared in the allocation run | 80,189 | 80,325 | 80,189 | 80,325 |
+
+The class 1 frames take no lookup, so 20 of the 256 frames of an overload
+repeat no longer look up, and the SDRAM carried 9 to 12 MB/s less while
+overloaded. The miss-full verdicts fell to about a tenth in the firewall
+image and to two fifths in the meter image. The cause of a fall that large
+was not traced. At the SDRAM hold the policy verdicts came from ports 0
+and 2 alone. Ports 1 and 3 send the longer frames with two tags, which make
+their repeats 128 and 96 ns longer than 89,600 ns, so at the middle repeat
+they run 14 and 11 us behind the period. That is the likely reason that the
+hold no longer meets the first frames of their middle repeat, but the
+split by port of the earlier runs was not looked up to confirm it.
+
+### Checks seen to fail
+
+| Check | Input | Result |
+|---|---|---|
+| exact count of class 1 verdicts | the 1 ms `long_min_frames` case of this stimulus with the expected count lowered from 384 to 383 | `line 721: 384 verdicts with reason 6, expected 383`, FAIL |
+
+### What was not checked
+
+* The SDRAM hold of `long_long_frames` no longer catches the middle repeat
+  of ports 1 and 3, as above. Keeping those ports on the 89,600 ns period
+  (for example, double-tagged minimum frames cut to 64 bytes) was not tried.
+* The allocation phase of the allocation runs carries priority tags and
+  VLAN ID 4095 through its flows, but no class 1 frames. Those are only in
+  the overload phases.
+* The giants were judged by the counter 3 compare and the egress check, as
+  the specification sets, and no crossing of them exists to report.
+* The worst frames of each kind were not traced, and the crossing is not
+  reported per link.
+
 ## Both images with tagged traffic, runs of commit 56ef713
 
 The runs were made on commit 56ef713, the first with the VLAN ID in the key
