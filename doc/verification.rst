@@ -1472,8 +1472,8 @@ dropped and counted in counter 3, and never leave. The 20 us bar is set
 on frames that leave, so it does not apply to them. The harness's check
 that every frame leaving a port is a good frame of its partner, and the
 compare of counter 3 at the end, apply instead. A repeat takes 89,600 ns
-on port 0 and up to 128 ns more on the ports that send the longer frames
-with two tags. The harness counts the frames of each kind of tag offered
+on port 0 and 32 to 128 ns more on the other ports, whose long and
+double-tagged frames are longer. The harness counts the frames of each kind of tag offered
 after the first ``mark``, with the giants among them, and reports the
 crossing of each kind and length of 1,518 bytes or more apart. Every frame
 of 1,518 bytes or more that leaves must cross within 20 us.

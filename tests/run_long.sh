@@ -209,11 +209,11 @@ min_frames_case() {
   echo "expect_verdicts reason=6 count=$((class_one * repeats))"
 }
 
-# 60 minimum frames and four long frames a port, 89,600 ns at line rate (up
-# to 128 ns more on a port that sends the longer frames with two tags), and
-# the SDRAM held for 8 us from the start of the middle repeat, so that the
-# lookups of its first frames, a tagged 1,522-byte one among them, wait for
-# the deadline
+# 60 minimum frames and four long frames a port, 89,600 ns at line rate on
+# port 0 and 32 to 128 ns more on the others, whose tagged frames are
+# longer, and the SDRAM held for 8 us from the start of the middle repeat,
+# so that the lookups of its first frames, a tagged 1,522-byte one among
+# them, wait for the deadline
 long_frames_case() {
   settings
   paired_flows
