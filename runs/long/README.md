@@ -14,6 +14,13 @@ same build folder. The firewall runs took 547 s, 585 s and 602 s side by
 side, and the meter runs 727 s, 739 s, 751 s and 799 s, on a machine busy
 with other jobs.
 
+The whole test list, `BUILD_DIR=/var/cache/elkton-ct/hb-loadcov TEST_JOBS=3
+tests/run_tests.sh` on commit 9b573d9 (the same stimulus and harness, with
+the two cases of the coverage run 4 record), ended `150 passed, 0 failed`
+with the two known misses `vlan_tag_bits_pair` and
+`meter_vlan_tag_bits_pair`, in about 26 min. `make lint` was clean on the
+same commit.
+
 Four of every eight flow indices are tagged as before, now on VLAN IDs 10,
 4095, 100, 2000 and 4094 in turn. The reverse frames of an untagged flow of
 odd index carry a priority tag (VLAN ID 0, PCP 1 to 7), which keys as
