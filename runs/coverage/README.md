@@ -3,7 +3,7 @@
 ## Run 4, commit 899703a, and the lines it left
 
 `COVERAGE_JOBS=3 make coverage BUILD=/var/cache/elkton-ct/hb-loadcov` on a
-clean checkout of commit 899703a, beside other engineers' jobs. It took
+clean checkout of commit 899703a, beside other jobs. It took
 1,675 s. The 26 unit runs and 84 of the 86 design cases passed, and the
 other two are the known misses.
 

@@ -9,8 +9,8 @@ the Verilator command of `tests/run_tests.sh`, one job each, from commit
 `make long BUILD=/var/cache/elkton-ct/hb-loadcov/iter` ran, and after it
 `make long IMAGE=meter BUILD=/var/cache/elkton-ct/hb-loadcov/iter`. The two
 ran one after the other and not side by side, because together they are
-seven simulations against a limit of four cores, and because both lock the
-same build folder. The firewall runs took 547 s, 585 s and 602 s side by
+seven simulations of one core each, and because both lock the same build
+folder. The firewall runs took 547 s, 585 s and 602 s side by
 side, and the meter runs 727 s, 739 s, 751 s and 799 s, on a machine busy
 with other jobs.
 
