@@ -2439,7 +2439,55 @@ bool meter_split(int number, const int* words) {
   return true;
 }
 
+// one key in two valid ways of a set, from the tag sector and each way's
+// sector 0 as the walk passes them; a set is judged at its last sector
+struct WayKeys {
+  uint32_t set = 0;
+  uint64_t low[4] = {}, high[4] = {};
+  bool valid[4] = {};
+  int sets = 0, ways = 0, duplicates = 0;
+  std::string first;
+} way_keys;
+
+void note_way_keys(int number, const int* words) {
+  auto& keys = way_keys;
+  if ((number >> 19) & 1) {
+    keys.set = uint32_t(number) & 0x7FFF;
+    for (int way = 0; way < 4; way++) {
+      keys.low[way] = uint64_t(uint32_t(words[2 * way])) | uint64_t(uint32_t(words[2 * way + 1]) & 0x7FFFFFFF) << 32;
+      keys.valid[way] = uint32_t(words[2 * way + 1]) >> 31;
+    }
+    return;
+  }
+  if (((uint32_t(number) >> 4) & 0x7FFF) != keys.set) return;
+  int way = (number >> 2) & 3, sector = number & 3;
+  if (sector == 0) keys.high[way] = uint64_t(uint32_t(words[7]) >> 20) << 27 | (uint32_t(words[0]) & 0x7FFFFFF);
+  if (way != 3 || sector != 3) return;
+  keys.sets++;
+  for (int first = 0; first < 4; first++) {
+    keys.ways += keys.valid[first];
+    for (int second = first + 1; second < 4; second++)
+      if (keys.valid[first] && keys.valid[second] && keys.low[first] == keys.low[second] &&
+          keys.high[first] == keys.high[second]) {
+        char text[64];
+        std::snprintf(text, sizeof text, "set %04x ways %d and %d", keys.set, first, second);
+        if (!keys.duplicates++) keys.first = text;
+        h.error("set %04x ways %d and %d are valid with one key, low tag %016llx, high tag %010llx", keys.set,
+                first, second, (unsigned long long)keys.low[first], (unsigned long long)keys.high[first]);
+      }
+  }
+}
+
+void tb_way_keys_report() {
+  std::printf("%s: one key a set, %d sets checked, %d valid ways, %d pairs of valid ways with one key%s%s\n",
+              h.test.c_str(), way_keys.sets, way_keys.ways, way_keys.duplicates,
+              way_keys.duplicates ? ", the first in " : "", way_keys.first.c_str());
+  if (size_t(way_keys.sets) != h.written_sets.size())
+    h.error("one key a set: %d sets checked of %zu compared", way_keys.sets, h.written_sets.size());
+}
+
 void tb_compare_sector(int number, const int* words) {
+  note_way_keys(number, words);
   if (meter_split(number, words)) return;
   ct::Sector expected;
   uint32_t set;

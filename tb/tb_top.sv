@@ -35,6 +35,7 @@ module tb_top #(
   import "DPI-C" function int tb_set_count();
   import "DPI-C" function int tb_set_at(input int index);
   import "DPI-C" function void tb_compare_sector(input int number, input int words[8]);
+  import "DPI-C" function void tb_way_keys_report();
   import "DPI-C" function void tb_domain_reset(input int domain);
   import "DPI-C" function void tb_engine_restart(input longint cycle);
   import "DPI-C" function void tb_load_sector(input int number, input int words[8]);
@@ -615,6 +616,7 @@ module tb_top #(
 
   task automatic compare_image();
     walk_image(0);
+    tb_way_keys_report();
   endtask
 
   // a context written into the SDRAM model and the reference image at once,
