@@ -220,6 +220,11 @@ design order from the context core's own outputs. It checks the following.
 * After the final flush, the tag sector and all sixteen context sectors of
   every set that either the model or the SDRAM writes touched equal the
   model's image.
+* After the final flush no set holds two valid ways of one key. A way's key
+  is its low tag in the tag sector and its high tag in sector 0 (bits 26:0
+  and 255:244), both read from the SDRAM model in the same walk as the
+  image compare, which must pass every set it compares. Every test prints
+  the sets and valid ways checked and the pairs of ways found with one key.
 * Counters 0 to 21 of every port equal the testbench's own counts, counter
   4 being the number of refusals seen at the packet buffer. Counter 22 is
   read but not compared, and counter 23 must be zero.
@@ -944,7 +949,39 @@ Tests
        tag, opened one after the other and then sent by turns so that each
        evicts the other from the hot tier
      - high tag compare with the VLAN part, way choice in the cold tier
-     - fails, the second key loses its way (below)
+     - pass
+   * - ``low_tag_pair_vlan``, ``meter_low_tag_pair_vlan``
+     - firewall and meter image, two keys whose mixed keys differ only in
+       bits 116:105, sent at once on the two ports and back to back on one
+       port in both directions, with a flush in mid-traffic. In the
+       firewall a reset then closes one of them
+     - way search by the whole key, racing misses and evictions of two
+       keys with one low tag
+     - pass
+   * - ``low_tag_pair_high``, ``meter_low_tag_pair_high``
+     - as above with two untagged keys that differ only in bits 104:78, whose
+       first segments (SYNs in the firewall) miss together on the two ports
+     - high tag compare without the VLAN part, two allocations of one set
+       at once
+     - pass
+   * - ``low_tag_four_keys``, ``meter_low_tag_four_keys``
+     - four keys with one low tag in the four ways of a set and a fifth key
+       refused as table full (its SYN and its pickup in the firewall, a
+       frame from each port in the meter). The scan then frees a key that
+       has reset (firewall) or fallen silent (meter), the fifth key takes
+       its way and the freed key is refused in turn. AGED reads 1, and the
+       meter case reads the freed key's flow record
+     - table full after a search of four ways, allocation of a freed way
+     - pass
+   * - ``low_tag_freed_way``, ``meter_low_tag_freed_way``
+     - the scan frees one key's way, a key with the same low tag allocates
+       it, and the first key returns while the new context is hot and its
+       old context still lies in the way's other sectors. Its FIN gets
+       no_context and its data is picked up into way 1 (firewall), or its
+       first frames are green again (meter, rates of 0)
+     - sector 0 written by the allocation, no context brought back from a
+       freed way
+     - pass
    * - ``miss_full_deadline``
      - 24 new keys on the four ports during a 15 us SDRAM stall at the reset
        bound of 7, then 8 more at a bound of 2 with the miss-full and
@@ -1979,8 +2016,38 @@ the firewall case with a second key on VLAN 100 whose mixed key agrees
 with k100's in bits 77:0 (21.166.234.80:61663 to 233.187.49.134:12782),
 kept out of the repository, fails in the same way with the same verdicts,
 so the fault lies in the way choice and not in the VLAN part of the
-compare. Both cases are known misses. Finding the key's way would need the
-hot sector of every way whose entry matches the low tag.
+compare. Both cases were known misses until commit 61ad2a7, in which a
+miss reads the hot sector of every way whose entry matches the low tag.
+
+``scripts/low_tag_keys.py`` builds such keys. It solves the published mix
+for mixed differences in bits 116:105 (``vlan``), in bits 104:78 with the
+VLAN ID kept (``high``) or in bits 116:78 (``any``) whose unmixed image
+leaves the protocol and the link unchanged, and it prints flow lines with
+their mixed keys. Given the first flow of ``vlan_tag_bits_pair`` it finds
+that case's second flow again. Each ``low_tag_`` case names the command
+that made its flows.
+
+The one-key check of the flush compare was run on the tree of commit
+359b7de with ``rtl/ctx/cold_unit.sv`` of commit 899703a, the unit that reads only the
+lowest way with the key's low tag, and the testbench built as
+``tests/run_tests.sh`` builds it. ``vlan_tag_bits_pair`` then fails with
+the verdict errors above and, after the image compare's errors::
+
+  ERROR vlan_tag_bits_pair: set 5e12 ways 1 and 2 are valid with one key, low tag 6f64c98e1b5820e5, high tag 71ae093c96
+  ERROR vlan_tag_bits_pair: set 5e12 ways 1 and 3 are valid with one key, low tag 6f64c98e1b5820e5, high tag 71ae093c96
+  ERROR vlan_tag_bits_pair: set 5e12 ways 2 and 3 are valid with one key, low tag 6f64c98e1b5820e5, high tag 71ae093c96
+  vlan_tag_bits_pair: one key a set, 10 sets checked, 4 valid ways, 3 pairs of valid ways with one key, the first in set 5e12 ways 1 and 2
+
+The harness prints at most 40 errors, so the summary line names the first
+pair as well. On the same tree all eight ``low_tag_`` cases fail. The two
+pair cases of each image also find three pairs of ways with one key. The
+four-key cases fail on verdicts (a syn-ack with no_context, a meter frame
+refused as table full where the model allocates). ``low_tag_freed_way``
+fails on the returning key's FIN, which the old unit evaluates on the
+key's old context in the freed way (design 1/0, model 0/4), and
+``meter_low_tag_freed_way`` on a red frame where the model starts a new
+context (design 1/13, model 1/11). On commit 359b7de itself every one of
+them passes with no pair of ways with one key.
 
 Restart in a write burst
 ------------------------
