@@ -298,3 +298,13 @@ The script exits non-zero when a plant's anchor is not found once, when a
 case gives no result, or when a case that must fail passes. It is not part
 of CI, since each plant builds both testbenches and runs every unit test of
 ``make test`` before the two cases.
+
+The way search of a miss is planted by ``scripts/plant_way_search.sh
+SCRATCH`` as ``lowest_way_only``. The search then ends at the first way
+whose tag sector entry holds the key's low tag, as in the cold-tier unit of
+commit 899703a, so a key that shares its low tag with a key in a lower way
+allocates a second way. The fault drops an operand of ``||``, which no
+operator does. ``vlan_tag_bits_pair`` and ``meter_vlan_tag_bits_pair`` must
+fail, and the flush compare of each must find a set with two valid ways of
+one key. The script exits non-zero otherwise, and it is not part of CI for
+the same reason.
