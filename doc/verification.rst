@@ -630,14 +630,16 @@ command, and ``#`` starts a comment.
        which reaches the context core and the SDRAM subsystem through their
        reset synchronizers
    * - ``restart_in_write EDGES [ns=]``
-     - waits for the next WRITE command of a hot sector on the SDRAM pins,
-       up to 200 us, and holds the supervisor's engine restart request from
+     - waits for the next WRITE command of a hot sector on the SDRAM pins
+       that writes back a context, up to 200 us, and holds the supervisor's engine restart request from
        EDGES SDRAM clock edges after it (640 ns unless given). The
        scoreboard keeps its own copy of that sector, which must equal the
        data placed in the write-back buffer, and does not reload it from
        the SDRAM at the restart. When the engine leaves reset, every beat of
        the sector in the SDRAM must equal that copy and none may be
-       undefined. A restart that never resets the engine fails the test
+       undefined. A restart that never resets the engine fails the test.
+       An allocation's zero hot sector is passed over, because it is
+       written ahead of the commit at which the model makes it
    * - ``counters``
      - takes a snapshot and compares every counter of every port with the
        scoreboard's count, as at the end of a test

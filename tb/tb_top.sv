@@ -778,7 +778,11 @@ module tb_top #(
       if (u_sdram_model.writes != writes) begin
         writes = u_sdram_model.writes;
         number = u_sdram_model.last_write_sector;
-        if (number[19] == 1'b0 && number[1:0] == 2'd0) break;
+        key = sector_number_t'(number);
+        // An allocation writes its zero hot sector ahead of the commit that
+        // the model makes it at, so only a write-back is taken.
+        if (number[19] == 1'b0 && number[1:0] == 2'd0
+            && !(buffer_newest.exists(key) && buffer_newest[key][243:27] == '0)) break;
       end
       if ($realtime > limit) begin
         tb_error("no hot sector written back within 200 us, so the restart was not made");
