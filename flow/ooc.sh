@@ -34,6 +34,7 @@ for seed in $seeds; do
   ( set +e
     nextpnr-ecp5 --85k --speed 8 --package CABGA381 --out-of-context --json "$out/$unit.json" --freq $freq \
       --placer static --router router1 --seed "$seed" --report "$out/$unit.seed$seed.report.json" \
+      --sdf "$out/$unit.seed$seed.sdf" \
       --log "$out/$unit.seed$seed.log" -q > /dev/null 2>&1
     echo $? > "$out/$unit.seed$seed.rc" ) &
 done
