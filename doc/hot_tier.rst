@@ -239,14 +239,17 @@ The head slot leaves in sequence order. When it is waiting and
 deadline verdict (reason policy_deadline, pass from ``deadline_pass``) is
 sent two cycles later, but no earlier than four cycles after the slot
 became the head or five cycles after its allocation. Verdicts leave
-through an output buffer of two places, so ``verdict_ready`` of the
-ingress port stops there. The
-occupancy that limits the slots in use counts a verdict taken from this
-buffer one cycle late, because ``verdict_ready`` comes from the verdict FIFO
-beside the port's pins. A verdict that arrives in the cycle its slot's
-deadline verdict is sent counts as late. A late slot is not reused until
-its verdict arrives, so the port stops allocating at that sequence
-number instead of giving one frame two verdicts.
+through an output buffer of three places whose head is always in the first,
+so ``verdict`` is a register and ``verdict_ready`` of the ingress port stops
+there. ``verdict_ready`` comes from the full compare of the verdict FIFO
+beside the port's pins, so it drives only the enables of the places, the
+buffer count and the taken flag. The buffer's room flag and the occupancy
+that limits the slots in use count a verdict taken from the buffer one
+cycle late. The room flag therefore holds the third place in reserve, and
+the buffer still passes one verdict a cycle. A verdict that arrives in the
+cycle its slot's deadline verdict is sent counts as late. A late slot is
+not reused until its verdict arrives, so the port stops allocating at that
+sequence number instead of giving one frame two verdicts.
 
 Each slot keeps two lap bits in distributed RAM, written only when a
 verdict for the slot is checked: the lap in which the slot stopped

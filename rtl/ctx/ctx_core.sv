@@ -661,6 +661,9 @@ module ctx_core import ct_pkg::*; #(
   logic [3:0] reorder_valid;
   assign verdict_valid = reorder_valid & ~epoch_change & {4{!reset}};
 
+  // verdict_ready goes to the reorder ungated, because it comes from the full
+  // compare of the port's verdict FIFO; a take the reorder counts in the cycle
+  // of an epoch change or a reset is undone by the restart that follows
   for (genvar p = 0; p < 4; p++) begin : ports
     verdict_reorder #(.PORT(2'(p))) u_reorder (
       .clk,
@@ -679,7 +682,7 @@ module ctx_core import ct_pkg::*; #(
       .result_pass(result_pass[p]),
       .result_reason(result_reason[p]),
       .verdict_valid(reorder_valid[p]),
-      .verdict_ready(verdict_ready[p] && !epoch_change[p] && !reset),
+      .verdict_ready(verdict_ready[p]),
       .verdict(verdict[p]),
       .late_pulse(late_verdict_pulse[p]),
       .oldest_age(oldest_unresolved_age[p])

@@ -101,15 +101,14 @@ module verdict_reorder import ct_pkg::*; #(
     end
   end
 
-  // output buffer of two places, so that verdict_ready stops here, with its
-  // room and valid flags in flip-flops, because emit feeds every slot update.
-  // The occupancy counts a take a cycle late, because verdict_ready comes
-  // from the port's verdict FIFO, which is placed beside the port's pins
+  // output buffer of three places, the head always in the first, so the
+  // verdict is a flip-flop. verdict_ready comes from the full compare of the
+  // port's verdict FIFO beside its pins, so it reaches only the place
+  // enables, the count and the taken flag. The room flag and the occupancy
+  // count a take a cycle late, which holds the third place in reserve and
+  // still passes one verdict a cycle
   logic [1:0] output_count;
-  logic output_filled;
-  verdict_t output_place [2];
-  logic output_read;
-  logic output_write;
+  verdict_t output_place [3];
   logic output_take;
   logic output_room;
   logic emit;
@@ -338,28 +337,37 @@ module verdict_reorder import ct_pkg::*; #(
   end
 
   // output buffer
-  assign verdict_valid = output_filled && !restart;
-  assign verdict = output_place[output_read];
-  assign output_take = verdict_valid && verdict_ready;
+  // a place is written on a take, from the place behind it, or while it is
+  // free, with the emitted verdict; the place behind is held exactly when
+  // the select below picks it, so verdict_ready reaches only the enables.
+  // The count is written as logic, not as an add, to keep it off a carry
+  // chain
+  logic output_up;
+  logic output_down;
+
+  assign verdict_valid = output_count != 2'd0 && !restart;
+  assign verdict = output_place[0];
+  assign output_take = verdict_ready && output_count != 2'd0;
+  assign output_up = emit && !output_take;
+  assign output_down = output_take && !emit;
 
   always_ff @(posedge clk) begin
-    if (emit) output_place[output_write] <= emitted;
+    if (verdict_ready || output_count == 2'd0)
+      output_place[0] <= output_count[1] ? output_place[1] : emitted;
+    if (verdict_ready || !output_count[1])
+      output_place[1] <= output_count == 2'd3 ? output_place[2] : emitted;
+    if (verdict_ready || output_count != 2'd3)
+      output_place[2] <= emitted;
     if (reset || restart) begin
       output_count <= '0;
       output_taken <= 1'b0;
       output_room <= 1'b1;
-      output_filled <= 1'b0;
-      output_read <= 1'b0;
-      output_write <= 1'b0;
     end else begin
-      logic [1:0] output_next;
-      output_next = output_count + 2'(emit) - 2'(output_take);
-      output_count <= output_next;
+      output_count[0] <= output_count[0] ^ (output_up || output_down);
+      output_count[1] <= output_count[1]
+          ^ ((output_up && output_count[0]) || (output_down && !output_count[0]));
       output_taken <= output_take;
-      output_room <= output_next != 2'd2;
-      output_filled <= output_next != 2'd0;
-      if (emit) output_write <= !output_write;
-      if (output_take) output_read <= !output_read;
+      output_room <= !(output_count == 2'd3 || (output_count == 2'd2 && emit));
     end
   end
 
@@ -436,9 +444,10 @@ module verdict_reorder import ct_pkg::*; #(
                   && check_after_head == (check_sequence == head_next_slot)
                   && check_lap == slot_lap(check_sequence, tail)))
         else $error("port %0d: place of result %0d differs from the pointers", PORT, check_sequence);
-      assert (window_filled == (window_count != '0) && span_filled == (span_count != '0)
-              && output_room == (output_count != 2'd2) && output_filled == (output_count != 2'd0))
+      assert (window_filled == (window_count != '0) && span_filled == (span_count != '0))
         else $error("port %0d: count flags differ from the counts", PORT);
+      assert (!output_room || output_count != 2'd3)
+        else $error("port %0d: output room with every place held", PORT);
     end
   end
 
