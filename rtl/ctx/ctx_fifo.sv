@@ -19,6 +19,7 @@ module ctx_fifo #(
   logic write_fire;
   logic read_fire;
   logic [DEPTH_LOG2:0] count_next;
+  logic count_one;
 
   assign write_fire = write_valid && write_ready;
   assign read_fire = read_valid && read_ready;
@@ -30,19 +31,40 @@ module ctx_fifo #(
   end
 
   if (FLAG_REGISTERS) begin : flags
-    // both flags are flip-flops loaded from the next count
+    // both flags are flip-flops loaded from the next count, and so are the
+    // flags for one word held and one place left, so that the handshakes
+    // meet only the last select and not the count's add and compare
+    logic count_last;
+
     always_ff @(posedge clk) begin
       if (reset) begin
         read_valid <= 1'b0;
         write_ready <= 1'b1;
+        count_one <= 1'b0;
+        count_last <= DEPTH_LOG2 == 0;
       end else begin
-        read_valid <= count_next != '0;
-        write_ready <= count_next != (DEPTH_LOG2 + 1)'(1 << DEPTH_LOG2);
+        read_valid <= write_fire || (read_valid && !(read_fire && count_one));
+        write_ready <= read_fire || (write_ready && !(write_fire && count_last));
+        if (write_fire != read_fire) begin
+          count_one <= write_fire ? !read_valid : count == (DEPTH_LOG2 + 1)'(2);
+          count_last <= read_fire ? !write_ready : count == (DEPTH_LOG2 + 1)'((1 << DEPTH_LOG2) - 2);
+        end
       end
     end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk) begin
+      if (!reset)
+        assert (read_valid == (count != '0) && write_ready == (count != (DEPTH_LOG2 + 1)'(1 << DEPTH_LOG2))
+                && count_one == (count == (DEPTH_LOG2 + 1)'(1))
+                && count_last == (count == (DEPTH_LOG2 + 1)'((1 << DEPTH_LOG2) - 1)))
+          else $error("ctx_fifo: flags differ from the count %0d", count);
+    end
+`endif
   end else begin : flag_compares
     assign read_valid = count != '0;
     assign write_ready = count != (DEPTH_LOG2 + 1)'(1 << DEPTH_LOG2);
+    assign count_one = count == (DEPTH_LOG2 + 1)'(1);
   end
 
   // the next free word is written whether or not a write is offered, so
@@ -59,14 +81,15 @@ module ctx_fifo #(
 
     always_comb begin
       first_next = first;
-      if (count == '0 || (count == (DEPTH_LOG2 + 1)'(1) && read_fire)) first_next = write_data;
+      if (!read_valid || (count_one && read_fire)) first_next = write_data;
       else if (read_fire) first_next = second;
-      if (reset || count_next == '0) first_next = first_next & ~CLEAR_MASK;
+      if (reset || (!write_fire && (!read_valid || (read_fire && count_one))))
+        first_next = first_next & ~CLEAR_MASK;
     end
 
     always_ff @(posedge clk) begin
       first <= first_next;
-      if (count == (DEPTH_LOG2 + 1)'(1) && !read_fire) second <= write_data;
+      if (count_one && !read_fire) second <= write_data;
     end
   end else begin : ring
     logic [WIDTH-1:0] memory [1 << DEPTH_LOG2];
