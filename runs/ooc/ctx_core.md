@@ -550,3 +550,122 @@ before the VLAN ID. Seed 3 is limited by the committed bucket's carry
 chain into the move decision, which seed 2 of commit 198daf7 also showed
 (113.58 MHz). The VLAN ID adds 12 bits to the bank's tag compare, but no
 worst path of the three seeds passes through it.
+
+# Verdict output buffer and FIFO flags from registers
+
+The same flow, `make ooc UNIT=ctx_core`, before on commit 899703a and after
+on commit dd71100.
+
+## Cause
+
+Run 11b missed the context clock on seed 1 at 90.77 MHz on a path from
+the write side of port 1's verdict FIFO into the reorder's `output_room`
+(11.02 ns, 7 levels), and run 11a seed 3 at 88.07 MHz on the same FIFO's
+write pointer into its distributed RAM (11.35 ns). The verdict FIFO is an
+`async_fifo` in `ingress_port`, placed beside the port's pins. Its
+`write_ready` is a compare of the write pointer with the synchronized read
+pointer, and it drives the RAM's write enable, the pointer enables and,
+through `verdict_ready`, the context core. There it was gated with the
+epoch compare and `reset`, formed the take with the buffer's valid flag,
+and reached `output_room`, `output_filled`, the count and the read pointer
+of the reorder's output buffer, three LUTs deep. The bank verdict queues
+had the same pattern inside the core: `write_ready` and `read_valid` were
+loaded from the next count, so the bank's `done_valid` ran through the
+handshake, the count's add and a 5-bit compare (7 levels, the worst path
+of seeds 1 and 3 below).
+
+## Fix
+
+- The reorder's output buffer has three places with the head always in the
+  first, so `verdict` is a register. `verdict_ready` drives only the place
+  enables, the 2-bit count (written as logic, off the carry chain) and the
+  taken flag. The place data are selected by the count alone.
+- The room flag is loaded from the count and this cycle's emit without the
+  take, so it no longer depends on `verdict_ready` at all. It counts a take
+  a cycle late, like the occupancy, and the third place covers that cycle,
+  so the buffer still passes one verdict a cycle.
+- `verdict_ready` enters the reorder without the epoch and reset gates. A
+  take the reorder counts in the cycle of an epoch change or a reset is
+  undone by the restart of the next cycle, and the core's `verdict_valid`
+  to the port keeps both gates.
+- `ctx_fifo` with `FLAG_REGISTERS` keeps flags for one word held and one
+  place left, and loads `read_valid` and `write_ready` from them and the
+  handshakes instead of from the next count. The two-place buffers take
+  their head select and clear from the same flags.
+
+The room flag cannot deadlock the buffer. It is low in a cycle only if the
+count in the cycle before was 3, or 2 with an emit, so the buffer then
+holds two or three verdicts and `verdict_valid` is high. With the flag low
+there is no emit, so it stays low in the next cycle only if all three
+places are still held, which ends with the port's next take. Order is kept
+because the places shift toward the head and an emitted verdict always
+enters the first free place. No cycle is added between the head slot and
+the port, so the verdict latency and the rate of one verdict a cycle are
+unchanged. The room flag holds back an emit only while the port holds
+verdicts back.
+
+Simulation assertions check the room flag against the count and the FIFO
+flags against their count every cycle. On commit dd71100 lint is clean, and
+the full test list (`TEST_JOBS=3 tests/run_tests.sh`) gave 148 passed, 0
+failed and the 2 known misses (`vlan_tag_bits_pair` and its meter case),
+with the context core testbench (random `verdict_ready`, an epoch change on
+port 1) among them.
+
+## Results
+
+`make ooc UNIT=ctx_core BUILD=...`, before on commit 899703a (the context
+core of commit a480123; only the cold unit, which the stand-in replaces,
+differs), after on commit dd71100. Each seed writes its SDF since commit
+3c9b035, and `flow/sdf_paths.py` gives the worst path into the named cells;
+its worst path matches nextpnr's on all six runs to 0.01 ns, and it exits
+with an error when a pattern names no timed endpoint.
+
+| Netlist | LUT4 | FF | DPR16X4 | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|
+| before | 14,259 | 22,741 | 1,404 | 142.15 | 141.30 | 134.43 |
+| after | 14,479 | 22,931 | 1,388 | 144.84 | 134.90 | 146.20 |
+
+Frequencies are after routing, in MHz. Hold is met on every seed. Seed 2
+now leads with a bank engine's first to second stage (7.41 ns, 7 levels),
+a path this change does not touch, and seeds 1 and 3 with the cold-tier
+stand-in into a bank's `conflict_0` (6.90 ns) and the same engine path
+(6.84 ns). No FIFO or reorder path is the worst on any seed.
+
+The reorder and FIFO paths, worst over the four ports or banks, in ns with
+logic levels, seeds 1 / 2 / 3:
+
+| Endpoints | Before | After |
+|---|---|---|
+| port 1 output buffer | 6.05 / 5.88 / 6.23 (3, 2, 3 levels) | 6.17 / 6.19 / 6.38 (3, 2, 3 levels) |
+| every output buffer, places | 6.22 / 7.08 / 6.54 (3 levels, RAM) | 6.66 / 6.68 / 6.60 (3 levels) |
+| output room, count and valid flags | 4.64 / 4.63 / 4.53 (5 levels) | 3.31 / 3.65 / 2.98 (2 to 3 levels) |
+| whole reorder | 6.79 / 7.08 / 6.82 | 6.85 / 6.78 / 6.81 |
+| bank queue `write_ready`, `read_valid` | 7.03 / 6.75 / 7.44 (7 levels) | 4.80 / 5.04 / 4.94 (3 levels) |
+| whole bank queue | 7.03 / 6.75 / 7.44 | 6.01 / 6.48 / 6.04 (count, carry) |
+| bank head buffers | 6.65 / 6.48 / 6.82 | 6.89 / 6.76 / 6.47 |
+| cold-tier verdict buffer | 6.23 / 6.06 / 5.98 | 6.10 / 5.73 / 6.47 |
+| request intake | 6.04 / 5.34 / 5.15 | 5.71 / 5.91 / 5.69 |
+
+The output flags' worst path before started at `epoch_seen`, through the
+epoch compare into the take. Out of context the core's ports are not
+timed, so `verdict_ready` itself has no figure here. Counted in the
+synthesized netlist, it reached `output_room` and `output_filled` through
+three LUTs before, and reaches the place enables and the count through two
+and `output_taken` through one after, with nothing into `output_room`.
+
+A first version selected the place data with the take as well. It put the
+result store's read four levels from the places, and seed 2 fell to
+125.91 MHz on that path (7.94 ns), so the data select was moved onto the
+count and the take onto the enables.
+
+## Not checked
+
+- The full image was not placed, so the failing paths of runs 11a and 11b
+  have no new figure. The FIFO's own compare in the shell is unchanged.
+- The full-load runs, which measure the crossing time, were not repeated.
+- The clock-crossing FIFOs of the shell keep a combinational full compare
+  in front of their RAM write enables (`async_fifo`: the verdict and
+  request FIFOs of `ingress_port`, the two of `packet_buffer`, the
+  command, read and done FIFOs of `sdram_subsystem`). The seed 3 path of
+  run 11a starts and ends in that FIFO. They are shell RTL under the written
+  shell placement and were not changed.
