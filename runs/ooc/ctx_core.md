@@ -658,6 +658,28 @@ result store's read four levels from the places, and seed 2 fell to
 125.91 MHz on that path (7.94 ns), so the data select was moved onto the
 count and the take onto the enables.
 
+`make ooc UNIT=ctx_core IMAGE=meter BUILD=...` on commit dd71100: 19,850
+LUT4, 1,838 CCU2C, 1,487 DPR16X4, 25,152 TRELLIS_FF, 96 DP16KD with the
+stand-in (380 LUT4 and 190 flip-flops more than commit 1c13481).
+
+| Seed | Fmax (MHz) | Worst path |
+|---|---|---|
+| 1 | 121.27 | bank 3 meter engine `fresh_4` to `pass_table`, 8.25 ns, 8 levels |
+| 2 | 116.52 | bank 0 `entry_3` to the meter engine's `profile_4`, 8.58 ns, 7 levels |
+| 3 | 122.23 | bank 0 `entry_3` to the meter engine's `profile_4`, 8.18 ns, 7 levels |
+
+Hold is met on every seed, and no seed meets the 125 MHz margin target,
+as on commit 1c13481 (119.99, 114.88 and 102.18 MHz). The worst paths are
+in the meter engines. The reorder and FIFO paths of the meter image, seeds
+1 / 2 / 3 in ns, are close to the firewall figures above: output buffer
+places 6.86 / 6.87 / 6.77 (3 levels), output room, count and taken flags
+3.39 / 4.35 / 3.61, bank queue `write_ready` and `read_valid` 4.78 / 5.78 /
+4.64 (3 levels), whole bank queue 6.03 / 7.25 / 6.38, bank head buffers
+7.32 / 7.23 / 6.91, cold-tier verdict buffer 6.82 / 6.74 / 6.69. The
+meter image was not run before the change, so these have no figure of
+their own to compare with. `verdict_ready` reaches the place enables and
+the count through two LUTs, as in the firewall netlist.
+
 ## Not checked
 
 - The full image was not placed, so the failing paths of runs 11a and 11b
