@@ -649,7 +649,7 @@ logic levels, seeds 1 / 2 / 3:
 The output flags' worst path before started at `epoch_seen`, through the
 epoch compare into the take. Out of context the core's ports are not
 timed, so `verdict_ready` itself has no figure here. Counted in the
-synthesized netlist, it reached `output_room` and `output_filled` through
+synthesized netlist by a script outside the repository, it reached `output_room` and `output_filled` through
 three LUTs before, and reaches the place enables and the count through two
 and `output_taken` through one after, with nothing into `output_room`.
 
