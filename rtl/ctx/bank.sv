@@ -86,7 +86,7 @@ module bank import ct_pkg::*; #(
   logic expired_4, expired_5;
   logic lookup_5;
   logic other_write_5, evict_5;
-  hot_entry_t result_6;
+  hot_entry_t result_6, outcome_6;
   logic hit_6, expired_6, other_write_6, evict_6;
   logic engine_commit_6;
   logic engine_pass_6;
@@ -219,7 +219,7 @@ module bank import ct_pkg::*; #(
 
   assign fill = fill_memory[result_slot];
   assign final_6 = (stage_6.kind == OP_FILL) ? {1'b1, fill.dirty, fill.way, fill.tag_mid, fill.sector}
-                                             : result_6;
+                                             : outcome_6;
 
   // the result is held at zero during the clear sweep
   assign write_enable = clearing || (commit.valid && commit.write);
@@ -289,7 +289,7 @@ module bank import ct_pkg::*; #(
   logic engine_pass;
   reason_t engine_reason;
   logic engine_write;
-  sector_t engine_sector;
+  sector_t engine_sector_6;
 
   logic engine_move_valid;
   meter_move_t engine_move;
@@ -299,21 +299,26 @@ module bank import ct_pkg::*; #(
   if (METER) begin : meter
     logic engine_move_claim;
     logic move_busy;
+    logic lookup_4;
+
+    // the engine takes the tag compare from hit_4, so that no engine path
+    // starts at the compare
+    always_ff @(posedge clk) lookup_4 <= stage_3.valid && stage_3.kind == OP_LOOKUP;
 
     meter_engine u_engine (
       .clk,
       .request(request_0),
       .forward_sector(forwarded.sector),
       .sector(entry_3.sector),
-      .context_present(stage_3.valid && stage_3.kind == OP_LOOKUP && tag_match(entry_3, key_3)),
       .now_seconds,
       .now_units,
       .meter_settings,
+      .context_present(lookup_4 && hit_4),
       .expired(expired_4),
       .pass(engine_pass),
       .reason(engine_reason),
       .write(engine_write),
-      .new_sector(engine_sector),
+      .new_sector(engine_sector_6),
       .move_free(!move_busy),
       .move_claim(engine_move_claim),
       .move_valid(engine_move_valid),
@@ -336,6 +341,8 @@ module bank import ct_pkg::*; #(
       if (move_placed) move_held <= commit.move_counts;
     end
   end else begin : firewall
+    sector_t engine_sector;
+
     firewall_engine u_engine (
       .clk,
       .request(request_0),
@@ -351,6 +358,7 @@ module bank import ct_pkg::*; #(
       .write(engine_write),
       .new_sector(engine_sector)
     );
+    always_ff @(posedge clk) engine_sector_6 <= engine_sector;
     assign engine_move_valid = 1'b0;
     assign engine_move = '0;
     assign move_full = 1'b0;
@@ -395,7 +403,6 @@ module bank import ct_pkg::*; #(
     engine_pass_6 <= engine_pass;
     engine_reason_6 <= engine_reason;
     result_6 <= entry_5;
-    result_6.sector <= engine_sector;
     if (lookup_5) begin
       result_6.valid <= 1'b1;
       result_6.dirty <= 1'b1;
@@ -403,6 +410,13 @@ module bank import ct_pkg::*; #(
       if (stage_5.kind == OP_AGE) result_6.valid <= 1'b0;
       if (stage_5.kind != OP_FILL) result_6.dirty <= 1'b0;
     end
+  end
+
+  // the firewall engine's sector is registered here, the meter engine's comes
+  // from its own stage 6
+  always_comb begin
+    outcome_6 = result_6;
+    outcome_6.sector = engine_sector_6;
   end
 
   // write stage
@@ -420,7 +434,7 @@ module bank import ct_pkg::*; #(
     if (reset || clearing) commit.result <= '0;
     commit.eviction.set_index <= {result_6.tag_mid[2:0], stage_6.index, BANK};
     commit.eviction.way <= result_6.way;
-    commit.eviction.sector <= result_6.sector;
+    commit.eviction.sector <= outcome_6.sector;
     commit.move <= engine_commit_6 && engine_move_valid;
     commit.move_counts <= engine_move;
     commit.move_counts.set_index <= {result_6.tag_mid[2:0], stage_6.index, BANK};

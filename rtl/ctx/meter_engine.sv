@@ -3,27 +3,30 @@ module meter_engine import ct_pkg::*; (
   input  request_t request,
   input  sector_t forward_sector,
   input  sector_t sector,
-  input  logic context_present,
   input  logic [15:0] now_seconds,
   input  logic [23:0] now_units,
   input  meter_config_t meter_settings,
+  // stage 4
+  input  logic context_present,
   output logic expired,
+  // stage 5
   output logic pass,
   output reason_t reason,
   output logic write,
-  output sector_t new_sector,
-  // stage 5
   input  logic move_free,
   output logic move_claim,
   // stage 6
+  output sector_t new_sector,
   output logic move_valid,
   output meter_move_t move
 );
 
   // The request arrives at the address stage, the forwarded sector in stage
-  // 2 and the sector in stage 3, as for the firewall engine. The elapsed time
+  // 2 and the sector in stage 3, as for the firewall engine, and the tag
+  // compare a stage later from the bank's registers. The elapsed time
   // and the profile's rates are taken from the forwarded sector, so the
-  // policer runs over stages 3 to 5 and the sector is complete in stage 5.
+  // policer runs over stages 3 to 5. The verdict and the move are decided in
+  // stage 5 and the new sector is assembled from registers in stage 6.
 
   // profile copies, written one word a cycle by the register block
   meter_rates_t rates_memory [16];
@@ -54,8 +57,9 @@ module meter_engine import ct_pkg::*; (
   end
 
   // stage 2: elapsed time and rates from the forwarded sector
+  // the unit count wraps every 183 s, so a longer idle time is taken as the largest
   logic [23:0] elapsed_3;
-  logic [8:0] idle_high_3;
+  logic stale_3;
   meter_rates_t rates_3;
   logic [23:0] units_3;
 
@@ -64,29 +68,23 @@ module meter_engine import ct_pkg::*; (
     logic [15:0] idle_seconds;
     early = forward_sector;
     idle_seconds = now_seconds - early.last_seen;
-    idle_high_3 <= idle_seconds[15:7];
+    stale_3 <= idle_seconds[15:7] != '0;
     elapsed_3 <= now_units - early.update_time;
     rates_3 <= rates_memory[early.profile];
     units_3 <= now_units;
   end
 
-  // stage 3: profile, counts and the first policer stage
+  // stage 3: counts and the first policer stage
   // the last-seen time is the seconds count of stage 3, as in the firewall,
   // which the key sector's creation time also takes; the 128 s rule uses the
   // count of stage 2
   meter_sector_t stored_3;
-  logic fresh_3;
-  logic stale;
   assign stored_3 = sector;
-  assign fresh_3 = context_present && !stored_3.in_use;
-
-  // the unit count wraps every 183 s, so a longer idle time is taken as the largest
-  assign stale = idle_high_3 != '0;
 
   meter_sector_t stored_4;
-  logic present_4;
-  logic fresh_4;
-  logic [3:0] profile_4;
+  logic [3:0] port_profile_4;
+  logic [23:0] port_committed_burst_4, port_peak_burst_4;
+  logic [23:0] stored_committed_burst_4, stored_peak_burst_4;
   logic [23:0] units_4;
   logic [15:0] seconds_4;
   logic [15:0] idle_4;
@@ -96,9 +94,7 @@ module meter_engine import ct_pkg::*; (
 
   always_ff @(posedge clk) begin
     stored_4 <= stored_3;
-    present_4 <= context_present;
-    fresh_4 <= fresh_3;
-    profile_4 <= fresh_3 ? port_profile_3 : stored_3.profile;
+    port_profile_4 <= port_profile_3;
     units_4 <= units_3;
     seconds_4 <= now_seconds;
     idle_4 <= now_seconds - stored_3.last_seen;
@@ -111,10 +107,36 @@ module meter_engine import ct_pkg::*; (
   // aging: an entry whose first packet has not been marked never expires here
   assign expired = stored_4.in_use && idle_4 > {1'b0, meter_settings.idle_timeout};
 
+  // A new context takes the port's profile and a stored one keeps its own, so
+  // the bursts of both are read here and picked in stage 4, which keeps the
+  // tag compare off the burst address. A profile word written in this cycle
+  // is passed through, as a read in stage 4 would see it.
+  always_ff @(posedge clk) begin
+    logic committed_write, peak_write;
+    committed_write = meter_settings.profile_write && meter_settings.profile_word == PROFILE_COMMITTED_BURST;
+    peak_write = meter_settings.profile_write && meter_settings.profile_word == PROFILE_PEAK_BURST;
+    port_committed_burst_4 <= committed_write && meter_settings.profile_index == port_profile_3
+        ? meter_settings.profile_data[23:0] : committed_burst_memory[port_profile_3];
+    port_peak_burst_4 <= peak_write && meter_settings.profile_index == port_profile_3
+        ? meter_settings.profile_data[23:0] : peak_burst_memory[port_profile_3];
+    stored_committed_burst_4 <= committed_write && meter_settings.profile_index == stored_3.profile
+        ? meter_settings.profile_data[23:0] : committed_burst_memory[stored_3.profile];
+    stored_peak_burst_4 <= peak_write && meter_settings.profile_index == stored_3.profile
+        ? meter_settings.profile_data[23:0] : peak_burst_memory[stored_3.profile];
+  end
+
   // stage 4: bursts of the profile, full start of a new context
+  // without a context the policers keep the bucket and the bursts go unused,
+  // so the in-use bit alone picks them
+  logic present_4;
+  logic fresh_4;
+  logic [3:0] profile_4;
   logic [23:0] committed_burst_4, peak_burst_4;
-  assign committed_burst_4 = committed_burst_memory[profile_4];
-  assign peak_burst_4 = peak_burst_memory[profile_4];
+  assign present_4 = context_present;
+  assign fresh_4 = !stored_4.in_use;
+  assign profile_4 = fresh_4 ? port_profile_4 : stored_4.profile;
+  assign committed_burst_4 = fresh_4 ? port_committed_burst_4 : stored_committed_burst_4;
+  assign peak_burst_4 = fresh_4 ? port_peak_burst_4 : stored_peak_burst_4;
 
   logic committed_short, peak_short;
   logic committed_certain, peak_certain;
@@ -125,7 +147,7 @@ module meter_engine import ct_pkg::*; (
   meter_policer u_committed (
     .clk,
     .elapsed(elapsed_3),
-    .stale,
+    .stale(stale_3),
     .mantissa(rates_3.committed_mantissa),
     .exponent(rates_3.committed_exponent),
     .bucket({stored_3.committed_bucket, stored_3.committed_fraction}),
@@ -143,7 +165,7 @@ module meter_engine import ct_pkg::*; (
   meter_policer u_peak (
     .clk,
     .elapsed(elapsed_3),
-    .stale,
+    .stale(stale_3),
     .mantissa(rates_3.peak_mantissa),
     .exponent(rates_3.peak_exponent),
     .bucket({stored_3.peak_bucket, stored_3.peak_fraction}),
@@ -219,10 +241,25 @@ module meter_engine import ct_pkg::*; (
     end
   end
 
-  // stage 5: colour, verdict and new sector
-  // the move leaves a cycle later, so its colour count is picked from registers
-  colour_t colour, colour_6;
+  // stage 5: colour, verdict and move
+  colour_t colour;
   logic moving;
+
+  assign colour = colour_table[{peak_short, committed_short}];
+  assign moving = move_table[{peak_short, committed_short}] && move_free;
+  assign move_claim = moving;
+  assign write = present_5;
+  assign reason = reason_table[{peak_short, committed_short}];
+  assign pass = pass_table[{peak_short, committed_short}];
+
+  // stage 6: new sector and move
+  // every field is picked by the colour and the move from registers, so the
+  // bucket sums of stage 5 end in flip-flops; the bank takes the sector into
+  // its write stage and forwarding history in the same cycle as before
+  colour_t colour_6;
+  meter_sector_t fixed_6;
+  logic [33:0] committed_refilled_6, committed_taken_6;
+  logic [33:0] peak_refilled_6, peak_taken_6;
   logic [31:0] packets_6;
   logic [39:0] bytes_6;
   logic [15:0] yellow_kept_6, yellow_counted_6;
@@ -231,6 +268,11 @@ module meter_engine import ct_pkg::*; (
   always_ff @(posedge clk) begin
     move_valid <= moving;
     colour_6 <= colour;
+    fixed_6 <= fixed_5;
+    committed_refilled_6 <= committed_refilled;
+    committed_taken_6 <= committed_taken;
+    peak_refilled_6 <= peak_refilled;
+    peak_taken_6 <= peak_taken;
     packets_6 <= packets_5;
     bytes_6 <= bytes_5;
     yellow_kept_6 <= yellow_kept_5;
@@ -248,30 +290,17 @@ module meter_engine import ct_pkg::*; (
     move.red = colour_6 == COLOUR_RED ? red_counted_6 : red_kept_6;
   end
 
-  assign colour = colour_table[{peak_short, committed_short}];
-  assign moving = move_table[{peak_short, committed_short}] && move_free;
-  assign move_claim = moving;
-
   always_comb begin
     meter_sector_t updated;
-    logic [15:0] yellow_count, red_count;
-
-    yellow_count = colour == COLOUR_YELLOW ? yellow_counted_5 : yellow_kept_5;
-    red_count = colour == COLOUR_RED ? red_counted_5 : red_kept_5;
-
-    updated = fixed_5;
+    updated = fixed_6;
     {updated.committed_bucket, updated.committed_fraction}
-        = colour == COLOUR_GREEN ? committed_taken : committed_refilled;
-    {updated.peak_bucket, updated.peak_fraction} = colour == COLOUR_RED ? peak_refilled : peak_taken;
-    updated.packets = moving ? '0 : packets_5;
-    updated.bytes = moving ? '0 : bytes_5;
-    updated.yellow = moving ? '0 : yellow_count;
-    updated.red = moving ? '0 : red_count;
+        = colour_6 == COLOUR_GREEN ? committed_taken_6 : committed_refilled_6;
+    {updated.peak_bucket, updated.peak_fraction} = colour_6 == COLOUR_RED ? peak_refilled_6 : peak_taken_6;
+    updated.packets = move_valid ? '0 : move.packets;
+    updated.bytes = move_valid ? '0 : move.bytes;
+    updated.yellow = move_valid ? '0 : move.yellow;
+    updated.red = move_valid ? '0 : move.red;
     new_sector = updated;
-
-    write = present_5;
-    reason = reason_table[{peak_short, committed_short}];
-    pass = pass_table[{peak_short, committed_short}];
   end
 
 endmodule

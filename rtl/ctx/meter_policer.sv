@@ -48,14 +48,6 @@ module meter_policer (
     return table_bits;
   endfunction
 
-  // after 128 s idle the elapsed time is 2^24 - 1, whose nibble sums are a table
-  function automatic logic [15:0][27:0] stale_sums();
-    logic [15:0][27:0] sums;
-    for (int nibble = 0; nibble < 16; nibble++) sums[nibble] = 28'((longint'(nibble) << 24) - nibble);
-    return sums;
-  endfunction
-
-  localparam logic [15:0][27:0] STALE_SUMS = stale_sums();
   localparam logic [31:0][27:0] HIGH_LIMITS = limits(30);
   localparam logic [31:0][27:0] LOW_LIMITS = limits(34);
 
@@ -65,9 +57,13 @@ module meter_policer (
   logic [36:0] bucket_2, take_base_2;
   logic [10:0] length_2;
 
+  // after 128 s idle the elapsed time is 2^24 - 1, set ahead of the partial
+  // products to keep a select off the end of the carry chain
   always_ff @(posedge clk) begin
-    low_2 <= stale ? STALE_SUMS[mantissa[3:0]] : nibble_sum(elapsed, mantissa[3:0]);
-    high_2 <= stale ? STALE_SUMS[mantissa[7:4]] : nibble_sum(elapsed, mantissa[7:4]);
+    logic [23:0] span;
+    span = elapsed | {24{stale}};
+    low_2 <= nibble_sum(span, mantissa[3:0]);
+    high_2 <= nibble_sum(span, mantissa[7:4]);
     exponent_2 <= exponent;
     high_limit <= HIGH_LIMITS[exponent];
     low_limit <= LOW_LIMITS[exponent];
@@ -101,8 +97,9 @@ module meter_policer (
   // room for it and the bucket is certainly full or its sum is not short,
   // because a sum that reaches the burst size also reaches the frame length.
   // The engine forms the colour from certain and room a cycle ahead, so only
-  // the short flag of this stage's sums reaches it.
-  assign certain = keep || full_start || saturated;
+  // the short flag of this stage's sums reaches it. Keep is left out of
+  // certain, because without a context the engine ignores the colour.
+  assign certain = full_start || saturated;
   assign room = !burst_left[24];
 
   logic [73:0] gained_3, over_burst_3, after_take_3;
@@ -113,7 +110,7 @@ module meter_policer (
     gained_3 <= carry_save(bucket_2, high_shifted, low_shifted);
     over_burst_3 <= carry_save(full_base, high_shifted, low_shifted);
     after_take_3 <= carry_save(take_base_2, high_shifted, low_shifted);
-    full_3 <= certain;
+    full_3 <= keep || certain;
     full_value_3 <= keep ? bucket_2[33:0] : {burst, 10'd0};
     full_taken_3 <= keep ? bucket_2[33:0] : {burst_left[23:0], 10'd0};
   end
