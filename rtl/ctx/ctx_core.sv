@@ -58,18 +58,23 @@ module ctx_core import ct_pkg::*; #(
 );
 
   // timebase
+  // the last cycle of a second is flagged a cycle ahead, so the count compare
+  // stays off the enables of both counts
   logic [15:0] now_cycles;
   logic [31:0] now_seconds;
   logic [$clog2(CYCLES_PER_SECOND)-1:0] second_cycles;
+  logic second_end;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       now_cycles <= '0;
       now_seconds <= '0;
       second_cycles <= '0;
+      second_end <= 1'b0;
     end else begin
       now_cycles <= now_cycles + 1'b1;
-      if (second_cycles == $bits(second_cycles)'(CYCLES_PER_SECOND - 1)) begin
+      second_end <= !second_end && second_cycles == $bits(second_cycles)'(CYCLES_PER_SECOND - 2);
+      if (second_end) begin
         second_cycles <= '0;
         now_seconds <= now_seconds + 1'b1;
       end else begin
@@ -77,6 +82,13 @@ module ctx_core import ct_pkg::*; #(
       end
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!reset)
+      assert (second_end == (second_cycles == $bits(second_cycles)'(CYCLES_PER_SECOND - 1)))
+        else $error("timebase: end of second flag out of step");
+`endif
 
   // the meter's time in units of 1,024 cycles
   logic [23:0] now_units;
