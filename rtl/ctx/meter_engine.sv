@@ -81,10 +81,12 @@ module meter_engine import ct_pkg::*; (
   meter_sector_t stored_3;
   assign stored_3 = sector;
 
+  // A new context takes the port's profile and a stored one keeps its own.
+  // Without a context the policers keep the bucket and the bursts go unused,
+  // so the in-use bit alone picks the profile, which keeps the tag compare
+  // off the burst address.
   meter_sector_t stored_4;
-  logic [3:0] port_profile_4;
-  logic [23:0] port_committed_burst_4, port_peak_burst_4;
-  logic [23:0] stored_committed_burst_4, stored_peak_burst_4;
+  logic [3:0] profile_4;
   logic [23:0] units_4;
   logic [15:0] seconds_4;
   logic [15:0] idle_4;
@@ -94,7 +96,7 @@ module meter_engine import ct_pkg::*; (
 
   always_ff @(posedge clk) begin
     stored_4 <= stored_3;
-    port_profile_4 <= port_profile_3;
+    profile_4 <= stored_3.in_use ? stored_3.profile : port_profile_3;
     units_4 <= units_3;
     seconds_4 <= now_seconds;
     idle_4 <= now_seconds - stored_3.last_seen;
@@ -107,36 +109,14 @@ module meter_engine import ct_pkg::*; (
   // aging: an entry whose first packet has not been marked never expires here
   assign expired = stored_4.in_use && idle_4 > {1'b0, meter_settings.idle_timeout};
 
-  // A new context takes the port's profile and a stored one keeps its own, so
-  // the bursts of both are read here and picked in stage 4, which keeps the
-  // tag compare off the burst address. A profile word written in this cycle
-  // is passed through, as a read in stage 4 would see it.
-  always_ff @(posedge clk) begin
-    logic committed_write, peak_write;
-    committed_write = meter_settings.profile_write && meter_settings.profile_word == PROFILE_COMMITTED_BURST;
-    peak_write = meter_settings.profile_write && meter_settings.profile_word == PROFILE_PEAK_BURST;
-    port_committed_burst_4 <= committed_write && meter_settings.profile_index == port_profile_3
-        ? meter_settings.profile_data[23:0] : committed_burst_memory[port_profile_3];
-    port_peak_burst_4 <= peak_write && meter_settings.profile_index == port_profile_3
-        ? meter_settings.profile_data[23:0] : peak_burst_memory[port_profile_3];
-    stored_committed_burst_4 <= committed_write && meter_settings.profile_index == stored_3.profile
-        ? meter_settings.profile_data[23:0] : committed_burst_memory[stored_3.profile];
-    stored_peak_burst_4 <= peak_write && meter_settings.profile_index == stored_3.profile
-        ? meter_settings.profile_data[23:0] : peak_burst_memory[stored_3.profile];
-  end
-
   // stage 4: bursts of the profile, full start of a new context
-  // without a context the policers keep the bucket and the bursts go unused,
-  // so the in-use bit alone picks them
   logic present_4;
   logic fresh_4;
-  logic [3:0] profile_4;
   logic [23:0] committed_burst_4, peak_burst_4;
   assign present_4 = context_present;
   assign fresh_4 = !stored_4.in_use;
-  assign profile_4 = fresh_4 ? port_profile_4 : stored_4.profile;
-  assign committed_burst_4 = fresh_4 ? port_committed_burst_4 : stored_committed_burst_4;
-  assign peak_burst_4 = fresh_4 ? port_peak_burst_4 : stored_peak_burst_4;
+  assign committed_burst_4 = committed_burst_memory[profile_4];
+  assign peak_burst_4 = peak_burst_memory[profile_4];
 
   logic committed_short, peak_short;
   logic committed_certain, peak_certain;
