@@ -550,3 +550,126 @@ before the VLAN ID. Seed 3 is limited by the committed bucket's carry
 chain into the move decision, which seed 2 of commit 198daf7 also showed
 (113.58 MHz). The VLAN ID adds 12 bits to the bank's tag compare, but no
 worst path of the three seeds passes through it.
+
+## Meter engine paths, commits 2453500 to b0ac844
+
+`make ooc UNIT=ctx_core IMAGE=meter` was first run on commit 899703a,
+whose context core has the meter RTL of commit 1c13481. It gave the
+figures and paths of that commit again (119.99, 114.88 and 102.18 MHz).
+Three changed trees were then placed and routed on seeds 1 to 3. The
+first was run with `flow/ooc.sh ctx_core OUT "1 2 3" 1`, the script that
+`make ooc` calls, and the other two with `make ooc` on commits 15af4c4
+and b0ac844. The netlist of commit b0ac844 has 19,355 LUT4, 1,838 CCU2C,
+1,503 DPR16X4, 24,775 TRELLIS_FF and 96 DP16KD with the stand-in, against
+19,470 LUT4 and 24,962 TRELLIS_FF before.
+
+| Tree | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| 899703a | 119.99 | 114.88 | 102.18 |
+| 2453500 without the change to certain | 115.19 | 109.21 | 118.44 |
+| 15af4c4 | 119.37 | 122.29 | 102.99 |
+| b0ac844 | 122.29 | 127.52 | 117.97 |
+
+Frequencies are in MHz after routing. Hold is met on every run.
+
+### Cause
+
+On commit 899703a the meter engine's profile register was loaded
+through the tag compare: the bank's 105-bit compare of `key_3` with
+`entry_3`, the engine's `context_present` and the select between the
+port's profile and the stored one. The compare sits beside the bank's
+entry register and the engine elsewhere on the die, so 2.6 to 2.8 ns of
+the 8.3 to 8.7 ns went on one route between them. On seed 3 the short flag
+of the committed bucket ran from the end of its 37-bit carry chain
+through the colour into the new sector and through `moving` into the
+bank's `move_busy`, with three routes of 1.6 to 2.2 ns:
+
+    clk-to-q  0.40  0.40 Source banks[1].u_bank.meter.u_engine.u_committed.gained_3_TRELLIS_FF_Q_35.Q
+    routing   1.65  4.48 Net ..._CCU2C_CIN_S1[2] (97,28) -> (77,35)
+    routing   2.24  6.90 Net banks[1].u_bank.meter.u_engine.moving_LUT4_Z_D[2] (77,35) -> (51,54)
+    routing   2.00  9.08 Net banks[1].u_bank.meter.engine_move_claim (51,54) -> (72,38)
+    setup     0.00  9.79 Source banks[1].u_bank.meter.move_busy_TRELLIS_FF_Q.CE
+    2.54 ns logic, 7.25 ns routing
+
+The carry chain itself takes about 0.06 ns a cell, 1.6 ns for the 37
+bits, so the routes and the logic after the chain set the figure.
+
+### Fix
+
+- The engine takes the tag compare from the bank's `hit_4` and a
+  registered lookup flag, a stage later, so no engine path starts at the
+  compare.
+- The profile is picked in stage 3 by the stored in-use bit alone. Without
+  a context the policers keep the bucket and the bursts are not used, so
+  the tag compare is not needed there.
+- The new sector is picked in stage 6 from registers (colour, move, both
+  bucket results of each policer and the counts), so the bucket sums of
+  stage 5 end in flip-flops. The bank writes and forwards the sector in
+  the same cycle as before, and the firewall engine's sector is
+  registered in the bank as before.
+- The stale time is a flip-flop of stage 2 and sets the elapsed time to
+  2^24 - 1 ahead of the partial products, instead of a select after the
+  28-bit chain.
+- The policer's `certain` no longer contains `keep`, which is now taken
+  only into the bucket's full flag. Without a context the verdict, pass,
+  move and new sector do not depend on the colour, so `context_present`
+  only gates the last level of the tables.
+- The timebase flags the last cycle of a second a cycle ahead (8.44 ns
+  from `second_cycles` into its own reset on seed 3 of the second row).
+
+The first try read the bursts of both profiles in stage 3 and picked them
+in stage 4. Yosys took the read registers into the address, so the pick
+was left between the burst memory and the burst carry chain (8.38 and
+8.18 ns on seeds 1 and 2 of the third row), and commit b0ac844 went back
+to one profile register.
+
+### Results
+
+On commit b0ac844 seed 2 meets 125 MHz and seeds 1 and 3 do not. No
+worst path runs through the tag compare, the profile or the bucket sums
+any more. Seed 2 ends in the committed policer's partial products
+(`elapsed_3` to `low_2`, 7.84 ns, 13 levels). Seeds 1 and 3 end in the new
+stale flip-flop of stage 2, from the bank's forwarding registers through
+the history read, `forwarded`, the 16-bit subtract of the last-seen time
+and the compare of its top nine bits:
+
+    clk-to-q  0.40  0.40 Source banks[2].u_bank.other_write_6_..._TRELLIS_FF_DI.Q
+    routing   0.86  3.44 Net banks[2].u_bank.forwarded[35] (68,48) -> (67,49)
+    routing   2.37  8.18 Net banks[2].u_bank.meter.u_engine.stale_3_TRELLIS_FF_Q_DI_LUT4_Z_D[2] (69,49) -> (65,11)
+    setup     0.00  8.48 Source banks[2].u_bank.meter.u_engine.stale_3_TRELLIS_FF_Q.DI
+    2.06 ns logic, 6.42 ns routing
+
+The stale flip-flop drives the 24 elapsed bits of both policers, so it is
+placed beside them, and the route from the subtract to it takes 2.2 to
+2.4 ns. Before, nine flip-flops beside the subtract took the top bits and
+the compare was made in stage 3. Keeping those nine bits and forming the
+flag from them in stage 3, ahead of the partial products, is the next
+step. It was not tried, because these were the third set of changes.
+
+On seed 3 of commit 15af4c4 the worst path was in port 1's reorder
+(`output_room` through `emit` into its result store, 9.71 ns, with one
+route of 4.38 ns across the die), as on seed 2 of the first tree
+(9.16 ns). The reorder was not changed here.
+
+The behaviour was compared cycle by cycle. A monitor bound into the bank
+(kept outside the repository) wrote every output, `op_ready` and
+every entry write in every cycle of the meter bank testbench, which
+replays the nine policer vector files. The 282,123 lines of commit
+899703a and of commit b0ac844 are identical, as are the 81,203 lines of
+the firewall bank testbench. With the stale flag left out of the partial
+products in a copy of the tree, the meter trace first differs at line
+1,126 and the testbench fails. A
+simulation assertion checks the timebase flag against the compare, and
+the context core testbench passed with it.
+
+### Not checked
+
+- The firewall image was not placed out of context after these changes.
+  Its logic changes only in the timebase flag and in the name of the
+  bank's sector register.
+- The full test suite (`tests/run_tests.sh`, `TEST_JOBS=1`) ran on
+  commit 15af4c4: 148 passed, 0 failed and the two known misses
+  (`vlan_tag_bits_pair`, `meter_vlan_tag_bits_pair`). Commit b0ac844,
+  which changes only the profile register, was checked with lint, the
+  meter bank testbench and the trace comparison above, not with the
+  full suite. `make policer-vectors` wrote the vector files unchanged.
