@@ -254,6 +254,7 @@ module cold_unit import ct_pkg::*; #(
   entry_state_t entry_state [MISS_ENTRIES];
   logic [MISS_ENTRIES-1:0] entry_ready;
   logic [MISS_ENTRIES-1:0] entry_read_ready;
+  logic [MISS_ENTRIES-1:0] entry_tag_wait;
   logic [15:0] entry_hash [MISS_ENTRIES];
   logic [SET_BITS-1:0] entry_set [MISS_ENTRIES];
   logic [MISS_ENTRIES-1:0] entry_valid;
@@ -347,6 +348,7 @@ module cold_unit import ct_pkg::*; #(
   logic age_blocks_room;
   logic age_insert;
   logic age_insert_last;
+  logic age_write_ready;
   sector_t age_write_data;
   logic [3:0] age_expired_ways;
   logic [$clog2(WRITE_BACK_SLOTS)-1:0] wb_insert_slot;
@@ -501,7 +503,7 @@ module cold_unit import ct_pkg::*; #(
       end
   end
 
-  // the request word follows its source while the register is empty, so
+  // the operation word follows its source while the register is empty, so
   // its enable and select come straight from flip-flops; dispatch does not
   // send while the sequencer acts
   always_ff @(posedge clk)
@@ -509,26 +511,20 @@ module cold_unit import ct_pkg::*; #(
       out_request <= sequencer_acting ? head_request
           : age_word ? age_request : lookup_register;
       fill_sector <= act_allocated ? allocation_sector(head_request.mkey) : sequencer_data;
+      out_bank <= load_bank;
+      out_kind <= load_kind;
+      out_fill_way <= !sequencer_acting && age_word ? age_way : entry_way[sequencer_entry];
+      out_fill_dirty <= act_allocated;
+      out_flush_entry <= flush_entry_next;
     end
 
+  // every load term requires an empty register, so the load sets only the
+  // valid flag
   always_ff @(posedge clk)
-    if (reset) begin
-      out_valid <= 1'b0;
-      out_bank <= '0;
-      out_kind <= OP_LOOKUP;
-      out_fill_way <= '0;
-      out_fill_dirty <= 1'b0;
-      out_flush_entry <= '0;
-    end else begin
+    if (reset) out_valid <= 1'b0;
+    else begin
       if (bank_op_ready[out_bank]) out_valid <= 1'b0;
-      if (load) begin
-        out_valid <= 1'b1;
-        out_bank <= load_bank;
-        out_kind <= load_kind;
-        out_fill_way <= age_load ? age_way : entry_way[sequencer_entry];
-        out_fill_dirty <= act_allocated;
-        out_flush_entry <= flush_entry_next;
-      end
+      if (load) out_valid <= 1'b1;
     end
 
   // misses waiting for the handler, one queue of slots per bank
@@ -865,7 +861,9 @@ module cold_unit import ct_pkg::*; #(
   assign handler_refuse = handler_state == HANDLER_DECIDE && !handler_inserting && !handler_allocate
       && verdict_room && !sequencer_acting;
   assign handler_done = handler_inserting || handler_allocate || handler_refuse;
-  assign handler_store_read = handler_state == HANDLER_READ;
+  // the read step has its own flag, which selects the store address
+  always_ff @(posedge clk)
+    handler_store_read <= !reset && handler_state == HANDLER_IDLE && miss_queue_valid != '0;
   assign handler_linking = handler_state == HANDLER_LINK;
 
   // dispatch does not park from the handler's check to its link, since the
@@ -1017,12 +1015,13 @@ module cold_unit import ct_pkg::*; #(
     fence_done_count <= done_count[sequencer_bank] + 8'(bank_done_valid[sequencer_bank]);
 
   // the way and tag lane of an allocation are registered with the allocation
+  logic [1:0] act_way;
   logic [1:0] allocate_way;
   logic [3:0] allocate_lane;
   always_ff @(posedge clk)
     if (sequencer_allocate) begin
-      allocate_way <= entry_free_way[sequencer_entry];
-      allocate_lane <= 4'b0001 << entry_free_way[sequencer_entry];
+      allocate_way <= act_way;
+      allocate_lane <= 4'b0001 << act_way;
     end
 
   // the key sector is written once the allocating request's replay retires,
@@ -1055,7 +1054,7 @@ module cold_unit import ct_pkg::*; #(
     for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
       same_set[entry] = entry_valid[entry] && entry_set[entry] == sequencer_set
           && entry_index_t'(entry) != sequencer_entry;
-      tag_read_on_set[entry] = same_set[entry] && entry_state[entry] == ENTRY_TAG_WAIT;
+      tag_read_on_set[entry] = same_set[entry] && entry_tag_wait[entry];
     end
 
   // tag reads of the set are seen a cycle later still, well before the
@@ -1071,6 +1070,7 @@ module cold_unit import ct_pkg::*; #(
     act_match <= entry_match[sequencer_entry] || act_allocated || sequencer_allocate;
     act_stale <= entry_kept_stale[sequencer_entry];
     act_free_way <= entry_free_way_valid[sequencer_entry];
+    act_way <= entry_free_way[sequencer_entry];
     act_tag_read <= tag_read_seen != '0;
   end
 
@@ -1147,14 +1147,17 @@ module cold_unit import ct_pkg::*; #(
   logic head_last;
   slot_t fetch_slot;
   always_ff @(posedge clk) head_last <= queue_count[sequencer_entry] == 1;
-  // the head of the sequencer's queue is an and-or over the one-hot copy of
-  // its entry, which is shallower than a 16-way select
+  // the head of the sequencer's queue has a register of its own, taken at
+  // the pick and written with the table's head from then on, so the store
+  // address starts at flip-flops. The picked entry is ready with requests
+  // parked, and no head write meets its pick
   slot_t sequencer_head;
-  always_comb begin
-    sequencer_head = '0;
-    for (int entry = 0; entry < MISS_ENTRIES; entry++)
-      if (sequencer_entry_bit[entry]) sequencer_head = sequencer_head | queue_head[entry];
-  end
+  always_ff @(posedge clk)
+    if (sequencer_state == SEQUENCER_IDLE) sequencer_head <= queue_head[sequencer_pick];
+    else begin
+      if (pop_pending) sequencer_head <= slot_next[head_slot];
+      if (dispatch_park && dispatch_empty && dispatch_entry == sequencer_entry) sequencer_head <= dispatch_slot;
+    end
   assign fetch_slot = pop_pending ? slot_next[head_slot] : sequencer_head;
 
   // a head that leaves without a replay frees its slot with the pop
@@ -1165,26 +1168,32 @@ module cold_unit import ct_pkg::*; #(
 
   // allocation writes: the hot sector and the two variant sectors ahead of
   // the tag sector, so that sector 0 of a valid way never holds a freed
-  // key's context; the key sector follows the replay
+  // key's context; the key sector follows the replay. The sector number and
+  // the data selects of each step are registered in the cycle before it
+  logic insert_hot;
+  logic insert_tag;
+  logic insert_key;
+  always_ff @(posedge clk) begin
+    insert_hot <= sequencer_allocate && !reset;
+    insert_tag <= sequencer_insert && allocate_step == 3'd2 && !reset;
+    insert_key <= sequencer_stamp && !reset;
+    if (sequencer_insert)
+      sequencer_insert_number <= allocate_step == 3'd0 ? context_sector(sequencer_set, allocate_way, 2'd2)
+          : allocate_step == 3'd1 ? context_sector(sequencer_set, allocate_way, 2'd3) : tag_sector(sequencer_set);
+    else if (sequencer_state == SEQUENCER_STAMP)
+      sequencer_insert_number <= context_sector(sequencer_set, allocate_way, 2'd1);
+    else
+      sequencer_insert_number <= context_sector(sequencer_set, act_way, 2'd0);
+  end
+
   always_comb begin
     sequencer_insert_data = '0;
-    sequencer_insert_number = tag_sector(sequencer_set);
-    case (allocate_step)
-      3'd0: begin
-        sequencer_insert_number = context_sector(sequencer_set, allocate_way, 2'd0);
-        sequencer_insert_data = allocation_sector(head_request.mkey);
-      end
-      3'd1: sequencer_insert_number = context_sector(sequencer_set, allocate_way, 2'd2);
-      3'd2: sequencer_insert_number = context_sector(sequencer_set, allocate_way, 2'd3);
-      3'd3:
-        for (int way = 0; way < 4; way++)
-          sequencer_insert_data[64 * way +: 64] = allocate_lane[way]
-              ? {1'b1, head_request.mkey[COLD_TAG_LOW_LSB +: COLD_TAG_LOW_BITS]} : sequencer_data[64 * way +: 64];
-      default: begin
-        sequencer_insert_number = context_sector(sequencer_set, allocate_way, 2'd1);
-        sequencer_insert_data = key_sector(head_request.mkey, creation_seconds);
-      end
-    endcase
+    if (insert_hot) sequencer_insert_data = allocation_sector(head_request.mkey);
+    if (insert_key) sequencer_insert_data = key_sector(head_request.mkey, creation_seconds);
+    if (insert_tag)
+      for (int way = 0; way < 4; way++)
+        sequencer_insert_data[64 * way +: 64] = allocate_lane[way]
+            ? {1'b1, head_request.mkey[COLD_TAG_LOW_LSB +: COLD_TAG_LOW_BITS]} : sequencer_data[64 * way +: 64];
   end
 
   always_ff @(posedge clk)
@@ -1379,11 +1388,19 @@ module cold_unit import ct_pkg::*; #(
   logic command_write;
   logic unblock;
 
+  // the set compares are registered. The read set changes only as the
+  // issuer leaves its pick step and an entry's set only at its allocation,
+  // and set_busy is sampled in the search step, so a compare of the cycle
+  // before always holds
+  logic [MISS_ENTRIES-1:0] read_set_equal;
+  always_ff @(posedge clk)
+    for (int entry = 0; entry < MISS_ENTRIES; entry++)
+      read_set_equal[entry] <= entry_set[entry] == read_set;
+
   always_comb
     for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
       read_wanted[entry] = entry_read_ready[entry] && !entry_read_blocked[entry];
-      read_set_busy[entry] = entry_valid[entry] && entry_state[entry] == ENTRY_TAG_WAIT
-          && entry_set[entry] == read_set;
+      read_set_busy[entry] = entry_tag_wait[entry] && read_set_equal[entry];
     end
 
   // the pick is registered from the wanted flags; only the issuer takes an
@@ -1717,8 +1734,8 @@ module cold_unit import ct_pkg::*; #(
             && !(response_valid && response_entry == entry_index_t'(entry))
             && !(answer_pending && answer_entry == entry_index_t'(entry));
 
-  // entry states, with the pick flags registered from the same next state so
-  // that both picks start at flip-flops. Later writes below take priority
+  // entry states, with the pick and set flags registered from the same next
+  // state so that they start at flip-flops. Later writes below take priority
   entry_state_t entry_state_next [MISS_ENTRIES];
   always_comb
     for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
@@ -1737,8 +1754,10 @@ module cold_unit import ct_pkg::*; #(
         entry_state[entry] <= ENTRY_IDLE;
         entry_ready[entry] <= 1'b0;
         entry_read_ready[entry] <= 1'b0;
+        entry_tag_wait[entry] <= 1'b0;
       end else begin
         entry_state[entry] <= entry_state_next[entry];
+        entry_tag_wait[entry] <= entry_state_next[entry] == ENTRY_TAG_WAIT;
         entry_ready[entry] <= entry_state_next[entry] == ENTRY_READY || entry_state_next[entry] == ENTRY_FAULT;
         entry_read_ready[entry] <= entry_state_next[entry] == ENTRY_TAG_READY
             || entry_state_next[entry] == ENTRY_HOT_READY;
@@ -1755,9 +1774,6 @@ module cold_unit import ct_pkg::*; #(
       entry_fenced <= '0;
       engine_fault <= 1'b0;
       for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
-        entry_way[entry] <= '0;
-        entry_free_way[entry] <= '0;
-        entry_ways_left[entry] <= '0;
         queue_count[entry] <= '0;
         queue_empty[entry] <= 1'b1;
       end
@@ -1787,12 +1803,7 @@ module cold_unit import ct_pkg::*; #(
       // response
       if (applied_valid && !applied_expected) entry_orphan[applied_entry] <= 1'b0;
       if (applied_expected) begin
-        if (search_on) begin
-          entry_way[applied_entry] <= search_way;
-          entry_ways_left[applied_entry] <= search_ways & (search_ways - 1'b1);
-        end
         if (applied_tag_wait) begin
-          entry_free_way[applied_entry] <= response_free_way;
           entry_free_way_valid[applied_entry] <= response_free_found;
           entry_kept_stale[applied_entry] <= 1'b0;
           entry_match[applied_entry] <= 1'b0;
@@ -1845,11 +1856,39 @@ module cold_unit import ct_pkg::*; #(
       if (sequencer_state == SEQUENCER_DRAIN && sequencer_drain == '0) entry_fenced[sequencer_entry] <= 1'b1;
       for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
         if (requeue_bits[entry]) entry_read_blocked[entry] <= 1'b0;
-        if (allocate_first && sequencer_entry_bit[entry]) entry_way[entry] <= entry_free_way[entry];
         // kept results of the set no longer show this way as free
         if (allocate_first && same_set[entry]) entry_kept_stale[entry] <= 1'b1;
         if (release_bits[entry]) entry_valid[entry] <= 1'b0;
       end
+    end
+
+  // ways of the entries, with no reset. A response's way and free way reach
+  // them a cycle after the apply stage, so their enables start at
+  // flip-flops. The entry's next read is picked two cycles after the apply
+  // at the earliest, and the sequencer does not take an entry in a wait
+  // state, so no reader sees the delay
+  logic [MISS_ENTRIES-1:0] search_bits;
+  logic [MISS_ENTRIES-1:0] tag_result_bits;
+  logic [1:0] search_way_last;
+  logic [3:0] ways_left_last;
+  logic [1:0] free_way_last;
+
+  always_ff @(posedge clk) begin
+    search_bits <= applied_expected && search_on && !reset ? MISS_ENTRIES'(1) << applied_entry : '0;
+    tag_result_bits <= applied_expected && applied_tag_wait && !reset ? MISS_ENTRIES'(1) << applied_entry : '0;
+    search_way_last <= search_way;
+    ways_left_last <= search_ways & (search_ways - 1'b1);
+    free_way_last <= response_free_way;
+  end
+
+  always_ff @(posedge clk)
+    for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
+      if (search_bits[entry]) begin
+        entry_way[entry] <= search_way_last;
+        entry_ways_left[entry] <= ways_left_last;
+      end
+      if (tag_result_bits[entry]) entry_free_way[entry] <= free_way_last;
+      if (allocate_first && sequencer_entry_bit[entry]) entry_way[entry] <= entry_free_way[entry];
     end
 
   // ------------------------------------------------------------------
@@ -1944,15 +1983,15 @@ module cold_unit import ct_pkg::*; #(
     if (reset) begin
       sequencer_insert <= 1'b0;
       evict_merge <= '0;
+      merge_found <= 1'b0;
     end else begin
       sequencer_insert <= allocating_next;
       evict_merge <= evict_merge_next;
+      merge_found <= evict_held_next != '0;
     end
 
   always_comb begin
-    merge_found = evict_held != '0;
-    age_insert = age_state == AGE_WRITE && age_settle == 3'd4 && !age_insert_last && !sequencer_insert && !merge_found
-        && room_one;
+    age_insert = age_write_ready && !sequencer_insert && !merge_found && room_one;
     tag_clear_insert = !sequencer_insert && !merge_found && !age_insert
         && tag_clear_next < CLEAR_BITS'(TAG_CLEAR_SETS) && room_one && !tag_clear_last;
 
@@ -2109,6 +2148,13 @@ module cold_unit import ct_pkg::*; #(
   // the scan keeps evicting loads and allocations out from just before its
   // tag write until that write is counted in the room flags
   assign age_blocks_room = age_state == AGE_WRITE || age_insert_last;
+
+  // the tag write is due from the fifth cycle of the write step until its
+  // insert, registered from the next step and settle count to keep the scan
+  // state off the insert's data select
+  always_ff @(posedge clk)
+    age_write_ready <= !reset && age_state == AGE_WRITE && !age_insert
+        && (age_settle == 3'd3 || (age_settle == 3'd4 && !age_insert_last));
 
   always_ff @(posedge clk)
     if (reset) begin
@@ -2601,6 +2647,14 @@ module cold_unit import ct_pkg::*; #(
                     age_tag_write_valid, age_tag_write_set, age_tag_write_expired};
 
 `ifndef SYNTHESIS
+  // the set-busy flag as first formed, from the states and compares of the
+  // cycle before
+  logic [MISS_ENTRIES-1:0] read_set_busy_direct;
+  always_ff @(posedge clk)
+    for (int entry = 0; entry < MISS_ENTRIES; entry++)
+      read_set_busy_direct[entry] <= entry_valid[entry] && entry_state[entry] == ENTRY_TAG_WAIT
+          && entry_set[entry] == read_set;
+
   // slots in use, set by the take decision itself rather than by the free
   // mask, which lags the decision
   logic [POOL_SLOTS-1:0] slot_held;
@@ -2648,6 +2702,27 @@ module cold_unit import ct_pkg::*; #(
         else $error("sequencer picked entry %0d, not ready", sequencer_entry);
       for (int entry = 0; entry < MISS_ENTRIES; entry++)
         assert (queue_empty[entry] == (queue_count[entry] == '0)) else $error("queue %0d empty flag out of step", entry);
+
+      // registered copies and selects against their sources
+      assert (sequencer_state == SEQUENCER_IDLE || sequencer_head == queue_head[sequencer_entry])
+        else $error("sequencer head copy out of step");
+      assert (handler_store_read == (handler_state == HANDLER_READ)) else $error("handler read flag out of step");
+      for (int entry = 0; entry < MISS_ENTRIES; entry++)
+        assert (entry_tag_wait[entry] == (entry_state[entry] == ENTRY_TAG_WAIT))
+          else $error("entry %0d tag-wait flag out of step", entry);
+      assert (read_stage != READ_SEARCH || set_busy == (read_set_busy_direct != '0))
+        else $error("set-busy flag out of step");
+      assert (merge_found == (evict_held != '0)) else $error("merge flag out of step");
+      assert (age_write_ready == (age_state == AGE_WRITE && age_settle == 3'd4 && !age_insert_last))
+        else $error("scan write flag out of step");
+      assert (insert_hot == (sequencer_insert && allocate_step == 3'd0)
+              && insert_tag == (sequencer_insert && allocate_step == 3'd3)
+              && insert_key == (sequencer_insert && allocate_step == 3'd4))
+        else $error("allocation data select out of step");
+      assert (!sequencer_insert || sequencer_insert_number == (allocate_step == 3'd3 ? tag_sector(sequencer_set)
+              : context_sector(sequencer_set, allocate_way, allocate_step == 3'd0 ? 2'd0 : allocate_step == 3'd1 ? 2'd2
+                : allocate_step == 3'd2 ? 2'd3 : 2'd1)))
+        else $error("allocation sector number out of step");
     end
 `endif
 
