@@ -112,6 +112,12 @@ buffer that answers reads until the SDRAM confirms each write.
      - kept tag sector, replaced by the hot sector when it matches
        (distributed RAM)
 
+The way, ways left and free way fields have no reset. A tag response writes
+them before the entry can read a hot sector or allocate, and a response
+reaches them a cycle after its apply stage, one cycle before the read issuer
+can take the entry again. The operation register's word and bank follow
+their sources while the register is empty, and only its valid flag is reset.
+
 Normal operation
 ----------------
 

@@ -628,24 +628,31 @@ module cold_unit import ct_pkg::*; #(
   logic [2:0] sequencer_reserved;
   logic [RESERVE_BITS-1:0] reserved_base;
   logic [2:0] evict_busy_count;
+  logic move_held;
   logic [RESERVE_BITS-1:0] reserved;
   logic room_one;
   logic room_six;
-  assign reserved_base = RESERVE_BITS'(wb_used) + RESERVE_BITS'(sequencer_reserved) + RESERVE_BITS'(buffer_insert)
-      + RESERVE_BITS'(move_reserve) + RESERVE_BITS'(move_reserved);
+  assign reserved_base = RESERVE_BITS'(wb_used) + RESERVE_BITS'(sequencer_reserved) + RESERVE_BITS'(buffer_insert);
   assign evict_busy_count = 3'(evict_busy_now[0]) + 3'(evict_busy_now[1]) + 3'(evict_busy_now[2])
       + 3'(evict_busy_now[3]);
-  assign reserved = reserved_base + RESERVE_BITS'(evict_busy_count);
+  assign move_held = move_reserve || move_reserved;
+  assign reserved = reserved_base + RESERVE_BITS'(move_held) + RESERVE_BITS'(evict_busy_count);
 
   // the room flags are registered and keep one entry spare for the evicting
   // operation loaded in the cycle they lag by; loads are two cycles apart.
-  // The base is compared with each threshold while the evictions are counted
+  // The base is compared with each threshold while the evictions are
+  // counted, and the move's entry, reserved in the same cycle, picks between
+  // two sets of compares at the end
   logic [7:0] base_one;
   logic [7:0] base_six;
+  logic [7:0] moving_one;
+  logic [7:0] moving_six;
   always_comb
     for (int count = 0; count < 8; count++) begin
       base_one[count] = reserved_base + RESERVE_BITS'(count + 2) <= RESERVE_BITS'(WRITE_BACK_SLOTS);
       base_six[count] = reserved_base + RESERVE_BITS'(count + 7) <= RESERVE_BITS'(WRITE_BACK_SLOTS);
+      moving_one[count] = reserved_base + RESERVE_BITS'(count + 3) <= RESERVE_BITS'(WRITE_BACK_SLOTS);
+      moving_six[count] = reserved_base + RESERVE_BITS'(count + 8) <= RESERVE_BITS'(WRITE_BACK_SLOTS);
     end
 
   always_ff @(posedge clk)
@@ -653,8 +660,8 @@ module cold_unit import ct_pkg::*; #(
       room_one <= 1'b0;
       room_six <= 1'b0;
     end else begin
-      room_one <= base_one[evict_busy_count];
-      room_six <= base_six[evict_busy_count];
+      room_one <= move_held ? moving_one[evict_busy_count] : base_one[evict_busy_count];
+      room_six <= move_held ? moving_six[evict_busy_count] : base_six[evict_busy_count];
     end
 
   // ------------------------------------------------------------------
@@ -1412,10 +1419,31 @@ module cold_unit import ct_pkg::*; #(
   logic [MISS_ENTRIES-1:0] read_mask;
   logic [MISS_ENTRIES-1:0] read_above;
   logic read_pick_found;
+  logic [MISS_ENTRIES-1:0] read_pick_bit;
   assign read_candidates = read_wanted & ~read_mask;
   always_ff @(posedge clk) begin
     read_pick <= next_entry(read_candidates, read_above);
     read_pick_found <= read_candidates != '0;
+  end
+
+  // the picked entry's set, read kind and sector number, as and-or selects
+  // over the pick decoded after its register, which is shallower than a
+  // 16-way select
+  assign read_pick_bit = MISS_ENTRIES'(1) << read_pick;
+  logic [SET_BITS-1:0] pick_set;
+  logic pick_tag;
+  logic [SECTOR_NUMBER_BITS-1:0] pick_number;
+  always_comb begin
+    pick_set = '0;
+    pick_tag = 1'b0;
+    pick_number = '0;
+    for (int entry = 0; entry < MISS_ENTRIES; entry++)
+      if (read_pick_bit[entry]) begin
+        pick_set = pick_set | entry_set[entry];
+        pick_tag = pick_tag | (entry_state[entry] == ENTRY_TAG_READY);
+        pick_number = pick_number | (entry_state[entry] == ENTRY_TAG_READY ? tag_sector(entry_set[entry])
+            : context_sector(entry_set[entry], entry_way[entry], 2'd0));
+      end
   end
 
   // only the issuer starts tag reads, and the sequencer needs several cycles
@@ -1477,13 +1505,12 @@ module cold_unit import ct_pkg::*; #(
             read_aging <= 1'b0;
             read_moving <= 1'b0;
             read_entry <= read_pick;
-            read_entry_bit <= MISS_ENTRIES'(1) << read_pick;
-            read_mask <= MISS_ENTRIES'(1) << read_pick;
+            read_entry_bit <= read_pick_bit;
+            read_mask <= read_pick_bit;
             read_above <= entries_above(read_pick);
-            read_tag <= entry_state[read_pick] == ENTRY_TAG_READY;
-            read_set <= entry_set[read_pick];
-            wb_search_number <= entry_state[read_pick] == ENTRY_TAG_READY ? tag_sector(entry_set[read_pick])
-                : context_sector(entry_set[read_pick], entry_way[read_pick], 2'd0);
+            read_tag <= pick_tag;
+            read_set <= pick_set;
+            wb_search_number <= pick_number;
             read_stage <= READ_SEARCH;
           end else begin
             read_mask <= '0;
@@ -2704,7 +2731,8 @@ module cold_unit import ct_pkg::*; #(
         assert (queue_empty[entry] == (queue_count[entry] == '0)) else $error("queue %0d empty flag out of step", entry);
 
       // registered copies and selects against their sources
-      assert (sequencer_state == SEQUENCER_IDLE || sequencer_head == queue_head[sequencer_entry])
+      // an emptied queue's head is an unwritten link, unknown in both
+      assert (sequencer_state == SEQUENCER_IDLE || sequencer_head === queue_head[sequencer_entry])
         else $error("sequencer head copy out of step");
       assert (handler_store_read == (handler_state == HANDLER_READ)) else $error("handler read flag out of step");
       for (int entry = 0; entry < MISS_ENTRIES; entry++)
