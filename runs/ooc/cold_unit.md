@@ -499,3 +499,110 @@ and the meter unit meets it on none; the unit stays limited by the
 request store's read address, which fans out to its distributed RAM, by
 the entry states into the set flags and, in the meter image, by the
 insert decision. These were not changed.
+
+## The way search of commit 61ad2a7, commits 80c8533 and 0d3c4ea
+
+`make ooc UNIT=cold_unit` and `make ooc UNIT=cold_unit IMAGE=meter`
+(router1, speed 8, seeds 1 to 3), first on commit 61ad2a7, in which a miss
+searches every way with its low tag and an allocation has five insert
+steps. The 80c8533 rows were run on its tree before the set-busy check in
+the simulation-only assertions was moved ahead of its use, and the
+0d3c4ea rows before its head-copy check took a case equality. The
+synthesis reads neither.
+
+| Tree | Image | LUT4 / TRELLIS_FF | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|
+| 61ad2a7 | firewall | 10,635 / 7,441 | 114.77 | 119.20 | 118.58 |
+| 61ad2a7 | meter | 11,930 / 8,496 | 109.72 | 120.08 | 117.34 |
+| 80c8533 | firewall | 10,653 / 7,545 | 118.69 | 129.10 | 124.05 |
+| 80c8533 | meter | 11,807 / 8,600 | 125.28 | 122.49 | 122.87 |
+| one-hot pick register, move room chosen last (not kept) | firewall | 11,003 / 7,562 | 126.61 | 117.12 | 125.77 |
+| same | meter | 12,173 / 8,617 | 123.09 | 119.15 | 118.12 |
+| 0d3c4ea | firewall | 10,974 / 7,545 | 125.61 | 119.30 | 120.93 |
+| 0d3c4ea | meter | 12,048 / 8,600 | 126.20 | 125.64 | 122.16 |
+
+Every run has 8 DP16KD, 321 TRELLIS_DPR16X4 and no hold violation. The
+worst paths of commit 61ad2a7 were
+
+    firewall seed 1: applied_way_match -> entry_way[3] CE            8.71 ns, 7 levels
+    firewall seed 2: sequencer_entry_bit -> u_store.memory ADB10     8.39 ns, 6 levels
+    firewall seed 3: age_state -> buffer_insert_data                 8.43 ns, 6 levels
+    meter seed 1:    sequencer_entry_bit -> u_store.memory ADB5      9.11 ns, 6 levels
+    meter seed 2:    entry_state[10] -> set_busy                     8.33 ns, 8 levels
+    meter seed 3:    age_state -> out_fill_way CE                    8.52 ns, 7 levels
+
+Each ran from a state or select register through a decode into a wide
+enable, a wide data select or the request store's address. The request
+store is block RAM, so its address path ends at the DP16KD address setup
+and no address register can be added without a cycle. Commit 80c8533 makes
+these selects start at flip-flops:
+
+- A tag-wait flag per entry is registered from the entry's next state, and
+  the compare of each entry's set with the read set is registered. The
+  read set changes only as the issuer leaves its pick step, and set_busy is
+  sampled only in the search step, so the compare of the cycle before gives
+  the same flag.
+- The sequencer keeps a copy of its queue head, taken at the pick and
+  written with the table's head, so the store address is a two-way select
+  of flip-flops and the link memory. The handler's read step has its own
+  flag.
+- The merge flag, the scan's tag-write flag, the allocation's sector number
+  and its data selects are registered from their next values.
+- The operation register's word, bank and kind follow their sources while
+  it is empty, so a load drives only the valid flag.
+- A response's way, ways left and free way reach the table a cycle after the
+  apply stage, and those fields lost their reset. This also removes the
+  engine reset from the entry way register, the path that missed the
+  context clock on seed 1 of the full-device run 11c.
+
+The limit then moved to the read issuer's pick, a 16-way select of the
+picked entry's set and sector number (8.43 ns, 9 levels on firewall seed
+1), and in the meter image to the move's reservation through the room
+adder (8.16 ns, 12 levels). Commit 0d3c4ea selects the picked entry's set,
+read kind and sector number by an and-or over the decoded pick register,
+and compares the room both with and without the move's entry, which then
+chooses between the two flags. A one-hot pick register, tried first, put
+the decode on the pick itself (entry_read_ready -> read_pick_bit, 8.54 ns,
+9 levels on firewall seed 2) and was not kept.
+
+    firewall seed 1: sequencer_state -> sequencer_drain              7.96 ns, 9 levels
+    firewall seed 2: read_pick -> wb_search_number                   8.38 ns, 8 levels
+    firewall seed 3: entry_state[0] -> wb_search_number              8.27 ns, 9 levels
+    meter seed 1:    response_entry -> applied_expected              7.92 ns, 9 levels
+    meter seed 2:    buffer_insert -> room_six                       7.96 ns, 13 levels
+    meter seed 3:    read_pick -> read_set                           8.19 ns, 8 levels
+
+Every change keeps the unit's behaviour cycle for cycle. The unit test was
+run with a monitor (kept outside the repository) that writes every bank
+operation, SDRAM command, verdict, record word and the lookup ready of each
+cycle, with the fill way of operations other than fill and age left out,
+since the bank reads it only for those. The traces of both commits equal
+those of commit 61ad2a7 on firewall seeds 1 to 3 and meter seeds 1 and 2.
+New assertions compare each registered copy and select with its source.
+
+On commit 0d3c4ea the cold unit test passed on seeds 1 to 6 and the meter
+seed, lint was clean, and `make four-state` passed in both images with no
+design assertion failure. Its first run failed on the new check of the
+sequencer's head copy, because the head of an emptied queue is an unwritten
+link, unknown in both the copy and the table, and the check now uses a
+case equality. The full test list gave 149 passed and 1 failed.
+`restart_write_burst` fails with the same words on commit d5304d9, whose
+testbench was built apart for this, so it is listed as a known miss:
+
+    ERROR restart_write_burst: set 4442 way 0 sector 0 beat 0: write-back data 07b0bf7b, model 00000000
+
+## Open after the way search round
+
+After three attempts the target is met on three of six seeds, and the best
+worst seed of a tree is 119.30 MHz (firewall seed 2 of commit 0d3c4ea).
+The read issuer's pick into the search number and the read set is still
+the most frequent limit, at 8.2 to 8.4 ns with about 6.4 ns of routing,
+since the 16 entries' sets and states sit across the unit. A pick that
+registers the picked entry's set and number would need them formed before
+the pick, a cycle ahead of the way writes that now lag the apply stage.
+The same logic moves by 5 to 10 MHz on a seed between runs, as in earlier
+rounds. The full-device run was not repeated, so the context-clock paths of
+run 11c were not checked against these commits. The assertions added here
+were not seen to fire on a faulty copy of the unit, and the trace
+comparison covered meter seeds 1 and 2 only. The cause of the
+`restart_write_burst` failure is open.
