@@ -284,6 +284,11 @@ would still hold the freed key's context until the new context's first
 eviction, and a miss of the freed key would take that stale sector as its
 own.
 
+An allocation never takes a valid way as its victim. It takes the lowest
+invalid way of the kept tag sector, or refuses the request as table full,
+and its fill's victim in the bank is the hot entry that such keys share,
+which is written back to its own way.
+
 A set never holds two valid ways of one key. A key gets a way only by an
 allocation, and an allocation follows a search that read sector 0 of every
 valid way of the kept tag sector with the key's low tag and found none with
