@@ -1,5 +1,27 @@
 # Line coverage runs
 
+## Run 5, commit bf1b016, in the release run 12a
+
+`make coverage` in `make release` on a clean clone of commit bf1b016
+(`runs/pnr/README.md`, run 12a), beside the other release steps. It took
+2,597 s, and every unit run and design case passed, with no known misses.
+
+```
+line coverage 99.62% of 3670 lines, minimum 90%
+coverage run took 2597 s
+0 failed
+```
+
+The 14 lines left are lines of the table of run 4, moved by later edits:
+`cold_unit.sv` 2619 (the record state's `default`), `meter_engine.sv` 44
+and `meter_registers.sv` 126 (the profile word's `default`),
+`meter_policer.sv` 45 to 49 (the elaboration-only function `limits`),
+`egress_port.sv` 80 and 81 (the stream running dry inside a frame) and
+`sdram_controller.sv` 513 to 516 (the read training retry). The function
+`stale_sums` is gone with the meter engine changes of commit b0ac844, and
+the two groups that run 4 reached with new cases stay reached. The lines
+were matched to the table by reading the annotated files of the run.
+
 ## Run 4, commit 899703a, and the lines it left
 
 `COVERAGE_JOBS=3 make coverage BUILD=/var/cache/elkton-ct/hb-loadcov` on a

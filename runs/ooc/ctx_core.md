@@ -814,3 +814,25 @@ the context core testbench passed with it.
   which changes only the profile register, was checked with lint, the
   meter bank testbench and the trace comparison above, not with the
   full suite. `make policer-vectors` wrote the vector files unchanged.
+
+## Commit bf1b016, meter image with every change merged
+
+`make ooc UNIT=ctx_core IMAGE=meter` on commit bf1b016, the release
+commit of runs 12a and 12b, which holds the meter engine changes of
+commit b0ac844, the reorder and FIFO flags of commit dd71100 and the
+cold-tier unit of release 4 (through its stand-in): 19,589 LUT4, 1,838
+CCU2C, 1,487 DPR16X4, 24,965 TRELLIS_FF, 96 DP16KD.
+
+| Seed | Fmax (MHz) | Worst path |
+|---|---|---|
+| 1 | 121.07 | bank 3 key RAM read data to the engine's stale flag `stale_3`, 8.26 ns, 12 levels |
+| 2 | 123.62 | bank 0 `history_place` to the engine's `stale_3`, 8.09 ns, 15 levels |
+| 3 | 119.93 | the engine's `stale_3` to the committed bucket's `high_2`, 8.34 ns, 30 levels with the carry chain |
+
+No seed meets the 125 MHz margin target after the three attempts recorded
+above, against 119.99, 114.88 and 102.18 MHz before them. Every seed is now
+limited by the stale flag: its input, the 16-bit last-seen subtract from
+the forwarded sector, and its output, which still selects the elapsed time
+ahead of the bucket's carry chain. Forming the flag a stage later from
+registered top bits of the subtract is the next step and was not tried.
+The whole meter image is judged by run 12b.

@@ -1464,3 +1464,79 @@ coverage 99.39 percent of 3,621 lines; the meter netlist smoke test with
 a totals move and a flow record; the meter four-state run with traffic
 (144 s). The fault step failed as in run 11b, and the rerun with commit
 00961b7's script caught F001 to F003 and F005 to F008, F004 equivalent.
+
+### Run 12a: commit bf1b016, the release run of the firewall image
+
+`make release` from a clean clone of commit bf1b016 on the shell
+placement of run 11a, with run 12b beside it. No shell unit's RTL changed
+since run 11a, so no locking run was made. The commit carries the whole-key
+way search and the allocation's sector 0 write in the cold-tier unit, and
+three changes aimed at the context-clock paths of runs 11b and 11c:
+
+* the reorder's output buffer holds three places with the head in a
+  register, and its room flag is computed a cycle ahead, so the port's
+  `verdict_ready` reaches only the place enables (`runs/ooc/ctx_core.md`);
+  the bank queues' flags in `ctx_fifo` are loaded from registered flags;
+* the cold-tier unit's way fields have no reset and are written a cycle
+  after the apply stage, which takes the engine reset off the entry way
+  register's enables (seed 3 of the diagnostic place and route of commit
+  899703a: 10.44 ns from `u_resets.engine_reset` to `entry_way[3]`, the
+  path of seed 1 of run 11c), with the set, insert and store-address selects
+  registered (`runs/ooc/cold_unit.md`);
+* the meter engine's profile select and bucket sums are registered earlier.
+
+Synthesis: 30,393 LUT4, 3,459 CCU2C, 1,886 DPR16X4, 32,340 TRELLIS_FF,
+140 DP16KD. Place and route passed and the bitstream of seed 2 was packed
+(`firewall.bit`, 1,466,007 bytes).
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| ctx_clk | 93.75 | 100.98 | 101.29 | 97.30 | 101.11 |
+| clk125 | 125 | 157.70 | 153.66 | 152.56 | 144.59 |
+| rgmii0_rxc | 125 | 152.58 | 155.16 | 141.30 | 139.86 |
+| rgmii1_rxc | 125 | 156.32 | 150.08 | 156.47 | 159.29 |
+| rgmii2_rxc | 125 | 159.08 | 166.03 | 159.06 | 166.28 |
+| rgmii3_rxc | 125 | 133.64 | 132.89 | 138.26 | 144.07 |
+| qspi_clock | 50 | 178.19 | 189.54 | 180.80 | 191.20 |
+| osc_25m | 25 | 121.82 | 123.93 | 126.68 | 124.52 |
+
+Every clock and hold is met on all four seeds. The context clock against
+run 11b:
+
+| Seed | Run 11b (8168c57) | Run 12a (bf1b016) |
+|---|---|---|
+| 1 | 90.77 (miss) | 100.98 |
+| 2 | 103.30 | 101.29 |
+| 3 | 95.83 | 97.30 |
+| 4 | 98.71 | 101.11 |
+
+A diagnostic `make pnr` of commit 899703a (the RTL of run 11b) gave the
+same four figures, with the worst context-clock path on seeds 1, 2 and 4
+from port 1's verdict FIFO (`u_verdicts.write_gray` or the verdict
+register) to the reorder's `output_room` (11.02, 9.68 and 10.13 ns, 7
+levels) and on seed 3 the engine reset into the cold-tier unit's entry way
+register. In run 12a the worst path of every seed still starts at port 1's
+verdict FIFO, which the shell placement keeps beside port 1's pins, but it
+ends at the reorder's place enables (9.90, 9.87 and 9.89 ns on seeds 1, 2
+and 4, 6 to 7 levels) or, on seed 3, back at the FIFO's own write pointer
+enable (10.28 ns, 5 levels): the combinational full compare of the shell's
+asynchronous FIFO, which was not changed because a shell change needs a
+new locking run. The cold-tier unit is on no seed's worst path.
+
+Every fixed cell is at its site and every confined cell in its region on
+every seed (the pre-route repair moved none), every crossing bound is met
+and the synchronizer check passes (408 nets, worst 0.56 ns). The 35
+interface budget rows of seed 2 are met. The picture is
+`firewall-bf1b016-seed2-placement.png`.
+
+The other steps on the same clone: lint; tests 162 passed, 0 failed, no
+known misses; the planted faults F001 to F003 and F005 to F008 caught and
+F004 equivalent; the full-load runs with 802.1Q, priority-tagged, VLAN
+4095, 0x88A8 and double-tagged frames (288.7 MB/s at minimum frames
+against 286 planned; worst crossing 14.05 us for 1,518-byte untagged
+frames, 14.19 us for 1,522-byte VLAN 4095 frames, 13.82 us for priority
+tags, 13.73 us for 1,518-byte 0x88A8 frames and 13.53 us for 1,522-byte
+double tags, all under 20 us; image compares of 2,329, 2,329 and 80,325
+sectors equal; 373.4 MB/s overloaded with the miss table at its bound of
+7); coverage 99.62 percent of 3,670 lines; the netlist smoke test; the
+four-state run with traffic (262 s).
