@@ -50,35 +50,51 @@ redone when the content of their inputs changes, never because of dates.
 Figures name their run record and commit. Each `runs/` record says what
 was run and what was not. Both released images carry the 802.1Q VLAN ID
 in a 117-bit key (format version 2); the 105-bit key is no longer a build
-option, and the images of releases 1.0 and 2 are those of commits 87e3c77
-and 198daf7. The code of this README's commit differs from the release
-runs' commit 8168c57 in the planted-fault script's copy (commit 00961b7)
-and in documents.
+option, and the images of releases 1.0, 2 and 3 are those of commits
+87e3c77, 198daf7 and 8168c57. The code of this README's commit differs
+from the release runs' commit bf1b016 only in documents and run records.
+
+**Release 4, both images with the whole-key way match: met, except the
+out-of-context margin targets listed below.** The release runs are `make
+release` and `make release IMAGE=meter` on clean clones of commit bf1b016
+(`runs/pnr/README.md`, runs 12a and 12b), side by side, on the shell
+placement of the locking run 11a, which no shell change has touched. Every
+step of both runs passed. In both images every clock and hold is met on
+all four seeds. The context clock per seed:
+
+| Image, run | Seed 1 | Seed 2 (committed) | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| firewall, run 11b (8168c57) | 90.77 (miss) | 103.30 | 95.83 | 98.71 |
+| firewall, run 12a (bf1b016) | 100.98 | 101.29 | 97.30 | 101.11 |
+| meter, run 11c (8168c57) | 92.75 (miss) | 98.90 | 102.04 | 97.85 |
+| meter, run 12b (bf1b016) | 100.30 | 99.68 | 95.47 | 98.39 |
+
+The cold-tier unit now reads the hot sector of every valid way whose tag
+sector entry holds the key's low tag, lowest first, until one carries the
+key's high tag, and an allocation writes the new context's hot sector, its
+variant sectors and then its tag sector, so a set never holds two valid
+ways of one key and a way freed by the scan never brings back the freed
+key's context (cold-tier chapter, section Keys that share a low tag;
+review rows R58 to R72). The reference model already matched the whole
+key in every way. `vlan_tag_bits_pair` and `meter_vlan_tag_bits_pair`
+pass, and the list of known misses is empty. Both release runs gave 162
+tests passed, 0 failed; planted faults F001 to F003 and F005 to F008
+caught, F004 equivalent; the full-load runs with every kind of tag;
+coverage 99.62 percent of 3,670 lines; the netlist smoke tests and the
+four-state runs. Size against release 3: firewall 30,393 LUT4 (+1.8%),
+3,459 CCU2C (+0.1%), 1,886 DPR16X4 (-0.8%), 32,340 FF (+1.1%), 140 DP16KD;
+meter 36,260 LUT4 (+0.9%), 4,035 CCU2C (+0.2%), 1,913 DPR16X4 (-0.8%),
+34,475 FF (+0.5%), 146 DP16KD. Bitstreams: firewall 1,466,007 bytes,
+meter 1,570,741 bytes.
 
 **Release 3, both images with the VLAN ID in the key: met, with the
-planted-fault step rerun.** The release runs are `make release` and `make
-release IMAGE=meter` on clean clones of commit 8168c57 (`runs/pnr/README.md`,
-runs 11b and 11c), on the shell placement written from seed 4 of the
-locking run 11a (commit 020acd6). In both images every receive clock is
-met on all four seeds (139.39 MHz or more), and every clock and hold on
-the committed seed 2 and on seeds 3 and 4; seed 1 misses the context clock
-(90.77 MHz firewall, 92.75 MHz meter). On the committed seed the context
-clock is 103.30 MHz (firewall) and 98.90 MHz (meter). Every fixed cell is
-at its site and every confined cell in its region on every seed, every
-crossing bound and the synchronizer bound are met (408 nets, worst
-0.56 ns), all 35 interface budget rows of seed 2 are met, and both
-bitstreams are packed. Lint, 148 tests with 2 known misses, the full-load
-runs with half the frames tagged, coverage, the netlist smoke tests and
-the four-state runs with traffic passed. The fault step of both runs
-failed on the runs' own build folder inside the clone (run record 11b);
-with the script of commit 00961b7, `make faults` on the same clones caught
-every planted fault (F004 equivalent). Size against release 2: firewall
-29,843 LUT4 (+4.4%), 3,455 CCU2C (-0.3%), 1,902 DPR16X4 (+1.8%), 31,991
-FF (+1.5%), 140 DP16KD; meter 35,933 LUT4 (+3.6%), 4,026 CCU2C (+0.5%),
-1,929 DPR16X4 (+2.0%), 34,314 FF (+1.4%), 146 DP16KD (+1). The hot entry
-stays 326 bits and the context 128 bytes (the VLAN part of the tag uses
-the hot sector's spare bits 255:244), and the request word grows from 239
-to 251 bits.
+planted-fault step rerun.** The release runs on commit 8168c57 (runs 11b
+and 11c) met every receive clock on all four seeds and every clock and
+hold on seeds 2 to 4; seed 1 missed the context clock in both images.
+Lint, 148 tests with the 2 known misses that release 4 fixed, the
+full-load runs, coverage, the netlist smoke tests and the four-state runs
+passed, and the planted faults were caught after the fault script's fix of
+commit 00961b7.
 
 **Release 1.0, firewall image with the 105-bit key: met.** The release run is `make release`
 on a clean clone of commit 87e3c77 (`runs/pnr/README.md`, run 10c), on
@@ -119,23 +135,23 @@ firewall 28,583 LUT4, 3,467 CCU2C, 1,869 DPR16X4, 140 DP16KD; the meter
 | specification, data formats, firewall algorithm, coherence, interface with the outcome of every meeting of two requests, pin, clock and reset plans, floorplan, interface timing budgets, review table | `doc/` | commit of this README |
 | every port has its pin and I/O standard, checked against the Trellis package data | 17 checks pass, the check fails on three bad files | `make pin-check`, CI |
 | every promoted clock on a global line | checked on every place and route; the check fails on the log of attempt 2 | `flow/global_check.py`, CI self-test |
-| Murphi message and pipeline models, two ports, two colliding keys, one hot entry, two ways, with meter configurations for the totals move and the flow-record read | nine configurations, up to 5.3 M states and 170 s each, 10 min 18 s in all, no violation; each of 21 bug switches fails | `runs/model/README.md` |
+| Murphi message and pipeline models, two ports, two colliding keys that share the cold tag's low part, one hot entry, two ways, with meter configurations for the totals move and the flow-record read | nine configurations, up to 8.2 M states and 193 s each, 16 min 7 s in all on a loaded machine, no violation; each bug switch fails, the two new ones (`lowest_way_only`, `no_hot_write`) with counterexamples that are now the cases `model_search_past_other_way` and `model_freed_way_other_key` | `runs/model/README.md`, commit 6abff58 |
 | lint | Verilator `-Wall` and `read_slang` clean, both images | CI |
-| short top-level tests of both images (Verilator with the design's assertions, drifting clocks, SDRAM timing checks in ns, command-register refill check, write-back answer check, the sink's egress rules, aging, deadline and miss-table checks, flush and image compare), resets of each clock domain alone, clock stops (the oscillator stop at eight phases), the supervisor, MDIO and interrupt cases, tagged frames and the special tags, one five-tuple on 1,024 VLANs, meter cases (policer from RFC 2698, counts, totals moves and their races with eviction, flow records with their VLAN ID, the record queue drained while the scan runs, UDP and other protocols), and the unit tests | 148 passed, 0 failed, 2 known misses (`vlan_tag_bits_pair`, `meter_vlan_tag_bits_pair`) | `make release` runs 11b and 11c on commit 8168c57 |
-| planted faults, every row of the table in CI | F001, F002, F003, F005, F006, F007 and F008 (meter engine) caught, F004 equivalent; the R41 cases fail on two faults of the totals move planted by `scripts/plant_move_races.sh` | `make faults` on the clones of runs 11b and 11c with the script of commit 00961b7, CI |
-| line coverage of the RTL by the testbench, both images | 99.39 percent of 3,621 lines of `rtl/` (target 90 percent) | `make coverage` in runs 11b and 11c on commit 8168c57 |
-| netlist smoke test: the synthesized netlist with the installed ECP5 cell models against the same bench on the RTL | firewall: gate and RTL summaries equal, the planted run fails; meter (colour counters, a totals move and a flow record read and popped over QSPI): summaries equal, the planted run fails | `make netlist-smoke` in runs 11b and 11c on commit 8168c57 (`runs/netlist/meter.md` for the case) |
-| four-state run (Icarus) from power-up, both images, with frames on all four ports, fills, dirty evictions and a scan pass, and in the meter run a totals move and a flow record read over QSPI | no unknown value on any control output after reset (firewall 158 s, meter 144 s); both planted runs fail | `make four-state` in runs 11b and 11c, `scripts/test_four_state.sh` (`runs/netlist/README.md`) |
+| short top-level tests of both images (Verilator with the design's assertions, drifting clocks, SDRAM timing checks in ns, command-register refill check, write-back answer check, the sink's egress rules, aging, deadline and miss-table checks, flush and image compare with the check that no set holds two valid ways of one key), resets of each clock domain alone, clock stops (the oscillator stop at eight phases), the supervisor, MDIO and interrupt cases, tagged frames and the special tags, one five-tuple on 1,024 VLANs, keys that share the cold tag's low part (pairs on the VLAN bits and on bits 104:78, four keys and a fifth, a freed way taken by another key), meter cases (policer from RFC 2698, counts, totals moves and their races with eviction, flow records with their VLAN ID, the record queue drained while the scan runs, UDP and other protocols), and the unit tests (the cold-tier unit test with low-tag pairs and a scan that must wait for the set's misses) | 162 passed, 0 failed, no known misses | `make release` runs 12a and 12b on commit bf1b016 |
+| planted faults, every row of the table in CI | F001, F002, F003, F005, F006, F007 and F008 (meter engine) caught, F004 equivalent; the R41 cases fail on two faults of the totals move planted by `scripts/plant_move_races.sh`; `vlan_tag_bits_pair` and its meter case fail on the search cut to one way, planted by `scripts/plant_way_search.sh` | `make faults` in runs 12a and 12b, CI; the hand-planted faults once each (`doc/planted_faults.rst`) |
+| line coverage of the RTL by the testbench, both images | 99.62 percent of 3,670 lines of `rtl/` (target 90 percent); each of the 14 lines left has its reason | `make coverage` in runs 12a and 12b on commit bf1b016, `runs/coverage/README.md` |
+| netlist smoke test: the synthesized netlist with the installed ECP5 cell models against the same bench on the RTL | firewall: gate and RTL summaries equal, the planted run fails; meter (colour counters, a totals move and a flow record read and popped over QSPI): summaries equal, the planted run fails | `make netlist-smoke` in runs 12a and 12b on commit bf1b016 (`runs/netlist/meter.md` for the case) |
+| four-state run (Icarus) from power-up, both images, with frames on all four ports, fills, dirty evictions and a scan pass, and in the meter run a totals move and a flow record read over QSPI | no unknown value on any control output after reset (firewall 262 s, meter 273 s); both planted runs fail | `make four-state` in runs 12a and 12b, `scripts/test_four_state.sh` (`runs/netlist/README.md`) |
 | the key mix with the VLAN ID | bijection; each port and address field rank 15 onto the set bits and 12 onto the hot index; the VLAN ID rank 12 onto both; every grid of six field bits with six VLAN ID bits at least rank 10 onto the set bits; eight populations of 4,096 keys with no set above four keys and 2,048 or more hot indices; the unspread fold and the 105-bit shifts fail | `scripts/mix_rank.py`, `scripts/test_mix_rank.sh` in CI |
-| review of the VLAN key by concrete cases | five faults (R53 to R57), each fixed or covered; cases with no fault recorded | `doc/design_review.rst` |
-| full-load runs of 20 ms, half the frames tagged, half the lookups missing with dirty victims, receive clocks 100 ppm either side, aging scan running | firewall: every good frame verdicted and forwarded; 288.7 MB/s of SDRAM (286 planned); worst 1,518-byte crossing 14.22 us, 99.9th percentile 14.22 us; worst tagged 1,522-byte crossing 14.22 us, 99.9th percentile 14.20 us (limit 20 us). Meter, no frame policed: 288.7 MB/s, worst 1,518-byte crossing 14.53 us, worst tagged 1,522-byte crossing 14.43 us, every colour and every context's totals against the reference model | `make long` in runs 11b and 11c on commit 8168c57 |
-| allocation at 0.5 M connections a second, then overload | image compare of 80,189 sectors equal; 385.7 MB/s of SDRAM overloaded, miss table at its bound of 7, passed or dropped as POLICY selects (1,202 dropped); meter: 980 flow records queued, read, compared and popped once each by a host polling every 100 us while the scan runs, and 402 by a host polling every 1 ms that met RECORD_HOLD 889,232, images equal | runs 11b and 11c |
+| review of the VLAN key and of the whole-key way match by concrete cases | R53 to R57 fixed or covered; R58 to R72 worked the low-tag pairs, four keys and a fifth, every racing operation, a restart between the allocation's writes and the budgets, with two faults left open (R66, R70, in Known issues) | `doc/design_review.rst` |
+| full-load runs of 20 ms, half the lookups missing with dirty victims, 802.1Q, priority-tagged, VLAN 4095, 0x88A8 and double-tagged frames, receive clocks 100 ppm either side, aging scan running | firewall: every good frame verdicted and forwarded; 288.7 MB/s of SDRAM (286 planned); worst crossing 14.05 us for 1,518-byte untagged frames and 14.19 us for 1,522-byte VLAN 4095 frames, every kind under 20 us. Meter, no frame policed: 288.7 MB/s, worst crossing 14.29 us (1,518 bytes untagged), every colour and every context's totals against the reference model | `make long` in runs 12a and 12b on commit bf1b016 (`runs/long/README.md` for each kind) |
+| allocation at 0.5 M connections a second, then overload | image compare of 80,325 sectors equal; up to 373.4 MB/s (firewall) and 379.0 MB/s (meter) of SDRAM overloaded, miss table at its bound of 7, passed or dropped as POLICY selects; meter: 1,030 flow records queued, read, compared and popped once each by a host polling every 100 us while the scan runs, and 404 by a host polling every 1 ms that met RECORD_HOLD 893,075, images equal | runs 12a and 12b |
 | worst service time of one miss, derived from the design's cycle counts | 501.3 ns alone (491 ns measured), 789.3 ns worst, verdict path 7.46 us of the 7.79 us left after a 1,518-byte frame | `doc/specification.rst`, `miss_service_unloaded` |
-| synthesis of both images, each shell unit mapped alone | firewall 29,843 LUT4, 3,455 CCU2C, 1,902 DPR16X4, 31,991 FF, 140 DP16KD; meter 35,933 LUT4, 4,026 CCU2C, 1,929 DPR16X4, 34,314 FF, 146 DP16KD; no MULT18X18D | runs 11b and 11c; `flow/unit_compare.py`, CI |
-| full place and route of the firewall image with the shell placement fixed | every receive clock on all four seeds; every clock and hold on seeds 2 to 4 (context clock 103.30 MHz on the committed seed 2, 95.83 and 98.71 MHz on seeds 3 and 4; seed 1 misses it at 90.77 MHz); no fixed cell moved and no confined cell outside its region; every crossing bound and the synchronizer bound met (408 nets, worst 0.56 ns); bitstream of seed 2 packed | `runs/pnr/README.md` run 11b, commit 8168c57 |
-| interface timing budgets of the routed committed seed: RGMII receive with the centred input delay, RGMII transmit at 82.5 degrees, SDRAM at 165 degrees, QSPI with its data registers in the I/O cells and chip select as an asynchronous set and reset, MDIO | all 35 rows met in both images; the clock tree (1.0 to 3.0 ns) and the primary skew (0.3 ns) are assumed terms, because the data sheet rows were not found (`doc/interface_timing.rst`) | `flow/io_timing.py` on seed 2 of runs 11b and 11c |
-| full place and route of the meter image on the same shell placement | every receive clock on all four seeds; every clock and hold on seeds 2 to 4 (context clock 98.90 MHz on the committed seed 2, 102.04 and 97.85 MHz on seeds 3 and 4; seed 1 misses it at 92.75 MHz); placement, crossing, synchronizer and the 35 interface budget rows of seed 2 met; bitstream of seed 2 packed | `runs/pnr/README.md` run 11c, commit 8168c57 |
-| context core out of context at 125 MHz | firewall 142.15, 141.30 and 134.43 MHz on seeds 1 to 3 with the 117-bit key | `runs/ooc/ctx_core.md`, commit a480123 |
+| synthesis of both images, each shell unit mapped alone | firewall 30,393 LUT4, 3,459 CCU2C, 1,886 DPR16X4, 32,340 FF, 140 DP16KD; meter 36,260 LUT4, 4,035 CCU2C, 1,913 DPR16X4, 34,475 FF, 146 DP16KD; no MULT18X18D | runs 12a and 12b; `flow/unit_compare.py`, CI |
+| full place and route of the firewall image with the shell placement fixed | every clock and hold on all four seeds (context clock 101.29 MHz on the committed seed 2, 97.30 to 101.11 MHz on the others); no fixed cell moved and no confined cell outside its region; every crossing bound and the synchronizer bound met (408 nets, worst 0.56 ns); bitstream of seed 2 packed | `runs/pnr/README.md` run 12a, commit bf1b016 |
+| interface timing budgets of the routed committed seed: RGMII receive with the centred input delay, RGMII transmit at 82.5 degrees, SDRAM at 165 degrees, QSPI with its data registers in the I/O cells and chip select as an asynchronous set and reset, MDIO | all 35 rows met in both images; the clock tree (1.0 to 3.0 ns) and the primary skew (0.3 ns) are assumed terms, because the data sheet rows were not found (`doc/interface_timing.rst`) | `flow/io_timing.py` on seed 2 of runs 12a and 12b |
+| full place and route of the meter image on the same shell placement | every clock and hold on all four seeds (context clock 99.68 MHz on the committed seed 2, 95.47 to 100.30 MHz on the others); placement, crossing, synchronizer and the 35 interface budget rows of seed 2 met; bitstream of seed 2 packed | `runs/pnr/README.md` run 12b, commit bf1b016 |
+| context core out of context at 125 MHz | firewall 144.84, 134.90 and 146.20 MHz on seeds 1 to 3 with the reorder's registered room flag | `runs/ooc/ctx_core.md`, commit dd71100 |
 | bank with the meter engine out of context at 125 MHz | 142.33, 132.93 and 144.63 MHz on seeds 1 to 3, speed grade 8; no hold violation; no MULT18X18D | `runs/ooc/bank.md` run 8, `make ooc UNIT=bank IMAGE=meter` at commit 001c0b8 |
 | meter engine and registers against a model of the meter and the policer vectors | `tb_meter_bank` (37,819 ops, all 10,336 packets of the nine vector files, 503 moves) and `tb_meter_registers` pass; a copy that ignores the move register, one that cuts the fractions to 1/64 byte and a vector file with one fraction changed each fail `tb_meter_bank` | `tb/unit/meter/run.sh` at commit 001c0b8 |
 | bank with its engine out of context at 125 MHz | 156.72, 172.27 and 161.50 MHz on seeds 1 to 3, speed grade 8; no hold violation | `runs/ooc/bank.md`, `make ooc UNIT=bank` at commit 316fcea |
@@ -159,13 +175,12 @@ firewall 28,583 LUT4, 3,467 CCU2C, 1,869 DPR16X4, 140 DP16KD; the meter
   its clear in-use bit, not of one aged out by its idle time, because the
   netlist's seconds count does not step within the run.
 * The meter image's context core out of context misses its 125 MHz
-  margin target: 119.99, 114.88 and 102.18 MHz on seeds 1 to 3 at commit
-  1c13481 (`runs/ooc/ctx_core.md`), on the meter engines' profile select
-  from the key's read data and the committed bucket's carry into the move
-  decision. The whole meter image meets the context clock on seeds 2 to 4
-  of run 11c and misses it on seed 1 (92.75 MHz), and the firewall image
-  misses it on seed 1 of run 11b (90.77 MHz); three well-founded attempts
-  at these paths have not been made.
+  margin target after three attempts: 121.07, 123.62 and 119.93 MHz on
+  seeds 1 to 3 at commit bf1b016 (119.99, 114.88 and 102.18 MHz before,
+  `runs/ooc/ctx_core.md`). Every seed is limited by the meter engine's
+  stale flag, its last-seen subtract from the forwarded sector on one side
+  and the bucket's carry chain on the other. The whole meter image meets
+  the context clock on all four seeds of run 12b.
 * The firewall image's LUT4 count moved by up to 88 with the meter's
   cold-tier lines, which take constants there. yosys `equiv_simple` and
   `equiv_induct` prove 41,734 of the 41,756 equivalence cells of the
@@ -187,15 +202,15 @@ firewall 28,583 LUT4, 3,467 CCU2C, 1,869 DPR16X4, 140 DP16KD; the meter
 * Seeds 1 to 3 of the locking run 11a miss port 0's receive clock on the
   parser's reset copy left beside the pins, so the placement is written
   from seed 4, as in every free placement since run 8a.
-* The cold-tier unit out of context misses its 125 MHz margin target:
-  116.14, 128.27 and 123.98 MHz on seeds 1 to 3 of the firewall unit and
-  115.39, 109.21 and 123.95 MHz of the meter unit at commit 824aa3b
-  (`runs/ooc/cold_unit.md`). The worst paths are the entry states into the
-  set flags, the request store's read address, which fans out to its
-  distributed RAM, and in the meter unit the insert decision. The full
-  design meets the context clock on every seed of run 10c, with 0.535 ns
-  of slack on the committed seed, and the context core out of context
-  meets its target on every seed (commit 70b631b).
+* The cold-tier unit out of context misses its 125 MHz margin target on
+  three of six seeds after three attempts: firewall 125.61, 119.30 and
+  120.93 MHz, meter 126.20, 125.64 and 122.16 MHz at commit 0d3c4ea
+  (109.72 to 120.08 MHz before, `runs/ooc/cold_unit.md`). The read issuer's
+  pick into the write-back search number and the read set leads, with
+  about 6.4 ns of routing in 8.2 to 8.4 ns. In the full images the unit
+  holds the worst context-clock path of seeds 2 and 4 of run 12b (the
+  engine reset into the SDRAM command register's reset, 10.03 ns, and the
+  SDRAM done FIFO's read pointer into the scan state, 10.16 ns), both met.
 * The parsers are confined to the tiles that the locking run gave them,
   beside their input registers and request FIFOs. For ports 0 and 1 that
   is the right half of the die, across from their pins. Regions beside the
@@ -208,12 +223,10 @@ firewall 28,583 LUT4, 3,467 CCU2C, 1,869 DPR16X4, 140 DP16KD; the meter
   hold analysis, which runs with the clock skew of every sink
   (`scripts/test_hold_check.sh` shows it failing on a shift register
   whose clock is left on general routing).
-* 21 lines of `rtl/` stay unreached on commit 2112062, nine of them in
-  the meter's policer (80.9 percent of its lines); the list of commit
-  e647739 in `runs/coverage/README.md` gives the reasons for the six lines
-  of that time (the egress error symbol of a stream that runs dry inside a
-  frame, the SDRAM read training retry). The new lines were not examined
-  one by one.
+* 14 lines of `rtl/` stay unreached in runs 12a and 12b, each with its
+  reason in `runs/coverage/README.md` (unused `default` branches, a
+  function evaluated only at elaboration, the egress stream running dry
+  inside a frame and the SDRAM read training retry).
 * `long_min_frames` and `long_long_frames` run the aging scan at its reset
   interval, but their 20 ms are 200 of the bench's seconds, so no
   established connection expires under full load. Expiry beside traffic
@@ -223,12 +236,6 @@ firewall 28,583 LUT4, 3,467 CCU2C, 1,869 DPR16X4, 140 DP16KD; the meter
   operation's `fill_way` (or the cold-tier unit's `age_way`).
 * The scan's position lives in the context domain, so an engine restart
   starts the scan again at set 0 although it keeps AGE_INTERVAL and AGED.
-* An unfinished way whose never-written hot sector holds a state other
-  than NONE (an older context, or random data after a power cycle) is
-  freed only when that state's timeout runs out.
-* The cold-tier unit test does not detect a scan that takes its set
-  without waiting for the set's misses: the tag-read and tag-write holds
-  of the misses close that window in every step it runs.
 * F004 is marked equivalent on an argument (the early fold only writes RAM
   words before they are read) and on `tb_statistics_reset` passing with
   the fault planted; no formal proof was run. The refill check that
@@ -246,14 +253,6 @@ firewall 28,583 LUT4, 3,467 CCU2C, 1,869 DPR16X4, 140 DP16KD; the meter
   byte times.
 * The sink allows a gap of 8 to 11 bytes after every whole frame, because
   it cannot see whether the egress shortened the gap for a waiting frame.
-* `vlan_tag_bits_pair` and `meter_vlan_tag_bits_pair` are known misses.
-  The cold-tier unit reads the hot sector of only the lowest way whose tag
-  sector entry holds the key's low tag (mixed bits 77:15) and, when its
-  high tag differs, takes the key as having no way, where the reference
-  model matches the whole key in every way. Two live keys must agree in
-  78 mixed bits for this to happen (the cases construct such a pair by
-  inverting the mix), which random traffic meets with a probability of
-  about 2^-78 a pair. Not fixed in this release.
 * The four-state run's elaboration folds the frontend's multiplexers into
   enables (`opt_expr -mux_undef`, `opt_dff`), so a flip-flop with an
   unknown condition keeps its value as the RTL's `if` does. The meter
@@ -261,8 +260,6 @@ firewall 28,583 LUT4, 3,467 CCU2C, 1,869 DPR16X4, 140 DP16KD; the meter
 * The data sheet rows for a PIO register on a primary clock and for the
   primary clock skew were not found, so the QSPI budget takes its clock
   tree (1.0 to 3.0 ns) and skew (0.3 ns) as assumed terms.
-* The full-load runs do not send priority tags, VLAN ID 4095, 0x88A8 or
-  double tags; those are covered by the short cases alone.
 * The counter near-wrap interrupt event is tested only from a count
   preset just below 2^63 in the statistics RAM (`tb_host_port`).
 * The SDRAM controller waits its power-up time (12,500 `clk125` cycles,
@@ -277,3 +274,40 @@ firewall 28,583 LUT4, 3,467 CCU2C, 1,869 DPR16X4, 140 DP16KD; the meter
   handshake, not by an unresolved lookup, because a lookup old enough to
   let the buffer fill passes the 100 us age limit. A refusal behind an
   unresolved head is therefore still covered by the port unit test only.
+* An engine restart after an allocation's tag sector reached the SDRAM and
+  before its key sector was written leaves the way with the key sector of
+  the way's earlier context. In the meter image the flow record of that
+  context then carries the earlier key and first-seen time (review row
+  R66, which predates release 4). Writing the key sector ahead of the tag
+  sector, with a seventh reserved buffer entry, is the proposed fix and was
+  not made.
+* Traffic built so that several live keys of one set share the cold tag's
+  low part makes each of their misses read up to three more hot sectors, so
+  one such miss takes up to about 2,005 ns instead of 789 ns, and a
+  1,518-byte frame of another connection queued behind two or more of them
+  may get the deadline verdict (review row R70, Specification, section
+  Latency). Random keys meet this with a chance of 2^-63 a pair.
+* On every seed of run 12a and on seeds 1 and 3 of run 12b the worst
+  context-clock path starts at port 1's verdict FIFO, whose full compare
+  stays combinational in front of its write enables inside the shell
+  (9.87 to 10.47 ns). Changing it needs a new locking run and
+  was left alone while every seed meets the clock.
+* In `long_long_frames` the SDRAM hold now gives policy verdicts on ports
+  0 and 2 only (12 miss-full and 7 deadline, against 22 and 14 before the
+  special tags), since the longer tagged frames shift ports 1 and 3. The
+  overload phases of the allocation runs give far fewer miss-full verdicts
+  than before the special tags (244 against 2,471 in the firewall run),
+  which was not traced. The new-connection phase of the allocation runs
+  sends priority tags and VLAN 4095, but 0x88A8 and double tags only in
+  its overload phases.
+* Some checks of the cold-tier unit test added in release 4 were never
+  seen to fail, because no faulty copy reached them: a sector 0 write ahead
+  of another key's unwritten eviction, a newly valid way with an older
+  eviction unwritten, a fill from a way that the tag sector does not hold,
+  a refusal with a free way, and a key in two ways at tag-write time (the
+  old unit's double allocation was caught by the image check after the
+  flush). The unit test runs the low-tag phases and the scan-wait set in
+  the firewall build only.
+* The Murphi message model has two ways, so four keys on one low tag and a
+  fifth key finding the set full are covered by the top-level cases alone,
+  and its meter configurations do not enable the new cover properties.

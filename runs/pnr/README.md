@@ -1540,3 +1540,68 @@ double tags, all under 20 us; image compares of 2,329, 2,329 and 80,325
 sectors equal; 373.4 MB/s overloaded with the miss table at its bound of
 7); coverage 99.62 percent of 3,670 lines; the netlist smoke test; the
 four-state run with traffic (262 s).
+
+### Run 12b: commit bf1b016, the release run of the meter image
+
+`make release IMAGE=meter` from a clean clone of commit bf1b016 on the
+same shell placement, beside run 12a. Synthesis: 36,260 LUT4, 4,035 CCU2C,
+1,913 DPR16X4, 34,475 TRELLIS_FF, 146 DP16KD. Place and route passed and
+the bitstream of seed 2 was packed (`meter.bit`, 1,570,741 bytes).
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| ctx_clk | 93.75 | 100.30 | 99.68 | 95.47 | 98.39 |
+| clk125 | 125 | 145.35 | 156.96 | 157.98 | 154.51 |
+| rgmii0_rxc | 125 | 153.63 | 145.79 | 145.14 | 152.88 |
+| rgmii1_rxc | 125 | 150.53 | 152.14 | 149.84 | 157.08 |
+| rgmii2_rxc | 125 | 176.77 | 163.77 | 172.00 | 165.65 |
+| rgmii3_rxc | 125 | 146.58 | 144.63 | 148.81 | 155.52 |
+| qspi_clock | 50 | 191.35 | 190.88 | 189.11 | 177.97 |
+| osc_25m | 25 | 126.02 | 124.35 | 124.91 | 123.11 |
+
+Every clock and hold is met on all four seeds. The context clock against
+run 11c:
+
+| Seed | Run 11c (8168c57) | Run 12b (bf1b016) |
+|---|---|---|
+| 1 | 92.75 (miss) | 100.30 |
+| 2 | 98.90 | 99.68 |
+| 3 | 102.04 | 95.47 |
+| 4 | 97.85 | 98.39 |
+
+The worst context-clock paths: seeds 1 and 3 from port 1's verdict FIFO
+write pointer to the reorder's place enables (9.97 and 10.47 ns, 7
+levels), as in run 12a; seed 2 from the engine reset to the reset input of
+the cold-tier unit's SDRAM command register (10.03 ns, 7 levels); seed 4
+from the SDRAM done FIFO's read pointer to the scan state's enable
+(10.16 ns, 9 levels). The path of seed 1 of run 11c, the engine reset into
+the entry way register, is gone with the way fields' reset. The diagnostic
+place and route of commit 899703a for the meter image was stopped during
+routing to free the machine for these runs, so the meter's paths of that
+commit were read only from run 11c.
+
+Every fixed cell is at its site and every confined cell in its region on
+every seed (the pre-route repair moved one LUT back on two seeds), every
+crossing bound is met and the synchronizer check passes (408 nets, worst
+0.56 ns). The 35 interface budget rows of seed 2 are met. The picture is
+`meter-bf1b016-seed2-placement.png`.
+
+The other steps: lint; tests 162 passed, 0 failed, no known misses; the
+planted faults F001 to F003 and F005 to F008 caught, F004 equivalent; the
+meter full-load runs with every kind of tag (288.7 MB/s at minimum frames,
+worst crossing 14.29 us for 1,518-byte untagged frames and 14.15 us for
+1,522-byte tagged frames; 1,030 flow records queued, read, compared and
+popped once each with a host polling every 100 us, 404 with a host polling
+every 1 ms that met RECORD_HOLD 893,075; image compares of 2,329, 2,329 and
+80,325 sectors equal, up to 379.0 MB/s overloaded); coverage 99.62 percent
+of 3,670 lines; the meter netlist smoke test; the meter four-state run with
+traffic (273 s).
+
+### Size against release 3
+
+| Image | LUT4 | CCU2C | DPR16X4 | TRELLIS_FF | DP16KD |
+|---|---|---|---|---|---|
+| firewall, run 11b | 29,843 | 3,455 | 1,902 | 31,991 | 140 |
+| firewall, run 12a | 30,393 | 3,459 | 1,886 | 32,340 | 140 |
+| meter, run 11c | 35,933 | 4,026 | 1,929 | 34,314 | 146 |
+| meter, run 12b | 36,260 | 4,035 | 1,913 | 34,475 | 146 |
