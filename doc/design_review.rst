@@ -306,37 +306,37 @@ it is still to be written.
      - Keys A and B agree in ``mkey[104:0]`` and differ in bits 116:105, the VLAN part of the high tag. A holds way 0 and B way 1 of one set, they share one hot entry, and both carry frames in both directions. With A dirty in the hot entry, B's lookup misses. B's tag read gives ways 0 and 1, and the hot read of way 0 returns an SDRAM copy of A's sector 0 that is older than the hot entry but carries A's VLAN tag, so the search goes on to way 1 and matches. B's fill evicts A after the fence, with every update of A that reached the bank first. A's next lookup misses on B, its tag read waits until the sequencer leaves the set, and its hot read of way 0 is answered with the newest copy, from the buffer while the write-back waits there. Worked through and found sound. No request is evaluated on the other key's sector, because the hot-tier compare and the search both check the VLAN tag, and no way is allocated.
      - none
      - None needed.
-     - ``vlan_tag_bits_pair``, ``meter_vlan_tag_bits_pair``; ``low_tag_pair_vlan``, ``meter_low_tag_pair_vlan`` and the cold-tier unit test pairs, still to be written
+     - ``vlan_tag_bits_pair``, ``meter_vlan_tag_bits_pair``; ``low_tag_pair_vlan``, ``meter_low_tag_pair_vlan`` and the cold-tier unit test pairs
    * - R59
      - Keys A and B as in R58, but differing only in bits 104:78 (``tag_high``), miss at the same time on a third key of their hot index. Their key folds can be equal, and dispatch and the miss handler then confirm each candidate from the key memory, so neither key parks on the other's entry. B's tag read waits while A's is in flight, and the two searches then run side by side. Each reads the other key's sector 0 for its high tag only, both entries become ready with their own ways, and the sequencer fills them one after the other. The second fill evicts the first key with its replays applied. Worked through and found sound.
      - none
      - None needed.
-     - ``low_tag_pair_high``, ``meter_low_tag_pair_high`` and the cold-tier unit test pairs, still to be written
+     - ``low_tag_pair_high``, ``meter_low_tag_pair_high`` and the cold-tier unit test pairs
    * - R60
      - Keys K0 to K3 share one low tag and send a SYN each to an empty set, and K4 with the same low tag follows. The four entries read the tag sector one at a time and each keeps way 0 as free. K0 allocates way 0 and marks the other three results stale. Each stale entry requeues its SYN, reads the tag sector again once K0's tag write has left the buffer, reads sector 0 of every valid way with its low tag (from the buffer while the allocation's write waits there) and takes the next way, so K1 to K3 make one, two and three hot reads. K4 reads four hot sectors, finds no free way and gets the table-full verdict, and a K4 request that may not allocate is settled. When K4's tag read is in flight as K3 decides, K3 waits for it, K4's result becomes stale, and K4 requeues its SYN and then finds the set full after nine SDRAM reads. A free way is never missed, because a stale result is requeued before the free-way test and the scan cannot free a way while an entry of the set is past tag-ready. Worked through and found sound.
      - none
      - None needed.
-     - ``low_tag_four_keys``, ``meter_low_tag_four_keys`` and the harness check that no set holds two valid ways of one key, still to be written
+     - ``low_tag_four_keys``, ``meter_low_tag_four_keys`` and the harness check that no set holds two valid ways of one key
    * - R61
      - Key A searches, with its hot read of way 1 in flight, while key B of the same low tag has operations under way. B's miss may read the tag sector, since only a tag read in flight holds another, and its search then runs beside A's. B's fill and replays change no high tag. B's eviction by a third key on the same hot entry, and its dirty write-back, place B's sector 0 in the buffer, which answers A with the newest copy, and the SDRAM copy carries the same high tag. A's read of its own way waits while any eviction is held or leaving a bank (``read_hold_other``), so A never takes its own sector from the SDRAM while its write-back is on the way. Worked through and found sound.
      - none
      - None needed.
-     - ``low_tag_pair_vlan``, ``low_tag_pair_high`` and their meter cases, still to be written; ``evict_refetch`` for the write-back of a key's own sector
+     - ``low_tag_pair_vlan``, ``low_tag_pair_high`` and their meter cases; ``evict_refetch`` for the write-back of a key's own sector
    * - R62
      - Key C, new to the set and with A's low tag, allocates way 2 while A's search waits for a hot read. The allocation waits only for tag reads, so it goes ahead and marks A's kept result stale, and way 2 is not among A's ways left. If A then finds its way it is filled as usual. If not, A settles its requests that may not allocate and requeues its SYN, and the new tag read shows way 2, whose sector 0 was placed ahead of C's tag sector and carries C's high tag, so A takes way 3. Worked through and found sound. A key gets a second way only through an allocation after a search of the current tag sector, and such a search never passes over the key's own way.
      - none
      - None needed.
-     - ``low_tag_four_keys``, ``meter_low_tag_four_keys`` and the harness check of two ways of one key, still to be written; ``model_allocate_same_set``
+     - ``low_tag_four_keys``, ``meter_low_tag_four_keys`` and the harness check of two ways of one key; ``model_allocate_same_set``
    * - R63
      - A holds way 0 and B way 1 with one low tag, and A expires. The scan holds the set and takes it only when no entry of the set is past tag-ready, so it never meets a search. Its OP_AGE for way 0 finds the hot entry holding B with way 1, which is not present for way 0, and way 0 is judged from the newest copy of A's sector 0 and freed. B's next miss reads way 1 only. A third key D with the same low tag then takes way 0, and D's sector 0 is placed in the buffer after every earlier write-back of A and before D's tag sector, so no later read of way 0 returns A's context. A returns with a data segment, reads way 0 (D's high tag) and way 1 (B's) and is settled with no context, or with a SYN takes way 2. Worked through and found sound.
      - none
      - None needed.
-     - ``low_tag_freed_way``, ``meter_low_tag_freed_way``, still to be written; cold-tier unit test aging steps (third and fourth sets)
+     - ``low_tag_freed_way``, ``meter_low_tag_freed_way``; cold-tier unit test aging steps (third and fourth sets)
    * - R64
      - Meter image. A totals move of B's way, or of A's own way placed before A was evicted, is under way during A's search. The move reads and writes sector 2 only, and the search and the fill use sector 0, whose counts the bank cleared when it placed the move. A record read runs only under the scan's hold, which excludes every search of the set, and reads the freed way before its tag write. Worked through and found sound.
      - none
      - None needed.
-     - ``meter_low_tag_pair_vlan``, ``meter_low_tag_freed_way``, still to be written; cold-tier unit test meter steps
+     - ``meter_low_tag_pair_vlan``, ``meter_low_tag_freed_way``; cold-tier unit test meter steps
    * - R65
      - An engine restart falls between the allocation's writes of sector 0, sectors 2 and 3 and the tag sector. The buffer issues writes in placement order, the SDRAM serves them in command order, and the restart drops only commands not yet activated, so the SDRAM holds a leading part of the sequence. Without the tag sector the way stays invalid, neither a search nor the scan reads it, and its next allocation writes its own sector 0 first. With the tag sector the way holds the allocation's zero sectors, the key's next lookup finds it in state NONE (in-use bit clear in the meter image), and the scan frees it at its first visit if nothing has used it. With the tag sector first, as before commit 61ad2a7, a cut after it left the freed owner's sectors 0, 2 and 3 under the new key's low tag. Worked through and found sound.
      - none
@@ -370,10 +370,10 @@ it is still to be written.
    * - R71
      - The cold-tier unit test finds a key's way after a flush (``check_image``) and in its directed steps by the low tag alone. With a low-tag pair among its keys, the image check would count the other key's way as the key's own and fail on two ways, or check one key's updates against the other's sector. Its keys are drawn at random, so no pair arises and the search over several ways is not exercised there. Found by reading the testbench.
      - minor
-     - Not made. The image check and the directed steps must also compare the high tag in sector 0 before pairs are added.
-     - the cold-tier unit test pairs, still to be written
+     - The image check and the directed steps compare the high tag in sector 0, and the pair phases were added after it.
+     - the cold-tier unit test pairs
    * - R72
      - The message model's tag sector holds the whole key of each way, so its search is by key, no two of its keys share a low tag, and its allocation writes the tag sector first. Neither the search over several ways nor sector 0 ahead of the tag sector is checked by the models, and the Coherence chapter (section Left out of the models) does not list this.
      - minor
-     - Not made. A configuration with two keys on one low tag, a tag way that holds only the low tag and a hot sector that names its owner, with the allocation's hot write ahead of its tag write and a switch for the former order, would check both rules.
-     - message model configuration, still to be written
+     - The message model's two keys share a low tag, its tag way holds only the low tag and its hot sector names the owner, the allocation writes sector 0 with its tag write, and the switches ``lowest_way_only`` and ``no_hot_write`` give counterexamples.
+     - ``make model`` (Coherence runs record), ``model_search_past_other_way``, ``model_freed_way_other_key``
