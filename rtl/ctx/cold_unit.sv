@@ -441,8 +441,9 @@ module cold_unit import ct_pkg::*; #(
   end
 
   logic [3:0] bank_loadable;
-  logic [3:0] bank_open;
   logic [3:0] bank_open_next;
+  logic [3:0] lookup_open;
+  logic [3:0] lookup_open_next;
   logic [3:0] evict_busy_now;
   logic [3:0] push_here;
   logic push_evicting;
@@ -481,7 +482,7 @@ module cold_unit import ct_pkg::*; #(
   end
 
   for (genvar bank = 0; bank < 4; bank++) begin : bank_stream
-    assign bank_loadable[bank] = !out_valid && bank_open[bank];
+    assign bank_loadable[bank] = !out_valid && lookup_open[bank];
 
     cold_bank_track #(.DEPTH(BANK_IN_FLIGHT), .SLOT_BITS(SLOT_BITS)) u_track (
       .clk, .reset,
@@ -573,11 +574,16 @@ module cold_unit import ct_pkg::*; #(
       evict_busy_now[bank] = evict_in_flight[bank] || evict_held[bank] || (push_here[bank] && push_evicting);
       bank_open_next[bank] = (TRACK_COUNT_BITS + 1)'(track_count[bank]) + (TRACK_COUNT_BITS + 1)'(push_here[bank])
           < (TRACK_COUNT_BITS + 1)'(BANK_IN_FLIGHT);
+      lookup_open_next[bank] = (TRACK_COUNT_BITS + 1)'(track_count[bank]) + (TRACK_COUNT_BITS + 1)'(push_here[bank])
+          + (TRACK_COUNT_BITS + 1)'(miss_queue_count[bank]) < (TRACK_COUNT_BITS + 1)'(BANK_IN_FLIGHT);
     end
 
+  // Every lookup in a bank may retire as a miss, so dispatch also counts the
+  // misses that already wait in the bank's queue. Fills, replays and the scan
+  // leave that count out, because the handler drains the queue through them.
   always_ff @(posedge clk)
-    if (reset) bank_open <= '0;
-    else bank_open <= bank_open_next;
+    if (reset) lookup_open <= '0;
+    else lookup_open <= lookup_open_next;
 
   // ------------------------------------------------------------------
   // write-back buffer
