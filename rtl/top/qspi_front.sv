@@ -5,7 +5,7 @@ module qspi_front (
   output logic [3:0] io_out,
   output logic [3:0] io_release,
 
-  // to the register block, held while request is high
+  // to the register block; the fields hold from the request until the next one
   output logic request,
   output logic write,
   output logic [23:0] address,
@@ -33,6 +33,9 @@ module qspi_front (
   logic [3:0] io_sample;
   logic [4:0] clock_count;
   logic [7:0] command;
+  logic [23:0] address_shift;
+  logic [27:0] data_shift;
+  logic request_next;
   logic is_read;
   logic is_known;
   logic [4:0] status_clock;
@@ -54,7 +57,6 @@ module qspi_front (
   assign is_read = command == COMMAND_READ;
   assign is_known = is_read || command == COMMAND_WRITE;
   assign status_clock = is_read ? READ_STATUS_CLOCK : WRITE_STATUS_CLOCK;
-  assign write = !is_read;
 
   // input register in the pin's i/o cell, so every field below is one clock behind the pins
   for (genvar i = 0; i < 4; i++) begin : g_sample
@@ -75,8 +77,8 @@ module qspi_front (
     if (cs_n) begin
       clock_count <= '0;
       command <= '0;
-      address <= '0;
-      write_data <= '0;
+      address_shift <= '0;
+      data_shift <= '0;
       request <= 1'b0;
       acknowledge_sync <= '0;
       in_reset_sync <= '0;
@@ -89,11 +91,10 @@ module qspi_front (
       if (clock_count != '1) clock_count <= clock_count + 1'b1;
 
       if (clock_count >= 5'd1 && clock_count <= 5'd2) command <= {command[3:0], io_sample};
-      if (clock_count >= 5'd3 && clock_count <= 5'd8) address <= {address[19:0], io_sample};
-      if (!is_read && clock_count >= 5'd9 && clock_count <= 5'd16) write_data <= {write_data[27:0], io_sample};
+      if (clock_count >= 5'd3 && clock_count <= 5'd8) address_shift <= {address_shift[19:0], io_sample};
+      if (!is_read && clock_count >= 5'd9 && clock_count <= 5'd16) data_shift <= {data_shift[23:0], io_sample};
 
-      if (is_read && clock_count == 5'd8) request <= 1'b1;
-      if (command == COMMAND_WRITE && clock_count == 5'd16) request <= 1'b1;
+      if (request_next) request <= 1'b1;
 
       acknowledge_sync <= {acknowledge_sync[0], acknowledge};
       in_reset_sync <= {in_reset_sync[0], in_reset};
@@ -110,6 +111,25 @@ module qspi_front (
         status_code <= status_next;
         if (status_next != STATUS_READY || !is_read) captured_data <= '0;
       end
+    end
+
+  // The fields are loaded at the edge that raises the request and have no CS
+  // reset. The register block copies them some context cycles after the
+  // request, when CS may already have cleared it, and a field cleared under
+  // the copy would turn a cut read into a write of zero.
+  assign request_next = (is_read && clock_count == 5'd8) || (command == COMMAND_WRITE && clock_count == 5'd16);
+
+  initial begin
+    write = 1'b0;
+    address = '0;
+    write_data = '0;
+  end
+
+  always_ff @(posedge sck)
+    if (request_next) begin
+      write <= !is_read;
+      address <= is_read ? {address_shift[19:0], io_sample} : address_shift;
+      write_data <= {data_shift, io_sample};
     end
 
   // status and read data
