@@ -9,7 +9,8 @@ module supervisor #(
   parameter int HEARTBEAT_HALF_CYCLES = 1250,
   parameter int PHY_RESET_CYCLES = 250000,
   parameter int SETTLE_CYCLES = 1024,
-  parameter int RESTART_CYCLES = 16
+  parameter int RESTART_CYCLES = 16,
+  parameter int RESTART_DELAY_CYCLES = 500
 ) (
   input  logic osc_clk,
   input  logic osc_reset,
@@ -51,6 +52,7 @@ module supervisor #(
   localparam int PHY_RESET_BITS = $clog2(PHY_RESET_CYCLES + 1);
   localparam int SETTLE_BITS = $clog2(SETTLE_CYCLES + 1);
   localparam int RESTART_BITS = $clog2(RESTART_CYCLES + 1);
+  localparam int DELAY_BITS = $clog2(RESTART_DELAY_CYCLES + 1);
 
   typedef logic [COUNT_BITS-1:0] count_t;
 
@@ -217,11 +219,21 @@ module supervisor #(
       end
     end
 
-  // engine fault: restart the context core and sdram, then wait for the fault to clear
+  // engine fault: hold the links at once, restart the context core and sdram
+  // after the delay, then wait for the fault to clear. The restart resets the
+  // ports, so it waits out the 20 us crossing bound of the frames already
+  // buffered, whose requests on the timed-out read take the fault verdict.
   logic fault_seen;
   logic [1:0] age_restart;
   logic [RESTART_BITS-1:0] restart_count;
+  logic restart_waiting;
+  logic [DELAY_BITS-1:0] delay_count;
+  logic fault_rise;
+  logic delay_done;
   logic global_fault;
+
+  assign fault_rise = !domain_hold && fault_sync && !fault_seen && !restart_waiting;
+  assign delay_done = restart_waiting && delay_count == DELAY_BITS'(RESTART_DELAY_CYCLES - 1);
 
   always_ff @(posedge osc_clk)
     if (osc_reset) begin
@@ -229,17 +241,31 @@ module supervisor #(
       engine_fault_hold <= 1'b0;
       engine_restart <= 1'b0;
       restart_count <= '0;
+      restart_waiting <= 1'b0;
+      delay_count <= '0;
     end else begin
       fault_seen <= fault_sync;
-      if (!domain_hold && ((fault_sync && !fault_seen) || age_restart != 2'b00)) begin
+
+      if (!fault_sync && !engine_restart && !restart_waiting) engine_fault_hold <= 1'b0;
+
+      if (engine_restart) begin
+        restart_count <= restart_count + 1'b1;
+        if (restart_count == RESTART_BITS'(RESTART_CYCLES - 1)) engine_restart <= 1'b0;
+      end
+
+      if (restart_waiting) delay_count <= delay_count + 1'b1;
+      if (delay_done) restart_waiting <= 1'b0;
+
+      if (fault_rise) begin
+        engine_fault_hold <= 1'b1;
+        restart_waiting <= 1'b1;
+        delay_count <= '0;
+      end
+
+      if (delay_done || (!domain_hold && age_restart != 2'b00)) begin
         engine_fault_hold <= 1'b1;
         engine_restart <= 1'b1;
         restart_count <= '0;
-      end else if (engine_restart) begin
-        restart_count <= restart_count + 1'b1;
-        if (restart_count == RESTART_BITS'(RESTART_CYCLES - 1)) engine_restart <= 1'b0;
-      end else if (!fault_sync) begin
-        engine_fault_hold <= 1'b0;
       end
     end
 
