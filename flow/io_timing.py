@@ -151,12 +151,12 @@ else:
         "mdio_phy_output": 300.0,
     }
 
-    # ECP5 and ECP5-5G Family Data Sheet, External Switching Characteristics:
-    # generic DDRX1 input with clock and data centred at the pins, clock on a
-    # PCLK pin (GDDRX1_RX.SCLK.Centered), setup and hold at the pins
-    DATA_SHEET = {
-        "centered_setup": 0.52,
-        "centered_hold": 0.52,
+    # setup and hold at the pins of a generic DDRX1 input with clock and data
+    # centred, clock on a PCLK pin (GDDRX1_RX.SCLK.Centered). The row belongs
+    # to the same unread data sheet table, so the figure is assumed.
+    CENTERED = {
+        "centered_setup": (0.52, "assumed, no data sheet figure read"),
+        "centered_hold": (0.52, "assumed, no data sheet figure read"),
     }
     # nextpnr writes DEL_MODE SCLK_CENTERED of a DELAYG as this fixed tap count
     CENTERED_TAPS = 39
@@ -526,6 +526,8 @@ else:
     tree_low, tree_high = DEVICE["clock_tree"][0]
     print(f"  clock tree {tree_low:.3f} to {tree_high:.3f} ns ({DEVICE['clock_tree'][1]})")
     print(f"  primary clock skew {DEVICE['primary_skew'][0]:.3f} ns ({DEVICE['primary_skew'][1]})")
+    print(f"  centred DDR input setup and hold {CENTERED['centered_setup'][0]:.3f} and"
+          f" {CENTERED['centered_hold'][0]:.3f} ns ({CENTERED['centered_setup'][1]})")
     for output in ("CLKOP", "CLKOS", "CLKOS2", "CLKOS3"):
         print(f"  PLL {output} phase {pll_phase(output):+.3f} ns after CLKOP")
     for group in ("rgmii0", "rgmii1", "rgmii2", "rgmii3", "sdram", "qspi", "mdio"):
@@ -567,12 +569,14 @@ else:
         skew = ASSUMED["board_skew"] + ASSUMED["duty_error"]
         taps = sorted(set(figures[p]["taps"] for p in data))
         if taps == [CENTERED_TAPS]:
-            # centred interface with the data sheet's pin figures, which hold the
-            # clock network, the input delay and the IDDRX1F
+            # centred interface with pin figures that hold the clock network,
+            # the input delay and the IDDRX1F
             row(group, "receive, PHY delay on, setup (GDDRX1_RX.SCLK.Centered)",
-                ASSUMED["rgmii_setup_receiver"] - skew - DATA_SHEET["centered_setup"])
+                ASSUMED["rgmii_setup_receiver"] - skew - CENTERED["centered_setup"][0],
+                f"centred setup {CENTERED['centered_setup'][0]:.2f} ns {CENTERED['centered_setup'][1]}")
             row(group, "receive, PHY delay on, hold (GDDRX1_RX.SCLK.Centered)",
-                ASSUMED["rgmii_hold_receiver"] - skew - DATA_SHEET["centered_hold"])
+                ASSUMED["rgmii_hold_receiver"] - skew - CENTERED["centered_hold"][0],
+                f"centred hold {CENTERED['centered_hold'][0]:.2f} ns {CENTERED['centered_hold'][1]}")
             continue
         if taps != [0]:
             fail(f"{group}: receive input delays of {taps} taps, neither none nor {CENTERED_TAPS}")
