@@ -346,12 +346,12 @@ Interface timing
 Each external interface has one timing budget, in the interface timing
 chapter, built from the routed pin delays of the committed seed and the
 assumed figures of the parts and the board. ``flow/io_timing.py`` prints it
-from a routed netlist. The SDRAM closes with ``clk_sdram_out`` at 165
-degrees and the DQ output enable in the I/O cells, and MDIO closes. The
-RGMII receive side needs the PHYs' receive clock delay off and closes only
-for part of the assumed primary clock network delay, the RGMII transmit
-side misses its late limit narrowly at 90 degrees, and the QSPI port misses
-the FPGA to host setup at 50 MHz. These three remain open.
+from a routed netlist. The PHYs run with their receive clock delay on, set
+by their strap pins (pin and bank plan), and every RXD and RX_CTL input
+passes the centred input delay of its I/O cell. TXC leaves at 82.5
+degrees, and the SDRAM runs with ``clk_sdram_out`` at 165 degrees and the
+DQ output enable in the I/O cells. Every budget row is met, and the rows
+that rest on assumed figures are marked in the interface timing chapter.
 
 Policies and counters
 ---------------------
