@@ -171,9 +171,10 @@ banks 0 and 1 supports. It is placed on B11, in the middle of the address and
 command group, so its trace length matches theirs. B11 is a PCLK pin (PCLKT0_0),
 which costs nothing here because the top banks need no clock input. Every
 SDRAM output and DQ input is registered in the pin's I/O logic, as the
-SDRAM budget assumes. The DQ output enable is a fabric register, delayed by
-three ``clk125`` cycles to line up with the data leaving the output
-cells.
+SDRAM budget assumes. The DQ output enable passes two fabric registers and
+then the tristate register in each DQ pin's I/O cell (``OFS1P3BX``), three
+``clk125`` cycles in all, so that it lines up with the data leaving the
+output cells.
 
 All SDRAM pins use LVCMOS33 with 8 mA drive and fast slew. Trellis sets drive
 strength only on 3.3 V pins, so the 2.5 V outputs carry a slew rate and no
