@@ -215,8 +215,8 @@ When *S* is uninitialized (``S.maxwin == 0``) the segment initializes it:
    S.maxend = end + S.maxwin
    S.wscale = wscale_present ? wscale : 15      (syn and synack only)
 
-and only checks III and IV below apply, and only when *Q* is initialized
-and ACK is set.
+and only checks III and IV below apply, with ``S.maxwin`` as initialized,
+and only when *Q* is initialized and ACK is set.
 
 Otherwise all of the following must hold. Checks II, III and IV are
 skipped while *Q* is uninitialized.

@@ -224,8 +224,6 @@ place.
      - not checked, since no frame class depends on them
    * - "SYN alone" and "ACK alone" for allocation
      - the syn and ack segment classes, so PSH, URG, ECE and CWR do not matter
-   * - Check IV for a segment that initializes its side
-     - uses the side's maximum window after initialization. This differs from the old value only for the first segment of the far side after a pickup
    * - Window of a picked-up segment
      - scaled by 14, the scale that pickup assigns to both sides
    * - Key sector after a syn or pickup that meets an expired context, or a syn in TIME_WAIT or CLOSE
