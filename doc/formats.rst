@@ -186,8 +186,9 @@ clock in the port's request FIFO.
 
 The arrival field is stamped in the context clock. The other fields are
 written by the parser. The window scale option is taken from a segment with
-SYN set only, from the first option of kind 3 and length 3, and the option
-walk ends at kind 0, at a length below 2 or at the end of the TCP header.
+SYN set only, from the first option of kind 3 and length 3. Kind 1 is one
+byte, and every other kind is walked by its length byte. The option walk
+ends at kind 0, at a length below 2 or at the end of the TCP header.
 The class decision takes the first that applies of: IPv4 header malformed
 or cut short, fragment, IP options, not TCP, TCP header malformed.
 

@@ -150,8 +150,9 @@ Because a frame is at least 64 bytes, the base IPv4 and TCP headers always
 lie inside it, so "cut short" is judged against the IPv4 total length. The
 segment length is the total length less 20, less the data offset times 4,
 plus one for SYN and one for FIN. The window scale option is searched in
-the option bytes (byte 40 of the IPv4 header up to the data offset), which
-are walked by kind and length. Kind 0 or a length below 2 ends the walk, and
+the option bytes (byte 40 of the IPv4 header up to the data offset). Kind 1
+is one byte, and every other kind is walked by its length byte. Kind 0 or a
+length below 2 ends the walk, and
 when several window scale options are present the first one counts. It is
 reported only when SYN is set, limited to 14. A request of class 2
 carries its key and side, with the UDP ports or, for another protocol or a
