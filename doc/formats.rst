@@ -220,8 +220,8 @@ or cut short, fragment, IP options, not TCP, TCP header malformed.
 A frame of class 1 to 5 takes its verdict from the class policy register
 and its request carries zero TCP fields. The key and side of class 2 are
 filled as for class 0, with ports of zero for protocols other than TCP and
-UDP and for a UDP datagram shorter than 24 bytes, and the key of classes
-1, 3, 4 and 5 is zero. The meter image looks up classes 0 and 2, and the
+UDP and for a UDP datagram whose IPv4 total length is below 24 bytes, and
+the key of classes 1, 3, 4 and 5 is zero. The meter image looks up classes 0 and 2, and the
 firewall image class 0 only.
 
 Verdict word

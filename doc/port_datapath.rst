@@ -156,10 +156,10 @@ length below 2 ends the walk, and
 when several window scale options are present the first one counts. It is
 reported only when SYN is set, limited to 14. A request of class 2
 carries its key and side, with the UDP ports or, for another protocol or a
-UDP datagram shorter than 24 bytes, ports of zero. A request of another
-class than 0 carries zero TCP fields, classes 1, 3, 4 and 5 also a zero
-key and side, and every request carries its
-port and frame length.
+UDP datagram whose IPv4 total length is below 24 bytes, ports of zero. A
+request of another class than 0 carries zero TCP fields, classes 1, 3, 4
+and 5 also a zero key and side, and every request carries its port and
+frame length.
 
 The endpoint compare that orders the key is registered once the
 destination port has arrived (byte 24 of the IPv4 header). The normalized
