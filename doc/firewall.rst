@@ -188,8 +188,9 @@ as below. The window check is skipped. The verdict is accepted.
 
 Pickup (register bit ``pickup_enable``) lets an ack without a context
 allocate a context in ESTABLISHED, so that connections that were open
-before the tracker started, or while a link was bypassed, survive. The
-initiator becomes the sender's side, both window scales are set to 14
+before the tracker started, or while a link was bypassed, survive. A
+pickup, like a syn, starts from an all-zero hot sector, also over an
+expired context in its own way. The initiator becomes the sender's side, both window scales are set to 14
 (the largest, so that no window is underestimated), the sender's side is
 initialized and the other side stays uninitialized. The verdict is
 picked_up. With pickup off the ack is dropped with reason no_context.
