@@ -178,8 +178,10 @@ Aging
 -----
 
 A meter context has expired when ``(now_seconds - last_seen) mod 2^16`` is
-above IDLE_TIMEOUT. A hot sector whose in-use bit is clear belongs to an
-allocation that an engine restart cut short. The scan frees such a way as
+above IDLE_TIMEOUT. The engine never expires a context, so a packet that
+meets one idle above IDLE_TIMEOUT before the scan frees it is counted on
+it. A hot sector whose in-use bit is clear belongs to an allocation that an
+engine restart cut short. The scan frees such a way as
 it frees a way in state NONE in the firewall image, and the bank never
 expires an entry whose bit is clear. The profile field is never read as a
 TCP state.

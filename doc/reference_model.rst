@@ -238,8 +238,6 @@ place.
      - the context expires once a second has passed since its last update
    * - Tag sector after aging frees a way, which the coherence chapter gives only as "every expired way invalid"
      - the valid bit is cleared and the way's cold tag low part is kept
-   * - Meter packet on a context idle above IDLE_TIMEOUT that the scan has not yet freed
-     - the packet carries on with the context, because the chapter gives the meter no expiry in the engine
    * - Meter way freed with its in-use bit clear
      - queues a record like every other freed way, with the totals that its sectors hold (zero after an allocation)
    * - Hot counts tested by the move rule
