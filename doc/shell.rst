@@ -308,7 +308,8 @@ The frame pulses of the egress are at least 80 ``clk125`` cycles apart.
 The crossing needs them four ``clk125`` cycles apart, so that each toggle
 level is sampled at least twice in ``clk_ctx``. Neither side of the
 crossing is reset, because a reset toggle would count a frame that was
-never sent, so counter 5 is cleared with the register block like the
+never sent. Both sides start at zero at configuration, so counter 5 is
+exact from power-up, and it is cleared with the register block like the
 verdict counters.
 
 IRQ_STATUS is set from edges of levels that the register block already
