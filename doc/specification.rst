@@ -423,8 +423,12 @@ of 10 us (1,250 receive-clock edges expected). A window with fewer than
 port's receive domain in reset and stops its link's heartbeat. It watches
 the context engine through the age of the oldest unresolved lookup of each
 port, which counts lookups that already had a deadline verdict. An age
-above 100 us (9,375 cycles) stops the link's heartbeat. A stopped context
-clock, an engine fault or a loss of PLL lock stops both heartbeats.
+above 100 us (9,375 cycles) stops the link's heartbeat. An age fault that
+is still present when the link's hold-off ends means a lost lookup, and
+the supervisor restarts the engine at once. Requests that wait for the tag
+clear count as unresolved, so a hold-off shorter than the clear ends in an
+engine restart, which starts the clear again. A stopped context clock, an
+engine fault or a loss of PLL lock stops both heartbeats.
 
 The heartbeat is a 10 kHz square wave. A fault is seen within one 10 us
 window plus two oscillator cycles of synchronization, and the next half
