@@ -416,8 +416,9 @@ heartbeat level.
 
 The links start in bypass with the hold-off expired, so the first probe
 begins as soon as the PLL has locked and the context clock has measured in
-range. The hold-off and the probe window are counted in milliseconds of
-25,000 oscillator cycles. A rising ``engine_fault`` starts an engine restart
+range. The hold-off and the probe window are counted in ticks of a
+free-running millisecond of 25,000 oscillator cycles, so a setting of N
+lasts N − 1 to N ms. A rising ``engine_fault`` starts an engine restart
 of 16 oscillator cycles and bypasses both links. They stay bypassed until
 the restart has ended and ``engine_fault`` is low, and a probe then follows
 the hold-off. A link whose age fault is still present when its hold-off
