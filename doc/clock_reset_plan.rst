@@ -756,7 +756,8 @@ advanced by each reset of the path, lets the reorder buffer discard them.
      - All four frame paths reset. SDRAM command and write-data FIFOs refuse
        writes and the read-data and write-done FIFOs read empty.
        Outstanding SDRAM reads time out and are reported as an engine fault,
-       and the supervisor then resets ``clk_ctx`` as well.
+       and the supervisor resets ``clk_ctx`` as well, 20 us after it sees
+       the fault.
    * - ``clk_ctx``
      - PLL not locked, or a reset of the context domain
      - All four frame paths and the SDRAM read-data and write-done FIFOs
@@ -838,12 +839,13 @@ Engine restart
 ~~~~~~~~~~~~~~
 
 An engine restart resets the context engine and keeps the register block.
-The supervisor requests one for 16 ``osc`` cycles after an engine fault, or
-after an age fault that outlives the hold-off, and a reset of the context
-domain alone has the same effect on the engine. Both restart the context
-core, the context sides of the four ports and the SDRAM subsystem. The SDRAM
-controller initializes the SDRAM again, which keeps its contents because
-refresh stops for far less than the 64 ms refresh period.
+The supervisor requests one for 16 ``osc`` cycles, 500 ``osc`` cycles
+(20 us) after it sees an engine fault or at once after an age fault that
+outlives the hold-off, and a reset of the context domain alone has the same
+effect on the engine. Both restart the context core, the context sides of
+the four ports and the SDRAM subsystem. The SDRAM controller initializes
+the SDRAM again, which keeps its contents because refresh stops for far
+less than the 64 ms refresh period.
 
 .. list-table::
    :header-rows: 1

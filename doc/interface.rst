@@ -879,13 +879,13 @@ reset began may or may not be counted in counter 5 after that reset.
 Engine restart and requests in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The supervisor restarts the context engine after an engine fault or a lost
-lookup, and a reset of the context domain alone restarts it in the same
-way. The restart resets the context core, the frame path of every port
-(its request FIFO, packet buffer accounting, descriptor and verdict FIFOs)
-and the SDRAM subsystem. The receive MACs keep running. The host
-registers, the counters and their snapshots keep their values, except
-FLUSH and AGE_POSITION.
+The supervisor restarts the context engine 20 us after it sees an engine
+fault and at once after a lost lookup, and a reset of the context domain
+alone restarts it in the same way. The restart resets the context core, the
+frame path of every port (its request FIFO, packet buffer accounting,
+descriptor and verdict FIFOs) and the SDRAM subsystem. The receive MACs
+keep running. The host registers, the counters and their snapshots keep
+their values, except FLUSH and AGE_POSITION.
 
 .. list-table:: Requests in flight at an engine restart
    :header-rows: 1
@@ -899,6 +899,10 @@ FLUSH and AGE_POSITION.
      - finished from the packet buffer
    * - frame ending while its port restarts
      - refused and counted in counter 4
+   * - request waiting on the timed-out read
+     - gets the engine-fault verdict (POLICY bit 11, reason
+       policy_engine_fault) and is counted in counter 18 before the
+       restart. With bit 11 set its frame leaves on the partner port
    * - SDRAM read in flight
      - its answer never reaches the restarted cold-tier unit, because the
        SDRAM controller restarts with it

@@ -383,7 +383,7 @@ edges since the previous window.
      - every domain held in reset, both links bypassed
    * - engine fault
      - ``engine_fault`` low
-     - engine restart, both links bypassed
+     - both links bypassed at once, engine restart 20 us later
 
 Each link has three states. In service and during a probe its heartbeat
 toggles every 1,250 oscillator cycles (10 kHz), and a half period is only
@@ -418,13 +418,19 @@ The links start in bypass with the hold-off expired, so the first probe
 begins as soon as the PLL has locked and the context clock has measured in
 range. The hold-off and the probe window are counted in ticks of a
 free-running millisecond of 25,000 oscillator cycles, so a setting of N
-lasts N − 1 to N ms. A rising ``engine_fault`` starts an engine restart
-of 16 oscillator cycles and bypasses both links. They stay bypassed until
-the restart has ended and ``engine_fault`` is low, and a probe then follows
-the hold-off. A link whose age fault is still present when its hold-off
-expires has lost a lookup, and the supervisor answers it with an engine
-restart as well. The PHY reset outputs are held low for 10 ms after the
-board reset.
+lasts N − 1 to N ms. The PHY reset outputs are held low for 10 ms after
+the board reset.
+
+A rising ``engine_fault`` bypasses both links at once, and 500 oscillator
+cycles (20 us) later the supervisor starts an engine restart of 16
+oscillator cycles. The restart resets the ports and drops the frames in
+their packet buffers, so it waits out the 20 us crossing bound of the
+frames already buffered, whose requests on the timed-out read take the
+engine-fault verdict (Specification, section Resets and supervision). The
+links stay bypassed until the restart has ended and ``engine_fault`` is
+low, and a probe then follows the hold-off. A link whose age fault is still
+present when its hold-off expires has lost a lookup, and the supervisor
+answers it with an engine restart at once.
 
 .. list-table:: Top-level parameters of the shell
    :header-rows: 1
@@ -456,7 +462,7 @@ Reset of one domain
    * - receive clock *p*
      - nothing beyond the port; the monitor keeps measuring and releases the domain after one window in range
    * - ``clk125``
-     - the SDRAM subsystem restarts, and the engine fault that follows restarts the context core; counter 5 keeps its count
+     - the SDRAM subsystem restarts, and the engine fault that follows restarts the context core 20 us after the supervisor sees it; counter 5 keeps its count
    * - context clock
      - context core and SDRAM subsystem, as for an engine restart; settings, counters and snapshots kept
    * - engine restart

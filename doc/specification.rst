@@ -409,7 +409,7 @@ empty.
    * - receive clock of port *p*
      - the port's request FIFO, packet buffer and descriptor FIFO restart empty on both sides, the verdict FIFO is drained and the port's epoch advances, so the context core discards verdicts of the old epoch and restarts the port's reorder at sequence 0; the other ports see nothing
    * - clk125
-     - the transmit MACs, buffer read sides and the SDRAM controller restart; the context core's outstanding SDRAM reads time out and are reported as an engine fault, which the supervisor answers with a reset of the context domain
+     - the transmit MACs, buffer read sides and the SDRAM controller restart; the context core's outstanding SDRAM reads time out and are reported as an engine fault, which the supervisor answers with a reset of the context domain 20 us after it sees the fault
    * - context clock
      - the context core, the write-back buffer and the SDRAM controller restart, and the ports restart their epochs; the registers, counters and snapshots are kept, the tag clear is skipped, and every connection continues from the context that the SDRAM holds (the engine restart in the interface chapter)
    * - QSPI front end
@@ -436,6 +436,19 @@ period of the heartbeat is not started, so the heartbeat stops within 60 us
 of a fault, well inside the 1 ms of the specification. The relay driver
 releases after 100 us without an edge.
 
+An engine fault holds both links at once, and the supervisor starts the
+engine restart 20 us (500 oscillator cycles) after it sees the fault. The
+restart resets the ports and drops the frames in their packet buffers, so
+it waits for the frames that are already buffered. Each of them leaves
+within the 20 us crossing bound of its arrival (section Latency, which
+holds for DEADLINE up to its reset value). A request on the timed-out read
+gets its engine-fault verdict within a few cycles of the fault, so it is
+counted in counter 18 (reason policy_engine_fault), and a passed frame has
+started on its partner port before the restart. A frame being sent is
+finished from the packet buffer. The restart still comes before the relays
+release, which is at least 50 us after the fault because the heartbeat's
+last edge is at most one half period before it.
+
 Bypass recovery
 ~~~~~~~~~~~~~~~
 
@@ -445,10 +458,10 @@ the supervisor restarts the heartbeat for a probe window (PROBE_WINDOW, 5 s)
 that is long enough for 1000BASE-T autonegotiation. The link returns to
 service if both receive clocks are in range at the end of the window and
 the context engine is healthy, and is bypassed again otherwise. After an
-engine fault, the context domain and the SDRAM controller are reset and the
-fault must have cleared before any probe starts. The engine checks stay
-active during a probe with their 1 ms limit. A probe never disturbs the
-other link.
+engine fault, the context domain and the SDRAM controller are reset 20 us
+later, and the fault must have cleared before any probe starts. The engine
+checks stay active during a probe with their 1 ms limit. A probe never
+disturbs the other link.
 
 Egress
 ------
