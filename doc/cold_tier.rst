@@ -377,8 +377,10 @@ Faults, flush and tag clear
 ---------------------------
 
 An SDRAM read outstanding for ``settings.sdram_timeout_cycles`` sets
-``engine_fault``, which stays set until ``fault_clear``. Every request
-parked on the entry then gets a policy_engine_fault verdict with pass
+``engine_fault``, which stays set until ``fault_clear``. The engine restart
+that follows every fault also clears it, so the links return after the
+hold-off without a FAULT_CLEAR write. Every request parked on the entry
+then gets a policy_engine_fault verdict with pass
 ``settings.engine_fault_pass``, and the entry is released but kept out of
 use until its late response arrives or ``fault_clear`` is written, so the
 response is never taken for a later read. A write-done token that never

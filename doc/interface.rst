@@ -223,7 +223,9 @@ register cycle, which the twelve dummy clocks still cover.
      - FAULT_CLEAR
      - WO
      - 0
-     - write bit 0 = 1 to clear the engine fault after a recovery
+     - write bit 0 = 1 to clear the engine fault after a recovery. The
+       engine restart that follows every fault also clears it, so the links
+       return after the hold-off without a FAULT_CLEAR write
    * - 0x000070
      - HOLDOFF
      - RW
