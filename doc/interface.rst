@@ -408,7 +408,8 @@ Each setting is read where it is used, at the point given below.
    * - HOLDOFF, PROBE_WINDOW
      - by the supervisor, which takes a new value when two successive
        samples agree and loads it into a link's timer when the link enters
-       bypass (HOLDOFF) or a probe (PROBE_WINDOW)
+       bypass (HOLDOFF) or a probe (PROBE_WINDOW). A loss of lock starts
+       the hold-off with the value written before it
 
 Counters
 --------
