@@ -217,8 +217,8 @@ register cycle, which the twelve dummy clocks still cover.
      - 0
      - bit 0 PLL locked, bits 4:1 receive clock of port 0 to 3 in range,
        bit 5 link A in service, bit 6 link B in service, bit 7 engine fault
-       (the context core's fault or the supervisor's fault hold), bit 8
-       flush busy
+       (the context core's fault, or the supervisor's fault hold, which also
+       covers the restart for a lost lookup), bit 8 flush busy
    * - 0x000068
      - FAULT_CLEAR
      - WO
