@@ -906,6 +906,8 @@ their values, except FLUSH and AGE_POSITION.
      - gets the engine-fault verdict (POLICY bit 11, reason
        policy_engine_fault) and is counted in counter 18 before the
        restart. With bit 11 set its frame leaves on the partner port
+   * - request whose frame has left on its deadline verdict
+     - its update and its late verdict are lost
    * - SDRAM read in flight
      - its answer never reaches the restarted cold-tier unit, because the
        SDRAM controller restarts with it
