@@ -986,8 +986,12 @@ Host access and resets
      - the transfer never acts
    * - ``qspi_cs_n`` rising after the request is raised and before the
        status byte
-     - the transfer may or may not take effect, and the master must read
-       back or repeat it
+     - the transfer acts exactly as sent or not at all, and the master must
+       read back or repeat it. The command, address and write data handed
+       to the register block are loaded at the SCK edge that raises the
+       request and held until the next request, since CS clears only the
+       request, the shift registers and the handshake. A cut read therefore
+       never writes, and a cut write lands only as the write that was sent
    * - a write acknowledged before a register block reset
      - reports ready, and the reset then returns the register to its
        reset value

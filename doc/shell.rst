@@ -205,13 +205,16 @@ QSPI protocol in the interface chapter.
      - 22 to 29
 
 The request rises one clock after the last address or data nibble, since
-the pins are registered first. The acknowledge, the refused flag and the
-read data of the register block cross into the SCK clock by a
-two-flip-flop synchronizer on the acknowledge. The answer is held stable by
-the register block from before the acknowledge rises until the request
-falls, and it is captured once, at the first rising edge that sees the
-synchronized acknowledge. The register block's reset is synchronized the
-same way and remembered for the rest of the transfer.
+the pins are registered first. The command, address and write data handed
+to the register block are loaded at that edge and have no CS reset, so they
+hold until the next request (interface chapter, section Host access and
+resets). The acknowledge, the refused flag and the read data of the
+register block cross into the SCK clock by a two-flip-flop synchronizer on
+the acknowledge. The answer is held stable by the register block from
+before the acknowledge rises until the request falls, and it is captured
+once, at the first rising edge that sees the synchronized acknowledge. The
+register block's reset is synchronized the same way and remembered for the
+rest of the transfer.
 
 At the rising edge that begins the status phase the status is decided in
 this order: an unknown command is refused (0xA4), an acknowledged request

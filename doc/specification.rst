@@ -413,7 +413,7 @@ empty.
    * - context clock
      - the context core, the write-back buffer and the SDRAM controller restart, and the ports restart their epochs; the registers, counters and snapshots are kept, the tag clear is skipped, and every connection continues from the context that the SDRAM holds (the engine restart in the interface chapter)
    * - QSPI front end
-     - the transfer in progress ends; the request is cleared when CS rises, and the register block never acts on a request it has not seen low since its own reset
+     - the transfer in progress ends; the request is cleared when CS rises, and the register block never acts on a request it has not seen low since its own reset. The command, address and write data handed to the register block are not cleared by CS and hold until the next request, so a transfer cut after its request acts exactly as sent or not at all
    * - oscillator and PLL
      - every domain is held in reset until the PLL locks again, and both heartbeats stop
 
