@@ -354,8 +354,12 @@ Credits
 The banks' miss and eviction outputs have no ready, so room is reserved
 before an operation is sent:
 
-* a bank accepts an operation only while fewer than 8 are in its tracking
-  list, and each list entry has its place in the bank's miss queue;
+* a lookup is sent to a bank only while the bank's operations in flight
+  plus the misses waiting in its miss queue are below 8
+  (``BANK_IN_FLIGHT``), because every lookup may retire as a miss, so each
+  lookup in flight has its place in the bank's miss queue. Fills and
+  replays are limited by the operations in flight alone, since the handler
+  drains the miss queue through them, and so are the flush and the scan;
 * a fill or flush is sent to a bank only when no other fill or flush is in
   flight there and its eviction register is empty, and only when the
   buffer's used entries, the evictions in flight and the sequencer's own
