@@ -201,8 +201,7 @@ counts to the totals and queues a 64-byte record. The reads must come
 first, because once the tag write has landed another key can allocate the
 way and zero its sectors. The queue holds 256 records in block RAM, which
 the host drains through registers. Written and read as 4,096 words of 32
-bits it takes 8 DP16KD, which with the firewall image's 140 makes 148 of
-the device's 208.
+bits it takes 8 DP16KD (Specification, section Sizes).
 
 .. list-table:: Flow record
    :header-rows: 1

@@ -337,8 +337,68 @@ Sizes
      - 105 bits
      - key bits 116:12, of which 116:105 are held in the hot sector's bits 255:244
 
-Block RAMs are counted per unit in the pin and resource summary of the
-README. The planning figure is about 160 of the device's 208.
+The block RAM figures of the requirements stay the targets: 126 for an
+image, 42 of them for the hot tier with coherence. The table counts the
+DP16KD cells of both images by unit of the requirements, as
+``flow/ram_units.py`` prints them from the netlists of ``make synth`` at
+commit f62a483.
+
+.. list-table:: Block RAMs by unit
+   :header-rows: 1
+
+   * - Unit
+     - Requirements
+     - Firewall
+     - Meter
+   * - RGMII MAC, FIFOs, counters
+     - 16
+     - 0
+     - 0
+   * - parser and tuple hash
+     - 4
+     - 0
+     - 0
+   * - verdict packet buffer
+     - 32
+     - 48
+     - 48
+   * - hot tier with coherence
+     - 42
+     - 76
+     - 76
+   * - cold-tier fill and write-back
+     - 12
+     - 8
+     - 6
+   * - SDRAM controller and arbiter
+     - 4
+     - 0
+     - 0
+   * - firewall or meter engine
+     - 8
+     - 0
+     - 8
+   * - host registers, statistics, aging
+     - 8
+     - 8
+     - 8
+   * - total
+     - 126
+     - 140
+     - 146
+
+The verdict packet buffer row holds the eight blocks of each port's packet
+buffer, its descriptor FIFO and the three blocks of its reorder buffer in
+the context core. The cold tier's blocks hold the request store, the meter
+engine's hold the flow record queue, and the host row holds the statistics
+RAMs.
+
+The hot tier cannot meet its figure with the entry as chosen. 4,096 hot
+entries of 326 bits need at least 4,096 x 326 / 18,432 = 72.4, so 73
+blocks of 18 Kbit, and the banks use 76 (19 a bank). The hot tier misses
+the requirements' figure by 34 blocks, and the total misses 126 by 14 in
+the firewall image and by 20 in the meter image. Both images fit the
+device's 208.
 
 Interface timing
 ----------------
