@@ -57,10 +57,11 @@ The figures leave out the following:
   so the DCC and the network from the DCC to each register are in no routed
   figure. Where both ends of a path are clocked from PLL outputs, the
   network cancels to within the assumed primary clock skew. Where the clock
-  enters on a pin, the RGMII receive budget takes the data sheet's pin
-  figures, which hold the network. The QSPI budget keeps it as the assumed
-  clock tree term, gives the range of that term in which it closes, and
-  counts as met only if that range covers the whole assumed range. The
+  enters on a pin, the RGMII receive budget takes the assumed pin figures
+  of the centred input, which hold the network. The QSPI budget keeps it as
+  the assumed clock tree term, gives the range of that term in which it
+  closes, and counts as met only if that range covers the whole assumed
+  range. The
   script prints the clock tree and primary skew terms with their source,
   and takes other values with ``--clock-tree LOW HIGH`` and
   ``--primary-skew``, so a data sheet figure can be budgeted once it has
@@ -134,9 +135,10 @@ Assumed figures
    * - setup and hold at the pins of a centred DDR input clocked from a PCLK
        pin (``GDDRX1_RX.SCLK.Centered``)
      - 0.52 ns each
-     - ECP5 and ECP5-5G Family Data Sheet, section External Switching
-       Characteristics. The figure holds the clock network, the input delay
-       and the ``IDDRX1F``, so the RGMII receive budget has no clock tree term.
+     - assumed. The row belongs to the External Switching Characteristics
+       table of the ECP5 and ECP5-5G Family Data Sheet, which was not found,
+       see below. The figure holds the clock network, the input delay and
+       the ``IDDRX1F``, so the RGMII receive budget has no clock tree term.
    * - input delay of a centred DDR input on a PCLK clock
      - ``DELAYG``, ``DEL_MODE`` ``SCLK_CENTERED``
      - ECP5 and ECP5-5G High-Speed I/O Interface technical note, section on
@@ -190,17 +192,18 @@ Assumed figures
      - 10 ns, 10 ns, 0 to 300 ns
      - IEEE Std 802.3, clause 22.3.4
 
-The External Switching Characteristics table of the ECP5 and ECP5-5G
-Family Data Sheet was looked for in the stored documentation and web
-pages at hand, by its title, its section and the names of its rows, and
-was not found there. The only pages returned on the subject were those of
-the ECP5 and ECP5-5G High-Speed I/O Interface technical note, section
-5.13, which refers to that table for the DDR interfaces and gives no
-figure for a single-rate PIO register on a primary clock or for the
-primary clock skew. Both device terms above therefore stay assumed, the
-QSPI budget is met over the assumed clock tree alone, and no data sheet
-figure enters it. The board and host figures below are requirements of
-the board (pin and bank plan, section Board requirements).
+The External Switching Characteristics table of the ECP5 and ECP5-5G Family
+Data Sheet was looked for in the stored documentation and web pages at
+hand, by its title, its section and the names of its rows, and was not
+found there. The only pages returned on the subject were those of the ECP5
+and ECP5-5G High-Speed I/O Interface technical note, section 5.13, which
+refers to that table for the DDR interfaces and gives no figure for a
+single-rate PIO register on a primary clock or for the primary clock skew.
+The three device terms above that belong to that table therefore stay
+assumed, the RGMII receive budget is met on assumed figures, the QSPI
+budget is met over the assumed clock tree alone, and no figure of that
+table enters any budget. The board and host figures below are requirements
+of the board (pin and bank plan, section Board requirements).
 
 The SDRAM part of the assumed data sheet is a 128 Mbit x32 device. Its
 grade -7 timing is taken for the 256 Mbit x32 part of the board until that
@@ -219,7 +222,7 @@ Results
      - Status
    * - RGMII receive, PHY clock delay on, centred input delay
      - 0.180
-     - met on setup and hold, from data sheet figures
+     - met on setup and hold, on assumed figures
    * - RGMII receive without input delay, PHY clock delay on (run 7e)
      - −2.747
      - missed on hold for any clock tree above 0.25 ns
@@ -255,8 +258,9 @@ pin of its bank and reaches the ``IDDRX1F`` cells through a DCC and the
 primary network. Each data and control input passes a ``DELAYG`` in
 ``SCLK_CENTERED`` mode in its own I/O cell, which delays the data by about
 the clock's insertion delay. This is the centred receive interface on a
-PCLK clock (``GDDRX1_RX.SCLK.Centered``), and the data sheet gives its setup
-and hold at the pins, 0.52 ns each. The four ports have the same figures.
+PCLK clock (``GDDRX1_RX.SCLK.Centered``). Its setup and hold at the pins
+are taken as 0.52 ns each, an assumed figure (section Assumed figures).
+The four ports have the same figures.
 
 .. list-table:: Budget, each port (ns)
    :header-rows: 1
@@ -269,10 +273,12 @@ and hold at the pins, 0.52 ns each. The four ports have the same figures.
    * - hold, TholdR − 0.52 − 0.3
      - 0.180
 
-Here 0.3 ns is the board skew and the duty-cycle error. The margins do not
-depend on placement, because every segment of the path is a dedicated wire,
-and the script checks that each input has the 39-tap delay before it takes
-the data sheet figures.
+Here 0.3 ns is the board skew and the duty-cycle error. The budget is met
+with 0.180 ns of margin on every port, on assumed figures, and the script
+prints the mark with each receive row. The margins do not depend on
+placement, because every segment of the path is a dedicated wire, and the
+script checks that each input has the 39-tap delay before it takes the
+centred figures.
 
 Run 7e has no input delay. Its routed figures are below, with the budget
 that the script forms for it from the database and the assumed clock tree.
@@ -647,16 +653,17 @@ and routed.
 
 ``scripts/test_io_timing.sh``, which CI runs, builds the delay file and the
 netlist of a routed design with all 115 interface pins in the I/O cells of
-the current RTL, and runs the script on them with ``--dump``, so nextpnr
-is not needed. The design passes with the 35 rows above (QSPI FPGA to host
-setup 0.590 ns) and the script prints both device terms with their source.
-The script must exit with status 2 at a clock tree of 1.0 to 4.0 ns (QSPI
-FPGA to host setup −0.410 ns), at a primary skew of 0.5 ns (RGMII transmit
-high side −0.067 ns) and with the SCK route to its DCC lengthened from 0.25
-to 2.0 ns (−1.160 ns), and with status 1 on a reversed clock tree range, a
-negative skew, a missing QSPI data pin, a QSPI data pin without its output
-register, a PLL without its frequency and a missing timing database. All
-13 cases give the expected status and message.
+the current RTL, and runs the script on them with ``--dump``, so nextpnr is
+not needed. The design passes with the 35 rows above (QSPI FPGA to host
+setup 0.590 ns) and the script prints the clock tree and primary skew terms
+with their source, which the test checks, and the centred input figures
+with their mark. The script must exit with status 2 at a clock tree of 1.0
+to 4.0 ns (QSPI FPGA to host setup −0.410 ns), at a primary skew of 0.5 ns
+(RGMII transmit high side −0.067 ns) and with the SCK route to its DCC
+lengthened from 0.25 to 2.0 ns (−1.160 ns), and with status 1 on a reversed
+clock tree range, a negative skew, a missing QSPI data pin, a QSPI data pin
+without its output register, a PLL without its frequency and a missing
+timing database. All 13 cases give the expected status and message.
 
 Synthesis of the current RTL (``make synth``) gives 20 ``DELAYG`` cells,
 36 pads instantiated as ``BB`` (32 SDRAM DQ and 4 QSPI data) and 44
