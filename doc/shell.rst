@@ -506,7 +506,9 @@ and the latencies of the DDR cells. ``tb_supervisor`` runs the supervisor
 with a 10 us hold-off millisecond through start-up, a stopped and an
 off-frequency receive clock, an age fault, an engine fault, a lost lookup,
 a PROBE command and a loss of lock, and checks that each stopped heartbeat
-has no edge later than 11 us after its fault. ``tb_mdio_master`` runs the
+has no edge later than 11 us after its fault, and that an engine fault
+holds both links at once and restarts the engine between 19 and 21 us
+after it. ``tb_mdio_master`` runs the
 MDIO master against a model of the two PHYs of each side, those of link A
 driving their data 5 ns after MDC rises and those of link B 300 ns after
 it. It writes and reads
