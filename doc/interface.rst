@@ -902,11 +902,15 @@ their values, except FLUSH and AGE_POSITION.
      - finished from the packet buffer
    * - frame ending while its port restarts
      - refused and counted in counter 4
-   * - request waiting on the timed-out read
+   * - request waiting on the timed-out read, no verdict yet
      - gets the engine-fault verdict (POLICY bit 11, reason
        policy_engine_fault) and is counted in counter 18 before the
        restart. With bit 11 set its frame leaves on the partner port
-   * - request whose frame has left on its deadline verdict
+   * - request waiting on the timed-out read, after its deadline verdict
+     - its engine-fault verdict is late and counted in counter 22 before
+       the restart. Its frame has taken the deadline verdict
+   * - request whose frame has left on its deadline verdict, still
+       unresolved at the restart
      - its update and its late verdict are lost
    * - SDRAM read in flight
      - its answer never reaches the restarted cold-tier unit, because the

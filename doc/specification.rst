@@ -501,13 +501,16 @@ engine restart 20 us (500 oscillator cycles) after it sees the fault. The
 restart resets the ports and drops the frames in their packet buffers, so
 it waits for the frames that are already buffered. Each of them leaves
 within the 20 us crossing bound of its arrival (section Latency, which
-holds for DEADLINE up to its reset value). A request on the timed-out read
-gets its engine-fault verdict within a few cycles of the fault, so it is
-counted in counter 18 (reason policy_engine_fault), and a passed frame has
-started on its partner port before the restart. A frame being sent is
-finished from the packet buffer. The restart still comes before the relays
-release, which is at least 50 us after the fault because the heartbeat's
-last edge is at most one half period before it.
+holds for DEADLINE up to its reset value). The requests on the timed-out
+read get their engine-fault verdicts one after another in the cycles after
+the fault. A request that has had no verdict yet is therefore counted in
+counter 18 (reason policy_engine_fault), and a passed frame has started on
+its partner port before the restart. A request that already had its
+deadline verdict counts the engine-fault verdict as late (counter 22), and
+its frame has taken the deadline verdict. A frame being sent is finished
+from the packet buffer. The restart still comes before the relays release,
+which is at least 50 us after the fault because the heartbeat's last edge
+is at most one half period before it.
 
 Bypass recovery
 ~~~~~~~~~~~~~~~
