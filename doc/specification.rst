@@ -341,7 +341,9 @@ The block RAM figures of the requirements stay the targets: 126 for an
 image, 42 of them for the hot tier with coherence. The table counts the
 DP16KD cells of both images by unit of the requirements, as
 ``flow/ram_units.py`` prints them from the netlists of ``make synth`` at
-commit f62a483.
+commit f62a483. The script fails on a DP16KD cell that matches no unit and
+on a netlist without DP16KD, which ``scripts/test_ram_units.sh`` shows in
+CI.
 
 .. list-table:: Block RAMs by unit
    :header-rows: 1
