@@ -395,12 +395,11 @@ the context core. The cold tier's blocks hold the request store, the meter
 engine's hold the flow record queue, and the host row holds the statistics
 RAMs.
 
-The hot tier cannot meet its figure with the entry as chosen. 4,096 hot
-entries of 326 bits need at least 4,096 x 326 / 18,432 = 72.4, so 73
-blocks of 18 Kbit, and the banks use 76 (19 a bank). The hot tier misses
-the requirements' figure by 34 blocks, and the total misses 126 by 14 in
-the firewall image and by 20 in the meter image. Both images fit the
-device's 208.
+4,096 hot entries of 326 bits need at least 4,096 x 326 / 18,432 = 72.4, so
+73 blocks of 18 Kbit, and 42 cannot hold with the entry as chosen. The
+banks use 76 (19 a bank). The hot tier misses the requirements' figure by
+34 blocks, and the total misses 126 by 14 in the firewall image and by 20
+in the meter image. Both images fit the device's 208.
 
 Interface timing
 ----------------
