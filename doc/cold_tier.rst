@@ -354,8 +354,12 @@ Credits
 The banks' miss and eviction outputs have no ready, so room is reserved
 before an operation is sent:
 
-* a bank accepts an operation only while fewer than 8 are in its tracking
-  list, and each list entry has its place in the bank's miss queue;
+* a lookup is sent to a bank only while the bank's operations in flight
+  plus the misses waiting in its miss queue are below 8
+  (``BANK_IN_FLIGHT``), because every lookup may retire as a miss, so each
+  lookup in flight has its place in the bank's miss queue. Fills and
+  replays are limited by the operations in flight alone, since the handler
+  drains the miss queue through them, and so are the flush and the scan;
 * a fill or flush is sent to a bank only when no other fill or flush is in
   flight there and its eviction register is empty, and only when the
   buffer's used entries, the evictions in flight and the sequencer's own
@@ -377,8 +381,10 @@ Faults, flush and tag clear
 ---------------------------
 
 An SDRAM read outstanding for ``settings.sdram_timeout_cycles`` sets
-``engine_fault``, which stays set until ``fault_clear``. Every request
-parked on the entry then gets a policy_engine_fault verdict with pass
+``engine_fault``, which stays set until ``fault_clear``. The engine restart
+that follows every fault also clears it, so the links return after the
+hold-off without a FAULT_CLEAR write. Every request parked on the entry
+then gets a policy_engine_fault verdict with pass
 ``settings.engine_fault_pass``, and the entry is released but kept out of
 use until its late response arrives or ``fault_clear`` is written, so the
 response is never taken for a later read. A write-done token that never

@@ -186,8 +186,9 @@ clock in the port's request FIFO.
 
 The arrival field is stamped in the context clock. The other fields are
 written by the parser. The window scale option is taken from a segment with
-SYN set only, from the first option of kind 3 and length 3, and the option
-walk ends at kind 0, at a length below 2 or at the end of the TCP header.
+SYN set only, from the first option of kind 3 and length 3. Kind 1 is one
+byte, and every other kind is walked by its length byte. The option walk
+ends at kind 0, at a length below 2 or at the end of the TCP header.
 The class decision takes the first that applies of: IPv4 header malformed
 or cut short, fragment, IP options, not TCP, TCP header malformed.
 
@@ -219,8 +220,8 @@ or cut short, fragment, IP options, not TCP, TCP header malformed.
 A frame of class 1 to 5 takes its verdict from the class policy register
 and its request carries zero TCP fields. The key and side of class 2 are
 filled as for class 0, with ports of zero for protocols other than TCP and
-UDP and for a UDP datagram shorter than 24 bytes, and the key of classes
-1, 3, 4 and 5 is zero. The meter image looks up classes 0 and 2, and the
+UDP and for a UDP datagram whose IPv4 total length is below 24 bytes, and
+the key of classes 1, 3, 4 and 5 is zero. The meter image looks up classes 0 and 2, and the
 firewall image class 0 only.
 
 Verdict word

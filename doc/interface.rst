@@ -217,13 +217,15 @@ register cycle, which the twelve dummy clocks still cover.
      - 0
      - bit 0 PLL locked, bits 4:1 receive clock of port 0 to 3 in range,
        bit 5 link A in service, bit 6 link B in service, bit 7 engine fault
-       (the context core's fault or the supervisor's fault hold), bit 8
-       flush busy
+       (the context core's fault, or the supervisor's fault hold, which also
+       covers the restart for a lost lookup), bit 8 flush busy
    * - 0x000068
      - FAULT_CLEAR
      - WO
      - 0
-     - write bit 0 = 1 to clear the engine fault after a recovery
+     - write bit 0 = 1 to clear the engine fault after a recovery. The
+       engine restart that follows every fault also clears it, so the links
+       return after the hold-off without a FAULT_CLEAR write
    * - 0x000070
      - HOLDOFF
      - RW
@@ -406,7 +408,8 @@ Each setting is read where it is used, at the point given below.
    * - HOLDOFF, PROBE_WINDOW
      - by the supervisor, which takes a new value when two successive
        samples agree and loads it into a link's timer when the link enters
-       bypass (HOLDOFF) or a probe (PROBE_WINDOW)
+       bypass (HOLDOFF) or a probe (PROBE_WINDOW). A loss of lock starts
+       the hold-off with the value written before it
 
 Counters
 --------
@@ -879,13 +882,13 @@ reset began may or may not be counted in counter 5 after that reset.
 Engine restart and requests in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The supervisor restarts the context engine after an engine fault or a lost
-lookup, and a reset of the context domain alone restarts it in the same
-way. The restart resets the context core, the frame path of every port
-(its request FIFO, packet buffer accounting, descriptor and verdict FIFOs)
-and the SDRAM subsystem. The receive MACs keep running. The host
-registers, the counters and their snapshots keep their values, except
-FLUSH and AGE_POSITION.
+The supervisor restarts the context engine 20 us after it sees an engine
+fault and at once after a lost lookup, and a reset of the context domain
+alone restarts it in the same way. The restart resets the context core, the
+frame path of every port (its request FIFO, packet buffer accounting,
+descriptor and verdict FIFOs) and the SDRAM subsystem. The receive MACs
+keep running. The host registers, the counters and their snapshots keep
+their values, except FLUSH and AGE_POSITION.
 
 .. list-table:: Requests in flight at an engine restart
    :header-rows: 1
@@ -899,6 +902,16 @@ FLUSH and AGE_POSITION.
      - finished from the packet buffer
    * - frame ending while its port restarts
      - refused and counted in counter 4
+   * - request waiting on the timed-out read, no verdict yet
+     - gets the engine-fault verdict (POLICY bit 11, reason
+       policy_engine_fault) and is counted in counter 18 before the
+       restart. With bit 11 set its frame leaves on the partner port
+   * - request waiting on the timed-out read, after its deadline verdict
+     - its engine-fault verdict is late and counted in counter 22 before
+       the restart. Its frame has taken the deadline verdict
+   * - request whose frame has left on its deadline verdict, still
+       unresolved at the restart
+     - its update and its late verdict are lost
    * - SDRAM read in flight
      - its answer never reaches the restarted cold-tier unit, because the
        SDRAM controller restarts with it
@@ -977,8 +990,12 @@ Host access and resets
      - the transfer never acts
    * - ``qspi_cs_n`` rising after the request is raised and before the
        status byte
-     - the transfer may or may not take effect, and the master must read
-       back or repeat it
+     - the transfer acts exactly as sent or not at all, and the master must
+       read back or repeat it. The command, address and write data handed
+       to the register block are loaded at the SCK edge that raises the
+       request and held until the next request, since CS clears only the
+       request, the shift registers and the handshake. A cut read therefore
+       never writes, and a cut write lands only as the write that was sent
    * - a write acknowledged before a register block reset
      - reports ready, and the reset then returns the register to its
        reset value

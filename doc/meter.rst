@@ -178,8 +178,10 @@ Aging
 -----
 
 A meter context has expired when ``(now_seconds - last_seen) mod 2^16`` is
-above IDLE_TIMEOUT. A hot sector whose in-use bit is clear belongs to an
-allocation that an engine restart cut short. The scan frees such a way as
+above IDLE_TIMEOUT. The engine never expires a context, so a packet that
+meets one idle above IDLE_TIMEOUT before the scan frees it is counted on
+it. A hot sector whose in-use bit is clear belongs to an allocation that an
+engine restart cut short. The scan frees such a way as
 it frees a way in state NONE in the firewall image, and the bank never
 expires an entry whose bit is clear. The profile field is never read as a
 TCP state.
@@ -199,8 +201,7 @@ counts to the totals and queues a 64-byte record. The reads must come
 first, because once the tag write has landed another key can allocate the
 way and zero its sectors. The queue holds 256 records in block RAM, which
 the host drains through registers. Written and read as 4,096 words of 32
-bits it takes 8 DP16KD, which with the firewall image's 140 makes 148 of
-the device's 208.
+bits it takes 8 DP16KD (Specification, section Sizes).
 
 .. list-table:: Flow record
    :header-rows: 1

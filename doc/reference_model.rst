@@ -224,8 +224,6 @@ place.
      - not checked, since no frame class depends on them
    * - "SYN alone" and "ACK alone" for allocation
      - the syn and ack segment classes, so PSH, URG, ECE and CWR do not matter
-   * - Check IV for a segment that initializes its side
-     - uses the side's maximum window after initialization. This differs from the old value only for the first segment of the far side after a pickup
    * - Window of a picked-up segment
      - scaled by 14, the scale that pickup assigns to both sides
    * - Key sector after a syn or pickup that meets an expired context, or a syn in TIME_WAIT or CLOSE
@@ -240,8 +238,6 @@ place.
      - the context expires once a second has passed since its last update
    * - Tag sector after aging frees a way, which the coherence chapter gives only as "every expired way invalid"
      - the valid bit is cleared and the way's cold tag low part is kept
-   * - Meter packet on a context idle above IDLE_TIMEOUT that the scan has not yet freed
-     - the packet carries on with the context, because the chapter gives the meter no expiry in the engine
    * - Meter way freed with its in-use bit clear
      - queues a record like every other freed way, with the totals that its sectors hold (zero after an allocation)
    * - Hot counts tested by the move rule

@@ -205,13 +205,16 @@ QSPI protocol in the interface chapter.
      - 22 to 29
 
 The request rises one clock after the last address or data nibble, since
-the pins are registered first. The acknowledge, the refused flag and the
-read data of the register block cross into the SCK clock by a
-two-flip-flop synchronizer on the acknowledge. The answer is held stable by
-the register block from before the acknowledge rises until the request
-falls, and it is captured once, at the first rising edge that sees the
-synchronized acknowledge. The register block's reset is synchronized the
-same way and remembered for the rest of the transfer.
+the pins are registered first. The command, address and write data handed
+to the register block are loaded at that edge and have no CS reset, so they
+hold until the next request (interface chapter, section Host access and
+resets). The acknowledge, the refused flag and the read data of the
+register block cross into the SCK clock by a two-flip-flop synchronizer on
+the acknowledge. The answer is held stable by the register block from
+before the acknowledge rises until the request falls, and it is captured
+once, at the first rising edge that sees the synchronized acknowledge. The
+register block's reset is synchronized the same way and remembered for the
+rest of the transfer.
 
 At the rising edge that begins the status phase the status is decided in
 this order: an unknown command is refused (0xA4), an acknowledged request
@@ -308,7 +311,8 @@ The frame pulses of the egress are at least 80 ``clk125`` cycles apart.
 The crossing needs them four ``clk125`` cycles apart, so that each toggle
 level is sampled at least twice in ``clk_ctx``. Neither side of the
 crossing is reset, because a reset toggle would count a frame that was
-never sent, so counter 5 is cleared with the register block like the
+never sent. Both sides start at zero at configuration, so counter 5 is
+exact from power-up, and it is cleared with the register block like the
 verdict counters.
 
 IRQ_STATUS is set from edges of levels that the register block already
@@ -382,7 +386,7 @@ edges since the previous window.
      - every domain held in reset, both links bypassed
    * - engine fault
      - ``engine_fault`` low
-     - engine restart, both links bypassed
+     - both links bypassed at once, engine restart 20 us later
 
 Each link has three states. In service and during a probe its heartbeat
 toggles every 1,250 oscillator cycles (10 kHz), and a half period is only
@@ -415,14 +419,21 @@ heartbeat level.
 
 The links start in bypass with the hold-off expired, so the first probe
 begins as soon as the PLL has locked and the context clock has measured in
-range. The hold-off and the probe window are counted in milliseconds of
-25,000 oscillator cycles. A rising ``engine_fault`` starts an engine restart
-of 16 oscillator cycles and bypasses both links. They stay bypassed until
-the restart has ended and ``engine_fault`` is low, and a probe then follows
-the hold-off. A link whose age fault is still present when its hold-off
-expires has lost a lookup, and the supervisor answers it with an engine
-restart as well. The PHY reset outputs are held low for 10 ms after the
-board reset.
+range. The hold-off and the probe window are counted in ticks of a
+free-running millisecond of 25,000 oscillator cycles, so a setting of N
+lasts N − 1 to N ms. The PHY reset outputs are held low for 10 ms after
+the board reset.
+
+A rising ``engine_fault`` bypasses both links at once, and 500 oscillator
+cycles (20 us) later the supervisor starts an engine restart of 16
+oscillator cycles. The restart resets the ports and drops the frames in
+their packet buffers, so it waits out the 20 us crossing bound of the
+frames already buffered, whose requests on the timed-out read take the
+engine-fault verdict (Specification, section Resets and supervision). The
+links stay bypassed until the restart has ended and ``engine_fault`` is
+low, and a probe then follows the hold-off. A link whose age fault is still
+present when its hold-off expires has lost a lookup, and the supervisor
+answers it with an engine restart at once.
 
 .. list-table:: Top-level parameters of the shell
    :header-rows: 1
@@ -454,7 +465,7 @@ Reset of one domain
    * - receive clock *p*
      - nothing beyond the port; the monitor keeps measuring and releases the domain after one window in range
    * - ``clk125``
-     - the SDRAM subsystem restarts, and the engine fault that follows restarts the context core; counter 5 keeps its count
+     - the SDRAM subsystem restarts, and the engine fault that follows restarts the context core 20 us after the supervisor sees it; counter 5 keeps its count
    * - context clock
      - context core and SDRAM subsystem, as for an engine restart; settings, counters and snapshots kept
    * - engine restart
@@ -495,7 +506,9 @@ and the latencies of the DDR cells. ``tb_supervisor`` runs the supervisor
 with a 10 us hold-off millisecond through start-up, a stopped and an
 off-frequency receive clock, an age fault, an engine fault, a lost lookup,
 a PROBE command and a loss of lock, and checks that each stopped heartbeat
-has no edge later than 11 us after its fault. ``tb_mdio_master`` runs the
+has no edge later than 11 us after its fault, and that an engine fault
+holds both links at once and restarts the engine between 19 and 21 us
+after it. ``tb_mdio_master`` runs the
 MDIO master against a model of the two PHYs of each side, those of link A
 driving their data 5 ns after MDC rises and those of link B 300 ns after
 it. It writes and reads

@@ -337,8 +337,69 @@ Sizes
      - 105 bits
      - key bits 116:12, of which 116:105 are held in the hot sector's bits 255:244
 
-Block RAMs are counted per unit in the pin and resource summary of the
-README. The planning figure is about 160 of the device's 208.
+The block RAM figures of the requirements stay the targets: 126 for an
+image, 42 of them for the hot tier with coherence. The table counts the
+DP16KD cells of both images by unit of the requirements, as
+``flow/ram_units.py`` prints them from the netlists of ``make synth`` at
+commit f62a483. The script fails on a DP16KD cell that matches no unit and
+on a netlist without DP16KD, which ``scripts/test_ram_units.sh`` shows in
+CI.
+
+.. list-table:: Block RAMs by unit
+   :header-rows: 1
+
+   * - Unit
+     - Requirements
+     - Firewall
+     - Meter
+   * - RGMII MAC, FIFOs, counters
+     - 16
+     - 0
+     - 0
+   * - parser and tuple hash
+     - 4
+     - 0
+     - 0
+   * - verdict packet buffer
+     - 32
+     - 48
+     - 48
+   * - hot tier with coherence
+     - 42
+     - 76
+     - 76
+   * - cold-tier fill and write-back
+     - 12
+     - 8
+     - 6
+   * - SDRAM controller and arbiter
+     - 4
+     - 0
+     - 0
+   * - firewall or meter engine
+     - 8
+     - 0
+     - 8
+   * - host registers, statistics, aging
+     - 8
+     - 8
+     - 8
+   * - total
+     - 126
+     - 140
+     - 146
+
+The verdict packet buffer row holds the eight blocks of each port's packet
+buffer, its descriptor FIFO and the three blocks of its reorder buffer in
+the context core. The cold tier's blocks hold the request store, the meter
+engine's hold the flow record queue, and the host row holds the statistics
+RAMs.
+
+4,096 hot entries of 326 bits need at least 4,096 x 326 / 18,432 = 72.4, so
+73 blocks of 18 Kbit, and 42 cannot hold with the entry as chosen. The
+banks use 76 (19 a bank). The hot tier misses the requirements' figure by
+34 blocks, and the total misses 126 by 14 in the firewall image and by 20
+in the meter image. Both images fit the device's 208.
 
 Interface timing
 ----------------
@@ -346,12 +407,12 @@ Interface timing
 Each external interface has one timing budget, in the interface timing
 chapter, built from the routed pin delays of the committed seed and the
 assumed figures of the parts and the board. ``flow/io_timing.py`` prints it
-from a routed netlist. The SDRAM closes with ``clk_sdram_out`` at 165
-degrees and the DQ output enable in the I/O cells, and MDIO closes. The
-RGMII receive side needs the PHYs' receive clock delay off and closes only
-for part of the assumed primary clock network delay, the RGMII transmit
-side misses its late limit narrowly at 90 degrees, and the QSPI port misses
-the FPGA to host setup at 50 MHz. These three remain open.
+from a routed netlist. The PHYs run with their receive clock delay on, set
+by their strap pins (pin and bank plan), and every RXD and RX_CTL input
+passes the centred input delay of its I/O cell. TXC leaves at 82.5
+degrees, and the SDRAM runs with ``clk_sdram_out`` at 165 degrees and the
+DQ output enable in the I/O cells. Every budget row is met, and the rows
+that rest on assumed figures are marked in the interface timing chapter.
 
 Policies and counters
 ---------------------
@@ -409,11 +470,11 @@ empty.
    * - receive clock of port *p*
      - the port's request FIFO, packet buffer and descriptor FIFO restart empty on both sides, the verdict FIFO is drained and the port's epoch advances, so the context core discards verdicts of the old epoch and restarts the port's reorder at sequence 0; the other ports see nothing
    * - clk125
-     - the transmit MACs, buffer read sides and the SDRAM controller restart; the context core's outstanding SDRAM reads time out and are reported as an engine fault, which the supervisor answers with a reset of the context domain
+     - the transmit MACs, buffer read sides and the SDRAM controller restart; the context core's outstanding SDRAM reads time out and are reported as an engine fault, which the supervisor answers with a reset of the context domain 20 us after it sees the fault
    * - context clock
      - the context core, the write-back buffer and the SDRAM controller restart, and the ports restart their epochs; the registers, counters and snapshots are kept, the tag clear is skipped, and every connection continues from the context that the SDRAM holds (the engine restart in the interface chapter)
    * - QSPI front end
-     - the transfer in progress ends; the request is cleared when CS rises, and the register block never acts on a request it has not seen low since its own reset
+     - the transfer in progress ends; the request is cleared when CS rises, and the register block never acts on a request it has not seen low since its own reset. The command, address and write data handed to the register block are not cleared by CS and hold until the next request, so a transfer cut after its request acts exactly as sent or not at all
    * - oscillator and PLL
      - every domain is held in reset until the PLL locks again, and both heartbeats stop
 
@@ -423,14 +484,34 @@ of 10 us (1,250 receive-clock edges expected). A window with fewer than
 port's receive domain in reset and stops its link's heartbeat. It watches
 the context engine through the age of the oldest unresolved lookup of each
 port, which counts lookups that already had a deadline verdict. An age
-above 100 us (9,375 cycles) stops the link's heartbeat. A stopped context
-clock, an engine fault or a loss of PLL lock stops both heartbeats.
+above 100 us (9,375 cycles) stops the link's heartbeat. An age fault that
+is still present when the link's hold-off ends means a lost lookup, and
+the supervisor restarts the engine at once. Requests that wait for the tag
+clear count as unresolved, so a hold-off shorter than the clear ends in an
+engine restart, which starts the clear again. A stopped context clock, an
+engine fault or a loss of PLL lock stops both heartbeats.
 
 The heartbeat is a 10 kHz square wave. A fault is seen within one 10 us
 window plus two oscillator cycles of synchronization, and the next half
 period of the heartbeat is not started, so the heartbeat stops within 60 us
 of a fault, well inside the 1 ms of the specification. The relay driver
 releases after 100 us without an edge.
+
+An engine fault holds both links at once, and the supervisor starts the
+engine restart 20 us (500 oscillator cycles) after it sees the fault. The
+restart resets the ports and drops the frames in their packet buffers, so
+it waits for the frames that are already buffered. Each of them leaves
+within the 20 us crossing bound of its arrival (section Latency, which
+holds for DEADLINE up to its reset value). The requests on the timed-out
+read get their engine-fault verdicts one after another in the cycles after
+the fault. A request that has had no verdict yet is therefore counted in
+counter 18 (reason policy_engine_fault), and a passed frame has started on
+its partner port before the restart. A request that already had its
+deadline verdict counts the engine-fault verdict as late (counter 22), and
+its frame has taken the deadline verdict. A frame being sent is finished
+from the packet buffer. The restart still comes before the relays release,
+which is at least 50 us after the fault because the heartbeat's last edge
+is at most one half period before it.
 
 Bypass recovery
 ~~~~~~~~~~~~~~~
@@ -441,10 +522,10 @@ the supervisor restarts the heartbeat for a probe window (PROBE_WINDOW, 5 s)
 that is long enough for 1000BASE-T autonegotiation. The link returns to
 service if both receive clocks are in range at the end of the window and
 the context engine is healthy, and is bypassed again otherwise. After an
-engine fault, the context domain and the SDRAM controller are reset and the
-fault must have cleared before any probe starts. The engine checks stay
-active during a probe with their 1 ms limit. A probe never disturbs the
-other link.
+engine fault, the context domain and the SDRAM controller are reset 20 us
+later, and the fault must have cleared before any probe starts. The engine
+checks stay active during a probe with their 1 ms limit. A probe never
+disturbs the other link.
 
 Egress
 ------
