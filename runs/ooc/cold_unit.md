@@ -606,3 +606,21 @@ run 11c were not checked against these commits. The assertions added here
 were not seen to fire on a faulty copy of the unit, and the trace
 comparison covered meter seeds 1 and 2 only. The cause of the
 `restart_write_burst` failure is open.
+
+## Commit f62a483, dispatch counts the waiting misses
+
+Dispatch now sends a lookup to a bank only while the bank's operations in
+flight plus its queued misses are below 8, from a registered flag per bank
+(`lookup_open`) that replaces `bank_open` in the dispatch decision. `make
+ooc UNIT=cold_unit` (firewall build, router1, speed 8) on a clean clone of
+commit f62a483:
+
+| Seed | Fmax (MHz) | Worst path |
+|---|---|---|
+| 1 | 124.80 (miss) | 8.01 ns, write-back buffer `free_slot` into itself, 14 levels |
+| 2 | 127.19 | 7.86 ns, `read_pick` into `wb_search_number` |
+| 3 | 133.98 | 7.46 ns, `read_pick` into `wb_search_number` |
+
+Hold is met on every seed. The new flag is on no seed's worst path. Seed 1
+misses the 125 MHz margin target by 0.2 MHz, in the write-back buffer's
+free-slot pick, which the change did not touch. The meter build was not run.
