@@ -377,3 +377,18 @@ it is still to be written.
      - minor
      - The message model's two keys share a low tag, its tag way holds only the low tag and its hot sector names the owner, the allocation writes sector 0 with its tag write, and the switches ``lowest_way_only`` and ``no_hot_write`` give counterexamples.
      - ``make model`` (Coherence runs record), ``model_search_past_other_way``, ``model_freed_way_other_key``
+   * - R73
+     - Line-rate SYNs of new keys on all four ports, and an engine restart (a read timeout) or a loss of lock that holds their requests while the SDRAM starts again or the tag clear runs. Each request FIFO fills, and then dispatch sends a lookup every 5 to 6 cycles, every one a miss. The seven miss entries fill at once and the handler refuses a miss every 8 cycles or more. Dispatch counted only the operations in a bank's pipeline, so after about 48 lookups one bank's queue of 8 waiting misses took a ninth and wrote over its oldest slot. The overwritten requests were never evaluated, so a port counted more deadline verdicts than late verdicts.
+     - serious
+     - Dispatch sends a lookup to a bank only while the bank's operations in flight plus its waiting misses are below 8. Fills, replays, the flush and the scan keep the limit on operations in flight alone, because the handler drains the queue through them (Cold-tier unit, section Credits).
+     - ``miss_queue_backlog``, ``miss_queue_backlog_meter``, ``miss_queue_backlog_lock_loss``, each failing on commit a3dee28
+   * - R74
+     - A read of DEADLINE at 50 MHz with CS raised 10 to 45 ns after the SCK edge that raises the request. CS cleared the command, address and write data at once, a cleared command read as a write, and the register block copies the fields three or four context cycles after the request. With the routed spread of the CS reset (2.9 to 5.7 ns) the copy could see a write of zero to the address being read, so DEADLINE or SDRAM_TIMEOUT became 0 without a write from the host.
+     - serious
+     - The fields handed to the register block are loaded at the edge that raises the request, have no CS reset and hold until the next request, so a cut transfer acts exactly as sent or not at all.
+     - ``tb_qspi_cut``, which fails on commit a3dee28
+   * - R75
+     - One SYN of a new key on port 0 with SDRAM_TIMEOUT 3. Its tag read times out, and the sequencer gives the parked request its engine-fault verdict 75 ns later. The supervisor restarted the engine two oscillator cycles after it saw the fault, and the restart reset the ports before the verdict passed the merge and the reorder, so POLICY bit 11 decided no frame and counter 18 never counted.
+     - moderate
+     - The supervisor holds both links at once and starts the restart 20 us after it sees the fault, the crossing bound of every frame already buffered. The relays release no earlier than 50 us after the fault, so the restart still comes first (Specification, section Resets and supervision).
+     - ``engine_fault_verdict_*`` (eight cases), ``tb_supervisor``, each failing on commit a3dee28
