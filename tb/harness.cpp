@@ -133,6 +133,7 @@ struct Command {
   bool record_pop = false;  // RECORD_POP of the number last read from RECORD_14
   int record_vlan = -1;  // VLAN ID that the inverse mix must recover from RECORD_0 to RECORD_3
   int drain = 0;  // record_drain: 1 its RECORD_STATUS read, 2 a record word, 3 the record's pop
+  int late_word = -1;  // late_counts: word 0 to 15 of counters 16 and 22, 16 more at the check
   bool from_mark = false;  // a wait counted from the latest mark
   int aged_preset = -1;  // age_position of a flow with an idle preset
 };
@@ -156,6 +157,7 @@ struct Harness {
   bool verbose = std::getenv("TB_VERBOSE") != nullptr;
   int errors = 0;
   int error_reports = 0;
+  int late_word = -1;
 
   std::map<std::string, Flow> flows;
   std::deque<Frame> frames;
@@ -273,6 +275,11 @@ struct Harness {
   std::deque<uint32_t> pops_ahead;
   int records_read_ahead = 0;
   double record_mark_time = -1;
+
+  // deadline verdicts (counter 16) and late verdicts (counter 22) of each
+  // port at the last late_counts mark, and the words read from one snapshot
+  uint64_t deadline_mark[4] = {}, late_mark[4] = {};
+  uint64_t late_snapshot[8] = {};
 
   // port restarts
   bool port_down[4] = {false, false, false, false};
@@ -1238,6 +1245,24 @@ bool load_case(const std::string& path) {
       h.miss_limit = double(parse_number(words[1], ok));
       ok = ok && h.miss_limit > 0;
       if (ok) continue;
+    } else if (verb == "late_counts" && words.size() == 2 && (words[1] == "mark" || words[1] == "check")) {
+      // one snapshot, then both words of counters 16 and 22 of every port
+      command.kind = HOST_WRITE;
+      command.address = 0x080;
+      command.data = 1;
+      h.commands.push_back(command);
+      command.kind = WAIT;
+      command.value = 2000;
+      h.commands.push_back(command);
+      command.kind = HOST_READ;
+      command.data = 0;
+      for (int word = 0; word < 16; word++) {
+        int port = word / 4, counter = word & 2 ? 22 : 16;
+        command.address = 0x100 + 0x100 * uint32_t(port) + 8 * uint32_t(counter) + 4 * uint32_t(word & 1);
+        command.late_word = word + (words[1] == "check" ? 16 : 0);
+        h.commands.push_back(command);
+      }
+      continue;
     } else if (verb == "counters" && words.size() == 1) {
       command.kind = COUNTERS;
     } else if (verb == "restart" && (words.size() == 1 || words.size() == 2)) {
@@ -1777,6 +1802,35 @@ void drain_result(int step, bool write, uint32_t where, uint32_t data, int statu
             next_head_number());
 }
 
+// Every deadline verdict after the mark must be followed by the request's own
+// late verdict, so once the traffic has settled both counters of each port
+// have grown by the same amount.
+void late_result(int word, uint32_t data) {
+  uint64_t& value = h.late_snapshot[(word & 15) / 2];
+  value = word & 1 ? (value & 0xFFFFFFFFu) | uint64_t(data) << 32 : data;
+  if ((word & 15) != 15) return;
+  bool check = word >= 16;
+  uint64_t deadline_total = 0;
+  for (int port = 0; port < 4; port++) {
+    uint64_t deadline = h.late_snapshot[2 * port], late = h.late_snapshot[2 * port + 1];
+    if (!check) {
+      h.deadline_mark[port] = deadline;
+      h.late_mark[port] = late;
+      std::printf("%s: port %d at the mark, %llu deadline verdicts, %llu late verdicts\n", h.test.c_str(), port,
+                  (unsigned long long)deadline, (unsigned long long)late);
+      continue;
+    }
+    uint64_t deadline_grown = deadline - h.deadline_mark[port], late_grown = late - h.late_mark[port];
+    deadline_total += deadline_grown;
+    std::printf("%s: port %d since the mark, %llu deadline verdicts, %llu late verdicts\n", h.test.c_str(), port,
+                (unsigned long long)deadline_grown, (unsigned long long)late_grown);
+    if (deadline_grown != late_grown)
+      h.error("port %d: %llu deadline verdicts and %llu late verdicts since the mark", port,
+              (unsigned long long)deadline_grown, (unsigned long long)late_grown);
+  }
+  if (check && deadline_total == 0) h.error("late_counts check with no deadline verdict on any port since the mark");
+}
+
 }  // namespace
 
 extern "C" {
@@ -1821,6 +1875,7 @@ void age_preset(const Preset& preset) {
 
 int tb_next_command(double now, int* kind, int* port, long long* value, int* address, int* data) {
   h.drain_step = 0;
+  h.late_word = -1;
   if (!h.drain_commands.empty()) {
     h.drain_current = h.drain_commands.front();
     h.drain_commands.pop_front();
@@ -1841,6 +1896,7 @@ int tb_next_command(double now, int* kind, int* port, long long* value, int* add
     }
     h.host_expectation = command.checked || command.refused ? &command : nullptr;
     h.record_vlan = command.record_vlan;
+    h.late_word = command.late_word;
     if (command.kind == MARK) mark_phase(now);
     if (command.kind == MARK) h.record_mark_time = now;
     if (command.kind == PRESET) h.current_preset = int(command.value);
@@ -2320,8 +2376,12 @@ void tb_engine_restart(long long cycle) {
       frame.lost = true;
       h.frames_lost++;
     }
-    h.requests_seen[port] = h.verdicts_seen[port] = h.good[port].size();
-    h.sequence_base[port] = h.good[port].size();
+    // a frame still arriving has no request yet, and is refused if it ends
+    // while its port restarts
+    size_t ended = h.good[port].size();
+    if (ended > 0 && !h.frames[h.good[port][ended - 1]].sent) ended--;
+    h.requests_seen[port] = h.verdicts_seen[port] = ended;
+    h.sequence_base[port] = ended;
     h.expected_epoch[port] = -1;
   }
   h.last_key_activity.clear();
@@ -2623,6 +2683,9 @@ void tb_host_result(int write, int address, int data, int status) {
   uint32_t where = uint32_t(address) & 0xFFFFFF;
   int drain_step = h.drain_step;
   h.drain_step = 0;
+  int late_word = h.late_word;
+  h.late_word = -1;
+  if (late_word >= 0 && !write && status == 0xA1) late_result(late_word, uint32_t(data));
   if (drain_step && h.settings.meter) {
     drain_result(drain_step, write != 0, where, uint32_t(data), status);
     return;
@@ -3030,6 +3093,7 @@ void tb_whole_reset(double now) {
   }
   h.image = ct::ColdImage(h.settings);
   h.last_key_activity.clear();
+  for (int port = 0; port < 4; port++) h.deadline_mark[port] = h.late_mark[port] = 0;
 }
 
 void tb_host_in_reset(int write, int address, int data, int status) {
