@@ -643,6 +643,12 @@ command, and ``#`` starts a comment.
    * - ``counters``
      - takes a snapshot and compares every counter of every port with the
        scoreboard's count, as at the end of a test
+   * - ``late_counts mark``, ``late_counts check``
+     - takes a snapshot and reads counters 16 (deadline verdicts) and 22
+       (late verdicts) of every port. The check fails the test unless both
+       counters of each port have grown by the same amount since the mark,
+       and unless some port had a deadline verdict since then. A board
+       reset or a loss of lock moves the mark to zero, with the counters
    * - ``rxc_stop PORT``, ``rxc_start PORT``
      - stops or restarts a receive clock
    * - ``port_reset PORT US``
@@ -1010,6 +1016,26 @@ Tests
        reference model
      - miss table bound under load, a refusal that waits for the verdict
        register
+     - pass
+   * - ``miss_queue_backlog``, ``miss_queue_backlog_meter``
+     - firewall and meter image, SYNs of new keys at line rate on all four
+       ports, every key different. SDRAM_TIMEOUT is set to 4 cycles, so the
+       next tag read times out and the supervisor restarts the engine. Once
+       FLUSH bit 1 reads 0 the restart has happened, and SDRAM_TIMEOUT
+       returns to 2000 before the first read after it. The request FIFOs
+       fill while the SDRAM initializes and the banks clear, and then every
+       lookup misses behind a full miss table. No assertion may fire, the
+       engine must restart once, and counters 16 and 22 of each port must
+       grow equally from the restart to the end
+     - miss queue of each bank under a backlog of missing lookups, a late
+       verdict for every deadline verdict
+     - pass
+   * - ``miss_queue_backlog_lock_loss``
+     - firewall image, the same traffic through a 5 us loss of lock with the
+       links in their power-up probe and HOLDOFF at its reset value. The
+       requests wait for the SDRAM power-up wait and initialization, the tag
+       clear (8 sets in the testbench) and the bank clear
+     - as above, after a loss of lock
      - pass
    * - ``packet_buffer_full``
      - 14 frames of 1,500 bytes on port 0 at line rate while the verdicts
@@ -1680,6 +1706,31 @@ the offset of the rule set to 0 instead of 1 the check failed on each of
 the 22 deadline verdicts of a run at the former reset bound of 16
 (``deadline verdict 563 cycles after its allocation, DEADLINE 562,
 expected 562 to 562``).
+
+``miss_queue_backlog`` and its meter form need the SDRAM_TIMEOUT of 2000
+back in place after the restart and before its first read. Each flushes
+before the traffic,
+which sets FLUSH bit 1, and polls FLUSH until an engine restart has cleared
+the bit, so the write follows the restart whether the supervisor restarts
+the engine at once or 20 us after the fault. The single engine restart
+shows that the write landed before the first read after it. The snapshot
+of ``late_counts mark`` follows at once and reads no deadline verdict yet,
+since the requests of the new epoch are stamped after the restart. At line
+rate two frames of each port end while their port restarts and are
+refused. The harness takes a frame that is still arriving at an engine
+restart as one without a request, so its refusal is accepted.
+
+At commit a3dee28, whose dispatch sent a lookup to a bank while the bank's
+operations in flight were below 8, without the misses already waiting in
+the bank's miss queue, each backlog case stops on ``cold_queue overflow``
+in the miss queue of bank 1 (bank 2 in the meter image), about 15 us after
+the ports restart. Run with the error limit raised, so that the assertions
+do not end it, the firewall cases also give fewer late than deadline
+verdicts on every port, for example ``port 1: 16 deadline verdicts and 13
+late verdicts since the mark`` after the restart and 15 and 12 after the
+loss of lock, besides policy verdicts that match no outstanding request.
+With dispatch counting the waiting misses, the counts are equal (11 to 15
+a port).
 
 None of the three cases that the write-back buffer answer check was
 written for made the buffer answer at commit 02438b7. ``sdram_hold`` holds
