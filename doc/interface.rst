@@ -697,7 +697,9 @@ cycle given for DEADLINE, and its evaluation still updates the context
 when its fill arrives. An evaluation that reaches the
 reorder in the same cycle as the deadline verdict, or later, is counted in
 counter 22 and does not change the frame's verdict. ``miss_full_deadline``
-shows both.
+shows both. The ``miss_queue_backlog`` cases build a backlog of missing
+lookups during an engine restart and during a loss of lock, and show that
+counters 16 and 22 of each port then grow by the same amount.
 
 Two keys on one hot entry or one set
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
