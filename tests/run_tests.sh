@@ -249,7 +249,7 @@ unit_result() {
   fi
 }
 wait $unit_shell_run
-for t in tb_primitives tb_host_port tb_statistics tb_statistics_reset tb_supervisor tb_mdio_master; do
+for t in tb_primitives tb_host_port tb_qspi_cut tb_statistics tb_statistics_reset tb_supervisor tb_mdio_master; do
   unit_result unit_shell "$t" "^$t: passed"
 done
 unit_result unit_shell "tb_primitives (icarus)" "^tb_primitives (icarus): passed"

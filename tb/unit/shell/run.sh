@@ -52,19 +52,22 @@ primitives="$rtl/top/clocks.sv $rtl/sim/DCCA.sv $rtl/sim/EHXPLLL.sv $rtl/sim/IDD
 supervisor="$root/rtl/lib/sync_bit.sv $rtl/top/supervisor.sv $here/tb_supervisor.sv"
 host="$root/rtl/ct_pkg.sv $root/rtl/lib/sync_bit.sv $rtl/top/transmit_counters.sv $rtl/top/statistics.sv $rtl/top/qspi_front.sv \
   $root/rtl/sim/IFS1P3BX.sv $root/rtl/sim/OFS1P3BX.sv $rtl/top/mdio_master.sv $rtl/top/registers.sv $here/tb_host_port.sv"
+qspi_cut="$root/rtl/ct_pkg.sv $root/rtl/lib/sync_bit.sv $rtl/top/transmit_counters.sv $rtl/top/statistics.sv $rtl/top/qspi_front.sv \
+  $root/rtl/sim/IFS1P3BX.sv $root/rtl/sim/OFS1P3BX.sv $rtl/top/mdio_master.sv $rtl/top/registers.sv $here/tb_qspi_cut.sv"
 statistics="$root/rtl/ct_pkg.sv $root/rtl/lib/sync_bit.sv $rtl/top/transmit_counters.sv $rtl/top/statistics.sv \
   $rtl/top/mdio_master.sv $rtl/top/registers.sv $here/tb_statistics.sv"
 mdio="$root/rtl/lib/sync_bit.sv $rtl/top/mdio_master.sv $here/tb_mdio_master.sv"
 statistics_reset="$root/rtl/ct_pkg.sv $root/rtl/lib/sync_bit.sv $rtl/top/transmit_counters.sv $rtl/top/statistics.sv \
   $rtl/top/mdio_master.sv $rtl/top/registers.sv $here/tb_statistics_reset.sv"
 
-tests=${*:-tb_primitives tb_host_port tb_statistics tb_statistics_reset tb_supervisor tb_mdio_master}
+tests=${*:-tb_primitives tb_host_port tb_qspi_cut tb_statistics tb_statistics_reset tb_supervisor tb_mdio_master}
 for t in $tests; do
   case $t in
     tb_primitives)
       verilate tb_primitives $primitives
       icarus tb_primitives $primitives ;;
     tb_host_port) verilate tb_host_port $host ;;
+    tb_qspi_cut) verilate tb_qspi_cut $qspi_cut ;;
     tb_statistics) verilate tb_statistics $statistics ;;
     tb_statistics_reset) verilate tb_statistics_reset $statistics_reset ;;
     tb_supervisor) verilate tb_supervisor $supervisor ;;
