@@ -29,7 +29,7 @@ module tb_qspi_cut;
   int errors = 0;
   int checks = 0;
 
-  // only the first failures are printed, a faulty front end fails most cuts
+  // only the first 20 failures are printed, because a faulty front end fails most cuts
   task automatic check(input bit condition, input string what);
     checks++;
     if (!condition) begin
@@ -298,7 +298,7 @@ module tb_qspi_cut;
 
   // The transfer starts at a set phase of the context clock and is cut
   // offset ns after the SCK edge that raises the request. SCK keeps running
-  // until then; an edge that falls on the cut itself is not given.
+  // until the cut, and an edge that falls on the cut itself is not given.
   task automatic cut(input logic [7:0] command, input logic [23:0] address, input logic [31:0] data,
                      input realtime phase, input realtime offset, output bit taken, output bit late);
     realtime elapsed;
