@@ -1117,6 +1117,21 @@ Tests
        bit late, both MDC pins driven, read and write codes swapped) fails it
      - MDIO frame format, timing, no answer
      - pass
+   * - ``tb_qspi_cut`` (``tb/unit/shell``)
+     - reads and writes of DEADLINE, POLICY, MISS_BOUND, SDRAM_TIMEOUT,
+       TIMEOUT_4, HOLDOFF, PROBE_WINDOW, AGE_INTERVAL and IRQ_ENABLE with
+       ``qspi_cs_n`` raised 10 to 45 ns after the SCK edge that raises the
+       request, in steps of 0.25 ns, at four phases of the context clock.
+       The register block's take of a cut read (``write_q``, ``address_q``
+       and ``data_q`` while ``busy``) must be a read of the address sent,
+       and its take of a cut write the write that was sent. After every cut
+       each register must hold its value, or the new value exactly when the
+       cut write was taken, and a whole read must return it. The front end
+       of commit a3dee28, which cleared its fields when CS rose, fails with
+       cut reads taken as writes of 0 to address 0
+     - a transfer cut after its request (Interface, section Host access and
+       resets)
+     - pass
    * - ``command_register_refill``
      - the refill check held in every design case, and the condition arose
        after a take 298 times and with an empty register 472 times over
@@ -1425,6 +1440,25 @@ Tests
      - as ``aging_tag_read_timeout``, with the stall in one of the set's
        hot sector reads
      - aging hot read timeout
+     - pass
+   * - ``engine_fault_verdict_pass_3``, ``engine_fault_verdict_drop_3``,
+       ``engine_fault_verdict_pass_11``, ``engine_fault_verdict_drop_15``
+       and, on the meter image, ``engine_fault_verdict_meter_pass_3``,
+       ``engine_fault_verdict_meter_drop_3``,
+       ``engine_fault_verdict_meter_pass_7``,
+       ``engine_fault_verdict_meter_drop_11``
+     - both links in service and the ports quiet, the aging scan stopped,
+       SDRAM_TIMEOUT written to the number of cycles in the name (below the
+       read latency of about 22 cycles) and POLICY bit 11 set (pass) or
+       clear (drop). One SYN of a new connection on port 0, and with a
+       timeout above 3 another on port 2. Each tag read times out, and each
+       SYN must take the engine-fault verdict before the engine restarts,
+       be counted in counter 6 or 7 and in counter 18 of its port, and leave
+       on the partner port or be dropped as the bit says. Both heartbeats
+       must stop within 1 ms, with one engine restart. On commit a3dee28,
+       whose supervisor restarted the engine at once, no verdict reaches a
+       port
+     - engine-fault verdict, POLICY bit 11, counter 18
      - pass
    * - ``meter_policer_rates_limits``
      - meter image, four ports with profiles of committed and peak *r* of

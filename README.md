@@ -41,7 +41,7 @@ with synthesis and packing of both images beside it, the floorplan and the
 shell placement against both netlists and against a synthesis with a
 changed context core (`scripts/test_shell_names.sh`), the shell unit netlists of both images and of that synthesis against each other (`flow/unit_compare.py`), and the whole
 planted-fault table, whose test check stops at its first failure and takes CI's own test
-run as its baseline. On commit 8e5579f it took 22 min 47 s from a clean clone with an empty HOME, alone on the machine but for its first three minutes, which overlapped the end of a place and route run (162 passed, 0 failed, no known misses, F001 to F008 caught or equivalent); on commit c0df419, with 148 tests, it took 18 min 41 s alone. The suite has 14 tests more than then. Set `BUILD=` to move the build folder (by
+run as its baseline. On commit 8e5579f it took 22 min 47 s from a clean clone with an empty HOME, alone on the machine but for its first three minutes, which overlapped the end of a place and route run (162 passed, 0 failed, no known misses, F001 to F008 caught or equivalent); on commit c0df419, with 148 tests, it took 18 min 41 s alone. The suite has 23 tests more than then. Set `BUILD=` to move the build folder (by
 default `build/`, which may be a link to a folder elsewhere). Stages are
 redone when the content of their inputs changes, never because of dates.
 
