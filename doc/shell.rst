@@ -480,7 +480,12 @@ B (busy, a refused second command, no answer and 0xFFFF, MDC edges on
 link B only), raises every interrupt event and checks IRQ_STATUS, its
 write-one clear, IRQ_ENABLE and ``host_irq``. The near-wrap event is
 raised by presetting the port 0 frame count to 2^63 - 1 in the live RAM,
-between a fold's write and the next read of that word. ``tb_statistics`` drives the register block through
+between a fold's write and the next read of that word. ``tb_qspi_cut``
+raises CS 10 to 45 ns after the SCK edge that raises the request, in steps
+of 0.25 ns, on reads and writes of nine registers, and checks that the
+register block takes a cut read only as that read and a cut write only as
+it was sent, and that every register holds the value that follows from
+that. ``tb_statistics`` drives the register block through
 the request and acknowledge handshake with random verdicts, late and stale
 pulses and transmitted frames on every port, at densities up to every
 counter of every port in every cycle, and compares every counter that it
