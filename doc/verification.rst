@@ -168,7 +168,7 @@ design order from the context core's own outputs. It checks the following.
   outlive its last request while its tag write completes, so this is a lower
   bound. A table-full verdict is legal only when the model finds every way of
   the set valid. An engine-fault verdict is legal only in a test that injects
-  an SDRAM stall.
+  an SDRAM stall or states ``expect_engine_fault``.
   Every policy verdict must pass exactly when its POLICY bit is set.
 * In a test with ``intake_deadline``, every verdict of a TCP frame, engine
   or policy, must leave the context core no later than the deadline rule
@@ -659,6 +659,32 @@ command, and ``#`` starts a comment.
        model must have seen its clock stop once and one initialization
        since, and a controller that starts without its power-up wait after
        a loss of lock fails the test
+   * - ``relays on [NS]``, ``relays off``
+     - models the bypass relays or stops modelling them. A relay releases
+       when its link's heartbeat has held one level for 100 us, and the
+       link's two sources stop until the heartbeat toggles again and NS ns
+       (the PHYs' link-up, 20,000 unless given) have passed
+   * - ``fault NAME``
+     - marks the time of a fault that the case causes (``sdram_stall``,
+       ``rxc0`` to ``rxc3``, ``ctx_stop``), from which the supervisor
+       checks below are timed. ``sdram_stall`` also makes engine-fault
+       verdicts legal
+   * - ``ctx_stop NS``
+     - stops the context clock for NS ns, marked as a fault
+   * - ``heartbeat_stop LINK US``
+     - waits for a release of the relays of link ``A`` or ``B`` since the
+       last fault, and fails unless the heartbeat stopped (half a period
+       after its last edge) within US us of the fault
+   * - ``service LINK US``, ``probe LINK US``
+     - waits up to US us for the link to be back in service, or probing,
+       with its relays closed again after a release since the last fault
+   * - ``expect_count WHAT N``
+     - the number of relay releases of link A (``relay_a``) or B
+       (``relay_b``), or of engine restarts (``engine_restart``), since the
+       last fault must be N
+   * - ``expect_engine_fault``
+     - makes engine-fault verdicts legal in a test that injects no SDRAM
+       stall
    * - ``intake_deadline``
      - checks every verdict of a TCP frame against the deadline counted from
        the first cycle in which the request FIFO showed the request
