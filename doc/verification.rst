@@ -1481,7 +1481,8 @@ Tests
        SYN must take the engine-fault verdict before the engine restarts,
        be counted in counter 6 or 7 and in counter 18 of its port, and leave
        on the partner port or be dropped as the bit says. Both heartbeats
-       must stop within 1 ms, with one engine restart. On commit a3dee28,
+       must stop within 1 ms, with one engine restart, and STATUS must then
+       show both links out of service. On commit a3dee28,
        whose supervisor restarted the engine at once, no verdict reaches a
        port
      - engine-fault verdict, POLICY bit 11, counter 18
