@@ -1474,15 +1474,15 @@ Tests
        ``engine_fault_verdict_meter_pass_7``,
        ``engine_fault_verdict_meter_drop_11``
      - both links in service and the ports quiet, the aging scan stopped,
-       SDRAM_TIMEOUT written to the number of cycles in the name (below the
-       read latency of about 22 cycles) and POLICY bit 11 set (pass) or
-       clear (drop). One SYN of a new connection on port 0, and with a
-       timeout above 3 another on port 2. Each tag read times out, and each
-       SYN must take the engine-fault verdict before the engine restarts,
-       be counted in counter 6 or 7 and in counter 18 of its port, and leave
-       on the partner port or be dropped as the bit says. Both heartbeats
-       must stop within 1 ms, with one engine restart, and STATUS must then
-       show both links out of service. On commit a3dee28,
+       SDRAM_TIMEOUT written to the number of cycles in the name (one
+       unloaded read takes 208 ns, about 20 cycles) and POLICY bit 11 set
+       (pass) or clear (drop). One SYN of a new connection on port 0, and
+       with a timeout above 3 another on port 2. Each tag read times out,
+       and each SYN must take the engine-fault verdict before the engine
+       restarts, be counted in counter 6 or 7 and in counter 18 of its
+       port, and leave on the partner port or be dropped as the bit says.
+       Both heartbeats must stop within 1 ms, with one engine restart, and
+       STATUS must then show both links out of service. On commit a3dee28,
        whose supervisor restarted the engine at once, no verdict reaches a
        port
      - engine-fault verdict, POLICY bit 11, counter 18
