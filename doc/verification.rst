@@ -168,7 +168,7 @@ design order from the context core's own outputs. It checks the following.
   outlive its last request while its tag write completes, so this is a lower
   bound. A table-full verdict is legal only when the model finds every way of
   the set valid. An engine-fault verdict is legal only in a test that injects
-  an SDRAM stall.
+  an SDRAM stall or states ``expect_engine_fault``.
   Every policy verdict must pass exactly when its POLICY bit is set.
 * In a test with ``intake_deadline``, every verdict of a TCP frame, engine
   or policy, must leave the context core no later than the deadline rule
@@ -665,6 +665,32 @@ command, and ``#`` starts a comment.
        model must have seen its clock stop once and one initialization
        since, and a controller that starts without its power-up wait after
        a loss of lock fails the test
+   * - ``relays on [NS]``, ``relays off``
+     - models the bypass relays or stops modelling them. A relay releases
+       when its link's heartbeat has held one level for 100 us, and the
+       link's two sources stop until the heartbeat toggles again and NS ns
+       (the PHYs' link-up, 20,000 unless given) have passed
+   * - ``fault NAME``
+     - marks the time of a fault that the case causes (``sdram_stall``,
+       ``rxc0`` to ``rxc3``, ``ctx_stop``), from which the supervisor
+       checks below are timed. ``sdram_stall`` also makes engine-fault
+       verdicts legal
+   * - ``ctx_stop NS``
+     - stops the context clock for NS ns, marked as a fault
+   * - ``heartbeat_stop LINK US``
+     - waits for a release of the relays of link ``A`` or ``B`` since the
+       last fault, and fails unless the heartbeat stopped (half a period
+       after its last edge) within US us of the fault
+   * - ``service LINK US``, ``probe LINK US``
+     - waits up to US us for the link to be back in service, or probing,
+       with its relays closed again after a release since the last fault
+   * - ``expect_count WHAT N``
+     - the number of relay releases of link A (``relay_a``) or B
+       (``relay_b``), or of engine restarts (``engine_restart``), since the
+       last fault must be N
+   * - ``expect_engine_fault``
+     - makes engine-fault verdicts legal in a test that injects no SDRAM
+       stall
    * - ``intake_deadline``
      - checks every verdict of a TCP frame against the deadline counted from
        the first cycle in which the request FIFO showed the request
@@ -1143,6 +1169,21 @@ Tests
        bit late, both MDC pins driven, read and write codes swapped) fails it
      - MDIO frame format, timing, no answer
      - pass
+   * - ``tb_qspi_cut`` (``tb/unit/shell``)
+     - reads and writes of DEADLINE, POLICY, MISS_BOUND, SDRAM_TIMEOUT,
+       TIMEOUT_4, HOLDOFF, PROBE_WINDOW, AGE_INTERVAL and IRQ_ENABLE with
+       ``qspi_cs_n`` raised 10 to 45 ns after the SCK edge that raises the
+       request, in steps of 0.25 ns, at four phases of the context clock.
+       The register block's take of a cut read (``write_q``, ``address_q``
+       and ``data_q`` while ``busy``) must be a read of the address sent,
+       and its take of a cut write the write that was sent. After every cut
+       each register must hold its value, or the new value exactly when the
+       cut write was taken, and a whole read must return it. The front end
+       of commit a3dee28, which cleared its fields when CS rose, fails with
+       cut reads taken as writes of 0 to address 0
+     - a transfer cut after its request (Interface, section Host access and
+       resets)
+     - pass
    * - ``command_register_refill``
      - the refill check held in every design case, and the condition arose
        after a take 298 times and with an empty register 472 times over
@@ -1451,6 +1492,26 @@ Tests
      - as ``aging_tag_read_timeout``, with the stall in one of the set's
        hot sector reads
      - aging hot read timeout
+     - pass
+   * - ``engine_fault_verdict_pass_3``, ``engine_fault_verdict_drop_3``,
+       ``engine_fault_verdict_pass_11``, ``engine_fault_verdict_drop_15``
+       and, on the meter image, ``engine_fault_verdict_meter_pass_3``,
+       ``engine_fault_verdict_meter_drop_3``,
+       ``engine_fault_verdict_meter_pass_7``,
+       ``engine_fault_verdict_meter_drop_11``
+     - both links in service and the ports quiet, the aging scan stopped,
+       SDRAM_TIMEOUT written to the number of cycles in the name (one
+       unloaded read takes 208 ns, about 20 cycles) and POLICY bit 11 set
+       (pass) or clear (drop). One SYN of a new connection on port 0, and
+       with a timeout above 3 another on port 2. Each tag read times out,
+       and each SYN must take the engine-fault verdict before the engine
+       restarts, be counted in counter 6 or 7 and in counter 18 of its
+       port, and leave on the partner port or be dropped as the bit says.
+       Both heartbeats must stop within 1 ms, with one engine restart, and
+       STATUS must then show both links out of service. On commit a3dee28,
+       whose supervisor restarted the engine at once, no verdict reaches a
+       port
+     - engine-fault verdict, POLICY bit 11, counter 18
      - pass
    * - ``meter_policer_rates_limits``
      - meter image, four ports with profiles of committed and peak *r* of
