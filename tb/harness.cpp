@@ -2685,7 +2685,10 @@ void tb_host_result(int write, int address, int data, int status) {
   h.drain_step = 0;
   int late_word = h.late_word;
   h.late_word = -1;
-  if (late_word >= 0 && !write && status == 0xA1) late_result(late_word, uint32_t(data));
+  if (late_word >= 0 && (write || status != 0xA1))
+    h.error("late_counts read of %06x answered with status %02x", where, status);
+  else if (late_word >= 0)
+    late_result(late_word, uint32_t(data));
   if (drain_step && h.settings.meter) {
     drain_result(drain_step, write != 0, where, uint32_t(data), status);
     return;
