@@ -1178,9 +1178,7 @@ Tests
        and ``data_q`` while ``busy``) must be a read of the address sent,
        and its take of a cut write the write that was sent. After every cut
        each register must hold its value, or the new value exactly when the
-       cut write was taken, and a whole read must return it. The front end
-       of commit a3dee28, which cleared its fields when CS rose, fails with
-       cut reads taken as writes of 0 to address 0
+       cut write was taken, and a whole read must return it
      - a transfer cut after its request (Interface, section Host access and
        resets)
      - pass
@@ -1508,9 +1506,7 @@ Tests
        restarts, be counted in counter 6 or 7 and in counter 18 of its
        port, and leave on the partner port or be dropped as the bit says.
        Both heartbeats must stop within 1 ms, with one engine restart, and
-       STATUS must then show both links out of service. On commit a3dee28,
-       whose supervisor restarted the engine at once, no verdict reaches a
-       port
+       STATUS must then show both links out of service
      - engine-fault verdict, POLICY bit 11, counter 18
      - pass
    * - ``meter_policer_rates_limits``
@@ -1780,18 +1776,6 @@ since the requests of the new epoch are stamped after the restart. At line
 rate two frames of each port end while their port restarts and are
 refused. The harness takes a frame that is still arriving at an engine
 restart as one without a request, so its refusal is accepted.
-
-At commit a3dee28, whose dispatch sent a lookup to a bank while the bank's
-operations in flight were below 8, without the misses already waiting in
-the bank's miss queue, each backlog case stops on ``cold_queue overflow``
-in the miss queue of bank 1 (bank 2 in the meter image), about 15 us after
-the ports restart. Run with the error limit raised, so that the assertions
-do not end it, the firewall cases also give fewer late than deadline
-verdicts on every port, for example ``port 1: 16 deadline verdicts and 13
-late verdicts since the mark`` after the restart and 15 and 12 after the
-loss of lock, besides policy verdicts that match no outstanding request.
-With dispatch counting the waiting misses, the counts are equal (11 to 15
-a port).
 
 None of the three cases that the write-back buffer answer check was
 written for made the buffer answer at commit 02438b7. ``sdram_hold`` holds

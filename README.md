@@ -203,11 +203,13 @@ firewall 28,583 LUT4, 3,467 CCU2C, 1,869 DPR16X4, 140 DP16KD; the meter
   parser's reset copy left beside the pins, so the placement is written
   from seed 4, as in every free placement since run 8a.
 * The cold-tier unit out of context misses its 125 MHz margin target on
-  three of six seeds after three attempts: firewall 125.61, 119.30 and
-  120.93 MHz, meter 126.20, 125.64 and 122.16 MHz at commit 0d3c4ea
-  (109.72 to 120.08 MHz before, `runs/ooc/cold_unit.md`). The read issuer's
-  pick into the write-back search number and the read set leads, with
-  about 6.4 ns of routing in 8.2 to 8.4 ns. In the full images the unit
+  one of three firewall seeds at commit f62a483 (124.80, 127.19 and 133.98
+  MHz; the miss is the write-back buffer's free-slot pick), and on three of
+  six seeds at commit 0d3c4ea (firewall 125.61, 119.30 and 120.93 MHz,
+  meter 126.20, 125.64 and 122.16 MHz, `runs/ooc/cold_unit.md`). The meter
+  build was not run at f62a483. The read issuer's pick into the write-back
+  search number and the read set leads the other seeds, with about 6.4 ns
+  of routing in 7.5 to 8.4 ns. In the full images the unit
   holds the worst context-clock path of seeds 2 and 4 of run 12b (the
   engine reset into the SDRAM command register's reset, 10.03 ns, and the
   SDRAM done FIFO's read pointer into the scan state, 10.16 ns), both met.
@@ -260,6 +262,38 @@ firewall 28,583 LUT4, 3,467 CCU2C, 1,869 DPR16X4, 140 DP16KD; the meter
 * The data sheet rows for a PIO register on a primary clock and for the
   primary clock skew were not found, so the QSPI budget takes its clock
   tree (1.0 to 3.0 ns) and skew (0.3 ns) as assumed terms.
+* The RGMII receive budget of every port (0.180 ns of margin) is met on
+  assumed figures only: the centred DDR input's setup and hold of 0.52 ns
+  (`GDDRX1_RX.SCLK.Centered`) belong to the same data sheet table, which
+  was not found, and the board's skew and duty-cycle terms are assumed.
+  `flow/io_timing.py` prints the mark beside each receive row.
+* Block RAMs miss the requirements' figures. The requirements give 126 an
+  image, 42 of them for the hot tier with coherence. The firewall image
+  uses 140 DP16KD and the meter image 146, and the hot tier alone 76 (19 of
+  1,024 x 18 bits a bank). 4,096 hot entries of 326 bits need at least
+  4,096 x 326 / 18,432 = 72.4, so 73 blocks of 18 Kbit, and 42 cannot
+  hold with the entry as chosen. The overruns are 34 blocks in the hot
+  tier and 14 (firewall) or 20 (meter) in the total. The count of each unit
+  of the requirements' table is in the specification (section Sizes),
+  printed by `flow/ram_units.py` from the netlists of commit f62a483; the
+  verdict packet buffers take 48 against 32, and the RGMII, parser and
+  SDRAM units none.
+* The engine restart comes 20 us after the supervisor sees an engine
+  fault, the crossing bound of the frames already buffered, so the frames
+  of requests on the timed-out read leave before the ports restart. That
+  bound holds for DEADLINE up to its reset value. With a larger DEADLINE a
+  buffered frame may still wait at the restart and is lost with no verdict,
+  as before. A request that already had its deadline verdict counts the
+  engine-fault verdict as late (counter 22), not in counter 18.
+* `tb_qspi_cut` cuts transfers 10 to 45 ns after the request edge, and the
+  register block took every one of them, so a cut transfer that is never
+  taken is covered only by `reset_qspi_cs`. The routed spread of the chip
+  select reset is not simulated; the test relies on the fields having no
+  chip select reset at all.
+* `miss_queue_backlog_lock_loss` waits for the bench's tag clear of 8 sets
+  (about 14 us with the SDRAM start), not the 2.2 ms clear of the image,
+  and the first-form cases keep their links in the start-up probe without
+  the relay model, so every port keeps receiving through the fault.
 * The counter near-wrap interrupt event is tested only from a count
   preset just below 2^63 in the statistics RAM (`tb_host_port`).
 * The SDRAM controller waits its power-up time (12,500 `clk125` cycles,
@@ -287,11 +321,11 @@ firewall 28,583 LUT4, 3,467 CCU2C, 1,869 DPR16X4, 140 DP16KD; the meter
   1,518-byte frame of another connection queued behind two or more of them
   may get the deadline verdict (review row R70, Specification, section
   Latency). Random keys meet this with a chance of 2^-63 a pair.
-* On every seed of run 12a and on seeds 1 and 3 of run 12b the worst
-  context-clock path starts at port 1's verdict FIFO, whose full compare
-  stays combinational in front of its write enables inside the shell
-  (9.87 to 10.47 ns). Changing it needs a new locking run and
-  was left alone while every seed meets the clock.
+* Port 1's verdict FIFO, whose full compare stays combinational in front
+  of its write enables inside the shell, started the worst context-clock
+  path on every seed of run 12a and on seeds 1 and 3 of run 12b (9.87 to
+  10.47 ns). The locking run 13a took the three mends of the shell alone
+  and did not change it.
 * In `long_long_frames` the SDRAM hold now gives policy verdicts on ports
   0 and 2 only (12 miss-full and 7 deadline, against 22 and 14 before the
   special tags), since the longer tagged frames shift ports 1 and 3. The

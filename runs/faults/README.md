@@ -113,3 +113,25 @@ hot count wraps (2^15 more yellow packets at the least, another 11 ms of
 simulation). `meter_move_refetch` would see it earlier, because MOVES must
 read 2, but the mark needs a hot-sector field and a message path that the
 RTL does not have.
+
+## The RTL before the three mends of release 5
+
+The tests added with the mends of review rows R73 to R75 were run on the
+RTL of commit a3dee28, the tree before the mends, with the new test files
+copied in, and on the mended tree. Each new test failed on the old RTL and
+passed on the new one. The old tree's other tests passed.
+
+| Test | First failure on a3dee28 |
+|---|---|
+| `miss_queue_backlog`, `_meter`, `_lock_loss` | `%Error: cold_queue.sv:43: ... miss_queue[1].u_queue: cold_queue overflow` (bank 2 in the meter case), about 15 us after the ports restart |
+| `tb_qspi_cut` | `DEADLINE read cut 10.00 ns after its request taken as a write of 00000000 to 000000`, 5,073 errors |
+| `engine_fault_verdict_*` (eight) | `line 25: 0 verdicts with reason 10, expected 1`, then counters 5, 6 and 18 (or 7 and 18) at 0 and the frame never forwarded |
+| `tb_supervisor` (old `supervisor.sv`) | `links held at once, restart delayed` and `no engine restart before the 20 us delay` |
+
+With the error limit raised so that the assertions do not end the run, the
+firewall backlog cases on the old RTL also failed their counter check on
+every port, for example `port 1: 16 deadline verdicts and 13 late verdicts
+since the mark` after the restart and 15 against 12 after the loss of lock.
+On the mended tree the counts are equal, 11 to 15 a port. The old runs
+were made in a scratch worktree that was removed afterwards; their logs
+were not kept.
