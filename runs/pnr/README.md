@@ -1605,3 +1605,44 @@ traffic (273 s).
 | firewall, run 12a | 30,393 | 3,459 | 1,886 | 32,340 | 140 |
 | meter, run 11c | 35,933 | 4,026 | 1,929 | 34,314 | 146 |
 | meter, run 12b | 36,260 | 4,035 | 1,913 | 34,475 | 146 |
+
+### Run 13a: commit f62a483, the locking run
+
+Commit f62a483 carries three mends, two of them in shell units: the QSPI
+front end holds the fields that it hands to the register block without a
+chip select reset, and the supervisor starts the engine restart 20 us
+after an engine fault (review rows R74 and R75). The third, in the
+cold-tier unit's dispatch (R73), is context core logic. The shell
+placement was therefore written again. `make pnr
+SHELL_PLACEMENT=constraints/locking_placeholder.txt SYNC_ROUTE=off` ran on
+a clean clone. The synthesized firewall netlist holds 30,486 LUT4, 3,491
+CCU2C, 1,886 DPR16X4, 32,403 TRELLIS_FF and 140 DP16KD.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| ctx_clk | 93.75 | **89.40** | **93.50** | **89.75** | 100.79 |
+| clk125 | 125 | 149.84 | 135.08 | 150.74 | 143.58 |
+| rgmii0_rxc | 125 | 131.34 | **122.73** | **110.01** | 127.10 |
+| rgmii1_rxc | 125 | 130.07 | 142.51 | 148.77 | 154.49 |
+| rgmii2_rxc | 125 | 140.55 | 132.01 | 155.04 | 154.04 |
+| rgmii3_rxc | 125 | 164.58 | 143.14 | 138.60 | 131.89 |
+| qspi_clock | 50 | 172.56 | 166.94 | 166.09 | 185.08 |
+| osc_25m | 25 | 123.38 | 126.92 | 129.67 | 120.24 |
+
+Hold is met on every seed, every crossing bound is met and no confined
+cell was left outside its region. The synchronizer check fails on every
+seed (31 to 45 of the 408 first-to-second stage nets over 1.0 ns, worst
+3.15 to 3.83 ns), as it must in a free placement, where the two stages are
+not yet side by side and the route step is skipped. Seed 2's worst
+context-clock path runs from the cold-tier unit's scan set into its
+set-busy compare (10.70 ns, 3.92 ns of it one route across the die).
+Seeds 2 and 3 miss port 0's receive clock on the parser, as in earlier
+free placements. Seed 4 meets every clock and hold, and the shell
+placement was written from it with `python3 flow/shell_lock.py
+... f62a483 4 constraints/shell_placement.txt --netlist ...` (commit
+9cfa938): 5,189 cells fixed, 832 flip-flops in macros confined, 408
+synchronizer pairs (179 in one slice, 229 in one tile, 212 moved there)
+and 22 parser input copies halfway to their parsers. `flow/placement_check.py
+--netlist` finds every fixed cell in the firewall and the meter netlists of
+commit f62a483. The picture of seed 4 is
+`firewall-f62a483-seed4-placement.png`.
