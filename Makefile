@@ -1,7 +1,11 @@
 BUILD ?= build
 IMAGE ?= firewall
 SEEDS ?= 1 2 3 4
-COMMITTED_SEED ?= 2
+# the firewall image ships seed 3, since its seed 2 misses the context clock
+# on port 1's verdict FIFO
+COMMITTED_SEED_firewall ?= 3
+COMMITTED_SEED_meter ?= 2
+COMMITTED_SEED ?= $(COMMITTED_SEED_$(IMAGE))
 METER_firewall = 0
 METER_meter = 1
 
