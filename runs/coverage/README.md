@@ -1,5 +1,25 @@
 # Line coverage runs
 
+## Run 6, commit 9cfa938, in the release run 13b
+
+`make coverage` in `make release` on a clean clone of commit 9cfa938
+(`runs/pnr/README.md`, run 13b), beside the other release steps, with the
+cases and unit test added for the three mends of that release. It took
+2,418 s, and every unit run and design case passed, with no known misses.
+
+```
+line coverage 99.62% of 3687 lines, minimum 90%
+coverage run took 2418 s
+0 failed
+```
+
+The 14 lines left are those of run 5, read in the annotated files of the
+run: `cold_unit.sv` 2625 (the record state's `default`), `meter_engine.sv`
+44 and `meter_registers.sv` 126, `meter_policer.sv` 45 to 49,
+`egress_port.sv` 80 and 81 and `sdram_controller.sv` 513 to 516. Every
+line of the changed `qspi_front.sv` and `supervisor.sv` and of the new
+dispatch flag is reached. The meter release run 13c ran coverage as well.
+
 ## Run 5, commit bf1b016, in the release run 12a
 
 `make coverage` in `make release` on a clean clone of commit bf1b016

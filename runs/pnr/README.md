@@ -1646,3 +1646,47 @@ and 22 parser input copies halfway to their parsers. `flow/placement_check.py
 --netlist` finds every fixed cell in the firewall and the meter netlists of
 commit f62a483. The picture of seed 4 is
 `firewall-f62a483-seed4-placement.png`.
+
+### Run 13b: commit 9cfa938, the release run of the firewall image
+
+`make release` from a clean clone of commit 9cfa938, on the shell placement
+of run 13a, with run 13c beside it. The commit carries the three mends of
+review rows R73 to R75, their tests, the manual corrections and the block
+RAM count by unit. Synthesis: 30,486 LUT4, 3,491 CCU2C, 1,886 DPR16X4,
+32,403 TRELLIS_FF, 140 DP16KD.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| ctx_clk | 93.75 | 94.91 | **80.04** | 99.00 | 98.55 |
+| clk125 | 125 | 147.73 | 150.04 | 148.30 | 140.65 |
+| rgmii0_rxc | 125 | 133.26 | 136.57 | 137.06 | 133.10 |
+| rgmii1_rxc | 125 | 142.92 | 151.63 | 143.18 | 142.13 |
+| rgmii2_rxc | 125 | 167.36 | 165.29 | 159.90 | 156.76 |
+| rgmii3_rxc | 125 | 141.34 | 140.21 | 141.62 | 139.80 |
+| qspi_clock | 50 | 196.31 | 175.07 | 206.44 | 193.57 |
+| osc_25m | 25 | 125.17 | 116.10 | 122.20 | 117.69 |
+
+Seed 2, then the committed seed, missed the context clock, so `make pnr`
+and the release failed. Its worst path runs from port 1's verdict register
+through the write accept of port 1's verdict FIFO to the FIFO's write
+pointer enable (12.49 ns, 11.38 ns of it routing). The write accept LUT
+is confined to port 1's region, which spans columns 0 to 105 because the
+port's request FIFO write side sits beside its parser, and the placer put
+it at column 88, near the context core, 85 columns from the FIFO at column
+2. The same FIFO starts the worst path of seed 1 (10.54 ns, 9.42 ns of
+routing). Seeds 1, 3 and 4 met every clock, and hold was met on all four.
+Every fixed cell was at its site and every confined cell in its region,
+every crossing bound was met, and the synchronizer check passed on every
+seed (408 nets, worst 0.56 ns). The fix of the cause, a registered full
+flag in the verdict FIFO, is shell RTL and needs a new locking run, so
+the firewall image's committed seed became 3 (commit 9b15f72) and its
+place and route was made again as run 13d.
+
+The other steps on the same clone passed: lint; tests 174 passed, 0
+failed, no known misses; the planted faults F001 to F003 and F005 to F008
+caught and F004 equivalent; the full-load runs (288.7 MB/s at minimum
+frames, worst crossing 14.05 us for 1,518-byte untagged frames and 14.19 us
+for 1,522-byte VLAN 4095 frames, every kind under 20 us, image compares of
+2,329, 2,329 and 80,325 sectors equal, 373.4 MB/s overloaded), all equal to
+run 12a; coverage 99.62 percent of 3,687 lines (`runs/coverage/README.md`,
+run 6); the netlist smoke test; the four-state run (205 s).
