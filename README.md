@@ -321,11 +321,16 @@ firewall 28,583 LUT4, 3,467 CCU2C, 1,869 DPR16X4, 140 DP16KD; the meter
   1,518-byte frame of another connection queued behind two or more of them
   may get the deadline verdict (review row R70, Specification, section
   Latency). Random keys meet this with a chance of 2^-63 a pair.
-* Port 1's verdict FIFO, whose full compare stays combinational in front
-  of its write enables inside the shell, started the worst context-clock
-  path on every seed of run 12a and on seeds 1 and 3 of run 12b (9.87 to
-  10.47 ns). The locking run 13a took the three mends of the shell alone
-  and did not change it.
+* Port 1's verdict FIFO, whose full compare and write accept stay
+  combinational in front of its write enables inside the shell, starts the
+  worst context-clock path of most seeds (every seed of run 12a, seeds 1
+  and 3 of run 12b, seeds 1 and 2 of run 13b). Its write accept LUT is
+  confined to port 1's region, which spans columns 0 to 105, and on seed 2
+  of run 13b the placer put it 85 columns from the FIFO, so that seed
+  missed the context clock (80.04 MHz) and the firewall image now ships
+  seed 3. A registered full flag would fix the cause; it is shell RTL and
+  needs a locking run, which the locking run 13a, made for the three mends
+  alone, did not include.
 * In `long_long_frames` the SDRAM hold now gives policy verdicts on ports
   0 and 2 only (12 miss-full and 7 deadline, against 22 and 14 before the
   special tags), since the longer tagged frames shift ports 1 and 3. The
