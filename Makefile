@@ -1,11 +1,8 @@
 BUILD ?= build
 IMAGE ?= firewall
 SEEDS ?= 1 2 3 4
-# the firewall image ships seed 3, since its seed 2 misses the context clock
-# on port 1's verdict FIFO
-COMMITTED_SEED_firewall ?= 3
-COMMITTED_SEED_meter ?= 2
-COMMITTED_SEED ?= $(COMMITTED_SEED_$(IMAGE))
+# seed 3, since seed 2 misses the context clock on port 1's verdict FIFO
+COMMITTED_SEED ?= 3
 METER_firewall = 0
 METER_meter = 1
 
