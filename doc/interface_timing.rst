@@ -23,23 +23,19 @@ negative margin. ``make pnr`` fails on either.
 
 .. code-block:: sh
 
-   python3 flow/io_timing.py build/pnr/firewall.seed2.routed.json \
-     --label "make pnr, seed 2"
+   python3 flow/io_timing.py build/pnr/firewall.seed3.routed.json \
+     --label "make pnr, seed 3"
 
-The budgets are formed on seed 2 of the release run 10c (commit 87e3c77),
-of run 9c (commit c2a2aad) and of run 9a (commit 68eccfd), whose I/O cell
-figures are equal. Every row is met on all three. The I/O cell figures
-(RGMII, SDRAM, QSPI data) do not depend on placement. The QSPI chip select
-and MDIO figures are those of run 9c; in run 10c the chip select reaches
-its registers in 2.943 to 5.444 ns and every MDIO row keeps 32.2 ns or
-more. Tables below marked run 7e keep the figures of that run for the
-design before the input delay, the transmit phase of 82.5 degrees and the
-QSPI I/O cell registers, and show why each was changed.
-
-.. code-block:: sh
-
-   python3 flow/io_timing.py build/pnr/firewall.seed2.routed.json \
-     --label "make pnr, seed 2"
+The budgets are formed on the committed seed 3 of runs 13d (firewall,
+commit 9b15f72) and 13e (meter, commit c0c46dd), which give the same I/O
+cell figures as seed 2 of the release run 10c (commit 87e3c77) and of runs
+9c and 9a. Every row is met in both images. The I/O cell figures (RGMII,
+SDRAM, QSPI data) do not depend on placement. The QSPI chip select reaches
+its 108 fabric and 4 I/O cell registers in 2.943 to 5.152 ns in the
+firewall image and 2.943 to 4.616 ns in the meter image, and every MDIO row
+keeps 31.5 ns or more. Tables below marked run 7e keep the figures of that
+run for the design before the input delay, the transmit phase of 82.5
+degrees and the QSPI I/O cell registers, and show why each was changed.
 
 Model and limits
 ----------------
@@ -546,10 +542,10 @@ registered, because it must act while SCK is stopped.
    * - enable register to pad (``TSREG`` 0.763, ``IOLTO`` 0.050, ``PADDT`` to pad)
      - 2.560
      - 2.753
-   * - CS pad to the set and reset of its 112 fabric and 4 I/O cell
-       registers (run 9c)
-     - 2.944
-     - 5.717
+   * - CS pad to the set and reset of its 108 fabric and 4 I/O cell
+       registers (run 13d, firewall seed 3)
+     - 2.943
+     - 5.152
 
 The I/O cell figures are those of the routed runs 9a, 9c and 10c, and are fixed by the cell.
 
@@ -561,7 +557,7 @@ The I/O cell figures are those of the routed runs 9a, 9c and 10c, and are fixed 
      - Margin
      - Clock tree for which it holds
    * - host to FPGA setup (CS the latest)
-     - 2.042
+     - 2.607
      - any
    * - host to FPGA hold
      - 6.492

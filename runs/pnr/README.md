@@ -1690,3 +1690,54 @@ for 1,522-byte VLAN 4095 frames, every kind under 20 us, image compares of
 2,329, 2,329 and 80,325 sectors equal, 373.4 MB/s overloaded), all equal to
 run 12a; coverage 99.62 percent of 3,687 lines (`runs/coverage/README.md`,
 run 6); the netlist smoke test; the four-state run (205 s).
+
+### Run 13c: commit 9cfa938, the release run of the meter image
+
+`make release IMAGE=meter` from a clean clone of commit 9cfa938, beside
+run 13b, on the same shell placement. Synthesis: 36,301 LUT4, 4,055 CCU2C,
+1,913 DPR16X4, 34,538 TRELLIS_FF, 146 DP16KD.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| ctx_clk | 93.75 | 94.28 | **91.93** | 97.55 | 94.04 |
+| clk125 | 125 | 147.99 | 144.11 | 152.21 | 148.77 |
+| rgmii0_rxc | 125 | 133.89 | 135.43 | 130.77 | 141.76 |
+| rgmii1_rxc | 125 | 145.86 | 142.61 | 154.39 | 145.14 |
+| rgmii2_rxc | 125 | 170.91 | 161.92 | 169.20 | 171.59 |
+| rgmii3_rxc | 125 | 158.78 | 145.50 | 159.85 | 148.54 |
+| qspi_clock | 50 | 171.14 | 181.59 | 183.69 | 181.16 |
+| osc_25m | 25 | 115.97 | 124.91 | 118.15 | 118.79 |
+
+Seed 2, the committed seed of the run, missed the context clock by 0.21
+ns on 5 endpoints, so `make pnr` and the release failed. Its worst path is
+the one of run 13b in another form: from port 1's verdict FIFO write
+pointer through the FIFO's full compare at column 3 to its `verdict_ready`
+at column 102 (6.12 ns on one net) and into the reorder's place enables
+(10.88 ns, 9.40 ns of routing). Seeds 1, 3 and 4 met every clock, hold
+was met on all four, and the placement, crossing and synchronizer checks
+passed on every seed (408 nets, worst 0.56 ns). Both images therefore ship
+seed 3 (commit c0c46dd), and the meter's place and route was made again
+as run 13e.
+
+The other steps on the same clone passed: lint; tests 174 passed, 0
+failed; the planted faults F001 to F003 and F005 to F008 caught, F004
+equivalent; the meter full-load runs (288.7 MB/s at minimum frames, worst
+crossing 14.29 us for 1,518-byte untagged frames and 14.15 us for
+1,522-byte tagged frames, 548 contexts compared as splits of their totals,
+1,030 flow records queued, read, compared and popped once each), all
+equal to run 12b; coverage 99.62 percent of 3,687 lines (2,405 s); the
+meter netlist smoke test; the meter four-state run (259 s).
+
+### Run 13d: commit 9b15f72, place and route of the firewall image on seed 3
+
+`make pnr` from a clean clone of commit 9b15f72, which differs from
+9cfa938 only in the committed seed (3) and in documents. The run gave
+every seed's figures of run 13b again, and seed 3's routed netlist is
+byte for byte that of run 13b, so nextpnr repeats itself on the same
+netlist and seed. Seed 2 again missed the context clock (14 endpoints,
+worst slack -1.83 ns); the committed seed 3 and seeds 1 and 4 met every
+clock and hold. Every fixed cell is at its site and every confined cell in
+its region, every crossing bound is met, the synchronizer check passes on
+every seed (408 nets, worst 0.56 ns), the 35 interface budget rows of seed
+3 are met, and the bitstream of seed 3 was packed (`firewall.bit`,
+1,461,359 bytes). The picture is `firewall-9b15f72-seed3-placement.png`.
