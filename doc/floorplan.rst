@@ -278,18 +278,18 @@ current placement are in ``runs/pnr`` (attempt 7).
 The placement picture of the committed seed of every recorded run is kept
 in ``runs/pnr/`` as ``IMAGE-COMMIT-seedN-placement.png``, drawn by
 ``flow/placement_png.py``. The current shell placement comes from the
-locking run 11a (commit 020acd6, seed 4), the first with the 117-bit key.
-A locking run places the shell freely from
+locking run 13a (commit f62a483, seed 4), made after the QSPI front end and
+the supervisor changed. A locking run places the shell freely from
 ``constraints/locking_placeholder.txt`` (one region of the whole device
 and one fixed pad) and leaves the synchronizer nets to the router
 (``SYNC_ROUTE=off``), since their stages are only put side by side when the
 placement is written. Both images place on it:
 
-.. figure:: ../runs/pnr/firewall-8168c57-seed2-placement.png
+.. figure:: ../runs/pnr/firewall-9b15f72-seed3-placement.png
 
-   Firewall image, release run 11b, seed 2.
+   Firewall image, run 13d, seed 3.
 
-.. figure:: ../runs/pnr/meter-8168c57-seed2-placement.png
+.. figure:: ../runs/pnr/meter-c0c46dd-seed3-placement.png
 
-   Meter image on the same shell placement, release run 11c, seed 2.
+   Meter image on the same shell placement, run 13e, seed 3.
 

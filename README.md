@@ -24,7 +24,7 @@ chapters are listed in `doc/index.rst`). Run records are in `runs/`.
 | `make policer-vectors` | regenerates the meter's policer vectors in `tests/cases/policer/` from the reference policer `tb/meter/policer_model.h` and prints the long-run colour rates of each stream; `make test` checks that the committed files are current |
 | `make pin-check` | checks the constraint file against the Trellis package data, and that the check fails on three bad files |
 | `make synth`, `make pack` | `synth_ecp5 -nowidelut` of the image and nextpnr `--pack-only` |
-| `make pnr` | place and route on seeds 1 to 4 side by side (block RAM anchors from `constraints/floorplan.txt`, the shell placement of `constraints/shell_placement.txt` bound by `flow/regions.py` before placement, static placer, then before routing the confined LUTs that the placer left outside their regions moved back in and every synchronizer's first-to-second stage net routed and locked (`flow/pre_route.py`), router1, each seed limited to `PNR_TIMEOUT`, 4 h by default), without `--timing-allow-fail`, then on every seed the global-clock, Fmax, hold (nextpnr's own analysis with clock skew), shell placement, crossing and synchronizer-stage checks and the list of every failing endpoint (`flow/path_report.py`), and for the committed seed (2) the interface budgets (`flow/io_timing.py`), the picture and the bitstream; it fails when the committed seed misses a clock, a crossing bound, a synchronizer-stage bound, a global line or its shell placement, and its closing summary lists the result of every check on every seed |
+| `make pnr` | place and route on seeds 1 to 4 side by side (block RAM anchors from `constraints/floorplan.txt`, the shell placement of `constraints/shell_placement.txt` bound by `flow/regions.py` before placement, static placer, then before routing the confined LUTs that the placer left outside their regions moved back in and every synchronizer's first-to-second stage net routed and locked (`flow/pre_route.py`), router1, each seed limited to `PNR_TIMEOUT`, 4 h by default), without `--timing-allow-fail`, then on every seed the global-clock, Fmax, hold (nextpnr's own analysis with clock skew), shell placement, crossing and synchronizer-stage checks and the list of every failing endpoint (`flow/path_report.py`), and for the committed seed (3, `COMMITTED_SEED`) the interface budgets (`flow/io_timing.py`), the picture and the bitstream; it fails when the committed seed misses a clock, a crossing bound, a synchronizer-stage bound, a global line or its shell placement, and its closing summary lists the result of every check on every seed |
 | `make pnr SHELL_PLACEMENT=constraints/locking_placeholder.txt SYNC_ROUTE=off`, then `python3 flow/shell_lock.py ROUTED COMMIT SEED constraints/shell_placement.txt --netlist SYNTH` | the locking run, with the shell placed freely and the synchronizer nets left to the router, and the shell placement written from one of its routed seeds (`doc/floorplan.rst`) |
 | `make faults` | the planted-fault table run: plants every row of `tests/planted_faults.tsv` in a copy and fails unless its check catches it |
 | `make model` | the Murphi protocol models with Debian's rumur (outside CI, about 10 minutes) |
@@ -36,12 +36,12 @@ chapters are listed in `doc/index.rst`). Run records are in `runs/`.
 
 `.ci/run` installs what the machine image lacks, then runs the pin check,
 the self-tests of the global-clock, hold, planted-fault, block RAM
-floorplan, shell placement and synchronizer-stage checks and of the pre-route steps, lint, `make test`
+floorplan, shell placement and synchronizer-stage checks, of the pre-route steps, the key mix, the interface budgets and the block RAM count by unit (`flow/ram_units.py`), lint, `make test`
 with synthesis and packing of both images beside it, the floorplan and the
 shell placement against both netlists and against a synthesis with a
 changed context core (`scripts/test_shell_names.sh`), the shell unit netlists of both images and of that synthesis against each other (`flow/unit_compare.py`), and the whole
 planted-fault table, whose test check stops at its first failure and takes CI's own test
-run as its baseline. On commit 8e5579f it took 22 min 47 s from a clean clone with an empty HOME, alone on the machine but for its first three minutes, which overlapped the end of a place and route run (162 passed, 0 failed, no known misses, F001 to F008 caught or equivalent); on commit c0df419, with 148 tests, it took 18 min 41 s alone. The suite has 23 tests more than then. Set `BUILD=` to move the build folder (by
+run as its baseline. On commit c0c46dd it took 22 min 53 s from a clean clone with an empty HOME, beside a place and route run of four seeds (174 passed, 0 failed, no known misses, F001 to F008 caught or equivalent); on commit 8e5579f, with 162 tests, it took 22 min 47 s. Set `BUILD=` to move the build folder (by
 default `build/`, which may be a link to a folder elsewhere). Stages are
 redone when the content of their inputs changes, never because of dates.
 
@@ -50,26 +50,66 @@ redone when the content of their inputs changes, never because of dates.
 Figures name their run record and commit. Each `runs/` record says what
 was run and what was not. Both released images carry the 802.1Q VLAN ID
 in a 117-bit key (format version 2); the 105-bit key is no longer a build
-option, and the images of releases 1.0, 2 and 3 are those of commits
-87e3c77, 198daf7 and 8168c57. The code of this README's commit differs
-from the release runs' commit bf1b016 only in documents and run records.
+option, and the images of releases 1.0, 2, 3 and 4 are those of commits
+87e3c77, 198daf7, 8168c57 and bf1b016. The code of this README's commit
+differs from commit c0c46dd, on which the place and route runs of both
+images were last made, only in documents and run records, and c0c46dd
+differs from the release runs' commit 9cfa938 only in the committed seed
+and in documents.
+
+**Release 5, three design faults mended on a new shell placement: met on
+the committed seed 3, with the misses listed below.** The mends:
+
+* the cold-tier unit's dispatch sends a lookup to a bank only while the
+  bank's operations in flight plus its waiting misses are below 8, so a
+  backlog of missing lookups after an engine restart or a loss of lock no
+  longer overruns a bank's miss queue (review row R73);
+* the QSPI front end holds the command, address and write data that it
+  hands to the register block from the request to the next request,
+  without a chip select reset, so a read cut after its request is never
+  taken as a write (R74);
+* the supervisor holds both links at once on an engine fault and starts
+  the engine restart 20 us later, so the engine-fault verdicts of requests
+  on the timed-out read reach their ports and are counted in counter 18
+  before the restart resets the ports (R75).
+
+Each has new tests that fail on the RTL before the mend (commit a3dee28)
+and pass after it (`runs/faults/README.md`): `miss_queue_backlog`, its
+meter and loss-of-lock forms, `tb_qspi_cut` and eight
+`engine_fault_verdict_*` cases. The QSPI front end and the supervisor are
+shell units, so the locking run 13a (commit f62a483) wrote the shell
+placement again, from its seed 4. The release runs are `make release` and
+`make release IMAGE=meter` on clean clones of commit 9cfa938 (runs 13b and
+13c), side by side. Every step of both passed but place and route: seed 2,
+the committed seed until then, missed the context clock in both images on
+port 1's verdict FIFO (Known issues), while seeds 1, 3 and 4 met every
+clock and hold. Both images now ship seed 3, and `make pnr` on clean clones
+of commits 9b15f72 (firewall, run 13d) and c0c46dd (meter, run 13e), which
+differ from 9cfa938 only in the committed seed and in documents, passed
+every check with the same per-seed figures. The context clock per seed:
+
+| Image, run | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| firewall, run 12a (bf1b016) | 100.98 | 101.29 (committed) | 97.30 | 101.11 |
+| firewall, runs 13b and 13d (9cfa938, 9b15f72) | 94.91 | 80.04 (miss) | 99.00 (committed) | 98.55 |
+| meter, run 12b (bf1b016) | 100.30 | 99.68 (committed) | 95.47 | 98.39 |
+| meter, runs 13c and 13e (9cfa938, c0c46dd) | 94.28 | 91.93 (miss) | 97.55 (committed) | 94.04 |
+
+Both release runs gave 174 tests passed, 0 failed, no known misses;
+planted faults F001 to F003 and F005 to F008 caught, F004 equivalent; the
+full-load runs with the figures of release 4; coverage 99.62 percent of
+3,687 lines; the netlist smoke tests and the four-state runs. Size:
+firewall 30,486 LUT4, 3,491 CCU2C, 1,886 DPR16X4, 32,403 FF, 140 DP16KD;
+meter 36,301 LUT4, 4,055 CCU2C, 1,913 DPR16X4, 34,538 FF, 146 DP16KD.
+Bitstreams of seed 3: firewall 1,461,359 bytes, meter 1,568,306 bytes.
+The block RAM counts miss the requirements' figures, which stay the
+targets (Known issues).
 
 **Release 4, both images with the whole-key way match: met, except the
-out-of-context margin targets listed below.** The release runs are `make
-release` and `make release IMAGE=meter` on clean clones of commit bf1b016
-(`runs/pnr/README.md`, runs 12a and 12b), side by side, on the shell
-placement of the locking run 11a, which no shell change has touched. Every
-step of both runs passed. In both images every clock and hold is met on
-all four seeds. The context clock per seed:
-
-| Image, run | Seed 1 | Seed 2 (committed) | Seed 3 | Seed 4 |
-|---|---|---|---|---|
-| firewall, run 11b (8168c57) | 90.77 (miss) | 103.30 | 95.83 | 98.71 |
-| firewall, run 12a (bf1b016) | 100.98 | 101.29 | 97.30 | 101.11 |
-| meter, run 11c (8168c57) | 92.75 (miss) | 98.90 | 102.04 | 97.85 |
-| meter, run 12b (bf1b016) | 100.30 | 99.68 | 95.47 | 98.39 |
-
-The cold-tier unit now reads the hot sector of every valid way whose tag
+out-of-context margin targets.** `make release` and `make release
+IMAGE=meter` on clean clones of commit bf1b016 (runs 12a and 12b), on the
+shell placement of the locking run 11a, passed every step, with every
+clock and hold met on all four seeds of both images. The cold-tier unit now reads the hot sector of every valid way whose tag
 sector entry holds the key's low tag, lowest first, until one carries the
 key's high tag, and an allocation writes the new context's hot sector, its
 variant sectors and then its tag sector, so a set never holds two valid
@@ -137,20 +177,20 @@ firewall 28,583 LUT4, 3,467 CCU2C, 1,869 DPR16X4, 140 DP16KD; the meter
 | every promoted clock on a global line | checked on every place and route; the check fails on the log of attempt 2 | `flow/global_check.py`, CI self-test |
 | Murphi message and pipeline models, two ports, two colliding keys that share the cold tag's low part, one hot entry, two ways, with meter configurations for the totals move and the flow-record read | nine configurations, up to 8.2 M states and 193 s each, 16 min 7 s in all on a loaded machine, no violation; each bug switch fails, the two new ones (`lowest_way_only`, `no_hot_write`) with counterexamples that are now the cases `model_search_past_other_way` and `model_freed_way_other_key` | `runs/model/README.md`, commit 6abff58 |
 | lint | Verilator `-Wall` and `read_slang` clean, both images | CI |
-| short top-level tests of both images (Verilator with the design's assertions, drifting clocks, SDRAM timing checks in ns, command-register refill check, write-back answer check, the sink's egress rules, aging, deadline and miss-table checks, flush and image compare with the check that no set holds two valid ways of one key), resets of each clock domain alone, clock stops (the oscillator stop at eight phases), the supervisor, MDIO and interrupt cases, tagged frames and the special tags, one five-tuple on 1,024 VLANs, keys that share the cold tag's low part (pairs on the VLAN bits and on bits 104:78, four keys and a fifth, a freed way taken by another key), meter cases (policer from RFC 2698, counts, totals moves and their races with eviction, flow records with their VLAN ID, the record queue drained while the scan runs, UDP and other protocols), and the unit tests (the cold-tier unit test with low-tag pairs and a scan that must wait for the set's misses) | 162 passed, 0 failed, no known misses | `make release` runs 12a and 12b on commit bf1b016 |
-| planted faults, every row of the table in CI | F001, F002, F003, F005, F006, F007 and F008 (meter engine) caught, F004 equivalent; the R41 cases fail on two faults of the totals move planted by `scripts/plant_move_races.sh`; `vlan_tag_bits_pair` and its meter case fail on the search cut to one way, planted by `scripts/plant_way_search.sh` | `make faults` in runs 12a and 12b, CI; the hand-planted faults once each (`doc/planted_faults.rst`) |
-| line coverage of the RTL by the testbench, both images | 99.62 percent of 3,670 lines of `rtl/` (target 90 percent); each of the 14 lines left has its reason | `make coverage` in runs 12a and 12b on commit bf1b016, `runs/coverage/README.md` |
-| netlist smoke test: the synthesized netlist with the installed ECP5 cell models against the same bench on the RTL | firewall: gate and RTL summaries equal, the planted run fails; meter (colour counters, a totals move and a flow record read and popped over QSPI): summaries equal, the planted run fails | `make netlist-smoke` in runs 12a and 12b on commit bf1b016 (`runs/netlist/meter.md` for the case) |
-| four-state run (Icarus) from power-up, both images, with frames on all four ports, fills, dirty evictions and a scan pass, and in the meter run a totals move and a flow record read over QSPI | no unknown value on any control output after reset (firewall 262 s, meter 273 s); both planted runs fail | `make four-state` in runs 12a and 12b, `scripts/test_four_state.sh` (`runs/netlist/README.md`) |
+| short top-level tests of both images (Verilator with the design's assertions, drifting clocks, SDRAM timing checks in ns, command-register refill check, write-back answer check, the sink's egress rules, aging, deadline and miss-table checks, flush and image compare with the check that no set holds two valid ways of one key), resets of each clock domain alone, clock stops (the oscillator stop at eight phases), the supervisor, MDIO and interrupt cases, tagged frames and the special tags, one five-tuple on 1,024 VLANs, keys that share the cold tag's low part (pairs on the VLAN bits and on bits 104:78, four keys and a fifth, a freed way taken by another key), meter cases (policer from RFC 2698, counts, totals moves and their races with eviction, flow records with their VLAN ID, the record queue drained while the scan runs, UDP and other protocols), a backlog of missing lookups after an engine restart and after a loss of lock, cut QSPI transfers, the engine-fault verdict with POLICY bit 11 set and clear, and the unit tests (the cold-tier unit test with low-tag pairs and a scan that must wait for the set's misses) | 174 passed, 0 failed, no known misses | `make release` runs 13b and 13c on commit 9cfa938 |
+| planted faults, every row of the table in CI | F001, F002, F003, F005, F006, F007 and F008 (meter engine) caught, F004 equivalent; the R41 cases fail on two faults of the totals move planted by `scripts/plant_move_races.sh`; `vlan_tag_bits_pair` and its meter case fail on the search cut to one way, planted by `scripts/plant_way_search.sh` | `make faults` in runs 13b and 13c, CI; the hand-planted faults once each (`doc/planted_faults.rst`) |
+| line coverage of the RTL by the testbench, both images | 99.62 percent of 3,687 lines of `rtl/` (target 90 percent); each of the 14 lines left has its reason | `make coverage` in runs 13b and 13c on commit 9cfa938, `runs/coverage/README.md` |
+| netlist smoke test: the synthesized netlist with the installed ECP5 cell models against the same bench on the RTL | firewall: gate and RTL summaries equal, the planted run fails; meter (colour counters, a totals move and a flow record read and popped over QSPI): summaries equal, the planted run fails | `make netlist-smoke` in runs 13b and 13c on commit 9cfa938 (`runs/netlist/meter.md` for the case) |
+| four-state run (Icarus) from power-up, both images, with frames on all four ports, fills, dirty evictions and a scan pass, and in the meter run a totals move and a flow record read over QSPI | no unknown value on any control output after reset (firewall 205 s, meter 259 s); both planted runs fail | `make four-state` in runs 13b and 13c, `scripts/test_four_state.sh` (`runs/netlist/README.md`) |
 | the key mix with the VLAN ID | bijection; each port and address field rank 15 onto the set bits and 12 onto the hot index; the VLAN ID rank 12 onto both; every grid of six field bits with six VLAN ID bits at least rank 10 onto the set bits; eight populations of 4,096 keys with no set above four keys and 2,048 or more hot indices; the unspread fold and the 105-bit shifts fail | `scripts/mix_rank.py`, `scripts/test_mix_rank.sh` in CI |
-| review of the VLAN key and of the whole-key way match by concrete cases | R53 to R57 fixed or covered; R58 to R72 worked the low-tag pairs, four keys and a fifth, every racing operation, a restart between the allocation's writes and the budgets, with two faults left open (R66, R70, in Known issues) | `doc/design_review.rst` |
-| full-load runs of 20 ms, half the lookups missing with dirty victims, 802.1Q, priority-tagged, VLAN 4095, 0x88A8 and double-tagged frames, receive clocks 100 ppm either side, aging scan running | firewall: every good frame verdicted and forwarded; 288.7 MB/s of SDRAM (286 planned); worst crossing 14.05 us for 1,518-byte untagged frames and 14.19 us for 1,522-byte VLAN 4095 frames, every kind under 20 us. Meter, no frame policed: 288.7 MB/s, worst crossing 14.29 us (1,518 bytes untagged), every colour and every context's totals against the reference model | `make long` in runs 12a and 12b on commit bf1b016 (`runs/long/README.md` for each kind) |
-| allocation at 0.5 M connections a second, then overload | image compare of 80,325 sectors equal; up to 373.4 MB/s (firewall) and 379.0 MB/s (meter) of SDRAM overloaded, miss table at its bound of 7, passed or dropped as POLICY selects; meter: 1,030 flow records queued, read, compared and popped once each by a host polling every 100 us while the scan runs, and 404 by a host polling every 1 ms that met RECORD_HOLD 893,075, images equal | runs 12a and 12b |
+| review of the VLAN key and of the whole-key way match by concrete cases | R53 to R57 fixed or covered; R58 to R72 worked the low-tag pairs, four keys and a fifth, every racing operation, a restart between the allocation's writes and the budgets, with two faults left open (R66, R70, in Known issues); R73 to R75 the three faults mended in release 5 | `doc/design_review.rst` |
+| full-load runs of 20 ms, half the lookups missing with dirty victims, 802.1Q, priority-tagged, VLAN 4095, 0x88A8 and double-tagged frames, receive clocks 100 ppm either side, aging scan running | firewall: every good frame verdicted and forwarded; 288.7 MB/s of SDRAM (286 planned); worst crossing 14.05 us for 1,518-byte untagged frames and 14.19 us for 1,522-byte VLAN 4095 frames, every kind under 20 us. Meter, no frame policed: 288.7 MB/s, worst crossing 14.29 us (1,518 bytes untagged), every colour and every context's totals against the reference model | `make long` in runs 13b and 13c on commit 9cfa938, equal to runs 12a and 12b (`runs/long/README.md` for each kind) |
+| allocation at 0.5 M connections a second, then overload | image compare of 80,325 sectors equal; up to 373.4 MB/s (firewall) and 379.0 MB/s (meter) of SDRAM overloaded, miss table at its bound of 7, passed or dropped as POLICY selects; meter: 1,030 flow records queued, read, compared and popped once each by a host polling every 100 us while the scan runs, and 404 by a host polling every 1 ms that met RECORD_HOLD 893,075, images equal | runs 12a and 12b, repeated in runs 13b and 13c |
 | worst service time of one miss, derived from the design's cycle counts | 501.3 ns alone (491 ns measured), 789.3 ns worst, verdict path 7.46 us of the 7.79 us left after a 1,518-byte frame | `doc/specification.rst`, `miss_service_unloaded` |
-| synthesis of both images, each shell unit mapped alone | firewall 30,393 LUT4, 3,459 CCU2C, 1,886 DPR16X4, 32,340 FF, 140 DP16KD; meter 36,260 LUT4, 4,035 CCU2C, 1,913 DPR16X4, 34,475 FF, 146 DP16KD; no MULT18X18D | runs 12a and 12b; `flow/unit_compare.py`, CI |
-| full place and route of the firewall image with the shell placement fixed | every clock and hold on all four seeds (context clock 101.29 MHz on the committed seed 2, 97.30 to 101.11 MHz on the others); no fixed cell moved and no confined cell outside its region; every crossing bound and the synchronizer bound met (408 nets, worst 0.56 ns); bitstream of seed 2 packed | `runs/pnr/README.md` run 12a, commit bf1b016 |
-| interface timing budgets of the routed committed seed: RGMII receive with the centred input delay, RGMII transmit at 82.5 degrees, SDRAM at 165 degrees, QSPI with its data registers in the I/O cells and chip select as an asynchronous set and reset, MDIO | all 35 rows met in both images; the clock tree (1.0 to 3.0 ns) and the primary skew (0.3 ns) are assumed terms, because the data sheet rows were not found (`doc/interface_timing.rst`) | `flow/io_timing.py` on seed 2 of runs 12a and 12b |
-| full place and route of the meter image on the same shell placement | every clock and hold on all four seeds (context clock 99.68 MHz on the committed seed 2, 95.47 to 100.30 MHz on the others); placement, crossing, synchronizer and the 35 interface budget rows of seed 2 met; bitstream of seed 2 packed | `runs/pnr/README.md` run 12b, commit bf1b016 |
+| synthesis of both images, each shell unit mapped alone | firewall 30,486 LUT4, 3,491 CCU2C, 1,886 DPR16X4, 32,403 FF, 140 DP16KD; meter 36,301 LUT4, 4,055 CCU2C, 1,913 DPR16X4, 34,538 FF, 146 DP16KD; no MULT18X18D; block RAMs over the requirements' figures (Known issues) | runs 13b and 13c; `flow/unit_compare.py`, CI |
+| full place and route of the firewall image with the shell placement fixed | every clock and hold on the committed seed 3 (context clock 99.00 MHz) and on seeds 1 and 4 (94.91 and 98.55 MHz); seed 2 misses the context clock (80.04 MHz, Known issues); on every seed no fixed cell moved, no confined cell outside its region, every crossing bound and the synchronizer bound met (408 nets, worst 0.56 ns); bitstream of seed 3 packed | `runs/pnr/README.md` run 13d, commit 9b15f72, with the figures of run 13b (9cfa938) |
+| interface timing budgets of the routed committed seed: RGMII receive with the centred input delay, RGMII transmit at 82.5 degrees, SDRAM at 165 degrees, QSPI with its data registers in the I/O cells and chip select as an asynchronous set and reset, MDIO | all 35 rows met in both images, the RGMII receive rows on assumed figures; the clock tree (1.0 to 3.0 ns), the primary skew (0.3 ns) and the centred DDR input's setup and hold (0.52 ns) are assumed terms, because the data sheet table was not found (`doc/interface_timing.rst`) | `flow/io_timing.py` on seed 3 of runs 13d and 13e |
+| full place and route of the meter image on the same shell placement | every clock and hold on the committed seed 3 (context clock 97.55 MHz) and on seeds 1 and 4 (94.28 and 94.04 MHz); seed 2 misses the context clock (91.93 MHz, Known issues); placement, crossing and synchronizer checks met on every seed, the 35 interface budget rows of seed 3 met; bitstream of seed 3 packed | `runs/pnr/README.md` run 13e, commit c0c46dd, with the figures of run 13c (9cfa938) |
 | context core out of context at 125 MHz | firewall 144.84, 134.90 and 146.20 MHz on seeds 1 to 3 with the reorder's registered room flag | `runs/ooc/ctx_core.md`, commit dd71100 |
 | bank with the meter engine out of context at 125 MHz | 142.33, 132.93 and 144.63 MHz on seeds 1 to 3, speed grade 8; no hold violation; no MULT18X18D | `runs/ooc/bank.md` run 8, `make ooc UNIT=bank IMAGE=meter` at commit 001c0b8 |
 | meter engine and registers against a model of the meter and the policer vectors | `tb_meter_bank` (37,819 ops, all 10,336 packets of the nine vector files, 503 moves) and `tb_meter_registers` pass; a copy that ignores the move register, one that cuts the fractions to 1/64 byte and a vector file with one fraction changed each fail `tb_meter_bank` | `tb/unit/meter/run.sh` at commit 001c0b8 |
@@ -159,7 +199,7 @@ firewall 28,583 LUT4, 3,467 CCU2C, 1,869 DPR16X4, 140 DP16KD; the meter
 | port datapath out of context at 166 MHz; the parser alone at 166.67 MHz | 189 to 196 MHz on every clock; parser 186.46, 184.84 and 189.86 MHz with its result fields masked in the data path, no parser path on a set-reset input | `runs/ooc/ingress_port.md`; `runs/ooc/parser.md`, commit 1c13481 |
 | register block out of context (context clock at 125 MHz) | 131 to 143 MHz | `runs/ooc/shell.md`, commit 2d21f5f |
 | SDRAM subsystem out of context at 166 MHz (clk125) and 125 MHz (context clock) | 173 to 184 MHz and 217 to 249 MHz; 386 to 416 MB/s of random sectors in simulation | `runs/ooc/shell.md`, `runs/ooc/sdram.md` |
-| supervisor, QSPI front end and egress port out of context | two times their margin targets or more | `runs/ooc/shell.md` |
+| supervisor, QSPI front end and egress port out of context | two times their margin targets or more, on the RTL before the release 5 changes of the supervisor and the QSPI front end, which were not run alone again | `runs/ooc/shell.md` |
 
 ### Known issues
 
@@ -199,9 +239,9 @@ firewall 28,583 LUT4, 3,467 CCU2C, 1,869 DPR16X4, 140 DP16KD; the meter
   wait in tag-ready and times an SDRAM hold to cover it instead.
 * The parser now gives class 2 frames their key in both images; the
   firewall image never looks them up.
-* Seeds 1 to 3 of the locking run 11a miss port 0's receive clock on the
-  parser's reset copy left beside the pins, so the placement is written
-  from seed 4, as in every free placement since run 8a.
+* Seeds 2 and 3 of the locking run 13a miss port 0's receive clock on the
+  parser, and seeds 1 to 3 the context clock, so the placement is written
+  from seed 4, as in every locking run since run 8a.
 * The cold-tier unit out of context misses its 125 MHz margin target on
   one of three firewall seeds at commit f62a483 (124.80, 127.19 and 133.98
   MHz; the miss is the write-back buffer's free-slot pick), and on three of

@@ -18,7 +18,8 @@ run: `cold_unit.sv` 2625 (the record state's `default`), `meter_engine.sv`
 44 and `meter_registers.sv` 126, `meter_policer.sv` 45 to 49,
 `egress_port.sv` 80 and 81 and `sdram_controller.sv` 513 to 516. Every
 line of the changed `qspi_front.sv` and `supervisor.sv` and of the new
-dispatch flag is reached. The meter release run 13c ran coverage as well.
+dispatch flag is reached. The meter release run 13c gave the same figure
+in 2,405 s.
 
 ## Run 5, commit bf1b016, in the release run 12a
 

@@ -1741,3 +1741,26 @@ its region, every crossing bound is met, the synchronizer check passes on
 every seed (408 nets, worst 0.56 ns), the 35 interface budget rows of seed
 3 are met, and the bitstream of seed 3 was packed (`firewall.bit`,
 1,461,359 bytes). The picture is `firewall-9b15f72-seed3-placement.png`.
+
+### Run 13e: commit c0c46dd, place and route of the meter image on seed 3
+
+`make pnr IMAGE=meter` from a clean clone of commit c0c46dd, which differs
+from 9cfa938 only in the committed seed (3, now for both images) and in
+documents. The routed netlists of all four seeds are byte for byte those
+of run 13c, so every figure of run 13c stands. Seed 2 again missed the
+context clock (5 endpoints, worst slack -0.21 ns); the committed seed 3
+and seeds 1 and 4 met every clock and hold. Every fixed cell is at its
+site and every confined cell in its region, every crossing bound is met,
+the synchronizer check passes on every seed (408 nets, worst 0.56 ns), the
+35 interface budget rows of seed 3 are met, with the RGMII receive rows
+marked as resting on the assumed centred input figure, and the bitstream
+of seed 3 was packed (`meter.bit`, 1,568,306 bytes). The picture is
+`meter-c0c46dd-seed3-placement.png`. A CI run of `.ci/run` on a clean clone
+of the same commit, beside this run, passed in 22 min 53 s.
+
+| Image | LUT4 | CCU2C | DPR16X4 | TRELLIS_FF | DP16KD |
+|---|---|---|---|---|---|
+| firewall, run 12a | 30,393 | 3,459 | 1,886 | 32,340 | 140 |
+| firewall, runs 13b and 13d | 30,486 | 3,491 | 1,886 | 32,403 | 140 |
+| meter, run 12b | 36,260 | 4,035 | 1,913 | 34,475 | 146 |
+| meter, runs 13c and 13e | 36,301 | 4,055 | 1,913 | 34,538 | 146 |
